@@ -1,0 +1,23 @@
+// Two-flop synchronizer
+
+module gtr_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  // These flops stay out of scan and carry no reset, because a reset or scan
+  // mux in front of the first stage would sit on the asynchronous path.
+  always_ff @(posedge clk) begin
+    sync_stage1 <= d;
+    sync_stage2 <= sync_stage1;
+  end
+
+  assign q = sync_stage2;
+
+endmodule
