@@ -1,0 +1,277 @@
+// Configuration register unit test
+
+module tb_config_regs;
+
+  import gtr_pkg::*;
+
+  logic             clk = 1'b0;
+  logic             rst_n = 1'b0;
+  logic             req_valid = 1'b0;
+  logic             req_ready;
+  logic             req_write = 1'b0;
+  logic [7:0]       req_addr = '0;
+  logic [31:0]      req_wdata = '0;
+  logic [3:0]       req_tag = '0;
+  logic             rsp_valid;
+  logic             rsp_ready = 1'b0;
+  logic [3:0]       rsp_tag;
+  logic [7:0]       rsp_addr;
+  logic             rsp_ok;
+  logic [31:0]      rsp_data;
+  logic [3:0]       dec_enable;
+  logic [3:0][3:0]  dec_ways;
+  logic [3:0][2:0]  dec_granularity;
+  logic [3:0][3:0]  dec_position;
+  logic [3:0][23:0] dec_base;
+  logic [3:0][23:0] dec_limit;
+  logic             ecc_inject_arm;
+  logic             ecc_inject_double;
+  logic [5:0]       ecc_inject_bit;
+  logic             ecc_inject_used = 1'b0;
+  logic [6:0]       events = '0;
+  logic             log_valid = 1'b0;
+  logic [2:0]       log_class = '0;
+  logic [1:0]       log_decoder = '0;
+  logic [22:0]      log_page = '0;
+  logic             cfg_overflow = 1'b0;
+  logic             ready = 1'b0;
+
+  int failures = 0;
+
+  gtr_config_regs u_regs (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (1'b0),
+    .req_valid           (req_valid),
+    .req_ready           (req_ready),
+    .req_write           (req_write),
+    .req_addr            (req_addr),
+    .req_wdata           (req_wdata),
+    .req_tag             (req_tag),
+    .rsp_valid           (rsp_valid),
+    .rsp_ready           (rsp_ready),
+    .rsp_tag             (rsp_tag),
+    .rsp_addr            (rsp_addr),
+    .rsp_ok              (rsp_ok),
+    .rsp_data            (rsp_data),
+    .dec_enable          (dec_enable),
+    .dec_ways            (dec_ways),
+    .dec_granularity     (dec_granularity),
+    .dec_position        (dec_position),
+    .dec_base            (dec_base),
+    .dec_limit           (dec_limit),
+    .ecc_inject_arm      (ecc_inject_arm),
+    .ecc_inject_double   (ecc_inject_double),
+    .ecc_inject_bit      (ecc_inject_bit),
+    .ecc_inject_used     (ecc_inject_used),
+    .ev_ecc_corrected    (events[0]),
+    .ev_ecc_uncorrectable(events[1]),
+    .ev_tag_parity       (events[2]),
+    .ev_rejected         (events[3]),
+    .ev_done_ignored     (events[4]),
+    .ev_bad_flit         (events[5]),
+    .ev_stale_answer     (events[6]),
+    .log_valid           (log_valid),
+    .log_class           (log_class),
+    .log_decoder         (log_decoder),
+    .log_page            (log_page),
+    .cfg_overflow        (cfg_overflow),
+    .ready               (ready)
+  );
+
+  always #5 clk = ~clk;
+
+  task automatic fail(input string message);
+    if (failures < 10) begin
+      $display("FAIL at %0t: %s", $time, message);
+    end
+    failures++;
+  endtask
+
+  // one request and its response, with a random response delay
+  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] value,
+                        output logic ok, output logic [31:0] data);
+    logic [3:0] tag;
+    tag = 4'($urandom);
+    @(negedge clk);
+    req_valid = 1'b1;
+    req_write = write;
+    req_addr = address;
+    req_wdata = value;
+    req_tag = tag;
+    do begin
+      @(posedge clk);
+    end while (!req_ready);
+    @(negedge clk);
+    req_valid = 1'b0;
+    repeat ($urandom % 3) begin
+      if (!rsp_valid || req_ready) begin
+        fail("response not held");
+      end
+      @(negedge clk);
+    end
+    if (!rsp_valid || rsp_tag != tag || rsp_addr != address) begin
+      fail($sformatf("response to %h missing or with the wrong tag", address));
+    end
+    ok = rsp_ok;
+    data = rsp_data;
+    rsp_ready = 1'b1;
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    if (rsp_valid) begin
+      fail("response still valid after it was taken");
+    end
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] value, input logic known);
+    logic        ok;
+    logic [31:0] data;
+    access(1'b0, address, 32'd0, ok, data);
+    if (ok != known || data != value) begin
+      fail($sformatf("read %h gave %h ok %b, expected %h ok %b", address, data, ok, value, known));
+    end
+  endtask
+
+  task automatic write(input logic [7:0] address, input logic [31:0] value);
+    logic        ok;
+    logic [31:0] data;
+    access(1'b1, address, value, ok, data);
+    if (data != 32'd0) begin
+      fail($sformatf("write %h returned data %h", address, data));
+    end
+  endtask
+
+  task automatic pulse_events(input logic [6:0] which, input int cycles);
+    @(negedge clk);
+    events = which;
+    repeat (cycles) @(negedge clk);
+    events = '0;
+  endtask
+
+  initial begin
+    logic [31:0] ctrl [4];
+    logic [31:0] base [4];
+    logic [31:0] limit [4];
+
+    repeat (3) @(posedge clk);
+    if (req_ready) begin
+      fail("request ready during reset");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // values after reset
+    for (int d = 0; d < 4; d++) begin
+      expect_read(8'(4 * d), 32'd0, 1'b1);
+      expect_read(8'(4 * d + 1), 32'd0, 1'b1);
+      expect_read(8'(4 * d + 2), 32'd0, 1'b1);
+      expect_read(8'(4 * d + 3), 32'd0, 1'b1);
+    end
+    expect_read(REG_ID, BLOCK_ID, 1'b1);
+    expect_read(REG_STATUS, 32'd0, 1'b1);
+    expect_read(8'h19, 32'd0, 1'b0);
+    expect_read(8'hFF, 32'd0, 1'b0);
+    $display("tb_config_regs: reset values done");
+
+    // decoder registers
+    for (int d = 0; d < 4; d++) begin
+      ctrl[d] = $urandom;
+      base[d] = $urandom;
+      limit[d] = $urandom;
+      write(8'(4 * d), ctrl[d]);
+      write(8'(4 * d + 1), base[d]);
+      write(8'(4 * d + 2), limit[d]);
+      write(8'(4 * d + 3), 32'hFFFF_FFFF);
+    end
+    for (int d = 0; d < 4; d++) begin
+      expect_read(8'(4 * d), ctrl[d] & 32'h000F_07F1, 1'b1);
+      expect_read(8'(4 * d + 1), base[d] & 32'h00FF_FFFF, 1'b1);
+      expect_read(8'(4 * d + 2), limit[d] & 32'h00FF_FFFF, 1'b1);
+      expect_read(8'(4 * d + 3), 32'd0, 1'b1);
+      if (dec_enable[d] != ctrl[d][0] || dec_ways[d] != ctrl[d][7:4] || dec_granularity[d] != ctrl[d][10:8]
+          || dec_position[d] != ctrl[d][19:16] || dec_base[d] != base[d][23:0] || dec_limit[d] != limit[d][23:0]) begin
+        fail($sformatf("decoder %0d outputs differ from its registers", d));
+      end
+    end
+    write(REG_ID, 32'd0);
+    expect_read(REG_ID, BLOCK_ID, 1'b1);
+    $display("tb_config_regs: decoder registers done");
+
+    // sticky status bits and counters
+    pulse_events(7'b111_1111, 3);
+    expect_read(REG_STATUS, 32'h0000_00FE, 1'b1);
+    for (int c = 0; c < 5; c++) begin
+      expect_read(8'(REG_ECC_CORRECTED_COUNT + c), 32'd3, 1'b1);
+    end
+    write(REG_STATUS, 32'h0000_0006);
+    expect_read(REG_STATUS, 32'h0000_00F8, 1'b1);
+    write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_read(REG_STATUS, 32'd0, 1'b1);
+    pulse_events(7'b000_1000, 70000);
+    expect_read(REG_REJECTED_COUNT, 32'h0000_FFFF, 1'b1);
+    expect_read(REG_TAG_PARITY_COUNT, 32'd3, 1'b1);
+    $display("tb_config_regs: status and counters done");
+
+    // a clear in the same cycle as an event keeps the bit
+    @(negedge clk);
+    req_valid = 1'b1;
+    req_write = 1'b1;
+    req_addr = REG_STATUS;
+    req_wdata = 32'hFFFF_FFFF;
+    events = 7'b000_0001;
+    @(negedge clk);
+    req_valid = 1'b0;
+    events = '0;
+    rsp_ready = 1'b1;
+    @(negedge clk);
+    rsp_ready = 1'b0;
+    expect_read(REG_STATUS, 32'h0000_0002, 1'b1);
+
+    // overflow and ready inputs
+    cfg_overflow = 1'b1;
+    ready = 1'b1;
+    repeat (3) @(negedge clk);
+    expect_read(REG_STATUS, 32'h0000_0103, 1'b1);
+
+    // error log
+    @(negedge clk);
+    log_valid = 1'b1;
+    log_class = 3'd6;
+    log_decoder = 2'd2;
+    log_page = 23'h5A_5A5A;
+    @(negedge clk);
+    log_valid = 1'b0;
+    expect_read(REG_ERROR_LOG, {4'd0, 23'h5A_5A5A, 2'd2, 3'd6}, 1'b1);
+
+    // error injection arms, then clears on use
+    write(REG_ECC_INJECT, 32'h0000_00D7);
+    if (!ecc_inject_arm || !ecc_inject_double || ecc_inject_bit != 6'd53) begin
+      fail("injection outputs differ from the register");
+    end
+    @(negedge clk);
+    ecc_inject_used = 1'b1;
+    @(negedge clk);
+    ecc_inject_used = 1'b0;
+    expect_read(REG_ECC_INJECT, 32'h0000_00D6, 1'b1);
+    $display("tb_config_regs: log and injection done");
+
+    // reset clears the registers
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    if (dec_enable != 4'd0 || dec_base != '0 || ecc_inject_double) begin
+      fail("registers not cleared by reset");
+    end
+    expect_read(REG_ECC_CORRECTED_COUNT, 32'd0, 1'b1);
+    $display("tb_config_regs: reset done");
+
+    if (failures == 0) begin
+      $display("tb_config_regs: PASS");
+    end else begin
+      $display("tb_config_regs: FAIL, %0d errors", failures);
+    end
+    $finish;
+  end
+
+endmodule
