@@ -34,6 +34,7 @@ run_synth = mkdir -p $(1) && env SYN_TOP=$(DESIGN) SYN_FILES="$(RTL_FILES)" SYN_
 # Place and route through OpenROAD-flow-scripts
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_DIR)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYN_DIR)/$(DESIGN).v) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Run a script of OpenROAD commands in the layout tool; $(1) is the script, $(2) the log
