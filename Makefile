@@ -4,16 +4,16 @@ DESIGN := coesite_gtr
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(abspath build/platform/asap7)
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
-KEYS := build/keys
+KEYS ?= $(FLOW_DIR)/keys
 SHELL := /bin/bash
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
 
-.PHONY: all setup synth floorplan place eqcheck early check-floorplan bench model signoff test-withdrawn FORCE
+.PHONY: flow-checks check-constraints check-layout all setup synth floorplan place eqcheck early check-floorplan bench model signoff test-withdrawn FORCE
 all: place
 
 # Rewrite a key file only when the content of its inputs or settings changes.
@@ -35,3 +35,74 @@ TEST_PLATFORM_DIR ?= $(PLATFORM_DIR)
 
 test-withdrawn: setup
 	bash tools/check_withdrawn.sh $(TEST_PLATFORM_DIR) tests/cases/withdrawn_macro build/test/withdrawn
+
+# Synthesis
+SYN_DIR ?= build/syn
+SYN_SDC := constraints/func.sdc
+SYN_PARAMS = $(if $(PARK_DEPTH),PARK_DEPTH=$(PARK_DEPTH))
+SYN_INPUTS = $(RTL_FILES) $(SYN_SDC) constraints/gtr_common.sdc tools/synth.tcl tools/tools.mk $(PLATFORM_DIR)/config.mk
+
+synth: $(SYN_DIR)/$(DESIGN).v
+
+$(SYN_DIR)/synth.key: FORCE | setup
+	$(call content_key,$(SYN_INPUTS),$(SYN_PARAMS) $(SYN_VT) $(SYN_EFFORT))
+
+$(SYN_DIR)/$(DESIGN).v: $(SYN_DIR)/synth.key
+	@echo "synth: $(DESIGN) $(SYN_PARAMS) into $(SYN_DIR)"
+	$(call run_synth,$(SYN_DIR),$(SYN_PARAMS))
+	@grep -h -i "total\|area" $(SYN_DIR)/area.rpt | head -3
+
+# Layout through OpenROAD-flow-scripts
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FLOW_SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/gtr_common.sdc
+FLOORPLAN_INPUTS = $(SYN_DIR)/$(DESIGN).v $(FLOW_SDC_FILES) flow/config.mk tools/tools.mk $(PLATFORM_DIR)/config.mk \
+	$(wildcard flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl)
+PLACE_INPUTS = $(KEYS)/floorplan.key $(wildcard flow/scan_stitch.tcl)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.def
+	@$(MAKE) --no-print-directory flow-checks
+
+$(KEYS)/floorplan.key: FORCE | $(SYN_DIR)/$(DESIGN).v
+	$(call content_key,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+
+$(KEYS)/place.key: FORCE | $(RESULTS)/2_floorplan.odb
+	$(call content_key,$(PLACE_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
+	@echo "floorplan: from $(SYN_DIR)/$(DESIGN).v"
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+$(RESULTS)/3_place.odb: $(KEYS)/place.key
+	@echo "place: global and detailed placement"
+	$(ORFS) do-place
+
+# Write the placed design as DEF and Verilog for the checks outside the layout tool
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/export.tcl
+	env RESULTS_DIR=$(RESULTS) STAGE=3_place $(call run_pnr,flow/export.tcl,$(RESULTS)/3_place_export.log)
+
+# Checks on the placed design
+CHECK_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+CHECK_DB ?= $(RESULTS)/3_place.odb
+CHECK_DIR ?= $(FLOW_DIR)/checks
+CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
+
+flow-checks: check-constraints check-layout
+
+check-constraints:
+	@mkdir -p $(CHECK_DIR)
+	@for sdc in $(CHECK_SDCS); do \
+		name=$$(basename $$sdc .sdc); \
+		env CHECK_LIBS="$(CHECK_LIBS)" CHECK_DB=$(CHECK_DB) CHECK_SDC=$$sdc CHECK_REPORT=$(CHECK_DIR)/setup_$$name.rpt \
+			$(call run_pnr,flow/check_constraints.tcl,$(CHECK_DIR)/constraints_$$name.log) \
+			|| { grep -E "Error|rror:|constraints:" $(CHECK_DIR)/constraints_$$name.log | tail -20; exit 1; }; \
+		tail -1 $(CHECK_DIR)/constraints_$$name.log; \
+	done
+
+check-layout:
+	@mkdir -p $(CHECK_DIR)
+	@env CHECK_DB=$(CHECK_DB) $(call run_pnr,flow/check_layout.tcl,$(CHECK_DIR)/layout.log) \
+		|| { grep -E "Error|ERROR|layout:" $(CHECK_DIR)/layout.log | tail -20; exit 1; }
+	@grep "layout:" $(CHECK_DIR)/layout.log

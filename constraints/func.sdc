@@ -1,0 +1,56 @@
+# Coesite-GTR functional mode
+
+# Create the clocks
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name noc_clk -period 1250 [get_ports noc_clk]
+
+# Hold test_mode at 0. It is static and selects the functional mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan_en at 0. Scan paths are timed in the shift mode only.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/gtr_common.sdc
+source /opt/signoff/sdc.tcl
+
+# core_clk ports
+set core_reference [at_mean_arrival core_clk]
+
+# Core reset, west edge. It is asynchronous and bounded in the shared file, so the delay only clocks the port.
+set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
+
+# M2S request, west edge
+set_input_delay {*}$core_reference -max 450 [get_ports {m2s_req_valid m2s_req_data[*]}]
+set_input_delay {*}$core_reference -min 0 [get_ports {m2s_req_valid m2s_req_data[*]}]
+set_output_delay {*}$core_reference -max 450 [get_ports m2s_req_ready]
+set_output_delay {*}$core_reference -min 0 [get_ports m2s_req_ready]
+
+# Near and far tier requests, east edge
+set_input_delay {*}$core_reference -max 610 [get_ports {near_req_ready far_req_ready}]
+set_input_delay {*}$core_reference -min 0 [get_ports {near_req_ready far_req_ready}]
+set_output_delay {*}$core_reference -max 610 [get_ports {near_req_valid near_req_data[*] far_req_valid far_req_data[*]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {near_req_valid near_req_data[*] far_req_valid far_req_data[*]}]
+
+# Migration command and done, south edge
+set_input_delay {*}$core_reference -max 500 [get_ports {mig_cmd_valid mig_cmd_data[*] mig_done_valid mig_done_slot[*]}]
+set_input_delay {*}$core_reference -min 0 [get_ports {mig_cmd_valid mig_cmd_data[*] mig_done_valid mig_done_slot[*]}]
+set_output_delay {*}$core_reference -max 500 [get_ports mig_cmd_ready]
+set_output_delay {*}$core_reference -min 0 [get_ports mig_cmd_ready]
+
+# noc_clk ports
+set noc_reference [at_mean_arrival noc_clk]
+
+# NoC reset, north edge. It is asynchronous and bounded in the shared file, so the delay only clocks the port.
+set_input_delay {*}$noc_reference 0 [get_ports noc_rst_n]
+
+# NoC request and response, north edge
+set_input_delay {*}$noc_reference -max 560 [get_ports {noc_req_ready noc_rsp_valid noc_rsp_data[*]}]
+set_input_delay {*}$noc_reference -min 0 [get_ports {noc_req_ready noc_rsp_valid noc_rsp_data[*]}]
+set_output_delay {*}$noc_reference -max 560 [get_ports {noc_req_valid noc_req_data[*] noc_rsp_ready}]
+set_output_delay {*}$noc_reference -min 0 [get_ports {noc_req_valid noc_req_data[*] noc_rsp_ready}]
+
+# Scan inputs, south edge. They reach only scan pins, which the held scan_en shuts, so the delay only clocks the ports.
+set_input_delay {*}$core_reference 0 [get_ports {scan_in[*]}]
+
+# Leave scan_out untimed. The last flop of each chain drives it, but it carries data only while shifting.
+set_false_path -to [get_ports {scan_out[*]}]

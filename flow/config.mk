@@ -1,0 +1,43 @@
+# Coesite-GTR layout settings
+
+export DESIGN_NAME = coesite_gtr
+export PLATFORM = asap7
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/asap7
+
+# Synthesized netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/syn/coesite_gtr.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export GTR_FLOW_SDC = $(SDC_FILE)
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAMS = fakeram_256x64 fakeram7_256x34
+export ADDITIONAL_LEFS = $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS = $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.4
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = $(wildcard $(PROJECT_ROOT)/flow/floorplan.tcl)
+export MACRO_PLACEMENT_TCL = $(wildcard $(PROJECT_ROOT)/flow/macros.tcl)
+export IO_CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/flow/io.tcl)
+export PDN_TCL = $(or $(wildcard $(PROJECT_ROOT)/flow/pdn.tcl),$(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl)
+export POST_FLOORPLAN_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan_swap.tcl)
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan_stitch.tcl)
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
