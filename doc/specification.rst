@@ -1,0 +1,465 @@
+Coesite-GTR specification
+=========================
+
+Coesite-GTR is the interleaved granule table and tier remap block of a CXL memory-expansion controller. It
+sits behind the controller's x16 link, takes one 96-bit M2S request per core cycle from the transaction
+layer, and hands each request, with its device address, to the near (DDR5) or the far memory controller.
+Four HDM decoders remove the host interleave, and a descriptor cache of four banks holds the ownership
+descriptor of each 2 MiB device page. Misses and requests to pages under migration wait in a parking buffer,
+and descriptors travel to and from memory over a NoC port. The block is built in ASAP7 as one flat level,
+closed at 900 MHz on the core clock and 800 MHz on the NoC clock, with about 50,000 instances and twelve
+SRAM macros.
+
+What the block does at its ports, including every register, word format and ordering rule, is given in the
+Coesite-GTR interface. This document describes how the block is built, and derives its sizes, floorplan,
+clock tree, power grid and scan structure. Figures that depend on the SRAM macros are estimates from their
+abstract models.
+
+Clocks and modes
+----------------
+
+core_clk (1.111 ns) clocks everything except the NoC side, which runs on noc_clk (1.250 ns). The clocks are
+asynchronous and meet only in the crossing FIFOs and in two-flop synchronizers. In shift mode (test_mode and
+scan_en high) both clock pins carry the 100 MHz tester clock under the same clock names, and no scan chain
+crosses from one clock to the other. Constraints cover two modes, func and shift. The timing targets are
+taken at SS, 0.63 V, 100 C with 5% OCV, and hold is checked at FF as well. Uncertainty is 33 ps for setup and
+8 ps for hold.
+
+Units
+-----
+
+============================  ==========================================================================
+Unit                          Work
+============================  ==========================================================================
+Ingress                       M2S skid buffer, window match, interleave strip, divide by three
+Descriptor cache (4 banks)    one tag and two data macros a bank, read capture, tag compare, way select,
+                              SEC-DED syndrome, LRU bits in flops
+Decision                      bank select, ECC correction, live page match, hit, park or reject
+Page tables                   fill table (8 entries), migration table (8 slots)
+Parking buffer                PARK_DEPTH entries (16, legal 12 to 20), release in arrival order per page
+Migration port                mig_cmd skid buffer, START allocation and completion, done register
+Remap and tier ports          device address, NOACC for rejects, two output queues of 4 entries
+NoC side                      flit packing and unpacking, crossing FIFOs, generation, write-back queue,
+                              configuration queue and registers
+Reset control                 reset synchronizers, reset classes, reissue after a NoC reset
+============================  ==========================================================================
+
+The top module coesite_gtr holds the shell (ingress, remap, tier ports, NoC side, reset control) and the
+core (u_core: banks, decision, tables, parking buffer, migration port). Every SRAM, clock gate and
+synchronizer sits behind a wrapper (gtr_sram_256x64, gtr_sram_256x34, gtr_clock_gate, gtr_sync,
+gtr_reset_sync).
+
+Hit pipeline
+------------
+
+A hit uses eight of the nine cycles that the latency allows. The ninth is held in reserve for the
+floorplan.
+
+====  ==============  ========  ==============================================================
+Edge  Register        Module    Work before the edge
+====  ==============  ========  ==============================================================
+0     ingress         ingress   M2S transfer into the skid buffer
+1     decode          ingress   window match in all four decoders, offset in the winning window
+2     strip           ingress   interleave strip and divide by three, position and range check,
+                                page, set and tag
+3     macro address   bank      set index at the hit bank's three macros
+4     bank read       bank      macro outputs captured beside the macros
+5     bank check      bank      tag compare, tag parity, way select, ECC syndrome
+6     decision        decision  bank select, ECC correction, live page match, access check,
+                                hit, park or reject
+7     output          remap     remap and tier select, valid rises at the tier port
+8                               tier transfer
+====  ==============  ========  ==============================================================
+
+Only the hit bank is read in a cycle, so back-to-back hits sustain one request per cycle. The read path is
+kept beside the macros up to edge 5, and only the selected, still uncorrected 64-bit word and the hit
+result travel to the decision stage, which has a full cycle for that wire (see `Floorplan`_).
+
+A sending port loads its output register when the register is empty or its ready pin is high. That pin
+drives about 100 load enables in the same cycle. After the 610 ps tier budget, 33 ps of uncertainty and the
+register's setup, about 410 ps are left, and the fan-out tree takes about 140 ps of them. A registered
+ready would move a beat only every other cycle (28.8 GB/s), which is why the path stays combinational. The
+pipeline behind the port stops on a registered almost-full flag, set while the output queue has two or fewer
+free entries, so the items already in flight still fit.
+
+Address decoding
+----------------
+
+Edge 1 compares HPA[51:28] with each enabled decoder's base and limit, picks the lowest-numbered hit and
+subtracts the base. Edge 2 strips the interleave as the interface defines it. The ways code is split into
+a power of two 2^k and an optional factor of three, and the granularity code g gives a shift of g + 2 line
+bits.
+
+The chunk index at the smallest granularity (256 B) is offset[45:2], 44 bits. It is divided by three once,
+whatever the codes. Floor division composes, so
+
+    chunk div N = ((offset[45:2] div 3) >> k) >> g
+
+for N = 3 * 2^k, and the same shifts without the division serve the powers of two. The DPA then takes the
+offset's bits below the granularity and the stripped bits above it. The position is chunk mod N. For
+N = 3 * 2^k it is ((chunk >> k) mod 3) * 2^k + chunk[k-1:0]. The residue mod 3 is found from the low two
+bits of x and x div 3 as (x + (x div 3)) mod 4, because x - 3 * (x div 3) and x + (x div 3) agree mod 4.
+
+The divide by three is exact and fits one stage. Each radix-4 digit of the dividend weighs 1 mod 3, so the
+remainder of the dividend above digit i is the sum mod 3 of the digits from i upward. A parallel prefix over
+the 22 digits forms these sums in five levels, with each residue held one-hot in three bits. Quotient digit
+i is then (4 * r + digit i) div 3, where r is the residue above digit i, which is a small function of five
+bits. The prefix replaces the 44-step carry chain of a long division and keeps the stage within the cycle.
+
+Descriptor cache
+----------------
+
+Memories
+^^^^^^^^
+
+===============  =====  ==========================  ========================================
+Macro            Count  Size (um)                   Use
+===============  =====  ==========================  ========================================
+fakeram_256x64   8      16.72 x 42.00 (702 um2)     one per way per bank, descriptor and check bits
+fakeram7_256x34  4      8.93 x 42.00 (375 um2)      one per bank, two ways of tag, valid and parity
+===============  =====  ==========================  ========================================
+
+The withdrawn 256x128 macro is not used. The technology set-up copies the kit's platform into the build
+folder without its views, so any reference to it fails the build. Each macro's wrapper has its own
+behavioural model, because the kit's model ORs a write into the old word. In the models a write replaces
+the word, a read returns the word in the next cycle, and the output is unknown after a cycle without a
+read. The design therefore uses a read result only in the cycle after the read, and issues a read only
+when its capture is certain.
+
+Word formats
+^^^^^^^^^^^^
+
+A data word is the 56-bit descriptor in [55:0] with its 8 check bits in [63:56]. A tag word holds way 0 in
+[16:0] and way 1 in [33:17]. Each way is {parity, valid, tag[14:0]}, and parity makes the 17 bits even.
+With the set index page[7:0] and the tag page[22:8], each decoder maps 16 TiB of DPA.
+
+SEC-DED
+^^^^^^^
+
+The check bits form a (64,56) Hsiao code. Check bit j has the unit column j of the check matrix. Data bit i
+has the i-th of the 56 columns of weight three, taken in lexicographic order of their bit positions
+(a < b < c, with a varying slowest). Every column has odd weight and every check bit covers 21 data bits.
+
+The syndrome is the stored check bits XOR the check bits computed from the stored data, and is formed at
+edge 5 beside the macros. At edge 6 a syndrome of zero means no error, a syndrome equal to a data column
+flips that bit, and a syndrome of weight one is an error in that check bit. Any other syndrome is
+uncorrectable. Every single-bit error is corrected and every double-bit error is detected.
+
+Bank port
+^^^^^^^^^
+
+Each bank's three macros share one address and act as one single port. When several users want a bank in
+the same cycle, the first of this list gets it:
+
+1. the tag and data write of a fill
+2. the data write of a commit
+3. the tag read of a fill
+4. the priority read of a START
+5. the re-read of stalled requests
+6. the pipeline read
+
+A pipeline read that loses stalls edge 2 and the stages before it, which is contention. A stalled request
+reads the bank again after a write, so it never decides on a word older than the last write.
+
+Fills and the choice of way
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tag macro has no write mask, so a fill writes its tag word by read, modify and write. The tag word is
+read in one cycle, and in the next cycle of that bank the tag word and the victim's data word are written
+together, with no other tag write between. The victim is chosen in the write cycle from the tag word read,
+the LRU bit and the migration table as it stands then:
+
+1. the way that already holds the page
+2. else a way that is invalid or has a parity error and holds no migration slot's line
+3. else the LRU way, unless it holds a migration slot's line
+4. else the other way, unless it holds a migration slot's line
+5. else the descriptor is not cached
+
+A slot records the bank, set and way of its line, so this test does not rest on a tag that may be corrupt.
+The written tag word has correct parity in every way except one that holds a slot's line, whose bits are
+written back unchanged. One LRU bit per set, in flops, points at the way used less recently, and is updated
+by hits and fills.
+
+After every core reset the block writes zero into all 256 words of the four tag macros, one address a
+cycle, which clears every valid bit with correct parity. The four banks are swept in parallel in 256
+cycles.
+
+Error handling
+^^^^^^^^^^^^^^
+
+A tag parity error in either way of the set makes the lookup a miss, because the bad way might have held the
+page. The fill that follows rewrites the tag word. A single-bit data error is corrected at the decision and
+the word is not rewritten. A double-bit error rejects the request and the line stays until a fill replaces
+it. For a START's priority read, a tag parity error or a double-bit error is handled as a miss, and the
+descriptor is fetched by a fill, which replaces the line. Every error is counted and logged as the interface
+describes. ECC_INJECT acts in the data path of the write, after the encoder.
+
+Page tables and parking
+-----------------------
+
+A page means a decoder and a DPA page. The fill table has 8 entries and the migration table 8 slots. Each
+entry holds the page, its state and, once known, the descriptor. At edge 6 the decision compares the
+request's page with every fill entry, every slot and every parked page. This live page match sees the
+tables as they stand in that cycle, with the entries that are allocated, filled, released or committed in
+it. A match made at an earlier stage would be stale at the decision, and would strand parked requests or send
+duplicate fills. The match and the same-cycle commit form a loop that pipelining can't split, and it sets the
+critical path of the decision stage.
+
+Decision
+^^^^^^^^
+
+The decision takes the page's descriptor from the first source that has one:
+
+1. The page's migration slot. While it is allocated and not committed the request parks. Once committed it
+   supplies the new descriptor, and after ABORT the old one.
+2. The page's fill entry. While the fill is outstanding the request parks. Once the data are held, the entry
+   supplies the descriptor.
+3. A parked request of the page. The request parks behind it.
+4. The bank read. A hit uses the read descriptor and updates the LRU bit. A miss takes a free fill entry,
+   sends a FILL_REQ and parks. With no free entry it parks marked as needing a fill.
+
+A request with a decoder fault reads no bank and takes no part in the match. The decision stage stalls only
+when a request must park into a full buffer, when a release takes the remap stage, or when the output queue
+of its tier is almost full. In a cycle in which a release takes the remap stage, the decision does not fire
+even for a request that would park, and the whole bank pipeline holds. m2s_req_ready falls, from a flop,
+when the parking buffer is full.
+
+Release
+^^^^^^^
+
+Release is level-sensitive. The oldest parked request of a page leaves whenever nothing blocks its page and
+the almost-full flag of its tier's output queue is low. Of the pages that may release, the one with the
+oldest parked request goes first. A released request goes straight from the parking buffer into the remap
+stage, ahead of the decision stage, and a stalled pipeline never blocks a release. Fill data can release the
+page from the cycle after they are captured, before the tag word is written, because the fill entry supplies
+the descriptor.
+
+Fills
+^^^^^
+
+A miss whose page has no fill takes a free fill entry and sends one fill. When an entry frees, a START
+waiting for a fill takes it first, and otherwise the page that has waited longest among those marked as
+needing a fill. Inbound fill data and acknowledgements are always accepted, because the block reserves room
+for every fill and write-back that it sends.
+
+Migration
+^^^^^^^^^
+
+While START is valid at the migration port, the migration unit allocates its slot, which blocks the page at
+the decision from the next cycle. It fetches the page's descriptor by a priority read of the bank, or takes
+it from the page's outstanding fill, or sends a fill of its own on a miss. mig_cmd_ready completes START once
+the slot holds the descriptor and no request to the page is past the decision edge or in a tier output
+queue. START never waits on the decision stage, so a full parking buffer cannot hold back a command on
+mig_cmd. FRAME and START wait while their slot is held, and START also waits while the page holds another
+slot.
+
+mig_done is registered on entry. The slot commits in the cycle after the done register is loaded, so the
+decision at the following edge already uses the new descriptor. In that cycle the page's parked requests
+become free to leave, and the write-back enters the outbound queue, into the entry that was reserved for the
+slot at allocation. The commit's cache write goes to the way that holds the page. If the page's own fill has
+not yet written its tag word, the commit write waits for it, and the slot supplies the new descriptor
+meanwhile.
+
+Freeing entries
+^^^^^^^^^^^^^^^
+
+An entry keeps matching and supplying its descriptor as long as a request could still need it.
+
+* A fill entry is kept until its tag write is done, no request that read the bank before that write is
+  still ahead of the decision edge, and no parked request of the page depends on it. Parked requests whose
+  page has a slot holding the descriptor do not count, because the slot releases them.
+* A slot is kept until its write-back is acknowledged, its cache write is done, no request that read the
+  bank before that write is ahead of the decision edge, and the page has no parked request. An aborted slot
+  has no cache write and no write-back, and is kept until its parked requests have left.
+* A line whose page holds a slot is never chosen as a fill's victim.
+
+The free test uses registered state, so the decision at the edge where an entry frees still sees it.
+
+NoC side
+--------
+
+The NoC side packs outbound flits and unpacks inbound ones in the noc_clk domain. Three crossing FIFOs with
+Gray-coded pointers through two-flop synchronizers join it to the core domain. The outbound FIFO (4 flits)
+carries fill requests, write-backs and configuration responses. The answer FIFO (8 entries) carries fill data
+and acknowledgements, and the core side takes one entry in every cycle of the faster clock, so its depth
+only has to cover the pointer round trip. The configuration FIFO (4 entries) holds one entry for each
+allowed configuration request. Inbound flits are routed by kind, so a configuration request that waits for
+the registers never blocks fill data. Outbound, a write-back's data flit goes first, then fills, write-back
+heads and configuration responses.
+
+The generation counter (4 bits) is stamped into every FILL_REQ and write-back and compared with every
+answer. The write-back queue has one entry for each migration slot, reserved when the slot is allocated, so a
+commit's push never waits. An entry stays until an acknowledgement of the current generation arrives. After
+a NoC reset the queue sends every entry again, and the core marks every fill entry that has not been answered
+for a new FILL_REQ. A count of outstanding fills and write-backs tells the core when the NoC is idle.
+
+The ingress, migration and NoC response ports have 2-entry skid buffers, so their ready can come from a
+flop. The configuration registers serve one request at a time and hold the response until the outbound FIFO
+takes it.
+
+Resets
+------
+
+Each reset pin is synchronized, for assertion and for release, by two flops in each domain that uses it. A
+synchronized assertion keeps a running domain from seeing one FIFO pointer reset before the other. In
+test_mode the synchronizers pass the pin through, so the tester controls reset directly. All logic uses
+synchronous resets, because the ASAP7 scan flops have no asynchronous reset, and every clock-gate enable
+includes its domain's reset so that the reset reaches gated flops.
+
+=============================  ===================================================================
+Reset class (domain)           Clears
+=============================  ===================================================================
+core reset (core)              pipeline, parking buffer, fill and migration tables, decoder and
+                               status registers, LRU bits, FRAME registers
+NoC reset (core copy)          core halves of the crossing FIFOs, outstanding count, advances the
+                               generation, then pulses the reissue of fills and write-backs
+NoC reset (noc)                NoC halves of the FIFOs, configuration count, CFG_OVERFLOW
+both at one core edge          write-back queue and generation
+=============================  ===================================================================
+
+The write-back queue, the outstanding count and the generation survive a core reset, so a committed
+write-back is never lost and the drain after the reset can wait for every answer. The configuration path
+keeps a copy of the request in service on the NoC reset class, so that a request caught by a core reset is
+still answered. A response to a request accepted before a NoC reset is dropped. After a core reset the tag
+sweep and the drain run together, and m2s_req_ready and mig_cmd_ready stay low until both are done.
+
+Floorplan
+---------
+
+Size
+^^^^
+
+The core is 1.4 times as tall as it is wide, at 53% starting utilization of cells and macros together. The
+first estimate of its size follows. The floorplan script repeats the sum from the synthesized netlist at
+every run, counting each flop at the area of its scan twin.
+
+================================  ===========  ===============  ==========
+Item                              Count        Area each (um2)  Area (um2)
+================================  ===========  ===============  ==========
+Scan flops (SDFHx1, 1.35 x 0.27)  about 9000   0.3645           3280
+Other cells                       about 41000  0.10 (average)   4100
+fakeram_256x64                    8            702.24           5618
+fakeram7_256x34                   4            375.06           1500
+Total                                                           14500
+Core at 53%                                                     27360
+================================  ===========  ===============  ==========
+
+A core of 27,360 um2 at an aspect of 1.4 is 139.8 um wide and 195.7 um tall. The width is rounded to a
+step of 0.432 um, which is a whole number of both placement sites (0.054 um) and M5 tracks (0.048 um). The
+height is rounded to 2.16 um, a whole number of both rows (0.27 um) and M4 tracks (0.048 um), so that macros
+flush with an edge keep their M4 pins on tracks. This gives a core of 139.968 um by 196.56 um (aspect 1.404,
+utilization 52.7%) and, with a margin of 2.16 um, a die of 144.288 um by 200.88 um.
+
+Macros
+^^^^^^
+
+Each bank is one row of its three macros, 42 um tall, from west to east:
+
+============================  ===========  =============
+Part                          Width (um)   Orientation
+============================  ===========  =============
+pin channel of the tag macro  6.00
+tag macro                     8.93         R0, pins west
+way 0                         16.72        MY, pins east
+bank channel                  12.00
+way 1                         16.72        R0, pins west
+Bank row                      60.37
+============================  ===========  =============
+
+The pins of both data macros face the bank channel, which holds the read capture, tag compare, way select
+and syndrome logic. Banks 0 and 1 sit along the north edge and banks 2 and 3 along the south edge, flush
+with the core edge. Banks 0 and 2 start at the west edge and banks 1 and 3 end at the east edge, which
+leaves a gap of 19.2 um between the rows' halves (139.968 - 2 x 60.37). The tag macro's west edge and way
+1's west edge stand on M5 tracks, so snapping can widen a row by up to two M5 pitches.
+
+Each macro has a 1 um halo that no cell enters. The tag pin channels carry the 79 pins of their macro and
+hold no cells, because rows narrower than 14 um beside a macro would get no tap cells. Cell density in the
+bank channels is capped at 50%, because the 282 pins of the two data macros enter each channel from both
+sides.
+
+Band and data flow
+^^^^^^^^^^^^^^^^^^
+
+The band between the two macro rows is 196.56 - 2 x 42 = 112.56 um tall and holds the request pipeline from
+west to east. The ingress and decoders sit at the west edge beside the M2S pins, the page tables and the
+parking buffer in the middle, and the decision, remap and tier output queues at the east edge beside the
+tier pins. The NoC side and the crossing FIFOs sit at the north of the band, close to the NoC pins and the
+gap between banks 0 and 1, and the migration port sits at the south. Macros obstruct M1 to M4 only, so
+signals cross them on M5 to M7.
+
+The longest wire of the hit pipeline runs from the bank check registers of bank 0 or 2, at the foot of its
+bank channel about 38 um from the west edge, to the decision stage at the east of the band. It is about
+75 um across and up to 56 um from the macro row to the middle of the band, about 130 um in all, and has the
+whole cycle from edge 5 to edge 6 with only the ECC correction and the page match after it.
+
+Pins
+^^^^
+
+Pins on the west and east edges use M4 and M6, and stay beside the band, 2 um clear of the macro rows,
+because the macros block M4 and their own pins face the channels. Pins on the north and south edges use M5
+and M7 along the whole edge, 1 um clear of the corners. core_clk is fixed at the middle of the west edge on
+M4, and noc_clk at the middle of the north edge on M7, on layers that carry no supply straps.
+
+=====  ====  =====================================  ============  =================  =============
+Edge   Pins  Ports                                  Length (um)   Tracks (M4/M6 or   Tracks a pin
+                                                                  M5/M7)
+=====  ====  =====================================  ============  =================  =============
+west   100   core_clk, core_rst_n, m2s_req          108.56        2262 + 1696        39.6
+east   196   near_req, far_req                      108.56        2262 + 1696        20.2
+north  198   noc_clk, noc_rst_n, noc_req, noc_rsp   137.97        2874 + 2156        25.4
+south  72    mig_cmd, mig_done, test_mode, scan     137.97        2874 + 2156        69.9
+=====  ====  =====================================  ============  =================  =============
+
+Even the east edge, the densest, has 20 tracks for each pin, or a pin every 0.55 um. Each interface is
+placed as one group in bit order, valid and ready first and then the data from bit 0, so each bus reaches its
+registers without crossing another.
+
+Clock tree
+----------
+
+core_clk enters at the middle of the west edge and noc_clk at the middle of the north edge. The core tree
+reaches about 8,000 flops and the 12 macro clock pins. The farthest sinks are the flops at the east corners,
+140 um across and 98 um up or down from the root, about 238 um. Insertion delay at the slow corner, macros
+included, must stay within 350 ps and skew within 80 ps, because the transaction layer and the memory
+controllers balance to the same root.
+
+Estimated with the kit's clock RC, an LVT tree reaches about 343 ps to the farthest sinks, and 360 ps with
+5% OCV, which is over the limit. The tree therefore uses SLVT buffers and clock gates. They are about 1% of the
+instances, well inside the ceiling of 25% of instances in SLVT, which leaves the rest of that share to
+timing repair on the decision loop.
+
+The tree builder puts macros on a tree of their own, which can clock them well away from the flops around
+them. The macro clock pins are therefore kept off that tree and get leaf buffers of their own, balanced to
+the flops. Joining a macro pin to an existing leaf would add about 32 ps to that leaf, 40% of the skew
+budget. Each macro input needs about 50 ps of hold at every corner, so the hold repair places a few delay
+buffers on each macro input, in the bank channels and at the foot of the tag pin channels.
+
+The NoC tree reaches about 1,000 flops in the north of the band. The clock gates (the kit's ICG cell behind
+gtr_clock_gate, with scan_en on SE) gate the parking buffer, table entries, LRU bits, configuration
+registers and pipeline stages on their load condition, and every gate's enable includes its domain's reset.
+
+Power grid
+----------
+
+M1 and M2 carry follow-pin rails along every row. Straps on M5 and M6 feed the rails, and M5 straps run over
+every macro to reach its M4 supply pins. Straps on M8 and M9 carry the supply across the block, with the
+block's supply pins on M9. Signals use M1 to M7 only.
+
+The static drop is limited to 2.5% on each rail, 15.75 mV at 0.63 V. Every macro is taken as active at
+4 mW, which is 6.3 mA a macro and 76 mA for the twelve. The logic is given an allowance of 30 mW (48 mA)
+until the activity of the workload run replaces it. A macro's current enters through its M4 pins from the M5 straps
+above it, so those straps set the drop at the macros, which are the largest loads.
+
+The 2.5% covers the block's own grid, from its M9 pins to the cells. The chip's grid above those pins adds
+its own drop, so the chip team must budget the two together.
+
+Scan
+----
+
+Flops are swapped for their scan twins after the floorplan and stitched by location after the first global
+placement. There are 16 chains, 14 on core_clk and 2 on noc_clk, so no chain crosses a clock domain. With
+about 8,000 core flops and 1,000 NoC flops, a core chain holds about 570 flops and a NoC chain about 500,
+within the limit of about 650. A full load at 100 MHz then takes at most 6.5 us. The synchronizer flops are
+the only flops without scan, and no chain ends on the first stage of a synchronizer. scan_en reaches every
+scan flop and every clock gate through a buffer tree of its own. Scan ports are on the south edge, and the
+scan test runs in shift mode at 10 ns with a 5 ns budget at every port.
