@@ -1,0 +1,164 @@
+Coesite-GTR design review
+=========================
+
+The plan of Coesite-GTR was reviewed before any design work, against the requirements alone. Concrete
+cases were worked through it step by step, its budgets were recomputed, and only faults that could be shown
+with a failing case were kept. The plan was then fixed, and the fixes stand in the Coesite-GTR
+specification and the Coesite-GTR interface. A second review of the fixed plan followed, and its cases are
+listed as SR-1 to SR-6.
+
+The budget review found the area and outline, the macro fit, pin density, port budgets, the SRAM read path,
+the wire from the banks to the decision stage, latency and scan chain lengths within their limits. It could
+not recompute the static IR drop, because the plan gave no strap widths or pitches. The specification's
+section Power grid now derives them.
+
+Each row names the test or run that covers it. Bench scenarios are run by the self-checking testbench,
+and model runs by make model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 35 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The page match ran at edge 3 and the decision at edge 6. A request that matched a fill in flight
+       parked after that page's only release and stayed there, while a later request to the page hit and
+       left first. Two misses in a row to one page each sent a fill, so the page was cached in both ways
+       and a later commit updated only one. A write just behind START missed the new slot and reached the
+       old frame after the copy began.
+     - high
+     - The page match runs live at the decision edge, against entries allocated, parked, released or
+       committed in that cycle. Release is level-sensitive.
+     - (pending)
+   * - DR-2
+     - The tag macro has no write mask. Two misses in one set both read the tag word {C, D}. Fill A wrote
+       {A, D}, fill B wrote {C, B}, and C's tag came back over A's descriptor, so a request to C went to
+       A's frame with valid ECC.
+     - high
+     - A fill writes its tag word by read, modify and write on two cycles of the bank port, with no other
+       tag write between, and checks that the other way does not hold the page already.
+     - (pending)
+   * - DR-3
+     - Nine misses to nine pages. The ninth reached the decision with all eight fill entries busy, parked
+       without a fill, and nothing ever sent one. Every later request to that page parked behind it until
+       M2S stopped for good.
+     - high
+     - A parked miss is marked as needing a fill, and the page that has waited longest takes the next
+       fill entry that frees.
+     - (pending)
+   * - DR-4
+     - A release and a decided hit reached the one-entry remap stage in the same cycle and one was
+       overwritten. Giving hits priority let a stream of hits starve the release.
+     - medium
+     - Releases take the remap stage first and the decision stage stalls for that cycle. The
+       specification lists every stall.
+     - (pending)
+   * - DR-5
+     - With noc_req_ready low, a fifth configuration read filled the configuration queue and stopped
+       noc_rsp, so fill data behind it waited, and the parked misses with it.
+     - medium
+     - At most four configuration requests may be outstanding. A fifth is accepted, dropped and flagged in
+       a sticky status bit, and configuration requests have a queue of their own.
+     - (pending)
+   * - DR-6
+     - START(1) completed and sixteen requests to its page filled the parking buffer. The seventeenth
+       stalled the decision stage, START(2) waited behind it in the pipeline, and FRAME(1), sent after
+       its START, waited behind START(2) on mig_cmd. Without its frame, slot 1 ignored done(1), and
+       nothing released the page.
+     - high
+     - START allocates its slot while valid, fetches the descriptor by a priority bank read or a fill, and
+       completes without waiting on the decision stage. FRAME comes before START.
+     - (pending)
+   * - DR-7
+     - A core reset cleared a committed write-back that was waiting for noc_req_ready. After the reset a
+       miss fetched the old descriptor from memory and reads went to the old frame. Answers to fills sent
+       before the reset matched entries allocated after it.
+     - high
+     - Only the NoC reset clears the outstanding count, and the write-back queue survives either reset
+       alone. A commit queues its write-back in the same cycle into room reserved for it. After a core
+       reset the ports stay not ready until the tag sweep is done and every answer sent before the reset
+       has arrived and been dropped.
+     - (pending)
+   * - DR-8
+     - With ready registered at the sending ports, the output register could not see ready at the edge
+       that moves a beat, so a beat left every other cycle at best, 28.8 GB/s against 57.6 GB/s.
+     - high
+     - The ready pin of a sending port drives its output register's load enable directly, using about
+       140 ps of the 410 ps left. Skid buffers stay on the receiving ports.
+     - (pending)
+   * - DR-9
+     - Estimated with the kit's clock RC, an LVT tree from the west edge to sinks 238 um away reached about
+       343 ps, and 360 ps with OCV, against 350 ps. A macro clock pin joined to an existing leaf added
+       about 32 ps there, 40% of the skew budget.
+     - medium
+     - SLVT clock buffers and gates, estimated with the kit's clock RC. The macro clock pins get leaf
+       buffers of their own, balanced to the flops.
+     - (pending)
+   * - DR-10
+     - A clock gate enabled by valid alone kept its flops' clock off, so the synchronous reset never
+       reached an idle entry.
+     - medium
+     - Every clock-gate enable includes its domain's reset.
+     - (pending)
+   * - DR-11
+     - A single-bit error in an unprotected tag gave a false hit, and the request went to another page's
+       frame with valid ECC on the data.
+     - medium
+     - Each way of the tag word holds 15 bits of tag, a valid bit and a parity bit. A parity error is
+       taken as a miss and logged. Each decoder then maps 16 TiB.
+     - (pending)
+   * - DR-12
+     - The valid bits live in the tag macros, so clearing them after a core reset takes 256 cycles before
+       the first lookup.
+     - low
+     - The sweep runs after every core reset with m2s_req_ready low.
+     - (pending)
+   * - SR-1
+     - The far port was blocked, so the requests parked for a far page could not leave after its fill.
+       Near hits of other pages passed the decision edge, which met the plan's condition for freeing the
+       fill entry. Another page took the entry, and the parked requests left with that page's
+       descriptor.
+     - high
+     - A fill entry or migration slot, aborted ones included, is kept until no parked request depends on
+       its descriptor.
+     - (pending)
+   * - SR-2
+     - After done for slot 2 (page A), the engine sent FRAME for slot 2 to move page B before A's
+       write-back was acknowledged. The slot still supplied A's committed descriptor, and the new frame
+       replaced it, so A's requests went to B's destination frame.
+     - high
+     - mig_cmd_ready stays low for FRAME or START while the slot is held. Requests stalled across a bank
+       write read the bank again, so freeing a slot never waits on the decision stage.
+     - (pending)
+   * - SR-3
+     - A core reset emptied the crossing FIFO that held a committed write-back, and the drain after the
+       reset waited for its acknowledgement forever. A NoC reset during the drain lost it the same way.
+     - high
+     - Only the NoC reset clears the crossing FIFOs. The write-back queue keeps each entry until it is
+       acknowledged, sends it again after a NoC reset, and is cleared only when both resets are asserted
+       together. The drain waits for it.
+     - (pending)
+   * - SR-4
+     - A rejected write left as a poisoned write with the address it would have had, and overwrote a line
+       that belonged to another host.
+     - high
+     - A rejected request leaves with opcode NOACC and device address zero. The memory controller answers
+       it with an error and touches no memory.
+     - (pending)
+   * - SR-5
+     - After a NoC reset a fill entry was reused for another page, and a late answer to its old request
+       filled the new page with the wrong descriptor.
+     - high
+     - Every NoC request and answer carries a generation, which advances at every NoC reset and survives a
+       core reset. Answers of another generation are dropped.
+     - (pending)
+   * - SR-6
+     - With reset assertion asynchronous, the two pointers of a crossing FIFO were reset in different
+       cycles, and the running core domain saw an entry that was never written.
+     - high
+     - Reset assertion is synchronized too, by two flops in each destination domain.
+     - (pending)
