@@ -1,0 +1,78 @@
+{
+  "top": "coesite_gtr",
+  "files": [
+    "rtl/gtr_pkg.sv",
+    "rtl/coesite_gtr.sv",
+    "rtl/gtr_async_fifo.sv",
+    "rtl/gtr_clock_gate.sv",
+    "rtl/gtr_config_regs.sv",
+    "rtl/gtr_core.sv",
+    "rtl/gtr_div3.sv",
+    "rtl/gtr_ingress.sv",
+    "rtl/gtr_interleave_strip.sv",
+    "rtl/gtr_noc_port.sv",
+    "rtl/gtr_noc_side.sv",
+    "rtl/gtr_noc_tracker.sv",
+    "rtl/gtr_remap.sv",
+    "rtl/gtr_reset_ctrl.sv",
+    "rtl/gtr_reset_sync.sv",
+    "rtl/gtr_secded_correct.sv",
+    "rtl/gtr_secded_encode.sv",
+    "rtl/gtr_secded_syndrome.sv",
+    "rtl/gtr_skid.sv",
+    "rtl/gtr_sram_256x34.sv",
+    "rtl/gtr_sram_256x64.sv",
+    "rtl/gtr_sync.sv",
+    "rtl/gtr_tier_port.sv",
+    "rtl/gtr_window_match.sv",
+    "rtl/gtr_writeback_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "noc_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "noc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "tb/gtr_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

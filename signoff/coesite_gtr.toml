@@ -1,0 +1,65 @@
+include = "signoff/coesite_gtr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/coesite_gtr.v"
+def = "build/flow/results/asap7/coesite_gtr/base/6_final.def"
+gds = "build/flow/results/asap7/coesite_gtr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.v"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "noc_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter each domain that uses them through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "noc_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the pins through, so the tester drives each reset directly and synchronously"
+
+# NoC crossing FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_side.*.wr_gray*", "u_noc_side.*.rd_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changes for each push or pop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_side.*.storage*"]
+reason = "FIFO words, written at least two read clocks before the Gray write pointer that covers them passes the read-side synchronizer"
+
+# Status flags from the NoC domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_side.*bad_flit_toggle*", "u_noc_side.*cfg_overflow*"]
+reason = "a bad-flit toggle and the sticky configuration overflow flag, each a single bit that holds for many NoC clocks"
+
+# Test inputs
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set by the tester before a test and held through it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
