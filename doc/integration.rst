@@ -1,0 +1,155 @@
+Coesite-GTR integration notes
+=============================
+
+Coesite-GTR is delivered as one routed, flat ASAP7 block, the module coesite_gtr, with its abstract, timing
+models, netlist, parasitics, constraints and pin order. It sits between the transaction layer (west), the
+near and far memory controllers (east), the NoC (north) and the migration engine and the tester (south).
+These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
+ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
+
+Figures marked "to be filled from the hand-off run" come from the routed run that the hand-off views are
+built from, which is recorded in the run table under runs/. Figures that depend on the SRAM macros are
+estimates from their abstract models.
+
+Outline
+-------
+
+=====================  =========================================  ==========================
+Item                   Value                                      Source
+=====================  =========================================  ==========================
+Die                    144.288 um x 200.88 um (estimate)          floorplan estimate
+Core                   139.968 um x 196.56 um, margin 2.16 um     floorplan estimate
+Die after synthesis    to be filled                               from the hand-off run
+Instances              about 50,000, 12 SRAM macros               estimate
+Routing layers         M1 to M7 for signals, M8 and M9 for power
+Supply pins            VDD and VSS on M9
+=====================  =========================================  ==========================
+
+The floorplan script sizes the core from the synthesized netlist at every run, so the final outline comes
+from the hand-off run, with the same aspect of 1.4 and 53% starting utilization. Do not route chip signals
+over the block.
+
+Clocks
+------
+
+=========  ==========  ==============  ================  ===============================  ==============
+Clock      Period      Pin             Insertion delay   Skew                             Modes
+=========  ==========  ==============  ================  ===============================  ==============
+core_clk   1.111 ns    west, middle    at most 350 ps    at most 80 ps                    func, shift
+noc_clk    1.250 ns    north, middle   no limit          no limit                         func, shift
+=========  ==========  ==============  ================  ===============================  ==============
+
+The two clocks are asynchronous to each other. In shift mode you drive both pins with the 100 MHz tester
+clock. The core_clk insertion delay is bounded because the transaction layer and the memory controllers
+balance to the same root. Use the measured insertion delay of each clock to balance the chip's tree to the
+block's registers:
+
+==============================  ===============  ================  =================
+Clock                           Insertion (SS)   Insertion (FF)    Skew (SS)
+==============================  ===============  ================  =================
+core_clk                        to be filled     to be filled      to be filled
+noc_clk                         to be filled     to be filled      to be filled
+==============================  ===============  ================  =================
+
+These figures are to be filled from the hand-off run, and include the macro clock pins.
+
+Resets
+------
+
+core_rst_n (west) and noc_rst_n (north) are active low and asynchronous. The block synchronizes each of them
+in every domain that uses it, for assertion and for release, so you can drive them from any clock or none.
+Hold each asserted for at least four cycles of each clock (5 ns in functional mode). Assert both together
+only at power-up, or when the descriptor table in memory is set up again, because that forgets the
+write-backs that the NoC has not acknowledged. After a core reset the block takes no M2S request or
+migration command for at least 256 core cycles while it clears its descriptor cache. In test mode the reset
+pins reach the logic directly.
+
+Port budgets
+------------
+
+Each budget is the external delay at the interface's inputs and outputs, measured from the mean arrival of
+the clock at the block's registers. The minimum external delay is 0 ps, for hold. The block is timed with a
+BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each output. Every input goes to a flop and every
+output comes from a flop, except that near_req_ready, far_req_ready and noc_req_ready reach the output
+registers' load enables in the same cycle.
+
+=======================================  ========  ========  ======  =================================
+Interface                                Clock     Edge      Budget  Far end
+=======================================  ========  ========  ======  =================================
+m2s_req (valid, ready, data[95:0])       core_clk  west      450 ps  CXL transaction layer
+near_req (valid, ready, data[95:0])      core_clk  east      610 ps  near (DDR5) memory controller
+far_req (valid, ready, data[95:0])       core_clk  east      610 ps  far memory controller
+noc_req (valid, ready, data[63:0])       noc_clk   north     560 ps  NoC
+noc_rsp (valid, ready, data[127:0])      noc_clk   north     560 ps  NoC
+mig_cmd (valid, ready, data[31:0])       core_clk  south     500 ps  migration engine
+mig_done (valid, slot[2:0])              core_clk  south     500 ps  migration engine
+scan_in, scan_out, scan_en               shift     south     5 ns    tester, shift mode only
+test_mode                                static    south             tester
+=======================================  ========  ========  ======  =================================
+
+The memory controllers sit across the die, so the tier ports have the largest budget. Inside the block a
+tier port leaves about 410 ps after the budget for its ready to reach the output register.
+
+Pin order
+---------
+
+Every pin is placed by the floorplan step, which writes the order to pin_order.txt beside the routed
+results. The file lists each edge from its low end (south or west) upward, one pin a line with its layer and
+coordinates. The order follows these rules:
+
+* Each interface (m2s_req, near_req, far_req, noc_req, noc_rsp, mig_cmd, mig_done, scan_in, scan_out) is
+  one group in bit order, valid and ready first and then the data from bit 0.
+* Pins on the west and east edges use M4 and M6 and stay beside the band between the macro rows, 2 um clear
+  of them. Pins on the north and south edges use M5 and M7 along the whole edge, 1 um clear of the corners.
+* core_clk is at the middle of the west edge on M4, and noc_clk at the middle of the north edge on M7.
+
+=====  ====  ==============================================
+Edge   Pins  Ports
+=====  ====  ==============================================
+west   100   core_clk, core_rst_n, m2s_req
+east   196   near_req, far_req
+north  198   noc_clk, noc_rst_n, noc_req, noc_rsp
+south  72    mig_cmd, mig_done, test_mode, scan_en, scan_in, scan_out
+=====  ====  ==============================================
+
+Place the transaction layer's M2S registers to the west, the memory controllers' ports to the east and the
+NoC router to the north, facing the groups, so that no bus has to cross the block.
+
+Power
+-----
+
+The block's grid runs from its M9 supply pins through M8 straps, M5 and M6 straps and the M1 and M2 rails.
+Its own static drop is held within 2.5% of each rail, with 4 mW on each of the twelve macros. Your chip grid
+adds its drop above the M9 pins, and the two add up, so your share of the chip's drop budget must allow for
+the block's 2.5%. The block's power and measured drop are:
+
+=====================================  ==============  =======================
+Figure                                 Value           Source
+=====================================  ==============  =======================
+Macro power                            12 x 4 mW       requirement, all active
+Total power at the workload activity   to be filled    from the hand-off run
+Worst static drop, VDD                 to be filled    from the hand-off run
+Worst static drop, VSS                 to be filled    from the hand-off run
+=====================================  ==============  =======================
+
+Hand-off views
+--------------
+
+Every view is rebuilt by make from a clean checkout. None is kept in the repository.
+
+=========================  =============================================================================
+View                       Use
+=========================  =============================================================================
+GDS                        merge into the chip layout, with the ASAP7 SRAM views from the kit
+LEF (abstract)             place the block and route to its pins
+Liberty, SS and FF         time the chip with the block as a cell, one view for each corner
+Netlist (Verilog)          gate-level simulation and equivalence at the chip level, with the scan chains
+                           stitched
+SPEF                       flat timing across the boundary, with read_spef -path for the block's instance
+SDC, func and shift        the block's own constraints for each mode, with the port budgets above
+pin_order.txt              the order of the pins on each edge
+=========================  =============================================================================
+
+The Liberty views include the SRAM macros inside the block, so their timing is an estimate from the
+macros' abstract models. Use the Liberty views to plan the chip, and the netlist with the SPEF for its
+sign-off.
