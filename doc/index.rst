@@ -2,12 +2,13 @@ Coesite-GTR
 ===========
 
 Coesite-GTR is the interleaved granule table and tier remap block of a CXL memory-expansion controller,
-built in ASAP7 at 900 MHz.
+built in ASAP7 at 900 MHz. Its documents are:
 
-.. toctree::
-   :maxdepth: 2
-
-   specification
-   interface
-   integration
-   design_review
+* `Coesite-GTR specification <specification.rst>`_, the design with its floorplan, clock tree, power grid
+  and scan plan
+* `Coesite-GTR interface <interface.rst>`_, the ports, word formats, registers and rules that the testbench
+  checks
+* `Coesite-GTR integration notes <integration.rst>`_, for placing, clocking, powering and timing the block
+  in the chip
+* `Coesite-GTR design review <design_review.rst>`_, the faults found in the plan, their fixes and the tests
+  that cover them
