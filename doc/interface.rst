@@ -62,8 +62,9 @@ shift   1          1        10 ns       10 ns
 
 In shift mode the tester drives both clock pins at 100 MHz, every input and output has a 5 ns budget, and the
 16 scan chains (14 on core_clk, 2 on noc_clk) run from scan_in to scan_out. With test_mode high the reset
-pins act on the logic directly, without the synchronizers. In functional mode scan_in is unused, and scan_out
-carries the last flop of each chain, which has no function at the port.
+pins act on the logic directly, without the synchronizers. In functional mode scan_in is unused. scan_out is
+zero in the RTL, and in the netlist with its chains stitched it carries the last flop of each chain, which has
+no function at the port.
 
 Every input goes to a flop and every output comes from a flop, with one exception. The ready input of a
 sending port (near_req_ready, far_req_ready, noc_req_ready) drives the load enable of its output register
@@ -282,7 +283,7 @@ Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Latency is counted in core_clk edges from the edge of the M2S transfer to the edge of the tier transfer. A
-hit that meets no contention takes 8 edges with the tier port ready; the limit is 9. Contention is any of a
+hit that meets no contention takes 8 edges with the tier port ready, within the limit of 9. Contention is any of a
 fill, commit or START read of the same bank, a release into the remap stage, a full parking buffer, and an
 output queue that is almost full. Back-to-back hits with the tier port ready leave at one per core cycle,
 which is 57.6 GB/s of 64-byte lines at 900 MHz.
@@ -301,8 +302,11 @@ The migration engine moves a page in this order:
    takes the new frame and tier, keeping owner and state. The held requests leave in arrival order with the
    new descriptor, the cache is updated, and a write-back (WB_HEAD, WB_DATA) is queued for memory.
 
-Instead of the done, ABORT ends a started migration. The held requests then leave with the old descriptor,
-and nothing is written back.
+A migration is started from its START transfer until its done or ABORT. Instead of the done, ABORT ends a
+started migration. The held requests then leave with the old descriptor, and nothing is written back.
+
+START reads the page's descriptor like a request does. If that read meets a tag parity error or a double-bit
+error, the error is counted and logged, and the block fetches the descriptor by a fill.
 
 Seen at the ports, a request to the page either makes its tier transfer before the START transfer and uses
 the old descriptor, or makes it after the done (new descriptor) or after the ABORT transfer (old descriptor).
@@ -321,8 +325,11 @@ ABORT        ends the slot's migration and releases the page's held requests wit
 
 A slot is held from START until its commit's write-back is acknowledged, or after ABORT until no held
 request still needs its descriptor. Because mig_cmd is one channel, a command that waits holds back the
-commands behind it. START uses the frame of the last FRAME for its slot (zero after a core reset). A done
-for a slot without a started migration is ignored and counted in DONE_IGNORED_COUNT and STATUS.DONE_IGNORED.
+commands behind it. START uses the frame of the last FRAME for its slot, and a FRAME serves one START only.
+A START for a slot that has had no FRAME since its last START or since the core reset is accepted and
+ignored, so no slot is allocated and the page keeps its frame. This covers an engine that resumes after a
+core reset of the block. A done for a slot without a started migration is ignored and counted in
+DONE_IGNORED_COUNT and STATUS.DONE_IGNORED.
 
 NoC traffic
 -----------
@@ -399,7 +406,7 @@ request, so a double-bit error counts in both ECC_UNCORRECTABLE_COUNT and REJECT
 
 ERROR_LOG holds the last error logged. Classes 1 to 3 and 7 from the access check give the decoder and page
 of the request. Class 4 gives decoder and page zero. Classes 5, 6 and 7 from the opcode give the matching
-decoder and the page computed from the DPA. When errors of several requests are logged in one cycle, any one
+decoder and the page computed from the DPA (DPA[43:21]). When errors of several requests are logged in one cycle, any one
 of them may be kept. When one request is rejected after a corrected single-bit error, the rejection is
 logged.
 
@@ -434,7 +441,7 @@ Core reset alone
 
 The core reset drops every request in the pipeline, the parking buffer and the tier output queues, frees
 every fill entry and migration slot, and clears the registers, so all decoders come back disabled. A
-migration that was started is lost, and its done is ignored.
+migration that was started is lost. Its done is ignored, and counted if it comes after STATUS.READY.
 
 Committed write-backs are kept and still sent, until acknowledged. The NoC side keeps accepting flits.
 Fill data are dropped, acknowledgements retire their write-backs, and configuration requests wait until the
@@ -486,6 +493,10 @@ Fill and pipeline read of one bank            The fill's writes go first. The re
                                               latency only.
 Fill data and a done for one set              Both take effect, in either order. The fill never takes the
                                               way of the committed page.
+Fill data and a done for one page             They cannot meet, because START completes only after the
+                                              page's fill has been answered.
+A request and START for its page              The request either leaves before the START transfer, with
+                                              the old descriptor, or is held until the done or ABORT.
 START and a fill outstanding for its page     START uses that fill's descriptor and sends no FILL_REQ.
 START and requests already parked             They stay parked and leave after the done, with the new
                                               descriptor, or after ABORT with the old one.
@@ -495,13 +506,15 @@ Release and a hit of another page             The release goes first and the hit
 FRAME or START to a held slot                 No transfer until the slot is freed. Commands behind it wait.
 START to a page that holds another slot       No transfer until that slot is freed.
 Two FRAMEs to one free slot                   The later frame is used.
+START without a FRAME for its slot            Accepted and ignored. Its done is ignored and counted.
 Done for a slot without a started migration   Ignored and counted in DONE_IGNORED_COUNT.
-Done in the cycle of the START transfer       Free: the done either commits or is ignored and counted.
-Done and ABORT for one slot                   Free: whichever takes effect first wins, and the other is
-                                              ignored. An ignored done is counted.
+Done in the cycle of the START transfer       The order is free. The done either commits, or is ignored
+                                              and counted.
+Done and ABORT for one slot                   The order is free. Whichever takes effect first wins, and the
+                                              other is ignored. An ignored done is counted.
 Second done for one slot                      Ignored and counted.
 Configuration write and traffic               As in `Configuration requests`_.
-ECC_INJECT and two cache writes               Free: either write gets the error.
+ECC_INJECT and two cache writes               The order is free. Either write gets the error.
 Fifth configuration request                   Accepted, dropped without a response, STATUS.CFG_OVERFLOW set.
 Status clear and an event in one cycle        The bit stays set.
 Answer of an old generation                   Dropped, STATUS.STALE_ANSWER set.
