@@ -10,9 +10,11 @@ mkdir -p "$build"
 # bench name, then its sources
 benches=(
   "tb_div3 rtl/gtr_div3.sv"
+  "tb_window_match rtl/gtr_window_match.sv"
   "tb_interleave_strip rtl/gtr_div3.sv rtl/gtr_interleave_strip.sv"
   "tb_secded rtl/gtr_secded_encode.sv rtl/gtr_secded_syndrome.sv rtl/gtr_secded_correct.sv"
   "tb_skid rtl/gtr_skid.sv"
+  "tb_reset_sync rtl/gtr_sync.sv rtl/gtr_reset_sync.sv"
   "tb_async_fifo rtl/gtr_sync.sv rtl/gtr_async_fifo.sv"
   "tb_sram rtl/models/fakeram_256x64.v rtl/models/fakeram7_256x34.v rtl/gtr_sram_256x64.sv rtl/gtr_sram_256x34.sv"
   "tb_config_regs rtl/gtr_pkg.sv rtl/models/ICGx1_ASAP7_75t_SL.v rtl/gtr_clock_gate.sv rtl/gtr_sync.sv rtl/gtr_config_regs.sv"
