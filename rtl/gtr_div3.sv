@@ -8,10 +8,6 @@ module gtr_div3 #(
   output logic [1:0]       remainder
 );
 
-  // Each radix-4 digit weighs 1 mod 3, so the remainder of the dividend shifted
-  // right by i digits is the sum mod 3 of the digits from i upwards. Those sums
-  // are formed by a parallel prefix over one-hot residues, and quotient digit i
-  // is then (4 * residue above i + digit i) / 3.
   function automatic int prefix_levels(input int count);
     int levels;
     levels = 0;
@@ -30,6 +26,11 @@ module gtr_div3 #(
   logic [DIGITS:0][2:0]             above;
 
   assign padded = (2 * DIGITS)'(dividend);
+
+  // Each radix-4 digit weighs 1 mod 3, so the remainder of the dividend shifted
+  // right by i digits is the sum mod 3 of the digits from i upwards. Those sums
+  // are formed by a parallel prefix over one-hot residues, and quotient digit i
+  // is then (4 * residue above i + digit i) / 3.
 
   // residue of each digit, one-hot
   for (genvar i = 0; i < DIGITS; i++) begin : g_digit
