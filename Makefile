@@ -49,7 +49,7 @@ $(SYN_DIR)/synth.key: FORCE | setup
 
 $(SYN_DIR)/$(DESIGN).v: $(SYN_DIR)/synth.key
 	@echo "synth: $(DESIGN) $(SYN_PARAMS) into $(SYN_DIR)"
-	$(call run_synth,$(SYN_DIR),$(SYN_PARAMS))
+	@$(call run_synth,$(SYN_DIR),$(SYN_PARAMS))
 	@grep -h -i "total\|area" $(SYN_DIR)/area.rpt | head -3
 
 # Layout through OpenROAD-flow-scripts
@@ -106,3 +106,23 @@ check-layout:
 	@env CHECK_DB=$(CHECK_DB) $(call run_pnr,flow/check_layout.tcl,$(CHECK_DIR)/layout.log) \
 		|| { grep -E "Error|ERROR|layout:" $(CHECK_DIR)/layout.log | tail -20; exit 1; }
 	@grep "layout:" $(CHECK_DIR)/layout.log
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+eqcheck: $(RESULTS)/3_place.def
+	$(call run_eqcheck,$(RESULTS)/3_place.v,$(SYN_DIR)/stages,build/eqcheck)
+
+# Early sign-off of the constraints and taps on the placed design
+early: $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
+
+# Testbench on the RTL
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
+
+# Protocol models
+model:
+	bash model/run.sh
