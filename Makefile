@@ -77,6 +77,28 @@ $(RESULTS)/3_place.odb: $(KEYS)/place.key
 	@echo "place: global and detailed placement"
 	$(ORFS) do-place
 
+# Clock tree, routing and the final views, outside CI
+$(KEYS)/cts.key: FORCE | $(RESULTS)/3_place.odb
+	$(call content_key,$(KEYS)/place.key flow/post_cts.tcl)
+
+$(KEYS)/route.key: FORCE | $(RESULTS)/4_cts.odb
+	$(call content_key,$(KEYS)/cts.key)
+
+$(KEYS)/finish.key: FORCE | $(RESULTS)/5_route.odb
+	$(call content_key,$(KEYS)/route.key)
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key
+	@echo "cts: clock tree and repair"
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(KEYS)/route.key
+	@echo "route: global and detailed routing"
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(KEYS)/finish.key
+	@echo "finish: final report, DEF and GDS"
+	$(ORFS) do-finish do-gds
+
 # Write the placed design as DEF and Verilog for the checks outside the layout tool
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/export.tcl
 	env RESULTS_DIR=$(RESULTS) STAGE=3_place $(call run_pnr,flow/export.tcl,$(RESULTS)/3_place_export.log)
@@ -122,6 +144,10 @@ check-floorplan: $(RESULTS)/3_place.def
 # Testbench on the RTL
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
+
+# Whole sign-off from a clean build
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml
 
 # Protocol models
 model:
