@@ -38,6 +38,10 @@ module gtr_noc_port
   logic        head_valid;
   logic        head_ready;
   logic [91:0] head_word;
+  logic [2:0]  head_sent_mark;
+  logic [2:0]  sent_total;
+  logic [2:0]  sent_since;
+  logic [3:0]  config_at_transfer;
   logic [3:0]  head_kind;
   logic        head_answer;
   logic        head_config;
@@ -50,26 +54,31 @@ module gtr_noc_port
   logic        out_gate_enable;
   logic        out_gclk;
 
-  // receive the response flit, unused fields left out
+  // Receive the response flit, unused fields left out. Each flit carries
+  // the count of configuration responses sent before its transfer, so that
+  // the limit of four is judged as the NoC saw it at the port.
   gtr_skid #(
-    .WIDTH(92)
+    .WIDTH(95)
   ) u_rsp_skid (
     .clk      (clk),
     .rst_n    (rst_n),
     .enable   (1'b1),
     .in_valid (noc_rsp_valid),
     .in_ready (noc_rsp_ready),
-    .in_data  (noc_rsp_word),
+    .in_data  ({sent_total, noc_rsp_word}),
     .out_valid(head_valid),
     .out_ready(head_ready),
-    .out_data (head_word)
+    .out_data ({head_sent_mark, head_word})
   );
 
   // route by kind
   assign head_kind = head_word[91:88];
   assign head_answer = (head_kind == NOC_FILL_DATA) | (head_kind == NOC_WB_ACK);
   assign head_config = (head_kind == NOC_CFG_REQ);
-  assign config_room = (config_count < CONFIG_LIMIT);
+  // add back the responses sent since the flit's transfer
+  assign sent_since = sent_total - head_sent_mark;
+  assign config_at_transfer = {1'b0, config_count} + {1'b0, sent_since};
+  assign config_room = (config_at_transfer < {1'b0, CONFIG_LIMIT});
 
   assign answer_valid = head_valid & head_answer;
   assign answer_data = {(head_kind == NOC_WB_ACK), head_word[87:56], head_word[55:0]};
@@ -97,6 +106,14 @@ module gtr_noc_port
       config_count <= config_count + 3'd1;
     end else if (config_sent & ~config_taken & (config_count != 3'd0)) begin
       config_count <= config_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_total <= 3'd0;
+    end else if (config_sent) begin
+      sent_total <= sent_total + 3'd1;
     end
   end
 
