@@ -35,7 +35,7 @@ module gtr_async_fifo #(
   logic              rd_empty;
   logic              rd_pop;
 
-  // write side
+  // write the word and advance the write pointer
   assign wr_push = wr_valid & wr_ready;
   assign wr_binary_next = wr_binary + 1'b1;
 
@@ -59,6 +59,7 @@ module gtr_async_fifo #(
     end
   end
 
+  // bring the read pointer into the write domain
   gtr_sync #(
     .WIDTH(ADDR_W + 1)
   ) u_rd_gray_sync (
@@ -67,11 +68,11 @@ module gtr_async_fifo #(
     .q  (rd_gray_synced)
   );
 
-  // compare with the read pointer, two top bits inverted when full
+  // flag full against the read pointer with its two top bits inverted
   assign wr_full = (wr_gray == (rd_gray_synced ^ TOP_BITS));
   assign wr_ready = wr_live & ~wr_full;
 
-  // read side
+  // advance the read pointer
   assign rd_pop = rd_valid & rd_ready;
   assign rd_binary_next = rd_binary + 1'b1;
 
@@ -89,6 +90,7 @@ module gtr_async_fifo #(
     end
   end
 
+  // bring the write pointer into the read domain
   gtr_sync #(
     .WIDTH(ADDR_W + 1)
   ) u_wr_gray_sync (
@@ -97,11 +99,12 @@ module gtr_async_fifo #(
     .q  (wr_gray_synced)
   );
 
+  // flag empty against the write pointer
   assign rd_empty = (rd_gray == wr_gray_synced);
   assign rd_valid = rd_live & ~rd_empty;
 
-  // The word is read across the clock boundary. It was written at least two
-  // read clocks before its pointer arrived through the synchronizer.
+  // Read the word across the clock boundary. It is stable when selected,
+  // because it was written before its pointer passed the synchronizer.
   assign rd_data = storage[rd_binary[ADDR_W-1:0]];
 
 endmodule

@@ -58,12 +58,12 @@ module gtr_config_regs
   logic [COUNTERS-1:0][15:0]   event_count;
   logic [27:0]                 error_log;
 
-  // one request at a time
+  // take one request at a time
   assign req_ready = rst_n & ~rsp_valid;
   assign accept = req_valid & req_ready;
   assign write_strobe = accept & req_write;
 
-  // decoder registers, clock-gated per decoder
+  // hold each decoder's registers behind its own clock gate
   for (genvar d = 0; d < DECODERS; d++) begin : g_decoder
     logic        gclk;
     logic        gate_enable;
@@ -121,7 +121,7 @@ module gtr_config_regs
     assign dec_limit[d] = limit_q;
   end
 
-  // overflow flag from the NoC clock domain
+  // synchronize the overflow flag from the NoC domain
   gtr_sync #(
     .WIDTH(1)
   ) u_overflow_sync (
@@ -130,7 +130,7 @@ module gtr_config_regs
     .q  (overflow_synced)
   );
 
-  // sticky status bits, an event wins over a clear in the same cycle
+  // set and clear the sticky bits, an event winning over a clear
   assign sticky_set = {ev_stale_answer, ev_bad_flit, ev_done_ignored, ev_rejected, ev_tag_parity,
                        ev_ecc_uncorrectable, ev_ecc_corrected};
   assign sticky_clear = (write_strobe && req_addr == REG_STATUS) ? req_wdata[7:1] : 7'd0;
@@ -143,7 +143,7 @@ module gtr_config_regs
     end
   end
 
-  // saturating event counters
+  // count events, saturating
   assign count_event = {ev_done_ignored, ev_rejected, ev_tag_parity, ev_ecc_uncorrectable, ev_ecc_corrected};
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
@@ -156,7 +156,7 @@ module gtr_config_regs
     end
   end
 
-  // last logged error
+  // keep the last logged error
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_log <= 28'd0;
@@ -165,7 +165,7 @@ module gtr_config_regs
     end
   end
 
-  // error injection, disarmed by its use unless rewritten in the same cycle
+  // arm error injection, and disarm it on use unless rewritten then
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ecc_inject_arm <= 1'b0;
@@ -180,7 +180,7 @@ module gtr_config_regs
     end
   end
 
-  // read multiplexer
+  // select the read data
   assign read_decoder = req_addr[3:2];
 
   always_comb begin
@@ -210,7 +210,7 @@ module gtr_config_regs
     end
   end
 
-  // response, held until taken
+  // hold the response until it is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;

@@ -32,7 +32,7 @@ module gtr_div3 #(
   // are formed by a parallel prefix over one-hot residues, and quotient digit i
   // is then (4 * residue above i + digit i) / 3.
 
-  // residue of each digit, one-hot
+  // take each digit's residue, one-hot
   for (genvar i = 0; i < DIGITS; i++) begin : g_digit
     logic [1:0] digit;
     assign digit = padded[2*i+1:2*i];
@@ -59,7 +59,7 @@ module gtr_div3 #(
     end
   end
 
-  // quotient digits from the residue above each digit
+  // form each quotient digit from the residue above it
   assign above[DIGITS] = 3'b001;
 
   for (genvar i = 0; i < DIGITS; i++) begin : g_quotient

@@ -8,7 +8,7 @@ module gtr_secded_correct (
   output logic        uncorrectable
 );
 
-  // Columns of the data bits, in the encoder's order.
+  // build the data columns in the encoder's order
   function automatic logic [55:0][7:0] data_columns();
     logic [55:0][7:0] columns;
     int column;

@@ -31,7 +31,7 @@ module gtr_secded_encode (
 
   logic [7:0] check;
 
-  // one parity per row
+  // form one parity per row
   for (genvar j = 0; j < 8; j++) begin : g_check
     assign check[j] = ^(data & ROWS[j]);
   end

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 build=build/units/tests
 mkdir -p "$build"
 
-# bench name, then its sources
+# list each bench with its sources
 benches=(
   "tb_div3 rtl/gtr_div3.sv"
   "tb_window_match rtl/gtr_window_match.sv"
@@ -44,7 +44,7 @@ for entry in "${benches[@]}"; do
   sources="$sources tests/unit/$name.sv"
   echo "$name"
 
-  # Verilator
+  # build and run in Verilator
   mkdir -p "$build/$name/verilator"
   log="$build/$name/verilator.log"
   if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" \
@@ -57,7 +57,7 @@ for entry in "${benches[@]}"; do
   fi
   judge "$name" verilator "$status" "$log"
 
-  # four-state simulator
+  # run in the four-state simulator
   log="$build/$name/poppy.log"
   timeout 120 poppy sim --threads 1 --build-threads 4 --top "$name" --seed 1 $sources >"$log" 2>&1
   status=$?

@@ -13,7 +13,7 @@ module tb_async_fifo;
   int   failures = 0;
   int   finished = 0;
 
-  // core and NoC periods, 1.111 ns and 1.25 ns
+  // run the core and NoC clocks at their ratio
   always #555 rd_clk = ~rd_clk;
   always #625 wr_clk = ~wr_clk;
 
@@ -24,7 +24,7 @@ module tb_async_fifo;
     failures++;
   endtask
 
-  // one FIFO of each depth
+  // test one FIFO of each depth
   for (genvar config_index = 0; config_index < CONFIGS; config_index++) begin : g_fifo
     localparam int ADDR_W = config_index + 1;
     localparam int DEPTH = 1 << ADDR_W;
@@ -102,7 +102,7 @@ module tb_async_fifo;
 
       wait (wr_rst_n && rd_rst_n);
 
-      // random traffic on both sides
+      // run random traffic on both sides
       wait (received >= WORDS);
 
       // fill with the reader stopped
@@ -114,7 +114,7 @@ module tb_async_fifo;
         fail($sformatf("depth %0d: %0d words held with the reader stopped", DEPTH, accepted));
       end
 
-      // drain
+      // drain the FIFO
       ready_percent = 100;
       valid_percent = 0;
       repeat (20) @(posedge rd_clk);

@@ -160,7 +160,7 @@ module tb_config_regs;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // values after reset
+    // check the values after reset
     for (int d = 0; d < 4; d++) begin
       expect_read(8'(4 * d), 32'd0, 1'b1);
       expect_read(8'(4 * d + 1), 32'd0, 1'b1);
@@ -173,7 +173,7 @@ module tb_config_regs;
     expect_read(8'hFF, 32'd0, 1'b0);
     $display("tb_config_regs: reset values done");
 
-    // decoder registers
+    // write and read back the decoder registers
     for (int d = 0; d < 4; d++) begin
       ctrl[d] = $urandom;
       base[d] = $urandom;
@@ -197,7 +197,7 @@ module tb_config_regs;
     expect_read(REG_ID, BLOCK_ID, 1'b1);
     $display("tb_config_regs: decoder registers done");
 
-    // sticky status bits and counters
+    // count events and clear the sticky bits
     pulse_events(7'b111_1111, 3);
     expect_read(REG_STATUS, 32'h0000_00FE, 1'b1);
     for (int c = 0; c < 5; c++) begin
@@ -212,7 +212,7 @@ module tb_config_regs;
     expect_read(REG_TAG_PARITY_COUNT, 32'd3, 1'b1);
     $display("tb_config_regs: status and counters done");
 
-    // a clear in the same cycle as an event keeps the bit
+    // clear in the cycle of an event, which must keep the bit
     @(negedge clk);
     req_valid = 1'b1;
     req_write = 1'b1;
@@ -227,13 +227,13 @@ module tb_config_regs;
     rsp_ready = 1'b0;
     expect_read(REG_STATUS, 32'h0000_0002, 1'b1);
 
-    // overflow and ready inputs
+    // raise the overflow and ready inputs
     cfg_overflow = 1'b1;
     ready = 1'b1;
     repeat (3) @(negedge clk);
     expect_read(REG_STATUS, 32'h0000_0103, 1'b1);
 
-    // error log
+    // log an error
     @(negedge clk);
     log_valid = 1'b1;
     log_class = 3'd6;
@@ -243,7 +243,7 @@ module tb_config_regs;
     log_valid = 1'b0;
     expect_read(REG_ERROR_LOG, {4'd0, 23'h5A_5A5A, 2'd2, 3'd6}, 1'b1);
 
-    // error injection arms, then clears on use
+    // arm error injection, then use it
     write(REG_ECC_INJECT, 32'h0000_00D7);
     if (!ecc_inject_arm || !ecc_inject_double || ecc_inject_bit != 6'd53) begin
       fail("injection outputs differ from the register");
@@ -255,7 +255,7 @@ module tb_config_regs;
     expect_read(REG_ECC_INJECT, 32'h0000_00D6, 1'b1);
     $display("tb_config_regs: log and injection done");
 
-    // reset clears the registers
+    // reset in mid-run
     @(negedge clk);
     rst_n = 1'b0;
     repeat (2) @(negedge clk);

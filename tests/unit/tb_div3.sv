@@ -8,7 +8,7 @@ module tb_div3;
   int failures = 0;
   int small_done = 0;
 
-  // every dividend at each small width
+  // try every dividend at each small width
   for (genvar width = 1; width <= SMALL_WIDTHS; width++) begin : g_small
     logic [width-1:0] dividend;
     logic [width-1:0] quotient;
@@ -37,7 +37,7 @@ module tb_div3;
     end
   end
 
-  // random dividends at full width
+  // check random dividends at full width
   logic [43:0] dividend;
   logic [43:0] quotient;
   logic [1:0]  remainder;
@@ -66,7 +66,7 @@ module tb_div3;
     wait (small_done == SMALL_WIDTHS);
     $display("tb_div3: widths 1 to %0d exhaustive done", SMALL_WIDTHS);
 
-    // corner values
+    // check corner values
     check_full(44'd0);
     check_full('1);
     check_full(44'hAAA_AAAA_AAAA);

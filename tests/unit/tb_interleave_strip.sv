@@ -91,7 +91,7 @@ module tb_interleave_strip;
       code = 4'(code_index);
       if (ways_count(code) != 0) begin
         for (int g = 0; g < 7; g++) begin
-          // extremes of the offset
+          // try the extremes of the offset
           check(46'd0, code, 3'(g), 1'b1, 4'd0);
           check('1, code, 3'(g), 1'b1, 4'd0);
           for (int trial = 0; trial < TRIALS_PER_CODE; trial++) begin

@@ -22,7 +22,7 @@ module tb_reset_sync;
     failures++;
   endtask
 
-  // the output must follow the pin after exactly two edges
+  // change the pin and expect the output to follow after two edges
   task automatic change_pin(input logic level);
     @(negedge clk);
     rst_n_pin = level;
@@ -49,7 +49,7 @@ module tb_reset_sync;
     change_pin(1'b1);
     $display("tb_reset_sync: two-edge assertion and release done");
 
-    // test mode passes the pin through
+    // pass the pin through in test mode
     test_mode = 1'b1;
     #2;
     rst_n_pin = 1'b0;

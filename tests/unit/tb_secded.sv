@@ -33,7 +33,7 @@ module tb_secded;
     .uncorrectable(uncorrectable)
   );
 
-  // check bits built independently: data bit i has the i-th three-of-eight column
+  // build check bits independently, data bit i with the i-th three-of-eight column
   function automatic logic [7:0] expected_check(input logic [55:0] value);
     logic [7:0] check;
     int column;
@@ -84,17 +84,17 @@ module tb_secded;
         failures++;
       end
 
-      // clean word
+      // check a clean word
       received = clean;
       expect_result("clean", original, 1'b0, 1'b0);
 
-      // every single error
+      // flip every single bit
       for (int bit_index = 0; bit_index < 64; bit_index++) begin
         received = clean ^ (64'd1 << bit_index);
         expect_result($sformatf("single %0d", bit_index), original, 1'b1, 1'b0);
       end
 
-      // every double error on a few words, a sample on the rest
+      // flip every pair on a few words and a sample on the rest
       for (int first = 0; first < 64; first++) begin
         for (int second = first + 1; second < 64; second++) begin
           if (index < DOUBLE_WORDS || ($urandom % 32) == 0) begin

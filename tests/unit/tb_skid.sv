@@ -105,7 +105,7 @@ module tb_skid;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // random traffic
+    // run random traffic
     repeat (CYCLES) @(posedge clk);
     $display("tb_skid: %0d cycles of random traffic, %0d words through", CYCLES, pops);
 
@@ -118,7 +118,7 @@ module tb_skid;
     repeat (2000) @(posedge clk);
     $display("tb_skid: reset in mid-traffic done");
 
-    // full rate with every handshake high
+    // run at full rate with every handshake high
     valid_percent = 100;
     ready_percent = 100;
     enable_percent = 100;

@@ -40,7 +40,7 @@ module tb_sram;
     failures++;
   endtask
 
-  // one cycle of the port, then the word read at that edge
+  // run one cycle of the port and check the word read at its edge
   task automatic cycle(input logic enable, input logic write, input logic [7:0] address,
                        input logic [63:0] value);
     @(negedge clk);
@@ -78,13 +78,13 @@ module tb_sram;
     ce = 1'b0;
     we = 1'b0;
 
-    // random reads and writes, a write must replace the word
+    // mix random reads and writes, each write replacing its word
     for (int trial = 0; trial < 4000; trial++) begin
       cycle(1'b1, ($urandom % 2) == 0, 8'($urandom), {$urandom, $urandom});
     end
     $display("tb_sram: reads and writes done");
 
-    // output unknown after an edge without chip enable
+    // expect unknown output after an edge without chip enable
     if (four_state) begin
       cycle(1'b0, 1'b0, 8'd0, 64'd0);
       if (!$isunknown(data_rdata) || !$isunknown(tag_rdata)) begin
