@@ -53,6 +53,7 @@ module gtr_noc_tracker
 );
 
   logic [GEN_W-1:0]                   generation;
+  logic                               generation_cleared;
   logic                               link_up;
   logic                               data_pending;
   logic [ENTRY_W-1:0]                 data_slot;
@@ -88,12 +89,17 @@ module gtr_noc_tracker
   logic                               rsp_gate_enable;
   logic                               rsp_gclk;
 
-  // advance the generation once after each NoC reset
+  // Advance the generation once after each NoC reset, except after the one
+  // that overlapped a core reset and set it to zero.
   always_ff @(posedge clk) begin
     if (!both_rst_n) begin
       generation <= '0;
+      generation_cleared <= 1'b1;
     end else if (noc_reissue) begin
-      generation <= generation + 1'b1;
+      if (!generation_cleared) begin
+        generation <= generation + 1'b1;
+      end
+      generation_cleared <= 1'b0;
     end
   end
 
