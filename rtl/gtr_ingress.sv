@@ -43,8 +43,14 @@ module gtr_ingress
 
   logic [DECODERS-1:0]    window_hit;
   logic [23:0]            window_offset [DECODERS];
+  logic [DECODERS-1:0]    first_hit;
+  logic                   lower_hit;
   logic                   match;
   logic [DECODER_W-1:0]   match_decoder;
+  logic [23:0]            match_offset;
+  logic [3:0]             match_ways;
+  logic [2:0]             match_granularity;
+  logic [3:0]             match_position;
 
   logic                   decode_load;
   logic                   decode_gate_enable;
@@ -109,17 +115,33 @@ module gtr_ingress
     );
   end
 
-  // pick the lowest matching decoder
+  // Pick the lowest matching decoder and select its offset with a one-hot
+  // AND-OR. Each decoder keeps its own subtractor, so the select comes after
+  // the arithmetic instead of in front of a shared one.
   always_comb begin
-    match = 1'b0;
-    match_decoder = '0;
-    for (int d = DECODERS - 1; d >= 0; d--) begin
-      if (window_hit[d]) begin
-        match = 1'b1;
-        match_decoder = DECODER_W'(d);
-      end
+    lower_hit = 1'b0;
+    for (int d = 0; d < DECODERS; d++) begin
+      first_hit[d] = window_hit[d] & ~lower_hit;
+      lower_hit = lower_hit | window_hit[d];
     end
   end
+
+  always_comb begin
+    match_decoder = '0;
+    match_offset = '0;
+    match_ways = '0;
+    match_granularity = '0;
+    match_position = '0;
+    for (int d = 0; d < DECODERS; d++) begin
+      match_decoder = match_decoder | ({DECODER_W{first_hit[d]}} & DECODER_W'(d));
+      match_offset = match_offset | ({24{first_hit[d]}} & window_offset[d]);
+      match_ways = match_ways | ({4{first_hit[d]}} & dec_ways[d]);
+      match_granularity = match_granularity | ({3{first_hit[d]}} & dec_granularity[d]);
+      match_position = match_position | ({4{first_hit[d]}} & dec_position[d]);
+    end
+  end
+
+  assign match = |window_hit;
 
   // decode register
   always_ff @(posedge clk) begin
@@ -145,10 +167,10 @@ module gtr_ingress
     decode_host <= head_host;
     decode_hit <= match;
     decode_decoder <= match_decoder;
-    decode_offset <= {window_offset[match_decoder], head_hpa[21:0]};
-    decode_ways <= dec_ways[match_decoder];
-    decode_granularity <= dec_granularity[match_decoder];
-    decode_position <= dec_position[match_decoder];
+    decode_offset <= {match_offset, head_hpa[21:0]};
+    decode_ways <= match_ways;
+    decode_granularity <= match_granularity;
+    decode_position <= match_position;
   end
 
   // strip the interleave position

@@ -75,6 +75,12 @@ module gtr_noc_tracker
   logic [ENTRY_W-1:0]                 wb_pick;
   logic                               head_sent;
 
+  logic                               answer_held;
+  logic [88:0]                        answer_word;
+  logic                               answer_gate_enable;
+  logic                               answer_gclk;
+  logic [FILL_ENTRIES-1:0]            fill_hit;
+  logic [SLOTS-1:0]                   ack_hit;
   logic                               answer_ack;
   logic [GEN_W-1:0]                   answer_generation;
   logic [ENTRY_W-1:0]                 answer_id;
@@ -257,20 +263,51 @@ module gtr_noc_tracker
     assign fill_page[e] = page_q;
   end
 
-  // check each answer against its request
+  // register each answer as it leaves the FIFO
   assign answer_ready = 1'b1;
-  assign answer_ack = answer_data[88];
-  assign answer_generation = answer_data[87:84];
-  assign answer_id = answer_data[83:81];
-  assign answer_decoder = answer_data[80:79];
-  assign answer_page = answer_data[78:56];
-  assign answer_desc = answer_data[55:0];
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      answer_held <= 1'b0;
+    end else begin
+      answer_held <= answer_valid;
+    end
+  end
+
+  assign answer_gate_enable = answer_valid | ~link_rst_n;
+
+  gtr_clock_gate u_answer_gate (
+    .clk    (clk),
+    .enable (answer_gate_enable),
+    .scan_en(scan_en),
+    .gclk   (answer_gclk)
+  );
+
+  always_ff @(posedge answer_gclk) begin
+    answer_word <= answer_data;
+  end
+
+  assign answer_ack = answer_word[88];
+  assign answer_generation = answer_word[87:84];
+  assign answer_id = answer_word[83:81];
+  assign answer_decoder = answer_word[80:79];
+  assign answer_page = answer_word[78:56];
+  assign answer_desc = answer_word[55:0];
   assign answer_current = (answer_generation == generation);
 
-  assign fill_match = ~answer_ack & answer_current & fill_pending[answer_id] & (fill_decoder[answer_id] == answer_decoder) & (fill_page[answer_id] == answer_page);
-  assign ack_match = answer_ack & answer_current & wb_entry_valid[answer_id] & wb_entry_sent[answer_id] & (wb_entry_decoder[answer_id] == answer_decoder) & (wb_entry_page[answer_id] == answer_page);
-  assign fill_answer = answer_valid & fill_match;
-  assign ack_answer = answer_valid & ack_match;
+  // compare with every entry, then pick the named one
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_fill_compare
+    assign fill_hit[e] = fill_pending[e] & (fill_decoder[e] == answer_decoder) & (fill_page[e] == answer_page);
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_ack_compare
+    assign ack_hit[s] = wb_entry_valid[s] & wb_entry_sent[s] & (wb_entry_decoder[s] == answer_decoder) & (wb_entry_page[s] == answer_page);
+  end
+
+  assign fill_match = ~answer_ack & answer_current & fill_hit[answer_id];
+  assign ack_match = answer_ack & answer_current & ack_hit[answer_id];
+  assign fill_answer = answer_held & fill_match;
+  assign ack_answer = answer_held & ack_match;
 
   // Hand answers to the core. Until the core is ready after its reset, no
   // answer counts as stale.
@@ -282,11 +319,11 @@ module gtr_noc_tracker
     end else begin
       fill_rsp_valid <= fill_answer & fill_live[answer_id];
       wb_ack_valid <= ack_answer & wb_entry_live[answer_id];
-      ev_stale_answer <= answer_valid & ~fill_match & ~ack_match & ready;
+      ev_stale_answer <= answer_held & ~fill_match & ~ack_match & ready;
     end
   end
 
-  assign rsp_gate_enable = answer_valid | ~core_rst_n;
+  assign rsp_gate_enable = answer_held | ~core_rst_n;
 
   gtr_clock_gate u_rsp_gate (
     .clk    (clk),
