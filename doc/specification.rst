@@ -251,7 +251,9 @@ it from the page's outstanding fill, or sends a fill of its own on a miss. mig_c
 the slot holds the descriptor and no request to the page is past the decision edge or in a tier output
 queue. START never waits on the decision stage, so a full parking buffer cannot hold back a command on
 mig_cmd. FRAME and START wait while their slot is held, and START also waits while the page holds another
-slot.
+slot. Each slot keeps its FRAME frame with a flag that START consumes. A START that finds the flag clear is
+accepted and allocates nothing, which keeps a migration engine that resumes after a core reset of the block
+from moving a page to a stale frame.
 
 mig_done is registered on entry. The slot commits in the cycle after the done register is loaded, so the
 decision at the following edge already uses the new descriptor. In that cycle the page's parked requests
