@@ -1,0 +1,58 @@
+# Project checks beside sign-off
+
+CHECKS_DIR ?= build/checks
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+SLVT_DESIGN ?= $(RESULTS)/3_place.def
+
+.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-cases
+
+checks: check-xprop check-scan check-clock-tree check-slvt
+
+# Four-state reset check of the RTL
+check-xprop:
+	bash tools/xprop.sh --out $(CHECKS_DIR)/xprop
+
+# Scan shift through every chain of a stitched netlist
+check-scan: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_place.def,$(SCAN_NETLIST))
+	bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan
+
+# Core clock insertion delay and skew after the clock tree
+check-clock-tree: private THREADS = 4
+check-clock-tree: $(CLOCK_DB)
+	@mkdir -p $(CHECKS_DIR)/clock
+	@env CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_LIBS="$(CHECK_LIBS)" CHECK_SDC=constraints/func.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(CHECKS_DIR)/clock/sinks.txt \
+		$(call run_pnr,scripts/clock_latency.tcl,$(CHECKS_DIR)/clock/clock_latency.log); \
+		status=$$?; grep "clock_latency:" $(CHECKS_DIR)/clock/clock_latency.log \
+		|| tail -20 $(CHECKS_DIR)/clock/clock_latency.log; exit $$status
+
+# SLVT share of the standard cells
+check-slvt: $(SLVT_DESIGN)
+	python3 scripts/check_slvt.py $(SLVT_DESIGN)
+
+# Each check once more on its bad input, where it must fail for the expected reason
+CASE_DIR = $(CHECKS_DIR)/cases
+
+check-cases: private THREADS = 4
+check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_place.def,$(SCAN_NETLIST)) $(CLOCK_DB)
+	@mkdir -p $(CASE_DIR)
+	@echo "cases: four-state check with the tier port's valid left out of reset"
+	sed -f tests/cases/xprop/lost_valid_reset.sed rtl/gtr_tier_port.sv > $(CASE_DIR)/gtr_tier_port.sv
+	! bash tools/xprop.sh --out $(CASE_DIR)/xprop --replace rtl/gtr_tier_port.sv=$(CASE_DIR)/gtr_tier_port.sv > $(CASE_DIR)/xprop.log
+	grep -m 2 "X at .* on near_req_valid" $(CASE_DIR)/xprop.log
+	@echo "cases: scan shift with one flop cut out of chain 5"
+	python3 tests/cases/scan_shift/skip_flop.py $(SCAN_NETLIST) $(SCAN_CHAINS) --out $(CASE_DIR)/skip_flop.v
+	! bash tools/scan_shift.sh $(CASE_DIR)/skip_flop.v $(SCAN_CHAINS) $(CASE_DIR)/scan > $(CASE_DIR)/scan.log
+	grep "FAIL chain  5" $(CASE_DIR)/scan.log
+	@echo "cases: clock tree with eight buffers before one SRAM clock pin"
+	env CASE_DB=$(CLOCK_DB) CASE_OUT=$(CASE_DIR)/late_macro.odb CHECK_LIBS="$(CHECK_LIBS)" \
+		$(call run_pnr,tests/cases/clock_latency/late_macro.tcl,$(CASE_DIR)/late_macro.log)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree CLOCK_DB=$(CASE_DIR)/late_macro.odb CHECKS_DIR=$(CASE_DIR) > $(CASE_DIR)/clock.log
+	grep "FAIL, core_clk skew" $(CASE_DIR)/clock.log
+	@echo "cases: SLVT share of a placement with too many SLVT cells"
+	! python3 scripts/check_slvt.py tests/cases/slvt/too_many_slvt.def > $(CASE_DIR)/slvt.log
+	grep "FAIL, SLVT" $(CASE_DIR)/slvt.log
+	@echo "cases: every check failed on its bad input"
