@@ -21,7 +21,7 @@ fi
 mkdir -p "$out"
 
 # list the RTL as design.json gives it, the package first, then the models
-files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
+files=$(python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; print("\n".join(sorted(files, key=lambda name: not name.endswith("_pkg.sv"))))' "$design") || {
     echo "xprop: FAIL, $design is unreadable"
     exit 1
 }
