@@ -75,6 +75,9 @@ for order in core noc; do
         failed=1
     elif [ $status -ne 0 ] || [ "$late" -gt 0 ] || ! grep -q "^xprop: PASS" "$log" || grep -q "FAIL" "$log"; then
         echo "$errors" | grep "^late" | head -10 | sed 's/^late /  /'
+        if [ "$late" -eq 0 ]; then
+            grep -m 10 -i "error" "$log" | sed 's/^/  /'
+        fi
         echo "xprop: FAIL, run $order (exit $status)"
         failed=1
     fi
