@@ -141,10 +141,10 @@ module coesite_gtr
   logic [PAGE_W-1:0]             log_page;
   logic                          cfg_overflow;
 
-  // Scan chains are stitched in the layout.
+  // Tie off scan_out. The chains are stitched in the layout.
   assign scan_out = '0;
 
-  // reset synchronizers and classes
+  // synchronize the resets
   gtr_reset_ctrl u_reset_ctrl (
     .core_clk      (core_clk),
     .noc_clk       (noc_clk),
@@ -158,7 +158,7 @@ module coesite_gtr
     .noc_rst_n     (noc_reset_n)
   );
 
-  // M2S ingress, decode and strip
+  // receive, decode and strip M2S requests
   assign ingress_accept = core_accept & ~park_full;
 
   gtr_ingress u_ingress (
@@ -186,7 +186,7 @@ module coesite_gtr
     .req_error      (req_error)
   );
 
-  // banks, decision, tables and migration port
+  // look up, decide, park and migrate in the core
   gtr_core #(
     .PARK_DEPTH(PARK_DEPTH)
   ) u_core (
@@ -254,7 +254,7 @@ module coesite_gtr
     .log_page            (log_page)
   );
 
-  // remap and tier ports
+  // build the tier requests and send them
   gtr_remap u_remap (
     .rm_valid  (rm_valid),
     .rm_opcode (rm_opcode),
@@ -294,7 +294,7 @@ module coesite_gtr
     .sent       (far_sent)
   );
 
-  // NoC side
+  // exchange fills, write-backs and configuration with the NoC
   gtr_noc_side u_noc_side (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
@@ -346,7 +346,7 @@ module coesite_gtr
     .ev_stale_answer (ev_stale_answer)
   );
 
-  // configuration and status registers
+  // hold the configuration and status registers
   gtr_config_regs u_config_regs (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),

@@ -143,7 +143,7 @@ module gtr_ingress
 
   assign match = |window_hit;
 
-  // decode register
+  // load the decode register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
@@ -200,7 +200,7 @@ module gtr_ingress
     end
   end
 
-  // strip register, the request to the core
+  // load the strip register, which holds the request to the core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;

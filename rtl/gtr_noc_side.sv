@@ -95,7 +95,7 @@ module gtr_noc_side
   logic        bad_flit_synced;
   logic        bad_flit_seen;
 
-  // NoC clock domain
+  // run the NoC port on the NoC clock
   gtr_noc_port u_noc_port (
     .clk            (noc_clk),
     .rst_n          (noc_rst_n),
@@ -119,7 +119,7 @@ module gtr_noc_side
     .bad_flit_toggle(bad_flit_toggle)
   );
 
-  // outbound flits, core to NoC
+  // carry outbound flits to the NoC
   gtr_async_fifo #(
     .WIDTH (64),
     .ADDR_W(2)
@@ -136,7 +136,7 @@ module gtr_noc_side
     .rd_data (flit_rd_data)
   );
 
-  // Fill data and acknowledgements, NoC to core. The core side takes one
+  // Carry fill data and acknowledgements to the core. The core side takes one
   // word in every cycle on the faster clock, so the depth only has to cover
   // the pointer round trip, not every answer that can be outstanding.
   gtr_async_fifo #(
@@ -155,7 +155,7 @@ module gtr_noc_side
     .rd_data (answer_rd_data)
   );
 
-  // configuration requests, NoC to core, one entry for each allowed request
+  // carry configuration requests to the core, one entry for each allowed request
   gtr_async_fifo #(
     .WIDTH (45),
     .ADDR_W(2)
@@ -172,7 +172,7 @@ module gtr_noc_side
     .rd_data (config_rd_data)
   );
 
-  // core clock domain
+  // track requests and answers on the core clock
   gtr_noc_tracker u_tracker (
     .clk             (core_clk),
     .core_rst_n      (core_rst_n),

@@ -118,7 +118,7 @@ module gtr_noc_tracker
     end
   end
 
-  // write-back queue
+  // keep one write-back per slot
   gtr_writeback_queue u_writeback_queue (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
@@ -200,7 +200,7 @@ module gtr_noc_tracker
     end
   end
 
-  // fill table
+  // track each fill entry
   assign fill_push = fill_req_valid & fill_req_ready;
 
   for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_fill
@@ -216,7 +216,7 @@ module gtr_noc_tracker
     assign push_here = fill_push & (fill_req_entry == ENTRY_W'(e));
     assign answer_here = fill_answer & (answer_id == ENTRY_W'(e));
 
-    // pending until answered in this generation
+    // hold the entry pending until it is answered in this generation
     always_ff @(posedge clk) begin
       if (!link_rst_n) begin
         pending_q <= 1'b0;
@@ -227,7 +227,7 @@ module gtr_noc_tracker
       end
     end
 
-    // answers to fills sent before a core reset are dropped
+    // drop answers to fills sent before a core reset
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         live_q <= 1'b0;
@@ -340,7 +340,7 @@ module gtr_noc_tracker
     wb_ack_slot <= answer_id;
   end
 
-  // idle when no fill is outstanding and no write-back waits
+  // report idle when no fill is outstanding and no write-back waits
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       noc_idle <= 1'b0;

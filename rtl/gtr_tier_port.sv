@@ -89,7 +89,7 @@ module gtr_tier_port #(
     end
   end
 
-  // output register
+  // load the output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
