@@ -1,0 +1,636 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed design"""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+# Targets
+UTILIZATION = 0.53
+UTILIZATION_BELOW = 0.01
+UTILIZATION_ABOVE = 0.05
+ASPECT_RATIO = 1.4
+ASPECT_TOLERANCE = 0.01
+HALO_UM = 1.0
+PIN_CHANNEL_UM = 6.0
+BANK_CHANNEL_UM = 12.0
+MACRO_HEIGHT_UM = 42.0
+CLOCK_PIN_TOLERANCE_UM = 2.0
+CHAIN_LIMIT = 650
+CHAIN_CLOCKS = ["core_clk"] * 14 + ["noc_clk"] * 2
+SIGNAL_TOP_LAYER = "M7"
+SUPPLY_TOP_LAYER = "M9"
+MACRO_ROLES = {
+    "tag": ("fakeram7_256x34", "N"),
+    "way0": ("fakeram_256x64", "FN"),
+    "way1": ("fakeram_256x64", "N"),
+}
+EDGES = [
+    ("west", ("core_clk", "core_rst_n", "m2s_*"), {"M4", "M6"}),
+    ("east", ("near_*", "far_*"), {"M4", "M6"}),
+    ("north", ("noc_clk", "noc_rst_n", "noc_*"), {"M5", "M7"}),
+    ("south", ("mig_*", "test_mode", "scan_*"), {"M5", "M7"}),
+]
+FLOW_SETTINGS = {
+    "MIN_ROUTING_LAYER": "M2",
+    "MAX_ROUTING_LAYER": "M7",
+    "PRE_FLOORPLAN_TCL": "flow/floorplan.tcl",
+    "POST_FLOORPLAN_TCL": "flow/scan_swap.tcl",
+    "IO_CONSTRAINTS": "flow/io.tcl",
+    "POST_IO_PLACEMENT_TCL": "flow/io.tcl",
+    "MACRO_PLACEMENT_TCL": "flow/macros.tcl",
+    "PDN_TCL": "flow/pdn.tcl",
+    "POST_GLOBAL_PLACE_TCL": "flow/scan_stitch.tcl",
+    "MACRO_ROWS_HALO_X": "1",
+    "MACRO_ROWS_HALO_Y": "1",
+}
+
+misses = []
+
+
+def miss(text):
+    misses.append(text)
+    print(f"  MISS {text}")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def layer_index(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else 99
+
+
+def fnmatch_any(name, patterns):
+    return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
+
+
+# LEF
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.kind = ""
+        self.inputs = set()
+        self.outputs = set()
+        self.pin_rects = {}
+
+
+def read_lefs(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        master = None
+        site = None
+        pin = None
+        direction = None
+        layer = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = Master(words[1])
+                    masters[words[1]] = master
+                elif words[0] == "SITE" and master is None:
+                    site = words[1]
+                elif words[0] == "SIZE" and master is None and site:
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif master is None:
+                    continue
+                elif words[0] == "SIZE":
+                    master.width, master.height = float(words[1]), float(words[3])
+                elif words[0] == "CLASS" and pin is None:
+                    master.kind = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "PIN":
+                    pin, direction = words[1], None
+                elif words[0] == "DIRECTION" and pin is not None:
+                    direction = words[1]
+                elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                    direction = "SUPPLY"
+                elif words[0] == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin is not None and pin not in master.pin_rects:
+                    master.pin_rects[pin] = (layer, [float(value) for value in words[1:5]])
+                elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
+                    if direction == "INPUT":
+                        master.inputs.add(pin)
+                    elif direction == "OUTPUT":
+                        master.outputs.add(pin)
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == master.name:
+                    master = None
+    return masters, sites
+
+
+# DEF
+
+def def_statements(path):
+    """Yield (section, tokens) for each statement of the DEF."""
+    section = None
+    tokens = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "END":
+                if len(words) > 1 and words[1] == section:
+                    section = None
+                tokens = []
+                continue
+            if section is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS"):
+                section = words[0]
+                continue
+            tokens.extend(words)
+            if words[-1] == ";":
+                yield section, tokens
+                tokens = []
+
+
+class Design:
+    def __init__(self):
+        self.dbu = 1000
+        self.die = None
+        self.rows = []
+        self.row_site = None
+        self.row_height = 0
+        self.tracks = {}
+        self.components = {}
+        self.halos = {}
+        self.regions = {}
+        self.pins = {}
+        self.blockages = []
+        self.nets = {}
+        self.special_layers = {}
+        self.signal_layers = set()
+        self.sections = set()
+
+
+def read_def(path):
+    design = Design()
+    for section, tokens in def_statements(path):
+        if section:
+            design.sections.add(section)
+        head = tokens[0]
+        if section is None:
+            if head == "UNITS":
+                design.dbu = int(tokens[3])
+            elif head == "DIEAREA":
+                numbers = [int(token) for token in tokens if re.fullmatch(r"-?\d+", token)]
+                design.die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif head == "ROW":
+                x, y, count, step = int(tokens[3]), int(tokens[4]), int(tokens[7]), int(tokens[11])
+                design.rows.append((x, y, x + count * step))
+                design.row_site = tokens[2]
+            elif head == "TRACKS":
+                design.tracks.setdefault(tokens[8], {})[tokens[1]] = (int(tokens[2]), int(tokens[6]))
+        elif section == "COMPONENTS" and head == "-":
+            name, master = plain(tokens[1]), tokens[2]
+            location = None
+            orientation = None
+            for index, token in enumerate(tokens):
+                if token in ("PLACED", "FIXED", "COVER"):
+                    location = (int(tokens[index + 2]), int(tokens[index + 3]))
+                    orientation = tokens[index + 5]
+                if token == "HALO":
+                    design.halos[name] = [int(value) for value in tokens[index + 1:index + 5]]
+                if token == "REGION":
+                    design.regions.setdefault(tokens[index + 1], []).append(name)
+            design.components[name] = (master, location, orientation)
+        elif section == "PINS" and head == "-":
+            name = plain(tokens[1])
+            layers = [tokens[index + 1] for index, token in enumerate(tokens) if token == "LAYER"]
+            place = None
+            for index, token in enumerate(tokens):
+                if token in ("PLACED", "FIXED"):
+                    place = (int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
+            use = tokens[tokens.index("USE") + 1] if "USE" in tokens else "SIGNAL"
+            design.pins[name] = (layers, place, use)
+        elif section == "BLOCKAGES" and head == "-":
+            if tokens[1] == "PLACEMENT":
+                numbers = [int(token) for token in tokens if re.fullmatch(r"-?\d+", token)]
+                design.blockages.append(("SOFT" in tokens, tuple(numbers[-4:])))
+        elif section == "SPECIALNETS" and head == "-":
+            layers = design.special_layers.setdefault(plain(tokens[1]), set())
+            for index, token in enumerate(tokens):
+                if token in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD") and index + 1 < len(tokens):
+                    layers.add(tokens[index + 1])
+        elif section == "NETS" and head == "-":
+            name = plain(tokens[1])
+            connections = []
+            index = 2
+            while index < len(tokens) and tokens[index] == "(":
+                connections.append((plain(tokens[index + 1]), tokens[index + 2]))
+                index += 4
+            design.nets[name] = connections
+            for position, token in enumerate(tokens):
+                if token in ("ROUTED", "NEW", "FIXED") and position + 1 < len(tokens):
+                    design.signal_layers.add(tokens[position + 1])
+    return design
+
+
+# Checks
+
+def check_outline(design, masters):
+    print("outline and utilization")
+    if not design.rows:
+        miss("the DEF has no rows")
+        return None
+    dbu = design.dbu
+    core = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
+            max(row[2] for row in design.rows), max(row[1] for row in design.rows) + design.row_height)
+    width = (core[2] - core[0]) / dbu
+    height = (core[3] - core[1]) / dbu
+    ratio = height / width
+    print(f"  core {width:.3f} x {height:.3f} um, aspect ratio {ratio:.4f}")
+    if abs(ratio - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
+        miss(f"core aspect ratio {ratio:.4f}, target {ASPECT_RATIO} within {ASPECT_TOLERANCE:.0%}")
+    area = 0.0
+    for name, (master_name, location, orientation) in design.components.items():
+        master = masters.get(master_name)
+        if master is None:
+            miss(f"{name} is a {master_name}, which no LEF defines")
+            continue
+        if master.kind.startswith("CORE SPACER"):
+            continue
+        area += master.width * master.height
+    utilization = area / (width * height)
+    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
+    print(f"  utilization {utilization:.1%} (cells, taps and macros), allowed {low:.0%} to {high:.0%}")
+    if not low <= utilization <= high:
+        miss(f"utilization {utilization:.1%} is outside {low:.0%} to {high:.0%}")
+    return core
+
+
+def macro_box(design, masters, name):
+    master_name, (x, y), orientation = design.components[name]
+    master = masters[master_name]
+    width, height = round(master.width * design.dbu), round(master.height * design.dbu)
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def check_macros(design, masters, core):
+    print("macros")
+    dbu = design.dbu
+    pattern = re.compile(r"(?:^|[./])u_core[./]g_bank(?:\[|_)(\d+)(?:\]|_)?[./]u_bank[./]u_(tag|way0|way1)_ram[./]u_macro$")
+    found = {}
+    for name, (master_name, location, orientation) in design.components.items():
+        master = masters.get(master_name)
+        if master is None or not master.kind.startswith("BLOCK"):
+            continue
+        match = pattern.search(name)
+        if not match:
+            miss(f"macro {name} is not a bank macro")
+            continue
+        bank, role = int(match.group(1)), match.group(2)
+        expected_master, expected_orientation = MACRO_ROLES[role]
+        if master_name != expected_master:
+            miss(f"bank {bank} {role} is {master_name}, expected {expected_master}")
+        if location is None:
+            miss(f"bank {bank} {role} is not placed")
+            continue
+        if orientation != expected_orientation:
+            miss(f"bank {bank} {role} is oriented {orientation}, expected {expected_orientation}")
+        found[(bank, role)] = name
+    if len(found) != 12:
+        miss(f"found {len(found)} of the 12 bank macros")
+        return
+    boxes = {key: macro_box(design, masters, name) for key, name in found.items()}
+    for bank in range(4):
+        tag, way0, way1 = boxes[(bank, "tag")], boxes[(bank, "way0")], boxes[(bank, "way1")]
+        north = bank < 2
+        for role, box in (("tag", tag), ("way0", way0), ("way1", way1)):
+            if north and box[3] != core[3]:
+                miss(f"bank {bank} {role} top {box[3] / dbu:.3f} is not flush with the core top {core[3] / dbu:.3f}")
+            if not north and box[1] != core[1]:
+                miss(f"bank {bank} {role} bottom {box[1] / dbu:.3f} is not flush with the core bottom {core[1] / dbu:.3f}")
+        if not tag[2] <= way0[0] < way0[2] <= way1[0]:
+            miss(f"bank {bank} is not ordered tag, way 0, way 1 from west to east")
+        channel = (way1[0] - way0[2]) / dbu
+        if not BANK_CHANNEL_UM <= channel < BANK_CHANNEL_UM + 0.1:
+            miss(f"bank {bank} channel is {channel:.3f} um, expected {BANK_CHANNEL_UM}")
+        west_neighbour = core[0]
+        for (other_bank, role), box in boxes.items():
+            if box[2] <= tag[0] and abs(box[1] - tag[1]) < dbu:
+                west_neighbour = max(west_neighbour, box[2])
+        pin_channel = (tag[0] - west_neighbour) / dbu
+        if pin_channel < PIN_CHANNEL_UM:
+            miss(f"bank {bank} tag pin channel is {pin_channel:.3f} um, expected at least {PIN_CHANNEL_UM}")
+        print(f"  bank {bank}: tag at {tag[0] / dbu:.3f}, pin channel {pin_channel:.3f} um, bank channel {channel:.3f} um")
+    if not (boxes[(0, "way1")][2] <= boxes[(1, "tag")][0] and boxes[(2, "way1")][2] <= boxes[(3, "tag")][0]):
+        miss("banks 0 and 2 are not west of banks 1 and 3")
+
+    # On tracks and halos
+    m4 = design.tracks.get("M4", {}).get("Y")
+    for (bank, role), name in sorted(found.items()):
+        master_name, (x, y), orientation = design.components[name]
+        layer, rect = masters[master_name].pin_rects["rd_out[0]"]
+        pin_y = y + round((rect[1] + rect[3]) / 2 * dbu)
+        if m4 is None:
+            miss("the DEF has no M4 tracks")
+            break
+        if (pin_y - m4[0]) % m4[1] != 0:
+            miss(f"bank {bank} {role} has its M4 pins off the tracks")
+        halo = design.halos.get(name)
+        if halo is None or min(halo) < round(HALO_UM * dbu):
+            miss(f"bank {bank} {role} has no halo of {HALO_UM} um")
+    for x0, y, x1 in design.rows:
+        for (bank, role), box in boxes.items():
+            margin = round(HALO_UM * dbu)
+            if y + design.row_height > box[1] - margin and y < box[3] + margin and x1 > box[0] - margin and x0 < box[2] + margin:
+                miss(f"a row at y {y / dbu:.3f} comes within the halo of bank {bank} {role}")
+                return boxes
+    return boxes
+
+
+def check_keep_outs(design, boxes):
+    print("keep-outs")
+    dbu = design.dbu
+    for bank in range(4):
+        tag = boxes[(bank, "tag")]
+        wanted = (tag[0] - round(PIN_CHANNEL_UM * dbu), tag[1], tag[0], tag[3])
+        if not any(soft and box == wanted for soft, box in design.blockages):
+            miss(f"bank {bank} has no soft blockage over its tag pin channel")
+        way0, way1 = boxes[(bank, "way0")], boxes[(bank, "way1")]
+        region = design.regions.get(f"bank{bank}_channel", [])
+        print(f"  bank {bank}: {len(region)} read capture flops held in the bank channel")
+        if not region:
+            miss(f"bank {bank} channel region holds no flops")
+
+
+def check_pins(design, core):
+    print("pins")
+    dbu = design.dbu
+    x0, y0, x1, y1 = design.die
+    counts = {}
+    for name, (layers, place, use) in sorted(design.pins.items()):
+        if use in ("POWER", "GROUND"):
+            if set(layers) != {SUPPLY_TOP_LAYER}:
+                miss(f"supply pin {name} is on {sorted(set(layers))}, expected {SUPPLY_TOP_LAYER}")
+            continue
+        if place is None:
+            miss(f"pin {name} is not placed")
+            continue
+        x, y = place[0], place[1]
+        distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        edge = min(distances, key=distances.get)
+        wanted = [(side, allowed) for side, patterns, allowed in EDGES if fnmatch_any(name, patterns)]
+        if not wanted:
+            miss(f"pin {name} belongs to no edge")
+            continue
+        side, allowed = wanted[0]
+        if edge != side:
+            miss(f"pin {name} is on the {edge} edge, expected {side}")
+        if not set(layers) <= allowed or not layers:
+            miss(f"pin {name} is on {layers}, expected one of {sorted(allowed)}")
+        if side in ("west", "east") and not core[1] + MACRO_HEIGHT_UM * dbu <= y <= core[3] - MACRO_HEIGHT_UM * dbu:
+            miss(f"pin {name} lies beside a macro row")
+        counts[side] = counts.get(side, 0) + 1
+    print("  " + ", ".join(f"{side} {count}" for side, count in sorted(counts.items())))
+    for name, axis, middle in (("core_clk", 1, (y0 + y1) / 2), ("noc_clk", 0, (x0 + x1) / 2)):
+        place = design.pins.get(name, (None, None, None))[1]
+        if place is None:
+            miss(f"clock pin {name} is missing")
+        elif abs(place[axis] - middle) > CLOCK_PIN_TOLERANCE_UM * dbu:
+            miss(f"clock pin {name} is {abs(place[axis] - middle) / dbu:.3f} um from the middle of its edge")
+
+
+def check_pin_order(design, path):
+    if not os.path.exists(path):
+        miss(f"pin order file {path} is missing")
+        return
+    listed = {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("#") or not line.strip():
+                continue
+            edge, layer, x, y, name = line.split()
+            listed[name] = (layer, round(float(x) * design.dbu), round(float(y) * design.dbu))
+    signals = {name for name, (layers, place, use) in design.pins.items() if use not in ("POWER", "GROUND")}
+    if set(listed) != signals:
+        miss(f"pin order file lists {len(listed)} ports, the design has {len(signals)}")
+    for name, (layer, x, y) in listed.items():
+        if name in design.pins:
+            layers, place, use = design.pins[name]
+            if place is None or layer not in layers or abs(place[0] - x) > 100 or abs(place[1] - y) > 100:
+                miss(f"pin order file places {name} elsewhere than the DEF")
+                return
+
+
+def check_chains(design, masters, chain_file):
+    print("scan chains")
+    net_of = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def master_of(instance):
+        return masters.get(design.components.get(instance, ("",))[0])
+
+    def is_pass(instance):
+        master = master_of(instance)
+        return master is not None and len(master.inputs) == 1 and len(master.outputs) == 1 and \
+            not master.name.startswith(("SDF", "DFF", "ICG"))
+
+    def forward(net):
+        """Loads reached from a net through buffers and inverters."""
+        reached = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in design.nets.get(current, []):
+                if instance == "PIN":
+                    reached.append(("PIN", pin))
+                elif is_pass(instance) and pin in master_of(instance).inputs:
+                    output = next(iter(master_of(instance).outputs))
+                    if (instance, output) in net_of:
+                        pending.append(net_of[(instance, output)])
+                else:
+                    reached.append((instance, pin))
+        return reached
+
+    def source(net, through_gates):
+        """The port or cell that drives a net, back through buffers and clock gates."""
+        for _ in range(64):
+            driver = None
+            for instance, pin in design.nets.get(net, []):
+                if instance == "PIN":
+                    return ("PIN", pin)
+                master = master_of(instance)
+                if master is not None and pin in master.outputs:
+                    driver = (instance, master)
+            if driver is None:
+                return None
+            instance, master = driver
+            if is_pass(instance):
+                net = net_of.get((instance, next(iter(master.inputs))))
+            elif through_gates and master.name.startswith("ICG"):
+                net = net_of.get((instance, "CLK"))
+            else:
+                return (instance, master.name)
+            if net is None:
+                return None
+        return None
+
+    scan_flops = {name for name, (master, location, orientation) in design.components.items() if master.startswith("SDF")}
+    plain_flops = [name for name, (master, location, orientation) in design.components.items() if master.startswith("DFF")]
+    print(f"  {len(scan_flops)} scan flops, {len(plain_flops)} plain flops")
+    for name in sorted(scan_flops):
+        se = net_of.get((name, "SE"))
+        if se is None or source(se, False) != ("PIN", "scan_en"):
+            miss(f"SE of {name} is not fed from scan_en")
+            break
+
+    chains = []
+    used = set()
+    for index, clock in enumerate(CHAIN_CLOCKS):
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        members = []
+        end = None
+        while net is not None:
+            loads = forward(net)
+            scan_loads = [instance for instance, pin in loads if pin == "SI"]
+            if ("PIN", f"scan_out[{index}]") in loads and not scan_loads:
+                end = f"scan_out[{index}]"
+                break
+            if len(scan_loads) != 1:
+                break
+            flop = scan_loads[0]
+            if flop in used or flop not in scan_flops:
+                miss(f"chain {index} reaches {flop} a second time or through a plain flop")
+                break
+            used.add(flop)
+            members.append(flop)
+            net = net_of.get((flop, "QN"))
+        if end is None:
+            miss(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}] (broke after {len(members)} flops)")
+        clocks = set()
+        for flop in members:
+            clock_source = source(net_of.get((flop, "CLK")), True)
+            clocks.add(clock_source[1] if clock_source and clock_source[0] == "PIN" else str(clock_source))
+        if clocks != {clock}:
+            miss(f"chain {index} is clocked by {sorted(clocks)}, expected {clock}")
+        if len(members) > CHAIN_LIMIT:
+            miss(f"chain {index} has {len(members)} flops, more than {CHAIN_LIMIT}")
+        chains.append(members)
+        print(f"  chain {index:2d} {clock:8s} {len(members):4d} flops")
+    if len(chains) == len(CHAIN_CLOCKS) and used != scan_flops:
+        miss(f"{len(scan_flops - used)} scan flops are on no chain")
+    for clock in set(CHAIN_CLOCKS):
+        lengths = [len(chain) for chain, chain_clock in zip(chains, CHAIN_CLOCKS) if chain_clock == clock]
+        if lengths and max(lengths) - min(lengths) > 1:
+            miss(f"the {clock} chains are not balanced ({min(lengths)} to {max(lengths)} flops)")
+
+    # Compare with the chain list handed to the scan shift test
+    if not os.path.exists(chain_file):
+        miss(f"chain list {chain_file} is missing")
+        return
+    listed = []
+    with open(chain_file) as stream:
+        for line in stream:
+            if line.startswith("#") or not line.strip():
+                continue
+            if line.startswith("chain"):
+                listed.append([])
+            elif listed:
+                listed[-1].append(plain(line.strip()))
+    if listed != chains:
+        miss("the chain list differs from the chains in the DEF")
+
+
+def check_layers(design, config):
+    print("layers and flow settings")
+    settings = {}
+    with open(config) as stream:
+        for line in stream:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    for key, wanted in FLOW_SETTINGS.items():
+        value = settings.get(key)
+        if value is None or not re.search(r"(^|[/\s(])" + re.escape(wanted) + r"($|[\s)])", value):
+            miss(f"{key} is {value!r} in {config}, expected {wanted}")
+    for net in ("VDD", "VSS"):
+        layers = design.special_layers.get(net, set())
+        if not layers:
+            miss(f"supply net {net} has no wires")
+            continue
+        top = max(layers, key=layer_index)
+        if top != SUPPLY_TOP_LAYER or any(layer_index(layer) > layer_index(SUPPLY_TOP_LAYER) for layer in layers):
+            miss(f"supply net {net} reaches {top}, expected {SUPPLY_TOP_LAYER}")
+        print(f"  {net} on {', '.join(sorted(layers, key=layer_index))}")
+    high = [layer for layer in design.signal_layers if layer_index(layer) > layer_index(SIGNAL_TOP_LAYER)]
+    if high:
+        miss(f"signal wires on {sorted(high)}, above {SIGNAL_TOP_LAYER}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("config")
+    parser.add_argument("--platform", help="platform folder with lef/ (default: build/platform/asap7 beside the config's project)")
+    parser.add_argument("--chains", help="scan chain list (default: scan_chains.txt beside the DEF)")
+    parser.add_argument("--pins", help="pin order file (default: pin_order.txt beside the DEF)")
+    arguments = parser.parse_args()
+
+    project = os.path.dirname(os.path.dirname(os.path.abspath(arguments.config)))
+    platform = arguments.platform or os.path.join(project, "build", "platform", "asap7")
+    folder = os.path.dirname(os.path.abspath(arguments.def_file))
+    chain_file = arguments.chains or os.path.join(folder, "scan_chains.txt")
+    pin_file = arguments.pins or os.path.join(folder, "pin_order.txt")
+    lefs = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
+    for path in (arguments.def_file, arguments.config):
+        if not os.path.exists(path):
+            print(f"check_floorplan: cannot read {path}")
+            return 2
+    if not lefs:
+        print(f"check_floorplan: no LEF files in {platform}/lef")
+        return 2
+
+    print(f"check_floorplan: {arguments.def_file}")
+    masters, sites = read_lefs(lefs)
+    design = read_def(arguments.def_file)
+    if design.row_site not in sites:
+        print(f"check_floorplan: no LEF defines the row site {design.row_site}")
+        return 2
+    design.row_height = round(sites[design.row_site][1] * design.dbu)
+    missing = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS"} - design.sections
+    if design.die is None or missing:
+        print(f"check_floorplan: the DEF lacks {sorted(missing) or ['DIEAREA']}")
+        return 2
+
+    core = check_outline(design, masters)
+    if core is not None:
+        boxes = check_macros(design, masters, core)
+        if boxes and len(boxes) == 12:
+            check_keep_outs(design, boxes)
+        check_pins(design, core)
+    check_pin_order(design, pin_file)
+    check_chains(design, masters, chain_file)
+    check_layers(design, arguments.config)
+
+    # Exit 1 on a miss and 2 on an input that can't be read
+    if misses:
+        print(f"check_floorplan: FAIL, {len(misses)} misses")
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
