@@ -95,30 +95,33 @@ Pin order
 
 Every pin is placed by the floorplan step, which writes the order to pin_order.txt beside the routed
 results. The file lists each edge from its low end (south or west) upward, one pin a line with its layer and
-coordinates. The order follows these rules:
+coordinates. Pins are spread evenly along each edge on two alternating layers, M4 and M6 on the west and
+east edges and M5 and M7 on the north and south edges. West and east pins stay beside the band between the
+macro rows, 2 um clear of them, and north and south pins keep 2 um from the corners.
 
-* Each interface (m2s_req, near_req, far_req, noc_req, noc_rsp, mig_cmd, mig_done, scan_in, scan_out) is
-  one group in bit order, valid and ready first and then the data from bit 0.
-* Pins on the west and east edges use M4 and M6 and stay beside the band between the macro rows, 2 um clear
-  of them. Pins on the north and south edges use M5 and M7 along the whole edge, 1 um clear of the corners.
-* core_clk is at the middle of the west edge on M4, and noc_clk at the middle of the north edge on M7.
+=====  ====  ===========================================================================================
+Edge   Pins  Order from the south or west end
+=====  ====  ===========================================================================================
+west   100   core_rst_n, m2s_req_valid, m2s_req_ready, m2s_req_data[0] to [95], core_clk at the middle
+             on M4
+east   196   far_req_valid, far_req_ready, far_req_data[0] to [95], then the same for near_req
+north  198   noc_rst_n, noc_rsp_valid, noc_rsp_ready, noc_rsp_data[0] to [127], noc_req_valid,
+             noc_req_ready, noc_req_data[0] to [63], noc_clk at the middle on M7
+south  72    scan_in and scan_out of chains 0 to 6 in pairs, test_mode, mig_cmd_valid, mig_cmd_ready,
+             mig_cmd_data[0] to [31], mig_done_valid, mig_done_slot[0] to [2], scan_en, then the pairs of
+             chains 7 to 15
+=====  ====  ===========================================================================================
 
-=====  ====  ==============================================
-Edge   Pins  Ports
-=====  ====  ==============================================
-west   100   core_clk, core_rst_n, m2s_req
-east   196   near_req, far_req
-north  198   noc_clk, noc_rst_n, noc_req, noc_rsp
-south  72    mig_cmd, mig_done, test_mode, scan_en, scan_in, scan_out
-=====  ====  ==============================================
-
-Place the transaction layer's M2S registers to the west, the memory controllers' ports to the east and the
-NoC router to the north, facing the groups, so that no bus has to cross the block.
+Chains 0 to 13 are clocked by core_clk and chains 14 and 15 by noc_clk. Place the transaction layer's M2S
+registers to the west, the far and near controllers' ports to the east, in that order from the south, and
+the NoC router to the north, so that no bus has to cross the block.
 
 Power
 -----
 
-The block's grid runs from its M9 supply pins through M8 straps, M5 and M6 straps and the M1 and M2 rails.
+The block's grid runs from its M9 supply straps, 1.0 um wide with VDD and VSS each every 5.4 um, through M8,
+M6 and M5 straps to the M1 and M2 rails. The M9 straps are the supply pins, so connect your grid to them
+along their length.
 Its own static drop is held within 2.5% of each rail, with 4 mW on each of the twelve macros. Your chip grid
 adds its drop above the M9 pins, and the two add up, so your share of the chip's drop budget must allow for
 the block's 2.5%. The block's power and measured drop are:

@@ -397,24 +397,36 @@ whole cycle from edge 5 to edge 6 with only the ECC correction and the page matc
 Pins
 ^^^^
 
-Pins on the west and east edges use M4 and M6, and stay beside the band, 2 um clear of the macro rows,
-because the macros block M4 and their own pins face the channels. Pins on the north and south edges use M5
-and M7 along the whole edge, 1 um clear of the corners. core_clk is fixed at the middle of the west edge on
-M4, and noc_clk at the middle of the north edge on M7, on layers that carry no supply straps.
+Every signal pin is placed by script, spread evenly along its edge on two alternating layers, with the
+clock pin at the middle of its edge. Pins on the west and east edges use M4 and M6 and stay beside the band,
+2 um clear of the macro rows, because the macros block M4 and their own pins face the channels. Pins on the
+north and south edges use M5 and M7 and keep 2 um from the corners. core_clk is on M4 and noc_clk on M7,
+neither of which carries supply straps.
 
-=====  ====  =====================================  ============  =================  =============
-Edge   Pins  Ports                                  Length (um)   Tracks (M4/M6 or   Tracks a pin
-                                                                  M5/M7)
-=====  ====  =====================================  ============  =================  =============
-west   100   core_clk, core_rst_n, m2s_req          108.56        2262 + 1696        39.6
-east   196   near_req, far_req                      108.56        2262 + 1696        20.2
-north  198   noc_clk, noc_rst_n, noc_req, noc_rsp   137.97        2874 + 2156        25.4
-south  72    mig_cmd, mig_done, test_mode, scan     137.97        2874 + 2156        69.9
-=====  ====  =====================================  ============  =================  =============
+=====  ====  ===========  ================  =============  ==========
+Edge   Pins  Span (um)    Tracks            Tracks a pin   Pin pitch
+=====  ====  ===========  ================  =============  ==========
+west   100   108.56       2262 M4, 1696 M6  39.6           1.09 um
+east   196   108.56       2262 M4, 1696 M6  20.2           0.55 um
+north  198   135.97       2833 M5, 2125 M7  25.0           0.69 um
+south  72    135.97       2833 M5, 2125 M7  68.9           1.89 um
+=====  ====  ===========  ================  =============  ==========
 
-Even the east edge, the densest, has 20 tracks for each pin, or a pin every 0.55 um. Each interface is
-placed as one group in bit order, valid and ready first and then the data from bit 0, so each bus reaches its
-registers without crossing another.
+Even the east edge, the densest, has 20 tracks for each pin. Each bus is placed in bit order after its valid
+and ready, so it reaches its registers without crossing another. The order along each edge, from its south
+or west end, is:
+
+=====  ===================================================================================================
+Edge   Order
+=====  ===================================================================================================
+west   core_rst_n, m2s_req_valid, m2s_req_ready, m2s_req_data[0] to [95], with core_clk at the middle
+east   far_req_valid, far_req_ready, far_req_data[0] to [95], then the same for near_req
+north  noc_rst_n, noc_rsp_valid, noc_rsp_ready, noc_rsp_data[0] to [127], noc_req_valid, noc_req_ready,
+       noc_req_data[0] to [63], with noc_clk at the middle
+south  scan_in and scan_out of chains 0 to 6 in pairs, test_mode, mig_cmd_valid, mig_cmd_ready,
+       mig_cmd_data[0] to [31], mig_done_valid, mig_done_slot[0] to [2], scan_en, then the pairs of chains
+       7 to 15
+=====  ===================================================================================================
 
 Clock tree
 ----------
@@ -443,14 +455,44 @@ registers and pipeline stages on their load condition, and every gate's enable i
 Power grid
 ----------
 
-M1 and M2 carry follow-pin rails along every row. Straps on M5 and M6 feed the rails, and M5 straps run over
-every macro to reach its M4 supply pins. Straps on M8 and M9 carry the supply across the block, with the
-block's supply pins on M9. Signals use M1 to M7 only.
+=======================  ==========  ==========  =============================================
+Layer                    Width (um)  Pitch (um)  Use
+=======================  ==========  ==========  =============================================
+M1, M2                   0.018       row         follow-pin rails on every row
+M5                       0.216       5.4         straps over the cells, feeding the rails
+M5 over macros           0.216       2.16        straps reaching the macros' M4 supply pins
+M6                       0.288       10.8        straps halfway between M8 straps
+M8                       1.0         5.4         straps across the block
+M9                       1.0         5.4         straps, the block's supply pins
+=======================  ==========  ==========  =============================================
+
+Pitches are for one net, and VDD and VSS alternate. An M6 strap under an M8 strap of the other net would
+block the via stack from M5 to M8, so the M6 straps sit halfway between the M8 straps. Vias from M5 to M8 use
+a cut pitch of 0.078 um and vias from M8 to M9 0.114 um, because the default arrays break the cut spacing
+rules. Signals use M1 to M7 only.
 
 The static drop is limited to 2.5% on each rail, 15.75 mV at 0.63 V. Every macro is taken as active at
-4 mW, which is 6.3 mA a macro and 76 mA for the twelve. The logic is given an allowance of 30 mW (48 mA)
-until the activity of the workload run replaces it. A macro's current enters through its M4 pins from the M5 straps
-above it, so those straps set the drop at the macros, which are the largest loads.
+4 mW, which is 6.35 mA a macro and 76 mA for the twelve. The logic is given an allowance of 30 mW (48 mA)
+until the activity of the workload run replaces it. Spread over the 20,400 um2 outside the macros, that is
+2.35 uA/um2.
+
+The worst point is a tag macro, which draws the most current for its area. A first-order estimate of its
+drop, from the layer and via resistances of the kit's RC set, follows. Each M5 strap is fed from both ends
+by the M8 straps 5.4 um apart, and each via stack is taken at 12 cuts a level.
+
+=============================================  ==========  ===============  =========
+Element                                        Current     Resistance       Drop (mV)
+=============================================  ==========  ===============  =========
+M9 to M8 via, one crossing over the macro      0.49 mA     6.3 ohm / 16     0.19
+M8 to M5 via stack, one crossing               0.20 mA     2.35 ohm         0.48
+M5 strap over the macro, 5.4 um segment        38 uA/um    2.14 ohm/um      0.30
+M5 to the macro's M4 pins, 216 cuts            6.35 mA     11.8 ohm a cut   0.35
+Total                                                                       1.3
+=============================================  ==========  ===============  =========
+
+The same estimate gives about 0.3 mV under the logic, where the M1 and M2 rails between straps add less than
+0.1 mV. The estimate leaves a margin of more than ten times against the limit. The figure that counts is
+the sign-off static drop analysis with 4 mW on every macro.
 
 The 2.5% covers the block's own grid, from its M9 pins to the cells. The chip's grid above those pins adds
 its own drop, so the chip team must budget the two together.
