@@ -1,0 +1,386 @@
+// Fill table
+
+module gtr_fill_table
+  import gtr_pkg::*;
+#(
+  parameter int KEY_W = DECODER_W + PAGE_W
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // live lookup at the decision edge
+  input  logic [KEY_W-1:0]                      lookup_key,
+  input  logic [HOST_W-1:0]                     lookup_host,
+  output logic [FILL_ENTRIES-1:0]               lookup_match,
+  output logic                                  lookup_blocking,
+  output logic                                  lookup_source,
+  output logic [DESC_W-1:0]                     lookup_desc,
+  output logic                                  lookup_allowed,
+  output logic                                  lookup_far,
+
+  // allocation by the decision
+  output logic                                  alloc_available,
+  output logic [ENTRY_W-1:0]                    alloc_index,
+  input  logic                                  alloc_valid,
+
+  // allocation for a START, then for the page that waited longest
+  input  logic                                  start_request,
+  input  logic [KEY_W-1:0]                      start_key,
+  input  logic                                  pickup_request,
+  input  logic [KEY_W-1:0]                      pickup_key,
+  output logic                                  background_valid,
+  output logic [ENTRY_W-1:0]                    background_index,
+  output logic [KEY_W-1:0]                      background_key,
+
+  // lookup for a START
+  input  logic [KEY_W-1:0]                      fetch_key,
+  input  logic                                  fetch_hold,
+  output logic                                  fetch_match,
+  output logic                                  fetch_has_data,
+  output logic [DESC_W-1:0]                     fetch_desc,
+  output logic                                  fetch_written,
+  output logic                                  fetch_cached,
+  output logic                                  fetch_way,
+
+  // entry state for the parking buffer
+  output logic [FILL_ENTRIES-1:0]               entry_waiting,
+  output logic [FILL_ENTRIES-1:0]               entry_ready,
+  output logic [FILL_ENTRIES-1:0][DESC_W-1:0]   entry_desc,
+  input  logic [FILL_ENTRIES-1:0]               parked_dependent,
+  output logic [FILL_ENTRIES-1:0]               entry_free_now,
+
+  // NoC side
+  output logic                                  fill_req_valid,
+  input  logic                                  fill_req_ready,
+  output logic [ENTRY_W-1:0]                    fill_req_entry,
+  output logic [DECODER_W-1:0]                  fill_req_decoder,
+  output logic [PAGE_W-1:0]                     fill_req_page,
+  input  logic                                  fill_rsp_valid,
+  input  logic [ENTRY_W-1:0]                    fill_rsp_entry,
+  input  logic [DECODER_W-1:0]                  fill_rsp_decoder,
+  input  logic [PAGE_W-1:0]                     fill_rsp_page,
+  input  logic [DESC_W-1:0]                     fill_rsp_desc,
+  input  logic                                  noc_reissue,
+
+  // tag read, modify and write
+  output logic                                  rmw_read_request,
+  output logic [DECODER_W-1:0]                  rmw_bank,
+  output logic [SET_W-1:0]                      rmw_set,
+  input  logic                                  rmw_read_grant,
+  output logic                                  rmw_write,
+  output logic [KEY_W-1:0]                      rmw_key,
+  output logic [DESC_W-1:0]                     rmw_desc,
+  input  logic [TAG_WORD_W-1:0]                 rmw_tag_rdata,
+  input  logic                                  rmw_lru_way,
+  input  logic [1:0]                            rmw_slot_line,
+  output logic                                  rmw_cached,
+  output logic                                  rmw_way,
+  output logic [TAG_WORD_W-1:0]                 rmw_tag_wdata
+);
+
+  logic [FILL_ENTRIES-1:0]               valid;
+  logic [FILL_ENTRIES-1:0]               sent;
+  logic [FILL_ENTRIES-1:0]               has_data;
+  logic [FILL_ENTRIES-1:0]               written;
+  logic [FILL_ENTRIES-1:0]               cached;
+  logic [FILL_ENTRIES-1:0]               way;
+  logic [FILL_ENTRIES-1:0][KEY_W-1:0]    key;
+  logic [FILL_ENTRIES-1:0][DESC_W-1:0]   desc;
+
+  logic [FILL_ENTRIES-1:0]               free;
+  logic                                  any_free;
+  logic [ENTRY_W-1:0]                    free_index;
+  logic                                  allocate;
+  logic [KEY_W-1:0]                      allocate_key;
+  logic [FILL_ENTRIES-1:0]               data_now;
+  logic [FILL_ENTRIES-1:0]               ready_now;
+  logic [FILL_ENTRIES-1:0][DESC_W-1:0]   ready_desc;
+  logic [FILL_ENTRIES-1:0]               entry_allowed;
+  logic [FILL_ENTRIES-1:0]               entry_far;
+  logic [FILL_ENTRIES-1:0]               fetch_vector;
+  logic [FILL_ENTRIES-1:0]               send;
+  logic                                  send_any;
+  logic [ENTRY_W-1:0]                    send_index;
+  logic [FILL_ENTRIES-1:0]               pending;
+  logic                                  pending_any;
+  logic [ENTRY_W-1:0]                    pending_index;
+  logic                                  rmw_loaded;
+  logic                                  rmw_busy;
+  logic [ENTRY_W-1:0]                    rmw_entry;
+
+  tag_way_t                              old_way0;
+  tag_way_t                              old_way1;
+  logic                                  parity_error0;
+  logic                                  parity_error1;
+  logic                                  holds0;
+  logic                                  holds1;
+  logic                                  unused0;
+  logic                                  unused1;
+  tag_way_t                              new_way;
+  tag_way_t                              keep_way0;
+  tag_way_t                              keep_way1;
+
+  // find the lowest free entry
+  assign free = ~valid;
+  assign any_free = |free;
+
+  always_comb begin
+    free_index = '0;
+    for (int e = FILL_ENTRIES - 1; e >= 0; e--) begin
+      if (free[e]) begin
+        free_index = ENTRY_W'(e);
+      end
+    end
+  end
+
+  // A START takes a free entry first, then the page that waited longest, and
+  // the decision only when neither waits.
+  assign background_valid = (start_request | pickup_request) & any_free;
+  assign background_index = free_index;
+  assign background_key = start_request ? start_key : pickup_key;
+  assign alloc_available = any_free & ~start_request & ~pickup_request;
+  assign alloc_index = free_index;
+
+  assign allocate = background_valid | alloc_valid;
+  assign allocate_key = background_valid ? background_key : lookup_key;
+
+  // Match the page at the decision, with this cycle's allocation and data.
+  // Each entry's access check runs beside its compare, so the decision only
+  // ORs the results of the entry that matches.
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_match
+    assign data_now[e] = fill_rsp_valid & (fill_rsp_entry == ENTRY_W'(e)) & valid[e] & ~has_data[e];
+    assign ready_now[e] = valid[e] & (has_data[e] | data_now[e]);
+    assign ready_desc[e] = has_data[e] ? desc[e] : fill_rsp_desc;
+    assign lookup_match[e] = (valid[e] & (key[e] == lookup_key)) | (background_valid & (free_index == ENTRY_W'(e)) & (background_key == lookup_key));
+    assign fetch_vector[e] = valid[e] & (key[e] == fetch_key);
+
+    gtr_access_check u_access (
+      .state  (ready_desc[e][41:40]),
+      .owner  (ready_desc[e][39:28]),
+      .tier   (ready_desc[e][27]),
+      .host   (lookup_host),
+      .allowed(entry_allowed[e]),
+      .far    (entry_far[e])
+    );
+  end
+
+  assign lookup_blocking = |(lookup_match & ~ready_now);
+  assign lookup_source = |(lookup_match & ready_now);
+  assign lookup_allowed = |(lookup_match & ready_now & entry_allowed);
+  assign lookup_far = |(lookup_match & ready_now & entry_far);
+
+  always_comb begin
+    lookup_desc = '0;
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      lookup_desc = lookup_desc | (ready_desc[e] & {DESC_W{lookup_match[e] & ready_now[e]}});
+    end
+  end
+
+  assign fetch_match = |fetch_vector;
+  assign fetch_has_data = |(fetch_vector & has_data);
+  assign fetch_written = |(fetch_vector & written);
+  assign fetch_cached = |(fetch_vector & cached);
+  assign fetch_way = |(fetch_vector & way);
+
+  always_comb begin
+    fetch_desc = '0;
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      fetch_desc = fetch_desc | (desc[e] & {DESC_W{fetch_vector[e]}});
+    end
+  end
+
+  assign entry_waiting = valid & ~has_data;
+  assign entry_ready = valid & has_data;
+  assign entry_desc = desc;
+
+  // Keep an entry until its cache write is done and no parked request or
+  // waiting START needs its descriptor.
+  assign entry_free_now = valid & has_data & written & ~parked_dependent & ~(fetch_vector & {FILL_ENTRIES{fetch_hold}});
+
+  // send a FILL_REQ for the lowest entry that needs one
+  assign send = valid & ~sent & ~has_data;
+  assign send_any = |send;
+
+  always_comb begin
+    send_index = '0;
+    for (int e = FILL_ENTRIES - 1; e >= 0; e--) begin
+      if (send[e]) begin
+        send_index = ENTRY_W'(e);
+      end
+    end
+  end
+
+  assign fill_req_valid = send_any;
+  assign fill_req_entry = send_index;
+  assign fill_req_decoder = key[send_index][KEY_W-1:PAGE_W];
+  assign fill_req_page = key[send_index][PAGE_W-1:0];
+
+  // pick the next entry to write into the cache
+  assign pending = valid & has_data & ~written;
+  assign pending_any = |pending;
+
+  always_comb begin
+    pending_index = '0;
+    for (int e = FILL_ENTRIES - 1; e >= 0; e--) begin
+      if (pending[e]) begin
+        pending_index = ENTRY_W'(e);
+      end
+    end
+  end
+
+  // Load the next entry to write, then read the tag word at one edge and
+  // write it at the next, so no other tag write of the bank comes between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rmw_loaded <= 1'b0;
+      rmw_busy <= 1'b0;
+    end else begin
+      if (!rmw_loaded && !rmw_busy && pending_any) begin
+        rmw_loaded <= 1'b1;
+      end else if (rmw_read_grant) begin
+        rmw_loaded <= 1'b0;
+      end
+      rmw_busy <= rmw_read_request & rmw_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rmw_loaded && !rmw_busy && pending_any) begin
+      rmw_entry <= pending_index;
+      rmw_key <= key[pending_index];
+      rmw_desc <= desc[pending_index];
+    end
+  end
+
+  assign rmw_read_request = rmw_loaded;
+  assign rmw_bank = rmw_key[KEY_W-1:PAGE_W];
+  assign rmw_set = rmw_key[SET_W-1:0];
+  assign rmw_write = rmw_busy;
+
+  // choose the way from the tag word read at the previous edge
+  assign old_way0 = tag_way_t'(rmw_tag_rdata[TAG_WAY_W-1:0]);
+  assign old_way1 = tag_way_t'(rmw_tag_rdata[TAG_WORD_W-1:TAG_WAY_W]);
+  assign parity_error0 = ^old_way0;
+  assign parity_error1 = ^old_way1;
+  assign holds0 = old_way0.valid & ~parity_error0 & (old_way0.tag == rmw_key[PAGE_W-1:SET_W]);
+  assign holds1 = old_way1.valid & ~parity_error1 & (old_way1.tag == rmw_key[PAGE_W-1:SET_W]);
+  assign unused0 = (~old_way0.valid | parity_error0) & ~rmw_slot_line[0];
+  assign unused1 = (~old_way1.valid | parity_error1) & ~rmw_slot_line[1];
+
+  always_comb begin
+    rmw_cached = 1'b1;
+    rmw_way = 1'b0;
+    if (holds0) begin
+      rmw_way = 1'b0;
+    end else if (holds1) begin
+      rmw_way = 1'b1;
+    end else if (unused0 && unused1) begin
+      rmw_way = rmw_lru_way;
+    end else if (unused0) begin
+      rmw_way = 1'b0;
+    end else if (unused1) begin
+      rmw_way = 1'b1;
+    end else if (!rmw_slot_line[rmw_lru_way]) begin
+      rmw_way = rmw_lru_way;
+    end else if (!rmw_slot_line[~rmw_lru_way]) begin
+      rmw_way = ~rmw_lru_way;
+    end else begin
+      rmw_cached = 1'b0;
+    end
+  end
+
+  // Build the new tag word. A way with a parity error and no migration slot
+  // is cleared, so the write leaves no parity error behind.
+  assign new_way.valid = 1'b1;
+  assign new_way.tag = rmw_key[PAGE_W-1:SET_W];
+  assign new_way.parity = ~^rmw_key[PAGE_W-1:SET_W];
+  assign keep_way0 = (parity_error0 & ~rmw_slot_line[0]) ? tag_way_t'('0) : old_way0;
+  assign keep_way1 = (parity_error1 & ~rmw_slot_line[1]) ? tag_way_t'('0) : old_way1;
+  assign rmw_tag_wdata = rmw_way ? {new_way, keep_way0} : {keep_way1, new_way};
+
+  // entry state
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_entry
+    logic allocate_here;
+    logic write_here;
+    logic gate_enable;
+    logic gclk;
+    logic [KEY_W-1:0] key_q;
+    logic [DESC_W-1:0] desc_q;
+    logic cached_q;
+    logic way_q;
+
+    assign allocate_here = allocate & (free_index == ENTRY_W'(e));
+    assign write_here = rmw_busy & (rmw_entry == ENTRY_W'(e));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[e] <= 1'b0;
+        sent[e] <= 1'b0;
+        has_data[e] <= 1'b0;
+        written[e] <= 1'b0;
+      end else if (allocate_here) begin
+        valid[e] <= 1'b1;
+        sent[e] <= 1'b0;
+        has_data[e] <= 1'b0;
+        written[e] <= 1'b0;
+      end else if (entry_free_now[e]) begin
+        valid[e] <= 1'b0;
+      end else begin
+        if (noc_reissue && !has_data[e]) begin
+          sent[e] <= 1'b0;
+        end else if (send_any && fill_req_ready && (send_index == ENTRY_W'(e))) begin
+          sent[e] <= 1'b1;
+        end
+        if (data_now[e]) begin
+          has_data[e] <= 1'b1;
+        end
+        if (write_here) begin
+          written[e] <= 1'b1;
+        end
+      end
+    end
+
+    // the page, the descriptor and the outcome of the cache write
+    assign gate_enable = allocate_here | data_now[e] | write_here | ~rst_n;
+
+    gtr_clock_gate u_gate (
+      .clk    (clk),
+      .enable (gate_enable),
+      .scan_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (allocate_here) begin
+        key_q <= allocate_key;
+      end
+      if (data_now[e]) begin
+        desc_q <= fill_rsp_desc;
+      end
+      if (write_here) begin
+        cached_q <= rmw_cached;
+        way_q <= rmw_way;
+      end
+    end
+
+    assign key[e] = key_q;
+    assign desc[e] = desc_q;
+    assign cached[e] = cached_q;
+    assign way[e] = way_q;
+  end
+
+  // check that one page has one fill at most
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_check
+    for (genvar f = e + 1; f < FILL_ENTRIES; f++) begin : g_pair
+      one_fill_per_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(valid[e] && valid[f] && (key[e] == key[f])));
+    end
+  end
+
+  // check that fill data come for a waiting entry of their page
+  fill_answer_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_rsp_valid |-> (valid[fill_rsp_entry] && !has_data[fill_rsp_entry] && (key[fill_rsp_entry] == {fill_rsp_decoder, fill_rsp_page})));
+
+  // check that the decision allocates only what is offered
+  offered_allocation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc_valid |-> alloc_available);
+
+endmodule
