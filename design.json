@@ -3,16 +3,27 @@
   "files": [
     "rtl/gtr_pkg.sv",
     "rtl/coesite_gtr.sv",
+    "rtl/gtr_access_check.sv",
     "rtl/gtr_async_fifo.sv",
+    "rtl/gtr_bank.sv",
     "rtl/gtr_clock_gate.sv",
     "rtl/gtr_config_regs.sv",
     "rtl/gtr_core.sv",
+    "rtl/gtr_decision.sv",
+    "rtl/gtr_decision_queue.sv",
     "rtl/gtr_div3.sv",
+    "rtl/gtr_event_merge.sv",
+    "rtl/gtr_fill_table.sv",
     "rtl/gtr_ingress.sv",
     "rtl/gtr_interleave_strip.sv",
+    "rtl/gtr_lru.sv",
+    "rtl/gtr_migration_port.sv",
+    "rtl/gtr_migration_table.sv",
     "rtl/gtr_noc_port.sv",
     "rtl/gtr_noc_side.sv",
     "rtl/gtr_noc_tracker.sv",
+    "rtl/gtr_override.sv",
+    "rtl/gtr_park_buffer.sv",
     "rtl/gtr_remap.sv",
     "rtl/gtr_reset_ctrl.sv",
     "rtl/gtr_reset_sync.sv",
