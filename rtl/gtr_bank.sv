@@ -12,17 +12,22 @@ module gtr_bank
   input  logic                    way0_enable,
   input  logic                    way1_enable,
   input  logic                    write,
+  input  logic                    sweep,
   input  logic [SET_W-1:0]        set,
-  input  logic [TAG_WORD_W-1:0]   tag_wdata,
   input  logic [WORD_W-1:0]       data_wdata,
+
+  // tag write of a fill, one edge after its tag read
+  input  logic                    fill_write,
+  input  logic [PAGE_TAG_W-1:0]   fill_tag,
+  input  logic                    fill_lru_way,
+  input  logic [1:0]              fill_slot_line,
+  output logic                    fill_cached,
+  output logic                    fill_way,
 
   // lookup of a read of all three macros
   input  logic                    lookup,
   input  logic                    lookup_lane,
   input  logic [PAGE_TAG_W-1:0]   lookup_tag,
-
-  // tag word of the read at the previous edge
-  output logic [TAG_WORD_W-1:0]   tag_rdata,
 
   // bank check stage
   output logic                    check_valid,
@@ -37,6 +42,7 @@ module gtr_bank
   logic                    read_issued;
   logic                    read_lane;
   logic [PAGE_TAG_W-1:0]   read_tag;
+  logic [TAG_WORD_W-1:0]   tag_rdata;
   logic [WORD_W-1:0]       way0_rdata;
   logic [WORD_W-1:0]       way1_rdata;
 
@@ -60,11 +66,80 @@ module gtr_bank
   logic                    check_enable;
   logic                    check_gclk;
 
+  tag_way_t                old_way0;
+  tag_way_t                old_way1;
+  logic                    old_parity_error0;
+  logic                    old_parity_error1;
+  logic                    holds0;
+  logic                    holds1;
+  logic                    unused0;
+  logic                    unused1;
+  tag_way_t                new_way;
+  tag_way_t                keep_way0;
+  tag_way_t                keep_way1;
+  logic [TAG_WORD_W-1:0]   fill_tag_word;
+  logic                    tag_ce;
+  logic                    way0_ce;
+  logic                    way1_ce;
+  logic                    any_write;
+  logic [TAG_WORD_W-1:0]   tag_wdata;
+
+  // Choose the fill's way beside the macros, from the tag word read at the
+  // previous edge: the way that holds the page, an unused way without a
+  // slot's line (the LRU one if both are), the LRU way unless it holds a
+  // slot's line, the other way unless it holds one, else not cached.
+  assign old_way0 = tag_way_t'(tag_rdata[TAG_WAY_W-1:0]);
+  assign old_way1 = tag_way_t'(tag_rdata[TAG_WORD_W-1:TAG_WAY_W]);
+  assign old_parity_error0 = ^old_way0;
+  assign old_parity_error1 = ^old_way1;
+  assign holds0 = old_way0.valid & ~old_parity_error0 & (old_way0.tag == fill_tag);
+  assign holds1 = old_way1.valid & ~old_parity_error1 & (old_way1.tag == fill_tag);
+  assign unused0 = (~old_way0.valid | old_parity_error0) & ~fill_slot_line[0];
+  assign unused1 = (~old_way1.valid | old_parity_error1) & ~fill_slot_line[1];
+
+  always_comb begin
+    fill_cached = 1'b1;
+    fill_way = 1'b0;
+    if (holds0) begin
+      fill_way = 1'b0;
+    end else if (holds1) begin
+      fill_way = 1'b1;
+    end else if (unused0 && unused1) begin
+      fill_way = fill_lru_way;
+    end else if (unused0) begin
+      fill_way = 1'b0;
+    end else if (unused1) begin
+      fill_way = 1'b1;
+    end else if (!fill_slot_line[fill_lru_way]) begin
+      fill_way = fill_lru_way;
+    end else if (!fill_slot_line[~fill_lru_way]) begin
+      fill_way = ~fill_lru_way;
+    end else begin
+      fill_cached = 1'b0;
+    end
+  end
+
+  // Build the new tag word. A way with a parity error and no slot's line
+  // is cleared, so the write leaves no parity error behind.
+  assign new_way.valid = 1'b1;
+  assign new_way.tag = fill_tag;
+  assign new_way.parity = ~^fill_tag;
+  assign keep_way0 = (old_parity_error0 & ~fill_slot_line[0]) ? tag_way_t'('0) : old_way0;
+  assign keep_way1 = (old_parity_error1 & ~fill_slot_line[1]) ? tag_way_t'('0) : old_way1;
+  assign fill_tag_word = fill_way ? {new_way, keep_way0} : {keep_way1, new_way};
+  assign tag_wdata = sweep ? '0 : fill_tag_word;
+
+  // merge the fill's write into the port
+  assign tag_ce = tag_enable | (fill_write & fill_cached);
+  assign way0_ce = way0_enable | (fill_write & fill_cached & ~fill_way);
+  assign way1_ce = way1_enable | (fill_write & fill_cached & fill_way);
+  assign any_write = write | fill_write;
+
   // macros
   gtr_sram_256x34 u_tag_ram (
     .clk  (clk),
-    .ce   (tag_enable),
-    .we   (write),
+    .ce   (tag_ce),
+    .we   (any_write),
     .addr (set),
     .wdata(tag_wdata),
     .rdata(tag_rdata)
@@ -72,8 +147,8 @@ module gtr_bank
 
   gtr_sram_256x64 u_way0_ram (
     .clk  (clk),
-    .ce   (way0_enable),
-    .we   (write),
+    .ce   (way0_ce),
+    .we   (any_write),
     .addr (set),
     .wdata(data_wdata),
     .rdata(way0_rdata)
@@ -81,8 +156,8 @@ module gtr_bank
 
   gtr_sram_256x64 u_way1_ram (
     .clk  (clk),
-    .ce   (way1_enable),
-    .we   (write),
+    .ce   (way1_ce),
+    .we   (any_write),
     .addr (set),
     .wdata(data_wdata),
     .rdata(way1_rdata)
@@ -173,6 +248,6 @@ module gtr_bank
   end
 
   // check that a page is cached in one way at most
-  one_way_per_page: assert property (@(posedge clk) disable iff (!rst_n) capture_valid |-> !(way0_hit && way1_hit));
+  one_way_per_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture_valid |-> !(way0_hit && way1_hit));
 
 endmodule

@@ -118,7 +118,6 @@ module gtr_core
   logic [DECODERS-1:0][SET_W-1:0]        bank_set;
   logic [DECODERS-1:0]                   bank_lookup;
   logic [DECODERS-1:0]                   bank_busy;
-  logic [DECODERS-1:0][TAG_WORD_W-1:0]   bank_tag_rdata;
   logic [DECODERS-1:0]                   check_valid;
   logic [DECODERS-1:0]                   check_lane;
   logic [DECODERS-1:0]                   check_hit;
@@ -126,7 +125,9 @@ module gtr_core
   logic [DECODERS-1:0]                   check_parity_error;
   logic [DECODERS-1:0][WORD_W-1:0]       check_word;
   logic [DECODERS-1:0][CHECK_W-1:0]      check_syndrome;
-  logic [TAG_WORD_W-1:0]                 tag_wdata;
+  logic [DECODERS-1:0]                   bank_fill_cached;
+  logic [DECODERS-1:0]                   bank_fill_way;
+  logic                                  lru_way_read;
   logic [DECODERS-1:0]                   rmw_write_bank;
   logic [DECODERS-1:0]                   commit_bank_grant;
   logic [DECODERS-1:0]                   rmw_read_bank;
@@ -150,6 +151,8 @@ module gtr_core
 
   // request stages 3 to 5
   logic [COUNT_W-1:0]                    occupancy;
+  logic [COUNT_W-1:0]                    occupancy_kept;
+  logic [COUNT_W-1:0]                    occupancy_fired;
   logic                                  stage3_valid;
   info_t                                 stage3_info;
   logic [KEY_W-1:0]                      stage3_key;
@@ -211,6 +214,8 @@ module gtr_core
   logic [COUNT_W-1:0]                    near_inflight;
   logic [COUNT_W-1:0]                    far_inflight;
   logic [COUNT_W-1:0]                    near_inflight_next;
+  logic [COUNT_W-1:0]                    near_inflight_left;
+  logic [COUNT_W-1:0]                    far_inflight_left;
   logic [COUNT_W-1:0]                    far_inflight_next;
 
   // fill table
@@ -251,7 +256,6 @@ module gtr_core
   logic [1:0]                            rmw_slot_line;
   logic                                  rmw_cached;
   logic                                  rmw_way;
-  logic [TAG_WORD_W-1:0]                 rmw_tag_wdata;
   logic                                  fill_write;
 
   // migration table
@@ -398,15 +402,16 @@ module gtr_core
   assign fill_word = fill_inject ? (fill_encoded ^ inject_mask) : fill_encoded;
   assign commit_word = commit_inject ? (commit_encoded ^ inject_mask) : commit_encoded;
 
-  // drive the bank ports
-  assign tag_wdata = sweeping ? '0 : rmw_tag_wdata;
+  // drive the bank ports; the bank being filled chooses its way
+  assign rmw_cached = bank_fill_cached[rmw_bank];
+  assign rmw_way = bank_fill_way[rmw_bank];
   assign fill_write = rmw_write & rmw_cached;
 
   for (genvar b = 0; b < DECODERS; b++) begin : g_bank
     assign bank_lookup[b] = prio_bank_grant[b] | pipe_bank[b];
-    assign bank_tag_enable[b] = sweeping | (rmw_write_bank[b] & rmw_cached) | rmw_read_bank[b] | bank_lookup[b];
-    assign bank_way0_enable[b] = (rmw_write_bank[b] & rmw_cached & ~rmw_way) | (commit_bank_grant[b] & ~commit_way) | bank_lookup[b];
-    assign bank_way1_enable[b] = (rmw_write_bank[b] & rmw_cached & rmw_way) | (commit_bank_grant[b] & commit_way) | bank_lookup[b];
+    assign bank_tag_enable[b] = sweeping | rmw_read_bank[b] | bank_lookup[b];
+    assign bank_way0_enable[b] = (commit_bank_grant[b] & ~commit_way) | bank_lookup[b];
+    assign bank_way1_enable[b] = (commit_bank_grant[b] & commit_way) | bank_lookup[b];
     assign bank_write[b] = sweeping | rmw_write_bank[b] | commit_bank_grant[b];
 
     always_comb begin
@@ -430,14 +435,19 @@ module gtr_core
       .tag_enable        (bank_tag_enable[b]),
       .way0_enable       (bank_way0_enable[b]),
       .way1_enable       (bank_way1_enable[b]),
-      .write             (bank_write[b]),
+      .write             (sweeping | commit_bank_grant[b]),
+      .sweep             (sweeping),
       .set               (bank_set[b]),
-      .tag_wdata         (tag_wdata),
       .data_wdata        (rmw_write_bank[b] ? fill_word : commit_word),
+      .fill_write        (rmw_write_bank[b]),
+      .fill_tag          (rmw_key[PAGE_W-1:SET_W]),
+      .fill_lru_way      (rmw_lru_way),
+      .fill_slot_line    (rmw_slot_line),
+      .fill_cached       (bank_fill_cached[b]),
+      .fill_way          (bank_fill_way[b]),
       .lookup            (bank_lookup[b]),
       .lookup_lane       (prio_bank_grant[b]),
       .lookup_tag        (prio_bank_grant[b] ? prio_tag : req_page[PAGE_W-1:SET_W]),
-      .tag_rdata         (bank_tag_rdata[b]),
       .check_valid       (check_valid[b]),
       .check_lane        (check_lane[b]),
       .check_hit         (check_hit[b]),
@@ -448,12 +458,16 @@ module gtr_core
     );
   end
 
-  // count requests from the strip stage to the decision
+  // Count requests from the strip stage to the decision. Both sums are
+  // formed ahead, and the late fire only selects one.
+  assign occupancy_kept = occupancy + COUNT_W'(req_accept);
+  assign occupancy_fired = occupancy_kept - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + COUNT_W'(req_accept) - COUNT_W'(fire);
+      occupancy <= fire ? occupancy_fired : occupancy_kept;
     end
   end
 
@@ -713,8 +727,10 @@ module gtr_core
   );
 
   // count requests between the remap register and each tier's pins
-  assign near_inflight_next = near_inflight + COUNT_W'(load_near) - COUNT_W'(near_sent);
-  assign far_inflight_next = far_inflight + COUNT_W'(load_far) - COUNT_W'(far_sent);
+  assign near_inflight_left = near_inflight - COUNT_W'(near_sent);
+  assign far_inflight_left = far_inflight - COUNT_W'(far_sent);
+  assign near_inflight_next = load_near ? (near_inflight_left + 1'b1) : near_inflight_left;
+  assign far_inflight_next = load_far ? (far_inflight_left + 1'b1) : far_inflight_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -741,8 +757,14 @@ module gtr_core
     .fill_way  (rmw_way),
     .read_bank (rmw_bank),
     .read_set  (rmw_set),
-    .read_way  (rmw_lru_way)
+    .read_way  (lru_way_read)
   );
+
+  // The victim choice may see an LRU bit one cycle old, which is still a
+  // least recently used way.
+  always_ff @(posedge clk) begin
+    rmw_lru_way <= lru_way_read;
+  end
 
   // fill table
   gtr_fill_table #(
@@ -800,12 +822,8 @@ module gtr_core
     .rmw_write         (rmw_write),
     .rmw_key           (rmw_key),
     .rmw_desc          (rmw_desc),
-    .rmw_tag_rdata     (bank_tag_rdata[rmw_bank]),
-    .rmw_lru_way       (rmw_lru_way),
-    .rmw_slot_line     (rmw_slot_line),
     .rmw_cached        (rmw_cached),
-    .rmw_way           (rmw_way),
-    .rmw_tag_wdata     (rmw_tag_wdata)
+    .rmw_way           (rmw_way)
   );
 
   // migration port and table

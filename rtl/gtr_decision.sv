@@ -269,21 +269,18 @@ module gtr_decision
     end
   end
 
+  // The logged fields do not depend on the late fire; only log_valid does.
   always_ff @(posedge clk) begin
     if (release_valid) begin
       log_class <= ERROR_ACCESS;
       log_decoder <= release_key[KEY_W-1:PAGE_W];
       log_page <= release_key[PAGE_W-1:0];
-    end else if (go && reject) begin
+    end else if (reject) begin
       log_class <= reject_class;
       log_decoder <= (head_error == ERROR_WINDOW) ? '0 : head_key[KEY_W-1:PAGE_W];
       log_page <= (head_error == ERROR_WINDOW) ? '0 : head_key[PAGE_W-1:0];
-    end else if (fire && use_cache && head_corrected) begin
-      log_class <= ERROR_ECC_CORRECTED;
-      log_decoder <= head_key[KEY_W-1:PAGE_W];
-      log_page <= head_key[PAGE_W-1:0];
     end else begin
-      log_class <= ERROR_TAG_PARITY;
+      log_class <= head_corrected ? ERROR_ECC_CORRECTED : ERROR_TAG_PARITY;
       log_decoder <= head_key[KEY_W-1:PAGE_W];
       log_page <= head_key[PAGE_W-1:0];
     end

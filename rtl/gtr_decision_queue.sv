@@ -36,56 +36,65 @@ module gtr_decision_queue
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [COUNT_W-1:0]                count;
+  logic [COUNT_W-1:0]                count_next;
+  logic [DEPTH-1:0]                  write_select;
+  logic [DEPTH-1:0]                  read_select;
   logic [DEPTH-1:0][KEY_W-1:0]       key;
   logic [DEPTH-1:0][PAYLOAD_W-1:0]   payload;
   logic [DEPTH-1:0]                  override;
   logic [DEPTH-1:0][DESC_W-1:0]      override_desc;
-  logic [DEPTH-1:0]                  override_next;
-  logic [DEPTH-1:0][DESC_W-1:0]      override_desc_next;
 
-  // The head is always entry 0, so the decision reads it without a mux. A
-  // pop shifts every entry forward.
+  // The pointers are one-hot and the fill level has a flag of its own, so
+  // the head is read through a short AND-OR. Push and pop only move the
+  // pointers and enable the entries; no entry's data depends on them.
+  always_comb begin
+    case ({push, pop})
+      2'b10: count_next = count + 1'b1;
+      2'b01: count_next = count - 1'b1;
+      default: count_next = count;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      head_valid <= 1'b0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
     end else begin
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      count <= count_next;
+      head_valid <= (count_next != '0);
+      if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
     end
   end
 
-  assign head_valid = (count != '0);
-  assign head_key = key[0];
-  assign head_payload = payload[0];
-  assign head_override = override[0];
-  assign head_override_desc = override_desc[0];
+  always_comb begin
+    head_key = '0;
+    head_payload = '0;
+    head_override = 1'b0;
+    head_override_desc = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_key = head_key | (key[i] & {KEY_W{read_select[i]}});
+      head_payload = head_payload | (payload[i] & {PAYLOAD_W{read_select[i]}});
+      head_override = head_override | (override[i] & read_select[i]);
+      head_override_desc = head_override_desc | (override_desc[i] & {DESC_W{read_select[i]}});
+    end
+  end
 
   // check that the queue never overflows or underflows
   queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> ((count < COUNT_W'(DEPTH)) || pop));
   queue_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
 
-  // refresh the descriptor of a waiting request whose page is written
-  for (genvar i = 0; i < DEPTH; i++) begin : g_override
-    gtr_override #(
-      .KEY_W(KEY_W)
-    ) u_override (
-      .key              (key[i]),
-      .override_in      (override[i]),
-      .override_desc_in (override_desc[i]),
-      .fill_write       (fill_write),
-      .fill_key         (fill_key),
-      .fill_desc        (fill_desc),
-      .commit_write     (commit_write),
-      .commit_key       (commit_key),
-      .commit_desc      (commit_desc),
-      .override_out     (override_next[i]),
-      .override_desc_out(override_desc_next[i])
-    );
-  end
-
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic push_here;
-    logic take_push;
+    logic override_next;
+    logic [DESC_W-1:0] override_desc_next;
     logic data_enable;
     logic data_gclk;
     logic override_enable;
@@ -94,28 +103,27 @@ module gtr_decision_queue
     logic [PAYLOAD_W-1:0] payload_q;
     logic override_q;
     logic [DESC_W-1:0] override_desc_q;
-    logic [KEY_W-1:0] shift_key;
-    logic [PAYLOAD_W-1:0] shift_payload;
-    logic shift_override;
-    logic [DESC_W-1:0] shift_override_desc;
 
-    // the entry takes the pushed request, its successor, or keeps its own
-    assign push_here = push & (count == COUNT_W'(i));
-    assign take_push = pop ? (push & (count == COUNT_W'(i + 1))) : push_here;
+    assign push_here = push & write_select[i];
 
-    if (i < DEPTH - 1) begin : g_shift
-      assign shift_key = key[i+1];
-      assign shift_payload = payload[i+1];
-      assign shift_override = override_next[i+1];
-      assign shift_override_desc = override_desc_next[i+1];
-    end else begin : g_last
-      assign shift_key = key_q;
-      assign shift_payload = payload_q;
-      assign shift_override = 1'b0;
-      assign shift_override_desc = override_desc_q;
-    end
+    // refresh the descriptor of a waiting request whose page is written
+    gtr_override #(
+      .KEY_W(KEY_W)
+    ) u_override (
+      .key              (key_q),
+      .override_in      (override_q),
+      .override_desc_in (override_desc_q),
+      .fill_write       (fill_write),
+      .fill_key         (fill_key),
+      .fill_desc        (fill_desc),
+      .commit_write     (commit_write),
+      .commit_key       (commit_key),
+      .commit_desc      (commit_desc),
+      .override_out     (override_next),
+      .override_desc_out(override_desc_next)
+    );
 
-    assign data_enable = pop | push_here | ~rst_n;
+    assign data_enable = push_here | ~rst_n;
 
     gtr_clock_gate u_data_gate (
       .clk    (clk),
@@ -125,16 +133,13 @@ module gtr_decision_queue
     );
 
     always_ff @(posedge data_gclk) begin
-      if (take_push) begin
-        key_q <= push_key;
-        payload_q <= push_payload;
-      end else if (pop) begin
-        key_q <= shift_key;
-        payload_q <= shift_payload;
-      end
+      key_q <= push_key;
+      payload_q <= push_payload;
     end
 
-    assign override_enable = pop | push_here | fill_write | commit_write | ~rst_n;
+    // The free entry at the write pointer takes the pushed value, so the
+    // late push only enables the clock.
+    assign override_enable = push_here | fill_write | commit_write | ~rst_n;
 
     gtr_clock_gate u_override_gate (
       .clk    (clk),
@@ -146,15 +151,12 @@ module gtr_decision_queue
     always_ff @(posedge override_gclk) begin
       if (!rst_n) begin
         override_q <= 1'b0;
-      end else if (take_push) begin
+      end else if (write_select[i] && (count != COUNT_W'(DEPTH))) begin
         override_q <= push_override;
         override_desc_q <= push_override_desc;
-      end else if (pop) begin
-        override_q <= shift_override;
-        override_desc_q <= shift_override_desc;
       end else begin
-        override_q <= override_next[i];
-        override_desc_q <= override_desc_next[i];
+        override_q <= override_next;
+        override_desc_q <= override_desc_next;
       end
     end
 

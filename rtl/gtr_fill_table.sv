@@ -71,12 +71,8 @@ module gtr_fill_table
   output logic                                  rmw_write,
   output logic [KEY_W-1:0]                      rmw_key,
   output logic [DESC_W-1:0]                     rmw_desc,
-  input  logic [TAG_WORD_W-1:0]                 rmw_tag_rdata,
-  input  logic                                  rmw_lru_way,
-  input  logic [1:0]                            rmw_slot_line,
-  output logic                                  rmw_cached,
-  output logic                                  rmw_way,
-  output logic [TAG_WORD_W-1:0]                 rmw_tag_wdata
+  input  logic                                  rmw_cached,
+  input  logic                                  rmw_way
 );
 
   logic [FILL_ENTRIES-1:0]               valid;
@@ -109,17 +105,6 @@ module gtr_fill_table
   logic                                  rmw_busy;
   logic [ENTRY_W-1:0]                    rmw_entry;
 
-  tag_way_t                              old_way0;
-  tag_way_t                              old_way1;
-  logic                                  parity_error0;
-  logic                                  parity_error1;
-  logic                                  holds0;
-  logic                                  holds1;
-  logic                                  unused0;
-  logic                                  unused1;
-  tag_way_t                              new_way;
-  tag_way_t                              keep_way0;
-  tag_way_t                              keep_way1;
 
   // find the lowest free entry
   assign free = ~valid;
@@ -257,47 +242,6 @@ module gtr_fill_table
   assign rmw_bank = rmw_key[KEY_W-1:PAGE_W];
   assign rmw_set = rmw_key[SET_W-1:0];
   assign rmw_write = rmw_busy;
-
-  // choose the way from the tag word read at the previous edge
-  assign old_way0 = tag_way_t'(rmw_tag_rdata[TAG_WAY_W-1:0]);
-  assign old_way1 = tag_way_t'(rmw_tag_rdata[TAG_WORD_W-1:TAG_WAY_W]);
-  assign parity_error0 = ^old_way0;
-  assign parity_error1 = ^old_way1;
-  assign holds0 = old_way0.valid & ~parity_error0 & (old_way0.tag == rmw_key[PAGE_W-1:SET_W]);
-  assign holds1 = old_way1.valid & ~parity_error1 & (old_way1.tag == rmw_key[PAGE_W-1:SET_W]);
-  assign unused0 = (~old_way0.valid | parity_error0) & ~rmw_slot_line[0];
-  assign unused1 = (~old_way1.valid | parity_error1) & ~rmw_slot_line[1];
-
-  always_comb begin
-    rmw_cached = 1'b1;
-    rmw_way = 1'b0;
-    if (holds0) begin
-      rmw_way = 1'b0;
-    end else if (holds1) begin
-      rmw_way = 1'b1;
-    end else if (unused0 && unused1) begin
-      rmw_way = rmw_lru_way;
-    end else if (unused0) begin
-      rmw_way = 1'b0;
-    end else if (unused1) begin
-      rmw_way = 1'b1;
-    end else if (!rmw_slot_line[rmw_lru_way]) begin
-      rmw_way = rmw_lru_way;
-    end else if (!rmw_slot_line[~rmw_lru_way]) begin
-      rmw_way = ~rmw_lru_way;
-    end else begin
-      rmw_cached = 1'b0;
-    end
-  end
-
-  // Build the new tag word. A way with a parity error and no migration slot
-  // is cleared, so the write leaves no parity error behind.
-  assign new_way.valid = 1'b1;
-  assign new_way.tag = rmw_key[PAGE_W-1:SET_W];
-  assign new_way.parity = ~^rmw_key[PAGE_W-1:SET_W];
-  assign keep_way0 = (parity_error0 & ~rmw_slot_line[0]) ? tag_way_t'('0) : old_way0;
-  assign keep_way1 = (parity_error1 & ~rmw_slot_line[1]) ? tag_way_t'('0) : old_way1;
-  assign rmw_tag_wdata = rmw_way ? {new_way, keep_way0} : {keep_way1, new_way};
 
   // entry state
   for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_entry

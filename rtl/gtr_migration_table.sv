@@ -145,6 +145,7 @@ module gtr_migration_table
   logic [SLOTS-1:0]                      entry_allowed;
   logic [SLOTS-1:0]                      entry_far;
   logic [KEY_W-1:0]                      active_key;
+  logic [SLOTS-1:0]                      same_set;
   logic                                  start_done;
   logic                                  commit_now;
   logic                                  done_ignored;
@@ -155,7 +156,14 @@ module gtr_migration_table
   logic                                  read_in_flight;
   logic [1:0]                            read_age;
   logic                                  read_written;
+  logic                                  read_capture;
   logic                                  read_result;
+  logic                                  result_hit;
+  logic                                  result_way;
+  logic                                  result_parity_error;
+  logic [DESC_W-1:0]                     result_desc;
+  logic                                  result_corrected;
+  logic                                  result_uncorrectable;
   logic                                  read_discard;
   logic                                  take_fill;
   logic                                  take_read;
@@ -266,11 +274,32 @@ module gtr_migration_table
   assign prio_set = active_key[SET_W-1:0];
   assign prio_tag = active_key[PAGE_W-1:SET_W];
 
-  // The read's result is used only if no write reached its bank since, so
-  // the line it found is still the page's when the slot records it.
-  assign read_result = read_in_flight & (read_age == 2'd2) & prio_result_valid;
+  // Register the read's result in the bank check stage, and use it in the
+  // next cycle only if no write reached its bank since the read, so the line
+  // it found is still the page's when the slot records it.
+  assign read_capture = read_in_flight & (read_age == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_result <= 1'b0;
+    end else begin
+      read_result <= read_capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_capture) begin
+      result_hit <= prio_hit;
+      result_way <= prio_way;
+      result_parity_error <= prio_parity_error;
+      result_desc <= prio_desc;
+      result_corrected <= prio_corrected;
+      result_uncorrectable <= prio_uncorrectable;
+    end
+  end
+
   assign read_discard = read_written | bank_write[prio_bank];
-  assign take_read = read_result & ~read_discard & prio_hit & ~prio_uncorrectable & ~fetch_match;
+  assign take_read = read_result & ~read_discard & result_hit & ~result_uncorrectable & ~fetch_match;
   assign read_miss = read_result & ~read_discard & ~take_read & ~fetch_match;
 
   always_ff @(posedge clk) begin
@@ -285,9 +314,11 @@ module gtr_migration_table
         read_age <= '0;
         read_written <= 1'b0;
       end else if (read_in_flight) begin
-        read_age <= read_age + 2'd1;
+        if (read_age != 2'd3) begin
+          read_age <= read_age + 2'd1;
+        end
         read_written <= read_written | bank_write[prio_bank];
-        if (read_age == 2'd2) begin
+        if (read_result) begin
           read_in_flight <= 1'b0;
         end
       end
@@ -300,7 +331,7 @@ module gtr_migration_table
   end
 
   // check that the priority read's result comes in the third cycle
-  priority_result_timing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_in_flight && read_age == 2'd2) |-> prio_result_valid);
+  priority_result_timing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_capture |-> prio_result_valid);
 
   // drain requests that were past the decision when the slot was allocated
   assign drained = (drain_near == '0) & (drain_far == '0);
@@ -352,13 +383,20 @@ module gtr_migration_table
   assign commit_way = line_way[commit_index];
   assign commit_desc = desc[commit_index];
 
-  // report the slot lines of the set that a fill writes
+  // Report the slot lines of the set that a fill writes. The set compare
+  // is registered: the fill's set is loaded two cycles before its write,
+  // and a slot's line is recorded no earlier than two cycles after START.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_line
+    always_ff @(posedge clk) begin
+      same_set[s] <= (key[s][KEY_W-1:PAGE_W] == line_query_bank) & (key[s][SET_W-1:0] == line_query_set);
+    end
+  end
+
   always_comb begin
     line_query_ways = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (held[s] && line_known[s] && line_cached[s] && (key[s][KEY_W-1:PAGE_W] == line_query_bank) && (key[s][SET_W-1:0] == line_query_set)) begin
-        line_query_ways[line_way[s]] = 1'b1;
-      end
+      line_query_ways[0] = line_query_ways[0] | (held[s] & line_known[s] & line_cached[s] & same_set[s] & ~line_way[s]);
+      line_query_ways[1] = line_query_ways[1] | (held[s] & line_known[s] & line_cached[s] & same_set[s] & line_way[s]);
     end
   end
 
@@ -472,9 +510,9 @@ module gtr_migration_table
         tier_q <= cmd_data[1];
       end
       if (take_here) begin
-        desc_q <= take_read ? prio_desc : fetch_desc;
+        desc_q <= take_read ? result_desc : fetch_desc;
         line_cached_q <= take_read ? 1'b1 : fetch_cached;
-        line_way_q <= take_read ? prio_way : fetch_way;
+        line_way_q <= take_read ? result_way : fetch_way;
       end else if (line_here) begin
         line_cached_q <= line_write_cached;
         line_way_q <= line_write_way;
@@ -520,16 +558,16 @@ module gtr_migration_table
       log_valid <= 1'b0;
     end else begin
       ev_done_ignored <= done_ignored;
-      ev_corrected <= read_result & ~read_discard & prio_hit & prio_corrected;
-      ev_uncorrectable <= read_result & ~read_discard & prio_hit & prio_uncorrectable;
-      ev_parity <= read_result & ~read_discard & prio_parity_error;
-      log_valid <= read_result & ~read_discard & ((prio_hit & (prio_corrected | prio_uncorrectable)) | prio_parity_error);
+      ev_corrected <= read_result & ~read_discard & result_hit & result_corrected;
+      ev_uncorrectable <= read_result & ~read_discard & result_hit & result_uncorrectable;
+      ev_parity <= read_result & ~read_discard & result_parity_error;
+      log_valid <= read_result & ~read_discard & ((result_hit & (result_corrected | result_uncorrectable)) | result_parity_error);
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_result) begin
-      log_class <= prio_uncorrectable ? ERROR_ECC_UNCORRECTABLE : (prio_corrected ? ERROR_ECC_CORRECTED : ERROR_TAG_PARITY);
+      log_class <= result_uncorrectable ? ERROR_ECC_UNCORRECTABLE : (result_corrected ? ERROR_ECC_CORRECTED : ERROR_TAG_PARITY);
       log_decoder <= prio_bank;
       log_page <= active_key[PAGE_W-1:0];
     end

@@ -354,11 +354,12 @@ module gtr_park_buffer
       end
     end
 
-    // Rewrite order, page and table links on park, release, allocation and
-    // free. A table entry freed at the parking edge is dropped from the new
-    // row: the request then keeps another link, as the decision parked it
-    // for another reason.
-    assign state_enable = park_valid | release_valid | fill_column | slot_column | (|fill_free_now) | (|slot_free_now) | ~rst_n;
+    // Write order, page and table links into a free entry when a request
+    // parks there, and update them in a parked one on release, allocation
+    // and free. The late park only enables the clock. A table entry freed at
+    // the parking edge is dropped from the new row: the request then keeps
+    // another link, as the decision parked it for another reason.
+    assign state_enable = park_here | (valid[i] & (release_valid | fill_column | slot_column | (|fill_free_now) | (|slot_free_now))) | ~rst_n;
 
     gtr_clock_gate u_state_gate (
       .clk    (clk),
@@ -374,7 +375,7 @@ module gtr_park_buffer
         same_q <= '0;
         fill_dep_q <= '0;
         slot_dep_q <= '0;
-      end else if (park_here) begin
+      end else if (!valid[i]) begin
         needs_fill_q <= park_needs_fill;
         older_q <= valid;
         same_q <= match;
@@ -414,13 +415,11 @@ module gtr_park_buffer
     );
 
     always_ff @(posedge data_gclk) begin
-      if (park_here) begin
-        opcode_q <= park_opcode;
-        tag_q <= park_tag;
-        host_q <= park_host;
-        offset_q <= park_offset;
-        key_q <= lookup_key;
-      end
+      opcode_q <= park_opcode;
+      tag_q <= park_tag;
+      host_q <= park_host;
+      offset_q <= park_offset;
+      key_q <= lookup_key;
     end
 
     assign needs_fill[i] = needs_fill_q;
