@@ -132,11 +132,13 @@ foreach bank {0 1 2 3} {
     $channel_ux [expr { [$box yMax] / double($dbu) }]]
 }
 
-# Pull each bank's read capture flops into its bank channel
-# These flops take the macro outputs at the edge after the read. An
-# inclusive region keeps them, and so the tag compare, way select and
-# syndrome logic that they feed, beside the macros. Other cells may enter
-# it too. A density cap would not serve here, because the legalizer takes a
+# Pull each bank's flops into its bank channel
+# The read capture flops take the macro outputs at the edge after the read,
+# and the bank check flops (tag compare, way select, syndrome) take them an
+# edge later. An inclusive region keeps both beside the macros, with the
+# logic between them; other cells may enter it too. The capture flops are
+# found by their D pins on rd_out and the others by the bank's instance
+# path. A density cap would not serve here, because the legalizer takes a
 # partial blockage as a full one.
 proc capture_flops { macro } {
   set flops [list]
@@ -164,7 +166,30 @@ proc capture_flops { macro } {
       set nets $next
     }
   }
-  return [lsort -unique $flops]
+  return $flops
+}
+
+set bank_flops [dict create]
+set bank_paths [dict create]
+foreach bank {0 1 2 3} {
+  set tag_name [string map {\\ "" / .} [[dict get $macros $bank,tag] getName]]
+  dict set bank_paths $bank [string range $tag_name 0 end-[string length "u_tag_ram.u_macro"]]
+  set flops [list]
+  foreach role {tag way0 way1} {
+    lappend flops {*}[capture_flops [dict get $macros $bank,$role]]
+  }
+  dict set bank_flops $bank $flops
+}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [string map {\\ "" / .} [$inst getName]]
+  dict for {bank path} $bank_paths {
+    if { [string first $path $name] == 0 } {
+      dict lappend bank_flops $bank $inst
+    }
+  }
 }
 
 foreach bank {0 1 2 3} {
@@ -175,12 +200,9 @@ foreach bank {0 1 2 3} {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr { [$way0_box xMax] + $margin }] [$way0_box yMin] \
     [expr { [$way1_box xMin] - $margin }] [$way0_box yMax]
-  set count 0
-  foreach role {tag way0 way1} {
-    foreach flop [capture_flops [dict get $macros $bank,$role]] {
-      $region addInst $flop
-      incr count
-    }
+  set flops [lsort -unique [dict get $bank_flops $bank]]
+  foreach flop $flops {
+    $region addInst $flop
   }
-  puts "macros: bank $bank channel holds $count read capture flops"
+  puts "macros: bank $bank channel holds [llength $flops] flops of [dict get $bank_paths $bank]"
 }

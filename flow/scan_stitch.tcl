@@ -44,7 +44,7 @@ proc port_source { net port } {
       return "nothing"
     }
     set master [[$driver getInst] getMaster]
-    if { [regexp {^INV} [$master getName]] } {
+    if { [regexp {INV} [$master getName]] } {
       incr inversions
     } elseif { ![is_buffer [$driver getInst]] } {
       return "[plain_name [$driver getInst]] ([$master getName])"
