@@ -363,7 +363,7 @@ module gtr_core
 
   // Take a request while the stages up to the decision queue have room and
   // its bank's port is free at this edge.
-  assign req_ready = ~sweeping & (occupancy != COUNT_W'(QUEUE_DEPTH)) & ((req_error != ERROR_NONE) | ~bank_busy[req_decoder]);
+  assign req_ready = ~sweeping & (occupancy != COUNT_W'(QUEUE_DEPTH)) & (~req_valid | (req_error != ERROR_NONE) | ~bank_busy[req_decoder]);
   assign req_accept = req_valid & req_ready;
 
   // inject an error into one descriptor write per arm
