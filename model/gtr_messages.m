@@ -468,15 +468,12 @@ begin
   elsif cached(p) then
     slot.has_data := true;
     slot.data := cached_descriptor(p);
-  elsif fill_matches(p) then
-    slot.needs_fill := false;
-  elsif fill.state = FILL_FREE then
-    allocate_fill(p);
-  else
-    slot.needs_fill := true;
-  end;
-  if !slot.has_data then
-    undefine slot.data;
+  elsif !fill_matches(p) then
+    if fill.state = FILL_FREE then
+      allocate_fill(p);
+    else
+      slot.needs_fill := true;
+    end;
   end;
 end;
 
