@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.7 -offset 0.675
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 4.05
 add_pdn_stripe -grid core -layer M8 -width 1.0 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 5.4 -offset 2.7
