@@ -35,7 +35,7 @@ proc source_instance { net } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver == "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] } {
+    if { $driver == "" || ![regexp {^(BUF|HB)|INV} [[$driver getMaster] getName]] } {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
