@@ -1,9 +1,9 @@
 Coesite-GTR design review
 =========================
 
-The plan of Coesite-GTR was reviewed before any design work, with nothing but the requirements and the
-plan at hand. Concrete cases were worked through it step by step, its budgets were recomputed, and only
-faults that could be shown with a failing case were kept. The plan was then fixed, and the fixes stand in the Coesite-GTR
+The plan of Coesite-GTR was reviewed before any design work, with nothing but the requirements and the plan at
+hand. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults that
+could be shown with a failing case were kept. The plan was then fixed, and the fixes stand in the Coesite-GTR
 specification and the Coesite-GTR interface. A second review of the fixed plan followed, and its cases are
 listed as SR-1 to SR-6.
 

@@ -283,7 +283,8 @@ Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Latency is counted in core_clk edges from the edge of the M2S transfer to the edge of the tier transfer. A
-hit that meets no contention takes 8 edges with the tier port ready, within the limit of 9. Contention is any of a
+hit that meets no contention takes 8 edges with the tier port ready, within the limit of 9. A hit whose
+descriptor has a single-bit error takes one edge more. Contention is any of a
 fill, commit or START read of the same bank, a release into the remap stage, a full parking buffer, and an
 output queue that is almost full. Back-to-back hits with the tier port ready leave at one per core cycle,
 which is 57.6 GB/s of 64-byte lines at 900 MHz.
@@ -323,13 +324,14 @@ ABORT        ends the slot's migration and releases the page's held requests wit
              Ignored, and not counted, when the slot has no started migration.
 ===========  ==========================================================================================
 
-A slot is held from START until its commit's write-back is acknowledged, or after ABORT until no held
+mig_cmd_ready is high for one cycle for each command, so the port takes at most one command every three core
+cycles. A slot is held from START until its commit's write-back is acknowledged, or after ABORT until no held
 request still needs its descriptor. Because mig_cmd is one channel, a command that waits holds back the
-commands behind it. START uses the frame of the last FRAME for its slot, and a FRAME serves one START only.
-A START for a slot that has had no FRAME since its last START or since the core reset is accepted and
-ignored, so no slot is allocated and the page keeps its frame. This covers an engine that resumes after a
-core reset of the block. A done for a slot without a started migration is ignored and counted in
-DONE_IGNORED_COUNT and STATUS.DONE_IGNORED.
+commands behind it. START uses the frame of the last FRAME for its slot, and a FRAME serves one START only. A
+START for a slot that has had no FRAME since its last START or since the core reset is accepted and ignored,
+so no slot is allocated and the page keeps its frame. This covers an engine that resumes after a core reset of
+the block. A done for a slot without a started migration is ignored and counted in DONE_IGNORED_COUNT and
+STATUS.DONE_IGNORED.
 
 NoC traffic
 -----------
@@ -404,10 +406,10 @@ are done (see `Resets`_).
 The counters count every event of their kind and stop at 0xFFFF. REJECTED_COUNT counts every rejected
 request, so a double-bit error counts in both ECC_UNCORRECTABLE_COUNT and REJECTED_COUNT.
 
-ERROR_LOG holds the last error logged. Classes 1 to 3 and 7 from the access check give the decoder and page
-of the request. Class 4 gives decoder and page zero. Classes 5, 6 and 7 from the opcode give the matching
-decoder and the page computed from the DPA (DPA[43:21]). When errors of several requests are logged in one cycle, any one
-of them may be kept. When one request is rejected after a corrected single-bit error, the rejection is
+ERROR_LOG holds the last error logged. Classes 1 to 3 and 7 from the access check give the decoder and page of
+the request. Class 4 gives decoder and page zero. Classes 5, 6 and 7 from the opcode give the matching decoder
+and the page computed from the DPA (DPA[43:21]). When errors of several requests are logged in one cycle, any
+one of them may be kept. When one request is rejected after a corrected single-bit error, the rejection is
 logged.
 
 ECC_INJECT tests the error correction. While arm is set, the next descriptor written into the cache, by a

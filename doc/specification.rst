@@ -37,7 +37,7 @@ Descriptor cache (4 banks)    one tag and two data macros a bank, read capture, 
 Decision                      bank select, ECC correction, live page match, hit, park or reject
 Page tables                   fill table (8 entries), migration table (8 slots)
 Parking buffer                PARK_DEPTH entries (16, legal 12 to 20), release in arrival order per page
-Migration port                mig_cmd skid buffer, START allocation and completion, done register
+Migration port                mig_cmd registers, START allocation and completion, done register
 Remap and tier ports          device address, NOACC for rejects, two output queues of 4 entries
 NoC side                      flit packing and unpacking, crossing FIFOs, generation, write-back queue,
                               configuration queue and registers
@@ -72,12 +72,21 @@ Edge  Register        Module    Work before the edge
 ====  ==============  ========  ==============================================================
 
 Only the hit bank is read in a cycle, so back-to-back hits sustain one request per cycle. The read path is
-kept beside the macros up to edge 5, and only the selected, still uncorrected 64-bit word and the hit
-result travel to the decision stage, which has a full cycle for that wire (see `Floorplan`_).
+kept beside the macros up to edge 5, and only the selected 64-bit word, its syndrome and the hit result
+travel to the decision stage, which has a full cycle for that wire (see `Floorplan`_).
 
-A sending port loads its output register when the register is empty or its ready pin is high. That pin
-drives about 100 load enables in the same cycle. After the 610 ps tier budget, 33 ps of uncertainty and the
-register's setup, about 410 ps are left, and the fan-out tree takes about 140 ps of them. A registered
+The stages from edge 3 to edge 5 never hold, because a macro's output is only valid in the cycle after its
+read. A queue of four entries in front of the decision takes the requests that arrive while the decision
+stalls, and the strip stage only issues a read when a registered count of the requests between the strip
+stage and the decision leaves room in that queue. A word whose syndrome is zero goes to the decision as it
+was read. A word with a nonzero syndrome is held for one cycle in the queue and stored corrected, which keeps
+the correction off the decision path. Only reads with an ECC error take that extra cycle.
+
+A sending port loads its output register when the register is empty or its ready pin is high. The output
+register is clock-gated, and the ready pin reaches the enable of its clock gate and the queue's read pointer
+in the same cycle. After the 610 ps tier budget, 33 ps of uncertainty and the setup, about 410 ps are left
+for those few gates, where a load enable on each of the 97 flops would have needed a fan-out tree of about
+140 ps. A registered
 ready would move a beat only every other cycle (28.8 GB/s), which is why the path stays combinational. The
 pipeline behind the port stops on a registered almost-full flag, set while the output queue has two or fewer
 free entries, so the items already in flight still fit.
@@ -155,11 +164,13 @@ the same cycle, the first of this list gets it:
 2. the data write of a commit
 3. the tag read of a fill
 4. the priority read of a START
-5. the re-read of stalled requests
-6. the pipeline read
+5. the pipeline read
 
-A pipeline read that loses stalls edge 2 and the stages before it, which is contention. A stalled request
-reads the bank again after a write, so it never decides on a word older than the last write.
+A pipeline read that loses stalls edge 2 and the stages before it, which is contention. Every request
+between its bank read and the decision compares its page with each cache write, by a fill or a commit, and
+takes the written descriptor when the page matches. It therefore never decides on a word older than the
+last write, and a fill entry or slot never waits for such a request before it frees. A START's read is
+dropped and issued again if a write reached the bank after it.
 
 Fills and the choice of way
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -176,9 +187,9 @@ the LRU bit and the migration table as it stands then:
 5. else the descriptor is not cached
 
 A slot records the bank, set and way of its line, so this test does not rest on a tag that may be corrupt.
-The written tag word has correct parity in every way except one that holds a slot's line, whose bits are
-written back unchanged. One LRU bit per set, in flops, points at the way used less recently, and is updated
-by hits and fills.
+When both ways are free, the LRU way is taken. The written tag word has correct parity in every way except one
+that holds a slot's line, whose bits are written back unchanged. One LRU bit per set, in flops, points at the
+way used less recently, and is updated by hits and fills.
 
 After every core reset the block writes zero into all 256 words of the four tag macros, one address a
 cycle, which clears every valid bit with correct parity. The four banks are swept in parallel in 256
@@ -215,67 +226,88 @@ The decision takes the page's descriptor from the first source that has one:
 2. The page's fill entry. While the fill is outstanding the request parks. Once the data are held, the entry
    supplies the descriptor.
 3. A parked request of the page. The request parks behind it.
-4. The bank read. A hit uses the read descriptor and updates the LRU bit. A miss takes a free fill entry,
-   sends a FILL_REQ and parks. With no free entry it parks marked as needing a fill.
+4. A cache write to the page since the request's bank read, or else the bank read itself. A hit uses the
+   descriptor and updates the LRU bit. A miss takes a free fill entry, sends a FILL_REQ and parks. With no
+   free entry it parks marked as needing a fill.
 
-A request with a decoder fault reads no bank and takes no part in the match. The decision stage stalls only
+A table event in a cycle (a START allocation, a commit from the registered done, fill data) is seen by the
+decision at the edge that ends that cycle, while an entry that frees is still seen at the edge where it
+frees. A request with a decoder fault reads no bank and takes no part in the match. The decision stalls only
 when a request must park into a full buffer, when a release takes the remap stage, or when the output queue
-of its tier is almost full. In a cycle in which a release takes the remap stage, the decision does not fire
-even for a request that would park, and the whole bank pipeline holds. m2s_req_ready falls, from a flop,
-when the parking buffer is full.
+of its tier is almost full. m2s_req_ready falls, from a flop, when the parking buffer is full.
 
 Release
 ^^^^^^^
 
-Release is level-sensitive. The oldest parked request of a page leaves whenever nothing blocks its page and
-the almost-full flag of its tier's output queue is low. Of the pages that may release, the one with the
-oldest parked request goes first. A released request goes straight from the parking buffer into the remap
-stage, ahead of the decision stage, and a stalled pipeline never blocks a release. Fill data can release the
-page from the cycle after they are captured, before the tag word is written, because the fill entry supplies
-the descriptor.
+Release is level-sensitive. The oldest parked request of a page may leave whenever nothing blocks its page,
+and of the pages that may release, the one with the oldest parked request goes first. Release runs in three
+cycles. The request is picked in the first, its entry and descriptor are read in the second, and in the third
+it takes the remap stage, ahead of the decision, if the almost-full flag of its tier's output queue is low.
+The decision stalls in that cycle. The next request of the same page can follow one cycle later. A stalled
+decision never blocks a release. Fill data can release the page from the cycle after they are captured,
+before the tag word is written, because the fill entry supplies the descriptor. A START that allocates a
+slot empties the release pipeline, so nothing of its page leaves after the allocation unless START counts it.
 
 Fills
 ^^^^^
 
 A miss whose page has no fill takes a free fill entry and sends one fill. When an entry frees, a START
-waiting for a fill takes it first, and otherwise the page that has waited longest among those marked as
-needing a fill. Inbound fill data and acknowledgements are always accepted, because the block reserves room
-for every fill and write-back that it sends.
+waiting for a fill takes it first, then the page that has waited longest among those marked as needing a
+fill, and only then a new miss. Inbound fill data and acknowledgements are always accepted, because the block
+reserves room for every fill and write-back that it sends.
 
 Migration
 ^^^^^^^^^
 
-While START is valid at the migration port, the migration unit allocates its slot, which blocks the page at
-the decision from the next cycle. It fetches the page's descriptor by a priority read of the bank, or takes
-it from the page's outstanding fill, or sends a fill of its own on a miss. mig_cmd_ready completes START once
-the slot holds the descriptor and no request to the page is past the decision edge or in a tier output
-queue. START never waits on the decision stage, so a full parking buffer cannot hold back a command on
-mig_cmd. FRAME and START wait while their slot is held, and START also waits while the page holds another
-slot. Each slot keeps its FRAME frame with a flag that START consumes. A START that finds the flag clear is
-accepted and allocates nothing, which keeps a migration engine that resumes after a core reset of the block
-from moving a page to a stale frame.
+The migration port registers mig_cmd_valid and mig_cmd_data every cycle and has no skid buffer, because a
+transfer on mig_cmd must mean that the command has taken effect. mig_cmd_ready is a flop that pulses for one
+cycle once the registered command can complete, and the effect is applied at the edge after the transfer,
+from the same registered command. The port therefore takes at most one command every three cycles.
 
-mig_done is registered on entry. The slot commits in the cycle after the done register is loaded, so the
-decision at the following edge already uses the new descriptor. In that cycle the page's parked requests
-become free to leave, and the write-back enters the outbound queue, into the entry that was reserved for the
-slot at allocation. The commit's cache write goes to the way that holds the page. If the page's own fill has
-not yet written its tag word, the commit write waits for it, and the slot supplies the new descriptor
-meanwhile.
+A START that finds its slot free and its FRAME flag set allocates the slot one cycle later, which blocks the
+page at the decision from then on. It fetches the page's descriptor by a priority read of the bank, or takes
+it from the page's fill entry, or takes a fill entry of its own on a miss. At allocation it takes a snapshot
+of the number of requests in each tier output path, from the remap register to the pins, and START completes
+once the slot holds the descriptor and both snapshots have counted down. START thus waits for every request
+decided before the allocation, not only those of its page, which can be later than needed but never early.
+START never waits on the decision stage, so a full parking buffer cannot hold back a command on mig_cmd.
+FRAME and START wait while their slot is held, and START also waits while the page holds another slot. Each
+slot keeps its frame with a flag that START consumes. A START that finds the flag clear is accepted and
+allocates nothing, which keeps a migration engine that resumes after a core reset of the block from moving a
+page to a stale frame.
+
+mig_done is registered on entry, and the slot commits in the cycle after the done register is loaded. The
+new descriptor is the old one with the frame and tier replaced and the reserved bits cleared. In the commit
+cycle the decision starts using the new descriptor, the page's parked requests become free to leave, and a
+write-back is pushed into the entry that was reserved for the slot at allocation. The commit also writes the
+new descriptor into the page's fill entry, if that entry still holds data, so a fill entry that outlives the
+slot can't hand out the old frame. The commit's cache write goes to the way that holds the page. If the
+page's own fill has not yet written its tag word, the commit write waits for it, and the slot supplies the
+new descriptor meanwhile.
+
+A slot records the bank, set and way of its line, from START's read hit, from the fill entry it took the
+descriptor from, or from that fill's later tag write.
 
 Freeing entries
 ^^^^^^^^^^^^^^^
 
-An entry keeps matching and supplying its descriptor as long as a request could still need it.
+An entry keeps matching and supplying its descriptor as long as a request could still need it. Because the
+requests between the bank read and the decision take the descriptor of every cache write, no entry waits for
+them.
 
-* A fill entry is kept until its tag write is done, no request that read the bank before that write is
-  still ahead of the decision edge, and no parked request of the page depends on it. Parked requests whose
-  page has a slot holding the descriptor do not count, because the slot releases them.
-* A slot is kept until its write-back is acknowledged, its cache write is done, no request that read the
-  bank before that write is ahead of the decision edge, and the page has no parked request. An aborted slot
-  has no cache write and no write-back, and is kept until its parked requests have left.
+* A fill entry frees when its tag write is done, no parked request of the page depends on it, and no START
+  waits on it. Parked requests whose page has a slot holding the descriptor do not count, because the slot
+  releases them.
+* A slot frees when it is committed, its cache write is done (or the page is not cached), its write-back is
+  acknowledged and no parked request depends on it. An aborted slot has no cache write and no write-back, and
+  frees when no parked request depends on it.
 * A line whose page holds a slot is never chosen as a fill's victim.
 
-The free test uses registered state, so the decision at the edge where an entry frees still sees it.
+Events
+^^^^^^
+
+A decision and a START's read can both report an ECC or parity event in one cycle. The second event is then
+held for one cycle, so every event is counted. ERROR_LOG takes the decision's event first.
 
 NoC side
 --------
@@ -295,8 +327,8 @@ commit's push never waits. An entry stays until an acknowledgement of the curren
 a NoC reset the queue sends every entry again, and the core marks every fill entry that has not been answered
 for a new FILL_REQ. A count of outstanding fills and write-backs tells the core when the NoC is idle.
 
-The ingress, migration and NoC response ports have 2-entry skid buffers, so their ready can come from a
-flop. The configuration registers serve one request at a time and hold the response until the outbound FIFO
+The ingress and NoC response ports have 2-entry skid buffers, so their ready can come from a flop. The
+configuration registers serve one request at a time and hold the response until the outbound FIFO
 takes it.
 
 Resets
