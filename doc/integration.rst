@@ -116,6 +116,15 @@ Chains 0 to 13 are clocked by core_clk and chains 14 and 15 by noc_clk. Place th
 registers to the west, the far and near controllers' ports to the east, in that order from the south, and
 the NoC router to the north, so that no bus has to cross the block.
 
+NoC requirements
+----------------
+
+The NoC must answer every FILL_REQ and every write-back exactly once, in any order, and must not return an
+answer to a request made before the last time both resets were asserted together. It must deliver the
+block's requests to memory in the order sent, also across a NoC reset, so a request sent before a NoC reset
+is delivered or dropped before any request sent after it. At most four configuration requests may be
+outstanding. The Coesite-GTR interface, section NoC traffic, gives the rules in full.
+
 Power
 -----
 

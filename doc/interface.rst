@@ -341,6 +341,9 @@ and a CFG_RSP for every configuration request. A WB_DATA always comes in the tra
 WB_HEAD. Other flits may come in any order. The NoC must answer every FILL_REQ with one FILL_DATA and every
 write-back with one WB_ACK, each carrying the generation, entry or slot, decoder and page of the request,
 in any order. Memory must return, to a fill requested after a WB_ACK, the descriptor of that write-back.
+The NoC must deliver the block's requests to memory in the order sent, and a request sent before a NoC reset
+must be delivered or discarded before any request sent after it. Otherwise a write-back caught by a NoC reset
+and sent again could reach memory after a later write-back of the same page and restore the older frame.
 
 An answer is dropped and flagged in STATUS.STALE_ANSWER if its generation is not the current one, or if its
 entry or slot, decoder and page match no outstanding request. Fill data that arrive after a core reset and

@@ -357,6 +357,45 @@ keeps a copy of the request in service on the NoC reset class, so that a request
 still answered. A response to a request accepted before a NoC reset is dropped. After a core reset the tag
 sweep and the drain run together, and m2s_req_ready and mig_cmd_ready stay low until both are done.
 
+Protocol models
+---------------
+
+The rules for the page tables, the parking buffer and the migration port were model-checked in Murphi before
+and beside their RTL, at two pages, one set of two ways, two parking entries, one fill entry, one migration
+slot and a tier output queue of two. The message model takes each decision in one step and covers fills,
+write-backs, the migration commands, generations and both resets. The pipeline model steps the core one
+clock edge at a time, with three bank stages, the decision register, the output queue and its almost-full
+flag, the tag and data words of the set and the LRU bit, and only the stalls and bypasses stated above. Both
+check ownership (a page in one way at most, a way's data belonging to its tag, no cached descriptor going
+back to an older version), data (every request leaves with the descriptor in force), order per page, and
+that every state can drain. Both pass: the message model in 2,097,912 states and the pipeline model in
+5,575,135, each within five minutes. The document Protocol models gives the runs and the faults planted to see
+each check fail.
+
+The models found three gaps in the rules, and the design follows the fixes:
+
+* A fill entry that outlived its page's commit handed out the old descriptor. A commit therefore also writes
+  the new descriptor into the page's fill entry.
+* A fill entry could deadlock with a slot. The slot waited for the only fill entry, the entry waited for a
+  stalled request that had read the bank before the fill's tag write, that request waited for room in the
+  parking buffer, and the parked requests waited for the slot. Requests between the bank read and the
+  decision therefore take the descriptor of every cache write, fills included, so no entry waits for them.
+* A write-back caught by a NoC reset could reach memory after a later write-back of the same page. The block
+  can't see this, so the NoC must deliver the block's requests in order, also across a NoC reset.
+
+The models also settled what the rules left open, as this specification states it: when a table event is
+seen by the decision, the order of the descriptor sources, the release only while the almost-full flag is
+low and the decision held while a release leaves, the oldest parked request first, release from the fill
+data before the tag write, the victim chosen in the tag-write cycle, the commit write waiting for the page's
+own fill, the bank port priority, and START and done after a core reset. Probes that removed one rule at a
+time showed that the fill entry and slot must be kept for parked requests, that READY after a core reset
+must wait for the write-back queue and for every fill answer, and that answers of an older generation must
+be dropped even when entry, decoder and page match.
+
+The models leave out the decoders, the other sets and banks, ECC, tag parity, rejected requests and
+configuration, the skid buffers and the NoC side's handshakes. They have one output queue for both tiers and
+a generation of two values, and the pipeline model has no resets, which the message model covers.
+
 Floorplan
 ---------
 
@@ -364,25 +403,28 @@ Size
 ^^^^
 
 The core is 1.4 times as tall as it is wide, at 53% starting utilization of cells and macros together. The
-first estimate of its size follows. The floorplan script repeats the sum from the synthesized netlist at
-every run, counting each flop at the area of its scan twin.
+floorplan script sums the area from the synthesized netlist at every run, counting each flop at the area of
+its scan twin (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), because the scan swap follows the
+floorplan. The first estimate and the first floorplan of the complete netlist (PARK_DEPTH 16) compare as
+follows.
 
-================================  ===========  ===============  ==========
-Item                              Count        Area each (um2)  Area (um2)
-================================  ===========  ===============  ==========
-Scan flops (SDFHx1, 1.35 x 0.27)  about 9000   0.3645           3280
-Other cells                       about 41000  0.10 (average)   4100
-fakeram_256x64                    8            702.24           5618
-fakeram7_256x34                   4            375.06           1500
-Total                                                           14500
-Core at 53%                                                     27360
-================================  ===========  ===============  ==========
+==========================  =======================  =============================
+Item                        Estimate                 First floorplan
+==========================  =======================  =============================
+Flops                       about 9,000              11,667
+Cell area, flops as scan    3,280 + 4,100 um2        8,298 um2 (851 from the swap)
+Macros                      8 x 702.24 + 4 x 375.06  7,118 um2
+Core area at 53%            27,360 um2               29,090 um2
+Core (w x h)                139.968 x 196.56 um      144.288 x 203.04 um
+Die (2.16 um margin)        144.288 x 200.88 um      148.608 x 207.36 um
+Utilization, aspect         52.7%, 1.404             52.6%, 1.407
+==========================  =======================  =============================
 
-A core of 27,360 um2 at an aspect of 1.4 is 139.8 um wide and 195.7 um tall. The width is rounded to a
-step of 0.432 um, which is a whole number of both placement sites (0.054 um) and M5 tracks (0.048 um). The
-height is rounded to 2.16 um, a whole number of both rows (0.27 um) and M4 tracks (0.048 um), so that macros
-flush with an edge keep their M4 pins on tracks. This gives a core of 139.968 um by 196.56 um (aspect 1.404,
-utilization 52.7%) and, with a margin of 2.16 um, a die of 144.288 um by 200.88 um.
+The width is the square root of the area over 1.4, rounded to a step of 0.432 um, which is a whole number
+of both placement sites (0.054 um) and M5 tracks (0.048 um). The height is 1.4 times the width, rounded to
+2.16 um, a whole number of both rows (0.27 um) and M4 tracks (0.048 um), so that macros flush with the north
+edge keep their M4 pins on tracks (42 um is 875 M4 pitches). The lengths below are those of the first
+floorplan.
 
 Macros
 ^^^^^^
@@ -394,37 +436,41 @@ Part                          Width (um)   Orientation
 ============================  ===========  =============
 pin channel of the tag macro  6.00
 tag macro                     8.93         R0, pins west
+gap                           1.00
 way 0                         16.72        MY, pins east
 bank channel                  12.00
 way 1                         16.72        R0, pins west
-Bank row                      60.37
+Bank row                      61.37
 ============================  ===========  =============
 
-The pins of both data macros face the bank channel, which holds the read capture, tag compare, way select
-and syndrome logic. Banks 0 and 1 sit along the north edge and banks 2 and 3 along the south edge, flush
-with the core edge. Banks 0 and 2 start at the west edge and banks 1 and 3 end at the east edge, which
-leaves a gap of 19.2 um between the rows' halves (139.968 - 2 x 60.37). The tag macro's west edge and way
-1's west edge stand on M5 tracks, so snapping can widen a row by up to two M5 pitches.
+The 1 um gap keeps the obstructions of the tag macro and way 0 apart, because the router's checker flags
+abutting macro obstructions. The pins of both data macros face the bank channel, which holds the read
+capture, tag compare, way select and syndrome logic. Banks 0 and 1 sit along the north edge and banks 2 and
+3 along the south edge, flush with the core edge. Banks 0 and 2 start at the west edge and banks 1 and 3 end
+at the east edge, which leaves 21.5 um (144.288 - 2 x 61.37) between the halves of each row, next to the
+pin channels of banks 1 and 3. Through this gap the NoC side (north) and the migration port (south) reach
+their pins without crossing a macro. Macro x positions are snapped up to the M5 pitch, so a bank channel is
+12.000 to 12.048 um wide.
 
-Each macro has a 1 um halo that no cell enters. The tag pin channels carry the 79 pins of their macro and
-hold no cells, because rows narrower than 14 um beside a macro would get no tap cells. Cell density in the
-bank channels is capped at 50%, because the 282 pins of the two data macros enter each channel from both
-sides.
+Each macro has a 1 um halo, and the rows are cut 1 um around each macro. The kit's end cap is its tap cell,
+so every row piece in the 6 um and 12 um channels is tapped at both ends. The tag pin channels carry the 79
+pins of their macro and have a soft placement blockage, which the legalizer may still use for hold and
+repair buffers. Each bank channel is a region that holds the bank's read capture flops, found as the flops
+whose data input is a macro output, and the compare, way select and syndrome logic follows them there.
 
 Band and data flow
 ^^^^^^^^^^^^^^^^^^
 
-The band between the two macro rows is 196.56 - 2 x 42 = 112.56 um tall and holds the request pipeline from
+The band between the two macro rows is 203.04 - 2 x 42 = 119.04 um tall and holds the request pipeline from
 west to east. The ingress and decoders sit at the west edge beside the M2S pins, the page tables and the
 parking buffer in the middle, and the decision, remap and tier output queues at the east edge beside the
-tier pins. The NoC side and the crossing FIFOs sit at the north of the band, close to the NoC pins and the
-gap between banks 0 and 1, and the migration port sits at the south. Macros obstruct M1 to M4 only, so
-signals cross them on M5 to M7.
+tier pins. The NoC side and the crossing FIFOs sit at the north of the band and the migration port at the
+south. Macros obstruct M1 to M4 only, so signals cross them on M5 to M7.
 
 The longest wire of the hit pipeline runs from the bank check registers of bank 0 or 2, at the foot of its
-bank channel about 38 um from the west edge, to the decision stage at the east of the band. It is about
-75 um across and up to 56 um from the macro row to the middle of the band, about 130 um in all, and has the
-whole cycle from edge 5 to edge 6 with only the ECC correction and the page match after it.
+bank channel about 39 um from the west edge, to the decision at the east of the band. It is about 80 um
+across and up to 60 um from the macro row to the middle of the band, about 140 um in all. It has the whole
+cycle from edge 5 to edge 6, with the page match after it and the ECC correction off the path.
 
 Pins
 ^^^^
@@ -438,13 +484,13 @@ neither of which carries supply straps.
 =====  ====  ===========  ================  =============  ==========
 Edge   Pins  Span (um)    Tracks            Tracks a pin   Pin pitch
 =====  ====  ===========  ================  =============  ==========
-west   100   108.56       2262 M4, 1696 M6  39.6           1.09 um
-east   196   108.56       2262 M4, 1696 M6  20.2           0.55 um
-north  198   135.97       2833 M5, 2125 M7  25.0           0.69 um
-south  72    135.97       2833 M5, 2125 M7  68.9           1.89 um
+west   100   115.04       2396 M4, 1797 M6  41.9           1.15 um
+east   196   115.04       2396 M4, 1797 M6  21.4           0.59 um
+north  198   140.29       2922 M5, 2192 M7  25.8           0.71 um
+south  72    140.29       2922 M5, 2192 M7  71.0           1.95 um
 =====  ====  ===========  ================  =============  ==========
 
-Even the east edge, the densest, has 20 tracks for each pin. Each bus is placed in bit order after its valid
+Even the east edge, the densest, has 21 tracks for each pin. Each bus is placed in bit order after its valid
 and ready, so it reaches its registers without crossing another. The order along each edge, from its south
 or west end, is:
 
@@ -463,13 +509,13 @@ south  scan_in and scan_out of chains 0 to 6 in pairs, test_mode, mig_cmd_valid,
 Clock tree
 ----------
 
-core_clk enters at the middle of the west edge and noc_clk at the middle of the north edge. The core tree
-reaches about 8,000 flops and the 12 macro clock pins. The farthest sinks are the flops at the east corners,
-140 um across and 98 um up or down from the root, about 238 um. Insertion delay at the slow corner, macros
-included, must stay within 350 ps and skew within 80 ps, because the transaction layer and the memory
-controllers balance to the same root.
+core_clk enters at the middle of the west edge and noc_clk at the middle of the north edge. In the first
+floorplan the core tree reaches 10,465 flops and the 12 macro clock pins. The farthest sinks are the flops at
+the east corners, 144 um across and 102 um up or down from the root, about 246 um. Insertion delay at the slow
+corner, macros included, must stay within 350 ps and skew within 80 ps, because the transaction layer and the
+memory controllers balance to the same root.
 
-Estimated with the kit's clock RC, an LVT tree reaches about 343 ps to the farthest sinks, and 360 ps with
+Estimated with the kit's clock RC, an LVT tree reaches about 343 ps to sinks 238 um away, and 360 ps with
 5% OCV, which is over the limit. The tree therefore uses SLVT buffers and clock gates. They are about 1% of the
 instances, well inside the ceiling of 25% of instances in SLVT, which leaves the rest of that share to
 timing repair on the decision loop.
@@ -480,7 +526,7 @@ the flops. Joining a macro pin to an existing leaf would add about 32 ps to that
 budget. Each macro input needs about 50 ps of hold at every corner, so the hold repair places a few delay
 buffers on each macro input, in the bank channels and at the foot of the tag pin channels.
 
-The NoC tree reaches about 1,000 flops in the north of the band. The clock gates (the kit's ICG cell behind
+The NoC tree reaches 1,152 flops in the north of the band. The clock gates (the kit's ICG cell behind
 gtr_clock_gate, with scan_en on SE) gate the parking buffer, table entries, LRU bits, configuration
 registers and pipeline stages on their load condition, and every gate's enable includes its domain's reset.
 
@@ -498,33 +544,40 @@ M8                       1.0         5.4         straps across the block
 M9                       1.0         5.4         straps, the block's supply pins
 =======================  ==========  ==========  =============================================
 
-Pitches are for one net, and VDD and VSS alternate. An M6 strap under an M8 strap of the other net would
-block the via stack from M5 to M8, so the M6 straps sit halfway between the M8 straps. Vias from M5 to M8 use
-a cut pitch of 0.078 um and vias from M8 to M9 0.114 um, because the default arrays break the cut spacing
-rules. Signals use M1 to M7 only.
+Pitches are for one net, and VDD and VSS alternate. The M9 straps are the block's supply pins, so current
+enters along them, runs down to M8 and through a via stack to M5, along the M5 straps and down a second stack
+to the rails. A macro takes its current from the M5 straps over it, through V4 into its M4 supply pins. An M6
+strap under an M8 strap of the other net would block the via stack from M5 to M8, so the M6 straps sit halfway
+between the M8 straps. Vias from M5 to M8 use a cut pitch of 0.078 um and vias from M8 to M9 0.114 um, because
+the default arrays break the cut spacing rules. Signals use M1 to M7 only.
 
-The static drop is limited to 2.5% on each rail, 15.75 mV at 0.63 V. Every macro is taken as active at
-4 mW, which is 6.35 mA a macro and 76 mA for the twelve. The logic is given an allowance of 30 mW (48 mA)
-until the activity of the workload run replaces it. Spread over the 20,400 um2 outside the macros, that is
-2.35 uA/um2.
+The static drop is limited to 2.5% on each rail, 15.75 mV at the slow corner's 0.63 V. Every macro is taken as
+active at 4 mW, which is 6.35 mA a macro and 76 mA for the twelve. The macros are the densest loads, and a tag
+macro draws its 6.35 mA over only 375 um2.
 
-The worst point is a tag macro, which draws the most current for its area. A first-order estimate of its
-drop, from the layer and via resistances of the kit's RC set, follows. Each M5 strap is fed from both ends
-by the M8 straps 5.4 um apart, and each via stack is taken at 12 cuts a level.
+A rail or strap that carries a uniform load of i per um between feed points L apart, with r ohm per um,
+drops i L^2 r / 8 at its middle. The kit's RC set gives sheet resistances of about 1.27 ohm/sq on M1,
+0.83 on M2, 0.46 on M5 and 0.38 on M6, and the sign-off takes 0.4 ohm/sq on M8 and M9. Via cuts are
+17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7 and 6.3 ohm on V8. The grid is sized for
+a local cell current of 14 uA/um2 in the densest part of the band, several times the block's average,
+which puts 7.6 uA/um on a VDD rail (rails of one net are 0.54 um apart).
 
-=============================================  ==========  ===============  =========
-Element                                        Current     Resistance       Drop (mV)
-=============================================  ==========  ===============  =========
-M9 to M8 via, one crossing over the macro      0.49 mA     6.3 ohm / 16     0.19
-M8 to M5 via stack, one crossing               0.20 mA     2.35 ohm         0.48
-M5 strap over the macro, 5.4 um segment        38 uA/um    2.14 ohm/um      0.30
-M5 to the macro's M4 pins, 216 cuts            6.35 mA     11.8 ohm a cut   0.35
-Total                                                                       1.3
-=============================================  ==========  ===============  =========
+=====================================  ===========  ============  ==============  =====================
+Element                                Load         Feed spacing  Drop (mV)       Drop at twice the
+                                                                                  spacing (mV)
+=====================================  ===========  ============  ==============  =====================
+M1 and M2 rails (27.9 ohm/um)          7.6 uA/um    5.4 um        0.77            3.1
+M2 to M5 via stack (about 20 ohm)      41 uA        5.4 um        0.8             1.6
+M5 strap over cells (2.13 ohm/um)      76 uA/um     5.4 um        0.59            2.4
+M5 strap over a tag macro              38 uA/um     5.4 um        0.29            1.2
+=====================================  ===========  ============  ==============  =====================
 
-The same estimate gives about 0.3 mV under the logic, where the M1 and M2 rails between straps add less than
-0.1 mV. The estimate leaves a margin of more than ten times against the limit. The figure that counts is
-the sign-off static drop analysis with 4 mW on every macro.
+The M5 straps at 5.4 um set the rail and stack drops, and the M8 straps at 5.4 um feed each M5 strap often
+enough. Each element stays under 1 mV, and the path from an M9 pin to a cell adds up to a few
+millivolts, against 15.75 mV. Twice the spacing on M5 or M8 would have cost about four times the drop in the
+straps and rails. The M5 straps take about 8% of the M5 tracks over the cells and 20% over the macros, and
+the M6 straps about 5% of M6. The sign-off static drop analysis with 4 mW on every macro gives the figure
+that counts.
 
 The 2.5% covers the block's own grid, from its M9 pins to the cells. The chip's grid above those pins adds
 its own drop, so the chip team must budget the two together.
@@ -532,10 +585,24 @@ its own drop, so the chip team must budget the two together.
 Scan
 ----
 
-Flops are swapped for their scan twins after the floorplan and stitched by location after the first global
-placement. There are 16 chains, 14 on core_clk and 2 on noc_clk, so no chain crosses a clock domain. With
-about 8,000 core flops and 1,000 NoC flops, a core chain holds about 570 flops and a NoC chain about 500,
-within the limit of about 650. A full load at 100 MHz then takes at most 6.5 us. The synchronizer flops are
-the only flops without scan, and no chain ends on the first stage of a synchronizer. scan_en reaches every
-scan flop and every clock gate through a buffer tree of its own. Scan ports are on the south edge, and the
-scan test runs in shift mode at 10 ns with a 5 ns budget at every port.
+Flops are swapped for their scan twins (SDFH or SDFL of the same drive) after the floorplan, and stitched
+by location after the first global placement. The synchronizer flops (the two stages inside gtr_sync, which
+the reset synchronizers and the crossing FIFOs use) are the only flops left without scan. Any other flop that
+takes its data straight from a flop of the other clock stops the flow, so no chain can end on the first stage
+of a synchronizer. There are 16 chains, 14 on core_clk and 2 on noc_clk, so no chain crosses a clock domain.
+
+==========  =========  ================  ======================  ==============================
+Chains      Clock      Flops (first      Flops a chain           Shift of one load at 100 MHz
+                       floorplan)
+==========  =========  ================  ======================  ==============================
+0 to 13     core_clk   10,465            747 or 748              7.5 us
+14, 15      noc_clk    1,152             576                     5.8 us
+==========  =========  ================  ======================  ==============================
+
+The first estimate of about 650 flops a chain rested on 9,000 flops. The design has 11,667, and with the
+number of chains fixed at 16, each core chain holds 748. Each clock's scan flops are split into equal strips
+from west to east, and a chain runs north through the west half of its strip and back south through the
+east half, so both its ends are near the scan pins on the south edge. An SDFH cell shifts from SI to QN
+inverted, so a chain of odd length inverts. scan_out is fed from the last flop of each chain. scan_en
+reaches every scan flop and every clock gate through a buffer tree of its own. The scan test runs in shift
+mode at 10 ns with a 5 ns budget at every port.
