@@ -537,7 +537,7 @@ Power grid
 Layer                    Width (um)  Pitch (um)  Use
 =======================  ==========  ==========  =============================================
 M1, M2                   0.018       row         follow-pin rails on every row
-M5                       0.216       5.4         straps over the cells, feeding the rails
+M5                       0.12        2.7         straps over the cells, feeding the rails
 M5 over macros           0.216       2.16        straps reaching the macros' M4 supply pins
 M6                       0.288       10.8        straps halfway between M8 straps
 M8                       1.0         5.4         straps across the block
@@ -562,22 +562,23 @@ drops i L^2 r / 8 at its middle. The kit's RC set gives sheet resistances of abo
 a local cell current of 14 uA/um2 in the densest part of the band, several times the block's average,
 which puts 7.6 uA/um on a VDD rail (rails of one net are 0.54 um apart).
 
-=====================================  ===========  ============  ==============  =====================
-Element                                Load         Feed spacing  Drop (mV)       Drop at twice the
-                                                                                  spacing (mV)
-=====================================  ===========  ============  ==============  =====================
-M1 and M2 rails (27.9 ohm/um)          7.6 uA/um    5.4 um        0.77            3.1
-M2 to M5 via stack (about 20 ohm)      41 uA        5.4 um        0.8             1.6
-M5 strap over cells (2.13 ohm/um)      76 uA/um     5.4 um        0.59            2.4
-M5 strap over a tag macro              38 uA/um     5.4 um        0.29            1.2
-=====================================  ===========  ============  ==============  =====================
+=============================================  ===========  ============  =========  ============
+Element                                        Load         Feed spacing  Drop (mV)  At twice the
+                                                                                     spacing
+=============================================  ===========  ============  =========  ============
+M1 and M2 rails (27.9 ohm/um)                  7.6 uA/um    2.7 um (M5)   0.19       0.77
+M2 to M5 via stack (about 20 ohm)              21 uA        2.7 um (M5)   0.41       0.82
+M5 strap over cells, 0.12 um (3.83 ohm/um)     38 uA/um     5.4 um (M8)   0.53       2.1
+M5 strap over a tag macro, 0.216 um            38 uA/um     5.4 um (M8)   0.29       1.2
+=============================================  ===========  ============  =========  ============
 
-The M5 straps at 5.4 um set the rail and stack drops, and the M8 straps at 5.4 um feed each M5 strap often
-enough. Each element stays under 1 mV, and the path from an M9 pin to a cell adds up to a few
-millivolts, against 15.75 mV. Twice the spacing on M5 or M8 would have cost about four times the drop in the
-straps and rails. The M5 straps take about 8% of the M5 tracks over the cells and 20% over the macros, and
-the M6 straps about 5% of M6. The sign-off static drop analysis with 4 mW on every macro gives the figure
-that counts.
+Where cells are dense, the rails and the stacks from M2 to M5 dominate. Halving the M5 pitch quarters the
+rail drop and halves the current in each stack, and at 2.7 um the 0.12 um straps take about as many M5
+tracks as 0.216 um straps at 5.4 um would. The M8 straps at 5.4 um feed each M5 strap often enough. Each
+element stays under 1 mV, and the path from an M9 pin to a cell adds up to a few millivolts, against
+15.75 mV. The core M5 straps take about 11% of the M5 tracks over the cells and 20% over the macros, and the
+M6 straps about 5% of M6. Wider M5 straps at the same pitch are the first lever if the drop comes close to
+the limit. The sign-off static drop analysis with 4 mW on every macro gives the figure that counts.
 
 The 2.5% covers the block's own grid, from its M9 pins to the cells. The chip's grid above those pins adds
 its own drop, so the chip team must budget the two together.
