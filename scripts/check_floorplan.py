@@ -364,7 +364,7 @@ def check_keep_outs(design, boxes):
             miss(f"bank {bank} has no soft blockage over its tag pin channel")
         way0, way1 = boxes[(bank, "way0")], boxes[(bank, "way1")]
         region = design.regions.get(f"bank{bank}_channel", [])
-        print(f"  bank {bank}: {len(region)} read capture flops held in the bank channel")
+        print(f"  bank {bank}: {len(region)} flops held in the bank channel")
         if not region:
             miss(f"bank {bank} channel region holds no flops")
 
