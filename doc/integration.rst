@@ -14,16 +14,16 @@ estimates from their abstract models.
 Outline
 -------
 
-=====================  =========================================  ==========================
+=====================  =========================================  =================================
 Item                   Value                                      Source
-=====================  =========================================  ==========================
-Die                    144.288 um x 200.88 um (estimate)          floorplan estimate
-Core                   139.968 um x 196.56 um, margin 2.16 um     floorplan estimate
-Die after synthesis    to be filled                               from the hand-off run
-Instances              about 50,000, 12 SRAM macros               estimate
+=====================  =========================================  =================================
+Die                    148.608 um x 207.36 um                     first floorplan of the netlist
+Core                   144.288 um x 203.04 um, margin 2.16 um     first floorplan of the netlist
+Die at hand-off        to be filled                               from the hand-off run
+Instances              about 54,000 after synthesis, 12 SRAMs     synthesis, PARK_DEPTH 16
 Routing layers         M1 to M7 for signals, M8 and M9 for power
-Supply pins            VDD and VSS on M9
-=====================  =========================================  ==========================
+Supply pins            VDD and VSS straps on M9
+=====================  =========================================  =================================
 
 The floorplan script sizes the core from the synthesized netlist at every run, so the final outline comes
 from the hand-off run, with the same aspect of 1.4 and 53% starting utilization. Do not route chip signals
