@@ -319,7 +319,8 @@ NOP          none
 FRAME        stores the destination frame of the slot. Waits while the slot is held.
 START        allocates the slot to the page, fetches the descriptor (by a fill on a miss) and drains the
              page. Waits while the slot is held or the page holds another slot, and for a free fill
-             entry when it needs a fill.
+             entry when it needs a fill. It may also wait for requests to other pages that were decided
+             before it and have not left.
 ABORT        ends the slot's migration and releases the page's held requests with the old descriptor.
              Ignored, and not counted, when the slot has no started migration.
 ===========  ==========================================================================================
@@ -418,7 +419,9 @@ logged.
 ECC_INJECT tests the error correction. While arm is set, the next descriptor written into the cache, by a
 fill or a commit, is stored with bit index of its 64-bit word inverted, and bit (index + 1) mod 64 as well
 when double is set. Bits 56 to 63 are the check bits. Arm then clears itself, unless a write to ECC_INJECT
-in the same cycle sets it again.
+in the same cycle sets it again. Only requests that read the word after it was written see the error.
+Requests that read the bank earlier and reach the decision after the write use the descriptor as written,
+without the error, and so do the requests released by the fill itself.
 
 Resets
 ------
