@@ -125,7 +125,9 @@ proc nearest_track { block layer_name coordinate } {
 }
 
 # Spread the pins of each edge evenly, the clock at the middle
-set_pin_length -hor_length 0.5 -ver_length 0.5
+# Each pin is given on the die edge and the tool moves its centre half a pin
+# length inside, which it would report for every pin.
+suppress_message PPL 70
 dict for {edge names} $edges {
   lassign [dict get $spans $edge] low high
   set count [llength $names]
@@ -165,3 +167,4 @@ dict for {edge name} $clocks {
     -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
   puts "io: $name on $layer at the middle of the $edge edge"
 }
+unsuppress_message PPL 70
