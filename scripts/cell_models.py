@@ -52,9 +52,9 @@ def main():
             primitives.setdefault(match.group(1), match.group(0))
 
     # rename each RVT model to the flavor that the netlist uses
-    # Registers get a small clock-to-output delay, because clock buffers and
-    # gates switch in zero time and a register would otherwise take its
-    # neighbour's new value on a tree's later branch.
+    # Registers get a small clock-to-output delay, so that a register behind
+    # more clock buffers never takes its neighbour's new value, whatever order
+    # the simulator gives to zero-delay events.
     out = ["`timescale 1ns/10ps", ""]
     out += [text + "\n" for text in primitives.values()]
     missing = []
