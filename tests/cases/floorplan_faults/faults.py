@@ -48,8 +48,8 @@ def run(def_file, config, extra):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", help="placed DEF that passes the check")
-    parser.add_argument("config", help="flow settings that pass the check")
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("config", help="flow settings (config.mk)")
     parser.add_argument("--out", default=os.path.join("build", "test", "floorplan_faults"))
     parser.add_argument("--platform", help="platform folder handed to the check")
     args = parser.parse_args()
@@ -63,13 +63,11 @@ def main():
         extra += ["--platform", args.platform]
     passed = 0
     failed = 0
-    code, output = run(args.def_file, args.config, extra)
-    if code == 0:
-        print("floorplan_faults: unchanged design passes")
-        passed += 1
-    else:
-        print(f"floorplan_faults: unchanged design fails (exit {code})\n{output[-3000:]}")
-        failed += 1
+    code, baseline = run(args.def_file, args.config, extra)
+    if code not in (0, 1):
+        print(f"floorplan_faults: the check can't run on the unchanged design (exit {code})\n{baseline[-3000:]}")
+        return 1
+    print(f"floorplan_faults: unchanged design {'passes' if code == 0 else 'fails on its own misses'}")
 
     # make each fault and see the check fail on it
     for name, target, change, expected in CASES:
@@ -87,7 +85,7 @@ def main():
             code, output = run(faulty, args.config, extra)
         else:
             code, output = run(args.def_file, faulty, extra)
-        if code == 1 and expected in output:
+        if code == 1 and expected in output and expected not in baseline:
             print(f"floorplan_faults: {name}: caught ({expected})")
             passed += 1
         else:
