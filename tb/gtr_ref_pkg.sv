@@ -175,13 +175,17 @@ package gtr_ref_pkg;
     return r.window_miss || r.range_error || r.position_error || r.opcode_reject;
   endfunction
 
-  // error classes that the log may show for a decode reject
-  function automatic bit decode_class_allowed(decode_t r, int class_code);
+  // error class logged for a decode reject: window, position, range, opcode in that order
+  function automatic int decode_class(decode_t r);
     if (r.window_miss)
-      return class_code == CLASS_WINDOW;
-    return (r.range_error && class_code == CLASS_RANGE) ||
-           (r.position_error && class_code == CLASS_POSITION) ||
-           (r.opcode_reject && class_code == CLASS_ACCESS);
+      return CLASS_WINDOW;
+    if (r.position_error)
+      return CLASS_POSITION;
+    if (r.range_error)
+      return CLASS_RANGE;
+    if (r.opcode_reject)
+      return CLASS_ACCESS;
+    return CLASS_NONE;
   endfunction
 
   // host address of a device line, the inverse of decode; -1 when outside the window
@@ -332,6 +336,7 @@ package gtr_ref_pkg;
 
     // slot table as the migration engine drives it
     bit [26:0] slot_frame[8];
+    bit slot_frame_valid[8];
     bit slot_started[8];
     bit slot_committed[8];
     bit [24:0] slot_key[8];
@@ -341,6 +346,7 @@ package gtr_ref_pkg;
       salt = seed;
       for (int s = 0; s < 8; s++) begin
         slot_frame[s] = '0;
+        slot_frame_valid[s] = 0;
         slot_started[s] = 0;
         slot_committed[s] = 0;
         slot_key[s] = '0;
@@ -397,13 +403,19 @@ package gtr_ref_pkg;
 
     function void frame(int slot, bit [26:0] f);
       slot_frame[slot] = f;
+      slot_frame_valid[slot] = 1;
     endfunction
 
-    function void start(int slot, bit [24:0] key, bit tier);
+    // START: a FRAME serves one START, and a START without one is ignored
+    function bit start(int slot, bit [24:0] key, bit tier);
+      if (!slot_frame_valid[slot])
+        return 0;
+      slot_frame_valid[slot] = 0;
       slot_started[slot] = 1;
       slot_committed[slot] = 0;
       slot_key[slot] = key;
       slot_tier[slot] = tier;
+      return 1;
     endfunction
 
     // done: returns 1 when it commits, 0 when it is ignored
@@ -445,14 +457,17 @@ package gtr_ref_pkg;
 
     // core reset: the block forgets every slot that has not committed
     function void core_reset();
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < 8; s++) begin
+        slot_frame_valid[s] = 0;
         if (!slot_committed[s])
           slot_started[s] = 0;
+      end
     endfunction
 
     // both resets at once: queued write-backs are lost as well
     function void full_reset();
       for (int s = 0; s < 8; s++) begin
+        slot_frame_valid[s] = 0;
         slot_started[s] = 0;
         slot_committed[s] = 0;
       end

@@ -1,0 +1,87 @@
+// Coesite-GTR top-level testbench
+
+`timescale 1ns / 1ps
+
+module coesite_gtr_tb;
+
+  import gtr_bench_pkg::*;
+
+  gtr_bench_if bus();
+  gtr_bench bench;
+  int core_period_ps = 1111;
+  int noc_period_ps = 1250;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  coesite_gtr dut (
+    .core_clk(bus.core_clk),
+    .core_rst_n(bus.core_rst_n),
+    .noc_clk(bus.noc_clk),
+    .noc_rst_n(bus.noc_rst_n),
+    .m2s_req_valid(bus.m2s_req_valid),
+    .m2s_req_ready(bus.m2s_req_ready),
+    .m2s_req_data(bus.m2s_req_data),
+    .near_req_valid(bus.near_req_valid),
+    .near_req_ready(bus.near_req_ready),
+    .near_req_data(bus.near_req_data),
+    .far_req_valid(bus.far_req_valid),
+    .far_req_ready(bus.far_req_ready),
+    .far_req_data(bus.far_req_data),
+    .noc_req_valid(bus.noc_req_valid),
+    .noc_req_ready(bus.noc_req_ready),
+    .noc_req_data(bus.noc_req_data),
+    .noc_rsp_valid(bus.noc_rsp_valid),
+    .noc_rsp_ready(bus.noc_rsp_ready),
+    .noc_rsp_data(bus.noc_rsp_data),
+    .mig_cmd_valid(bus.mig_cmd_valid),
+    .mig_cmd_ready(bus.mig_cmd_ready),
+    .mig_cmd_data(bus.mig_cmd_data),
+    .mig_done_valid(bus.mig_done_valid),
+    .mig_done_slot(bus.mig_done_slot),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // generate the core clock at the signoff period and start the bench
+  initial begin
+    real period_ns;
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    bench = new(bus, core_period_ps);
+    fork
+      bench.main();
+    join_none
+    forever begin
+      #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
+      bus.core_clk = 1;
+      #(real'(core_period_ps / 2) / 1000.0);
+      bus.core_clk = 0;
+    end
+  end
+
+  // generate the NoC clock with an offset, as it is asynchronous
+  initial begin
+    #0.317;
+    forever begin
+      #(real'(noc_period_ps / 2) / 1000.0);
+      bus.noc_clk = 1;
+      #(real'(noc_period_ps - noc_period_ps / 2) / 1000.0);
+      bus.noc_clk = 0;
+    end
+  end
+
+  // run both clock domains of the bench
+  always @(posedge bus.core_clk)
+    if (bench != null)
+      bench.core_edge();
+
+  always @(posedge bus.noc_clk)
+    if (bench != null)
+      bench.noc_edge();
+
+endmodule
