@@ -12,8 +12,9 @@ the wire from the banks to the decision stage, latency and scan chain lengths wi
 not recompute the static IR drop, because the plan gave no strap widths or pitches. The specification's
 section Power grid now derives them.
 
-Each row names the test or run that covers it. Bench scenarios are run by the self-checking testbench,
-and model runs by make model.
+Each row names what covers it: a run of the self-checking testbench (selected with +test=NAME) with its
+scenarios in parentheses, a run of the protocol models (make model, described in the document Protocol
+models), or one of the project's checks.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,8 @@ and model runs by make model.
      - high
      - The page match runs live at the decision edge, against entries allocated, parked, released or
        committed in that cycle. Release is level-sensitive.
-     - (pending)
+     - bench misses_fills (dr1_back_to_back_misses, dr1_release_race), bench findings
+       (probe23_miss_and_start_share_last_entry), model gtr_pipeline (planted fault 1)
    * - DR-2
      - The tag macro has no write mask. Two misses in one set both read the tag word {C, D}. Fill A wrote
        {A, D}, fill B wrote {C, B}, and C's tag came back over A's descriptor, so a request to C went to
@@ -41,7 +43,7 @@ and model runs by make model.
      - high
      - A fill writes its tag word by read, modify and write on two cycles of the bank port, with no other
        tag write between, and checks that the other way does not hold the page already.
-     - (pending)
+     - bench misses_fills (dr2_same_set_misses), model gtr_pipeline
    * - DR-3
      - Nine misses to nine pages. The ninth reached the decision with all eight fill entries busy, parked
        without a fill, and nothing ever sent one. Every later request to that page parked behind it until
@@ -49,21 +51,24 @@ and model runs by make model.
      - high
      - A parked miss is marked as needing a fill, and the page that has waited longest takes the next
        fill entry that frees.
-     - (pending)
+     - bench misses_fills (dr3_fill_entry_exhaustion), bench findings
+       (probe26_freed_entry_to_start), model gtr_messages (planted fault 4)
    * - DR-4
      - A release and a decided hit reached the one-entry remap stage in the same cycle and one was
        overwritten. Giving hits priority let a stream of hits starve the release.
      - medium
      - Releases take the remap stage first and the decision stage stalls for that cycle. The
        specification lists every stall.
-     - (pending)
+     - bench misses_fills (dr4_release_against_hits), bench findings
+       (probe24_releases_into_full_queue, probe25_release_past_stalled_decision), model gtr_pipeline
+       (planted faults 2 and 3)
    * - DR-5
      - With noc_req_ready low, a fifth configuration read filled the configuration queue and stopped
        noc_rsp, so fill data behind it waited, and the parked misses with it.
      - medium
      - At most four configuration requests may be outstanding. A fifth is accepted, dropped and flagged in
        a sticky status bit, and configuration requests have a queue of their own.
-     - (pending)
+     - bench backpressure (dr5_fifth_configuration)
    * - DR-6
      - START(1) completed and sixteen requests to its page filled the parking buffer. The seventeenth
        stalled the decision stage, START(2) waited behind it in the pipeline, and FRAME(1), sent after
@@ -72,7 +77,7 @@ and model runs by make model.
      - high
      - START allocates its slot while valid, fetches the descriptor by a priority bank read or a fill, and
        completes without waiting on the decision stage. FRAME comes before START.
-     - (pending)
+     - bench migration (dr6_start_past_full_parking), model gtr_pipeline
    * - DR-7
      - A core reset cleared a committed write-back that was waiting for noc_req_ready. After the reset a
        miss fetched the old descriptor from memory and reads went to the old frame. Answers to fills sent
@@ -82,14 +87,14 @@ and model runs by make model.
        alone. A commit queues its write-back in the same cycle into room reserved for it. After a core
        reset the ports stay not ready until the tag sweep is done and every answer sent before the reset
        has arrived and been dropped.
-     - (pending)
+     - bench reset_core (dr7_writeback_survives, core_reset_mid_traffic), model gtr_messages
    * - DR-8
      - With ready registered at the sending ports, the output register could not see ready at the edge
        that moves a beat, so a beat left every other cycle at best, 28.8 GB/s against 57.6 GB/s.
      - high
      - The ready pin of a sending port drives its output register's load enable directly, using about
        140 ps of the 410 ps left. Skid buffers stay on the receiving ports.
-     - (pending)
+     - bench workload (workload_hits, figure hit_throughput_gbps)
    * - DR-9
      - Estimated with the kit's clock RC, an LVT tree from the west edge to sinks 238 um away reached about
        343 ps, and 360 ps with OCV, against 350 ps. A macro clock pin joined to an existing leaf added
@@ -97,13 +102,13 @@ and model runs by make model.
      - medium
      - SLVT clock buffers and gates, estimated with the kit's clock RC. The macro clock pins get leaf
        buffers of their own, balanced to the flops.
-     - (pending)
+     - clock tree check on the routed design (make check-clock-tree)
    * - DR-10
      - A clock gate enabled by valid alone kept its flops' clock off, so the synchronous reset never
        reached an idle entry.
      - medium
      - Every clock-gate enable includes its domain's reset.
-     - (pending)
+     - bench reset_core (core_reset_idle), four-state reset check (make check-xprop)
    * - DR-11
      - A single-bit error in an unprotected tag gave a false hit, and the request went to another page's
        frame with valid ECC on the data.
@@ -116,7 +121,7 @@ and model runs by make model.
        the first lookup.
      - low
      - The sweep runs after every core reset with m2s_req_ready low.
-     - (pending)
+     - bench reset_core (core_reset_mid_traffic), four-state reset check (make check-xprop)
    * - SR-1
      - The far port was blocked, so the requests parked for a far page could not leave after its fill.
        Near hits of other pages passed the decision edge, which met the plan's condition for freeing the
@@ -125,7 +130,9 @@ and model runs by make model.
      - high
      - A fill entry or migration slot, aborted ones included, is kept until no parked request depends on
        its descriptor.
-     - (pending)
+     - bench misses_fills (case1_fill_entry_kept, sr1_far_blocked_near_hits), bench migration
+       (case1_slot_reuse_after_abort), bench findings (probe4_second_release_waits), model
+       gtr_messages
    * - SR-2
      - After done for slot 2 (page A), the engine sent FRAME for slot 2 to move page B before A's
        write-back was acknowledged. The slot still supplied A's committed descriptor, and the new frame
@@ -133,7 +140,8 @@ and model runs by make model.
      - high
      - mig_cmd_ready stays low for FRAME or START while the slot is held. Requests stalled across a bank
        write read the bank again, so freeing a slot never waits on the decision stage.
-     - (pending)
+     - bench migration (sr2_frame_to_held_slot, case2_start_same_page), bench findings
+       (finding3_entry_free_with_stalled_decision), model gtr_pipeline
    * - SR-3
      - A core reset emptied the crossing FIFO that held a committed write-back, and the drain after the
        reset waited for its acknowledgement forever. A NoC reset during the drain lost it the same way.
@@ -141,24 +149,26 @@ and model runs by make model.
      - Only the NoC reset clears the crossing FIFOs. The write-back queue keeps each entry until it is
        acknowledged, sends it again after a NoC reset, and is cleared only when both resets are asserted
        together. The drain waits for it.
-     - (pending)
+     - bench reset_core (dr7_writeback_survives, sr3_noc_reset_during_core_drain, both_resets),
+       model gtr_messages
    * - SR-4
      - A rejected write left as a poisoned write with the address it would have had, and overwrote a line
        that belonged to another host.
      - high
      - A rejected request leaves with opcode NOACC and device address zero. The memory controller answers
        it with an error and touches no memory.
-     - (pending)
+     - bench interleave (error_log), bench ecc (ecc_double_fill)
    * - SR-5
      - After a NoC reset a fill entry was reused for another page, and a late answer to its old request
        filled the new page with the wrong descriptor.
      - high
      - Every NoC request and answer carries a generation, which advances at every NoC reset and survives a
        core reset. Answers of another generation are dropped.
-     - (pending)
+     - bench reset_noc (noc_reset_mid_traffic, stale_answers), model gtr_messages
    * - SR-6
      - With reset assertion asynchronous, the two pointers of a crossing FIFO were reset in different
        cycles, and the running core domain saw an entry that was never written.
      - high
      - Reset assertion is synchronized too, by two flops in each destination domain.
-     - (pending)
+     - bench reset_noc (noc_reset_mid_traffic), crossing FIFO unit test (tb_async_fifo), four-state
+       reset check (make check-xprop)
