@@ -303,6 +303,25 @@ them.
   frees when no parked request depends on it.
 * A line whose page holds a slot is never chosen as a fill's victim.
 
+Parking buffer depth
+^^^^^^^^^^^^^^^^^^^^
+
+PARK_DEPTH sets how many misses and blocked requests can stand before m2s_req_ready falls, and it sets most
+of the area that can be traded. Each parking entry holds the request (opcode, tag, host, decoder, page and
+page offset, 72 bits), its links to the fill entry or slot and its age, about 155 flops in all. Trial
+synthesis of the first complete RTL at the three depths gave:
+
+==========  =========  ======  =======================  =====================
+PARK_DEPTH  Instances  Flops   Cell area without SRAMs  Estimated setup slack
+==========  =========  ======  =======================  =====================
+12          49,451     11,007  7,192 um2                +12 ps
+16          53,826     11,603  7,762 um2                +14 ps
+20          57,282     12,264  8,256 um2                +17 ps
+==========  =========  ======  =======================  =====================
+
+Four entries cost about 4,000 instances and 500 um2 of cells, and none of the depths limits the clock. The
+depth stays at the planned 16, which lets two requests wait behind each of the eight fill entries.
+
 Events
 ^^^^^^
 
