@@ -65,8 +65,8 @@ Edge  Register        Module    Work before the edge
 3     macro address   bank      set index at the hit bank's three macros
 4     bank read       bank      macro outputs captured beside the macros
 5     bank check      bank      tag compare, tag parity, way select, ECC syndrome
-6     decision        decision  bank select, ECC correction, live page match, access check,
-                                hit, park or reject
+6     decision        decision  bank select, live page match, access check, hit, park or
+                                reject
 7     output          remap     remap and tier select, valid rises at the tier port
 8                               tier transfer
 ====  ==============  ========  ==============================================================
@@ -84,12 +84,11 @@ the correction off the decision path. Only reads with an ECC error take that ext
 
 A sending port loads its output register when the register is empty or its ready pin is high. The output
 register is clock-gated, and the ready pin reaches the enable of its clock gate and the queue's read pointer
-in the same cycle. After the 610 ps tier budget, 33 ps of uncertainty and the setup, about 410 ps are left
-for those few gates, where a load enable on each of the 97 flops would have needed a fan-out tree of about
-140 ps. A registered
-ready would move a beat only every other cycle (28.8 GB/s), which is why the path stays combinational. The
-pipeline behind the port stops on a registered almost-full flag, set while the output queue has two or fewer
-free entries, so the items already in flight still fit.
+in the same cycle. After the 610 ps tier budget, 33 ps of uncertainty and the setup, about 410 ps are left for
+those few gates, where a load enable on each of the 97 flops would have needed a fan-out tree of about 140 ps.
+A registered ready would move a beat only every other cycle (28.8 GB/s), which is why the path stays
+combinational. The pipeline behind the port stops on a registered almost-full flag, set while the output queue
+has two or fewer free entries, so the items already in flight still fit.
 
 Address decoding
 ----------------
