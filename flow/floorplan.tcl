@@ -102,3 +102,17 @@ foreach {label value} [list \
   puts $report "$label: $value"
 }
 close $report
+
+# Apply the outline at once when the core already exists
+# Sourced before the floorplan is made, the flow takes DIE_AREA and CORE_AREA
+# from the environment. Sourced after it (as the footprint hook), the core
+# follows the flow's own settings and is made again here, with its tracks.
+if { [llength [$block getRows]] > 0 } {
+  initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
+  if { [info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) != "" } {
+    source $::env(MAKE_TRACKS)
+  } else {
+    make_tracks
+  }
+  puts "floorplan: core made again at [format %.3f $core_width] x [format %.3f $core_height] um"
+}

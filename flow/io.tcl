@@ -5,37 +5,6 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Write the pin order once the pins are placed
-# Each edge is listed from its low end (south or west) up.
-if { [all_pins_placed] } {
-  set rows [list]
-  foreach bterm [$block getBTerms] {
-    if { [$bterm getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set distances [list [list west [expr { $x - [$die xMin] }] $y] [list east [expr { [$die xMax] - $x }] $y] \
-      [list south [expr { $y - [$die yMin] }] $x] [list north [expr { [$die yMax] - $y }] $x]]
-    lassign [lindex [lsort -integer -index 1 $distances] 0] edge distance position
-    lappend rows [list $edge $position [[$box getTechLayer] getName] \
-      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [$bterm getName]]
-  }
-  set order_file $::env(RESULTS_DIR)/pin_order.txt
-  set stream [open $order_file w]
-  puts $stream "# edge layer x_um y_um port"
-  foreach edge {west north east south} {
-    foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
-      lassign $row edge position layer x y name
-      puts $stream [format "%-5s %-2s %9.3f %9.3f %s" $edge $layer $x $y $name]
-    }
-  }
-  close $stream
-  puts "io: wrote the order of [llength $rows] pins to $order_file"
-  return
-}
-
 # Order the ports along each edge
 # Buses go in bit order after their valid and ready. The west and east edges
 # hold pins only beside the band between the macro rows, because the macros
@@ -168,3 +137,32 @@ dict for {edge name} $clocks {
   puts "io: $name on $layer at the middle of the $edge edge"
 }
 unsuppress_message PPL 70
+
+# Write the pin order
+# Each edge is listed from its low end (south or west) up. The pins are
+# fixed, so no later step moves them.
+set rows [list]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set distances [list [list west [expr { $x - [$die xMin] }] $y] [list east [expr { [$die xMax] - $x }] $y] \
+    [list south [expr { $y - [$die yMin] }] $x] [list north [expr { [$die yMax] - $y }] $x]]
+  lassign [lindex [lsort -integer -index 1 $distances] 0] edge distance position
+  lappend rows [list $edge $position [[$box getTechLayer] getName] \
+    [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [$bterm getName]]
+}
+set order_file $::env(RESULTS_DIR)/pin_order.txt
+set stream [open $order_file w]
+puts $stream "# edge layer x_um y_um port"
+foreach edge {west north east south} {
+  foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+    lassign $row edge position layer x y name
+    puts $stream [format "%-5s %-2s %9.3f %9.3f %s" $edge $layer $x $y $name]
+  }
+}
+close $stream
+puts "io: wrote the order of [llength $rows] pins to $order_file"

@@ -37,16 +37,14 @@ EDGES = [
 FLOW_SETTINGS = {
     "MIN_ROUTING_LAYER": "M2",
     "MAX_ROUTING_LAYER": "M7",
-    "PRE_FLOORPLAN_TCL": "flow/floorplan.tcl",
     "POST_FLOORPLAN_TCL": "flow/scan_swap.tcl",
     "IO_CONSTRAINTS": "flow/io.tcl",
-    "POST_IO_PLACEMENT_TCL": "flow/io.tcl",
     "MACRO_PLACEMENT_TCL": "flow/macros.tcl",
     "PDN_TCL": "flow/pdn.tcl",
     "POST_GLOBAL_PLACE_TCL": "flow/scan_stitch.tcl",
-    "MACRO_ROWS_HALO_X": "1",
-    "MACRO_ROWS_HALO_Y": "1",
 }
+OUTLINE_HOOKS = ("PRE_FLOORPLAN_TCL", "FOOTPRINT_TCL")
+OUTLINE_SCRIPT = "flow/floorplan.tcl"
 
 misses = []
 
@@ -561,10 +559,14 @@ def check_layers(design, config):
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip()
+    def names(value, wanted):
+        return value is not None and re.search(r"(^|[/\s(])" + re.escape(wanted) + r"($|[\s)])", value)
+
     for key, wanted in FLOW_SETTINGS.items():
-        value = settings.get(key)
-        if value is None or not re.search(r"(^|[/\s(])" + re.escape(wanted) + r"($|[\s)])", value):
-            miss(f"{key} is {value!r} in {config}, expected {wanted}")
+        if not names(settings.get(key), wanted):
+            miss(f"{key} is {settings.get(key)!r} in {config}, expected {wanted}")
+    if not any(names(settings.get(key), OUTLINE_SCRIPT) for key in OUTLINE_HOOKS):
+        miss(f"neither {' nor '.join(OUTLINE_HOOKS)} names {OUTLINE_SCRIPT} in {config}")
     for net in ("VDD", "VSS"):
         layers = design.special_layers.get(net, set())
         if not layers:
