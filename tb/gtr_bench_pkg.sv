@@ -1701,6 +1701,25 @@ package gtr_bench_pkg;
     drain("fill entry kept");
     drain_noc("fill entry kept");
 
+    begin_scenario("sr1_far_blocked_near_hits", "second-review case 1: far page parked behind a blocked far port while near hits pass");
+    a = fresh_page_on(3, 163, 1);
+    b = fresh_page_on(0, 164, 0);
+    send_key(b, 100);
+    drain("far blocked warm-up");
+    far_policy = READY_LOW;
+    for (int i = 0; i < 6; i++)
+      send_key(a, 100);
+    wait_fills(a, 1, 2000, "far blocked");
+    for (int i = 0; i < 200; i++) begin
+      send_key(b, 100);
+      if (i % 20 == 0)
+        send_key(fresh_page_on(i % 4, 165 + i / 20, 0), 100);
+    end
+    wait_core(600);
+    far_policy = READY_HIGH;
+    drain("far blocked");
+    drain_noc("far blocked");
+
     begin_scenario("random_misses", "misses answered out of order, pages passing each other");
     keys.delete();
     for (int d = 0; d < 4; d++)
@@ -2027,7 +2046,7 @@ package gtr_bench_pkg;
     drain("slot reuse");
     drain_noc("slot reuse");
 
-    begin_scenario("frame_to_held_slot", "FRAME waits while its slot's write-back is unacknowledged");
+    begin_scenario("sr2_frame_to_held_slot", "second-review case 2: FRAME waits while its slot's write-back is unacknowledged");
     a = fresh_page(0, 35);
     send_key(a, 100);
     drain("held slot warm-up");
@@ -2037,6 +2056,8 @@ package gtr_bench_pkg;
       send_key(a, 100);
     drain("held slot");
     mig_post(frame_command(4, 27'h444_5555));
+    for (int i = 0; i < 8; i++)
+      send_key(a, 100);
     wait_core(300);
     if (mig_transfers != mig_posted)
       note("FRAME to the held slot waits, as it should");
@@ -2429,7 +2450,7 @@ package gtr_bench_pkg;
     keys = warm_pages;
     warm(keys, "reset warm-up");
 
-    begin_scenario("core_reset_mid_traffic", "reset alone in mid traffic, sweep, drain, DR-10, DR-12, case 3");
+    begin_scenario("core_reset_mid_traffic", "reset alone in mid traffic: sweep, drain of answers sent before it, DR-7, DR-12");
     fill_delay_min = 60;
     fill_delay_max = 300;
     host_gap_percent = 10;
@@ -2508,7 +2529,7 @@ package gtr_bench_pkg;
       fail("bench error: the model lost the committed frame");
     check_counters("DR-7");
 
-    begin_scenario("core_reset_idle", "reset with the block idle, registers cleared, first access in the first cycle after it");
+    begin_scenario("core_reset_idle", "reset with the block idle, registers cleared, DR-10, first access in the first cycle after it");
     cfg_write(ADDR_ECC_INJECT, 32'h0000_00FC);
     drain_noc("idle reset");
     assert_core_reset(6);
@@ -2529,7 +2550,39 @@ package gtr_bench_pkg;
     drain("idle reset");
     check_counters("idle reset");
 
-    begin_scenario("case6_both_resets", "second-review case 6: both resets at once drop a queued write-back");
+    begin_scenario("sr3_noc_reset_during_core_drain", "second-review case 3: a write-back held over a core reset and then a NoC reset in its drain");
+    w = keys[5];
+    setup_standard_decoders();
+    send_key(w, 100);
+    drain("SR-3 warm-up");
+    mig_send(frame_command(3, 27'h0C3_0003));
+    mig_send(start_command(3, w[24:23], w[22:0], ~current_tier(w)));
+    wait_core(30);
+    noc_ready_policy = READY_LOW;
+    wait_core(20);
+    mig_done(3);
+    wait_core(30);
+    assert_core_reset(8);
+    release_core_reset();
+    wait_core(300);
+    assert_noc_reset(6);
+    release_noc_reset();
+    wait_core(100);
+    if (vif.m2s_req_ready !== 1'b0)
+      fail("m2s_req_ready rose with a write-back still unsent");
+    noc_ready_policy = READY_HIGH;
+    wait_block_ready();
+    if (wb_count[3] == 0)
+      fail("the write-back was lost in the core reset and the NoC reset after it");
+    setup_standard_decoders();
+    for (int i = 0; i < 4; i++)
+      send_key(w, 100);
+    drain("SR-3");
+    if (current_frame(w) != 27'h0C3_0003)
+      fail("bench error: the model lost the committed frame");
+    check_counters("SR-3");
+
+    begin_scenario("both_resets", "both resets at once drop a queued write-back and clear the generation");
     w = keys[4];
     send_key(w, 100);
     drain("both resets warm-up");
@@ -2572,7 +2625,7 @@ package gtr_bench_pkg;
     hot = warm_pages;
     warm(hot, "NoC reset warm-up");
 
-    begin_scenario("noc_reset_mid_traffic", "NoC reset alone in mid traffic: reissued fills and write-backs, case 5");
+    begin_scenario("noc_reset_mid_traffic", "NoC reset alone in mid traffic: reissued fills and write-backs, late answers of the old generation, second-review cases 5 and 6");
     for (int i = 0; i < 10; i++)
       keys.push_back(fresh_page(i % 4, 200 + i));
     w = hot[0];

@@ -1,5 +1,7 @@
 // Coesite-GTR reference model
 
+`timescale 1ns / 1ps
+
 package gtr_ref_pkg;
 
   // error classes of the error log
