@@ -274,20 +274,20 @@ Fills
 
 A miss sends one FILL_REQ for its page, unless a fill for that page is outstanding already. The block has 8
 fill entries. When all are in use, the miss parks marked as needing a fill, and the page that has waited
-longest takes the next entry that frees. When the FILL_DATA arrives, the descriptor is written into the
-cache and the page's parked requests are released in arrival order with that descriptor. A page whose fill
-can't be cached (see the specification, section Descriptor cache) is still released with the fill's
+longest takes the next entry that frees. When the FILL_DATA arrives, the descriptor is written into the cache
+and the page's parked requests are released in arrival order with that descriptor. A page whose fill can't be
+cached (Coesite-GTR specification, section Fills and the choice of way) is still released with the fill's
 descriptor, and its next miss sends a new fill.
 
 Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Latency is counted in core_clk edges from the edge of the M2S transfer to the edge of the tier transfer. A
-hit that meets no contention takes 8 edges with the tier port ready, within the limit of 9. A hit whose
-descriptor has a single-bit error takes one edge more. Contention is any of a
-fill, commit or START read of the same bank, a release into the remap stage, a full parking buffer, and an
-output queue that is almost full. Back-to-back hits with the tier port ready leave at one per core cycle,
-which is 57.6 GB/s of 64-byte lines at 900 MHz.
+Latency is counted in core_clk edges from the edge of the M2S transfer to the edge of the tier transfer. A hit
+that meets no contention takes 8 edges with the tier port ready, within the limit of 9. A hit whose descriptor
+has a single-bit error takes one edge more. Contention is any of a fill, commit or START read of the same
+bank, a release into the remap stage, a full parking buffer, and an output queue that is almost full.
+Back-to-back hits with the tier port ready leave at one per core cycle, which is 57.6 GB/s of 64-byte lines at
+900 MHz.
 
 Migration
 ---------
