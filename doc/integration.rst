@@ -70,8 +70,8 @@ Port budgets
 Each budget is the external delay at the interface's inputs and outputs, measured from the mean arrival of
 the clock at the block's registers. The minimum external delay is 0 ps, for hold. The block is timed with a
 BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each output. Every input goes to a flop and every
-output comes from a flop, except that near_req_ready, far_req_ready and noc_req_ready reach the output
-registers' load enables in the same cycle.
+output comes from a flop, except that near_req_ready, far_req_ready and noc_req_ready reach the clock-gate
+enables of their output registers in the same cycle.
 
 =======================================  ========  ========  ======  =================================
 Interface                                Clock     Edge      Budget  Far end
@@ -129,11 +129,10 @@ Power
 -----
 
 The block's grid runs from its M9 supply straps, 1.0 um wide with VDD and VSS each every 5.4 um, through M8,
-M6 and M5 straps to the M1 and M2 rails. The M9 straps are the supply pins, so connect your grid to them
-along their length.
-Its own static drop is held within 2.5% of each rail, with 4 mW on each of the twelve macros. Your chip grid
-adds its drop above the M9 pins, and the two add up, so your share of the chip's drop budget must allow for
-the block's 2.5%. The block's power and measured drop are:
+M6 and M5 straps to the M1 and M2 rails. The M9 straps are the supply pins, so connect your grid to them along
+their length. The block's own static drop is held within 2.5% of each rail, with 4 mW on each of the twelve
+macros. Your chip grid adds its drop above the M9 pins, and the two add up, so your share of the chip's drop
+budget must allow for the block's 2.5%. The block's power and measured drop are:
 
 =====================================  ==============  =======================
 Figure                                 Value           Source
@@ -147,7 +146,8 @@ Worst static drop, VSS                 to be filled    from the hand-off run
 Hand-off views
 --------------
 
-Every view is rebuilt by make from a clean checkout. None is kept in the repository.
+make builds every view from a clean checkout into build/, and none is kept in the repository. The make
+target and the file names are to be filled from the hand-off run.
 
 =========================  =============================================================================
 View                       Use
