@@ -150,9 +150,10 @@ has the i-th of the 56 columns of weight three, taken in lexicographic order of 
 (a < b < c, with a varying slowest). Every column has odd weight and every check bit covers 21 data bits.
 
 The syndrome is the stored check bits XOR the check bits computed from the stored data, and is formed at
-edge 5 beside the macros. At edge 6 a syndrome of zero means no error, a syndrome equal to a data column
-flips that bit, and a syndrome of weight one is an error in that check bit. Any other syndrome is
-uncorrectable. Every single-bit error is corrected and every double-bit error is detected.
+edge 5 beside the macros. A syndrome of zero means no error. Otherwise the word is corrected in the queue in
+front of the decision, where a syndrome equal to a data column flips that bit and a syndrome of weight one
+is an error in that check bit. Any other syndrome is uncorrectable. Every single-bit error is corrected and
+every double-bit error is detected.
 
 Bank port
 ^^^^^^^^^
@@ -199,8 +200,8 @@ Error handling
 ^^^^^^^^^^^^^^
 
 A tag parity error in either way of the set makes the lookup a miss, because the bad way might have held the
-page. The fill that follows rewrites the tag word. A single-bit data error is corrected at the decision and
-the word is not rewritten. A double-bit error rejects the request and the line stays until a fill replaces
+page. The fill that follows rewrites the tag word. A single-bit data error is corrected before the decision
+and the word is not rewritten. A double-bit error rejects the request and the line stays until a fill replaces
 it. For a START's priority read, a tag parity error or a double-bit error is handled as a miss, and the
 descriptor is fetched by a fill, which replaces the line. Every error is counted and logged as the interface
 describes. ECC_INJECT acts in the data path of the write, after the encoder.
