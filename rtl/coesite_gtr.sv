@@ -3,7 +3,7 @@
 module coesite_gtr
   import gtr_pkg::*;
 #(
-  parameter int PARK_DEPTH = 16
+  parameter int PARK_DEPTH = 12
 ) (
   // clocks and resets
   input  logic         core_clk,

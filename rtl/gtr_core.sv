@@ -3,7 +3,7 @@
 module gtr_core
   import gtr_pkg::*;
 #(
-  parameter int PARK_DEPTH = 16
+  parameter int PARK_DEPTH = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
