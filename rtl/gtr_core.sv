@@ -139,7 +139,6 @@ module gtr_core
   logic                                  req_accept;
 
   // ECC injection
-  logic                                  inject_spent;
   logic                                  inject_active;
   logic                                  fill_inject;
   logic                                  commit_inject;
@@ -366,8 +365,9 @@ module gtr_core
   assign req_ready = ~sweeping & (occupancy != COUNT_W'(QUEUE_DEPTH)) & (~req_valid | (req_error != ERROR_NONE) | ~bank_busy[req_decoder]);
   assign req_accept = req_valid & req_ready;
 
-  // inject an error into one descriptor write per arm
-  assign inject_active = ecc_inject_arm & ~inject_spent;
+  // Inject an error into one descriptor write per arm. The arm bit clears one
+  // edge after the used pulse, so the pulse itself blocks a second write.
+  assign inject_active = ecc_inject_arm & ~ecc_inject_used;
   assign fill_inject = inject_active & rmw_write & rmw_cached;
   assign commit_inject = inject_active & commit_grant & ~fill_inject;
 
@@ -381,10 +381,8 @@ module gtr_core
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_spent <= 1'b0;
       ecc_inject_used <= 1'b0;
     end else begin
-      inject_spent <= ecc_inject_arm & (inject_spent | fill_inject | commit_inject);
       ecc_inject_used <= fill_inject | commit_inject;
     end
   end
