@@ -155,8 +155,6 @@ module gtr_core
   logic                                  stage3_valid;
   info_t                                 stage3_info;
   logic [KEY_W-1:0]                      stage3_key;
-  logic                                  stage3_override;
-  logic [DESC_W-1:0]                     stage3_override_desc;
   logic                                  stage4_valid;
   info_t                                 stage4_info;
   logic [KEY_W-1:0]                      stage4_key;
@@ -475,8 +473,8 @@ module gtr_core
     .KEY_W(KEY_W)
   ) u_stage3_override (
     .key              (stage3_key),
-    .override_in      (stage3_override),
-    .override_desc_in (stage3_override_desc),
+    .override_in      (1'b0),
+    .override_desc_in ('0),
     .fill_write       (fill_write),
     .fill_key         (rmw_key),
     .fill_desc        (rmw_desc),
@@ -545,8 +543,6 @@ module gtr_core
     stage3_info.offset <= req_offset;
     stage3_info.error <= req_error;
     stage3_key <= {req_decoder, req_page};
-    stage3_override <= 1'b0;
-    stage3_override_desc <= '0;
   end
 
   gtr_clock_gate u_stage4_gate (

@@ -573,6 +573,13 @@ module gtr_migration_table
     end
   end
 
+  // check that a page holds one slot at most
+  for (genvar s = 0; s < SLOTS; s++) begin : g_check
+    for (genvar t = s + 1; t < SLOTS; t++) begin : g_pair
+      one_slot_per_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(held[s] && held[t] && (key[s] == key[t])));
+    end
+  end
+
   // check that the slot's line is known before its commit is written
   commit_after_line: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit_request |-> line_known[commit_index]);
 
