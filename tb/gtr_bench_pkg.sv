@@ -153,6 +153,7 @@ package gtr_bench_pkg;
   host_item_t host_queue[$];
   int host_gap_percent = 0;
   bit host_hold = 0;
+  bit hold_valid_in_reset = 0;
   request_t outstanding[int];
   int page_order[bit [24:0]][$];
   bit tag_busy[int];
@@ -493,7 +494,7 @@ package gtr_bench_pkg;
       end else begin
         vif.m2s_req_valid <= 0;
       end
-    end else if (host_hold && !vif.core_rst_n) begin
+    end else if (host_hold && !vif.core_rst_n && !hold_valid_in_reset) begin
       vif.m2s_req_valid <= 0;
     end
 
@@ -517,7 +518,7 @@ package gtr_bench_pkg;
       end else begin
         vif.mig_cmd_valid <= 0;
       end
-    end else if (host_hold && !vif.core_rst_n) begin
+    end else if (host_hold && !vif.core_rst_n && !hold_valid_in_reset) begin
       vif.mig_cmd_valid <= 0;
     end
     if (done_queue.size() > 0) begin
@@ -1145,7 +1146,7 @@ package gtr_bench_pkg;
     d = model.current(key);
     if (d.state == STATE_PRIVATE)
       return allowed ? d.owner : d.owner ^ 12'(random_range(1, 4095));
-    return 12'(random_below(16));
+    return 12'(random32());
   endfunction
 
   function bit current_tier(bit [24:0] key);
@@ -1647,6 +1648,47 @@ package gtr_bench_pkg;
         expect_fills(keys[i], 1, "fill entry exhaustion");
       if (fill_sequence.size() != first + 2 || fill_sequence[first] != keys[8] || fill_sequence[first + 1] != keys[9])
         fail("the two pages parked without a fill did not get the freed entries in the order they waited");
+    end
+
+    begin_scenario("lru_rules", "LRU updated by hits and fills of its own set and bank only");
+    begin
+      bit [24:0] pa[4];
+      bit [24:0] pb[4];
+      bit [24:0] pc[4];
+      bit [24:0] pd[4];
+      for (int d = 0; d < 4; d++) begin
+        pa[d] = fresh_page(d, 171);
+        pb[d] = fresh_page(d, 171);
+        pc[d] = fresh_page(d, 171);
+        pd[d] = fresh_page(d, 171);
+      end
+      for (int d = 0; d < 4; d++) begin
+        send_key(pa[d], 100);
+        drain("LRU rules");
+        send_key(pb[d], 100);
+        drain("LRU rules");
+      end
+      for (int d = 0; d < 4; d++) begin
+        send_key(pa[d], 100);
+        drain("LRU rules");
+      end
+      for (int d = 0; d < 4; d++) begin
+        send_key(pc[d], 100);
+        drain("LRU rules");
+      end
+      for (int d = 0; d < 4; d++) begin
+        send_key(pd[d], 100);
+        drain("LRU rules");
+      end
+      for (int d = 0; d < 4; d++) begin
+        send_key(pc[d], 100);
+        drain("LRU rules");
+        expect_fills(pc[d], 1, "page filled after the hit kept over the older fill");
+        send_key(pa[d], 100);
+        drain("LRU rules");
+        expect_fills(pa[d], 2, "page hit before two later fills evicted");
+        expect_fills(pb[d], 1, "LRU rules");
+      end
     end
 
     begin_scenario("parking_full", "rule 2: a full parking buffer drops m2s_req_ready");
@@ -2152,6 +2194,69 @@ package gtr_bench_pkg;
     mig_done(4);
     drain_noc("both ways");
 
+    begin_scenario("mig_fill_entry_way", "START takes the descriptor of an outstanding fill; the commit writes the way that fill chose");
+    for (int k = 0; k < 8; k++) begin
+      bit [24:0] others[$];
+      b = fresh_page(k % 4, 43);
+      send_key(b, 100);
+      drain("fill entry way");
+      a = fresh_page(k % 4, 43);
+      fill_hold = 1;
+      for (int i = 0; i < k; i++) begin
+        others.push_back(fresh_page((k + i) % 4, 44 + i));
+        send_key(others[i], 100);
+      end
+      wait_core(100);
+      send_key(a, 100);
+      send_key(a, 100);
+      wait_fills(a, 1, 2000, "fill entry way");
+      mig_send(frame_command(k, 27'(32'h0A00_000 + k)));
+      mig_post(start_command(k, a[24:23], a[22:0], 1'(k)));
+      wait_core(40);
+      fill_hold = 0;
+      mig_wait_all();
+      wait_core(20);
+      mig_done(k);
+      drain("fill entry way");
+      drain_noc("fill entry way");
+      expect_fills(a, 1, "START shares the outstanding fill");
+      for (int i = 0; i < 2; i++) begin
+        send_key(b, 100);
+        send_key(a, 100);
+      end
+      drain("fill entry way");
+      expect_fills(b, 1, "the other way of the set kept its line");
+    end
+
+    begin_scenario("slot_line_tracking", "the line of a page under migration stays put while other fills pass through its set");
+    for (int d = 0; d < 4; d++) begin
+      bit [24:0] e;
+      a = fresh_page(d, 45);
+      b = fresh_page(d, 45);
+      c = fresh_page(d, 45);
+      e = fresh_page(d, 45);
+      send_key(a, 100);
+      drain("slot line");
+      send_key(b, 100);
+      drain("slot line");
+      mig_send(frame_command(d, 27'(32'h0B00_000 + d)));
+      mig_send(start_command(d, a[24:23], a[22:0], 1'(d)));
+      send_key(c, 100);
+      drain("slot line");
+      send_key(e, 100);
+      drain("slot line");
+      send_key(c, 100);
+      drain("slot line");
+      mig_done(d);
+      drain_noc("slot line");
+      for (int i = 0; i < 2; i++) begin
+        send_key(a, 100);
+        send_key(c, 100);
+      end
+      drain("slot line");
+      expect_fills(a, 1, "the migrating page's line survived the fills of its set");
+    end
+
     begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
     keys.delete();
     for (int s = 0; s < 8; s++)
@@ -2427,6 +2532,34 @@ package gtr_bench_pkg;
       end
     end
 
+    begin_scenario("ecc_start_read", "START's priority read meets a corrected and an uncorrectable error: counted, logged, fetched again");
+    for (int i = 0; i < 2; i++) begin
+      int fills;
+      a = fresh_page(i + 1, 170 + i);
+      inject(6'(11 + 30 * i), 1'(i));
+      send_key(a, 100);
+      drain("START read warm-up");
+      fills = count_fills(a);
+      mig_send(frame_command(2 + i, 27'(32'h0EC5_000 + i)));
+      mig_send(start_command(2 + i, a[24:23], a[22:0], 1));
+      if (i == 1) begin
+        expected_ecc_uncorrectable++;
+        seen_ecc_uncorrectable = 1;
+        expect_fills(a, fills + 1, "START read with an uncorrectable error fetches by a fill");
+        expect_error_log(CLASS_ECC_UNCORRECTABLE, a[24:23], a[22:0], 1, "START read uncorrectable");
+      end else begin
+        expected_ecc_corrected++;
+        seen_ecc_corrected = 1;
+        expect_fills(a, fills, "START read with a corrected error");
+        expect_error_log(CLASS_ECC_CORRECTED, a[24:23], a[22:0], 1, "START read corrected");
+      end
+      wait_core(20);
+      mig_done(2 + i);
+      drain_noc("START read");
+      send_key(a, 100);
+      drain("START read");
+    end
+
     begin_scenario("ecc_status_clear", "sticky bits clear on write 1, counters stay");
     check_counters("ecc before clear");
     clear_status();
@@ -2465,6 +2598,8 @@ package gtr_bench_pkg;
       fail("bench error: no fill out when the reset comes");
     fill_hold = 1;
     assert_core_reset(12);
+    foreach (warm_pages[i])
+      fills_before[warm_pages[i]] = count_fills(warm_pages[i]);
     done_queue.push_back(0);
     done_queue.push_back(3);
     wait_core(8);
@@ -2489,8 +2624,6 @@ package gtr_bench_pkg;
     note($sformatf("READY %0d cycles after the release", cycle - release_cycle));
     mig_wait_all();
     drain("first access after the core reset");
-    foreach (warm_pages[i])
-      fills_before[warm_pages[i]] = count_fills(warm_pages[i]);
     warm(warm_pages, "after core reset");
     foreach (warm_pages[i])
       expect_fills(warm_pages[i], fills_before[warm_pages[i]] + 1, "page cached before the reset misses after it");
@@ -2549,6 +2682,43 @@ package gtr_bench_pkg;
     send_key(keys[3], 100);
     drain("idle reset");
     check_counters("idle reset");
+
+    begin_scenario("ports_held_through_reset", "M2S and mig_cmd valid held through a core reset, five configuration reads waiting in it");
+    setup_standard_decoders();
+    hold_valid_in_reset = 1;
+    host_gap_percent = 0;
+    for (int i = 0; i < 40; i++)
+      send_key(keys[i % 8], 100);
+    mig_post(frame_command(5, 27'h0C5_0005));
+    wait_core(10);
+    assert_core_reset(40);
+    for (int t = 0; t < 5; t++)
+      post_cfg(t, 0, ADDR_ID, 32'b0);
+    wait_core(60);
+    release_core_reset();
+    wait_block_ready();
+    mig_wait_all();
+    hold_valid_in_reset = 0;
+    wait_core(200);
+    begin
+      int dropped;
+      dropped = 0;
+      for (int t = 0; t < 5; t++) begin
+        if (!cfg_sent[t])
+          fail($sformatf("configuration request %0d sent in core reset was not accepted", t));
+        if (cfg_drop_expected[t])
+          dropped++;
+        else if (!cfg_done[t] || cfg_rdata[t] != ID_VALUE)
+          fail($sformatf("configuration request %0d sent in core reset was not answered after it", t));
+      end
+      if (dropped != 1)
+        fail($sformatf("%0d of five configuration requests sent in core reset counted beyond the fourth", dropped));
+      for (int t = 0; t < 5; t++)
+        free_cfg(t);
+    end
+    drain("held through reset");
+    setup_standard_decoders();
+    check_counters("held through reset");
 
     begin_scenario("sr3_noc_reset_during_core_drain", "second-review case 3: a write-back held over a core reset and then a NoC reset in its drain");
     w = keys[5];

@@ -367,14 +367,15 @@ package gtr_ref_pkg;
       h = h ^ (h >> 32);
       d.frame = h[26:0];
       d.tier = h[27];
-      d.owner = {8'b0, h[31:28]};
+      d.owner = h[47:36];
       case (h[35:32])
         4'd0: d.state = STATE_UNMAPPED;
         4'd1: d.state = STATE_RESERVED;
         4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7: d.state = STATE_PRIVATE;
         default: d.state = STATE_SHARED;
       endcase
-      return pack_descriptor(d);
+      // memory holds nonzero reserved bits, which the block must ignore and write back as zero
+      return {h[63:50], pack_descriptor(d)[41:0]};
     endfunction
 
     // descriptor held by the NoC-side memory
