@@ -878,6 +878,7 @@ module gtr_core
     .fetch_cached       (fetch_cached),
     .fetch_way          (fetch_way),
     .start_fill_request (start_fill_request),
+    .fill_allocated     (background_valid | fill_alloc),
     .prio_request       (prio_request),
     .prio_bank          (prio_bank),
     .prio_set           (prio_set),

@@ -38,6 +38,7 @@ module gtr_migration_table
   input  logic                              fetch_cached,
   input  logic                              fetch_way,
   output logic                              start_fill_request,
+  input  logic                              fill_allocated,
 
   // priority read of the bank
   output logic                              prio_request,
@@ -146,6 +147,9 @@ module gtr_migration_table
   logic [SLOTS-1:0]                      entry_far;
   logic [KEY_W-1:0]                      active_key;
   logic [SLOTS-1:0]                      same_set;
+  logic                                  fetch_match_before;
+  logic                                  fetching;
+  logic                                  fill_allocated_before;
   logic                                  start_done;
   logic                                  commit_now;
   logic                                  done_ignored;
@@ -266,9 +270,21 @@ module gtr_migration_table
 
   // fetch the descriptor of the active START
   assign fetch_key = active_key;
-  assign fetch_hold = active & (state[active_slot] == SLOT_FETCH);
+  assign fetch_hold = fetching;
   assign take_fill = fetch_hold & fetch_match & fetch_has_data;
-  assign start_fill_request = fetch_hold & ~fetch_match & need_fill;
+  // Ask for a fill entry from registered state. After any allocation the
+  // request waits a cycle, so the page's new entry is seen first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_match_before <= 1'b0;
+      fill_allocated_before <= 1'b0;
+    end else begin
+      fetch_match_before <= fetch_match;
+      fill_allocated_before <= fill_allocated;
+    end
+  end
+
+  assign start_fill_request = fetch_hold & need_fill & ~fetch_match_before & ~fill_allocated_before;
   assign prio_request = fetch_hold & ~fetch_match & ~need_fill & ~read_in_flight;
   assign prio_bank = active_key[KEY_W-1:PAGE_W];
   assign prio_set = active_key[SET_W-1:0];
@@ -333,18 +349,23 @@ module gtr_migration_table
   // check that the priority read's result comes in the third cycle
   priority_result_timing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_capture |-> prio_result_valid);
 
+  // check that the fetch flag follows the active slot's state
+  fetch_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetching == (active && (state[active_slot] == SLOT_FETCH)));
+
   // drain requests that were past the decision when the slot was allocated
   assign drained = (drain_near == '0) & (drain_far == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+      fetching <= 1'b0;
       active_slot <= '0;
       active_key <= '0;
       drain_near <= '0;
       drain_far <= '0;
     end else if (start_now) begin
       active <= 1'b1;
+      fetching <= 1'b1;
       active_slot <= command_slot;
       active_key <= command_key;
       drain_near <= near_inflight_next;
@@ -352,6 +373,9 @@ module gtr_migration_table
     end else begin
       if (start_done) begin
         active <= 1'b0;
+      end
+      if (take_fill || take_read) begin
+        fetching <= 1'b0;
       end
       if (near_sent && (drain_near != '0)) begin
         drain_near <= drain_near - 1'b1;
