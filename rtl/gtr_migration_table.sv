@@ -272,6 +272,7 @@ module gtr_migration_table
   assign fetch_key = active_key;
   assign fetch_hold = fetching;
   assign take_fill = fetch_hold & fetch_match & fetch_has_data;
+
   // Ask for a fill entry from registered state. After any allocation the
   // request waits a cycle, so the page's new entry is seen first.
   always_ff @(posedge clk) begin
