@@ -33,7 +33,17 @@ module gtr_decision_queue
   output logic [DESC_W-1:0]       head_override_desc
 );
 
-  localparam int COUNT_W = $clog2(DEPTH + 1);
+  // bits that hold a value
+  function automatic int width_of(int value);
+    int width;
+    width = 1;
+    while ((1 << width) <= value) begin
+      width = width + 1;
+    end
+    return width;
+  endfunction
+
+  localparam int COUNT_W = width_of(DEPTH);
 
   logic [COUNT_W-1:0]                count;
   logic [COUNT_W-1:0]                count_next;

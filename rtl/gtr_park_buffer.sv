@@ -65,7 +65,17 @@ module gtr_park_buffer
   output logic [KEY_W-1:0]                      pickup_key
 );
 
-  localparam int INDEX_W = $clog2(PARK_DEPTH);
+  // bits that hold a value
+  function automatic int width_of(int value);
+    int width;
+    width = 1;
+    while ((1 << width) <= value) begin
+      width = width + 1;
+    end
+    return width;
+  endfunction
+
+  localparam int INDEX_W = width_of(PARK_DEPTH - 1);
 
   logic [PARK_DEPTH-1:0]                        valid;
   logic [PARK_DEPTH-1:0]                        needs_fill;
