@@ -17,10 +17,10 @@ Outline
 =====================  =========================================  =================================
 Item                   Value                                      Source
 =====================  =========================================  =================================
-Die                    148.608 um x 207.36 um                     first floorplan of the netlist
-Core                   144.288 um x 203.04 um, margin 2.16 um     first floorplan of the netlist
+Die                    146.448 um x 203.04 um                     placed run, PARK_DEPTH 12
+Core                   142.128 um x 198.72 um, margin 2.16 um     placed run, PARK_DEPTH 12
 Die at hand-off        to be filled                               from the hand-off run
-Instances              about 54,000 after synthesis, 12 SRAMs     synthesis, PARK_DEPTH 16
+Instances              49,451 after synthesis, 12 SRAMs           synthesis, PARK_DEPTH 12
 Routing layers         M1 to M7 for signals, M8 and M9 for power
 Supply pins            VDD and VSS straps on M9
 =====================  =========================================  =================================

@@ -226,7 +226,7 @@ A request is served in one of three ways.
 
 * Hit. The page's descriptor is in the block and the page is not blocked. The request leaves at once.
 * Park. The page misses, or has a fill outstanding, a migration in progress, or requests already parked.
-  The request waits in the parking buffer (PARK_DEPTH entries, 16 by default) and leaves when its page is
+  The request waits in the parking buffer (PARK_DEPTH entries, 12 by default) and leaves when its page is
   released.
 * Reject. The request leaves on the near port with opcode NOACC, device address zero and poison set. Tag and
   host ID are kept. The memory controller answers NOACC with an error and touches no memory.

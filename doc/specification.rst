@@ -36,7 +36,7 @@ Descriptor cache (4 banks)    one tag and two data macros a bank, read capture, 
                               SEC-DED syndrome, LRU bits in flops
 Decision                      bank select, ECC correction, live page match, hit, park or reject
 Page tables                   fill table (8 entries), migration table (8 slots)
-Parking buffer                PARK_DEPTH entries (16, legal 12 to 20), release in arrival order per page
+Parking buffer                PARK_DEPTH entries (12, legal 12 to 20), release in arrival order per page
 Migration port                mig_cmd registers, START allocation and completion, done register
 Remap and tier ports          device address, NOACC for rejects, two output queues of 4 entries
 NoC side                      flit packing and unpacking, crossing FIFOs, generation, write-back queue,
@@ -280,11 +280,11 @@ page to a stale frame.
 mig_done is registered on entry, and the slot commits in the cycle after the done register is loaded. The
 new descriptor is the old one with the frame and tier replaced and the reserved bits cleared. In the commit
 cycle the decision starts using the new descriptor, the page's parked requests become free to leave, and a
-write-back is pushed into the entry that was reserved for the slot at allocation. The commit also writes the
-new descriptor into the page's fill entry, if that entry still holds data, so a fill entry that outlives the
-slot can't hand out the old frame. The commit's cache write goes to the way that holds the page. If the
-page's own fill has not yet written its tag word, the commit write waits for it, and the slot supplies the
-new descriptor meanwhile.
+write-back is pushed into the entry that was reserved for the slot at allocation. The commit's cache write
+goes to the way that holds the page. If the page's own fill has not yet written its tag word, the commit
+write waits for it, and the slot supplies the new descriptor meanwhile. A fill entry therefore never outlives
+its page's slot, so it can't hand out the old frame after the commit. The fill entry frees at the edge after
+its tag write, and the slot only after its own cache write, which comes later.
 
 A slot records the bank, set and way of its line, from START's read hit, from the fill entry it took the
 descriptor from, or from that fill's later tag write.
@@ -321,7 +321,8 @@ PARK_DEPTH  Instances  Flops   Cell area without SRAMs  Estimated setup slack
 ==========  =========  ======  =======================  =====================
 
 Four entries cost about 4,000 instances and 500 um2 of cells, and none of the depths limits the clock. The
-depth stays at the planned 16, which lets two requests wait behind each of the eight fill entries.
+depth is set to 12, whose netlist comes nearest the planned 50,000 instances. Twelve requests can then wait
+before m2s_req_ready falls, more than the eight fill entries can have outstanding.
 
 Events
 ^^^^^^
@@ -394,8 +395,10 @@ each check fail.
 
 The models found three gaps in the rules, and the design follows the fixes:
 
-* A fill entry that outlived its page's commit handed out the old descriptor. A commit therefore also writes
-  the new descriptor into the page's fill entry.
+* A fill entry that outlived its page's commit handed out the old descriptor. The models fix this by
+  writing the commit's descriptor into the fill entry as well. The design needs no such write, because the
+  commit's cache write waits for the fill's tag write and the fill entry frees at the edge after that, so
+  a fill entry never outlives its page's slot. The testbench's findings run checks the case.
 * A fill entry could deadlock with a slot. The slot waited for the only fill entry, the entry waited for a
   stalled request that had read the bank before the fill's tag write, that request waited for room in the
   parking buffer, and the parked requests waited for the slot. Requests between the bank read and the
@@ -425,26 +428,25 @@ Size
 The core is 1.4 times as tall as it is wide, at 53% starting utilization of cells and macros together. The
 floorplan script sums the area from the synthesized netlist at every run, counting each flop at the area of
 its scan twin (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), because the scan swap follows the
-floorplan. The first estimate and the first floorplan of the complete netlist (PARK_DEPTH 16) compare as
+floorplan. The first estimate and the placed run of the complete netlist at PARK_DEPTH 12 compare as
 follows.
 
 ==========================  =======================  =============================
-Item                        Estimate                 First floorplan
+Item                        Estimate                 Placed run, PARK_DEPTH 12
 ==========================  =======================  =============================
-Flops                       about 9,000              11,667
-Cell area, flops as scan    3,280 + 4,100 um2        8,298 um2 (851 from the swap)
+Flops                       about 9,000              11,030
+Cell area, flops as scan    3,280 + 4,100 um2        7,855 um2 (804 from the swap)
 Macros                      8 x 702.24 + 4 x 375.06  7,118 um2
-Core area at 53%            27,360 um2               29,090 um2
-Core (w x h)                139.968 x 196.56 um      144.288 x 203.04 um
-Die (2.16 um margin)        144.288 x 200.88 um      148.608 x 207.36 um
-Utilization, aspect         52.7%, 1.404             52.6%, 1.407
+Core area at 53%            27,360 um2               28,250 um2
+Core (w x h)                139.968 x 196.56 um      142.128 x 198.72 um
+Die (2.16 um margin)        144.288 x 200.88 um      146.448 x 203.04 um
+Utilization, aspect         52.7%, 1.404             53.0%, 1.398
 ==========================  =======================  =============================
 
 The width is the square root of the area over 1.4, rounded to a step of 0.432 um, which is a whole number
 of both placement sites (0.054 um) and M5 tracks (0.048 um). The height is 1.4 times the width, rounded to
 2.16 um, a whole number of both rows (0.27 um) and M4 tracks (0.048 um), so that macros flush with the north
-edge keep their M4 pins on tracks (42 um is 875 M4 pitches). The lengths below are those of the first
-floorplan.
+edge keep their M4 pins on tracks (42 um is 875 M4 pitches). The lengths below are those of the placed run.
 
 Macros
 ^^^^^^
@@ -467,7 +469,7 @@ The 1 um gap keeps the obstructions of the tag macro and way 0 apart, because th
 abutting macro obstructions. The pins of both data macros face the bank channel, which holds the read
 capture, tag compare, way select and syndrome logic. Banks 0 and 1 sit along the north edge and banks 2 and
 3 along the south edge, flush with the core edge. Banks 0 and 2 start at the west edge and banks 1 and 3 end
-at the east edge, which leaves 21.5 um (144.288 - 2 x 61.37) between the halves of each row, next to the
+at the east edge, which leaves 19.4 um (142.128 - 2 x 61.37) between the halves of each row, next to the
 pin channels of banks 1 and 3. Through this gap the NoC side (north) and the migration port (south) reach
 their pins without crossing a macro. Macro x positions are snapped up to the M5 pitch, so a bank channel is
 12.000 to 12.048 um wide.
@@ -481,7 +483,7 @@ whose data input is a macro output, and the compare, way select and syndrome log
 Band and data flow
 ^^^^^^^^^^^^^^^^^^
 
-The band between the two macro rows is 203.04 - 2 x 42 = 119.04 um tall and holds the request pipeline from
+The band between the two macro rows is 198.72 - 2 x 42 = 114.72 um tall and holds the request pipeline from
 west to east. The ingress and decoders sit at the west edge beside the M2S pins, the page tables and the
 parking buffer in the middle, and the decision, remap and tier output queues at the east edge beside the
 tier pins. The NoC side and the crossing FIFOs sit at the north of the band and the migration port at the
@@ -489,7 +491,7 @@ south. Macros obstruct M1 to M4 only, so signals cross them on M5 to M7.
 
 The longest wire of the hit pipeline runs from the bank check registers of bank 0 or 2, at the foot of its
 bank channel about 39 um from the west edge, to the decision at the east of the band. It is about 80 um
-across and up to 60 um from the macro row to the middle of the band, about 140 um in all. It has the whole
+across and up to 57 um from the macro row to the middle of the band, about 140 um in all. It has the whole
 cycle from edge 5 to edge 6, with the page match after it and the ECC correction off the path.
 
 Pins
@@ -504,13 +506,13 @@ neither of which carries supply straps.
 =====  ====  ===========  ================  =============  ==========
 Edge   Pins  Span (um)    Tracks            Tracks a pin   Pin pitch
 =====  ====  ===========  ================  =============  ==========
-west   100   115.04       2396 M4, 1797 M6  41.9           1.15 um
-east   196   115.04       2396 M4, 1797 M6  21.4           0.59 um
-north  198   140.29       2922 M5, 2192 M7  25.8           0.71 um
-south  72    140.29       2922 M5, 2192 M7  71.0           1.95 um
+west   100   110.72       2306 M4, 1730 M6  40.4           1.11 um
+east   196   110.72       2306 M4, 1730 M6  20.6           0.56 um
+north  198   138.13       2877 M5, 2158 M7  25.4           0.70 um
+south  72    138.13       2877 M5, 2158 M7  69.9           1.92 um
 =====  ====  ===========  ================  =============  ==========
 
-Even the east edge, the densest, has 21 tracks for each pin. Each bus is placed in bit order after its valid
+Even the east edge, the densest, has 20 tracks for each pin. Each bus is placed in bit order after its valid
 and ready, so it reaches its registers without crossing another. The order along each edge, from its south
 or west end, is:
 
@@ -529,11 +531,11 @@ south  scan_in and scan_out of chains 0 to 6 in pairs, test_mode, mig_cmd_valid,
 Clock tree
 ----------
 
-core_clk enters at the middle of the west edge and noc_clk at the middle of the north edge. In the first
-floorplan the core tree reaches 10,465 flops and the 12 macro clock pins. The farthest sinks are the flops at
-the east corners, 144 um across and 102 um up or down from the root, about 246 um. Insertion delay at the slow
-corner, macros included, must stay within 350 ps and skew within 80 ps, because the transaction layer and the
-memory controllers balance to the same root.
+core_clk enters at the middle of the west edge and noc_clk at the middle of the north edge. In the placed run
+the core tree reaches 9,828 flops and the 12 macro clock pins. The farthest sinks are the flops at the east
+corners, 142 um across and 99 um up or down from the root, about 241 um. Insertion delay at the slow corner,
+macros included, must stay within 350 ps and skew within 80 ps, because the transaction layer and the memory
+controllers balance to the same root.
 
 Estimated with the kit's clock RC, an LVT tree reaches about 343 ps to sinks 238 um away, and 360 ps with
 5% OCV, which is over the limit. The tree therefore uses SLVT buffers and clock gates. They are about 1% of the
@@ -613,15 +615,15 @@ takes its data straight from a flop of the other clock stops the flow, so no cha
 of a synchronizer. There are 16 chains, 14 on core_clk and 2 on noc_clk, so no chain crosses a clock domain.
 
 ==========  =========  ================  ======================  ==============================
-Chains      Clock      Flops (first      Flops a chain           Shift of one load at 100 MHz
-                       floorplan)
+Chains      Clock      Flops (placed      Flops a chain           Shift of one load at 100 MHz
+                       run)
 ==========  =========  ================  ======================  ==============================
-0 to 13     core_clk   10,465            747 or 748              7.5 us
+0 to 13     core_clk   9,828             702                     7.0 us
 14, 15      noc_clk    1,152             576                     5.8 us
 ==========  =========  ================  ======================  ==============================
 
-The first estimate of about 650 flops a chain rested on 9,000 flops. The design has 11,667, and with the
-number of chains fixed at 16, each core chain holds 748, which is over that estimate and makes a load take 7.5
+The first estimate of about 650 flops a chain rested on 9,000 flops. The design has 11,030, and with the
+number of chains fixed at 16, each core chain holds 702, which is over that estimate and makes a load take 7.0
 us instead of 6.5 us. Each clock's scan flops are split into equal strips from west to east, and a chain runs
 north through the west half of its strip and back south through the east half, so both its ends are near the
 scan pins on the south edge. An SDFH cell shifts from SI to QN inverted, so a chain of odd length inverts.
