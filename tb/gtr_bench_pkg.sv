@@ -1650,17 +1650,19 @@ package gtr_bench_pkg;
         fail("the two pages parked without a fill did not get the freed entries in the order they waited");
     end
 
-    begin_scenario("lru_rules", "LRU updated by hits and fills of its own set and bank only");
-    begin
+    begin_scenario("lru_rules", "LRU updated by hits and fills of its own set and bank only, one set in each eighth of the sets");
+    for (int group = 0; group < 8; group++) begin
       bit [24:0] pa[4];
       bit [24:0] pb[4];
       bit [24:0] pc[4];
       bit [24:0] pd[4];
+      int set;
+      set = group * 32 + 7 + group;
       for (int d = 0; d < 4; d++) begin
-        pa[d] = fresh_page(d, 171);
-        pb[d] = fresh_page(d, 171);
-        pc[d] = fresh_page(d, 171);
-        pd[d] = fresh_page(d, 171);
+        pa[d] = fresh_page(d, set);
+        pb[d] = fresh_page(d, set);
+        pc[d] = fresh_page(d, set);
+        pd[d] = fresh_page(d, set);
       end
       for (int d = 0; d < 4; d++) begin
         send_key(pa[d], 100);
@@ -2990,33 +2992,50 @@ package gtr_bench_pkg;
     fill_delay_min = 6;
     fill_delay_max = 30;
 
-    begin_scenario("finding1_fill_entry_after_commit", "model counterexample 1: a fill entry that outlives the commit");
-    p = fresh_page_on(0, 70, 0);
-    h = fresh_page_on(1, 71, 0);
-    send_key(h, 100);
-    drain("finding 1 warm-up");
-    held_pages[p] = 1;
-    send_key(p, 100);
-    send_key(p, 100);
-    wait_fills(p, 1, 2000, "finding 1");
-    near_policy = READY_LOW;
-    for (int i = 0; i < 10; i++)
+    begin_scenario("finding1_fill_entry_after_commit", "model counterexample 1: a fill entry that outlives the commit, in each fill entry");
+    for (int k = 0; k < 8; k++) begin
+      bit [24:0] others[$];
+      bit [24:0] b;
+      p = fresh_page_on(k % 4, 70, 0);
+      b = fresh_page(k % 4, 70);
+      h = fresh_page_on((k + 1) % 4, 71, 0);
+      send_key(b, 100);
       send_key(h, 100);
-    wait_core(60);
-    held_pages.delete(p);
-    wait_core(60);
-    mig_post(frame_command(0, 27'h0F1_0001));
-    mig_post(start_command(0, p[24:23], p[22:0], 1));
-    wait_core(100);
-    near_policy = READY_HIGH;
-    mig_wait_all();
-    wait_core(50);
-    mig_done(0);
-    drain("finding 1");
-    drain_noc("finding 1");
-    for (int i = 0; i < 3; i++)
+      drain("finding 1 warm-up");
+      fill_hold = 1;
+      for (int i = 0; i < k; i++) begin
+        others.push_back(fresh_page((k + i) % 4, 60 + i));
+        send_key(others[i], 100);
+      end
+      wait_core(100);
       send_key(p, 100);
-    drain("finding 1 after the write-back");
+      send_key(p, 100);
+      wait_fills(p, 1, 2000, "finding 1");
+      near_policy = READY_LOW;
+      for (int i = 0; i < 10; i++)
+        send_key(h, 100);
+      wait_core(60);
+      foreach (others[i])
+        held_pages[others[i]] = 1;
+      fill_hold = 0;
+      wait_core(60);
+      mig_send(frame_command(k, 27'(32'h0F1_0000 + k)));
+      mig_post(start_command(k, p[24:23], p[22:0], 1));
+      wait_core(100);
+      near_policy = READY_HIGH;
+      mig_wait_all();
+      held_pages.delete();
+      wait_core(50);
+      mig_done(k);
+      drain("finding 1");
+      drain_noc("finding 1");
+      for (int i = 0; i < 2; i++) begin
+        send_key(p, 100);
+        send_key(b, 100);
+      end
+      drain("finding 1 after the write-back");
+      expect_fills(b, 1, "the other way of the set kept its line through the commit");
+    end
 
     begin_scenario("finding3_entry_free_with_stalled_decision", "model counterexample 3: START waits for a fill entry behind a full parking buffer");
     keys.delete();
