@@ -138,9 +138,10 @@ when its capture is certain.
 Word formats
 ^^^^^^^^^^^^
 
-A data word is the 56-bit descriptor in [55:0] with its 8 check bits in [63:56]. A tag word holds way 0 in
-[16:0] and way 1 in [33:17]. Each way is {parity, valid, tag[14:0]}, and parity makes the 17 bits even.
-With the set index page[7:0] and the tag page[22:8], each decoder maps 16 TiB of DPA.
+A data word is the 56-bit descriptor in [55:0], with the fields that the Coesite-GTR interface gives under
+Word formats, and its 8 check bits in [63:56]. A tag word holds way 0 in [16:0] and way 1 in [33:17]. Each way
+is {parity, valid, tag[14:0]}, and parity makes the 17 bits even. With the set index page[7:0] and the tag
+page[22:8], each decoder maps 16 TiB of DPA.
 
 SEC-DED
 ^^^^^^^
@@ -537,10 +538,13 @@ corners, 142 um across and 99 um up or down from the root, about 241 um. Inserti
 macros included, must stay within 350 ps and skew within 80 ps, because the transaction layer and the memory
 controllers balance to the same root.
 
-Estimated with the kit's clock RC, an LVT tree reaches about 343 ps to sinks 238 um away, and 360 ps with
-5% OCV, which is over the limit. The tree therefore uses SLVT buffers and clock gates. They are about 1% of the
-instances, well inside the ceiling of 25% of instances in SLVT, which leaves the rest of that share to
-timing repair on the decision loop.
+Estimated with the kit's clock RC, an LVT tree reaches about 343 ps to sinks 238 um away, and 360 ps with 5%
+OCV, which is over the limit. The tree therefore uses SLVT buffers and clock gates. At the slow corner the
+kit's SLVT buffers are about 16% faster than the LVT ones (BUFx12f: 24.6 ps against 29.5 ps at a 20 ps input
+slew and 23 fF). With the buffers about two thirds of the tree's delay, the SLVT tree comes to about 310 ps,
+or 325 ps with OCV, which leaves about 25 ps of the 350 ps limit. The clock cells are about 1% of the
+instances, well inside the ceiling of 25% of instances in SLVT, which leaves the rest of that share to timing
+repair.
 
 The tree builder puts macros on a tree of their own, which can clock them well away from the flops around
 them. The macro clock pins are therefore kept off that tree and get leaf buffers of their own, balanced to
