@@ -63,7 +63,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "coesite_gtr_tb",
+    "files": [
+      "tb/gtr_ref_pkg.sv",
+      "tb/gtr_bench_if.sv",
+      "tb/gtr_bench_pkg.sv",
+      "tb/coesite_gtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=misses_fills",
+      "+test=interleave",
+      "+test=migration",
+      "+test=backpressure",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_noc",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=findings"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/gtr_ref_pkg.sv",
   "macros": [
