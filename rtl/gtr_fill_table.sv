@@ -63,6 +63,11 @@ module gtr_fill_table
   input  logic [DESC_W-1:0]                     fill_rsp_desc,
   input  logic                                  noc_reissue,
 
+  // descriptor of a commit, one cycle after it
+  input  logic                                  commit_valid,
+  input  logic [KEY_W-1:0]                      commit_key,
+  input  logic [DESC_W-1:0]                     commit_desc,
+
   // tag read, modify and write
   output logic                                  rmw_read_request,
   output logic [DECODER_W-1:0]                  rmw_bank,
@@ -247,6 +252,7 @@ module gtr_fill_table
   for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_entry
     logic allocate_here;
     logic write_here;
+    logic commit_here;
     logic gate_enable;
     logic gclk;
     logic [KEY_W-1:0] key_q;
@@ -256,6 +262,10 @@ module gtr_fill_table
 
     assign allocate_here = allocate & (free_index == ENTRY_W'(e));
     assign write_here = rmw_busy & (rmw_entry == ENTRY_W'(e));
+
+    // A commit replaces the descriptor that the page's entry holds, so the
+    // entry can never hand out the old one. The slot covers the cycle between.
+    assign commit_here = commit_valid & valid[e] & has_data[e] & (key[e] == commit_key);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -286,7 +296,7 @@ module gtr_fill_table
     end
 
     // the page, the descriptor and the outcome of the cache write
-    assign gate_enable = allocate_here | data_now[e] | write_here | ~rst_n;
+    assign gate_enable = allocate_here | data_now[e] | commit_here | write_here | ~rst_n;
 
     gtr_clock_gate u_gate (
       .clk    (clk),
@@ -301,6 +311,8 @@ module gtr_fill_table
       end
       if (data_now[e]) begin
         desc_q <= fill_rsp_desc;
+      end else if (commit_here) begin
+        desc_q <= commit_desc;
       end
       if (write_here) begin
         cached_q <= rmw_cached;
