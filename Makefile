@@ -13,7 +13,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: flow-checks check-constraints check-layout all setup synth floorplan place eqcheck early check-floorplan bench model signoff test-withdrawn FORCE
+.PHONY: ci flow-checks check-constraints check-layout all setup synth floorplan place eqcheck early check-floorplan bench model signoff test-withdrawn FORCE
 all: place
 
 # Rewrite a key file only when the content of its inputs or settings changes.
@@ -56,8 +56,8 @@ $(SYN_DIR)/$(DESIGN).v: $(SYN_DIR)/synth.key
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/gtr_common.sdc
 FLOORPLAN_INPUTS = $(SYN_DIR)/$(DESIGN).v $(FLOW_SDC_FILES) flow/config.mk tools/tools.mk $(PLATFORM_DIR)/config.mk \
-	$(wildcard flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl)
-PLACE_INPUTS = $(KEYS)/floorplan.key $(wildcard flow/scan_stitch.tcl)
+	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS = $(KEYS)/floorplan.key flow/scan_stitch.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
@@ -144,6 +144,9 @@ check-floorplan: $(RESULTS)/3_place.def
 # Testbench on the RTL
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
+
+# Checks of every landing
+ci: test-withdrawn bench place eqcheck early check-floorplan
 
 # Whole sign-off from a clean build
 signoff: $(RESULTS)/6_final.gds

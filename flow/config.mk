@@ -20,22 +20,21 @@ SRAM_LIBS = $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
-# Floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.4
-export CORE_MARGIN = 2
-export FOOTPRINT_TCL = $(wildcard $(PROJECT_ROOT)/flow/floorplan.tcl)
-export MACRO_PLACEMENT_TCL = $(wildcard $(PROJECT_ROOT)/flow/macros.tcl)
-export IO_CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/flow/io.tcl)
-export PDN_TCL = $(or $(wildcard $(PROJECT_ROOT)/flow/pdn.tcl),$(PLATFORM_DIR)/openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl)
-export POST_FLOORPLAN_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan_swap.tcl)
+# Floorplan, with the outline from the netlist at 53% and 1.4
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/io.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
