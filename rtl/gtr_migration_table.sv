@@ -536,6 +536,9 @@ module gtr_migration_table
       end
       if (take_here) begin
         desc_q <= take_read ? result_desc : fetch_desc;
+      end
+      // take the line from the read or the written fill, else from a tag write in this cycle
+      if (take_here && (take_read || fetch_written)) begin
         line_cached_q <= take_read ? 1'b1 : fetch_cached;
         line_way_q <= take_read ? result_way : fetch_way;
       end else if (line_here) begin
