@@ -1656,40 +1656,48 @@ package gtr_bench_pkg;
       bit [24:0] pb[4];
       bit [24:0] pc[4];
       bit [24:0] pd[4];
+      int order[4];
       int set;
       set = group * 32 + 7 + group;
-      for (int d = 0; d < 4; d++) begin
-        pa[d] = fresh_page(d, set);
-        pb[d] = fresh_page(d, set);
-        pc[d] = fresh_page(d, set);
-        pd[d] = fresh_page(d, set);
+      for (int i = 0; i < 4; i++)
+        order[i] = (group + i) % 4;
+      foreach (order[i]) begin
+        pa[order[i]] = fresh_page(order[i], set);
+        pb[order[i]] = fresh_page(order[i], set);
+        pc[order[i]] = fresh_page(order[i], set);
+        pd[order[i]] = fresh_page(order[i], set);
       end
-      for (int d = 0; d < 4; d++) begin
-        send_key(pa[d], 100);
+      foreach (order[i]) begin
+        send_key(pa[order[i]], 100);
         drain("LRU rules");
-        send_key(pb[d], 100);
-        drain("LRU rules");
-      end
-      for (int d = 0; d < 4; d++) begin
-        send_key(pa[d], 100);
+        send_key(pb[order[i]], 100);
         drain("LRU rules");
       end
-      for (int d = 0; d < 4; d++) begin
-        send_key(pc[d], 100);
+      foreach (order[i]) begin
+        send_key(pa[order[i]], 100);
         drain("LRU rules");
       end
-      for (int d = 0; d < 4; d++) begin
-        send_key(pd[d], 100);
+      foreach (order[i]) begin
+        send_key(pc[order[i]], 100);
         drain("LRU rules");
       end
-      for (int d = 0; d < 4; d++) begin
-        send_key(pc[d], 100);
+      foreach (order[i]) begin
+        send_key(pb[order[i]], 100);
         drain("LRU rules");
-        expect_fills(pc[d], 1, "page filled after the hit kept over the older fill");
-        send_key(pa[d], 100);
+        expect_fills(pb[order[i]], 2, "page not hit since its fill was the LRU way");
+      end
+      foreach (order[i]) begin
+        send_key(pd[order[i]], 100);
         drain("LRU rules");
-        expect_fills(pa[d], 2, "page hit before two later fills evicted");
-        expect_fills(pb[d], 1, "LRU rules");
+      end
+      foreach (order[i]) begin
+        send_key(pd[order[i]], 100);
+        drain("LRU rules");
+        expect_fills(pd[order[i]], 1, "page just filled is kept");
+        send_key(pc[order[i]], 100);
+        drain("LRU rules");
+        expect_fills(pc[order[i]], 2, "page filled before the last two fills evicted");
+        expect_fills(pa[order[i]], 1, "LRU rules");
       end
     end
 
@@ -2993,12 +3001,13 @@ package gtr_bench_pkg;
     fill_delay_max = 30;
 
     begin_scenario("finding1_fill_entry_after_commit", "model counterexample 1: a fill entry that outlives the commit, in each fill entry");
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 7; k++) begin
       bit [24:0] others[$];
       bit [24:0] b;
-      p = fresh_page_on(k % 4, 70, 0);
+      bit [24:0] x;
+      p = fresh_page_on(k % 4, 70, 1);
       b = fresh_page(k % 4, 70);
-      h = fresh_page_on((k + 1) % 4, 71, 0);
+      h = fresh_page_on((k + 1) % 4, 71, 1);
       send_key(b, 100);
       send_key(h, 100);
       drain("finding 1 warm-up");
@@ -3011,18 +3020,23 @@ package gtr_bench_pkg;
       send_key(p, 100);
       send_key(p, 100);
       wait_fills(p, 1, 2000, "finding 1");
-      near_policy = READY_LOW;
-      for (int i = 0; i < 10; i++)
+      far_policy = READY_LOW;
+      for (int i = 0; i < 3; i++)
         send_key(h, 100);
       wait_core(60);
       foreach (others[i])
         held_pages[others[i]] = 1;
       fill_hold = 0;
       wait_core(60);
+      x = fresh_page_on((k + 2) % 4, 150 + k, 0);
+      send_key(x, 100);
+      while (!fill_delivered.exists(x))
+        @(posedge vif.core_clk);
+      wait_core(20);
       mig_send(frame_command(k, 27'(32'h0F1_0000 + k)));
       mig_post(start_command(k, p[24:23], p[22:0], 1));
       wait_core(100);
-      near_policy = READY_HIGH;
+      far_policy = READY_HIGH;
       mig_wait_all();
       held_pages.delete();
       wait_core(50);
