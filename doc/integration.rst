@@ -20,7 +20,8 @@ Item                   Value                                      Source
 Die                    146.448 um x 203.04 um                     placed run, PARK_DEPTH 12
 Core                   142.128 um x 198.72 um, margin 2.16 um     placed run, PARK_DEPTH 12
 Die at hand-off        to be filled                               from the hand-off run
-Instances              49,451 after synthesis, 12 SRAMs           synthesis, PARK_DEPTH 12
+Instances              56,283 placed, 4,437 of them taps          placed run, PARK_DEPTH 12
+SRAM macros            12 (8 fakeram_256x64, 4 fakeram7_256x34)
 Routing layers         M1 to M7 for signals, M8 and M9 for power
 Supply pins            VDD and VSS straps on M9
 =====================  =========================================  =================================

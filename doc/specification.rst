@@ -278,14 +278,16 @@ slot keeps its frame with a flag that START consumes. A START that finds the fla
 allocates nothing, which keeps a migration engine that resumes after a core reset of the block from moving a
 page to a stale frame.
 
-mig_done is registered on entry, and the slot commits in the cycle after the done register is loaded. The
-new descriptor is the old one with the frame and tier replaced and the reserved bits cleared. In the commit
-cycle the decision starts using the new descriptor, the page's parked requests become free to leave, and a
+mig_done is registered on entry, and the slot commits in the cycle after the done register is loaded. The new
+descriptor is the old one with the frame and tier replaced and the reserved bits cleared. In the commit cycle
+the decision starts using the new descriptor, the page's parked requests become free to leave, and a
 write-back is pushed into the entry that was reserved for the slot at allocation. The commit's cache write
-goes to the way that holds the page. If the page's own fill has not yet written its tag word, the commit
-write waits for it, and the slot supplies the new descriptor meanwhile. A fill entry therefore never outlives
-its page's slot, so it can't hand out the old frame after the commit. The fill entry frees at the edge after
-its tag write, and the slot only after its own cache write, which comes later.
+goes to the way that holds the page. If the page's own fill has not yet written its tag word, the commit write
+waits for it, and the slot supplies the new descriptor meanwhile. One cycle after the commit, the new
+descriptor also replaces the one held by the page's fill entry, if it still holds data, so a fill entry can't
+hand out the old frame after the slot frees. The ordering alone already keeps this from happening, because the
+fill entry frees at the edge after its tag write and the slot only after its own cache write, which comes
+later. The replacement is a second guard.
 
 A slot records the bank, set and way of its line, from START's read hit, from the fill entry it took the
 descriptor from, or from that fill's later tag write.
@@ -396,10 +398,10 @@ each check fail.
 
 The models found three gaps in the rules, and the design follows the fixes:
 
-* A fill entry that outlived its page's commit handed out the old descriptor. The models fix this by
-  writing the commit's descriptor into the fill entry as well. The design needs no such write, because the
-  commit's cache write waits for the fill's tag write and the fill entry frees at the edge after that, so
-  a fill entry never outlives its page's slot. The testbench's findings run checks the case.
+* A fill entry that outlived its page's commit handed out the old descriptor. A commit therefore also
+  replaces the descriptor held by the page's fill entry. In the design the ordering of the cache writes
+  already frees the fill entry first, so the replacement is a second guard. The testbench's findings run
+  checks the case.
 * A fill entry could deadlock with a slot. The slot waited for the only fill entry, the entry waited for a
   stalled request that had read the bank before the fill's tag write, that request waited for room in the
   parking buffer, and the parked requests waited for the slot. Requests between the bank read and the
