@@ -438,12 +438,12 @@ follows.
 Item                        Estimate                 Placed run, PARK_DEPTH 12
 ==========================  =======================  =============================
 Flops                       about 9,000              11,030
-Cell area, flops as scan    3,280 + 4,100 um2        7,855 um2 (804 from the swap)
+Cell area, flops as scan    3,280 + 4,100 um2        7,897 um2 (804 from the swap)
 Macros                      8 x 702.24 + 4 x 375.06  7,118 um2
-Core area at 53%            27,360 um2               28,250 um2
+Core area at 53%            27,360 um2               28,331 um2
 Core (w x h)                139.968 x 196.56 um      142.128 x 198.72 um
 Die (2.16 um margin)        144.288 x 200.88 um      146.448 x 203.04 um
-Utilization, aspect         52.7%, 1.404             53.0%, 1.398
+Utilization, aspect         52.7%, 1.404             53.2%, 1.398
 ==========================  =======================  =============================
 
 The width is the square root of the area over 1.4, rounded to a step of 0.432 um, which is a whole number
