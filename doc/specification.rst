@@ -215,8 +215,7 @@ entry holds the page, its state and, once known, the descriptor. At edge 6 the d
 request's page with every fill entry, every slot and every parked page. This live page match sees the
 tables as they stand in that cycle, with the entries that are allocated, filled, released or committed in
 it. A match made at an earlier stage would be stale at the decision, and would strand parked requests or send
-duplicate fills. The match and the same-cycle commit form a loop that pipelining can't split, and it sets the
-critical path of the decision stage.
+duplicate fills. The match and the same-cycle commit form a loop that pipelining can't split.
 
 Decision
 ^^^^^^^^
@@ -324,8 +323,7 @@ PARK_DEPTH  Instances  Flops   Cell area without SRAMs  Estimated setup slack
 ==========  =========  ======  =======================  =====================
 
 Four entries cost about 4,000 instances and 500 um2 of cells, and none of the depths limits the clock. The
-depth is set to 12, whose netlist comes nearest the planned 50,000 instances. Twelve requests can then wait
-before m2s_req_ready falls, more than the eight fill entries can have outstanding.
+depth is set to 12, whose netlist comes nearest the planned 50,000 instances.
 
 Events
 ^^^^^^
