@@ -85,7 +85,7 @@ $(KEYS)/route.key: FORCE | $(RESULTS)/4_cts.odb
 	$(call content_key,$(KEYS)/cts.key)
 
 $(KEYS)/finish.key: FORCE | $(RESULTS)/5_route.odb
-	$(call content_key,$(KEYS)/route.key)
+	$(call content_key,$(KEYS)/route.key flow/pre_final_report.tcl)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	@echo "cts: clock tree and repair"
