@@ -407,14 +407,21 @@ The models found three gaps in the rules, and the design follows the fixes:
 * A write-back caught by a NoC reset could reach memory after a later write-back of the same page. The block
   can't see this, so the NoC must deliver the block's requests in order, also across a NoC reset.
 
-The models also settled what the rules left open, as this specification states it: when a table event is
-seen by the decision, the order of the descriptor sources, the release only while the almost-full flag is
-low and the decision held while a release leaves, the oldest parked request first, release from the fill
-data before the tag write, the victim chosen in the tag-write cycle, the commit write waiting for the page's
-own fill, the bank port priority, and START and done after a core reset. Probes that removed one rule at a
-time showed that the fill entry and slot must be kept for parked requests, that READY after a core reset
-must wait for the write-back queue and for every fill answer, and that answers of an older generation must
-be dropped even when entry, decoder and page match.
+The models also settled what the rules left open, and this specification states each as they settled it:
+
+* when a table event is seen by the decision, and the order of the descriptor sources
+* release only while the almost-full flag is low, with the decision held while a release leaves
+* the oldest parked request first, and release from fill data before the tag write
+* the victim chosen in the tag-write cycle, and the commit write waiting for the page's own fill
+* the bank port priority
+* START and done after a core reset
+
+The design departs from the models in two places, both toward fewer waits. Requests between the bank read
+and the decision take the descriptor of each cache write instead of reading the bank again, and a freed fill
+entry goes to a waiting START or a waiting page before a new miss, where the models let the miss take it
+first. Probes that removed one rule at a time showed that the fill entry and slot must be kept for parked
+requests, that READY after a core reset must wait for the write-back queue and for every fill answer, and
+that answers of an older generation must be dropped even when entry, decoder and page match.
 
 The models leave out the decoders, the other sets and banks, ECC, tag parity, rejected requests and
 configuration, the skid buffers and the NoC side's handshakes. They have one output queue for both tiers and
