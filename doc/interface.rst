@@ -274,10 +274,11 @@ Fills
 
 A miss sends one FILL_REQ for its page, unless a fill for that page is outstanding already. The block has 8
 fill entries. When all are in use, the miss parks marked as needing a fill, and the page that has waited
-longest takes the next entry that frees. When the FILL_DATA arrives, the descriptor is written into the cache
-and the page's parked requests are released in arrival order with that descriptor. A page whose fill can't be
-cached (Coesite-GTR specification, section Fills and the choice of way) is still released with the fill's
-descriptor, and its next miss sends a new fill.
+longest takes the next entry that frees. A START that waits for a fill entry takes it before any such page,
+and a new miss only gets an entry when neither waits. When the FILL_DATA arrives, the descriptor is written
+into the cache and the page's parked requests are released in arrival order with that descriptor. A page whose
+fill can't be cached (Coesite-GTR specification, section Fills and the choice of way) is still released with
+the fill's descriptor, and its next miss sends a new fill.
 
 Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
