@@ -102,13 +102,13 @@ models), or one of the project's checks.
      - medium
      - SLVT clock buffers and gates, estimated with the kit's clock RC. The macro clock pins get leaf
        buffers of their own, balanced to the flops.
-     - clock tree check on the routed design (make check-clock-tree)
+     - clock tree check on the routed design (check-clock-tree)
    * - DR-10
      - A clock gate enabled by valid alone kept its flops' clock off, so the synchronous reset never
        reached an idle entry.
      - medium
      - Every clock-gate enable includes its domain's reset.
-     - bench reset_core (core_reset_idle), four-state reset check (make check-xprop)
+     - bench reset_core (core_reset_idle), four-state reset check (check-xprop)
    * - DR-11
      - A single-bit error in an unprotected tag gave a false hit, and the request went to another page's
        frame with valid ECC on the data.
@@ -121,7 +121,7 @@ models), or one of the project's checks.
        the first lookup.
      - low
      - The sweep runs after every core reset with m2s_req_ready low.
-     - bench reset_core (core_reset_mid_traffic), four-state reset check (make check-xprop)
+     - bench reset_core (core_reset_mid_traffic), four-state reset check (check-xprop)
    * - SR-1
      - The far port was blocked, so the requests parked for a far page could not leave after its fill.
        Near hits of other pages passed the decision edge, which met the plan's condition for freeing the
@@ -171,4 +171,4 @@ models), or one of the project's checks.
      - high
      - Reset assertion is synchronized too, by two flops in each destination domain.
      - bench reset_noc (noc_reset_mid_traffic), crossing FIFO unit test (tb_async_fifo), four-state
-       reset check (make check-xprop)
+       reset check (check-xprop)
