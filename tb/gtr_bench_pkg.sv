@@ -1672,8 +1672,6 @@ package gtr_bench_pkg;
         drain("LRU rules");
         send_key(pb[order[i]], 100);
         drain("LRU rules");
-      end
-      foreach (order[i]) begin
         send_key(pa[order[i]], 100);
         drain("LRU rules");
       end
@@ -3008,6 +3006,8 @@ package gtr_bench_pkg;
       p = fresh_page_on(k % 4, 70, 1);
       b = fresh_page(k % 4, 70);
       h = fresh_page_on((k + 1) % 4, 71, 1);
+      x = fresh_page_on((k + 2) % 4, 150 + k, 0);
+      note($sformatf("fill entry %0d: page %h, same-set page %h, other fill %h", k, p, b, x));
       send_key(b, 100);
       send_key(h, 100);
       drain("finding 1 warm-up");
@@ -3020,21 +3020,25 @@ package gtr_bench_pkg;
       send_key(p, 100);
       send_key(p, 100);
       wait_fills(p, 1, 2000, "finding 1");
+      send_key(x, 100);
+      wait_fills(x, 1, 2000, "finding 1");
       far_policy = READY_LOW;
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 10; i++)
         send_key(h, 100);
       wait_core(60);
       foreach (others[i])
         held_pages[others[i]] = 1;
+      held_pages[x] = 1;
       fill_hold = 0;
-      wait_core(60);
-      x = fresh_page_on((k + 2) % 4, 150 + k, 0);
-      send_key(x, 100);
+      while (!fill_delivered.exists(p))
+        @(posedge vif.core_clk);
+      wait_core(30);
+      held_pages.delete(x);
       while (!fill_delivered.exists(x))
         @(posedge vif.core_clk);
-      wait_core(20);
+      wait_core(30);
       mig_send(frame_command(k, 27'(32'h0F1_0000 + k)));
-      mig_post(start_command(k, p[24:23], p[22:0], 1));
+      mig_post(start_command(k, p[24:23], p[22:0], 0));
       wait_core(100);
       far_policy = READY_HIGH;
       mig_wait_all();
