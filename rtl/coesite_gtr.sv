@@ -125,6 +125,7 @@ module coesite_gtr
   logic                          ecc_inject_arm;
   logic                          ecc_inject_double;
   logic [5:0]                    ecc_inject_bit;
+  logic                          ecc_inject_tag;
   logic                          ecc_inject_used;
 
   // status events
@@ -242,6 +243,7 @@ module coesite_gtr
     .ecc_inject_arm      (ecc_inject_arm),
     .ecc_inject_double   (ecc_inject_double),
     .ecc_inject_bit      (ecc_inject_bit),
+    .ecc_inject_tag      (ecc_inject_tag),
     .ecc_inject_used     (ecc_inject_used),
     .ev_ecc_corrected    (ev_ecc_corrected),
     .ev_ecc_uncorrectable(ev_ecc_uncorrectable),
@@ -372,6 +374,7 @@ module coesite_gtr
     .ecc_inject_arm      (ecc_inject_arm),
     .ecc_inject_double   (ecc_inject_double),
     .ecc_inject_bit      (ecc_inject_bit),
+    .ecc_inject_tag      (ecc_inject_tag),
     .ecc_inject_used     (ecc_inject_used),
     .ev_ecc_corrected    (ev_ecc_corrected),
     .ev_ecc_uncorrectable(ev_ecc_uncorrectable),

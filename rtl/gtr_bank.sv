@@ -19,6 +19,7 @@ module gtr_bank
   // tag write of a fill, one edge after its tag read
   input  logic                    fill_write,
   input  logic [PAGE_TAG_W-1:0]   fill_tag,
+  input  logic                    fill_parity_flip,
   input  logic                    fill_lru_way,
   input  logic [1:0]              fill_slot_line,
   output logic                    fill_cached,
@@ -123,7 +124,7 @@ module gtr_bank
   // is cleared, so the write leaves no parity error behind.
   assign new_way.valid = 1'b1;
   assign new_way.tag = fill_tag;
-  assign new_way.parity = ~^fill_tag;
+  assign new_way.parity = ~^fill_tag ^ fill_parity_flip;
   assign keep_way0 = (old_parity_error0 & ~fill_slot_line[0]) ? tag_way_t'('0) : old_way0;
   assign keep_way1 = (old_parity_error1 & ~fill_slot_line[1]) ? tag_way_t'('0) : old_way1;
   assign fill_tag_word = fill_way ? {new_way, keep_way0} : {keep_way1, new_way};

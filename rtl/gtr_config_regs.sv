@@ -27,6 +27,7 @@ module gtr_config_regs
   output logic            ecc_inject_arm,
   output logic            ecc_inject_double,
   output logic [5:0]      ecc_inject_bit,
+  output logic            ecc_inject_tag,
   input  logic            ecc_inject_used,
   input  logic            ev_ecc_corrected,
   input  logic            ev_ecc_uncorrectable,
@@ -171,10 +172,12 @@ module gtr_config_regs
       ecc_inject_arm <= 1'b0;
       ecc_inject_double <= 1'b0;
       ecc_inject_bit <= 6'd0;
+      ecc_inject_tag <= 1'b0;
     end else if (write_strobe && req_addr == REG_ECC_INJECT) begin
       ecc_inject_arm <= req_wdata[0];
       ecc_inject_double <= req_wdata[1];
       ecc_inject_bit <= req_wdata[7:2];
+      ecc_inject_tag <= req_wdata[8];
     end else if (ecc_inject_used) begin
       ecc_inject_arm <= 1'b0;
     end
@@ -203,7 +206,7 @@ module gtr_config_regs
         REG_REJECTED_COUNT: read_data = {16'd0, event_count[3]};
         REG_DONE_IGNORED_COUNT: read_data = {16'd0, event_count[4]};
         REG_ERROR_LOG: read_data = {4'd0, error_log};
-        REG_ECC_INJECT: read_data = {24'd0, ecc_inject_bit, ecc_inject_double, ecc_inject_arm};
+        REG_ECC_INJECT: read_data = {23'd0, ecc_inject_tag, ecc_inject_bit, ecc_inject_double, ecc_inject_arm};
         REG_ID: read_data = BLOCK_ID;
         default: address_known = 1'b0;
       endcase

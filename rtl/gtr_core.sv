@@ -69,6 +69,7 @@ module gtr_core
   input  logic                   ecc_inject_arm,
   input  logic                   ecc_inject_double,
   input  logic [5:0]             ecc_inject_bit,
+  input  logic                   ecc_inject_tag,
   output logic                   ecc_inject_used,
   output logic                   ev_ecc_corrected,
   output logic                   ev_ecc_uncorrectable,
@@ -141,6 +142,7 @@ module gtr_core
   // ECC injection
   logic                                  inject_active;
   logic                                  fill_inject;
+  logic                                  tag_inject;
   logic                                  commit_inject;
   logic [WORD_W-1:0]                     inject_mask;
   logic [WORD_W-1:0]                     fill_word;
@@ -363,11 +365,13 @@ module gtr_core
   assign req_ready = ~sweeping & (occupancy != COUNT_W'(QUEUE_DEPTH)) & (~req_valid | (req_error != ERROR_NONE) | ~bank_busy[req_decoder]);
   assign req_accept = req_valid & req_ready;
 
-  // Inject an error into one descriptor write per arm. The arm bit clears one
-  // edge after the used pulse, so the pulse itself blocks a second write.
+  // Inject an error into one descriptor write per arm, or with the tag bit into
+  // the parity of one fill's tag write. The arm bit clears one edge after the
+  // used pulse, so the pulse itself blocks a second write.
   assign inject_active = ecc_inject_arm & ~ecc_inject_used;
-  assign fill_inject = inject_active & rmw_write & rmw_cached;
-  assign commit_inject = inject_active & commit_grant & ~fill_inject;
+  assign tag_inject = inject_active & ecc_inject_tag & rmw_write & rmw_cached;
+  assign fill_inject = inject_active & ~ecc_inject_tag & rmw_write & rmw_cached;
+  assign commit_inject = inject_active & ~ecc_inject_tag & commit_grant & ~fill_inject;
 
   always_comb begin
     inject_mask = '0;
@@ -381,7 +385,7 @@ module gtr_core
     if (!rst_n) begin
       ecc_inject_used <= 1'b0;
     end else begin
-      ecc_inject_used <= fill_inject | commit_inject;
+      ecc_inject_used <= fill_inject | commit_inject | tag_inject;
     end
   end
 
@@ -437,6 +441,7 @@ module gtr_core
       .data_wdata        (rmw_write_bank[b] ? fill_word : commit_word),
       .fill_write        (rmw_write_bank[b]),
       .fill_tag          (rmw_key[PAGE_W-1:SET_W]),
+      .fill_parity_flip  (tag_inject),
       .fill_lru_way      (rmw_lru_way),
       .fill_slot_line    (rmw_slot_line),
       .fill_cached       (bank_fill_cached[b]),
