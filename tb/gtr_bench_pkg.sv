@@ -363,6 +363,13 @@ package gtr_bench_pkg;
   int core_epoch = 0;
   bit both_reset = 0;
   longint ready_rise_cycle = 0;
+  longint last_mig_transfer = -10;
+  bit near_waiting = 0;
+  bit far_waiting = 0;
+  bit [95:0] near_held;
+  bit [95:0] far_held;
+  bit noc_waiting = 0;
+  bit [63:0] noc_held;
   longint core_release_cycle = 0;
 
   function void core_reset_acted();
@@ -470,6 +477,18 @@ package gtr_bench_pkg;
           fail($sformatf("mig_cmd_ready rose %0d cycles after the core reset, before the tag sweep can end",
                          core_release_edges));
       end
+      // a valid output stays high with its data until the transfer, outside reset
+      if (vif.core_rst_n && core_release_edges > 4) begin
+        if (near_waiting && (vif.near_req_valid !== 1'b1 || vif.near_req_data !== near_held))
+          fail($sformatf("near_req_valid or data changed before the transfer (%s)", word_text(near_held)));
+        if (far_waiting && (vif.far_req_valid !== 1'b1 || vif.far_req_data !== far_held))
+          fail($sformatf("far_req_valid or data changed before the transfer (%s)", word_text(far_held)));
+      end
+      if (mig_transfer) begin
+        if (cycle - last_mig_transfer < 3)
+          fail($sformatf("mig_cmd took two commands %0d cycles apart", cycle - last_mig_transfer));
+        last_mig_transfer = cycle;
+      end
       if (vif.core_rst_n && (vif.m2s_req_ready === 1'bx || vif.near_req_valid === 1'bx || vif.far_req_valid === 1'bx ||
                          vif.mig_cmd_ready === 1'bx))
         fail("a control output is unknown after reset");
@@ -478,6 +497,11 @@ package gtr_bench_pkg;
         ready_rise_cycle = cycle;
       end
     end
+
+    near_waiting = vif.core_rst_n && vif.near_req_valid === 1'b1 && vif.near_req_ready !== 1'b1;
+    near_held = vif.near_req_data;
+    far_waiting = vif.core_rst_n && vif.far_req_valid === 1'b1 && vif.far_req_ready !== 1'b1;
+    far_held = vif.far_req_data;
 
     // release the core reset at this edge when asked, with the host able to present at once
     if (core_release_request) begin
@@ -832,11 +856,17 @@ package gtr_bench_pkg;
         if (vif.noc_req_valid !== 1'b0)
           fail("noc_req_valid is not low in NoC reset");
       end
+      if (vif.noc_rst_n && noc_release_edges > 4 && noc_waiting &&
+          (vif.noc_req_valid !== 1'b1 || vif.noc_req_data !== noc_held))
+        fail($sformatf("noc_req_valid or data changed before the transfer (%h)", noc_held));
       if (vif.noc_rst_n && noc_release_edges > 8 && vif.noc_rsp_ready !== 1'b1)
         fail("noc_rsp_ready is low outside a NoC reset");
       if (vif.noc_rst_n && (vif.noc_req_valid === 1'bx || vif.noc_rsp_ready === 1'bx))
         fail("a NoC control output is unknown after reset");
     end
+
+    noc_waiting = vif.noc_rst_n && vif.noc_req_valid === 1'b1 && vif.noc_req_ready !== 1'b1;
+    noc_held = vif.noc_req_data;
 
     // release the NoC reset at this edge when asked, with an answer presented at once
     release_now = noc_release_request;
