@@ -396,7 +396,7 @@ Address        Name                     Access   Fields
 0x14           REJECTED_COUNT           RO       [15:0]
 0x15           DONE_IGNORED_COUNT       RO       [15:0]
 0x16           ERROR_LOG                RO       [2:0] class, [4:3] decoder, [27:5] page
-0x17           ECC_INJECT               RW       [0] arm, [1] double, [7:2] bit index
+0x17           ECC_INJECT               RW       [0] arm, [1] double, [7:2] bit index, [8] tag
 0x18           ID                       RO       0x47545231
 =============  =======================  =======  ============================================================
 
@@ -423,6 +423,11 @@ when double is set. Bits 56 to 63 are the check bits. Arm then clears itself, un
 in the same cycle sets it again. Only requests that read the word after it was written see the error.
 Requests that read the bank earlier and reach the decision after the write use the descriptor as written,
 without the error, and so do the requests released by the fill itself.
+
+With tag set as well, arm waits for the next fill instead, and that fill writes its way of the tag word with
+the parity bit inverted. Descriptor writes by commits leave arm set meanwhile. The next request to the page
+then sees a tag parity error, which counts in TAG_PARITY_COUNT, is logged as class 3 and is taken as a miss,
+so the page is filled again and the fill clears the bad way.
 
 Resets
 ------
