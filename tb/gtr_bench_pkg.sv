@@ -394,6 +394,9 @@ package gtr_bench_pkg;
       dec_limit[d] = '0;
     end
     uncorrectable_page.delete();
+    for (int t = 0; t < 16; t++)
+      if (cfg_sent[t] && !cfg_done[t])
+        cfg_orphan[t] = 1;
     expected_rejected = 0;
     expected_ecc_corrected = 0;
     expected_ecc_uncorrectable = 0;
@@ -613,6 +616,7 @@ package gtr_bench_pkg;
   bit cfg_cancelled[16] = '{default: 0};
   bit cfg_drop_expected[16] = '{default: 0};
   bit cfg_sent[16] = '{default: 0};
+  bit cfg_orphan[16] = '{default: 0};
   bit cfg_is_write[16];
   bit [7:0] cfg_address[16];
   bit [31:0] cfg_wdata[16];
@@ -720,7 +724,7 @@ package gtr_bench_pkg;
             fail($sformatf("CFG_RSP tag %0d names address %h, request was %h", t, f[55:48], cfg_address[t]));
           if (f[46:32] != 0)
             fail($sformatf("CFG_RSP %h has nonzero bits 46:32", f));
-          if (known_address(cfg_address[t]) && !f[47])
+          if (known_address(cfg_address[t]) && !f[47] && !cfg_orphan[t])
             fail($sformatf("CFG_RSP for known address %h has ok low", cfg_address[t]));
           if (!known_address(cfg_address[t]) && f[47])
             fail($sformatf("CFG_RSP for unknown address %h has ok high", cfg_address[t]));
@@ -987,6 +991,7 @@ package gtr_bench_pkg;
     cfg_busy[tag] = 1;
     cfg_done[tag] = 0;
     cfg_sent[tag] = 0;
+    cfg_orphan[tag] = 0;
     cfg_cancelled[tag] = 0;
     cfg_drop_expected[tag] = 0;
     cfg_is_write[tag] = write;
@@ -2295,6 +2300,38 @@ package gtr_bench_pkg;
       expect_fills(a, 1, "the migrating page's line survived the fills of its set");
     end
 
+    begin_scenario("commit_before_fill_write", "done right after START while the page's own fill still waits for its tag write");
+    for (int round = 0; round < 4; round++) begin
+      bit [24:0] others[$];
+      a = fresh_page(round, 46);
+      fill_hold = 1;
+      for (int i = 0; i < 7; i++) begin
+        others.push_back(fresh_page(round, 47 + i));
+        send_key(others[i], 100);
+      end
+      send_key(a, 100);
+      send_key(a, 100);
+      wait_fills(a, 1, 2000, "commit before fill write");
+      mig_send(frame_command(round, 27'(32'h0C0F_000 + round)));
+      mig_post(start_command(round, a[24:23], a[22:0], 1'(round)));
+      wait_core(30);
+      answer_last(a);
+      answer_shuffle = 0;
+      fill_delay_min = 0;
+      fill_delay_max = 0;
+      fill_hold = 0;
+      mig_wait_all();
+      done_queue.push_back(round);
+      answer_shuffle = 1;
+      fill_delay_min = 8;
+      fill_delay_max = 50;
+      drain("commit before fill write");
+      drain_noc("commit before fill write");
+      for (int i = 0; i < 3; i++)
+        send_key(a, 100);
+      drain("commit before fill write");
+    end
+
     begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
     keys.delete();
     for (int s = 0; s < 8; s++)
@@ -2757,6 +2794,30 @@ package gtr_bench_pkg;
     drain("held through reset");
     setup_standard_decoders();
     check_counters("held through reset");
+
+    begin_scenario("cfg_in_service_at_core_reset", "a configuration request held in service by a full outbound FIFO is answered with ok clear after a core reset");
+    noc_ready_policy = READY_LOW;
+    wait_noc(4);
+    for (int i = 0; i < 6; i++)
+      send_key(fresh_page(i % 4, 196 + i), 100);
+    wait_core(200);
+    post_cfg(6, 0, ADDR_ID, 32'b0);
+    wait_core(100);
+    assert_core_reset(8);
+    release_core_reset();
+    wait_core(50);
+    noc_ready_policy = READY_HIGH;
+    wait_block_ready();
+    wait_noc(100);
+    if (!cfg_done[6])
+      fail("the configuration request in service at the core reset got no answer");
+    else if (cfg_ok[6] || cfg_rdata[6] != 0)
+      fail($sformatf("the configuration request in service at the core reset was answered ok %b data %h, expected ok clear and zero data",
+                     cfg_ok[6], cfg_rdata[6]));
+    free_cfg(6);
+    setup_standard_decoders();
+    drain("configuration in service");
+    drain_noc("configuration in service");
 
     begin_scenario("sr3_noc_reset_during_core_drain", "second-review case 3: a write-back held over a core reset and then a NoC reset in its drain");
     w = keys[5];
