@@ -7,7 +7,7 @@ package gtr_bench_pkg;
   import gtr_ref_pkg::*;
 
   // parking depth of the default build, for bounds only
-  localparam int PARK_DEPTH_DEFAULT = 16;
+  localparam int PARK_DEPTH_DEFAULT = 12;
 
   // answer kinds on the NoC response channel
   localparam int ANSWER_FILL = 1;
@@ -121,6 +121,8 @@ package gtr_bench_pkg;
   int expected_ecc_corrected = 0;
   int expected_ecc_uncorrectable = 0;
   int expected_done_ignored = 0;
+  int expected_tag_parity = 0;
+  bit seen_tag_parity = 0;
   bit seen_rejected = 0;
   bit seen_ecc_corrected = 0;
   bit seen_ecc_uncorrectable = 0;
@@ -401,6 +403,8 @@ package gtr_bench_pkg;
     expected_ecc_corrected = 0;
     expected_ecc_uncorrectable = 0;
     expected_done_ignored = 0;
+    expected_tag_parity = 0;
+    seen_tag_parity = 0;
     seen_rejected = 0;
     seen_ecc_corrected = 0;
     seen_ecc_uncorrectable = 0;
@@ -1345,7 +1349,7 @@ package gtr_bench_pkg;
     expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected, {where, ": ECC_CORRECTED_COUNT"});
     expect_register(ADDR_ECC_UNCORRECTABLE_COUNT, 32'hFFFF, expected_ecc_uncorrectable,
                     {where, ": ECC_UNCORRECTABLE_COUNT"});
-    expect_register(ADDR_TAG_PARITY_COUNT, 32'hFFFF, 0, {where, ": TAG_PARITY_COUNT"});
+    expect_register(ADDR_TAG_PARITY_COUNT, 32'hFFFF, expected_tag_parity, {where, ": TAG_PARITY_COUNT"});
     expect_register(ADDR_DONE_IGNORED_COUNT, 32'hFFFF, expected_done_ignored, {where, ": DONE_IGNORED_COUNT"});
     cfg_read(ADDR_STATUS, status);
     if (!status[STATUS_READY])
@@ -1358,8 +1362,8 @@ package gtr_bench_pkg;
     if (status[STATUS_ECC_UNCORRECTABLE] != seen_ecc_uncorrectable)
       fail($sformatf("%s: STATUS.ECC_UNCORRECTABLE is %b, expected %b", where, status[STATUS_ECC_UNCORRECTABLE],
                      seen_ecc_uncorrectable));
-    if (status[STATUS_TAG_PARITY])
-      fail($sformatf("%s: STATUS.TAG_PARITY is set", where));
+    if (status[STATUS_TAG_PARITY] != seen_tag_parity)
+      fail($sformatf("%s: STATUS.TAG_PARITY is %b, expected %b", where, status[STATUS_TAG_PARITY], seen_tag_parity));
     if (status[STATUS_DONE_IGNORED] != seen_done_ignored)
       fail($sformatf("%s: STATUS.DONE_IGNORED is %b, expected %b", where, status[STATUS_DONE_IGNORED],
                      seen_done_ignored));
@@ -1377,6 +1381,7 @@ package gtr_bench_pkg;
   // clear the sticky bits that write 1 to clear
   task clear_status();
     cfg_write(ADDR_STATUS, 32'h0000_00FE);
+    seen_tag_parity = 0;
     seen_rejected = 0;
     seen_ecc_corrected = 0;
     seen_ecc_uncorrectable = 0;
@@ -1889,10 +1894,10 @@ package gtr_bench_pkg;
     cfg_access(0, 8'h19, 32'b0, data, ok);
     cfg_write(ADDR_ID, 32'h0);
     expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
-    cfg_write(ADDR_ECC_INJECT, 32'h0000_00FE);
-    expect_register(ADDR_ECC_INJECT, 32'h0000_00FF, 32'h0000_00FE, "ECC_INJECT read-back");
+    cfg_write(ADDR_ECC_INJECT, 32'hFFFF_FFFE);
+    expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0000_01FE, "ECC_INJECT read-back");
     cfg_write(ADDR_ECC_INJECT, 32'h0);
-    expect_register(ADDR_ECC_INJECT, 32'h0000_00FF, 32'h0, "ECC_INJECT cleared");
+    expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0, "ECC_INJECT cleared");
 
     begin_scenario("interleave_sweep", "every ways and granularity code, position and window misses");
     foreach (codes[c]) begin
@@ -2536,6 +2541,7 @@ package gtr_bench_pkg;
 
   task run_ecc();
     bit [24:0] a;
+    bit [24:0] b;
     int bits[$];
     watchdog_cycles = 150000;
     setup_standard_decoders();
@@ -2635,11 +2641,56 @@ package gtr_bench_pkg;
       drain("START read");
     end
 
+    begin_scenario("ecc_tag_parity", "DR-11: a tag parity error written by ECC_INJECT is a miss, counted and logged, and the refill clears it");
+    for (int i = 0; i < 4; i++) begin
+      a = fresh_page(i, 175 + i);
+      cfg_write(ADDR_ECC_INJECT, 32'h0000_0101 | (32'(random_below(64)) << 2));
+      expect_register(ADDR_ECC_INJECT, 32'h0000_0101, 32'h0000_0101, "ECC_INJECT armed for a tag");
+      send_key(a, 100);
+      drain("tag parity fill");
+      expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after the tag fill");
+      expect_fills(a, 1, "tag parity fill");
+      send_key(a, 100);
+      drain("tag parity miss");
+      expected_tag_parity++;
+      seen_tag_parity = 1;
+      expect_fills(a, 2, "a tag parity error is taken as a miss");
+      expect_error_log(CLASS_TAG_PARITY, a[24:23], a[22:0], 1, "tag parity error");
+      send_key(a, 100);
+      drain("after the refill");
+      expect_fills(a, 2, "the refill clears the parity error");
+    end
+
+    begin_scenario("ecc_tag_arm_across_commit", "a commit leaves a tag injection armed; START's read of the bad tag fetches by a fill");
+    a = fresh_page(1, 180);
+    b = fresh_page(2, 181);
+    send_key(a, 100);
+    drain("tag arm warm-up");
+    cfg_write(ADDR_ECC_INJECT, 32'h0000_0101);
+    migrate(4, a, 27'h0EC_7A60, 1, 20);
+    drain_noc("tag arm commit");
+    expect_register(ADDR_ECC_INJECT, 32'h0000_0101, 32'h0000_0101, "ECC_INJECT still armed after a commit");
+    send_key(a, 100);
+    drain("tag arm commit");
+    send_key(b, 100);
+    drain("tag arm fill");
+    expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after the fill");
+    mig_send(frame_command(5, 27'h0EC_7A61));
+    mig_send(start_command(5, b[24:23], b[22:0], 0));
+    expected_tag_parity++;
+    seen_tag_parity = 1;
+    expect_fills(b, 2, "START's read of a bad tag fetches by a fill");
+    expect_error_log(CLASS_TAG_PARITY, b[24:23], b[22:0], 1, "tag parity on START's read");
+    mig_done(5);
+    drain_noc("tag arm START");
+    send_key(b, 100);
+    drain("tag arm START");
+    expect_fills(b, 2, "START's fill cleared the bad tag");
+
     begin_scenario("ecc_status_clear", "sticky bits clear on write 1, counters stay");
     check_counters("ecc before clear");
     clear_status();
     check_counters("ecc after clear");
-    note("tag parity errors cannot be injected at the ports: ECC_INJECT reaches only the data macros");
   endtask
 
   // ---------------------------------------------------------------------------------------------
