@@ -22,3379 +22,3379 @@ package gtr_bench_pkg;
 
   class gtr_bench;
 
-  virtual gtr_bench_if vif;
+    virtual gtr_bench_if vif;
 
-  // run settings
-  string test_name = "workload";
-  int unsigned seed = 1;
-  int core_period_ps = 1111;
-  int noc_period_ps = 1250;
-  longint watchdog_cycles = 400000;
-  bit started = 0;
+    // run settings
+    string test_name = "workload";
+    int unsigned seed = 1;
+    int core_period_ps = 1111;
+    int noc_period_ps = 1250;
+    longint watchdog_cycles = 400000;
+    bit started = 0;
 
-  function new(virtual gtr_bench_if bus, int core_period);
-    vif = bus;
-    core_period_ps = core_period;
-  endfunction
+    function new(virtual gtr_bench_if bus, int core_period);
+      vif = bus;
+      core_period_ps = core_period;
+    endfunction
 
-  // ---------------------------------------------------------------------------------------------
-  // random numbers, errors and the end of a run
+    // ---------------------------------------------------------------------------------------------
+    // random numbers, errors and the end of a run
 
-  int unsigned random_state = 32'h2545_F491;
-  int errors = 0;
-  longint cycle = 0;
-  longint noc_cycle = 0;
+    int unsigned random_state = 32'h2545_F491;
+    int errors = 0;
+    longint cycle = 0;
+    longint noc_cycle = 0;
 
-  function int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
+    function int unsigned random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
 
-  function int random_below(int n);
-    if (n <= 1)
-      return 0;
-    return int'(random32() % n);
-  endfunction
+    function int random_below(int n);
+      if (n <= 1)
+        return 0;
+      return int'(random32() % n);
+    endfunction
 
-  function int random_range(int low, int high);
-    return low + random_below(high - low + 1);
-  endfunction
+    function int random_range(int low, int high);
+      return low + random_below(high - low + 1);
+    endfunction
 
-  function bit chance(int percent);
-    return random_below(100) < percent;
-  endfunction
+    function bit chance(int percent);
+      return random_below(100) < percent;
+    endfunction
 
-  function void finish_run();
-    if (errors == 0) begin
-      $display("[%0d] run %s finished, %0d core cycles", cycle, test_name, cycle);
-      $display("BENCH PASS");
-    end else begin
-      $display("[%0d] run %s finished with %0d mismatches", cycle, test_name, errors);
-      $display("BENCH FAIL");
-    end
-    $finish(0);
-  endfunction
-
-  function void fail(string message);
-    errors++;
-    $display("MISMATCH [%0d core, %0t] %s: %s", cycle, $realtime, scenario, message);
-    if (errors >= 25)
-      finish_run();
-  endfunction
-
-  // events of one page, printed when +trace_page=KEY names it
-  bit trace_on = 0;
-  bit [24:0] trace_key = '0;
-
-  function void trace(bit [24:0] key, string message);
-    if (trace_on && key == trace_key)
-      $display("TRACE [%0d core, %0d noc] decoder %0d page %h: %s", cycle, noc_cycle, key[24:23], key[22:0], message);
-  endfunction
-
-  function void note(string message);
-    $display("[%0d] %s: %s", cycle, scenario, message);
-  endfunction
-
-  string scenario = "power-up";
-
-  function void begin_scenario(string name, string covers);
-    scenario = name;
-    $display("[%0d] scenario %s (%s)", cycle, name, covers);
-  endfunction
-
-  // ---------------------------------------------------------------------------------------------
-  // reference state: decoders as programmed, pages, expected counts
-
-  page_model model = new(32'h0005_EED1);
-  bit [31:0] dec_ctrl[4] = '{default: '0};
-  bit [31:0] dec_base[4] = '{default: '0};
-  bit [31:0] dec_limit[4] = '{default: '0};
-
-  function void current_decoders(output decoder_t decoders[4]);
-    for (int d = 0; d < 4; d++)
-      decoders[d] = decoder_from_regs(dec_ctrl[d], dec_base[d], dec_limit[d]);
-  endfunction
-
-  int expected_rejected = 0;
-  int expected_ecc_corrected = 0;
-  int expected_ecc_uncorrectable = 0;
-  int expected_done_ignored = 0;
-  int expected_tag_parity = 0;
-  bit seen_tag_parity = 0;
-  bit seen_rejected = 0;
-  bit seen_ecc_corrected = 0;
-  bit seen_ecc_uncorrectable = 0;
-  bit seen_done_ignored = 0;
-  bit seen_bad_flit = 0;
-  bit seen_stale = 0;
-  bit expect_cfg_overflow = 0;
-
-  // pages whose cached descriptor holds an uncorrectable error
-  bit uncorrectable_page[bit [24:0]];
-
-  // ---------------------------------------------------------------------------------------------
-  // scoreboard of M2S requests
-
-  typedef struct {
-    bit [15:0] tag;
-    bit [3:0] opcode;
-    bit [11:0] host;
-    bit [45:0] hpa;
-    decode_t decoded;
-    longint accepted;
-    bit measure;
-  } request_t;
-
-  typedef struct {
-    bit [95:0] word;
-    bit measure;
-  } host_item_t;
-
-  host_item_t host_queue[$];
-  int host_gap_percent = 0;
-  bit host_hold = 0;
-  bit hold_valid_in_reset = 0;
-  request_t outstanding[int];
-  int page_order[bit [24:0]][$];
-  bit tag_busy[int];
-  int next_tag = 0;
-  longint accepted_count = 0;
-  longint delivered_count = 0;
-  longint near_count = 0;
-  longint far_count = 0;
-
-  // outputs per page, for timing checks
-  int page_outputs[bit [24:0]];
-  realtime page_last_output[bit [24:0]];
-
-  // workload measurement
-  longint measured_hits = 0;
-  longint latency_max = 0;
-  longint latency_min = 0;
-  realtime window_first = 0;
-  realtime window_last = 0;
-
-  // tier sinks
-  int near_policy = READY_HIGH;
-  int far_policy = READY_HIGH;
-  int near_ready_percent = 50;
-  int far_ready_percent = 50;
-
-  function int allocate_tag();
-    for (int i = 0; i < 65536; i++) begin
-      int t;
-      t = next_tag;
-      next_tag = (next_tag + 1) % 65536;
-      if (!tag_busy.exists(t)) begin
-        tag_busy[t] = 1;
-        return t;
+    function void finish_run();
+      if (errors == 0) begin
+        $display("[%0d] run %s finished, %0d core cycles", cycle, test_name, cycle);
+        $display("BENCH PASS");
+      end else begin
+        $display("[%0d] run %s finished with %0d mismatches", cycle, test_name, errors);
+        $display("BENCH FAIL");
       end
-    end
-    fail("no free request tag");
-    return 0;
-  endfunction
+      $finish(0);
+    endfunction
 
-  function void accept_request(bit [95:0] word, bit measure);
-    request_t r;
-    decoder_t decoders[4];
-    bit [24:0] key;
-    current_decoders(decoders);
-    r.opcode = word[3:0];
-    r.tag = word[19:4];
-    r.host = word[31:20];
-    r.hpa = word[77:32];
-    r.decoded = decode(decoders, r.opcode, r.hpa);
-    r.accepted = cycle;
-    r.measure = measure;
-    if (outstanding.exists(int'(r.tag)))
-      fail($sformatf("bench reused tag %h", r.tag));
-    outstanding[int'(r.tag)] = r;
-    accepted_count++;
-    if (!decode_rejects(r.decoded)) begin
-      key = page_key(r.decoded.decoder, r.decoded.page);
-      page_order[key].push_back(int'(r.tag));
-      trace(key, $sformatf("accepted tag %h", r.tag));
-    end
-  endfunction
+    function void fail(string message);
+      errors++;
+      $display("MISMATCH [%0d core, %0t] %s: %s", cycle, $realtime, scenario, message);
+      if (errors >= 25)
+        finish_run();
+    endfunction
 
-  function string port_name(bit far_port);
-    return far_port ? "far" : "near";
-  endfunction
+    // events of one page, printed when +trace_page=KEY names it
+    bit trace_on = 0;
+    bit [24:0] trace_key = '0;
 
-  function string word_text(bit [95:0] w);
-    return $sformatf("op %h tag %h host %h dev %h poison %b rsvd %h", w[3:0], w[19:4], w[31:20], w[73:32],
-                     w[74], w[95:75]);
-  endfunction
+    function void trace(bit [24:0] key, string message);
+      if (trace_on && key == trace_key)
+        $display("TRACE [%0d core, %0d noc] decoder %0d page %h: %s", cycle, noc_cycle, key[24:23], key[22:0], message);
+    endfunction
 
-  function void check_tier(bit far_port, bit [95:0] word);
-    int tag;
-    request_t r;
-    bit [95:0] expected;
-    bit expected_far;
-    bit [24:0] key;
-    int position;
-    tag = int'(word[19:4]);
-    delivered_count++;
-    if (far_port)
-      far_count++;
-    else
-      near_count++;
-    if (!outstanding.exists(tag)) begin
-      fail($sformatf("%s port sent a request with no outstanding M2S request: %s", port_name(far_port),
-                     word_text(word)));
-      return;
-    end
-    r = outstanding[tag];
-    if (decode_rejects(r.decoded)) begin
-      expected = reject_word(r.tag, r.host);
-      expected_far = 0;
-    end else begin
-      key = page_key(r.decoded.decoder, r.decoded.page);
-      trace(key, $sformatf("%s port sent tag %h (%s)", port_name(far_port), r.tag, word_text(word)));
-      position = -1;
-      for (int i = 0; i < page_order[key].size() && position < 0; i++)
-        if (page_order[key][i] == tag)
-          position = i;
-      expected = remap_word(model.current(key), uncorrectable_page.exists(key), r.opcode, r.tag, r.host,
-                            r.decoded.page_offset, expected_far);
-      for (int i = 0; i < position; i++) begin
-        request_t older;
-        bit [95:0] older_word;
-        bit older_far;
-        older = outstanding[page_order[key][i]];
-        older_word = remap_word(model.current(key), uncorrectable_page.exists(key), older.opcode, older.tag,
-                                older.host, older.decoded.page_offset, older_far);
-        if ((expected[3:0] != NOACC && older_word[3:0] != NOACC) || older_far == expected_far) begin
-          fail($sformatf("tag %h to decoder %0d page %h left on the %s port ahead of older tag %h (accepted at %0d)",
-                         r.tag, r.decoded.decoder, r.decoded.page, port_name(far_port), older.tag, older.accepted));
-          break;
+    function void note(string message);
+      $display("[%0d] %s: %s", cycle, scenario, message);
+    endfunction
+
+    string scenario = "power-up";
+
+    function void begin_scenario(string name, string covers);
+      scenario = name;
+      $display("[%0d] scenario %s (%s)", cycle, name, covers);
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // reference state: decoders as programmed, pages, expected counts
+
+    page_model model = new(32'h0005_EED1);
+    bit [31:0] dec_ctrl[4] = '{default: '0};
+    bit [31:0] dec_base[4] = '{default: '0};
+    bit [31:0] dec_limit[4] = '{default: '0};
+
+    function void current_decoders(output decoder_t decoders[4]);
+      for (int d = 0; d < 4; d++)
+        decoders[d] = decoder_from_regs(dec_ctrl[d], dec_base[d], dec_limit[d]);
+    endfunction
+
+    int expected_rejected = 0;
+    int expected_ecc_corrected = 0;
+    int expected_ecc_uncorrectable = 0;
+    int expected_done_ignored = 0;
+    int expected_tag_parity = 0;
+    bit seen_tag_parity = 0;
+    bit seen_rejected = 0;
+    bit seen_ecc_corrected = 0;
+    bit seen_ecc_uncorrectable = 0;
+    bit seen_done_ignored = 0;
+    bit seen_bad_flit = 0;
+    bit seen_stale = 0;
+    bit expect_cfg_overflow = 0;
+
+    // pages whose cached descriptor holds an uncorrectable error
+    bit uncorrectable_page[bit [24:0]];
+
+    // ---------------------------------------------------------------------------------------------
+    // scoreboard of M2S requests
+
+    typedef struct {
+      bit [15:0] tag;
+      bit [3:0] opcode;
+      bit [11:0] host;
+      bit [45:0] hpa;
+      decode_t decoded;
+      longint accepted;
+      bit measure;
+    } request_t;
+
+    typedef struct {
+      bit [95:0] word;
+      bit measure;
+    } host_item_t;
+
+    host_item_t host_queue[$];
+    int host_gap_percent = 0;
+    bit host_hold = 0;
+    bit hold_valid_in_reset = 0;
+    request_t outstanding[int];
+    int page_order[bit [24:0]][$];
+    bit tag_busy[int];
+    int next_tag = 0;
+    longint accepted_count = 0;
+    longint delivered_count = 0;
+    longint near_count = 0;
+    longint far_count = 0;
+
+    // outputs per page, for timing checks
+    int page_outputs[bit [24:0]];
+    realtime page_last_output[bit [24:0]];
+
+    // workload measurement
+    longint measured_hits = 0;
+    longint latency_max = 0;
+    longint latency_min = 0;
+    realtime window_first = 0;
+    realtime window_last = 0;
+
+    // tier sinks
+    int near_policy = READY_HIGH;
+    int far_policy = READY_HIGH;
+    int near_ready_percent = 50;
+    int far_ready_percent = 50;
+
+    function int allocate_tag();
+      for (int i = 0; i < 65536; i++) begin
+        int t;
+        t = next_tag;
+        next_tag = (next_tag + 1) % 65536;
+        if (!tag_busy.exists(t)) begin
+          tag_busy[t] = 1;
+          return t;
         end
       end
-      if (position >= 0)
-        page_order[key].delete(position);
-      if (model.copying_slot(key) >= 0)
-        fail($sformatf("tag %h to decoder %0d page %h left while slot %0d copies the page", r.tag,
-                       r.decoded.decoder, r.decoded.page, model.copying_slot(key)));
-      page_outputs[key] = page_outputs.exists(key) ? page_outputs[key] + 1 : 1;
-      page_last_output[key] = $realtime;
-    end
-    if (expected_far != far_port || expected !== word)
-      fail($sformatf("tag %h (hpa %h, accepted at %0d): %s port sent %s, expected %s port %s", r.tag, r.hpa,
-                     r.accepted, port_name(far_port), word_text(word), port_name(expected_far),
-                     word_text(expected)));
-    if (expected[3:0] == NOACC) begin
-      expected_rejected++;
-      seen_rejected = 1;
-    end
-    if (r.measure) begin
-      longint latency;
-      latency = cycle - r.accepted;
-      if (measured_hits == 0) begin
-        window_first = $realtime;
-        latency_min = latency;
+      fail("no free request tag");
+      return 0;
+    endfunction
+
+    function void accept_request(bit [95:0] word, bit measure);
+      request_t r;
+      decoder_t decoders[4];
+      bit [24:0] key;
+      current_decoders(decoders);
+      r.opcode = word[3:0];
+      r.tag = word[19:4];
+      r.host = word[31:20];
+      r.hpa = word[77:32];
+      r.decoded = decode(decoders, r.opcode, r.hpa);
+      r.accepted = cycle;
+      r.measure = measure;
+      if (outstanding.exists(int'(r.tag)))
+        fail($sformatf("bench reused tag %h", r.tag));
+      outstanding[int'(r.tag)] = r;
+      accepted_count++;
+      if (!decode_rejects(r.decoded)) begin
+        key = page_key(r.decoded.decoder, r.decoded.page);
+        page_order[key].push_back(int'(r.tag));
+        trace(key, $sformatf("accepted tag %h", r.tag));
       end
-      window_last = $realtime;
-      measured_hits++;
-      if (latency > latency_max)
-        latency_max = latency;
-      if (latency < latency_min)
-        latency_min = latency;
-    end
-    outstanding.delete(tag);
-    tag_busy.delete(tag);
-  endfunction
+    endfunction
 
-  // ---------------------------------------------------------------------------------------------
-  // migration engine
+    function string port_name(bit far_port);
+      return far_port ? "far" : "near";
+    endfunction
 
-  bit [31:0] mig_queue[$];
-  int mig_gap_percent = 0;
-  int done_queue[$];
-  longint mig_transfers = 0;
-  longint mig_posted = 0;
-  realtime slot_start_time[8];
-  realtime slot_ack_time[8];
-  int done_pulses = 0;
+    function string word_text(bit [95:0] w);
+      return $sformatf("op %h tag %h host %h dev %h poison %b rsvd %h", w[3:0], w[19:4], w[31:20], w[73:32],
+                       w[74], w[95:75]);
+    endfunction
 
-  function void migration_transfer(bit [31:0] word);
-    int slot;
-    bit [24:0] key;
-    slot = int'(word[29:27]);
-    key = word[26:2];
-    if (word[31:30] == CMD_START)
-      trace(key, $sformatf("START slot %0d accepted", slot));
-    if (word[31:30] == CMD_ABORT)
-      trace(model.slot_key[slot], $sformatf("ABORT slot %0d accepted", slot));
-    if (word[31:30] == CMD_FRAME || word[31:30] == CMD_START) begin
-      if (model.slot_started[slot] || model.slot_committed[slot])
-        fail($sformatf("%s for slot %0d accepted while the slot is still allocated",
-                       word[31:30] == CMD_FRAME ? "FRAME" : "START", slot));
-    end
-    case (word[31:30])
-      CMD_FRAME: begin
-        model.frame(slot, word[26:0]);
+    function void check_tier(bit far_port, bit [95:0] word);
+      int tag;
+      request_t r;
+      bit [95:0] expected;
+      bit expected_far;
+      bit [24:0] key;
+      int position;
+      tag = int'(word[19:4]);
+      delivered_count++;
+      if (far_port)
+        far_count++;
+      else
+        near_count++;
+      if (!outstanding.exists(tag)) begin
+        fail($sformatf("%s port sent a request with no outstanding M2S request: %s", port_name(far_port),
+                       word_text(word)));
+        return;
       end
-      CMD_START: begin
-        for (int s = 0; s < 8; s++)
-          if (s != slot && (model.slot_started[s] || model.slot_committed[s]) && model.slot_key[s] == key)
-            fail($sformatf("START for slot %0d accepted while slot %0d holds the same page", slot, s));
-        if (word[0] != 0)
-          fail("bench sent a START with bit 0 set");
-        if (model.start(slot, key, word[1]))
-          slot_start_time[slot] = $realtime;
-        else
-          note($sformatf("START for slot %0d without a FRAME is ignored", slot));
-      end
-      CMD_ABORT: begin
-        model.abort(slot);
-      end
-      default: ;
-    endcase
-  endfunction
-
-  // ---------------------------------------------------------------------------------------------
-  // core clock domain: host driver, tier sinks, migration port and their monitors
-
-  int core_reset_edges = 0;
-  longint core_release_edges = 1000000;
-  bit core_release_request = 0;
-  bit core_watch = 0;
-  bit block_ready = 0;
-  int core_epoch = 0;
-  bit both_reset = 0;
-  longint ready_rise_cycle = 0;
-  longint last_mig_transfer = -10;
-  bit near_waiting = 0;
-  bit far_waiting = 0;
-  bit [95:0] near_held;
-  bit [95:0] far_held;
-  bit noc_waiting = 0;
-  bit [63:0] noc_held;
-  longint core_release_cycle = 0;
-
-  function void core_reset_acted();
-    outstanding.delete();
-    page_order.delete();
-    foreach (tag_busy[t]) begin
-      bit queued;
-      queued = 0;
-      foreach (host_queue[i])
-        if (int'(host_queue[i].word[19:4]) == t)
-          queued = 1;
-      if (!queued)
-        tag_busy.delete(t);
-    end
-    if (both_reset)
-      model.full_reset();
-    else
-      model.core_reset();
-    for (int d = 0; d < 4; d++) begin
-      dec_ctrl[d] = '0;
-      dec_base[d] = '0;
-      dec_limit[d] = '0;
-    end
-    uncorrectable_page.delete();
-    for (int t = 0; t < 16; t++)
-      if (cfg_sent[t] && !cfg_done[t])
-        cfg_orphan[t] = 1;
-    expected_rejected = 0;
-    expected_ecc_corrected = 0;
-    expected_ecc_uncorrectable = 0;
-    expected_done_ignored = 0;
-    expected_tag_parity = 0;
-    seen_tag_parity = 0;
-    seen_rejected = 0;
-    seen_ecc_corrected = 0;
-    seen_ecc_uncorrectable = 0;
-    seen_done_ignored = 0;
-    seen_bad_flit = 0;
-    seen_stale = 0;
-    block_ready = 0;
-  endfunction
-
-  // core clock edge: host driver, tier sinks, migration port and their monitors
-  task core_edge();
-    bit m2s_transfer;
-    bit mig_transfer;
-    cycle++;
-    if (started && cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
-      finish_run();
-    end
-
-    // track the core reset pin
-    if (!vif.core_rst_n) begin
-      core_reset_edges++;
-      core_release_edges = 0;
-      if (core_reset_edges == 4 && core_watch)
-        core_reset_acted();
-      if (core_reset_edges >= 4)
-        core_watch = 1;
-    end else begin
-      core_reset_edges = 0;
-      if (core_release_edges < 1000000)
-        core_release_edges++;
-    end
-
-    // sample transfers made at this edge
-    m2s_transfer = core_watch && vif.m2s_req_valid && (vif.m2s_req_ready === 1'b1);
-    mig_transfer = core_watch && vif.mig_cmd_valid && (vif.mig_cmd_ready === 1'b1);
-    if (core_watch) begin
-      if (m2s_transfer) begin
-        accept_request(vif.m2s_req_data, host_queue.size() > 0 ? host_queue[0].measure : 1'b0);
-        if (host_queue.size() > 0)
-          void'(host_queue.pop_front());
-      end
-      if (vif.near_req_valid === 1'b1 && vif.near_req_ready)
-        check_tier(0, vif.near_req_data);
-      if (vif.far_req_valid === 1'b1 && vif.far_req_ready)
-        check_tier(1, vif.far_req_data);
-      if (mig_transfer) begin
-        migration_transfer(vif.mig_cmd_data);
-        void'(mig_queue.pop_front());
-        mig_transfers++;
-      end
-      if (vif.mig_done_valid) begin
-        done_pulses++;
-        trace(model.slot_key[int'(vif.mig_done_slot)], $sformatf("done slot %0d", vif.mig_done_slot));
-        if (block_ready && vif.core_rst_n) begin
-          if (!model.done(int'(vif.mig_done_slot))) begin
-            expected_done_ignored++;
-            seen_done_ignored = 1;
+      r = outstanding[tag];
+      if (decode_rejects(r.decoded)) begin
+        expected = reject_word(r.tag, r.host);
+        expected_far = 0;
+      end else begin
+        key = page_key(r.decoded.decoder, r.decoded.page);
+        trace(key, $sformatf("%s port sent tag %h (%s)", port_name(far_port), r.tag, word_text(word)));
+        position = -1;
+        for (int i = 0; i < page_order[key].size() && position < 0; i++)
+          if (page_order[key][i] == tag)
+            position = i;
+        expected = remap_word(model.current(key), uncorrectable_page.exists(key), r.opcode, r.tag, r.host,
+                              r.decoded.page_offset, expected_far);
+        for (int i = 0; i < position; i++) begin
+          request_t older;
+          bit [95:0] older_word;
+          bit older_far;
+          older = outstanding[page_order[key][i]];
+          older_word = remap_word(model.current(key), uncorrectable_page.exists(key), older.opcode, older.tag,
+                                  older.host, older.decoded.page_offset, older_far);
+          if ((expected[3:0] != NOACC && older_word[3:0] != NOACC) || older_far == expected_far) begin
+            fail($sformatf("tag %h to decoder %0d page %h left on the %s port ahead of older tag %h (accepted at %0d)",
+                           r.tag, r.decoded.decoder, r.decoded.page, port_name(far_port), older.tag, older.accepted));
+            break;
           end
         end
+        if (position >= 0)
+          page_order[key].delete(position);
+        if (model.copying_slot(key) >= 0)
+          fail($sformatf("tag %h to decoder %0d page %h left while slot %0d copies the page", r.tag,
+                         r.decoded.decoder, r.decoded.page, model.copying_slot(key)));
+        page_outputs[key] = page_outputs.exists(key) ? page_outputs[key] + 1 : 1;
+        page_last_output[key] = $realtime;
       end
-
-      // check the ports held in reset and during the sweep
-      if (!vif.core_rst_n && core_reset_edges >= 4) begin
-        if (vif.m2s_req_ready !== 1'b0)
-          fail("m2s_req_ready is not low in core reset");
-        if (vif.mig_cmd_ready !== 1'b0)
-          fail("mig_cmd_ready is not low in core reset");
-        if (vif.near_req_valid !== 1'b0 || vif.far_req_valid !== 1'b0)
-          fail("a tier valid is not low in core reset");
+      if (expected_far != far_port || expected !== word)
+        fail($sformatf("tag %h (hpa %h, accepted at %0d): %s port sent %s, expected %s port %s", r.tag, r.hpa,
+                       r.accepted, port_name(far_port), word_text(word), port_name(expected_far),
+                       word_text(expected)));
+      if (expected[3:0] == NOACC) begin
+        expected_rejected++;
+        seen_rejected = 1;
       end
-      if (vif.core_rst_n && core_release_edges >= 1 && core_release_edges <= 256) begin
-        if (vif.m2s_req_ready !== 1'b0)
-          fail($sformatf("m2s_req_ready rose %0d cycles after the core reset, before the tag sweep can end",
-                         core_release_edges));
-        if (vif.mig_cmd_ready !== 1'b0)
-          fail($sformatf("mig_cmd_ready rose %0d cycles after the core reset, before the tag sweep can end",
-                         core_release_edges));
-      end
-      // a valid output stays high with its data until the transfer, outside reset
-      if (vif.core_rst_n && core_release_edges > 4) begin
-        if (near_waiting && (vif.near_req_valid !== 1'b1 || vif.near_req_data !== near_held))
-          fail($sformatf("near_req_valid or data changed before the transfer (%s)", word_text(near_held)));
-        if (far_waiting && (vif.far_req_valid !== 1'b1 || vif.far_req_data !== far_held))
-          fail($sformatf("far_req_valid or data changed before the transfer (%s)", word_text(far_held)));
-      end
-      if (mig_transfer) begin
-        if (cycle - last_mig_transfer < 3)
-          fail($sformatf("mig_cmd took two commands %0d cycles apart", cycle - last_mig_transfer));
-        last_mig_transfer = cycle;
-      end
-      if (vif.core_rst_n && (vif.m2s_req_ready === 1'bx || vif.near_req_valid === 1'bx || vif.far_req_valid === 1'bx ||
-                         vif.mig_cmd_ready === 1'bx))
-        fail("a control output is unknown after reset");
-      if (vif.core_rst_n && !block_ready && vif.m2s_req_ready === 1'b1) begin
-        block_ready = 1;
-        ready_rise_cycle = cycle;
-      end
-    end
-
-    near_waiting = vif.core_rst_n && vif.near_req_valid === 1'b1 && vif.near_req_ready !== 1'b1;
-    near_held = vif.near_req_data;
-    far_waiting = vif.core_rst_n && vif.far_req_valid === 1'b1 && vif.far_req_ready !== 1'b1;
-    far_held = vif.far_req_data;
-
-    // release the core reset at this edge when asked, with the host able to present at once
-    if (core_release_request) begin
-      vif.core_rst_n <= 1;
-      core_release_request = 0;
-      core_release_cycle = cycle;
-    end
-
-    // drive the host
-    if (!(vif.m2s_req_valid && !m2s_transfer)) begin
-      if (host_queue.size() > 0 && !host_hold && !chance(host_gap_percent)) begin
-        vif.m2s_req_valid <= 1;
-        vif.m2s_req_data <= host_queue[0].word;
-      end else begin
-        vif.m2s_req_valid <= 0;
-      end
-    end else if (host_hold && !vif.core_rst_n && !hold_valid_in_reset) begin
-      vif.m2s_req_valid <= 0;
-    end
-
-    // drive the tier sinks
-    case (near_policy)
-      READY_LOW: vif.near_req_ready <= 0;
-      READY_HIGH: vif.near_req_ready <= 1;
-      default: vif.near_req_ready <= chance(near_ready_percent);
-    endcase
-    case (far_policy)
-      READY_LOW: vif.far_req_ready <= 0;
-      READY_HIGH: vif.far_req_ready <= 1;
-      default: vif.far_req_ready <= chance(far_ready_percent);
-    endcase
-
-    // drive the migration engine
-    if (!(vif.mig_cmd_valid && !mig_transfer)) begin
-      if (mig_queue.size() > 0 && !(host_hold && !vif.core_rst_n) && !chance(mig_gap_percent)) begin
-        vif.mig_cmd_valid <= 1;
-        vif.mig_cmd_data <= mig_queue[0];
-      end else begin
-        vif.mig_cmd_valid <= 0;
-      end
-    end else if (host_hold && !vif.core_rst_n && !hold_valid_in_reset) begin
-      vif.mig_cmd_valid <= 0;
-    end
-    if (done_queue.size() > 0) begin
-      vif.mig_done_valid <= 1;
-      vif.mig_done_slot <= 3'(done_queue.pop_front());
-    end else begin
-      vif.mig_done_valid <= 0;
-    end
-  endtask
-
-
-  // ---------------------------------------------------------------------------------------------
-  // NoC side: descriptor memory, write-backs and configuration requests
-
-  typedef struct {
-    bit [127:0] flit;
-    longint due;
-    int kind;
-    int index;
-    bit [24:0] key;
-    int epoch;
-    bit stale;
-  } answer_t;
-
-  answer_t answers[$];
-  answer_t presented;
-  bit presenting = 0;
-  int fill_delay_min = 4;
-  int fill_delay_max = 40;
-  int ack_delay_min = 4;
-  int ack_delay_max = 40;
-  bit fill_hold = 0;
-  bit held_pages[bit [24:0]];
-  bit [24:0] fill_sequence[$];
-  bit ack_hold[8] = '{default: 0};
-  bit answer_shuffle = 1;
-  int rsp_gap_percent = 0;
-  int noc_ready_policy = READY_HIGH;
-  int noc_ready_percent = 70;
-  int noc_reset_edges = 0;
-  longint noc_release_edges = 1000000;
-  bit noc_release_request = 0;
-  bit noc_watch = 0;
-  int keep_stale_on_noc_reset = 0;
-
-  // fill requests as the memory sees them
-  bit fill_open[8] = '{default: 0};
-  bit [24:0] fill_open_key[8];
-  bit [3:0] fill_open_generation[8];
-  int fill_count[bit [24:0]];
-  int fills_total = 0;
-  realtime fill_delivered[bit [24:0]];
-
-  // write-backs
-  bit wb_expect_data = 0;
-  bit [3:0] wb_head_generation;
-  bit [2:0] wb_head_slot;
-  bit [24:0] wb_head_key;
-  int wb_count[8] = '{default: 0};
-  int wbs_total = 0;
-
-  // generation: 0 after both resets, one more at every NoC reset alone
-  bit [3:0] generation = 0;
-
-  // configuration requests by tag
-  bit cfg_busy[16] = '{default: 0};
-  bit cfg_done[16] = '{default: 0};
-  bit cfg_cancelled[16] = '{default: 0};
-  bit cfg_drop_expected[16] = '{default: 0};
-  bit cfg_sent[16] = '{default: 0};
-  bit cfg_orphan[16] = '{default: 0};
-  bit cfg_is_write[16];
-  bit [7:0] cfg_address[16];
-  bit [31:0] cfg_wdata[16];
-  bit [31:0] cfg_rdata[16];
-  bit cfg_ok[16];
-  int cfg_responses = 0;
-
-  function bit known_address(bit [7:0] address);
-    return address <= 8'h18;
-  endfunction
-
-  function void schedule_answer(bit [127:0] flit, int kind, int index, bit [24:0] key, int delay);
-    answer_t a;
-    a.flit = flit;
-    a.due = noc_cycle + delay;
-    a.kind = kind;
-    a.index = index;
-    a.key = key;
-    a.epoch = core_epoch;
-    a.stale = 0;
-    answers.push_back(a);
-  endfunction
-
-  function void check_generation(bit [3:0] g, string what);
-    if (g != generation)
-      fail($sformatf("%s carries generation %0d, expected %0d", what, g, generation));
-  endfunction
-
-  function void request_flit(bit [63:0] f);
-    bit [3:0] kind;
-    bit [24:0] key;
-    int entry;
-    int slot;
-    kind = f[63:60];
-    if (wb_expect_data && kind != FLIT_WB_DATA) begin
-      fail($sformatf("flit %h follows a WB_HEAD instead of its WB_DATA", f));
-      wb_expect_data = 0;
-    end
-    case (kind)
-      FLIT_FILL_REQ: begin
-        entry = int'(f[55:53]);
-        key = f[52:28];
-        check_generation(f[59:56], "FILL_REQ");
-        if (f[27:0] != 0)
-          fail($sformatf("FILL_REQ %h has nonzero low bits", f));
-        if (fill_open[entry] && fill_open_generation[entry] == f[59:56])
-          fail($sformatf("FILL_REQ reuses fill entry %0d before its answer", entry));
-        for (int e = 0; e < 8; e++)
-          if (e != entry && fill_open[e] && fill_open_key[e] == key && fill_open_generation[e] == f[59:56])
-            fail($sformatf("second FILL_REQ for decoder %0d page %h while entry %0d has its fill out", key[24:23],
-                           key[22:0], e));
-        if (model.committed.exists(key))
-          fail($sformatf("FILL_REQ for decoder %0d page %h before its write-back is acknowledged", key[24:23],
-                         key[22:0]));
-        fill_open[entry] = 1;
-        fill_open_key[entry] = key;
-        fill_open_generation[entry] = f[59:56];
-        fill_count[key] = fill_count.exists(key) ? fill_count[key] + 1 : 1;
-        trace(key, $sformatf("FILL_REQ entry %0d generation %0d", entry, f[59:56]));
-        fills_total++;
-        fill_sequence.push_back(key);
-        schedule_answer(fill_data_flit(f[59:56], 3'(entry), key[24:23], key[22:0], model.memory_descriptor(key)),
-                        ANSWER_FILL, entry, key, random_range(fill_delay_min, fill_delay_max));
-      end
-      FLIT_WB_HEAD: begin
-        check_generation(f[59:56], "WB_HEAD");
-        if (f[27:0] != 0)
-          fail($sformatf("WB_HEAD %h has nonzero low bits", f));
-        wb_expect_data = 1;
-        wb_head_generation = f[59:56];
-        wb_head_slot = f[55:53];
-        wb_head_key = f[52:28];
-      end
-      FLIT_WB_DATA: begin
-        if (!wb_expect_data) begin
-          fail($sformatf("WB_DATA %h without a WB_HEAD", f));
-        end else begin
-          slot = int'(wb_head_slot);
-          wb_expect_data = 0;
-          if (f[59:56] != wb_head_generation)
-            fail("WB_DATA generation differs from its WB_HEAD");
-          if (!(model.slot_committed[slot] && model.slot_key[slot] == wb_head_key) &&
-              !model.committed.exists(wb_head_key) && model.memory_descriptor(wb_head_key) != f[55:0])
-            fail($sformatf("write-back of slot %0d decoder %0d page %h that no commit explains", slot,
-                           wb_head_key[24:23], wb_head_key[22:0]));
-          if (!model.write_back(wb_head_key, f[55:0]))
-            fail($sformatf("write-back of slot %0d decoder %0d page %h carries %h", slot, wb_head_key[24:23],
-                           wb_head_key[22:0], f[55:0]));
-          wb_count[slot]++;
-          wbs_total++;
-          schedule_answer(wb_ack_flit(wb_head_generation, 3'(slot), wb_head_key[24:23], wb_head_key[22:0]),
-                          ANSWER_ACK, slot, wb_head_key, random_range(ack_delay_min, ack_delay_max));
+      if (r.measure) begin
+        longint latency;
+        latency = cycle - r.accepted;
+        if (measured_hits == 0) begin
+          window_first = $realtime;
+          latency_min = latency;
         end
+        window_last = $realtime;
+        measured_hits++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency < latency_min)
+          latency_min = latency;
       end
-      FLIT_CFG_RSP: begin
-        int t;
-        t = int'(f[59:56]);
-        cfg_responses++;
-        if (!cfg_busy[t] || cfg_done[t]) begin
-          fail($sformatf("CFG_RSP %h for configuration tag %0d with no request", f, t));
-        end else begin
-          if (cfg_drop_expected[t])
-            fail($sformatf("configuration request %0d beyond the fourth was answered", t));
-          if (f[55:48] != cfg_address[t])
-            fail($sformatf("CFG_RSP tag %0d names address %h, request was %h", t, f[55:48], cfg_address[t]));
-          if (f[46:32] != 0)
-            fail($sformatf("CFG_RSP %h has nonzero bits 46:32", f));
-          if (known_address(cfg_address[t]) && !f[47] && !cfg_orphan[t])
-            fail($sformatf("CFG_RSP for known address %h has ok low", cfg_address[t]));
-          if (!known_address(cfg_address[t]) && f[47])
-            fail($sformatf("CFG_RSP for unknown address %h has ok high", cfg_address[t]));
-          if ((cfg_is_write[t] || !f[47]) && f[31:0] != 0)
-            fail($sformatf("CFG_RSP %h for a write or an unknown address has nonzero data", f));
-          cfg_done[t] = 1;
-          cfg_ok[t] = f[47];
-          cfg_rdata[t] = f[31:0];
+      outstanding.delete(tag);
+      tag_busy.delete(tag);
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // migration engine
+
+    bit [31:0] mig_queue[$];
+    int mig_gap_percent = 0;
+    int done_queue[$];
+    longint mig_transfers = 0;
+    longint mig_posted = 0;
+    realtime slot_start_time[8];
+    realtime slot_ack_time[8];
+    int done_pulses = 0;
+
+    function void migration_transfer(bit [31:0] word);
+      int slot;
+      bit [24:0] key;
+      slot = int'(word[29:27]);
+      key = word[26:2];
+      if (word[31:30] == CMD_START)
+        trace(key, $sformatf("START slot %0d accepted", slot));
+      if (word[31:30] == CMD_ABORT)
+        trace(model.slot_key[slot], $sformatf("ABORT slot %0d accepted", slot));
+      if (word[31:30] == CMD_FRAME || word[31:30] == CMD_START) begin
+        if (model.slot_started[slot] || model.slot_committed[slot])
+          fail($sformatf("%s for slot %0d accepted while the slot is still allocated",
+                         word[31:30] == CMD_FRAME ? "FRAME" : "START", slot));
+      end
+      case (word[31:30])
+        CMD_FRAME: begin
+          model.frame(slot, word[26:0]);
         end
-      end
-      default: fail($sformatf("NoC request flit of unknown kind: %h", f));
-    endcase
-  endfunction
-
-  function void answer_delivered(answer_t a);
-    int open;
-    case (a.kind)
-      ANSWER_CFG: begin
-        open = 0;
-        for (int t = 0; t < 16; t++)
-          if (t != a.index && cfg_sent[t] && !cfg_done[t] && !cfg_drop_expected[t])
-            open++;
-        cfg_sent[a.index] = 1;
-        if (open >= 4) begin
-          cfg_drop_expected[a.index] = 1;
-          expect_cfg_overflow = 1;
+        CMD_START: begin
+          for (int s = 0; s < 8; s++)
+            if (s != slot && (model.slot_started[s] || model.slot_committed[s]) && model.slot_key[s] == key)
+              fail($sformatf("START for slot %0d accepted while slot %0d holds the same page", slot, s));
+          if (word[0] != 0)
+            fail("bench sent a START with bit 0 set");
+          if (model.start(slot, key, word[1]))
+            slot_start_time[slot] = $realtime;
+          else
+            note($sformatf("START for slot %0d without a FRAME is ignored", slot));
         end
-      end
-      ANSWER_FILL: begin
-        if (fill_open[a.index] && fill_open_key[a.index] == a.key)
-          fill_open[a.index] = 0;
-        trace(a.key, $sformatf("FILL_DATA entry %0d delivered%s", a.index, a.stale ? " (stale)" : ""));
-        if (a.stale && a.epoch == core_epoch)
-          seen_stale = 1;
-        fill_delivered[a.key] = $realtime;
-      end
-      ANSWER_ACK: begin
-        if (a.stale)
-          seen_stale = 1;
-        if (!a.stale) begin
-          model.release_slot(a.index);
-          slot_ack_time[a.index] = $realtime;
+        CMD_ABORT: begin
+          model.abort(slot);
         end
-      end
-      default: ;
-    endcase
-  endfunction
+        default: ;
+      endcase
+    endfunction
 
-  // pick the next answer that is due, in order or shuffled
-  function int next_answer();
-    int candidates[$];
-    foreach (answers[i]) begin
-      if (answers[i].due > noc_cycle)
-        continue;
-      if (answers[i].kind == ANSWER_FILL && (fill_hold || held_pages.exists(answers[i].key)) && !answers[i].stale)
-        continue;
-      if (answers[i].kind == ANSWER_ACK && ack_hold[answers[i].index] && !answers[i].stale)
-        continue;
-      candidates.push_back(i);
-      if (!answer_shuffle)
-        break;
-    end
-    if (candidates.size() == 0)
-      return -1;
-    return candidates[random_below(candidates.size())];
-  endfunction
+    // ---------------------------------------------------------------------------------------------
+    // core clock domain: host driver, tier sinks, migration port and their monitors
 
-  function void noc_reset_acted();
-    answer_t kept[$];
-    int keep;
-    keep = keep_stale_on_noc_reset;
-    foreach (answers[i]) begin
-      if ((answers[i].kind == ANSWER_FILL || answers[i].kind == ANSWER_ACK) && keep > 0) begin
-        answer_t a;
-        a = answers[i];
-        a.stale = 1;
-        a.due = 0;
-        if (a.kind == ANSWER_FILL)
-          a.flit[26:0] = ~a.flit[26:0];
-        kept.push_back(a);
-        keep--;
-      end
-    end
-    answers = kept;
-    presenting = 0;
-    for (int e = 0; e < 8; e++)
-      fill_open[e] = 0;
-    wb_expect_data = 0;
-    for (int t = 0; t < 16; t++) begin
-      if (cfg_busy[t] && !cfg_done[t]) begin
-        cfg_cancelled[t] = 1;
-        cfg_done[t] = 1;
-      end
-      cfg_sent[t] = 0;
-    end
-    generation = both_reset ? 4'd0 : generation + 4'd1;
-    expect_cfg_overflow = 0;
-  endfunction
+    int core_reset_edges = 0;
+    longint core_release_edges = 1000000;
+    bit core_release_request = 0;
+    bit core_watch = 0;
+    bit block_ready = 0;
+    int core_epoch = 0;
+    bit both_reset = 0;
+    longint ready_rise_cycle = 0;
+    longint last_mig_transfer = -10;
+    bit near_waiting = 0;
+    bit far_waiting = 0;
+    bit [95:0] near_held;
+    bit [95:0] far_held;
+    bit noc_waiting = 0;
+    bit [63:0] noc_held;
+    longint core_release_cycle = 0;
 
-  // NoC clock edge: descriptor memory, configuration requests and their monitors
-  task noc_edge();
-    bit rsp_transfer;
-    bit release_now;
-    bit running;
-    noc_cycle++;
-
-    // track the NoC reset pin
-    if (!vif.noc_rst_n) begin
-      noc_reset_edges++;
-      noc_release_edges = 0;
-      if (noc_reset_edges == 4 && noc_watch)
-        noc_reset_acted();
-      if (noc_reset_edges >= 4)
-        noc_watch = 1;
-    end else begin
-      noc_reset_edges = 0;
-      if (noc_release_edges < 1000000)
-        noc_release_edges++;
-    end
-
-    // sample transfers made at this edge
-    rsp_transfer = noc_watch && vif.noc_rsp_valid && (vif.noc_rsp_ready === 1'b1);
-    if (noc_watch) begin
-      if (vif.noc_req_valid === 1'b1 && vif.noc_req_ready)
-        request_flit(vif.noc_req_data);
-      if (rsp_transfer) begin
-        answer_delivered(presented);
-        presenting = 0;
-      end
-      if (!vif.noc_rst_n && noc_reset_edges >= 4) begin
-        if (vif.noc_rsp_ready !== 1'b0)
-          fail("noc_rsp_ready is not low in NoC reset");
-        if (vif.noc_req_valid !== 1'b0)
-          fail("noc_req_valid is not low in NoC reset");
-      end
-      if (vif.noc_rst_n && noc_release_edges > 4 && noc_waiting &&
-          (vif.noc_req_valid !== 1'b1 || vif.noc_req_data !== noc_held))
-        fail($sformatf("noc_req_valid or data changed before the transfer (%h)", noc_held));
-      if (vif.noc_rst_n && noc_release_edges > 8 && vif.noc_rsp_ready !== 1'b1)
-        fail("noc_rsp_ready is low outside a NoC reset");
-      if (vif.noc_rst_n && (vif.noc_req_valid === 1'bx || vif.noc_rsp_ready === 1'bx))
-        fail("a NoC control output is unknown after reset");
-    end
-
-    noc_waiting = vif.noc_rst_n && vif.noc_req_valid === 1'b1 && vif.noc_req_ready !== 1'b1;
-    noc_held = vif.noc_req_data;
-
-    // release the NoC reset at this edge when asked, with an answer presented at once
-    release_now = noc_release_request;
-    if (release_now) begin
-      vif.noc_rst_n <= 1;
-      noc_release_request = 0;
-    end
-    running = vif.noc_rst_n || release_now;
-
-    // present answers
-    if (!presenting && running && !chance(rsp_gap_percent)) begin
-      int i;
-      i = next_answer();
-      if (i >= 0) begin
-        presented = answers[i];
-        answers.delete(i);
-        if (presented.kind == ANSWER_FILL && presented.epoch != core_epoch && !presented.stale) begin
-          presented.flit[26:0] = ~presented.flit[26:0];
-          presented.stale = 1;
-        end
-        presenting = 1;
-      end
-    end
-    if (presenting && running) begin
-      vif.noc_rsp_valid <= 1;
-      vif.noc_rsp_data <= presented.flit;
-    end else begin
-      vif.noc_rsp_valid <= 0;
-    end
-
-    // drive the request channel sink
-    case (noc_ready_policy)
-      READY_LOW: vif.noc_req_ready <= 0;
-      READY_HIGH: vif.noc_req_ready <= 1;
-      default: vif.noc_req_ready <= chance(noc_ready_percent);
-    endcase
-  endtask
-
-
-  // ---------------------------------------------------------------------------------------------
-  // waits
-
-  task wait_core(int n);
-    repeat (n) @(posedge vif.core_clk);
-  endtask
-
-  task wait_noc(int n);
-    repeat (n) @(posedge vif.noc_clk);
-  endtask
-
-  // wait until every request has left
-  task drain(string what, int limit = 20000);
-    longint start;
-    start = cycle;
-    while ((host_queue.size() != 0 || vif.m2s_req_valid || outstanding.size() != 0) && cycle - start < limit)
-      @(posedge vif.core_clk);
-    if (host_queue.size() != 0 || outstanding.size() != 0) begin
-      int shown;
-      fail($sformatf("%s: %0d request(s) still queued at the host and %0d outstanding after %0d cycles", what,
-                     host_queue.size(), outstanding.size(), limit));
-      shown = 0;
-      foreach (outstanding[t]) begin
-        if (shown < 6)
-          $display("    tag %h accepted at %0d, decoder %0d page %h, rejected at decode %b", t,
-                   outstanding[t].accepted, outstanding[t].decoded.decoder, outstanding[t].decoded.page,
-                   decode_rejects(outstanding[t].decoded));
-        shown++;
-      end
+    function void core_reset_acted();
       outstanding.delete();
       page_order.delete();
-      tag_busy.delete();
-      host_queue.delete();
-    end
-  endtask
-
-  // wait until the memory has answered every fill and write-back
-  task drain_noc(string what, int limit = 20000);
-    longint start;
-    bit busy;
-    start = cycle;
-    do begin
-      busy = presenting || (answers.size() != 0) || wb_expect_data;
-      for (int e = 0; e < 8; e++)
-        busy |= fill_open[e];
-      for (int s = 0; s < 8; s++)
-        busy |= model.slot_committed[s];
-      if (busy)
-        @(posedge vif.core_clk);
-    end while (busy && cycle - start < limit);
-    if (busy)
-      fail($sformatf("%s: NoC traffic still open after %0d cycles (%0d answers queued)", what, limit,
-                     answers.size()));
-    wait_core(16);
-  endtask
-
-  // with nothing outstanding on the NoC, READY comes 256 to 270 cycles after the release
-  function void check_ready_time(string what);
-    if (ready_rise_cycle - core_release_cycle < 256 || ready_rise_cycle - core_release_cycle > 270)
-      fail($sformatf("%s: m2s_req_ready rose %0d cycles after the core reset release, not 256 to 270", what,
-                     ready_rise_cycle - core_release_cycle));
-  endfunction
-
-  task wait_block_ready(int limit = 6000);
-    longint start;
-    start = cycle;
-    while (!block_ready && cycle - start < limit)
-      @(posedge vif.core_clk);
-    if (!block_ready)
-      fail($sformatf("m2s_req_ready did not rise within %0d cycles", limit));
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // configuration over the NoC
-
-  // put a configuration request on the response channel without waiting for its answer
-  function void post_cfg(int tag, bit write, bit [7:0] address, bit [31:0] data, bit front = 0);
-    answer_t a;
-    cfg_busy[tag] = 1;
-    cfg_done[tag] = 0;
-    cfg_sent[tag] = 0;
-    cfg_orphan[tag] = 0;
-    cfg_cancelled[tag] = 0;
-    cfg_drop_expected[tag] = 0;
-    cfg_is_write[tag] = write;
-    cfg_address[tag] = address;
-    cfg_wdata[tag] = data;
-    a.flit = cfg_req_flit(4'(tag), write, address, write ? data : 32'b0);
-    a.due = noc_cycle;
-    a.kind = ANSWER_CFG;
-    a.index = tag;
-    a.key = '0;
-    a.epoch = core_epoch;
-    a.stale = 0;
-    if (front)
-      answers.push_front(a);
-    else
-      answers.push_back(a);
-  endfunction
-
-  function void free_cfg(int tag);
-    cfg_busy[tag] = 0;
-    cfg_sent[tag] = 0;
-    cfg_drop_expected[tag] = 0;
-  endfunction
-
-  // five reads with noc_req_ready low: four are answered once it rises, the fifth to arrive is dropped
-  task five_cfg_reads(int first_tag, bit [7:0] address);
-    int dropped;
-    noc_ready_policy = READY_LOW;
-    wait_noc(4);
-    for (int t = 0; t < 5; t++)
-      post_cfg(first_tag + t, 0, address, 32'b0);
-    wait_noc(80);
-    noc_ready_policy = READY_HIGH;
-    wait_noc(300);
-    dropped = 0;
-    for (int t = first_tag; t < first_tag + 5; t++) begin
-      if (!cfg_sent[t])
-        fail($sformatf("configuration request %0d was not accepted", t));
-      if (cfg_drop_expected[t])
-        dropped++;
-      else if (!cfg_done[t])
-        fail($sformatf("configuration request %0d of the first four got no answer", t));
-      else if (address == ADDR_ID && cfg_rdata[t] != ID_VALUE)
-        fail($sformatf("configuration request %0d read %h", t, cfg_rdata[t]));
-    end
-    if (dropped != 1)
-      fail($sformatf("%0d of five configuration requests counted as beyond the fourth", dropped));
-    for (int t = first_tag; t < first_tag + 5; t++)
-      free_cfg(t);
-  endtask
-
-  task cfg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata,
-                            output bit ok);
-    int tag;
-    int open;
-    longint start;
-    tag = -1;
-    start = noc_cycle;
-    while (tag < 0) begin
-      open = 0;
+      foreach (tag_busy[t]) begin
+        bit queued;
+        queued = 0;
+        foreach (host_queue[i])
+          if (int'(host_queue[i].word[19:4]) == t)
+            queued = 1;
+        if (!queued)
+          tag_busy.delete(t);
+      end
+      if (both_reset)
+        model.full_reset();
+      else
+        model.core_reset();
+      for (int d = 0; d < 4; d++) begin
+        dec_ctrl[d] = '0;
+        dec_base[d] = '0;
+        dec_limit[d] = '0;
+      end
+      uncorrectable_page.delete();
       for (int t = 0; t < 16; t++)
-        if (cfg_busy[t] && !cfg_drop_expected[t])
-          open++;
-      if (open < 4)
-        for (int t = 0; t < 16 && tag < 0; t++)
-          if (!cfg_busy[t])
-            tag = t;
-      if (tag < 0) begin
-        @(posedge vif.noc_clk);
-        if (noc_cycle - start > 20000) begin
-          fail("no configuration tag came free");
-          rdata = 0;
-          ok = 0;
-          return;
+        if (cfg_sent[t] && !cfg_done[t])
+          cfg_orphan[t] = 1;
+      expected_rejected = 0;
+      expected_ecc_corrected = 0;
+      expected_ecc_uncorrectable = 0;
+      expected_done_ignored = 0;
+      expected_tag_parity = 0;
+      seen_tag_parity = 0;
+      seen_rejected = 0;
+      seen_ecc_corrected = 0;
+      seen_ecc_uncorrectable = 0;
+      seen_done_ignored = 0;
+      seen_bad_flit = 0;
+      seen_stale = 0;
+      block_ready = 0;
+    endfunction
+
+    // core clock edge: host driver, tier sinks, migration port and their monitors
+    task core_edge();
+      bit m2s_transfer;
+      bit mig_transfer;
+      cycle++;
+      if (started && cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
+        finish_run();
+      end
+
+      // track the core reset pin
+      if (!vif.core_rst_n) begin
+        core_reset_edges++;
+        core_release_edges = 0;
+        if (core_reset_edges == 4 && core_watch)
+          core_reset_acted();
+        if (core_reset_edges >= 4)
+          core_watch = 1;
+      end else begin
+        core_reset_edges = 0;
+        if (core_release_edges < 1000000)
+          core_release_edges++;
+      end
+
+      // sample transfers made at this edge
+      m2s_transfer = core_watch && vif.m2s_req_valid && (vif.m2s_req_ready === 1'b1);
+      mig_transfer = core_watch && vif.mig_cmd_valid && (vif.mig_cmd_ready === 1'b1);
+      if (core_watch) begin
+        if (m2s_transfer) begin
+          accept_request(vif.m2s_req_data, host_queue.size() > 0 ? host_queue[0].measure : 1'b0);
+          if (host_queue.size() > 0)
+            void'(host_queue.pop_front());
         end
-      end
-    end
-    post_cfg(tag, write, address, data);
-    start = noc_cycle;
-    while (!cfg_done[tag] && noc_cycle - start < 8000)
-      @(posedge vif.noc_clk);
-    if (!cfg_done[tag])
-      fail($sformatf("no CFG_RSP for %s of address %h within 8000 NoC cycles", write ? "write" : "read", address));
-    rdata = cfg_rdata[tag];
-    ok = cfg_ok[tag];
-    if (cfg_cancelled[tag]) begin
-      rdata = 0;
-      ok = 0;
-    end
-    if (write && cfg_done[tag] && !cfg_cancelled[tag] && address < 8'h10) begin
-      case (address[1:0])
-        2'd0: dec_ctrl[address[3:2]] = data & 32'h000F_07F1;
-        2'd1: dec_base[address[3:2]] = data & 32'h00FF_FFFF;
-        2'd2: dec_limit[address[3:2]] = data & 32'h00FF_FFFF;
-        default: ;
-      endcase
-    end
-    cfg_busy[tag] = 0;
-  endtask
-
-  task cfg_write(bit [7:0] address, bit [31:0] data);
-    bit [31:0] unused;
-    bit ok;
-    cfg_access(1, address, data, unused, ok);
-  endtask
-
-  task cfg_read(bit [7:0] address, output bit [31:0] data);
-    bit ok;
-    cfg_access(0, address, 32'b0, data, ok);
-  endtask
-
-  task expect_register(bit [7:0] address, bit [31:0] mask, bit [31:0] value, string what);
-    bit [31:0] data;
-    cfg_read(address, data);
-    if ((data & mask) !== (value & mask))
-      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
-  endtask
-
-  function decoder_t make_decoder(bit enable, bit [3:0] ways_code, bit [2:0] granularity_code,
-                                            bit [3:0] position, bit [23:0] base, bit [23:0] limit);
-    decoder_t d;
-    d.enable = enable;
-    d.ways_code = ways_code;
-    d.granularity_code = granularity_code;
-    d.position = position;
-    d.base = base;
-    d.limit = limit;
-    return d;
-  endfunction
-
-  task program_decoder(int d, decoder_t setting);
-    decoder_t off;
-    off = setting;
-    off.enable = 0;
-    cfg_write(8'(4 * d), ctrl_word(off));
-    cfg_write(8'(4 * d + 1), {8'b0, setting.base});
-    cfg_write(8'(4 * d + 2), {8'b0, setting.limit});
-    cfg_write(8'(4 * d), ctrl_word(setting));
-  endtask
-
-  task disable_decoder(int d);
-    cfg_write(8'(4 * d), 32'b0);
-  endtask
-
-  // four windows with 1, 3, 12 and 16 ways
-  function decoder_t standard_decoder(int d);
-    case (d)
-      0: return make_decoder(1, 4'd0, 3'd0, 4'd0, 24'h000010, 24'h00100F);
-      1: return make_decoder(1, 4'd8, 3'd2, 4'd2, 24'h002000, 24'h002FFF);
-      2: return make_decoder(1, 4'd10, 3'd4, 4'd7, 24'h010000, 24'h01FFFF);
-      default: return make_decoder(1, 4'd4, 3'd6, 4'd15, 24'h040000, 24'h0BFFFF);
-    endcase
-  endfunction
-
-  task setup_standard_decoders();
-    for (int d = 0; d < 4; d++)
-      program_decoder(d, standard_decoder(d));
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // request generation
-
-  function void send_word(bit [3:0] opcode, bit [11:0] host, bit [45:0] hpa, bit measure);
-    host_item_t item;
-    int tag;
-    tag = allocate_tag();
-    item.word = m2s_word(opcode, 16'(tag), host, hpa, 18'(random32()));
-    item.measure = measure;
-    host_queue.push_back(item);
-  endfunction
-
-  // drop requests the host has not sent, as its link goes down with the reset
-  function void flush_host();
-    while (host_queue.size() > (vif.m2s_req_valid ? 1 : 0)) begin
-      tag_busy.delete(int'(host_queue[host_queue.size() - 1].word[19:4]));
-      void'(host_queue.pop_back());
-    end
-  endfunction
-
-  function bit [3:0] random_opcode();
-    return 4'(random_below(15));
-  endfunction
-
-  // host that the page lets through, or a different one when asked
-  function bit [11:0] host_for(bit [24:0] key, bit allowed);
-    descriptor_t d;
-    d = model.current(key);
-    if (d.state == STATE_PRIVATE)
-      return allowed ? d.owner : d.owner ^ 12'(random_range(1, 4095));
-    return 12'(random32());
-  endfunction
-
-  function bit current_tier(bit [24:0] key);
-    descriptor_t d;
-    d = model.current(key);
-    return d.tier;
-  endfunction
-
-  function bit [26:0] current_frame(bit [24:0] key);
-    descriptor_t d;
-    d = model.current(key);
-    return d.frame;
-  endfunction
-
-  function bit [1:0] current_state(bit [24:0] key);
-    descriptor_t d;
-    d = model.current(key);
-    return d.state;
-  endfunction
-
-  function bit page_accessible(bit [24:0] key);
-    descriptor_t d;
-    d = model.current(key);
-    return d.state == STATE_PRIVATE || d.state == STATE_SHARED;
-  endfunction
-
-  // host address of a device line; a decoder that a core reset cleared is taken as the standard one
-  function longint hpa_of(int d, bit [22:0] page, bit [14:0] offset);
-    decoder_t decoders[4];
-    current_decoders(decoders);
-    if (!decoders[d].enable)
-      return hpa_lines_for(standard_decoder(d), page, offset);
-    return hpa_lines_for(decoders[d], page, offset);
-  endfunction
-
-  function void send_page(int d, bit [22:0] page, int allowed_percent = 95, bit measure = 0);
-    longint hpa;
-    bit [24:0] key;
-    key = page_key(2'(d), page);
-    hpa = hpa_of(d, page, 15'(random32()));
-    if (hpa < 0) begin
-      fail($sformatf("bench asked for decoder %0d page %h outside its window", d, page));
-      return;
-    end
-    send_word(random_opcode(), host_for(key, chance(allowed_percent)), hpa[45:0], measure);
-  endfunction
-
-  function void send_key(bit [24:0] key, int allowed_percent = 95);
-    send_page(int'(key[24:23]), key[22:0], allowed_percent);
-  endfunction
-
-  function int count_fills(bit [24:0] key);
-    return fill_count.exists(key) ? fill_count[key] : 0;
-  endfunction
-
-  function int outputs_of(bit [24:0] key);
-    return page_outputs.exists(key) ? page_outputs[key] : 0;
-  endfunction
-
-  // first accessible page at or above a page number, keeping its set
-  function bit [22:0] accessible_page(int d, int page, int step = 256);
-    for (int i = 0; i < 64; i++)
-      if (page_accessible(page_key(2'(d), 23'(page + i * step))))
-        return 23'(page + i * step);
-    return 23'(page);
-  endfunction
-
-  // ---------------------------------------------------------------------------------------------
-  // migration engine tasks
-
-  task mig_send(bit [31:0] word, int limit = 4000);
-    longint ticket;
-    longint start;
-    ticket = mig_posted;
-    mig_posted++;
-    mig_queue.push_back(word);
-    start = cycle;
-    while (mig_transfers <= ticket && cycle - start < limit)
-      @(posedge vif.core_clk);
-    if (mig_transfers <= ticket)
-      fail($sformatf("migration command %h not accepted within %0d cycles", word, limit));
-  endtask
-
-  function void mig_post(bit [31:0] word);
-    mig_posted++;
-    mig_queue.push_back(word);
-  endfunction
-
-  task mig_wait_all(int limit = 4000);
-    longint start;
-    start = cycle;
-    while (mig_transfers < mig_posted && cycle - start < limit)
-      @(posedge vif.core_clk);
-    if (mig_transfers < mig_posted)
-      fail($sformatf("%0d migration command(s) not accepted within %0d cycles", mig_posted - mig_transfers, limit));
-  endtask
-
-  task mig_done(int slot);
-    done_queue.push_back(slot);
-    wait_core(2);
-  endtask
-
-  // full migration of one page
-  task migrate(int slot, bit [24:0] key, bit [26:0] frame, bit tier, int copy_cycles);
-    mig_send(frame_command(slot, frame));
-    mig_send(start_command(slot, key[24:23], key[22:0], tier));
-    wait_core(copy_cycles);
-    mig_done(slot);
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // resets
-
-  task assert_core_reset(int cycles, bit with_noc = 0);
-    @(posedge vif.core_clk);
-    #(real'(random_range(50, core_period_ps - 50)) / 1000.0);
-    host_hold = 1;
-    flush_host();
-    core_epoch++;
-    both_reset = with_noc;
-    vif.core_rst_n = 0;
-    if (with_noc)
-      vif.noc_rst_n = 0;
-    wait_core(cycles);
-  endtask
-
-  // release at a core edge; the host presents in the first cycle after it
-  task release_core_reset(bit with_noc = 0);
-    @(negedge vif.core_clk);
-    core_release_request = 1;
-    if (with_noc)
-      noc_release_request = 1;
-    host_hold = 0;
-    @(posedge vif.core_clk);
-    #0.01;
-    both_reset = 0;
-  endtask
-
-  task assert_noc_reset(int cycles);
-    @(posedge vif.noc_clk);
-    #(real'(random_range(50, noc_period_ps - 50)) / 1000.0);
-    vif.noc_rst_n = 0;
-    wait_noc(cycles);
-  endtask
-
-  task release_noc_reset();
-    @(negedge vif.noc_clk);
-    noc_release_request = 1;
-    @(posedge vif.noc_clk);
-    #0.01;
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // counters and status
-
-  task check_counters(string where);
-    bit [31:0] status;
-    note($sformatf("reading counters and status (%s)", where));
-    expect_register(ADDR_REJECTED_COUNT, 32'hFFFF, (expected_rejected > 65535) ? 65535 : expected_rejected,
-                    {where, ": REJECTED_COUNT"});
-    expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected, {where, ": ECC_CORRECTED_COUNT"});
-    expect_register(ADDR_ECC_UNCORRECTABLE_COUNT, 32'hFFFF, expected_ecc_uncorrectable,
-                    {where, ": ECC_UNCORRECTABLE_COUNT"});
-    expect_register(ADDR_TAG_PARITY_COUNT, 32'hFFFF, expected_tag_parity, {where, ": TAG_PARITY_COUNT"});
-    expect_register(ADDR_DONE_IGNORED_COUNT, 32'hFFFF, expected_done_ignored, {where, ": DONE_IGNORED_COUNT"});
-    cfg_read(ADDR_STATUS, status);
-    if (!status[STATUS_READY])
-      fail($sformatf("%s: STATUS %h has READY low", where, status));
-    if (status[STATUS_REJECTED] != seen_rejected)
-      fail($sformatf("%s: STATUS.REJECTED is %b, expected %b", where, status[STATUS_REJECTED], seen_rejected));
-    if (status[STATUS_ECC_CORRECTED] != seen_ecc_corrected)
-      fail($sformatf("%s: STATUS.ECC_CORRECTED is %b, expected %b", where, status[STATUS_ECC_CORRECTED],
-                     seen_ecc_corrected));
-    if (status[STATUS_ECC_UNCORRECTABLE] != seen_ecc_uncorrectable)
-      fail($sformatf("%s: STATUS.ECC_UNCORRECTABLE is %b, expected %b", where, status[STATUS_ECC_UNCORRECTABLE],
-                     seen_ecc_uncorrectable));
-    if (status[STATUS_TAG_PARITY] != seen_tag_parity)
-      fail($sformatf("%s: STATUS.TAG_PARITY is %b, expected %b", where, status[STATUS_TAG_PARITY], seen_tag_parity));
-    if (status[STATUS_DONE_IGNORED] != seen_done_ignored)
-      fail($sformatf("%s: STATUS.DONE_IGNORED is %b, expected %b", where, status[STATUS_DONE_IGNORED],
-                     seen_done_ignored));
-    if (status[STATUS_BAD_FLIT] != seen_bad_flit)
-      fail($sformatf("%s: STATUS.BAD_FLIT is %b, expected %b", where, status[STATUS_BAD_FLIT], seen_bad_flit));
-    if (status[STATUS_STALE_ANSWER] != seen_stale)
-      fail($sformatf("%s: STATUS.STALE_ANSWER is %b, expected %b", where, status[STATUS_STALE_ANSWER], seen_stale));
-    if (status[STATUS_CFG_OVERFLOW] != expect_cfg_overflow)
-      fail($sformatf("%s: STATUS.CFG_OVERFLOW is %b, expected %b", where, status[STATUS_CFG_OVERFLOW],
-                     expect_cfg_overflow));
-    if (status[31:9] != 0)
-      fail($sformatf("%s: STATUS %h has bits above 8 set", where, status));
-  endtask
-
-  // clear the sticky bits that write 1 to clear
-  task clear_status();
-    cfg_write(ADDR_STATUS, 32'h0000_00FE);
-    seen_tag_parity = 0;
-    seen_rejected = 0;
-    seen_ecc_corrected = 0;
-    seen_ecc_uncorrectable = 0;
-    seen_done_ignored = 0;
-    seen_bad_flit = 0;
-    seen_stale = 0;
-  endtask
-
-  task expect_error_log(int class_code, bit [1:0] decoder, bit [22:0] page, bit check_page, string what);
-    bit [31:0] log;
-    cfg_read(ADDR_ERROR_LOG, log);
-    if (log[2:0] != class_code[2:0] || (check_page && (log[4:3] != decoder || log[27:5] != page)))
-      fail($sformatf("%s: ERROR_LOG %h (class %0d decoder %0d page %h), expected class %0d decoder %0d page %h",
-                     what, log, log[2:0], log[4:3], log[27:5], class_code, decoder, page));
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // traffic helpers
-
-  bit [24:0] warm_pages[$];
-
-  // one request to each page, so that later requests hit
-  task warm(bit [24:0] keys[$], string what);
-    foreach (keys[i])
-      send_key(keys[i], 100);
-    drain(what);
-  endtask
-
-  // pages of distinct sets in every decoder, all accessible
-  function void pick_warm_pages(int per_decoder, int first_set);
-    warm_pages.delete();
-    for (int d = 0; d < 4; d++) begin
-      int found;
-      found = 0;
-      for (int s = first_set; s < 256 && found < per_decoder; s++) begin
-        bit [24:0] key;
-        key = page_key(2'(d), 23'(s));
-        if (page_accessible(key)) begin
-          warm_pages.push_back(key);
-          found++;
+        if (vif.near_req_valid === 1'b1 && vif.near_req_ready)
+          check_tier(0, vif.near_req_data);
+        if (vif.far_req_valid === 1'b1 && vif.far_req_ready)
+          check_tier(1, vif.far_req_data);
+        if (mig_transfer) begin
+          migration_transfer(vif.mig_cmd_data);
+          void'(mig_queue.pop_front());
+          mig_transfers++;
         end
-      end
-    end
-  endfunction
-
-  // random requests over a set of pages
-  function void random_traffic(bit [24:0] keys[$], int count, int allowed_percent = 90);
-    for (int i = 0; i < count; i++)
-      send_key(keys[random_below(keys.size())], allowed_percent);
-  endfunction
-
-  // ---------------------------------------------------------------------------------------------
-  // runs
-
-  // wait for a condition on the bench state, polled each core cycle
-  task wait_fills(bit [24:0] key, int count, int limit, string what);
-    longint start;
-    start = cycle;
-    while (count_fills(key) < count && cycle - start < limit)
-      @(posedge vif.core_clk);
-    if (count_fills(key) < count)
-      fail($sformatf("%s: no FILL_REQ for decoder %0d page %h within %0d cycles", what, key[24:23], key[22:0],
-                     limit));
-  endtask
-
-  task wait_outputs(bit [24:0] key, int count, int limit, string what);
-    longint start;
-    start = cycle;
-    while (outputs_of(key) < count && cycle - start < limit)
-      @(posedge vif.core_clk);
-    if (outputs_of(key) < count)
-      fail($sformatf("%s: %0d of %0d requests to decoder %0d page %h left within %0d cycles", what, outputs_of(key),
-                     count, key[24:23], key[22:0], limit));
-  endtask
-
-  task expect_fills(bit [24:0] key, int count, string what);
-    if (count_fills(key) != count)
-      fail($sformatf("%s: decoder %0d page %h had %0d fills, expected %0d", what, key[24:23], key[22:0],
-                     count_fills(key), count));
-  endtask
-
-  function int open_fills();
-    int n;
-    n = 0;
-    for (int e = 0; e < 8; e++)
-      n += fill_open[e];
-    return n;
-  endfunction
-
-  // move the queued answer of a page behind every other
-  function void answer_last(bit [24:0] key);
-    answer_t moved[$];
-    for (int i = answers.size() - 1; i >= 0; i--)
-      if (answers[i].kind == ANSWER_FILL && answers[i].key == key) begin
-        moved.push_back(answers[i]);
-        answers.delete(i);
-      end
-    foreach (moved[i])
-      answers.push_back(moved[i]);
-  endfunction
-
-  // wait until vif.m2s_req_ready has stayed low for a number of cycles
-  task wait_m2s_blocked(int cycles, int limit, string what);
-    longint start;
-    int low;
-    start = cycle;
-    low = 0;
-    while (low < cycles && cycle - start < limit) begin
-      @(posedge vif.core_clk);
-      low = (vif.m2s_req_ready === 1'b0 && host_queue.size() > 0) ? low + 1 : 0;
-    end
-    if (low < cycles)
-      fail($sformatf("%s: m2s_req_ready did not stay low", what));
-  endtask
-
-  // a page no request has touched yet, in a given decoder and set
-  int fresh_tag_next = 40;
-
-  function bit [24:0] fresh_page(int d, int set);
-    for (int i = 0; i < 200; i++) begin
-      bit [24:0] key;
-      key = page_key(2'(d), 23'(set + 256 * fresh_tag_next));
-      fresh_tag_next++;
-      if (page_accessible(key) && count_fills(key) == 0)
-        return key;
-    end
-    return page_key(2'(d), 23'(set + 256 * fresh_tag_next));
-  endfunction
-
-  // ---------------------------------------------------------------------------------------------
-  // workload: sustained hits, latency and throughput
-
-  task run_workload();
-    bit [24:0] keys[$];
-    int hits_wanted;
-    int fills_before;
-    real window_ns;
-    real throughput;
-    watchdog_cycles = 80000;
-    hits_wanted = 4000;
-
-    begin_scenario("workload_setup", "four decoders with 1, 3, 12 and 16 ways");
-    setup_standard_decoders();
-    pick_warm_pages(48, 0);
-    keys = warm_pages;
-
-    begin_scenario("workload_warm", "one miss per page");
-    fill_delay_min = 4;
-    fill_delay_max = 30;
-    host_gap_percent = 0;
-    warm(keys, "warm-up");
-    drain_noc("warm-up");
-
-    begin_scenario("workload_hits", "sustained hits at one per cycle, DR-8");
-    near_policy = READY_HIGH;
-    far_policy = READY_HIGH;
-    fills_before = fills_total;
-    host_hold = 1;
-    for (int i = 0; i < hits_wanted; i++) begin
-      host_item_t item;
-      bit [24:0] key;
-      longint hpa;
-      key = keys[random_below(keys.size())];
-      hpa = hpa_of(int'(key[24:23]), key[22:0], 15'(random32()));
-      send_word(random_opcode(), host_for(key, 1), hpa[45:0], 1);
-    end
-    wait_core(2);
-    host_hold = 0;
-    drain("hit stream");
-    if (fills_total != fills_before)
-      fail($sformatf("%0d fills during the hit stream", fills_total - fills_before));
-    if (measured_hits != hits_wanted)
-      fail($sformatf("%0d of %0d measured hits left", measured_hits, hits_wanted));
-    window_ns = (window_last - window_first) + real'(core_period_ps) / 1000.0;
-    throughput = 64.0 * real'(measured_hits) / window_ns;
-    note($sformatf("%0d hits in %0.3f ns, latency %0d to %0d cycles", measured_hits, window_ns, latency_min,
-                   latency_max));
-    $display("FIGURE hit_latency_cycles %0d", latency_max);
-    $display("FIGURE hit_throughput_gbps %0.3f", throughput);
-    $display("FIGURE hit_window_start_ns %0.3f", window_first);
-    $display("FIGURE hit_window_end_ns %0.3f", window_last);
-    if (latency_max > 9)
-      fail($sformatf("hit latency %0d cycles exceeds 9", latency_max));
-    if (window_ns > real'(measured_hits) * real'(core_period_ps) / 1000.0 + 0.001)
-      fail("the hit stream had a bubble: hits are not one per cycle");
-
-    begin_scenario("workload_mixed", "misses, set conflicts and a migration after the window");
-    host_gap_percent = 10;
-    fill_delay_min = 10;
-    fill_delay_max = 80;
-    for (int i = 0; i < 24; i++)
-      keys.push_back(page_key(2'(i % 4), 23'((i % 6) + 256 * (1 + i / 6))));
-    random_traffic(keys, 1200);
-    wait_core(200);
-    migrate(0, keys[3], 27'h123_4567, 1, 60);
-    random_traffic(keys, 300);
-    drain("mixed traffic");
-    drain_noc("mixed traffic");
-    check_counters("workload");
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // misses and fills
-
-  task run_misses_fills();
-    bit [24:0] a;
-    bit [24:0] b;
-    bit [24:0] c;
-    bit [24:0] keys[$];
-    longint start_count;
-    int accepted_before;
-    watchdog_cycles = 150000;
-    setup_standard_decoders();
-    fill_delay_min = 10;
-    fill_delay_max = 60;
-
-    begin_scenario("dr1_back_to_back_misses", "DR-1: one fill for a run of misses to one page");
-    host_gap_percent = 0;
-    a = fresh_page(0, 11);
-    for (int i = 0; i < 8; i++)
-      send_key(a, 100);
-    drain("back-to-back misses");
-    expect_fills(a, 1, "back-to-back misses");
-
-    begin_scenario("dr1_release_race", "DR-1: requests that reach the decision as their page is released");
-    for (int round = 0; round < 8; round++) begin
-      b = fresh_page(1, 20 + round);
-      fill_hold = 1;
-      for (int i = 0; i < 3; i++)
-        send_key(b, 100);
-      wait_fills(b, 1, 2000, "release race");
-      wait_core(20);
-      fill_hold = 0;
-      while (!fill_delivered.exists(b))
-        @(posedge vif.core_clk);
-      wait_core(round);
-      for (int i = 0; i < 3; i++)
-        send_key(b, 100);
-      wait_core(random_range(0, 6));
-      send_key(b, 100);
-      drain("release race");
-      expect_fills(b, 1, "release race");
-    end
-
-    begin_scenario("dr2_same_set_misses", "DR-2: two misses in one set answered in reverse order, then LRU");
-    a = fresh_page(2, 37);
-    b = fresh_page(2, 37);
-    c = fresh_page(2, 37);
-    fill_hold = 1;
-    send_key(a, 100);
-    send_key(b, 100);
-    wait_fills(a, 1, 2000, "same-set misses");
-    wait_fills(b, 1, 2000, "same-set misses");
-    wait_noc(80);
-    answer_last(a);
-    answer_shuffle = 0;
-    fill_hold = 0;
-    drain("same-set misses");
-    answer_shuffle = 1;
-    expect_fills(a, 1, "same-set misses");
-    expect_fills(b, 1, "same-set misses");
-    send_key(a, 100);
-    drain("LRU");
-    send_key(b, 100);
-    drain("LRU");
-    expect_fills(a, 1, "hit on the first way");
-    expect_fills(b, 1, "hit on the second way");
-    send_key(c, 100);
-    drain("LRU");
-    expect_fills(c, 1, "third page of the set");
-    send_key(b, 100);
-    drain("LRU");
-    expect_fills(b, 1, "most recently used page kept");
-    send_key(a, 100);
-    drain("LRU");
-    expect_fills(a, 2, "least recently used page evicted");
-    send_key(b, 100);
-    drain("LRU");
-    expect_fills(b, 1, "most recently used page kept");
-    send_key(c, 100);
-    drain("LRU");
-    expect_fills(c, 2, "least recently used page evicted");
-
-    begin_scenario("dr3_fill_entry_exhaustion", "DR-3: ten misses with eight fill entries");
-    keys.delete();
-    for (int i = 0; i < 10; i++)
-      keys.push_back(fresh_page(3, 100 + i));
-    fill_hold = 1;
-    foreach (keys[i])
-      send_key(keys[i], 100);
-    wait_core(400);
-    if (open_fills() != 8)
-      fail($sformatf("%0d fills out with ten pages missing, expected all 8 entries in use", open_fills()));
-    for (int i = 8; i < 10; i++)
-      for (int j = 0; j < 3; j++)
-        send_key(keys[i], 100);
-    wait_core(50);
-    begin
-      int first;
-      first = fill_sequence.size();
-      fill_hold = 0;
-      drain("fill entry exhaustion");
-      foreach (keys[i])
-        expect_fills(keys[i], 1, "fill entry exhaustion");
-      if (fill_sequence.size() != first + 2 || fill_sequence[first] != keys[8] || fill_sequence[first + 1] != keys[9])
-        fail("the two pages parked without a fill did not get the freed entries in the order they waited");
-    end
-
-    begin_scenario("lru_rules", "LRU updated by hits and fills of its own set and bank only, one set in each eighth of the sets");
-    for (int group = 0; group < 8; group++) begin
-      bit [24:0] pa[4];
-      bit [24:0] pb[4];
-      bit [24:0] pc[4];
-      bit [24:0] pd[4];
-      int order[4];
-      int set;
-      set = group * 32 + 7 + group;
-      for (int i = 0; i < 4; i++)
-        order[i] = (group + i) % 4;
-      foreach (order[i]) begin
-        pa[order[i]] = fresh_page(order[i], set);
-        pb[order[i]] = fresh_page(order[i], set);
-        pc[order[i]] = fresh_page(order[i], set);
-        pd[order[i]] = fresh_page(order[i], set);
-      end
-      foreach (order[i]) begin
-        send_key(pa[order[i]], 100);
-        drain("LRU rules");
-        send_key(pb[order[i]], 100);
-        drain("LRU rules");
-        send_key(pa[order[i]], 100);
-        drain("LRU rules");
-      end
-      foreach (order[i]) begin
-        send_key(pc[order[i]], 100);
-        drain("LRU rules");
-      end
-      foreach (order[i]) begin
-        send_key(pb[order[i]], 100);
-        drain("LRU rules");
-        expect_fills(pb[order[i]], 2, "page not hit since its fill was the LRU way");
-      end
-      foreach (order[i]) begin
-        send_key(pd[order[i]], 100);
-        drain("LRU rules");
-      end
-      foreach (order[i]) begin
-        send_key(pd[order[i]], 100);
-        drain("LRU rules");
-        expect_fills(pd[order[i]], 1, "page just filled is kept");
-        send_key(pc[order[i]], 100);
-        drain("LRU rules");
-        expect_fills(pc[order[i]], 2, "page filled before the last two fills evicted");
-        expect_fills(pa[order[i]], 1, "LRU rules");
-      end
-    end
-
-    begin_scenario("parking_full", "rule 2: a full parking buffer drops m2s_req_ready");
-    a = fresh_page(0, 140);
-    fill_hold = 1;
-    start_count = accepted_count;
-    for (int i = 0; i < 48; i++)
-      send_key(a, 100);
-    wait_m2s_blocked(60, 3000, "parking buffer full");
-    note($sformatf("%0d requests accepted before m2s_req_ready fell", accepted_count - start_count));
-    if (accepted_count - start_count < 12 || accepted_count - start_count > PARK_DEPTH_DEFAULT + 16)
-      fail($sformatf("%0d requests accepted to one missing page before backpressure", accepted_count - start_count));
-    fill_hold = 0;
-    drain("parking buffer full");
-    expect_fills(a, 1, "parking buffer full");
-
-    begin_scenario("dr4_release_against_hits", "DR-4: a release is not starved by a stream of hits");
-    a = fresh_page(0, 150);
-    b = fresh_page(1, 151);
-    send_key(a, 100);
-    drain("hit page warm-up");
-    fill_hold = 1;
-    for (int i = 0; i < 5; i++)
-      send_key(b, 100);
-    wait_fills(b, 1, 2000, "release against hits");
-    host_hold = 1;
-    for (int i = 0; i < 600; i++)
-      send_key(a, 100);
-    host_hold = 0;
-    wait_core(100);
-    fill_hold = 0;
-    while (!fill_delivered.exists(b))
-      @(posedge vif.core_clk);
-    wait_outputs(b, 5, 150, "release against hits");
-    if (host_queue.size() == 0)
-      fail("the hit stream ended before the release could be judged");
-    drain("release against hits");
-
-    begin_scenario("case1_fill_entry_kept", "second-review case 1: parked requests keep their fill's descriptor");
-    a = fresh_page(2, 160);
-    near_policy = READY_LOW;
-    far_policy = READY_LOW;
-    for (int i = 0; i < 6; i++)
-      send_key(a, 100);
-    while (!fill_delivered.exists(a))
-      @(posedge vif.core_clk);
-    for (int i = 0; i < 10; i++)
-      send_key(fresh_page(i % 4, 170 + i), 100);
-    wait_core(400);
-    near_policy = READY_HIGH;
-    far_policy = READY_HIGH;
-    drain("fill entry kept");
-    drain_noc("fill entry kept");
-
-    begin_scenario("sr1_far_blocked_near_hits", "second-review case 1: far page parked behind a blocked far port while near hits pass");
-    a = fresh_page_on(3, 163, 1);
-    b = fresh_page_on(0, 164, 0);
-    send_key(b, 100);
-    drain("far blocked warm-up");
-    far_policy = READY_LOW;
-    for (int i = 0; i < 6; i++)
-      send_key(a, 100);
-    wait_fills(a, 1, 2000, "far blocked");
-    for (int i = 0; i < 200; i++) begin
-      send_key(b, 100);
-      if (i % 20 == 0)
-        send_key(fresh_page_on(i % 4, 165 + i / 20, 0), 100);
-    end
-    wait_core(600);
-    far_policy = READY_HIGH;
-    drain("far blocked");
-    drain_noc("far blocked");
-
-    begin_scenario("random_misses", "misses answered out of order, pages passing each other");
-    keys.delete();
-    for (int d = 0; d < 4; d++)
-      for (int s = 0; s < 6; s++)
-        for (int t = 0; t < 3; t++)
-          keys.push_back(page_key(2'(d), 23'(200 + s + 256 * (60 + t))));
-    host_gap_percent = 20;
-    fill_delay_min = 10;
-    fill_delay_max = 200;
-    near_policy = READY_RANDOM;
-    far_policy = READY_RANDOM;
-    near_ready_percent = 80;
-    far_ready_percent = 80;
-    random_traffic(keys, 2000, 85);
-    drain("random misses", 60000);
-    drain_noc("random misses");
-    near_policy = READY_HIGH;
-    far_policy = READY_HIGH;
-    check_counters("misses_fills");
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // decoders, interleave and registers
-
-  task send_window_sample(int d, decoder_t dec, int pages);
-    longint units;
-    longint dpa_pages;
-    int n;
-    n = ways_of(dec.ways_code);
-    units = longint'(dec.limit) - longint'(dec.base) + 1;
-    dpa_pages = (units * 128) / n;
-    if (dpa_pages > (longint'(1) << 23))
-      dpa_pages = longint'(1) << 23;
-    for (int i = 0; i < pages; i++) begin
-      longint hpa;
-      bit [22:0] page;
-      page = 23'(longint'(random32()) % dpa_pages);
-      hpa = hpa_of(d, page, 15'(random32()));
-      if (hpa >= 0)
-        send_word(random_opcode(), host_for(page_key(2'(d), page), 90), hpa[45:0], 0);
-    end
-    for (int i = 0; i < 4; i++) begin
-      longint top;
-      top = longint'(dec.base) + longint'(random32()) % units;
-      send_word(random_opcode(), 12'(random_below(16)), 46'((top << 22) | (longint'(random32()) & 64'h3F_FFFF)), 0);
-    end
-    if (dec.base != 0)
-      send_word(random_opcode(), 12'(random_below(16)), 46'((longint'(dec.base) << 22) - 1), 0);
-    if (dec.limit != 24'hFFFFFF)
-      send_word(random_opcode(), 12'(random_below(16)), 46'((longint'(dec.limit) + 1) << 22), 0);
-    send_word(random_opcode(), 12'(random_below(16)), 46'(((longint'(dec.limit) + 1) << 22) - 1), 0);
-  endtask
-
-  task run_interleave();
-    int codes[8];
-    decoder_t dec;
-    bit [31:0] data;
-    bit ok;
-    watchdog_cycles = 300000;
-    codes = '{0, 1, 2, 3, 4, 8, 9, 10};
-    fill_delay_min = 4;
-    fill_delay_max = 20;
-
-    begin_scenario("registers", "read-back masks, reserved and unknown addresses, ID");
-    for (int d = 0; d < 4; d++) begin
-      cfg_write(8'(4 * d), 32'hFFFF_FFFE);
-      expect_register(8'(4 * d), 32'hFFFF_FFFF, 32'h000F_07F0, "DEC_CTRL read-back");
-      cfg_write(8'(4 * d + 1), 32'hFFFF_FFFF);
-      expect_register(8'(4 * d + 1), 32'hFFFF_FFFF, 32'h00FF_FFFF, "DEC_BASE read-back");
-      cfg_write(8'(4 * d + 2), 32'hA5A5_A5A5);
-      expect_register(8'(4 * d + 2), 32'hFFFF_FFFF, 32'h00A5_A5A5, "DEC_LIMIT read-back");
-      cfg_write(8'(4 * d + 3), 32'hFFFF_FFFF);
-      expect_register(8'(4 * d + 3), 32'hFFFF_FFFF, 32'h0, "reserved decoder word");
-      data = random32();
-      cfg_write(8'(4 * d + 1), data);
-      expect_register(8'(4 * d + 1), 32'hFFFF_FFFF, data & 32'h00FF_FFFF, "DEC_BASE read-back");
-      cfg_write(8'(4 * d), 32'h0);
-    end
-    cfg_access(0, 8'h20, 32'b0, data, ok);
-    cfg_access(1, 8'h7F, 32'hFFFF_FFFF, data, ok);
-    cfg_access(0, 8'hFF, 32'b0, data, ok);
-    cfg_access(0, 8'h19, 32'b0, data, ok);
-    cfg_write(ADDR_ID, 32'h0);
-    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
-    cfg_write(ADDR_ECC_INJECT, 32'hFFFF_FFFE);
-    expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0000_01FE, "ECC_INJECT read-back");
-    cfg_write(ADDR_ECC_INJECT, 32'h0);
-    expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0, "ECC_INJECT cleared");
-
-    begin_scenario("interleave_sweep", "every ways and granularity code, position and window misses");
-    foreach (codes[c]) begin
-      for (int g = 0; g < 7; g++) begin
-        int n;
-        bit [23:0] base;
-        bit [23:0] span;
-        n = ways_of(4'(codes[c]));
-        base = 24'(random32() % 32'h00FF_0000);
-        span = 24'(random_below(4) == 0 ? random_below(1 << 16) : random_below(64));
-        dec = make_decoder(1, 4'(codes[c]), 3'(g), 4'(random_below(n)), base, base + span);
-        program_decoder(0, dec);
-        send_window_sample(0, dec, 8);
-        drain("interleave sweep");
-      end
-      note($sformatf("ways code %0d (%0d ways) done", codes[c], ways_of(4'(codes[c]))));
-    end
-
-    begin_scenario("divide_by_three", "exact division for 3, 6 and 12 ways at chunk extremes");
-    for (int c = 5; c < 8; c++) begin
-      for (int g = 0; g < 7; g += 3) begin
-        int n;
-        longint top_chunk;
-        n = ways_of(4'(codes[c]));
-        dec = make_decoder(1, 4'(codes[c]), 3'(g), 4'(random_below(n)), 24'h0, 24'hFFFFFF);
-        program_decoder(0, dec);
-        top_chunk = longint'(1) << (44 - g);
-        for (int i = 0; i < 24; i++) begin
-          longint chunk;
-          longint q;
-          case (i % 8)
-            0: chunk = top_chunk - 1 - random_below(3);
-            1: chunk = (top_chunk / 3) * 3 + random_below(3) - 3;
-            2: chunk = random_below(64);
-            3: chunk = (longint'(random32()) << 12) % top_chunk;
-            4: chunk = longint'(64'h5555_5555_5555) % top_chunk;
-            5: chunk = longint'(64'hAAAA_AAAA_AAAA) % top_chunk;
-            default: begin
-              q = (longint'(random32()) % ((longint'(1) << (30 - g)) / n)) ;
-              chunk = q * n + dec.position;
+        if (vif.mig_done_valid) begin
+          done_pulses++;
+          trace(model.slot_key[int'(vif.mig_done_slot)], $sformatf("done slot %0d", vif.mig_done_slot));
+          if (block_ready && vif.core_rst_n) begin
+            if (!model.done(int'(vif.mig_done_slot))) begin
+              expected_done_ignored++;
+              seen_done_ignored = 1;
             end
-          endcase
-          if (i % 8 < 6 && chance(50))
-            chunk = (chunk / n) * n + dec.position;
-          if (chunk >= top_chunk || chunk < 0)
-            chunk = top_chunk - 1;
-          send_word(random_opcode(), 12'(random_below(16)),
-                    46'((chunk << (2 + g)) | (longint'(random32()) & ((longint'(4) << g) - 1))), 0);
+          end
         end
-        drain("divide by three");
-      end
-    end
 
-    begin_scenario("window_priority", "lowest decoder wins, illegal codes, disabled decoders");
-    program_decoder(0, make_decoder(1, 4'd0, 3'd1, 4'd0, 24'h000100, 24'h0001FF));
-    program_decoder(1, make_decoder(1, 4'd1, 3'd0, 4'd1, 24'h000100, 24'h0003FF));
-    program_decoder(2, make_decoder(1, 4'd2, 3'd3, 4'd2, 24'h000180, 24'h00027F));
-    disable_decoder(3);
-    for (int step = 0; step < 6; step++) begin
-      case (step)
-        1: program_decoder(0, make_decoder(1, 4'd5, 3'd1, 4'd0, 24'h000100, 24'h0001FF));
-        2: program_decoder(0, make_decoder(1, 4'd0, 3'd7, 4'd0, 24'h000100, 24'h0001FF));
-        3: disable_decoder(0);
-        4: program_decoder(1, make_decoder(1, 4'd15, 3'd0, 4'd1, 24'h000100, 24'h0003FF));
-        5: program_decoder(2, make_decoder(1, 4'd11, 3'd3, 4'd2, 24'h000180, 24'h00027F));
+        // check the ports held in reset and during the sweep
+        if (!vif.core_rst_n && core_reset_edges >= 4) begin
+          if (vif.m2s_req_ready !== 1'b0)
+            fail("m2s_req_ready is not low in core reset");
+          if (vif.mig_cmd_ready !== 1'b0)
+            fail("mig_cmd_ready is not low in core reset");
+          if (vif.near_req_valid !== 1'b0 || vif.far_req_valid !== 1'b0)
+            fail("a tier valid is not low in core reset");
+        end
+        if (vif.core_rst_n && core_release_edges >= 1 && core_release_edges <= 256) begin
+          if (vif.m2s_req_ready !== 1'b0)
+            fail($sformatf("m2s_req_ready rose %0d cycles after the core reset, before the tag sweep can end",
+                           core_release_edges));
+          if (vif.mig_cmd_ready !== 1'b0)
+            fail($sformatf("mig_cmd_ready rose %0d cycles after the core reset, before the tag sweep can end",
+                           core_release_edges));
+        end
+        // a valid output stays high with its data until the transfer, outside reset
+        if (vif.core_rst_n && core_release_edges > 4) begin
+          if (near_waiting && (vif.near_req_valid !== 1'b1 || vif.near_req_data !== near_held))
+            fail($sformatf("near_req_valid or data changed before the transfer (%s)", word_text(near_held)));
+          if (far_waiting && (vif.far_req_valid !== 1'b1 || vif.far_req_data !== far_held))
+            fail($sformatf("far_req_valid or data changed before the transfer (%s)", word_text(far_held)));
+        end
+        if (mig_transfer) begin
+          if (cycle - last_mig_transfer < 3)
+            fail($sformatf("mig_cmd took two commands %0d cycles apart", cycle - last_mig_transfer));
+          last_mig_transfer = cycle;
+        end
+        if (vif.core_rst_n && (vif.m2s_req_ready === 1'bx || vif.near_req_valid === 1'bx || vif.far_req_valid === 1'bx ||
+                           vif.mig_cmd_ready === 1'bx))
+          fail("a control output is unknown after reset");
+        if (vif.core_rst_n && !block_ready && vif.m2s_req_ready === 1'b1) begin
+          block_ready = 1;
+          ready_rise_cycle = cycle;
+        end
+      end
+
+      near_waiting = vif.core_rst_n && vif.near_req_valid === 1'b1 && vif.near_req_ready !== 1'b1;
+      near_held = vif.near_req_data;
+      far_waiting = vif.core_rst_n && vif.far_req_valid === 1'b1 && vif.far_req_ready !== 1'b1;
+      far_held = vif.far_req_data;
+
+      // release the core reset at this edge when asked, with the host able to present at once
+      if (core_release_request) begin
+        vif.core_rst_n <= 1;
+        core_release_request = 0;
+        core_release_cycle = cycle;
+      end
+
+      // drive the host
+      if (!(vif.m2s_req_valid && !m2s_transfer)) begin
+        if (host_queue.size() > 0 && !host_hold && !chance(host_gap_percent)) begin
+          vif.m2s_req_valid <= 1;
+          vif.m2s_req_data <= host_queue[0].word;
+        end else begin
+          vif.m2s_req_valid <= 0;
+        end
+      end else if (host_hold && !vif.core_rst_n && !hold_valid_in_reset) begin
+        vif.m2s_req_valid <= 0;
+      end
+
+      // drive the tier sinks
+      case (near_policy)
+        READY_LOW: vif.near_req_ready <= 0;
+        READY_HIGH: vif.near_req_ready <= 1;
+        default: vif.near_req_ready <= chance(near_ready_percent);
+      endcase
+      case (far_policy)
+        READY_LOW: vif.far_req_ready <= 0;
+        READY_HIGH: vif.far_req_ready <= 1;
+        default: vif.far_req_ready <= chance(far_ready_percent);
+      endcase
+
+      // drive the migration engine
+      if (!(vif.mig_cmd_valid && !mig_transfer)) begin
+        if (mig_queue.size() > 0 && !(host_hold && !vif.core_rst_n) && !chance(mig_gap_percent)) begin
+          vif.mig_cmd_valid <= 1;
+          vif.mig_cmd_data <= mig_queue[0];
+        end else begin
+          vif.mig_cmd_valid <= 0;
+        end
+      end else if (host_hold && !vif.core_rst_n && !hold_valid_in_reset) begin
+        vif.mig_cmd_valid <= 0;
+      end
+      if (done_queue.size() > 0) begin
+        vif.mig_done_valid <= 1;
+        vif.mig_done_slot <= 3'(done_queue.pop_front());
+      end else begin
+        vif.mig_done_valid <= 0;
+      end
+    endtask
+
+
+    // ---------------------------------------------------------------------------------------------
+    // NoC side: descriptor memory, write-backs and configuration requests
+
+    typedef struct {
+      bit [127:0] flit;
+      longint due;
+      int kind;
+      int index;
+      bit [24:0] key;
+      int epoch;
+      bit stale;
+    } answer_t;
+
+    answer_t answers[$];
+    answer_t presented;
+    bit presenting = 0;
+    int fill_delay_min = 4;
+    int fill_delay_max = 40;
+    int ack_delay_min = 4;
+    int ack_delay_max = 40;
+    bit fill_hold = 0;
+    bit held_pages[bit [24:0]];
+    bit [24:0] fill_sequence[$];
+    bit ack_hold[8] = '{default: 0};
+    bit answer_shuffle = 1;
+    int rsp_gap_percent = 0;
+    int noc_ready_policy = READY_HIGH;
+    int noc_ready_percent = 70;
+    int noc_reset_edges = 0;
+    longint noc_release_edges = 1000000;
+    bit noc_release_request = 0;
+    bit noc_watch = 0;
+    int keep_stale_on_noc_reset = 0;
+
+    // fill requests as the memory sees them
+    bit fill_open[8] = '{default: 0};
+    bit [24:0] fill_open_key[8];
+    bit [3:0] fill_open_generation[8];
+    int fill_count[bit [24:0]];
+    int fills_total = 0;
+    realtime fill_delivered[bit [24:0]];
+
+    // write-backs
+    bit wb_expect_data = 0;
+    bit [3:0] wb_head_generation;
+    bit [2:0] wb_head_slot;
+    bit [24:0] wb_head_key;
+    int wb_count[8] = '{default: 0};
+    int wbs_total = 0;
+
+    // generation: 0 after both resets, one more at every NoC reset alone
+    bit [3:0] generation = 0;
+
+    // configuration requests by tag
+    bit cfg_busy[16] = '{default: 0};
+    bit cfg_done[16] = '{default: 0};
+    bit cfg_cancelled[16] = '{default: 0};
+    bit cfg_drop_expected[16] = '{default: 0};
+    bit cfg_sent[16] = '{default: 0};
+    bit cfg_orphan[16] = '{default: 0};
+    bit cfg_is_write[16];
+    bit [7:0] cfg_address[16];
+    bit [31:0] cfg_wdata[16];
+    bit [31:0] cfg_rdata[16];
+    bit cfg_ok[16];
+    int cfg_responses = 0;
+
+    function bit known_address(bit [7:0] address);
+      return address <= 8'h18;
+    endfunction
+
+    function void schedule_answer(bit [127:0] flit, int kind, int index, bit [24:0] key, int delay);
+      answer_t a;
+      a.flit = flit;
+      a.due = noc_cycle + delay;
+      a.kind = kind;
+      a.index = index;
+      a.key = key;
+      a.epoch = core_epoch;
+      a.stale = 0;
+      answers.push_back(a);
+    endfunction
+
+    function void check_generation(bit [3:0] g, string what);
+      if (g != generation)
+        fail($sformatf("%s carries generation %0d, expected %0d", what, g, generation));
+    endfunction
+
+    function void request_flit(bit [63:0] f);
+      bit [3:0] kind;
+      bit [24:0] key;
+      int entry;
+      int slot;
+      kind = f[63:60];
+      if (wb_expect_data && kind != FLIT_WB_DATA) begin
+        fail($sformatf("flit %h follows a WB_HEAD instead of its WB_DATA", f));
+        wb_expect_data = 0;
+      end
+      case (kind)
+        FLIT_FILL_REQ: begin
+          entry = int'(f[55:53]);
+          key = f[52:28];
+          check_generation(f[59:56], "FILL_REQ");
+          if (f[27:0] != 0)
+            fail($sformatf("FILL_REQ %h has nonzero low bits", f));
+          if (fill_open[entry] && fill_open_generation[entry] == f[59:56])
+            fail($sformatf("FILL_REQ reuses fill entry %0d before its answer", entry));
+          for (int e = 0; e < 8; e++)
+            if (e != entry && fill_open[e] && fill_open_key[e] == key && fill_open_generation[e] == f[59:56])
+              fail($sformatf("second FILL_REQ for decoder %0d page %h while entry %0d has its fill out", key[24:23],
+                             key[22:0], e));
+          if (model.committed.exists(key))
+            fail($sformatf("FILL_REQ for decoder %0d page %h before its write-back is acknowledged", key[24:23],
+                           key[22:0]));
+          fill_open[entry] = 1;
+          fill_open_key[entry] = key;
+          fill_open_generation[entry] = f[59:56];
+          fill_count[key] = fill_count.exists(key) ? fill_count[key] + 1 : 1;
+          trace(key, $sformatf("FILL_REQ entry %0d generation %0d", entry, f[59:56]));
+          fills_total++;
+          fill_sequence.push_back(key);
+          schedule_answer(fill_data_flit(f[59:56], 3'(entry), key[24:23], key[22:0], model.memory_descriptor(key)),
+                          ANSWER_FILL, entry, key, random_range(fill_delay_min, fill_delay_max));
+        end
+        FLIT_WB_HEAD: begin
+          check_generation(f[59:56], "WB_HEAD");
+          if (f[27:0] != 0)
+            fail($sformatf("WB_HEAD %h has nonzero low bits", f));
+          wb_expect_data = 1;
+          wb_head_generation = f[59:56];
+          wb_head_slot = f[55:53];
+          wb_head_key = f[52:28];
+        end
+        FLIT_WB_DATA: begin
+          if (!wb_expect_data) begin
+            fail($sformatf("WB_DATA %h without a WB_HEAD", f));
+          end else begin
+            slot = int'(wb_head_slot);
+            wb_expect_data = 0;
+            if (f[59:56] != wb_head_generation)
+              fail("WB_DATA generation differs from its WB_HEAD");
+            if (!(model.slot_committed[slot] && model.slot_key[slot] == wb_head_key) &&
+                !model.committed.exists(wb_head_key) && model.memory_descriptor(wb_head_key) != f[55:0])
+              fail($sformatf("write-back of slot %0d decoder %0d page %h that no commit explains", slot,
+                             wb_head_key[24:23], wb_head_key[22:0]));
+            if (!model.write_back(wb_head_key, f[55:0]))
+              fail($sformatf("write-back of slot %0d decoder %0d page %h carries %h", slot, wb_head_key[24:23],
+                             wb_head_key[22:0], f[55:0]));
+            wb_count[slot]++;
+            wbs_total++;
+            schedule_answer(wb_ack_flit(wb_head_generation, 3'(slot), wb_head_key[24:23], wb_head_key[22:0]),
+                            ANSWER_ACK, slot, wb_head_key, random_range(ack_delay_min, ack_delay_max));
+          end
+        end
+        FLIT_CFG_RSP: begin
+          int t;
+          t = int'(f[59:56]);
+          cfg_responses++;
+          if (!cfg_busy[t] || cfg_done[t]) begin
+            fail($sformatf("CFG_RSP %h for configuration tag %0d with no request", f, t));
+          end else begin
+            if (cfg_drop_expected[t])
+              fail($sformatf("configuration request %0d beyond the fourth was answered", t));
+            if (f[55:48] != cfg_address[t])
+              fail($sformatf("CFG_RSP tag %0d names address %h, request was %h", t, f[55:48], cfg_address[t]));
+            if (f[46:32] != 0)
+              fail($sformatf("CFG_RSP %h has nonzero bits 46:32", f));
+            if (known_address(cfg_address[t]) && !f[47] && !cfg_orphan[t])
+              fail($sformatf("CFG_RSP for known address %h has ok low", cfg_address[t]));
+            if (!known_address(cfg_address[t]) && f[47])
+              fail($sformatf("CFG_RSP for unknown address %h has ok high", cfg_address[t]));
+            if ((cfg_is_write[t] || !f[47]) && f[31:0] != 0)
+              fail($sformatf("CFG_RSP %h for a write or an unknown address has nonzero data", f));
+            cfg_done[t] = 1;
+            cfg_ok[t] = f[47];
+            cfg_rdata[t] = f[31:0];
+          end
+        end
+        default: fail($sformatf("NoC request flit of unknown kind: %h", f));
+      endcase
+    endfunction
+
+    function void answer_delivered(answer_t a);
+      int open;
+      case (a.kind)
+        ANSWER_CFG: begin
+          open = 0;
+          for (int t = 0; t < 16; t++)
+            if (t != a.index && cfg_sent[t] && !cfg_done[t] && !cfg_drop_expected[t])
+              open++;
+          cfg_sent[a.index] = 1;
+          if (open >= 4) begin
+            cfg_drop_expected[a.index] = 1;
+            expect_cfg_overflow = 1;
+          end
+        end
+        ANSWER_FILL: begin
+          if (fill_open[a.index] && fill_open_key[a.index] == a.key)
+            fill_open[a.index] = 0;
+          trace(a.key, $sformatf("FILL_DATA entry %0d delivered%s", a.index, a.stale ? " (stale)" : ""));
+          if (a.stale && a.epoch == core_epoch)
+            seen_stale = 1;
+          fill_delivered[a.key] = $realtime;
+        end
+        ANSWER_ACK: begin
+          if (a.stale)
+            seen_stale = 1;
+          if (!a.stale) begin
+            model.release_slot(a.index);
+            slot_ack_time[a.index] = $realtime;
+          end
+        end
         default: ;
       endcase
-      for (int i = 0; i < 12; i++) begin
-        longint top;
-        top = 24'h0000F0 + random_below(24'h000320);
-        send_word(random_opcode(), 12'(random_below(16)), 46'((top << 22) | (longint'(random32()) & 64'h3F_FFFF)),
-                  0);
+    endfunction
+
+    // pick the next answer that is due, in order or shuffled
+    function int next_answer();
+      int candidates[$];
+      foreach (answers[i]) begin
+        if (answers[i].due > noc_cycle)
+          continue;
+        if (answers[i].kind == ANSWER_FILL && (fill_hold || held_pages.exists(answers[i].key)) && !answers[i].stale)
+          continue;
+        if (answers[i].kind == ANSWER_ACK && ack_hold[answers[i].index] && !answers[i].stale)
+          continue;
+        candidates.push_back(i);
+        if (!answer_shuffle)
+          break;
       end
-      drain("window priority");
-    end
+      if (candidates.size() == 0)
+        return -1;
+      return candidates[random_below(candidates.size())];
+    endfunction
 
-    begin_scenario("range_errors", "device addresses at and above 16 TiB");
-    disable_decoder(1);
-    disable_decoder(2);
-    program_decoder(0, make_decoder(1, 4'd0, 3'd0, 4'd0, 24'h000000, 24'h01FFFF));
-    send_word(4'd1, 12'd0, 46'((longint'(1) << 38) - 1), 0);
-    send_word(4'd1, 12'd0, 46'((longint'(1) << 38)), 0);
-    send_word(4'd1, 12'd0, 46'((longint'(1) << 38) + 1), 0);
-    for (int i = 0; i < 8; i++)
-      send_word(random_opcode(), 12'(random_below(16)), 46'((longint'(1) << 38) + (longint'(random32()) << 6)), 0);
-    drain("range errors");
-    send_word(4'd1, 12'd0, 46'((longint'(1) << 38) + 64'h12345), 0);
-    drain("range errors");
-    expect_error_log(CLASS_RANGE, 2'd0, 23'(64'h12345 >> 15), 1, "range error");
-
-    begin_scenario("error_log", "ERROR_LOG for window, position, access and opcode rejects");
-    setup_standard_decoders();
-    send_word(4'd2, 12'd1, 46'h3F_FFFF_FFFF_FF, 0);
-    drain("window miss");
-    expect_error_log(CLASS_WINDOW, 2'd0, 23'd0, 1, "window miss");
-    begin
-      decoder_t decoders[4];
-      decode_t r;
-      longint hpa;
-      current_decoders(decoders);
-      hpa = hpa_lines_for(decoders[1], 23'h1234, 15'h11);
-      hpa = hpa + 16;
-      r = decode(decoders, 4'd2, hpa[45:0]);
-      if (!r.position_error)
-        fail("bench error: position sample does not miss");
-      send_word(4'd2, 12'd1, hpa[45:0], 0);
-      drain("position mismatch");
-      expect_error_log(CLASS_POSITION, 2'd1, r.page, 1, "position mismatch");
-    end
-    begin
-      bit [24:0] key;
-      longint hpa;
-      key = fresh_page(2, 77);
-      for (int i = 0; i < 400 && current_state(key) != STATE_PRIVATE; i++)
-        key = fresh_page(2, 77);
-      send_key(key, 0);
-      drain("owner mismatch");
-      expect_error_log(CLASS_ACCESS, key[24:23], key[22:0], 1, "owner mismatch");
-      hpa = hpa_of(int'(key[24:23]), key[22:0], 15'h3);
-      send_word(NOACC, host_for(key, 1), hpa[45:0], 0);
-      drain("host opcode 4'hF");
-      expect_error_log(CLASS_ACCESS, key[24:23], key[22:0], 1, "host opcode 4'hF");
-    end
-    begin
-      bit [24:0] key;
-      key = fresh_page(3, 78);
-      for (int i = 0; i < 2000 && current_state(key) != STATE_UNMAPPED; i++)
-        key = page_key(2'd3, 23'(78 + 256 * (200 + i)));
-      send_key(key, 100);
-      drain("unmapped page");
-      expect_error_log(CLASS_ACCESS, key[24:23], key[22:0], 1, "unmapped page");
-    end
-    check_counters("interleave");
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // migration
-
-  task run_migration();
-    bit [24:0] p;
-    bit [24:0] q;
-    bit [24:0] a;
-    bit [24:0] b;
-    bit [24:0] c;
-    bit [24:0] keys[$];
-    int fills_b;
-    watchdog_cycles = 200000;
-    setup_standard_decoders();
-    fill_delay_min = 8;
-    fill_delay_max = 50;
-
-    begin_scenario("mig_basic", "FRAME, START and done with requests around each step");
-    p = fresh_page(0, 30);
-    send_key(p, 100);
-    drain("migration warm-up");
-    host_gap_percent = 40;
-    for (int i = 0; i < 300; i++)
-      send_key(p, 100);
-    wait_core(40);
-    mig_send(frame_command(0, 27'h0ABC_DEF));
-    wait_core(random_range(0, 10));
-    mig_send(start_command(0, p[24:23], p[22:0], ~current_tier(p)));
-    wait_core(120);
-    mig_done(0);
-    drain("basic migration");
-    drain_noc("basic migration");
-    if (wb_count[0] != 1)
-      fail($sformatf("%0d write-backs for slot 0, expected 1", wb_count[0]));
-    if (current_frame(p) != 27'h0ABC_DEF)
-      fail("bench error: migrated frame not in the model");
-    for (int i = 0; i < 20; i++)
-      send_key(p, 100);
-    drain("after migration");
-
-    begin_scenario("mig_uncached", "START on a page that misses fetches it by a fill");
-    q = fresh_page(1, 31);
-    host_gap_percent = 30;
-    for (int i = 0; i < 60; i++)
-      send_key(q, 100);
-    mig_send(frame_command(1, 27'h000_1111));
-    mig_send(start_command(1, q[24:23], q[22:0], 1));
-    for (int i = 0; i < 30; i++)
-      send_key(q, 100);
-    wait_core(80);
-    mig_done(1);
-    drain("uncached START");
-    drain_noc("uncached START");
-
-    begin_scenario("mig_abort", "ABORT releases parked requests with the old descriptor");
-    a = fresh_page(2, 32);
-    send_key(a, 100);
-    drain("abort warm-up");
-    mig_send(frame_command(2, 27'h222_2222));
-    mig_send(start_command(2, a[24:23], a[22:0], 0));
-    for (int i = 0; i < 10; i++)
-      send_key(a, 100);
-    wait_core(100);
-    if (outputs_of(a) != 1)
-      fail("requests left while the page was copied");
-    mig_send(abort_command(2));
-    drain("abort");
-    begin_scenario("done_unstarted", "done for an aborted slot and for a slot never started is ignored and counted");
-    mig_done(2);
-    mig_done(5);
-    wait_core(20);
-    for (int i = 0; i < 10; i++)
-      send_key(a, 100);
-    drain("after abort");
-    if (current_frame(a) == 27'h222_2222)
-      fail("bench error: aborted frame in the model");
-
-    begin_scenario("case1_slot_reuse_after_abort", "second-review case 1: an aborted slot is kept for its parked requests");
-    a = fresh_page(3, 33);
-    b = fresh_page(3, 34);
-    send_key(a, 100);
-    send_key(b, 100);
-    drain("slot reuse warm-up");
-    near_policy = READY_LOW;
-    far_policy = READY_LOW;
-    mig_send(frame_command(3, 27'h333_0000));
-    mig_send(start_command(3, a[24:23], a[22:0], 1));
-    for (int i = 0; i < 6; i++)
-      send_key(a, 100);
-    wait_core(60);
-    mig_send(abort_command(3));
-    mig_post(frame_command(3, 27'h333_1111));
-    mig_post(start_command(3, b[24:23], b[22:0], 0));
-    wait_core(100);
-    near_policy = READY_HIGH;
-    far_policy = READY_HIGH;
-    mig_wait_all();
-    for (int i = 0; i < 6; i++)
-      send_key(b, 100);
-    wait_core(60);
-    mig_done(3);
-    drain("slot reuse");
-    drain_noc("slot reuse");
-
-    begin_scenario("sr2_frame_to_held_slot", "second-review case 2: FRAME waits while its slot's write-back is unacknowledged");
-    a = fresh_page(0, 35);
-    send_key(a, 100);
-    drain("held slot warm-up");
-    ack_hold[4] = 1;
-    migrate(4, a, 27'h444_4444, 0, 30);
-    for (int i = 0; i < 8; i++)
-      send_key(a, 100);
-    drain("held slot");
-    mig_post(frame_command(4, 27'h444_5555));
-    for (int i = 0; i < 8; i++)
-      send_key(a, 100);
-    wait_core(300);
-    if (mig_transfers != mig_posted)
-      note("FRAME to the held slot waits, as it should");
-    else
-      fail("FRAME to a slot whose write-back is unacknowledged was accepted");
-    ack_hold[4] = 0;
-    mig_wait_all();
-    b = fresh_page(0, 36);
-    mig_send(start_command(4, b[24:23], b[22:0], 1));
-    wait_core(20);
-    mig_done(4);
-    drain_noc("held slot");
-
-    begin_scenario("case2_start_same_page", "second-review case 2: START waits while its page holds another slot");
-    a = fresh_page(1, 37);
-    send_key(a, 100);
-    drain("same page warm-up");
-    ack_hold[5] = 1;
-    migrate(5, a, 27'h555_5555, 1, 20);
-    mig_send(frame_command(6, 27'h666_6666));
-    mig_post(start_command(6, a[24:23], a[22:0], 0));
-    for (int i = 0; i < 8; i++)
-      send_key(a, 100);
-    wait_core(300);
-    if (mig_transfers == mig_posted)
-      fail("START accepted while its page holds another slot");
-    ack_hold[5] = 0;
-    mig_wait_all();
-    for (int i = 0; i < 8; i++)
-      send_key(a, 100);
-    wait_core(40);
-    mig_done(6);
-    drain("same page");
-    drain_noc("same page");
-
-    begin_scenario("dr6_start_past_full_parking", "DR-6: START completes while the parking buffer is full");
-    a = fresh_page(2, 38);
-    b = fresh_page(2, 39);
-    send_key(a, 100);
-    send_key(b, 100);
-    drain("DR-6 warm-up");
-    mig_send(frame_command(0, 27'h000_0600));
-    mig_send(start_command(0, a[24:23], a[22:0], 1));
-    host_gap_percent = 0;
-    for (int i = 0; i < 40; i++)
-      send_key(a, 100);
-    wait_m2s_blocked(40, 3000, "DR-6 parking");
-    mig_send(frame_command(1, 27'h000_0601), 400);
-    mig_send(start_command(1, b[24:23], b[22:0], 0), 400);
-    mig_done(0);
-    wait_core(30);
-    mig_done(1);
-    drain("DR-6");
-    drain_noc("DR-6");
-
-    begin_scenario("mig_way_choice", "a fill never evicts a page that holds a slot; no caching when both ways do");
-    a = fresh_page(3, 41);
-    b = fresh_page(3, 41);
-    c = fresh_page(3, 41);
-    send_key(a, 100);
-    drain("way choice");
-    send_key(b, 100);
-    drain("way choice");
-    mig_send(frame_command(2, 27'h000_0700));
-    mig_send(start_command(2, a[24:23], a[22:0], 0));
-    send_key(b, 100);
-    drain("way choice");
-    fills_b = count_fills(b);
-    send_key(c, 100);
-    drain("way choice");
-    send_key(b, 100);
-    drain("way choice");
-    expect_fills(b, fills_b + 1, "the fill took the way without a slot");
-    mig_done(2);
-    drain_noc("way choice");
-    a = fresh_page(3, 42);
-    b = fresh_page(3, 42);
-    c = fresh_page(3, 42);
-    send_key(a, 100);
-    send_key(b, 100);
-    drain("both ways");
-    mig_send(frame_command(3, 27'h000_0800));
-    mig_send(start_command(3, a[24:23], a[22:0], 1));
-    mig_send(frame_command(4, 27'h000_0801));
-    mig_send(start_command(4, b[24:23], b[22:0], 0));
-    send_key(c, 100);
-    drain("both ways");
-    send_key(c, 100);
-    drain("both ways");
-    expect_fills(c, 2, "no caching while both ways hold slots");
-    mig_done(3);
-    mig_done(4);
-    drain_noc("both ways");
-
-    begin_scenario("mig_fill_entry_way", "START takes the descriptor of an outstanding fill; the commit writes the way that fill chose");
-    for (int k = 0; k < 8; k++) begin
-      bit [24:0] others[$];
-      b = fresh_page(k % 4, 43);
-      send_key(b, 100);
-      drain("fill entry way");
-      a = fresh_page(k % 4, 43);
-      fill_hold = 1;
-      for (int i = 0; i < k; i++) begin
-        others.push_back(fresh_page((k + i) % 4, 44 + i));
-        send_key(others[i], 100);
+    function void noc_reset_acted();
+      answer_t kept[$];
+      int keep;
+      keep = keep_stale_on_noc_reset;
+      foreach (answers[i]) begin
+        if ((answers[i].kind == ANSWER_FILL || answers[i].kind == ANSWER_ACK) && keep > 0) begin
+          answer_t a;
+          a = answers[i];
+          a.stale = 1;
+          a.due = 0;
+          if (a.kind == ANSWER_FILL)
+            a.flit[26:0] = ~a.flit[26:0];
+          kept.push_back(a);
+          keep--;
+        end
       end
-      wait_core(100);
-      send_key(a, 100);
-      send_key(a, 100);
-      wait_fills(a, 1, 2000, "fill entry way");
-      mig_send(frame_command(k, 27'(32'h0A00_000 + k)));
-      mig_post(start_command(k, a[24:23], a[22:0], 1'(k)));
-      wait_core(40);
-      fill_hold = 0;
-      mig_wait_all();
-      wait_core(20);
-      mig_done(k);
-      drain("fill entry way");
-      drain_noc("fill entry way");
-      expect_fills(a, 1, "START shares the outstanding fill");
-      for (int i = 0; i < 2; i++) begin
-        send_key(b, 100);
-        send_key(a, 100);
+      answers = kept;
+      presenting = 0;
+      for (int e = 0; e < 8; e++)
+        fill_open[e] = 0;
+      wb_expect_data = 0;
+      for (int t = 0; t < 16; t++) begin
+        if (cfg_busy[t] && !cfg_done[t]) begin
+          cfg_cancelled[t] = 1;
+          cfg_done[t] = 1;
+        end
+        cfg_sent[t] = 0;
       end
-      drain("fill entry way");
-      expect_fills(b, 1, "the other way of the set kept its line");
-    end
+      generation = both_reset ? 4'd0 : generation + 4'd1;
+      expect_cfg_overflow = 0;
+    endfunction
 
-    begin_scenario("slot_line_tracking", "the line of a page under migration stays put while other fills pass through its set");
-    for (int d = 0; d < 4; d++) begin
-      bit [24:0] e;
-      a = fresh_page(d, 45);
-      b = fresh_page(d, 45);
-      c = fresh_page(d, 45);
-      e = fresh_page(d, 45);
-      send_key(a, 100);
-      drain("slot line");
-      send_key(b, 100);
-      drain("slot line");
-      mig_send(frame_command(d, 27'(32'h0B00_000 + d)));
-      mig_send(start_command(d, a[24:23], a[22:0], 1'(d)));
-      send_key(c, 100);
-      drain("slot line");
-      send_key(e, 100);
-      drain("slot line");
-      send_key(c, 100);
-      drain("slot line");
-      mig_done(d);
-      drain_noc("slot line");
-      for (int i = 0; i < 2; i++) begin
-        send_key(a, 100);
-        send_key(c, 100);
+    // NoC clock edge: descriptor memory, configuration requests and their monitors
+    task noc_edge();
+      bit rsp_transfer;
+      bit release_now;
+      bit running;
+      noc_cycle++;
+
+      // track the NoC reset pin
+      if (!vif.noc_rst_n) begin
+        noc_reset_edges++;
+        noc_release_edges = 0;
+        if (noc_reset_edges == 4 && noc_watch)
+          noc_reset_acted();
+        if (noc_reset_edges >= 4)
+          noc_watch = 1;
+      end else begin
+        noc_reset_edges = 0;
+        if (noc_release_edges < 1000000)
+          noc_release_edges++;
       end
-      drain("slot line");
-      expect_fills(a, 1, "the migrating page's line survived the fills of its set");
-    end
 
-    begin_scenario("commit_before_fill_write", "done right after START while the page's own fill still waits for its tag write");
-    for (int round = 0; round < 4; round++) begin
-      bit [24:0] others[$];
-      a = fresh_page(round, 46);
-      fill_hold = 1;
-      for (int i = 0; i < 7; i++) begin
-        others.push_back(fresh_page(round, 47 + i));
-        send_key(others[i], 100);
+      // sample transfers made at this edge
+      rsp_transfer = noc_watch && vif.noc_rsp_valid && (vif.noc_rsp_ready === 1'b1);
+      if (noc_watch) begin
+        if (vif.noc_req_valid === 1'b1 && vif.noc_req_ready)
+          request_flit(vif.noc_req_data);
+        if (rsp_transfer) begin
+          answer_delivered(presented);
+          presenting = 0;
+        end
+        if (!vif.noc_rst_n && noc_reset_edges >= 4) begin
+          if (vif.noc_rsp_ready !== 1'b0)
+            fail("noc_rsp_ready is not low in NoC reset");
+          if (vif.noc_req_valid !== 1'b0)
+            fail("noc_req_valid is not low in NoC reset");
+        end
+        if (vif.noc_rst_n && noc_release_edges > 4 && noc_waiting &&
+            (vif.noc_req_valid !== 1'b1 || vif.noc_req_data !== noc_held))
+          fail($sformatf("noc_req_valid or data changed before the transfer (%h)", noc_held));
+        if (vif.noc_rst_n && noc_release_edges > 8 && vif.noc_rsp_ready !== 1'b1)
+          fail("noc_rsp_ready is low outside a NoC reset");
+        if (vif.noc_rst_n && (vif.noc_req_valid === 1'bx || vif.noc_rsp_ready === 1'bx))
+          fail("a NoC control output is unknown after reset");
       end
-      send_key(a, 100);
-      send_key(a, 100);
-      wait_fills(a, 1, 2000, "commit before fill write");
-      mig_send(frame_command(round, 27'(32'h0C0F_000 + round)));
-      mig_post(start_command(round, a[24:23], a[22:0], 1'(round)));
-      wait_core(30);
-      answer_last(a);
-      answer_shuffle = 0;
-      fill_delay_min = 0;
-      fill_delay_max = 0;
-      fill_hold = 0;
-      mig_wait_all();
-      done_queue.push_back(round);
-      answer_shuffle = 1;
-      fill_delay_min = 8;
-      fill_delay_max = 50;
-      drain("commit before fill write");
-      drain_noc("commit before fill write");
-      for (int i = 0; i < 3; i++)
-        send_key(a, 100);
-      drain("commit before fill write");
-    end
 
-    begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
-    keys.delete();
-    for (int s = 0; s < 8; s++)
-      keys.push_back(fresh_page(s % 4, 50 + s));
-    host_gap_percent = 20;
-    random_traffic(keys, 600);
-    for (int s = 0; s < 8; s++) begin
-      mig_send(frame_command(s, 27'(32'h0100_0000 + s)));
-      mig_send(start_command(s, keys[s][24:23], keys[s][22:0], 1'(s)));
-    end
-    random_traffic(keys, 300);
-    wait_core(200);
-    mig_send(abort_command(6));
-    for (int s = 7; s >= 0; s--)
-      if (s != 6) begin
-        if (s == 2)
-          mig_send(abort_command(2));
-        else
-          done_queue.push_back(s);
-        wait_core(random_range(0, 3));
+      noc_waiting = vif.noc_rst_n && vif.noc_req_valid === 1'b1 && vif.noc_req_ready !== 1'b1;
+      noc_held = vif.noc_req_data;
+
+      // release the NoC reset at this edge when asked, with an answer presented at once
+      release_now = noc_release_request;
+      if (release_now) begin
+        vif.noc_rst_n <= 1;
+        noc_release_request = 0;
       end
-    random_traffic(keys, 300);
-    drain("all slots");
-    drain_noc("all slots");
+      running = vif.noc_rst_n || release_now;
 
-    begin_scenario("mig_random_timing", "done on the edge of traffic to the page, random gaps");
-    for (int round = 0; round < 12; round++) begin
-      int slot;
-      slot = round % 8;
-      a = fresh_page(round % 4, 60 + round);
-      keys.delete();
-      keys.push_back(a);
-      host_gap_percent = random_below(60);
-      mig_gap_percent = random_below(50);
-      random_traffic(keys, random_range(20, 80));
-      wait_core(random_range(0, 30));
-      mig_send(frame_command(slot, 27'(random32())));
-      mig_send(start_command(slot, a[24:23], a[22:0], 1'(random32())));
-      random_traffic(keys, random_range(5, 30));
-      wait_core(random_range(0, 60));
-      if (random_below(5) == 0)
-        mig_send(abort_command(slot));
+      // present answers
+      if (!presenting && running && !chance(rsp_gap_percent)) begin
+        int i;
+        i = next_answer();
+        if (i >= 0) begin
+          presented = answers[i];
+          answers.delete(i);
+          if (presented.kind == ANSWER_FILL && presented.epoch != core_epoch && !presented.stale) begin
+            presented.flit[26:0] = ~presented.flit[26:0];
+            presented.stale = 1;
+          end
+          presenting = 1;
+        end
+      end
+      if (presenting && running) begin
+        vif.noc_rsp_valid <= 1;
+        vif.noc_rsp_data <= presented.flit;
+      end else begin
+        vif.noc_rsp_valid <= 0;
+      end
+
+      // drive the request channel sink
+      case (noc_ready_policy)
+        READY_LOW: vif.noc_req_ready <= 0;
+        READY_HIGH: vif.noc_req_ready <= 1;
+        default: vif.noc_req_ready <= chance(noc_ready_percent);
+      endcase
+    endtask
+
+
+    // ---------------------------------------------------------------------------------------------
+    // waits
+
+    task wait_core(int n);
+      repeat (n) @(posedge vif.core_clk);
+    endtask
+
+    task wait_noc(int n);
+      repeat (n) @(posedge vif.noc_clk);
+    endtask
+
+    // wait until every request has left
+    task drain(string what, int limit = 20000);
+      longint start;
+      start = cycle;
+      while ((host_queue.size() != 0 || vif.m2s_req_valid || outstanding.size() != 0) && cycle - start < limit)
+        @(posedge vif.core_clk);
+      if (host_queue.size() != 0 || outstanding.size() != 0) begin
+        int shown;
+        fail($sformatf("%s: %0d request(s) still queued at the host and %0d outstanding after %0d cycles", what,
+                       host_queue.size(), outstanding.size(), limit));
+        shown = 0;
+        foreach (outstanding[t]) begin
+          if (shown < 6)
+            $display("    tag %h accepted at %0d, decoder %0d page %h, rejected at decode %b", t,
+                     outstanding[t].accepted, outstanding[t].decoded.decoder, outstanding[t].decoded.page,
+                     decode_rejects(outstanding[t].decoded));
+          shown++;
+        end
+        outstanding.delete();
+        page_order.delete();
+        tag_busy.delete();
+        host_queue.delete();
+      end
+    endtask
+
+    // wait until the memory has answered every fill and write-back
+    task drain_noc(string what, int limit = 20000);
+      longint start;
+      bit busy;
+      start = cycle;
+      do begin
+        busy = presenting || (answers.size() != 0) || wb_expect_data;
+        for (int e = 0; e < 8; e++)
+          busy |= fill_open[e];
+        for (int s = 0; s < 8; s++)
+          busy |= model.slot_committed[s];
+        if (busy)
+          @(posedge vif.core_clk);
+      end while (busy && cycle - start < limit);
+      if (busy)
+        fail($sformatf("%s: NoC traffic still open after %0d cycles (%0d answers queued)", what, limit,
+                       answers.size()));
+      wait_core(16);
+    endtask
+
+    // with nothing outstanding on the NoC, READY comes 256 to 270 cycles after the release
+    function void check_ready_time(string what);
+      if (ready_rise_cycle - core_release_cycle < 256 || ready_rise_cycle - core_release_cycle > 270)
+        fail($sformatf("%s: m2s_req_ready rose %0d cycles after the core reset release, not 256 to 270", what,
+                       ready_rise_cycle - core_release_cycle));
+    endfunction
+
+    task wait_block_ready(int limit = 6000);
+      longint start;
+      start = cycle;
+      while (!block_ready && cycle - start < limit)
+        @(posedge vif.core_clk);
+      if (!block_ready)
+        fail($sformatf("m2s_req_ready did not rise within %0d cycles", limit));
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // configuration over the NoC
+
+    // put a configuration request on the response channel without waiting for its answer
+    function void post_cfg(int tag, bit write, bit [7:0] address, bit [31:0] data, bit front = 0);
+      answer_t a;
+      cfg_busy[tag] = 1;
+      cfg_done[tag] = 0;
+      cfg_sent[tag] = 0;
+      cfg_orphan[tag] = 0;
+      cfg_cancelled[tag] = 0;
+      cfg_drop_expected[tag] = 0;
+      cfg_is_write[tag] = write;
+      cfg_address[tag] = address;
+      cfg_wdata[tag] = data;
+      a.flit = cfg_req_flit(4'(tag), write, address, write ? data : 32'b0);
+      a.due = noc_cycle;
+      a.kind = ANSWER_CFG;
+      a.index = tag;
+      a.key = '0;
+      a.epoch = core_epoch;
+      a.stale = 0;
+      if (front)
+        answers.push_front(a);
       else
-        mig_done(slot);
-      random_traffic(keys, random_range(5, 30));
-      drain("random timing");
-      drain_noc("random timing");
-    end
-    mig_gap_percent = 0;
-    check_counters("migration");
-  endtask
+        answers.push_back(a);
+    endfunction
 
-  // ---------------------------------------------------------------------------------------------
-  // backpressure
+    function void free_cfg(int tag);
+      cfg_busy[tag] = 0;
+      cfg_sent[tag] = 0;
+      cfg_drop_expected[tag] = 0;
+    endfunction
 
-  task run_backpressure();
-    bit [24:0] keys[$];
-    bit [24:0] a;
-    bit [31:0] data;
-    longint start_count;
-    watchdog_cycles = 150000;
-    setup_standard_decoders();
-    pick_warm_pages(16, 0);
-    keys = warm_pages;
-    warm(keys, "backpressure warm-up");
-
-    begin_scenario("tier_held", "each tier port held low and released, tier queue almost full");
-    for (int port = 0; port < 2; port++) begin
-      if (port == 0)
-        near_policy = READY_LOW;
-      else
-        far_policy = READY_LOW;
-      host_gap_percent = 0;
-      random_traffic(keys, 400);
-      wait_m2s_blocked(30, 3000, "tier held");
-      wait_core(100);
-      if (port == 0 && vif.near_req_valid !== 1'b1)
-        fail("near_req_valid low while requests wait for the near port");
-      if (port == 1 && vif.far_req_valid !== 1'b1)
-        fail("far_req_valid low while requests wait for the far port");
-      near_policy = READY_HIGH;
-      far_policy = READY_HIGH;
-      drain("tier held");
-    end
-
-    begin_scenario("tier_random", "random ready on both tiers, random host gaps");
-    near_policy = READY_RANDOM;
-    far_policy = READY_RANDOM;
-    near_ready_percent = 30;
-    far_ready_percent = 60;
-    host_gap_percent = 30;
-    random_traffic(keys, 800);
-    drain("tier random");
-
-    begin_scenario("tier_toggle", "ready toggling every other cycle with a full host");
-    near_ready_percent = 50;
-    far_ready_percent = 50;
-    host_gap_percent = 0;
-    random_traffic(keys, 800);
-    drain("tier toggle");
-    near_policy = READY_HIGH;
-    far_policy = READY_HIGH;
-
-    begin_scenario("parking_and_tier_full", "parking buffer full behind a held tier");
-    near_policy = READY_LOW;
-    far_policy = READY_LOW;
-    fill_hold = 1;
-    a = fresh_page(1, 90);
-    for (int i = 0; i < 30; i++)
-      send_key(a, 100);
-    random_traffic(keys, 60);
-    wait_m2s_blocked(40, 4000, "parking and tier full");
-    fill_hold = 0;
-    wait_core(100);
-    near_policy = READY_HIGH;
-    far_policy = READY_HIGH;
-    drain("parking and tier full");
-
-    begin_scenario("noc_request_held", "noc_req_ready low holds fills while hits to other pages go on");
-    noc_ready_policy = READY_LOW;
-    a = fresh_page(2, 91);
-    for (int i = 0; i < 4; i++)
-      send_key(a, 100);
-    start_count = delivered_count;
-    random_traffic(keys, 200);
-    wait_core(400);
-    if (count_fills(a) != 0)
-      fail("a FILL_REQ left with noc_req_ready low");
-    if (delivered_count - start_count < 150)
-      fail($sformatf("only %0d hits left while noc_req_ready was low", delivered_count - start_count));
-    noc_ready_policy = READY_RANDOM;
-    noc_ready_percent = 20;
-    drain("NoC request held");
-    noc_ready_policy = READY_HIGH;
-
-    begin_scenario("dr5_fifth_configuration", "DR-5: a fifth configuration request with noc_req_ready low");
-    a = fresh_page(0, 92);
-    fill_hold = 1;
-    for (int i = 0; i < 4; i++)
-      send_key(a, 100);
-    wait_fills(a, 1, 2000, "fifth configuration");
-    wait_noc(20);
-    noc_ready_policy = READY_LOW;
-    wait_noc(4);
-    for (int t = 8; t < 13; t++)
-      post_cfg(t, 0, ADDR_ID, 32'b0);
-    wait_noc(60);
-    fill_hold = 0;
-    wait_outputs(a, 4, 600, "fill data behind five configuration requests");
-    noc_ready_policy = READY_HIGH;
-    wait_noc(300);
-    begin
+    // five reads with noc_req_ready low: four are answered once it rises, the fifth to arrive is dropped
+    task five_cfg_reads(int first_tag, bit [7:0] address);
       int dropped;
+      noc_ready_policy = READY_LOW;
+      wait_noc(4);
+      for (int t = 0; t < 5; t++)
+        post_cfg(first_tag + t, 0, address, 32'b0);
+      wait_noc(80);
+      noc_ready_policy = READY_HIGH;
+      wait_noc(300);
       dropped = 0;
-      for (int t = 8; t < 13; t++) begin
+      for (int t = first_tag; t < first_tag + 5; t++) begin
         if (!cfg_sent[t])
           fail($sformatf("configuration request %0d was not accepted", t));
         if (cfg_drop_expected[t])
           dropped++;
-        else if (!cfg_done[t] || cfg_rdata[t] != ID_VALUE)
-          fail($sformatf("configuration request %0d of the first four was not answered with the ID", t));
+        else if (!cfg_done[t])
+          fail($sformatf("configuration request %0d of the first four got no answer", t));
+        else if (address == ADDR_ID && cfg_rdata[t] != ID_VALUE)
+          fail($sformatf("configuration request %0d read %h", t, cfg_rdata[t]));
       end
       if (dropped != 1)
         fail($sformatf("%0d of five configuration requests counted as beyond the fourth", dropped));
-      for (int t = 8; t < 13; t++)
+      for (int t = first_tag; t < first_tag + 5; t++)
         free_cfg(t);
-    end
-    drain("fifth configuration");
+    endtask
 
-    begin_scenario("bad_flits", "flits of unknown kind are dropped and flagged");
-    schedule_answer({4'd0, 124'h1234}, ANSWER_OTHER, 0, '0, 0);
-    schedule_answer({4'd7, 124'h5678}, ANSWER_OTHER, 0, '0, 0);
-    schedule_answer({4'd15, 124'h9ABC}, ANSWER_OTHER, 0, '0, 0);
-    wait_noc(40);
-    seen_bad_flit = 1;
-    random_traffic(keys, 100);
-    drain("bad flits");
-
-    begin_scenario("noc_random", "random noc_req_ready and response gaps with misses");
-    noc_ready_policy = READY_RANDOM;
-    noc_ready_percent = 40;
-    rsp_gap_percent = 50;
-    host_gap_percent = 20;
-    keys.delete();
-    for (int i = 0; i < 20; i++)
-      keys.push_back(page_key(2'(i % 4), 23'(100 + i + 256 * (70 + i % 3))));
-    random_traffic(keys, 600);
-    drain("NoC random", 40000);
-    noc_ready_policy = READY_HIGH;
-    rsp_gap_percent = 0;
-    drain_noc("NoC random");
-    check_counters("backpressure");
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // SEC-DED
-
-  task inject(bit [5:0] bit_index, bit double_error);
-    cfg_write(ADDR_ECC_INJECT, {24'b0, bit_index, double_error, 1'b1});
-    expect_register(ADDR_ECC_INJECT, 32'h0000_00FF, {24'b0, bit_index, double_error, 1'b1}, "ECC_INJECT armed");
-  endtask
-
-  task run_ecc();
-    bit [24:0] a;
-    bit [24:0] b;
-    int bits[$];
-    watchdog_cycles = 150000;
-    setup_standard_decoders();
-    fill_delay_min = 6;
-    fill_delay_max = 30;
-    bits = '{0, 27, 39, 55, 56, 63};
-    for (int i = 0; i < 4; i++)
-      bits.push_back(random_below(64));
-
-    begin_scenario("ecc_single_fill", "single-bit errors written by a fill are corrected and counted");
-    foreach (bits[i]) begin
-      a = fresh_page(i % 4, 120 + i);
-      inject(6'(bits[i]), 0);
-      send_key(a, 100);
-      drain("single error fill");
-      expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after use");
-      for (int k = 0; k < 3; k++) begin
-        send_key(a, 100);
-        drain("single error hit");
-        expected_ecc_corrected++;
-        seen_ecc_corrected = 1;
-      end
-      expect_error_log(CLASS_ECC_CORRECTED, a[24:23], a[22:0], 1, "corrected error");
-    end
-    expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected, "ECC_CORRECTED_COUNT");
-
-    begin_scenario("ecc_double_fill", "double-bit errors written by a fill reject every hit");
-    for (int i = 0; i < 6; i++) begin
-      a = fresh_page(i % 4, 140 + i);
-      inject(6'(i == 0 ? 63 : random_below(64)), 1);
-      send_key(a, 100);
-      drain("double error fill");
-      uncorrectable_page[a] = 1;
-      for (int k = 0; k < 2; k++) begin
-        send_key(a, 100);
-        drain("double error hit");
-        expected_ecc_uncorrectable++;
-        seen_ecc_uncorrectable = 1;
-      end
-      expect_error_log(CLASS_ECC_UNCORRECTABLE, a[24:23], a[22:0], 1, "uncorrectable error");
-    end
-    expect_register(ADDR_ECC_UNCORRECTABLE_COUNT, 32'hFFFF, expected_ecc_uncorrectable, "ECC_UNCORRECTABLE_COUNT");
-
-    begin_scenario("ecc_commit", "errors written by a migration commit; the write-back stays clean");
-    for (int i = 0; i < 2; i++) begin
-      a = fresh_page(2, 160 + i);
-      send_key(a, 100);
-      drain("commit warm-up");
-      mig_send(frame_command(i, 27'(32'h0EC0 + i)));
-      mig_send(start_command(i, a[24:23], a[22:0], 1'(i)));
-      wait_core(20);
-      inject(6'(7 + i * 20), 1'(i));
-      mig_done(i);
-      wait_core(40);
-      drain_noc("commit injection");
-      expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after a commit");
-      if (i == 1)
-        uncorrectable_page[a] = 1;
-      for (int k = 0; k < 2; k++) begin
-        send_key(a, 100);
-        drain("commit injection hit");
-        if (i == 1) begin
-          expected_ecc_uncorrectable++;
-          seen_ecc_uncorrectable = 1;
-        end else begin
-          expected_ecc_corrected++;
-          seen_ecc_corrected = 1;
+    task cfg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata,
+                              output bit ok);
+      int tag;
+      int open;
+      longint start;
+      tag = -1;
+      start = noc_cycle;
+      while (tag < 0) begin
+        open = 0;
+        for (int t = 0; t < 16; t++)
+          if (cfg_busy[t] && !cfg_drop_expected[t])
+            open++;
+        if (open < 4)
+          for (int t = 0; t < 16 && tag < 0; t++)
+            if (!cfg_busy[t])
+              tag = t;
+        if (tag < 0) begin
+          @(posedge vif.noc_clk);
+          if (noc_cycle - start > 20000) begin
+            fail("no configuration tag came free");
+            rdata = 0;
+            ok = 0;
+            return;
+          end
         end
       end
-    end
-
-    begin_scenario("ecc_start_read", "START's priority read meets a corrected and an uncorrectable error: counted, logged, fetched again");
-    for (int i = 0; i < 2; i++) begin
-      int fills;
-      a = fresh_page(i + 1, 170 + i);
-      inject(6'(11 + 30 * i), 1'(i));
-      send_key(a, 100);
-      drain("START read warm-up");
-      fills = count_fills(a);
-      mig_send(frame_command(2 + i, 27'(32'h0EC5_000 + i)));
-      mig_send(start_command(2 + i, a[24:23], a[22:0], 1));
-      if (i == 1) begin
-        expected_ecc_uncorrectable++;
-        seen_ecc_uncorrectable = 1;
-        expect_fills(a, fills + 1, "START read with an uncorrectable error fetches by a fill");
-        expect_error_log(CLASS_ECC_UNCORRECTABLE, a[24:23], a[22:0], 1, "START read uncorrectable");
-      end else begin
-        expected_ecc_corrected++;
-        seen_ecc_corrected = 1;
-        expect_fills(a, fills, "START read with a corrected error");
-        expect_error_log(CLASS_ECC_CORRECTED, a[24:23], a[22:0], 1, "START read corrected");
+      post_cfg(tag, write, address, data);
+      start = noc_cycle;
+      while (!cfg_done[tag] && noc_cycle - start < 8000)
+        @(posedge vif.noc_clk);
+      if (!cfg_done[tag])
+        fail($sformatf("no CFG_RSP for %s of address %h within 8000 NoC cycles", write ? "write" : "read", address));
+      rdata = cfg_rdata[tag];
+      ok = cfg_ok[tag];
+      if (cfg_cancelled[tag]) begin
+        rdata = 0;
+        ok = 0;
       end
-      wait_core(20);
-      mig_done(2 + i);
-      drain_noc("START read");
-      send_key(a, 100);
-      drain("START read");
-    end
-
-    begin_scenario("ecc_tag_parity", "DR-11: a tag parity error written by ECC_INJECT is a miss, counted and logged, and the refill clears it");
-    for (int i = 0; i < 4; i++) begin
-      a = fresh_page(i, 175 + i);
-      cfg_write(ADDR_ECC_INJECT, 32'h0000_0101 | (32'(random_below(64)) << 2));
-      expect_register(ADDR_ECC_INJECT, 32'h0000_0101, 32'h0000_0101, "ECC_INJECT armed for a tag");
-      send_key(a, 100);
-      drain("tag parity fill");
-      expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after the tag fill");
-      expect_fills(a, 1, "tag parity fill");
-      send_key(a, 100);
-      drain("tag parity miss");
-      expected_tag_parity++;
-      seen_tag_parity = 1;
-      expect_fills(a, 2, "a tag parity error is taken as a miss");
-      expect_error_log(CLASS_TAG_PARITY, a[24:23], a[22:0], 1, "tag parity error");
-      send_key(a, 100);
-      drain("after the refill");
-      expect_fills(a, 2, "the refill clears the parity error");
-    end
-
-    begin_scenario("ecc_tag_arm_across_commit", "a commit leaves a tag injection armed; START's read of the bad tag fetches by a fill");
-    a = fresh_page(1, 180);
-    b = fresh_page(2, 181);
-    send_key(a, 100);
-    drain("tag arm warm-up");
-    cfg_write(ADDR_ECC_INJECT, 32'h0000_0101);
-    migrate(4, a, 27'h0EC_7A60, 1, 20);
-    drain_noc("tag arm commit");
-    expect_register(ADDR_ECC_INJECT, 32'h0000_0101, 32'h0000_0101, "ECC_INJECT still armed after a commit");
-    send_key(a, 100);
-    drain("tag arm commit");
-    send_key(b, 100);
-    drain("tag arm fill");
-    expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after the fill");
-    mig_send(frame_command(5, 27'h0EC_7A61));
-    mig_send(start_command(5, b[24:23], b[22:0], 0));
-    expected_tag_parity++;
-    seen_tag_parity = 1;
-    expect_fills(b, 2, "START's read of a bad tag fetches by a fill");
-    expect_error_log(CLASS_TAG_PARITY, b[24:23], b[22:0], 1, "tag parity on START's read");
-    mig_done(5);
-    drain_noc("tag arm START");
-    send_key(b, 100);
-    drain("tag arm START");
-    expect_fills(b, 2, "START's fill cleared the bad tag");
-
-    begin_scenario("ecc_status_clear", "sticky bits clear on write 1, counters stay");
-    check_counters("ecc before clear");
-    clear_status();
-    check_counters("ecc after clear");
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // core reset
-
-  task run_reset_core();
-    bit [24:0] keys[$];
-    bit [24:0] a;
-    bit [24:0] w;
-    bit [24:0] first;
-    longint release_cycle;
-    int fills_before[bit [24:0]];
-    watchdog_cycles = 200000;
-    setup_standard_decoders();
-    pick_warm_pages(8, 10);
-    keys = warm_pages;
-    warm(keys, "reset warm-up");
-
-    begin_scenario("core_reset_mid_traffic", "reset alone in mid traffic: sweep, drain of answers sent before it, DR-7, DR-12");
-    fill_delay_min = 60;
-    fill_delay_max = 300;
-    host_gap_percent = 10;
-    for (int i = 0; i < 12; i++)
-      keys.push_back(fresh_page(i % 4, 180 + i));
-    a = keys[keys.size() - 1];
-    mig_send(frame_command(0, 27'h0C0_0001));
-    mig_send(start_command(0, a[24:23], a[22:0], 1));
-    random_traffic(keys, 400);
-    wait_core(150);
-    if (open_fills() == 0)
-      fail("bench error: no fill out when the reset comes");
-    fill_hold = 1;
-    assert_core_reset(12);
-    foreach (warm_pages[i])
-      fills_before[warm_pages[i]] = count_fills(warm_pages[i]);
-    done_queue.push_back(0);
-    done_queue.push_back(3);
-    wait_core(8);
-    first = fresh_page(2, 199);
-    send_key(first, 100);
-    mig_post(frame_command(1, 27'h0C0_0002));
-    release_core_reset();
-    release_cycle = cycle;
-    note("core reset released, host presents at once");
-    setup_standard_decoders();
-    while (cycle < release_cycle + 420)
-      @(posedge vif.core_clk);
-    expect_register(ADDR_STATUS, 32'h100, 32'h0, "STATUS.READY while answers to fills sent before the reset are held");
-    if (vif.m2s_req_ready !== 1'b0)
-      fail("m2s_req_ready rose while answers to fills sent before the reset are outstanding");
-    fill_delay_min = 6;
-    fill_delay_max = 40;
-    fill_hold = 0;
-    wait_block_ready();
-    if (open_fills() != 0)
-      fail("m2s_req_ready rose before every fill sent before the reset was answered");
-    note($sformatf("READY %0d cycles after the release", cycle - release_cycle));
-    mig_wait_all();
-    drain("first access after the core reset");
-    warm(warm_pages, "after core reset");
-    foreach (warm_pages[i])
-      expect_fills(warm_pages[i], fills_before[warm_pages[i]] + 1, "page cached before the reset misses after it");
-    random_traffic(keys, 200);
-    drain("after core reset");
-    drain_noc("after core reset");
-    check_counters("after core reset");
-
-    begin_scenario("dr7_writeback_survives", "DR-7: a committed write-back waiting on noc_req_ready survives a core reset");
-    w = keys[1];
-    send_key(w, 100);
-    drain("DR-7 warm-up");
-    mig_send(frame_command(1, 27'h0D7_0007));
-    mig_send(start_command(1, w[24:23], w[22:0], ~current_tier(w)));
-    wait_core(30);
-    noc_ready_policy = READY_LOW;
-    wait_core(20);
-    mig_done(1);
-    wait_core(30);
-    if (wb_count[1] != 0)
-      fail("bench error: the write-back left with noc_req_ready low");
-    assert_core_reset(10);
-    release_core_reset();
-    wait_core(700);
-    if (vif.m2s_req_ready !== 1'b0)
-      fail("m2s_req_ready rose while a write-back waits in the queue");
-    noc_ready_policy = READY_HIGH;
-    wait_block_ready();
-    if (wb_count[1] == 0)
-      fail("the committed write-back was lost in the core reset");
-    setup_standard_decoders();
-    for (int i = 0; i < 6; i++)
-      send_key(w, 100);
-    drain("DR-7");
-    if (current_frame(w) != 27'h0D7_0007)
-      fail("bench error: the model lost the committed frame");
-    check_counters("DR-7");
-
-    begin_scenario("core_reset_idle", "reset with the block idle, registers cleared, DR-10, first access in the first cycle after it");
-    cfg_write(ADDR_ECC_INJECT, 32'h0000_00FC);
-    drain_noc("idle reset");
-    assert_core_reset(6);
-    send_key(keys[2], 100);
-    release_core_reset();
-    for (int d = 0; d < 4; d++) begin
-      expect_register(8'(4 * d), 32'hFFFF_FFFF, 32'h0, "DEC_CTRL after a core reset");
-      expect_register(8'(4 * d + 1), 32'hFFFF_FFFF, 32'h0, "DEC_BASE after a core reset");
-      expect_register(8'(4 * d + 2), 32'hFFFF_FFFF, 32'h0, "DEC_LIMIT after a core reset");
-    end
-    expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0, "ECC_INJECT after a core reset");
-    expect_register(ADDR_ERROR_LOG, 32'hFFFF_FFFF, 32'h0, "ERROR_LOG after a core reset");
-    wait_block_ready();
-    check_ready_time("idle core reset");
-    drain("idle reset");
-    setup_standard_decoders();
-    send_key(keys[3], 100);
-    drain("idle reset");
-    check_counters("idle reset");
-
-    begin_scenario("ports_held_through_reset", "M2S and mig_cmd valid held through a core reset, five configuration reads waiting in it");
-    setup_standard_decoders();
-    hold_valid_in_reset = 1;
-    host_gap_percent = 0;
-    for (int i = 0; i < 40; i++)
-      send_key(keys[i % 8], 100);
-    mig_post(frame_command(5, 27'h0C5_0005));
-    wait_core(10);
-    assert_core_reset(40);
-    for (int t = 0; t < 5; t++)
-      post_cfg(t, 0, ADDR_ID, 32'b0);
-    wait_core(60);
-    release_core_reset();
-    wait_block_ready();
-    mig_wait_all();
-    hold_valid_in_reset = 0;
-    wait_core(200);
-    begin
-      int dropped;
-      dropped = 0;
-      for (int t = 0; t < 5; t++) begin
-        if (!cfg_sent[t])
-          fail($sformatf("configuration request %0d sent in core reset was not accepted", t));
-        if (cfg_drop_expected[t])
-          dropped++;
-        else if (!cfg_done[t] || cfg_rdata[t] != ID_VALUE)
-          fail($sformatf("configuration request %0d sent in core reset was not answered after it", t));
-      end
-      if (dropped != 1)
-        fail($sformatf("%0d of five configuration requests sent in core reset counted beyond the fourth", dropped));
-      for (int t = 0; t < 5; t++)
-        free_cfg(t);
-    end
-    drain("held through reset");
-    setup_standard_decoders();
-    check_counters("held through reset");
-
-    begin_scenario("cfg_in_service_at_core_reset", "a configuration request held in service by a full outbound FIFO is answered with ok clear after a core reset");
-    noc_ready_policy = READY_LOW;
-    wait_noc(4);
-    for (int i = 0; i < 6; i++)
-      send_key(fresh_page(i % 4, 196 + i), 100);
-    wait_core(200);
-    post_cfg(6, 0, ADDR_ID, 32'b0);
-    wait_core(100);
-    assert_core_reset(8);
-    release_core_reset();
-    wait_core(50);
-    noc_ready_policy = READY_HIGH;
-    wait_block_ready();
-    wait_noc(100);
-    if (!cfg_done[6])
-      fail("the configuration request in service at the core reset got no answer");
-    else if (cfg_ok[6] || cfg_rdata[6] != 0)
-      fail($sformatf("the configuration request in service at the core reset was answered ok %b data %h, expected ok clear and zero data",
-                     cfg_ok[6], cfg_rdata[6]));
-    free_cfg(6);
-    setup_standard_decoders();
-    drain("configuration in service");
-    drain_noc("configuration in service");
-
-    begin_scenario("sr3_noc_reset_during_core_drain", "second-review case 3: a write-back held over a core reset and then a NoC reset in its drain");
-    w = keys[5];
-    setup_standard_decoders();
-    send_key(w, 100);
-    drain("SR-3 warm-up");
-    mig_send(frame_command(3, 27'h0C3_0003));
-    mig_send(start_command(3, w[24:23], w[22:0], ~current_tier(w)));
-    wait_core(30);
-    noc_ready_policy = READY_LOW;
-    wait_core(20);
-    mig_done(3);
-    wait_core(30);
-    assert_core_reset(8);
-    release_core_reset();
-    wait_core(300);
-    assert_noc_reset(6);
-    release_noc_reset();
-    wait_core(100);
-    if (vif.m2s_req_ready !== 1'b0)
-      fail("m2s_req_ready rose with a write-back still unsent");
-    noc_ready_policy = READY_HIGH;
-    wait_block_ready();
-    if (wb_count[3] == 0)
-      fail("the write-back was lost in the core reset and the NoC reset after it");
-    setup_standard_decoders();
-    for (int i = 0; i < 4; i++)
-      send_key(w, 100);
-    drain("SR-3");
-    if (current_frame(w) != 27'h0C3_0003)
-      fail("bench error: the model lost the committed frame");
-    check_counters("SR-3");
-
-    begin_scenario("both_resets", "both resets at once drop a queued write-back and clear the generation");
-    w = keys[4];
-    send_key(w, 100);
-    drain("both resets warm-up");
-    mig_send(frame_command(2, 27'h0B0_0006));
-    mig_send(start_command(2, w[24:23], w[22:0], 0));
-    wait_core(30);
-    noc_ready_policy = READY_LOW;
-    wait_core(10);
-    mig_done(2);
-    wait_core(30);
-    random_traffic(keys, 50);
-    assert_core_reset(10, 1);
-    noc_ready_policy = READY_HIGH;
-    release_core_reset(1);
-    wait_block_ready();
-    setup_standard_decoders();
-    if (current_frame(w) == 27'h0B0_0006)
-      fail("bench error: the model kept a write-back lost in both resets");
-    wait_core(200);
-    if (wb_count[2] != 0)
-      fail("a write-back queued before both resets was sent after them");
-    for (int i = 0; i < 4; i++)
-      send_key(w, 100);
-    drain("both resets");
-    check_counters("both resets");
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // NoC reset
-
-  task run_reset_noc();
-    bit [24:0] keys[$];
-    bit [24:0] hot[$];
-    bit [24:0] w;
-    bit [31:0] data;
-    longint start_count;
-    watchdog_cycles = 200000;
-    setup_standard_decoders();
-    pick_warm_pages(6, 20);
-    hot = warm_pages;
-    warm(hot, "NoC reset warm-up");
-
-    begin_scenario("noc_reset_mid_traffic", "NoC reset alone in mid traffic: reissued fills and write-backs, late answers of the old generation, second-review cases 5 and 6");
-    for (int i = 0; i < 10; i++)
-      keys.push_back(fresh_page(i % 4, 200 + i));
-    w = hot[0];
-    ack_hold[0] = 1;
-    migrate(0, w, 27'h0E0_0001, ~current_tier(w), 20);
-    wait_core(40);
-    if (wb_count[0] != 1)
-      fail("write-back of slot 0 not seen before the NoC reset");
-    fill_delay_min = 100;
-    fill_delay_max = 300;
-    host_gap_percent = 10;
-    random_traffic(keys, 8);
-    random_traffic(hot, 400);
-    wait_core(200);
-    keep_stale_on_noc_reset = 3;
-    start_count = delivered_count;
-    assert_noc_reset(10);
-    ack_hold[0] = 0;
-    wait_core(20);
-    if (delivered_count == start_count)
-      fail("no hits left while the NoC side was in reset");
-    fill_delay_min = 6;
-    fill_delay_max = 60;
-    post_cfg(15, 0, ADDR_ID, 32'b0, 1);
-    answer_shuffle = 0;
-    release_noc_reset();
-    note("NoC reset released, configuration request presented at once");
-    wait_noc(400);
-    answer_shuffle = 1;
-    if (!cfg_done[15] || cfg_rdata[15] != ID_VALUE)
-      fail("configuration request in the first cycle after the NoC reset not answered with the ID");
-    free_cfg(15);
-    keep_stale_on_noc_reset = 0;
-    seen_stale = 1;
-    drain("NoC reset", 40000);
-    drain_noc("NoC reset");
-    if (wb_count[0] < 2)
-      fail("the unacknowledged write-back was not resent after the NoC reset");
-    check_counters("after NoC reset");
-
-    begin_scenario("stale_answers", "answers with a current generation but no outstanding request are dropped");
-    w = fresh_page(1, 220);
-    fill_hold = 1;
-    send_key(w, 100);
-    wait_fills(w, 1, 2000, "stale answers");
-    wait_noc(10);
-    for (int e = 0; e < 8; e++) begin
-      if (fill_open[e]) begin
-        schedule_answer(fill_data_flit(generation, 3'(e), fill_open_key[e][24:23], fill_open_key[e][22:0] ^ 23'h1,
-                                       ~model.memory_descriptor(fill_open_key[e])), ANSWER_OTHER, 0, '0, 0);
-        schedule_answer(fill_data_flit(generation, 3'(e + 1), fill_open_key[e][24:23], fill_open_key[e][22:0],
-                                       ~model.memory_descriptor(fill_open_key[e])), ANSWER_OTHER, 0, '0, 0);
-      end
-    end
-    schedule_answer(wb_ack_flit(generation, 3'd7, 2'd3, 23'h7FFFFF), ANSWER_OTHER, 0, '0, 0);
-    wait_noc(60);
-    fill_hold = 0;
-    for (int i = 0; i < 3; i++)
-      send_key(w, 100);
-    drain("stale answers");
-    seen_stale = 1;
-    check_counters("stale answers");
-
-    begin_scenario("overflow_cleared_by_noc_reset", "CFG_OVERFLOW is cleared only by the NoC reset");
-    five_cfg_reads(0, ADDR_STATUS);
-    expect_cfg_overflow = 1;
-    clear_status();
-    seen_stale = 0;
-    expect_register(ADDR_STATUS, 32'h1, 32'h1, "CFG_OVERFLOW survives a write of 1");
-    random_traffic(hot, 100);
-    assert_noc_reset(6);
-    release_noc_reset();
-    wait_noc(20);
-    expect_register(ADDR_STATUS, 32'h1, 32'h0, "CFG_OVERFLOW after the NoC reset");
-    drain("overflow");
-
-    begin_scenario("noc_reset_idle", "NoC reset with nothing outstanding, traffic right after");
-    assert_noc_reset(5);
-    release_noc_reset();
-    random_traffic(keys, 100);
-    drain("idle NoC reset");
-    drain_noc("idle NoC reset");
-    check_counters("NoC reset");
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
-  // mixed random run
-
-  task run_random();
-    bit [24:0] keys[$];
-    longint stop;
-    int slot_state[8];
-    longint slot_due[8];
-    watchdog_cycles = 250000;
-    setup_standard_decoders();
-    for (int i = 0; i < 40; i++)
-      keys.push_back(page_key(2'(random_below(4)), 23'(random_below(12) + 256 * random_below(5))));
-    for (int s = 0; s < 8; s++) begin
-      slot_state[s] = 0;
-      slot_due[s] = 0;
-    end
-
-    begin_scenario("random_mix", $sformatf("seed %0d: traffic, migrations, aborts, backpressure", seed));
-    stop = cycle + 30000;
-    while (cycle < stop) begin
-      host_gap_percent = random_below(50);
-      near_policy = random_below(4) == 0 ? READY_RANDOM : READY_HIGH;
-      far_policy = random_below(4) == 0 ? READY_RANDOM : READY_HIGH;
-      near_ready_percent = random_range(20, 90);
-      far_ready_percent = random_range(20, 90);
-      noc_ready_policy = random_below(3) == 0 ? READY_RANDOM : READY_HIGH;
-      noc_ready_percent = random_range(30, 90);
-      fill_delay_min = random_range(2, 30);
-      fill_delay_max = fill_delay_min + random_below(200);
-      rsp_gap_percent = random_below(30);
-      mig_gap_percent = random_below(40);
-      random_traffic(keys, random_range(50, 300), 90);
-      for (int s = 0; s < 8; s++) begin
-        bit [24:0] key;
-        bit busy;
-        case (slot_state[s])
-          0: if (chance(30) && mig_queue.size() == 0) begin
-            key = keys[random_below(keys.size())];
-            busy = 0;
-            for (int t = 0; t < 8; t++)
-              if ((model.slot_started[t] || model.slot_committed[t]) && model.slot_key[t] == key)
-                busy = 1;
-            if (!busy && !model.slot_committed[s] && !model.slot_started[s]) begin
-              mig_post(frame_command(s, 27'(random32())));
-              mig_post(start_command(s, key[24:23], key[22:0], 1'(random32())));
-              slot_state[s] = 1;
-            end
-          end
-          1: if (mig_transfers == mig_posted) begin
-            slot_state[s] = 2;
-            slot_due[s] = cycle + random_range(10, 400);
-          end
-          default: if (cycle >= slot_due[s]) begin
-            if (chance(15))
-              mig_post(abort_command(s));
-            else
-              done_queue.push_back(s);
-            if (chance(5)) begin
-              int other;
-              other = random_below(8);
-              if (slot_state[other] == 0 && !model.slot_started[other])
-                done_queue.push_back(other);
-            end
-            slot_state[s] = 0;
-          end
+      if (write && cfg_done[tag] && !cfg_cancelled[tag] && address < 8'h10) begin
+        case (address[1:0])
+          2'd0: dec_ctrl[address[3:2]] = data & 32'h000F_07F1;
+          2'd1: dec_base[address[3:2]] = data & 32'h00FF_FFFF;
+          2'd2: dec_limit[address[3:2]] = data & 32'h00FF_FFFF;
+          default: ;
         endcase
       end
-      wait_core(random_range(50, 300));
-      if (chance(10)) begin
-        bit [31:0] data;
-        cfg_read(8'(random_range(8'h10, 8'h18)), data);
+      cfg_busy[tag] = 0;
+    endtask
+
+    task cfg_write(bit [7:0] address, bit [31:0] data);
+      bit [31:0] unused;
+      bit ok;
+      cfg_access(1, address, data, unused, ok);
+    endtask
+
+    task cfg_read(bit [7:0] address, output bit [31:0] data);
+      bit ok;
+      cfg_access(0, address, 32'b0, data, ok);
+    endtask
+
+    task expect_register(bit [7:0] address, bit [31:0] mask, bit [31:0] value, string what);
+      bit [31:0] data;
+      cfg_read(address, data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+    endtask
+
+    function decoder_t make_decoder(bit enable, bit [3:0] ways_code, bit [2:0] granularity_code,
+                                              bit [3:0] position, bit [23:0] base, bit [23:0] limit);
+      decoder_t d;
+      d.enable = enable;
+      d.ways_code = ways_code;
+      d.granularity_code = granularity_code;
+      d.position = position;
+      d.base = base;
+      d.limit = limit;
+      return d;
+    endfunction
+
+    task program_decoder(int d, decoder_t setting);
+      decoder_t off;
+      off = setting;
+      off.enable = 0;
+      cfg_write(8'(4 * d), ctrl_word(off));
+      cfg_write(8'(4 * d + 1), {8'b0, setting.base});
+      cfg_write(8'(4 * d + 2), {8'b0, setting.limit});
+      cfg_write(8'(4 * d), ctrl_word(setting));
+    endtask
+
+    task disable_decoder(int d);
+      cfg_write(8'(4 * d), 32'b0);
+    endtask
+
+    // four windows with 1, 3, 12 and 16 ways
+    function decoder_t standard_decoder(int d);
+      case (d)
+        0: return make_decoder(1, 4'd0, 3'd0, 4'd0, 24'h000010, 24'h00100F);
+        1: return make_decoder(1, 4'd8, 3'd2, 4'd2, 24'h002000, 24'h002FFF);
+        2: return make_decoder(1, 4'd10, 3'd4, 4'd7, 24'h010000, 24'h01FFFF);
+        default: return make_decoder(1, 4'd4, 3'd6, 4'd15, 24'h040000, 24'h0BFFFF);
+      endcase
+    endfunction
+
+    task setup_standard_decoders();
+      for (int d = 0; d < 4; d++)
+        program_decoder(d, standard_decoder(d));
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // request generation
+
+    function void send_word(bit [3:0] opcode, bit [11:0] host, bit [45:0] hpa, bit measure);
+      host_item_t item;
+      int tag;
+      tag = allocate_tag();
+      item.word = m2s_word(opcode, 16'(tag), host, hpa, 18'(random32()));
+      item.measure = measure;
+      host_queue.push_back(item);
+    endfunction
+
+    // drop requests the host has not sent, as its link goes down with the reset
+    function void flush_host();
+      while (host_queue.size() > (vif.m2s_req_valid ? 1 : 0)) begin
+        tag_busy.delete(int'(host_queue[host_queue.size() - 1].word[19:4]));
+        void'(host_queue.pop_back());
       end
-    end
-    noc_ready_policy = READY_HIGH;
-    near_policy = READY_HIGH;
-    far_policy = READY_HIGH;
-    mig_wait_all(20000);
-    for (int s = 0; s < 8; s++)
-      if (slot_state[s] != 0)
-        done_queue.push_back(s);
-    drain("random mix", 60000);
-    drain_noc("random mix");
-    check_counters("random");
-  endtask
+    endfunction
 
-  // ---------------------------------------------------------------------------------------------
-  // counterexamples of the protocol models
+    function bit [3:0] random_opcode();
+      return 4'(random_below(15));
+    endfunction
 
-  // a fresh page whose descriptor is accessible and on a given tier
-  function bit [24:0] fresh_page_on(int d, int set, bit tier);
-    bit [24:0] key;
-    for (int i = 0; i < 64; i++) begin
-      key = fresh_page(d, set);
-      if (current_tier(key) == tier)
-        return key;
-    end
-    return key;
-  endfunction
+    // host that the page lets through, or a different one when asked
+    function bit [11:0] host_for(bit [24:0] key, bit allowed);
+      descriptor_t d;
+      d = model.current(key);
+      if (d.state == STATE_PRIVATE)
+        return allowed ? d.owner : d.owner ^ 12'(random_range(1, 4095));
+      return 12'(random32());
+    endfunction
 
-  task run_findings();
-    bit [24:0] p;
-    bit [24:0] h;
-    bit [24:0] r;
-    bit [24:0] keys[$];
-    watchdog_cycles = 150000;
-    setup_standard_decoders();
-    fill_delay_min = 6;
-    fill_delay_max = 30;
+    function bit current_tier(bit [24:0] key);
+      descriptor_t d;
+      d = model.current(key);
+      return d.tier;
+    endfunction
 
-    begin_scenario("finding1_fill_entry_after_commit", "model counterexample 1: a fill entry that outlives the commit, in each fill entry");
-    for (int k = 0; k < 7; k++) begin
-      bit [24:0] others[$];
-      bit [24:0] b;
-      bit [24:0] x;
-      p = fresh_page_on(k % 4, 70, 1);
-      b = fresh_page(k % 4, 70);
-      h = fresh_page_on((k + 1) % 4, 71, 1);
-      x = fresh_page_on((k + 2) % 4, 150 + k, 0);
-      note($sformatf("fill entry %0d: page %h, same-set page %h, other fill %h", k, p, b, x));
-      send_key(b, 100);
-      send_key(h, 100);
-      drain("finding 1 warm-up");
-      fill_hold = 1;
-      for (int i = 0; i < k; i++) begin
-        others.push_back(fresh_page((k + i) % 4, 60 + i));
-        send_key(others[i], 100);
+    function bit [26:0] current_frame(bit [24:0] key);
+      descriptor_t d;
+      d = model.current(key);
+      return d.frame;
+    endfunction
+
+    function bit [1:0] current_state(bit [24:0] key);
+      descriptor_t d;
+      d = model.current(key);
+      return d.state;
+    endfunction
+
+    function bit page_accessible(bit [24:0] key);
+      descriptor_t d;
+      d = model.current(key);
+      return d.state == STATE_PRIVATE || d.state == STATE_SHARED;
+    endfunction
+
+    // host address of a device line; a decoder that a core reset cleared is taken as the standard one
+    function longint hpa_of(int d, bit [22:0] page, bit [14:0] offset);
+      decoder_t decoders[4];
+      current_decoders(decoders);
+      if (!decoders[d].enable)
+        return hpa_lines_for(standard_decoder(d), page, offset);
+      return hpa_lines_for(decoders[d], page, offset);
+    endfunction
+
+    function void send_page(int d, bit [22:0] page, int allowed_percent = 95, bit measure = 0);
+      longint hpa;
+      bit [24:0] key;
+      key = page_key(2'(d), page);
+      hpa = hpa_of(d, page, 15'(random32()));
+      if (hpa < 0) begin
+        fail($sformatf("bench asked for decoder %0d page %h outside its window", d, page));
+        return;
       end
-      wait_core(100);
-      send_key(p, 100);
-      send_key(p, 100);
-      wait_fills(p, 1, 2000, "finding 1");
-      send_key(x, 100);
-      wait_fills(x, 1, 2000, "finding 1");
-      far_policy = READY_LOW;
-      for (int i = 0; i < 10; i++)
-        send_key(h, 100);
-      wait_core(60);
-      foreach (others[i])
-        held_pages[others[i]] = 1;
-      held_pages[x] = 1;
-      fill_hold = 0;
-      while (!fill_delivered.exists(p))
+      send_word(random_opcode(), host_for(key, chance(allowed_percent)), hpa[45:0], measure);
+    endfunction
+
+    function void send_key(bit [24:0] key, int allowed_percent = 95);
+      send_page(int'(key[24:23]), key[22:0], allowed_percent);
+    endfunction
+
+    function int count_fills(bit [24:0] key);
+      return fill_count.exists(key) ? fill_count[key] : 0;
+    endfunction
+
+    function int outputs_of(bit [24:0] key);
+      return page_outputs.exists(key) ? page_outputs[key] : 0;
+    endfunction
+
+    // first accessible page at or above a page number, keeping its set
+    function bit [22:0] accessible_page(int d, int page, int step = 256);
+      for (int i = 0; i < 64; i++)
+        if (page_accessible(page_key(2'(d), 23'(page + i * step))))
+          return 23'(page + i * step);
+      return 23'(page);
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // migration engine tasks
+
+    task mig_send(bit [31:0] word, int limit = 4000);
+      longint ticket;
+      longint start;
+      ticket = mig_posted;
+      mig_posted++;
+      mig_queue.push_back(word);
+      start = cycle;
+      while (mig_transfers <= ticket && cycle - start < limit)
         @(posedge vif.core_clk);
-      wait_core(30);
-      held_pages.delete(x);
-      while (!fill_delivered.exists(x))
+      if (mig_transfers <= ticket)
+        fail($sformatf("migration command %h not accepted within %0d cycles", word, limit));
+    endtask
+
+    function void mig_post(bit [31:0] word);
+      mig_posted++;
+      mig_queue.push_back(word);
+    endfunction
+
+    task mig_wait_all(int limit = 4000);
+      longint start;
+      start = cycle;
+      while (mig_transfers < mig_posted && cycle - start < limit)
         @(posedge vif.core_clk);
-      wait_core(30);
-      mig_send(frame_command(k, 27'(32'h0F1_0000 + k)));
-      mig_post(start_command(k, p[24:23], p[22:0], 0));
-      wait_core(100);
-      far_policy = READY_HIGH;
-      mig_wait_all();
-      held_pages.delete();
-      wait_core(50);
-      mig_done(k);
-      drain("finding 1");
-      drain_noc("finding 1");
-      for (int i = 0; i < 2; i++) begin
-        send_key(p, 100);
-        send_key(b, 100);
+      if (mig_transfers < mig_posted)
+        fail($sformatf("%0d migration command(s) not accepted within %0d cycles", mig_posted - mig_transfers, limit));
+    endtask
+
+    task mig_done(int slot);
+      done_queue.push_back(slot);
+      wait_core(2);
+    endtask
+
+    // full migration of one page
+    task migrate(int slot, bit [24:0] key, bit [26:0] frame, bit tier, int copy_cycles);
+      mig_send(frame_command(slot, frame));
+      mig_send(start_command(slot, key[24:23], key[22:0], tier));
+      wait_core(copy_cycles);
+      mig_done(slot);
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // resets
+
+    task assert_core_reset(int cycles, bit with_noc = 0);
+      @(posedge vif.core_clk);
+      #(real'(random_range(50, core_period_ps - 50)) / 1000.0);
+      host_hold = 1;
+      flush_host();
+      core_epoch++;
+      both_reset = with_noc;
+      vif.core_rst_n = 0;
+      if (with_noc)
+        vif.noc_rst_n = 0;
+      wait_core(cycles);
+    endtask
+
+    // release at a core edge; the host presents in the first cycle after it
+    task release_core_reset(bit with_noc = 0);
+      @(negedge vif.core_clk);
+      core_release_request = 1;
+      if (with_noc)
+        noc_release_request = 1;
+      host_hold = 0;
+      @(posedge vif.core_clk);
+      #0.01;
+      both_reset = 0;
+    endtask
+
+    task assert_noc_reset(int cycles);
+      @(posedge vif.noc_clk);
+      #(real'(random_range(50, noc_period_ps - 50)) / 1000.0);
+      vif.noc_rst_n = 0;
+      wait_noc(cycles);
+    endtask
+
+    task release_noc_reset();
+      @(negedge vif.noc_clk);
+      noc_release_request = 1;
+      @(posedge vif.noc_clk);
+      #0.01;
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // counters and status
+
+    task check_counters(string where);
+      bit [31:0] status;
+      note($sformatf("reading counters and status (%s)", where));
+      expect_register(ADDR_REJECTED_COUNT, 32'hFFFF, (expected_rejected > 65535) ? 65535 : expected_rejected,
+                      {where, ": REJECTED_COUNT"});
+      expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected, {where, ": ECC_CORRECTED_COUNT"});
+      expect_register(ADDR_ECC_UNCORRECTABLE_COUNT, 32'hFFFF, expected_ecc_uncorrectable,
+                      {where, ": ECC_UNCORRECTABLE_COUNT"});
+      expect_register(ADDR_TAG_PARITY_COUNT, 32'hFFFF, expected_tag_parity, {where, ": TAG_PARITY_COUNT"});
+      expect_register(ADDR_DONE_IGNORED_COUNT, 32'hFFFF, expected_done_ignored, {where, ": DONE_IGNORED_COUNT"});
+      cfg_read(ADDR_STATUS, status);
+      if (!status[STATUS_READY])
+        fail($sformatf("%s: STATUS %h has READY low", where, status));
+      if (status[STATUS_REJECTED] != seen_rejected)
+        fail($sformatf("%s: STATUS.REJECTED is %b, expected %b", where, status[STATUS_REJECTED], seen_rejected));
+      if (status[STATUS_ECC_CORRECTED] != seen_ecc_corrected)
+        fail($sformatf("%s: STATUS.ECC_CORRECTED is %b, expected %b", where, status[STATUS_ECC_CORRECTED],
+                       seen_ecc_corrected));
+      if (status[STATUS_ECC_UNCORRECTABLE] != seen_ecc_uncorrectable)
+        fail($sformatf("%s: STATUS.ECC_UNCORRECTABLE is %b, expected %b", where, status[STATUS_ECC_UNCORRECTABLE],
+                       seen_ecc_uncorrectable));
+      if (status[STATUS_TAG_PARITY] != seen_tag_parity)
+        fail($sformatf("%s: STATUS.TAG_PARITY is %b, expected %b", where, status[STATUS_TAG_PARITY], seen_tag_parity));
+      if (status[STATUS_DONE_IGNORED] != seen_done_ignored)
+        fail($sformatf("%s: STATUS.DONE_IGNORED is %b, expected %b", where, status[STATUS_DONE_IGNORED],
+                       seen_done_ignored));
+      if (status[STATUS_BAD_FLIT] != seen_bad_flit)
+        fail($sformatf("%s: STATUS.BAD_FLIT is %b, expected %b", where, status[STATUS_BAD_FLIT], seen_bad_flit));
+      if (status[STATUS_STALE_ANSWER] != seen_stale)
+        fail($sformatf("%s: STATUS.STALE_ANSWER is %b, expected %b", where, status[STATUS_STALE_ANSWER], seen_stale));
+      if (status[STATUS_CFG_OVERFLOW] != expect_cfg_overflow)
+        fail($sformatf("%s: STATUS.CFG_OVERFLOW is %b, expected %b", where, status[STATUS_CFG_OVERFLOW],
+                       expect_cfg_overflow));
+      if (status[31:9] != 0)
+        fail($sformatf("%s: STATUS %h has bits above 8 set", where, status));
+    endtask
+
+    // clear the sticky bits that write 1 to clear
+    task clear_status();
+      cfg_write(ADDR_STATUS, 32'h0000_00FE);
+      seen_tag_parity = 0;
+      seen_rejected = 0;
+      seen_ecc_corrected = 0;
+      seen_ecc_uncorrectable = 0;
+      seen_done_ignored = 0;
+      seen_bad_flit = 0;
+      seen_stale = 0;
+    endtask
+
+    task expect_error_log(int class_code, bit [1:0] decoder, bit [22:0] page, bit check_page, string what);
+      bit [31:0] log;
+      cfg_read(ADDR_ERROR_LOG, log);
+      if (log[2:0] != class_code[2:0] || (check_page && (log[4:3] != decoder || log[27:5] != page)))
+        fail($sformatf("%s: ERROR_LOG %h (class %0d decoder %0d page %h), expected class %0d decoder %0d page %h",
+                       what, log, log[2:0], log[4:3], log[27:5], class_code, decoder, page));
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // traffic helpers
+
+    bit [24:0] warm_pages[$];
+
+    // one request to each page, so that later requests hit
+    task warm(bit [24:0] keys[$], string what);
+      foreach (keys[i])
+        send_key(keys[i], 100);
+      drain(what);
+    endtask
+
+    // pages of distinct sets in every decoder, all accessible
+    function void pick_warm_pages(int per_decoder, int first_set);
+      warm_pages.delete();
+      for (int d = 0; d < 4; d++) begin
+        int found;
+        found = 0;
+        for (int s = first_set; s < 256 && found < per_decoder; s++) begin
+          bit [24:0] key;
+          key = page_key(2'(d), 23'(s));
+          if (page_accessible(key)) begin
+            warm_pages.push_back(key);
+            found++;
+          end
+        end
       end
-      drain("finding 1 after the write-back");
-      expect_fills(b, 1, "the other way of the set kept its line through the commit");
-    end
+    endfunction
 
-    begin_scenario("finding3_entry_free_with_stalled_decision", "model counterexample 3: START waits for a fill entry behind a full parking buffer");
-    keys.delete();
-    for (int i = 0; i < 8; i++)
-      keys.push_back(fresh_page(i % 4, 72 + i));
-    p = fresh_page(2, 80);
-    fill_hold = 1;
-    foreach (keys[i])
-      send_key(keys[i], 100);
-    wait_core(200);
-    mig_post(frame_command(1, 27'h0F3_0001));
-    mig_post(start_command(1, p[24:23], p[22:0], 0));
-    wait_core(20);
-    host_gap_percent = 0;
-    for (int i = 0; i < PARK_DEPTH_DEFAULT + 4; i++)
-      send_key(p, 100);
-    wait_core(300);
-    fill_hold = 0;
-    mig_wait_all();
-    expect_fills(p, 1, "START fetch behind a full parking buffer");
-    wait_core(30);
-    mig_done(1);
-    drain("finding 3");
-    drain_noc("finding 3");
+    // random requests over a set of pages
+    function void random_traffic(bit [24:0] keys[$], int count, int allowed_percent = 90);
+      for (int i = 0; i < count; i++)
+        send_key(keys[random_below(keys.size())], allowed_percent);
+    endfunction
 
-    begin_scenario("probe4_second_release_waits", "model probe 4: two misses to one page, the second release held by the tier port");
-    for (int round = 0; round < 2; round++) begin
-      p = fresh_page_on(3, 81 + round, 1'(round));
-      send_key(p, 100);
-      send_key(p, 100);
-      if (round == 0)
-        near_policy = READY_LOW;
-      else
-        far_policy = READY_LOW;
-      wait_fills(p, 1, 2000, "probe 4");
-      for (int i = 0; i < 9; i++)
-        send_key(fresh_page(i % 4, 90 + i), 100);
-      wait_core(400);
+    // ---------------------------------------------------------------------------------------------
+    // runs
+
+    // wait for a condition on the bench state, polled each core cycle
+    task wait_fills(bit [24:0] key, int count, int limit, string what);
+      longint start;
+      start = cycle;
+      while (count_fills(key) < count && cycle - start < limit)
+        @(posedge vif.core_clk);
+      if (count_fills(key) < count)
+        fail($sformatf("%s: no FILL_REQ for decoder %0d page %h within %0d cycles", what, key[24:23], key[22:0],
+                       limit));
+    endtask
+
+    task wait_outputs(bit [24:0] key, int count, int limit, string what);
+      longint start;
+      start = cycle;
+      while (outputs_of(key) < count && cycle - start < limit)
+        @(posedge vif.core_clk);
+      if (outputs_of(key) < count)
+        fail($sformatf("%s: %0d of %0d requests to decoder %0d page %h left within %0d cycles", what, outputs_of(key),
+                       count, key[24:23], key[22:0], limit));
+    endtask
+
+    task expect_fills(bit [24:0] key, int count, string what);
+      if (count_fills(key) != count)
+        fail($sformatf("%s: decoder %0d page %h had %0d fills, expected %0d", what, key[24:23], key[22:0],
+                       count_fills(key), count));
+    endtask
+
+    function int open_fills();
+      int n;
+      n = 0;
+      for (int e = 0; e < 8; e++)
+        n += fill_open[e];
+      return n;
+    endfunction
+
+    // move the queued answer of a page behind every other
+    function void answer_last(bit [24:0] key);
+      answer_t moved[$];
+      for (int i = answers.size() - 1; i >= 0; i--)
+        if (answers[i].kind == ANSWER_FILL && answers[i].key == key) begin
+          moved.push_back(answers[i]);
+          answers.delete(i);
+        end
+      foreach (moved[i])
+        answers.push_back(moved[i]);
+    endfunction
+
+    // wait until vif.m2s_req_ready has stayed low for a number of cycles
+    task wait_m2s_blocked(int cycles, int limit, string what);
+      longint start;
+      int low;
+      start = cycle;
+      low = 0;
+      while (low < cycles && cycle - start < limit) begin
+        @(posedge vif.core_clk);
+        low = (vif.m2s_req_ready === 1'b0 && host_queue.size() > 0) ? low + 1 : 0;
+      end
+      if (low < cycles)
+        fail($sformatf("%s: m2s_req_ready did not stay low", what));
+    endtask
+
+    // a page no request has touched yet, in a given decoder and set
+    int fresh_tag_next = 40;
+
+    function bit [24:0] fresh_page(int d, int set);
+      for (int i = 0; i < 200; i++) begin
+        bit [24:0] key;
+        key = page_key(2'(d), 23'(set + 256 * fresh_tag_next));
+        fresh_tag_next++;
+        if (page_accessible(key) && count_fills(key) == 0)
+          return key;
+      end
+      return page_key(2'(d), 23'(set + 256 * fresh_tag_next));
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // workload: sustained hits, latency and throughput
+
+    task run_workload();
+      bit [24:0] keys[$];
+      int hits_wanted;
+      int fills_before;
+      real window_ns;
+      real throughput;
+      watchdog_cycles = 80000;
+      hits_wanted = 4000;
+
+      begin_scenario("workload_setup", "four decoders with 1, 3, 12 and 16 ways");
+      setup_standard_decoders();
+      pick_warm_pages(48, 0);
+      keys = warm_pages;
+
+      begin_scenario("workload_warm", "one miss per page");
+      fill_delay_min = 4;
+      fill_delay_max = 30;
+      host_gap_percent = 0;
+      warm(keys, "warm-up");
+      drain_noc("warm-up");
+
+      begin_scenario("workload_hits", "sustained hits at one per cycle, DR-8");
       near_policy = READY_HIGH;
       far_policy = READY_HIGH;
-      drain("probe 4");
-    end
+      fills_before = fills_total;
+      host_hold = 1;
+      for (int i = 0; i < hits_wanted; i++) begin
+        host_item_t item;
+        bit [24:0] key;
+        longint hpa;
+        key = keys[random_below(keys.size())];
+        hpa = hpa_of(int'(key[24:23]), key[22:0], 15'(random32()));
+        send_word(random_opcode(), host_for(key, 1), hpa[45:0], 1);
+      end
+      wait_core(2);
+      host_hold = 0;
+      drain("hit stream");
+      if (fills_total != fills_before)
+        fail($sformatf("%0d fills during the hit stream", fills_total - fills_before));
+      if (measured_hits != hits_wanted)
+        fail($sformatf("%0d of %0d measured hits left", measured_hits, hits_wanted));
+      window_ns = (window_last - window_first) + real'(core_period_ps) / 1000.0;
+      throughput = 64.0 * real'(measured_hits) / window_ns;
+      note($sformatf("%0d hits in %0.3f ns, latency %0d to %0d cycles", measured_hits, window_ns, latency_min,
+                     latency_max));
+      $display("FIGURE hit_latency_cycles %0d", latency_max);
+      $display("FIGURE hit_throughput_gbps %0.3f", throughput);
+      $display("FIGURE hit_window_start_ns %0.3f", window_first);
+      $display("FIGURE hit_window_end_ns %0.3f", window_last);
+      if (latency_max > 9)
+        fail($sformatf("hit latency %0d cycles exceeds 9", latency_max));
+      if (window_ns > real'(measured_hits) * real'(core_period_ps) / 1000.0 + 0.001)
+        fail("the hit stream had a bubble: hits are not one per cycle");
 
-    begin_scenario("probe23_miss_and_start_share_last_entry", "model planted fault 23 (DR-1): a miss and START race for the last fill entry");
-    for (int offset = 0; offset < 8; offset++) begin
-      int slot;
-      slot = offset % 8;
+      begin_scenario("workload_mixed", "misses, set conflicts and a migration after the window");
+      host_gap_percent = 10;
+      fill_delay_min = 10;
+      fill_delay_max = 80;
+      for (int i = 0; i < 24; i++)
+        keys.push_back(page_key(2'(i % 4), 23'((i % 6) + 256 * (1 + i / 6))));
+      random_traffic(keys, 1200);
+      wait_core(200);
+      migrate(0, keys[3], 27'h123_4567, 1, 60);
+      random_traffic(keys, 300);
+      drain("mixed traffic");
+      drain_noc("mixed traffic");
+      check_counters("workload");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // misses and fills
+
+    task run_misses_fills();
+      bit [24:0] a;
+      bit [24:0] b;
+      bit [24:0] c;
+      bit [24:0] keys[$];
+      longint start_count;
+      int accepted_before;
+      watchdog_cycles = 150000;
+      setup_standard_decoders();
+      fill_delay_min = 10;
+      fill_delay_max = 60;
+
+      begin_scenario("dr1_back_to_back_misses", "DR-1: one fill for a run of misses to one page");
+      host_gap_percent = 0;
+      a = fresh_page(0, 11);
+      for (int i = 0; i < 8; i++)
+        send_key(a, 100);
+      drain("back-to-back misses");
+      expect_fills(a, 1, "back-to-back misses");
+
+      begin_scenario("dr1_release_race", "DR-1: requests that reach the decision as their page is released");
+      for (int round = 0; round < 8; round++) begin
+        b = fresh_page(1, 20 + round);
+        fill_hold = 1;
+        for (int i = 0; i < 3; i++)
+          send_key(b, 100);
+        wait_fills(b, 1, 2000, "release race");
+        wait_core(20);
+        fill_hold = 0;
+        while (!fill_delivered.exists(b))
+          @(posedge vif.core_clk);
+        wait_core(round);
+        for (int i = 0; i < 3; i++)
+          send_key(b, 100);
+        wait_core(random_range(0, 6));
+        send_key(b, 100);
+        drain("release race");
+        expect_fills(b, 1, "release race");
+      end
+
+      begin_scenario("dr2_same_set_misses", "DR-2: two misses in one set answered in reverse order, then LRU");
+      a = fresh_page(2, 37);
+      b = fresh_page(2, 37);
+      c = fresh_page(2, 37);
+      fill_hold = 1;
+      send_key(a, 100);
+      send_key(b, 100);
+      wait_fills(a, 1, 2000, "same-set misses");
+      wait_fills(b, 1, 2000, "same-set misses");
+      wait_noc(80);
+      answer_last(a);
+      answer_shuffle = 0;
+      fill_hold = 0;
+      drain("same-set misses");
+      answer_shuffle = 1;
+      expect_fills(a, 1, "same-set misses");
+      expect_fills(b, 1, "same-set misses");
+      send_key(a, 100);
+      drain("LRU");
+      send_key(b, 100);
+      drain("LRU");
+      expect_fills(a, 1, "hit on the first way");
+      expect_fills(b, 1, "hit on the second way");
+      send_key(c, 100);
+      drain("LRU");
+      expect_fills(c, 1, "third page of the set");
+      send_key(b, 100);
+      drain("LRU");
+      expect_fills(b, 1, "most recently used page kept");
+      send_key(a, 100);
+      drain("LRU");
+      expect_fills(a, 2, "least recently used page evicted");
+      send_key(b, 100);
+      drain("LRU");
+      expect_fills(b, 1, "most recently used page kept");
+      send_key(c, 100);
+      drain("LRU");
+      expect_fills(c, 2, "least recently used page evicted");
+
+      begin_scenario("dr3_fill_entry_exhaustion", "DR-3: ten misses with eight fill entries");
       keys.delete();
-      for (int i = 0; i < 7; i++)
-        keys.push_back(fresh_page(i % 4, 100 + i));
+      for (int i = 0; i < 10; i++)
+        keys.push_back(fresh_page(3, 100 + i));
       fill_hold = 1;
       foreach (keys[i])
         send_key(keys[i], 100);
-      wait_core(150);
-      mig_send(frame_command(slot, 27'(32'h0F23_000 + offset)));
-      p = fresh_page(offset % 4, 110);
-      r = fresh_page((offset + 1) % 4, 111);
-      mig_post(start_command(slot, p[24:23], p[22:0], 1'(offset)));
-      wait_core(offset);
-      send_key(r, 100);
-      send_key(r, 100);
+      wait_core(400);
+      if (open_fills() != 8)
+        fail($sformatf("%0d fills out with ten pages missing, expected all 8 entries in use", open_fills()));
+      for (int i = 8; i < 10; i++)
+        for (int j = 0; j < 3; j++)
+          send_key(keys[i], 100);
+      wait_core(50);
+      begin
+        int first;
+        first = fill_sequence.size();
+        fill_hold = 0;
+        drain("fill entry exhaustion");
+        foreach (keys[i])
+          expect_fills(keys[i], 1, "fill entry exhaustion");
+        if (fill_sequence.size() != first + 2 || fill_sequence[first] != keys[8] || fill_sequence[first + 1] != keys[9])
+          fail("the two pages parked without a fill did not get the freed entries in the order they waited");
+      end
+
+      begin_scenario("lru_rules", "LRU updated by hits and fills of its own set and bank only, one set in each eighth of the sets");
+      for (int group = 0; group < 8; group++) begin
+        bit [24:0] pa[4];
+        bit [24:0] pb[4];
+        bit [24:0] pc[4];
+        bit [24:0] pd[4];
+        int order[4];
+        int set;
+        set = group * 32 + 7 + group;
+        for (int i = 0; i < 4; i++)
+          order[i] = (group + i) % 4;
+        foreach (order[i]) begin
+          pa[order[i]] = fresh_page(order[i], set);
+          pb[order[i]] = fresh_page(order[i], set);
+          pc[order[i]] = fresh_page(order[i], set);
+          pd[order[i]] = fresh_page(order[i], set);
+        end
+        foreach (order[i]) begin
+          send_key(pa[order[i]], 100);
+          drain("LRU rules");
+          send_key(pb[order[i]], 100);
+          drain("LRU rules");
+          send_key(pa[order[i]], 100);
+          drain("LRU rules");
+        end
+        foreach (order[i]) begin
+          send_key(pc[order[i]], 100);
+          drain("LRU rules");
+        end
+        foreach (order[i]) begin
+          send_key(pb[order[i]], 100);
+          drain("LRU rules");
+          expect_fills(pb[order[i]], 2, "page not hit since its fill was the LRU way");
+        end
+        foreach (order[i]) begin
+          send_key(pd[order[i]], 100);
+          drain("LRU rules");
+        end
+        foreach (order[i]) begin
+          send_key(pd[order[i]], 100);
+          drain("LRU rules");
+          expect_fills(pd[order[i]], 1, "page just filled is kept");
+          send_key(pc[order[i]], 100);
+          drain("LRU rules");
+          expect_fills(pc[order[i]], 2, "page filled before the last two fills evicted");
+          expect_fills(pa[order[i]], 1, "LRU rules");
+        end
+      end
+
+      begin_scenario("parking_full", "rule 2: a full parking buffer drops m2s_req_ready");
+      a = fresh_page(0, 140);
+      fill_hold = 1;
+      start_count = accepted_count;
+      for (int i = 0; i < 48; i++)
+        send_key(a, 100);
+      wait_m2s_blocked(60, 3000, "parking buffer full");
+      note($sformatf("%0d requests accepted before m2s_req_ready fell", accepted_count - start_count));
+      if (accepted_count - start_count < 12 || accepted_count - start_count > PARK_DEPTH_DEFAULT + 16)
+        fail($sformatf("%0d requests accepted to one missing page before backpressure", accepted_count - start_count));
+      fill_hold = 0;
+      drain("parking buffer full");
+      expect_fills(a, 1, "parking buffer full");
+
+      begin_scenario("dr4_release_against_hits", "DR-4: a release is not starved by a stream of hits");
+      a = fresh_page(0, 150);
+      b = fresh_page(1, 151);
+      send_key(a, 100);
+      drain("hit page warm-up");
+      fill_hold = 1;
+      for (int i = 0; i < 5; i++)
+        send_key(b, 100);
+      wait_fills(b, 1, 2000, "release against hits");
+      host_hold = 1;
+      for (int i = 0; i < 600; i++)
+        send_key(a, 100);
+      host_hold = 0;
+      wait_core(100);
+      fill_hold = 0;
+      while (!fill_delivered.exists(b))
+        @(posedge vif.core_clk);
+      wait_outputs(b, 5, 150, "release against hits");
+      if (host_queue.size() == 0)
+        fail("the hit stream ended before the release could be judged");
+      drain("release against hits");
+
+      begin_scenario("case1_fill_entry_kept", "second-review case 1: parked requests keep their fill's descriptor");
+      a = fresh_page(2, 160);
+      near_policy = READY_LOW;
+      far_policy = READY_LOW;
+      for (int i = 0; i < 6; i++)
+        send_key(a, 100);
+      while (!fill_delivered.exists(a))
+        @(posedge vif.core_clk);
+      for (int i = 0; i < 10; i++)
+        send_key(fresh_page(i % 4, 170 + i), 100);
+      wait_core(400);
+      near_policy = READY_HIGH;
+      far_policy = READY_HIGH;
+      drain("fill entry kept");
+      drain_noc("fill entry kept");
+
+      begin_scenario("sr1_far_blocked_near_hits", "second-review case 1: far page parked behind a blocked far port while near hits pass");
+      a = fresh_page_on(3, 163, 1);
+      b = fresh_page_on(0, 164, 0);
+      send_key(b, 100);
+      drain("far blocked warm-up");
+      far_policy = READY_LOW;
+      for (int i = 0; i < 6; i++)
+        send_key(a, 100);
+      wait_fills(a, 1, 2000, "far blocked");
+      for (int i = 0; i < 200; i++) begin
+        send_key(b, 100);
+        if (i % 20 == 0)
+          send_key(fresh_page_on(i % 4, 165 + i / 20, 0), 100);
+      end
+      wait_core(600);
+      far_policy = READY_HIGH;
+      drain("far blocked");
+      drain_noc("far blocked");
+
+      begin_scenario("random_misses", "misses answered out of order, pages passing each other");
+      keys.delete();
+      for (int d = 0; d < 4; d++)
+        for (int s = 0; s < 6; s++)
+          for (int t = 0; t < 3; t++)
+            keys.push_back(page_key(2'(d), 23'(200 + s + 256 * (60 + t))));
+      host_gap_percent = 20;
+      fill_delay_min = 10;
+      fill_delay_max = 200;
+      near_policy = READY_RANDOM;
+      far_policy = READY_RANDOM;
+      near_ready_percent = 80;
+      far_ready_percent = 80;
+      random_traffic(keys, 2000, 85);
+      drain("random misses", 60000);
+      drain_noc("random misses");
+      near_policy = READY_HIGH;
+      far_policy = READY_HIGH;
+      check_counters("misses_fills");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // decoders, interleave and registers
+
+    task send_window_sample(int d, decoder_t dec, int pages);
+      longint units;
+      longint dpa_pages;
+      int n;
+      n = ways_of(dec.ways_code);
+      units = longint'(dec.limit) - longint'(dec.base) + 1;
+      dpa_pages = (units * 128) / n;
+      if (dpa_pages > (longint'(1) << 23))
+        dpa_pages = longint'(1) << 23;
+      for (int i = 0; i < pages; i++) begin
+        longint hpa;
+        bit [22:0] page;
+        page = 23'(longint'(random32()) % dpa_pages);
+        hpa = hpa_of(d, page, 15'(random32()));
+        if (hpa >= 0)
+          send_word(random_opcode(), host_for(page_key(2'(d), page), 90), hpa[45:0], 0);
+      end
+      for (int i = 0; i < 4; i++) begin
+        longint top;
+        top = longint'(dec.base) + longint'(random32()) % units;
+        send_word(random_opcode(), 12'(random_below(16)), 46'((top << 22) | (longint'(random32()) & 64'h3F_FFFF)), 0);
+      end
+      if (dec.base != 0)
+        send_word(random_opcode(), 12'(random_below(16)), 46'((longint'(dec.base) << 22) - 1), 0);
+      if (dec.limit != 24'hFFFFFF)
+        send_word(random_opcode(), 12'(random_below(16)), 46'((longint'(dec.limit) + 1) << 22), 0);
+      send_word(random_opcode(), 12'(random_below(16)), 46'(((longint'(dec.limit) + 1) << 22) - 1), 0);
+    endtask
+
+    task run_interleave();
+      int codes[8];
+      decoder_t dec;
+      bit [31:0] data;
+      bit ok;
+      watchdog_cycles = 300000;
+      codes = '{0, 1, 2, 3, 4, 8, 9, 10};
+      fill_delay_min = 4;
+      fill_delay_max = 20;
+
+      begin_scenario("registers", "read-back masks, reserved and unknown addresses, ID");
+      for (int d = 0; d < 4; d++) begin
+        cfg_write(8'(4 * d), 32'hFFFF_FFFE);
+        expect_register(8'(4 * d), 32'hFFFF_FFFF, 32'h000F_07F0, "DEC_CTRL read-back");
+        cfg_write(8'(4 * d + 1), 32'hFFFF_FFFF);
+        expect_register(8'(4 * d + 1), 32'hFFFF_FFFF, 32'h00FF_FFFF, "DEC_BASE read-back");
+        cfg_write(8'(4 * d + 2), 32'hA5A5_A5A5);
+        expect_register(8'(4 * d + 2), 32'hFFFF_FFFF, 32'h00A5_A5A5, "DEC_LIMIT read-back");
+        cfg_write(8'(4 * d + 3), 32'hFFFF_FFFF);
+        expect_register(8'(4 * d + 3), 32'hFFFF_FFFF, 32'h0, "reserved decoder word");
+        data = random32();
+        cfg_write(8'(4 * d + 1), data);
+        expect_register(8'(4 * d + 1), 32'hFFFF_FFFF, data & 32'h00FF_FFFF, "DEC_BASE read-back");
+        cfg_write(8'(4 * d), 32'h0);
+      end
+      cfg_access(0, 8'h20, 32'b0, data, ok);
+      cfg_access(1, 8'h7F, 32'hFFFF_FFFF, data, ok);
+      cfg_access(0, 8'hFF, 32'b0, data, ok);
+      cfg_access(0, 8'h19, 32'b0, data, ok);
+      cfg_write(ADDR_ID, 32'h0);
+      expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+      cfg_write(ADDR_ECC_INJECT, 32'hFFFF_FFFE);
+      expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0000_01FE, "ECC_INJECT read-back");
+      cfg_write(ADDR_ECC_INJECT, 32'h0);
+      expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0, "ECC_INJECT cleared");
+
+      begin_scenario("interleave_sweep", "every ways and granularity code, position and window misses");
+      foreach (codes[c]) begin
+        for (int g = 0; g < 7; g++) begin
+          int n;
+          bit [23:0] base;
+          bit [23:0] span;
+          n = ways_of(4'(codes[c]));
+          base = 24'(random32() % 32'h00FF_0000);
+          span = 24'(random_below(4) == 0 ? random_below(1 << 16) : random_below(64));
+          dec = make_decoder(1, 4'(codes[c]), 3'(g), 4'(random_below(n)), base, base + span);
+          program_decoder(0, dec);
+          send_window_sample(0, dec, 8);
+          drain("interleave sweep");
+        end
+        note($sformatf("ways code %0d (%0d ways) done", codes[c], ways_of(4'(codes[c]))));
+      end
+
+      begin_scenario("divide_by_three", "exact division for 3, 6 and 12 ways at chunk extremes");
+      for (int c = 5; c < 8; c++) begin
+        for (int g = 0; g < 7; g += 3) begin
+          int n;
+          longint top_chunk;
+          n = ways_of(4'(codes[c]));
+          dec = make_decoder(1, 4'(codes[c]), 3'(g), 4'(random_below(n)), 24'h0, 24'hFFFFFF);
+          program_decoder(0, dec);
+          top_chunk = longint'(1) << (44 - g);
+          for (int i = 0; i < 24; i++) begin
+            longint chunk;
+            longint q;
+            case (i % 8)
+              0: chunk = top_chunk - 1 - random_below(3);
+              1: chunk = (top_chunk / 3) * 3 + random_below(3) - 3;
+              2: chunk = random_below(64);
+              3: chunk = (longint'(random32()) << 12) % top_chunk;
+              4: chunk = longint'(64'h5555_5555_5555) % top_chunk;
+              5: chunk = longint'(64'hAAAA_AAAA_AAAA) % top_chunk;
+              default: begin
+                q = (longint'(random32()) % ((longint'(1) << (30 - g)) / n)) ;
+                chunk = q * n + dec.position;
+              end
+            endcase
+            if (i % 8 < 6 && chance(50))
+              chunk = (chunk / n) * n + dec.position;
+            if (chunk >= top_chunk || chunk < 0)
+              chunk = top_chunk - 1;
+            send_word(random_opcode(), 12'(random_below(16)),
+                      46'((chunk << (2 + g)) | (longint'(random32()) & ((longint'(4) << g) - 1))), 0);
+          end
+          drain("divide by three");
+        end
+      end
+
+      begin_scenario("window_priority", "lowest decoder wins, illegal codes, disabled decoders");
+      program_decoder(0, make_decoder(1, 4'd0, 3'd1, 4'd0, 24'h000100, 24'h0001FF));
+      program_decoder(1, make_decoder(1, 4'd1, 3'd0, 4'd1, 24'h000100, 24'h0003FF));
+      program_decoder(2, make_decoder(1, 4'd2, 3'd3, 4'd2, 24'h000180, 24'h00027F));
+      disable_decoder(3);
+      for (int step = 0; step < 6; step++) begin
+        case (step)
+          1: program_decoder(0, make_decoder(1, 4'd5, 3'd1, 4'd0, 24'h000100, 24'h0001FF));
+          2: program_decoder(0, make_decoder(1, 4'd0, 3'd7, 4'd0, 24'h000100, 24'h0001FF));
+          3: disable_decoder(0);
+          4: program_decoder(1, make_decoder(1, 4'd15, 3'd0, 4'd1, 24'h000100, 24'h0003FF));
+          5: program_decoder(2, make_decoder(1, 4'd11, 3'd3, 4'd2, 24'h000180, 24'h00027F));
+          default: ;
+        endcase
+        for (int i = 0; i < 12; i++) begin
+          longint top;
+          top = 24'h0000F0 + random_below(24'h000320);
+          send_word(random_opcode(), 12'(random_below(16)), 46'((top << 22) | (longint'(random32()) & 64'h3F_FFFF)),
+                    0);
+        end
+        drain("window priority");
+      end
+
+      begin_scenario("range_errors", "device addresses at and above 16 TiB");
+      disable_decoder(1);
+      disable_decoder(2);
+      program_decoder(0, make_decoder(1, 4'd0, 3'd0, 4'd0, 24'h000000, 24'h01FFFF));
+      send_word(4'd1, 12'd0, 46'((longint'(1) << 38) - 1), 0);
+      send_word(4'd1, 12'd0, 46'((longint'(1) << 38)), 0);
+      send_word(4'd1, 12'd0, 46'((longint'(1) << 38) + 1), 0);
+      for (int i = 0; i < 8; i++)
+        send_word(random_opcode(), 12'(random_below(16)), 46'((longint'(1) << 38) + (longint'(random32()) << 6)), 0);
+      drain("range errors");
+      send_word(4'd1, 12'd0, 46'((longint'(1) << 38) + 64'h12345), 0);
+      drain("range errors");
+      expect_error_log(CLASS_RANGE, 2'd0, 23'(64'h12345 >> 15), 1, "range error");
+
+      begin_scenario("error_log", "ERROR_LOG for window, position, access and opcode rejects");
+      setup_standard_decoders();
+      send_word(4'd2, 12'd1, 46'h3F_FFFF_FFFF_FF, 0);
+      drain("window miss");
+      expect_error_log(CLASS_WINDOW, 2'd0, 23'd0, 1, "window miss");
+      begin
+        decoder_t decoders[4];
+        decode_t r;
+        longint hpa;
+        current_decoders(decoders);
+        hpa = hpa_lines_for(decoders[1], 23'h1234, 15'h11);
+        hpa = hpa + 16;
+        r = decode(decoders, 4'd2, hpa[45:0]);
+        if (!r.position_error)
+          fail("bench error: position sample does not miss");
+        send_word(4'd2, 12'd1, hpa[45:0], 0);
+        drain("position mismatch");
+        expect_error_log(CLASS_POSITION, 2'd1, r.page, 1, "position mismatch");
+      end
+      begin
+        bit [24:0] key;
+        longint hpa;
+        key = fresh_page(2, 77);
+        for (int i = 0; i < 400 && current_state(key) != STATE_PRIVATE; i++)
+          key = fresh_page(2, 77);
+        send_key(key, 0);
+        drain("owner mismatch");
+        expect_error_log(CLASS_ACCESS, key[24:23], key[22:0], 1, "owner mismatch");
+        hpa = hpa_of(int'(key[24:23]), key[22:0], 15'h3);
+        send_word(NOACC, host_for(key, 1), hpa[45:0], 0);
+        drain("host opcode 4'hF");
+        expect_error_log(CLASS_ACCESS, key[24:23], key[22:0], 1, "host opcode 4'hF");
+      end
+      begin
+        bit [24:0] key;
+        key = fresh_page(3, 78);
+        for (int i = 0; i < 2000 && current_state(key) != STATE_UNMAPPED; i++)
+          key = page_key(2'd3, 23'(78 + 256 * (200 + i)));
+        send_key(key, 100);
+        drain("unmapped page");
+        expect_error_log(CLASS_ACCESS, key[24:23], key[22:0], 1, "unmapped page");
+      end
+      check_counters("interleave");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // migration
+
+    task run_migration();
+      bit [24:0] p;
+      bit [24:0] q;
+      bit [24:0] a;
+      bit [24:0] b;
+      bit [24:0] c;
+      bit [24:0] keys[$];
+      int fills_b;
+      watchdog_cycles = 200000;
+      setup_standard_decoders();
+      fill_delay_min = 8;
+      fill_delay_max = 50;
+
+      begin_scenario("mig_basic", "FRAME, START and done with requests around each step");
+      p = fresh_page(0, 30);
+      send_key(p, 100);
+      drain("migration warm-up");
+      host_gap_percent = 40;
+      for (int i = 0; i < 300; i++)
+        send_key(p, 100);
+      wait_core(40);
+      mig_send(frame_command(0, 27'h0ABC_DEF));
+      wait_core(random_range(0, 10));
+      mig_send(start_command(0, p[24:23], p[22:0], ~current_tier(p)));
+      wait_core(120);
+      mig_done(0);
+      drain("basic migration");
+      drain_noc("basic migration");
+      if (wb_count[0] != 1)
+        fail($sformatf("%0d write-backs for slot 0, expected 1", wb_count[0]));
+      if (current_frame(p) != 27'h0ABC_DEF)
+        fail("bench error: migrated frame not in the model");
+      for (int i = 0; i < 20; i++)
+        send_key(p, 100);
+      drain("after migration");
+
+      begin_scenario("mig_uncached", "START on a page that misses fetches it by a fill");
+      q = fresh_page(1, 31);
+      host_gap_percent = 30;
+      for (int i = 0; i < 60; i++)
+        send_key(q, 100);
+      mig_send(frame_command(1, 27'h000_1111));
+      mig_send(start_command(1, q[24:23], q[22:0], 1));
+      for (int i = 0; i < 30; i++)
+        send_key(q, 100);
+      wait_core(80);
+      mig_done(1);
+      drain("uncached START");
+      drain_noc("uncached START");
+
+      begin_scenario("mig_abort", "ABORT releases parked requests with the old descriptor");
+      a = fresh_page(2, 32);
+      send_key(a, 100);
+      drain("abort warm-up");
+      mig_send(frame_command(2, 27'h222_2222));
+      mig_send(start_command(2, a[24:23], a[22:0], 0));
+      for (int i = 0; i < 10; i++)
+        send_key(a, 100);
+      wait_core(100);
+      if (outputs_of(a) != 1)
+        fail("requests left while the page was copied");
+      mig_send(abort_command(2));
+      drain("abort");
+      begin_scenario("done_unstarted", "done for an aborted slot and for a slot never started is ignored and counted");
+      mig_done(2);
+      mig_done(5);
+      wait_core(20);
+      for (int i = 0; i < 10; i++)
+        send_key(a, 100);
+      drain("after abort");
+      if (current_frame(a) == 27'h222_2222)
+        fail("bench error: aborted frame in the model");
+
+      begin_scenario("case1_slot_reuse_after_abort", "second-review case 1: an aborted slot is kept for its parked requests");
+      a = fresh_page(3, 33);
+      b = fresh_page(3, 34);
+      send_key(a, 100);
+      send_key(b, 100);
+      drain("slot reuse warm-up");
+      near_policy = READY_LOW;
+      far_policy = READY_LOW;
+      mig_send(frame_command(3, 27'h333_0000));
+      mig_send(start_command(3, a[24:23], a[22:0], 1));
+      for (int i = 0; i < 6; i++)
+        send_key(a, 100);
+      wait_core(60);
+      mig_send(abort_command(3));
+      mig_post(frame_command(3, 27'h333_1111));
+      mig_post(start_command(3, b[24:23], b[22:0], 0));
+      wait_core(100);
+      near_policy = READY_HIGH;
+      far_policy = READY_HIGH;
+      mig_wait_all();
+      for (int i = 0; i < 6; i++)
+        send_key(b, 100);
+      wait_core(60);
+      mig_done(3);
+      drain("slot reuse");
+      drain_noc("slot reuse");
+
+      begin_scenario("sr2_frame_to_held_slot", "second-review case 2: FRAME waits while its slot's write-back is unacknowledged");
+      a = fresh_page(0, 35);
+      send_key(a, 100);
+      drain("held slot warm-up");
+      ack_hold[4] = 1;
+      migrate(4, a, 27'h444_4444, 0, 30);
+      for (int i = 0; i < 8; i++)
+        send_key(a, 100);
+      drain("held slot");
+      mig_post(frame_command(4, 27'h444_5555));
+      for (int i = 0; i < 8; i++)
+        send_key(a, 100);
+      wait_core(300);
+      if (mig_transfers != mig_posted)
+        note("FRAME to the held slot waits, as it should");
+      else
+        fail("FRAME to a slot whose write-back is unacknowledged was accepted");
+      ack_hold[4] = 0;
+      mig_wait_all();
+      b = fresh_page(0, 36);
+      mig_send(start_command(4, b[24:23], b[22:0], 1));
+      wait_core(20);
+      mig_done(4);
+      drain_noc("held slot");
+
+      begin_scenario("case2_start_same_page", "second-review case 2: START waits while its page holds another slot");
+      a = fresh_page(1, 37);
+      send_key(a, 100);
+      drain("same page warm-up");
+      ack_hold[5] = 1;
+      migrate(5, a, 27'h555_5555, 1, 20);
+      mig_send(frame_command(6, 27'h666_6666));
+      mig_post(start_command(6, a[24:23], a[22:0], 0));
+      for (int i = 0; i < 8; i++)
+        send_key(a, 100);
+      wait_core(300);
+      if (mig_transfers == mig_posted)
+        fail("START accepted while its page holds another slot");
+      ack_hold[5] = 0;
+      mig_wait_all();
+      for (int i = 0; i < 8; i++)
+        send_key(a, 100);
+      wait_core(40);
+      mig_done(6);
+      drain("same page");
+      drain_noc("same page");
+
+      begin_scenario("dr6_start_past_full_parking", "DR-6: START completes while the parking buffer is full");
+      a = fresh_page(2, 38);
+      b = fresh_page(2, 39);
+      send_key(a, 100);
+      send_key(b, 100);
+      drain("DR-6 warm-up");
+      mig_send(frame_command(0, 27'h000_0600));
+      mig_send(start_command(0, a[24:23], a[22:0], 1));
+      host_gap_percent = 0;
+      for (int i = 0; i < 40; i++)
+        send_key(a, 100);
+      wait_m2s_blocked(40, 3000, "DR-6 parking");
+      mig_send(frame_command(1, 27'h000_0601), 400);
+      mig_send(start_command(1, b[24:23], b[22:0], 0), 400);
+      mig_done(0);
+      wait_core(30);
+      mig_done(1);
+      drain("DR-6");
+      drain_noc("DR-6");
+
+      begin_scenario("mig_way_choice", "a fill never evicts a page that holds a slot; no caching when both ways do");
+      a = fresh_page(3, 41);
+      b = fresh_page(3, 41);
+      c = fresh_page(3, 41);
+      send_key(a, 100);
+      drain("way choice");
+      send_key(b, 100);
+      drain("way choice");
+      mig_send(frame_command(2, 27'h000_0700));
+      mig_send(start_command(2, a[24:23], a[22:0], 0));
+      send_key(b, 100);
+      drain("way choice");
+      fills_b = count_fills(b);
+      send_key(c, 100);
+      drain("way choice");
+      send_key(b, 100);
+      drain("way choice");
+      expect_fills(b, fills_b + 1, "the fill took the way without a slot");
+      mig_done(2);
+      drain_noc("way choice");
+      a = fresh_page(3, 42);
+      b = fresh_page(3, 42);
+      c = fresh_page(3, 42);
+      send_key(a, 100);
+      send_key(b, 100);
+      drain("both ways");
+      mig_send(frame_command(3, 27'h000_0800));
+      mig_send(start_command(3, a[24:23], a[22:0], 1));
+      mig_send(frame_command(4, 27'h000_0801));
+      mig_send(start_command(4, b[24:23], b[22:0], 0));
+      send_key(c, 100);
+      drain("both ways");
+      send_key(c, 100);
+      drain("both ways");
+      expect_fills(c, 2, "no caching while both ways hold slots");
+      mig_done(3);
+      mig_done(4);
+      drain_noc("both ways");
+
+      begin_scenario("mig_fill_entry_way", "START takes the descriptor of an outstanding fill; the commit writes the way that fill chose");
+      for (int k = 0; k < 8; k++) begin
+        bit [24:0] others[$];
+        b = fresh_page(k % 4, 43);
+        send_key(b, 100);
+        drain("fill entry way");
+        a = fresh_page(k % 4, 43);
+        fill_hold = 1;
+        for (int i = 0; i < k; i++) begin
+          others.push_back(fresh_page((k + i) % 4, 44 + i));
+          send_key(others[i], 100);
+        end
+        wait_core(100);
+        send_key(a, 100);
+        send_key(a, 100);
+        wait_fills(a, 1, 2000, "fill entry way");
+        mig_send(frame_command(k, 27'(32'h0A00_000 + k)));
+        mig_post(start_command(k, a[24:23], a[22:0], 1'(k)));
+        wait_core(40);
+        fill_hold = 0;
+        mig_wait_all();
+        wait_core(20);
+        mig_done(k);
+        drain("fill entry way");
+        drain_noc("fill entry way");
+        expect_fills(a, 1, "START shares the outstanding fill");
+        for (int i = 0; i < 2; i++) begin
+          send_key(b, 100);
+          send_key(a, 100);
+        end
+        drain("fill entry way");
+        expect_fills(b, 1, "the other way of the set kept its line");
+      end
+
+      begin_scenario("slot_line_tracking", "the line of a page under migration stays put while other fills pass through its set");
+      for (int d = 0; d < 4; d++) begin
+        bit [24:0] e;
+        a = fresh_page(d, 45);
+        b = fresh_page(d, 45);
+        c = fresh_page(d, 45);
+        e = fresh_page(d, 45);
+        send_key(a, 100);
+        drain("slot line");
+        send_key(b, 100);
+        drain("slot line");
+        mig_send(frame_command(d, 27'(32'h0B00_000 + d)));
+        mig_send(start_command(d, a[24:23], a[22:0], 1'(d)));
+        send_key(c, 100);
+        drain("slot line");
+        send_key(e, 100);
+        drain("slot line");
+        send_key(c, 100);
+        drain("slot line");
+        mig_done(d);
+        drain_noc("slot line");
+        for (int i = 0; i < 2; i++) begin
+          send_key(a, 100);
+          send_key(c, 100);
+        end
+        drain("slot line");
+        expect_fills(a, 1, "the migrating page's line survived the fills of its set");
+      end
+
+      begin_scenario("commit_before_fill_write", "done right after START while the page's own fill still waits for its tag write");
+      for (int round = 0; round < 4; round++) begin
+        bit [24:0] others[$];
+        a = fresh_page(round, 46);
+        fill_hold = 1;
+        for (int i = 0; i < 7; i++) begin
+          others.push_back(fresh_page(round, 47 + i));
+          send_key(others[i], 100);
+        end
+        send_key(a, 100);
+        send_key(a, 100);
+        wait_fills(a, 1, 2000, "commit before fill write");
+        mig_send(frame_command(round, 27'(32'h0C0F_000 + round)));
+        mig_post(start_command(round, a[24:23], a[22:0], 1'(round)));
+        wait_core(30);
+        answer_last(a);
+        answer_shuffle = 0;
+        fill_delay_min = 0;
+        fill_delay_max = 0;
+        fill_hold = 0;
+        mig_wait_all();
+        done_queue.push_back(round);
+        answer_shuffle = 1;
+        fill_delay_min = 8;
+        fill_delay_max = 50;
+        drain("commit before fill write");
+        drain_noc("commit before fill write");
+        for (int i = 0; i < 3; i++)
+          send_key(a, 100);
+        drain("commit before fill write");
+      end
+
+      begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
+      keys.delete();
+      for (int s = 0; s < 8; s++)
+        keys.push_back(fresh_page(s % 4, 50 + s));
+      host_gap_percent = 20;
+      random_traffic(keys, 600);
+      for (int s = 0; s < 8; s++) begin
+        mig_send(frame_command(s, 27'(32'h0100_0000 + s)));
+        mig_send(start_command(s, keys[s][24:23], keys[s][22:0], 1'(s)));
+      end
+      random_traffic(keys, 300);
       wait_core(200);
+      mig_send(abort_command(6));
+      for (int s = 7; s >= 0; s--)
+        if (s != 6) begin
+          if (s == 2)
+            mig_send(abort_command(2));
+          else
+            done_queue.push_back(s);
+          wait_core(random_range(0, 3));
+        end
+      random_traffic(keys, 300);
+      drain("all slots");
+      drain_noc("all slots");
+
+      begin_scenario("mig_random_timing", "done on the edge of traffic to the page, random gaps");
+      for (int round = 0; round < 12; round++) begin
+        int slot;
+        slot = round % 8;
+        a = fresh_page(round % 4, 60 + round);
+        keys.delete();
+        keys.push_back(a);
+        host_gap_percent = random_below(60);
+        mig_gap_percent = random_below(50);
+        random_traffic(keys, random_range(20, 80));
+        wait_core(random_range(0, 30));
+        mig_send(frame_command(slot, 27'(random32())));
+        mig_send(start_command(slot, a[24:23], a[22:0], 1'(random32())));
+        random_traffic(keys, random_range(5, 30));
+        wait_core(random_range(0, 60));
+        if (random_below(5) == 0)
+          mig_send(abort_command(slot));
+        else
+          mig_done(slot);
+        random_traffic(keys, random_range(5, 30));
+        drain("random timing");
+        drain_noc("random timing");
+      end
+      mig_gap_percent = 0;
+      check_counters("migration");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // backpressure
+
+    task run_backpressure();
+      bit [24:0] keys[$];
+      bit [24:0] a;
+      bit [31:0] data;
+      longint start_count;
+      watchdog_cycles = 150000;
+      setup_standard_decoders();
+      pick_warm_pages(16, 0);
+      keys = warm_pages;
+      warm(keys, "backpressure warm-up");
+
+      begin_scenario("tier_held", "each tier port held low and released, tier queue almost full");
+      for (int port = 0; port < 2; port++) begin
+        if (port == 0)
+          near_policy = READY_LOW;
+        else
+          far_policy = READY_LOW;
+        host_gap_percent = 0;
+        random_traffic(keys, 400);
+        wait_m2s_blocked(30, 3000, "tier held");
+        wait_core(100);
+        if (port == 0 && vif.near_req_valid !== 1'b1)
+          fail("near_req_valid low while requests wait for the near port");
+        if (port == 1 && vif.far_req_valid !== 1'b1)
+          fail("far_req_valid low while requests wait for the far port");
+        near_policy = READY_HIGH;
+        far_policy = READY_HIGH;
+        drain("tier held");
+      end
+
+      begin_scenario("tier_random", "random ready on both tiers, random host gaps");
+      near_policy = READY_RANDOM;
+      far_policy = READY_RANDOM;
+      near_ready_percent = 30;
+      far_ready_percent = 60;
+      host_gap_percent = 30;
+      random_traffic(keys, 800);
+      drain("tier random");
+
+      begin_scenario("tier_toggle", "ready toggling every other cycle with a full host");
+      near_ready_percent = 50;
+      far_ready_percent = 50;
+      host_gap_percent = 0;
+      random_traffic(keys, 800);
+      drain("tier toggle");
+      near_policy = READY_HIGH;
+      far_policy = READY_HIGH;
+
+      begin_scenario("parking_and_tier_full", "parking buffer full behind a held tier");
+      near_policy = READY_LOW;
+      far_policy = READY_LOW;
+      fill_hold = 1;
+      a = fresh_page(1, 90);
+      for (int i = 0; i < 30; i++)
+        send_key(a, 100);
+      random_traffic(keys, 60);
+      wait_m2s_blocked(40, 4000, "parking and tier full");
+      fill_hold = 0;
+      wait_core(100);
+      near_policy = READY_HIGH;
+      far_policy = READY_HIGH;
+      drain("parking and tier full");
+
+      begin_scenario("noc_request_held", "noc_req_ready low holds fills while hits to other pages go on");
+      noc_ready_policy = READY_LOW;
+      a = fresh_page(2, 91);
+      for (int i = 0; i < 4; i++)
+        send_key(a, 100);
+      start_count = delivered_count;
+      random_traffic(keys, 200);
+      wait_core(400);
+      if (count_fills(a) != 0)
+        fail("a FILL_REQ left with noc_req_ready low");
+      if (delivered_count - start_count < 150)
+        fail($sformatf("only %0d hits left while noc_req_ready was low", delivered_count - start_count));
+      noc_ready_policy = READY_RANDOM;
+      noc_ready_percent = 20;
+      drain("NoC request held");
+      noc_ready_policy = READY_HIGH;
+
+      begin_scenario("dr5_fifth_configuration", "DR-5: a fifth configuration request with noc_req_ready low");
+      a = fresh_page(0, 92);
+      fill_hold = 1;
+      for (int i = 0; i < 4; i++)
+        send_key(a, 100);
+      wait_fills(a, 1, 2000, "fifth configuration");
+      wait_noc(20);
+      noc_ready_policy = READY_LOW;
+      wait_noc(4);
+      for (int t = 8; t < 13; t++)
+        post_cfg(t, 0, ADDR_ID, 32'b0);
+      wait_noc(60);
+      fill_hold = 0;
+      wait_outputs(a, 4, 600, "fill data behind five configuration requests");
+      noc_ready_policy = READY_HIGH;
+      wait_noc(300);
+      begin
+        int dropped;
+        dropped = 0;
+        for (int t = 8; t < 13; t++) begin
+          if (!cfg_sent[t])
+            fail($sformatf("configuration request %0d was not accepted", t));
+          if (cfg_drop_expected[t])
+            dropped++;
+          else if (!cfg_done[t] || cfg_rdata[t] != ID_VALUE)
+            fail($sformatf("configuration request %0d of the first four was not answered with the ID", t));
+        end
+        if (dropped != 1)
+          fail($sformatf("%0d of five configuration requests counted as beyond the fourth", dropped));
+        for (int t = 8; t < 13; t++)
+          free_cfg(t);
+      end
+      drain("fifth configuration");
+
+      begin_scenario("bad_flits", "flits of unknown kind are dropped and flagged");
+      schedule_answer({4'd0, 124'h1234}, ANSWER_OTHER, 0, '0, 0);
+      schedule_answer({4'd7, 124'h5678}, ANSWER_OTHER, 0, '0, 0);
+      schedule_answer({4'd15, 124'h9ABC}, ANSWER_OTHER, 0, '0, 0);
+      wait_noc(40);
+      seen_bad_flit = 1;
+      random_traffic(keys, 100);
+      drain("bad flits");
+
+      begin_scenario("noc_random", "random noc_req_ready and response gaps with misses");
+      noc_ready_policy = READY_RANDOM;
+      noc_ready_percent = 40;
+      rsp_gap_percent = 50;
+      host_gap_percent = 20;
+      keys.delete();
+      for (int i = 0; i < 20; i++)
+        keys.push_back(page_key(2'(i % 4), 23'(100 + i + 256 * (70 + i % 3))));
+      random_traffic(keys, 600);
+      drain("NoC random", 40000);
+      noc_ready_policy = READY_HIGH;
+      rsp_gap_percent = 0;
+      drain_noc("NoC random");
+      check_counters("backpressure");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // SEC-DED
+
+    task inject(bit [5:0] bit_index, bit double_error);
+      cfg_write(ADDR_ECC_INJECT, {24'b0, bit_index, double_error, 1'b1});
+      expect_register(ADDR_ECC_INJECT, 32'h0000_00FF, {24'b0, bit_index, double_error, 1'b1}, "ECC_INJECT armed");
+    endtask
+
+    task run_ecc();
+      bit [24:0] a;
+      bit [24:0] b;
+      int bits[$];
+      watchdog_cycles = 150000;
+      setup_standard_decoders();
+      fill_delay_min = 6;
+      fill_delay_max = 30;
+      bits = '{0, 27, 39, 55, 56, 63};
+      for (int i = 0; i < 4; i++)
+        bits.push_back(random_below(64));
+
+      begin_scenario("ecc_single_fill", "single-bit errors written by a fill are corrected and counted");
+      foreach (bits[i]) begin
+        a = fresh_page(i % 4, 120 + i);
+        inject(6'(bits[i]), 0);
+        send_key(a, 100);
+        drain("single error fill");
+        expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after use");
+        for (int k = 0; k < 3; k++) begin
+          send_key(a, 100);
+          drain("single error hit");
+          expected_ecc_corrected++;
+          seen_ecc_corrected = 1;
+        end
+        expect_error_log(CLASS_ECC_CORRECTED, a[24:23], a[22:0], 1, "corrected error");
+      end
+      expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected, "ECC_CORRECTED_COUNT");
+
+      begin_scenario("ecc_double_fill", "double-bit errors written by a fill reject every hit");
+      for (int i = 0; i < 6; i++) begin
+        a = fresh_page(i % 4, 140 + i);
+        inject(6'(i == 0 ? 63 : random_below(64)), 1);
+        send_key(a, 100);
+        drain("double error fill");
+        uncorrectable_page[a] = 1;
+        for (int k = 0; k < 2; k++) begin
+          send_key(a, 100);
+          drain("double error hit");
+          expected_ecc_uncorrectable++;
+          seen_ecc_uncorrectable = 1;
+        end
+        expect_error_log(CLASS_ECC_UNCORRECTABLE, a[24:23], a[22:0], 1, "uncorrectable error");
+      end
+      expect_register(ADDR_ECC_UNCORRECTABLE_COUNT, 32'hFFFF, expected_ecc_uncorrectable, "ECC_UNCORRECTABLE_COUNT");
+
+      begin_scenario("ecc_commit", "errors written by a migration commit; the write-back stays clean");
+      for (int i = 0; i < 2; i++) begin
+        a = fresh_page(2, 160 + i);
+        send_key(a, 100);
+        drain("commit warm-up");
+        mig_send(frame_command(i, 27'(32'h0EC0 + i)));
+        mig_send(start_command(i, a[24:23], a[22:0], 1'(i)));
+        wait_core(20);
+        inject(6'(7 + i * 20), 1'(i));
+        mig_done(i);
+        wait_core(40);
+        drain_noc("commit injection");
+        expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after a commit");
+        if (i == 1)
+          uncorrectable_page[a] = 1;
+        for (int k = 0; k < 2; k++) begin
+          send_key(a, 100);
+          drain("commit injection hit");
+          if (i == 1) begin
+            expected_ecc_uncorrectable++;
+            seen_ecc_uncorrectable = 1;
+          end else begin
+            expected_ecc_corrected++;
+            seen_ecc_corrected = 1;
+          end
+        end
+      end
+
+      begin_scenario("ecc_start_read", "START's priority read meets a corrected and an uncorrectable error: counted, logged, fetched again");
+      for (int i = 0; i < 2; i++) begin
+        int fills;
+        a = fresh_page(i + 1, 170 + i);
+        inject(6'(11 + 30 * i), 1'(i));
+        send_key(a, 100);
+        drain("START read warm-up");
+        fills = count_fills(a);
+        mig_send(frame_command(2 + i, 27'(32'h0EC5_000 + i)));
+        mig_send(start_command(2 + i, a[24:23], a[22:0], 1));
+        if (i == 1) begin
+          expected_ecc_uncorrectable++;
+          seen_ecc_uncorrectable = 1;
+          expect_fills(a, fills + 1, "START read with an uncorrectable error fetches by a fill");
+          expect_error_log(CLASS_ECC_UNCORRECTABLE, a[24:23], a[22:0], 1, "START read uncorrectable");
+        end else begin
+          expected_ecc_corrected++;
+          seen_ecc_corrected = 1;
+          expect_fills(a, fills, "START read with a corrected error");
+          expect_error_log(CLASS_ECC_CORRECTED, a[24:23], a[22:0], 1, "START read corrected");
+        end
+        wait_core(20);
+        mig_done(2 + i);
+        drain_noc("START read");
+        send_key(a, 100);
+        drain("START read");
+      end
+
+      begin_scenario("ecc_tag_parity", "DR-11: a tag parity error written by ECC_INJECT is a miss, counted and logged, and the refill clears it");
+      for (int i = 0; i < 4; i++) begin
+        a = fresh_page(i, 175 + i);
+        cfg_write(ADDR_ECC_INJECT, 32'h0000_0101 | (32'(random_below(64)) << 2));
+        expect_register(ADDR_ECC_INJECT, 32'h0000_0101, 32'h0000_0101, "ECC_INJECT armed for a tag");
+        send_key(a, 100);
+        drain("tag parity fill");
+        expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after the tag fill");
+        expect_fills(a, 1, "tag parity fill");
+        send_key(a, 100);
+        drain("tag parity miss");
+        expected_tag_parity++;
+        seen_tag_parity = 1;
+        expect_fills(a, 2, "a tag parity error is taken as a miss");
+        expect_error_log(CLASS_TAG_PARITY, a[24:23], a[22:0], 1, "tag parity error");
+        send_key(a, 100);
+        drain("after the refill");
+        expect_fills(a, 2, "the refill clears the parity error");
+      end
+
+      begin_scenario("ecc_tag_arm_across_commit", "a commit leaves a tag injection armed; START's read of the bad tag fetches by a fill");
+      a = fresh_page(1, 180);
+      b = fresh_page(2, 181);
+      send_key(a, 100);
+      drain("tag arm warm-up");
+      cfg_write(ADDR_ECC_INJECT, 32'h0000_0101);
+      migrate(4, a, 27'h0EC_7A60, 1, 20);
+      drain_noc("tag arm commit");
+      expect_register(ADDR_ECC_INJECT, 32'h0000_0101, 32'h0000_0101, "ECC_INJECT still armed after a commit");
+      send_key(a, 100);
+      drain("tag arm commit");
+      send_key(b, 100);
+      drain("tag arm fill");
+      expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after the fill");
+      mig_send(frame_command(5, 27'h0EC_7A61));
+      mig_send(start_command(5, b[24:23], b[22:0], 0));
+      expected_tag_parity++;
+      seen_tag_parity = 1;
+      expect_fills(b, 2, "START's read of a bad tag fetches by a fill");
+      expect_error_log(CLASS_TAG_PARITY, b[24:23], b[22:0], 1, "tag parity on START's read");
+      mig_done(5);
+      drain_noc("tag arm START");
+      send_key(b, 100);
+      drain("tag arm START");
+      expect_fills(b, 2, "START's fill cleared the bad tag");
+
+      begin_scenario("ecc_status_clear", "sticky bits clear on write 1, counters stay");
+      check_counters("ecc before clear");
+      clear_status();
+      check_counters("ecc after clear");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // core reset
+
+    task run_reset_core();
+      bit [24:0] keys[$];
+      bit [24:0] a;
+      bit [24:0] w;
+      bit [24:0] first;
+      longint release_cycle;
+      int fills_before[bit [24:0]];
+      watchdog_cycles = 200000;
+      setup_standard_decoders();
+      pick_warm_pages(8, 10);
+      keys = warm_pages;
+      warm(keys, "reset warm-up");
+
+      begin_scenario("core_reset_mid_traffic", "reset alone in mid traffic: sweep, drain of answers sent before it, DR-7, DR-12");
+      fill_delay_min = 60;
+      fill_delay_max = 300;
+      host_gap_percent = 10;
+      for (int i = 0; i < 12; i++)
+        keys.push_back(fresh_page(i % 4, 180 + i));
+      a = keys[keys.size() - 1];
+      mig_send(frame_command(0, 27'h0C0_0001));
+      mig_send(start_command(0, a[24:23], a[22:0], 1));
+      random_traffic(keys, 400);
+      wait_core(150);
+      if (open_fills() == 0)
+        fail("bench error: no fill out when the reset comes");
+      fill_hold = 1;
+      assert_core_reset(12);
+      foreach (warm_pages[i])
+        fills_before[warm_pages[i]] = count_fills(warm_pages[i]);
+      done_queue.push_back(0);
+      done_queue.push_back(3);
+      wait_core(8);
+      first = fresh_page(2, 199);
+      send_key(first, 100);
+      mig_post(frame_command(1, 27'h0C0_0002));
+      release_core_reset();
+      release_cycle = cycle;
+      note("core reset released, host presents at once");
+      setup_standard_decoders();
+      while (cycle < release_cycle + 420)
+        @(posedge vif.core_clk);
+      expect_register(ADDR_STATUS, 32'h100, 32'h0, "STATUS.READY while answers to fills sent before the reset are held");
+      if (vif.m2s_req_ready !== 1'b0)
+        fail("m2s_req_ready rose while answers to fills sent before the reset are outstanding");
+      fill_delay_min = 6;
+      fill_delay_max = 40;
+      fill_hold = 0;
+      wait_block_ready();
+      if (open_fills() != 0)
+        fail("m2s_req_ready rose before every fill sent before the reset was answered");
+      note($sformatf("READY %0d cycles after the release", cycle - release_cycle));
+      mig_wait_all();
+      drain("first access after the core reset");
+      warm(warm_pages, "after core reset");
+      foreach (warm_pages[i])
+        expect_fills(warm_pages[i], fills_before[warm_pages[i]] + 1, "page cached before the reset misses after it");
+      random_traffic(keys, 200);
+      drain("after core reset");
+      drain_noc("after core reset");
+      check_counters("after core reset");
+
+      begin_scenario("dr7_writeback_survives", "DR-7: a committed write-back waiting on noc_req_ready survives a core reset");
+      w = keys[1];
+      send_key(w, 100);
+      drain("DR-7 warm-up");
+      mig_send(frame_command(1, 27'h0D7_0007));
+      mig_send(start_command(1, w[24:23], w[22:0], ~current_tier(w)));
+      wait_core(30);
+      noc_ready_policy = READY_LOW;
+      wait_core(20);
+      mig_done(1);
+      wait_core(30);
+      if (wb_count[1] != 0)
+        fail("bench error: the write-back left with noc_req_ready low");
+      assert_core_reset(10);
+      release_core_reset();
+      wait_core(700);
+      if (vif.m2s_req_ready !== 1'b0)
+        fail("m2s_req_ready rose while a write-back waits in the queue");
+      noc_ready_policy = READY_HIGH;
+      wait_block_ready();
+      if (wb_count[1] == 0)
+        fail("the committed write-back was lost in the core reset");
+      setup_standard_decoders();
+      for (int i = 0; i < 6; i++)
+        send_key(w, 100);
+      drain("DR-7");
+      if (current_frame(w) != 27'h0D7_0007)
+        fail("bench error: the model lost the committed frame");
+      check_counters("DR-7");
+
+      begin_scenario("core_reset_idle", "reset with the block idle, registers cleared, DR-10, first access in the first cycle after it");
+      cfg_write(ADDR_ECC_INJECT, 32'h0000_00FC);
+      drain_noc("idle reset");
+      assert_core_reset(6);
+      send_key(keys[2], 100);
+      release_core_reset();
+      for (int d = 0; d < 4; d++) begin
+        expect_register(8'(4 * d), 32'hFFFF_FFFF, 32'h0, "DEC_CTRL after a core reset");
+        expect_register(8'(4 * d + 1), 32'hFFFF_FFFF, 32'h0, "DEC_BASE after a core reset");
+        expect_register(8'(4 * d + 2), 32'hFFFF_FFFF, 32'h0, "DEC_LIMIT after a core reset");
+      end
+      expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0, "ECC_INJECT after a core reset");
+      expect_register(ADDR_ERROR_LOG, 32'hFFFF_FFFF, 32'h0, "ERROR_LOG after a core reset");
+      wait_block_ready();
+      check_ready_time("idle core reset");
+      drain("idle reset");
+      setup_standard_decoders();
+      send_key(keys[3], 100);
+      drain("idle reset");
+      check_counters("idle reset");
+
+      begin_scenario("ports_held_through_reset", "M2S and mig_cmd valid held through a core reset, five configuration reads waiting in it");
+      setup_standard_decoders();
+      hold_valid_in_reset = 1;
+      host_gap_percent = 0;
+      for (int i = 0; i < 40; i++)
+        send_key(keys[i % 8], 100);
+      mig_post(frame_command(5, 27'h0C5_0005));
+      wait_core(10);
+      assert_core_reset(40);
+      for (int t = 0; t < 5; t++)
+        post_cfg(t, 0, ADDR_ID, 32'b0);
+      wait_core(60);
+      release_core_reset();
+      wait_block_ready();
+      mig_wait_all();
+      hold_valid_in_reset = 0;
+      wait_core(200);
+      begin
+        int dropped;
+        dropped = 0;
+        for (int t = 0; t < 5; t++) begin
+          if (!cfg_sent[t])
+            fail($sformatf("configuration request %0d sent in core reset was not accepted", t));
+          if (cfg_drop_expected[t])
+            dropped++;
+          else if (!cfg_done[t] || cfg_rdata[t] != ID_VALUE)
+            fail($sformatf("configuration request %0d sent in core reset was not answered after it", t));
+        end
+        if (dropped != 1)
+          fail($sformatf("%0d of five configuration requests sent in core reset counted beyond the fourth", dropped));
+        for (int t = 0; t < 5; t++)
+          free_cfg(t);
+      end
+      drain("held through reset");
+      setup_standard_decoders();
+      check_counters("held through reset");
+
+      begin_scenario("cfg_in_service_at_core_reset", "a configuration request held in service by a full outbound FIFO is answered with ok clear after a core reset");
+      noc_ready_policy = READY_LOW;
+      wait_noc(4);
+      for (int i = 0; i < 6; i++)
+        send_key(fresh_page(i % 4, 196 + i), 100);
+      wait_core(200);
+      post_cfg(6, 0, ADDR_ID, 32'b0);
+      wait_core(100);
+      assert_core_reset(8);
+      release_core_reset();
+      wait_core(50);
+      noc_ready_policy = READY_HIGH;
+      wait_block_ready();
+      wait_noc(100);
+      if (!cfg_done[6])
+        fail("the configuration request in service at the core reset got no answer");
+      else if (cfg_ok[6] || cfg_rdata[6] != 0)
+        fail($sformatf("the configuration request in service at the core reset was answered ok %b data %h, expected ok clear and zero data",
+                       cfg_ok[6], cfg_rdata[6]));
+      free_cfg(6);
+      setup_standard_decoders();
+      drain("configuration in service");
+      drain_noc("configuration in service");
+
+      begin_scenario("sr3_noc_reset_during_core_drain", "second-review case 3: a write-back held over a core reset and then a NoC reset in its drain");
+      w = keys[5];
+      setup_standard_decoders();
+      send_key(w, 100);
+      drain("SR-3 warm-up");
+      mig_send(frame_command(3, 27'h0C3_0003));
+      mig_send(start_command(3, w[24:23], w[22:0], ~current_tier(w)));
+      wait_core(30);
+      noc_ready_policy = READY_LOW;
+      wait_core(20);
+      mig_done(3);
+      wait_core(30);
+      assert_core_reset(8);
+      release_core_reset();
+      wait_core(300);
+      assert_noc_reset(6);
+      release_noc_reset();
+      wait_core(100);
+      if (vif.m2s_req_ready !== 1'b0)
+        fail("m2s_req_ready rose with a write-back still unsent");
+      noc_ready_policy = READY_HIGH;
+      wait_block_ready();
+      if (wb_count[3] == 0)
+        fail("the write-back was lost in the core reset and the NoC reset after it");
+      setup_standard_decoders();
+      for (int i = 0; i < 4; i++)
+        send_key(w, 100);
+      drain("SR-3");
+      if (current_frame(w) != 27'h0C3_0003)
+        fail("bench error: the model lost the committed frame");
+      check_counters("SR-3");
+
+      begin_scenario("both_resets", "both resets at once drop a queued write-back and clear the generation");
+      w = keys[4];
+      send_key(w, 100);
+      drain("both resets warm-up");
+      mig_send(frame_command(2, 27'h0B0_0006));
+      mig_send(start_command(2, w[24:23], w[22:0], 0));
+      wait_core(30);
+      noc_ready_policy = READY_LOW;
+      wait_core(10);
+      mig_done(2);
+      wait_core(30);
+      random_traffic(keys, 50);
+      assert_core_reset(10, 1);
+      noc_ready_policy = READY_HIGH;
+      release_core_reset(1);
+      wait_block_ready();
+      setup_standard_decoders();
+      if (current_frame(w) == 27'h0B0_0006)
+        fail("bench error: the model kept a write-back lost in both resets");
+      wait_core(200);
+      if (wb_count[2] != 0)
+        fail("a write-back queued before both resets was sent after them");
+      for (int i = 0; i < 4; i++)
+        send_key(w, 100);
+      drain("both resets");
+      check_counters("both resets");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // NoC reset
+
+    task run_reset_noc();
+      bit [24:0] keys[$];
+      bit [24:0] hot[$];
+      bit [24:0] w;
+      bit [31:0] data;
+      longint start_count;
+      watchdog_cycles = 200000;
+      setup_standard_decoders();
+      pick_warm_pages(6, 20);
+      hot = warm_pages;
+      warm(hot, "NoC reset warm-up");
+
+      begin_scenario("noc_reset_mid_traffic", "NoC reset alone in mid traffic: reissued fills and write-backs, late answers of the old generation, second-review cases 5 and 6");
+      for (int i = 0; i < 10; i++)
+        keys.push_back(fresh_page(i % 4, 200 + i));
+      w = hot[0];
+      ack_hold[0] = 1;
+      migrate(0, w, 27'h0E0_0001, ~current_tier(w), 20);
+      wait_core(40);
+      if (wb_count[0] != 1)
+        fail("write-back of slot 0 not seen before the NoC reset");
+      fill_delay_min = 100;
+      fill_delay_max = 300;
+      host_gap_percent = 10;
+      random_traffic(keys, 8);
+      random_traffic(hot, 400);
+      wait_core(200);
+      keep_stale_on_noc_reset = 3;
+      start_count = delivered_count;
+      assert_noc_reset(10);
+      ack_hold[0] = 0;
+      wait_core(20);
+      if (delivered_count == start_count)
+        fail("no hits left while the NoC side was in reset");
+      fill_delay_min = 6;
+      fill_delay_max = 60;
+      post_cfg(15, 0, ADDR_ID, 32'b0, 1);
+      answer_shuffle = 0;
+      release_noc_reset();
+      note("NoC reset released, configuration request presented at once");
+      wait_noc(400);
+      answer_shuffle = 1;
+      if (!cfg_done[15] || cfg_rdata[15] != ID_VALUE)
+        fail("configuration request in the first cycle after the NoC reset not answered with the ID");
+      free_cfg(15);
+      keep_stale_on_noc_reset = 0;
+      seen_stale = 1;
+      drain("NoC reset", 40000);
+      drain_noc("NoC reset");
+      if (wb_count[0] < 2)
+        fail("the unacknowledged write-back was not resent after the NoC reset");
+      check_counters("after NoC reset");
+
+      begin_scenario("stale_answers", "answers with a current generation but no outstanding request are dropped");
+      w = fresh_page(1, 220);
+      fill_hold = 1;
+      send_key(w, 100);
+      wait_fills(w, 1, 2000, "stale answers");
+      wait_noc(10);
+      for (int e = 0; e < 8; e++) begin
+        if (fill_open[e]) begin
+          schedule_answer(fill_data_flit(generation, 3'(e), fill_open_key[e][24:23], fill_open_key[e][22:0] ^ 23'h1,
+                                         ~model.memory_descriptor(fill_open_key[e])), ANSWER_OTHER, 0, '0, 0);
+          schedule_answer(fill_data_flit(generation, 3'(e + 1), fill_open_key[e][24:23], fill_open_key[e][22:0],
+                                         ~model.memory_descriptor(fill_open_key[e])), ANSWER_OTHER, 0, '0, 0);
+        end
+      end
+      schedule_answer(wb_ack_flit(generation, 3'd7, 2'd3, 23'h7FFFFF), ANSWER_OTHER, 0, '0, 0);
+      wait_noc(60);
+      fill_hold = 0;
+      for (int i = 0; i < 3; i++)
+        send_key(w, 100);
+      drain("stale answers");
+      seen_stale = 1;
+      check_counters("stale answers");
+
+      begin_scenario("overflow_cleared_by_noc_reset", "CFG_OVERFLOW is cleared only by the NoC reset");
+      five_cfg_reads(0, ADDR_STATUS);
+      expect_cfg_overflow = 1;
+      clear_status();
+      seen_stale = 0;
+      expect_register(ADDR_STATUS, 32'h1, 32'h1, "CFG_OVERFLOW survives a write of 1");
+      random_traffic(hot, 100);
+      assert_noc_reset(6);
+      release_noc_reset();
+      wait_noc(20);
+      expect_register(ADDR_STATUS, 32'h1, 32'h0, "CFG_OVERFLOW after the NoC reset");
+      drain("overflow");
+
+      begin_scenario("noc_reset_idle", "NoC reset with nothing outstanding, traffic right after");
+      assert_noc_reset(5);
+      release_noc_reset();
+      random_traffic(keys, 100);
+      drain("idle NoC reset");
+      drain_noc("idle NoC reset");
+      check_counters("NoC reset");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // mixed random run
+
+    task run_random();
+      bit [24:0] keys[$];
+      longint stop;
+      int slot_state[8];
+      longint slot_due[8];
+      watchdog_cycles = 250000;
+      setup_standard_decoders();
+      for (int i = 0; i < 40; i++)
+        keys.push_back(page_key(2'(random_below(4)), 23'(random_below(12) + 256 * random_below(5))));
+      for (int s = 0; s < 8; s++) begin
+        slot_state[s] = 0;
+        slot_due[s] = 0;
+      end
+
+      begin_scenario("random_mix", $sformatf("seed %0d: traffic, migrations, aborts, backpressure", seed));
+      stop = cycle + 30000;
+      while (cycle < stop) begin
+        host_gap_percent = random_below(50);
+        near_policy = random_below(4) == 0 ? READY_RANDOM : READY_HIGH;
+        far_policy = random_below(4) == 0 ? READY_RANDOM : READY_HIGH;
+        near_ready_percent = random_range(20, 90);
+        far_ready_percent = random_range(20, 90);
+        noc_ready_policy = random_below(3) == 0 ? READY_RANDOM : READY_HIGH;
+        noc_ready_percent = random_range(30, 90);
+        fill_delay_min = random_range(2, 30);
+        fill_delay_max = fill_delay_min + random_below(200);
+        rsp_gap_percent = random_below(30);
+        mig_gap_percent = random_below(40);
+        random_traffic(keys, random_range(50, 300), 90);
+        for (int s = 0; s < 8; s++) begin
+          bit [24:0] key;
+          bit busy;
+          case (slot_state[s])
+            0: if (chance(30) && mig_queue.size() == 0) begin
+              key = keys[random_below(keys.size())];
+              busy = 0;
+              for (int t = 0; t < 8; t++)
+                if ((model.slot_started[t] || model.slot_committed[t]) && model.slot_key[t] == key)
+                  busy = 1;
+              if (!busy && !model.slot_committed[s] && !model.slot_started[s]) begin
+                mig_post(frame_command(s, 27'(random32())));
+                mig_post(start_command(s, key[24:23], key[22:0], 1'(random32())));
+                slot_state[s] = 1;
+              end
+            end
+            1: if (mig_transfers == mig_posted) begin
+              slot_state[s] = 2;
+              slot_due[s] = cycle + random_range(10, 400);
+            end
+            default: if (cycle >= slot_due[s]) begin
+              if (chance(15))
+                mig_post(abort_command(s));
+              else
+                done_queue.push_back(s);
+              if (chance(5)) begin
+                int other;
+                other = random_below(8);
+                if (slot_state[other] == 0 && !model.slot_started[other])
+                  done_queue.push_back(other);
+              end
+              slot_state[s] = 0;
+            end
+          endcase
+        end
+        wait_core(random_range(50, 300));
+        if (chance(10)) begin
+          bit [31:0] data;
+          cfg_read(8'(random_range(8'h10, 8'h18)), data);
+        end
+      end
+      noc_ready_policy = READY_HIGH;
+      near_policy = READY_HIGH;
+      far_policy = READY_HIGH;
+      mig_wait_all(20000);
+      for (int s = 0; s < 8; s++)
+        if (slot_state[s] != 0)
+          done_queue.push_back(s);
+      drain("random mix", 60000);
+      drain_noc("random mix");
+      check_counters("random");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // counterexamples of the protocol models
+
+    // a fresh page whose descriptor is accessible and on a given tier
+    function bit [24:0] fresh_page_on(int d, int set, bit tier);
+      bit [24:0] key;
+      for (int i = 0; i < 64; i++) begin
+        key = fresh_page(d, set);
+        if (current_tier(key) == tier)
+          return key;
+      end
+      return key;
+    endfunction
+
+    task run_findings();
+      bit [24:0] p;
+      bit [24:0] h;
+      bit [24:0] r;
+      bit [24:0] keys[$];
+      watchdog_cycles = 150000;
+      setup_standard_decoders();
+      fill_delay_min = 6;
+      fill_delay_max = 30;
+
+      begin_scenario("finding1_fill_entry_after_commit", "model counterexample 1: a fill entry that outlives the commit, in each fill entry");
+      for (int k = 0; k < 7; k++) begin
+        bit [24:0] others[$];
+        bit [24:0] b;
+        bit [24:0] x;
+        p = fresh_page_on(k % 4, 70, 1);
+        b = fresh_page(k % 4, 70);
+        h = fresh_page_on((k + 1) % 4, 71, 1);
+        x = fresh_page_on((k + 2) % 4, 150 + k, 0);
+        note($sformatf("fill entry %0d: page %h, same-set page %h, other fill %h", k, p, b, x));
+        send_key(b, 100);
+        send_key(h, 100);
+        drain("finding 1 warm-up");
+        fill_hold = 1;
+        for (int i = 0; i < k; i++) begin
+          others.push_back(fresh_page((k + i) % 4, 60 + i));
+          send_key(others[i], 100);
+        end
+        wait_core(100);
+        send_key(p, 100);
+        send_key(p, 100);
+        wait_fills(p, 1, 2000, "finding 1");
+        send_key(x, 100);
+        wait_fills(x, 1, 2000, "finding 1");
+        far_policy = READY_LOW;
+        for (int i = 0; i < 10; i++)
+          send_key(h, 100);
+        wait_core(60);
+        foreach (others[i])
+          held_pages[others[i]] = 1;
+        held_pages[x] = 1;
+        fill_hold = 0;
+        while (!fill_delivered.exists(p))
+          @(posedge vif.core_clk);
+        wait_core(30);
+        held_pages.delete(x);
+        while (!fill_delivered.exists(x))
+          @(posedge vif.core_clk);
+        wait_core(30);
+        mig_send(frame_command(k, 27'(32'h0F1_0000 + k)));
+        mig_post(start_command(k, p[24:23], p[22:0], 0));
+        wait_core(100);
+        far_policy = READY_HIGH;
+        mig_wait_all();
+        held_pages.delete();
+        wait_core(50);
+        mig_done(k);
+        drain("finding 1");
+        drain_noc("finding 1");
+        for (int i = 0; i < 2; i++) begin
+          send_key(p, 100);
+          send_key(b, 100);
+        end
+        drain("finding 1 after the write-back");
+        expect_fills(b, 1, "the other way of the set kept its line through the commit");
+      end
+
+      begin_scenario("finding3_entry_free_with_stalled_decision", "model counterexample 3: START waits for a fill entry behind a full parking buffer");
+      keys.delete();
+      for (int i = 0; i < 8; i++)
+        keys.push_back(fresh_page(i % 4, 72 + i));
+      p = fresh_page(2, 80);
+      fill_hold = 1;
+      foreach (keys[i])
+        send_key(keys[i], 100);
+      wait_core(200);
+      mig_post(frame_command(1, 27'h0F3_0001));
+      mig_post(start_command(1, p[24:23], p[22:0], 0));
+      wait_core(20);
+      host_gap_percent = 0;
+      for (int i = 0; i < PARK_DEPTH_DEFAULT + 4; i++)
+        send_key(p, 100);
+      wait_core(300);
       fill_hold = 0;
       mig_wait_all();
-      wait_core(20);
-      mig_done(slot);
-      drain("probe 23");
-      drain_noc("probe 23");
-      expect_fills(r, 1, "miss beside START for the last entry");
-      expect_fills(p, 1, "START beside a miss for the last entry");
-    end
+      expect_fills(p, 1, "START fetch behind a full parking buffer");
+      wait_core(30);
+      mig_done(1);
+      drain("finding 3");
+      drain_noc("finding 3");
 
-    begin_scenario("probe24_releases_into_full_queue", "model planted fault 24: two releases while the tier queue is almost full");
-    p = fresh_page_on(0, 120, 0);
-    r = fresh_page_on(1, 121, 0);
-    h = fresh_page_on(2, 122, 0);
-    send_key(h, 100);
-    drain("probe 24 warm-up");
-    fill_hold = 1;
-    for (int i = 0; i < 3; i++) begin
-      send_key(p, 100);
-      send_key(r, 100);
-    end
-    wait_fills(p, 1, 2000, "probe 24");
-    wait_fills(r, 1, 2000, "probe 24");
-    near_policy = READY_LOW;
-    for (int i = 0; i < 6; i++)
+      begin_scenario("probe4_second_release_waits", "model probe 4: two misses to one page, the second release held by the tier port");
+      for (int round = 0; round < 2; round++) begin
+        p = fresh_page_on(3, 81 + round, 1'(round));
+        send_key(p, 100);
+        send_key(p, 100);
+        if (round == 0)
+          near_policy = READY_LOW;
+        else
+          far_policy = READY_LOW;
+        wait_fills(p, 1, 2000, "probe 4");
+        for (int i = 0; i < 9; i++)
+          send_key(fresh_page(i % 4, 90 + i), 100);
+        wait_core(400);
+        near_policy = READY_HIGH;
+        far_policy = READY_HIGH;
+        drain("probe 4");
+      end
+
+      begin_scenario("probe23_miss_and_start_share_last_entry", "model planted fault 23 (DR-1): a miss and START race for the last fill entry");
+      for (int offset = 0; offset < 8; offset++) begin
+        int slot;
+        slot = offset % 8;
+        keys.delete();
+        for (int i = 0; i < 7; i++)
+          keys.push_back(fresh_page(i % 4, 100 + i));
+        fill_hold = 1;
+        foreach (keys[i])
+          send_key(keys[i], 100);
+        wait_core(150);
+        mig_send(frame_command(slot, 27'(32'h0F23_000 + offset)));
+        p = fresh_page(offset % 4, 110);
+        r = fresh_page((offset + 1) % 4, 111);
+        mig_post(start_command(slot, p[24:23], p[22:0], 1'(offset)));
+        wait_core(offset);
+        send_key(r, 100);
+        send_key(r, 100);
+        wait_core(200);
+        fill_hold = 0;
+        mig_wait_all();
+        wait_core(20);
+        mig_done(slot);
+        drain("probe 23");
+        drain_noc("probe 23");
+        expect_fills(r, 1, "miss beside START for the last entry");
+        expect_fills(p, 1, "START beside a miss for the last entry");
+      end
+
+      begin_scenario("probe24_releases_into_full_queue", "model planted fault 24: two releases while the tier queue is almost full");
+      p = fresh_page_on(0, 120, 0);
+      r = fresh_page_on(1, 121, 0);
+      h = fresh_page_on(2, 122, 0);
       send_key(h, 100);
-    wait_core(60);
-    answer_shuffle = 0;
-    fill_hold = 0;
-    wait_core(200);
-    answer_shuffle = 1;
-    near_policy = READY_HIGH;
-    drain("probe 24");
+      drain("probe 24 warm-up");
+      fill_hold = 1;
+      for (int i = 0; i < 3; i++) begin
+        send_key(p, 100);
+        send_key(r, 100);
+      end
+      wait_fills(p, 1, 2000, "probe 24");
+      wait_fills(r, 1, 2000, "probe 24");
+      near_policy = READY_LOW;
+      for (int i = 0; i < 6; i++)
+        send_key(h, 100);
+      wait_core(60);
+      answer_shuffle = 0;
+      fill_hold = 0;
+      wait_core(200);
+      answer_shuffle = 1;
+      near_policy = READY_HIGH;
+      drain("probe 24");
 
-    begin_scenario("probe25_release_past_stalled_decision", "model planted fault 25: done releases a full parking buffer while the decision stalls");
-    p = fresh_page(1, 123);
-    send_key(p, 100);
-    drain("probe 25 warm-up");
-    mig_send(frame_command(2, 27'h0F2_5000));
-    mig_send(start_command(2, p[24:23], p[22:0], 1));
-    host_gap_percent = 0;
-    for (int i = 0; i < PARK_DEPTH_DEFAULT + 24; i++)
+      begin_scenario("probe25_release_past_stalled_decision", "model planted fault 25: done releases a full parking buffer while the decision stalls");
+      p = fresh_page(1, 123);
       send_key(p, 100);
-    wait_m2s_blocked(40, 3000, "probe 25");
-    mig_done(2);
-    drain("probe 25");
-    drain_noc("probe 25");
+      drain("probe 25 warm-up");
+      mig_send(frame_command(2, 27'h0F2_5000));
+      mig_send(start_command(2, p[24:23], p[22:0], 1));
+      host_gap_percent = 0;
+      for (int i = 0; i < PARK_DEPTH_DEFAULT + 24; i++)
+        send_key(p, 100);
+      wait_m2s_blocked(40, 3000, "probe 25");
+      mig_done(2);
+      drain("probe 25");
+      drain_noc("probe 25");
 
-    begin_scenario("probe26_freed_entry_to_start", "model planted fault 26 (DR-3): a freed fill entry goes to a waiting START first");
-    keys.delete();
-    for (int i = 0; i < 8; i++)
-      keys.push_back(fresh_page(i % 4, 130 + i));
-    r = fresh_page(0, 140);
-    p = fresh_page(1, 141);
-    foreach (keys[i])
-      held_pages[keys[i]] = 1;
-    held_pages[r] = 1;
-    held_pages[p] = 1;
-    foreach (keys[i])
-      send_key(keys[i], 100);
-    wait_core(150);
-    send_key(r, 100);
-    wait_core(60);
-    mig_send(frame_command(3, 27'h0F2_6000));
-    mig_post(start_command(3, p[24:23], p[22:0], 0));
-    wait_core(100);
-    begin
-      int first;
-      first = fill_sequence.size();
-      held_pages.delete(keys[0]);
+      begin_scenario("probe26_freed_entry_to_start", "model planted fault 26 (DR-3): a freed fill entry goes to a waiting START first");
+      keys.delete();
+      for (int i = 0; i < 8; i++)
+        keys.push_back(fresh_page(i % 4, 130 + i));
+      r = fresh_page(0, 140);
+      p = fresh_page(1, 141);
+      foreach (keys[i])
+        held_pages[keys[i]] = 1;
+      held_pages[r] = 1;
+      held_pages[p] = 1;
+      foreach (keys[i])
+        send_key(keys[i], 100);
       wait_core(150);
-      if (fill_sequence.size() <= first || fill_sequence[first] != p)
-        fail("the first fill entry to free did not go to the waiting START");
-      held_pages.delete(keys[1]);
-      wait_core(150);
-      if (fill_sequence.size() <= first + 1 || fill_sequence[first + 1] != r)
-        fail("the second fill entry to free did not go to the page parked as needing a fill");
-    end
-    held_pages.delete();
-    mig_wait_all();
-    wait_core(20);
-    mig_done(3);
-    drain("probe 26");
-    drain_noc("probe 26");
-    check_counters("findings");
-  endtask
+      send_key(r, 100);
+      wait_core(60);
+      mig_send(frame_command(3, 27'h0F2_6000));
+      mig_post(start_command(3, p[24:23], p[22:0], 0));
+      wait_core(100);
+      begin
+        int first;
+        first = fill_sequence.size();
+        held_pages.delete(keys[0]);
+        wait_core(150);
+        if (fill_sequence.size() <= first || fill_sequence[first] != p)
+          fail("the first fill entry to free did not go to the waiting START");
+        held_pages.delete(keys[1]);
+        wait_core(150);
+        if (fill_sequence.size() <= first + 1 || fill_sequence[first + 1] != r)
+          fail("the second fill entry to free did not go to the page parked as needing a fill");
+      end
+      held_pages.delete();
+      mig_wait_all();
+      wait_core(20);
+      mig_done(3);
+      drain("probe 26");
+      drain_noc("probe 26");
+      check_counters("findings");
+    endtask
 
 
-  // ---------------------------------------------------------------------------------------------
-  // main sequence
+    // ---------------------------------------------------------------------------------------------
+    // main sequence
 
-  task main();
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    if ($value$plusargs("trace_page=%h", trace_key))
-      trace_on = 1;
-    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-    if (random_state == 0)
-      random_state = 1;
-    $display("[0] run %s, seed %0d, core period %0d ps, NoC period %0d ps", test_name, seed, core_period_ps,
-             noc_period_ps);
+    task main();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      if ($value$plusargs("trace_page=%h", trace_key))
+        trace_on = 1;
+      random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+      if (random_state == 0)
+        random_state = 1;
+      $display("[0] run %s, seed %0d, core period %0d ps, NoC period %0d ps", test_name, seed, core_period_ps,
+               noc_period_ps);
 
-    // hold both resets from the start, then release them together
-    vif.core_rst_n = 0;
-    vif.noc_rst_n = 0;
-    host_hold = 1;
-    wait_core(1);
-    started = 1;
-    wait_core(24);
-    begin_scenario("power-up", "both resets, tag sweep, READY");
-    both_reset = 1;
-    release_core_reset(1);
-    wait_block_ready();
-    note($sformatf("m2s_req_ready rose %0d cycles after the reset release", ready_rise_cycle - core_release_cycle));
-    check_ready_time("power-up");
-    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID register");
+      // hold both resets from the start, then release them together
+      vif.core_rst_n = 0;
+      vif.noc_rst_n = 0;
+      host_hold = 1;
+      wait_core(1);
+      started = 1;
+      wait_core(24);
+      begin_scenario("power-up", "both resets, tag sweep, READY");
+      both_reset = 1;
+      release_core_reset(1);
+      wait_block_ready();
+      note($sformatf("m2s_req_ready rose %0d cycles after the reset release", ready_rise_cycle - core_release_cycle));
+      check_ready_time("power-up");
+      expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID register");
 
-    case (test_name)
-      "workload": run_workload();
-      "misses_fills": run_misses_fills();
-      "interleave": run_interleave();
-      "migration": run_migration();
-      "backpressure": run_backpressure();
-      "ecc": run_ecc();
-      "reset_core": run_reset_core();
-      "reset_noc": run_reset_noc();
-      "random": run_random();
-      "findings": run_findings();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+      case (test_name)
+        "workload": run_workload();
+        "misses_fills": run_misses_fills();
+        "interleave": run_interleave();
+        "migration": run_migration();
+        "backpressure": run_backpressure();
+        "ecc": run_ecc();
+        "reset_core": run_reset_core();
+        "reset_noc": run_reset_noc();
+        "random": run_random();
+        "findings": run_findings();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    scenario = "end";
-    drain("end of run");
-    note($sformatf("%0d requests accepted, %0d delivered (%0d near, %0d far), %0d fills, %0d write-backs",
-                   accepted_count, delivered_count, near_count, far_count, fills_total, wbs_total));
-    finish_run();
-  endtask
+      scenario = "end";
+      drain("end of run");
+      note($sformatf("%0d requests accepted, %0d delivered (%0d near, %0d far), %0d fills, %0d write-backs",
+                     accepted_count, delivered_count, near_count, far_count, fills_total, wbs_total));
+      finish_run();
+    endtask
 
   endclass
 
