@@ -621,6 +621,7 @@ package gtr_bench_pkg;
     bit cfg_drop_expected[16] = '{default: 0};
     bit cfg_sent[16] = '{default: 0};
     bit cfg_orphan[16] = '{default: 0};
+    int cfg_order[$];
     bit cfg_is_write[16];
     bit [7:0] cfg_address[16];
     bit [31:0] cfg_wdata[16];
@@ -724,6 +725,13 @@ package gtr_bench_pkg;
           end else begin
             if (cfg_drop_expected[t])
               fail($sformatf("configuration request %0d beyond the fourth was answered", t));
+            else if (cfg_order.size() == 0 || cfg_order[0] != t)
+              fail($sformatf("CFG_RSP for tag %0d is not for the oldest configuration request", t));
+            foreach (cfg_order[i])
+              if (cfg_order[i] == t) begin
+                cfg_order.delete(i);
+                break;
+              end
             if (f[55:48] != cfg_address[t])
               fail($sformatf("CFG_RSP tag %0d names address %h, request was %h", t, f[55:48], cfg_address[t]));
             if (f[46:32] != 0)
@@ -755,6 +763,8 @@ package gtr_bench_pkg;
           if (open >= 4) begin
             cfg_drop_expected[a.index] = 1;
             expect_cfg_overflow = 1;
+          end else begin
+            cfg_order.push_back(a.index);
           end
         end
         ANSWER_FILL: begin
@@ -824,6 +834,7 @@ package gtr_bench_pkg;
         end
         cfg_sent[t] = 0;
       end
+      cfg_order.delete();
       generation = both_reset ? 4'd0 : generation + 4'd1;
       expect_cfg_overflow = 0;
     endfunction
