@@ -79,13 +79,13 @@ $(RESULTS)/3_place.odb: $(KEYS)/place.key
 
 # Clock tree, routing and the final views, outside CI
 $(KEYS)/cts.key: FORCE | $(RESULTS)/3_place.odb
-	$(call content_key,$(KEYS)/place.key flow/post_cts.tcl)
+	$(call content_key,$(KEYS)/place.key flow/backend.mk flow/cts.tcl flow/post_cts.tcl)
 
 $(KEYS)/route.key: FORCE | $(RESULTS)/4_cts.odb
-	$(call content_key,$(KEYS)/cts.key)
+	$(call content_key,$(KEYS)/cts.key flow/route.tcl)
 
 $(KEYS)/finish.key: FORCE | $(RESULTS)/5_route.odb
-	$(call content_key,$(KEYS)/route.key flow/pre_final_report.tcl)
+	$(call content_key,$(KEYS)/route.key flow/final.tcl)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	@echo "cts: clock tree and repair"

@@ -36,10 +36,5 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-
-# Final report
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
+# Clock tree, routing and finish
+include $(PROJECT_ROOT)/flow/backend.mk

@@ -1,11 +1,215 @@
-# Timing repair after the clock tree
+# Clock leaves and timing repair after the clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of { net } {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc from_core_clk { net } {
+  # Walk up from a clock net through buffers to the core_clk port
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    if { [$net getName] == "core_clk" } {
+      return 1
+    }
+    set driver [driver_of $net]
+    if { $driver == "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc region_of { inst } {
+  set region [$inst getRegion]
+  if { $region == "NULL" } {
+    return ""
+  }
+  return $region
+}
+
+# Move the leaf buffers of the bank channel flops into their channel
+# The channel regions keep every other cell out, so the tree builder's leaf
+# buffers for those flops were legalized outside, up to 35 um from them.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] || [region_of $inst] != "" } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set counts [dict create]
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      continue
+    }
+    incr sinks
+    set sink [$term getInst]
+    set region [region_of $sink]
+    if { $region != "" } {
+      dict incr counts [$region getName]
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if { [dict size $counts] != 1 } {
+    continue
+  }
+  set name [lindex [dict keys $counts] 0]
+  set inside [dict get $counts $name]
+  if { 2 * $inside < $sinks } {
+    continue
+  }
+  [$block findRegion $name] addInst $inst
+  $inst setLocation [expr { $sum_x / $inside }] [expr { $sum_y / $inside }]
+  incr moved
+}
+puts "post_cts: moved $moved leaf buffers into the bank channels"
+detailed_placement
+estimate_parasitics -placement
+
+# Find the ungated core_clk tree nets and their arrivals
+set tree_nets [list]
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [driver_of $net] == "" } {
+    continue
+  }
+  if { [from_core_clk $net] } {
+    set driver [driver_of $net]
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    lassign [[$driver getInst] getLocation] x y
+    lappend tree_nets [list $net $arrival $x $y]
+  }
+}
+puts "post_cts: [llength $tree_nets] ungated core_clk tree nets"
+
+set flop_late [list]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { [string is double -strict $arrival] } {
+    lappend flop_late $arrival
+  }
+}
+set flop_late [lsort -real $flop_late]
+set median [lindex $flop_late [expr { [llength $flop_late] / 2 }]]
+
+# Hang each SRAM clock pin on a buffer of its own
+# The SRAM is aimed 15 ps ahead of the median flop, which eases its input
+# hold of about 50 ps and its read path into the capture flops. The buffer
+# takes the tree net whose arrival, plus the buffer and its wire, comes
+# nearest that aim, and sits beside the pin, inside the bank channel where
+# the pin faces it.
+set aim [expr { $median - 15.0 }]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+proc place_sram_buffer { block macro pin buffer } {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$pin getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set macro_box [$macro getBBox]
+  if { abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) } {
+    set place_x [expr { [$macro_box xMin] - 2 * $dbu }]
+  } else {
+    set place_x [expr { [$macro_box xMax] + $dbu }]
+  }
+  set place_y [expr { min($pin_y, [$macro_box yMax] - 2 * $dbu) }]
+  foreach region [$block getRegions] {
+    foreach region_box [$region getBoundaries] {
+      if { $place_x >= [$region_box xMin] && $place_x <= [$region_box xMax] &&
+           $place_y >= [$region_box yMin] && $place_y <= [$region_box yMax] } {
+        $region addInst $buffer
+      }
+    }
+  }
+  $buffer setLocation $place_x $place_y
+  $buffer setPlacementStatus PLACED
+  return [list $pin_x $pin_y]
+}
+
+set sram_buffers [list]
+foreach entry $::sram_clock_pins {
+  lassign $entry name net_name
+  set macro [$block findInst $name]
+  set pin [$macro findITerm clk]
+  set base [regsub -all {[^A-Za-z0-9_]} [regsub {\.u_macro$} $name {}] {_}]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$base"]
+  set leaf_net [odb::dbNet_create $block "sram_clock_$base"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  lassign [place_sram_buffer $block $macro $pin $buffer] pin_x pin_y
+
+  # First pick: a fixed 20 ps for the buffer and 1 ps for each 4 um of wire
+  set best 1e30
+  foreach entry $tree_nets {
+    lassign $entry net arrival x y
+    set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+    set cost [expr { abs($arrival + 20.0 + $distance / 4.0 - $aim) + $distance / 10.0 }]
+    if { $cost < $best } {
+      set best $cost
+      set source $net
+    }
+  }
+  [$buffer findITerm A] connect $source
+  lappend sram_buffers [list $name $buffer $pin_x $pin_y]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Second pick: correct each SRAM by the buffer delay actually seen
+foreach entry $sram_buffers {
+  lassign $entry name buffer pin_x pin_y
+  set input [[$buffer findITerm A] getNet]
+  set driver [driver_of $input]
+  set source_arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+  set seen [get_property [get_pins $name/clk] arrival_max_rise]
+  set extra [expr { $seen - $source_arrival }]
+  set best 1e30
+  foreach net_entry $tree_nets {
+    lassign $net_entry net arrival x y
+    set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+    set cost [expr { abs($arrival + $extra - $aim) + $distance / 10.0 }]
+    if { $cost < $best } {
+      set best $cost
+      set source $net
+    }
+  }
+  if { $source != $input } {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+  }
+}
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry name buffer
+  puts [format "post_cts: SRAM clock %s at %.1f ps from %s" $name \
+    [get_property [get_pins $name/clk] arrival_max_rise] [[[$buffer findITerm A] getNet] getName]]
+}
+puts [format "post_cts: core_clk flops from %.1f to %.1f ps, median %.1f ps, SRAMs aimed at %.1f ps" \
+  [lindex $flop_late 0] [lindex $flop_late end] $median $aim]
 
 # Read the constraints again so that port delays count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(GTR_FLOW_SDC)
+estimate_parasitics -placement
 
 # Repair against the tree
-estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
