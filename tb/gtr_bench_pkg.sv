@@ -156,6 +156,7 @@ package gtr_bench_pkg;
     int host_gap_percent = 0;
     bit host_hold = 0;
     bit hold_valid_in_reset = 0;
+    bit present_in_reset = 0;
     request_t outstanding[int];
     int page_order[bit [24:0]][$];
     bit tag_busy[int];
@@ -543,7 +544,7 @@ package gtr_bench_pkg;
 
       // drive the migration engine
       if (!(vif.mig_cmd_valid && !mig_transfer)) begin
-        if (mig_queue.size() > 0 && !(host_hold && !vif.core_rst_n) && !chance(mig_gap_percent)) begin
+        if (mig_queue.size() > 0 && (present_in_reset || !(host_hold && !vif.core_rst_n)) && !chance(mig_gap_percent)) begin
           vif.mig_cmd_valid <= 1;
           vif.mig_cmd_data <= mig_queue[0];
         end else begin
@@ -2856,6 +2857,32 @@ package gtr_bench_pkg;
       drain("held through reset");
       setup_standard_decoders();
       check_counters("held through reset");
+
+      begin_scenario("reset_against_commands", "core reset asserted at each cycle around a migration command and a request");
+      hold_valid_in_reset = 1;
+      for (int offset = -3; offset < 6; offset++) begin
+        setup_standard_decoders();
+        wait_core(10);
+        if (offset < 0) begin
+          assert_core_reset(0);
+          present_in_reset = 1;
+          wait_core(3 + offset);
+          mig_post(frame_command(7, 27'(32'h0C7_0000 + offset)));
+          wait_core(8);
+          present_in_reset = 0;
+        end else begin
+          mig_post(frame_command(7, 27'(32'h0C7_0000 + offset)));
+          send_key(keys[offset], 100);
+          wait_core(offset);
+          assert_core_reset(6);
+        end
+        release_core_reset();
+        wait_block_ready();
+        mig_wait_all();
+        drain("reset against commands");
+      end
+      hold_valid_in_reset = 0;
+      setup_standard_decoders();
 
       begin_scenario("cfg_in_service_at_core_reset", "a configuration request held in service by a full outbound FIFO is answered with ok clear after a core reset");
       noc_ready_policy = READY_LOW;
