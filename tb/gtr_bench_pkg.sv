@@ -1325,12 +1325,12 @@ package gtr_bench_pkg;
     endtask
 
     // release at a core edge; the host presents in the first cycle after it
-    task release_core_reset(bit with_noc = 0);
+    task release_core_reset(bit with_noc = 0, bit present = 1);
       @(negedge vif.core_clk);
       core_release_request = 1;
       if (with_noc)
         noc_release_request = 1;
-      host_hold = 0;
+      host_hold = !present;
       @(posedge vif.core_clk);
       #0.01;
       both_reset = 0;
@@ -3140,6 +3140,22 @@ package gtr_bench_pkg;
         if (chance(10)) begin
           bit [31:0] data;
           cfg_read(8'(random_range(8'h10, 8'h18)), data);
+        end
+        if (chance(5)) begin
+          note("NoC reset");
+          assert_noc_reset(random_range(5, 10));
+          release_noc_reset();
+        end
+        if (chance(3)) begin
+          note("core reset");
+          assert_core_reset(random_range(5, 12));
+          release_core_reset(0, 0);
+          setup_standard_decoders();
+          wait_block_ready();
+          host_hold = 0;
+          for (int t = 0; t < 8; t++)
+            if (slot_state[t] == 2)
+              slot_state[t] = 0;
         end
       end
       noc_ready_policy = READY_HIGH;
