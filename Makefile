@@ -113,6 +113,8 @@ CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 
 flow-checks: check-constraints check-layout
 
+include checks.mk
+
 check-constraints:
 	@mkdir -p $(CHECK_DIR)
 	@for sdc in $(CHECK_SDCS); do \
@@ -150,7 +152,10 @@ ci: test-withdrawn bench place eqcheck early check-floorplan
 
 # Whole sign-off from a clean build
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(RESULTS)/6_final.v CLOCK_DB=$(RESULTS)/6_final.odb \
+		SLVT_DESIGN=$(RESULTS)/6_final.def || status=1; \
+	exit $$status
 
 # Protocol models
 model:
