@@ -168,7 +168,6 @@ package gtr_bench_pkg;
 
     // outputs per page, for timing checks
     int page_outputs[bit [24:0]];
-    realtime page_last_output[bit [24:0]];
 
     // workload measurement
     longint measured_hits = 0;
@@ -279,7 +278,6 @@ package gtr_bench_pkg;
           fail($sformatf("tag %h to decoder %0d page %h left while slot %0d copies the page", r.tag,
                          r.decoded.decoder, r.decoded.page, model.copying_slot(key)));
         page_outputs[key] = page_outputs.exists(key) ? page_outputs[key] + 1 : 1;
-        page_last_output[key] = $realtime;
       end
       if (expected_far != far_port || expected !== word)
         fail($sformatf("tag %h (hpa %h, accepted at %0d): %s port sent %s, expected %s port %s", r.tag, r.hpa,
@@ -315,9 +313,6 @@ package gtr_bench_pkg;
     int done_queue[$];
     longint mig_transfers = 0;
     longint mig_posted = 0;
-    realtime slot_start_time[8];
-    realtime slot_ack_time[8];
-    int done_pulses = 0;
 
     function void migration_transfer(bit [31:0] word);
       int slot;
@@ -343,9 +338,7 @@ package gtr_bench_pkg;
               fail($sformatf("START for slot %0d accepted while slot %0d holds the same page", slot, s));
           if (word[0] != 0)
             fail("bench sent a START with bit 0 set");
-          if (model.start(slot, key, word[1]))
-            slot_start_time[slot] = $realtime;
-          else
+          if (!model.start(slot, key, word[1]))
             note($sformatf("START for slot %0d without a FRAME is ignored", slot));
         end
         CMD_ABORT: begin
@@ -458,7 +451,6 @@ package gtr_bench_pkg;
           mig_transfers++;
         end
         if (vif.mig_done_valid) begin
-          done_pulses++;
           trace(model.slot_key[int'(vif.mig_done_slot)], $sformatf("done slot %0d", vif.mig_done_slot));
           if (block_ready && vif.core_rst_n) begin
             if (!model.done(int'(vif.mig_done_slot))) begin
@@ -625,10 +617,8 @@ package gtr_bench_pkg;
     int cfg_order[$];
     bit cfg_is_write[16];
     bit [7:0] cfg_address[16];
-    bit [31:0] cfg_wdata[16];
     bit [31:0] cfg_rdata[16];
     bit cfg_ok[16];
-    int cfg_responses = 0;
 
     function bit known_address(bit [7:0] address);
       return address <= 8'h18;
@@ -720,7 +710,6 @@ package gtr_bench_pkg;
         FLIT_CFG_RSP: begin
           int t;
           t = int'(f[59:56]);
-          cfg_responses++;
           if (!cfg_busy[t] || cfg_done[t]) begin
             fail($sformatf("CFG_RSP %h for configuration tag %0d with no request", f, t));
           end else begin
@@ -779,10 +768,8 @@ package gtr_bench_pkg;
         ANSWER_ACK: begin
           if (a.stale)
             seen_stale = 1;
-          if (!a.stale) begin
+          if (!a.stale)
             model.release_slot(a.index);
-            slot_ack_time[a.index] = $realtime;
-          end
         end
         default: ;
       endcase
@@ -1012,7 +999,6 @@ package gtr_bench_pkg;
       cfg_drop_expected[tag] = 0;
       cfg_is_write[tag] = write;
       cfg_address[tag] = address;
-      cfg_wdata[tag] = data;
       a.flit = cfg_req_flit(4'(tag), write, address, write ? data : 32'b0);
       a.due = noc_cycle;
       a.kind = ANSWER_CFG;
@@ -1604,7 +1590,6 @@ package gtr_bench_pkg;
       bit [24:0] c;
       bit [24:0] keys[$];
       longint start_count;
-      int accepted_before;
       watchdog_cycles = 150000;
       setup_standard_decoders();
       fill_delay_min = 10;
