@@ -275,12 +275,12 @@ module gtr_decision
       log_class <= ERROR_ACCESS;
       log_decoder <= release_key[KEY_W-1:PAGE_W];
       log_page <= release_key[PAGE_W-1:0];
-    end else if (reject) begin
+    end else if (reject && (faulted || head_hit || !from_cache)) begin
       log_class <= reject_class;
       log_decoder <= (head_error == ERROR_WINDOW) ? '0 : head_key[KEY_W-1:PAGE_W];
       log_page <= (head_error == ERROR_WINDOW) ? '0 : head_key[PAGE_W-1:0];
     end else begin
-      log_class <= head_corrected ? ERROR_ECC_CORRECTED : ERROR_TAG_PARITY;
+      log_class <= (head_hit && head_corrected) ? ERROR_ECC_CORRECTED : ERROR_TAG_PARITY;
       log_decoder <= head_key[KEY_W-1:PAGE_W];
       log_page <= head_key[PAGE_W-1:0];
     end

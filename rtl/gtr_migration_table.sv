@@ -595,7 +595,7 @@ module gtr_migration_table
 
   always_ff @(posedge clk) begin
     if (read_result) begin
-      log_class <= result_uncorrectable ? ERROR_ECC_UNCORRECTABLE : (result_corrected ? ERROR_ECC_CORRECTED : ERROR_TAG_PARITY);
+      log_class <= (result_hit && result_uncorrectable) ? ERROR_ECC_UNCORRECTABLE : ((result_hit && result_corrected) ? ERROR_ECC_CORRECTED : ERROR_TAG_PARITY);
       log_decoder <= prio_bank;
       log_page <= active_key[PAGE_W-1:0];
     end
