@@ -114,8 +114,9 @@ models), or one of the project's checks.
        frame with valid ECC on the data.
      - medium
      - Each way of the tag word holds 15 bits of tag, a valid bit and a parity bit. A parity error is
-       taken as a miss and logged. Each decoder then maps 16 TiB.
-     - (pending)
+       taken as a miss and logged. Each decoder then maps 16 TiB. ECC_INJECT bit 8 makes a fill write
+       a parity error, so the case can be made at the ports.
+     - bench ecc (ecc_tag_parity, ecc_tag_arm_across_commit)
    * - DR-12
      - The valid bits live in the tag macros, so clearing them after a core reset takes 256 cycles before
        the first lookup.
