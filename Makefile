@@ -148,7 +148,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
 
 # Checks of every landing
-ci: test-withdrawn bench place eqcheck early check-floorplan check-xprop check-scan check-slvt
+ci: test-withdrawn bench place eqcheck early check-xprop check-scan check-slvt check-floorplan
 
 # Whole sign-off from a clean build
 signoff: $(RESULTS)/6_final.gds
