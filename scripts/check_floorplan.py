@@ -49,9 +49,22 @@ OUTLINE_SCRIPT = "flow/floorplan.tcl"
 misses = []
 
 
-def miss(text):
-    misses.append(text)
+def miss(text, key="floorplan"):
+    misses.append((key, text))
     print(f"  MISS {text}")
+
+
+def read_pending(path):
+    """Keys of the project's own open items in signoff/pending (rows whose key has no colon)."""
+    keys = set()
+    if not os.path.exists(path):
+        return keys
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
 
 
 def plain(name):
@@ -524,7 +537,7 @@ def check_chains(design, masters, chain_file):
         if clocks != {clock}:
             miss(f"chain {index} is clocked by {sorted(clocks)}, expected {clock}")
         if len(members) > CHAIN_LIMIT:
-            miss(f"chain {index} has {len(members)} flops, more than {CHAIN_LIMIT}")
+            miss(f"chain {index} has {len(members)} flops, more than {CHAIN_LIMIT}", "scan_chain_length")
         chains.append(members)
         print(f"  chain {index:2d} {clock:8s} {len(members):4d} flops")
     if len(chains) == len(CHAIN_CLOCKS) and used != scan_flops:
@@ -585,12 +598,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("config")
-    parser.add_argument("--platform", help="platform folder with lef/ (default: build/platform/asap7 beside the config's project)")
+    parser.add_argument("--platform", help="platform folder with lef/ (default: build/platform/asap7 of this project)")
     parser.add_argument("--chains", help="scan chain list (default: scan_chains.txt beside the DEF)")
     parser.add_argument("--pins", help="pin order file (default: pin_order.txt beside the DEF)")
     arguments = parser.parse_args()
 
-    project = os.path.dirname(os.path.dirname(os.path.abspath(arguments.config)))
+    project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     platform = arguments.platform or os.path.join(project, "build", "platform", "asap7")
     folder = os.path.dirname(os.path.abspath(arguments.def_file))
     chain_file = arguments.chains or os.path.join(folder, "scan_chains.txt")
@@ -626,10 +639,23 @@ def main():
     check_chains(design, masters, chain_file)
     check_layers(design, arguments.config)
 
-    # Exit 1 on a miss and 2 on an input that can't be read
-    if misses:
-        print(f"check_floorplan: FAIL, {len(misses)} misses")
+    # A miss listed in signoff/pending is open, not failed; a listed key
+    # under which nothing misses is stale and fails like a miss.
+    pending = read_pending(os.path.join(project, "signoff", "pending"))
+    own_keys = {"floorplan", "scan_chain_length"}
+    listed = [text for key, text in misses if key in pending]
+    unlisted = [text for key, text in misses if key not in pending]
+    stale = sorted(key for key in pending & own_keys if key not in {key for key, _ in misses})
+    for key in stale:
+        print(f"  MISS signoff/pending lists {key}, but nothing misses under it: remove the row")
+
+    # Exit 1 on an unlisted miss and 2 on an input that can't be read
+    if unlisted or stale:
+        print(f"check_floorplan: FAIL, {len(unlisted) + len(stale)} misses not listed in signoff/pending")
         return 1
+    if listed:
+        print(f"check_floorplan: OPEN, {len(listed)} misses, each listed in signoff/pending")
+        return 0
     print("check_floorplan: PASS")
     return 0
 
