@@ -42,5 +42,5 @@ run_pnr = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # Equivalence of a layout netlist with the RTL; $(1) is the netlist, $(2) the synthesis stages, $(3) the work folder
 EQ_LIBS = $(CHECK_LIBS)
-run_eqcheck = env EQ_TOP=$(DESIGN) EQ_RTL="$(RTL_FILES)" EQ_PARAMS="$(SYN_PARAMS)" EQ_CLOCKS="core_clk noc_clk" \
+run_equivalence = env EQ_TOP=$(DESIGN) EQ_RTL="$(RTL_FILES)" EQ_PARAMS="$(SYN_PARAMS)" EQ_CLOCKS="core_clk noc_clk" \
 	EQ_LIBS="$(EQ_LIBS)" EQ_WALL=3600 THREADS=$(THREADS) bash tools/eqcheck.sh $(1) $(2) $(3)
