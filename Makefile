@@ -13,7 +13,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: ci flow-checks check-constraints check-layout all setup synth floorplan place eqcheck early check-floorplan bench model signoff test-withdrawn FORCE
+.PHONY: ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence early check-floorplan bench unit model signoff test-withdrawn FORCE
 all: place
 
 # Rewrite a key file only when the content of its inputs or settings changes.
@@ -132,8 +132,8 @@ check-layout:
 	@grep "layout:" $(CHECK_DIR)/layout.log
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
-eqcheck: $(RESULTS)/3_place.def
-	$(call run_eqcheck,$(RESULTS)/3_place.v,$(SYN_DIR)/stages,build/eqcheck)
+equivalence: $(RESULTS)/3_place.def
+	$(call run_equivalence,$(RESULTS)/3_place.v,$(SYN_DIR)/stages,build/equivalence)
 
 # Early sign-off of the constraints and taps on the placed design
 early: $(RESULTS)/3_place.def
@@ -145,10 +145,14 @@ check-floorplan: $(RESULTS)/3_place.def
 
 # Testbench on the RTL
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# Unit testbenches of the leaf units
+unit:
+	bash tools/unit_tests.sh
 
 # Checks of every landing
-ci: test-withdrawn bench place eqcheck early check-xprop check-scan check-slvt check-floorplan
+ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan
 
 # Whole sign-off from a clean build
 signoff: $(RESULTS)/6_final.gds
