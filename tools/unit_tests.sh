@@ -2,7 +2,7 @@
 # Unit testbenches of the leaf RTL units, in Verilator and in the team simulator
 
 set -u
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 build=build/units/tests
 mkdir -p "$build"
