@@ -108,6 +108,7 @@ package gtr_bench_pkg;
     // reference state: decoders as programmed, pages, expected counts
 
     page_model model = new(32'h0005_EED1);
+    cache_model cache = new();
     bit [31:0] dec_ctrl[4] = '{default: '0};
     bit [31:0] dec_base[4] = '{default: '0};
     bit [31:0] dec_limit[4] = '{default: '0};
@@ -1495,6 +1496,36 @@ package gtr_bench_pkg;
         fail($sformatf("%s: m2s_req_ready did not stay low", what));
     endtask
 
+    // one request alone: hit or miss as the cache model predicts
+    task probe(bit [24:0] key, string what);
+      int predicted;
+      int fills;
+      predicted = cache.lookup(key);
+      fills = count_fills(key);
+      send_key(key, 100);
+      drain(what);
+      if (predicted >= 0 && count_fills(key) != fills)
+        fail($sformatf("%s: decoder %0d page %h missed, expected a hit in way %0d", what, key[24:23], key[22:0],
+                       predicted));
+      if (predicted < 0 && count_fills(key) != fills + 1)
+        fail($sformatf("%s: decoder %0d page %h hit, expected a miss", what, key[24:23], key[22:0]));
+      if (predicted >= 0)
+        cache.hit(key);
+      else
+        void'(cache.fill(key));
+    endtask
+
+    // a private page no request has touched yet
+    function bit [24:0] fresh_private_page(int d, int set);
+      bit [24:0] key;
+      for (int i = 0; i < 64; i++) begin
+        key = fresh_page(d, set);
+        if (current_state(key) == STATE_PRIVATE)
+          return key;
+      end
+      return key;
+    endfunction
+
     // a page no request has touched yet, in a given decoder and set
     int fresh_tag_next = 40;
 
@@ -1736,6 +1767,17 @@ package gtr_bench_pkg;
         end
       end
 
+      begin_scenario("lru_random_sequence", "one request at a time over three pages a set in every bank and LRU group, each hit or miss as the cache model predicts");
+      begin
+        bit [24:0] pages[4][8][3];
+        for (int d = 0; d < 4; d++)
+          for (int group = 0; group < 8; group++)
+            for (int i = 0; i < 3; i++)
+              pages[d][group][i] = fresh_page(d, 30 + 32 * group);
+        for (int n = 0; n < 320; n++)
+          probe(pages[random_below(4)][random_below(8)][random_below(3)], "LRU sequence");
+      end
+
       begin_scenario("parking_full", "rule 2: a full parking buffer drops m2s_req_ready");
       a = fresh_page(0, 140);
       fill_hold = 1;
@@ -1912,6 +1954,34 @@ package gtr_bench_pkg;
         end
         note($sformatf("ways code %0d (%0d ways) done", codes[c], ways_of(4'(codes[c]))));
       end
+
+      begin_scenario("window_edges", "base and limit of every decoder with random window bits");
+      for (int trial = 0; trial < 6; trial++) begin
+        for (int d = 0; d < 4; d++) begin
+          bit [23:0] base;
+          bit [23:0] span;
+          int code;
+          int n;
+          for (int e = 0; e < 4; e++)
+            if (e != d && dec_ctrl[e][0])
+              disable_decoder(e);
+          code = codes[random_below(8)];
+          n = ways_of(4'(code));
+          base = 24'(1 + random32() % 32'h00FE_0000);
+          span = 24'(random32() % 32'h0001_0000);
+          dec = make_decoder(1, 4'(code), 3'(random_below(7)), 4'(random_below(n)), base, base + span);
+          program_decoder(d, dec);
+          send_word(random_opcode(), 12'(random32()), 46'((longint'(dec.base) << 22) - 1), 0);
+          send_word(random_opcode(), 12'(random32()), 46'(longint'(dec.base) << 22), 0);
+          send_word(random_opcode(), 12'(random32()), 46'(((longint'(dec.limit) + 1) << 22) - 1), 0);
+          send_word(random_opcode(), 12'(random32()), 46'((longint'(dec.limit) + 1) << 22), 0);
+          send_word(random_opcode(), 12'(random32()), 46'((longint'(dec.limit) << 22) | (longint'(random32()) & 64'h3F_FFFF)), 0);
+          send_window_sample(d, dec, 3);
+          drain("window edges");
+        end
+      end
+      for (int d = 0; d < 4; d++)
+        disable_decoder(d);
 
       begin_scenario("divide_by_three", "exact division for 3, 6 and 12 ways at chunk extremes");
       for (int c = 5; c < 8; c++) begin
@@ -2334,6 +2404,79 @@ package gtr_bench_pkg;
         drain("commit before fill write");
       end
 
+      begin_scenario("slot_descriptor_access", "requests of wrong and right hosts while a committed slot supplies the descriptor");
+      for (int slot = 0; slot < 8; slot++) begin
+        a = fresh_private_page(slot % 4, 100 + slot);
+        send_key(a, 100);
+        drain("slot access warm-up");
+        ack_hold[slot] = 1;
+        migrate(slot, a, 27'(32'h05A0_000 + slot), ~current_tier(a), 20);
+        wait_core(20);
+        for (int i = 0; i < 6; i++)
+          send_key(a, (i % 2) ? 100 : 0);
+        drain("slot access");
+        ack_hold[slot] = 0;
+        drain_noc("slot access");
+      end
+
+      begin_scenario("start_waits_for_queued", "START does not complete while requests of its page wait in a tier output queue");
+      for (int port = 0; port < 2; port++) begin
+        a = fresh_page_on(port + 1, 110, 1'(port));
+        send_key(a, 100);
+        drain("START waits warm-up");
+        if (port == 0)
+          near_policy = READY_LOW;
+        else
+          far_policy = READY_LOW;
+        for (int i = 0; i < 3; i++)
+          send_key(a, 100);
+        wait_core(40);
+        mig_send(frame_command(port, 27'(32'h05B0_000 + port)));
+        mig_post(start_command(port, a[24:23], a[22:0], 1'(port)));
+        wait_core(150);
+        if (mig_transfers == mig_posted)
+          fail("START completed while requests of its page waited in a tier output queue");
+        near_policy = READY_HIGH;
+        far_policy = READY_HIGH;
+        mig_wait_all();
+        wait_core(20);
+        mig_done(port);
+        drain("START waits");
+        drain_noc("START waits");
+      end
+
+      begin_scenario("start_read_against_fills", "START's read of a cached page while fills write the same bank sends no fill");
+      for (int round = 0; round < 8; round++) begin
+        bit [24:0] others[$];
+        int fills;
+        a = fresh_page(round % 4, 112);
+        send_key(a, 100);
+        drain("START read against fills");
+        fills = count_fills(a);
+        fill_hold = 1;
+        for (int i = 0; i < 6; i++) begin
+          others.push_back(fresh_page(round % 4, 113 + i));
+          send_key(others[i], 100);
+        end
+        wait_core(100);
+        mig_send(frame_command(round, 27'(32'h05C0_000 + round)));
+        answer_shuffle = 0;
+        fill_delay_min = 0;
+        fill_delay_max = 0;
+        fill_hold = 0;
+        wait_core(4 + round * 2);
+        mig_post(start_command(round, a[24:23], a[22:0], 1'(round)));
+        mig_wait_all();
+        answer_shuffle = 1;
+        fill_delay_min = 8;
+        fill_delay_max = 50;
+        expect_fills(a, fills, "START of a cached page");
+        wait_core(20);
+        mig_done(round);
+        drain("START read against fills");
+        drain_noc("START read against fills");
+      end
+
       begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
       keys.delete();
       for (int s = 0; s < 8; s++)
@@ -2502,6 +2645,29 @@ package gtr_bench_pkg;
           free_cfg(t);
       end
       drain("fifth configuration");
+
+      begin_scenario("cfg_behind_full_outbound", "four configuration reads of different registers wait behind FILL_REQs that fill the outbound FIFO");
+      noc_ready_policy = READY_LOW;
+      wait_noc(4);
+      for (int i = 0; i < 6; i++)
+        send_key(fresh_page(i % 4, 93 + i), 100);
+      wait_core(200);
+      for (int t = 0; t < 4; t++)
+        post_cfg(8 + t, 0, 8'(4 * t + 1 + (t % 2)), 32'b0);
+      wait_core(200);
+      noc_ready_policy = READY_HIGH;
+      wait_noc(300);
+      for (int t = 0; t < 4; t++) begin
+        bit [31:0] expected;
+        expected = (t % 2) ? dec_limit[t] : dec_base[t];
+        if (!cfg_done[8 + t])
+          fail($sformatf("configuration read %0d behind a full outbound FIFO got no answer", t));
+        else if (cfg_rdata[8 + t] != expected)
+          fail($sformatf("configuration read of address %h returned %h, expected %h", cfg_address[8 + t],
+                         cfg_rdata[8 + t], expected));
+        free_cfg(8 + t);
+      end
+      drain("configuration behind a full outbound FIFO");
 
       begin_scenario("bad_flits", "flits of unknown kind are dropped and flagged");
       schedule_answer({4'd0, 124'h1234}, ANSWER_OTHER, 0, '0, 0);
@@ -2683,6 +2849,33 @@ package gtr_bench_pkg;
       send_key(b, 100);
       drain("tag arm START");
       expect_fills(b, 2, "START's fill cleared the bad tag");
+
+      begin_scenario("ecc_events_same_cycle", "a START read error in a cycle of back-to-back rejected hits: every event counted");
+      a = fresh_page(0, 185);
+      b = fresh_page(1, 186);
+      inject(6'd5, 1);
+      send_key(a, 100);
+      drain("same-cycle events");
+      uncorrectable_page[a] = 1;
+      inject(6'd9, 1);
+      send_key(b, 100);
+      drain("same-cycle events");
+      mig_send(frame_command(6, 27'h0EC_E000));
+      host_gap_percent = 0;
+      host_hold = 1;
+      for (int i = 0; i < 60; i++)
+        send_key(a, 100);
+      host_hold = 0;
+      wait_core(20);
+      mig_post(start_command(6, b[24:23], b[22:0], 1));
+      mig_wait_all();
+      drain("same-cycle events");
+      expected_ecc_uncorrectable += 61;
+      seen_ecc_uncorrectable = 1;
+      mig_done(6);
+      drain_noc("same-cycle events");
+      expect_register(ADDR_ECC_UNCORRECTABLE_COUNT, 32'hFFFF, expected_ecc_uncorrectable,
+                      "ECC_UNCORRECTABLE_COUNT with events in one cycle");
 
       begin_scenario("ecc_status_clear", "sticky bits clear on write 1, counters stay");
       check_counters("ecc before clear");

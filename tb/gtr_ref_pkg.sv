@@ -478,4 +478,69 @@ package gtr_ref_pkg;
     endfunction
   endclass
 
+  // descriptor cache of one block: two ways a set, one LRU bit a set pointing at the way used less recently
+  class cache_model;
+    bit [24:0] way_page[bit [9:0]][2];
+    bit way_valid[bit [9:0]][2];
+    bit lru[bit [9:0]];
+
+    function bit [9:0] set_of(bit [24:0] key);
+      return {key[24:23], key[7:0]};
+    endfunction
+
+    function void touch(bit [9:0] set);
+      if (!lru.exists(set)) begin
+        lru[set] = 0;
+        way_valid[set][0] = 0;
+        way_valid[set][1] = 0;
+      end
+    endfunction
+
+    // way that holds the page, or -1
+    function int lookup(bit [24:0] key);
+      bit [9:0] set;
+      set = set_of(key);
+      touch(set);
+      for (int w = 0; w < 2; w++)
+        if (way_valid[set][w] && way_page[set][w] == key)
+          return w;
+      return -1;
+    endfunction
+
+    function void hit(bit [24:0] key);
+      int w;
+      w = lookup(key);
+      if (w >= 0)
+        lru[set_of(key)] = !w[0];
+    endfunction
+
+    // fill without migration slots: the way holding the page, an invalid way (the LRU one if both are), else LRU
+    function int fill(bit [24:0] key);
+      bit [9:0] set;
+      int w;
+      set = set_of(key);
+      w = lookup(key);
+      if (w < 0) begin
+        if (!way_valid[set][0] && !way_valid[set][1])
+          w = lru[set];
+        else if (!way_valid[set][0])
+          w = 0;
+        else if (!way_valid[set][1])
+          w = 1;
+        else
+          w = lru[set];
+      end
+      way_page[set][w] = key;
+      way_valid[set][w] = 1;
+      lru[set] = !w[0];
+      return w;
+    endfunction
+
+    function void clear();
+      lru.delete();
+      way_page.delete();
+      way_valid.delete();
+    endfunction
+  endclass
+
 endpackage
