@@ -1515,6 +1515,60 @@ package gtr_bench_pkg;
         void'(cache.fill(key));
     endtask
 
+    // many sets at once, one request in flight a set, each hit or miss as the cache model predicts
+    task probe_sets(bit [24:0] pages[$], int per_set, int total, string what);
+      int lanes;
+      bit busy[$];
+      bit [24:0] lane_key[$];
+      int lane_fills[$];
+      int lane_outputs[$];
+      int lane_prediction[$];
+      int issued;
+      int finished;
+      longint start;
+      lanes = pages.size() / per_set;
+      for (int l = 0; l < lanes; l++) begin
+        busy.push_back(0);
+        lane_key.push_back('0);
+        lane_fills.push_back(0);
+        lane_outputs.push_back(0);
+        lane_prediction.push_back(0);
+      end
+      issued = 0;
+      finished = 0;
+      start = cycle;
+      while (finished < total && cycle - start < 200000) begin
+        for (int l = 0; l < lanes; l++) begin
+          if (busy[l] && outputs_of(lane_key[l]) > lane_outputs[l]) begin
+            if (lane_prediction[l] >= 0 && count_fills(lane_key[l]) != lane_fills[l])
+              fail($sformatf("%s: decoder %0d page %h missed, expected a hit in way %0d", what, lane_key[l][24:23],
+                             lane_key[l][22:0], lane_prediction[l]));
+            if (lane_prediction[l] < 0 && count_fills(lane_key[l]) != lane_fills[l] + 1)
+              fail($sformatf("%s: decoder %0d page %h hit, expected a miss", what, lane_key[l][24:23],
+                             lane_key[l][22:0]));
+            if (lane_prediction[l] >= 0)
+              cache.hit(lane_key[l]);
+            else
+              void'(cache.fill(lane_key[l]));
+            busy[l] = 0;
+            finished++;
+          end
+          if (!busy[l] && issued < total && chance(50)) begin
+            lane_key[l] = pages[l * per_set + random_below(per_set)];
+            lane_prediction[l] = cache.lookup(lane_key[l]);
+            lane_fills[l] = count_fills(lane_key[l]);
+            lane_outputs[l] = outputs_of(lane_key[l]);
+            send_key(lane_key[l], 100);
+            busy[l] = 1;
+            issued++;
+          end
+        end
+        @(posedge vif.core_clk);
+      end
+      if (finished < total)
+        fail($sformatf("%s: %0d of %0d probes finished", what, finished, total));
+    endtask
+
     // a private page no request has touched yet
     function bit [24:0] fresh_private_page(int d, int set);
       bit [24:0] key;
@@ -1767,15 +1821,15 @@ package gtr_bench_pkg;
         end
       end
 
-      begin_scenario("lru_random_sequence", "one request at a time over three pages a set in every bank and LRU group, each hit or miss as the cache model predicts");
+      begin_scenario("lru_random_sequence", "three pages in each of two sets of every bank and LRU group, one request in flight a set, each hit or miss as the cache model predicts");
       begin
-        bit [24:0] pages[4][8][3];
+        bit [24:0] pages[$];
         for (int d = 0; d < 4; d++)
           for (int group = 0; group < 8; group++)
-            for (int i = 0; i < 3; i++)
-              pages[d][group][i] = fresh_page(d, 30 + 32 * group);
-        for (int n = 0; n < 320; n++)
-          probe(pages[random_below(4)][random_below(8)][random_below(3)], "LRU sequence");
+            for (int k = 0; k < 2; k++)
+              for (int i = 0; i < 3; i++)
+                pages.push_back(fresh_page(d, 32 * group + 28 + k));
+        probe_sets(pages, 3, 1600, "LRU sequence");
       end
 
       begin_scenario("parking_full", "rule 2: a full parking buffer drops m2s_req_ready");
