@@ -212,4 +212,16 @@ estimate_parasitics -placement
 # Repair against the tree
 repair_timing_helper
 detailed_placement
+
+# Repair the reset paths of the shift mode
+# In test mode the reset synchronizers pass each reset pin straight to every
+# synchronous reset, under the same 1111 ps bound as in the functional mode.
+# The flow's constraints hold test_mode at 0 and never time those paths, so
+# the shift mode's constraints are read for one setup repair, then replaced.
+read_sdc [file dirname $::env(GTR_FLOW_SDC)]/shift.sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 40 -few_cells -skip_size_down
+read_sdc $::env(GTR_FLOW_SDC)
+estimate_parasitics -placement
+detailed_placement
 check_placement -verbose
