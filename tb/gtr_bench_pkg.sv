@@ -583,6 +583,7 @@ package gtr_bench_pkg;
     int rsp_gap_percent = 0;
     int noc_ready_policy = READY_HIGH;
     int noc_ready_percent = 70;
+    int noc_ready_pulses = 0;
     int noc_reset_edges = 0;
     longint noc_release_edges = 1000000;
     bit noc_release_request = 0;
@@ -616,6 +617,7 @@ package gtr_bench_pkg;
     bit cfg_sent[16] = '{default: 0};
     bit cfg_orphan[16] = '{default: 0};
     int cfg_order[$];
+    int cfg_next_tag = 0;
     bit cfg_is_write[16];
     bit [7:0] cfg_address[16];
     bit [31:0] cfg_rdata[16];
@@ -906,11 +908,16 @@ package gtr_bench_pkg;
       end
 
       // drive the request channel sink
-      case (noc_ready_policy)
-        READY_LOW: vif.noc_req_ready <= 0;
-        READY_HIGH: vif.noc_req_ready <= 1;
-        default: vif.noc_req_ready <= chance(noc_ready_percent);
-      endcase
+      if (noc_ready_pulses > 0) begin
+        vif.noc_req_ready <= 1;
+        noc_ready_pulses--;
+      end else begin
+        case (noc_ready_policy)
+          READY_LOW: vif.noc_req_ready <= 0;
+          READY_HIGH: vif.noc_req_ready <= 1;
+          default: vif.noc_req_ready <= chance(noc_ready_percent);
+        endcase
+      end
     endtask
 
 
@@ -993,6 +1000,7 @@ package gtr_bench_pkg;
     function void post_cfg(int tag, bit write, bit [7:0] address, bit [31:0] data, bit front = 0);
       answer_t a;
       cfg_busy[tag] = 1;
+      cfg_next_tag = (tag + 1) % 16;
       cfg_done[tag] = 0;
       cfg_sent[tag] = 0;
       cfg_orphan[tag] = 0;
@@ -1059,9 +1067,9 @@ package gtr_bench_pkg;
           if (cfg_busy[t] && !cfg_drop_expected[t])
             open++;
         if (open < 4)
-          for (int t = 0; t < 16 && tag < 0; t++)
-            if (!cfg_busy[t])
-              tag = t;
+          for (int i = 0; i < 16 && tag < 0; i++)
+            if (!cfg_busy[(cfg_next_tag + i) % 16])
+              tag = (cfg_next_tag + i) % 16;
         if (tag < 0) begin
           @(posedge vif.noc_clk);
           if (noc_cycle - start > 20000) begin
@@ -1832,6 +1840,16 @@ package gtr_bench_pkg;
         probe_sets(pages, 3, 1600, "LRU sequence");
       end
 
+      begin_scenario("lru_one_at_a_time", "one request in the whole block at a time over three pages in each of four sets, each hit or miss as the cache model predicts");
+      begin
+        bit [24:0] pages[$];
+        for (int d = 0; d < 4; d++)
+          for (int i = 0; i < 3; i++)
+            pages.push_back(fresh_page(d, 32 * (2 * d + 1) + 26));
+        for (int n = 0; n < 160; n++)
+          probe(pages[random_below(pages.size())], "LRU one at a time");
+      end
+
       begin_scenario("parking_full", "rule 2: a full parking buffer drops m2s_req_ready");
       a = fresh_page(0, 140);
       fill_hold = 1;
@@ -2025,10 +2043,16 @@ package gtr_bench_pkg;
           span = 24'(random32() % 32'h0001_0000);
           dec = make_decoder(1, 4'(code), 3'(random_below(7)), 4'(random_below(n)), base, base + span);
           program_decoder(d, dec);
-          send_word(random_opcode(), 12'(random32()), 46'((longint'(dec.base) << 22) - 1), 0);
+          send_word(random_opcode(), 12'(random32()), 46'((longint'(dec.base) << 22) - 1 - (longint'(random32()) & 64'hFF_FFFF)), 0);
+          drain("window edges");
+          expect_error_log(CLASS_WINDOW, 2'd0, 23'd0, 1, "below the window base");
           send_word(random_opcode(), 12'(random32()), 46'(longint'(dec.base) << 22), 0);
           send_word(random_opcode(), 12'(random32()), 46'(((longint'(dec.limit) + 1) << 22) - 1), 0);
-          send_word(random_opcode(), 12'(random32()), 46'((longint'(dec.limit) + 1) << 22), 0);
+          drain("window edges");
+          send_word(random_opcode(), 12'(random32()), 46'(((longint'(dec.limit) + 1) << 22) + (longint'(random32()) & 64'hFF_FFFF)), 0);
+          drain("window edges");
+          if (dec.limit != 24'hFFFFFF)
+            expect_error_log(CLASS_WINDOW, 2'd0, 23'd0, 1, "above the window limit");
           send_word(random_opcode(), 12'(random32()), 46'((longint'(dec.limit) << 22) | (longint'(random32()) & 64'h3F_FFFF)), 0);
           send_window_sample(d, dec, 3);
           drain("window edges");
@@ -2723,6 +2747,43 @@ package gtr_bench_pkg;
       end
       drain("configuration behind a full outbound FIFO");
 
+      begin_scenario("fifth_configuration_behind_fills", "fills sent one at a time while four configuration requests wait: the count of outstanding requests follows the configuration responses only");
+      noc_ready_policy = READY_LOW;
+      wait_noc(4);
+      for (int i = 0; i < 3; i++)
+        send_key(fresh_page(i % 4, 99 + i), 100);
+      wait_core(150);
+      for (int t = 0; t < 4; t++)
+        post_cfg(t, 0, ADDR_ID, 32'b0);
+      wait_noc(60);
+      for (int i = 0; i < 3; i++) begin
+        noc_ready_pulses = 1;
+        wait_noc(20);
+      end
+      post_cfg(4, 0, ADDR_ID, 32'b0);
+      wait_noc(60);
+      noc_ready_policy = READY_HIGH;
+      wait_noc(300);
+      begin
+        int dropped;
+        int answered;
+        dropped = 0;
+        answered = 0;
+        for (int t = 0; t < 5; t++) begin
+          if (cfg_drop_expected[t])
+            dropped++;
+          else if (cfg_done[t])
+            answered++;
+        end
+        if (dropped + answered != 5)
+          fail($sformatf("%0d of five configuration requests neither answered nor counted beyond the fourth",
+                         5 - dropped - answered));
+        for (int t = 0; t < 5; t++)
+          free_cfg(t);
+      end
+      drain("fifth configuration behind fills");
+      drain_noc("fifth configuration behind fills");
+
       begin_scenario("bad_flits", "flits of unknown kind are dropped and flagged");
       schedule_answer({4'd0, 124'h1234}, ANSWER_OTHER, 0, '0, 0);
       schedule_answer({4'd7, 124'h5678}, ANSWER_OTHER, 0, '0, 0);
@@ -3122,7 +3183,7 @@ package gtr_bench_pkg;
       for (int i = 0; i < 6; i++)
         send_key(fresh_page(i % 4, 196 + i), 100);
       wait_core(200);
-      post_cfg(6, 0, ADDR_ID, 32'b0);
+      post_cfg(14, 0, ADDR_ID, 32'b0);
       wait_core(100);
       assert_core_reset(8);
       release_core_reset();
@@ -3130,12 +3191,12 @@ package gtr_bench_pkg;
       noc_ready_policy = READY_HIGH;
       wait_block_ready();
       wait_noc(100);
-      if (!cfg_done[6])
+      if (!cfg_done[14])
         fail("the configuration request in service at the core reset got no answer");
-      else if (cfg_ok[6] || cfg_rdata[6] != 0)
+      else if (cfg_ok[14] || cfg_rdata[14] != 0)
         fail($sformatf("the configuration request in service at the core reset was answered ok %b data %h, expected ok clear and zero data",
-                       cfg_ok[6], cfg_rdata[6]));
-      free_cfg(6);
+                       cfg_ok[14], cfg_rdata[14]));
+      free_cfg(14);
       setup_standard_decoders();
       drain("configuration in service");
       drain_noc("configuration in service");
