@@ -1921,6 +1921,23 @@ package gtr_bench_pkg;
       drain("far blocked");
       drain_noc("far blocked");
 
+      begin_scenario("rejects_through_fills", "requests that the access check rejects, released by their fill or arriving while it holds data");
+      for (int i = 0; i < 24; i++) begin
+        bit [24:0] key;
+        key = page_key(2'(i % 4), 23'(210 + i));
+        for (int tries = 0; tries < 200; tries++) begin
+          key = fresh_page(i % 4, 210 + i);
+          if (current_state(key) != STATE_SHARED)
+            break;
+        end
+        for (int k = 0; k < 4; k++)
+          send_key(key, 0);
+        wait_core(random_below(30));
+        for (int k = 0; k < 2; k++)
+          send_key(key, 0);
+      end
+      drain("rejects through fills");
+
       begin_scenario("random_misses", "misses answered out of order, pages passing each other");
       keys.delete();
       for (int d = 0; d < 4; d++)
@@ -2009,6 +2026,54 @@ package gtr_bench_pkg;
       expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0000_01FE, "ECC_INJECT read-back");
       cfg_write(ADDR_ECC_INJECT, 32'h0);
       expect_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0, "ECC_INJECT cleared");
+
+      begin_scenario("register_isolation", "a write to one register changes no other");
+      begin
+        bit [7:0] addresses[$];
+        bit [31:0] expected[bit [7:0]];
+        for (int d = 0; d < 4; d++)
+          for (int k = 0; k < 3; k++)
+            addresses.push_back(8'(4 * d + k));
+        addresses.push_back(ADDR_ECC_INJECT);
+        for (int d = 0; d < 4; d++) begin
+          expected[8'(4 * d)] = dec_ctrl[d];
+          expected[8'(4 * d + 1)] = dec_base[d];
+          expected[8'(4 * d + 2)] = dec_limit[d];
+        end
+        expected[ADDR_ECC_INJECT] = 0;
+        for (int round = 0; round < 2; round++) begin
+          foreach (addresses[i]) begin
+            bit [31:0] value;
+            bit [31:0] mask;
+            value = random32();
+            if (addresses[i] == ADDR_ECC_INJECT)
+              value[0] = 0;
+            if (addresses[i] < 8'h10 && addresses[i][1:0] == 2'd0)
+              value[0] = 0;
+            mask = (addresses[i] == ADDR_ECC_INJECT) ? 32'h1FF :
+                   (addresses[i][1:0] == 2'd0) ? 32'h000F_07F1 : 32'h00FF_FFFF;
+            cfg_write(addresses[i], value);
+            expected[addresses[i]] = value & mask;
+            foreach (addresses[j])
+              expect_register(addresses[j], 32'hFFFF_FFFF, expected[addresses[j]], "register after a write to another");
+          end
+        end
+        foreach (addresses[i])
+          cfg_write(addresses[i], 32'b0);
+      end
+
+      begin_scenario("disabled_windows", "a disabled decoder matches nothing in its window");
+      setup_standard_decoders();
+      for (int d = 0; d < 4; d++) begin
+        disable_decoder(d);
+        for (int i = 0; i < 6; i++)
+          send_page(d, 23'(random_below(4096)), 100);
+        drain("disabled windows");
+        expect_error_log(CLASS_WINDOW, 2'd0, 23'd0, 1, "request in the window of a disabled decoder");
+        program_decoder(d, standard_decoder(d));
+      end
+      for (int d = 0; d < 4; d++)
+        disable_decoder(d);
 
       begin_scenario("interleave_sweep", "every ways and granularity code, position and window misses");
       foreach (codes[c]) begin
@@ -2555,7 +2620,46 @@ package gtr_bench_pkg;
         drain_noc("START read against fills");
       end
 
-      begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
+      begin_scenario("same_page_other_decoder", "a commit or a fill of one decoder's page while requests stream to the same page number of the other decoders");
+    for (int round = 0; round < 8; round++) begin
+      bit [24:0] same[4];
+      int target;
+      int page;
+      target = round % 4;
+      page = 0;
+      for (int tries = 0; tries < 200; tries++) begin
+        page = 120 + 256 * (300 + 7 * round + tries);
+        if (page_accessible(page_key(2'd0, 23'(page))) && page_accessible(page_key(2'd1, 23'(page))) &&
+            page_accessible(page_key(2'd2, 23'(page))) && page_accessible(page_key(2'd3, 23'(page))))
+          break;
+      end
+      for (int d = 0; d < 4; d++)
+        same[d] = page_key(2'(d), 23'(page));
+      for (int d = 0; d < 4; d++)
+        if (d != target)
+          send_key(same[d], 100);
+      drain("same page other decoder warm-up");
+      if (round < 4) begin
+        send_key(same[target], 100);
+        drain("same page other decoder warm-up");
+        mig_send(frame_command(target, 27'(32'h05D0_000 + round)));
+        mig_send(start_command(target, same[target][24:23], same[target][22:0], 1'(round)));
+      end
+      host_gap_percent = 0;
+      host_hold = 1;
+      for (int i = 0; i < 120; i++)
+        send_key(same[(target + 1 + i % 3) % 4], 100);
+      host_hold = 0;
+      wait_core(30 + 5 * round);
+      if (round < 4)
+        done_queue.push_back(target);
+      else
+        send_key(same[target], 100);
+      drain("same page other decoder");
+      drain_noc("same page other decoder");
+    end
+
+    begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
       keys.delete();
       for (int s = 0; s < 8; s++)
         keys.push_back(fresh_page(s % 4, 50 + s));
@@ -2919,6 +3023,26 @@ package gtr_bench_pkg;
         drain("START read");
       end
 
+      begin_scenario("ecc_start_read_bits", "START's read corrects a single error at each of twelve bit positions; the write-back shows the corrected owner and state");
+      for (int i = 0; i < 12; i++) begin
+        int bit_index;
+        bit_index = (i < 6) ? 28 + 2 * i : random_below(56);
+        a = fresh_private_page(i % 4, 200 + i);
+        inject(6'(bit_index), 0);
+        send_key(a, 100);
+        drain("START read bits warm-up");
+        mig_send(frame_command(i % 8, 27'(32'h0EC6_000 + i)));
+        mig_send(start_command(i % 8, a[24:23], a[22:0], 1'(i)));
+        expected_ecc_corrected++;
+        seen_ecc_corrected = 1;
+        wait_core(10);
+        mig_done(i % 8);
+        drain_noc("START read bits");
+        send_key(a, 100);
+        send_key(a, 0);
+        drain("START read bits");
+      end
+
       begin_scenario("ecc_tag_parity", "DR-11: a tag parity error written by ECC_INJECT is a miss, counted and logged, and the refill clears it");
       for (int i = 0; i < 4; i++) begin
         a = fresh_page(i, 175 + i);
@@ -2991,6 +3115,32 @@ package gtr_bench_pkg;
       drain_noc("same-cycle events");
       expect_register(ADDR_ECC_UNCORRECTABLE_COUNT, 32'hFFFF, expected_ecc_uncorrectable,
                       "ECC_UNCORRECTABLE_COUNT with events in one cycle");
+
+      begin_scenario("ecc_corrected_same_cycle", "a corrected START read in a cycle of back-to-back corrected hits: every event counted");
+      a = fresh_page(2, 187);
+      b = fresh_page(3, 188);
+      inject(6'd3, 0);
+      send_key(a, 100);
+      drain("same-cycle corrections");
+      inject(6'd17, 0);
+      send_key(b, 100);
+      drain("same-cycle corrections");
+      mig_send(frame_command(7, 27'h0EC_E100));
+      host_gap_percent = 0;
+      host_hold = 1;
+      for (int i = 0; i < 60; i++)
+        send_key(a, 100);
+      host_hold = 0;
+      wait_core(20);
+      mig_post(start_command(7, b[24:23], b[22:0], 0));
+      mig_wait_all();
+      drain("same-cycle corrections");
+      expected_ecc_corrected += 61;
+      seen_ecc_corrected = 1;
+      mig_done(7);
+      drain_noc("same-cycle corrections");
+      expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected,
+                      "ECC_CORRECTED_COUNT with events in one cycle");
 
       begin_scenario("ecc_status_clear", "sticky bits clear on write 1, counters stay");
       check_counters("ecc before clear");
