@@ -21,11 +21,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 5.4 -offset 2.7
 
 # Join the layers of the core grid
 # Vias through V6 keep 46 nm between cuts and those on V8 74 nm; the
-# router's checker takes the default pitches as too close.
+# router's checker takes the default pitches as too close. The M5 to M8
+# stacks keep to seven rows of cuts, because a stack as tall as the 1 um M8
+# strap leaves M6 pads over M6's 640 nm limit on a vertical extent.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach the M4 supply pins of every macro with M5 straps
@@ -34,4 +36,4 @@ define_pdn_grid -name macros -macro -cells {fakeram.*} -halo 1.0 -voltage_domain
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
