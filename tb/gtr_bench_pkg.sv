@@ -170,6 +170,9 @@ package gtr_bench_pkg;
     // outputs per page, for timing checks
     int page_outputs[bit [24:0]];
 
+    // latency of the request that left last, in core edges
+    longint last_latency = 0;
+
     // workload measurement
     longint measured_hits = 0;
     longint latency_max = 0;
@@ -288,6 +291,7 @@ package gtr_bench_pkg;
         expected_rejected++;
         seen_rejected = 1;
       end
+      last_latency = cycle - r.accepted;
       if (r.measure) begin
         longint latency;
         latency = cycle - r.accepted;
@@ -1517,6 +1521,8 @@ package gtr_bench_pkg;
                        predicted));
       if (predicted < 0 && count_fills(key) != fills + 1)
         fail($sformatf("%s: decoder %0d page %h hit, expected a miss", what, key[24:23], key[22:0]));
+      if (predicted >= 0 && last_latency != 8)
+        fail($sformatf("%s: a lone hit took %0d edges, expected 8", what, last_latency));
       if (predicted >= 0)
         cache.hit(key);
       else
@@ -2428,6 +2434,9 @@ package gtr_bench_pkg;
       fills_b = count_fills(b);
       send_key(c, 100);
       drain("way choice");
+      send_key(c, 100);
+      drain("way choice");
+      expect_fills(c, 1, "a fill that takes the way without a slot is cached");
       send_key(b, 100);
       drain("way choice");
       expect_fills(b, fills_b + 1, "the fill took the way without a slot");
@@ -2516,19 +2525,25 @@ package gtr_bench_pkg;
       end
 
       begin_scenario("commit_before_fill_write", "done right after START while the page's own fill still waits for its tag write");
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 8; round++) begin
         bit [24:0] others[$];
-        a = fresh_page(round, 46);
+        a = fresh_page(round % 4, 46);
         fill_hold = 1;
         for (int i = 0; i < 7; i++) begin
-          others.push_back(fresh_page(round, 47 + i));
+          if (i == round) begin
+            send_key(a, 100);
+            send_key(a, 100);
+          end
+          others.push_back(fresh_page(round % 4, 47 + i));
           send_key(others[i], 100);
         end
-        send_key(a, 100);
-        send_key(a, 100);
+        if (round == 7) begin
+          send_key(a, 100);
+          send_key(a, 100);
+        end
         wait_fills(a, 1, 2000, "commit before fill write");
-        mig_send(frame_command(round, 27'(32'h0C0F_000 + round)));
-        mig_post(start_command(round, a[24:23], a[22:0], 1'(round)));
+        mig_send(frame_command(round % 8, 27'(32'h0C0F_000 + round)));
+        mig_post(start_command(round % 8, a[24:23], a[22:0], 1'(round)));
         wait_core(30);
         answer_last(a);
         answer_shuffle = 0;
@@ -2536,7 +2551,7 @@ package gtr_bench_pkg;
         fill_delay_max = 0;
         fill_hold = 0;
         mig_wait_all();
-        done_queue.push_back(round);
+        done_queue.push_back(round % 8);
         answer_shuffle = 1;
         fill_delay_min = 8;
         fill_delay_max = 50;
@@ -2943,6 +2958,8 @@ package gtr_bench_pkg;
         for (int k = 0; k < 3; k++) begin
           send_key(a, 100);
           drain("single error hit");
+          if (last_latency != 9)
+            fail($sformatf("a lone hit with a corrected error took %0d edges, expected 9", last_latency));
           expected_ecc_corrected++;
           seen_ecc_corrected = 1;
         end
