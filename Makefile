@@ -114,6 +114,7 @@ CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 flow-checks: check-constraints check-layout
 
 include checks.mk
+include flow/views.mk
 
 check-constraints:
 	@mkdir -p $(CHECK_DIR)

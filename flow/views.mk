@@ -1,0 +1,145 @@
+# Hand-off views
+
+VIEWS_DIR ?= build/views
+VIEWS_FROM ?= $(RESULTS)
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_ROUTED = $(VIEWS_WORK)/routed
+VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
+VIEWS_CLOCKS = core_clk noc_clk
+VIEWS_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# Libraries of each corner, the same cells as the slow corner's
+VIEWS_LIBS_slow = $(CHECK_LIBS)
+VIEWS_LIBS_typical = $(subst _SS_nldm_,_TT_nldm_,$(CHECK_LIBS))
+VIEWS_LIBS_fast = $(subst _SS_nldm_,_FF_nldm_,$(CHECK_LIBS))
+
+VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/pin_order.txt
+
+.PHONY: views views-check views-cases
+
+views: $(VIEWS_FILES)
+	@$(MAKE) --no-print-directory views-check
+
+$(VIEWS_DIR)/%: private THREADS = 4
+
+# Copy the routed block once, so that every view comes from the same run
+# The final stage writes the database, then the netlist, then the GDS: a GDS
+# older than the database means that the stage has not finished.
+$(VIEWS_ROUTED)/6_final.odb: $(VIEWS_FROM)/6_final.gds
+	@mkdir -p $(@D)
+	@for file in 6_final.v 6_final.gds; do \
+		if [ $(VIEWS_FROM)/6_final.odb -nt $(VIEWS_FROM)/$$file ]; then \
+			echo "views: $(VIEWS_FROM)/$$file is older than 6_final.odb, so the final stage is still running"; exit 1; \
+		fi; \
+	done
+	@for file in 6_final.v 6_final.gds pin_order.txt 6_final.odb; do \
+		cp $(VIEWS_FROM)/$$file $(@D)/$$file.new && cmp -s $(VIEWS_FROM)/$$file $(@D)/$$file.new \
+			|| { echo "views: $(VIEWS_FROM)/$$file changed while it was copied"; exit 1; }; \
+	done
+	@for file in 6_final.v 6_final.gds pin_order.txt 6_final.odb; do mv $(@D)/$$file.new $(@D)/$$file; done
+	@echo "views: copied the routed block of $$(date -r $(VIEWS_FROM)/6_final.odb '+%F %T') from $(VIEWS_FROM)"
+
+# Copy the constraints without the input driver, for the timing models
+$(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(VIEWS_WORK)/constraints/|' $< > $@
+
+VIEWS_MODEL_SDC = $(addprefix $(VIEWS_WORK)/constraints/,func.sdc gtr_common.sdc)
+
+# Copy the layout, the netlist and the pin order
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_ROUTED)/6_final.odb
+	cp $(VIEWS_ROUTED)/6_final.gds $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_ROUTED)/6_final.odb
+	cp $(VIEWS_ROUTED)/6_final.v $@
+
+$(VIEWS_DIR)/pin_order.txt: $(VIEWS_ROUTED)/6_final.odb
+	cp $(VIEWS_ROUTED)/pin_order.txt $@
+
+# Write the abstract
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_ROUTED)/6_final.odb flow/views_abstract.tcl
+	@echo "views: abstract"
+	@env VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb VIEWS_CLOCKS="$(VIEWS_CLOCKS)" VIEWS_LEF=$@ \
+		$(call run_pnr,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log) \
+		|| { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+
+# Write each corner's parasitics and timing model, one session a corner
+# With several corners loaded, every model would take the slow corner's
+# clock-to-output.
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ROUTED)/6_final.odb $(VIEWS_MODEL_SDC) flow/views.tcl
+	@echo "views: $* corner"
+	@test -n "$(filter-out $(VIEWS_SRAM_LIBS),$(VIEWS_LIBS_$*))" || { echo "views: no cell libraries for the $* corner"; exit 1; }
+	@env VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SDC=$(VIEWS_WORK)/constraints/func.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) VIEWS_LIBRARY=$(DESIGN)_$* \
+		VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN)_$*.lib \
+		$(call run_pnr,flow/views.tcl,$(VIEWS_WORK)/corner_$*.log) \
+		|| { tail -20 $(VIEWS_WORK)/corner_$*.log; exit 1; }
+	@sed -n "s/^worst slack/views: $* corner, worst slack/p" $(VIEWS_WORK)/corner_$*.log
+
+# Write each mode's constraints as they apply to the routed block
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef constraints/%.sdc constraints/gtr_common.sdc flow/views_sdc.tcl
+	@echo "views: $* constraints"
+	@env VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb VIEWS_LIBS="$(VIEWS_LIBS_slow)" VIEWS_SPEF=$< \
+		VIEWS_MODE_SDC=constraints/$*.sdc VIEWS_OUT_SDC=$@ \
+		$(call run_pnr,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log) \
+		|| { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+
+# Check the views in the static timer
+# $(1) names the check's own settings, $(2) its script and $(3) its log.
+VIEWS_STA = sta -no_init -no_splash -threads 4 -exit
+views_sta = env DESIGN_NAME=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_CLOCKS="$(VIEWS_CLOCKS)" \
+	VIEWS_LIBS="$(VIEWS_LIBS_slow)" VIEWS_CORNERS="$(VIEWS_CORNERS)" $(1) $(VIEWS_STA) $(2) > $(3) 2>&1
+VIEWS_NETLIST = VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_PORTS=$(VIEWS_WORK)/ports.txt
+VIEWS_ABSTRACT = VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef VIEWS_PIN_ORDER=$(VIEWS_DIR)/pin_order.txt \
+	VIEWS_SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" VIEWS_SUPPLY_LAYER=M9
+VIEWS_SLOW_SPEF = VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef
+VIEWS_SHOW = status=$$?; grep "^views:" $(1) || tail -20 $(1); exit $$status
+
+views-check: $(VIEWS_FILES)
+	@echo "views: netlist, abstract, pin order, parasitics and functional constraints"
+	@$(call views_sta,$(VIEWS_NETLIST) $(VIEWS_ABSTRACT) $(VIEWS_SLOW_SPEF) VIEWS_CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc \
+		VIEWS_CHECK_ENDPOINTS=1,flow/views_check_block.tcl,$(VIEWS_WORK)/check_func.log); \
+		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_func.log)
+	@echo "views: shift constraints"
+	@$(call views_sta,VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SLOW_SPEF) VIEWS_CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_shift.sdc,\
+		flow/views_check_block.tcl,$(VIEWS_WORK)/check_shift.log); \
+		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_shift.log)
+	@echo "views: timing models"
+	@$(call views_sta,VIEWS_PORTS=$(VIEWS_WORK)/ports.txt,flow/views_check_liberty.tcl,$(VIEWS_WORK)/check_liberty.log); \
+		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_liberty.log)
+
+# Each check once more on a broken copy of the views, where it must fail
+VIEWS_CASES = $(VIEWS_WORK)/cases
+
+views-cases: $(VIEWS_FILES)
+	@mkdir -p $(VIEWS_CASES)
+	@echo "views cases: abstract without scan_en, with core_rst_n on M3 and with VDD on M8"
+	sed -e '/^  PIN scan_en$$/,/^  END scan_en$$/d' -e '/^  PIN core_rst_n$$/,/^  END core_rst_n$$/s/LAYER M4 ;/LAYER M3 ;/' \
+		-e '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER M9 ;/LAYER M8 ;/' $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CASES)/broken.lef
+	! $(call views_sta,$(VIEWS_NETLIST) $(VIEWS_ABSTRACT) VIEWS_LEF=$(VIEWS_CASES)/broken.lef,flow/views_check_block.tcl,$(VIEWS_CASES)/abstract.log)
+	grep "FAIL, port scan_en has no pin in the abstract" $(VIEWS_CASES)/abstract.log
+	grep "FAIL, core_rst_n is on M3 in the abstract and on M4 in the pin order" $(VIEWS_CASES)/abstract.log
+	grep "FAIL, VDD has shapes on {M8}, not on M9 alone" $(VIEWS_CASES)/abstract.log
+	@echo "views cases: netlist with a cell that no library holds"
+	sed '0,/ BUFx2_ASAP7_75t_L / s// BUFx2_ASAP7_75t_X /' $(VIEWS_DIR)/$(DESIGN).v > $(VIEWS_CASES)/broken.v
+	! $(call views_sta,VIEWS_NETLIST=$(VIEWS_CASES)/broken.v,flow/views_check_block.tcl,$(VIEWS_CASES)/netlist.log)
+	grep "FAIL, $(VIEWS_CASES)/broken.v does not link" $(VIEWS_CASES)/netlist.log
+	@echo "views cases: parasitics without their first net"
+	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } /^\*END/ && skip { skip = 0; done = 1 }' \
+		$(VIEWS_DIR)/$(DESIGN)_slow.spef > $(VIEWS_CASES)/broken.spef
+	! $(call views_sta,VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SPEF=$(VIEWS_CASES)/broken.spef,flow/views_check_block.tcl,$(VIEWS_CASES)/spef.log)
+	grep "drives a net across instances without parasitics" $(VIEWS_CASES)/spef.log
+	@echo "views cases: constraints that name a port the block lacks"
+	sed '0,/{m2s_req_valid}/ s//{m2s_request_valid}/' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_CASES)/broken.sdc
+	! $(call views_sta,VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_CHECK_SDC=$(VIEWS_CASES)/broken.sdc,flow/views_check_block.tcl,$(VIEWS_CASES)/sdc.log)
+	grep "port .m2s_request_valid. not found" $(VIEWS_CASES)/sdc.log
+	@echo "views cases: fast model that carries the slow corner's delays"
+	mkdir -p $(VIEWS_CASES)/models
+	cp $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_typical.lib $(VIEWS_CASES)/models/
+	sed 's/^library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' $(VIEWS_DIR)/$(DESIGN)_slow.lib > $(VIEWS_CASES)/models/$(DESIGN)_fast.lib
+	! $(call views_sta,VIEWS_DIR=$(VIEWS_CASES)/models VIEWS_PORTS=$(VIEWS_WORK)/ports.txt,flow/views_check_liberty.tcl,$(VIEWS_CASES)/liberty.log)
+	grep -m 2 "clock-to-output is .* ps at fast, not below" $(VIEWS_CASES)/liberty.log
+	@echo "views cases: every check failed on its broken view"
