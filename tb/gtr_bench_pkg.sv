@@ -1927,24 +1927,26 @@ package gtr_bench_pkg;
       drain("far blocked");
       drain_noc("far blocked");
 
-      begin_scenario("rejects_through_fills", "requests that the access check rejects, released by their fill or arriving while it holds data");
-      for (int i = 0; i < 24; i++) begin
-        bit [24:0] key;
-        key = page_key(2'(i % 4), 23'(210 + i));
-        for (int tries = 0; tries < 200; tries++) begin
-          key = fresh_page(i % 4, 210 + i);
-          if (current_state(key) != STATE_SHARED)
-            break;
-        end
-        for (int k = 0; k < 4; k++)
-          send_key(key, 0);
-        wait_core(random_below(30));
-        for (int k = 0; k < 2; k++)
-          send_key(key, 0);
+      begin_scenario("rejects_through_fills", "streams of rejected requests across the fill answer of an idle block: released ones and ones that meet the fill entry's data");
+    fill_delay_min = 4;
+    fill_delay_max = 16;
+    host_gap_percent = 0;
+    for (int i = 0; i < 16; i++) begin
+      bit [24:0] key;
+      for (int tries = 0; tries < 200; tries++) begin
+        key = fresh_page(i % 4, 210 + i);
+        if (current_state(key) != STATE_SHARED)
+          break;
       end
+      for (int k = 0; k < 40; k++)
+        send_key(key, (k % 5 == 4 && current_state(key) == STATE_PRIVATE) ? 100 : 0);
       drain("rejects through fills");
+      drain_noc("rejects through fills");
+    end
+    fill_delay_min = 10;
+    fill_delay_max = 60;
 
-      begin_scenario("random_misses", "misses answered out of order, pages passing each other");
+    begin_scenario("random_misses", "misses answered out of order, pages passing each other");
       keys.delete();
       for (int d = 0; d < 4; d++)
         for (int s = 0; s < 6; s++)
@@ -2663,7 +2665,7 @@ package gtr_bench_pkg;
       host_gap_percent = 0;
       host_hold = 1;
       for (int i = 0; i < 120; i++)
-        send_key(same[(target + 1 + i % 3) % 4], 100);
+        send_key(same[(i % 4 == 3) ? (target + 2) % 4 : target ^ 1], 100);
       host_hold = 0;
       wait_core(30 + 5 * round);
       if (round < 4)
@@ -2944,26 +2946,26 @@ package gtr_bench_pkg;
       setup_standard_decoders();
       fill_delay_min = 6;
       fill_delay_max = 30;
-      bits = '{0, 27, 39, 55, 56, 63};
-      for (int i = 0; i < 4; i++)
-        bits.push_back(random_below(64));
+      for (int i = 0; i < 64; i++)
+        bits.push_back(i);
 
-      begin_scenario("ecc_single_fill", "single-bit errors written by a fill are corrected and counted");
+      begin_scenario("ecc_single_fill", "single-bit errors at each of the 64 bit positions written by a fill are corrected and counted");
       foreach (bits[i]) begin
-        a = fresh_page(i % 4, 120 + i);
+        a = fresh_page(i % 4, 120 + i % 50);
         inject(6'(bits[i]), 0);
         send_key(a, 100);
         drain("single error fill");
         expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after use");
-        for (int k = 0; k < 3; k++) begin
-          send_key(a, 100);
+        for (int k = 0; k < 2; k++) begin
+          send_key(a, k == 0 ? 100 : 0);
           drain("single error hit");
           if (last_latency != 9)
             fail($sformatf("a lone hit with a corrected error took %0d edges, expected 9", last_latency));
           expected_ecc_corrected++;
           seen_ecc_corrected = 1;
         end
-        expect_error_log(CLASS_ECC_CORRECTED, a[24:23], a[22:0], 1, "corrected error");
+        expect_error_log(current_state(a) == STATE_PRIVATE ? CLASS_ACCESS : CLASS_ECC_CORRECTED, a[24:23], a[22:0], 1,
+                         "corrected error, then the access check");
       end
       expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected, "ECC_CORRECTED_COUNT");
 
@@ -3040,11 +3042,11 @@ package gtr_bench_pkg;
         drain("START read");
       end
 
-      begin_scenario("ecc_start_read_bits", "START's read corrects a single error at each of twelve bit positions; the write-back shows the corrected owner and state");
-      for (int i = 0; i < 12; i++) begin
+      begin_scenario("ecc_start_read_bits", "START's read corrects a single error at each of the 64 bit positions; the write-back shows the corrected descriptor");
+      for (int i = 0; i < 64; i++) begin
         int bit_index;
-        bit_index = (i < 6) ? 28 + 2 * i : random_below(56);
-        a = fresh_private_page(i % 4, 200 + i);
+        bit_index = i;
+        a = fresh_private_page(i % 4, 190 + i % 60);
         inject(6'(bit_index), 0);
         send_key(a, 100);
         drain("START read bits warm-up");
