@@ -147,21 +147,78 @@ Worst static drop, VSS                 to be filled    from the hand-off run
 Hand-off views
 --------------
 
-make builds every view from a clean checkout into build/, and none is kept in the repository. The make
-target and the file names are to be filled from the hand-off run.
+``make views`` builds every view from the routed layout into build/views/, and none is kept in the
+repository. It takes one copy of the routed database, netlist, GDS and pin order, so that every view comes
+from the same run, and stops while the final stage is still writing them. It then checks the views in
+OpenSTA. ``make views-cases`` runs each of those checks once more on a broken copy of its view, where it
+must fail.
 
-=========================  =============================================================================
-View                       Use
-=========================  =============================================================================
-GDS                        merge into the chip layout, with the ASAP7 SRAM views from the kit
-LEF (abstract)             place the block and route to its pins
-Liberty, SS and FF         time the chip with the block as a cell, one view for each corner
-Netlist (Verilog)          gate-level simulation and equivalence at the chip level, with the scan chains
-                           stitched
-SPEF                       flat timing across the boundary, with read_spef -path for the block's instance
-SDC, func and shift        the block's own constraints for each mode, with the port budgets above
-pin_order.txt              the order of the pins on each edge
-=========================  =============================================================================
+=========================  ============================================  ===================================================
+View                       File in build/views/                          Use
+=========================  ============================================  ===================================================
+GDS                        coesite_gtr.gds                               merge into the chip layout, with the ASAP7 SRAM
+                                                                         views from the kit
+LEF (abstract)             coesite_gtr.lef                               place the block and route to its pins
+Liberty, one per corner    coesite_gtr_slow.lib, and so on               time the chip with the block as a cell
+Netlist (Verilog)          coesite_gtr.v                                 gate-level simulation and equivalence at the chip
+                                                                         level, with the scan chains stitched
+SPEF, one per corner       coesite_gtr_slow.spef, and so on              flat timing across the boundary, with read_spef
+                                                                         -path for the block's instance
+SDC, func and shift        coesite_gtr_func.sdc, coesite_gtr_shift.sdc   the block's own constraints for each mode, with the
+                                                                         port budgets above
+Pin order                  pin_order.txt                                 the order of the pins on each edge
+=========================  ============================================  ===================================================
+
+The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
+coesite_gtr_fast.spef).
+
+The abstract has one pin shape for each port, on M4 to M7 as the pin order gives, and the VDD and VSS
+straps on M9 as supply pins. core_clk and noc_clk are marked as clock pins. Every layer from M1 to M9 is
+obstructed over the whole block, so you can reach the pins only from outside its edge.
+
+Each Liberty model is written in a session of its own from the functional mode's constraints, without the
+driving cell on the inputs. With several corners in one session the fast model takes the slow corner's
+clock-to-output, and a driving cell on the clock pins would add its delay to every arc. The setup and hold
+arcs include the block's on-chip variation and SRAM derates, the clock-to-output arcs do not, and no arc
+includes the clock uncertainty, so apply your own derates and uncertainty as for any cell. test_mode and
+scan_en are held constant in both modes and have no arcs, and neither have the 54 input bits that the block
+ignores.
+
+=========  ===============  =======  ===========  =====================================
+Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 06
+=========  ===============  =======  ===========  =====================================
+slow       SS               0.63 V   100 C        222 ps to 396 ps
+typical    TT               0.70 V   25 C         163 ps to 285 ps
+fast       FF               0.77 V   0 C          130 ps to 224 ps
+=========  ===============  =======  ===========  =====================================
+
+The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, each extracted
+in its corner's session. The SDC files are the mode constraints as they apply to the routed block, with
+nothing sourced. Each port delay names as its reference the register clock pin nearest the mean clock
+arrival at the slow corner.
+
+The checks and what they found on run 06 (make views, 2 min 54 s at 4 threads):
+
+=======================================================================  ====================================
+Check                                                                    Run 06
+=======================================================================  ====================================
+The netlist links to the kit's slow libraries and the SRAM views         57,437 instances
+Each abstract pin matches its port (name, direction) and its pin order   566 of 566 ports
+line (layer, position, edge)
+The supply pins lie on M9 alone                                          VDD and VSS, 26 straps each
+The slow SPEF covers every net between two cells                         all, 338 nets inside one cell have
+                                                                         no wire
+The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +118.8 ps setup,
+                                                                         +11.3 ps hold
+The shift SDC matches the netlist                                        slack at SS +435.8 ps setup,
+                                                                         +25.7 ps hold
+Each Liberty model reads cleanly and has exactly the netlist's ports     3 of 3 models
+Each output's clock-to-output falls from slow to typical to fast         278 of 278 outputs
+=======================================================================  ====================================
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift mode the
+registers behind the clock gates are left unconstrained there. The shift SDC check therefore does not ask
+for every endpoint to be constrained, and sign-off times those registers.
 
 The Liberty views include the SRAM macros inside the block, so their timing is an estimate from the
 macros' abstract models. Use the Liberty views to plan the chip, and the netlist with the SPEF for its
