@@ -177,8 +177,7 @@ straps on M9 as supply pins. core_clk and noc_clk are marked as clock pins. Ever
 obstructed over the whole block, so you can reach the pins only from outside its edge.
 
 Each Liberty model is written in a session of its own from the functional mode's constraints, without the
-driving cell on the inputs. With several corners in one session the fast model takes the slow corner's
-clock-to-output, and a driving cell on the clock pins would add its delay to every arc. The setup and hold
+driving cell on the inputs, so that no model takes another corner's delays or the driver's. The setup and hold
 arcs include the block's on-chip variation and SRAM derates, the clock-to-output arcs do not, and no arc
 includes the clock uncertainty, so apply your own derates and uncertainty as for any cell. test_mode and
 scan_en are held constant in both modes and have no arcs, and neither have the 54 input bits that the block
