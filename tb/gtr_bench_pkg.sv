@@ -1244,6 +1244,11 @@ package gtr_bench_pkg;
       send_word(random_opcode(), host_for(key, chance(allowed_percent)), hpa[45:0], measure);
     endfunction
 
+    // the first and the last line of a page both decode inside its window
+    function bit page_in_window(bit [24:0] key);
+      return hpa_of(int'(key[24:23]), key[22:0], 15'd0) >= 0 && hpa_of(int'(key[24:23]), key[22:0], 15'h7FFF) >= 0;
+    endfunction
+
     function void send_key(bit [24:0] key, int allowed_percent = 95);
       send_page(int'(key[24:23]), key[22:0], allowed_percent);
     endfunction
@@ -2422,28 +2427,30 @@ package gtr_bench_pkg;
       drain_noc("DR-6");
 
       begin_scenario("mig_way_choice", "a fill never evicts a page that holds a slot; no caching when both ways do");
-      a = fresh_page(3, 41);
-      b = fresh_page(3, 41);
-      c = fresh_page(3, 41);
-      send_key(a, 100);
-      drain("way choice");
-      send_key(b, 100);
-      drain("way choice");
-      mig_send(frame_command(2, 27'h000_0700));
-      mig_send(start_command(2, a[24:23], a[22:0], 0));
-      send_key(b, 100);
-      drain("way choice");
-      fills_b = count_fills(b);
-      send_key(c, 100);
-      drain("way choice");
-      send_key(c, 100);
-      drain("way choice");
-      expect_fills(c, 1, "a fill that takes the way without a slot is cached");
-      send_key(b, 100);
-      drain("way choice");
-      expect_fills(b, fills_b + 1, "the fill took the way without a slot");
-      mig_done(2);
-      drain_noc("way choice");
+      for (int d = 0; d < 4; d++) begin
+        a = fresh_page(d, 41);
+        b = fresh_page(d, 41);
+        c = fresh_page(d, 41);
+        send_key(a, 100);
+        drain("way choice");
+        send_key(b, 100);
+        drain("way choice");
+        mig_send(frame_command(2, 27'(32'h000_0700 + d)));
+        mig_send(start_command(2, a[24:23], a[22:0], 0));
+        send_key(b, 100);
+        drain("way choice");
+        fills_b = count_fills(b);
+        send_key(c, 100);
+        drain("way choice");
+        send_key(c, 100);
+        drain("way choice");
+        expect_fills(c, 1, "a fill that takes the way without a slot is cached");
+        send_key(b, 100);
+        drain("way choice");
+        expect_fills(b, fills_b + 1, "the fill took the way without a slot");
+        mig_done(2);
+        drain_noc("way choice");
+      end
       a = fresh_page(3, 42);
       b = fresh_page(3, 42);
       c = fresh_page(3, 42);
@@ -2638,45 +2645,109 @@ package gtr_bench_pkg;
       end
 
       begin_scenario("same_page_other_decoder", "a commit or a fill of one decoder's page while requests stream to the same page number of the other decoders");
-    for (int round = 0; round < 8; round++) begin
-      bit [24:0] same[4];
-      int target;
-      int page;
-      target = round % 4;
-      page = 0;
-      for (int tries = 0; tries < 200; tries++) begin
-        page = 120 + 256 * (300 + 7 * round + tries);
-        if (page_accessible(page_key(2'd0, 23'(page))) && page_accessible(page_key(2'd1, 23'(page))) &&
-            page_accessible(page_key(2'd2, 23'(page))) && page_accessible(page_key(2'd3, 23'(page))))
-          break;
-      end
-      for (int d = 0; d < 4; d++)
-        same[d] = page_key(2'(d), 23'(page));
-      for (int d = 0; d < 4; d++)
-        if (d != target)
-          send_key(same[d], 100);
-      drain("same page other decoder warm-up");
-      if (round < 4) begin
-        send_key(same[target], 100);
+      for (int round = 0; round < 8; round++) begin
+        bit [24:0] same[4];
+        int target;
+        int page;
+        target = round % 4;
+        page = 0;
+        for (int tries = 0; tries < 200; tries++) begin
+          page = 120 + 256 * (300 + 7 * round + tries);
+          if (page_accessible(page_key(2'd0, 23'(page))) && page_accessible(page_key(2'd1, 23'(page))) &&
+              page_accessible(page_key(2'd2, 23'(page))) && page_accessible(page_key(2'd3, 23'(page))))
+            break;
+        end
+        for (int d = 0; d < 4; d++)
+          same[d] = page_key(2'(d), 23'(page));
+        for (int d = 0; d < 4; d++)
+          if (d != target)
+            send_key(same[d], 100);
         drain("same page other decoder warm-up");
-        mig_send(frame_command(target, 27'(32'h05D0_000 + round)));
-        mig_send(start_command(target, same[target][24:23], same[target][22:0], 1'(round)));
+        if (round < 4) begin
+          send_key(same[target], 100);
+          drain("same page other decoder warm-up");
+          mig_send(frame_command(target, 27'(32'h05D0_000 + round)));
+          mig_send(start_command(target, same[target][24:23], same[target][22:0], 1'(round)));
+        end
+        host_gap_percent = 0;
+        host_hold = 1;
+        for (int i = 0; i < 120; i++)
+          send_key(same[(i % 4 == 3) ? (target + 2) % 4 : target ^ 1], 100);
+        host_hold = 0;
+        wait_core(30 + 5 * round);
+        if (round < 4)
+          done_queue.push_back(target);
+        else
+          send_key(same[target], 100);
+        drain("same page other decoder");
+        drain_noc("same page other decoder");
       end
-      host_gap_percent = 0;
-      host_hold = 1;
-      for (int i = 0; i < 120; i++)
-        send_key(same[(i % 4 == 3) ? (target + 2) % 4 : target ^ 1], 100);
-      host_hold = 0;
-      wait_core(30 + 5 * round);
-      if (round < 4)
-        done_queue.push_back(target);
-      else
-        send_key(same[target], 100);
-      drain("same page other decoder");
-      drain_noc("same page other decoder");
-    end
 
-    begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
+      begin_scenario("fill_beside_queued_requests", "a fill of a page whose key differs in one bit from requests held in the decision queue");
+      begin
+        int far_saved;
+        int gap_saved;
+        far_saved = far_policy;
+        gap_saved = host_gap_percent;
+        for (int bit_index = 0; bit_index < 25; bit_index++) begin
+          bit [24:0] flip;
+          bit possible;
+          bit found;
+          flip = 25'd1 << bit_index;
+
+          // check that some window holds both pages of a pair; windows start at page 0
+          possible = 0;
+          for (int d = 0; d < 4; d++)
+            if (bit_index < 23)
+              possible |= page_in_window(page_key(2'(d), 23'(flip)));
+            else
+              possible |= page_in_window(page_key(2'(d), 23'd0)) && page_in_window(page_key(2'(d), 23'd0) ^ flip);
+          if (!possible) begin
+            note($sformatf("key bit %0d: no window holds two pages that differ in it, bit not tested", bit_index));
+            continue;
+          end
+
+          // search low page numbers of set 90 in every decoder for a fresh pair with q on the far tier
+          found = 0;
+          for (int i = 0; i < 4 * 4096 && !found; i++) begin
+            bit [24:0] low;
+            low = page_key(2'((bit_index + i) % 4), 23'(90 + 256 * (i / 4))) & ~flip;
+            q = (bit_index % 2 == 0) ? low : low | flip;
+            p = q ^ flip;
+            found = page_in_window(q) && page_in_window(p) && page_accessible(q) && page_accessible(p) &&
+                    count_fills(q) == 0 && count_fills(p) == 0 && current_tier(q) == 1 &&
+                    model.copying_slot(q) < 0 && model.copying_slot(p) < 0;
+          end
+          if (!found) begin
+            fail($sformatf("key bit %0d: no fresh accessible page pair found inside the windows", bit_index));
+            continue;
+          end
+          note($sformatf("key bit %0d: fill of decoder %0d page %h beside requests to decoder %0d page %h", bit_index,
+                         p[24:23], p[22:0], q[24:23], q[22:0]));
+
+          // cache q, then hold the fill of p
+          send_key(q, 100);
+          drain("fill beside queued requests");
+          held_pages[p] = 1;
+          send_key(p, 100);
+          wait_fills(p, 1, 2000, "fill beside queued requests");
+
+          // stall hits to q behind the far port, then let the fill of p in
+          far_policy = READY_LOW;
+          host_gap_percent = 0;
+          for (int i = 0; i < 14; i++)
+            send_key(q, 100);
+          wait_core(60);
+          held_pages.delete(p);
+          wait_core(60);
+          far_policy = far_saved;
+          host_gap_percent = gap_saved;
+          drain("fill beside queued requests");
+        end
+        drain_noc("fill beside queued requests");
+      end
+
+      begin_scenario("mig_all_slots", "eight slots at once with traffic, dones in random order, two aborts");
       keys.delete();
       for (int s = 0; s < 8; s++)
         keys.push_back(fresh_page(s % 4, 50 + s));
@@ -2939,6 +3010,7 @@ package gtr_bench_pkg;
     endtask
 
     task run_ecc();
+      bit [24:0] clean[$];
       bit [24:0] a;
       bit [24:0] b;
       int bits[$];
@@ -2950,6 +3022,11 @@ package gtr_bench_pkg;
         bits.push_back(i);
 
       begin_scenario("ecc_single_fill", "single-bit errors at each of the 64 bit positions written by a fill are corrected and counted");
+      for (int d = 0; d < 4; d++) begin
+        clean.push_back(fresh_page(d, 250));
+        send_key(clean[d], 100);
+        drain("clean pages");
+      end
       foreach (bits[i]) begin
         a = fresh_page(i % 4, 120 + i % 50);
         inject(6'(bits[i]), 0);
@@ -2957,6 +3034,10 @@ package gtr_bench_pkg;
         drain("single error fill");
         expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after use");
         for (int k = 0; k < 2; k++) begin
+          send_key(clean[(i % 4) ^ (k + 1)], 100);
+          drain("clean hit in another bank");
+          if (last_latency != 8)
+            fail($sformatf("a lone clean hit took %0d edges, expected 8", last_latency));
           send_key(a, k == 0 ? 100 : 0);
           drain("single error hit");
           if (last_latency != 9)
