@@ -66,7 +66,14 @@ package gtr_bench_pkg;
       return random_below(100) < percent;
     endfunction
 
+    bit finishing = 0;
+
+    // End the run once. The simulator still completes the current time step after
+    // $finish, so later mismatches in that step must not print a second verdict.
     function void finish_run();
+      if (finishing)
+        return;
+      finishing = 1;
       if (errors == 0) begin
         $display("[%0d] run %s finished, %0d core cycles", cycle, test_name, cycle);
         $display("BENCH PASS");
@@ -78,6 +85,8 @@ package gtr_bench_pkg;
     endfunction
 
     function void fail(string message);
+      if (finishing)
+        return;
       errors++;
       $display("MISMATCH [%0d core, %0t] %s: %s", cycle, $realtime, scenario, message);
       if (errors >= 25)
@@ -3123,6 +3132,24 @@ package gtr_bench_pkg;
         drain("START read");
       end
 
+      begin_scenario("ecc_parked_hits", "hits that park behind a START neither use nor count the cached single-bit error");
+      a = fresh_page(3, 183);
+      inject(6'd21, 0);
+      send_key(a, 100);
+      drain("parked hits warm-up");
+      mig_send(frame_command(0, 27'h0EC_8000));
+      mig_send(start_command(0, a[24:23], a[22:0], 1));
+      expected_ecc_corrected++;
+      seen_ecc_corrected = 1;
+      for (int i = 0; i < 3; i++)
+        send_key(a, 100);
+      wait_core(40);
+      expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected,
+                      "ECC_CORRECTED_COUNT with hits parked behind a START");
+      mig_done(0);
+      drain("parked hits");
+      drain_noc("parked hits");
+
       begin_scenario("ecc_start_read_bits", "START's read corrects a single error at each of the 64 bit positions; the write-back shows the corrected descriptor");
       for (int i = 0; i < 64; i++) begin
         int bit_index;
@@ -3750,6 +3777,21 @@ package gtr_bench_pkg;
         send_key(b, 100);
         send_key(h, 100);
         drain("finding 1 warm-up");
+
+        // Finish the warm-up with a fill into the second way of a set in a bank that
+        // this round leaves idle, then a hit on it. Until the page's fill data arrive,
+        // that bank then offers way 0 for a fill, while the page takes way 1.
+        if (k < 4) begin
+          bit [24:0] q;
+          q = fresh_page((k + 3) % 4, 230 + k);
+          send_key(q, 100);
+          drain("finding 1 idle bank");
+          q = fresh_page((k + 3) % 4, 230 + k);
+          send_key(q, 100);
+          drain("finding 1 idle bank");
+          send_key(q, 100);
+          drain("finding 1 idle bank");
+        end
         fill_hold = 1;
         for (int i = 0; i < k; i++) begin
           others.push_back(fresh_page((k + i) % 4, 60 + i));
