@@ -13,7 +13,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence early check-floorplan bench unit model signoff test-withdrawn FORCE
+.PHONY: picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence early check-floorplan bench unit model signoff test-withdrawn FORCE
 all: place
 
 # Rewrite a key file only when the content of its inputs or settings changes.
@@ -165,3 +165,16 @@ signoff: $(RESULTS)/6_final.gds
 # Protocol models
 model:
 	bash model/run.sh
+
+# Picture of the routed layout for the README
+# The display settings of flow/picture.tcl take effect only in the GUI, which runs offscreen.
+PICTURE_PNG ?= build/picture/layout.png
+
+picture: $(RESULTS)/6_final.def flow/picture.tcl
+	@mkdir -p $(dir $(PICTURE_PNG))
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def \
+		PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=600 \
+		openroad -no_init -no_splash -gui flow/picture.tcl > $(dir $(PICTURE_PNG))picture.log 2>&1 \
+		|| { tail -20 $(dir $(PICTURE_PNG))picture.log; exit 1; }
+	@grep "picture:" $(dir $(PICTURE_PNG))picture.log
+	convert $(PICTURE_PNG) -colors 32 PNG8:$(basename $(PICTURE_PNG))_small.png

@@ -39,3 +39,6 @@ if { ![file exists $::env(PICTURE_PNG)] } {
   error "picture: no image written to $::env(PICTURE_PNG)"
 }
 puts "picture: wrote $::env(PICTURE_PNG)"
+
+# Leave the GUI once the image is written
+exit
