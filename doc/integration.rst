@@ -7,9 +7,9 @@ near and far memory controllers (east), the NoC (north) and the migration engine
 These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
 ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
 
-Figures marked "to be filled from the hand-off run" come from the routed run that the hand-off views are
-built from, which is recorded in the run table under runs/. Figures that depend on the SRAM macros are
-estimates from their abstract models.
+Measured figures come from run 07, the routed run that the hand-off views are built from (commit c256066,
+with the same layout as run 06), which is recorded in the run table under runs/. Figures that depend on the
+SRAM macros are estimates from their abstract models.
 
 Outline
 -------
@@ -17,10 +17,10 @@ Outline
 =====================  =========================================  =================================
 Item                   Value                                      Source
 =====================  =========================================  =================================
-Die                    146.448 um x 203.04 um                     placed run, PARK_DEPTH 12
-Core                   142.128 um x 198.72 um, margin 2.16 um     placed run, PARK_DEPTH 12
-Die at hand-off        to be filled                               from the hand-off run
-Instances              56,283 placed, 4,437 of them taps          placed run, PARK_DEPTH 12
+Die                    146.448 um x 203.04 um                     run 07, PARK_DEPTH 12
+Core                   142.128 um x 198.72 um, margin 2.16 um     run 07
+Instances              57,425 placed, 84,193 more tap, fill and   run 07
+                       decap cells
 SRAM macros            12 (8 fakeram_256x64, 4 fakeram7_256x34)
 Routing layers         M1 to M7 for signals, M8 and M9 for power
 Supply pins            VDD and VSS straps on M9
@@ -48,11 +48,14 @@ block's registers:
 ==============================  ===============  ================  =================
 Clock                           Insertion (SS)   Insertion (FF)    Skew (SS)
 ==============================  ===============  ================  =================
-core_clk                        to be filled     to be filled      to be filled
-noc_clk                         to be filled     to be filled      to be filled
+core_clk                        189 to 229 ps    120 to 144 ps     40.2 ps
+noc_clk                         129 to 132 ps    80 to 85 ps       3.1 ps
 ==============================  ===============  ================  =================
 
-These figures are to be filled from the hand-off run, and include the macro clock pins.
+These figures are from run 07, over every register and macro clock pin, with parasitics extracted from the
+routed wires. The SRAM clock pins are among the earliest sinks of core_clk (189 ps at the slow corner), and
+their arrivals rest on the macros' abstract timing views. The mean core_clk arrival that sign-off uses for the
+port budgets is 190 ps at the slow corner, 146 ps at the typical and 123 ps at the fast.
 
 Resets
 ------
@@ -139,9 +142,9 @@ budget must allow for the block's 2.5%. The block's power and measured drop are:
 Figure                                 Value           Source
 =====================================  ==============  =======================
 Macro power                            12 x 4 mW       requirement, all active
-Total power at the workload activity   to be filled    from the hand-off run
-Worst static drop, VDD                 to be filled    from the hand-off run
-Worst static drop, VSS                 to be filled    from the hand-off run
+Total power at the workload activity   87.7 mW         run 07, typical corner, estimate
+Worst static drop, VDD                 1.33 mV, 0.19%  run 07, estimate
+Worst static drop, VSS                 1.79 mV, 0.26%  run 07, estimate
 =====================================  ==============  =======================
 
 Hand-off views

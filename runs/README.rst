@@ -1,0 +1,53 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 33 ps of setup uncertainty, hold at the fast corner (FF) with 8 ps. WNS and TNS are
+those of the functional mode unless the cell names another mode. Area is the standard-cell area without the
+SRAMs, with the utilization of the core. Figures through the SRAMs rest on their abstract views and are
+estimates.
+
+===  =========  ===============  ===============  =========  =======  ==========  ============  =================
+Run  Source     Stage reached    WNS              TNS        Hold     Overflow    DRC           Area, utilization
+===  =========  ===============  ===============  =========  =======  ==========  ============  =================
+01   6dcf301    placement        +41.6 ps         0          not run  none        not run       53.1% at the
+                                 (ideal clocks)                       (placement                floorplan
+                                                                      0.097)
+02   951d13c    GDS, whole       +81.6 ps         0          +5.5 ps  0           856 (M6.W.2)  8,818 um2, 56.9%
+                sign-off
+03   morning    GDS, slack,      +114.7 ps        0          +5.0 ps  1 track     not run       not recorded
+     netlist    electrical,
+                clocks
+04   before     GDS, whole       +83.3 ps;        0; shift   +5.7 ps  10 tracks   856 (M6.W.2)  8,705 um2, 56.5%
+     37bf4d6    sign-off         shift -40.0 ps   -2.318 ns
+05   run 04's   GDS, slack,      +102.3 ps;       0          +6.0 ps  0           0 judged      57%
+     placement  electrical, drc  shift +212.8 ps
+06   2157a10    GDS, whole       +121.7 ps;       0          +4.7 ps  0           0 judged      8,786 um2, 56.8%
+                sign-off,        shift +269.8 ps
+                SIGNOFF PASS
+07   c256066    GDS, whole       +121.7 ps;       0          +4.7 ps  0           0 judged      8,786 um2, 56.8%
+                sign-off,        shift +269.8 ps
+                SIGNOFF PASS
+===  =========  ===============  ===============  =========  =======  ==========  ============  =================
+
+"0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
+does not judge (56,931 markers in 14 rules on runs 06 and 07). The router left no violation on any routed run.
+
+Records
+-------
+
+==============================  ====================================================================
+Record                          What it decided
+==============================  ====================================================================
+01-trial-placement.rst          PARK_DEPTH 12, and placement meets core_clk with margin
+02-first-signoff.rst            the back-end faults of the stock flow: unread inputs, grid via stacks
+03-clock-tree.rst               the twelve SRAM clock pins on leaf buffers of their own, in the bank
+                                channels
+04-back-end-signoff.rst         shift-mode reset paths, routing capacity and the grid's via stacks
+05-shift-reset-and-grid.rst     the repairs of those three faults
+06-first-pass.rst               the first whole sign-off that passes, and its recorded figures
+07-rebuild.rst                  a rebuild from a fresh checkout repeats run 06 exactly
+==============================  ====================================================================
+
+signoff.csv holds the figures recorded by sign-off from run 06, against which every later whole run is
+compared. layout.png is the routed layout of run 07, drawn by ``make picture``.

@@ -1,0 +1,99 @@
+# Coesite-GTR
+
+Coesite-GTR is the interleaved granule table and tier remap block of a CXL memory-expansion controller. It takes
+one 96-bit M2S request per core cycle, finds the HDM decoder whose window holds the host address, removes the
+interleave (1 to 16 ways, 256 B to 16 KiB, with an exact divide by three), looks up the ownership descriptor of
+the 2 MiB device page in a four-bank descriptor cache, and issues the request on the near (DDR5) or far tier
+port. Misses and pages under migration wait in a parking buffer; descriptors are filled and written back over a
+NoC port. The block is one flat level in ASAP7 with twelve SRAM macros (eight fakeram_256x64, four
+fakeram7_256x34), closed at 900 MHz on core_clk and 800 MHz on noc_clk.
+
+![Routed layout](runs/layout.png)
+
+## Targets and results
+
+Measured figures are from run 07 (its record and the run table are under runs/), built from commit c256066
+and checked by the whole sign-off run, which gave SIGNOFF PASS. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row names another corner.
+
+| Target | Specification | Measured, run 07 |
+|---|---|---|
+| Core clock, setup with 33 ps uncertainty | 900 MHz (1.111 ns) at SS | +121.7 ps worst slack, no failing endpoint |
+| NoC clock, asynchronous | 800 MHz (1.25 ns) at SS | +325.0 ps worst slack; crossings +450.8 ps against their 1.111 ns bound |
+| Scan shift | 100 MHz | +269.8 ps at SS |
+| Hold with 8 ps uncertainty | at SS and FF | +10.1 ps at SS, +4.7 ps at FF |
+| Port budgets from the mean clock arrival | M2S 450 ps, tier 610 ps, NoC 560 ps, migration 500 ps | met; port register skew 10.1 ps |
+| Core clock insertion delay | at most 350 ps | 190 ps mean (sign-off); 189 to 229 ps over every register and SRAM clock pin (own check) |
+| Core clock skew | at most 80 ps | 28.8 ps (sign-off); 40.2 ps with the SRAM clock pins (own check) |
+| Outline | 1.4 times as tall as wide, 53% starting utilization | core 142.128 x 198.72 um (1.398), 53.1% at the floorplan, 56.8% routed |
+| Signal and power layers | signals M1 to M7, power on M8 and M9 | met (sign-off routing check) |
+| SLVT share of instances | at most 25% | 2.84% of logic cells |
+| Static IR drop per rail, 4 mW per macro | at most 2.5% | VDD 0.19%, VSS 0.26% (estimate) |
+| Hit latency without contention | at most 9 core cycles | 8 cycles (testbench workload run) |
+| Hit throughput | 57.6 GB/s of 64-byte lines | 57.606 GB/s (testbench workload run) |
+| Size | about 50,000 instances, 12 SRAMs | 47,515 cells after synthesis with 12 SRAMs (PARK_DEPTH 12), 57,425 placed logic cells |
+| Power at the workload activity | no limit | 87.7 mW at the typical corner, 78.7 mW of it in the SRAMs (estimate) |
+| DRC and LVS | no class of error beyond a stock block's | pass; 0 router violations |
+| Coverage, lines and branches | at least 90% | 99.8%, 99.6% |
+| Mutants caught | at least 85% of all, 70% of control logic (sign-off's bars) | 93% of all, 85% of control logic |
+| Scan chains | 16 chains, about 650 flops at most | 14 x 702 or 703 (core_clk), 2 x 576 (noc_clk); open, see below |
+
+SRAM-dependent figures (timing into and out of the macros, macro power, IR drop) rest on the fakeram abstract
+models and are estimates.
+
+## Status
+
+The design is signed off: the whole sign-off run on run 07's routed layout gave SIGNOFF PASS in the
+functional and shift modes at the slow, typical and fast corners, and the project's own checks passed (scan
+shift through every chain, four-state reset check, core clock insertion and skew, SLVT share).
+
+One item of the plan stays open and is listed in signoff/pending: the 14 core_clk scan chains hold 702 or
+703 flops each, against about 650 in the plan. The design has 9,829 core_clk scan flops on the 16 scan port
+pairs that the plan fixes, so shorter chains need more scan ports or fewer flops. The floorplan check reports
+it as an open miss.
+
+Known weaknesses:
+
+- Hold at the fast corner passes by 4.7 ps, which leaves little room for a chip clock that arrives with more
+  skew than the block's own.
+- The DRC deck runs on 63 of the die's 315 windows in each sign-off run.
+- Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views, and are estimates.
+- The tests have known gaps, among them two surviving mutants found equivalent by reading the RTL, listed in
+  the Coesite-GTR design review, section Test gaps.
+
+The RTL is frozen at commit 37bf4d6, the last commit that changed rtl/ before runs 06 and 07. Since then an RTL
+change needs a reason from a report, a review or a failing test, written in its commit message.
+
+## Building and checking
+
+The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts under
+`$FLOW_HOME` with its ASAP7 platform, Verilator, Python 3 and the team's synthesis, layout, simulation and
+equivalence tools. tools/README.rst lists the tools, their versions and the step each one runs.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, unit testbenches, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share and floorplan check (about 15 minutes on 8 threads) |
+| `make place` | synthesis, floorplan, power grid, scan insertion and placement into build/flow |
+| `make signoff` | the whole flow to GDS and the whole sign-off run, then the project's own checks |
+| `make model` | the Murphi models of the parking, fill and migration protocol (needs rumur; outside CI) |
+| `make bench`, `make unit` | the testbench runs and the unit testbenches alone |
+| `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order), checked in the static timer |
+| `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share); `make check-cases` shows each failing on its bad input |
+| `make picture` | the routed layout's picture |
+
+The test command is `make ci`; `.ci/run` calls it. `build/` holds every generated file and is not committed.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file; rtl/models/ holds the behavioural SRAM and clock-gate models |
+| tb/ | self-checking top-level testbench and its reference model |
+| tests/ | unit testbenches, the four-state and scan-shift harnesses, and the cases that each own check must fail on |
+| model/ | Murphi models of the protocol |
+| constraints/ | SDC by mode (func, shift) |
+| flow/ | flow settings and the floorplan, pin, power-grid, scan, clock-tree and routing scripts |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, the specification's limits and the open items (signoff/pending) |
+| doc/ | specification, interface, integration notes and design review |
+| runs/ | the table of runs, their records, sign-off report excerpts and the layout picture |
+| tools/ | everything specific to the team's tools |
