@@ -7,8 +7,8 @@ near and far memory controllers (east), the NoC (north) and the migration engine
 These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
 ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
 
-Measured figures come from run 07, the routed run that the hand-off views are built from (commit c256066,
-with the same layout as run 06), which is recorded in the run table under runs/. Figures that depend on the
+Measured figures come from run 08, the routed run that the hand-off views are built from (commit 7a78f71),
+which is recorded in the run table under runs/. Figures that depend on the
 SRAM macros are estimates from their abstract models.
 
 Outline
@@ -17,9 +17,9 @@ Outline
 =====================  =========================================  =================================
 Item                   Value                                      Source
 =====================  =========================================  =================================
-Die                    146.448 um x 203.04 um                     run 07, PARK_DEPTH 12
-Core                   142.128 um x 198.72 um, margin 2.16 um     run 07
-Instances              57,425 placed, 84,193 more tap, fill and   run 07
+Die                    146.448 um x 203.04 um                     run 08, PARK_DEPTH 12
+Core                   142.128 um x 198.72 um, margin 2.16 um     run 08
+Instances              58,481 placed, 84,366 more tap, fill and   run 08
                        decap cells
 SRAM macros            12 (8 fakeram_256x64, 4 fakeram7_256x34)
 Routing layers         M1 to M7 for signals, M8 and M9 for power
@@ -48,12 +48,12 @@ block's registers:
 ==============================  ===============  ================  =================
 Clock                           Insertion (SS)   Insertion (FF)    Skew (SS)
 ==============================  ===============  ================  =================
-core_clk                        189 to 229 ps    120 to 144 ps     40.2 ps
-noc_clk                         129 to 132 ps    80 to 85 ps       3.1 ps
+core_clk                        188 to 229 ps    119 to 145 ps     40.3 ps
+noc_clk                         129 to 132 ps    80 to 85 ps       3.0 ps
 ==============================  ===============  ================  =================
 
-These figures are from run 07, over every register and macro clock pin, with parasitics extracted from the
-routed wires. The SRAM clock pins are among the earliest sinks of core_clk (189 ps at the slow corner), and
+These figures are from run 08, over every register and macro clock pin, with parasitics extracted from the
+routed wires. The SRAM clock pins are among the earliest sinks of core_clk (188 ps at the slow corner), and
 their arrivals rest on the macros' abstract timing views. The mean core_clk arrival that sign-off uses for the
 port budgets is 190 ps at the slow corner, 146 ps at the typical and 123 ps at the fast.
 
@@ -73,7 +73,9 @@ Port budgets
 
 Each budget is the external delay at the interface's inputs and outputs, measured from the mean arrival of
 the clock at the block's registers. The minimum external delay is 0 ps, for hold. The block is timed with a
-BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each output. Every input goes to a flop and every
+BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each output. The driver's delay counts towards hold at
+the inputs: with an ideal source in its place, hold at the fast corner reads -3.5 ps from scan_in[3] and
+-0.4 ps from noc_rsp_data[28] in run 08. The Liberty views carry these hold requirements. Every input goes to a flop and every
 output comes from a flop, except that near_req_ready, far_req_ready and noc_req_ready reach the clock-gate
 enables of their output registers in the same cycle.
 
@@ -142,9 +144,9 @@ budget must allow for the block's 2.5%. The block's power and measured drop are:
 Figure                                 Value           Source
 =====================================  ==============  =======================
 Macro power                            12 x 4 mW       requirement, all active
-Total power at the workload activity   87.7 mW         run 07, typical corner, estimate
-Worst static drop, VDD                 1.33 mV, 0.19%  run 07, estimate
-Worst static drop, VSS                 1.79 mV, 0.26%  run 07, estimate
+Total power at the workload activity   87.8 mW         run 08, typical corner, estimate
+Worst static drop, VDD                 1.32 mV, 0.19%  run 08, estimate
+Worst static drop, VSS                 1.80 mV, 0.26%  run 08, estimate
 =====================================  ==============  =======================
 
 Hand-off views
@@ -187,11 +189,11 @@ scan_en are held constant in both modes and have no arcs, and neither have the 5
 ignores.
 
 =========  ===============  =======  ===========  =====================================
-Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 06
+Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 08
 =========  ===============  =======  ===========  =====================================
-slow       SS               0.63 V   100 C        222 ps to 396 ps
-typical    TT               0.70 V   25 C         163 ps to 285 ps
-fast       FF               0.77 V   0 C          130 ps to 224 ps
+slow       SS               0.63 V   100 C        222 ps to 403 ps
+typical    TT               0.70 V   25 C         162 ps to 290 ps
+fast       FF               0.77 V   0 C          130 ps to 227 ps
 =========  ===============  =======  ===========  =====================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, each extracted
@@ -199,21 +201,21 @@ in its corner's session. The SDC files are the mode constraints as they apply to
 nothing sourced. Each port delay names as its reference the register clock pin nearest the mean clock
 arrival at the slow corner.
 
-The checks and what they found on run 06 (make views, 2 min 54 s at 4 threads):
+The checks and what they found on run 08 (make views, 1 min 49 s at 4 threads):
 
 =======================================================================  ====================================
-Check                                                                    Run 06
+Check                                                                    Run 08
 =======================================================================  ====================================
-The netlist links to the kit's slow libraries and the SRAM views         57,437 instances
+The netlist links to the kit's slow libraries and the SRAM views         58,493 instances
 Each abstract pin matches its port (name, direction) and its pin order   566 of 566 ports
 line (layer, position, edge)
 The supply pins lie on M9 alone                                          VDD and VSS, 26 straps each
 The slow SPEF covers every net between two cells                         all, 338 nets inside one cell have
                                                                          no wire
-The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +118.8 ps setup,
-                                                                         +11.3 ps hold
-The shift SDC matches the netlist                                        slack at SS +435.8 ps setup,
-                                                                         +25.7 ps hold
+The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +118.9 ps setup,
+                                                                         +27.0 ps hold
+The shift SDC matches the netlist                                        slack at SS +426.8 ps setup,
+                                                                         +30.7 ps hold
 Each Liberty model reads cleanly and has exactly the netlist's ports     3 of 3 models
 Each output's clock-to-output falls from slow to typical to fast         278 of 278 outputs
 =======================================================================  ====================================

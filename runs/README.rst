@@ -28,10 +28,13 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
 07   c256066    GDS, whole       +121.7 ps;       0          +4.7 ps  0           0 judged      8,786 um2, 56.8%
                 sign-off,        shift +269.8 ps
                 SIGNOFF PASS
+08   7a78f71    GDS, whole       +121.7 ps;       0          +7.4 ps  0           0 judged      8,885 um2, 57.1%
+                sign-off,        shift +267.7 ps
+                SIGNOFF PASS
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
-does not judge (56,931 markers in 14 rules on runs 06 and 07). The router left no violation on any routed run.
+does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08). The router left no violation on any routed run.
 
 Records
 -------
@@ -46,8 +49,9 @@ Record                          What it decided
 04-back-end-signoff.rst         shift-mode reset paths, routing capacity and the grid's via stacks
 05-shift-reset-and-grid.rst     the repairs of those three faults
 06-first-pass.rst               the first whole sign-off that passes, and its recorded figures
-07-rebuild.rst                  a rebuild from a fresh checkout repeats run 06 exactly
+07-rebuild.rst                  a rebuild from an empty build folder repeats run 06 exactly
+08-hold-margin.rst              a hold margin of 14 ps in the flow, for 7.4 ps at the fast corner
 ==============================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off from run 06, against which every later whole run is
-compared. layout.png is the routed layout of run 07, drawn by ``make picture``.
+signoff.csv holds the figures recorded by sign-off from run 08, against which every later whole run is
+compared. layout.png is the routed layout of run 08, drawn by ``make picture``.

@@ -1,0 +1,84 @@
+Run 08: hold margin for the chip
+================================
+
+Runs 06 and 07 passed hold at the fast corner by 4.7 ps. The flow repairs hold to a margin of 10 ps on its
+own estimate, and sign-off read about 5 ps less on the extracted layout. A chip that times the block flat,
+with its own clock tree in front of the block's, has little room on top of that. This run raised the
+flow's hold margin and took the layout through the whole sign-off again.
+
+Cause
+-----
+
+The worst hold paths of run 07 were scan input ports and short register-to-register paths, 5 to 9 ps above
+zero at FF::
+
+  hold/func/FF  0.004738 ns, scan_in[0] to u_ingress.u_m2s_skid.entry[1][1]$_DFFE_PP_/SI
+                0.0081 ns,   u_near_port.g_entry[3].word[76]$_DFF_P_ to ...
+                0.0091 ns,   u_core.u_queue.g_entry[2].payload_q[87]$_DFF_P_ to ...
+
+Trials
+------
+
+Both trials restarted from run 07's placement at the clock tree stage, and were judged by sign-off's slack,
+electrical and clocks checks. A margin of 20 ps was tried first, to leave the full 10 ps after the 5 ps that
+extraction takes, and cost 11,247 hold buffers at the tree stage against 4,305. A margin of 14 ps, which
+leaves about 7 ps at sign-off, cost 6,031.
+
+=========================================  ============  ============  ============
+Figure                                     Margin 10     Margin 14     Margin 20
+                                           (run 07)      (run 08)      (trial)
+=========================================  ============  ============  ============
+Hold, FF                                   +4.7 ps       +7.4 ps       +9.8 ps
+Hold, SS                                   +10.1 ps      +27.3 ps      +32.1 ps
+Setup, func SS                             +121.7 ps     +121.7 ps     +117.4 ps
+Setup, shift SS                            +269.8 ps     +267.7 ps     +212.3 ps
+Hold buffers, tree and global route        4,305 + 1,332 6,031 + 662   11,247 + 993
+Placed logic cells                         57,425        58,481        64,073
+=========================================  ============  ============  ============
+
+A margin of 14 ps buys most of the hold at a sixth of the cells that 20 ps needs, so flow/backend.mk now
+sets it. With it the worst hold at FF moved to the NoC response inputs::
+
+  hold/func/FF  0.007393 ns, noc_rsp_data[17] to u_noc_side.u_noc_port.u_rsp_skid.entry[0][17]$_DFFE_PP_/D
+
+Result
+------
+
+Run 08 is commit 7a78f71, rebuilt from the clock tree stage on in the main build folder, then signed off
+whole with ``--record``, which wrote runs/signoff.csv anew::
+
+  PASS  slack        36 of 36 items passed, 252 s
+  PASS  drc          3 of 3 items passed, 742 s
+          note: 56539 markers lie in 14 rules that stock blocks break too, and are not judged
+  SIGNOFF PASS coesite_gtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=======================================  ====================  ====================
+Figure                                   Run 07                Run 08
+=======================================  ====================  ====================
+Setup slack, func SS / TT / FF           +121.7 / +224.0 /     +121.7 / +224.2 /
+                                         +278.4 ps             +278.1 ps
+Setup slack, shift SS                    +269.8 ps             +267.7 ps
+Hold slack, SS / TT / FF                 +10.1 / +5.4 / +4.7   +27.3 / +13.5 / +7.4
+                                         ps                    ps
+core_clk insertion (sign-off), skew      190 ps, 28.8 ps       190 ps, 27.9 ps
+Port register skew                       10.1 ps               8.8 ps
+Global route overflow                    0                     0
+Router violations, DRC markers judged    0, 0                  0, 0
+Power on the workload (estimate)         87.7 mW               87.8 mW
+Static IR drop, VSS (estimate)           0.26%                 0.26%
+Placed logic cells, cell area,           57,425, 8,786 um2,    58,481, 8,885 um2,
+utilization                              56.8%                 57.1%
+Mutants caught, all / control            93% / 85%             96.7% / 95%
+=======================================  ====================  ====================
+
+The mutant figures moved because the testbench gained directed tests between the two runs. The project's own
+checks pass on the final netlist and layout: core_clk insertion 188.3 to 228.6 ps and skew 40.3 ps at SS
+(119.1 to 144.5 ps and 25.4 ps at FF), SLVT cells 2.79% of the logic cells, every scan chain shifts its
+length, and the four-state reset check passes. The floorplan check still reports the core scan chain length
+as an open item.
+
+What went unchecked
+-------------------
+
+The DRC deck ran on 63 of the die's 315 windows. The margin of 20 ps was not taken to a whole sign-off run.
+Timing through the SRAMs, their power and the IR drop rest on abstract views and are estimates.

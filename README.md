@@ -12,29 +12,29 @@ fakeram7_256x34), closed at 900 MHz on core_clk and 800 MHz on noc_clk.
 
 ## Targets and results
 
-Measured figures are from run 07 (its record and the run table are under runs/), built from commit c256066
+Measured figures are from run 08 (its record and the run table are under runs/), built from commit 7a78f71
 and checked by the whole sign-off run, which gave SIGNOFF PASS. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row names another corner.
 
-| Target | Specification | Measured, run 07 |
+| Target | Specification | Measured, run 08 |
 |---|---|---|
 | Core clock, setup with 33 ps uncertainty | 900 MHz (1.111 ns) at SS | +121.7 ps worst slack, no failing endpoint |
-| NoC clock, asynchronous | 800 MHz (1.25 ns) at SS | +325.0 ps worst slack; crossings +450.8 ps against their 1.111 ns bound |
-| Scan shift | 100 MHz | +269.8 ps at SS |
-| Hold with 8 ps uncertainty | at SS and FF | +10.1 ps at SS, +4.7 ps at FF |
-| Port budgets from the mean clock arrival | M2S 450 ps, tier 610 ps, NoC 560 ps, migration 500 ps | met; port register skew 10.1 ps |
-| Core clock insertion delay | at most 350 ps | 190 ps mean (sign-off); 189 to 229 ps over every register and SRAM clock pin (own check) |
-| Core clock skew | at most 80 ps | 28.8 ps (sign-off); 40.2 ps with the SRAM clock pins (own check) |
-| Outline | 1.4 times as tall as wide, 53% starting utilization | core 142.128 x 198.72 um (1.398), 53.1% at the floorplan, 56.8% routed |
+| NoC clock, asynchronous | 800 MHz (1.25 ns) at SS | +323.1 ps worst slack; crossings +442.2 ps against their 1.111 ns bound |
+| Scan shift | 100 MHz | +267.7 ps at SS |
+| Hold with 8 ps uncertainty | at SS and FF | +27.3 ps at SS, +7.4 ps at FF |
+| Port budgets from the mean clock arrival | M2S 450 ps, tier 610 ps, NoC 560 ps, migration 500 ps | met; port register skew 8.8 ps |
+| Core clock insertion delay | at most 350 ps | 190 ps mean (sign-off); 188 to 229 ps over every register and SRAM clock pin (own check) |
+| Core clock skew | at most 80 ps | 27.9 ps (sign-off); 40.3 ps with the SRAM clock pins (own check) |
+| Outline | 1.4 times as tall as wide, 53% starting utilization | core 142.128 x 198.72 um (1.398), 53.1% at the floorplan, 57.1% routed |
 | Signal and power layers | signals M1 to M7, power on M8 and M9 | met (sign-off routing check) |
-| SLVT share of instances | at most 25% | 2.84% of logic cells |
+| SLVT share of instances | at most 25% | 2.79% of logic cells |
 | Static IR drop per rail, 4 mW per macro | at most 2.5% | VDD 0.19%, VSS 0.26% (estimate) |
 | Hit latency without contention | at most 9 core cycles | 8 cycles (testbench workload run) |
 | Hit throughput | 57.6 GB/s of 64-byte lines | 57.606 GB/s (testbench workload run) |
-| Size | about 50,000 instances, 12 SRAMs | 47,515 cells after synthesis with 12 SRAMs (PARK_DEPTH 12), 57,425 placed logic cells |
-| Power at the workload activity | no limit | 87.7 mW at the typical corner, 78.7 mW of it in the SRAMs (estimate) |
+| Size | about 50,000 instances, 12 SRAMs | 47,515 cells after synthesis with 12 SRAMs (PARK_DEPTH 12), 58,481 placed logic cells |
+| Power at the workload activity | no limit | 87.8 mW at the typical corner, 78.7 mW of it in the SRAMs (estimate) |
 | DRC and LVS | no class of error beyond a stock block's | pass; 0 router violations |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.6% |
-| Mutants caught | at least 85% of all, 70% of control logic (sign-off's bars) | 93% of all, 85% of control logic |
+| Mutants caught | at least 85% of all, 70% of control logic (sign-off's bars) | 96.7% of all, 95% of control logic |
 | Scan chains | 16 chains, about 650 flops at most | 14 x 702 or 703 (core_clk), 2 x 576 (noc_clk); open, see below |
 
 SRAM-dependent figures (timing into and out of the macros, macro power, IR drop) rest on the fakeram abstract
@@ -42,7 +42,7 @@ models and are estimates.
 
 ## Status
 
-The design is signed off: the whole sign-off run on run 07's routed layout gave SIGNOFF PASS in the
+The design is signed off: the whole sign-off run on run 08's routed layout gave SIGNOFF PASS in the
 functional and shift modes at the slow, typical and fast corners, and the project's own checks passed (scan
 shift through every chain, four-state reset check, core clock insertion and skew, SLVT share).
 
@@ -53,14 +53,14 @@ it as an open miss.
 
 Known weaknesses:
 
-- Hold at the fast corner passes by 4.7 ps, which leaves little room for a chip clock that arrives with more
-  skew than the block's own.
+- Hold at the fast corner passes by 7.4 ps. Inputs driven by an ideal source instead of the BUFx2 that the
+  block is timed with read down to -3.5 ps of hold there (see the integration notes, section Port budgets).
 - The DRC deck runs on 63 of the die's 315 windows in each sign-off run.
 - Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views, and are estimates.
 - The tests have known gaps, among them two surviving mutants found equivalent by reading the RTL, listed in
   the Coesite-GTR design review, section Test gaps.
 
-The RTL is frozen at commit 37bf4d6, the last commit that changed rtl/ before runs 06 and 07. Since then an RTL
+The RTL is frozen at commit 37bf4d6, the last commit that changed rtl/ before runs 06 to 08. Since then an RTL
 change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Building and checking
