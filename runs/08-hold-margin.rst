@@ -77,6 +77,47 @@ checks pass on the final netlist and layout: core_clk insertion 188.3 to 228.6 p
 length, and the four-state reset check passes. The floorplan check still reports the core scan chain length
 as an open item.
 
+Sign-off summary
+----------------
+
+Every check of the whole run, as the command printed it::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 38 s
+  PASS  size         2 of 2 items passed, 41 s
+  PASS  structure    7 of 7 items passed, 50 s
+  PASS  grid         7 of 7 items passed, 61 s
+  PASS  design       14 of 14 items passed, 78 s
+  PASS  bench        15 of 15 items passed, 92 s
+  PASS  macros       11 of 11 items passed, 107 s
+  PASS  crossings    8 of 8 items passed, 124 s
+  PASS  coverage     3 of 3 items passed, 132 s
+  PASS  equiv        6 of 6 items passed, 138 s
+  PASS  parasitics   3 of 3 items passed, 244 s
+  PASS  electrical   13 of 13 items passed, 244 s
+  PASS  slack        36 of 36 items passed, 252 s
+  PASS  corners      11 of 11 items passed, 255 s
+  PASS  lvs          7 of 7 items passed, 294 s
+  PASS  rtl          7 of 7 items passed, 487 s
+  PASS  gatesim      22 of 22 items passed, 601 s
+  PASS  power        4 of 4 items passed, 719 s
+  PASS  routing      6 of 6 items passed, 726 s
+  PASS  drc          3 of 3 items passed, 742 s
+  PASS  mutants      2 of 2 items passed, 795 s
+  PASS  exceptions   3 of 3 items passed, 802 s
+  PASS  clocks       16 of 16 items passed, 802 s
+  PASS  constrained  19 of 19 items passed, 802 s
+  PASS  sdc          23 of 23 items passed, 803 s
+  PASS  ir           2 of 2 items passed, 827 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS coesite_gtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 What went unchecked
 -------------------
 
