@@ -121,5 +121,8 @@ Every check of the whole run, as the command printed it::
 What went unchecked
 -------------------
 
-The DRC deck ran on 63 of the die's 315 windows. The margin of 20 ps was not taken to a whole sign-off run.
+The DRC deck runs on 63 of the die's 315 windows, drawn by a seed. Four more draws on run 08's GDS
+(``signoff run ... --only drc --seed 1`` to ``4``) passed as well, with 54,112 to 55,795 markers in the
+rules that stock blocks break too and none judged. The draws may overlap, so the five together cover at
+most 315 windows and were not counted. The margin of 20 ps was not taken to a whole sign-off run.
 Timing through the SRAMs, their power and the IR drop rest on abstract views and are estimates.

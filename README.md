@@ -55,7 +55,8 @@ Known weaknesses:
 
 - Hold at the fast corner passes by 7.4 ps. Inputs driven by an ideal source instead of the BUFx2 that the
   block is timed with read down to -3.5 ps of hold there (see the integration notes, section Port budgets).
-- The DRC deck runs on 63 of the die's 315 windows in each sign-off run.
+- The DRC deck runs on 63 of the die's 315 windows in each sign-off run. Four more draws of windows passed on
+  run 08's layout; together the five may still leave windows unchecked.
 - Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views, and are estimates.
 - The tests have known gaps, among them two surviving mutants found equivalent by reading the RTL, listed in
   the Coesite-GTR design review, section Test gaps.
