@@ -182,16 +182,30 @@ These weaknesses of the tests are known and stay listed until a test closes them
 * SR-6 is a race between an asynchronous reset edge and a clock edge. RTL simulation resets both pointers in
   the same time step, so no simulation here can show the fault or its absence. The fix stands on the
   structure (two synchronizing flops for assertion in each domain), which sign-off's crossing check reads.
-* Sign-off's mutant check leaves two survivors, both found to be equivalent by reading the RTL. Bit 16 of the
-  migration table's active key at reset is never read, because every reader of the key is gated by a fetch
-  flag that the same reset clears and that is set in the cycle the key is loaded. The stuck-at-one line flag
-  of a migration slot changes no write, because a page held by a slot has only the START's own fill entry,
-  which writes the cache once, and any other write of the page finds its tag in the slot's way.
+* Sign-off's mutant check, in its standard draw and in a second draw (seed 1), leaves six survivors, each
+  found to be equivalent by reading the RTL:
+
+  - Bit 16 of the migration table's active key at reset is never read, because every reader of the key is
+    gated by a fetch flag that the same reset clears and that is set in the cycle the key is loaded.
+  - The stuck-at-one line flag of a migration slot changes no write, because a page held by a slot has only
+    the START's own fill entry, which writes the cache once, and any other write of the page finds its tag in
+    the slot's way.
+  - A decision queue entry that loads data during reset holds only key and payload bits, which are read
+    only when the entry is valid, and it is valid again only after a push that reloads them.
+  - A fill entry that keeps its old descriptor after a commit is freed before the slot stops supplying the
+    page's descriptor, so nothing reads it.
+  - A bank's capture valid flag stuck at one feeds only an assertion, and the check registers reload the
+    same values.
+  - LRU bits left uncleared by a core reset only rename the two ways of a set whose tags the reset
+    invalidated, and no port or register shows a way number.
+
 * The mutant in which fill entry 3 keeps the way that its bank offers when the fill data arrive is caught
   only because the simulator's random value on the idle SRAM's output differs from the page's way. The
   catch holds for about 13 in 16 such values, and under the present seed.
 * Coverage misses the saturation branch of the event merger, taken only when more than three events of one
-  counter wait at once, and the test-mode bypass of the reset synchronizer. The scan shift check runs the
-  bypass on the routed netlist, but no RTL run reaches either.
-* The mutant that holds the NoC reset synchronizer in reset is caught by the testbench's time-out (about
-  8,000 NoC cycles for each configuration answer), not by a failing check.
+  counter wait at once.
+* Some mutants end as "hung" in sign-off's list, which counts them as caught: the testbench stops at its
+  time-out, not at a failing check. In the standard draw this is the NoC reset synchronizer held in reset
+  (about 8,000 NoC cycles for each configuration answer that never comes). In the seed-1 draw it is a
+  write-back queue slot that always pushes, a fill answer that never matches, and a decision stage that
+  never stalls.

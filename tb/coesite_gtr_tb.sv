@@ -10,8 +10,6 @@ module coesite_gtr_tb;
   gtr_bench bench;
   int core_period_ps = 1111;
   int noc_period_ps = 1250;
-  logic test_mode = 0;
-  logic scan_en = 0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -40,8 +38,8 @@ module coesite_gtr_tb;
     .mig_cmd_data(bus.mig_cmd_data),
     .mig_done_valid(bus.mig_done_valid),
     .mig_done_slot(bus.mig_done_slot),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
+    .test_mode(bus.test_mode),
+    .scan_en(bus.scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );

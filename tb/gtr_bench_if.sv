@@ -25,4 +25,6 @@ interface gtr_bench_if;
   logic [31:0] mig_cmd_data = '0;
   logic mig_done_valid = 0;
   logic [2:0] mig_done_slot = '0;
+  logic test_mode = 0;
+  logic scan_en = 0;
 endinterface

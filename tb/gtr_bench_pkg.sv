@@ -474,8 +474,8 @@ package gtr_bench_pkg;
           end
         end
 
-        // check the ports held in reset and during the sweep
-        if (!vif.core_rst_n && core_reset_edges >= 4) begin
+        // check the ports held in reset and during the sweep, from the first edge in test mode
+        if (!vif.core_rst_n && (core_reset_edges >= 4 || (vif.test_mode && core_reset_edges >= 2))) begin
           if (vif.m2s_req_ready !== 1'b0)
             fail("m2s_req_ready is not low in core reset");
           if (vif.mig_cmd_ready !== 1'b0)
@@ -873,7 +873,7 @@ package gtr_bench_pkg;
           answer_delivered(presented);
           presenting = 0;
         end
-        if (!vif.noc_rst_n && noc_reset_edges >= 4) begin
+        if (!vif.noc_rst_n && (noc_reset_edges >= 4 || (vif.test_mode && noc_reset_edges >= 2))) begin
           if (vif.noc_rsp_ready !== 1'b0)
             fail("noc_rsp_ready is not low in NoC reset");
           if (vif.noc_req_valid !== 1'b0)
@@ -2805,6 +2805,67 @@ package gtr_bench_pkg;
         drain_noc("random timing");
       end
       mig_gap_percent = 0;
+
+      begin_scenario("commit_beside_stalled_decision", "requests that read the bank before a commit and reach the decision after their slot frees leave with the new descriptor, three rounds over the queue entries");
+      begin
+        bit [24:0] f;
+        bit [24:0] n;
+        longint accepted_before;
+        int stall_at;
+
+        // find the far hit that stalls the decision behind a held far port, which keeps
+        // a near hit sent after it in the block
+        host_gap_percent = 0;
+        f = fresh_page_on(3, 96, 1);
+        n = fresh_page_on(3, 95, 0);
+        send_key(f, 100);
+        send_key(n, 100);
+        drain("commit beside a stalled decision");
+        stall_at = 0;
+        for (int count = 1; count <= 12 && stall_at == 0; count++) begin
+          int near_before;
+          near_before = outputs_of(n);
+          far_policy = READY_LOW;
+          for (int i = 0; i < count; i++)
+            send_key(f, 100);
+          send_key(n, 100);
+          wait_core(60);
+          if (outputs_of(n) == near_before)
+            stall_at = count;
+          far_policy = READY_HIGH;
+          drain("commit beside a stalled decision");
+        end
+        if (stall_at == 0)
+          fail("bench error: twelve far hits behind a held far port did not stall the decision");
+        note($sformatf("far hit %0d stalls the decision", stall_at));
+
+        // Each round queues the stalled hit and two requests of the page, three pushes,
+        // so the page's requests meet every entry of the queue over three rounds.
+        for (int round = 0; round < 3; round++) begin
+          p = fresh_page_on(round, 97 + round, 0);
+          send_key(p, 100);
+          drain("commit beside a stalled decision");
+          mig_send(frame_command(round, 27'(32'h0DC_0000 + round)));
+          mig_send(start_command(round, p[24:23], p[22:0], 1));
+          far_policy = READY_LOW;
+          accepted_before = accepted_count;
+          for (int i = 0; i < stall_at; i++)
+            send_key(f, 100);
+          send_key(p, 100);
+          send_key(p, 100);
+          wait_core(60);
+          if (accepted_count - accepted_before != stall_at + 2)
+            fail($sformatf("bench error: %0d of %0d requests taken before the done", accepted_count - accepted_before,
+                           stall_at + 2));
+          mig_done(round);
+          drain_noc("commit beside a stalled decision");
+          wait_core(30);
+          far_policy = READY_HIGH;
+          drain("commit beside a stalled decision");
+          if (outputs_of(p) != 3)
+            fail($sformatf("%0d requests to decoder %0d page %h left, expected 3", outputs_of(p), p[24:23], p[22:0]));
+        end
+      end
       check_counters("migration");
     endtask
 
@@ -3188,6 +3249,15 @@ package gtr_bench_pkg;
         send_key(a, 100);
         drain("after the refill");
         expect_fills(a, 2, "the refill clears the parity error");
+
+        // A hit on the refilled page does not look at the bad way, so miss on
+        // another page of the set, which sees both ways.
+        b = fresh_page(i, 175 + i);
+        send_key(b, 100);
+        drain("other page of the set");
+        expect_fills(b, 1, "another page of the set after the refill");
+        expect_register(ADDR_TAG_PARITY_COUNT, 32'hFFFF, expected_tag_parity,
+                        "TAG_PARITY_COUNT after a miss beside the refilled page");
       end
 
       begin_scenario("ecc_tag_arm_across_commit", "a commit leaves a tag injection armed; START's read of the bad tag fetches by a fill");
@@ -3637,6 +3707,41 @@ package gtr_bench_pkg;
       drain("idle NoC reset");
       drain_noc("idle NoC reset");
       check_counters("NoC reset");
+
+      begin_scenario("test_mode_resets", "test_mode high and scan_en low: each reset pin acts at the first edge, and misses and hits run after each reset");
+      vif.test_mode = 1;
+      wait_core(4);
+      if (vif.m2s_req_ready !== 1'b1)
+        fail("m2s_req_ready fell when test_mode rose with both reset pins high");
+      random_traffic(hot, 40);
+      drain("test mode");
+
+      // end the run if test mode upset the idle block, as every later step would wait out its limit
+      if (errors > 0)
+        finish_run();
+
+      assert_core_reset(6);
+      send_key(hot[0], 100);
+      release_core_reset();
+      wait_block_ready();
+      check_ready_time("test mode core reset");
+      drain("test mode core reset");
+      setup_standard_decoders();
+      keys.delete();
+      for (int i = 0; i < 4; i++)
+        keys.push_back(fresh_page(i, 40 + i));
+      random_traffic(keys, 40);
+      random_traffic(hot, 40);
+      drain("test mode core reset");
+      assert_noc_reset(5);
+      release_noc_reset();
+      for (int i = 0; i < 4; i++)
+        keys.push_back(fresh_page(i, 44 + i));
+      random_traffic(keys, 60);
+      drain("test mode NoC reset");
+      drain_noc("test mode NoC reset");
+      check_counters("test mode");
+      vif.test_mode = 0;
     endtask
 
     // ---------------------------------------------------------------------------------------------
