@@ -7,9 +7,9 @@ CLOCK_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 SLVT_DESIGN ?= $(RESULTS)/3_place.def
 
-.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-cases
+.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-cases
 
-checks: check-xprop check-scan check-clock-tree check-slvt
+checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench
 
 # Four-state reset check of the RTL
 check-xprop:
@@ -33,6 +33,17 @@ check-clock-tree: $(CLOCK_DB)
 check-slvt: $(SLVT_DESIGN)
 	python3 scripts/check_slvt.py $(SLVT_DESIGN)
 
+# NoC reset run on the synthesized and final netlists in the four-state simulator
+# It stands in for sign-off's gate-level runs of reset_noc, whose simulator
+# leaves the test-mode reset selection of the netlist unevaluated.
+NETLIST_BENCH_NETLISTS ?= $(SYN_DIR)/$(DESIGN).v $(RESULTS)/6_final.v
+
+check-netlist-bench:
+	@for netlist in $(NETLIST_BENCH_NETLISTS); do \
+		name=$$(basename $$netlist .v); \
+		bash tools/netlist_bench.sh $$netlist reset_noc $(CHECKS_DIR)/netlist_bench/$$name 1 || exit 1; \
+	done
+
 # Each check once more on its bad input, where it must fail for the expected reason
 CASE_DIR = $(CHECKS_DIR)/cases
 
@@ -55,4 +66,8 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	@echo "cases: SLVT share of a placement with too many SLVT cells"
 	! python3 scripts/check_slvt.py tests/cases/slvt/too_many_slvt.def > $(CASE_DIR)/slvt.log
 	grep "FAIL, SLVT" $(CASE_DIR)/slvt.log
+	@echo "cases: NoC reset run on a netlist whose test-mode reset selection follows scan_en"
+	sed -f tests/cases/netlist_bench/test_mode_to_scan_en.sed $(SYN_DIR)/$(DESIGN).v > $(CASE_DIR)/test_mode_to_scan_en.v
+	! bash tools/netlist_bench.sh $(CASE_DIR)/test_mode_to_scan_en.v reset_noc $(CASE_DIR)/netlist_bench 1 > $(CASE_DIR)/netlist_bench.log
+	grep "test_mode_resets: .* is not low in .* reset" $(CASE_DIR)/netlist_bench.log
 	@echo "cases: every check failed on its bad input"

@@ -64,7 +64,8 @@ In shift mode the tester drives both clock pins at 100 MHz, every input and outp
 16 scan chains (14 on core_clk, 2 on noc_clk) run from scan_in to scan_out. With test_mode high the reset
 pins act on the logic directly, without the synchronizers. test_mode changes nothing else, so with test_mode
 high and scan_en low (the capture cycles of a scan test) the block works as in functional mode, with each
-reset taking effect at the first clock edge while its pin is low. In functional mode scan_in is unused. scan_out is
+reset taking effect at the first clock edge while its pin is low. test_mode is static: change it only while
+both reset pins are asserted. In functional mode scan_in is unused. scan_out is
 zero in the RTL, and in the netlist with its chains stitched it carries the last flop of each chain, which has
 no function at the port.
 

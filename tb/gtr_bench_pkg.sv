@@ -3709,14 +3709,18 @@ package gtr_bench_pkg;
       check_counters("NoC reset");
 
       begin_scenario("test_mode_resets", "test_mode high and scan_en low: each reset pin acts at the first edge, and misses and hits run after each reset");
-      vif.test_mode = 1;
-      wait_core(4);
-      if (vif.m2s_req_ready !== 1'b1)
-        fail("m2s_req_ready fell when test_mode rose with both reset pins high");
+
+      // change the static pin only while both resets are asserted
+      assert_core_reset(6, 1);
+      vif.test_mode <= 1;
+      wait_core(2);
+      release_core_reset(1);
+      wait_block_ready();
+      setup_standard_decoders();
       random_traffic(hot, 40);
       drain("test mode");
 
-      // end the run if test mode upset the idle block, as every later step would wait out its limit
+      // end the run if test mode upset the block, as every later step would wait out its limit
       if (errors > 0)
         finish_run();
 
@@ -3741,7 +3745,11 @@ package gtr_bench_pkg;
       drain("test mode NoC reset");
       drain_noc("test mode NoC reset");
       check_counters("test mode");
-      vif.test_mode = 0;
+      assert_core_reset(6, 1);
+      vif.test_mode <= 0;
+      wait_core(2);
+      release_core_reset(1);
+      wait_block_ready();
     endtask
 
     // ---------------------------------------------------------------------------------------------
