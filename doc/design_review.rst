@@ -209,3 +209,6 @@ These weaknesses of the tests are known and stay listed until a test closes them
   (about 8,000 NoC cycles for each configuration answer that never comes). In the seed-1 draw it is a
   write-back queue slot that always pushes, a fill answer that never matches, and a decision stage that
   never stalls.
+* Sign-off's gate-level runs of reset_noc fail in its simulator, which leaves the netlist's test-mode reset
+  selection unevaluated. The four-state simulator runs reset_noc on both netlists in their place, so the
+  test-mode scenario is checked at gate level only there.

@@ -118,6 +118,27 @@ Every check of the whole run, as the command printed it::
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS coesite_gtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Later whole run
+---------------
+
+``make signoff`` at commit 57046b1 ran the whole sign-off again on this layout with the testbench of that
+commit, which adds test-mode scenarios. Every check passed but the gate-level runs of reset_noc on both
+netlists, which fail in sign-off's simulator::
+
+  OPEN  gatesim      20 of 22 items passed, 622 s
+          fail synth/test=reset_noc: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: MISMATCH
+          [2483 core, 2758442] test_mode_resets: noc_rsp_ready is low outside a NoC reset
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN coesite_gtr (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+A display added to the run's own flattened netlist showed the net ~noc_rst_n | ~test_mode at 1 while both
+inputs were 1, cycle after cycle, so the simulator never re-evaluated it once test_mode rose. Built without
+optimization, the same netlist failed already at power-up. The project's four-state simulator runs the same
+flattened netlist, and the synthesized and final netlists with the kit's cell models, through the whole
+run without a mismatch. The two runs stand in signoff/pending under a 'tool:' row, and
+``make check-netlist-bench`` runs reset_noc on both netlists in their place.
+
 What went unchecked
 -------------------
 

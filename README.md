@@ -13,7 +13,7 @@ fakeram7_256x34), closed at 900 MHz on core_clk and 800 MHz on noc_clk.
 ## Targets and results
 
 Measured figures are from run 08 (its record and the run table are under runs/), built from commit 7a78f71
-and checked by the whole sign-off run, which gave SIGNOFF PASS. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row names another corner.
+and checked by the whole sign-off run, which gave SIGNOFF PASS. The status below says what changed since. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row names another corner.
 
 | Target | Specification | Measured, run 08 |
 |---|---|---|
@@ -42,9 +42,17 @@ models and are estimates.
 
 ## Status
 
-The design is signed off: the whole sign-off run on run 08's routed layout gave SIGNOFF PASS in the
+The routed layout of run 08 passed the whole sign-off run (SIGNOFF PASS) at commit 7a78f71, in the
 functional and shift modes at the slow, typical and fast corners, and the project's own checks passed (scan
 shift through every chain, four-state reset check, core clock insertion and skew, SLVT share).
+
+A testbench scenario added after that run (test_mode_resets: test mode with scan_en low, each reset pin
+acting at the first edge, traffic after each reset) passes on the RTL, and on the synthesized and final
+netlists in the project's four-state simulator. Sign-off's gate-level runs of it fail: their simulator,
+Verilator, never re-evaluates the netlist's test-mode reset selection after test_mode rises. The whole run
+at commit 57046b1, on the same layout, therefore gives SIGNOFF OPEN, with every check passed but those two
+gate-level runs, which stand in signoff/pending under a row marked 'tool:'. `make check-netlist-bench`
+stands in for them, and the block is not signed off until that row is closed.
 
 One item of the plan stays open and is listed in signoff/pending: the 14 core_clk scan chains hold 702 or
 703 flops each, against about 650 in the plan. The design has 9,829 core_clk scan flops on the 16 scan port
@@ -58,8 +66,8 @@ Known weaknesses:
 - The DRC deck runs on 63 of the die's 315 windows in each sign-off run. Four more draws of windows passed on
   run 08's layout; together the five may still leave windows unchecked.
 - Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views, and are estimates.
-- The tests have known gaps, among them two surviving mutants found equivalent by reading the RTL, listed in
-  the Coesite-GTR design review, section Test gaps.
+- The tests have known gaps, among them six surviving mutants of two draws found equivalent by reading the
+  RTL, listed in the Coesite-GTR design review, section Test gaps.
 
 The RTL is frozen at commit 37bf4d6, the last commit that changed rtl/ before runs 06 to 08. Since then an RTL
 change needs a reason from a report, a review or a failing test, written in its commit message.
@@ -78,7 +86,7 @@ equivalence tools. tools/README.rst lists the tools, their versions and the step
 | `make model` | the Murphi models of the parking, fill and migration protocol (needs rumur; outside CI) |
 | `make bench`, `make unit` | the testbench runs and the unit testbenches alone |
 | `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order), checked in the static timer |
-| `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share); `make check-cases` shows each failing on its bad input |
+| `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists); `make check-cases` shows each failing on its bad input |
 | `make picture` | the routed layout's picture |
 
 The test command is `make ci`; `.ci/run` calls it. `build/` holds every generated file and is not committed.
