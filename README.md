@@ -13,7 +13,9 @@ fakeram7_256x34), closed at 900 MHz on core_clk and 800 MHz on noc_clk.
 ## Targets and results
 
 Measured figures are from run 08 (its record and the run table are under runs/), built from commit 7a78f71
-and checked by the whole sign-off run, which gave SIGNOFF PASS. The status below says what changed since. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row names another corner.
+and checked by the whole sign-off run, which gave SIGNOFF PASS. Coverage and mutant figures are from the
+later whole run at commit 57046b1 on the same layout, whose status is given below. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV unless a row names another corner.
 
 | Target | Specification | Measured, run 08 |
 |---|---|---|
@@ -33,7 +35,7 @@ and checked by the whole sign-off run, which gave SIGNOFF PASS. The status below
 | Size | about 50,000 instances, 12 SRAMs | 47,515 cells after synthesis with 12 SRAMs (PARK_DEPTH 12), 58,481 placed logic cells |
 | Power at the workload activity | no limit | 87.8 mW at the typical corner, 78.7 mW of it in the SRAMs (estimate) |
 | DRC and LVS | no class of error beyond a stock block's | pass; 0 router violations |
-| Coverage, lines and branches | at least 90% | 99.8%, 99.6% |
+| Coverage, lines and branches | at least 90% | 99.8%, 99.8% |
 | Mutants caught | at least 85% of all, 70% of control logic (sign-off's bars) | 96.7% of all, 95% of control logic |
 | Scan chains | 16 chains, about 650 flops at most | 14 x 702 or 703 (core_clk), 2 x 576 (noc_clk); open, see below |
 
