@@ -31,6 +31,10 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
 08   7a78f71    GDS, whole       +121.7 ps;       0          +7.4 ps  0           0 judged      8,885 um2, 57.1%
                 sign-off,        shift +267.7 ps
                 SIGNOFF PASS
+08   57046b1    run 08's GDS,    +121.7 ps;       0          +7.4 ps  0           0 judged      8,885 um2, 57.1%
+                whole sign-off,  shift +267.7 ps
+                SIGNOFF OPEN
+                (gatesim, tool)
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
