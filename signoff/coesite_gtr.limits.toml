@@ -83,3 +83,7 @@ max = 9
 [[goal]]
 figure = "bench_hit_throughput_gbps"
 min = 57.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 30330                    # outline at 53% starting utilization of the frozen netlist (29,735 um2), plus 2% for row and track snapping
