@@ -13,7 +13,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence early check-floorplan bench unit model signoff test-withdrawn FORCE
+.PHONY: picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence early check-floorplan check-floorplan-cases bench unit model signoff test-withdrawn FORCE
 all: place
 
 # Rewrite a key file only when the content of its inputs or settings changes.
@@ -144,6 +144,10 @@ early: $(RESULTS)/3_place.def
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
 
+# Each floorplan and scan fault once, which the floorplan check must catch
+check-floorplan-cases: $(RESULTS)/3_place.def
+	python3 tests/cases/floorplan_faults/faults.py $(RESULTS)/3_place.def flow/config.mk --out $(CHECKS_DIR)/floorplan_faults
+
 # Testbench on the RTL
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
@@ -153,7 +157,7 @@ unit:
 	bash tools/unit_tests.sh
 
 # Checks of every landing
-ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan
+ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
 
 # Whole sign-off from a clean build
 signoff: $(RESULTS)/6_final.gds

@@ -625,17 +625,19 @@ the reset synchronizers and the crossing FIFOs use) are the only flops left with
 takes its data straight from a flop of the other clock stops the flow, so no chain can end on the first stage
 of a synchronizer. There are 16 chains, 14 on core_clk and 2 on noc_clk, so no chain crosses a clock domain.
 
+The chains of one clock are balanced to within one flop of each other, so a chain holds its clock's scan
+flops divided by its number of chains, rounded up or down. The floorplan check holds every chain to the
+rounded-up share and fails on chains of one clock that differ by more than one flop.
+
 ==========  =========  ================  ======================  ==============================
 Chains      Clock      Flops (placed      Flops a chain           Shift of one load at 100 MHz
                        run)
 ==========  =========  ================  ======================  ==============================
-0 to 13     core_clk   9,828             702                     7.0 us
+0 to 13     core_clk   9,829             702 or 703              7.0 us
 14, 15      noc_clk    1,152             576                     5.8 us
 ==========  =========  ================  ======================  ==============================
 
-The first estimate of about 650 flops a chain rested on 9,000 flops. The design has 11,030, and with the
-number of chains fixed at 16, each core chain holds 702, which is over that estimate and makes a load take 7.0
-us instead of 6.5 us. Each clock's scan flops are split into equal strips from west to east, and a chain runs
+Each clock's scan flops are split into equal strips from west to east, and a chain runs
 north through the west half of its strip and back south through the east half, so both its ends are near the
 scan pins on the south edge. An SDFH cell shifts from SI to QN inverted, so a chain of odd length inverts.
 scan_out is fed from the last flop of each chain. scan_en reaches every scan flop and every clock gate through

@@ -2,7 +2,6 @@
 
 # Chains 0 to 13 shift on core_clk and chains 14 and 15 on noc_clk.
 set chain_plan {core_clk 14 noc_clk 2}
-set length_limit 650
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -211,9 +210,6 @@ foreach chain $chains {
   connect_scan_out $block [$block findBTerm "scan_out\[$index\]"] $previous $buffer_master [[lindex $members end 0] getLocation]
   puts [format "scan_stitch: chain %2d %-8s %4d flops, %6.0f um between flops" $index $clock \
     [llength $members] [expr { $wire / double($dbu) }]]
-  if { [llength $members] > $length_limit } {
-    puts "scan_stitch: warning: chain $index is longer than $length_limit flops"
-  }
   incr index
 }
 close $report

@@ -28,6 +28,24 @@ def broken_chain(text, chains):
     return re.subn(r"\( " + re.escape(escaped) + r" SI \)", "", text, count=1)
 
 
+def unbalanced_chains(text, chains):
+    # Swap the SI pins of the 21st flop of chain 3 and the 11th of chain 4, and the two scan outputs, so that
+    # every flop stays on a chain and chain 3 grows by ten flops.
+    listed = {}
+    for block in re.findall(r"^chain (\d+) .*\n((?:\s+\S+\n)+)", open(chains).read(), re.M):
+        listed[int(block[0])] = block[1].split()
+    swaps = [(f"( {listed[3][20]} SI )", f"( {listed[4][10]} SI )"), ("( PIN scan_out[3] )", "( PIN scan_out[4] )")]
+    total = 0
+    for first, second in swaps:
+        first = first.replace("[", "\\[").replace("]", "\\]") if "PIN" not in first else first
+        second = second.replace("[", "\\[").replace("]", "\\]") if "PIN" not in second else second
+        if text.count(first) != 1 or text.count(second) != 1:
+            return text, 0
+        text = text.replace(first, "\0").replace(second, first).replace("\0", second)
+        total += 1
+    return text, 1 if total == 2 else 0
+
+
 def wrong_top_layer(text, chains):
     return re.subn(r"(MAX_ROUTING_LAYER\s*=\s*)M7", r"\1M8", text, count=1)
 
@@ -37,6 +55,7 @@ CASES = [
     ("rotated_macro", "def", rotate_macro, "bank 0 way0 is oriented S"),
     ("pin_on_wrong_edge", "def", pin_on_wrong_edge, "pin m2s_req_valid is on the east edge"),
     ("broken_chain", "def", broken_chain, "chain 3 does not run"),
+    ("unbalanced_chains", "def", unbalanced_chains, "the core_clk chains are not balanced"),
     ("wrong_top_layer", "config", wrong_top_layer, "MAX_ROUTING_LAYER"),
 ]
 
