@@ -42,4 +42,24 @@ if ! grep -q "ORD-2013.*fakeram_256x128 not found" "$log"; then
     exit 1
 fi
 grep "ORD-2013" "$log"
+echo "withdrawn: the layout tool refuses fakeram_256x128 in a netlist"
+
+# Expect the flow to stop when its macro settings name the macro
+log=$out/flow.log
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+rm -rf "$out/flow"
+echo "withdrawn: running the flow's first steps with fakeram_256x128 in its macro settings (SRAMS)"
+if make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$(pwd)/flow/config.mk" WORK_HOME="$(pwd)/$out/flow" \
+        PLATFORM_DIR="$platform" OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=2 DESIGN_NAME=withdrawn_top \
+        SYNTH_NETLIST_FILES="$(pwd)/$case_dir/withdrawn_netlist.v" SRAMS="fakeram_256x64 fakeram7_256x34 fakeram_256x128" \
+        do-yosys do-1_synth do-floorplan > "$log" 2>&1; then
+    echo "withdrawn: FAIL, the flow ran with fakeram_256x128 in its macro settings"
+    exit 1
+fi
+if ! grep -q "ERROR.*fakeram_256x128.* can't be read" "$log"; then
+    echo "withdrawn: FAIL, the flow stopped for another reason:"
+    grep -E "ERROR|Error" "$log"
+    exit 1
+fi
+grep "ERROR.*fakeram_256x128" "$log"
 echo "withdrawn: PASS, no view of fakeram_256x128 is left"
