@@ -6,10 +6,12 @@ SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 SLVT_DESIGN ?= $(RESULTS)/3_place.def
+HOLD_DB ?= $(RESULTS)/6_final.odb
+HOLD_SPEF ?= $(RESULTS)/6_final.spef
 
-.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-cases
+.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-cases hold-report
 
-checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench
+checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold
 
 # Four-state reset check of the RTL
 check-xprop:
@@ -29,6 +31,20 @@ check-clock-tree: $(CLOCK_DB)
 		status=$$?; grep "clock_latency:" $(CHECKS_DIR)/clock/clock_latency.log \
 		|| tail -20 $(CHECKS_DIR)/clock/clock_latency.log; exit $$status
 
+# Hold buffers by mode and path class, at the fast corner with the layout's constraints
+HOLD_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+hold-report: private THREADS = 4
+hold-report: $(HOLD_DB)
+	@mkdir -p $(CHECKS_DIR)/hold
+	@env HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_LIBS="$(HOLD_LIBS)" HOLD_SDC=constraints/flow.sdc \
+		HOLD_DROP_CLASS=$(HOLD_DROP_CLASS) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_REPORT=$(CHECKS_DIR)/hold/buffers.txt \
+		$(call run_pnr,scripts/hold_buffers.tcl,$(CHECKS_DIR)/hold/hold_buffers.log); \
+		status=$$?; grep "hold_buffers:" $(CHECKS_DIR)/hold/hold_buffers.log \
+		|| tail -20 $(CHECKS_DIR)/hold/hold_buffers.log; exit $$status
+
 # SLVT share of the standard cells
 check-slvt: $(SLVT_DESIGN)
 	python3 scripts/check_slvt.py $(SLVT_DESIGN)
@@ -43,6 +59,23 @@ check-netlist-bench:
 		name=$$(basename $$netlist .v); \
 		bash tools/netlist_bench.sh $$netlist reset_noc $(CHECKS_DIR)/netlist_bench/$$name 1 || exit 1; \
 	done
+
+# Input hold at the fast corner, with the BUFx2 driver and with an ideal source
+# It reads the database and fast-corner parasitics that the whole sign-off run extracted.
+HOLD_FROM ?= build/signoff/$(DESIGN)
+HOLD_EXTRA_SDC ?=
+
+check-input-hold:
+	@mkdir -p $(CHECKS_DIR)/input_hold
+	@for mode in func shift; do for driver in bufx2 ideal; do \
+		env HOLD_DB=$(HOLD_FROM)/layout/final.odb HOLD_SPEF=$(HOLD_FROM)/parasitics/FF.spef HOLD_LIBS="$(HOLD_LIBS)" \
+			HOLD_MODE=$$mode HOLD_DRIVER=$$driver HOLD_WORK=$(CHECKS_DIR)/input_hold/$$mode-$$driver \
+			HOLD_REPORT=$(CHECKS_DIR)/input_hold/$$mode-$$driver.txt HOLD_EXTRA_SDC=$(HOLD_EXTRA_SDC) \
+			openroad -no_init -no_splash -threads 2 -exit scripts/input_hold.tcl \
+			> $(CHECKS_DIR)/input_hold/$$mode-$$driver.log 2>&1 & \
+	done; done; status=0; for job in 1 2 3 4; do wait -n || status=1; done; \
+	for log in $(CHECKS_DIR)/input_hold/*.log; do grep "input_hold:" $$log || { tail -5 $$log; status=1; }; done; \
+	exit $$status
 
 # Each check once more on its bad input, where it must fail for the expected reason
 CASE_DIR = $(CHECKS_DIR)/cases
@@ -70,4 +103,12 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	sed -f tests/cases/netlist_bench/test_mode_to_scan_en.sed $(SYN_DIR)/$(DESIGN).v > $(CASE_DIR)/test_mode_to_scan_en.v
 	! bash tools/netlist_bench.sh $(CASE_DIR)/test_mode_to_scan_en.v reset_noc $(CASE_DIR)/netlist_bench 1 > $(CASE_DIR)/netlist_bench.log
 	grep "test_mode_resets: .* is not low in .* reset" $(CASE_DIR)/netlist_bench.log
+	@echo "cases: input hold with every input arriving 40 ps early"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-input-hold CHECKS_DIR=$(CASE_DIR) \
+		HOLD_EXTRA_SDC=$(abspath tests/cases/input_hold/early_inputs.sdc) > $(CASE_DIR)/input_hold.log
+	grep "input_hold: FAIL, func mode, ideal driver" $(CASE_DIR)/input_hold.log
+	@echo "cases: hold buffer classes with the scan chain hop class left out"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report HOLD_DB=$(CLOCK_DB) HOLD_SPEF= \
+		HOLD_DROP_CLASS=scan_hop CHECKS_DIR=$(CASE_DIR) > $(CASE_DIR)/hold.log
+	grep "FAIL, .* hold buffers fit no class" $(CASE_DIR)/hold.log
 	@echo "cases: every check failed on its bad input"

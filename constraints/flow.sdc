@@ -1,5 +1,7 @@
 # Coesite-GTR layout constraints
 
+# Time input hold from an ideal edge
+set input_hold_edge ideal
 source constraints/func.sdc
 
 # Free scan_en in layout so that the scan paths get their hold repaired. Shift paths then count against the functional periods, which is stricter than the shift mode.

@@ -5,7 +5,15 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Set the outside driver and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The layout's constraints set input_hold_edge to ideal, which leaves the data inputs without a driver on the
+# hold side. A chip drives these ports with its own cells, so the port registers' hold repair must not count
+# on the slow edge of a BUFx2.
+if {[info exists input_hold_edge] && $input_hold_edge eq "ideal"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_clk noc_clk}]
+  set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Set on-chip variation

@@ -637,8 +637,12 @@ Chains      Clock      Flops (placed      Flops a chain           Shift of one l
 14, 15      noc_clk    1,152             576                     5.8 us
 ==========  =========  ================  ======================  ==============================
 
-Each clock's scan flops are split into equal strips from west to east, and a chain runs
-north through the west half of its strip and back south through the east half, so both its ends are near the
-scan pins on the south edge. An SDFH cell shifts from SI to QN inverted, so a chain of odd length inverts.
+Each clock's scan flops are ordered clock gate by clock gate, and within one gate each step goes to the
+nearest flop left. The order is then cut into chains of equal length. A hop between flops under different
+clock gates shares only the top of the clock tree, so the early and late derates of its hold check act on most
+of both clock paths, and at the fast corner such a hop needs a hold buffer. With the strips from west to east
+that run 08 used, 5,739 of its 6,693 hold buffers sat on such hops. The chain ends can lie anywhere in the
+core, so the wires from the scan pins on the south edge are longer than with the strips. An SDFH cell shifts
+from SI to QN inverted, so a chain of odd length inverts.
 scan_out is fed from the last flop of each chain. scan_en reaches every scan flop and every clock gate through
 a buffer tree of its own. The scan test runs in shift mode at 10 ns with a 5 ns budget at every port.

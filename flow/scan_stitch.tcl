@@ -84,47 +84,72 @@ if { $clocked != $scan_total } {
   error "scan_stitch: $clocked of $scan_total scan flops have exactly one clock"
 }
 
-# Order flops along a snake through bands of a region
-# The band height balances the hops along a band against those across it
-# (for n flops in a w by h region, about the square root of 3wh/n).
-proc snake { members upward } {
-  if { [llength $members] < 2 } {
-    return $members
+# Walk a group of flops from a point, each time to the nearest flop left
+proc nearest_walk { members x y } {
+  set order [list]
+  while { [llength $members] > 0 } {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach member $members {
+      set distance [expr { abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set member [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend order $member
+    set x [lindex $member 1]
+    set y [lindex $member 2]
   }
-  set xs [lmap member $members { lindex $member 1 }]
-  set ys [lmap member $members { lindex $member 2 }]
-  set width [expr { max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) }]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set height [expr { max(1, [tcl::mathfunc::max {*}$ys] - $bottom) }]
-  set band [expr { max(1.0, sqrt(3.0 * $width * $height / [llength $members])) }]
-  set keyed [list]
-  foreach member $members {
-    set row [expr { int(([lindex $member 2] - $bottom) / $band) }]
-    set along [expr { $row % 2 ? -[lindex $member 1] : [lindex $member 1] }]
-    lappend keyed [list [expr { $upward ? $row : -$row }] $along $member]
-  }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  return $order
 }
 
-# Cut each clock's flops into equal strips from west to east
-# A chain runs north through the west half of its strip and back south
-# through the east half, so both ends lie near the scan pins on the south edge.
+# Order each clock's flops gate by gate, then cut the order into equal chains
+# A hop between flops under different clock gates shares only the top of the
+# tree, so the early and late derates of its hold check act on the rest and
+# it needs a hold buffer. Flops under one gate are walked before the next
+# gate's, starting at the south-west corner and going on from each group's
+# last flop to the group with the nearest flop.
 set chains [list]
 foreach {clock count} $chain_plan {
   if { ![dict exists $flops $clock] } {
     error "scan_stitch: no scan flops on $clock"
   }
-  set members [lsort -integer -index 1 [dict get $flops $clock]]
-  set total [llength $members]
+  set groups [dict create]
+  foreach member [dict get $flops $clock] {
+    dict lappend groups [[[[lindex $member 0] findITerm CLK] getNet] getName] $member
+  }
+  puts "scan_stitch: $clock flops under [dict size $groups] clock nets"
+  set order [list]
+  set x 0
+  set y 0
+  while { [dict size $groups] > 0 } {
+    set best_distance Inf
+    dict for {net members} $groups {
+      foreach member $members {
+        set distance [expr { abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) }]
+        if { $distance < $best_distance } {
+          set best_distance $distance
+          set next $net
+        }
+      }
+    }
+    set walk [nearest_walk [dict get $groups $next] $x $y]
+    dict unset groups $next
+    lappend order {*}$walk
+    set x [lindex $walk end 1]
+    set y [lindex $walk end 2]
+  }
+  set total [llength $order]
   set start 0
-  for { set strip 0 } { $strip < $count } { incr strip } {
-    set size [expr { $total / $count + ($strip < $total % $count ? 1 : 0) }]
-    set part [lrange $members $start [expr { $start + $size - 1 }]]
+  for { set index 0 } { $index < $count } { incr index } {
+    set size [expr { $total / $count + ($index < $total % $count ? 1 : 0) }]
+    lappend chains [list $clock [lrange $order $start [expr { $start + $size - 1 }]]]
     set start [expr { $start + $size }]
-    set half [expr { ($size + 1) / 2 }]
-    set north [snake [lrange $part 0 [expr { $half - 1 }]] 1]
-    set south [snake [lrange $part $half end] 0]
-    lappend chains [list $clock [concat $north $south]]
   }
 }
 

@@ -45,7 +45,7 @@ $(VIEWS_ROUTED)/6_final.odb: $(VIEWS_FROM)/6_final.gds
 # Copy the constraints without the input driver, for the timing models
 $(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(VIEWS_WORK)/constraints/|' $< > $@
+	sed -e '/^ *set_driving_cell/d' -e 's|^source constraints/|source $(VIEWS_WORK)/constraints/|' $< > $@
 
 VIEWS_MODEL_SDC = $(addprefix $(VIEWS_WORK)/constraints/,func.sdc gtr_common.sdc)
 

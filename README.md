@@ -89,6 +89,7 @@ equivalence tools. tools/README.rst lists the tools, their versions and the step
 | `make bench`, `make unit` | the testbench runs and the unit testbenches alone |
 | `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order), checked in the static timer |
 | `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists); `make check-cases` shows each failing on its bad input |
+| `make hold-report` | the routed layout's hold buffers by mode and path class, with the length and clock leaves of each buffered scan hop |
 | `make picture` | the routed layout's picture |
 
 The test command is `make ci`; `.ci/run` calls it. `build/` holds every generated file and is not committed.
