@@ -170,15 +170,22 @@ signoff: $(RESULTS)/6_final.gds
 model:
 	bash model/run.sh
 
-# Picture of the routed layout for the README
-# The display settings of flow/picture.tcl take effect only in the GUI, which runs offscreen.
-PICTURE_PNG ?= build/picture/layout.png
+# Pictures of the routed layout
+# layout.png (floorplan and top straps, for the README) and layout-routed.png are drawn in the GUI
+# offscreen, where the display settings of flow/picture.tcl take effect. -exit closes the GUI after a
+# script error too, which would otherwise leave it waiting. The 32-colour copies are stripped of their
+# time stamps, so the same layout gives the same files.
+PICTURE_DIR ?= build/picture
+PICTURES := layout layout-routed
 
 picture: $(RESULTS)/6_final.def flow/picture.tcl
-	@mkdir -p $(dir $(PICTURE_PNG))
+	@mkdir -p $(PICTURE_DIR)/full
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def \
-		PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=600 \
-		openroad -no_init -no_splash -gui flow/picture.tcl > $(dir $(PICTURE_PNG))picture.log 2>&1 \
-		|| { tail -20 $(dir $(PICTURE_PNG))picture.log; exit 1; }
-	@grep "picture:" $(dir $(PICTURE_PNG))picture.log
-	convert $(PICTURE_PNG) -colors 32 PNG8:$(basename $(PICTURE_PNG))_small.png
+		PICTURE_DIR=$(abspath $(PICTURE_DIR))/full PICTURE_WIDTH=600 \
+		openroad -no_init -no_splash -no_settings -exit -gui flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
+	@grep "picture:" $(PICTURE_DIR)/picture.log
+	for name in $(PICTURES); do \
+		convert $(PICTURE_DIR)/full/$$name.png -strip -colors 32 PNG8:$(PICTURE_DIR)/$$name.png || exit 1; \
+	done
+	@ls -l $(foreach name,$(PICTURES),$(PICTURE_DIR)/$(name).png)

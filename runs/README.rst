@@ -58,4 +58,6 @@ Record                          What it decided
 ==============================  ====================================================================
 
 signoff.csv holds the figures recorded by sign-off from run 08, against which every later whole run is
-compared. layout.png is the routed layout of run 08, drawn by ``make picture``.
+compared. layout.png and layout-routed.png are pictures of run 08's routed layout, drawn by ``make picture``.
+layout.png leaves out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and
+M9 and the pins stand out. layout-routed.png shows the signal routing.

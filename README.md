@@ -8,7 +8,13 @@ port. Misses and pages under migration wait in a parking buffer; descriptors are
 NoC port. The block is one flat level in ASAP7 with twelve SRAM macros (eight fakeram_256x64, four
 fakeram7_256x34), closed at 900 MHz on core_clk and 800 MHz on noc_clk.
 
-![Routed layout](runs/layout.png)
+![Floorplan of the routed layout](runs/layout.png)
+
+The picture shows run 08's routed layout without its signal wires. The twelve SRAM macros are green, the
+standard cells grey, and the bank channel between the two way macros of each bank is shaded violet. The VDD
+straps run on M8 (orange, horizontal) and M9 (blue, vertical), and the VSS straps between them are left out.
+Each signal pin has a yellow mark on its edge. runs/layout-routed.png shows the same layout with its signal
+routing.
 
 ## Targets and results
 
@@ -90,7 +96,7 @@ equivalence tools. tools/README.rst lists the tools, their versions and the step
 | `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order), checked in the static timer |
 | `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists); `make check-cases` shows each failing on its bad input |
 | `make hold-report` | the routed layout's hold buffers by mode and path class, with the length and clock leaves of each buffered scan hop |
-| `make picture` | the routed layout's picture |
+| `make picture` | the pictures of the routed layout, with and without its signal routing, in build/picture |
 
 The test command is `make ci`; `.ci/run` calls it. `build/` holds every generated file and is not committed.
 
@@ -107,5 +113,5 @@ The test command is `make ci`; `.ci/run` calls it. `build/` holds every generate
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, the specification's limits and the open items (signoff/pending) |
 | doc/ | specification, interface, integration notes and design review |
-| runs/ | the table of runs, their records, sign-off report excerpts and the layout picture |
+| runs/ | the table of runs, their records, sign-off report excerpts and the layout pictures |
 | tools/ | everything specific to the team's tools |
