@@ -9,9 +9,9 @@ SLVT_DESIGN ?= $(RESULTS)/3_place.def
 HOLD_DB ?= $(RESULTS)/6_final.odb
 HOLD_SPEF ?= $(RESULTS)/6_final.spef
 
-.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-cases hold-report
+.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report
 
-checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold
+checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case
 
 # Four-state reset check of the RTL
 check-xprop:
@@ -50,8 +50,7 @@ check-slvt: $(SLVT_DESIGN)
 	python3 scripts/check_slvt.py $(SLVT_DESIGN)
 
 # NoC reset run on the synthesized and final netlists in the four-state simulator
-# It stands in for sign-off's gate-level runs of reset_noc, whose simulator
-# leaves the test-mode reset selection of the netlist unevaluated.
+# It repeats sign-off's gate-level runs of reset_noc in a second simulator.
 NETLIST_BENCH_NETLISTS ?= $(SYN_DIR)/$(DESIGN).v $(RESULTS)/6_final.v
 
 check-netlist-bench:
@@ -76,6 +75,12 @@ check-input-hold:
 	done; done; status=0; for job in 1 2 3 4; do wait -n || status=1; done; \
 	for log in $(CHECKS_DIR)/input_hold/*.log; do grep "input_hold:" $$log || { tail -5 $$log; status=1; }; done; \
 	exit $$status
+
+# Verilator's fault on gates whose inputs are all written from a class, beside module-level drives
+# It passes while Verilator gives every variant what the case's variants.txt lists, and fails when
+# a variant does not build or run, or gives another result (the fault is gone, or a drive is wrong).
+check-simulator-case:
+	bash tests/cases/verilator_class_drive/run.sh $(CHECKS_DIR)/simulator_case
 
 # Each check once more on its bad input, where it must fail for the expected reason
 CASE_DIR = $(CHECKS_DIR)/cases
@@ -111,4 +116,7 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report HOLD_DB=$(CLOCK_DB) HOLD_SPEF= \
 		HOLD_DROP_CLASS=scan_hop CHECKS_DIR=$(CASE_DIR) > $(CASE_DIR)/hold.log
 	grep "FAIL, .* hold buffers fit no class" $(CASE_DIR)/hold.log
+	@echo "cases: simulator case with a variant listed as a fault that Verilator simulates right"
+	! bash tests/cases/verilator_class_drive/run.sh $(CASE_DIR)/simulator_case tests/cases/verilator_class_drive/no_fault.txt > $(CASE_DIR)/simulator_case.log
+	grep "FAIL, constant_delays is listed as 'fault'" $(CASE_DIR)/simulator_case.log
 	@echo "cases: every check failed on its bad input"
