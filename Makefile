@@ -160,8 +160,11 @@ unit:
 ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
 
 # Whole sign-off from a clean build
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(RESULTS)/6_final.v CLOCK_DB=$(RESULTS)/6_final.odb \
 		SLVT_DESIGN=$(RESULTS)/6_final.def || status=1; \
 	exit $$status
