@@ -199,16 +199,59 @@ These weaknesses of the tests are known and stay listed until a test closes them
   - LRU bits left uncleared by a core reset only rename the two ways of a set whose tags the reset
     invalidated, and no port or register shows a way number.
 
-* The mutant in which fill entry 3 keeps the way that its bank offers when the fill data arrive is caught
-  only because the simulator's random value on the idle SRAM's output differs from the page's way. The
-  catch holds for about 13 in 16 such values, and under the present seed.
-* Coverage misses the saturation branch of the event merger, taken only when more than three events of one
-  counter wait at once.
-* Some mutants end as "hung" in sign-off's list, which counts them as caught: the testbench stops at its
-  time-out, not at a failing check. In the standard draw this is the NoC reset synchronizer held in reset
-  (about 8,000 NoC cycles for each configuration answer that never comes). In the seed-1 draw it is a
-  write-back queue slot that always pushes, a fill answer that never matches, and a decision stage that
-  never stalls.
-* Sign-off's gate-level runs of reset_noc fail in its simulator, which leaves the netlist's test-mode reset
-  selection unevaluated. The four-state simulator runs reset_noc on both netlists in their place, so the
-  test-mode scenario is checked at gate level only there.
+* The saturation branch of the event merger is the one branch that coverage misses, and no input reaches
+  it. It is taken only when more than three events of one counter wait at once, which needs three START
+  reads with an error during one run of decision events without a gap. A decision reports an ECC event only
+  for a read with a nonzero syndrome, which waits a cycle in the decision queue, so such requests leave the
+  decision at most four in every five cycles, and each idle cycle passes on one waiting event. A tag parity
+  event comes only from a miss, which parks, so at most PARK_DEPTH of them come in a row, while a START
+  whose read meets a parity error waits for a fill before the next command. A START read reports one event,
+  and in the densest sequence of commands the STARTs completed ten cycles apart. At most one event therefore
+  waits. A copy of the RTL that recorded the merger's largest sum of events saw 2 over every run of the
+  bench, including ecc_events_repeated (three corrected START reads within one run of corrected hits). Of
+  the mutants of that branch, comparing the sum with 1 instead of 3 fails ecc_events_same_cycle,
+  ecc_corrected_same_cycle and ecc_events_repeated, while saturating at 1 instead of 3, or comparing with 2,
+  passes every run.
+* The response limits of the testbench count only the cycles in which the bench holds back nothing that the
+  response can wait for. For a request or a migration command these are the cycles with both resets released,
+  every ready input high, and no answer, migration command, copy or done pending. A fault that keeps the NoC
+  model or a migration busy, such as a block that sends the same fill again and again, is still found only by
+  the drain limits (20,000 cycles), the 4,000-cycle limit of a migration command or the run's watchdog, which
+  fail but do not end the run.
+* The testbench's top copies every input pin from the bench's interface signals in module-level
+  processes, because sign-off's simulator (Verilator 5.046) computes a netlist gate once at time zero and
+  never again when every input of it is written from the bench's class through the virtual interface and
+  the model has a delay known only at run time. In both netlists this hit only the NoC test-mode reset
+  selection (~noc_rst_n | ~test_mode), and the gate-level runs of reset_noc failed in scenario
+  test_mode_resets. ``make check-simulator-case`` shows the fault on six small variants (blocking and
+  nonblocking writes, from the class's thread or from a task called at a clock edge, an assign or a cell)
+  and none on five (one input from module code, constant delays only, module-level writes, and the copy
+  that the top now uses). The case fails once the simulator gives another result, and the copy can then be
+  reconsidered. The same runs pass in the four-state simulator with either top.
+
+These gaps were listed here before and are now closed by tests:
+
+* The mutant in which fill entry 3 keeps the way that its bank offers when the fill data arrive was caught
+  only through the simulator's random value on the idle SRAM's output. The findings run now starts with
+  fill_way_against_offered_way, which does the following for each of the eight fill entries. The last fill
+  before page p's data is the first page of a fresh set, and back-to-back hits on it read that set in every
+  cycle while p's data arrive, so its bank offers that page's way. p is the second page of its own fresh set
+  and takes the other way. START then takes p's way from the written fill entry, and requests to p and to
+  the other page of its set after the commit show which way the commit wrote. The scenario checks that the
+  hits left one per cycle with a latency of 8, so the set was read in every cycle. The mutant fails this
+  scenario at fill entry 3 under every seed and start state tried (bench and simulator seeds 1 to 4, each
+  with the simulator's initial values set to zeros, ones and random), where the earlier testbench passed
+  under simulator seeds 4 and 5.
+* Some mutants ended as "hung" in sign-off's list, because the testbench stopped at its time-out and not at a
+  failing check. The testbench now limits the wait of every request (500 core cycles) and every command on
+  mig_cmd (500 core cycles), counted as in the open item above, of every configuration request (600 NoC cycles
+  with noc_req_ready high and both resets released) and of every committed write-back (600 NoC cycles with
+  noc_req_ready high and the NoC reset released). Each limit is derived from the specification in the
+  testbench, names the request that did not complete and ends the run. The mutants that hung in the standard
+  draw (a fill answer that never matches its page, the NoC reset held in the core domain, an inverted fill
+  write enable of bank 3) and in the seed-1 draw (a write-back queue slot that always pushes, a fill answer
+  path that drops every answer, a decision stage that never stalls, the NoC reset held in the core domain in
+  test mode) now fail at a check within about 3,500 core cycles. Two mutants that fill_way_against_offered_way
+  left waiting, a write-back queue slot that never holds its entry (standard draw) and a slot that never takes
+  a fill entry's descriptor (seed-1 draw), fail at the write-back and command limits within about 6,200 core
+  cycles.

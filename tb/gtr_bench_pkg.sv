@@ -20,6 +20,24 @@ package gtr_bench_pkg;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
 
+  // response limits, in cycles in which the bench holds back nothing that the response can wait for
+  // A request counts cycles with both resets released, every ready input high and nothing pending at the NoC
+  // model, the migration engine or the done pin. It then waits only for those ahead of it: at most 20 parked
+  // (the largest PARK_DEPTH), about 12 in the pipeline and 10 in the tier ports, each leaving within a
+  // three-cycle release, about 140 cycles in all.
+  localparam int REQUEST_FREE_LIMIT = 500;
+  // A command on mig_cmd counts those cycles, the engine's own commands and copies aside, while its slot and
+  // page are free, and completes after START's allocation, a priority read and the tier ports' drain.
+  localparam int COMMAND_FREE_LIMIT = 500;
+  // A configuration request is served after at most three others, with two crossings each, and its response
+  // gives way only to the flits of 8 fill entries and 8 slots, one pair each per answer round trip, so it is
+  // answered within about 160 NoC cycles in which noc_req_ready is high and both resets are released.
+  localparam int CONFIG_FREE_LIMIT = 600;
+  // A commit's write-back waits only for the write-back data and fill requests ahead of it in the outbound
+  // order, at most one pair for each of 8 slots and one flit for each of 8 fill entries per answer round trip,
+  // so it leaves within about 100 NoC cycles in which noc_req_ready is high and the NoC reset is released.
+  localparam int WRITEBACK_FREE_LIMIT = 600;
+
   class gtr_bench;
 
     virtual gtr_bench_if vif;
@@ -93,6 +111,12 @@ package gtr_bench_pkg;
         finish_run();
     endfunction
 
+    // end the run at a fault that stops the block, as every later step would wait out its limit
+    function void fail_stop(string message);
+      fail(message);
+      finish_run();
+    endfunction
+
     // events of one page, printed when +trace_page=KEY names it
     bit trace_on = 0;
     bit [24:0] trace_key = '0;
@@ -154,8 +178,14 @@ package gtr_bench_pkg;
       bit [45:0] hpa;
       decode_t decoded;
       longint accepted;
+      longint free_at_accept;
       bit measure;
     } request_t;
+
+    typedef struct {
+      int tag;
+      longint accepted;
+    } arrival_t;
 
     typedef struct {
       bit [95:0] word;
@@ -168,6 +198,7 @@ package gtr_bench_pkg;
     bit hold_valid_in_reset = 0;
     bit present_in_reset = 0;
     request_t outstanding[int];
+    arrival_t arrivals[$];
     int page_order[bit [24:0]][$];
     bit tag_busy[int];
     int next_tag = 0;
@@ -220,10 +251,12 @@ package gtr_bench_pkg;
       r.hpa = word[77:32];
       r.decoded = decode(decoders, r.opcode, r.hpa);
       r.accepted = cycle;
+      r.free_at_accept = free_cycles;
       r.measure = measure;
       if (outstanding.exists(int'(r.tag)))
         fail($sformatf("bench reused tag %h", r.tag));
       outstanding[int'(r.tag)] = r;
+      arrivals.push_back('{int'(r.tag), cycle});
       accepted_count++;
       if (!decode_rejects(r.decoded)) begin
         key = page_key(r.decoded.decoder, r.decoded.page);
@@ -382,6 +415,85 @@ package gtr_bench_pkg;
     bit [63:0] noc_held;
     longint core_release_cycle = 0;
 
+    // core cycles in which the bench holds nothing that a request may wait for
+    longint free_cycles = 0;
+    longint longest_free_wait = 0;
+
+    function bit ports_free();
+      if (!vif.core_rst_n || !vif.noc_rst_n || !block_ready || noc_release_edges < 16)
+        return 0;
+      if (vif.near_req_ready !== 1'b1 || vif.far_req_ready !== 1'b1 || vif.noc_req_ready !== 1'b1)
+        return 0;
+      if (presenting || answers.size() != 0 || open_fills() != 0 || done_queue.size() != 0)
+        return 0;
+      return 1;
+    endfunction
+
+    function bit nothing_held();
+      if (!ports_free() || mig_queue.size() != 0)
+        return 0;
+      for (int s = 0; s < 8; s++)
+        if (model.slot_started[s] && !model.slot_committed[s])
+          return 0;
+      return 1;
+    endfunction
+
+    // FRAME and START wait while their slot is held, and START while its page holds another slot
+    function bit command_free(bit [31:0] word);
+      int slot;
+      slot = int'(word[29:27]);
+      if (!ports_free())
+        return 0;
+      if (word[31:30] == CMD_FRAME || word[31:30] == CMD_START)
+        if (model.slot_started[slot] || model.slot_committed[slot])
+          return 0;
+      if (word[31:30] == CMD_START)
+        for (int s = 0; s < 8; s++)
+          if ((model.slot_started[s] || model.slot_committed[s]) && model.slot_key[s] == word[26:2])
+            return 0;
+      return 1;
+    endfunction
+
+    longint command_wait = 0;
+    longint longest_command_wait = 0;
+
+    function void check_command_limit(bit transfer);
+      if (transfer || !vif.mig_cmd_valid) begin
+        command_wait = 0;
+        return;
+      end
+      if (!command_free(vif.mig_cmd_data))
+        return;
+      command_wait++;
+      if (command_wait > longest_command_wait)
+        longest_command_wait = command_wait;
+      if (command_wait > COMMAND_FREE_LIMIT)
+        fail_stop($sformatf("migration command %h (slot %0d) has not been accepted after %0d cycles with nothing held",
+                            vif.mig_cmd_data, vif.mig_cmd_data[29:27], command_wait));
+    endfunction
+
+    // the oldest request has waited longest, as free cycles only add up
+    function void check_request_limit();
+      request_t r;
+      longint waited;
+      forever begin
+        if (arrivals.size() == 0)
+          return;
+        if (outstanding.exists(arrivals[0].tag)) begin
+          r = outstanding[arrivals[0].tag];
+          if (r.accepted == arrivals[0].accepted)
+            break;
+        end
+        void'(arrivals.pop_front());
+      end
+      waited = free_cycles - r.free_at_accept;
+      if (waited > longest_free_wait)
+        longest_free_wait = waited;
+      if (waited > REQUEST_FREE_LIMIT)
+        fail_stop($sformatf("tag %h (hpa %h, decoder %0d page %h, accepted at %0d) has not left after %0d cycles with nothing held",
+                            r.tag, r.hpa, r.decoded.decoder, r.decoded.page, r.accepted, waited));
+    endfunction
+
     function void core_reset_acted();
       outstanding.delete();
       page_order.delete();
@@ -470,6 +582,9 @@ package gtr_bench_pkg;
             if (!model.done(int'(vif.mig_done_slot))) begin
               expected_done_ignored++;
               seen_done_ignored = 1;
+            end else begin
+              wb_due[int'(vif.mig_done_slot)] = 1;
+              wb_wait[int'(vif.mig_done_slot)] = 0;
             end
           end
         end
@@ -510,6 +625,10 @@ package gtr_bench_pkg;
           block_ready = 1;
           ready_rise_cycle = cycle;
         end
+        if (nothing_held())
+          free_cycles++;
+        check_request_limit();
+        check_command_limit(mig_transfer);
       end
 
       near_waiting = vif.core_rst_n && vif.near_req_valid === 1'b1 && vif.near_req_ready !== 1'b1;
@@ -618,6 +737,25 @@ package gtr_bench_pkg;
     bit [24:0] wb_head_key;
     int wb_count[8] = '{default: 0};
     int wbs_total = 0;
+    bit wb_due[8] = '{default: 0};
+    int wb_wait[8] = '{default: 0};
+    int longest_wb_wait = 0;
+
+    // count the NoC cycles in which each committed write-back not yet sent could have left
+    function void check_writeback_limit();
+      if (!vif.noc_rst_n || noc_release_edges <= 16 || vif.noc_req_ready !== 1'b1)
+        return;
+      for (int s = 0; s < 8; s++) begin
+        if (!wb_due[s] || !model.slot_committed[s])
+          continue;
+        wb_wait[s]++;
+        if (wb_wait[s] > longest_wb_wait)
+          longest_wb_wait = wb_wait[s];
+        if (wb_wait[s] > WRITEBACK_FREE_LIMIT)
+          fail_stop($sformatf("the write-back of slot %0d (decoder %0d page %h) has not left after %0d NoC cycles with noc_req_ready high",
+                              s, model.slot_key[s][24:23], model.slot_key[s][22:0], wb_wait[s]));
+      end
+    endfunction
 
     // generation: 0 after both resets, one more at every NoC reset alone
     bit [3:0] generation = 0;
@@ -635,6 +773,27 @@ package gtr_bench_pkg;
     bit [7:0] cfg_address[16];
     bit [31:0] cfg_rdata[16];
     bit cfg_ok[16];
+    int cfg_wait[16] = '{default: 0};
+    int longest_cfg_wait = 0;
+
+    // count the NoC cycles in which each accepted configuration request could have been answered
+    function void check_config_limit();
+      string kind;
+      if (!vif.noc_rst_n || !vif.core_rst_n || noc_release_edges <= 16 || core_release_edges <= 8 ||
+          vif.noc_req_ready !== 1'b1)
+        return;
+      for (int t = 0; t < 16; t++) begin
+        if (!cfg_sent[t] || cfg_done[t] || cfg_drop_expected[t])
+          continue;
+        cfg_wait[t]++;
+        if (cfg_wait[t] > longest_cfg_wait)
+          longest_cfg_wait = cfg_wait[t];
+        kind = cfg_is_write[t] ? "write" : "read";
+        if (cfg_wait[t] > CONFIG_FREE_LIMIT)
+          fail_stop($sformatf("configuration request %0d (%s of address %h) has no CFG_RSP after %0d NoC cycles with noc_req_ready high",
+                              t, kind, cfg_address[t], cfg_wait[t]));
+      end
+    endfunction
 
     function bit known_address(bit [7:0] address);
       return address <= 8'h18;
@@ -719,6 +878,7 @@ package gtr_bench_pkg;
                              wb_head_key[22:0], f[55:0]));
             wb_count[slot]++;
             wbs_total++;
+            wb_due[slot] = 0;
             schedule_answer(wb_ack_flit(wb_head_generation, 3'(slot), wb_head_key[24:23], wb_head_key[22:0]),
                             ANSWER_ACK, slot, wb_head_key, random_range(ack_delay_min, ack_delay_max));
           end
@@ -766,6 +926,7 @@ package gtr_bench_pkg;
             if (t != a.index && cfg_sent[t] && !cfg_done[t] && !cfg_drop_expected[t])
               open++;
           cfg_sent[a.index] = 1;
+          cfg_wait[a.index] = 0;
           if (open >= 4) begin
             cfg_drop_expected[a.index] = 1;
             expect_cfg_overflow = 1;
@@ -841,6 +1002,10 @@ package gtr_bench_pkg;
       cfg_order.delete();
       generation = both_reset ? 4'd0 : generation + 4'd1;
       expect_cfg_overflow = 0;
+      for (int s = 0; s < 8; s++) begin
+        wb_due[s] = model.slot_committed[s];
+        wb_wait[s] = 0;
+      end
     endfunction
 
     // NoC clock edge: descriptor memory, configuration requests and their monitors
@@ -886,6 +1051,8 @@ package gtr_bench_pkg;
           fail("noc_rsp_ready is low outside a NoC reset");
         if (vif.noc_rst_n && (vif.noc_req_valid === 1'bx || vif.noc_rsp_ready === 1'bx))
           fail("a NoC control output is unknown after reset");
+        check_config_limit();
+        check_writeback_limit();
       end
 
       noc_waiting = vif.noc_rst_n && vif.noc_req_valid === 1'b1 && vif.noc_req_ready !== 1'b1;
@@ -1456,6 +1623,51 @@ package gtr_bench_pkg;
     function void random_traffic(bit [24:0] keys[$], int count, int allowed_percent = 90);
       for (int i = 0; i < count; i++)
         send_key(keys[random_below(keys.size())], allowed_percent);
+    endfunction
+
+    // one allowed request whose latency and tier transfer are measured
+    int measured_sent = 0;
+
+    function void send_measured(bit [24:0] key);
+      longint hpa;
+      hpa = hpa_of(int'(key[24:23]), key[22:0], 15'(random32()));
+      send_word(random_opcode(), host_for(key, 1), hpa[45:0], 1);
+      measured_sent++;
+    endfunction
+
+    // queue measured requests to one page and present them back to back
+    task start_stream(bit [24:0] key, int count);
+      measured_sent = 0;
+      measured_hits = 0;
+      latency_min = 0;
+      latency_max = 0;
+      host_gap_percent = 0;
+      host_hold = 1;
+      for (int i = 0; i < count; i++)
+        send_measured(key);
+      wait_core(2);
+      host_hold = 0;
+    endtask
+
+    // wait for the measured requests alone, while others may stay held
+    task wait_stream(string what, int limit = 4000);
+      longint start;
+      start = cycle;
+      while (measured_hits < measured_sent && cycle - start < limit)
+        @(posedge vif.core_clk);
+      if (measured_hits < measured_sent)
+        fail($sformatf("%s: %0d of %0d measured requests left within %0d cycles", what, measured_hits, measured_sent,
+                       limit));
+    endtask
+
+    // the measured requests all took one latency and left one per cycle, so each read its bank in turn
+    function void check_stream(int latency, string what);
+      real window_ns;
+      window_ns = (window_last - window_first) + real'(core_period_ps) / 1000.0;
+      if (latency_min != latency || latency_max != latency ||
+          window_ns > real'(measured_hits) * real'(core_period_ps) / 1000.0 + 0.001)
+        fail($sformatf("%s: %0d hits took %0d to %0d edges over %0.3f ns, not %0d edges one per cycle", what,
+                       measured_hits, latency_min, latency_max, window_ns, latency));
     endfunction
 
     // ---------------------------------------------------------------------------------------------
@@ -3339,6 +3551,39 @@ package gtr_bench_pkg;
       expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected,
                       "ECC_CORRECTED_COUNT with events in one cycle");
 
+      // Keep the decision busy with corrected hits, so the event of each START read meets one of the decision
+      // and waits in the merger.
+      begin_scenario("ecc_events_repeated", "three corrected START reads within one run of corrected hits: every event counted");
+      begin
+        bit [24:0] read_pages[$];
+        a = fresh_page(0, 100);
+        inject(6'd29, 0);
+        send_key(a, 100);
+        drain("repeated events");
+        for (int i = 0; i < 3; i++) begin
+          read_pages.push_back(fresh_page(1 + i, 101 + i));
+          inject(6'(40 + i), 0);
+          send_key(read_pages[i], 100);
+          drain("repeated events");
+          mig_send(frame_command(i, 27'(32'h0EC_F000 + i)));
+        end
+        start_stream(a, 160);
+        wait_core(20);
+        foreach (read_pages[i])
+          mig_post(start_command(i, read_pages[i][24:23], read_pages[i][22:0], 1));
+        mig_wait_all();
+        if (host_queue.size() < 20)
+          fail($sformatf("bench error: only %0d hits were left to send after the third START", host_queue.size()));
+        wait_stream("repeated events");
+        expected_ecc_corrected += 163;
+        seen_ecc_corrected = 1;
+        for (int i = 0; i < 3; i++)
+          mig_send(abort_command(i));
+        drain("repeated events");
+        expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected,
+                        "ECC_CORRECTED_COUNT with START reads among corrected hits");
+      end
+
       begin_scenario("ecc_status_clear", "sticky bits clear on write 1, counters stay");
       check_counters("ecc before clear");
       clear_status();
@@ -3877,6 +4122,86 @@ package gtr_bench_pkg;
       fill_delay_min = 6;
       fill_delay_max = 30;
 
+      // The bank of the last fill offers a way worked out from the tag word at its macro output. Hits on that
+      // fill's page q read q's set in every cycle while the data of page p come, so the bank offers q's way, the
+      // first of a fresh set. p is the second page of its own fresh set and takes the other way. START then takes
+      // p's way from the written fill entry, and the commit writes that way.
+      begin_scenario("fill_way_against_offered_way", "each fill entry records its page's way, not the way that another bank offers when the fill data come");
+      for (int k = 0; k < 8; k++) begin
+        bit [24:0] b;
+        bit [24:0] q;
+        bit [24:0] others[$];
+        longint delivered;
+        p = fresh_page_on(k % 4, 8 + k, 1);
+        b = fresh_page(k % 4, 8 + k);
+        q = fresh_page_on((k + 1) % 4, 16 + k, 0);
+        h = fresh_page_on((k + 2) % 4, 24 + k, 1);
+        if (current_tier(p) != 1 || current_tier(q) != 0 || current_tier(h) != 1)
+          fail("bench error: no page on the wanted tier");
+        note($sformatf("fill entry %0d: page %h after %h in its set, stream on %h, far port held by %h", k, p, b, q, h));
+        send_key(b, 100);
+        drain("offered way warm-up");
+        send_key(h, 100);
+        drain("offered way warm-up");
+        send_key(q, 100);
+        drain("offered way warm-up");
+        wait_core(20);
+
+        // hold k fills in the lower entries, so p takes entry k
+        fill_hold = 1;
+        for (int i = 0; i < k; i++) begin
+          others.push_back(fresh_page((k + i) % 4, 32 + k * (k - 1) / 2 + i));
+          send_key(others[i], 100);
+        end
+        send_key(p, 100);
+        send_key(p, 100);
+        wait_fills(p, 1, 2000, "offered way");
+        if (!fill_open[k] || fill_open_key[k] != p)
+          fail($sformatf("bench error: page %h did not take fill entry %0d", p, k));
+        foreach (others[i])
+          held_pages[others[i]] = 1;
+
+        // fill the far port, so p's parked requests keep its entry
+        far_policy = READY_LOW;
+        for (int i = 0; i < 3; i++)
+          send_key(h, 100);
+        wait_core(30);
+
+        // read q's set in every cycle while p's fill data come
+        start_stream(q, 24);
+        wait_core(12);
+        fill_hold = 0;
+        delivered = 0;
+        while (delivered == 0 || cycle < delivered + 40) begin
+          if (delivered == 0 && fill_delivered.exists(p))
+            delivered = cycle;
+          while (host_queue.size() < 8)
+            send_measured(q);
+          @(posedge vif.core_clk);
+        end
+        wait_stream("offered way stream");
+        check_stream(8, "hits around the fill data");
+
+        // START takes the descriptor and the way from the written entry
+        mig_send(frame_command(k, 27'(32'h0F0_A000 + k)));
+        mig_post(start_command(k, p[24:23], p[22:0], 0));
+        wait_core(60);
+        far_policy = READY_HIGH;
+        mig_wait_all();
+        wait_core(20);
+        mig_done(k);
+        held_pages.delete();
+        drain("offered way");
+        drain_noc("offered way");
+        for (int i = 0; i < 2; i++) begin
+          send_key(p, 100);
+          send_key(b, 100);
+        end
+        drain("offered way after the commit");
+        expect_fills(p, 1, "the commit wrote the migrated page's way");
+        expect_fills(b, 1, "the other page of the set kept its line through the commit");
+      end
+
       begin_scenario("finding1_fill_entry_after_commit", "model counterexample 1: a fill entry that outlives the commit, in each fill entry");
       for (int k = 0; k < 7; k++) begin
         bit [24:0] others[$];
@@ -4145,6 +4470,9 @@ package gtr_bench_pkg;
       drain("end of run");
       note($sformatf("%0d requests accepted, %0d delivered (%0d near, %0d far), %0d fills, %0d write-backs",
                      accepted_count, delivered_count, near_count, far_count, fills_total, wbs_total));
+      note($sformatf("longest wait with nothing held: %0d core cycles for a request (limit %0d), %0d for a migration command (limit %0d), %0d NoC cycles for a configuration request (limit %0d), %0d for a write-back (limit %0d)",
+                     longest_free_wait, REQUEST_FREE_LIMIT, longest_command_wait, COMMAND_FREE_LIMIT, longest_cfg_wait,
+                     CONFIG_FREE_LIMIT, longest_wb_wait, WRITEBACK_FREE_LIMIT));
       finish_run();
     endtask
 
