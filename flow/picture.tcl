@@ -1,4 +1,4 @@
-# Layout picture
+# Layout pictures
 
 # Read the layout
 # The GUI needs QT_QPA_PLATFORM=offscreen when no display is attached.
@@ -11,12 +11,32 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x34.lef
 read_def $::env(PICTURE_DEF)
 
-set width 800
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_lx [expr { [$die xMin] / double($dbu) }]
+set die_ly [expr { [$die yMin] / double($dbu) }]
+set die_ux [expr { [$die xMax] / double($dbu) }]
+set die_uy [expr { [$die yMax] / double($dbu) }]
+
+set area [list $die_lx $die_ly $die_ux $die_uy]
+set width 600
 if { [info exists ::env(PICTURE_WIDTH)] } {
   set width $::env(PICTURE_WIDTH)
 }
 
-# Show cells, macros, pins and signal wires
+proc save_picture { name } {
+  global area width
+  set path [file join $::env(PICTURE_DIR) $name]
+  file delete $path
+  save_image -width $width -area $area $path
+  if { ![file exists $path] } {
+    error "picture: no image written to $path"
+  }
+  puts "picture: wrote $path"
+}
+
+# Draw the routed layout
 # The supply grid is left out, because M8 and M9 would cover everything.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -27,18 +47,57 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
+save_picture layout-routed.png
 
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-save_image -width $width \
-  -area [list [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
-    [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]] \
-  $::env(PICTURE_PNG)
-if { ![file exists $::env(PICTURE_PNG)] } {
-  error "picture: no image written to $::env(PICTURE_PNG)"
+# Show cells, macros, bank channels and the top straps
+# Only M8 and M9 are left on, so the special routing shows the top straps
+# alone. VDD is drawn without VSS, because straps of both nets 2.7 um apart
+# run together at this scale.
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Shape Types/Special Routing/Segments" visible true
+gui::set_display_controls "Layers/M8" visible true
+gui::set_display_controls "Layers/M8" color "#ff6030b0"
+gui::set_display_controls "Layers/M9" visible true
+gui::set_display_controls "Layers/M9" color "#3090ffb0"
+gui::set_display_controls "Misc/Regions" visible true
+gui::set_display_controls "Misc/Regions" color "#c080ff50"
+gui::set_display_controls "Misc/Labels" visible true
+
+# Fill the macros
+set macro_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    gui::highlight_inst [$inst getName] 0
+    incr macro_count
+  }
 }
-puts "picture: wrote $::env(PICTURE_PNG)"
+puts "picture: $macro_count macros"
 
-# Leave the GUI once the image is written
+# Mark every signal pin on its edge
+# A pin is under a pixel wide at this scale, so each one gets a triangle
+# that points into the die from the nearest edge.
+set markers [dict create \
+  west [list "\u25b6" "left center"] east [list "\u25c0" "right center"] \
+  south [list "\u25b2" "bottom center"] north [list "\u25bc" "top center"]]
+set pin_counts [dict create west 0 east 0 south 0 north 0]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set distances [dict create west [expr { $x - $die_lx }] east [expr { $die_ux - $x }] \
+    south [expr { $y - $die_ly }] north [expr { $die_uy - $y }]]
+  set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+  lassign [dict get $markers $edge] glyph anchor
+  gui::add_label $x $y $glyph $anchor yellow 7
+  dict incr pin_counts $edge
+}
+puts "picture: signal pins by edge: $pin_counts"
+save_picture layout.png
+
+# Leave the GUI once the images are written
 exit
