@@ -7,9 +7,10 @@ near and far memory controllers (east), the NoC (north) and the migration engine
 These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
 ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
 
-Measured figures come from run 08, the routed run that the hand-off views are built from (commit 7a78f71),
-which is recorded in the run table under runs/. Figures that depend on the
-SRAM macros are estimates from their abstract models.
+These notes go with release 1.0 (commit c63fc45). Measured figures come from run 10, the routed run
+that the hand-off views are built from, which ``make signoff`` built from an empty build folder at commit
+f7e5fe0 and which is recorded in the run table under runs/. The release commit adds only run 10's recorded
+figures to that commit. Figures that depend on the SRAM macros are estimates from their abstract models.
 
 Outline
 -------
@@ -17,9 +18,9 @@ Outline
 =====================  =========================================  =================================
 Item                   Value                                      Source
 =====================  =========================================  =================================
-Die                    146.448 um x 203.04 um                     run 08, PARK_DEPTH 12
-Core                   142.128 um x 198.72 um, margin 2.16 um     run 08
-Instances              58,481 placed, 84,366 more tap, fill and   run 08
+Die                    146.448 um x 203.04 um (29,735 um2)        run 10, PARK_DEPTH 12
+Core                   142.128 um x 198.72 um, margin 2.16 um     run 10
+Instances              53,492 placed, 82,857 more tap, fill and   run 10
                        decap cells
 SRAM macros            12 (8 fakeram_256x64, 4 fakeram7_256x34)
 Routing layers         M1 to M7 for signals, M8 and M9 for power
@@ -45,17 +46,19 @@ clock. The core_clk insertion delay is bounded because the transaction layer and
 balance to the same root. Use the measured insertion delay of each clock to balance the chip's tree to the
 block's registers:
 
-==============================  ===============  ================  =================
-Clock                           Insertion (SS)   Insertion (FF)    Skew (SS)
-==============================  ===============  ================  =================
-core_clk                        188 to 229 ps    119 to 145 ps     40.3 ps
-noc_clk                         129 to 132 ps    80 to 85 ps       3.0 ps
-==============================  ===============  ================  =================
+=========  ================================  ================================  ================================
+Clock      Insertion and spread, SS          Insertion and spread, TT          Insertion and spread, FF
+=========  ================================  ================================  ================================
+core_clk   181.6 to 238.4 ps, 56.8 ps        139.6 to 181.1 ps, 41.5 ps        116.8 to 150.3 ps, 33.5 ps
+noc_clk    127.7 to 134.3 ps, 6.6 ps         96.6 to 103.4 ps, 6.8 ps          79.8 to 86.6 ps, 6.8 ps
+=========  ================================  ================================  ================================
 
-These figures are from run 08, over every register and macro clock pin, with parasitics extracted from the
-routed wires. The SRAM clock pins are among the earliest sinks of core_clk (188 ps at the slow corner), and
-their arrivals rest on the macros' abstract timing views. The mean core_clk arrival that sign-off uses for the
-port budgets is 190 ps at the slow corner, 146 ps at the typical and 123 ps at the fast.
+These figures are from run 10, over every register and macro clock pin, with the parasitics that sign-off
+extracted (at SS, those that the check extracted from the routed wires). The SRAM clock pins are the
+earliest sinks of core_clk (181.6 ps at the slow corner), and their arrivals rest on the macros' abstract
+timing views. Over the registers alone sign-off reads a core_clk skew of 33.8 ps at SS. The mean core_clk
+arrival that sign-off uses for the port budgets is 198 ps at the slow corner, 152 ps at the typical and 128 ps
+at the fast, and the mean noc_clk arrival is 119, 91 and 76 ps.
 
 Resets
 ------
@@ -68,14 +71,47 @@ write-backs that the NoC has not acknowledged. After a core reset the block take
 migration command for at least 256 core cycles while it clears its descriptor cache. In test mode the reset
 pins reach the logic directly.
 
+Test mode and scan
+------------------
+
+test_mode is static. Hold it low in functional use, and change it only while both resets are asserted. With
+test_mode high the reset pins reach the logic directly, without the synchronizers, so the tester controls
+each reset cycle by cycle. With test_mode high and scan_en low (the capture cycles of a scan test) the block
+works as in functional mode. Shift with test_mode and scan_en high and both clock pins on the 100 MHz
+tester clock.
+
+=========  =========  ======  ==========================  ==============================================
+Chains     Clock      Count   Flops a chain               Ports
+=========  =========  ======  ==========================  ==============================================
+0 to 13    core_clk   14      702 or 703                  scan_in[0] to [13], scan_out[0] to [13], south
+14, 15     noc_clk    2       576                         scan_in[14], [15], scan_out[14], [15], south
+=========  =========  ======  ==========================  ==============================================
+
+Every flop is a scan flop but the two stages of each synchronizer. The chains of one clock are balanced to
+within one flop, and no chain crosses a clock domain or ends on a synchronizer's first stage. Each scan flop
+shifts from SI to QN inverted, so a chain of odd length inverts the data that it shifts. The order of the
+flops in each chain is in scan_chains.txt beside the routed results, which the scan shift check
+(``make check-scan``) reads. The chains are stitched clock gate by clock gate, so a chain's ends can lie
+anywhere in the core, and each scan_out is driven by a buffer beside the last flop of its chain.
+
 Port budgets
 ------------
 
 Each budget is the external delay at the interface's inputs and outputs, measured from the mean arrival of
-the clock at the block's registers. The minimum external delay is 0 ps, for hold. The block is timed with a
-BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each output. The driver's delay counts towards hold at
-the inputs: with an ideal source in its place, hold at the fast corner reads -3.5 ps from scan_in[3] and
--0.4 ps from noc_rsp_data[28] in run 08. The Liberty views carry these hold requirements. Every input goes to a flop and every
+the clock at the block's registers. The minimum external delay is 0 ps, for hold. The block is signed off with a
+BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each output. Its layout repairs input hold as if
+an ideal source drove the data inputs, so hold at the inputs does not rest on the driver's edge.
+``make check-input-hold`` gives the worst input hold at the fast corner with both drivers:
+
+======  ======================================  ======================================
+Mode    BUFx2_ASAP7_75t_L driver                Ideal source
+======  ======================================  ======================================
+func    +16.1 ps, m2s_req_data[3]               +11.7 ps, noc_rsp_data[113]
+shift   +15.8 ps, m2s_req_data[3]               +11.5 ps, noc_rsp_data[113]
+======  ======================================  ======================================
+
+These are run 10's figures, with 8 ps of hold uncertainty and 5% OCV. The Liberty views carry the hold
+requirements without the driver. Every input goes to a flop and every
 output comes from a flop, except that near_req_ready, far_req_ready and noc_req_ready reach the clock-gate
 enables of their output registers in the same cycle.
 
@@ -144,9 +180,9 @@ budget must allow for the block's 2.5%. The block's power and measured drop are:
 Figure                                 Value           Source
 =====================================  ==============  =======================
 Macro power                            12 x 4 mW       requirement, all active
-Total power at the workload activity   87.8 mW         run 08, typical corner, estimate
-Worst static drop, VDD                 1.32 mV, 0.19%  run 08, estimate
-Worst static drop, VSS                 1.80 mV, 0.26%  run 08, estimate
+Total power at the workload activity   87.8 mW         run 10, typical corner, estimate
+Worst static drop, VDD                 1.41 mV, 0.20%  run 10, estimate
+Worst static drop, VSS                 1.94 mV, 0.28%  run 10, estimate
 =====================================  ==============  =======================
 
 Hand-off views
@@ -158,21 +194,27 @@ from the same run, and stops while the final stage is still writing them. It the
 OpenSTA. ``make views-cases`` runs each of those checks once more on a broken copy of its view, where it
 must fail.
 
-=========================  ============================================  ===================================================
-View                       File in build/views/                          Use
-=========================  ============================================  ===================================================
-GDS                        coesite_gtr.gds                               merge into the chip layout, with the ASAP7 SRAM
-                                                                         views from the kit
-LEF (abstract)             coesite_gtr.lef                               place the block and route to its pins
-Liberty, one per corner    coesite_gtr_slow.lib, and so on               time the chip with the block as a cell
-Netlist (Verilog)          coesite_gtr.v                                 gate-level simulation and equivalence at the chip
-                                                                         level, with the scan chains stitched
-SPEF, one per corner       coesite_gtr_slow.spef, and so on              flat timing across the boundary, with read_spef
-                                                                         -path for the block's instance
-SDC, func and shift        coesite_gtr_func.sdc, coesite_gtr_shift.sdc   the block's own constraints for each mode, with the
-                                                                         port budgets above
-Pin order                  pin_order.txt                                 the order of the pins on each edge
-=========================  ============================================  ===================================================
+=====================  =======================================  ======================================================
+View                   File in build/views/ (make target)       Use
+=====================  =======================================  ======================================================
+GDS                    coesite_gtr.gds                          merge into the chip layout, with the ASAP7 SRAM views
+                                                                from the kit
+LEF (abstract)         coesite_gtr.lef                          place the block and route to its pins
+Liberty, per corner    coesite_gtr_slow.lib,                    time the chip with the block as a cell
+                       coesite_gtr_typical.lib,
+                       coesite_gtr_fast.lib
+Netlist (Verilog)      coesite_gtr.v                            gate-level simulation and equivalence at the chip
+                                                                level, with the scan chains stitched
+SPEF, per corner       coesite_gtr_slow.spef, and so on         flat timing across the boundary, with read_spef -path
+                                                                for the block's instance
+SDC, func and shift    coesite_gtr_func.sdc,                    the block's own constraints for each mode, with the
+                       coesite_gtr_shift.sdc                    port budgets above
+Pin order              pin_order.txt                            the order of the pins on each edge
+=====================  =======================================  ======================================================
+
+Each file is a make target of its own (``make build/views/coesite_gtr.lef``), and ``make views`` builds them
+all and checks them. Every view of release 1.0 was built by ``make views`` from run 10's routed block (commit
+f7e5fe0, release commit c63fc45).
 
 The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
 coesite_gtr_fast.spef).
@@ -189,11 +231,11 @@ scan_en are held constant in both modes and have no arcs, and neither have the 5
 ignores.
 
 =========  ===============  =======  ===========  =====================================
-Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 08
+Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 10
 =========  ===============  =======  ===========  =====================================
-slow       SS               0.63 V   100 C        222 ps to 403 ps
-typical    TT               0.70 V   25 C         162 ps to 290 ps
-fast       FF               0.77 V   0 C          130 ps to 227 ps
+slow       SS               0.63 V   100 C        224 ps to 404 ps
+typical    TT               0.70 V   25 C         164 ps to 292 ps
+fast       FF               0.77 V   0 C          131 ps to 242 ps
 =========  ===============  =======  ===========  =====================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, each extracted
@@ -201,21 +243,21 @@ in its corner's session. The SDC files are the mode constraints as they apply to
 nothing sourced. Each port delay names as its reference the register clock pin nearest the mean clock
 arrival at the slow corner.
 
-The checks and what they found on run 08 (make views, 1 min 49 s at 4 threads):
+The checks and what they found on run 10 (make views on the release commit, 2 min 2 s at 4 threads):
 
 =======================================================================  ====================================
-Check                                                                    Run 08
+Check                                                                    Run 10
 =======================================================================  ====================================
-The netlist links to the kit's slow libraries and the SRAM views         58,493 instances
+The netlist links to the kit's slow libraries and the SRAM views         53,504 instances
 Each abstract pin matches its port (name, direction) and its pin order   566 of 566 ports
 line (layer, position, edge)
 The supply pins lie on M9 alone                                          VDD and VSS, 26 straps each
 The slow SPEF covers every net between two cells                         all, 338 nets inside one cell have
                                                                          no wire
-The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +118.9 ps setup,
-                                                                         +27.0 ps hold
-The shift SDC matches the netlist                                        slack at SS +426.8 ps setup,
-                                                                         +30.7 ps hold
+The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +116.9 ps setup,
+                                                                         +32.2 ps hold
+The shift SDC matches the netlist                                        slack at SS +434.5 ps setup,
+                                                                         +32.2 ps hold
 Each Liberty model reads cleanly and has exactly the netlist's ports     3 of 3 models
 Each output's clock-to-output falls from slow to typical to fast         278 of 278 outputs
 =======================================================================  ====================================

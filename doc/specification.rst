@@ -25,6 +25,12 @@ crosses from one clock to the other. Constraints cover two modes, func and shift
 taken at SS, 0.63 V, 100 C with 5% OCV, and hold is checked at FF as well. Uncertainty is 33 ps for setup and
 8 ps for hold.
 
+The sign-off modes drive every input through a BUFx2_ASAP7_75t_L and load every output with 4 fF. A chip
+drives the inputs with its own cells, so the layout repairs hold as if an ideal source drove the data inputs,
+and input hold must pass at FF with either driver. The layout repairs hold to a margin of 14 ps, because
+sign-off reads about 5 ps less on the extracted layout, and a chip that times the block flat needs some of
+what is left.
+
 Units
 -----
 

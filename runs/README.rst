@@ -35,29 +35,40 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 whole sign-off,  shift +267.7 ps
                 SIGNOFF OPEN
                 (gatesim, tool)
+09   a9aab87    GDS, whole       +122.4 ps;       0          +12.7    0           0 judged      8,487 um2, 55.7%
+                sign-off,        shift +241.4 ps             ps
+                gatesim and
+                record open
+10   f7e5fe0    GDS from an      +122.4 ps;       0          +12.7    0           0 judged      8,487 um2, 55.7%
+                empty build,     shift +241.4 ps             ps
+                whole sign-off,
+                SIGNOFF PASS
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
-does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08). The router left no violation on any routed run.
+does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10). The router left no violation on any routed run.
 
 Records
 -------
 
-==============================  ====================================================================
-Record                          What it decided
-==============================  ====================================================================
-01-trial-placement.rst          PARK_DEPTH 12, and placement meets core_clk with margin
-02-first-signoff.rst            the back-end faults of the stock flow: unread inputs, grid via stacks
-03-clock-tree.rst               the twelve SRAM clock pins on leaf buffers of their own, in the bank
-                                channels
-04-back-end-signoff.rst         shift-mode reset paths, routing capacity and the grid's via stacks
-05-shift-reset-and-grid.rst     the repairs of those three faults
-06-first-pass.rst               the first whole sign-off that passes, and its recorded figures
-07-rebuild.rst                  a rebuild from an empty build folder repeats run 06 exactly
-08-hold-margin.rst              a hold margin of 14 ps in the flow, for 7.4 ps at the fast corner
-==============================  ====================================================================
+==================================  ====================================================================
+Record                              What it decided
+==================================  ====================================================================
+01-trial-placement.rst              PARK_DEPTH 12, and placement meets core_clk with margin
+02-first-signoff.rst                the back-end faults of the stock flow: unread inputs, grid via stacks
+03-clock-tree.rst                   the twelve SRAM clock pins on leaf buffers of their own, in the bank
+                                    channels
+04-back-end-signoff.rst             shift-mode reset paths, routing capacity and the grid's via stacks
+05-shift-reset-and-grid.rst         the repairs of those three faults
+06-first-pass.rst                   the first whole sign-off that passes, and its recorded figures
+07-rebuild.rst                      a rebuild from an empty build folder repeats run 06 exactly
+08-hold-margin.rst                  a hold margin of 14 ps in the flow, for 7.4 ps at the fast corner
+09-input-hold-and-scan-order.rst    input hold repaired from an ideal edge, and scan chains stitched by clock
+                                    gate (6,693 hold buffers to 1,637)
+10-closing-run.rst                  the whole sign-off from an empty build folder that release 1.0 rests on
+==================================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off from run 08, against which every later whole run is
-compared. layout.png and layout-routed.png are pictures of run 08's routed layout, drawn by ``make picture``.
+signoff.csv holds the figures recorded by sign-off from run 10, against which every later whole run is
+compared. layout.png and layout-routed.png are pictures of run 10's routed layout, drawn by ``make picture``.
 layout.png leaves out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and
 M9 and the pins stand out. layout-routed.png shows the signal routing.
