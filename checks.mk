@@ -9,7 +9,7 @@ SLVT_DESIGN ?= $(RESULTS)/3_place.def
 HOLD_DB ?= $(RESULTS)/6_final.odb
 HOLD_SPEF ?= $(RESULTS)/6_final.spef
 
-.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report
+.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report
 
 checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case
 
@@ -44,6 +44,32 @@ hold-report: $(HOLD_DB)
 		$(call run_pnr,scripts/hold_buffers.tcl,$(CHECKS_DIR)/hold/hold_buffers.log); \
 		status=$$?; grep "hold_buffers:" $(CHECKS_DIR)/hold/hold_buffers.log \
 		|| tail -20 $(CHECKS_DIR)/hold/hold_buffers.log; exit $$status
+
+# Power by group and threshold voltage at TT and SS, with sign-off's parasitics and workload activity
+# Each corner runs in its own session, so that the two never share a library. The target has no
+# prerequisite, so that a database given on the command line is never rebuilt by the flow's rules.
+POWER_DB ?= $(RESULTS)/6_final.odb
+POWER_FROM ?= build/signoff/$(DESIGN)
+POWER_SPEF_DIR ?= $(POWER_FROM)/parasitics
+POWER_ACTIVITY ?= $(POWER_FROM)/activity/activity.tcl
+POWER_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+power_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)) $(POWER_MACRO_LIBS)
+
+power-report: private THREADS = 2
+power-report:
+	@mkdir -p $(CHECKS_DIR)/power
+	@rm -f $(CHECKS_DIR)/power/*.txt
+	@for corner in TT SS; do \
+		env POWER_CORNER=$$corner POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF_DIR)/$$corner.spef \
+			POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_LIMITS=signoff/$(DESIGN).limits.toml \
+			POWER_LIBS_TT="$(call power_libs,TT)" POWER_LIBS_SS="$(call power_libs,SS)" \
+			POWER_REPORT=$(CHECKS_DIR)/power/$$corner.txt \
+			$(call run_pnr,scripts/power_report.tcl,$(CHECKS_DIR)/power/$$corner.log) & \
+	done; status=0; for job in TT SS; do wait -n || status=1; done; \
+	for log in $(CHECKS_DIR)/power/TT.log $(CHECKS_DIR)/power/SS.log; do grep "power_report:" $$log; \
+		grep -q "power_report: PASS" $$log || status=1; grep -q "power_report: \(PASS\|FAIL\)" $$log || tail -3 $$log; done; \
+	[ $$status = 0 ] && { cat $(CHECKS_DIR)/power/TT.txt; echo; cat $(CHECKS_DIR)/power/SS.txt; } > $(CHECKS_DIR)/power/report.txt \
+		&& echo "power_report: tables in $(CHECKS_DIR)/power/report.txt"; exit $$status
 
 # SLVT share of the standard cells
 check-slvt: $(SLVT_DESIGN)
@@ -116,6 +142,10 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-report HOLD_DB=$(CLOCK_DB) HOLD_SPEF= \
 		HOLD_DROP_CLASS=scan_hop CHECKS_DIR=$(CASE_DIR) > $(CASE_DIR)/hold.log
 	grep "FAIL, .* hold buffers fit no class" $(CASE_DIR)/hold.log
+	@echo "cases: power report with the parasitics folder missing"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-report POWER_SPEF_DIR=$(CASE_DIR)/no_parasitics \
+		CHECKS_DIR=$(CASE_DIR) > $(CASE_DIR)/power.log
+	grep "power_report: FAIL, TT: .*TT.spef is missing" $(CASE_DIR)/power.log
 	@echo "cases: simulator case with a variant listed as a fault that Verilator simulates right"
 	! bash tests/cases/verilator_class_drive/run.sh $(CASE_DIR)/simulator_case tests/cases/verilator_class_drive/no_fault.txt > $(CASE_DIR)/simulator_case.log
 	grep "FAIL, constant_delays is listed as 'fault'" $(CASE_DIR)/simulator_case.log
