@@ -29,6 +29,15 @@ foreach folder $::env(SYN_SDC_DIRS) {
 }
 read_sdc {*}$sdc_dirs $::env(SYN_SDC)
 
+# Keep the SEC-DED encoders as written
+# Their check-bit nets and XOR trees are kept because rebuilt parity trees
+# leave the bank syndrome registers to the sign-off RTL check's random cycles.
+set encoders [get_cells -hierarchical *u_*encode]
+if {[llength $encoders] == 0} {
+    error "synth: no SEC-DED encoder instance found"
+}
+set_dont_touch $encoders
+
 # Build the netlist
 synthesize -effort $::env(SYN_EFFORT) -stages $out/stages
 

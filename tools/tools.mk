@@ -7,7 +7,7 @@ SIM_EXE := poppy
 
 # Synthesis at the slow corner
 SYN_VT ?= L
-SYN_EFFORT ?= medium
+SYN_EFFORT ?= high
 SYN_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 SYN_CELL_LIBS = \
 	$(SYN_LIB_DIR)/asap7sc7p5t_INVBUF_$(SYN_VT)VT_SS_nldm_220122.lib.gz \
