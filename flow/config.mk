@@ -11,7 +11,9 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 export GTR_FLOW_SDC = $(SDC_FILE)
 
 # Libraries and corners
-export ASAP7_USE_VT = LVT SLVT
+# LVT first, so that synthesis, flops and fillers take it. RVT is for the
+# threshold swap after routing.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 SRAMS = fakeram_256x64 fakeram7_256x34
@@ -21,7 +23,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # Floorplan, with the outline from the netlist at 53% and 1.4
+# The core stays at release 1.0's outline, sized so from the frozen netlist.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export CORE_OUTLINE = 142.128 198.720
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

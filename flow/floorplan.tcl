@@ -1,5 +1,10 @@
 # Core outline from the synthesized netlist
 
+# Bar the cells that the layout leaves out before the first repair
+# The floorplan step repairs setup before any later step reads the dont-use
+# list, and would otherwise size cells to RVT or to the barred small drives.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set utilization 0.53
 set aspect_ratio 1.4
 set core_margin 2.16
@@ -75,6 +80,17 @@ set target_area [expr { ($cell_area + $macro_area) / $utilization }]
 set raw_width [expr { sqrt($target_area / $aspect_ratio) }]
 set core_width [expr { round($raw_width / $width_step) * $width_step }]
 set core_height [expr { round($core_width * $aspect_ratio / $height_step) * $height_step }]
+
+# Hold the outline of release 1.0 where one is given
+# The 1.1 netlist is smaller, and the outline that it would size would move
+# the pins and the abstract that the chip already placed.
+if { [info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) != "" } {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+  if { abs($core_width / $width_step - round($core_width / $width_step)) > 1e-6 ||
+       abs($core_height / $height_step - round($core_height / $height_step)) > 1e-6 } {
+    error "floorplan: the outline $::env(CORE_OUTLINE) is off the site and track grid"
+  }
+}
 set core_ratio [expr { $core_height / $core_width }]
 set core_utilization [expr { ($cell_area + $macro_area) / ($core_width * $core_height) }]
 
