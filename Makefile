@@ -53,7 +53,12 @@ $(SYN_DIR)/$(DESIGN).v: $(SYN_DIR)/synth.key
 	@grep -h -i "total\|area" $(SYN_DIR)/area.rpt | head -3
 
 # Layout through OpenROAD-flow-scripts
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Cells of fractional drive stay out, as in the platform, except the HB delay
+# cells, which hold repair may use. RVT is left to the threshold swap after
+# routing, so that every earlier step sizes and repairs with release 1.0's cells.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+	AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67* \
+	SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 FLOW_SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/gtr_common.sdc
 FLOORPLAN_INPUTS = $(SYN_DIR)/$(DESIGN).v $(FLOW_SDC_FILES) flow/config.mk tools/tools.mk $(PLATFORM_DIR)/config.mk \
 	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -79,13 +84,13 @@ $(RESULTS)/3_place.odb: $(KEYS)/place.key
 
 # Clock tree, routing and the final views, outside CI
 $(KEYS)/cts.key: FORCE | $(RESULTS)/3_place.odb
-	$(call content_key,$(KEYS)/place.key flow/backend.mk flow/cts.tcl flow/post_cts.tcl)
+	$(call content_key,$(KEYS)/place.key flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/downsize.tcl)
 
 $(KEYS)/route.key: FORCE | $(RESULTS)/4_cts.odb
 	$(call content_key,$(KEYS)/cts.key flow/route.tcl)
 
 $(KEYS)/finish.key: FORCE | $(RESULTS)/5_route.odb
-	$(call content_key,$(KEYS)/route.key flow/final.tcl)
+	$(call content_key,$(KEYS)/route.key flow/final.tcl flow/vt_swap.tcl)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	@echo "cts: clock tree and repair"
@@ -104,8 +109,10 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/export.tcl
 	env RESULTS_DIR=$(RESULTS) STAGE=3_place $(call run_pnr,flow/export.tcl,$(RESULTS)/3_place_export.log)
 
 # Checks on the placed design
-CHECK_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
+# Cell libraries of one corner in every flavor; the pattern leaves out the kit's later
+# SIMPLE_RVT_FF release, which the flow does not read.
+corner_libs = $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))
+CHECK_LIBS = $(call corner_libs,SS) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 CHECK_DB ?= $(RESULTS)/3_place.odb
 CHECK_DIR ?= $(FLOW_DIR)/checks

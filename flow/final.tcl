@@ -4,3 +4,6 @@
 # The platform leaves them at zero, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Swap data cells to RVT by slack
+source [file join [file dirname [info script]] vt_swap.tcl]

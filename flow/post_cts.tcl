@@ -204,6 +204,9 @@ foreach entry $sram_buffers {
 puts [format "post_cts: core_clk flops from %.1f to %.1f ps, median %.1f ps, SRAMs aimed at %.1f ps" \
   [lindex $flop_late 0] [lindex $flop_late end] $median $aim]
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Read the constraints again so that port delays count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(GTR_FLOW_SDC)
@@ -221,6 +224,11 @@ detailed_placement
 read_sdc [file dirname $::env(GTR_FLOW_SDC)]/shift.sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 40 -few_cells -skip_size_down
+read_sdc $::env(GTR_FLOW_SDC)
+estimate_parasitics -placement
+
+# Take back the sizes that the paths no longer need
+source [file join [file dirname [info script]] downsize.tcl]
 read_sdc $::env(GTR_FLOW_SDC)
 estimate_parasitics -placement
 detailed_placement
