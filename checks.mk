@@ -32,8 +32,7 @@ check-clock-tree: $(CLOCK_DB)
 		|| tail -20 $(CHECKS_DIR)/clock/clock_latency.log; exit $$status
 
 # Hold buffers by mode and path class, at the fast corner with the layout's constraints
-HOLD_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) \
+HOLD_LIBS = $(call corner_libs,FF) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
 hold-report: private THREADS = 4
@@ -53,7 +52,7 @@ POWER_FROM ?= build/signoff/$(DESIGN)
 POWER_SPEF_DIR ?= $(POWER_FROM)/parasitics
 POWER_ACTIVITY ?= $(POWER_FROM)/activity/activity.tcl
 POWER_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
-power_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)) $(POWER_MACRO_LIBS)
+power_libs = $(call corner_libs,$(1)) $(POWER_MACRO_LIBS)
 
 power-report: private THREADS = 2
 power-report:
@@ -86,17 +85,18 @@ check-netlist-bench:
 	done
 
 # Input hold at the fast corner, with the BUFx2 driver and with an ideal source
-# It reads the database and fast-corner parasitics that the whole sign-off run extracted.
+# It reads the layout and fast-corner parasitics that the whole sign-off run wrote. The layout
+# is read as DEF, because the layout tool does not read sign-off's database.
 HOLD_FROM ?= build/signoff/$(DESIGN)
 HOLD_EXTRA_SDC ?=
 
 check-input-hold:
 	@mkdir -p $(CHECKS_DIR)/input_hold
 	@for mode in func shift; do for driver in bufx2 ideal; do \
-		env HOLD_DB=$(HOLD_FROM)/layout/final.odb HOLD_SPEF=$(HOLD_FROM)/parasitics/FF.spef HOLD_LIBS="$(HOLD_LIBS)" \
+		env HOLD_DB=$(HOLD_FROM)/layout/final.def HOLD_SPEF=$(HOLD_FROM)/parasitics/FF.spef HOLD_LIBS="$(HOLD_LIBS)" \
 			HOLD_MODE=$$mode HOLD_DRIVER=$$driver HOLD_WORK=$(CHECKS_DIR)/input_hold/$$mode-$$driver \
 			HOLD_REPORT=$(CHECKS_DIR)/input_hold/$$mode-$$driver.txt HOLD_EXTRA_SDC=$(HOLD_EXTRA_SDC) \
-			openroad -no_init -no_splash -threads 2 -exit scripts/input_hold.tcl \
+			PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -no_init -threads 2 -exit scripts/input_hold.tcl \
 			> $(CHECKS_DIR)/input_hold/$$mode-$$driver.log 2>&1 & \
 	done; done; status=0; for job in 1 2 3 4; do wait -n || status=1; done; \
 	for log in $(CHECKS_DIR)/input_hold/*.log; do grep "input_hold:" $$log || { tail -5 $$log; status=1; }; done; \

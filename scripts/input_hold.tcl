@@ -37,10 +37,30 @@ foreach name [list $mode gtr_common] {
 foreach lib $::env(HOLD_LIBS) {
   read_liberty $lib
 }
-read_db $database
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+if { [string match *.odb $database] } {
+  read_db $database
+} else {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x34.lef] {
+    read_lef $lef
+  }
+  read_def $database
+}
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  if { ![regexp {Found (\d+) unannotated drivers} [sta::redirect_string_end] -> count] } {
+    fail "no count of drivers without parasitics"
+  }
+  return $count
+}
+set drivers [unannotated_drivers]
 read_spef $spef
-sta::set_path_divider /
+set unannotated [unannotated_drivers]
+if { $unannotated > 0.05 * $drivers } {
+  fail "$spef leaves $unannotated of $drivers drivers without parasitics"
+}
 # Count port delays from the built tree, as sign-off does
 set ::clock_tree_built 1
 read_sdc $work/constraints/$mode.sdc
