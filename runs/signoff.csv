@@ -3,16 +3,16 @@ coesite_gtr,bench_hit_latency_cycles,8
 coesite_gtr,bench_hit_throughput_gbps,57.606
 coesite_gtr,bench_hit_window_end_ns,6005.51
 coesite_gtr,bench_hit_window_start_ns,1562.62
-coesite_gtr,cell_area_um2,8487.08
+coesite_gtr,cell_area_um2,8290.83
 coesite_gtr,core_area_um2,28243.7
 coesite_gtr,die_area_um2,29734.8
-coesite_gtr,excepted_endpoints,7788
+coesite_gtr,excepted_endpoints,7790
 coesite_gtr,exceptions,10
-coesite_gtr,hold_slack_ns,0.012657
+coesite_gtr,hold_slack_ns,0.008778
 coesite_gtr,max_delays_ns,1.111
 coesite_gtr,period_ns,1.111
-coesite_gtr,power_mw,87.7797
-coesite_gtr,setup_slack_ns,0.122361
-coesite_gtr,synth_cells,47515
-coesite_gtr,timed_endpoints,46038
-coesite_gtr,wire_length_um,464369
+coesite_gtr,power_mw,87.3522
+coesite_gtr,setup_slack_ns,0.073589
+coesite_gtr,synth_cells,46761
+coesite_gtr,timed_endpoints,46039
+coesite_gtr,wire_length_um,473607
