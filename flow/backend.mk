@@ -13,9 +13,8 @@ export SETUP_SLACK_MARGIN = 80
 # Downsizing after the tree keeps 10 ps over that.
 export DOWNSIZE_SETUP_TARGET = 90
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-# Hold repair pads to 10 ps. With the data cells on RVT after routing,
-# sign-off read hold at the fast corner at or above the flow's margin, which
-# leaves the 7 ps that the chip's flat timing needs.
+# Hold repair pads to 10 ps. Sign-off read +8.8 ps at the fast corner on
+# that layout (run 11), over the 7 ps that the chip's flat timing needs.
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
