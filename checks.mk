@@ -146,6 +146,10 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-report POWER_SPEF_DIR=$(CASE_DIR)/no_parasitics \
 		CHECKS_DIR=$(CASE_DIR) > $(CASE_DIR)/power.log
 	grep "power_report: FAIL, TT: .*TT.spef is missing" $(CASE_DIR)/power.log
+	@echo "cases: DRC window record of a sign-off folder without its drc folder"
+	@mkdir -p $(CASE_DIR)/no_drc
+	! python3 scripts/drc_windows.py $(CASE_DIR)/no_drc > $(CASE_DIR)/drc_windows.log 2>&1
+	grep "no drc/ folder" $(CASE_DIR)/drc_windows.log
 	@echo "cases: simulator case with a variant listed as a fault that Verilator simulates right"
 	! bash tests/cases/verilator_class_drive/run.sh $(CASE_DIR)/simulator_case tests/cases/verilator_class_drive/no_fault.txt > $(CASE_DIR)/simulator_case.log
 	grep "FAIL, constant_delays is listed as 'fault'" $(CASE_DIR)/simulator_case.log
