@@ -229,6 +229,15 @@ These weaknesses of the tests are known and stay listed until a test closes them
   that the top now uses). The case fails once the simulator gives another result, and the copy can then be
   reconsidered. The same runs pass in the four-state simulator with either top.
 
+* Sign-off's RTL check proves the netlist against the RTL by structure, and leaves to 20,000 random cycles
+  the points that its solver does not decide. In release 1.0 these were 20 of the 34,135 compare points, bits
+  of the banks' check_syndrome registers. Synthesis now keeps the six SEC-DED encoders as written, and the
+  check proves every point of run 11. In one trial of the same flow it left 4 of the data macros' check bit
+  inputs (wd_in[59] and wd_in[60] of both ways of bank 3) to random cycles, where the layout's repairs had
+  rebuilt the XOR logic in front of them. The project's own equivalence step proves the placed netlist with
+  its registers unpaired, so it never compares those registers or pins one to one. Keeping that logic from
+  the repairs cost 130 um2 and 230 hold buffers in a trial, and was dropped.
+
 These gaps were listed here before and are now closed by tests:
 
 * The mutant in which fill entry 3 keeps the way that its bank offers when the fill data arrive was caught

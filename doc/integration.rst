@@ -7,10 +7,12 @@ near and far memory controllers (east), the NoC (north) and the migration engine
 These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
 ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
 
-These notes go with release 1.0 (commit c63fc45). Measured figures come from run 10, the routed run
+These notes go with release 1.1 (commit 5cfea88). Measured figures come from run 11, the routed run
 that the hand-off views are built from, which ``make signoff`` built from an empty build folder at commit
-f7e5fe0 and which is recorded in the run table under runs/. The release commit adds only run 10's recorded
-figures to that commit. Figures that depend on the SRAM macros are estimates from their abstract models.
+4d3747e and which is recorded in the run table under runs/. The release commit adds only run 11's recorded
+figures to that commit. Release 1.1 has release 1.0's function, outline and pins. Its data cells are mostly
+RVT, so its delays, clock-to-output times and hold figures differ from 1.0's, and the views of 1.0 (commit
+c63fc45) do not serve for it. Figures that depend on the SRAM macros are estimates from their abstract models.
 
 Outline
 -------
@@ -18,18 +20,19 @@ Outline
 =====================  =========================================  =================================
 Item                   Value                                      Source
 =====================  =========================================  =================================
-Die                    146.448 um x 203.04 um (29,735 um2)        run 10, PARK_DEPTH 12
-Core                   142.128 um x 198.72 um, margin 2.16 um     run 10
-Instances              53,492 placed, 82,857 more tap, fill and   run 10
+Die                    146.448 um x 203.04 um (29,735 um2)        release 1.0, PARK_DEPTH 12
+Core                   142.128 um x 198.72 um, margin 2.16 um     release 1.0
+Instances              52,448 placed, 84,103 more tap, fill and   run 11
                        decap cells
+Cell flavors           37,972 RVT, 13,282 LVT, 1,194 SLVT         run 11
 SRAM macros            12 (8 fakeram_256x64, 4 fakeram7_256x34)
 Routing layers         M1 to M7 for signals, M8 and M9 for power
 Supply pins            VDD and VSS straps on M9
 =====================  =========================================  =================================
 
-The floorplan script sizes the core from the synthesized netlist at every run, so the final outline comes
-from the hand-off run, with the same aspect of 1.4 and 53% starting utilization. Do not route chip signals
-over the block.
+The floorplan script sized the core of release 1.0 from its synthesized netlist, with an aspect of 1.4 and
+53% starting utilization. Release 1.1 keeps that outline (``CORE_OUTLINE`` in flow/config.mk), which its
+smaller netlist fills to 52.9% at the floorplan. Do not route chip signals over the block.
 
 Clocks
 ------
@@ -49,16 +52,17 @@ block's registers:
 =========  ================================  ================================  ================================
 Clock      Insertion and spread, SS          Insertion and spread, TT          Insertion and spread, FF
 =========  ================================  ================================  ================================
-core_clk   181.6 to 238.4 ps, 56.8 ps        139.6 to 181.1 ps, 41.5 ps        116.8 to 150.3 ps, 33.5 ps
-noc_clk    127.7 to 134.3 ps, 6.6 ps         96.6 to 103.4 ps, 6.8 ps          79.8 to 86.6 ps, 6.8 ps
+core_clk   194.5 to 247.1 ps, 52.6 ps        148.1 to 185.5 ps, 37.4 ps        122.8 to 156.0 ps, 33.3 ps
+noc_clk    127.3 to 131.7 ps, 4.4 ps         96.5 to 100.3 ps, 3.8 ps          79.9 to 83.9 ps, 4.0 ps
 =========  ================================  ================================  ================================
 
-These figures are from run 10, over every register and macro clock pin, with the parasitics that sign-off
+These figures are from run 11, over every register and macro clock pin, with the parasitics that sign-off
 extracted (at SS, those that the check extracted from the routed wires). The SRAM clock pins are the
-earliest sinks of core_clk (181.6 ps at the slow corner), and their arrivals rest on the macros' abstract
-timing views. Over the registers alone sign-off reads a core_clk skew of 33.8 ps at SS. The mean core_clk
-arrival that sign-off uses for the port budgets is 198 ps at the slow corner, 152 ps at the typical and 128 ps
-at the fast, and the mean noc_clk arrival is 119, 91 and 76 ps.
+earliest sinks of core_clk (194.5 ps at the slow corner), and their arrivals rest on the macros' abstract
+timing views. Over the registers alone sign-off reads a core_clk skew of 39.3 ps at SS. The mean core_clk
+arrival that sign-off uses for the port budgets is 205 ps at the slow corner, 159 ps at the typical and 134 ps
+at the fast, and the mean noc_clk arrival is 118, 91 and 76 ps. The clock tree, its gates and the SRAM clock
+buffers are SLVT.
 
 Resets
 ------
@@ -89,10 +93,12 @@ Chains     Clock      Count   Flops a chain               Ports
 
 Every flop is a scan flop but the two stages of each synchronizer. The chains of one clock are balanced to
 within one flop, and no chain crosses a clock domain or ends on a synchronizer's first stage. Each scan flop
-shifts from SI to QN inverted, so a chain of odd length inverts the data that it shifts. The order of the
-flops in each chain is in scan_chains.txt beside the routed results, which the scan shift check
-(``make check-scan``) reads. The chains are stitched clock gate by clock gate, so a chain's ends can lie
-anywhere in the core, and each scan_out is driven by a buffer beside the last flop of its chain.
+shifts from SI to QN inverted, so a chain of odd length inverts the data that it shifts. Each chain's flops
+are listed in scan_chains.txt beside the routed results, which the scan shift check (``make check-scan``)
+reads, in the order that the stitch after placement gave them. Once the clock tree is built, each chain is
+ordered again by clock leaf with the same flops and ends, and scan_order.txt gives that final order. The
+chains are stitched clock gate by clock gate, so a chain's ends can lie anywhere in the core, and each
+scan_out is driven by a buffer beside the last flop of its chain.
 
 Port budgets
 ------------
@@ -106,11 +112,13 @@ an ideal source drove the data inputs, so hold at the inputs does not rest on th
 ======  ======================================  ======================================
 Mode    BUFx2_ASAP7_75t_L driver                Ideal source
 ======  ======================================  ======================================
-func    +16.1 ps, m2s_req_data[3]               +11.7 ps, noc_rsp_data[113]
-shift   +15.8 ps, m2s_req_data[3]               +11.5 ps, noc_rsp_data[113]
+func    +17.7 ps, noc_rsp_data[96]              +12.3 ps, noc_rsp_data[3]
+shift   +17.7 ps, noc_rsp_data[96]              +12.3 ps, noc_rsp_data[3]
 ======  ======================================  ======================================
 
-These are run 10's figures, with 8 ps of hold uncertainty and 5% OCV. The Liberty views carry the hold
+These are run 11's figures, with 8 ps of hold uncertainty and 5% OCV. Inside the block, sign-off reads
++8.8 ps of hold at FF. The flat timing of a hierarchy read hold 4 to 6 ps worse than a block's own in this
+kit, so time the chip flat across the boundary with the SPEF, as below. The Liberty views carry the hold
 requirements without the driver. Every input goes to a flop and every
 output comes from a flop, except that near_req_ready, far_req_ready and noc_req_ready reach the clock-gate
 enables of their output registers in the same cycle.
@@ -180,9 +188,10 @@ budget must allow for the block's 2.5%. The block's power and measured drop are:
 Figure                                 Value           Source
 =====================================  ==============  =======================
 Macro power                            12 x 4 mW       requirement, all active
-Total power at the workload activity   87.8 mW         run 10, typical corner, estimate
-Worst static drop, VDD                 1.41 mV, 0.20%  run 10, estimate
-Worst static drop, VSS                 1.94 mV, 0.28%  run 10, estimate
+Total power at the workload activity   87.35 mW        run 11, typical corner, estimate
+Standard-cell leakage, SS              0.514 mW        run 11, make power-report
+Worst static drop, VDD                 1.30 mV, 0.19%  run 11, estimate
+Worst static drop, VSS                 1.49 mV, 0.21%  run 11, estimate
 =====================================  ==============  =======================
 
 Hand-off views
@@ -213,8 +222,8 @@ Pin order              pin_order.txt                            the order of the
 =====================  =======================================  ======================================================
 
 Each file is a make target of its own (``make build/views/coesite_gtr.lef``), and ``make views`` builds them
-all and checks them. Every view of release 1.0 was built by ``make views`` from run 10's routed block (commit
-f7e5fe0, release commit c63fc45).
+all and checks them. Every view of release 1.1 was built by ``make views`` from run 11's routed block (commit
+4d3747e, release commit 5cfea88).
 
 The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
 coesite_gtr_fast.spef).
@@ -231,11 +240,11 @@ scan_en are held constant in both modes and have no arcs, and neither have the 5
 ignores.
 
 =========  ===============  =======  ===========  =====================================
-Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 10
+Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 11
 =========  ===============  =======  ===========  =====================================
-slow       SS               0.63 V   100 C        224 ps to 404 ps
-typical    TT               0.70 V   25 C         164 ps to 292 ps
-fast       FF               0.77 V   0 C          131 ps to 242 ps
+slow       SS               0.63 V   100 C        281 ps to 496 ps
+typical    TT               0.70 V   25 C         196 ps to 342 ps
+fast       FF               0.77 V   0 C          149 ps to 271 ps
 =========  ===============  =======  ===========  =====================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, each extracted
@@ -243,21 +252,21 @@ in its corner's session. The SDC files are the mode constraints as they apply to
 nothing sourced. Each port delay names as its reference the register clock pin nearest the mean clock
 arrival at the slow corner.
 
-The checks and what they found on run 10 (make views on the release commit, 2 min 2 s at 4 threads):
+The checks and what they found on run 11 (make views on the release commit, 1 min 24 s at 4 threads):
 
 =======================================================================  ====================================
-Check                                                                    Run 10
+Check                                                                    Run 11
 =======================================================================  ====================================
-The netlist links to the kit's slow libraries and the SRAM views         53,504 instances
+The netlist links to the kit's slow libraries and the SRAM views         52,460 instances
 Each abstract pin matches its port (name, direction) and its pin order   566 of 566 ports
 line (layer, position, edge)
 The supply pins lie on M9 alone                                          VDD and VSS, 26 straps each
-The slow SPEF covers every net between two cells                         all, 338 nets inside one cell have
+The slow SPEF covers every net between two cells                         all, 325 nets inside one cell have
                                                                          no wire
-The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +116.9 ps setup,
-                                                                         +32.2 ps hold
-The shift SDC matches the netlist                                        slack at SS +434.5 ps setup,
-                                                                         +32.2 ps hold
+The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +66.0 ps setup,
+                                                                         +29.9 ps hold
+The shift SDC matches the netlist                                        slack at SS +210.6 ps setup,
+                                                                         +29.9 ps hold
 Each Liberty model reads cleanly and has exactly the netlist's ports     3 of 3 models
 Each output's clock-to-output falls from slow to typical to fast         278 of 278 outputs
 =======================================================================  ====================================

@@ -1,6 +1,108 @@
 Coesite-GTR release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 of Coesite-GTR is commit 5cfea88. It is the routed ASAP7 block of run 11, which ``make signoff``
+built from an empty build folder at commit 4d3747e and signed off whole (SIGNOFF PASS), with every project
+check passing on the final netlist and layout. The release commit differs from 4d3747e only in
+runs/signoff.csv, the figures that run 11 recorded, so its build is run 11's. On that build,
+``signoff run signoff/coesite_gtr.toml --release`` gave SIGNOFF PASS, with 29 checks passed, the record
+check among them. ``make views`` on that build passed (52,460 instances, 566 of 566 pins, 3 of 3 timing
+models), and ``make ci`` passed on a clean clone of the release commit in 8 min 23 s. The function, the RTL (frozen at
+37bf4d6), the outline, the pins and every target of release 1.0 are unchanged. Every figure below comes
+from run 11 unless it names another run, and figures that rest on the SRAMs' abstract views are estimates.
+
+=====================================  =====================================================================
+Figure                                 Run 11 (run 10, release 1.0)
+=====================================  =====================================================================
+Standard-cell leakage at SS            0.514 mW (1.026 mW), by ``make power-report``
+Cells by flavor                        37,972 RVT, 13,282 LVT, 1,194 SLVT (0, 51,947, 1,545)
+Hold buffers                           954, 57.1 um2, 953 of them HB delay cells (1,637, 130.2 um2),
+                                       by ``make hold-report``
+Cell area                              8,290.8 um2 (8,487.1 um2)
+Setup slack, func, SS / TT / FF        +73.6 / +216.0 / +270.9 ps (+122.4 / +222.4 / +273.1 ps)
+Setup slack, shift, SS                 +153.9 ps (+241.4 ps)
+Hold slack, SS / TT / FF               +29.7 / +17.6 / +8.8 ps (+32.0 / +20.5 / +12.7 ps)
+Input hold at FF, BUFx2 / ideal        +17.7 / +12.3 ps in both modes (+16.1 / +11.7 ps)
+core_clk insertion, skew               205 ps mean and 39.3 ps skew (sign-off); 195 to 247 ps, 52.6 ps over
+                                       every register and SRAM clock pin (own check, SS)
+Die, core                              146.448 x 203.04 um (29,735 um2), core 142.128 x 198.72 um, as in 1.0
+Cells                                  46,761 after synthesis, 52,448 placed logic cells
+Power at the workload (estimate)       87.35 mW at TT (87.78 mW), 78.7 mW of it in the SRAMs
+Static IR drop (estimate)              0.21% on the worst rail (0.28%)
+Hit latency, throughput                8 core cycles, 57.606 GB/s
+Coverage, mutants                      lines 99.8%, branches 99.8%; 96.7% of all, 95% of control logic
+=====================================  =====================================================================
+
+What changed since release 1.0
+------------------------------
+
+* A stage on the routed design moves every data cell to RVT and gives back the faster flavor to the
+  slowest cells of each path that ends under 65 ps at the slow corner, in the functional and shift modes.
+  The clock tree, the clock gates and the synchronizer flops keep their cells.
+* The scan chains are ordered by clock leaf once the clock tree is built, the HB delay cells are free for
+  hold repair, and hold repair pads to 10 ps in place of 14 ps.
+* Setup repair keeps 80 ps in hand, and a downsizing stage after the clock tree takes back the sizes that
+  no path needs.
+* Synthesis runs at high effort, and keeps the SEC-DED encoders as written, so that sign-off's RTL check
+  proves every compare point, the 20 syndrome registers that release 1.0 left to random cycles among them.
+* The floorplan keeps release 1.0's outline, and sets the flow's dont-use list before the floorplan step's
+  own setup repair.
+* ``make power-report`` gives the power at TT and SS by group and flavor. The input hold check runs in the
+  team's layout tool. scripts/drc_windows.py records the DRC windows of sign-off's draws.
+
+The record of run 11 in runs/ has the trials behind these choices and the before-and-after tables.
+
+Open items
+----------
+
+signoff/pending holds no row, and no limit of the specification is missed.
+
+Known weaknesses
+----------------
+
+* Sign-off's DRC deck runs on 63 of the die's 315 windows in each draw, and the draws favour windows dense
+  with cells. On the release layout 19 draws (the default and seeds 1, 4, 7, 8, 9, 12, 19, 23, 27, 35, 36,
+  37, 49, 54, 57, 62, 66 and 71) checked 240 windows and all passed, with no marker outside the rules that
+  stock blocks break. The other 75 windows, over the SRAM rows and along the west and east edges, were
+  never drawn and stay unchecked. scripts/drc_windows.py lists the windows of each draw and their union;
+  its record of these draws is runs/11-drc-windows.txt.
+* The RTL check's full proof of the SRAMs' check bit inputs depends on how the layout's repairs leave that
+  logic: a trial of the same flow left 4 of them to random cycles.
+* Hold at FF is +8.8 ps, within 2 ps of the 7 ps that the chip's flat timing needs.
+* The clock tree stays on SLVT, and is now 46% of the standard-cell leakage at SS. An LVT tree raised the
+  skew at SS from 44.7 to 54.7 ps in a trial, and took the cell area to the limit.
+* Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views.
+* The testbench drives the block's inputs through module-level copies because of a fault of sign-off's
+  simulator, kept on record by ``make check-simulator-case``.
+* The tests' known gaps are those of release 1.0, listed in the Coesite-GTR design review, section Test
+  gaps, which now also gives the RTL check's proof of the check bit inputs.
+
+Rebuilding either release
+-------------------------
+
+From a clean checkout of the release commit (5cfea88 for 1.1, c63fc45 for 1.0), with the tools that
+the Tools page in tools/ lists:
+
+=====================================================  ======================================================
+Command                                                Result
+=====================================================  ======================================================
+``make signoff``                                       synthesis, layout to GDS, the whole sign-off run and
+                                                       the project's checks, in build/ (about 17 minutes on
+                                                       8 threads)
+``signoff run signoff/coesite_gtr.toml --release``     the release bars on that build
+``make views``                                         the hand-off views in build/views/, checked in the
+                                                       static timer
+``make power-report``, ``make hold-report``            the power and hold cell reports of the routed block
+                                                       (release 1.1 only)
+``make model``                                         the Murphi models of the protocol
+``make ci``                                            the landing checks
+=====================================================  ======================================================
+
+The flow is repeatable: run 11 gave the same layout figures as its trial at 6 threads.
+
 Release 1.0
 -----------
 
@@ -68,23 +170,5 @@ The Coesite-GTR design review, section Test gaps, lists them in full: six surviv
 found equivalent by reading the RTL, the event merger's saturation branch, which no input reaches, faults
 that keep the NoC model or a migration busy and are found only by the drain limits, and the reset race of
 SR-6, which RTL simulation cannot show.
-
-Rebuilding the block
---------------------
-
-From a clean checkout of the release commit, with the tools that tools/README.rst lists:
-
-=====================================================  ======================================================
-Command                                                Result
-=====================================================  ======================================================
-``make signoff``                                       synthesis, layout to GDS, the whole sign-off run and
-                                                       the project's checks, in build/ (about 20 minutes on
-                                                       8 threads)
-``signoff run signoff/coesite_gtr.toml --release``     the release bars on that build
-``make views``                                         the hand-off views in build/views/, checked in the
-                                                       static timer
-``make model``                                         the Murphi models of the protocol
-``make ci``                                            the landing checks
-=====================================================  ======================================================
 
 The flow is repeatable: run 10 gave the same routed DEF as run 09's trial of the same flow inputs.

@@ -27,9 +27,9 @@ taken at SS, 0.63 V, 100 C with 5% OCV, and hold is checked at FF as well. Uncer
 
 The sign-off modes drive every input through a BUFx2_ASAP7_75t_L and load every output with 4 fF. A chip
 drives the inputs with its own cells, so the layout repairs hold as if an ideal source drove the data inputs,
-and input hold must pass at FF with either driver. The layout repairs hold to a margin of 14 ps, because
-sign-off reads about 5 ps less on the extracted layout, and a chip that times the block flat needs some of
-what is left.
+and input hold must pass at FF with either driver. The layout repairs hold to a margin of 10 ps. Once the
+data cells have moved to RVT after routing, sign-off reads about 1 ps less than that at FF, and a chip that
+times the block flat needs 4 to 6 ps of what is left, so hold at FF must stay at 7 ps or more.
 
 Units
 -----
@@ -440,10 +440,11 @@ Size
 ^^^^
 
 The core is 1.4 times as tall as it is wide, at 53% starting utilization of cells and macros together. The
-floorplan script sums the area from the synthesized netlist at every run, counting each flop at the area of
-its scan twin (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), because the scan swap follows the
-floorplan. The first estimate and the placed run of the complete netlist at PARK_DEPTH 12 compare as
-follows.
+floorplan script sums the area from the synthesized netlist, counting each flop at the area of its scan twin
+(SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), because the scan swap follows the floorplan. The
+outline so sized for release 1.0 is kept since (``CORE_OUTLINE``), so that the pins and the abstract stay
+where the chip placed them; release 1.1's smaller netlist fills it to 52.9%. The first estimate and the
+placed run of the complete netlist at PARK_DEPTH 12 compare as follows.
 
 ==========================  =======================  =============================
 Item                        Estimate                 Placed run, PARK_DEPTH 12
@@ -569,6 +570,20 @@ The NoC tree reaches 1,152 flops in the north of the band. The clock gates (the 
 gtr_clock_gate, with scan_en on SE) gate the parking buffer, table entries, LRU bits, configuration
 registers and pipeline stages on their load condition, and every gate's enable includes its domain's reset.
 
+Threshold voltages
+------------------
+
+Synthesis maps to LVT, and every step up to routing sizes and repairs with LVT and SLVT cells only. After
+routing, a stage moves every LVT and SLVT data cell to its RVT twin, which leaks about a seventh of LVT at the
+slow corner and is about a quarter slower, and then reads each path that ends under 65 ps of setup slack at
+the slow corner in the functional and the shift mode. Such a path moves its slowest cells one flavor faster,
+RVT to LVT and LVT back to SLVT for cells that were SLVT, until it meets 65 ps again: 56 ps (5% of the period)
+for the chip's flat timing and the SRAM estimates, and 9 ps for the difference between the layout tool's
+extraction and sign-off's. An RVT cell has its twin's footprint and pins, so the swap needs no new routing.
+The clock tree and its gates stay SLVT, and the synchronizer flops keep their cells, because a
+synchronizer's resolution time grows with its threshold voltage. An LVT tree raised the skew at the slow
+corner from 44.7 to 54.7 ps and the latest insertion from 241 to 275 ps in a trial.
+
 Power grid
 ----------
 
@@ -644,7 +659,10 @@ Chains      Clock      Flops (placed      Flops a chain           Shift of one l
 ==========  =========  ================  ======================  ==============================
 
 Each clock's scan flops are ordered clock gate by clock gate, and within one gate each step goes to the
-nearest flop left. The order is then cut into chains of equal length. A hop between flops under different
+nearest flop left. The order is then cut into chains of equal length. Once the clock tree is built, each
+chain is ordered again with the same flops and ends: within each gate's run of flops, leaf by leaf, nearest
+first. A hop between two leaves of one gate still sees the derates on both leaf branches, and in release 1.0
+542 such hops needed hold buffers; the order by leaf cut the hops between leaves from 1,533 to 658. A hop between flops under different
 clock gates shares only the top of the clock tree, so the early and late derates of its hold check act on most
 of both clock paths, and at the fast corner such a hop needs a hold buffer. With the strips from west to east
 that run 08 used, 5,739 of its 6,693 hold buffers sat on such hops. The chain ends can lie anywhere in the

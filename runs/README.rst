@@ -43,10 +43,21 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 empty build,     shift +241.4 ps             ps
                 whole sign-off,
                 SIGNOFF PASS
+11   trials     GDS; slack,      +74.5 (c),       0          +14.7,   0           0 judged      8,281 to
+     a to l     electrical and   +77.5 (i),                  +9.3,                              8,421 um2
+                clocks (c);      +79.7 ps (k)                +9.1 ps
+                whole sign-off
+                (i, k), record
+                failed
+11   4d3747e    GDS from an      +73.6 ps;        0          +8.8 ps  0           0 judged      8,291 um2, 55.0%
+                empty build,     shift +153.9 ps
+                whole sign-off,
+                SIGNOFF PASS
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
-does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10). The router left no violation on any routed run.
+does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10,
+55,237 on run 11). The router left no violation on any routed run.
 
 Records
 -------
@@ -66,9 +77,13 @@ Record                              What it decided
 09-input-hold-and-scan-order.rst    input hold repaired from an ideal edge, and scan chains stitched by clock
                                     gate (6,693 hold buffers to 1,637)
 10-closing-run.rst                  the whole sign-off from an empty build folder that release 1.0 rests on
+11-leakage-and-area.rst             the threshold swap after routing, scan order by clock leaf, delay cells
+                                    for hold, downsizing and high-effort synthesis, and the whole sign-off
+                                    from an empty build folder that release 1.1 rests on
 ==================================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off from run 10, against which every later whole run is
-compared. layout.png and layout-routed.png are pictures of run 10's routed layout, drawn by ``make picture``.
-layout.png leaves out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and
+signoff.csv holds the figures recorded by sign-off from run 11, against which every later whole run is
+compared. layout.png and layout-routed.png are pictures of run 11's routed layout, drawn by ``make picture``.
+11-drc-windows.txt is the record that scripts/drc_windows.py wrote of the 19 DRC draws on run 11's layout,
+with the windows of each draw and their union. layout.png leaves out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and
 M9 and the pins stand out. layout-routed.png shows the signal routing.
