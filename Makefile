@@ -122,6 +122,7 @@ flow-checks: check-constraints check-layout
 
 include checks.mk
 include flow/views.mk
+include flow/eco.mk
 
 check-constraints:
 	@mkdir -p $(CHECK_DIR)

@@ -1,0 +1,15 @@
+include = ["signoff/coesite_gtr.limits.toml", "signoff/coesite_gtr_common.toml"]
+name = "coesite_gtr-eco"
+design = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/syn/coesite_gtr.v"
+def = "build/flow/results/asap7/coesite_gtr/eco/6_final.def"
+gds = "build/flow/results/asap7/coesite_gtr/eco/6_final.gds"
+
+# The ECO changes connections and wires only, on a copy of the base's routed layout.
+[frozen]
+start = "build/eco/base/6_final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "a metal-only ECO: free spare cells are rewired, and only the touched nets are routed again"
