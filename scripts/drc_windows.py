@@ -182,12 +182,50 @@ def place(box, die, columns, rows):
     return found[0] if len(found) == 1 else None
 
 
-def grid_picture(checked, columns, rows):
+def grid_picture(checked, columns, rows, wanted=frozenset()):
     lines = []
     for row in reversed(range(rows)):
-        marks = "".join("#" if (column, row) in checked else "." for column in range(columns))
+        marks = ""
+        for column in range(columns):
+            cell = (column, row)
+            if cell in wanted:
+                marks += "@" if cell in checked else "o"
+            else:
+                marks += "#" if cell in checked else "."
         lines.append(f"  {row:3d} {marks}")
     return lines
+
+
+def read_shapes(path):
+    # Lines of NET X1 Y1 X2 Y2 in microns; '#' starts a comment.
+    if not path.is_file():
+        raise CoverageError(f"{path}: no shape file")
+    shapes = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            box = tuple(float(value) for value in fields[1:])
+        except ValueError:
+            raise CoverageError(f"{path}:{number}: expected NET X1 Y1 X2 Y2, read {line!r}")
+        shapes.append((fields[0], (min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3]))))
+    if not shapes:
+        raise CoverageError(f"{path}: no shapes")
+    return shapes
+
+
+def windows_of(box, die, columns, rows):
+    x_pitch = (die[2] - die[0]) / columns
+    y_pitch = (die[3] - die[1]) / rows
+    first_column = max(0, int((box[0] - die[0]) // x_pitch))
+    last_column = min(columns - 1, int((box[2] - die[0]) // x_pitch))
+    first_row = max(0, int((box[1] - die[1]) // y_pitch))
+    last_row = min(rows - 1, int((box[3] - die[1]) // y_pitch))
+    return {(column, row) for column in range(first_column, last_column + 1) for row in range(first_row, last_row + 1)}
 
 
 def main():
@@ -201,6 +239,9 @@ def main():
     parser.add_argument("--drawn-only", action="store_true",
                         help="read only which windows each folder drew, for planning seeds; "
                              "results are not read and no window counts as checked")
+    parser.add_argument("--shapes", metavar="FILE", type=pathlib.Path,
+                        help="lines of NET X1 Y1 X2 Y2 (um), such as an ECO's rerouted wires: the windows that "
+                             "they pass through must each be checked, and the rest of the die is not required")
     arguments = parser.parse_args()
 
     if kdb is None:
@@ -208,7 +249,8 @@ def main():
         return 1
 
     try:
-        # Read every draw
+        # Read the shapes, then every draw
+        shapes = read_shapes(arguments.shapes) if arguments.shapes else []
         draws = []
         dies = set()
         for argument in arguments.draws:
@@ -269,10 +311,24 @@ def main():
     # Print the union
     missing = sorted({(column, row) for column in range(columns) for row in range(rows)} - checked,
                      key=lambda cell: (cell[1], cell[0]))
+    wanted = set()
+    by_net = {}
+    for net, box in shapes:
+        cells = windows_of(box, die, columns, rows)
+        wanted |= cells
+        by_net.setdefault(net, set()).update(cells)
     print(f"\nunion: {len(checked)} of {total} windows {verb}, {len(missing)} never {verb}")
-    print("\n".join(grid_picture(checked, columns, rows)))
+    print("\n".join(grid_picture(checked, columns, rows, wanted)))
     if missing:
         print(f"never {verb}: " + " ".join(f"{column},{row}" for column, row in missing))
+    wanted_missing = sorted(wanted - checked, key=lambda cell: (cell[1], cell[0]))
+    if shapes:
+        print(f"\nshapes: {len(shapes)} boxes of {len(by_net)} nets from {arguments.shapes} pass through "
+              f"{len(wanted)} windows ('@' {verb}, 'o' not {verb} above)")
+        for net, cells in sorted(by_net.items()):
+            left = sorted(cells - checked, key=lambda cell: (cell[1], cell[0]))
+            print(f"  {net}: {len(cells)} windows" + (", not " + verb + ": " + " ".join(f"{c},{r}" for c, r in left)
+                                                     if left else ", all " + verb))
 
     if arguments.json:
         record = {"die_um": die, "drawn_only": arguments.drawn_only, "columns": columns, "rows": rows,
@@ -282,10 +338,22 @@ def main():
                                          for number, cell in sorted(draw["windows"].items())}}
                             for draw in draws],
                   "union": sorted(list(cell) for cell in checked),
-                  "never_checked": [list(cell) for cell in missing]}
+                  "never_checked": [list(cell) for cell in missing],
+                  "shape_windows": sorted(list(cell) for cell in wanted),
+                  "shape_windows_never_checked": [list(cell) for cell in wanted_missing]}
         arguments.json.write_text(json.dumps(record, indent=1) + "\n")
         print(f"wrote {arguments.json}")
 
+    if shapes:
+        if wanted_missing:
+            print(f"FAIL: {len(wanted_missing)} of the {len(wanted)} windows under the shapes never {verb}")
+            return 1
+        if arguments.drawn_only:
+            print(f"DRAWN: every one of the {len(wanted)} windows under the shapes drawn; nothing here was checked")
+            return 0
+        print(f"PASS: every one of the {len(wanted)} windows under the shapes checked "
+              f"({len(missing)} of the die's {total} windows never checked)")
+        return 0
     if missing:
         print(f"FAIL: {len(missing)} of {total} windows never {verb}")
         return 1
