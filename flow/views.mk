@@ -16,7 +16,9 @@ VIEWS_LIBS_fast = $(subst _SS_nldm_,_FF_nldm_,$(CHECK_LIBS))
 
 VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/pin_order.txt
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/pin_order.txt \
+	$(VIEWS_SCAN)
+VIEWS_SCAN = $(VIEWS_DIR)/$(DESIGN)_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt
 
 .PHONY: views views-check views-cases
 
@@ -86,6 +88,15 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef constraints/%.sdc
 		VIEWS_MODE_SDC=constraints/$*.sdc VIEWS_OUT_SDC=$@ \
 		$(call run_pnr,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log) \
 		|| { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+
+# Trace the scan chains in the routed block
+$(VIEWS_DIR)/%_scan.def $(VIEWS_DIR)/%_scan.txt: $(VIEWS_ROUTED)/6_final.odb constraints/shift.sdc flow/views_scan.tcl
+	@echo "views: scan chains"
+	@env VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb VIEWS_SHIFT_SDC=constraints/shift.sdc \
+		VIEWS_SCAN_DEF=$(VIEWS_DIR)/$*_scan.def VIEWS_SCAN_TABLE=$(VIEWS_DIR)/$*_scan.txt \
+		$(call run_pnr,flow/views_scan.tcl,$(VIEWS_WORK)/scan.log) \
+		|| { tail -20 $(VIEWS_WORK)/scan.log; exit 1; }
+	@grep "^views" $(VIEWS_WORK)/scan.log
 
 # Check the views in the static timer
 # $(1) names the check's own settings, $(2) its script and $(3) its log.
