@@ -121,6 +121,9 @@ views-check: $(VIEWS_FILES)
 	@echo "views: timing models"
 	@$(call views_sta,VIEWS_PORTS=$(VIEWS_WORK)/ports.txt,flow/views_check_liberty.tcl,$(VIEWS_WORK)/check_liberty.log); \
 		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_liberty.log)
+	@echo "views: scan chains against the netlist"
+	@python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SCAN) > $(VIEWS_WORK)/check_scan.log 2>&1; \
+		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_scan.log)
 
 # Each check once more on a broken copy of the views, where it must fail
 VIEWS_CASES = $(VIEWS_WORK)/cases
