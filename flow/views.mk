@@ -156,4 +156,22 @@ views-cases: $(VIEWS_FILES)
 	sed 's/^library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' $(VIEWS_DIR)/$(DESIGN)_slow.lib > $(VIEWS_CASES)/models/$(DESIGN)_fast.lib
 	! $(call views_sta,VIEWS_DIR=$(VIEWS_CASES)/models VIEWS_PORTS=$(VIEWS_WORK)/ports.txt,flow/views_check_liberty.tcl,$(VIEWS_CASES)/liberty.log)
 	grep -m 2 "clock-to-output is .* ps at fast, not below" $(VIEWS_CASES)/liberty.log
+	@echo "views cases: scan description with flops 101 and 102 of chain 3 swapped"
+	awk '/^  - / { chain = $$2 } chain == "chain_3" && / \( IN SI \)/ { flop++; if (flop == 101) { held = $$0; next } \
+		if (flop == 102) { print; print held; next } } { print }' $(VIEWS_DIR)/$(DESIGN)_scan.def > $(VIEWS_CASES)/swapped_scan.def
+	! python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_CASES)/swapped_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt \
+		> $(VIEWS_CASES)/scan_swapped.log 2>&1
+	grep "FAIL, chain_3 differs from the netlist at flop 101 of 702" $(VIEWS_CASES)/scan_swapped.log
+	@echo "views cases: scan description without flop 200 of chain 5"
+	awk '/^  - / { chain = $$2 } chain == "chain_5" && / \( IN SI \)/ && ++flop == 200 { next } { print }' \
+		$(VIEWS_DIR)/$(DESIGN)_scan.def > $(VIEWS_CASES)/short_scan.def
+	! python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_CASES)/short_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt \
+		> $(VIEWS_CASES)/scan_short.log 2>&1
+	grep "FAIL, chain_5 has 701 flops in the description and 702 in the netlist" $(VIEWS_CASES)/scan_short.log
+	@echo "views cases: netlist with two spare flops outside the chains, where the scan check must pass"
+	sed "s/^endmodule$$/ SDFHx1_ASAP7_75t_R spare_flop_0 (.CLK(clknet_leaf_0_core_clk), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());\n\
+	SDFHx1_ASAP7_75t_R spare_flop_1 (.CLK(clknet_leaf_0_noc_clk), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());\nendmodule/" \
+		$(VIEWS_DIR)/$(DESIGN).v > $(VIEWS_CASES)/spare.v
+	python3 flow/views_check_scan.py $(VIEWS_CASES)/spare.v $(VIEWS_SCAN) > $(VIEWS_CASES)/scan_spare.log 2>&1
+	grep "views: .* flops in 16 chains, 2 spare flops in none" $(VIEWS_CASES)/scan_spare.log
 	@echo "views cases: every check failed on its broken view"
