@@ -98,7 +98,8 @@ are listed in scan_chains.txt beside the routed results, which the scan shift ch
 reads, in the order that the stitch after placement gave them. Once the clock tree is built, each chain is
 ordered again by clock leaf with the same flops and ends, and scan_order.txt gives that final order. The
 chains are stitched clock gate by clock gate, so a chain's ends can lie anywhere in the core, and each
-scan_out is driven by a buffer beside the last flop of its chain.
+scan_out is driven by a buffer beside the last flop of its chain. For test insertion at the chip level, use
+the scan view among the hand-off views below, which is traced in the routed block itself.
 
 Port budgets
 ------------
@@ -219,6 +220,8 @@ SPEF, per corner       coesite_gtr_slow.spef, and so on         flat timing acro
 SDC, func and shift    coesite_gtr_func.sdc,                    the block's own constraints for each mode, with the
                        coesite_gtr_shift.sdc                    port budgets above
 Pin order              pin_order.txt                            the order of the pins on each edge
+Scan chains            coesite_gtr_scan.def,                    test insertion at the chip level: each chain's ports,
+                       coesite_gtr_scan.txt                     clock, length, polarity and flops in shift order
 =====================  =======================================  ======================================================
 
 Each file is a make target of its own (``make build/views/coesite_gtr.lef``), and ``make views`` builds them
@@ -252,6 +255,35 @@ in its corner's session. The SDC files are the mode constraints as they apply to
 nothing sourced. Each port delay names as its reference the register clock pin nearest the mean clock
 arrival at the slow corner.
 
+The scan view, coesite_gtr_scan.def, is a DEF 5.8 file that holds only a SCANCHAINS section, the form that
+test insertion tools read. Each chain is traced in the routed database from its scan_in port through the
+SI pins and QN outputs of the scan flops to its scan_out port, through the buffers and inverters that the
+layout's repairs left on the path. A chain starts at PIN scan_in[k], lists its flops in shift order as
+ORDERED with ( IN SI ) ( OUT QN ), and stops at PIN scan_out[k]. Its PARTITION is the clock port that its
+flops' clock pins reach through the clock tree and the clock gates, and MAXBITS is its length, so a
+reordering tool keeps the core_clk and noc_clk chains apart and lengthens none. The header comments give
+the shift mode from the shift constraints: scan_en is the scan enable, active high, and the chains shift
+with test_mode and scan_en at 1 on the rising edge of the 100 MHz tester clock at core_clk and noc_clk.
+Each scan flop shifts SI to QN inverted, so a bit leaves scan_out inverted when its chain has an odd
+number of flops and inverters. A comment above each chain, and the table coesite_gtr_scan.txt, give its
+clock, length, inverters and polarity. Flops named spare_* belong to no chain and are not listed.
+
+``make views-check`` traces the chains again in the hand-off netlist and fails unless each one matches the
+scan view in its ports, clock, length, flop order and polarity, and every scan flop but the spares is in
+exactly one chain. The scan view came after release 1.1, and was built by ``make views`` from a copy of
+run 11's routed block:
+
+===================  ========  ======  =========  ================
+Chains               Clock     Flops   Inverters  Data at scan_out
+===================  ========  ======  =========  ================
+0                    core_clk  703     20         inverted
+1                    core_clk  702     12         true
+2 to 7, 10, 12, 13   core_clk  702     0          true
+8, 9, 11             core_clk  702     2          true
+14                   noc_clk   576     0          true
+15                   noc_clk   576     2          true
+===================  ========  ======  =========  ================
+
 The checks and what they found on run 11 (make views on the release commit, 1 min 24 s at 4 threads):
 
 =======================================================================  ====================================
@@ -269,6 +301,8 @@ The shift SDC matches the netlist                                        slack a
                                                                          +29.9 ps hold
 Each Liberty model reads cleanly and has exactly the netlist's ports     3 of 3 models
 Each output's clock-to-output falls from slow to typical to fast         278 of 278 outputs
+Each chain traced in the netlist matches the scan view, and every scan   16 of 16 chains, 10,981 flops
+flop but the spares is in one chain                                      (copy of run 11's block)
 =======================================================================  ====================================
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift mode the

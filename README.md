@@ -112,7 +112,7 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 | `make signoff` | the whole flow to GDS and the whole sign-off run, then the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make model` | the Murphi models of the parking, fill and migration protocol (needs rumur; outside CI) |
 | `make bench`, `make unit` | the testbench runs and the unit testbenches alone |
-| `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order), checked in the static timer |
+| `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order, scan DEF), checked in the static timer and against the netlist |
 | `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists, input hold with both drivers, the simulator case); `make check-cases` shows each failing on its bad input |
 | `make hold-report` | the routed layout's hold buffers by mode and path class, with the length and clock leaves of each buffered scan hop |
 | `make power-report` | power at TT and SS by group and threshold voltage, from the routed layout, sign-off's parasitics and its workload activity |
