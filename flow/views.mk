@@ -16,7 +16,9 @@ VIEWS_LIBS_fast = $(subst _SS_nldm_,_FF_nldm_,$(CHECK_LIBS))
 
 VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/pin_order.txt
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/pin_order.txt \
+	$(VIEWS_SCAN)
+VIEWS_SCAN = $(VIEWS_DIR)/$(DESIGN)_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt
 
 .PHONY: views views-check views-cases
 
@@ -87,6 +89,15 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_slow.spef constraints/%.sdc
 		$(call run_pnr,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log) \
 		|| { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 
+# Trace the scan chains in the routed block
+$(VIEWS_DIR)/%_scan.def $(VIEWS_DIR)/%_scan.txt: $(VIEWS_ROUTED)/6_final.odb constraints/shift.sdc flow/views_scan.tcl
+	@echo "views: scan chains"
+	@env VIEWS_DB=$(VIEWS_ROUTED)/6_final.odb VIEWS_SHIFT_SDC=constraints/shift.sdc \
+		VIEWS_SCAN_DEF=$(VIEWS_DIR)/$*_scan.def VIEWS_SCAN_TABLE=$(VIEWS_DIR)/$*_scan.txt \
+		$(call run_pnr,flow/views_scan.tcl,$(VIEWS_WORK)/scan.log) \
+		|| { tail -20 $(VIEWS_WORK)/scan.log; exit 1; }
+	@grep "^views" $(VIEWS_WORK)/scan.log
+
 # Check the views in the static timer
 # $(1) names the check's own settings, $(2) its script and $(3) its log.
 VIEWS_STA = sta -no_init -no_splash -threads 4 -exit
@@ -110,6 +121,9 @@ views-check: $(VIEWS_FILES)
 	@echo "views: timing models"
 	@$(call views_sta,VIEWS_PORTS=$(VIEWS_WORK)/ports.txt,flow/views_check_liberty.tcl,$(VIEWS_WORK)/check_liberty.log); \
 		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_liberty.log)
+	@echo "views: scan chains against the netlist"
+	@python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SCAN) > $(VIEWS_WORK)/check_scan.log 2>&1; \
+		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_scan.log)
 
 # Each check once more on a broken copy of the views, where it must fail
 VIEWS_CASES = $(VIEWS_WORK)/cases
@@ -142,4 +156,22 @@ views-cases: $(VIEWS_FILES)
 	sed 's/^library ($(DESIGN)_slow)/library ($(DESIGN)_fast)/' $(VIEWS_DIR)/$(DESIGN)_slow.lib > $(VIEWS_CASES)/models/$(DESIGN)_fast.lib
 	! $(call views_sta,VIEWS_DIR=$(VIEWS_CASES)/models VIEWS_PORTS=$(VIEWS_WORK)/ports.txt,flow/views_check_liberty.tcl,$(VIEWS_CASES)/liberty.log)
 	grep -m 2 "clock-to-output is .* ps at fast, not below" $(VIEWS_CASES)/liberty.log
+	@echo "views cases: scan description with flops 101 and 102 of chain 3 swapped"
+	awk '/^  - / { chain = $$2 } chain == "chain_3" && / \( IN SI \)/ { flop++; if (flop == 101) { held = $$0; next } \
+		if (flop == 102) { print; print held; next } } { print }' $(VIEWS_DIR)/$(DESIGN)_scan.def > $(VIEWS_CASES)/swapped_scan.def
+	! python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_CASES)/swapped_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt \
+		> $(VIEWS_CASES)/scan_swapped.log 2>&1
+	grep "FAIL, chain_3 differs from the netlist at flop 101 of 702" $(VIEWS_CASES)/scan_swapped.log
+	@echo "views cases: scan description without flop 200 of chain 5"
+	awk '/^  - / { chain = $$2 } chain == "chain_5" && / \( IN SI \)/ && ++flop == 200 { next } { print }' \
+		$(VIEWS_DIR)/$(DESIGN)_scan.def > $(VIEWS_CASES)/short_scan.def
+	! python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_CASES)/short_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt \
+		> $(VIEWS_CASES)/scan_short.log 2>&1
+	grep "FAIL, chain_5 has 701 flops in the description and 702 in the netlist" $(VIEWS_CASES)/scan_short.log
+	@echo "views cases: netlist with two spare flops outside the chains, where the scan check must pass"
+	sed "s/^endmodule$$/ SDFHx1_ASAP7_75t_R spare_flop_0 (.CLK(clknet_leaf_0_core_clk), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());\n\
+	SDFHx1_ASAP7_75t_R spare_flop_1 (.CLK(clknet_leaf_0_noc_clk), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());\nendmodule/" \
+		$(VIEWS_DIR)/$(DESIGN).v > $(VIEWS_CASES)/spare.v
+	python3 flow/views_check_scan.py $(VIEWS_CASES)/spare.v $(VIEWS_SCAN) > $(VIEWS_CASES)/scan_spare.log 2>&1
+	grep "views: .* flops in 16 chains, 2 spare flops in none" $(VIEWS_CASES)/scan_spare.log
 	@echo "views cases: every check failed on its broken view"
