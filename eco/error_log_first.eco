@@ -8,20 +8,12 @@
 # its function that is nearest to the pins it joins. move takes a load pin off
 # its net and puts it on another.
 #
-# Names are those of the base layout. On STATUS bits 1 and 4 the sticky
-# registers' next-state gates take the write strobe, the data bit and the
-# inverted output; on bits 2 and 3 they take the strobe and the data bit
-# inverted, and the true output.
+# Names are those of the base layout. The sticky registers hold STATUS bits 1
+# to 4 inverted on QN. The log's selects take each source's log_valid inverted.
 
-# Bits 1 to 4 that stay set after this cycle's clear
-gate kept1    AOI21  A1=pin:_060736_/B3  A2=pin:_060736_/B2  B=pin:u_config_regs.sticky[1]$_DFF_P_/QN  Y=net:eco_kept1
-gate kept4    AOI21  A1=pin:_060744_/B3  A2=pin:_060744_/B2  B=pin:u_config_regs.sticky[4]$_DFF_P_/QN  Y=net:eco_kept4
-gate kept2_n  OAI21  A1=pin:_060739_/B2  A2=pin:_060739_/B3  B=pin:_060739_/A2  Y=net:eco_kept2_n
-gate kept3_n  OAI21  A1=pin:_060743_/B2  A2=pin:_060743_/B3  B=pin:_060743_/A2  Y=net:eco_kept3_n
-
-# Closed while any of them stays set
-gate clear14  NOR2   A=net:eco_kept1  B=net:eco_kept4  Y=net:eco_clear14
-gate closed   NAND3  A=net:eco_clear14  B=net:eco_kept2_n  C=net:eco_kept3_n  Y=net:eco_log_closed
+# Closed while any of bits 1 to 4 is set
+gate clear12  AND2   A=pin:u_config_regs.sticky[1]$_DFF_P_/QN  B=pin:u_config_regs.sticky[2]$_DFF_P_/QN  Y=net:eco_clear12
+gate closed   NAND3  A=net:eco_clear12  B=pin:u_config_regs.sticky[3]$_DFF_P_/QN  C=pin:u_config_regs.sticky[4]$_DFF_P_/QN  Y=net:eco_log_closed
 
 # Hold ERROR_LOG while closed, as if neither source logged
 gate decision_n  OR2  A=pin:u_core.u_decision.log_valid$_DFF_P_/QN  B=net:eco_log_closed  Y=net:eco_decision_log_n

@@ -8,15 +8,16 @@
  
    // take one request at a time
    assign req_ready = rst_n & ~rsp_valid;
-@@ -157,11 +158,15 @@
+@@ -157,11 +158,16 @@
      end
    end
  
 -  // keep the last logged error
-+  // keep the first error logged since STATUS bits 1 to 4 were last clear
-+  // A clear in the same cycle counts first, so an error that meets a clear of
-+  // every set bit is logged, as its own bit stays set.
-+  assign error_log_open = ((sticky[4:1] & ~sticky_clear[4:1]) == 4'd0);
++  // keep the first error logged while STATUS bits 1 to 4 were clear
++  // The register's own bits decide, so a clear takes effect from the next
++  // cycle. Reading the clear itself would put the configuration queue's read
++  // path in series with the log's enable.
++  assign error_log_open = (sticky[4:1] == 4'd0);
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
