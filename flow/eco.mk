@@ -17,3 +17,73 @@ $(ECO_DIR)/source.key: FORCE
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/source.key
 	python3 scripts/eco_source.py --dest $(ECO_SRC) $(ECO_PATCHES)
+
+# ECO layout
+# The routed base is copied first, so that the ECO and the frozen check start
+# from the same files. ECO_BASE_RESULTS can name another routed base.
+ECO_BASE_RESULTS ?= $(RESULTS)
+ECO_BASE_FILES = $(addprefix $(ECO_BASE_RESULTS)/6_final.,odb def v gds)
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
+ECO_INPUTS = $(ECO_BASE_FILES) eco/$(ECO_NAME).eco flow/eco.tcl flow/eco_checks.tcl flow/route.tcl tools/tools.mk
+
+.PHONY: eco eco-synth eco-equivalence eco-cases
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_DIR)/eco.key: FORCE | $(ECO_BASE_FILES)
+	$(call content_key,$(ECO_INPUTS))
+
+# The final report step of the flow is left out, because its threshold swap
+# would resize cells. GDS is merged by the flow's own step for the variant.
+$(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/eco.key
+	@echo "eco: $(ECO_NAME) on $(ECO_BASE_RESULTS)"
+	rm -rf $(ECO_DIR)/base $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR)/base $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/$(DESIGN)/eco
+	cp $(ECO_BASE_FILES) $(ECO_DIR)/base/
+	env ECO_BASE=$(ECO_DIR)/base/6_final.odb ECO_CHANGES=eco/$(ECO_NAME).eco ECO_RESULTS=$(ECO_RESULTS) \
+		ECO_REPORTS=$(ECO_DIR) $(call run_pnr,flow/eco.tcl,$(ECO_DIR)/eco.log) \
+		|| { grep -E "eco:|ERROR|Error" $(ECO_DIR)/eco.log | tail -20; exit 1; }
+	@grep "eco:" $(ECO_DIR)/eco.log
+	$(ORFS) FLOW_VARIANT=eco do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	@cat $(ECO_DIR)/eco_report.txt
+
+# Synthesis of the patched RTL
+ECO_SYN_DIR ?= $(ECO_DIR)/syn
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+eco-synth: $(ECO_SYN_DIR)/$(DESIGN).v
+
+$(ECO_SYN_DIR)/synth.key $(ECO_SYN_DIR)/$(DESIGN).v eco-equivalence: private RTL_FILES = $(ECO_RTL_FILES)
+
+$(ECO_SYN_DIR)/synth.key: $(ECO_SRC)/design.json FORCE | setup
+	$(call content_key,$(SYN_INPUTS),$(SYN_PARAMS) $(SYN_VT) $(SYN_EFFORT))
+
+$(ECO_SYN_DIR)/$(DESIGN).v: $(ECO_SYN_DIR)/synth.key
+	@echo "eco-synth: $(DESIGN) $(SYN_PARAMS) from $(ECO_SRC) into $(ECO_SYN_DIR)"
+	@$(call run_synth,$(ECO_SYN_DIR),$(SYN_PARAMS))
+	@grep -h -i "total\|area" $(ECO_SYN_DIR)/area.rpt | head -3
+
+# Equivalence of the ECO netlist with the patched RTL
+eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
+	$(call run_equivalence,$(ECO_RESULTS)/6_final.v,$(ECO_SYN_DIR)/stages,$(ECO_DIR)/equivalence)
+
+# Each ECO check once on its bad input, where it must fail
+ECO_CASE_DIR = $(ECO_DIR)/cases
+
+eco-cases: private THREADS = 4
+eco-cases: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_CASE_DIR)
+	@echo "eco cases: a description with a statement that the ECO does not know"
+	! env ECO_BASE=$(ECO_DIR)/base/6_final.odb ECO_CHANGES=tests/cases/eco/unknown_statement.eco \
+		ECO_RESULTS=$(ECO_CASE_DIR)/results ECO_REPORTS=$(ECO_CASE_DIR) \
+		$(call run_pnr,flow/eco.tcl,$(ECO_CASE_DIR)/unknown_statement.log)
+	grep "unknown_statement.eco:3: not understood: swap" $(ECO_CASE_DIR)/unknown_statement.log
+	@echo "eco cases: the ECO layout with the wire of a new net removed"
+	! env CASE_DB=$(ECO_RESULTS)/6_final.odb CASE_NET=eco_log_closed \
+		$(call run_pnr,tests/cases/eco/open_net.tcl,$(ECO_CASE_DIR)/open_net.log)
+	grep "open nets: eco_log_closed (3 parts)" $(ECO_CASE_DIR)/open_net.log
+	@echo "eco cases: the ECO layout with one cell moved by a site"
+	! env CASE_DB=$(ECO_RESULTS)/6_final.odb CASE_INST=_054739_ \
+		$(call run_pnr,tests/cases/eco/moved_cell.tcl,$(ECO_CASE_DIR)/moved_cell.log)
+	grep "the cells differ from the base: {changed _054739_" $(ECO_CASE_DIR)/moved_cell.log
+	@echo "eco cases: every check failed on its bad input"
