@@ -30,7 +30,8 @@ ECO_INPUTS = $(ECO_BASE_FILES) eco/$(ECO_NAME).eco flow/eco.tcl flow/eco_checks.
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_DIR)/eco.key: FORCE | $(ECO_BASE_FILES)
+# The base's GDS is its last file, written after the database, DEF and netlist.
+$(ECO_DIR)/eco.key: FORCE | $(ECO_BASE_RESULTS)/6_final.gds
 	$(call content_key,$(ECO_INPUTS))
 
 # The final report step of the flow is left out, because its threshold swap
