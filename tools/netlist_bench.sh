@@ -8,7 +8,9 @@ out=$3
 seed=${4:-1}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 macros="fakeram_256x64 fakeram7_256x34"
-bench="rtl/gtr_pkg.sv tb/gtr_ref_pkg.sv tb/gtr_bench_if.sv tb/gtr_bench_pkg.sv tb/coesite_gtr_tb.sv"
+# BENCH_SOURCE names another copy of the sources, such as the ECO's patched one
+source=${BENCH_SOURCE:-.}
+bench="$source/rtl/gtr_pkg.sv $source/tb/gtr_ref_pkg.sv $source/tb/gtr_bench_if.sv $source/tb/gtr_bench_pkg.sv $source/tb/coesite_gtr_tb.sv"
 
 for file in "$netlist" $bench; do
     if [ ! -s "$file" ]; then
