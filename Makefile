@@ -84,7 +84,7 @@ $(RESULTS)/3_place.odb: $(KEYS)/place.key
 
 # Clock tree, routing and the final views, outside CI
 $(KEYS)/cts.key: FORCE | $(RESULTS)/3_place.odb
-	$(call content_key,$(KEYS)/place.key flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/downsize.tcl)
+	$(call content_key,$(KEYS)/place.key flow/backend.mk flow/spares.tcl flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/downsize.tcl)
 
 $(KEYS)/route.key: FORCE | $(RESULTS)/4_cts.odb
 	$(call content_key,$(KEYS)/cts.key flow/route.tcl)

@@ -1,5 +1,10 @@
 # Clock tree set-up
 
+# Place the spare cells, so that the tree also clocks the spare flops
+# The flow sources this hook inside a procedure, and the spare script's own
+# procedures share its variables, so it runs at the global level.
+uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
+
 # Estimate clock wires on M5, where the trunks run, instead of the
 # platform's default clock RC, which is about three times as resistive.
 set_wire_rc -clock -layer M5

@@ -5,7 +5,7 @@
 # takes the smallest allowed drive of its own function, and each path that
 # ends under the target sizes its slowest downsized cells up again, one size
 # at a time, as the threshold swap after routing does with flavors. Clock
-# cells and synchronizer flops keep their size, and the drivers of nets over
+# cells, synchronizer flops and spare cells keep their size, and the drivers of nets over
 # their slew or load limit take their own size back.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -66,7 +66,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set key [dict get $cell_keys $name]
-  if { [string match ICG* $name] || [drives_clock_net $inst] || [string match *sync_stage* [$inst getName]] } {
+  if { [string match ICG* $name] || [drives_clock_net $inst] || [string match *sync_stage* [$inst getName]]
+       || [string match spare_* [$inst getName]] } {
     continue
   }
   set ladder [list]

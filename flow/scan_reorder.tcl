@@ -162,12 +162,13 @@ close $order_file
 puts "scan_reorder: hops between clock leaves from $leaf_hops_before to $leaf_hops_after"
 
 # Remove buffers that the placement's repair left on scan nets and that now drive nothing
+# Spare buffers and inverters drive nothing by design and stay.
 set removed 0
 set again 1
 while { $again } {
   set again 0
   foreach inst [$block getInsts] {
-    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed] } {
+    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed] || [string match spare_* [$inst getName]] } {
       continue
     }
     set output [$inst findITerm Y]

@@ -7,6 +7,7 @@
 # footprint and pins of their LVT twins, so no wire changes. The clock tree,
 # the clock gates and the synchronizer flops keep their cells: the tree was
 # balanced with them, and a synchronizer's resolution time grows with Vt.
+# Spare cells keep LVT, so that the gates of a metal-only change are fast.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set constraints [file dirname $::env(GTR_FLOW_SDC)]
@@ -50,7 +51,7 @@ foreach mode {shift func} {
 
 # Give each data cell its ladder of masters, slowest first
 set ladders [dict create]
-set kept [dict create clock 0 synchronizer 0 twinless 0]
+set kept [dict create clock 0 synchronizer 0 spare 0 twinless 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -64,6 +65,10 @@ foreach inst [$block getInsts] {
   }
   if { [string match *sync_stage* [$inst getName]] } {
     dict incr kept synchronizer
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    dict incr kept spare
     continue
   }
   set ladder [list]
@@ -81,7 +86,8 @@ foreach inst [$block getInsts] {
   dict set ladders [string map {\\ ""} [$inst getName]] [list $inst $ladder 0]
 }
 puts "vt_swap: [dict size $ladders] data cells may move to RVT; kept [dict get $kept clock] clock cells,\
-  [dict get $kept synchronizer] synchronizer flops and [dict get $kept twinless] cells without an RVT twin"
+  [dict get $kept synchronizer] synchronizer flops, [dict get $kept spare] spare cells\
+  and [dict get $kept twinless] cells without an RVT twin"
 
 # Swap every data cell to the bottom of its ladder
 dict for {name entry} $ladders {
