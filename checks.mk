@@ -8,10 +8,11 @@ CLOCK_SPEF ?=
 SLVT_DESIGN ?= $(RESULTS)/3_place.def
 HOLD_DB ?= $(RESULTS)/6_final.odb
 HOLD_SPEF ?= $(RESULTS)/6_final.spef
+SPARE_DEF ?= $(RESULTS)/6_final.def
 
-.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report
+.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report spare-report
 
-checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case
+checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case spare-report
 
 # Four-state reset check of the RTL
 check-xprop:
@@ -69,6 +70,12 @@ power-report:
 		grep -q "power_report: PASS" $$log || status=1; grep -q "power_report: \(PASS\|FAIL\)" $$log || tail -3 $$log; done; \
 	[ $$status = 0 ] && { cat $(CHECKS_DIR)/power/TT.txt; echo; cat $(CHECKS_DIR)/power/SS.txt; } > $(CHECKS_DIR)/power/report.txt \
 		&& echo "power_report: tables in $(CHECKS_DIR)/power/report.txt"; exit $$status
+
+# Spare groups, their area and reach, and how many spares are still free
+# The target has no prerequisite, so that a DEF given on the command line is never rebuilt by the flow's rules.
+spare-report:
+	@mkdir -p $(CHECKS_DIR)/spares
+	python3 scripts/spare_report.py $(SPARE_DEF) --platform $(PLATFORM_DIR) --report $(CHECKS_DIR)/spares/spares.txt
 
 # SLVT share of the standard cells
 check-slvt: $(SLVT_DESIGN)
@@ -153,4 +160,8 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	@echo "cases: simulator case with a variant listed as a fault that Verilator simulates right"
 	! bash tests/cases/verilator_class_drive/run.sh $(CASE_DIR)/simulator_case tests/cases/verilator_class_drive/no_fault.txt > $(CASE_DIR)/simulator_case.log
 	grep "FAIL, constant_delays is listed as 'fault'" $(CASE_DIR)/simulator_case.log
+	@echo "cases: spare report with the spare groups near the middle of the die taken out"
+	python3 tests/cases/spares/remove_groups.py $(SPARE_DEF) --out $(CASE_DIR)/spares_removed.def
+	! python3 scripts/spare_report.py $(CASE_DIR)/spares_removed.def --platform $(PLATFORM_DIR) > $(CASE_DIR)/spares.log
+	grep "FAIL, .*register .* um from the nearest group, over 20.0 um" $(CASE_DIR)/spares.log
 	@echo "cases: every check failed on its bad input"

@@ -213,7 +213,12 @@ proc spare_group { x y region } {
 
       # Tie the inputs; the flop's clock goes on core_clk
       # The flop is left free of dont_touch, because the clock tree builder
-      # stops on a dont_touch register (ODB-0370).
+      # stops on a dont_touch register (ODB-0370). It stays off the scan
+      # chains, which were stitched and balanced before the spares exist and
+      # which the scan shift test reads from the chain list; a flop that holds
+      # a constant has nothing to test. ASAP7 scan flops have no reset, so a
+      # change that uses one builds a synchronous reset on D from a spare
+      # AND2 and the core domain's synchronized reset, as the RTL does.
       switch $kind {
         tielo { [$inst findITerm L] connect $tie_net(lo) }
         tiehi { [$inst findITerm H] connect $tie_net(hi) }

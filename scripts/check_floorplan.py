@@ -497,7 +497,9 @@ def check_chains(design, masters, chain_file):
                 return None
         return None
 
-    scan_flops = {name for name, (master, location, orientation) in design.components.items() if master.startswith("SDF")}
+    # Spare scan flops stay off the chains
+    scan_flops = {name for name, (master, location, orientation) in design.components.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
     plain_flops = [name for name, (master, location, orientation) in design.components.items() if master.startswith("DFF")]
     print(f"  {len(scan_flops)} scan flops, {len(plain_flops)} plain flops")
     for name in sorted(scan_flops):

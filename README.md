@@ -113,9 +113,10 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 | `make model` | the Murphi models of the parking, fill and migration protocol (needs rumur; outside CI) |
 | `make bench`, `make unit` | the testbench runs and the unit testbenches alone |
 | `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order), checked in the static timer |
-| `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists, input hold with both drivers, the simulator case); `make check-cases` shows each failing on its bad input |
+| `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists, input hold with both drivers, the simulator case, the spare report); `make check-cases` shows each failing on its bad input |
 | `make hold-report` | the routed layout's hold buffers by mode and path class, with the length and clock leaves of each buffered scan hop |
-| `make power-report` | power at TT and SS by group and threshold voltage, from the routed layout, sign-off's parasitics and its workload activity |
+| `make spare-report` | the spare cell groups of the routed layout: cells by kind, spare area against the other standard cells (at most 2%), the register farthest from its nearest group (at most 20 um), and the spares still free |
+| `make power-report` | power at TT and SS by group (spare cells among them) and threshold voltage, from the routed layout, sign-off's parasitics and its workload activity |
 | `make picture` | the pictures of the routed layout, with and without its signal routing, in build/picture |
 
 The test command is `make ci`; `.ci/run` calls it. `build/` holds every generated file and is not committed.
