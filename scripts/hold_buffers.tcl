@@ -107,16 +107,20 @@ if { [info exists ::env(HOLD_DROP_CLASS)] && $::env(HOLD_DROP_CLASS) != "" } {
 }
 
 # Find the buffers of the hold repair, which it names hold<N>
+# Spare cells are named spare_* and are never counted, whatever their master.
 set buffers {}
+set spares 0
 foreach inst [$block getInsts] {
-  if { [regexp {^hold[0-9]+$} [$inst getName]] } {
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+  } elseif { [regexp {^hold[0-9]+$} [$inst getName]] } {
     lappend buffers $inst
   }
 }
 if { [llength $buffers] == 0 } {
   fail "no hold buffers (named hold<N>) in $database"
 }
-puts "hold_buffers: [llength $buffers] hold buffers"
+puts "hold_buffers: [llength $buffers] hold buffers, $spares spare cells left out"
 
 # Classify each buffer by its tightest hold path
 set report [open $report_file w]

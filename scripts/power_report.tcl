@@ -80,7 +80,7 @@ foreach pin [get_pins -hierarchical * -filter direction==output] {
 }
 
 # Sum each instance into its group and flavor
-set groups {sram "SRAM macros" clock "clock tree" register registers hold "hold buffers" logic "other logic"}
+set groups {sram "SRAM macros" clock "clock tree" register registers hold "hold buffers" spare "spare cells" logic "other logic"}
 set flavors {SL SLVT L LVT R RVT}
 foreach {key title} $groups {
   dict set power $key {0 0 0 0 0}
@@ -89,6 +89,7 @@ foreach {suffix title} $flavors {
   dict set flavor $suffix {0 0.0 0.0}
 }
 set physical {0 0.0}
+set spare_sums {0 0.0 0.0}
 set macros [dict create]
 set missing {}
 set block [ord::get_db_block]
@@ -110,6 +111,9 @@ foreach inst [$block getInsts] {
   if { [$master isBlock] } {
     set key sram
     dict incr macros [$master getName]
+  } elseif { [string match spare_* [$inst getName]] } {
+    set key spare
+    set spare_sums [lmap sum $spare_sums value [list 1 $area $leakage] { expr { $sum + $value } }]
   } elseif { [get_property $cell is_clock_gate] || [dict exists $clock_drivers [get_full_name $cell]] } {
     set key clock
   } elseif { [get_property $cell is_sequential] } {
@@ -132,8 +136,9 @@ foreach inst [$block getInsts] {
 if { [llength $missing] > 0 } {
   fail "[llength $missing] instances have no Liberty model, such as [join [lrange $missing 0 2] {, }]"
 }
+# A layout without spare cells leaves only their group empty
 foreach {key title} $groups {
-  if { [lindex [dict get $power $key] 0] == 0 } {
+  if { [lindex [dict get $power $key] 0] == 0 && $key != "spare" } {
     fail "the group $title is empty"
   }
 }
@@ -198,6 +203,12 @@ foreach {suffix title} $flavors {
 }
 lassign $cell_sums count area flavor_leakage
 puts $report [format "%-14s %7d %7.1f %12.2f %10.4f" "standard cells" $count 100.0 $area [expr { $flavor_leakage * 1e3 }]]
+lassign $spare_sums spare_count spare_area spare_leakage
+puts $report [format "%-14s %7d %7.1f %12.2f %10.4f" "spare cells" $spare_count [expr { 100.0 * $spare_count / $cells }] \
+  $spare_area [expr { $spare_leakage * 1e3 }]]
+puts $report [format "%-14s %7d %7.1f %12.2f %10.4f" "without spares" [expr { $count - $spare_count }] \
+  [expr { 100.0 * ($count - $spare_count) / $cells }] [expr { $area - $spare_area }] \
+  [expr { ($flavor_leakage - $spare_leakage) * 1e3 }]]
 puts $report [format "%-14s %7d %7s %12.2f" physical-only [lindex $physical 0] "" [lindex $physical 1]]
 close $report
 
@@ -211,5 +222,10 @@ puts [format "power_report: %s SRAM macros %.3f mW from their Liberty models, %.
   $corner $sram_total $specified [expr { $cell_total + $specified }]]
 puts [format "power_report: %s leakage %.4f mW, SLVT %.4f mW, LVT %.4f mW, RVT %.4f mW" $corner [expr { $leakage * 1e3 }] \
   {*}[lmap {suffix title} $flavors { expr { [lindex [dict get $flavor $suffix] 2] * 1e3 } }]]
+puts [format "power_report: %s standard-cell leakage %.4f mW, %.4f mW without the %d spare cells, which leak %.4f mW" \
+  $corner [expr { $flavor_leakage * 1e3 }] [expr { ($flavor_leakage - $spare_leakage) * 1e3 }] $spare_count \
+  [expr { $spare_leakage * 1e3 }]]
+puts [format "power_report: %s standard-cell area %.2f um2 without spares, spare area %.2f um2" $corner \
+  [expr { $area - $spare_area }] $spare_area]
 puts [format "power_report: PASS, %s tables in %s, %.1f s" $corner $report_file \
   [expr { ([clock milliseconds] - $start) / 1e3 }]]

@@ -172,7 +172,7 @@ def main():
     # Judge
     faults = []
     if changed:
-        faults.append(f"{len(changed)} spares changed by the flow, such as {'; '.join(changed[:3])}")
+        faults.append(f"{len(changed)} differences from the spare mix, such as {'; '.join(changed[:3])}")
     if share > AREA_SHARE_LIMIT:
         faults.append(f"spare area is {share:.2f}% of the standard-cell area, over {AREA_SHARE_LIMIT}%")
     if farthest[0] > REACH_LIMIT_UM:
