@@ -75,8 +75,10 @@ def main():
             seen[name] = index
         print(f"scan_chains: chain {index:2d} {chain['clock']:8s} {chain['length']:4d} flops")
 
-    # every scan flop belongs to a chain
-    left_out = sorted(set(flops) - set(seen))
+    # every scan flop belongs to a chain, except the spare flops, which stay off them
+    spares = {name for name in flops if name.startswith("spare_")}
+    left_out = sorted(set(flops) - set(seen) - spares)
+    print(f"scan_chains: {len(spares)} spare flops left off the chains")
     if left_out:
         fail(f"{len(left_out)} scan flops are in no chain, such as {left_out[0]}")
 
