@@ -167,14 +167,15 @@ unit:
 # Checks of every landing
 ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
 
-# Whole sign-off from a clean build
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# Whole sign-off from a clean build: the base layout, then the ECO on it
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs.
 SIGNOFF_FLAGS ?=
 
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(RESULTS)/6_final.v CLOCK_DB=$(RESULTS)/6_final.odb \
 		SLVT_DESIGN=$(RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Protocol models

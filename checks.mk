@@ -15,8 +15,10 @@ SPARE_DEF ?= $(RESULTS)/6_final.def
 checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case spare-report
 
 # Four-state reset check of the RTL
+XPROP_DESIGN ?= design.json
+
 check-xprop:
-	bash tools/xprop.sh --out $(CHECKS_DIR)/xprop
+	bash tools/xprop.sh --design $(XPROP_DESIGN) --out $(CHECKS_DIR)/xprop
 
 # Scan shift through every chain of a stitched netlist
 check-scan: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_place.def,$(SCAN_NETLIST))
@@ -84,11 +86,12 @@ check-slvt: $(SLVT_DESIGN)
 # NoC reset run on the synthesized and final netlists in the four-state simulator
 # It repeats sign-off's gate-level runs of reset_noc in a second simulator.
 NETLIST_BENCH_NETLISTS ?= $(SYN_DIR)/$(DESIGN).v $(RESULTS)/6_final.v
+BENCH_SOURCE ?= .
 
 check-netlist-bench:
 	@for netlist in $(NETLIST_BENCH_NETLISTS); do \
 		name=$$(basename $$netlist .v); \
-		bash tools/netlist_bench.sh $$netlist reset_noc $(CHECKS_DIR)/netlist_bench/$$name 1 || exit 1; \
+		env BENCH_SOURCE=$(BENCH_SOURCE) bash tools/netlist_bench.sh $$netlist reset_noc $(CHECKS_DIR)/netlist_bench/$$name 1 || exit 1; \
 	done
 
 # Input hold at the fast corner, with the BUFx2 driver and with an ideal source

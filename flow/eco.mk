@@ -26,7 +26,7 @@ ECO_BASE_FILES = $(addprefix $(ECO_BASE_RESULTS)/6_final.,odb def v gds)
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
 ECO_INPUTS = $(ECO_BASE_FILES) eco/$(ECO_NAME).eco flow/eco.tcl flow/eco_checks.tcl flow/route.tcl tools/tools.mk
 
-.PHONY: eco eco-synth eco-equivalence eco-cases
+.PHONY: eco eco-synth eco-equivalence eco-cases eco-signoff eco-checks
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -41,6 +41,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/eco.key
 	rm -rf $(ECO_DIR)/base $(ECO_RESULTS)
 	mkdir -p $(ECO_DIR)/base $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/$(DESIGN)/eco
 	cp $(ECO_BASE_FILES) $(ECO_DIR)/base/
+	cp $(addprefix $(ECO_BASE_RESULTS)/,6_final.sdc pin_order.txt scan_chains.txt scan_order.txt) $(ECO_RESULTS)/
 	env ECO_BASE=$(ECO_DIR)/base/6_final.odb ECO_CHANGES=eco/$(ECO_NAME).eco ECO_RESULTS=$(ECO_RESULTS) \
 		ECO_REPORTS=$(ECO_DIR) $(call run_pnr,flow/eco.tcl,$(ECO_DIR)/eco.log) \
 		|| { grep -E "eco:|ERROR|Error" $(ECO_DIR)/eco.log | tail -20; exit 1; }
@@ -88,3 +89,22 @@ eco-cases: $(ECO_RESULTS)/6_final.gds
 		$(call run_pnr,tests/cases/eco/moved_cell.tcl,$(ECO_CASE_DIR)/moved_cell.log)
 	grep "the cells differ from the base: {changed _054739_" $(ECO_CASE_DIR)/moved_cell.log
 	@echo "eco cases: every check failed on its bad input"
+
+# Whole sign-off of the ECO layout, then the project's checks on it
+ECO_SIGNOFF_DIR = build/signoff/$(DESIGN)-eco
+ECO_CHECKS_DIR = build/checks_eco
+
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
+	@status=0; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(ECO_CHECKS_DIR) XPROP_DESIGN=$(ECO_SRC)/design.json \
+		SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
+		SLVT_DESIGN=$(ECO_RESULTS)/6_final.def SPARE_DEF=$(ECO_RESULTS)/6_final.def HOLD_FROM=$(ECO_SIGNOFF_DIR) \
+		NETLIST_BENCH_NETLISTS="$(ECO_SYN_DIR)/$(DESIGN).v $(ECO_RESULTS)/6_final.v" BENCH_SOURCE=$(ECO_SRC) \
+		|| status=1; \
+	exit $$status
