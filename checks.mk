@@ -163,7 +163,7 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	@echo "cases: DRC window record of rerouted wires given as a net and three coordinates"
 	! python3 scripts/drc_windows.py $(CASE_DIR)/no_drc --shapes tests/cases/drc_windows/short_line.txt \
 		> $(CASE_DIR)/drc_shapes.log 2>&1
-	grep "short_line.txt:3: expected NET X1 Y1 X2 Y2" $(CASE_DIR)/drc_shapes.log
+	grep "short_line.txt:3: expected NET \[LAYER\] X1 Y1 X2 Y2" $(CASE_DIR)/drc_shapes.log
 	@echo "cases: simulator case with a variant listed as a fault that Verilator simulates right"
 	! bash tests/cases/verilator_class_drive/run.sh $(CASE_DIR)/simulator_case tests/cases/verilator_class_drive/no_fault.txt > $(CASE_DIR)/simulator_case.log
 	grep "FAIL, constant_delays is listed as 'fault'" $(CASE_DIR)/simulator_case.log

@@ -197,7 +197,7 @@ def grid_picture(checked, columns, rows, wanted=frozenset()):
 
 
 def read_shapes(path):
-    # Lines of NET X1 Y1 X2 Y2 in microns; '#' starts a comment.
+    # Lines of NET [LAYER] X1 Y1 X2 Y2 in microns; '#' starts a comment.
     if not path.is_file():
         raise CoverageError(f"{path}: no shape file")
     shapes = []
@@ -207,11 +207,11 @@ def read_shapes(path):
             continue
         fields = line.split()
         try:
-            if len(fields) != 5:
+            if len(fields) not in (5, 6):
                 raise ValueError
-            box = tuple(float(value) for value in fields[1:])
+            box = tuple(float(value) for value in fields[-4:])
         except ValueError:
-            raise CoverageError(f"{path}:{number}: expected NET X1 Y1 X2 Y2, read {line!r}")
+            raise CoverageError(f"{path}:{number}: expected NET [LAYER] X1 Y1 X2 Y2, read {line!r}")
         shapes.append((fields[0], (min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3]))))
     if not shapes:
         raise CoverageError(f"{path}: no shapes")
@@ -240,7 +240,7 @@ def main():
                         help="read only which windows each folder drew, for planning seeds; "
                              "results are not read and no window counts as checked")
     parser.add_argument("--shapes", metavar="FILE", type=pathlib.Path,
-                        help="lines of NET X1 Y1 X2 Y2 (um), such as an ECO's rerouted wires: the windows that "
+                        help="lines of NET [LAYER] X1 Y1 X2 Y2 (um), such as an ECO's rerouted wires: the windows that "
                              "they pass through must each be checked, and the rest of the die is not required")
     arguments = parser.parse_args()
 
