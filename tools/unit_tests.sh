@@ -4,7 +4,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# take the sources from the repository, or from a patched copy with the same layout
+root=.
 build=build/units/tests
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --source) root=$2; shift 2 ;;
+    --build) build=$2; shift 2 ;;
+    *) echo "usage: $0 [--source DIR] [--build DIR]"; exit 2 ;;
+  esac
+done
+if [ ! -d "$root/rtl" ] || [ ! -d "$root/tests/unit" ]; then
+  echo "unit_tests: $root holds no rtl and tests/unit folders"
+  exit 1
+fi
+echo "unit_tests: sources from $root, builds in $build"
 mkdir -p "$build"
 
 # list each bench with its sources
@@ -40,8 +54,11 @@ judge() {
 }
 
 for entry in "${benches[@]}"; do
-  read -r name sources <<<"$entry"
-  sources="$sources tests/unit/$name.sv"
+  read -r name files <<<"$entry"
+  sources=""
+  for file in $files tests/unit/$name.sv; do
+    sources="$sources $root/$file"
+  done
   echo "$name"
 
   # build and run in Verilator
