@@ -414,11 +414,19 @@ are done (see `Resets`_).
 The counters count every event of their kind and stop at 0xFFFF. REJECTED_COUNT counts every rejected
 request, so a double-bit error counts in both ECC_UNCORRECTABLE_COUNT and REJECTED_COUNT.
 
-ERROR_LOG holds the last error logged. Classes 1 to 3 and 7 from the access check give the decoder and page of
-the request. Class 4 gives decoder and page zero. Classes 5, 6 and 7 from the opcode give the matching decoder
-and the page computed from the DPA (DPA[43:21]). When errors of several requests are logged in one cycle, any
-one of them may be kept. When one request is rejected after a corrected single-bit error, the rejection is
-logged.
+ERROR_LOG holds the first error logged since STATUS bits 1 to 4 (ECC_CORRECTED, ECC_UNCORRECTABLE, TAG_PARITY
+and REJECTED) were last all clear. It takes an error only while these four bits are clear, and later errors are
+still counted and set their bits. To log the next error, clear every one of bits 1 to 4 that is set. A clear
+that leaves one of them set, or a clear of bits 0 and 5 to 7 alone, keeps the logged error. A STATUS write
+takes effect before an error logged in the same cycle, so that error is logged if the write clears every one
+of bits 1 to 4 that is set, and its own bit is set as well.
+
+Classes 1 to 3 and 7 from the access check give the decoder and page of the request. Class 4 gives decoder and
+page zero. Classes 5, 6 and 7 from the opcode give the matching decoder and the page computed from the DPA
+(DPA[43:21]). When the decision and a START's descriptor read log an error in the same cycle, the decision's
+error is taken. When one request is rejected after a corrected single-bit error, the rejection is logged. The
+core reset clears ERROR_LOG and STATUS, so the first error after it is logged. The NoC reset clears neither,
+so after it ERROR_LOG takes an error only if bits 1 to 4 are clear.
 
 ECC_INJECT tests the error correction. While arm is set, the next descriptor written into the cache, by a
 fill or a commit, is stored with bit index of its 64-bit word inverted, and bit (index + 1) mod 64 as well
@@ -534,6 +542,10 @@ Configuration write and traffic               As in `Configuration requests`_.
 ECC_INJECT and two cache writes               The order is free. Either write gets the error.
 Fifth configuration request                   Accepted, dropped without a response, STATUS.CFG_OVERFLOW set.
 Status clear and an event in one cycle        The bit stays set.
+Status clear and an error in one cycle        The clear comes first. ERROR_LOG takes the error if the write
+                                              clears every one of STATUS bits 1 to 4 that is set.
+Decision and START read errors in one cycle   Both are counted. ERROR_LOG, if it takes one, takes the
+                                              decision's error.
 Answer of an old generation                   Dropped, STATUS.STALE_ANSWER set.
 Answer that matches nothing outstanding       Dropped, STATUS.STALE_ANSWER set.
 Flit of an unknown kind                       Dropped, STATUS.BAD_FLIT set.
