@@ -232,7 +232,7 @@
        begin_scenario("random_mix", $sformatf("seed %0d: traffic, migrations, aborts, backpressure", seed));
        stop = cycle + 30000;
        while (cycle < stop) begin
-@@ -4096,6 +4131,403 @@
+@@ -4096,6 +4131,408 @@
        drain("random mix", 60000);
        drain_noc("random mix");
        check_counters("random");
@@ -516,6 +516,8 @@
 +      end
 +
 +      begin_scenario("log_clear_same_cycle", "a STATUS clear lands inside a run of back-to-back rejections: the rejection of its cycle is logged when the clear covers every set bit, none when it leaves one set");
++      // The clear reaches the registers about 22 rejections into the run, and an index at either end of the run
++      // fails as a bench error.
 +      clear_status_bits(8'h1E);
 +      make_error(CLASS_ECC_CORRECTED, 0, kept);
 +      stream_with_clear(8'h12, 48, 24, values);
@@ -538,6 +540,9 @@
 +        bit [27:0] decision_value;
 +        bit [27:0] fetch_value;
 +        decision_value = log_word(CLASS_WINDOW, 2'd0, 23'd0);
++
++        // The ports do not show the cycle in which the two errors meet, so the sweep runs from START well ahead
++        // to well behind and checks that ERROR_LOG follows the order of the two errors, with one change.
 +        for (int offset = -6; offset <= 6; offset++) begin
 +          int slot;
 +          int trial;
@@ -636,7 +641,7 @@
      endtask
  
      // ---------------------------------------------------------------------------------------------
-@@ -4463,6 +4895,7 @@
+@@ -4463,6 +4900,7 @@
          "reset_noc": run_reset_noc();
          "random": run_random();
          "findings": run_findings();
