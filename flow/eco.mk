@@ -6,7 +6,7 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard tests/unit/*) scripts/eco_source.py
 
-.PHONY: eco-source
+.PHONY: eco-source eco-unit
 
 # Patched copy of the RTL and the tests
 # The base's own files stay as they are, so that the base layout still rebuilds from them.
@@ -108,3 +108,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
 		NETLIST_BENCH_NETLISTS="$(ECO_SYN_DIR)/$(DESIGN).v $(ECO_RESULTS)/6_final.v" BENCH_SOURCE=$(ECO_SRC) \
 		|| status=1; \
 	exit $$status
+
+# Unit testbenches on the patched copy
+eco-unit: eco-source
+	bash tools/unit_tests.sh --source $(ECO_SRC) --build $(ECO_DIR)/units
