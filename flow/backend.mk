@@ -28,3 +28,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final.tcl
 export VT_SETUP_TARGET = 65
 export VT_FASTER_SHARE = 0.2
+# Drivers of nets longer than this keep a faster flavor, for their slew.
+export VT_LONG_NET_UM = 60

@@ -200,6 +200,39 @@ if { !$settled } {
   error "vt_swap: paths still under their target after $rounds rounds"
 }
 
+# Give the drivers of long nets their faster flavor back
+# The layout tool reads far less slew than sign-off on long nets: on net662,
+# about 100 um long and driven by an INVx1, under 100 ps here and 330 ps in
+# sign-off, over the 320 ps limit. So a net longer than VT_LONG_NET_UM, from
+# the spread of its pins, keeps a driver one step faster than the swap gave.
+set long_net [expr { round($::env(VT_LONG_NET_UM) * [$block getDbUnitsPerMicron]) }]
+set long_drivers 0
+dict for {name entry} $ladders {
+  lassign $entry inst ladder step
+  if { $step > 0 } {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { ![$term isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set box [odb::Rect]
+    $box mergeInit
+    foreach pin [$net getITerms] {
+      $box merge [[[$pin getInst] getBBox] getBox]
+    }
+    foreach pin [$net getBTerms] {
+      $box merge [$pin getBBox]
+    }
+    if { [$box dx] + [$box dy] > $long_net } {
+      step_faster $name
+      incr long_drivers
+    }
+  }
+}
+puts "vt_swap: $long_drivers drivers of nets longer than $::env(VT_LONG_NET_UM) um one step faster"
+
 # Step up the drivers of nets over their slew or load limit
 # A violation at an input pin is charged to the driver of its net.
 read_sdc $::env(GTR_FLOW_SDC)
