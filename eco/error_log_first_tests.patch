@@ -232,7 +232,7 @@
        begin_scenario("random_mix", $sformatf("seed %0d: traffic, migrations, aborts, backpressure", seed));
        stop = cycle + 30000;
        while (cycle < stop) begin
-@@ -4096,6 +4131,408 @@
+@@ -4096,6 +4131,456 @@
        drain("random mix", 60000);
        drain_noc("random mix");
        check_counters("random");
@@ -358,7 +358,9 @@
 +    endtask
 +
 +    // back-to-back position mismatches, with a STATUS write posted a few cycles after the first is presented
-+    task stream_with_clear(bit [7:0] clear_bits, int count, int delay, output bit [27:0] values[$]);
++    // With hit pages given, a hit to one of them follows each mismatch.
++    task stream_with_clear(bit [7:0] clear_bits, int count, int delay, bit [24:0] hit_keys[$],
++                           output bit [27:0] values[$]);
 +      real span_ns;
 +      values.delete();
 +      measured_sent = 0;
@@ -374,6 +376,8 @@
 +        values.push_back(value);
 +        send_word(4'd2, 12'd4, hpa[45:0], 1);
 +        measured_sent++;
++        if (hit_keys.size() > 0)
++          send_measured(hit_keys[i % hit_keys.size()]);
 +      end
 +      @(posedge vif.core_clk);
 +      host_hold = 0;
@@ -384,8 +388,8 @@
 +
 +      // a gap anywhere from the M2S port to the near port would show as a latency or a gap at the port
 +      span_ns = (window_last - window_first) + real'(core_period_ps) / 1000.0;
-+      if (latency_min != latency_max || span_ns > real'(count) * real'(core_period_ps) / 1000.0 + 0.001)
-+        fail($sformatf("bench error: %0d rejections took %0d to %0d edges over %0.3f ns, not one per cycle", count,
++      if (latency_min != latency_max || span_ns > real'(measured_sent) * real'(core_period_ps) / 1000.0 + 0.001)
++        fail($sformatf("bench error: %0d requests took %0d to %0d edges over %0.3f ns, not one per cycle", measured_sent,
 +                       latency_min, latency_max, span_ns));
 +    endtask
 +
@@ -515,23 +519,67 @@
 +        check_counters($sformatf("partial clear leaving bit %0d", b));
 +      end
 +
-+      begin_scenario("log_clear_same_cycle", "a STATUS clear lands inside a run of back-to-back rejections: the rejection of its cycle is logged when the clear covers every set bit, none when it leaves one set");
-+      // The clear reaches the registers about 22 rejections into the run, and an index at either end of the run
-+      // fails as a bench error.
-+      clear_status_bits(8'h1E);
-+      make_error(CLASS_ECC_CORRECTED, 0, kept);
-+      stream_with_clear(8'h12, 48, 24, values);
-+      seen_ecc_corrected = 0;
-+      cfg_read(ADDR_ERROR_LOG, data);
-+      note($sformatf("rejection %0d of %0d logged", logged_index(values, data), values.size()));
-+      if (logged_index(values, data) < 1 || logged_index(values, data) > values.size() - 2)
-+        fail($sformatf("ERROR_LOG %h after a clear of every set bit inside a run of rejections, expected one of the run after its first and before its last", data));
-+      expect_error_bits(4'b1000, "REJECTED set by the rejection of the clear's cycle");
-+      clear_status_bits(8'h1E);
-+      make_error(CLASS_ECC_CORRECTED, 0, kept);
-+      stream_with_clear(8'h10, 48, 24, values);
-+      expect_log(kept, "a clear of REJECTED alone inside a run of rejections, ECC_CORRECTED left set");
-+      expect_error_bits(4'b1001, "ECC_CORRECTED left set, REJECTED set again");
++      begin_scenario("log_clear_same_cycle", "a STATUS clear lands inside a run of rejections: ERROR_LOG sees the bits from before the write, so the rejection of the clear's cycle is not logged and sets REJECTED again, the rejection after a clear that lands on a hit is logged, and a clear that leaves a bit set logs nothing");
++      // The clear reaches the registers about 22 requests into each run. Back to back, every cycle of the run
++      // holds a rejection, so none of the run may be logged. With a hit after each rejection, the sweep of the
++      // clear's delay lands it on hits and on rejections, and both outcomes must be seen.
++      begin
++        bit [24:0] no_hits[$];
++        bit [24:0] hit_keys[$];
++        int index;
++        int opened;
++        int closed;
++        clear_status_bits(8'h1E);
++        make_error(CLASS_ECC_CORRECTED, 0, kept);
++        stream_with_clear(8'h12, 48, 24, no_hits, values);
++        seen_ecc_corrected = 0;
++        cfg_read(ADDR_ERROR_LOG, data);
++        index = logged_index(values, data);
++        note($sformatf("back to back: rejection %0d of %0d logged (-1: none)", index, values.size()));
++        if (index == 0)
++          fail("bench error: the clear reached STATUS before the run of rejections");
++        expect_log(kept, "a clear of every set bit inside a run of back-to-back rejections");
++        expect_error_bits(4'b1000, "REJECTED set by the rejection of the clear's cycle");
++
++        for (int i = 0; i < 2; i++) begin
++          hit_keys.push_back(fresh_page(2 * i, 30 + i));
++          send_key(hit_keys[i], 100);
++          drain("page for the hits between rejections");
++        end
++        opened = 0;
++        closed = 0;
++        for (int delay = 24; delay < 32; delay++) begin
++          clear_status_bits(8'h1E);
++          make_error(CLASS_ECC_CORRECTED, 0, kept);
++          stream_with_clear(8'h12, 24, delay, hit_keys, values);
++          seen_ecc_corrected = 0;
++          cfg_read(ADDR_ERROR_LOG, data);
++          index = logged_index(values, data);
++          note($sformatf("hit after each rejection, clear posted after %0d cycles: rejection %0d of %0d logged (-1: none)",
++                         delay, index, values.size()));
++          if (index == 0 || index == values.size() - 1)
++            fail($sformatf("bench error: the clear posted after %0d cycles reached STATUS at an end of the run", delay));
++          else if (index > 0)
++            opened++;
++          else if (data[27:0] == kept)
++            closed++;
++          else
++            fail($sformatf("ERROR_LOG %h after a clear inside a run of rejections and hits, expected %h or a rejection of the run",
++                           data, kept));
++          expect_error_bits(4'b1000, "REJECTED set by the run");
++        end
++        if (closed == 0)
++          fail($sformatf("a rejection was logged in each of %0d clears that landed inside a run of rejections and hits, so the rejection of the clear's own cycle was logged",
++                         opened));
++        if (opened == 0)
++          fail("bench error, or a clear that opens ERROR_LOG later than the next cycle: no clear inside the run of rejections and hits logged the rejection after it");
++
++        clear_status_bits(8'h1E);
++        make_error(CLASS_ECC_CORRECTED, 0, kept);
++        stream_with_clear(8'h10, 48, 24, no_hits, values);
++        expect_log(kept, "a clear of REJECTED alone inside a run of rejections, ECC_CORRECTED left set");
++        expect_error_bits(4'b1001, "ECC_CORRECTED left set, REJECTED set again");
++      end
 +      check_counters("clear in the cycle of an error");
 +
 +      begin_scenario("log_decision_and_fetch", "a rejection at the decision and START's read of a double-bit error as the first errors after a clear, START presented from six cycles before the request to six after");
@@ -641,7 +689,7 @@
      endtask
  
      // ---------------------------------------------------------------------------------------------
-@@ -4463,6 +4900,7 @@
+@@ -4463,6 +4948,7 @@
          "reset_noc": run_reset_noc();
          "random": run_random();
          "findings": run_findings();
@@ -740,7 +788,7 @@
      return {decoder, page};
 --- a/tests/unit/tb_config_regs.sv
 +++ b/tests/unit/tb_config_regs.sv
-@@ -148,6 +148,58 @@
+@@ -148,6 +148,68 @@
      events = '0;
    endtask
  
@@ -755,24 +803,34 @@
 +    events = '0;
 +  endtask
 +
-+  // write a register in the cycle of a logged error
++  // write a register, with a logged error in the cycle of the write (lag 0) or in the next one (lag 1)
 +  task automatic write_with_error(input logic [7:0] address, input logic [31:0] value, input logic [27:0] error,
-+                                  input logic [6:0] which);
++                                  input logic [6:0] which, input int lag);
 +    @(negedge clk);
 +    if (!req_ready) begin
-+      fail("request not ready for a write in the cycle of an error");
++      fail("request not ready for a write beside an error");
 +    end
 +    req_valid = 1'b1;
 +    req_write = 1'b1;
 +    req_addr = address;
 +    req_wdata = value;
-+    log_valid = 1'b1;
-+    {log_page, log_decoder, log_class} = error;
-+    events = which;
++    if (lag == 0) begin
++      log_valid = 1'b1;
++      {log_page, log_decoder, log_class} = error;
++      events = which;
++    end
 +    @(negedge clk);
 +    req_valid = 1'b0;
 +    log_valid = 1'b0;
 +    events = '0;
++    if (lag == 1) begin
++      log_valid = 1'b1;
++      {log_page, log_decoder, log_class} = error;
++      events = which;
++      @(negedge clk);
++      log_valid = 1'b0;
++      events = '0;
++    end
 +    rsp_ready = 1'b1;
 +    @(negedge clk);
 +    rsp_ready = 1'b0;
@@ -799,7 +857,7 @@
    initial begin
      logic [31:0] ctrl [4];
      logic [31:0] base [4];
-@@ -233,7 +285,7 @@
+@@ -233,7 +295,7 @@
      repeat (3) @(negedge clk);
      expect_read(REG_STATUS, 32'h0000_0103, 1'b1);
  
@@ -808,7 +866,7 @@
      @(negedge clk);
      log_valid = 1'b1;
      log_class = 3'd6;
-@@ -241,7 +293,7 @@
+@@ -241,7 +303,7 @@
      log_page = 23'h5A_5A5A;
      @(negedge clk);
      log_valid = 1'b0;
@@ -817,7 +875,7 @@
  
      // arm error injection, then use it
      write(REG_ECC_INJECT, 32'h0000_00D7);
-@@ -266,6 +318,91 @@
+@@ -266,6 +328,102 @@
      expect_read(REG_ECC_CORRECTED_COUNT, 32'd0, 1'b1);
      $display("tb_config_regs: reset done");
  
@@ -869,25 +927,36 @@
 +    expect_log({23'h00_555A, 2'd3, 3'd2}, "full clear after partial ones");
 +    $display("tb_config_regs: partial clear done");
 +
-+    // clear in the cycle of an error: the clear counts first
++    // clear in the cycle of an error: the log sees the bits from before the write
 +    write(REG_STATUS, 32'h0000_00FE);
 +    log_error({23'h00_6660, 2'd1, 3'd1}, 7'b000_0001);
 +    log_error({23'h00_6661, 2'd1, 3'd4}, 7'b000_1000);
-+    write_with_error(REG_STATUS, 32'h0000_0012, {23'h00_6662, 2'd2, 3'd6}, 7'b000_1000);
-+    expect_log({23'h00_6662, 2'd2, 3'd6}, "clear of every set bit in the cycle of an error");
++    write_with_error(REG_STATUS, 32'h0000_0012, {23'h00_6662, 2'd2, 3'd6}, 7'b000_1000, 0);
++    expect_log({23'h00_6660, 2'd1, 3'd1}, "clear of every set bit in the cycle of an error");
 +    expect_error_bits(4'b1000, "the error's own bit after a clear in its cycle");
++    log_error({23'h00_6663, 2'd0, 3'd1}, 7'b000_0001);
++    expect_log({23'h00_6660, 2'd1, 3'd1}, "closed by the bit of the error in the clear's cycle");
++    write_with_error(REG_STATUS, 32'h0000_0012, {23'h00_6664, 2'd3, 3'd5}, 7'b000_1000, 1);
++    expect_log({23'h00_6664, 2'd3, 3'd5}, "error in the cycle after a clear of every set bit");
++    expect_error_bits(4'b1000, "REJECTED from the error after the clear");
 +    pulse_events(7'b000_0001, 1);
-+    write_with_error(REG_STATUS, 32'h0000_0010, {23'h00_6663, 2'd3, 3'd5}, 7'b000_1000);
-+    expect_log({23'h00_6662, 2'd2, 3'd6}, "clear leaving ECC_CORRECTED in the cycle of an error");
++    write_with_error(REG_STATUS, 32'h0000_0010, {23'h00_6665, 2'd3, 3'd6}, 7'b000_1000, 1);
++    expect_log({23'h00_6664, 2'd3, 3'd5}, "error in the cycle after a clear leaving ECC_CORRECTED");
++    write_with_error(REG_STATUS, 32'h0000_0010, {23'h00_6666, 2'd3, 3'd5}, 7'b000_1000, 0);
++    expect_log({23'h00_6664, 2'd3, 3'd5}, "clear leaving ECC_CORRECTED in the cycle of an error");
 +    expect_error_bits(4'b1001, "ECC_CORRECTED left and REJECTED set again");
-+    write_with_error(REG_STATUS, 32'h0000_001E, {23'h00_6664, 2'd0, 3'd3}, 7'b000_0100);
-+    expect_log({23'h00_6664, 2'd0, 3'd3}, "clear of bits 1 to 4, some not set, in the cycle of an error");
++    write_with_error(REG_STATUS, 32'h0000_001E, {23'h00_6667, 2'd0, 3'd3}, 7'b000_0100, 0);
++    expect_log({23'h00_6664, 2'd3, 3'd5}, "clear of bits 1 to 4, some not set, in the cycle of an error");
 +    expect_error_bits(4'b0100, "TAG_PARITY after a clear in its cycle");
 +    write(REG_STATUS, 32'h0000_0008);
-+    write_with_error(REG_STATUS, 32'h0000_00E0, {23'h00_6665, 2'd1, 3'd2}, 7'b000_1010);
-+    expect_log({23'h00_6665, 2'd1, 3'd2}, "clear of bits 5 to 7 in the cycle of an error, bits 1 to 4 clear");
-+    write_with_error(REG_ECC_CORRECTED_COUNT, 32'h0000_001E, {23'h00_6666, 2'd2, 3'd7}, 7'b000_1000);
-+    expect_log({23'h00_6665, 2'd1, 3'd2}, "write of 1s to another register in the cycle of an error");
++    write_with_error(REG_STATUS, 32'h0000_001E, {23'h00_6668, 2'd1, 3'd2}, 7'b000_1010, 0);
++    expect_log({23'h00_6668, 2'd1, 3'd2}, "clear of bits 1 to 4 in the cycle of an error, all clear before it");
++    expect_error_bits(4'b1010, "ECC_UNCORRECTABLE and REJECTED after a clear in their cycle");
++    write(REG_STATUS, 32'h0000_001E);
++    write_with_error(REG_STATUS, 32'h0000_00E0, {23'h00_6669, 2'd2, 3'd1}, 7'b000_0001, 0);
++    expect_log({23'h00_6669, 2'd2, 3'd1}, "clear of bits 5 to 7 in the cycle of an error, bits 1 to 4 clear");
++    write_with_error(REG_ECC_CORRECTED_COUNT, 32'h0000_001E, {23'h00_666A, 2'd2, 3'd7}, 7'b000_1000, 0);
++    expect_log({23'h00_6669, 2'd2, 3'd1}, "write of 1s to another register in the cycle of an error");
 +    $display("tb_config_regs: clear in the cycle of an error done");
 +
 +    // reset with the log closed, then an error in the first cycle after it
