@@ -415,11 +415,13 @@ The counters count every event of their kind and stop at 0xFFFF. REJECTED_COUNT 
 request, so a double-bit error counts in both ECC_UNCORRECTABLE_COUNT and REJECTED_COUNT.
 
 ERROR_LOG holds the first error logged since STATUS bits 1 to 4 (ECC_CORRECTED, ECC_UNCORRECTABLE, TAG_PARITY
-and REJECTED) were last all clear. It takes an error only while these four bits are clear, and later errors are
-still counted and set their bits. To log the next error, clear every one of bits 1 to 4 that is set. A clear
-that leaves one of them set, or a clear of bits 0 and 5 to 7 alone, keeps the logged error. A STATUS write
-takes effect before an error logged in the same cycle, so that error is logged if the write clears every one
-of bits 1 to 4 that is set, and its own bit is set as well.
+and REJECTED) were last all clear. It takes an error in a cycle only if these four bits, as the register holds
+them at the start of that cycle, are all clear. Later errors are still counted and set their bits. To log the
+next error, clear every one of bits 1 to 4 that is set. A clear that leaves one of them set, or a clear of bits
+0 and 5 to 7 alone, keeps the logged error. A STATUS write takes effect for ERROR_LOG from the next cycle. An
+error in the cycle of the write is logged only if bits 1 to 4 were all clear before the write. Otherwise it is
+counted and sets its own bit but is not logged, and ERROR_LOG keeps the error from before the write until you
+clear the bits again.
 
 Classes 1 to 3 and 7 from the access check give the decoder and page of the request. Class 4 gives decoder and
 page zero. Classes 5, 6 and 7 from the opcode give the matching decoder and the page computed from the DPA
@@ -542,8 +544,8 @@ Configuration write and traffic               As in `Configuration requests`_.
 ECC_INJECT and two cache writes               The order is free. Either write gets the error.
 Fifth configuration request                   Accepted, dropped without a response, STATUS.CFG_OVERFLOW set.
 Status clear and an event in one cycle        The bit stays set.
-Status clear and an error in one cycle        The clear comes first. ERROR_LOG takes the error if the write
-                                              clears every one of STATUS bits 1 to 4 that is set.
+Status clear and an error in one cycle        The error is counted and sets its bit. ERROR_LOG takes it only
+                                              if STATUS bits 1 to 4 were all clear before the write.
 Decision and START read errors in one cycle   Both are counted. ERROR_LOG, if it takes one, takes the
                                               decision's error.
 Answer of an old generation                   Dropped, STATUS.STALE_ANSWER set.

@@ -337,6 +337,11 @@ Events
 A decision and a START's read can both report an ECC or parity event in one cycle. The second event is then
 held for one cycle, so every event is counted. ERROR_LOG takes the decision's event first.
 
+ERROR_LOG is enabled by STATUS bits 1 to 4 as the register holds them, so a STATUS write reaches the log one
+cycle later. Taking the write's clear into the enable as well would put the configuration queue's read path,
+which drives the STATUS write strobe, in series with the log's enable. That path missed setup by 229 ps in the
+ECO trial.
+
 NoC side
 --------
 
