@@ -26,7 +26,7 @@ ECO_BASE_FILES = $(addprefix $(ECO_BASE_RESULTS)/6_final.,odb def v gds)
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
 ECO_INPUTS = $(ECO_BASE_FILES) eco/$(ECO_NAME).eco flow/eco.tcl flow/eco_checks.tcl flow/route.tcl tools/tools.mk
 
-.PHONY: eco eco-synth eco-equivalence eco-cases eco-signoff eco-checks
+.PHONY: eco eco-synth eco-equivalence eco-cases eco-signoff eco-checks eco-paths
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -102,6 +102,7 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
 eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
 	@status=0; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_DIR=$(ECO_CHECKS_DIR) XPROP_DESIGN=$(ECO_SRC)/design.json \
 		SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
 		SLVT_DESIGN=$(ECO_RESULTS)/6_final.def SPARE_DEF=$(ECO_RESULTS)/6_final.def HOLD_FROM=$(ECO_SIGNOFF_DIR) \
@@ -112,3 +113,17 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
 # Unit testbenches on the patched copy
 eco-unit: eco-source
 	bash tools/unit_tests.sh --source $(ECO_SRC) --build $(ECO_DIR)/units
+
+# Worst setup path at SS and hold path at FF through each of the ECO's gates
+# The layout and parasitics are those that the ECO's sign-off run wrote.
+ECO_PATHS_GATES ?= $(shell awk '/^Gates/ { table = 1; next } table && $$1 == "gate" { next } table && NF == 0 { exit } table { print $$3 }' $(ECO_DIR)/eco_report.txt 2>/dev/null)
+eco_paths = env ECO_PATHS_DEF=$(ECO_SIGNOFF_DIR)/layout/final.def ECO_PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$(1).spef \
+	ECO_PATHS_CORNER=$(1) ECO_PATHS_GATES="$(ECO_PATHS_GATES)" ECO_PATHS_LIBS="$(call power_libs,$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_PATHS_REPORT=$(ECO_CHECKS_DIR)/paths/$(1).txt $(PNR_EXE) -no_init -threads 2 -exit scripts/eco_paths.tcl \
+	> $(ECO_CHECKS_DIR)/paths/$(1).log 2>&1
+
+eco-paths:
+	@mkdir -p $(ECO_CHECKS_DIR)/paths
+	@$(call eco_paths,SS) & $(call eco_paths,FF) & status=0; for job in SS FF; do wait -n || status=1; done; \
+	for corner in SS FF; do grep "eco_paths:" $(ECO_CHECKS_DIR)/paths/$$corner.log || { tail -5 $(ECO_CHECKS_DIR)/paths/$$corner.log; status=1; }; done; \
+	exit $$status
