@@ -30,6 +30,26 @@ ECO_INPUTS = $(ECO_BASE_FILES) eco/$(ECO_NAME).eco flow/eco.tcl flow/eco_checks.
 
 eco: $(ECO_RESULTS)/6_final.gds
 
+# Base commit
+# Release 1.2's ECO was made on the base built from this commit. The ECO stops
+# when a file that the base layout is built from differs from it, so that the
+# ECO always lands on that base.
+ECO_BASE_COMMIT ?= 642968e
+BASE_LAYOUT_FILES = Makefile design.json rtl constraints flow/setup_platform.py flow/config.mk flow/backend.mk \
+	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+	flow/cts.tcl flow/spares.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/downsize.tcl flow/route.tcl \
+	flow/final.tcl flow/vt_swap.tcl tools/synth.tcl tools/tools.mk
+
+.PHONY: eco-base-check
+
+eco-base-check:
+	@git rev-parse --verify --quiet $(ECO_BASE_COMMIT)^{commit} > /dev/null \
+		|| { echo "eco: FAIL, commit $(ECO_BASE_COMMIT) of the base is not in this checkout's history"; exit 1; }
+	@git diff --quiet $(ECO_BASE_COMMIT) -- $(BASE_LAYOUT_FILES) \
+		|| { echo "eco: FAIL, the base layout's files differ from commit $(ECO_BASE_COMMIT):"; \
+			git diff --stat $(ECO_BASE_COMMIT) -- $(BASE_LAYOUT_FILES); exit 1; }
+	@echo "eco: the base layout's files are those of commit $(ECO_BASE_COMMIT)"
+
 # The base's GDS is its last file, written after the database, DEF and netlist.
 $(ECO_DIR)/eco.key: FORCE | $(ECO_BASE_RESULTS)/6_final.gds
 	$(call content_key,$(ECO_INPUTS))
@@ -37,6 +57,7 @@ $(ECO_DIR)/eco.key: FORCE | $(ECO_BASE_RESULTS)/6_final.gds
 # The final report step of the flow is left out, because its threshold swap
 # would resize cells. GDS is merged by the flow's own step for the variant.
 $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/eco.key
+	@$(MAKE) --no-print-directory eco-base-check
 	@echo "eco: $(ECO_NAME) on $(ECO_BASE_RESULTS)"
 	rm -rf $(ECO_DIR)/base $(ECO_RESULTS)
 	mkdir -p $(ECO_DIR)/base $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/$(DESIGN)/eco
@@ -88,6 +109,9 @@ eco-cases: $(ECO_RESULTS)/6_final.gds
 	! env CASE_DB=$(ECO_RESULTS)/6_final.odb CASE_INST=_054739_ \
 		$(call run_pnr,tests/cases/eco/moved_cell.tcl,$(ECO_CASE_DIR)/moved_cell.log)
 	grep "the cells differ from the base: {changed _054739_" $(ECO_CASE_DIR)/moved_cell.log
+	@echo "eco cases: the base check against release 1.1's commit, whose flow has no spares"
+	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_COMMIT=5cfea88 > $(ECO_CASE_DIR)/base_check.log 2>&1
+	grep "eco: FAIL, the base layout's files differ from commit 5cfea88" $(ECO_CASE_DIR)/base_check.log
 	@echo "eco cases: every check failed on its bad input"
 
 # Whole sign-off of the ECO layout, then the project's checks on it
