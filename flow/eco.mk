@@ -151,3 +151,12 @@ eco-paths:
 	@$(call eco_paths,SS) & $(call eco_paths,FF) & status=0; for job in SS FF; do wait -n || status=1; done; \
 	for corner in SS FF; do grep "eco_paths:" $(ECO_CHECKS_DIR)/paths/$$corner.log || { tail -5 $(ECO_CHECKS_DIR)/paths/$$corner.log; status=1; }; done; \
 	exit $$status
+
+# Testbench with coverage and mutants on the patched sources
+.PHONY: eco-bench
+
+eco-bench: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco_bench
+
+# Landing checks of the ECO's sources, beside those of the base
+ci: eco-bench eco-unit
