@@ -1,7 +1,8 @@
 # Hand-off views
 
 VIEWS_DIR ?= build/views
-VIEWS_FROM ?= $(RESULTS)
+# Release 1.2's layout is the ECO's, made on the routed base
+VIEWS_FROM ?= $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_ROUTED = $(VIEWS_WORK)/routed
 VIEWS_CORNERS = slow typical fast
