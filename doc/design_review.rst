@@ -5,7 +5,7 @@ The plan of Coesite-GTR was reviewed before any design work, with nothing but th
 hand. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults that
 could be shown with a failing case were kept. The plan was then fixed, and the fixes stand in the Coesite-GTR
 specification and the Coesite-GTR interface. A second review of the fixed plan followed, and its cases are
-listed as SR-1 to SR-6.
+listed as SR-1 to SR-6. EC-1 is the fault that the change of release 1.2 fixes.
 
 The budget review found the area and outline, the macro fit, pin density, port budgets, the SRAM read path,
 the wire from the banks to the decision stage, latency and scan chain lengths within their limits. It could
@@ -173,11 +173,29 @@ models), or one of the project's checks.
      - Reset assertion is synchronized too, by two flops in each destination domain.
      - bench reset_noc (noc_reset_mid_traffic), crossing FIFO unit test (tb_async_fifo), four-state
        reset check (check-xprop)
+   * - EC-1
+     - Software sees STATUS.ECC_CORRECTED and reads ERROR_LOG for the decoder and page whose line it should
+       refill. A window miss logged after the corrected error has overwritten ERROR_LOG with class 4,
+       decoder 0 and page 0, so the corrected page is lost.
+     - medium
+     - ERROR_LOG takes an error only if STATUS bits 1 to 4, as the register holds them at the start of the
+       cycle, are all clear, so it keeps the first error until software clears every set bit, and a clear
+       reaches the log from the next cycle. Made in release 1.2 as a metal-only ECO on spare cells.
+     - bench error_log (log_overwritten_page, log_first_of_each_class, log_partial_clear,
+       log_clear_same_cycle, log_decision_and_fetch, log_noc_reset, log_core_reset), bench random
+       (ERROR_LOG model), unit test tb_config_regs, all on the patched sources (make eco-bench,
+       make eco-unit)
 
 Test gaps
 ---------
 
 These weaknesses of the tests are known and stay listed until a test closes them.
+
+* EC-1's tests see the cycle in which a STATUS clear reaches ERROR_LOG only in the unit testbench. The top-level
+  run error_log finds it from outcomes, by sweeping the clear's delay over a run of rejections. The random
+  runs' ERROR_LOG model stops judging after the first STATUS clear, and the random runs make no corrected or
+  tag parity errors. A decision error and a START read error in one cycle are judged by the order in which
+  ERROR_LOG follows them over a sweep, since the ports do not show which trial puts both in one cycle.
 
 * SR-6 is a race between an asynchronous reset edge and a clock edge. RTL simulation resets both pointers in
   the same time step, so no simulation here can show the fault or its absence. The fix stands on the

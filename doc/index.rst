@@ -12,5 +12,5 @@ built in ASAP7 at 900 MHz. Its documents are:
   in the chip
 * `Coesite-GTR design review <design_review.rst>`_, the faults found in the plan, their fixes and the tests
   that cover them
-* `Coesite-GTR release notes <release_notes.rst>`_, what releases 1.1 and 1.0 hold, their figures, open items
+* `Coesite-GTR release notes <release_notes.rst>`_, what releases 1.2, 1.1 and 1.0 hold, their figures, open items
   and known weaknesses, and how to rebuild them

@@ -195,6 +195,57 @@ Worst static drop, VDD                 1.30 mV, 0.19%  run 11, estimate
 Worst static drop, VSS                 1.49 mV, 0.21%  run 11, estimate
 =====================================  ==============  =======================
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 42 groups of spare cells for a late logic change that keeps the base layers. They were
+placed after detailed placement and before the clock tree, in free gaps of the rows, on a grid of about 24 um
+over the standard-cell rows, with more groups in the bank channels and beside the NoC and migration ports.
+Every register lies within 18 um of a group. Each group holds the cells below, all LVT, 95.5 um2 in all,
+1.15% of the other standard cells.
+
+==========  ==============================  =====  ==================================================
+Kind        Cell                            Count  Inputs tied to
+==========  ==============================  =====  ==================================================
+NAND2       NAND2x1_ASAP7_75t_L             2      the group's TIELO net
+NOR2        NOR2x1_ASAP7_75t_L              2      the group's TIEHI net
+AOI21       AOI21x1_ASAP7_75t_L             2      TIELO
+OAI21       OAI21x1_ASAP7_75t_L             1      TIEHI
+AOI22       AOI22x1_ASAP7_75t_L             1      TIELO
+OAI22       OAI22x1_ASAP7_75t_L             1      TIEHI
+AND2, OR2   AND2x2, OR2x2 (_ASAP7_75t_L)    1 each TIELO, TIEHI
+NAND3       NAND3x1_ASAP7_75t_L             1      TIELO
+NOR3        NOR3x1_ASAP7_75t_L              1      TIEHI
+XOR2        XOR2x1_ASAP7_75t_L              1      TIELO
+INV, BUF    INVx1, BUFx2 (_ASAP7_75t_L)     2, 1   TIELO
+Scan flop   SDFHx1_ASAP7_75t_L              1      D, SI and SE on TIELO, CLK on core_clk
+Tie cells   TIELOx1, TIEHIx1                1 each
+==========  ==============================  =====  ==================================================
+
+The cells of group NN are named spare_gNN_KIND (spare_g17_nand3, spare_g17_aoi21_1) and the tie nets
+spare_gNN_lo and spare_gNN_hi. A spare's output has no net. ``make spare-report`` lists every group with its
+place and tells free spares from used ones. The spare flop is a sink of the core_clk tree, so a change that
+uses it leaves the tree alone. It is in no scan chain, and no spare is on the scan view. It has no reset,
+like every ASAP7 scan flop: a change that needs one builds it on D from a spare AND2 and the core domain's
+synchronized reset. A change that adds a flop to the scan test stitches it into the chain of its
+neighbours, again by wiring alone, and the scan view is written again. No spare flop is clocked by noc_clk.
+
+A metal-only change is made in four steps. Write its RTL and test changes as patches in eco/, which
+``make eco-source`` applies to a copy of the sources in build/eco/src, leaving rtl/ and tb/ as they are.
+Describe it in eco/NAME.eco as gates, each with its function and the nets or pins on its inputs and output,
+and as load pins moved from one net to another. ``make eco`` copies the routed base, takes for each gate the
+free spare of that function nearest to the pins it joins, rewires it, destroys the wires of the touched nets
+only and routes them again, and fails if a cell was added, moved, removed or resized, a touched net is open
+or the router leaves a violation. ``make eco-signoff`` then signs the ECO's layout off under the [frozen]
+table of signoff/coesite_gtr_eco.toml and runs the project's checks on it, the equivalence of its netlist
+with the patched RTL's synthesis and the paths through its gates among them. ``make eco`` stops unless the
+files that the base is built from are those of the base commit, 642968e.
+
+Release 1.2 made one such change, the ERROR_LOG rule of the Coesite-GTR interface. It took four spares of
+groups 17 and 18, beside the configuration registers (spare_g17_and2, spare_g17_nand3, spare_g17_or2 and
+spare_g18_or2), and left 752 spare gates and flops free. The record of runs 12 and 13 gives the nets rerouted
+and the slack of the new paths.
+
 Hand-off views
 --------------
 

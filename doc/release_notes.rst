@@ -1,6 +1,90 @@
 Coesite-GTR release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 of Coesite-GTR is commit RELEASE_COMMIT. Its layout is a metal-only ECO on a base layout that
+carries spare cells. Run 13, ``make signoff`` from an empty build folder at commit RUN13_COMMIT, built the
+base from the files of commit 642968e, the ECO's base, made the ECO on it, and signed both off whole
+(SIGNOFF PASS each), with every project check passing on both. The release commit differs from RUN13_COMMIT
+only in runs/signoff.csv, the figures that run 13 recorded. On run 13's build,
+``signoff run signoff/coesite_gtr_eco.toml --release`` gave RELEASE_VERDICT. ``make views`` built the hand-off
+views from the ECO's layout, and ``make ci`` passed on a clean clone of the release commit in CI_TIME. The
+outline, the pins and their order, the clock tree and every target of releases 1.0 and 1.1 are unchanged.
+Figures come from run 13 unless they name another run, and figures that rest on the SRAMs' abstract views are
+estimates.
+
+The function changes in one register. ERROR_LOG now keeps the first error logged while STATUS bits 1 to 4
+were clear, where it kept the last, so that a later rejection no longer overwrites the page of a corrected
+error (the Coesite-GTR interface, section Configuration registers, and the design review, EC-1). A STATUS
+write reaches ERROR_LOG from the next cycle. Release 1.1's testbench checks stay, but for their expected
+ERROR_LOG values, which now name the first error of their run; the record of runs 12 and 13 lists every
+changed check.
+
+=====================================  =====================================================================
+Figure                                 Run 13, ECO layout (base; run 11, release 1.1)
+=====================================  =====================================================================
+Spare cells                            42 groups, 840 cells, 95.5 um2, 1.15% of the other cells; farthest
+                                       register 17.7 um from a group; 4 used by the ECO, 752 free
+ECO                                    4 spares rewired, 13 nets routed again and 4 moved beside them,
+                                       140.3 um of wire added; frozen: 0 cells added, removed, resized or
+                                       moved; equivalence with the release RTL's synthesis proved
+Paths through the ECO's gates          setup +421.4 ps at SS, hold +99.5 ps at FF
+Setup slack, func, SS / TT / FF        +75.0 / +211.3 / +268.4 ps (+75.0 / +212.3 / +268.5; +73.6 /
+                                       +216.0 / +270.9 ps)
+Setup slack, shift, SS                 +151.6 ps (+152.1; +153.9 ps)
+Hold slack, SS / TT / FF               +31.1 / +17.2 / +9.3 ps (the same; +29.7 / +17.6 / +8.8 ps)
+Input hold at FF, BUFx2 / ideal        +17.6 / +16.7 ps in both modes (+17.7 / +12.3 ps)
+Standard-cell leakage at SS            0.549 mW without spares, 6.4 uW of spares (0.514 mW), by
+                                       ``make power-report`` on the base
+Cells by flavor                        36,653 RVT, 15,421 LVT, 1,281 SLVT (37,972, 13,282, 1,194)
+Hold buffers                           834, 840 spare cells left out (954), by ``make hold-report``
+Cell area                              8,388.6 um2, 8,293.0 um2 without spares (8,290.8 um2)
+core_clk insertion, skew               198 ps mean and 32.8 ps skew (sign-off); 184 to 238 ps, 53.6 ps over
+                                       every register and SRAM clock pin (own check, SS)
+Die, core                              146.448 x 203.04 um (29,735 um2), core 142.128 x 198.72 um, as in 1.0
+Cells                                  46,627 after synthesis of the release RTL, 53,355 placed logic cells
+Power at the workload (estimate)       87.40 mW at TT (87.35 mW), 78.7 mW of it in the SRAMs
+Static IR drop (estimate)              0.22% on the worst rail (0.21%)
+Hit latency, throughput                8 core cycles, 57.606 GB/s
+Coverage, mutants                      lines 99.8%, branches 99.8%; 96.7% of all, 95% of control logic
+=====================================  =====================================================================
+
+What changed since release 1.1
+------------------------------
+
+* The flow places 42 groups of spare cells after detailed placement and before the clock tree, and
+  ``make spare-report`` checks their share of the area and their reach. The later steps leave them alone.
+* The threshold swap keeps a faster flavor on the drivers of nets longer than 60 um, whose slew the layout
+  tool reads far below sign-off's.
+* ``make eco`` makes a change written as gates and moved pins on the routed base with free spares, and
+  routes only the touched nets again. The RTL and test changes are patches in eco/, and the ECO has a sign-off
+  configuration of its own with a [frozen] table.
+* The hand-off views come from the ECO's layout and add the scan chain description (coesite_gtr_scan.def),
+  which ``make views-check`` compares with the netlist.
+* The testbench gains the run error_log, and its reference model judges ERROR_LOG in the random runs.
+
+Open and known weaknesses
+-------------------------
+
+* A STATUS write reaches ERROR_LOG from the next cycle, so an error in the cycle of the write is not logged
+  if any of bits 1 to 4 was set before it. The form that read the write in the same cycle missed setup by
+  229 ps in a trial of the ECO.
+* DRC runs on sampled windows. Every window that the ECO's rerouted wires pass through was checked by
+  DRC_DRAWS; the rest of the die is covered as in release 1.1, where 75 of 315 windows were never checked.
+* No spare flop is on noc_clk.
+* Hold at FF is +9.3 ps, within 2.3 ps of the 7 ps that the chip's flat timing needs, and the cell area
+  without spares is 7 um2 under its target.
+* The test gaps of the design review, section Test gaps, EC-1's among them.
+
+Rebuilding
+----------
+
+``make signoff`` on a clean checkout of the release commit rebuilds the base, the ECO and both sign-off
+runs. ``make eco`` alone stops unless the files that the base is built from are those of commit 642968e.
+``make signoff`` on a checkout of commit 5cfea88 rebuilds release 1.1, and on commit c63fc45 release 1.0.
+
 Release 1.1
 -----------
 

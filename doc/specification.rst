@@ -589,6 +589,33 @@ The clock tree and its gates stay SLVT, and the synchronizer flops keep their ce
 synchronizer's resolution time grows with its threshold voltage. An LVT tree raised the skew at the slow
 corner from 44.7 to 54.7 ps and the latest insertion from 241 to 275 ps in a trial.
 
+Spare cells
+-----------
+
+A late change to the logic can be made on the routed base without new base layers, by rewiring spare cells
+that the base already holds. After detailed placement and before the clock tree, a step places groups of
+spares in the free gaps of the rows, so that no placed cell moves and the tree reaches the spare flops. The
+group centres lie on a grid of 6 by 8 points over the core (23.7 x 24.8 um), and the 16 points over macros
+are left out. A grid point covers a register within half the diagonal of its cell, 17.2 um. Where a register is still over 18 um from every group, in the bank channels
+and beside the NoC and migration ports, a group is added at it, so every register lies within 20 um of a
+group with a margin for the gaps that the cells fall into. That gives 42 groups.
+
+A group holds the gates that a fix to a flag, an enable or a register's next state is made of: two each of
+NAND2, NOR2, AOI21 and INV, one each of OAI21, AOI22, OAI22, AND2, OR2, NAND3, NOR3, XOR2 and BUF, and one
+scan flop, all LVT and of small drive, with a TIELO and a TIEHI cell of its own. An
+inverting gate of NOR type has its inputs tied high and the others low, so that every output sits at a known
+level and each tie cell drives about half of the group's inputs. The group is 2.3 um2, and 42 groups are
+95.5 um2, 1.15% of the other standard cells, against a budget of about 1% and at most 2%. The spares stay on
+LVT after the threshold swap, so that a change through them is fast, and they leak 6.4 uW at the slow
+corner. The spare flop is clocked by core_clk and stays off the scan chains, since it holds nothing to test
+until a change uses it.
+
+A change is written as gates and moved pins on the routed base. The ECO stage takes for each gate the free
+spare of its function nearest to the pins that it joins, cuts the spare's inputs from the tie nets, connects
+them and its output, and routes only the touched nets again. No cell is added, moved, removed or resized, so
+the base layers, the clock tree, the pins and the outline stay as they are, and sign-off's frozen check
+compares them with the base.
+
 Power grid
 ----------
 

@@ -56,6 +56,8 @@ $(ECO_DIR)/eco.key: FORCE | $(ECO_BASE_RESULTS)/6_final.gds
 
 # The final report step of the flow is left out, because its threshold swap
 # would resize cells. GDS is merged by the flow's own step for the variant.
+# The router runs on 4 threads whatever the build's count, so that the ECO repeats.
+$(ECO_RESULTS)/6_final.gds: private THREADS = 4
 $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/eco.key
 	@$(MAKE) --no-print-directory eco-base-check
 	@echo "eco: $(ECO_NAME) on $(ECO_BASE_RESULTS)"
