@@ -53,11 +53,28 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 empty build,     shift +153.9 ps
                 whole sign-off,
                 SIGNOFF PASS
+12   scratch    ECO with the     -228.8 ps;       28 end-    +8.8 ps  0           not run       run 11's
+     base       same-cycle       shift -348.6 ps  points                                        layout
+                clear; slack,                     failing
+                frozen, routing
+12   before     GDS, whole       +75.0 ps;        0          +9.3 ps  0           0 judged      8,389 um2, 55.4%
+     642968e    sign-off,        shift +152.1 ps                                                (95.5 um2 of
+                electrical                                                                      spares)
+                failed
+12   642968e    GDS, whole       +75.0 ps;        0          +9.3 ps  0           0 judged      8,389 um2, 55.4%
+     (base)     sign-off,        shift +152.1 ps                                                (95.5 um2 of
+                SIGNOFF PASS                                                                    spares)
+12   bf7c285    ECO on the       +75.0 ps;        0          +9.3 ps  0           0 judged      unchanged
+     (ECO)      base, whole      shift +151.6 ps
+                sign-off, all
+                passed but the
+                record
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
 does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10,
-55,237 on run 11). The router left no violation on any routed run.
+55,237 on run 11, 55,208 on run 12's base and 55,211 on its ECO). The router left no violation on any
+routed run.
 
 Records
 -------
