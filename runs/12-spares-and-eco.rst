@@ -92,6 +92,30 @@ The spare report gives 42 groups and 840 cells (756 gates and flops, 84 tie cell
 other standard cells, and the farthest register 17.7 um from its group
 (u_noc_side.u_request_fifo.storage[1][2]). The flow changed no spare's master or flavor and removed none.
 
+=======  =======================  =====
+Kind     Cell                     Cells
+=======  =======================  =====
+NAND2    NAND2x1_ASAP7_75t_L      84
+NOR2     NOR2x1_ASAP7_75t_L       84
+AOI21    AOI21x1_ASAP7_75t_L      84
+INV      INVx1_ASAP7_75t_L        84
+OAI21    OAI21x1_ASAP7_75t_L      42
+AOI22    AOI22x1_ASAP7_75t_L      42
+OAI22    OAI22x1_ASAP7_75t_L      42
+AND2     AND2x2_ASAP7_75t_L       42
+OR2      OR2x2_ASAP7_75t_L        42
+NAND3    NAND3x1_ASAP7_75t_L      42
+NOR3     NOR3x1_ASAP7_75t_L       42
+XOR2     XOR2x1_ASAP7_75t_L       42
+BUF      BUFx2_ASAP7_75t_L        42
+Flop     SDFHx1_ASAP7_75t_L       42
+TIELO    TIELOx1_ASAP7_75t_L      42
+TIEHI    TIEHIx1_ASAP7_75t_L      42
+Total                             840
+=======  =======================  =====
+
+The spares are 95.5 um2 and leak 6.4 uW at SS (``make power-report``).
+
 ECO
 ---
 
@@ -145,3 +169,19 @@ Hold SS, TT, FF   +31.1, +17.2,    +31.1, +17.2,
 (both modes)      +9.3 ps          +9.3 ps
 Power             87.404 mW        87.404 mW
 ================  ===============  ===============
+
+DRC of the ECO's wires
+----------------------
+
+Sign-off's drc check runs the flow's KLayout deck on 63 of the die's 315 windows, drawn by a seed. The ECO's
+report lists every rerouted wire (build/eco/eco_shapes.txt: the 13 nets that the ECO touched and the 4 that
+the router moved beside them), and scripts/drc_windows.py with --shapes lists the windows that they pass
+through: 20 windows in columns 3 to 8 and rows 10 to 15. The ECO's sign-off run (the default draw) checked 11
+of them. Short probes of the same GDS, stopped once a draw's windows were cut and never counted as checks,
+showed which seeds reach the other 9, and the check then ran whole with seeds 1 to 4, each with its own
+output folder. Every draw passed, and together they checked all 20 windows (runs/13-drc-windows.txt)::
+
+  seed default: 11 of the 20   seed 1: 4 new   seed 2: 3 new   seed 3: 1 new   seed 4: 1 new
+  union: 161 of 315 windows checked; every window under the ECO's wires checked
+
+The draws ran on the GDS of run 12's ECO (sha256 7914820b17423084), which run 13 rebuilt byte for byte.
