@@ -180,6 +180,7 @@ if {[info exists ::env(VIEWS_SPEF)]} {
         exit 1
     }
     set internal 0
+    set open 0
     foreach line [split $report \n] {
         if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
             continue
@@ -189,6 +190,11 @@ if {[info exists ::env(VIEWS_SPEF)]} {
             continue
         }
         set driver [get_pins $name]
+        # A free spare cell's output is left unconnected and has no wire
+        if {[get_nets -quiet -of_objects $driver] in {"" NULL}} {
+            incr open
+            continue
+        }
         set owners [lsort -unique [lmap load [get_pins -of_objects [get_nets -of_objects $driver]] {
             get_full_name [get_cells -of_objects $load]
         }]]
@@ -198,10 +204,11 @@ if {[info exists ::env(VIEWS_SPEF)]} {
             fail "$name drives a net across instances without parasitics"
         }
     }
-    if {$internal != $count} {
-        fail "$count drivers lack parasitics, $internal of them inside one instance"
+    if {$internal + $open != $count} {
+        fail "$count drivers lack parasitics, $internal of them inside one instance and $open unconnected"
     }
-    puts "views: [file tail $::env(VIEWS_SPEF)] covers every net between instances ($internal nets inside one instance have no wire)"
+    puts "views: [file tail $::env(VIEWS_SPEF)] covers every net between instances ($internal nets inside one\
+        instance have no wire, and $open outputs are unconnected)"
 }
 
 if {[info exists ::env(VIEWS_CHECK_SDC)]} {

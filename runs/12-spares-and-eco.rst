@@ -184,4 +184,6 @@ output folder. Every draw passed, and together they checked all 20 windows (runs
   seed default: 11 of the 20   seed 1: 4 new   seed 2: 3 new   seed 3: 1 new   seed 4: 1 new
   union: 161 of 315 windows checked; every window under the ECO's wires checked
 
-The draws ran on the GDS of run 12's ECO (sha256 7914820b17423084), which run 13 rebuilt byte for byte.
+The draws ran on the GDS of run 12's ECO (sha256 7914820b17423084). Run 13 rebuilt the same layout: its DEF
+and netlists equal run 12's but for their date lines, and KLayout's layout comparison finds its GDS equal in
+every cell and shape, the files differing only in their time stamps.
