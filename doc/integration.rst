@@ -7,12 +7,13 @@ near and far memory controllers (east), the NoC (north) and the migration engine
 These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
 ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
 
-These notes go with release 1.1 (commit 5cfea88). Measured figures come from run 11, the routed run
-that the hand-off views are built from, which ``make signoff`` built from an empty build folder at commit
-4d3747e and which is recorded in the run table under runs/. The release commit adds only run 11's recorded
-figures to that commit. Release 1.1 has release 1.0's function, outline and pins. Its data cells are mostly
-RVT, so its delays, clock-to-output times and hold figures differ from 1.0's, and the views of 1.0 (commit
-c63fc45) do not serve for it. Figures that depend on the SRAM macros are estimates from their abstract models.
+These notes go with release 1.2 (commit cb3bba3). Measured figures come from run 13, which ``make signoff``
+built from an empty build folder at commit f02aa44 and which is recorded in the run table under runs/. Its
+layout, which the hand-off views are built from, is a metal-only ECO on a base layout with spare cells, and
+changes ERROR_LOG (the Coesite-GTR interface, section Configuration registers). Release 1.2 keeps the outline,
+pins and pin order of release 1.1 and builds its clock tree the same way, but its cells, wires and figures
+differ, so the views of 1.1 (commit 5cfea88) do not serve for it. Figures that depend on the SRAM macros are
+estimates from their abstract models.
 
 Outline
 -------
@@ -22,17 +23,17 @@ Item                   Value                                      Source
 =====================  =========================================  =================================
 Die                    146.448 um x 203.04 um (29,735 um2)        release 1.0, PARK_DEPTH 12
 Core                   142.128 um x 198.72 um, margin 2.16 um     release 1.0
-Instances              52,448 placed, 84,103 more tap, fill and   run 11
-                       decap cells
-Cell flavors           37,972 RVT, 13,282 LVT, 1,194 SLVT         run 11
+Instances              53,355 placed, 840 of them spare cells,    run 13
+                       and 83,330 tap, fill and decap cells
+Cell flavors           36,653 RVT, 15,421 LVT, 1,281 SLVT         run 13
 SRAM macros            12 (8 fakeram_256x64, 4 fakeram7_256x34)
 Routing layers         M1 to M7 for signals, M8 and M9 for power
 Supply pins            VDD and VSS straps on M9
 =====================  =========================================  =================================
 
 The floorplan script sized the core of release 1.0 from its synthesized netlist, with an aspect of 1.4 and
-53% starting utilization. Release 1.1 keeps that outline (``CORE_OUTLINE`` in flow/config.mk), which its
-smaller netlist fills to 52.9% at the floorplan. Do not route chip signals over the block.
+53% starting utilization. Releases 1.1 and 1.2 keep that outline (``CORE_OUTLINE`` in flow/config.mk), which
+their smaller netlist fills to 52.9% at the floorplan. Do not route chip signals over the block.
 
 Clocks
 ------
@@ -52,16 +53,16 @@ block's registers:
 =========  ================================  ================================  ================================
 Clock      Insertion and spread, SS          Insertion and spread, TT          Insertion and spread, FF
 =========  ================================  ================================  ================================
-core_clk   194.5 to 247.1 ps, 52.6 ps        148.1 to 185.5 ps, 37.4 ps        122.8 to 156.0 ps, 33.3 ps
-noc_clk    127.3 to 131.7 ps, 4.4 ps         96.5 to 100.3 ps, 3.8 ps          79.9 to 83.9 ps, 4.0 ps
+core_clk   184.4 to 238.0 ps, 53.6 ps        141.4 to 179.5 ps, 38.1 ps        116.5 to 148.1 ps, 31.6 ps
+noc_clk    125.5 to 132.7 ps, 7.2 ps         95.4 to 102.4 ps, 7.0 ps          78.2 to 86.0 ps, 7.8 ps
 =========  ================================  ================================  ================================
 
-These figures are from run 11, over every register and macro clock pin, with the parasitics that sign-off
-extracted (at SS, those that the check extracted from the routed wires). The SRAM clock pins are the
-earliest sinks of core_clk (194.5 ps at the slow corner), and their arrivals rest on the macros' abstract
-timing views. Over the registers alone sign-off reads a core_clk skew of 39.3 ps at SS. The mean core_clk
-arrival that sign-off uses for the port budgets is 205 ps at the slow corner, 159 ps at the typical and 134 ps
-at the fast, and the mean noc_clk arrival is 118, 91 and 76 ps. The clock tree, its gates and the SRAM clock
+These figures are from run 13's ECO layout, over every register, spare flop and macro clock pin, with the
+parasitics that sign-off extracted (at SS, those that the check extracted from the routed wires). The SRAM
+clock pins are the earliest sinks of core_clk (184.4 ps at the slow corner), and their arrivals rest on the
+macros' abstract timing views. Over the registers alone sign-off reads a core_clk skew of 32.8 ps at SS. The
+mean core_clk arrival that sign-off uses for the port budgets is 198 ps at the slow corner, 151 ps at the
+typical and 126 ps at the fast, and the mean noc_clk arrival is 119, 91 and 75 ps. The clock tree, its gates and the SRAM clock
 buffers are SLVT.
 
 Resets
@@ -113,12 +114,12 @@ an ideal source drove the data inputs, so hold at the inputs does not rest on th
 ======  ======================================  ======================================
 Mode    BUFx2_ASAP7_75t_L driver                Ideal source
 ======  ======================================  ======================================
-func    +17.7 ps, noc_rsp_data[96]              +12.3 ps, noc_rsp_data[3]
-shift   +17.7 ps, noc_rsp_data[96]              +12.3 ps, noc_rsp_data[3]
+func    +17.6 ps, noc_rsp_data[107]             +16.7 ps, noc_rsp_data[52]
+shift   +17.6 ps, noc_rsp_data[107]             +16.7 ps, noc_rsp_data[52]
 ======  ======================================  ======================================
 
-These are run 11's figures, with 8 ps of hold uncertainty and 5% OCV. Inside the block, sign-off reads
-+8.8 ps of hold at FF. The flat timing of a hierarchy read hold 4 to 6 ps worse than a block's own in this
+These are run 13's figures, with 8 ps of hold uncertainty and 5% OCV. Inside the block, sign-off reads
++9.3 ps of hold at FF. The flat timing of a hierarchy read hold 4 to 6 ps worse than a block's own in this
 kit, so time the chip flat across the boundary with the SPEF, as below. The Liberty views carry the hold
 requirements without the driver. Every input goes to a flop and every
 output comes from a flop, except that near_req_ready, far_req_ready and noc_req_ready reach the clock-gate
@@ -189,10 +190,11 @@ budget must allow for the block's 2.5%. The block's power and measured drop are:
 Figure                                 Value           Source
 =====================================  ==============  =======================
 Macro power                            12 x 4 mW       requirement, all active
-Total power at the workload activity   87.35 mW        run 11, typical corner, estimate
-Standard-cell leakage, SS              0.514 mW        run 11, make power-report
-Worst static drop, VDD                 1.30 mV, 0.19%  run 11, estimate
-Worst static drop, VSS                 1.49 mV, 0.21%  run 11, estimate
+Total power at the workload activity   87.40 mW        run 13, typical corner, estimate
+Standard-cell leakage, SS              0.555 mW        run 13, make power-report, 6.4 uW
+                                                       of it in spare cells
+Worst static drop, VDD                 1.30 mV, 0.19%  run 13, estimate
+Worst static drop, VSS                 1.51 mV, 0.22%  run 13, estimate
 =====================================  ==============  =======================
 
 Spare cells and metal-only changes
@@ -213,13 +215,13 @@ AOI21       AOI21x1_ASAP7_75t_L             2      TIELO
 OAI21       OAI21x1_ASAP7_75t_L             1      TIEHI
 AOI22       AOI22x1_ASAP7_75t_L             1      TIELO
 OAI22       OAI22x1_ASAP7_75t_L             1      TIEHI
-AND2, OR2   AND2x2, OR2x2 (_ASAP7_75t_L)    1 each TIELO, TIEHI
+AND2, OR2   AND2x2, OR2x2 (_ASAP7_75t_L)    1, 1   TIELO, TIEHI
 NAND3       NAND3x1_ASAP7_75t_L             1      TIELO
 NOR3        NOR3x1_ASAP7_75t_L              1      TIEHI
 XOR2        XOR2x1_ASAP7_75t_L              1      TIELO
 INV, BUF    INVx1, BUFx2 (_ASAP7_75t_L)     2, 1   TIELO
 Scan flop   SDFHx1_ASAP7_75t_L              1      D, SI and SE on TIELO, CLK on core_clk
-Tie cells   TIELOx1, TIEHIx1                1 each
+Tie cells   TIELOx1, TIEHIx1                1, 1
 ==========  ==============================  =====  ==================================================
 
 The cells of group NN are named spare_gNN_KIND (spare_g17_nand3, spare_g17_aoi21_1) and the tie nets
@@ -276,8 +278,8 @@ Scan chains            coesite_gtr_scan.def,                    test insertion a
 =====================  =======================================  ======================================================
 
 Each file is a make target of its own (``make build/views/coesite_gtr.lef``), and ``make views`` builds them
-all and checks them. Every view of release 1.1 was built by ``make views`` from run 11's routed block (commit
-4d3747e, release commit 5cfea88).
+all and checks them. Every view of release 1.2 was built by ``make views`` from run 13's ECO layout (commit
+f02aa44, release commit cb3bba3).
 
 The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
 coesite_gtr_fast.spef).
@@ -294,11 +296,11 @@ scan_en are held constant in both modes and have no arcs, and neither have the 5
 ignores.
 
 =========  ===============  =======  ===========  =====================================
-Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 11
+Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 13
 =========  ===============  =======  ===========  =====================================
-slow       SS               0.63 V   100 C        281 ps to 496 ps
-typical    TT               0.70 V   25 C         196 ps to 342 ps
-fast       FF               0.77 V   0 C          149 ps to 271 ps
+slow       SS               0.63 V   100 C        272 ps to 492 ps
+typical    TT               0.70 V   25 C         197 ps to 341 ps
+fast       FF               0.77 V   0 C          150 ps to 257 ps
 =========  ===============  =======  ===========  =====================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, each extracted
@@ -321,39 +323,40 @@ clock, length, inverters and polarity. Flops named spare_* belong to no chain an
 
 ``make views-check`` traces the chains again in the hand-off netlist and fails unless each one matches the
 scan view in its ports, clock, length, flop order and polarity, and every scan flop but the spares is in
-exactly one chain. The scan view came after release 1.1, and was built by ``make views`` from a copy of
-run 11's routed block:
+exactly one chain. The chains of run 13's layout:
 
 ===================  ========  ======  =========  ================
 Chains               Clock     Flops   Inverters  Data at scan_out
 ===================  ========  ======  =========  ================
-0                    core_clk  703     20         inverted
-1                    core_clk  702     12         true
-2 to 7, 10, 12, 13   core_clk  702     0          true
-8, 9, 11             core_clk  702     2          true
+0                    core_clk  703     38         inverted
+1                    core_clk  702     18         true
+3, 6, 7, 10, 12, 13  core_clk  702     0          true
+2, 4, 5              core_clk  702     2          true
+9, 11                core_clk  702     4          true
+8                    core_clk  702     6          true
 14                   noc_clk   576     0          true
-15                   noc_clk   576     2          true
+15                   noc_clk   576     4          true
 ===================  ========  ======  =========  ================
 
-The checks and what they found on run 11 (make views on the release commit, 1 min 24 s at 4 threads):
+The checks and what they found on run 13 (make views on the release build, about 11 min at 4 threads):
 
 =======================================================================  ====================================
-Check                                                                    Run 11
+Check                                                                    Run 13
 =======================================================================  ====================================
-The netlist links to the kit's slow libraries and the SRAM views         52,460 instances
+The netlist links to the kit's slow libraries and the SRAM views         53,367 instances
 Each abstract pin matches its port (name, direction) and its pin order   566 of 566 ports
 line (layer, position, edge)
 The supply pins lie on M9 alone                                          VDD and VSS, 26 straps each
-The slow SPEF covers every net between two cells                         all, 325 nets inside one cell have
-                                                                         no wire
-The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +66.0 ps setup,
-                                                                         +29.9 ps hold
-The shift SDC matches the netlist                                        slack at SS +210.6 ps setup,
-                                                                         +29.9 ps hold
+The slow SPEF covers every net between two cells                         all; 324 nets inside one cell and
+                                                                         752 free spare outputs have no wire
+The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +68.3 ps setup,
+                                                                         +31.9 ps hold
+The shift SDC matches the netlist                                        slack at SS +156.0 ps setup,
+                                                                         +34.0 ps hold
 Each Liberty model reads cleanly and has exactly the netlist's ports     3 of 3 models
 Each output's clock-to-output falls from slow to typical to fast         278 of 278 outputs
-Each chain traced in the netlist matches the scan view, and every scan   16 of 16 chains, 10,981 flops
-flop but the spares is in one chain                                      (copy of run 11's block)
+Each chain traced in the netlist matches the scan view, and every scan   16 of 16 chains, 10,981 flops,
+flop but the spares is in one chain                                      42 spare flops in none
 =======================================================================  ====================================
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift mode the

@@ -4,14 +4,17 @@ Coesite-GTR release notes
 Release 1.2
 -----------
 
-Release 1.2 of Coesite-GTR is commit RELEASE_COMMIT. Its layout is a metal-only ECO on a base layout that
-carries spare cells. Run 13, ``make signoff`` from an empty build folder at commit RUN13_COMMIT, built the
-base from the files of commit 642968e, the ECO's base, made the ECO on it, and signed both off whole
-(SIGNOFF PASS each), with every project check passing on both. The release commit differs from RUN13_COMMIT
-only in runs/signoff.csv, the figures that run 13 recorded. On run 13's build,
-``signoff run signoff/coesite_gtr_eco.toml --release`` gave RELEASE_VERDICT. ``make views`` built the hand-off
-views from the ECO's layout, and ``make ci`` passed on a clean clone of the release commit in CI_TIME. The
-outline, the pins and their order, the clock tree and every target of releases 1.0 and 1.1 are unchanged.
+Release 1.2 of Coesite-GTR is commit cb3bba3. Its layout is a metal-only ECO on a base layout that carries
+spare cells. Run 13, ``make signoff`` from an empty build folder at commit f02aa44, built the base from the
+files of commit 642968e, the ECO's base, made the ECO on it, and signed both off whole (SIGNOFF PASS each),
+with every project check passing on both. The release commit differs from f02aa44 in runs/signoff.csv (the
+figures that run 13 recorded), in run records, and in the views check, which now takes a free spare's
+unconnected output as needing no parasitics. On run 13's build at the release commit,
+``signoff run signoff/coesite_gtr_eco.toml --release`` gave SIGNOFF PASS (30 checks passed, the record check among them). ``make views`` built the
+hand-off views from the ECO's layout and passed its checks (53,367 instances, 566 of 566 pins, 3 of 3 timing
+models, 16 of 16 scan chains), and ``make ci`` passed on a clean clone in CI_TIME. The
+outline, the pins and their order, the clock tree's design and every target of releases 1.0 and 1.1 are
+unchanged.
 Figures come from run 13 unless they name another run, and figures that rest on the SRAMs' abstract views are
 estimates.
 
@@ -27,9 +30,10 @@ Figure                                 Run 13, ECO layout (base; run 11, release
 =====================================  =====================================================================
 Spare cells                            42 groups, 840 cells, 95.5 um2, 1.15% of the other cells; farthest
                                        register 17.7 um from a group; 4 used by the ECO, 752 free
-ECO                                    4 spares rewired, 13 nets routed again and 4 moved beside them,
-                                       140.3 um of wire added; frozen: 0 cells added, removed, resized or
-                                       moved; equivalence with the release RTL's synthesis proved
+ECO                                    4 spares rewired, 13 nets routed again and 4 moved beside them
+                                       (sign-off: 18 nets rerouted), 140.3 um of wire added; frozen: 0 cells
+                                       added, removed, resized or moved; equivalence with the release RTL's
+                                       synthesis proved
 Paths through the ECO's gates          setup +421.4 ps at SS, hold +99.5 ps at FF
 Setup slack, func, SS / TT / FF        +75.0 / +211.3 / +268.4 ps (+75.0 / +212.3 / +268.5; +73.6 /
                                        +216.0 / +270.9 ps)
@@ -71,8 +75,10 @@ Open and known weaknesses
 * A STATUS write reaches ERROR_LOG from the next cycle, so an error in the cycle of the write is not logged
   if any of bits 1 to 4 was set before it. The form that read the write in the same cycle missed setup by
   229 ps in a trial of the ECO.
-* DRC runs on sampled windows. Every window that the ECO's rerouted wires pass through was checked by
-  DRC_DRAWS; the rest of the die is covered as in release 1.1, where 75 of 315 windows were never checked.
+* DRC runs on sampled windows. Every one of the 20 windows that the ECO's rerouted wires pass through was
+  checked, by the ECO sign-off run's draw and seeds 1 to 4, and all passed. Together these draws checked 161
+  of the die's 315 windows; on release 1.1's layout 19 draws had checked 240, and the windows over the SRAM
+  rows and along the west and east edges were never reached.
 * No spare flop is on noc_clk.
 * Hold at FF is +9.3 ps, within 2.3 ps of the 7 ps that the chip's flat timing needs, and the cell area
   without spares is 7 um2 under its target.

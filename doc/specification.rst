@@ -339,8 +339,8 @@ held for one cycle, so every event is counted. ERROR_LOG takes the decision's ev
 
 ERROR_LOG is enabled by STATUS bits 1 to 4 as the register holds them, so a STATUS write reaches the log one
 cycle later. Taking the write's clear into the enable as well would put the configuration queue's read path,
-which drives the STATUS write strobe, in series with the log's enable. That path missed setup by 229 ps in the
-ECO trial.
+which drives the STATUS write strobe, in series with the log's enable. That path missed setup by 229 ps in a
+trial of the ECO (run 12's record).
 
 NoC side
 --------

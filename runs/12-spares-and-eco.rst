@@ -133,7 +133,7 @@ fetch_n     OR2       spare_g18_or2     62.316, 112.995  17.9
 ==========  ========  ================  ===============  ==================
 
 The ECO's sign-off run (build folder of run 12) passed 29 checks and failed only the record, which had no
-row for the ECO yet:
+row for the ECO yet::
 
   PASS  frozen       10 of 10 items passed
   ERROR record       0 of 1 items passed
@@ -187,3 +187,87 @@ output folder. Every draw passed, and together they checked all 20 windows (runs
 The draws ran on the GDS of run 12's ECO (sha256 7914820b17423084). Run 13 rebuilt the same layout: its DEF
 and netlists equal run 12's but for their date lines, and KLayout's layout comparison finds its GDS equal in
 every cell and shape, the files differing only in their time stamps.
+
+Tests of the change
+-------------------
+
+The tests are a patch in eco/ on release 1.1's testbench, applied with the RTL patch to a copy of the sources.
+A new run, error_log, holds the scenarios of the Coesite-GTR interface's rule: the first error of each class
+kept against later errors of every class, a full clear taking the next error, partial clears and clears of
+bits 0 and 5 to 7 not, a clear in the cycle of an error (back to back with rejections, and swept over 8
+delays between rejections and hits), a decision error and a START read error in one cycle, the first error
+after each reset, and the overwritten page of the design review's EC-1. On release 1.1's RTL the run fails
+at that case (ERROR_LOG 00000004, class 4 decoder 0 page 000000, where class 1 decoder 2 page 00280a is
+expected), and a copy of the RTL that read the clear in the same cycle fails the same-cycle scenarios. The
+reference model judges every ERROR_LOG read of the random runs until the first clear, and the configuration
+registers' unit testbench checks the write's cycle and the next one. On the patched sources: 12 of 12 bench
+runs pass, lines 99.83% and branches 99.81%, mutants 29 of 30 (control logic 19 of 20), both survivors in the
+migration table and listed before, and the mutants in the changed logic (the log's enable, the page select)
+caught by the error_log run; the unit testbenches pass in both simulators (18 runs).
+
+Release 1.1's checks that the change alters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 25 25
+
+   * - File
+     - Run and scenario: check
+     - Release 1.1 expectation
+     - Release 1.2 expectation
+   * - design.json
+     - bench runs
+     - 11 runs
+     - 12, adding +test=error_log
+   * - gtr_bench_pkg.sv
+     - interleave, range_errors: range error
+     - RANGE, decoder 0, page 0x12345 >> 15
+     - WINDOW, 0, 0, the run's first error
+   * - gtr_bench_pkg.sv
+     - interleave, error_log: position mismatch, owner mismatch, opcode 4'hF, unmapped page
+     - POSITION or ACCESS of the request
+     - WINDOW, 0, 0
+   * - gtr_bench_pkg.sv
+     - ecc, ecc_single_fill: corrected, then the access check
+     - ACCESS or CORRECTED of the page
+     - CORRECTED of the run's first page
+   * - gtr_bench_pkg.sv
+     - ecc, ecc_double_fill: uncorrectable
+     - UNCORRECTABLE of the page
+     - CORRECTED of the first page
+   * - gtr_bench_pkg.sv
+     - ecc, ecc_start_read: START read uncorrectable or corrected
+     - that error of the page
+     - CORRECTED of the first page
+   * - gtr_bench_pkg.sv
+     - ecc, ecc_tag_parity and ecc_tag_arm_across_commit: tag parity
+     - TAG_PARITY of the page
+     - CORRECTED of the first page
+   * - gtr_ref_pkg.sv
+     - random seeds 1 and 2: every ERROR_LOG read
+     - not judged
+     - one of the errors that can have come first, kept while bits 1 to 4 are set
+   * - tb_config_regs.sv
+     - log and injection: ERROR_LOG after an error with ECC_CORRECTED set
+     - {5A5A5A, 2, 6}
+     - 0, since ECC_CORRECTED is still set
+
+The four window-miss checks of interleave and the check of ERROR_LOG after a core reset are unchanged. The
+changed interleave and ecc checks now all expect the first error of their run, so they no longer check the
+fields of ranges, positions, access, uncorrectable and tag parity errors; the run error_log checks those
+fields, each as a first error.
+
+Run 13
+------
+
+Run 13 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` at commit f02aa44 on a clean clone with build/
+pointing at an empty folder. In 36 min it built the base, signed it off whole (SIGNOFF PASS) and ran the
+project's checks on it, then made the ECO, signed it off whole (SIGNOFF PASS) and ran the checks on it, the
+equivalence step and the ECO paths among them; every one passed. Its DEF and netlists equal run 12's but for
+their date lines, and its GDS equals run 12's in every cell and shape, so every figure above is run 13's too.
+The lock check is not applicable in a clone outside the project's folder, and passed in the release run.
+
+The views check then failed on the ECO's layout: the 752 free spares' outputs have no net, and the check took
+each for a net between instances without parasitics. It now counts unconnected outputs apart, and
+``make views`` passed (53,367 instances, 566 of 566 pins, 3 of 3 timing models, 16 of 16 scan chains).
+``signoff run signoff/coesite_gtr_eco.toml --release`` on run 13's build at commit cb3bba3 gave SIGNOFF PASS (30 checks passed, the record check among them).

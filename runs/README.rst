@@ -69,11 +69,17 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 sign-off, all
                 passed but the
                 record
+13   f02aa44    base and ECO     +75.0 ps;        0          +9.3 ps  0           0 judged      8,389 um2, 55.4%
+                from an empty    shift +151.6 ps                                                (95.5 um2 of
+                build, whole                                                                    spares)
+                sign-off of
+                each, SIGNOFF
+                PASS
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
 does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10,
-55,237 on run 11, 55,208 on run 12's base and 55,211 on its ECO). The router left no violation on any
+55,237 on run 11, 55,208 on the base of runs 12 and 13 and 55,211 on their ECO). The router left no violation on any
 routed run.
 
 Records

@@ -18,12 +18,13 @@ signal routing.
 
 ## Targets and results
 
-Release 1.2 is commit RELEASE_COMMIT. Its layout is a metal-only ECO on a base layout with spare cells. The
-base is built from the files of commit 642968e, the ECO's base, and `make eco` stops if those files have
-changed since. Run 13, `make signoff` from an empty build folder at commit RUN13_COMMIT, built the base and
-the ECO on it and signed off both whole (SIGNOFF PASS for the base and for the ECO). Commit RELEASE_COMMIT adds
-only the figures that run 13 recorded, and `signoff run signoff/coesite_gtr_eco.toml --release` on run 13's
-build gave SIGNOFF PASS. The figures below are the ECO layout's. Slack is at the slow corner (SS, 0.63 V,
+Release 1.2 is commit cb3bba3. Its layout is a metal-only ECO on a base layout with spare cells. The base is
+built from the files of commit 642968e, the ECO's base, and `make eco` stops if those files have changed
+since. Run 13, `make signoff` from an empty build folder at commit f02aa44, built the base and the ECO on it
+and signed off both whole (SIGNOFF PASS for the base and for the ECO). The two commits after it add the
+figures that run 13 recorded, the record of its DRC windows and a fix to the views check, and change no file
+that the layout is built from. `signoff run signoff/coesite_gtr_eco.toml --release` on run 13's build at
+commit cb3bba3 gave SIGNOFF PASS (30 checks passed, the record check among them). The figures below are the ECO layout's. Slack is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV unless a row names another corner. runs/ holds the run table and each run's record.
 
 Release 1.1 is commit 5cfea88 (run 11) and release 1.0 is commit c63fc45 (run 10). `make signoff` on a clean
@@ -67,7 +68,7 @@ Release 1.2's own targets, and release 1.1's, held on the base and on the ECO:
 | At most 1,100 hold buffers (`make hold-report`, spares not counted) | 834 | unchanged cells |
 | Cell area without spares at most 8,300 um2 | 8,293.0 um2, with 95.5 um2 of spares beside it (sign-off's cell_area_um2 8,388.6) | unchanged cells |
 | Power at the workload no higher than run 10's 87.78 mW (sign-off's power_mw) | 87.40 mW | 87.40 mW |
-| Every DRC window that the ECO's rerouted nets pass through checked | | DRC_WINDOWS |
+| Every DRC window that the ECO's rerouted nets pass through checked | | 20 of 20, by the sign-off run's draw and seeds 1 to 4, all passed (runs/13-drc-windows.txt) |
 
 SRAM-dependent figures (timing into and out of the macros, macro power, IR drop) rest on the fakeram abstract
 models and are estimates. The testbench derives hit latency and throughput from the pipeline and the clock
