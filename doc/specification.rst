@@ -608,7 +608,8 @@ level and each tie cell drives about half of the group's inputs. The group is 2.
 95.5 um2, 1.15% of the other standard cells, against a budget of about 1% and at most 2%. The spares stay on
 LVT after the threshold swap, so that a change through them is fast, and they leak 6.4 uW at the slow
 corner. The spare flop is clocked by core_clk and stays off the scan chains, since it holds nothing to test
-until a change uses it.
+until a change uses it. Sign-off's structure check passes the spares as they are, with their inputs on
+tie nets and their outputs unconnected, so its configuration needs no [[allow]] entry for them.
 
 A change is written as gates and moved pins on the routed base. The ECO stage takes for each gate the free
 spare of its function nearest to the pins that it joins, cuts the spare's inputs from the tie nets, connects

@@ -21,11 +21,12 @@ signal routing.
 Release 1.2 is commit cb3bba3. Its layout is a metal-only ECO on a base layout with spare cells. The base is
 built from the files of commit 642968e, the ECO's base, and `make eco` stops if those files have changed
 since. Run 13, `make signoff` from an empty build folder at commit f02aa44, built the base and the ECO on it
-and signed off both whole (SIGNOFF PASS for the base and for the ECO). The two commits after it add the
-figures that run 13 recorded, the record of its DRC windows and a fix to the views check, and change no file
-that the layout is built from. `signoff run signoff/coesite_gtr_eco.toml --release` on run 13's build at
-commit cb3bba3 gave SIGNOFF PASS (30 checks passed, the record check among them). The figures below are the ECO layout's. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV unless a row names another corner. runs/ holds the run table and each run's record.
+and signed off both whole (SIGNOFF PASS for the base and for the ECO). The commits after it up to the release
+commit add the figures that run 13 recorded, run records, the record of its DRC windows and a fix to the views
+check, and change no file that the layout is built from. `signoff run signoff/coesite_gtr_eco.toml --release`
+on run 13's build at commit cb3bba3 gave SIGNOFF PASS (30 checks passed, the record check among them). The
+figures below are the ECO layout's. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless a row
+names another corner. runs/ holds the run table and each run's record.
 
 Release 1.1 is commit 5cfea88 (run 11) and release 1.0 is commit c63fc45 (run 10). `make signoff` on a clean
 checkout of either commit rebuilds that release.
