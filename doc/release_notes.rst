@@ -12,7 +12,7 @@ figures that run 13 recorded), in run records, and in the views check, which now
 unconnected output as needing no parasitics. On run 13's build at the release commit,
 ``signoff run signoff/coesite_gtr_eco.toml --release`` gave SIGNOFF PASS (30 checks passed, the record check among them). ``make views`` built the
 hand-off views from the ECO's layout and passed its checks (53,367 instances, 566 of 566 pins, 3 of 3 timing
-models, 16 of 16 scan chains), and ``make ci`` passed on a clean clone in CI_TIME. The
+models, 16 of 16 scan chains), and ``make ci`` (by .ci/run, with an empty HOME) passed on a clean clone of commit c4275aa in 10 min 29 s. The
 outline, the pins and their order, the clock tree's design and every target of releases 1.0 and 1.1 are
 unchanged.
 Figures come from run 13 unless they name another run, and figures that rest on the SRAMs' abstract views are

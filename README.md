@@ -141,7 +141,7 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants and the unit testbenches on the base sources and on the ECO's patched ones, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases |
+| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants and the unit testbenches on the base sources and on the ECO's patched ones, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases (10 min 29 s on 8 threads for commit c4275aa) |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into build/flow |
 | `make signoff` | release 1.2's layout from a clean checkout: the base flow to GDS and its whole sign-off run with the project's checks, then the ECO on that base, its whole sign-off run and the same checks on the ECO (`make eco-signoff`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv for both |
 | `make eco` | the ECO alone on the routed base: the description in eco/ made with free spare cells, the touched nets routed again, and the report of spares used and nets rerouted in build/eco/ |
