@@ -9,14 +9,13 @@ spare cells. Run 13, ``make signoff`` from an empty build folder at commit f02aa
 files of commit 642968e, the ECO's base, made the ECO on it, and signed both off whole (SIGNOFF PASS each),
 with every project check passing on both. The release commit differs from f02aa44 in runs/signoff.csv (the
 figures that run 13 recorded), in run records, and in the views check, which now takes a free spare's
-unconnected output as needing no parasitics. On run 13's build at the release commit,
-``signoff run signoff/coesite_gtr_eco.toml --release`` gave SIGNOFF PASS (30 checks passed, the record check among them). ``make views`` built the
-hand-off views from the ECO's layout and passed its checks (53,367 instances, 566 of 566 pins, 3 of 3 timing
-models, 16 of 16 scan chains), and ``make ci`` (by .ci/run, with an empty HOME) passed on a clean clone of commit c4275aa in 10 min 29 s. The
-outline, the pins and their order, the clock tree's design and every target of releases 1.0 and 1.1 are
-unchanged.
-Figures come from run 13 unless they name another run, and figures that rest on the SRAMs' abstract views are
-estimates.
+unconnected output as needing no parasitics. On run 13's build at the release commit, ``signoff run
+signoff/coesite_gtr_eco.toml --release`` gave SIGNOFF PASS (30 checks passed, the record check among them).
+``make views`` built the hand-off views from the ECO's layout and passed its checks (53,367 instances, 566 of
+566 pins, 3 of 3 timing models, 16 of 16 scan chains), and ``make ci`` (by .ci/run, with an empty HOME) passed
+on a clean clone of commit c4275aa in 10 min 29 s. The outline, the pins and their order, the clock tree's
+design and every target of releases 1.0 and 1.1 are unchanged. Figures come from run 13 unless they name
+another run, and figures that rest on the SRAMs' abstract views are estimates.
 
 The function changes in one register. ERROR_LOG now keeps the first error logged while STATUS bits 1 to 4
 were clear, where it kept the last, so that a later rejection no longer overwrites the page of a corrected
