@@ -1,4 +1,4 @@
-# Coesite-GTR sign-off limits, from the specification
+# Coesite-GTR sign-off limits, from the specification: the 1.0 GHz speed grade (release 1.3)
 kind = "block"
 kit = "asap7"
 cells = 100000                 # ceiling: twice the planned 50,000 instances
@@ -11,16 +11,16 @@ top_layer = "M7"               # signals on M1 to M7
 top_supply_layer = "M9"        # M8 and M9 carry power
 
 [power]
-macro_mw.fakeram_256x64 = 4.0  # every macro taken as active
-macro_mw.fakeram7_256x34 = 4.0
+macro_mw.fakeram_256x64 = 4.5  # every macro taken as active: 4 mW at 900 MHz, scaled to 1.0 GHz and rounded up
+macro_mw.fakeram7_256x34 = 4.5
 
 [timing]
-max_delay_ns = 1.111           # crossings and asynchronous inputs, bounded by the core period
+max_delay_ns = 1.0             # crossings and asynchronous inputs, bounded by the core period
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.111              # 900 MHz
+period_ns = 1.0                # 1.0 GHz speed grade; the 900 MHz release is 1.2
 uncertainty_ns = [0.008, 0.033]
 
 [[timing.clock]]
@@ -82,8 +82,20 @@ max = 9
 
 [[goal]]
 figure = "bench_hit_throughput_gbps"
-min = 57.6
+min = 64.0                     # one 64-byte line per 1.0 ns core cycle
 
 [[goal]]
 figure = "die_area_um2"
-max = 30330                    # outline at 53% starting utilization of the frozen netlist (29,735 um2), plus 2% for row and track snapping
+max = 30330                    # release 1.0 outline (29,735 um2, 53% starting utilization) plus 2% for snapping; the speed grade keeps it
+
+# The speed grade drops into release 1.2's place: the same die, 146.448 x 203.04 um
+# (core 142.128 x 198.72 um with a 2.16 um margin on each side)
+[[goal]]
+figure = "die_width_um"
+min = 146.44
+max = 146.46
+
+[[goal]]
+figure = "die_height_um"
+min = 203.03
+max = 203.05
