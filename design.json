@@ -86,7 +86,8 @@
       "+test=reset_noc",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=findings"
+      "+test=findings",
+      "+test=error_log"
     ]
   },
   "spec": "doc/specification.rst",

@@ -288,6 +288,86 @@ package gtr_ref_pkg;
     return CLASS_ECC_UNCORRECTABLE;
   endfunction
 
+  // ERROR_LOG word
+  function automatic bit [27:0] log_word(int class_code, bit [1:0] decoder, bit [22:0] page);
+    if (class_code == CLASS_WINDOW)
+      return {23'b0, 2'b0, 3'(CLASS_WINDOW)};
+    return {page, decoder, 3'(class_code)};
+  endfunction
+
+  // ERROR_LOG keeps the first error logged while STATUS bits 1 to 4 were all clear
+  // The model sees errors at the tier ports, after their decision, so it keeps every error that may have come
+  // first: the first one seen and each one accepted before that one left. The reads are judged when the
+  // period ends, as a request can still be on its way at the read.
+  class error_log_model;
+    bit [27:0] held;
+    bit exact;
+    longint first_seen;
+    bit [27:0] candidates[$];
+    bit [27:0] read_value[$];
+    longint read_issued[$];
+
+    function new();
+      open(28'd0, 1);
+    endfunction
+
+    // start a period with the value that ERROR_LOG holds until the next error
+    function void open(bit [27:0] value, bit known);
+      held = value;
+      exact = known;
+      first_seen = -1;
+      candidates.delete();
+      read_value.delete();
+      read_issued.delete();
+    endfunction
+
+    // an error seen at a port, of a request accepted at a given cycle
+    function void error_seen(bit [27:0] value, longint accepted, longint now);
+      if (first_seen < 0) begin
+        first_seen = now;
+        candidates.push_back(value);
+      end else if (accepted < first_seen) begin
+        candidates.push_back(value);
+      end
+    endfunction
+
+    function void read(bit [27:0] value, longint issued);
+      read_value.push_back(value);
+      read_issued.push_back(issued);
+    endfunction
+
+    // the first fault of the period's reads, or an empty string; lost allows values of requests dropped unseen
+    function string judge(bit lost);
+      bit [27:0] kept;
+      bit have_kept;
+      bit known;
+      have_kept = 0;
+      if (!exact)
+        return "";
+      foreach (read_value[i]) begin
+        if (read_value[i] == held && !have_kept) begin
+          if (first_seen >= 0 && read_issued[i] > first_seen)
+            return $sformatf("ERROR_LOG read %h, requested at core cycle %0d, after an error had left at cycle %0d",
+                             read_value[i], read_issued[i], first_seen);
+          continue;
+        end
+        if (have_kept && read_value[i] != kept)
+          return $sformatf("ERROR_LOG changed from %h to %h while STATUS bits 1 to 4 stayed set", kept,
+                           read_value[i]);
+        kept = read_value[i];
+        have_kept = 1;
+        known = 0;
+        foreach (candidates[c])
+          if (candidates[c] == kept)
+            known = 1;
+        if (!known && !lost)
+          return $sformatf("ERROR_LOG read %h, which is none of the %0d errors that can have come first", kept,
+                           candidates.size());
+      end
+      return "";
+    endfunction
+  endclass
+
   // page key {decoder, page}
   function automatic bit [24:0] page_key(bit [1:0] decoder, bit [22:0] page);
     return {decoder, page};

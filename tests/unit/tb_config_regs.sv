@@ -148,6 +148,68 @@ module tb_config_regs;
     events = '0;
   endtask
 
+  // log one error for a cycle, with the events of that cycle
+  task automatic log_error(input logic [27:0] value, input logic [6:0] which);
+    @(negedge clk);
+    log_valid = 1'b1;
+    {log_page, log_decoder, log_class} = value;
+    events = which;
+    @(negedge clk);
+    log_valid = 1'b0;
+    events = '0;
+  endtask
+
+  // write a register, with a logged error in the cycle of the write (lag 0) or in the next one (lag 1)
+  task automatic write_with_error(input logic [7:0] address, input logic [31:0] value, input logic [27:0] error,
+                                  input logic [6:0] which, input int lag);
+    @(negedge clk);
+    if (!req_ready) begin
+      fail("request not ready for a write beside an error");
+    end
+    req_valid = 1'b1;
+    req_write = 1'b1;
+    req_addr = address;
+    req_wdata = value;
+    if (lag == 0) begin
+      log_valid = 1'b1;
+      {log_page, log_decoder, log_class} = error;
+      events = which;
+    end
+    @(negedge clk);
+    req_valid = 1'b0;
+    log_valid = 1'b0;
+    events = '0;
+    if (lag == 1) begin
+      log_valid = 1'b1;
+      {log_page, log_decoder, log_class} = error;
+      events = which;
+      @(negedge clk);
+      log_valid = 1'b0;
+      events = '0;
+    end
+    rsp_ready = 1'b1;
+    @(negedge clk);
+    rsp_ready = 1'b0;
+  endtask
+
+  task automatic expect_log(input logic [27:0] value, input string what);
+    logic        ok;
+    logic [31:0] data;
+    access(1'b0, REG_ERROR_LOG, 32'd0, ok, data);
+    if (data != {4'd0, value}) begin
+      fail($sformatf("%s: ERROR_LOG %h, expected %h", what, data, value));
+    end
+  endtask
+
+  task automatic expect_error_bits(input logic [4:1] bits, input string what);
+    logic        ok;
+    logic [31:0] data;
+    access(1'b0, REG_STATUS, 32'd0, ok, data);
+    if (data[4:1] != bits) begin
+      fail($sformatf("%s: STATUS %h, expected bits 1 to 4 %b", what, data, bits));
+    end
+  endtask
+
   initial begin
     logic [31:0] ctrl [4];
     logic [31:0] base [4];
@@ -233,7 +295,7 @@ module tb_config_regs;
     repeat (3) @(negedge clk);
     expect_read(REG_STATUS, 32'h0000_0103, 1'b1);
 
-    // log an error
+    // log an error while ECC_CORRECTED is still set, which leaves the log as it was
     @(negedge clk);
     log_valid = 1'b1;
     log_class = 3'd6;
@@ -241,7 +303,7 @@ module tb_config_regs;
     log_page = 23'h5A_5A5A;
     @(negedge clk);
     log_valid = 1'b0;
-    expect_read(REG_ERROR_LOG, {4'd0, 23'h5A_5A5A, 2'd2, 3'd6}, 1'b1);
+    expect_read(REG_ERROR_LOG, 32'd0, 1'b1);
 
     // arm error injection, then use it
     write(REG_ECC_INJECT, 32'h0000_00D7);
@@ -265,6 +327,102 @@ module tb_config_regs;
     end
     expect_read(REG_ECC_CORRECTED_COUNT, 32'd0, 1'b1);
     $display("tb_config_regs: reset done");
+
+    // keep the first error while STATUS bits 1 to 4 are set
+    write(REG_STATUS, 32'h0000_00FE);
+    log_error({23'h00_1111, 2'd1, 3'd1}, 7'b000_0001);
+    expect_log({23'h00_1111, 2'd1, 3'd1}, "first error");
+    log_error({23'h00_2222, 2'd0, 3'd4}, 7'b000_1000);
+    log_error({23'h00_3333, 2'd3, 3'd2}, 7'b000_1010);
+    expect_log({23'h00_1111, 2'd1, 3'd1}, "first error after two more");
+    expect_error_bits(4'b1011, "every error sets its bit");
+    expect_read(REG_REJECTED_COUNT, 32'd2, 1'b1);
+
+    // each of bits 1 to 4 alone closes the log, and its clear opens it
+    for (int b = 1; b <= 4; b++) begin
+      write(REG_STATUS, 32'h0000_00FE);
+      log_error({23'(b), 2'(b), 3'd5}, 7'd0);
+      expect_log({23'(b), 2'(b), 3'd5}, $sformatf("bits clear before bit %0d", b));
+      pulse_events(7'(1 << (b - 1)), 1);
+      log_error({23'(b + 16), 2'(b), 3'd6}, 7'd0);
+      expect_log({23'(b), 2'(b), 3'd5}, $sformatf("bit %0d alone set", b));
+      write(REG_STATUS, 32'(1 << b));
+      log_error({23'(b + 32), 2'(b), 3'd7}, 7'd0);
+      expect_log({23'(b + 32), 2'(b), 3'd7}, $sformatf("bit %0d cleared", b));
+    end
+
+    // bits 0 and 5 to 7 leave the log open
+    write(REG_STATUS, 32'h0000_00FE);
+    pulse_events(7'b111_0000, 1);
+    log_error({23'h00_4444, 2'd2, 3'd3}, 7'b000_0100);
+    expect_log({23'h00_4444, 2'd2, 3'd3}, "DONE_IGNORED, BAD_FLIT and STALE_ANSWER set");
+    $display("tb_config_regs: first error kept");
+
+    // a partial clear keeps the log closed, a full clear opens it
+    write(REG_STATUS, 32'h0000_00FE);
+    log_error({23'h00_5555, 2'd0, 3'd1}, 7'b000_0001);
+    log_error({23'h00_5556, 2'd0, 3'd4}, 7'b000_1000);
+    write(REG_STATUS, 32'h0000_0010);
+    log_error({23'h00_5557, 2'd1, 3'd6}, 7'b000_1000);
+    expect_log({23'h00_5555, 2'd0, 3'd1}, "REJECTED cleared, ECC_CORRECTED left");
+    write(REG_STATUS, 32'h0000_00E1);
+    log_error({23'h00_5558, 2'd1, 3'd7}, 7'b000_1000);
+    expect_log({23'h00_5555, 2'd0, 3'd1}, "bits 0 and 5 to 7 cleared");
+    write(REG_STATUS, 32'h0000_0002);
+    log_error({23'h00_5559, 2'd1, 3'd5}, 7'b000_1000);
+    expect_log({23'h00_5555, 2'd0, 3'd1}, "ECC_CORRECTED cleared, REJECTED set again");
+    write(REG_STATUS, 32'h0000_001E);
+    log_error({23'h00_555A, 2'd3, 3'd2}, 7'b000_1010);
+    expect_log({23'h00_555A, 2'd3, 3'd2}, "full clear after partial ones");
+    $display("tb_config_regs: partial clear done");
+
+    // clear in the cycle of an error: the log sees the bits from before the write
+    write(REG_STATUS, 32'h0000_00FE);
+    log_error({23'h00_6660, 2'd1, 3'd1}, 7'b000_0001);
+    log_error({23'h00_6661, 2'd1, 3'd4}, 7'b000_1000);
+    write_with_error(REG_STATUS, 32'h0000_0012, {23'h00_6662, 2'd2, 3'd6}, 7'b000_1000, 0);
+    expect_log({23'h00_6660, 2'd1, 3'd1}, "clear of every set bit in the cycle of an error");
+    expect_error_bits(4'b1000, "the error's own bit after a clear in its cycle");
+    log_error({23'h00_6663, 2'd0, 3'd1}, 7'b000_0001);
+    expect_log({23'h00_6660, 2'd1, 3'd1}, "closed by the bit of the error in the clear's cycle");
+    write_with_error(REG_STATUS, 32'h0000_0012, {23'h00_6664, 2'd3, 3'd5}, 7'b000_1000, 1);
+    expect_log({23'h00_6664, 2'd3, 3'd5}, "error in the cycle after a clear of every set bit");
+    expect_error_bits(4'b1000, "REJECTED from the error after the clear");
+    pulse_events(7'b000_0001, 1);
+    write_with_error(REG_STATUS, 32'h0000_0010, {23'h00_6665, 2'd3, 3'd6}, 7'b000_1000, 1);
+    expect_log({23'h00_6664, 2'd3, 3'd5}, "error in the cycle after a clear leaving ECC_CORRECTED");
+    write_with_error(REG_STATUS, 32'h0000_0010, {23'h00_6666, 2'd3, 3'd5}, 7'b000_1000, 0);
+    expect_log({23'h00_6664, 2'd3, 3'd5}, "clear leaving ECC_CORRECTED in the cycle of an error");
+    expect_error_bits(4'b1001, "ECC_CORRECTED left and REJECTED set again");
+    write_with_error(REG_STATUS, 32'h0000_001E, {23'h00_6667, 2'd0, 3'd3}, 7'b000_0100, 0);
+    expect_log({23'h00_6664, 2'd3, 3'd5}, "clear of bits 1 to 4, some not set, in the cycle of an error");
+    expect_error_bits(4'b0100, "TAG_PARITY after a clear in its cycle");
+    write(REG_STATUS, 32'h0000_0008);
+    write_with_error(REG_STATUS, 32'h0000_001E, {23'h00_6668, 2'd1, 3'd2}, 7'b000_1010, 0);
+    expect_log({23'h00_6668, 2'd1, 3'd2}, "clear of bits 1 to 4 in the cycle of an error, all clear before it");
+    expect_error_bits(4'b1010, "ECC_UNCORRECTABLE and REJECTED after a clear in their cycle");
+    write(REG_STATUS, 32'h0000_001E);
+    write_with_error(REG_STATUS, 32'h0000_00E0, {23'h00_6669, 2'd2, 3'd1}, 7'b000_0001, 0);
+    expect_log({23'h00_6669, 2'd2, 3'd1}, "clear of bits 5 to 7 in the cycle of an error, bits 1 to 4 clear");
+    write_with_error(REG_ECC_CORRECTED_COUNT, 32'h0000_001E, {23'h00_666A, 2'd2, 3'd7}, 7'b000_1000, 0);
+    expect_log({23'h00_6669, 2'd2, 3'd1}, "write of 1s to another register in the cycle of an error");
+    $display("tb_config_regs: clear in the cycle of an error done");
+
+    // reset with the log closed, then an error in the first cycle after it
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    log_valid = 1'b1;
+    {log_page, log_decoder, log_class} = {23'h00_7777, 2'd3, 3'd7};
+    events = 7'b000_1000;
+    @(negedge clk);
+    log_valid = 1'b0;
+    events = '0;
+    expect_log({23'h00_7777, 2'd3, 3'd7}, "first cycle after a reset");
+    log_error({23'h00_7778, 2'd3, 3'd4}, 7'b000_1000);
+    expect_log({23'h00_7777, 2'd3, 3'd7}, "kept after the first error after a reset");
+    $display("tb_config_regs: first error after a reset done");
 
     if (failures == 0) begin
       $display("tb_config_regs: PASS");
