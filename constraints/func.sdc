@@ -1,7 +1,10 @@
 # Coesite-GTR functional mode
 
 # Create the clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# The core period also bounds the crossings and the reset pins in the shared file, and the flow's
+# setup margins are derived from it.
+set core_func_period 1000
+create_clock -name core_clk -period $core_func_period [get_ports core_clk]
 create_clock -name noc_clk -period 1250 [get_ports noc_clk]
 
 # Hold test_mode at 0. It is static and selects the functional mode.

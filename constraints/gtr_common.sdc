@@ -27,19 +27,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
 
 # Bound core_clk to noc_clk. Every signal from the core domain is a Gray pointer into a two-flop synchronizer or FIFO data held until its pointer has been synchronized, so only the wire delay is bounded.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks noc_clk]
+set_max_delay -ignore_clock_latency $core_func_period -from [get_clocks core_clk] -to [get_clocks noc_clk]
 
 # Drop hold from core_clk to noc_clk. The receiving flop is a synchronizer or reads held data.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks noc_clk]
 
 # Bound noc_clk to core_clk. Every signal from the NoC domain is a Gray pointer into a two-flop synchronizer or FIFO data held until its pointer has been synchronized, so only the wire delay is bounded.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks noc_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_func_period -from [get_clocks noc_clk] -to [get_clocks core_clk]
 
 # Drop hold from noc_clk to core_clk. The receiving flop is a synchronizer or reads held data.
 set_false_path -hold -from [get_clocks noc_clk] -to [get_clocks core_clk]
 
 # Bound the reset pins. Both resets are asynchronous and reach the logic only through two-flop synchronizers in each domain, so only the wire to the first stage is bounded.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n noc_rst_n}]
+set_max_delay -ignore_clock_latency $core_func_period -from [get_ports {core_rst_n noc_rst_n}]
 
 # Drop hold on the reset pins. The first synchronizer stage may see any arrival.
 set_false_path -hold -from [get_ports {core_rst_n noc_rst_n}]

@@ -4,6 +4,9 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name noc_clk -period 10000 [get_ports noc_clk]
 
+# Bound the crossings and reset pins by the functional core period, as in the functional mode
+set core_func_period 1000
+
 # Hold test_mode at 1. It is static and selects the test mode.
 set_case_analysis 1 [get_ports test_mode]
 

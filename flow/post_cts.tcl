@@ -218,7 +218,7 @@ detailed_placement
 
 # Repair the reset paths of the shift mode
 # In test mode the reset synchronizers pass each reset pin straight to every
-# synchronous reset, under the same 1111 ps bound as in the functional mode.
+# synchronous reset, under the same bound as in the functional mode.
 # The flow's constraints hold test_mode at 0 and never time those paths, so
 # the shift mode's constraints are read for one setup repair, then replaced.
 read_sdc [file dirname $::env(GTR_FLOW_SDC)]/shift.sdc

@@ -72,8 +72,8 @@ module xprop_tb;
     .scan_out(scan_out)
   );
 
-  // clocks at 900 MHz and 800 MHz
-  always #555 core_clk = ~core_clk;
+  // clocks at 1.0 GHz and 800 MHz
+  always #500 core_clk = ~core_clk;
   always #625 noc_clk = ~noc_clk;
 
   // Count edges from the power-up reset
