@@ -24,6 +24,9 @@ if ! command -v poppy >/dev/null; then
 fi
 mkdir -p "$out"
 
+# take the core period from the design description
+period=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$source/design.json") || exit 1
+
 # model the netlist's cells from the kit
 python3 scripts/cell_models.py "$netlist" --kit "$kit" --macros $macros --out "$out/cells.v" || exit 1
 
@@ -33,7 +36,7 @@ echo "netlist_bench: run $run on $netlist from random start $seed, log $log"
 timeout 1800 poppy sim --threads 4 --build-threads 4 -nospecify --top coesite_gtr_tb --seed "$seed" \
     --two-state=random:"$seed" --two-state-module coesite_gtr \
     "$out/cells.v" rtl/models/fakeram_256x64.v rtl/models/fakeram7_256x34.v "$netlist" $bench \
-    +test="$run" +period_ns=1.111 > "$log" 2>&1
+    +test="$run" +period_ns="$period" > "$log" 2>&1
 status=$?
 grep -E "scenario|MISMATCH|BENCH" "$log" | tail -5
 if [ $status -eq 124 ]; then
