@@ -7,11 +7,20 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
 	-root_buf BUFx16f_ASAP7_75t_SL -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
-# Setup repair keeps 80 ps in hand, so that the threshold swap after routing
-# has slack to spend above its own target.
-export SETUP_SLACK_MARGIN = 80
-# Downsizing after the tree keeps 10 ps over that.
-export DOWNSIZE_SETUP_TARGET = 90
+
+# Setup margins, derived from the functional core period in ps
+CORE_PERIOD_PS := $(shell sed -n 's/^set core_func_period \([0-9]*\).*/\1/p' $(PROJECT_ROOT)/constraints/func.sdc)
+ifeq ($(CORE_PERIOD_PS),)
+$(error no core_func_period in constraints/func.sdc)
+endif
+# The threshold swap keeps 5% of the period at the slow corner in each mode by
+# the router's extraction, for the chip's flat timing and the SRAM estimates,
+# and 9 ps more for the difference to sign-off's extraction.
+export VT_SETUP_TARGET := $(shell echo $$(( ($(CORE_PERIOD_PS) * 5 + 50) / 100 + 9 )))
+# Setup repair after the tree keeps 15 ps over the swap's target, so that the
+# swap has slack to spend, and downsizing keeps 10 ps over the repair.
+export SETUP_SLACK_MARGIN := $(shell echo $$(( $(VT_SETUP_TARGET) + 15 )))
+export DOWNSIZE_SETUP_TARGET := $(shell echo $$(( $(SETUP_SLACK_MARGIN) + 10 )))
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 # Hold repair pads to 10 ps. Sign-off read +8.8 ps at the fast corner on
 # that layout (run 11), over the 7 ps that the chip's flat timing needs.
@@ -21,12 +30,9 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route.tcl
 
 # Final report, after the threshold swap on the routed design
-# The swap keeps 65 ps of setup slack at the slow corner in each mode by the
-# router's extraction: the 56 ps that the chip keeps for its flat timing and
-# the SRAM estimates, and 9 ps for the difference to sign-off's extraction.
-# One step to a faster flavor is taken to gain a fifth of the cell's delay.
+# The swap's setup target is set with the margins above. One step to a faster
+# flavor is taken to gain a fifth of the cell's delay.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final.tcl
-export VT_SETUP_TARGET = 65
 export VT_FASTER_SHARE = 0.2
 # Drivers of nets longer than this keep a faster flavor, for their slew.
 export VT_LONG_NET_UM = 60
