@@ -13,7 +13,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence early check-floorplan check-floorplan-cases bench unit model signoff test-withdrawn FORCE
+.PHONY: global-route picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence early check-floorplan check-floorplan-cases bench unit model signoff test-withdrawn FORCE
 all: place
 
 # Rewrite a key file only when the content of its inputs or settings changes.
@@ -95,6 +95,11 @@ $(KEYS)/finish.key: FORCE | $(RESULTS)/5_route.odb
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	@echo "cts: clock tree and repair"
 	$(ORFS) do-cts
+
+# Global route alone, to judge a layout before detailed routing
+global-route: $(RESULTS)/4_cts.odb
+	@echo "global-route: global routing only"
+	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key
 	@echo "route: global and detailed routing"
@@ -189,10 +194,11 @@ model:
 # time stamps, so the same layout gives the same files.
 PICTURE_DIR ?= build/picture
 PICTURES := layout layout-routed
+PICTURE_DEF ?= $(RESULTS)/6_final.def
 
-picture: $(RESULTS)/6_final.def flow/picture.tcl
+picture: $(PICTURE_DEF) flow/picture.tcl
 	@mkdir -p $(PICTURE_DIR)/full
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) \
 		PICTURE_DIR=$(abspath $(PICTURE_DIR))/full PICTURE_WIDTH=600 \
 		openroad -no_init -no_splash -no_settings -exit -gui flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }

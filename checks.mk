@@ -10,7 +10,7 @@ HOLD_DB ?= $(RESULTS)/6_final.odb
 HOLD_SPEF ?= $(RESULTS)/6_final.spef
 SPARE_DEF ?= $(RESULTS)/6_final.def
 
-.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report spare-report
+.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report spare-report path-classes
 
 checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case spare-report
 
@@ -33,6 +33,23 @@ check-clock-tree: $(CLOCK_DB)
 		$(call run_pnr,scripts/clock_latency.tcl,$(CHECKS_DIR)/clock/clock_latency.log); \
 		status=$$?; grep "clock_latency:" $(CHECKS_DIR)/clock/clock_latency.log \
 		|| tail -20 $(CHECKS_DIR)/clock/clock_latency.log; exit $$status
+
+# Setup paths at the slow corner by class, in both modes
+# The wires come from a global route of the layout unless PATHS_SPEF names an extraction. The target has
+# no prerequisite, so that a database given on the command line is never rebuilt by the flow's rules.
+PATHS_DB ?= $(RESULTS)/5_1_grt.odb
+PATHS_SPEF ?=
+PATHS_SLACK_MAX ?= 200
+
+path-classes: private THREADS = 4
+path-classes:
+	@mkdir -p $(CHECKS_DIR)/paths
+	@status=0; for mode in func shift; do \
+		env PATHS_DB=$(PATHS_DB) $(if $(PATHS_SPEF),PATHS_SPEF=$(PATHS_SPEF)) PATHS_MODE=$$mode PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+			PATHS_LIBS="$(CHECK_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) PATHS_REPORT=$(CHECKS_DIR)/paths/$$mode.txt \
+			$(call run_pnr,scripts/path_classes.tcl,$(CHECKS_DIR)/paths/$$mode.log) || status=1; \
+		grep "path_classes:" $(CHECKS_DIR)/paths/$$mode.log || tail -20 $(CHECKS_DIR)/paths/$$mode.log; \
+	done; exit $$status
 
 # Hold buffers by mode and path class, at the fast corner with the layout's constraints
 HOLD_LIBS = $(call corner_libs,FF) \
