@@ -21,7 +21,7 @@ VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)
 	$(VIEWS_SCAN)
 VIEWS_SCAN = $(VIEWS_DIR)/$(DESIGN)_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt
 
-.PHONY: views views-check views-cases
+.PHONY: views views-check views-cases views-pins views-pins-case
 
 views: $(VIEWS_FILES)
 	@$(MAKE) --no-print-directory views-check
@@ -125,6 +125,16 @@ views-check: $(VIEWS_FILES)
 	@echo "views: scan chains against the netlist"
 	@python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_SCAN) > $(VIEWS_WORK)/check_scan.log 2>&1; \
 		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_scan.log)
+	@$(MAKE) --no-print-directory views-pins
+
+# Compare the abstract's size and pins with release 1.2's
+# This target builds nothing, so that it also runs on another release's views
+# (VIEWS_DIR=...), and fails when the abstract is missing.
+VIEWS_PIN_TABLE = tests/cases/pins/release_1_2_pins.txt
+
+views-pins:
+	@echo "views: size and pins of the abstract against release 1.2"
+	@python3 scripts/pin_table.py check $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_PIN_TABLE)
 
 # Each check once more on a broken copy of the views, where it must fail
 VIEWS_CASES = $(VIEWS_WORK)/cases
@@ -175,4 +185,12 @@ views-cases: $(VIEWS_FILES)
 		$(VIEWS_DIR)/$(DESIGN).v > $(VIEWS_CASES)/spare.v
 	python3 flow/views_check_scan.py $(VIEWS_CASES)/spare.v $(VIEWS_SCAN) > $(VIEWS_CASES)/scan_spare.log 2>&1
 	grep "views: .* flops in 16 chains, [0-9]* spare flops in none" $(VIEWS_CASES)/scan_spare.log && grep "views: PASS" $(VIEWS_CASES)/scan_spare.log
+	@$(MAKE) --no-print-directory views-pins-case
 	@echo "views cases: every check failed on its broken view"
+
+views-pins-case:
+	@mkdir -p $(VIEWS_CASES)
+	@echo "views cases: abstract with m2s_req_ready one M4 track (0.048 um) up the west edge"
+	python3 tests/cases/pins/move_pin.py $(VIEWS_DIR)/$(DESIGN).lef m2s_req_ready --by 0.048 --out $(VIEWS_CASES)/moved_pin.lef
+	! python3 scripts/pin_table.py check $(VIEWS_CASES)/moved_pin.lef $(VIEWS_PIN_TABLE) > $(VIEWS_CASES)/pins.log 2>&1
+	grep "views: FAIL, m2s_req_ready moved from (0 48.96 0.084 48.984) to (0 49.008 0.084 49.032)" $(VIEWS_CASES)/pins.log
