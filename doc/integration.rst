@@ -288,6 +288,12 @@ The abstract has one pin shape for each port, on M4 to M7 as the pin order gives
 straps on M9 as supply pins. core_clk and noc_clk are marked as clock pins. Every layer from M1 to M9 is
 obstructed over the whole block, so you can reach the pins only from outside its edge.
 
+A later release must fit release 1.2's place without change to the chip. ``make views-check`` therefore
+also compares the abstract with release 1.2's (``make views-pins``): the SIZE, and for every pin its
+direction, layer, edge and each rectangle, must equal tests/cases/pins/release_1_2_pins.txt, and each
+difference is named. scripts/pin_table.py wrote that table from release 1.2's abstract, so regenerate it
+rather than edit it.
+
 Each Liberty model is written in a session of its own from the functional mode's constraints, without the
 driving cell on the inputs, so that no model takes another corner's delays or the driver's. The setup and hold
 arcs include the block's on-chip variation and SRAM derates, the clock-to-output arcs do not, and no arc
