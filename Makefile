@@ -126,8 +126,8 @@ CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 flow-checks: check-constraints check-layout
 
 include checks.mk
-include flow/views.mk
 include flow/eco.mk
+include flow/views.mk
 
 check-constraints:
 	@mkdir -p $(CHECK_DIR)
@@ -172,15 +172,16 @@ unit:
 # Checks of every landing
 ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
 
-# Whole sign-off from a clean build: the base layout, then the ECO on it
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs.
+# Whole sign-off from a clean build: the base layout and the project's checks,
+# then a named ECO on that base with its own sign-off run and checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from each sign-off run.
 SIGNOFF_FLAGS ?=
 
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(RESULTS)/6_final.v CLOCK_DB=$(RESULTS)/6_final.odb \
 		SLVT_DESIGN=$(RESULTS)/6_final.def || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(if $(ECO_CHANGES),$(MAKE) --no-print-directory eco-signoff || status=1;) \
 	exit $$status
 
 # Protocol models

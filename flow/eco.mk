@@ -1,18 +1,29 @@
 # Metal-only ECO on the base layout
 
-ECO_NAME := error_log_first
+# Change to make
+# ECO_NAME takes the description eco/NAME.eco and the patches eco/NAME_*.patch.
+# ECO_CHANGES and ECO_PATCHES can name other files instead. No change is named by
+# default, and every ECO step stops until one is.
+ECO_NAME ?=
+ECO_CHANGES ?= $(if $(ECO_NAME),eco/$(ECO_NAME).eco)
+ECO_PATCHES ?= $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
 ECO_DIR ?= build/eco
+ECO_VARIANT ?= eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard tests/unit/*) scripts/eco_source.py
 
-.PHONY: eco-source eco-unit
+.PHONY: eco-given eco-source eco-unit
+
+eco-given:
+	@test -n "$(ECO_CHANGES)" \
+		|| { echo "eco: FAIL, no change description: give ECO_NAME=NAME for eco/NAME.eco, or ECO_CHANGES=FILE"; exit 1; }
+	@test -f "$(ECO_CHANGES)" || { echo "eco: FAIL, the change description $(ECO_CHANGES) does not exist"; exit 1; }
 
 # Patched copy of the RTL and the tests
 # The base's own files stay as they are, so that the base layout still rebuilds from them.
 eco-source: $(ECO_SRC)/design.json
 
-$(ECO_DIR)/source.key: FORCE
+$(ECO_DIR)/source.key: eco-given FORCE
 	$(call content_key,$(ECO_SOURCE_INPUTS))
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/source.key
@@ -23,18 +34,19 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.key
 # from the same files. ECO_BASE_RESULTS can name another routed base.
 ECO_BASE_RESULTS ?= $(RESULTS)
 ECO_BASE_FILES = $(addprefix $(ECO_BASE_RESULTS)/6_final.,odb def v gds)
-ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
-ECO_INPUTS = $(ECO_BASE_FILES) eco/$(ECO_NAME).eco flow/eco.tcl flow/eco_checks.tcl flow/route.tcl tools/tools.mk
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_INPUTS = $(ECO_BASE_FILES) $(ECO_CHANGES) flow/eco.tcl flow/eco_checks.tcl flow/route.tcl tools/tools.mk
 
 .PHONY: eco eco-synth eco-equivalence eco-cases eco-signoff eco-checks eco-paths
 
 eco: $(ECO_RESULTS)/6_final.gds
 
 # Base commit
-# Release 1.2's ECO was made on the base built from this commit. The ECO stops
-# when a file that the base layout is built from differs from it, so that the
-# ECO always lands on that base.
-ECO_BASE_COMMIT ?= 642968e
+# The ECO stops when a file that the base layout is built from differs from the
+# base commit's, so that it always lands on the base that it was made for. An ECO
+# on release 1.3 names the commit of release 1.3. There is no default, because
+# HEAD would take any checkout as its own base. Only the stage's cases use HEAD.
+ECO_BASE_COMMIT ?=
 BASE_LAYOUT_FILES = Makefile design.json rtl constraints flow/setup_platform.py flow/config.mk flow/backend.mk \
 	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
 	flow/cts.tcl flow/spares.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/downsize.tcl flow/route.tcl \
@@ -43,6 +55,8 @@ BASE_LAYOUT_FILES = Makefile design.json rtl constraints flow/setup_platform.py 
 .PHONY: eco-base-check
 
 eco-base-check:
+	@test -n "$(ECO_BASE_COMMIT)" \
+		|| { echo "eco: FAIL, no base commit: give ECO_BASE_COMMIT, the commit that the base layout was built from"; exit 1; }
 	@git rev-parse --verify --quiet $(ECO_BASE_COMMIT)^{commit} > /dev/null \
 		|| { echo "eco: FAIL, commit $(ECO_BASE_COMMIT) of the base is not in this checkout's history"; exit 1; }
 	@git diff --quiet $(ECO_BASE_COMMIT) -- $(BASE_LAYOUT_FILES) \
@@ -50,8 +64,10 @@ eco-base-check:
 			git diff --stat $(ECO_BASE_COMMIT) -- $(BASE_LAYOUT_FILES); exit 1; }
 	@echo "eco: the base layout's files are those of commit $(ECO_BASE_COMMIT)"
 
-# The base's GDS is its last file, written after the database, DEF and netlist.
-$(ECO_DIR)/eco.key: FORCE | $(ECO_BASE_RESULTS)/6_final.gds
+# Both checks come before the base, so that a missing name stops the ECO before
+# the base layout is built. The base's GDS is its last file, written after the
+# database, DEF and netlist.
+$(ECO_DIR)/eco.key: eco-given eco-base-check FORCE | $(ECO_BASE_RESULTS)/6_final.gds
 	$(call content_key,$(ECO_INPUTS))
 
 # The final report step of the flow is left out, because its threshold swap
@@ -59,17 +75,16 @@ $(ECO_DIR)/eco.key: FORCE | $(ECO_BASE_RESULTS)/6_final.gds
 # The router runs on 4 threads whatever the build's count, so that the ECO repeats.
 $(ECO_RESULTS)/6_final.gds: private THREADS = 4
 $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/eco.key
-	@$(MAKE) --no-print-directory eco-base-check
-	@echo "eco: $(ECO_NAME) on $(ECO_BASE_RESULTS)"
+	@echo "eco: $(ECO_CHANGES) on $(ECO_BASE_RESULTS)"
 	rm -rf $(ECO_DIR)/base $(ECO_RESULTS)
-	mkdir -p $(ECO_DIR)/base $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/$(DESIGN)/eco
+	mkdir -p $(ECO_DIR)/base $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 	cp $(ECO_BASE_FILES) $(ECO_DIR)/base/
 	cp $(addprefix $(ECO_BASE_RESULTS)/,6_final.sdc pin_order.txt scan_chains.txt scan_order.txt) $(ECO_RESULTS)/
-	env ECO_BASE=$(ECO_DIR)/base/6_final.odb ECO_CHANGES=eco/$(ECO_NAME).eco ECO_RESULTS=$(ECO_RESULTS) \
+	env ECO_BASE=$(ECO_DIR)/base/6_final.odb ECO_CHANGES=$(ECO_CHANGES) ECO_RESULTS=$(ECO_RESULTS) \
 		ECO_REPORTS=$(ECO_DIR) $(call run_pnr,flow/eco.tcl,$(ECO_DIR)/eco.log) \
 		|| { grep -E "eco:|ERROR|Error" $(ECO_DIR)/eco.log | tail -20; exit 1; }
 	@grep "eco:" $(ECO_DIR)/eco.log
-	$(ORFS) FLOW_VARIANT=eco do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 	@cat $(ECO_DIR)/eco_report.txt
 
 # Synthesis of the patched RTL
@@ -93,30 +108,51 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
 	$(call run_equivalence,$(ECO_RESULTS)/6_final.v,$(ECO_SYN_DIR)/stages,$(ECO_DIR)/equivalence)
 
 # Each ECO check once on its bad input, where it must fail
-ECO_CASE_DIR = $(ECO_DIR)/cases
+# The bad inputs come from a case ECO that keeps the function, so that any base
+# takes it. It is made in its own folder and flow variant, beside a named change.
+ECO_CASE = tests/cases/eco/inverter_pair.eco
+ECO_CASE_NET = eco_desc12
+ECO_CASE_DIR = build/eco_case
+ECO_CASE_VARIANT = eco_case
+ECO_CASE_RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/$(ECO_CASE_VARIANT)
+ECO_CASE_LOGS = $(ECO_CASE_DIR)/cases
 
 eco-cases: private THREADS = 4
-eco-cases: $(ECO_RESULTS)/6_final.gds
-	@mkdir -p $(ECO_CASE_DIR)
+eco-cases:
+	@echo "eco cases: the case ECO $(ECO_CASE), which the checks must pass"
+	@$(MAKE) --no-print-directory eco ECO_NAME= ECO_CHANGES=$(ECO_CASE) ECO_PATCHES= ECO_DIR=$(ECO_CASE_DIR) \
+		ECO_VARIANT=$(ECO_CASE_VARIANT) ECO_BASE_COMMIT=HEAD
+	@mkdir -p $(ECO_CASE_LOGS)
+	@echo "eco cases: the ECO stage with no change description"
+	! $(MAKE) --no-print-directory eco ECO_NAME= ECO_CHANGES= > $(ECO_CASE_LOGS)/no_description.log 2>&1
+	grep "eco: FAIL, no change description" $(ECO_CASE_LOGS)/no_description.log
 	@echo "eco cases: a description with a statement that the ECO does not know"
-	! env ECO_BASE=$(ECO_DIR)/base/6_final.odb ECO_CHANGES=tests/cases/eco/unknown_statement.eco \
-		ECO_RESULTS=$(ECO_CASE_DIR)/results ECO_REPORTS=$(ECO_CASE_DIR) \
-		$(call run_pnr,flow/eco.tcl,$(ECO_CASE_DIR)/unknown_statement.log)
-	grep "unknown_statement.eco:3: not understood: swap" $(ECO_CASE_DIR)/unknown_statement.log
-	@echo "eco cases: the ECO layout with the wire of a new net removed"
-	! env CASE_DB=$(ECO_RESULTS)/6_final.odb CASE_NET=eco_log_closed \
-		$(call run_pnr,tests/cases/eco/open_net.tcl,$(ECO_CASE_DIR)/open_net.log)
-	grep "open nets: eco_log_closed (3 parts)" $(ECO_CASE_DIR)/open_net.log
-	@echo "eco cases: the ECO layout with one cell moved by a site"
-	! env CASE_DB=$(ECO_RESULTS)/6_final.odb CASE_INST=_054739_ \
-		$(call run_pnr,tests/cases/eco/moved_cell.tcl,$(ECO_CASE_DIR)/moved_cell.log)
-	grep "the cells differ from the base: {changed _054739_" $(ECO_CASE_DIR)/moved_cell.log
-	@echo "eco cases: the base check against release 1.1's commit, whose flow has no spares"
-	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_COMMIT=5cfea88 > $(ECO_CASE_DIR)/base_check.log 2>&1
-	grep "eco: FAIL, the base layout's files differ from commit 5cfea88" $(ECO_CASE_DIR)/base_check.log
+	! env ECO_BASE=$(ECO_CASE_DIR)/base/6_final.odb ECO_CHANGES=tests/cases/eco/unknown_statement.eco \
+		ECO_RESULTS=$(ECO_CASE_LOGS)/results ECO_REPORTS=$(ECO_CASE_LOGS) \
+		$(call run_pnr,flow/eco.tcl,$(ECO_CASE_LOGS)/unknown_statement.log)
+	grep "unknown_statement.eco:3: not understood: swap" $(ECO_CASE_LOGS)/unknown_statement.log
+	@echo "eco cases: the case ECO's layout with the wire of its new net $(ECO_CASE_NET) removed"
+	! env CASE_DB=$(ECO_CASE_RESULTS)/6_final.odb CASE_NET=$(ECO_CASE_NET) \
+		$(call run_pnr,tests/cases/eco/open_net.tcl,$(ECO_CASE_LOGS)/open_net.log)
+	grep "open nets: $(ECO_CASE_NET) (2 parts)" $(ECO_CASE_LOGS)/open_net.log
+	@echo "eco cases: the case ECO's layout with the last spare that it used moved by a site"
+	spare=$$(awk '/^Gates/ { table = 1; next } table && $$1 == "gate" { next } table && NF == 0 { exit } table { print $$3 }' \
+		$(ECO_CASE_DIR)/eco_report.txt | tail -1); \
+	test -n "$$spare" || { echo "eco cases: no spare in $(ECO_CASE_DIR)/eco_report.txt"; exit 1; }; \
+	! env CASE_DB=$(ECO_CASE_RESULTS)/6_final.odb CASE_INST=$$spare \
+		$(call run_pnr,tests/cases/eco/moved_cell.tcl,$(ECO_CASE_LOGS)/moved_cell.log) \
+	&& grep "the cells differ from the base: {changed $$spare " $(ECO_CASE_LOGS)/moved_cell.log
+	@echo "eco cases: the base check with no base commit"
+	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_COMMIT= > $(ECO_CASE_LOGS)/no_base_commit.log 2>&1
+	grep "eco: FAIL, no base commit" $(ECO_CASE_LOGS)/no_base_commit.log
+	@echo "eco cases: the base check against release 1.2's commit, whose base was built for 900 MHz"
+	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_COMMIT=cb3bba3 > $(ECO_CASE_LOGS)/base_check.log 2>&1
+	grep "eco: FAIL, the base layout's files differ from commit cb3bba3" $(ECO_CASE_LOGS)/base_check.log
 	@echo "eco cases: every check failed on its bad input"
 
 # Whole sign-off of the ECO layout, then the project's checks on it
+# The sign-off configuration reads the ECO from build/eco and the eco variant,
+# the defaults of ECO_DIR and ECO_VARIANT.
 ECO_SIGNOFF_DIR = build/signoff/$(DESIGN)-eco
 ECO_CHECKS_DIR = build/checks_eco
 
@@ -160,5 +196,5 @@ eco-paths:
 eco-bench: eco-source
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco_bench
 
-# Landing checks of the ECO's sources, beside those of the base
-ci: eco-bench eco-unit
+# Landing checks of a named ECO's patched sources, beside those of the base
+ci: $(if $(ECO_PATCHES),eco-bench eco-unit)

@@ -1,8 +1,8 @@
 # Hand-off views
 
 VIEWS_DIR ?= build/views
-# Release 1.2's layout is the ECO's, made on the routed base
-VIEWS_FROM ?= $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
+# The views come from a named ECO's layout, else from the routed base
+VIEWS_FROM ?= $(if $(ECO_CHANGES),$(ECO_RESULTS),$(RESULTS))
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_ROUTED = $(VIEWS_WORK)/routed
 VIEWS_CORNERS = slow typical fast

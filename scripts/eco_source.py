@@ -10,7 +10,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--dest", required=True)
-parser.add_argument("patches", nargs="+")
+parser.add_argument("patches", nargs="*")
 args = parser.parse_args()
 
 dest = pathlib.Path(args.dest)
@@ -24,6 +24,8 @@ for folder in ("rtl", "tb", "tests/unit"):
 shutil.copy("design.json", dest / "design.json")
 
 # apply each patch, and stop at the first that does not apply cleanly
+if not args.patches:
+    print("eco_source: no patches, so the copy holds the base's sources")
 for patch in args.patches:
     print(f"eco_source: applying {patch}")
     result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(dest), "-i",

@@ -1,3 +1,3 @@
 # A statement that the ECO does not know, after a valid gate
-gate kept1  AOI21  A1=pin:_060736_/B3  A2=pin:_060736_/B2  B=pin:u_config_regs.sticky[1]$_DFF_P_/QN  Y=net:eco_kept1
-swap _054739_/A _054739_/B
+gate kept  INV  A=pin:u_noc_side.u_tracker.fill_rsp_desc[12]$_DFF_P_/D  Y=net:eco_kept
+swap u_noc_side.u_tracker.fill_rsp_desc[12]$_DFF_P_/D u_noc_side.u_tracker.fill_rsp_desc[13]$_DFF_P_/D
