@@ -184,7 +184,7 @@ eco_paths = env ECO_PATHS_DEF=$(ECO_SIGNOFF_DIR)/layout/final.def ECO_PATHS_SPEF
 	ECO_PATHS_REPORT=$(ECO_CHECKS_DIR)/paths/$(1).txt $(PNR_EXE) -no_init -threads 2 -exit scripts/eco_paths.tcl \
 	> $(ECO_CHECKS_DIR)/paths/$(1).log 2>&1
 
-eco-paths:
+eco-paths: eco-given
 	@mkdir -p $(ECO_CHECKS_DIR)/paths
 	@$(call eco_paths,SS) & $(call eco_paths,FF) & status=0; for job in SS FF; do wait -n || status=1; done; \
 	for corner in SS FF; do grep "eco_paths:" $(ECO_CHECKS_DIR)/paths/$$corner.log || { tail -5 $(ECO_CHECKS_DIR)/paths/$$corner.log; status=1; }; done; \
