@@ -232,21 +232,98 @@ like every ASAP7 scan flop: a change that needs one builds it on D from a spare 
 synchronized reset. A change that adds a flop to the scan test stitches it into the chain of its
 neighbours, again by wiring alone, and the scan view is written again. No spare flop is clocked by noc_clk.
 
-A metal-only change is made in four steps. Write its RTL and test changes as patches in eco/, which
-``make eco-source`` applies to a copy of the sources in build/eco/src, leaving rtl/ and tb/ as they are.
-Describe it in eco/NAME.eco as gates, each with its function and the nets or pins on its inputs and output,
-and as load pins moved from one net to another. ``make eco`` copies the routed base, takes for each gate the
-free spare of that function nearest to the pins it joins, rewires it, destroys the wires of the touched nets
-only and routes them again, and fails if a cell was added, moved, removed or resized, a touched net is open
-or the router leaves a violation. ``make eco-signoff`` then signs the ECO's layout off under the [frozen]
-table of signoff/coesite_gtr_eco.toml and runs the project's checks on it, the equivalence of its netlist
-with the patched RTL's synthesis and the paths through its gates among them. ``make eco`` stops unless the
-files that the base is built from are those of the base commit, 642968e.
+Release 1.2 made one metal-only change on its routed base, the ERROR_LOG rule of the Coesite-GTR interface,
+with four spares of groups 17 and 18. From release 1.3 that rule is part of the RTL and the tests, so the
+base layout of release 1.3 carries no ECO and eco/ holds no change. Release 1.2 is rebuilt from its own
+commit, cb3bba3, whose eco/ still holds that change.
 
-Release 1.2 made one such change, the ERROR_LOG rule of the Coesite-GTR interface. It took four spares of
-groups 17 and 18, beside the configuration registers (spare_g17_and2, spare_g17_nand3, spare_g17_or2 and
-spare_g18_or2), and left 752 spare gates and flops free. The record of runs 12 and 13 gives the nets rerouted
-and the slack of the new paths.
+Making an ECO on release 1.3
+----------------------------
+
+The next metal-only change is made on the routed base of release 1.3 and keeps its base layers. You make it
+in these steps:
+
+#. Check out the commit of release 1.3 and build its routed base into build/flow, with ``make signoff`` or
+   ``make build/flow/results/asap7/coesite_gtr/base/6_final.gds``.
+#. Write the RTL and test changes as patches against rtl/, tb/, tests/unit/ and design.json, named
+   eco/NAME_*.patch (eco/NAME_rtl.patch, eco/NAME_tests.patch). ``make eco-source ECO_NAME=NAME`` applies
+   them in name order to a copy of the sources in build/eco/src and stops at a patch that needs an offset
+   or fuzz. rtl/ and tb/ stay as release 1.3 has them, so that the base still rebuilds from them.
+#. Describe the change in eco/NAME.eco as gates on spare cells and moved load pins, as given below.
+#. Run ``make eco ECO_NAME=NAME ECO_BASE_COMMIT=COMMIT`` with the commit of release 1.3. The ECO copies the
+   routed base into build/eco/base, takes for each gate the free spare of that function nearest to the pins
+   it joins, rewires it, destroys the wires of the touched nets only and routes them again on 4 threads.
+   It fails if a cell was added, moved, removed or resized, a touched net is open or has wires outside M1
+   to M7, or the router leaves a violation. build/eco/eco_report.txt lists the spares used and the nets
+   routed again.
+#. Run ``make eco-bench`` and ``make eco-unit`` on the patched sources, and ``make eco-signoff``, which signs
+   the ECO's layout off and runs the project's checks on it. Among those checks are the equivalence of its
+   netlist with the patched RTL's synthesis (``make eco-equivalence``) and the worst setup and hold paths
+   through the ECO's gates (``make eco-paths``). Give each of these the same ECO_NAME, and the targets that
+   make the layout the same ECO_BASE_COMMIT.
+#. When the change lands, set ECO_NAME and ECO_BASE_COMMIT as the defaults in flow/eco.mk. ``make signoff``
+   then signs off the base and the ECO on it, ``make ci`` adds eco-bench and eco-unit when the change has
+   patches, and ``make views`` builds the hand-off views from the ECO's layout. Without a named change
+   these targets take the base alone.
+
+===================  =========================================  =============================================
+Variable             Default                                    Use
+===================  =========================================  =============================================
+ECO_NAME             none                                       names the change in eco/
+ECO_CHANGES          eco/NAME.eco                               the description that the ECO makes
+ECO_PATCHES          eco/NAME_*.patch                           the RTL and test patches, applied in order
+ECO_BASE_COMMIT      none                                       the commit that the base was built from
+ECO_BASE_RESULTS     build/flow/results/asap7/coesite_gtr/base  the routed base that the ECO copies
+ECO_DIR              build/eco                                  the copy of the base, sources, synthesis and
+                                                                reports
+ECO_VARIANT          eco                                        the flow variant that holds the ECO's layout
+===================  =========================================  =============================================
+
+Every ECO target stops with a message when no change description is named. ``make eco`` also stops unless
+the files that the base layout is built from (Makefile, design.json, rtl/, constraints/, the synthesis
+script and the flow's settings and scripts from the floorplan to the final stage) are those of
+ECO_BASE_COMMIT. That commit has no default, because HEAD would accept any checkout as its own base. Note
+that the check reads the checkout and not the build folder, so build the base from the same checkout.
+
+The description holds one statement a line, and # starts a comment:
+
+======================================  =================================================================
+Statement                               Effect
+======================================  =================================================================
+gate NAME FUNCTION PIN=SOURCE ...       takes the nearest free spare whose cell name starts with FUNCTION
+                                        and x (INV, NAND2, AOI21), and puts each named pin on its source.
+                                        Exactly one pin names a new net, which the gate drives.
+move INSTANCE/PIN net:NAME              takes a load pin off its net and puts it on NAME
+======================================  =================================================================
+
+A SOURCE is pin:INSTANCE/PIN, the net on that pin in the base layout, or net:NAME, a net that an earlier
+gate made or a new one. The gates are made in their order and the pins are moved after them, so a gate can
+take the net that a moved pin leaves. Register names come from the RTL and stay the same from one layout to
+the next (u_noc_side.u_tracker.fill_rsp_desc[12]$_DFF_P_), while names that synthesis or repair gave
+(_029212_, net3222) change with every build. Name a register's pins where you can, and read any other name
+from the base that the ECO is made on.
+
+The ECO's sign-off run reads signoff/coesite_gtr_eco.toml. It has the same limits and common settings as
+the base's, and reads the patched design description, the ECO's synthesis and its layout from the default
+folders above. Its [frozen] table compares the ECO's layout with the copy of the base:
+
+=====================================  ================================================================
+Entry                                  Value
+=====================================  ================================================================
+start                                  build/eco/base/6_final.def, the copy of the routed base
+keep                                   base layers, clock tree, ports, pins, pin order, outline
+layers                                 M8, M9, V7 and V8, the supply layers above the signal layers
+=====================================  ================================================================
+
+Sign-off's frozen check holds the layers that the table names, and the ECO may change M1 to M7.
+
+``make eco-cases`` checks the ECO stage itself. It makes a case ECO, tests/cases/eco/inverter_pair.eco, on
+the routed base in build/eco_case and the flow variant eco_case, with ECO_BASE_COMMIT at HEAD. The case puts
+two spare inverters in series before the D pin of fill_rsp_desc[12], so it keeps the function and names only
+a register. Its layout must pass every check of the ECO. Each check then runs once on a bad input and must
+fail: no change description, a statement that the ECO does not know, the case's new net with its wire
+removed, the last spare that the case used moved by a site, no base commit, and release 1.2's commit as the
+base. Give ECO_BASE_RESULTS to run the cases on another routed base.
 
 Hand-off views
 --------------
