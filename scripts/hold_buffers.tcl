@@ -83,7 +83,7 @@ set classes {
   output_port  func  "register to output port"
     { $end_port }
   sram_input   func  "SRAM input"
-    { [get_property $end_cell is_macro] }
+    { !$end_port && [[[sta::sta_to_db_inst $end_cell] getMaster] isBlock] }
   gate_enable  func  "clock gate enable"
     { [get_property $end_cell is_clock_gate] }
   synchronizer func  "synchronizer stage to stage"
