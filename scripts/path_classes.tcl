@@ -34,11 +34,8 @@ if { [string match *.odb $database] } {
   read_def $database
 }
 
-# Read the constraints after the tree, as sign-off does
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
 # Take the wires from the extraction, or from a global route of the layout
+# The constraints come after them, because the port delays take their reference from the clock arrivals.
 if { $parasitics == "global_route" } {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -53,6 +50,10 @@ if { $parasitics == "global_route" } {
   read_spef $parasitics
   puts "path_classes: parasitics from $parasitics"
 }
+
+# Read the constraints after the tree, as sign-off does
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
 
 # Name the unit of a register by its first two instance levels
 proc unit_of { name } {
