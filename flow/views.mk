@@ -194,3 +194,13 @@ views-pins-case:
 	python3 tests/cases/pins/move_pin.py $(VIEWS_DIR)/$(DESIGN).lef m2s_req_ready --by 0.048 --out $(VIEWS_CASES)/moved_pin.lef
 	! python3 scripts/pin_table.py check $(VIEWS_CASES)/moved_pin.lef $(VIEWS_PIN_TABLE) > $(VIEWS_CASES)/pins.log 2>&1
 	grep "views: FAIL, m2s_req_ready moved from (0 48.96 0.084 48.984) to (0 49.008 0.084 49.032)" $(VIEWS_CASES)/pins.log
+
+# Port timing of the timing models by interface, beside an earlier release's models
+# LIBERTY_AGAINST names the folder of the earlier views. The target builds nothing.
+.PHONY: liberty-ports
+
+liberty-ports:
+	@for corner in $(VIEWS_CORNERS); do \
+		python3 scripts/liberty_ports.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+			$(if $(LIBERTY_AGAINST),--against $(LIBERTY_AGAINST)/$(DESIGN)_$$corner.lib) || exit 1; \
+	done
