@@ -34,8 +34,11 @@ if { [string match *.odb $database] } {
   read_def $database
 }
 
+# Read the constraints after the tree, as sign-off does
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
 # Take the wires from the extraction, or from a global route of the layout
-# The constraints come after them, because the port delays take their reference from the clock arrivals.
 if { $parasitics == "global_route" } {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -51,8 +54,8 @@ if { $parasitics == "global_route" } {
   puts "path_classes: parasitics from $parasitics"
 }
 
-# Read the constraints after the tree, as sign-off does
-set ::clock_tree_built 1
+# Read the constraints again on the wires
+# The port delays take their reference pin from the clock arrivals as the constraints are read.
 read_sdc constraints/$mode.sdc
 
 # Name the unit of a register by its first two instance levels
