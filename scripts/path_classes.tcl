@@ -161,9 +161,15 @@ set paths [lsort -command compare_slack $paths]
 
 # Count each class
 set classes [dict create]
+set clocks [dict create]
 set rows [list]
 foreach path $paths {
   set slack [get_property $path slack]
+  set end_clock [get_property $path endpoint_clock]
+  set end_clock [expr { $end_clock == "" ? "none" : [get_name $end_clock] }]
+  if { ![dict exists $clocks $end_clock] } {
+    dict set clocks $end_clock $slack
+  }
   set class [class_of $path $mode]
   if { ![dict exists $classes $class] } {
     dict set classes $class [list $slack 0 0]
@@ -197,6 +203,11 @@ foreach item $order {
   set class [lindex $item 0]
   lassign [dict get $classes $class] worst failing listed
   puts $stream [format "%8.1f %6d %6d  %s" $worst $failing $listed $class]
+}
+puts $stream ""
+puts $stream "# capture clocks: worst slack in ps"
+dict for {clock worst} $clocks {
+  puts $stream [format "%8.1f  %s" $worst $clock]
 }
 close $stream
 set worst_total [expr { [llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : "none" }]
