@@ -7,8 +7,8 @@ layer, and hands each request, with its device address, to the near (DDR5) or th
 Four HDM decoders remove the host interleave, and a descriptor cache of four banks holds the ownership
 descriptor of each 2 MiB device page. Misses and requests to pages under migration wait in a parking buffer,
 and descriptors travel to and from memory over a NoC port. The block is built in ASAP7 as one flat level,
-closed at 900 MHz on the core clock and 800 MHz on the NoC clock, with about 50,000 instances and twelve
-SRAM macros.
+closed at 1.0 GHz on the core clock and 800 MHz on the NoC clock, with about 50,000 instances and twelve
+SRAM macros. Release 1.3 is the 1.0 GHz speed grade of release 1.2, which closed at 900 MHz.
 
 What the block does at its ports, including every register, word format and ordering rule, is given in the
 Coesite-GTR interface. This document describes how the block is built, and derives its sizes, floorplan,
@@ -18,7 +18,7 @@ abstract models.
 Clocks and modes
 ----------------
 
-core_clk (1.111 ns) clocks everything except the NoC side, which runs on noc_clk (1.250 ns). The clocks are
+core_clk (1.000 ns) clocks everything except the NoC side, which runs on noc_clk (1.250 ns). The clocks are
 asynchronous and meet only in the crossing FIFOs and in two-flop synchronizers. In shift mode (test_mode and
 scan_en high) both clock pins carry the 100 MHz tester clock under the same clock names, and no scan chain
 crosses from one clock to the other. Constraints cover two modes, func and shift. The timing targets are
@@ -28,8 +28,47 @@ taken at SS, 0.63 V, 100 C with 5% OCV, and hold is checked at FF as well. Uncer
 The sign-off modes drive every input through a BUFx2_ASAP7_75t_L and load every output with 4 fF. A chip
 drives the inputs with its own cells, so the layout repairs hold as if an ideal source drove the data inputs,
 and input hold must pass at FF with either driver. The layout repairs hold to a margin of 10 ps. Once the
-data cells have moved to RVT after routing, sign-off reads about 1 ps less than that at FF, and a chip that
+data cells have moved to RVT after routing, sign-off reads within about 1 ps of that at FF, and a chip that
 times the block flat needs 4 to 6 ps of what is left, so hold at FF must stay at 7 ps or more.
+
+Speed grade
+-----------
+
+Release 1.3 runs core_clk at 1.000 ns, where release 1.2 ran it at 1.111 ns (900 MHz). Everything else
+stays as in release 1.2: the function, whose ERROR_LOG change now stands in the RTL itself, the outline, pins
+and pin order, the clock tree's design, the scan structure, the spare cells and the ECO stage, and every other
+target. noc_clk stays at 1.250 ns and the shift mode at 10 ns. The port budgets stay in picoseconds, because
+they are flight time to neighbours across the die, which does not shrink with the clock. The insertion delay,
+skew, SLVT, static drop and hit latency limits stay as well. A block closed at 1.0 GHz also serves a chip that
+runs core_clk at 900 MHz, since a longer period only adds setup slack and hold does not depend on it.
+
+==========================================  ==============================  ==============================
+Item                                        Release 1.2, 900 MHz            Release 1.3, 1.0 GHz
+==========================================  ==============================  ==============================
+core_clk period                             1.111 ns                        1.000 ns
+Cycle left after the port budget and        M2S 628, tier 468,              M2S 517, tier 357,
+33 ps of uncertainty                        migration 578, NoC 657 ps       migration 467, NoC 657 ps
+Crossing and reset-pin bound                1.111 ns                        1.000 ns
+Threshold swap target, setup repair         65, 80, 90 ps                   59, 74, 84 ps
+margin, downsizing target
+Macro power for the static drop             4 mW                            4.5 mW
+Power at the workload, TT                   87.40 mW measured (estimate)    at most 100.0 mW
+Standard-cell leakage at SS                 0.549 mW measured               at most 1.026 mW
+Hit latency                                 8 cycles, 8.9 ns                8 cycles, 8.0 ns
+Hit throughput                              57.6 GB/s                       64.0 GB/s
+==========================================  ==============================  ==============================
+
+The power ceiling is built from its parts. The SRAMs take about 87.8 mW at the workload (12 x 4.5 mW,
+32.3 mW in their clock pins and 1.55 mW of leakage, an estimate from their abstract models), which leaves
+12.2 mW for the standard cells, against about 9.8 mW for release 1.2's cells scaled to 1.0 GHz. The leakage
+ceiling is release 1.0's figure, with every data cell on LVT.
+
+Release 1.0, with every data cell on LVT, closed with +122.4 ps at 1.111 ns, so its longest path took about
+0.99 ns. Release 1.2 moved about 69% of the data cells to RVT and closed with +75.0 ps. Its threshold swap
+had taken every path with more than 65 ps at 1.111 ns to RVT, so its own layout misses setup at 1.0 ns. Before
+the swap, release 1.2's flow at 1.0 ns leaves no class of path failing at global route (run 14). The grade is
+therefore reached by the swap's target and the repair margins before it, which the flow derives from the
+period (see `Threshold voltages`_), with no change to the RTL and no useful skew in the clock tree.
 
 Units
 -----
@@ -78,9 +117,9 @@ Edge  Register        Module    Work before the edge
 ====  ==============  ========  ==============================================================
 
 Only the hit bank is read in a cycle, so back-to-back hits sustain one request per cycle. The testbench's
-workload run measures a hit latency of 8 cycles and 57.6 GB/s over 4,000 back-to-back hits. The read path is
-kept beside the macros up to edge 5, and only the selected 64-bit word, its syndrome and the hit result travel
-to the decision stage, which has a full cycle for that wire (see `Floorplan`_).
+workload run measures a hit latency of 8 cycles (8.0 ns) and 64.0 GB/s over 4,000 back-to-back hits. The
+read path is kept beside the macros up to edge 5, and only the selected 64-bit word, its syndrome and the hit
+result travel to the decision stage, which has a full cycle for that wire (see `Floorplan`_).
 
 The stages from edge 3 to edge 5 never hold, because a macro's output is only valid in the cycle after its
 read. A queue of four entries in front of the decision takes the requests that arrive while the decision
@@ -91,11 +130,13 @@ the correction off the decision path. Only reads with an ECC error take that ext
 
 A sending port loads its output register when the register is empty or its ready pin is high. The output
 register is clock-gated, and the ready pin reaches the enable of its clock gate and the queue's read pointer
-in the same cycle. After the 610 ps tier budget, 33 ps of uncertainty and the setup, about 410 ps are left for
-those few gates, where a load enable on each of the 97 flops would have needed a fan-out tree of about 140 ps.
-A registered ready would move a beat only every other cycle (28.8 GB/s), which is why the path stays
-combinational. The pipeline behind the port stops on a registered almost-full flag, set while the output queue
-has two or fewer free entries, so the items already in flight still fit.
+in the same cycle. The 610 ps tier budget and 33 ps of uncertainty leave 357 ps of the cycle. A port
+register's clock may arrive up to 50 ps before the mean arrival that the budget counts from, and the early
+derate takes about 10 ps more, so about 300 ps are left for those few gates, where a load enable on each of
+the 97 flops would have needed a fan-out tree of about 140 ps. A registered ready would move a beat only
+every other cycle (32.0 GB/s), which is why the path stays combinational. The pipeline behind the port
+stops on a registered almost-full flag, set while the output queue has two or fewer free entries, so the
+items already in flight still fit.
 
 Address decoding
 ----------------
@@ -318,7 +359,7 @@ Parking buffer depth
 PARK_DEPTH sets how many misses and blocked requests can stand before m2s_req_ready falls, and it sets most
 of the area that can be traded. Each parking entry holds the request (opcode, tag, host, decoder, page and
 page offset, 72 bits), its links to the fill entry or slot and its age, about 155 flops in all. Trial
-synthesis of the first complete RTL at the three depths gave:
+synthesis of the first complete RTL at the three depths, with core_clk at 900 MHz, gave:
 
 ==========  =========  ======  =======================  =====================
 PARK_DEPTH  Instances  Flops   Cell area without SRAMs  Estimated setup slack
@@ -512,7 +553,8 @@ south. Macros obstruct M1 to M4 only, so signals cross them on M5 to M7.
 The longest wire of the hit pipeline runs from the bank check registers of bank 0 or 2, at the foot of its
 bank channel about 39 um from the west edge, to the decision at the east of the band. It is about 80 um
 across and up to 57 um from the macro row to the middle of the band, about 140 um in all. It has the whole
-cycle from edge 5 to edge 6, with the page match after it and the ECC correction off the path.
+cycle from edge 5 to edge 6, 0.967 ns after the uncertainty, with the page match after it and the ECC
+correction off the path.
 
 Pins
 ^^^^
@@ -555,7 +597,10 @@ core_clk enters at the middle of the west edge and noc_clk at the middle of the 
 the core tree reaches 9,828 flops and the 12 macro clock pins. The farthest sinks are the flops at the east
 corners, 142 um across and 99 um up or down from the root, about 241 um. Insertion delay at the slow corner,
 macros included, must stay within 350 ps and skew within 80 ps, because the transaction layer and the memory
-controllers balance to the same root.
+controllers balance to the same root. Sign-off's clock figures count only the mean arrival and the registers
+of one level, so the project's own clock check (``make check-clock-tree``) holds the latest sink, SRAM clock
+pins included, to 350 ps and the spread over every sink to 80 ps. Release 1.3 reads 193.1 to 229.8 ps at
+the slow corner, a spread of 36.7 ps (run 17).
 
 Estimated with the kit's clock RC, an LVT tree reaches about 343 ps to sinks 238 um away, and 360 ps with 5%
 OCV, which is over the limit. The tree therefore uses SLVT buffers and clock gates. At the slow corner the
@@ -580,11 +625,17 @@ Threshold voltages
 
 Synthesis maps to LVT, and every step up to routing sizes and repairs with LVT and SLVT cells only. After
 routing, a stage moves every LVT and SLVT data cell to its RVT twin, which leaks about a seventh of LVT at the
-slow corner and is about a quarter slower, and then reads each path that ends under 65 ps of setup slack at
+slow corner and is about a quarter slower, and then reads each path that ends under 59 ps of setup slack at
 the slow corner in the functional and the shift mode. Such a path moves its slowest cells one flavor faster,
-RVT to LVT and LVT back to SLVT for cells that were SLVT, until it meets 65 ps again: 56 ps (5% of the period)
-for the chip's flat timing and the SRAM estimates, and 9 ps for the difference between the layout tool's
-extraction and sign-off's. An RVT cell has its twin's footprint and pins, so the swap needs no new routing.
+RVT to LVT and LVT back to SLVT for cells that were SLVT, until it meets 59 ps again. The target is 5% of the
+core period (50 ps) for the chip's flat timing and the SRAM estimates, and 9 ps for the difference between
+the layout tool's extraction and sign-off's. An RVT cell has its twin's footprint and pins, so the swap needs
+no new routing.
+
+The swap can only spend slack that the steps before it leave. Setup repair after the clock tree therefore
+keeps 15 ps over the swap's target (74 ps), and the downsizing stage after it keeps 10 ps more (84 ps). The
+flow derives all three from the functional core period in the constraints, so a change of the period moves
+them with it.
 The clock tree and its gates stay SLVT, and the synchronizer flops keep their cells, because a
 synchronizer's resolution time grows with its threshold voltage. An LVT tree raised the skew at the slow
 corner from 44.7 to 54.7 ps and the latest insertion from 241 to 275 ps in a trial.
@@ -595,21 +646,22 @@ Spare cells
 A late change to the logic can be made on the routed base without new base layers, by rewiring spare cells
 that the base already holds. After detailed placement and before the clock tree, a step places groups of
 spares in the free gaps of the rows, so that no placed cell moves and the tree reaches the spare flops. The
-group centres lie on a grid of 6 by 8 points over the core (23.7 x 24.8 um), and the 16 points over macros
-are left out. A grid point covers a register within half the diagonal of its cell, 17.2 um. Where a register is still over 18 um from every group, in the bank channels
-and beside the NoC and migration ports, a group is added at it, so every register lies within 20 um of a
-group with a margin for the gaps that the cells fall into. That gives 42 groups.
+group centres lie on a grid of 6 by 8 points over the core (23.7 x 24.8 um), and the 16 points over macros are
+left out. A grid point covers a register within half the diagonal of its cell, 17.2 um. Where a register is
+still over 18 um from every group, in the bank channels and beside the NoC and migration ports, a group is
+added at it, so every register lies within 20 um of a group with a margin for the gaps that the cells fall
+into. That gives 42 groups.
 
 A group holds the gates that a fix to a flag, an enable or a register's next state is made of: two each of
 NAND2, NOR2, AOI21 and INV, one each of OAI21, AOI22, OAI22, AND2, OR2, NAND3, NOR3, XOR2 and BUF, and one
-scan flop, all LVT and of small drive, with a TIELO and a TIEHI cell of its own. An
-inverting gate of NOR type has its inputs tied high and the others low, so that every output sits at a known
-level and each tie cell drives about half of the group's inputs. The group is 2.3 um2, and 42 groups are
-95.5 um2, 1.15% of the other standard cells, against a budget of about 1% and at most 2%. The spares stay on
-LVT after the threshold swap, so that a change through them is fast, and they leak 6.4 uW at the slow
-corner. The spare flop is clocked by core_clk and stays off the scan chains, since it holds nothing to test
-until a change uses it. Sign-off's structure check passes the spares as they are, with their inputs on
-tie nets and their outputs unconnected, so its configuration needs no [[allow]] entry for them.
+scan flop, all LVT and of small drive, with a TIELO and a TIEHI cell of its own. An inverting gate of NOR type
+has its inputs tied high and the others low, so that every output sits at a known level and each tie cell
+drives about half of the group's inputs. The group is 2.3 um2, and 42 groups are 95.5 um2, 1.13% of the other
+standard cells in release 1.3, against a budget of about 1% and at most 2%. The spares stay on LVT after the
+threshold swap, so that a change through them is fast, and they leak 6.4 uW at the slow corner. The spare flop
+is clocked by core_clk and stays off the scan chains, since it holds nothing to test until a change uses it.
+Sign-off's structure check passes the spares as they are, with their inputs on tie nets and their outputs
+unconnected, so its configuration needs no [[allow]] entry for them.
 
 A change is written as gates and moved pins on the routed base. The ECO stage takes for each gate the free
 spare of its function nearest to the pins that it joins, cuts the spare's inputs from the tie nets, connects
@@ -639,8 +691,8 @@ between the M8 straps. Vias from M5 to M8 use a cut pitch of 0.078 um and vias f
 the default arrays break the cut spacing rules. Signals use M1 to M7 only.
 
 The static drop is limited to 2.5% on each rail, 15.75 mV at the slow corner's 0.63 V. Every macro is taken as
-active at 4 mW, which is 6.35 mA a macro and 76 mA for the twelve. The macros are the densest loads, and a tag
-macro draws its 6.35 mA over only 375 um2.
+active at 4.5 mW, the 4 mW of the 900 MHz plan scaled to 1.0 GHz and rounded up. That is 7.14 mA a macro and
+86 mA for the twelve. The macros are the densest loads, and a tag macro draws its 7.14 mA over only 375 um2.
 
 A rail or strap that carries a uniform load of i per um between feed points L apart, with r ohm per um,
 drops i L^2 r / 8 at its middle. The kit's RC set gives sheet resistances of about 1.27 ohm/sq on M1,
@@ -656,7 +708,7 @@ Element                                        Load         Feed spacing  Drop (
 M1 and M2 rails (27.9 ohm/um)                  7.6 uA/um    2.7 um (M5)   0.19       0.77
 M2 to M5 via stack (about 20 ohm)              21 uA        2.7 um (M5)   0.41       0.82
 M5 strap over cells, 0.12 um (3.83 ohm/um)     38 uA/um     5.4 um (M8)   0.53       2.1
-M5 strap over a tag macro, 0.216 um            38 uA/um     5.4 um (M8)   0.29       1.2
+M5 strap over a tag macro, 0.216 um            43 uA/um     5.4 um (M8)   0.33       1.3
 =============================================  ===========  ============  =========  ============
 
 Where cells are dense, the rails and the stacks from M2 to M5 dominate. Halving the M5 pitch quarters the
@@ -665,7 +717,8 @@ tracks as 0.216 um straps at 5.4 um would. The M8 straps at 5.4 um feed each M5 
 element stays under 1 mV, and the path from an M9 pin to a cell adds up to a few millivolts, against
 15.75 mV. The core M5 straps take about 11% of the M5 tracks over the cells and 20% over the macros, and the
 M6 straps about 5% of M6. Wider M5 straps at the same pitch are the first lever if the drop comes close to
-the limit. The sign-off static drop analysis with 4 mW on every macro gives the figure that counts.
+the limit. The sign-off static drop analysis with 4.5 mW on every macro gives the figure that counts, for
+release 1.3 0.28% on VSS and 0.21% on VDD (run 17, an estimate).
 
 The 2.5% covers the block's own grid, from its M9 pins to the cells. The chip's grid above those pins adds
 its own drop, so the chip team must budget the two together.
