@@ -56,7 +56,7 @@ The two functional clocks are asynchronous to each other.
 ======  =========  =======  ==========  ==========
 Mode    test_mode  scan_en  core_clk    noc_clk
 ======  =========  =======  ==========  ==========
-func    0          0        1.111 ns    1.250 ns
+func    0          0        1.000 ns    1.250 ns
 shift   1          1        10 ns       10 ns
 ======  =========  =======  ==========  ==========
 
@@ -290,8 +290,8 @@ Latency is counted in core_clk edges from the edge of the M2S transfer to the ed
 that meets no contention takes 8 edges with the tier port ready, within the limit of 9. A hit whose descriptor
 has a single-bit error takes one edge more. Contention is any of a fill, commit or START read of the same
 bank, a release into the remap stage, a full parking buffer, and an output queue that is almost full.
-Back-to-back hits with the tier port ready leave at one per core cycle, which is 57.6 GB/s of 64-byte lines at
-900 MHz.
+Back-to-back hits with the tier port ready leave at one per core cycle, which is 64.0 GB/s of 64-byte lines at
+1.0 GHz.
 
 Migration
 ---------
