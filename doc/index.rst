@@ -2,7 +2,8 @@ Coesite-GTR
 ===========
 
 Coesite-GTR is the interleaved granule table and tier remap block of a CXL memory-expansion controller,
-built in ASAP7 at 900 MHz. Its documents are:
+built in ASAP7 at 1.0 GHz. Release 1.3 is the 1.0 GHz speed grade of release 1.2, which ran at 900 MHz, and
+drops into its place. Its documents are:
 
 * `Coesite-GTR specification <specification.rst>`_, the design with its floorplan, clock tree, power grid
   and scan plan
@@ -12,5 +13,5 @@ built in ASAP7 at 900 MHz. Its documents are:
   in the chip
 * `Coesite-GTR design review <design_review.rst>`_, the faults found in the plan, their fixes and the tests
   that cover them
-* `Coesite-GTR release notes <release_notes.rst>`_, what releases 1.2, 1.1 and 1.0 hold, their figures, open items
-  and known weaknesses, and how to rebuild them
+* `Coesite-GTR release notes <release_notes.rst>`_, what releases 1.3, 1.2, 1.1 and 1.0 hold, their figures,
+  open items and known weaknesses, and how to rebuild them
