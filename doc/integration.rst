@@ -7,13 +7,12 @@ near and far memory controllers (east), the NoC (north) and the migration engine
 These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
 ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
 
-These notes go with release 1.2 (commit cb3bba3). Measured figures come from run 13, which ``make signoff``
-built from an empty build folder at commit f02aa44 and which is recorded in the run table under runs/. Its
-layout, which the hand-off views are built from, is a metal-only ECO on a base layout with spare cells, and
-changes ERROR_LOG (the Coesite-GTR interface, section Configuration registers). Release 1.2 keeps the outline,
-pins and pin order of release 1.1 and builds its clock tree the same way, but its cells, wires and figures
-differ, so the views of 1.1 (commit 5cfea88) do not serve for it. Figures that depend on the SRAM macros are
-estimates from their abstract models.
+These notes go with release 1.3, the 1.0 GHz speed grade of release 1.2 (commit cb3bba3). It has release
+1.2's function, outline, pins and pin order, so it drops into release 1.2's place in the chip, but its
+cells, wires and timing differ (see `Replacing release 1.2`_). Measured figures come from run 17, which
+``make signoff`` built from an empty build folder at commit d403dd8 and which is recorded in the run table
+under runs/. Its layout carries no ECO, and the hand-off views are built from it. Figures that depend on
+the SRAM macros are estimates from their abstract models.
 
 Outline
 -------
@@ -23,17 +22,17 @@ Item                   Value                                      Source
 =====================  =========================================  =================================
 Die                    146.448 um x 203.04 um (29,735 um2)        release 1.0, PARK_DEPTH 12
 Core                   142.128 um x 198.72 um, margin 2.16 um     release 1.0
-Instances              53,355 placed, 840 of them spare cells,    run 13
-                       and 83,330 tap, fill and decap cells
-Cell flavors           36,653 RVT, 15,421 LVT, 1,281 SLVT         run 13
+Instances              54,367 placed, 840 of them spare cells     run 17
+                       and 781 hold buffers
+Cell flavors           34,023 RVT, 18,536 LVT, 1,808 SLVT         run 17
 SRAM macros            12 (8 fakeram_256x64, 4 fakeram7_256x34)
 Routing layers         M1 to M7 for signals, M8 and M9 for power
 Supply pins            VDD and VSS straps on M9
 =====================  =========================================  =================================
 
 The floorplan script sized the core of release 1.0 from its synthesized netlist, with an aspect of 1.4 and
-53% starting utilization. Releases 1.1 and 1.2 keep that outline (``CORE_OUTLINE`` in flow/config.mk), which
-their smaller netlist fills to 52.9% at the floorplan. Do not route chip signals over the block.
+53% starting utilization. Releases 1.1 to 1.3 keep that outline (``CORE_OUTLINE`` in flow/config.mk), and
+sign-off holds the die's width and height to it. Do not route chip signals over the block.
 
 Clocks
 ------
@@ -41,7 +40,7 @@ Clocks
 =========  ==========  ==============  ================  ===============================  ==============
 Clock      Period      Pin             Insertion delay   Skew                             Modes
 =========  ==========  ==============  ================  ===============================  ==============
-core_clk   1.111 ns    west, middle    at most 350 ps    at most 80 ps                    func, shift
+core_clk   1.000 ns    west, middle    at most 350 ps    at most 80 ps                    func, shift
 noc_clk    1.250 ns    north, middle   no limit          no limit                         func, shift
 =========  ==========  ==============  ================  ===============================  ==============
 
@@ -50,20 +49,19 @@ clock. The core_clk insertion delay is bounded because the transaction layer and
 balance to the same root. Use the measured insertion delay of each clock to balance the chip's tree to the
 block's registers:
 
-=========  ================================  ================================  ================================
-Clock      Insertion and spread, SS          Insertion and spread, TT          Insertion and spread, FF
-=========  ================================  ================================  ================================
-core_clk   184.4 to 238.0 ps, 53.6 ps        141.4 to 179.5 ps, 38.1 ps        116.5 to 148.1 ps, 31.6 ps
-noc_clk    125.5 to 132.7 ps, 7.2 ps         95.4 to 102.4 ps, 7.0 ps          78.2 to 86.0 ps, 7.8 ps
-=========  ================================  ================================  ================================
+=========  ===========================  =======  ===============================
+Clock      Earliest to latest sink, SS  Spread   Mean arrival, SS / TT / FF
+=========  ===========================  =======  ===============================
+core_clk   193.1 to 229.8 ps            36.7 ps  193.1 / 148.2 / 124.3 ps
+noc_clk    122.4 to 128.3 ps            5.9 ps   114.6 / 88.2 / 74.0 ps
+=========  ===========================  =======  ===============================
 
-These figures are from run 13's ECO layout, over every register, spare flop and macro clock pin, with the
-parasitics that sign-off extracted (at SS, those that the check extracted from the routed wires). The SRAM
-clock pins are the earliest sinks of core_clk (184.4 ps at the slow corner), and their arrivals rest on the
-macros' abstract timing views. Over the registers alone sign-off reads a core_clk skew of 32.8 ps at SS. The
-mean core_clk arrival that sign-off uses for the port budgets is 198 ps at the slow corner, 151 ps at the
-typical and 126 ps at the fast, and the mean noc_clk arrival is 119, 91 and 75 ps. The clock tree, its gates and the SRAM clock
-buffers are SLVT.
+These figures are from run 17. The earliest and latest sinks come from the project's own clock check
+(``make check-clock-tree``), over every sink of the tree with the SRAM clock pins, whose arrivals rest on the
+macros' abstract timing views. The mean arrivals are those that sign-off uses for the port budgets, with the
+parasitics that it extracted at each corner. Over the registers alone sign-off reads a core_clk skew of
+25.0 ps at SS, and 13.5 ps at the port registers, where it allows 50 ps. The tree uses no useful skew. The
+clock tree, its gates and the SRAM clock buffers are SLVT.
 
 Resets
 ------
@@ -105,25 +103,26 @@ the scan view among the hand-off views below, which is traced in the routed bloc
 Port budgets
 ------------
 
-Each budget is the external delay at the interface's inputs and outputs, measured from the mean arrival of
-the clock at the block's registers. The minimum external delay is 0 ps, for hold. The block is signed off with a
-BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each output. Its layout repairs input hold as if
-an ideal source drove the data inputs, so hold at the inputs does not rest on the driver's edge.
-``make check-input-hold`` gives the worst input hold at the fast corner with both drivers:
+Each budget is the external delay at the interface's inputs and outputs, measured from the mean arrival of the
+clock at the block's registers. The budgets are those of release 1.2, because they are flight time to
+neighbours across the die, which does not shrink with the clock. The minimum external delay is 0 ps, for hold.
+The block is signed off with a BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each output. Its
+layout repairs input hold as if an ideal source drove the data inputs, so hold at the inputs does not rest on
+the driver's edge. ``make check-input-hold`` gives the worst input hold at the fast corner with both drivers:
 
-======  ======================================  ======================================
-Mode    BUFx2_ASAP7_75t_L driver                Ideal source
-======  ======================================  ======================================
-func    +17.6 ps, noc_rsp_data[107]             +16.7 ps, noc_rsp_data[52]
-shift   +17.6 ps, noc_rsp_data[107]             +16.7 ps, noc_rsp_data[52]
-======  ======================================  ======================================
+======  ========================  ========================
+Mode    BUFx2_ASAP7_75t_L driver  Ideal source
+======  ========================  ========================
+func    +18.3 ps                  +9.1 ps
+shift   +18.3 ps                  +9.1 ps
+======  ========================  ========================
 
-These are run 13's figures, with 8 ps of hold uncertainty and 5% OCV. Inside the block, sign-off reads
-+9.3 ps of hold at FF. The flat timing of a hierarchy read hold 4 to 6 ps worse than a block's own in this
+These are run 17's figures, with 8 ps of hold uncertainty and 5% OCV. Inside the block, sign-off reads
++10.6 ps of hold at FF. The flat timing of a hierarchy read hold 4 to 6 ps worse than a block's own in this
 kit, so time the chip flat across the boundary with the SPEF, as below. The Liberty views carry the hold
-requirements without the driver. Every input goes to a flop and every
-output comes from a flop, except that near_req_ready, far_req_ready and noc_req_ready reach the clock-gate
-enables of their output registers in the same cycle.
+requirements without the driver. Every input goes to a flop and every output comes from a flop, except that
+near_req_ready, far_req_ready and noc_req_ready reach the clock-gate enables of their output registers in the
+same cycle.
 
 =======================================  ========  ========  ======  =================================
 Interface                                Clock     Edge      Budget  Far end
@@ -140,7 +139,8 @@ test_mode                                static    south             tester
 =======================================  ========  ========  ======  =================================
 
 The memory controllers sit across the die, so the tier ports have the largest budget. Inside the block a
-tier port leaves about 410 ps after the budget for its ready to reach the output register.
+tier port leaves about 300 ps of the 1.000 ns cycle for its ready to reach the output register, after the
+budget, the uncertainty, the port register's early clock and the derate.
 
 Pin order
 ---------
@@ -181,21 +181,23 @@ Power
 -----
 
 The block's grid runs from its M9 supply straps, 1.0 um wide with VDD and VSS each every 5.4 um, through M8,
-M6 and M5 straps to the M1 and M2 rails. The M9 straps are the supply pins, so connect your grid to them along
-their length. The block's own static drop is held within 2.5% of each rail, with 4 mW on each of the twelve
-macros. Your chip grid adds its drop above the M9 pins, and the two add up, so your share of the chip's drop
-budget must allow for the block's 2.5%. The block's power and measured drop are:
+M6 and M5 straps to the M1 and M2 rails. The grid and its supply pins are those of release 1.2. The M9 straps
+are the supply pins, so connect your grid to them along their length. The block's own static drop is held
+within 2.5% of each rail, with 4.5 mW on each of the twelve macros, release 1.2's 4 mW scaled to 1.0 GHz and
+rounded up. Your chip grid adds its drop above the M9 pins, and the two add up, so your share of the chip's
+drop budget must allow for the block's 2.5%. The block's power and measured drop are:
 
-=====================================  ==============  =======================
-Figure                                 Value           Source
-=====================================  ==============  =======================
-Macro power                            12 x 4 mW       requirement, all active
-Total power at the workload activity   87.40 mW        run 13, typical corner, estimate
-Standard-cell leakage, SS              0.555 mW        run 13, make power-report, 6.4 uW
-                                                       of it in spare cells
-Worst static drop, VDD                 1.30 mV, 0.19%  run 13, estimate
-Worst static drop, VSS                 1.51 mV, 0.22%  run 13, estimate
-=====================================  ==============  =======================
+=====================================  ==========================  ===============================
+Figure                                 Value                       Source
+=====================================  ==========================  ===============================
+Macro power                            12 x 4.5 mW                 requirement, all active
+Total power at the workload activity   97.53 mW, 87.97 mW of it    run 17, typical corner,
+                                       in the macros               estimate
+Standard-cell leakage, SS              0.638 mW without the spare  run 17, make power-report
+                                       cells, which add 6.4 uW
+Worst static drop, VDD                 0.21%                       run 17, estimate
+Worst static drop, VSS                 0.28%                       run 17, estimate
+=====================================  ==========================  ===============================
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -203,8 +205,8 @@ Spare cells and metal-only changes
 The block carries 42 groups of spare cells for a late logic change that keeps the base layers. They were
 placed after detailed placement and before the clock tree, in free gaps of the rows, on a grid of about 24 um
 over the standard-cell rows, with more groups in the bank channels and beside the NoC and migration ports.
-Every register lies within 18 um of a group. Each group holds the cells below, all LVT, 95.5 um2 in all,
-1.15% of the other standard cells.
+In run 17's layout every register lies within 18.0 um of a group. Each group holds the cells below, all LVT.
+The 42 groups take 95.5 um2, 1.13% of the other standard cells.
 
 ==========  ==============================  =====  ==================================================
 Kind        Cell                            Count  Inputs tied to
@@ -355,8 +357,9 @@ Scan chains            coesite_gtr_scan.def,                    test insertion a
 =====================  =======================================  ======================================================
 
 Each file is a make target of its own (``make build/views/coesite_gtr.lef``), and ``make views`` builds them
-all and checks them. Every view of release 1.2 was built by ``make views`` from run 13's ECO layout (commit
-f02aa44, release commit cb3bba3).
+all and checks them. The views of release 1.3 come from run 17's routed layout, the base layout, because
+release 1.3 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see `Making an ECO
+on release 1.3`_).
 
 The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
 coesite_gtr_fast.spef).
@@ -365,12 +368,6 @@ The abstract has one pin shape for each port, on M4 to M7 as the pin order gives
 straps on M9 as supply pins. core_clk and noc_clk are marked as clock pins. Every layer from M1 to M9 is
 obstructed over the whole block, so you can reach the pins only from outside its edge.
 
-A later release must fit release 1.2's place without change to the chip. ``make views-check`` therefore
-also compares the abstract with release 1.2's (``make views-pins``): the SIZE, and for every pin its
-direction, layer, edge and each rectangle, must equal tests/cases/pins/release_1_2_pins.txt, and each
-difference is named. scripts/pin_table.py wrote that table from release 1.2's abstract, so regenerate it
-rather than edit it.
-
 Each Liberty model is written in a session of its own from the functional mode's constraints, without the
 driving cell on the inputs, so that no model takes another corner's delays or the driver's. The setup and hold
 arcs include the block's on-chip variation and SRAM derates, the clock-to-output arcs do not, and no arc
@@ -378,13 +375,13 @@ includes the clock uncertainty, so apply your own derates and uncertainty as for
 scan_en are held constant in both modes and have no arcs, and neither have the 54 input bits that the block
 ignores.
 
-=========  ===============  =======  ===========  =====================================
-Corner     Cell libraries   Supply   Junction     Clock-to-output, latest, run 13
-=========  ===============  =======  ===========  =====================================
-slow       SS               0.63 V   100 C        272 ps to 492 ps
-typical    TT               0.70 V   25 C         197 ps to 341 ps
-fast       FF               0.77 V   0 C          150 ps to 257 ps
-=========  ===============  =======  ===========  =====================================
+=========  ===============  =======  ===========
+Corner     Cell libraries   Supply   Junction
+=========  ===============  =======  ===========
+slow       SS               0.63 V   100 C
+typical    TT               0.70 V   25 C
+fast       FF               0.77 V   0 C
+=========  ===============  =======  ===========
 
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, each extracted
 in its corner's session. The SDC files are the mode constraints as they apply to the routed block, with
@@ -406,41 +403,22 @@ clock, length, inverters and polarity. Flops named spare_* belong to no chain an
 
 ``make views-check`` traces the chains again in the hand-off netlist and fails unless each one matches the
 scan view in its ports, clock, length, flop order and polarity, and every scan flop but the spares is in
-exactly one chain. The chains of run 13's layout:
+exactly one chain. Run 17's layout has 14 chains of 702 or 703 flops on core_clk and 2 chains of 576 on
+noc_clk. The inverters that the repairs leave on a chain, and so the polarity of its data at scan_out, change
+with every layout, so take them from the coesite_gtr_scan.txt of the views that you use.
 
-===================  ========  ======  =========  ================
-Chains               Clock     Flops   Inverters  Data at scan_out
-===================  ========  ======  =========  ================
-0                    core_clk  703     38         inverted
-1                    core_clk  702     18         true
-3, 6, 7, 10, 12, 13  core_clk  702     0          true
-2, 4, 5              core_clk  702     2          true
-9, 11                core_clk  702     4          true
-8                    core_clk  702     6          true
-14                   noc_clk   576     0          true
-15                   noc_clk   576     4          true
-===================  ========  ======  =========  ================
+``make views-check`` fails when any of these checks fails:
 
-The checks and what they found on run 13 (make views on the release build, about 11 min at 4 threads):
-
-=======================================================================  ====================================
-Check                                                                    Run 13
-=======================================================================  ====================================
-The netlist links to the kit's slow libraries and the SRAM views         53,367 instances
-Each abstract pin matches its port (name, direction) and its pin order   566 of 566 ports
-line (layer, position, edge)
-The supply pins lie on M9 alone                                          VDD and VSS, 26 straps each
-The slow SPEF covers every net between two cells                         all; 324 nets inside one cell and
-                                                                         752 free spare outputs have no wire
-The func SDC matches the netlist, with no unconstrained endpoint         slack at SS +68.3 ps setup,
-                                                                         +31.9 ps hold
-The shift SDC matches the netlist                                        slack at SS +156.0 ps setup,
-                                                                         +34.0 ps hold
-Each Liberty model reads cleanly and has exactly the netlist's ports     3 of 3 models
-Each output's clock-to-output falls from slow to typical to fast         278 of 278 outputs
-Each chain traced in the netlist matches the scan view, and every scan   16 of 16 chains, 10,981 flops,
-flop but the spares is in one chain                                      42 spare flops in none
-=======================================================================  ====================================
+* The netlist links to the kit's slow libraries and the SRAM views.
+* Each abstract pin matches its port (name, direction) and its pin order line (layer, position, edge).
+* The supply pins lie on M9 alone.
+* The slow SPEF covers every net between two cells. Nets inside one cell and the outputs of free spares have
+  no wire.
+* The func SDC matches the netlist, with no unconstrained endpoint, and the shift SDC matches the netlist.
+* Each Liberty model reads cleanly and has exactly the netlist's ports, and each output's clock-to-output
+  falls from slow to typical to fast.
+* Each chain traced in the netlist matches the scan view, and every scan flop but the spares is in one chain.
+* The abstract's size and pins equal release 1.2's (``make views-pins``, see `Replacing release 1.2`_).
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift mode the
 registers behind the clock gates are left unconstrained there. The shift SDC check therefore does not ask
@@ -449,3 +427,62 @@ for every endpoint to be constrained, and sign-off times those registers.
 The Liberty views include the SRAM macros inside the block, so their timing is an estimate from the
 macros' abstract models. Use the Liberty views to plan the chip, and the netlist with the SPEF for its
 sign-off.
+
+Replacing release 1.2
+---------------------
+
+Release 1.3 takes release 1.2's place in the chip with no change to the floorplan or to the routing that
+reaches its pins. Its die is 146.448 x 203.04 um, which sign-off holds as goals for the die's width and
+height, and its abstract has release 1.2's size, pins, pin order and pin shapes. ``make views-check`` holds
+the abstract to them with ``make views-pins``: the SIZE, and for every pin its direction, layer, edge and
+each rectangle, must equal tests/cases/pins/release_1_2_pins.txt, and each difference is named.
+scripts/pin_table.py wrote that table from release 1.2's abstract, so regenerate it rather than edit it.
+``make views-cases`` moves m2s_req_ready one M4 track (0.048 um) up the west edge in a copy of the abstract,
+where the check must fail and name the moved pin. On run 17's views the SIZE and all 568 pins (566 signal
+pins, VDD and VSS) equal release 1.2's.
+
+Every other view changes with the layout, so take the netlist, SPEF, Liberty, SDC, GDS and scan view from
+release 1.3 together. In the chip, these change from release 1.2:
+
+* core_clk runs at 1.000 ns in the functional mode. noc_clk and the shift mode are unchanged.
+* The clock insertion delays are those under `Clocks`_, so balance the chip's tree to them again.
+* The port budgets are unchanged, and the block meets them at 1.000 ns. Its port timing in the Liberty models
+  changes as in the table below.
+* Each macro counts 4.5 mW for the static drop, and the block takes an estimated 97.53 mW at the workload
+  (see `Power`_).
+
+Release 1.3 can also serve a chip that runs core_clk at 900 MHz, because a longer period only adds setup
+slack and hold does not depend on the period. It was signed off at 1.000 ns only.
+
+``make liberty-ports LIBERTY_AGAINST=DIR`` lists the smallest and largest table entry of each interface, arc
+and clock in each corner's Liberty model, beside those of the models in DIR. Build release 1.2's views with
+``make views`` in a checkout of commit cb3bba3 and name their folder as DIR. The target builds nothing. The
+largest entries of run 17's views, in ps:
+
+==============================  ===============  ======  ===========  ===========
+Interface                       Arc              Corner  Release 1.3  Release 1.2
+==============================  ===============  ======  ===========  ===========
+tier ready (near, far)          setup            slow    119.7        196.9
+M2S                             setup            slow    301.3        362.7
+scan_in of the core_clk chains  setup            slow    107.2        203.4
+migration                       setup            slow    113.3        119.7
+NoC                             setup            slow    507.0        505.2
+M2S                             hold             slow    143.4        133.4
+NoC                             hold             slow    72.7         62.0
+migration                       hold             slow    136.9        116.5
+tier ready (near, far)          hold             slow    122.3        123.1
+M2S (m2s_req_ready)             clock to output  slow    595.5        645.2
+tier                            clock to output  slow    648.9        655.5
+migration                       clock to output  slow    705.2        707.2
+NoC                             clock to output  slow    606.0        602.1
+tier ready (near, far)          setup            fast    58.5         100.2
+M2S                             hold             fast    101.9        91.6
+migration                       clock to output  fast    398.7        351.2
+==============================  ===============  ======  ===========  ===========
+
+At 1.000 ns the threshold swap leaves more of the port paths on LVT, so the setup requirements of the tier
+ready inputs, the M2S inputs and the core_clk scan inputs fall by 61 to 96 ps at the slow corner, and that of
+the tier ready inputs by 42 ps at the fast corner. The hold requirements of the M2S, NoC and migration inputs
+rise by 10 to 20 ps at their port registers, where the hold buffers moved. m2s_req_ready leaves about 50 ps
+earlier at the slow corner, and mig_cmd_ready 47.5 ps later at the fast corner. The other entries differ by
+less than 7 ps.
