@@ -1,6 +1,115 @@
 Coesite-GTR release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 of Coesite-GTR is the 1.0 GHz speed grade of release 1.2. core_clk runs at 1.000 ns at the slow
+corner, with 5% OCV and the same 33 ps and 8 ps of uncertainty. Every other target of release 1.2 stands, but
+the macro power for the static drop and the throughput, which scale with the clock to 4.5 mW and 64.0 GB/s.
+The function is release 1.2's, and its ERROR_LOG change now stands in the RTL itself. The die, core, pins, pin
+order and pin shapes are those of release 1.2, so the abstract drops into its place (the Coesite-GTR
+integration notes, section Replacing release 1.2). Run 17, ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+from an empty build folder at commit d403dd8, built the layout and signed it off whole, with SIGNOFF PASS in
+both modes at the slow, typical and fast corners. Its DEF and netlist equal those of run 16 byte for byte. The
+layout carries no ECO, and the hand-off views come from it. Figures come from run 17, and figures that rest on
+the SRAMs' abstract views are estimates.
+
+=====================================  =====================================================================
+Figure                                 Run 17 (release 1.2, run 13)
+=====================================  =====================================================================
+core_clk period                        1.000 ns (1.111 ns)
+Setup slack, func, SS / TT / FF        +65.0 / +149.5 / +194.6 ps (+75.0 / +211.3 / +268.4 ps), worst from
+                                       near_req_ready to u_near_port.almost_full
+Setup slack at the outputs, SS         +92.2 ps
+Setup slack, shift, SS                 +109.2 ps, from core_rst_n in test mode (+151.6 ps)
+noc_clk setup, crossings               +75.2 ps; crossings +286.0 ps against their 1.000 ns bound, by
+                                       ``make path-classes``
+Hold slack, SS / TT / FF               +27.5 / +17.7 / +10.6 ps (+31.1 / +17.2 / +9.3 ps)
+Input hold at FF, BUFx2 / ideal        +18.3 / +9.1 ps in both modes (+17.6 / +16.7 ps)
+core_clk insertion, skew               193.1 ps mean, 25.0 ps skew, 13.5 ps at the port registers
+                                       (sign-off); 193.1 to 229.8 ps, 36.7 ps over every sink with the SRAM
+                                       clock pins (own check, SS); no useful skew (198 ps, 32.8 ps; 184 to
+                                       238 ps, 53.6 ps)
+noc_clk insertion                      114.6 ps mean (sign-off); 122.4 to 128.3 ps, 5.9 ps (own check, SS)
+Standard-cell leakage at SS            0.638 mW without spares, 6.4 uW of spares, by ``make power-report``;
+                                       ceiling 1.026 mW (0.549 mW)
+Cells by flavor                        34,023 RVT, 18,536 LVT, 1,808 SLVT, so 3.33% SLVT against 25%
+                                       (36,653, 15,421, 1,281)
+Hold buffers                           781, by ``make hold-report``; ceiling 1,100 (834)
+Cell area                              8,527.7 um2, 8,432.2 um2 without spares, 55.9% utilization (8,388.6,
+                                       8,293.0 um2)
+Spare cells                            42 groups, 840 cells, 95.5 um2, 1.13% of the other cells; farthest
+                                       register 18.0 um from a group; none used
+Cells                                  46,998 after synthesis, 11,031 registers, 54,367 placed logic cells
+                                       (46,627; 53,355)
+Power at the workload (estimate)       97.53 mW at TT, 87.97 mW of it in the SRAMs; ceiling 100.0 mW
+                                       (87.40 mW, 78.7 mW in the SRAMs)
+Static IR drop (estimate)              VSS 0.28%, VDD 0.21%, at 4.5 mW a macro (0.22% at 4 mW)
+Routing, DRC                           484,200 um of wire, no router violation, open or short; no DRC
+                                       marker judged, 55,696 markers of the classes that stock blocks break
+Die, core, pins                        146.448 x 203.04 um, core 142.128 x 198.72 um, as in 1.0; SIZE and
+                                       all 568 pins equal release 1.2's, by ``make views-pins``
+Hit latency, throughput                8 core cycles, 64.000 GB/s (8 core cycles, 57.606 GB/s)
+Bench, coverage, mutants               12 runs pass; lines 99.83%, branches 99.81%; 93.3% of all mutants
+                                       (28 of 30), 95% of control logic (19 of 20) (99.8%, 99.8%; 96.7%,
+                                       95%)
+Equivalence                            the RTL check proves every compare point (262 outputs, 11,031
+                                       registers, 780 macro inputs); the equivalence check passes
+Scan                                   14 chains of 702 or 703 flops on core_clk, 2 of 576 on noc_clk; the
+                                       scan shift check passes
+=====================================  =====================================================================
+
+What changed since release 1.2
+------------------------------
+
+* core_clk runs at 1.000 ns in the functional mode. The crossings and the reset pins are bounded by the
+  functional core period in both modes.
+* The flow derives the threshold swap's setup target (5% of the period and 9 ps), the setup repair margin
+  (15 ps more) and the downsizing target (10 ps more) from the functional core period in the constraints.
+  They are 59, 74 and 84 ps at 1.000 ns, where release 1.2 had 65, 80 and 90 ps at 1.111 ns.
+* The floorplan is made again when the flow's settings change, because its own setup repair reads the repair
+  margin. Run 15 had reused a floorplan repaired with release 1.2's margin.
+* ERROR_LOG keeps the first error in the RTL itself, and the testbench and unit tests hold that rule. The
+  ECO stage takes a change only when one is named, and ``make signoff``, ``make ci`` and ``make views`` take
+  the base layout alone until then. The integration notes, section Making an ECO on release 1.3, give the
+  steps for the next change.
+* ``make views-check`` holds the abstract's size and pins to release 1.2's (``make views-pins``), and
+  ``make views-cases`` moves one pin by a track, where that check must fail.
+* ``make global-route`` stops the flow after global routing, ``make path-classes`` gives the setup paths at
+  the slow corner by class on a global route or a routed layout, and ``make liberty-ports`` gives the port
+  timing of the Liberty models beside an earlier release's.
+* ``make hold-report`` tells a hold buffer whose path ends on an SRAM pin by the instance's master.
+* The limits are the grade's: a core period and a crossing bound of 1.000 ns, 4.5 mW a macro for the static
+  drop, 64.0 GB/s, and the die's width and height as goals.
+
+Run 14 placed and globally routed the grade with release 1.2's flow settings and found no failing class of
+path. Runs 15 to 17 closed it with the derived settings. Their records in runs/ give the paths, the
+diagnoses and the figures before and after.
+
+Open and known weaknesses
+-------------------------
+
+* DRC runs on sampled windows, 63 of the die's 315 in each sign-off draw, so a layout is checked only where
+  its draws fall. On release 1.2's layout five draws checked 161 windows, and on release 1.1's 19 draws
+  checked 240. The windows over the SRAM rows and along the west and east edges were never reached.
+* Hold at FF is +10.6 ps, 3.6 ps over the 7 ps that the chip's flat timing needs.
+* The RTL check's full proof of the SRAMs' check bit inputs depends on how the layout's repairs leave that
+  logic, as since release 1.1. Run 17's proof covers every compare point.
+* No spare flop is on noc_clk.
+* Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views. The SRAMs take
+  87.97 mW of the 97.53 mW at the workload, so the margin to the power ceiling rests on them too.
+* The test gaps of the Coesite-GTR design review, section Test gaps.
+
+Rebuilding
+----------
+
+``make signoff`` on a clean checkout of the release commit rebuilds release 1.3's layout and its sign-off
+run, without an ECO, and ``make views`` builds its hand-off views. To set its port timing beside release
+1.2's, build release 1.2's views as well and run ``make liberty-ports LIBERTY_AGAINST=DIR`` with DIR their
+folder. ``make signoff`` on a checkout of commit cb3bba3 rebuilds release 1.2 (its base, its ECO and both
+sign-off runs), on commit 5cfea88 release 1.1, and on commit c63fc45 release 1.0.
+
 Release 1.2
 -----------
 
