@@ -1,9 +1,9 @@
 Coesite-GTR
 ===========
 
-Coesite-GTR is the interleaved granule table and tier remap block of a CXL memory-expansion controller,
-built in ASAP7 at 1.0 GHz. Release 1.3 is the 1.0 GHz speed grade of release 1.2, which ran at 900 MHz, and
-drops into its place. Its documents are:
+Coesite-GTR is the interleaved granule table and tier remap block of a CXL memory-expansion controller, built
+in ASAP7 at 1.0 GHz. Release 1.3 is the 1.0 GHz speed grade of release 1.2, which ran at 900 MHz, and drops
+into its place. Its documents are:
 
 * `Coesite-GTR specification <specification.rst>`_, the design with its floorplan, clock tree, power grid
   and scan plan
