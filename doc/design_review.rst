@@ -5,7 +5,9 @@ The plan of Coesite-GTR was reviewed before any design work, with nothing but th
 hand. Concrete cases were worked through it step by step, its budgets were recomputed, and only faults that
 could be shown with a failing case were kept. The plan was then fixed, and the fixes stand in the Coesite-GTR
 specification and the Coesite-GTR interface. A second review of the fixed plan followed, and its cases are
-listed as SR-1 to SR-6. EC-1 is the fault that the change of release 1.2 fixes.
+listed as SR-1 to SR-6. EC-1 is the fault that the change of release 1.2 fixes. SG-1 to SG-5 come from a
+review of the 1.0 GHz speed grade's budgets (release 1.3), made on the plan's speed grade section and the
+grade's limits before the grade was built.
 
 The budget review found the area and outline, the macro fit, pin density, port budgets, the SRAM read path,
 the wire from the banks to the decision stage, latency and scan chain lengths within their limits. It could
@@ -183,8 +185,53 @@ models), or one of the project's checks.
        reaches the log from the next cycle. Made in release 1.2 as a metal-only ECO on spare cells.
      - bench error_log (log_overwritten_page, log_first_of_each_class, log_partial_clear,
        log_clear_same_cycle, log_decision_and_fetch, log_noc_reset, log_core_reset), bench random
-       (ERROR_LOG model), unit test tb_config_regs, all on the patched sources (make eco-bench,
-       make eco-unit)
+       (ERROR_LOG model), unit test tb_config_regs; since release 1.3 the change is in the RTL itself
+   * - SG-1
+     - Sign-off's clock check holds only the port registers to within 50 ps of the mean arrival, and its
+       latency figure is the mean. A tree at 330 to 390 ps, or useful skew that delays one capture group by
+       30 ps (184 to 268 ps, 84 ps), passes sign-off against the 350 ps and 80 ps limits.
+     - high
+     - No sign-off goal: sign-off's figures count the mean and one level's registers. The project's own clock
+       check holds the latest sink, SRAM clock pins included, to 350 ps and the spread to 80 ps. Release 1.2's
+       spread of 53.6 ps leaves 26.4 ps for useful skew, and release 1.3 spends none of it.
+     - make check-clock-tree on the 1.3 layout (run 17): latest sink 229.8 ps, spread 36.7 ps
+   * - SG-2
+     - The power, hold and leakage ceilings of the grade had no check. Power was set at 99.0 mW, release
+       1.2's scaled to 1.0 GHz, but the SRAMs alone take about 87.8 mW at 4.5 mW a macro (12 x 4.5 mW,
+       32.3 mW of clock pins and 1.55 mW of leakage), which left the standard cells 11.2 mW against the
+       9.8 mW that scaling gives them.
+     - medium
+     - The power ceiling is built from its parts: 100.0 mW, of which 12.2 mW for the standard cells. Power
+       (sign-off's power_mw), hold at FF (sign-off's hold slack) and standard-cell leakage at SS (make
+       power-report) are targets of the grade.
+     - run 17's record (runs 15 to 17): power 97.53 mW, hold at FF +10.6 ps, leakage at SS 0.638 mW
+       without spares
+   * - SG-3
+     - The cells limit of 100,000 is the planned size, and sign-off allows 1.5 times it: 150,000
+       synthesized cells, which the outline could not hold.
+     - medium
+     - None. The limit is a ceiling at twice the planned 50,000 instances and stays. The die's fixed width and
+       height bound the area.
+     - sign-off's size check (run 17): 46,998 cells after synthesis
+   * - SG-4
+     - The die-area goal (at most 30,330 um2, 2% over the die for snapping) passes a core 2.9 um wider,
+       which moves every east pin, so the block is no longer a drop-in. Nothing held the pin order or the
+       pin shapes.
+     - medium
+     - The die's width and height are sign-off goals at release 1.2's 146.448 x 203.04 um. The abstract's
+       size and every pin's direction, layer, edge and shape are held to release 1.2's by a check of the
+       project's own.
+     - sign-off's goals check (run 17); make views-pins on the 1.3 views, which fails on an abstract with
+       m2s_req_ready moved by one M4 track (make views-cases)
+   * - SG-5
+     - The plan gave the sending port's ready path 140 ps of 357 ps. A port register's clock can arrive up
+       to 50 ps before the mean that the budget counts from, and the early derate takes about 10 ps more, so
+       about 300 ps are left, not 357.
+     - low
+     - The plan's table now gives about 140 ps of about 300 ps.
+     - make path-classes on the first trial's global route (run 14): the tier ports' ready inputs, class
+       "input tier ready", at +106.3 ps; +65.4 ps at sign-off's extraction on run 17, where
+       near_req_ready to the port's almost-full flag is sign-off's worst setup path (+65.0 ps)
 
 Test gaps
 ---------
@@ -196,6 +243,15 @@ These weaknesses of the tests are known and stay listed until a test closes them
   runs' ERROR_LOG model stops judging after the first STATUS clear, and the random runs make no corrected or
   tag parity errors. A decision error and a START read error in one cycle are judged by the order in which
   ERROR_LOG follows them over a sweep, since the ports do not show which trial puts both in one cycle.
+
+* At 1.0 GHz sign-off's mutant check leaves one survivor more than at 900 MHz: the NoC port's head taken as
+  a configuration request with room whatever its kind (rtl/gtr_noc_port.sv, the condition of head_ready =
+  config_ready stuck at 1). Under it a dropped fifth configuration request, or a flit of an unknown kind,
+  waits for the configuration queue instead of being taken at once, which shows only while that queue is
+  full. The locked testbench filled it at the 900 MHz clock ratio and no longer does at 1.0 GHz, and it
+  cannot be changed in this release. The NoC port's unit testbench (tb_noc_port, ``make unit``) holds the
+  queue full and fails on that mutant in both simulators. Sign-off's mutant check, which runs only the
+  top-level testbench, still counts it as a survivor (28 of 30 caught, run 17).
 
 * SR-6 is a race between an asynchronous reset edge and a clock edge. RTL simulation resets both pointers in
   the same time step, so no simulation here can show the fault or its absence. The fix stands on the
