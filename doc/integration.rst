@@ -462,27 +462,29 @@ largest entries of run 17's views, in ps:
 ==============================  ===============  ======  ===========  ===========
 Interface                       Arc              Corner  Release 1.3  Release 1.2
 ==============================  ===============  ======  ===========  ===========
-tier ready (near, far)          setup            slow    119.7        196.9
-M2S                             setup            slow    301.3        362.7
-scan_in of the core_clk chains  setup            slow    107.2        203.4
-migration                       setup            slow    113.3        119.7
-NoC                             setup            slow    507.0        505.2
-M2S                             hold             slow    143.4        133.4
-NoC                             hold             slow    72.7         62.0
-migration                       hold             slow    136.9        116.5
-tier ready (near, far)          hold             slow    122.3        123.1
-M2S (m2s_req_ready)             clock to output  slow    595.5        645.2
-tier                            clock to output  slow    648.9        655.5
-migration                       clock to output  slow    705.2        707.2
-NoC                             clock to output  slow    606.0        602.1
-tier ready (near, far)          setup            fast    58.5         100.2
-M2S                             hold             fast    101.9        91.6
-migration                       clock to output  fast    398.7        351.2
+tier ready (near, far)          setup            slow    134.5        196.9
+M2S                             setup            slow    299.4        362.7
+scan_in of the core_clk chains  setup            slow    130.4        203.4
+scan_in of the noc_clk chains   setup            slow    209.1        276.0
+migration                       setup            slow    124.2        119.7
+NoC                             setup            slow    498.8        505.2
+M2S                             hold             slow    112.5        133.4
+NoC                             hold             slow    73.8         62.0
+migration                       hold             slow    125.1        116.5
+tier ready (near, far)          hold             slow    126.3        123.1
+M2S (m2s_req_ready)             clock to output  slow    577.4        645.2
+NoC                             clock to output  slow    569.6        602.1
+migration                       clock to output  slow    679.4        707.2
+tier                            clock to output  slow    647.2        655.5
+tier ready (near, far)          setup            fast    68.4         100.2
+NoC                             clock to output  fast    331.7        291.7
+migration                       clock to output  fast    373.4        351.2
 ==============================  ===============  ======  ===========  ===========
 
 At 1.000 ns the threshold swap leaves more of the port paths on LVT, so the setup requirements of the tier
-ready inputs, the M2S inputs and the core_clk scan inputs fall by 61 to 96 ps at the slow corner, and that of
-the tier ready inputs by 42 ps at the fast corner. The hold requirements of the M2S, NoC and migration inputs
-rise by 10 to 20 ps at their port registers, where the hold buffers moved. m2s_req_ready leaves about 50 ps
-earlier at the slow corner, and mig_cmd_ready 47.5 ps later at the fast corner. The other entries differ by
-less than 7 ps.
+ready inputs, the M2S inputs and the scan inputs fall by 62 to 73 ps at the slow corner, and that of the
+tier ready inputs by 32 ps at the fast corner. The outputs leave 8 to 68 ps earlier at the slow corner, the
+most at m2s_req_ready. The hold requirement of the M2S inputs falls by 21 ps and those of the NoC and
+migration inputs rise by 9 to 12 ps at the slow corner, where the hold buffers moved. At the fast corner the
+NoC outputs leave up to 40 ps later and mig_cmd_ready up to 22 ps later, so time the chip's hold at those
+ports with the new models. The other entries differ by less than 7 ps.
