@@ -38,19 +38,69 @@ Paths by class at global route
 ------------------------------
 
 Before the swap, with every data cell on LVT and the SLVT cells that the repairs chose, no class fails at
-global route. The worst 20 endpoints of the functional mode at SS, from ``make path-classes``::
+global route. The worst 20 endpoints of the functional mode at SS, from ``make path-classes`` (slack in ps,
+class, then the startpoint and the endpoint on a line of their own)::
 
-    96.6  bank check                  g_bank[3].u_bank.capture_tag_word[15] -> check_syndrome[6]
-   102.6  ingress and decode          u_ingress.u_m2s_skid.read_pointer -> u_ingress.decode_offset[34]
-   103.6  page match and decision     u_core.u_queue.read_select[2] -> u_core.u_decision.log_valid
-   103.8  page match and decision     u_core.u_queue.g_entry[1].key_q[14] -> u_core.u_decision.rm_desc[10]
-   103.8  migration match and commit  g_slot[7].line_cached_q -> u_queue.g_entry[3].override_desc_q[17]
-   ...    (10 more of that slot to the same queue entry's override descriptor, 104.1 to 106.6)
-   104.4  ingress and decode          u_ingress.u_m2s_skid.read_pointer -> u_ingress.decode_offset[42]
-   105.4  clock gate enable           u_migration_table.fetch_match_before -> park_buffer entry 8 state gate
-   105.9  clock gate enable           u_core.u_queue.read_select[2] -> u_core.u_decision.u_load_gate
-   106.3  input tier ready            far_req_ready -> u_far_port.u_out_gate (the output register's gate)
-   107.0  bank read to decision       u_core.stage5_key[14] -> u_core.u_decision.rm_desc[1]
+    96.6  bank check
+          u_core.g_bank[3].u_bank.capture_tag_word[15]$_DFF_P_/QN
+          -> u_core.g_bank[3].u_bank.check_syndrome[6]$_DFF_P_/D
+   102.6  ingress and decode
+          u_ingress.u_m2s_skid.read_pointer$_DFFE_PP_/QN
+          -> u_ingress.decode_offset[34]$_DFF_P_/D
+   103.6  page match and decision
+          u_core.u_queue.read_select[2]$_DFFE_PP_/QN
+          -> u_core.u_decision.log_valid$_DFF_P_/D
+   103.8  page match and decision
+          u_core.u_queue.g_entry[1].key_q[14]$_DFF_P_/QN
+          -> u_core.u_decision.rm_desc[10]$_DFF_P_/D
+   103.8  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[17]$_DFFE_PP_/D
+   104.1  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[11]$_DFFE_PP_/D
+   104.3  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[9]$_DFFE_PP_/D
+   104.3  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[26]$_DFFE_PP_/D
+   104.4  ingress and decode
+          u_ingress.u_m2s_skid.read_pointer$_DFFE_PP_/QN
+          -> u_ingress.decode_offset[42]$_DFF_P_/D
+   104.8  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[12]$_DFFE_PP_/D
+   105.3  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[8]$_DFFE_PP_/D
+   105.4  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[13]$_DFFE_PP_/D
+   105.4  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[6]$_DFFE_PP_/D
+   105.4  clock gate enable
+          u_core.u_migration_table.fetch_match_before$_DFF_P_/QN
+          -> u_core.u_park_buffer.g_entry[8].u_state_gate.u_icg/ENA
+   105.5  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[4]$_DFFE_PP_/D
+   105.9  clock gate enable
+          u_core.u_queue.read_select[2]$_DFFE_PP_/QN
+          -> u_core.u_decision.u_load_gate.u_icg/ENA
+   106.3  input tier ready
+          far_req_ready
+          -> u_far_port.u_out_gate.u_icg/ENA
+   106.5  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[24]$_DFFE_PP_/D
+   106.6  migration match and commit
+          u_core.u_migration_table.g_slot[7].line_cached_q$_DFFE_PP_/QN
+          -> u_core.u_queue.g_entry[3].override_desc_q[7]$_DFFE_PP_/D
+   107.0  u_core to u_core.u_decision
+          u_core.stage5_key[14]$_DFF_P_/QN
+          -> u_core.u_decision.rm_desc[1]$_DFF_P_/D
 
 Each class's worst slack and count of endpoints under 200 ps (none under 0 ps):
 
@@ -63,21 +113,23 @@ page match and decision           +103.6       338
 migration match and commit        +103.8       812
 clock gate enable                 +105.4       51
 input tier ready                  +106.3       22
-bank read to decision             +107.0       9
+stage 5 registers to decision     +107.0       9
 SRAM read to capture              +116.6       479
 output tier                       +131.0       168
 input M2S                         +149.6       89
 input scan                        +195.2       2
-other register paths (8 classes)  +110.1       60
+other register paths (8 classes)  +110.1       86
 crossings                         over 200     0
 scan (shift mode)                 over 200     0
 reset pins in test mode (shift)   +75.1        257
 ================================  ===========  =========
 
-The crossings and the scan shift paths have more than 200 ps and the report does not list them. Sign-off of
-run 15 gives the crossings' figure. The class report times the ports from the reference pin that the
-constraints choose for the mean arrival, which reads the tier outputs about 25 ps worse than sign-off's port
-check does (run 15: +58.9 ps against sign-off's +83.5 ps on near_req_data[43]).
+The report names a class that it cannot place by the units of the path's two ends, such as u_core to
+u_core.u_decision, here the stage 5 registers of the bank read (stage5_key) to the decision. The crossings
+and the scan shift paths have more than 200 ps and the report does not list them; on run 17's layout the
+crossings have +286.0 ps against their 1.0 ns bound. The class report times the ports from the reference pin
+that the constraints choose for the mean arrival, which reads the tier outputs about 22 ps worse than
+sign-off's port check does (run 17: +70.0 ps against sign-off's +92.2 ps).
 
 The tier ports' ready inputs (SG-5 in the design review) are at +106.3 ps on their way to the output
 registers' clock gates. The plan's budget for that path, about 140 ps of about 300 ps, holds.
