@@ -75,11 +75,30 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 sign-off of
                 each, SIGNOFF
                 PASS
+14   bb4a82e    global route     +96.6 ps         0          not run  5 edges     not run       56% of the core
+                (1.0 ns, 1.2's   (router's                            one track                 at global route
+                settings)        estimate);                           over, free
+                                 shift +75.1 ps                       tracks
+15   bbeac50    GDS, whole       +68.9 ps;        0          +11.3    0           0 judged      8,577 um2, 56.0%
+     (reused    sign-off, all    shift +114.1 ps             ps
+     floor-     passed but the
+     plan)      record
+16   168938e    GDS from an      +65.0 ps;        0          +10.6    0           0 judged      8,528 um2, 55.9%
+                empty build      shift +109.2 ps             ps                                 (95.5 um2 of
+                folder, whole                                                                   spares)
+                sign-off,
+                SIGNOFF PASS
+17   d403dd8    GDS from an      +65.0 ps;        0          +10.6    0           0 judged      8,528 um2, 55.9%
+                empty build      shift +109.2 ps             ps                                 (95.5 um2 of
+                folder, whole                                                                   spares)
+                sign-off,
+                SIGNOFF PASS
+                (release 1.3)
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
 does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10,
-55,237 on run 11, 55,208 on the base of runs 12 and 13 and 55,211 on their ECO). The router left no violation on any
+55,237 on run 11, 55,208 on the base of runs 12 and 13 and 55,211 on their ECO, 55,696 on runs 16 and 17). The router left no violation on any
 routed run.
 
 Records
@@ -103,10 +122,18 @@ Record                              What it decided
 11-leakage-and-area.rst             the threshold swap after routing, scan order by clock leaf, delay cells
                                     for hold, downsizing and high-effort synthesis, and the whole sign-off
                                     from an empty build folder that release 1.1 rests on
+12-spares-and-eco.rst               spare cell groups, the ERROR_LOG change as a metal-only ECO, and the
+                                    builds that release 1.2 rests on (runs 12 and 13)
+14-first-trial.rst                  release 1.2's flow at 1.0 ns to global route: no path class fails, and
+                                    the period-dependent settings are derived from the period
+15-closing.rst                      the whole sign-off of the 1.0 GHz grade, the floorplan key, and the
+                                    build from an empty folder that release 1.3 rests on (runs 15 to 17)
 ==================================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off from run 11, against which every later whole run is
-compared. layout.png and layout-routed.png are pictures of run 11's routed layout, drawn by ``make picture``.
-11-drc-windows.txt is the record that scripts/drc_windows.py wrote of the 19 DRC draws on run 11's layout,
-with the windows of each draw and their union. layout.png leaves out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and
-M9 and the pins stand out. layout-routed.png shows the signal routing.
+signoff.csv holds the figures recorded by sign-off from run 17, against which every later whole run is
+compared. layout.png and layout-routed.png are pictures of run 17's routed layout, drawn by ``make picture``,
+and 14-first-trial.png is run 14's placement. layout.png leaves out the signal wires and VSS, so that the
+macros, the bank channels, the VDD straps on M8 and M9 and the pins stand out. layout-routed.png shows the
+signal routing. 11-drc-windows.txt, 13-drc-windows.txt and 17-drc-windows.txt are the records that
+scripts/drc_windows.py wrote of the DRC draws on the layouts of runs 11, 13 and 17, with the windows of each
+draw and their union.
