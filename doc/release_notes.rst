@@ -11,8 +11,14 @@ The function is release 1.2's, and its ERROR_LOG change now stands in the RTL it
 order and pin shapes are those of release 1.2, so the abstract drops into its place (the Coesite-GTR
 integration notes, section Replacing release 1.2). Run 17, ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
 from an empty build folder at commit d403dd8, built the layout and signed it off whole, with SIGNOFF PASS in
-both modes at the slow, typical and fast corners. Its DEF and netlist equal those of run 16 byte for byte. The
-layout carries no ECO, and the hand-off views come from it. Figures come from run 17, and figures that rest on
+both modes at the slow, typical and fast corners. Its DEF and netlist equal those of run 16 byte for byte.
+Release 1.3 is commit 4b31aed, which adds the figures that run 17 recorded (runs/signoff.csv). On run 17's
+build at that commit, ``signoff run signoff/coesite_gtr.toml --release`` gave SIGNOFF PASS (29 checks
+passed, the lock and record checks among them), and the project's checks of ``make signoff`` passed on the
+same build. ``make views`` built the hand-off views from run 17's layout and passed its checks (54,379
+instances, 566 of 566 pins, 3 of 3 timing models, 16 of 16 scan chains, size and pins equal to release
+1.2's), and ``make views-cases`` failed each check on its broken view. @CI@ The layout carries no ECO, and the
+hand-off views come from it. Figures come from run 17, and figures that rest on
 the SRAMs' abstract views are estimates.
 
 =====================================  =====================================================================
@@ -91,11 +97,16 @@ Open and known weaknesses
 -------------------------
 
 * DRC runs on sampled windows, 63 of the die's 315 in each sign-off draw, so a layout is checked only where
-  its draws fall. On release 1.2's layout five draws checked 161 windows, and on release 1.1's 19 draws
-  checked 240. The windows over the SRAM rows and along the west and east edges were never reached.
+  its draws fall. On run 17's layout 19 draws, the release run's and 18 more seeds, checked 237 windows and
+  passed. The 78 windows never checked lie over the SRAM rows and along the west and east edges, and
+  runs/17-drc-windows.txt lists them.
 * Hold at FF is +10.6 ps, 3.6 ps over the 7 ps that the chip's flat timing needs.
 * The RTL check's full proof of the SRAMs' check bit inputs depends on how the layout's repairs leave that
   logic, as since release 1.1. Run 17's proof covers every compare point.
+* Sign-off's mutant check catches 28 of 30 mutants, one fewer than on release 1.2: at the 1.0 GHz clock
+  ratio the locked testbench no longer fills the NoC port's configuration queue, which a mutant of the
+  port's head needs to show. The NoC port's unit testbench (tb_noc_port) holds that queue full and fails on
+  the mutant.
 * No spare flop is on noc_clk.
 * Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views. The SRAMs take
   87.97 mW of the 97.53 mW at the workload, so the margin to the power ceiling rests on them too.
