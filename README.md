@@ -119,7 +119,7 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, the unit testbenches, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases (@CI_TIME@) |
+| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, the unit testbenches, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases (7 min 58 s on 8 threads for commit f2d8c5d, by .ci/run with an empty HOME) |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into build/flow |
 | `make global-route`, `make path-classes` | the flow through the clock tree and global routing, and the setup paths at the slow corner by class (bank read, page match, migration match, ports by interface, clock gating, crossings, scan) on that global route, or on a routed layout with `PATHS_DB` and `PATHS_SPEF` |
 | `make signoff` | the layout from a clean checkout: the flow to GDS, its whole sign-off run and the project's checks; with an ECO named (`ECO_NAME`), the ECO on that layout with its own sign-off run and checks as well; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
