@@ -17,10 +17,9 @@ build at that commit, ``signoff run signoff/coesite_gtr.toml --release`` gave SI
 passed, the lock and record checks among them), and the project's checks of ``make signoff`` passed on the
 same build. ``make views`` built the hand-off views from run 17's layout and passed its checks (54,379
 instances, 566 of 566 pins, 3 of 3 timing models, 16 of 16 scan chains, size and pins equal to release
-1.2's), and ``make views-cases`` failed each check on its broken view. ``make ci``, by .ci/run with an empty HOME, passed on a clean clone of commit f2d8c5d in 7 min
-58 s. The layout carries no ECO, and the
-hand-off views come from it. Figures come from run 17, and figures that rest on
-the SRAMs' abstract views are estimates.
+1.2's), and ``make views-cases`` failed each check on its broken view. ``make ci``, by .ci/run with an
+empty HOME, passed on a clean clone of commit f2d8c5d in 7 min 58 s. The layout carries no ECO, and the
+hand-off views come from it. Figures come from run 17, and figures that rest on the SRAMs' abstract views are estimates.
 
 =====================================  =====================================================================
 Figure                                 Run 17 (release 1.2, run 13)
