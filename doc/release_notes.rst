@@ -19,7 +19,8 @@ same build. ``make views`` built the hand-off views from run 17's layout and pas
 instances, 566 of 566 pins, 3 of 3 timing models, 16 of 16 scan chains, size and pins equal to release
 1.2's), and ``make views-cases`` failed each check on its broken view. ``make ci``, by .ci/run with an
 empty HOME, passed on a clean clone of commit f2d8c5d in 7 min 58 s. The layout carries no ECO, and the
-hand-off views come from it. Figures come from run 17, and figures that rest on the SRAMs' abstract views are estimates.
+hand-off views come from it. Figures come from run 17, and figures that rest on the SRAMs' abstract views
+are estimates.
 
 =====================================  =====================================================================
 Figure                                 Run 17 (release 1.2, run 13)
