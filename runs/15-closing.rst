@@ -37,6 +37,11 @@ arguments that ``make signoff`` gives ran again on the same build and passed who
 shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists, input hold with both
 drivers, the simulator case, the spare report and the floorplan check.
 
+On the same build, ``make views`` and ``make views-cases`` passed (the abstract's size and all 568 pins equal
+release 1.2's), ``make hold-report`` and ``make power-report`` passed, and ``make eco-cases`` made its case
+ECO (two spare inverters of group 24, 4 nets rerouted, no router violation, no cell changed) and saw each of
+its checks fail on its bad input.
+
 Fixes and what they gained
 --------------------------
 
