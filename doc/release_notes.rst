@@ -12,7 +12,8 @@ order and pin shapes are those of release 1.2, so the abstract drops into its pl
 integration notes, section Replacing release 1.2). Run 17, ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
 from an empty build folder at commit d403dd8, built the layout and signed it off whole, with SIGNOFF PASS in
 both modes at the slow, typical and fast corners. Its DEF and netlist equal those of run 16 byte for byte.
-Release 1.3 is commit 4b31aed, which adds the figures that run 17 recorded (runs/signoff.csv). On run 17's
+Release 1.3 is commit 4b31aed, which differs from d403dd8 in the figures that run 17 recorded
+(runs/signoff.csv) and in the path class report, which the layout does not use. On run 17's
 build at that commit, ``signoff run signoff/coesite_gtr.toml --release`` gave SIGNOFF PASS (29 checks
 passed, the lock and record checks among them), and the project's checks of ``make signoff`` passed on the
 same build. ``make views`` built the hand-off views from run 17's layout and passed its checks (54,379

@@ -19,7 +19,8 @@ functional core period: 59, 74 and 84 ps at 1.0 ns. Runs 15 to 17 are the whole 
 
 Run 17 took 17 minutes, and its DEF and netlist equal run 16's byte for byte, so the two clean builds agree.
 Its sign-off run gave SIGNOFF PASS (27 passed; lock not applicable in the clean clone, which has no lock to
-compare with) and recorded its figures, which commit 4b31aed, the release commit, holds::
+compare with) and recorded its figures, which commit 4b31aed, the release commit, holds beside a change to
+the path class report that the layout does not use::
 
   figures: bench_hit_latency_cycles=8 bench_hit_throughput_gbps=64 synth_cells=46998 die_area_um2=29735
   core_area_um2=28244 cell_area_um2=8527.7 wire_length_um=4.842e+05 power_mw=97.533 period_ns=1

@@ -21,10 +21,11 @@ signal routing.
 ## Targets and results
 
 Release 1.3 is commit 4b31aed. Its build is run 17: `make signoff SIGNOFF_FLAGS=--record THREADS=8` from an
-empty build folder at commit d403dd8, which signed the layout off whole (SIGNOFF PASS). The release commit adds
-only the figures that run 17 recorded (runs/signoff.csv). `signoff run signoff/coesite_gtr.toml --release` on
+empty build folder at commit d403dd8, which signed the layout off whole (SIGNOFF PASS). The release commit differs
+from d403dd8 in the figures that run 17 recorded (runs/signoff.csv) and in the path class report
+(scripts/path_classes.tcl), which the layout does not use. `signoff run signoff/coesite_gtr.toml --release` on
 run 17's build at the release commit gave SIGNOFF PASS (29 checks passed, lock and record among
-them). The commits after it add records, documents, the case of a unit testbench and a report script, and
+them). The commits after it add records, documents, pictures and the NoC port's unit testbench, and
 change no file that the layout is built from. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 unless a row names another corner. runs/ holds the run table and each run's record; run 14's record gives the
 first trial at 1.0 ns and run 15's the closing runs.
