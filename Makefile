@@ -4,7 +4,21 @@ DESIGN := coesite_gtr
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(abspath build/platform/asap7)
-FLOW_DIR ?= build/flow
+
+# Outline
+# Synthesis, the technology set-up and the testbench runs serve both outlines.
+# Every file that depends on the outline goes into its own build tree.
+OUTLINE ?= tall
+export OUTLINE
+OUTLINE_TABLE := flow/outlines.txt
+OUTLINE_ROWS := $(shell awk '$$1 == "$(OUTLINE)"' $(OUTLINE_TABLE))
+ifeq ($(OUTLINE_ROWS),)
+$(error OUTLINE=$(OUTLINE) is not in $(OUTLINE_TABLE))
+endif
+OUTLINE_DIR := build/$(OUTLINE)
+SIGNOFF_NAME := $(shell awk '$$1 == "$(OUTLINE)" && $$2 == "signoff" { print $$3 }' $(OUTLINE_TABLE))
+SIGNOFF_DIR ?= $(OUTLINE_DIR)/signoff/$(SIGNOFF_NAME)
+FLOW_DIR ?= $(OUTLINE_DIR)/flow
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 KEYS ?= $(FLOW_DIR)/keys
 SHELL := /bin/bash
@@ -69,7 +83,7 @@ place: $(RESULTS)/3_place.def
 	@$(MAKE) --no-print-directory flow-checks
 
 $(KEYS)/floorplan.key: FORCE | $(SYN_DIR)/$(DESIGN).v
-	$(call content_key,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+	$(call content_key,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(OUTLINE_ROWS))
 
 $(KEYS)/place.key: FORCE | $(RESULTS)/2_floorplan.odb
 	$(call content_key,$(PLACE_INPUTS))
@@ -147,19 +161,19 @@ check-layout:
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 equivalence: $(RESULTS)/3_place.def
-	$(call run_equivalence,$(RESULTS)/3_place.v,$(SYN_DIR)/stages,build/equivalence)
+	$(call run_equivalence,$(RESULTS)/3_place.v,$(SYN_DIR)/stages,$(OUTLINE_DIR)/equivalence)
 
 # Early sign-off of the constraints and taps on the placed design
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(RESULTS)/3_place.def --out $(OUTLINE_DIR)/signoff/early
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk --outline $(OUTLINE)
 
 # Each floorplan and scan fault once, which the floorplan check must catch
 check-floorplan-cases: $(RESULTS)/3_place.def
-	python3 tests/cases/floorplan_faults/faults.py $(RESULTS)/3_place.def flow/config.mk --out $(CHECKS_DIR)/floorplan_faults
+	python3 tests/cases/floorplan_faults/faults.py $(RESULTS)/3_place.def flow/config.mk --outline $(OUTLINE) --out $(CHECKS_DIR)/floorplan_faults
 
 # Testbench on the RTL
 bench:
@@ -170,7 +184,14 @@ unit:
 	bash tools/unit_tests.sh
 
 # Checks of every landing
+# The wide outline is taken through placement and its early sign-off after the
+# tall one.
 ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
+	$(MAKE) --no-print-directory ci-outline OUTLINE=wide
+
+.PHONY: ci-outline
+
+ci-outline: place equivalence early check-scan check-slvt check-floorplan check-floorplan-cases
 
 # Whole sign-off from a clean build: the base layout and the project's checks,
 # then a named ECO on that base with its own sign-off run and checks
@@ -178,7 +199,7 @@ ci: test-withdrawn bench unit place equivalence early check-xprop check-scan che
 SIGNOFF_FLAGS ?=
 
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks check-floorplan SCAN_NETLIST=$(RESULTS)/6_final.v CLOCK_DB=$(RESULTS)/6_final.odb \
 		SLVT_DESIGN=$(RESULTS)/6_final.def || status=1; \
 	$(if $(ECO_CHANGES),$(MAKE) --no-print-directory eco-signoff || status=1;) \
@@ -193,7 +214,7 @@ model:
 # offscreen, where the display settings of flow/picture.tcl take effect. -exit closes the GUI after a
 # script error too, which would otherwise leave it waiting. The 32-colour copies are stripped of their
 # time stamps, so the same layout gives the same files.
-PICTURE_DIR ?= build/picture
+PICTURE_DIR ?= $(OUTLINE_DIR)/picture
 PICTURES := layout layout-routed
 PICTURE_DEF ?= $(RESULTS)/6_final.def
 

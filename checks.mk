@@ -1,6 +1,6 @@
 # Project checks beside sign-off
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(OUTLINE_DIR)/checks
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
@@ -68,7 +68,7 @@ hold-report: $(HOLD_DB)
 # Each corner runs in its own session, so that the two never share a library. The target has no
 # prerequisite, so that a database given on the command line is never rebuilt by the flow's rules.
 POWER_DB ?= $(RESULTS)/6_final.odb
-POWER_FROM ?= build/signoff/$(DESIGN)
+POWER_FROM ?= $(SIGNOFF_DIR)
 POWER_SPEF_DIR ?= $(POWER_FROM)/parasitics
 POWER_ACTIVITY ?= $(POWER_FROM)/activity/activity.tcl
 POWER_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
@@ -80,7 +80,7 @@ power-report:
 	@rm -f $(CHECKS_DIR)/power/*.txt
 	@for corner in TT SS; do \
 		env POWER_CORNER=$$corner POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF_DIR)/$$corner.spef \
-			POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_LIMITS=signoff/$(DESIGN).limits.toml \
+			POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_LIMITS=signoff/$(SIGNOFF_NAME).limits.toml \
 			POWER_LIBS_TT="$(call power_libs,TT)" POWER_LIBS_SS="$(call power_libs,SS)" \
 			POWER_REPORT=$(CHECKS_DIR)/power/$$corner.txt \
 			$(call run_pnr,scripts/power_report.tcl,$(CHECKS_DIR)/power/$$corner.log) & \
@@ -114,7 +114,7 @@ check-netlist-bench:
 # Input hold at the fast corner, with the BUFx2 driver and with an ideal source
 # It reads the layout and fast-corner parasitics that the whole sign-off run wrote. The layout
 # is read as DEF, because the layout tool does not read sign-off's database.
-HOLD_FROM ?= build/signoff/$(DESIGN)
+HOLD_FROM ?= $(SIGNOFF_DIR)
 HOLD_EXTRA_SDC ?=
 
 check-input-hold:

@@ -22,10 +22,17 @@ SRAM_LIBS = $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
-# Floorplan, with the outline from the netlist at 53% and 1.4
-# The core stays at release 1.0's outline, sized so from the frozen netlist.
+# Floorplan of the outline that OUTLINE names, from the outline table
+# The tall outline's core is release 1.0's, sized from its netlist at 53%.
+export OUTLINE ?= tall
+export OUTLINE_TABLE = $(PROJECT_ROOT)/flow/outlines.txt
+outline_item = $(shell awk '$$1 == "$(OUTLINE)" && $$2 == "$(1)" { $$1 = $$2 = ""; sub(/^ +/, ""); print }' $(OUTLINE_TABLE))
+export CORE_OUTLINE := $(call outline_item,core_um)
+export OUTLINE_MARGIN := $(call outline_item,margin_um)
+ifeq ($(CORE_OUTLINE),)
+$(error outline $(OUTLINE) has no core_um row in $(OUTLINE_TABLE))
+endif
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
-export CORE_OUTLINE = 142.128 198.720
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

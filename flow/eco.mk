@@ -7,7 +7,7 @@
 ECO_NAME ?=
 ECO_CHANGES ?= $(if $(ECO_NAME),eco/$(ECO_NAME).eco)
 ECO_PATCHES ?= $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
-ECO_DIR ?= build/eco
+ECO_DIR ?= $(OUTLINE_DIR)/eco
 ECO_VARIANT ?= eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard tests/unit/*) scripts/eco_source.py
@@ -47,7 +47,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # on release 1.3 names the commit of release 1.3. There is no default, because
 # HEAD would take any checkout as its own base. Only the stage's cases use HEAD.
 ECO_BASE_COMMIT ?=
-BASE_LAYOUT_FILES = Makefile design.json rtl constraints flow/setup_platform.py flow/config.mk flow/backend.mk \
+BASE_LAYOUT_FILES = Makefile design.json rtl constraints flow/setup_platform.py flow/config.mk flow/backend.mk flow/outlines.txt \
 	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
 	flow/cts.tcl flow/spares.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/downsize.tcl flow/route.tcl \
 	flow/final.tcl flow/vt_swap.tcl tools/synth.tcl tools/tools.mk
@@ -112,7 +112,7 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
 # takes it. It is made in its own folder and flow variant, beside a named change.
 ECO_CASE = tests/cases/eco/inverter_pair.eco
 ECO_CASE_NET = eco_desc12
-ECO_CASE_DIR = build/eco_case
+ECO_CASE_DIR = $(OUTLINE_DIR)/eco_case
 ECO_CASE_VARIANT = eco_case
 ECO_CASE_RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/$(ECO_CASE_VARIANT)
 ECO_CASE_LOGS = $(ECO_CASE_DIR)/cases
@@ -151,13 +151,13 @@ eco-cases:
 	@echo "eco cases: every check failed on its bad input"
 
 # Whole sign-off of the ECO layout, then the project's checks on it
-# The sign-off configuration reads the ECO from build/eco and the eco variant,
-# the defaults of ECO_DIR and ECO_VARIANT.
-ECO_SIGNOFF_DIR = build/signoff/$(DESIGN)-eco
-ECO_CHECKS_DIR = build/checks_eco
+# The outline's ECO configuration reads the ECO from the outline's eco folder and
+# the eco variant, the defaults of ECO_DIR and ECO_VARIANT.
+ECO_SIGNOFF_DIR = $(OUTLINE_DIR)/signoff/$(SIGNOFF_NAME)-eco
+ECO_CHECKS_DIR = $(OUTLINE_DIR)/checks_eco
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(SIGNOFF_NAME)_eco.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
@@ -194,7 +194,7 @@ eco-paths: eco-given
 .PHONY: eco-bench
 
 eco-bench: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco_bench
+	signoff run signoff/$(SIGNOFF_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out $(OUTLINE_DIR)/signoff/eco_bench
 
 # Landing checks of a named ECO's patched sources, beside those of the base
 ci: $(if $(ECO_PATCHES),eco-bench eco-unit)

@@ -7,7 +7,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set utilization 0.53
 set aspect_ratio 1.4
-set core_margin 2.16
+set core_margin $::env(OUTLINE_MARGIN)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,14 +81,15 @@ set raw_width [expr { sqrt($target_area / $aspect_ratio) }]
 set core_width [expr { round($raw_width / $width_step) * $width_step }]
 set core_height [expr { round($core_width * $aspect_ratio / $height_step) * $height_step }]
 
-# Hold the outline of release 1.0 where one is given
-# The 1.1 netlist is smaller, and the outline that it would size would move
-# the pins and the abstract that the chip already placed.
+# Hold the outline of the table where one is given
+# A later netlist would size another outline and move the pins and the
+# abstract that the chip already placed. The outline need only be on the site
+# and row grid, because the macro placement snaps each macro to its tracks.
 if { [info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) != "" } {
   lassign $::env(CORE_OUTLINE) core_width core_height
-  if { abs($core_width / $width_step - round($core_width / $width_step)) > 1e-6 ||
-       abs($core_height / $height_step - round($core_height / $height_step)) > 1e-6 } {
-    error "floorplan: the outline $::env(CORE_OUTLINE) is off the site and track grid"
+  if { abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+       abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 } {
+    error "floorplan: the outline $::env(CORE_OUTLINE) is off the site and row grid"
   }
 }
 set core_ratio [expr { $core_height / $core_width }]

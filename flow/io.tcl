@@ -5,11 +5,10 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Order the ports along each edge
-# Buses go in bit order after their valid and ready. The west and east edges
-# hold pins only beside the band between the macro rows, because the macros
-# block M4. On the south edge each chain's scan_in and scan_out sit together,
-# chains 0 to 6 west of the migration port and 7 to 15 east of it.
+# Order the ports of each group
+# Buses go in bit order after their valid and ready. In the test group each
+# chain's scan_in and scan_out sit together, chains 0 to 6 before the
+# migration port and 7 to 15 after it.
 proc bus { prefix width } {
   set names [list]
   for { set bit 0 } { $bit < $width } { incr bit } {
@@ -26,15 +25,53 @@ proc scan_pairs { first last } {
   return $names
 }
 
-set edges [dict create \
-  west [concat core_rst_n m2s_req_valid m2s_req_ready [bus m2s_req_data 96]] \
-  east [concat far_req_valid far_req_ready [bus far_req_data 96] \
+set groups [dict create \
+  m2s [concat core_rst_n m2s_req_valid m2s_req_ready [bus m2s_req_data 96]] \
+  tier [concat far_req_valid far_req_ready [bus far_req_data 96] \
     near_req_valid near_req_ready [bus near_req_data 96]] \
-  north [concat noc_rst_n noc_rsp_valid noc_rsp_ready [bus noc_rsp_data 128] \
+  noc [concat noc_rst_n noc_rsp_valid noc_rsp_ready [bus noc_rsp_data 128] \
     noc_req_valid noc_req_ready [bus noc_req_data 64]] \
-  south [concat [scan_pairs 0 6] test_mode mig_cmd_valid mig_cmd_ready [bus mig_cmd_data 32] \
+  test [concat [scan_pairs 0 6] test_mode mig_cmd_valid mig_cmd_ready [bus mig_cmd_data 32] \
     mig_done_valid [bus mig_done_slot 3] scan_en [scan_pairs 7 15]]]
-set clocks [dict create west core_clk north noc_clk]
+
+# Read the outline's edges from the outline table
+# A pins row gives a group's edge and span, a clock row a clock port's edge.
+set outline $::env(OUTLINE)
+set edges [dict create]
+set edge_spans [dict create]
+set clocks [dict create]
+set table [open $::env(OUTLINE_TABLE)]
+while { [gets $table line] >= 0 } {
+  if { [regexp {^\s*(#|$)} $line] || [lindex $line 0] != $outline } {
+    continue
+  }
+  switch [lindex $line 1] {
+    pins {
+      lassign [lrange $line 2 end] group edge span
+      if { ![dict exists $groups $group] || $edge ni {west east north south} || $span ni {band core gap} } {
+        error "io: outline $outline: bad pins row: $line"
+      }
+      if { [dict exists $edges $edge] } {
+        error "io: outline $outline puts two groups on the $edge edge"
+      }
+      dict set edges $edge [dict get $groups $group]
+      dict set edge_spans $edge $span
+    }
+    clock {
+      lassign [lrange $line 2 end] name edge
+      dict set clocks $edge $name
+    }
+  }
+}
+close $table
+if { [dict size $edges] != 4 } {
+  error "io: outline $outline has pins rows for [dict size $edges] edges, expected 4"
+}
+dict for {edge name} $clocks {
+  if { ![dict exists $edges $edge] } {
+    error "io: outline $outline puts $name on the $edge edge, which has no pins row"
+  }
+}
 
 # Check that the plan names every signal port once
 set planned [concat {*}[dict values $edges] {*}[dict values $clocks]]
@@ -58,23 +95,82 @@ foreach name $planned {
   }
 }
 
-# Find the span of the macro rows
+# Wait for the macros where a span is a gap between them
+# The floorplan step places the pins before the macros. The macro placement
+# then runs this script again, once the gaps are known.
+set macros_placed 1
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && ![$inst isPlaced] } {
+    set macros_placed 0
+  }
+}
+if { !$macros_placed && "gap" in [dict values $edge_spans] } {
+  puts "io: outline $outline takes pin spans from the macro rows, so the pins wait for the macro placement"
+  return
+}
+
+# Find each edge's span
+# The west and east edges hold pins only beside the band between the macro
+# rows, because the macros block M4. A north or south span is the whole edge,
+# or the widest gap between the macros along it.
 set macro_height 0
+set macro_boxes [list]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set macro_height [expr { max($macro_height, [[$inst getMaster] getHeight]) }]
+    lappend macro_boxes [$inst getBBox]
   }
 }
 set edge_keep_out [expr { round(2.0 * $dbu) }]
-set spans [dict create \
-  west [list [expr { [$core yMin] + $macro_height + $edge_keep_out }] [expr { [$core yMax] - $macro_height - $edge_keep_out }]] \
-  north [list [expr { [$core xMin] + $edge_keep_out }] [expr { [$core xMax] - $edge_keep_out }]]]
-dict set spans east [dict get $spans west]
-dict set spans south [dict get $spans north]
+
+proc macro_gap { edge } {
+  upvar 1 core core macro_boxes macro_boxes macro_height macro_height
+  set row [list]
+  foreach box $macro_boxes {
+    if { ($edge == "north" && [$box yMax] > [$core yMax] - $macro_height / 2) ||
+         ($edge == "south" && [$box yMin] < [$core yMin] + $macro_height / 2) } {
+      lappend row [list [$box xMin] [$box xMax]]
+    }
+  }
+  set row [lsort -integer -index 0 $row]
+  set best [list 0 0]
+  for { set index 1 } { $index < [llength $row] } { incr index } {
+    set low [lindex $row [expr { $index - 1 }] 1]
+    set high [lindex $row $index 0]
+    if { $high - $low > [lindex $best 1] - [lindex $best 0] } {
+      set best [list $low $high]
+    }
+  }
+  if { [lindex $best 1] <= [lindex $best 0] } {
+    error "io: no gap between the macros along the $edge edge"
+  }
+  return $best
+}
+
+set spans [dict create]
+dict for {edge span} $edge_spans {
+  if { $span == "band" } {
+    if { $edge ni {west east} } {
+      error "io: the band lies beside the west and east edges, not the $edge edge"
+    }
+    dict set spans $edge [list [expr { [$core yMin] + $macro_height + $edge_keep_out }] \
+      [expr { [$core yMax] - $macro_height - $edge_keep_out }]]
+  } elseif { $span == "core" && $edge in {north south} } {
+    dict set spans $edge [list [expr { [$core xMin] + $edge_keep_out }] [expr { [$core xMax] - $edge_keep_out }]]
+  } elseif { $span == "core" } {
+    dict set spans $edge [list [expr { [$core yMin] + $edge_keep_out }] [expr { [$core yMax] - $edge_keep_out }]]
+  } else {
+    if { $edge ni {north south} } {
+      error "io: a gap between macros is taken along the north or south edge, not the $edge edge"
+    }
+    lassign [macro_gap $edge] low high
+    dict set spans $edge [list [expr { $low + $edge_keep_out }] [expr { $high - $edge_keep_out }]]
+  }
+}
 
 # Alternate two layers along each edge
 set layers [dict create west {M4 M6} east {M4 M6} north {M5 M7} south {M5 M7}]
-set clock_layers [dict create west M4 north M7]
+set clock_layers [dict create west M4 east M4 north M7 south M7]
 
 proc nearest_track { block layer_name coordinate } {
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -127,10 +223,11 @@ dict for {edge name} $clocks {
   set layer [dict get $clock_layers $edge]
   lassign [dict get $spans $edge] low high
   set along [nearest_track $block $layer [expr { ($low + $high) / 2 }]]
-  if { $edge == "west" } {
-    set location [list [$die xMin] $along]
-  } else {
-    set location [list $along [$die yMax]]
+  switch $edge {
+    west { set location [list [$die xMin] $along] }
+    east { set location [list [$die xMax] $along] }
+    south { set location [list $along [$die yMin]] }
+    north { set location [list $along [$die yMax]] }
   }
   place_pin -pin_name $name -layer $layer -force_to_die_boundary \
     -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]

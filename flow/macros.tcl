@@ -206,3 +206,16 @@ foreach bank {0 1 2 3} {
   }
   puts "macros: bank $bank channel holds [llength $flops] flops of [dict get $bank_paths $bank]"
 }
+
+# Place the pins that waited for the macros
+# An outline whose pins sit in the gaps between the banks has none yet.
+set unplaced_pins 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} } {
+    incr unplaced_pins
+  }
+}
+if { $unplaced_pins > 0 } {
+  puts "macros: $unplaced_pins pins are not placed yet"
+  source $::env(IO_CONSTRAINTS)
+}

@@ -1,6 +1,6 @@
 # Hand-off views
 
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(OUTLINE_DIR)/views
 # The views come from a named ECO's layout, else from the routed base
 VIEWS_FROM ?= $(if $(ECO_CHANGES),$(ECO_RESULTS),$(RESULTS))
 VIEWS_WORK = $(VIEWS_DIR)/work

@@ -3,5 +3,5 @@ design = "design.json"
 
 [files]
 synth = "build/syn/coesite_gtr.v"
-def = "build/flow/results/asap7/coesite_gtr/base/6_final.def"
-gds = "build/flow/results/asap7/coesite_gtr/base/6_final.gds"
+def = "build/tall/flow/results/asap7/coesite_gtr/base/6_final.def"
+gds = "build/tall/flow/results/asap7/coesite_gtr/base/6_final.gds"

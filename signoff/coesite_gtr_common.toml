@@ -74,8 +74,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
 
-# Scan ports carry data only while shifting. In the functional mode they take the budget of the south edge's
-# migration port, so that they stay clocked.
+# Scan ports carry data only while shifting. In the functional mode they take the budget of the
+# migration port beside them, so that they stay clocked.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

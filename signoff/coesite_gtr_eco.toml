@@ -1,17 +1,17 @@
 include = ["signoff/coesite_gtr.limits.toml", "signoff/coesite_gtr_common.toml"]
 name = "coesite_gtr-eco"
-design = "build/eco/src/design.json"
+design = "build/tall/eco/src/design.json"
 
 [files]
-synth = "build/eco/syn/coesite_gtr.v"
-def = "build/flow/results/asap7/coesite_gtr/eco/6_final.def"
-gds = "build/flow/results/asap7/coesite_gtr/eco/6_final.gds"
+synth = "build/tall/eco/syn/coesite_gtr.v"
+def = "build/tall/flow/results/asap7/coesite_gtr/eco/6_final.def"
+gds = "build/tall/flow/results/asap7/coesite_gtr/eco/6_final.gds"
 
 # The ECO changes connections and wires only, on a copy of the base's routed layout.
 # The touched nets are routed again on M1 to M7, so only the supply layers above
 # them are held.
 [frozen]
-start = "build/eco/base/6_final.def"
+start = "build/tall/eco/base/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "a metal-only ECO: free spare cells are rewired, and only the touched nets are routed again"

@@ -1,0 +1,7 @@
+include = ["signoff/coesite_gtr_wide.limits.toml", "signoff/coesite_gtr_common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/syn/coesite_gtr.v"
+def = "build/wide/flow/results/asap7/coesite_gtr/base/6_final.def"
+gds = "build/wide/flow/results/asap7/coesite_gtr/base/6_final.gds"
