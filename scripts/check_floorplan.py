@@ -12,7 +12,6 @@ import sys
 UTILIZATION = 0.53
 UTILIZATION_BELOW = 0.01
 UTILIZATION_ABOVE = 0.05
-ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 1.0
 PIN_CHANNEL_UM = 6.0
@@ -27,12 +26,8 @@ MACRO_ROLES = {
     "way0": ("fakeram_256x64", "FN"),
     "way1": ("fakeram_256x64", "N"),
 }
-EDGES = [
-    ("west", ("core_clk", "core_rst_n", "m2s_*"), {"M4", "M6"}),
-    ("east", ("near_*", "far_*"), {"M4", "M6"}),
-    ("north", ("noc_clk", "noc_rst_n", "noc_*"), {"M5", "M7"}),
-    ("south", ("mig_*", "test_mode", "scan_*"), {"M5", "M7"}),
-]
+EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
+CLOCK_LAYERS = {"west": "M4", "east": "M4", "north": "M7", "south": "M7"}
 FLOW_SETTINGS = {
     "MIN_ROUTING_LAYER": "M2",
     "MAX_ROUTING_LAYER": "M7",
@@ -44,6 +39,27 @@ FLOW_SETTINGS = {
 }
 OUTLINE_HOOKS = ("PRE_FLOORPLAN_TCL", "FOOTPRINT_TCL")
 OUTLINE_SCRIPT = "flow/floorplan.tcl"
+
+
+# Pin groups of the pin plan
+
+def bus(prefix, width):
+    return [f"{prefix}[{bit}]" for bit in range(width)]
+
+
+def scan_pairs(first, last):
+    return [name for chain in range(first, last + 1) for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]
+
+
+PIN_GROUPS = {
+    "m2s": ["core_rst_n", "m2s_req_valid", "m2s_req_ready"] + bus("m2s_req_data", 96),
+    "tier": ["far_req_valid", "far_req_ready"] + bus("far_req_data", 96) +
+            ["near_req_valid", "near_req_ready"] + bus("near_req_data", 96),
+    "noc": ["noc_rst_n", "noc_rsp_valid", "noc_rsp_ready"] + bus("noc_rsp_data", 128) +
+           ["noc_req_valid", "noc_req_ready"] + bus("noc_req_data", 64),
+    "test": scan_pairs(0, 6) + ["test_mode", "mig_cmd_valid", "mig_cmd_ready"] + bus("mig_cmd_data", 32) +
+            ["mig_done_valid"] + bus("mig_done_slot", 3) + ["scan_en"] + scan_pairs(7, 15),
+}
 
 misses = []
 
@@ -75,8 +91,71 @@ def layer_index(name):
     return int(match.group(1)) if match else 99
 
 
-def fnmatch_any(name, patterns):
-    return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
+# Outline table
+
+class Outline:
+    def __init__(self, name):
+        self.name = name
+        self.core_um = None
+        self.margin_um = None
+        self.ratio = None
+        self.north_offset_um = None
+        self.edges = {}
+        self.clocks = {}
+
+
+class TableError(Exception):
+    pass
+
+
+def read_outline(path, name):
+    """The rows of one outline in the outline table."""
+    outline = Outline(name)
+    known = set()
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            known.add(words[0])
+            if words[0] != name:
+                continue
+            item, values = (words[1], words[2:]) if len(words) > 1 else ("", [])
+            try:
+                if item == "core_um" and len(values) == 2:
+                    outline.core_um = (float(values[0]), float(values[1]))
+                elif item == "margin_um" and len(values) == 1:
+                    outline.margin_um = float(values[0])
+                elif item == "ratio" and len(values) == 1:
+                    outline.ratio = float(values[0])
+                elif item == "north_offset_um" and len(values) == 1:
+                    outline.north_offset_um = float(values[0])
+                elif item == "signoff" and len(values) == 1:
+                    pass
+                elif item == "pins" and len(values) == 3 and values[0] in PIN_GROUPS and \
+                        values[1] in EDGE_LAYERS and values[2] in ("band", "core", "gap"):
+                    group, edge, span = values
+                    if edge in outline.edges:
+                        raise TableError(f"{path}:{number}: outline {name} puts two groups on the {edge} edge")
+                    if (span == "band" and edge not in ("west", "east")) or \
+                            (span == "gap" and edge not in ("north", "south")):
+                        raise TableError(f"{path}:{number}: a {span} span does not lie along the {edge} edge")
+                    outline.edges[edge] = (group, span)
+                elif item == "clock" and len(values) == 2 and values[1] in EDGE_LAYERS:
+                    outline.clocks[values[0]] = values[1]
+                else:
+                    raise ValueError
+            except ValueError:
+                raise TableError(f"{path}:{number}: cannot read the row: {line.strip()}")
+    if name not in known:
+        raise TableError(f"{path} has no outline {name} (outlines: {', '.join(sorted(known))})")
+    for item in ("core_um", "margin_um", "ratio", "north_offset_um"):
+        if getattr(outline, item) is None:
+            raise TableError(f"{path}: outline {name} has no {item} row")
+    for port, edge in outline.clocks.items():
+        if edge not in outline.edges:
+            raise TableError(f"{path}: outline {name} puts {port} on the {edge} edge, which has no pins row")
+    return outline
 
 
 # LEF
@@ -250,8 +329,8 @@ def read_def(path):
 
 # Checks
 
-def check_outline(design, masters):
-    print("outline and utilization")
+def check_outline(design, masters, outline):
+    print(f"outline {outline.name} and utilization")
     if not design.rows:
         miss("the DEF has no rows")
         return None
@@ -262,8 +341,18 @@ def check_outline(design, masters):
     height = (core[3] - core[1]) / dbu
     ratio = height / width
     print(f"  core {width:.3f} x {height:.3f} um, aspect ratio {ratio:.4f}")
-    if abs(ratio - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
-        miss(f"core aspect ratio {ratio:.4f}, target {ASPECT_RATIO} within {ASPECT_TOLERANCE:.0%}")
+    table_width, table_height = outline.core_um
+    if (core[2] - core[0], core[3] - core[1]) != (round(table_width * dbu), round(table_height * dbu)):
+        miss(f"core {width:.3f} x {height:.3f} um differs from the outline's {table_width:.3f} x {table_height:.3f} um")
+    if abs(ratio - outline.ratio) > ASPECT_TOLERANCE * outline.ratio:
+        miss(f"core aspect ratio {ratio:.4f}, target {outline.ratio} within {ASPECT_TOLERANCE:.0%}")
+
+    # Hold the die to the core and its margin on every side
+    margins = {"west": core[0] - design.die[0], "south": core[1] - design.die[1],
+               "east": design.die[2] - core[2], "north": design.die[3] - core[3]}
+    for side, margin in margins.items():
+        if margin != round(outline.margin_um * dbu):
+            miss(f"the {side} margin is {margin / dbu:.3f} um, expected {outline.margin_um:.3f}")
     area = 0.0
     for name, (master_name, location, orientation) in design.components.items():
         master = masters.get(master_name)
@@ -290,7 +379,7 @@ def macro_box(design, masters, name):
     return (x, y, x + width, y + height)
 
 
-def check_macros(design, masters, core):
+def check_macros(design, masters, core, outline):
     print("macros")
     dbu = design.dbu
     pattern = re.compile(r"(?:^|[./])u_core[./]g_bank(?:\[|_)(\d+)(?:\]|_)?[./]u_bank[./]u_(tag|way0|way1)_ram[./]u_macro$")
@@ -317,12 +406,21 @@ def check_macros(design, masters, core):
         miss(f"found {len(found)} of the 12 bank macros")
         return
     boxes = {key: macro_box(design, masters, name) for key, name in found.items()}
+
+    # Hold the north row to the outline's offset below the core top
+    # The offset is zero where the core height is a whole number of M4 track
+    # steps. Elsewhere the row snaps to the track grid below the edge, and only
+    # that one position passes.
+    north_offset = round(outline.north_offset_um * dbu)
+    where = f"{outline.north_offset_um:.3f} um below" if north_offset else "flush with"
+    print(f"  north row {where} the core top, south row flush with the core bottom")
     for bank in range(4):
         tag, way0, way1 = boxes[(bank, "tag")], boxes[(bank, "way0")], boxes[(bank, "way1")]
         north = bank < 2
         for role, box in (("tag", tag), ("way0", way0), ("way1", way1)):
-            if north and box[3] != core[3]:
-                miss(f"bank {bank} {role} top {box[3] / dbu:.3f} is not flush with the core top {core[3] / dbu:.3f}")
+            if north and core[3] - box[3] != north_offset:
+                miss(f"bank {bank} {role} top {box[3] / dbu:.3f} is {(core[3] - box[3]) / dbu:.3f} um below the core top "
+                     f"{core[3] / dbu:.3f}, expected {outline.north_offset_um:.3f}")
             if not north and box[1] != core[1]:
                 miss(f"bank {bank} {role} bottom {box[1] / dbu:.3f} is not flush with the core bottom {core[1] / dbu:.3f}")
         if not tag[2] <= way0[0] < way0[2] <= way1[0]:
@@ -379,41 +477,109 @@ def check_keep_outs(design, boxes):
             miss(f"bank {bank} channel region holds no flops")
 
 
-def check_pins(design, core):
+def pin_spans(design, core, boxes):
+    """Low and high end of each edge's pin spans along that edge, in DEF units."""
+    dbu = design.dbu
+    complete = boxes is not None and len(boxes) == 12
+    if complete:
+        band = (max(box[3] for (bank, role), box in boxes.items() if bank >= 2),
+                min(box[1] for (bank, role), box in boxes.items() if bank < 2))
+    else:
+        band = (core[1] + round(MACRO_HEIGHT_UM * dbu), core[3] - round(MACRO_HEIGHT_UM * dbu))
+    spans = {}
+    for edge in ("west", "east"):
+        spans[(edge, "band")] = band
+        spans[(edge, "core")] = (core[1], core[3])
+    for edge in ("north", "south"):
+        spans[(edge, "core")] = (core[0], core[2])
+        if not complete:
+            continue
+        row = sorted((box[0], box[2]) for (bank, role), box in boxes.items() if (bank < 2) == (edge == "north"))
+        gaps = [(row[index - 1][1], row[index][0]) for index in range(1, len(row))]
+        spans[(edge, "gap")] = max(gaps, key=lambda gap: gap[1] - gap[0])
+    return spans
+
+
+def check_pins(design, core, boxes, outline):
     print("pins")
     dbu = design.dbu
     x0, y0, x1, y1 = design.die
-    counts = {}
+
+    # Plan each port once, from its group's or its clock's row
+    plan = {}
+    for edge, (group, span) in sorted(outline.edges.items()):
+        for port in PIN_GROUPS[group]:
+            if port in plan:
+                miss(f"port {port} is planned twice")
+            plan[port] = (edge, False)
+    for port, edge in sorted(outline.clocks.items()):
+        if port in plan:
+            miss(f"port {port} is planned twice")
+        plan[port] = (edge, True)
+    signals = {}
     for name, (layers, place, use) in sorted(design.pins.items()):
-        if use in ("POWER", "GROUND"):
-            if set(layers) != {SUPPLY_TOP_LAYER}:
-                miss(f"supply pin {name} is on {sorted(set(layers))}, expected {SUPPLY_TOP_LAYER}")
+        if use not in ("POWER", "GROUND"):
+            signals[name] = (layers, place)
+        elif set(layers) != {SUPPLY_TOP_LAYER}:
+            miss(f"supply pin {name} is on {sorted(set(layers))}, expected {SUPPLY_TOP_LAYER}")
+    for name in sorted(set(plan) - set(signals)):
+        miss(f"planned port {name} is not in the DEF")
+    print(f"  {len(signals)} signal ports in the DEF, {len(plan)} planned")
+
+    # Hold each pin to its edge, layers and span
+    spans = pin_spans(design, core, boxes)
+    counts = dict.fromkeys(EDGE_LAYERS, 0)
+    for name, (layers, place) in signals.items():
+        if name not in plan:
+            miss(f"port {name} is in no pin group and has no clock row")
             continue
         if place is None:
             miss(f"pin {name} is not placed")
             continue
+        side, clock = plan[name]
         x, y = place[0], place[1]
         distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
         edge = min(distances, key=distances.get)
-        wanted = [(side, allowed) for side, patterns, allowed in EDGES if fnmatch_any(name, patterns)]
-        if not wanted:
-            miss(f"pin {name} belongs to no edge")
-            continue
-        side, allowed = wanted[0]
+        counts[edge] += 1
         if edge != side:
             miss(f"pin {name} is on the {edge} edge, expected {side}")
+        allowed = {CLOCK_LAYERS[side]} if clock else EDGE_LAYERS[side]
         if not set(layers) <= allowed or not layers:
             miss(f"pin {name} is on {layers}, expected one of {sorted(allowed)}")
-        if side in ("west", "east") and not core[1] + MACRO_HEIGHT_UM * dbu <= y <= core[3] - MACRO_HEIGHT_UM * dbu:
-            miss(f"pin {name} lies beside a macro row")
-        counts[side] = counts.get(side, 0) + 1
-    print("  " + ", ".join(f"{side} {count}" for side, count in sorted(counts.items())))
-    for name, axis, middle in (("core_clk", 1, (y0 + y1) / 2), ("noc_clk", 0, (x0 + x1) / 2)):
-        place = design.pins.get(name, (None, None, None))[1]
-        if place is None:
-            miss(f"clock pin {name} is missing")
-        elif abs(place[axis] - middle) > CLOCK_PIN_TOLERANCE_UM * dbu:
-            miss(f"clock pin {name} is {abs(place[axis] - middle) / dbu:.3f} um from the middle of its edge")
+        span = outline.edges[side][1]
+        along = y if side in ("west", "east") else x
+        if edge != side or (side, span) not in spans:
+            continue
+        low, high = spans[(side, span)]
+        if not low <= along <= high:
+            miss(f"pin {name} at {along / dbu:.3f} um lies outside its {span} span on the {side} edge "
+                 f"({low / dbu:.3f} to {high / dbu:.3f} um)")
+
+    # Count the pins of each edge against the plan
+    for edge, (group, span) in sorted(outline.edges.items()):
+        planned = sum(1 for side, clock in plan.values() if side == edge)
+        where = "no span without the 12 bank macros"
+        if (edge, span) in spans:
+            low, high = spans[(edge, span)]
+            where = f"{low / dbu:.3f} to {high / dbu:.3f} um"
+        print(f"  {edge:5s} {counts[edge]:3d} pins of {planned:3d} planned, group {group}, {span} span {where}")
+        if counts[edge] != planned:
+            miss(f"the {edge} edge has {counts[edge]} pins, the plan {planned}")
+        if (edge, span) not in spans:
+            miss(f"the {span} span of the {edge} edge can't be found without the 12 bank macros")
+
+    # Hold each clock near the middle of its edge's span
+    for port, edge in sorted(outline.clocks.items()):
+        place = signals.get(port, (None, None))[1]
+        span = outline.edges[edge][1]
+        if place is None or (edge, span) not in spans:
+            miss(f"clock pin {port} can't be checked against the middle of its span")
+            continue
+        along = place[1] if edge in ("west", "east") else place[0]
+        middle = sum(spans[(edge, span)]) / 2
+        print(f"  {port} {(along - middle) / dbu:+.3f} um from the middle of the {edge} {span} span")
+        if abs(along - middle) > CLOCK_PIN_TOLERANCE_UM * dbu:
+            miss(f"clock pin {port} is {abs(along - middle) / dbu:.3f} um from the middle of its span")
 
 
 def check_pin_order(design, path):
@@ -607,6 +773,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("config")
+    parser.add_argument("--outline", default="tall", help="outline name in the outline table (default: tall)")
+    parser.add_argument("--table", help="outline table (default: flow/outlines.txt of this project)")
     parser.add_argument("--platform", help="platform folder with lef/ (default: build/platform/asap7 of this project)")
     parser.add_argument("--chains", help="scan chain list (default: scan_chains.txt beside the DEF)")
     parser.add_argument("--pins", help="pin order file (default: pin_order.txt beside the DEF)")
@@ -617,8 +785,9 @@ def main():
     folder = os.path.dirname(os.path.abspath(arguments.def_file))
     chain_file = arguments.chains or os.path.join(folder, "scan_chains.txt")
     pin_file = arguments.pins or os.path.join(folder, "pin_order.txt")
+    table = arguments.table or os.path.join(project, "flow", "outlines.txt")
     lefs = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
-    for path in (arguments.def_file, arguments.config):
+    for path in (arguments.def_file, arguments.config, table):
         if not os.path.exists(path):
             print(f"check_floorplan: cannot read {path}")
             return 2
@@ -626,7 +795,13 @@ def main():
         print(f"check_floorplan: no LEF files in {platform}/lef")
         return 2
 
-    print(f"check_floorplan: {arguments.def_file}")
+    try:
+        outline = read_outline(table, arguments.outline)
+    except TableError as error:
+        print(f"check_floorplan: {error}")
+        return 2
+
+    print(f"check_floorplan: {arguments.def_file}, outline {outline.name}")
     masters, sites = read_lefs(lefs)
     design = read_def(arguments.def_file)
     if design.row_site not in sites:
@@ -638,12 +813,12 @@ def main():
         print(f"check_floorplan: the DEF lacks {sorted(missing) or ['DIEAREA']}")
         return 2
 
-    core = check_outline(design, masters)
+    core = check_outline(design, masters, outline)
     if core is not None:
-        boxes = check_macros(design, masters, core)
+        boxes = check_macros(design, masters, core, outline)
         if boxes and len(boxes) == 12:
             check_keep_outs(design, boxes)
-        check_pins(design, core)
+        check_pins(design, core, boxes, outline)
     check_pin_order(design, pin_file)
     check_chains(design, masters, chain_file)
     check_layers(design, arguments.config)

@@ -2,33 +2,90 @@
 # Faults that the floorplan check must catch
 
 import argparse
+import importlib.util
 import os
 import re
 import subprocess
 import sys
 
-CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts", "check_floorplan.py")
+PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..")
+CHECK = os.path.join(PROJECT, "scripts", "check_floorplan.py")
+OPPOSITE = {"west": "east", "east": "west", "north": "south", "south": "north"}
+ROW_STEP_UM = 0.024
 
 
-def rotate_macro(text, chains):
+def load_check():
+    spec = importlib.util.spec_from_file_location("check_floorplan", CHECK)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+check = load_check()
+
+
+def port_pattern(port):
+    return r"(- " + re.escape(port) + r" \+ NET " + re.escape(port) + r"[^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) )"
+
+
+def planned_edge(outline, port):
+    return next(edge for edge, (group, span) in outline.edges.items() if port in check.PIN_GROUPS[group])
+
+
+def rotate_macro(text, chains, outline):
     pattern = r"(u_core\.g_bank\\\[0\\\]\.u_bank\.u_way0_ram\.u_macro fakeram_256x64 \+ FIXED \( -?\d+ -?\d+ \) )FN"
     return re.subn(pattern, r"\1S", text, count=1)
 
 
-def pin_on_wrong_edge(text, chains):
-    die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
-    pattern = r"(- m2s_req_valid \+ NET m2s_req_valid[^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) )(\w+)"
-    return re.subn(pattern, lambda match: f"{match.group(1)}{die.group(1)} {match.group(3)}{match.group(4)}W",
-                   text, count=1)
+def pin_on_wrong_edge(text, chains, outline):
+    # Move m2s_req_valid straight across the die to the opposite edge
+    width, height = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups()
+    edge = OPPOSITE[planned_edge(outline, "m2s_req_valid")]
+
+    def move(match):
+        x, y = {"west": ("0", match.group(3)), "east": (width, match.group(3)),
+                "south": (match.group(2), "0"), "north": (match.group(2), height)}[edge]
+        return f"{match.group(1)}{x} {y}{match.group(4)}"
+    return re.subn(port_pattern("m2s_req_valid"), move, text, count=1)
 
 
-def broken_chain(text, chains):
+def pin_outside_span(text, chains, outline):
+    # Slide m2s_req_valid along its edge into the die margin, outside every span
+    edge = planned_edge(outline, "m2s_req_valid")
+    along = str(round(outline.margin_um * 500))
+
+    def move(match):
+        x, y = (match.group(2), along) if edge in ("west", "east") else (along, match.group(3))
+        return f"{match.group(1)}{x} {y}{match.group(4)}"
+    return re.subn(port_pattern("m2s_req_valid"), move, text, count=1)
+
+
+def port_not_planned(text, chains, outline):
+    return re.subn(r"- m2s_req_ready \+ NET m2s_req_ready ", "- m2s_req_spare + NET m2s_req_ready ", text, count=1)
+
+
+def north_row_lowered(text, chains, outline):
+    # Lower every macro of banks 0 and 1 one half M4 pitch below the outline's offset
+    pattern = r"(u_core\.g_bank\\\[[01]\\\]\.u_bank\.u_(?:tag|way0|way1)_ram\.u_macro \S+ \+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)"
+    step = round(ROW_STEP_UM * 1000)
+    text, count = re.subn(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) - step}", text)
+    return text, 1 if count == 6 else 0
+
+
+def wrong_core_size(text, chains, outline):
+    # Make the table's core one site wider than the layout's
+    pattern = r"^(" + re.escape(outline.name) + r"\s+core_um\s+)(\S+)"
+    return re.subn(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) + 0.054:.3f}", text,
+                   count=1, flags=re.M)
+
+
+def broken_chain(text, chains, outline):
     second = re.search(r"^chain 3 .*\n\s+\S+\n\s+(\S+)", open(chains).read(), re.M).group(1)
     escaped = second.replace("[", "\\[").replace("]", "\\]")
     return re.subn(r"\( " + re.escape(escaped) + r" SI \)", "", text, count=1)
 
 
-def unbalanced_chains(text, chains):
+def unbalanced_chains(text, chains, outline):
     # Swap the SI pins of the 21st flop of chain 3 and the 11th of chain 4, and the two scan outputs, so that
     # every flop stays on a chain and chain 3 grows by ten flops.
     listed = {}
@@ -46,22 +103,30 @@ def unbalanced_chains(text, chains):
     return text, 1 if total == 2 else 0
 
 
-def wrong_top_layer(text, chains):
+def wrong_top_layer(text, chains, outline):
     return re.subn(r"(MAX_ROUTING_LAYER\s*=\s*)M7", r"\1M8", text, count=1)
 
 
-# name, file to change, change, miss the check must report
+# name, file to change, change, miss the check must report (or a function of the outline that gives it)
 CASES = [
     ("rotated_macro", "def", rotate_macro, "bank 0 way0 is oriented S"),
-    ("pin_on_wrong_edge", "def", pin_on_wrong_edge, "pin m2s_req_valid is on the east edge"),
+    ("pin_on_wrong_edge", "def", pin_on_wrong_edge,
+     lambda outline: f"pin m2s_req_valid is on the {OPPOSITE[planned_edge(outline, 'm2s_req_valid')]} edge"),
+    ("pin_outside_span", "def", pin_outside_span,
+     lambda outline: f"pin m2s_req_valid at {outline.margin_um / 2:.3f} um lies outside its"),
+    ("port_not_planned", "def", port_not_planned, "port m2s_req_spare is in no pin group"),
+    ("north_row_lowered", "def", north_row_lowered,
+     lambda outline: f"is {outline.north_offset_um + ROW_STEP_UM:.3f} um below the core top"),
+    ("wrong_core_size", "table", wrong_core_size, "differs from the outline's"),
     ("broken_chain", "def", broken_chain, "chain 3 does not run"),
     ("unbalanced_chains", "def", unbalanced_chains, "the core_clk chains are not balanced"),
     ("wrong_top_layer", "config", wrong_top_layer, "MAX_ROUTING_LAYER"),
 ]
 
 
-def run(def_file, config, extra):
-    result = subprocess.run([sys.executable, CHECK, def_file, config] + extra, capture_output=True, text=True)
+def run(inputs, extra):
+    result = subprocess.run([sys.executable, CHECK, inputs["def"], inputs["config"], "--table", inputs["table"]] + extra,
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -69,43 +134,53 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("config", help="flow settings (config.mk)")
+    parser.add_argument("--outline", default="tall", help="outline name in the outline table (default: tall)")
+    parser.add_argument("--table", default=os.path.join(PROJECT, "flow", "outlines.txt"), help="outline table")
     parser.add_argument("--out", default=os.path.join("build", "test", "floorplan_faults"))
     parser.add_argument("--platform", help="platform folder handed to the check")
     args = parser.parse_args()
 
-    # check the unchanged design first
+    # Read the outline that the faults are made for
+    try:
+        outline = check.read_outline(args.table, args.outline)
+    except (OSError, check.TableError) as error:
+        print(f"floorplan_faults: {error}")
+        return 1
+
+    # Check the unchanged design first
     os.makedirs(args.out, exist_ok=True)
     source = os.path.dirname(os.path.abspath(args.def_file))
     chains = os.path.join(source, "scan_chains.txt")
-    extra = ["--chains", chains, "--pins", os.path.join(source, "pin_order.txt")]
+    extra = ["--outline", args.outline, "--chains", chains, "--pins", os.path.join(source, "pin_order.txt")]
     if args.platform:
         extra += ["--platform", args.platform]
+    unchanged = {"def": args.def_file, "config": args.config, "table": args.table}
     passed = 0
     failed = 0
-    code, baseline = run(args.def_file, args.config, extra)
+    print(f"floorplan_faults: outline {args.outline}, {args.def_file}")
+    code, baseline = run(unchanged, extra)
     if code not in (0, 1):
         print(f"floorplan_faults: the check can't run on the unchanged design (exit {code})\n{baseline[-3000:]}")
         return 1
     print(f"floorplan_faults: unchanged design {'passes' if code == 0 else 'fails on its own misses'}")
 
-    # make each fault and see the check fail on it
+    # Make each fault and see the check fail on it
+    suffixes = {"def": ".def", "config": ".mk", "table": ".txt"}
     for name, target, change, expected in CASES:
-        original = args.def_file if target == "def" else args.config
-        with open(original) as stream:
-            text, count = change(stream.read(), chains)
+        expected = expected(outline) if callable(expected) else expected
+        with open(unchanged[target]) as stream:
+            text, count = change(stream.read(), chains, outline)
         if count != 1:
             print(f"floorplan_faults: {name}: the fault could not be made")
             failed += 1
             continue
-        faulty = os.path.join(args.out, name + (".def" if target == "def" else ".mk"))
+        faulty = os.path.join(args.out, name + suffixes[target])
         with open(faulty, "w") as stream:
             stream.write(text)
-        if target == "def":
-            code, output = run(faulty, args.config, extra)
-        else:
-            code, output = run(args.def_file, faulty, extra)
-        if code == 1 and expected in output and expected not in baseline:
-            print(f"floorplan_faults: {name}: caught ({expected})")
+        code, output = run(dict(unchanged, **{target: faulty}), extra)
+        lines = [line.strip() for line in output.splitlines() if expected in line]
+        if code == 1 and lines and expected not in baseline:
+            print(f"floorplan_faults: {name}: caught, exit {code}: {lines[0]}")
             passed += 1
         else:
             print(f"floorplan_faults: {name}: not caught (exit {code})\n{output[-3000:]}")
