@@ -11,7 +11,7 @@ import sys
 PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..")
 CHECK = os.path.join(PROJECT, "scripts", "check_floorplan.py")
 OPPOSITE = {"west": "east", "east": "west", "north": "south", "south": "north"}
-ROW_STEP_UM = 0.024
+M4_PITCH_UM = 0.048
 
 
 def load_check():
@@ -64,12 +64,21 @@ def port_not_planned(text, chains, outline):
     return re.subn(r"- m2s_req_ready \+ NET m2s_req_ready ", "- m2s_req_spare + NET m2s_req_ready ", text, count=1)
 
 
-def north_row_lowered(text, chains, outline):
-    # Lower every macro of banks 0 and 1 one half M4 pitch below the outline's offset
+def lower_north_row(text, step_um):
     pattern = r"(u_core\.g_bank\\\[[01]\\\]\.u_bank\.u_(?:tag|way0|way1)_ram\.u_macro \S+ \+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)"
-    step = round(ROW_STEP_UM * 1000)
+    step = round(step_um * 1000)
     text, count = re.subn(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) - step}", text)
     return text, 1 if count == 6 else 0
+
+
+def north_row_lowered(text, chains, outline):
+    # Lower banks 0 and 1 half an M4 pitch, off the track grid
+    return lower_north_row(text, M4_PITCH_UM / 2)
+
+
+def north_row_lowered_on_grid(text, chains, outline):
+    # Lower banks 0 and 1 a whole M4 pitch, which keeps their pins on the tracks
+    return lower_north_row(text, M4_PITCH_UM)
 
 
 def wrong_core_size(text, chains, outline):
@@ -116,7 +125,9 @@ CASES = [
      lambda outline: f"pin m2s_req_valid at {outline.margin_um / 2:.3f} um lies outside its"),
     ("port_not_planned", "def", port_not_planned, "port m2s_req_spare is in no pin group"),
     ("north_row_lowered", "def", north_row_lowered,
-     lambda outline: f"is {outline.north_offset_um + ROW_STEP_UM:.3f} um below the core top"),
+     lambda outline: f"is {outline.north_offset_um + M4_PITCH_UM / 2:.3f} um below the core top"),
+    ("north_row_lowered_on_grid", "def", north_row_lowered_on_grid,
+     lambda outline: f"is {outline.north_offset_um + M4_PITCH_UM:.3f} um below the core top"),
     ("wrong_core_size", "table", wrong_core_size, "differs from the outline's"),
     ("broken_chain", "def", broken_chain, "chain 3 does not run"),
     ("unbalanced_chains", "def", unbalanced_chains, "the core_clk chains are not balanced"),
