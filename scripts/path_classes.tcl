@@ -58,8 +58,20 @@ if { $parasitics == "global_route" } {
 # The port delays take their reference pin from the clock arrivals as the constraints are read.
 read_sdc constraints/$mode.sdc
 
-# Name the unit of a register by its first two instance levels
+# Name the bank unit that holds an instance, or nothing
+proc bank_unit_of { name } {
+  if { [regexp {^(.*\.g_bank\[([0-9]+)\]\.u_bank)\.} $name -> unit bank] } {
+    return [list $unit $bank]
+  }
+  return {}
+}
+
+# Name the unit of a register by its first two instance levels, or by its bank
 proc unit_of { name } {
+  set bank [bank_unit_of $name]
+  if { $bank != "" } {
+    return [lindex $bank 0]
+  }
   set parts [split $name "."]
   set units [list]
   foreach part [lrange $parts 0 end-1] {
@@ -85,52 +97,70 @@ proc interface_of { port } {
   return $port
 }
 
+proc cell_of_pin { name } {
+  return [string range $name 0 [expr { [string last / $name] - 1 }]]
+}
+
+proc is_port { name } {
+  return [expr { [get_ports -quiet $name] != "" }]
+}
+
+set page_units {*u_queue* *u_decision* *u_fill_table* *u_park_buffer* *u_lru*}
+
 # Sort a path into its class
 proc class_of { path mode } {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  set start_name [get_full_name $start]
-  set end_name [get_full_name $end]
+  global page_units
+  set start_name [get_full_name [get_property $path startpoint]]
+  set end_name [get_full_name [get_property $path endpoint]]
+  set start_port [is_port $start_name]
+  set end_port [is_port $end_name]
+  if { $start_port && [string match *_rst_n $start_name] } {
+    return [expr { $mode == "shift" ? "reset pin in test mode" : "input reset" }]
+  }
   set start_clock [get_property $path startpoint_clock]
   set end_clock [get_property $path endpoint_clock]
   if { $start_clock != "" && $end_clock != "" && [get_name $start_clock] != [get_name $end_clock] } {
     return "crossing"
   }
-  set start_port [expr { [get_ports -quiet $start_name] != "" }]
-  set end_port [expr { [get_ports -quiet $end_name] != "" }]
   if { $mode == "shift" } {
-    if { $start_port && [string match *_rst_n $start_name] } {
-      return "reset pin in test mode"
-    }
     return "scan"
   }
+  set end_cell [expr { $end_port ? "" : [cell_of_pin $end_name] }]
   if { $start_port } {
-    return "input [interface_of $start_name]"
+    set interface [interface_of $start_name]
+    if { $interface == "tier ready" && [string match {u_*_port.almost_full*} $end_cell] } {
+      return "tier ready to almost full"
+    }
+    return "input $interface"
   }
   if { $end_port } {
     return "output [interface_of $end_name]"
   }
-  set end_cell [get_cells -quiet -of_objects [get_pins $end_name]]
-  if { $end_cell != "" && [string match ICG* [get_property [get_property $end_cell liberty_cell] name]] } {
+  set end_master [get_property [get_cells $end_cell] ref_name]
+  if { [string match ICG* $end_master] } {
     return "clock gate enable"
   }
-  set start_cell [get_cells -of_objects [get_pins $start_name]]
-  set start_master [get_property [get_property $start_cell liberty_cell] name]
-  set start_unit [unit_of [get_full_name $start_cell]]
-  set end_unit [unit_of [get_full_name $end_cell]]
+  set start_cell [cell_of_pin $start_name]
+  set start_master [get_property [get_cells $start_cell] ref_name]
+  set start_bank [bank_unit_of $start_cell]
+  set end_bank [bank_unit_of $end_cell]
+  if { [string match fakeram* $end_master] && $end_bank != "" } {
+    return "set index to bank [lindex $end_bank 1]"
+  }
   if { [string match fakeram* $start_master] } {
     return "SRAM read to capture"
   }
-  if { [string match *u_bank* $start_unit] && [string match *u_bank* $end_unit] } {
+  if { $start_bank != "" && $end_bank != "" } {
     return "bank check"
   }
-  if { [string match *u_bank* $start_unit] } {
-    return "bank read to decision"
+  if { $start_bank != "" } {
+    return "bank check to decision, bank [lindex $start_bank 1]"
   }
+  set start_unit [unit_of $start_cell]
+  set end_unit [unit_of $end_cell]
   if { [string match *u_migration_table* $start_unit] || [string match *u_migration_table* $end_unit] } {
     return "migration match and commit"
   }
-  set page_units {*u_queue* *u_decision* *u_fill_table* *u_park_buffer* *u_lru*}
   foreach start_pattern $page_units {
     foreach end_pattern $page_units {
       if { [string match $start_pattern $start_unit] && [string match $end_pattern $end_unit] } {
@@ -149,6 +179,127 @@ proc compare_slack { first second } {
   return [expr { $difference < 0 ? -1 : ($difference > 0 ? 1 : 0) }]
 }
 
+# List the classes that the report always gives, each with its searches
+# Each search times the worst path to every endpoint that it reaches from or to the class's own
+# objects, so that a class has its worst slack even where no endpoint's worst path is under the limit
+# or where another class's path is the worst to its endpoints.
+set clock_pairs [list]
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    if { [get_name $launch] != [get_name $capture] } {
+      lappend clock_pairs [list -from $launch -to $capture]
+    }
+  }
+}
+set listed [list crossing $clock_pairs]
+
+# Add the shift mode's classes
+if { $mode == "shift" } {
+  set others [list]
+  foreach port [all_inputs -no_clocks] {
+    if { ![string match *_rst_n [get_full_name $port]] } {
+      lappend others $port
+    }
+  }
+  lappend listed scan [list [list -from [all_registers -cells]] [list -from $others]] \
+    "reset pin in test mode" [list [list -from [get_ports *_rst_n]]]
+}
+
+# Find the registers and SRAM macros of the functional classes
+if { $mode == "func" } {
+  set registers [dict create]
+  set macros [dict create]
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    set bank [bank_unit_of $name]
+    if { [string match fakeram* [get_property $cell ref_name]] } {
+      dict lappend macros [expr { $bank == "" ? "none" : [lindex $bank 1] }] $cell
+      continue
+    }
+    if { $bank != "" } {
+      dict lappend registers "bank [lindex $bank 1]" $cell
+      continue
+    }
+    set unit [unit_of $name]
+    if { [string match *u_migration_table* $unit] } {
+      dict lappend registers migration $cell
+    } elseif { [string match u_ingress* $unit] } {
+      dict lappend registers ingress $cell
+    } elseif { [string match u_*_port.almost_full* $name] } {
+      dict lappend registers "almost full" $cell
+    } else {
+      foreach pattern $page_units {
+        if { [string match $pattern $unit] } {
+          dict lappend registers page $cell
+          break
+        }
+      }
+    }
+  }
+  set banks [lsort -dictionary [lmap key [dict keys $registers "bank *"] { lindex $key 1 }]]
+  if { [llength $banks] == 0 } {
+    fail "$mode mode, no bank unit (g_bank\[N\].u_bank) in the layout"
+  }
+  set macro_banks [lsort -dictionary [dict keys $macros]]
+  if { $macro_banks != $banks } {
+    fail "$mode mode, the SRAM macros sit in banks {$macro_banks}, the bank registers in banks {$banks}"
+  }
+  foreach { key objects } { migration "migration table registers (u_migration_table)" page "page table registers"
+    ingress "ingress registers (u_ingress)" "almost full" "tier port almost-full registers (u_*_port.almost_full)" } {
+    if { ![dict exists $registers $key] } {
+      fail "$mode mode, no $objects in the layout"
+    }
+  }
+  set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~ICG*"] -filter "lib_pin_name==ENA"]
+  if { [llength $gate_enables] == 0 } {
+    fail "$mode mode, no clock gate enable pin (ICG*/ENA) in the layout"
+  }
+}
+
+# Add the functional classes
+if { $mode == "func" } {
+  set inputs [dict create]
+  foreach port [all_inputs -no_clocks] {
+    dict lappend inputs [interface_of [get_full_name $port]] $port
+  }
+  set outputs [dict create]
+  foreach port [all_outputs] {
+    dict lappend outputs [interface_of [get_full_name $port]] $port
+  }
+  foreach interface {M2S "tier ready" NoC migration} {
+    if { ![dict exists $inputs $interface] } {
+      fail "$mode mode, no input port of the $interface interface"
+    }
+    lappend listed "input $interface" [list [list -from [dict get $inputs $interface]]]
+  }
+  lappend listed "tier ready to almost full" \
+    [list [list -from [dict get $inputs "tier ready"] -to [dict get $registers "almost full"]]]
+  foreach interface {M2S tier NoC migration} {
+    if { ![dict exists $outputs $interface] } {
+      fail "$mode mode, no output port of the $interface interface"
+    }
+    lappend listed "output $interface" [list [list -to [dict get $outputs $interface]]]
+  }
+  set sram_searches [list]
+  foreach bank $banks {
+    set macro_inputs [get_pins -of_objects [dict get $macros $bank] -filter "direction==input"]
+    set macro_inputs [lmap pin $macro_inputs { if { [get_property $pin is_register_clock] } continue; set pin }]
+    lappend listed "set index to bank $bank" [list [list -to $macro_inputs]]
+    lappend sram_searches [list -from [dict get $macros $bank]]
+  }
+  lappend listed "SRAM read to capture" $sram_searches
+  set bank_searches [lmap bank $banks { list -from [dict get $registers "bank $bank"] }]
+  lappend listed "bank check" $bank_searches
+  foreach bank $banks search $bank_searches {
+    lappend listed "bank check to decision, bank $bank" [list $search]
+  }
+  set migration [dict get $registers migration]
+  lappend listed "migration match and commit" [list [list -from $migration] [list -to $migration]] \
+    "page match and decision" [list [list -from [dict get $registers page]]] \
+    "ingress and decode" [list [list -from [dict get $registers ingress]]] \
+    "clock gate enable" [list [list -to $gate_enables]]
+}
+
 # Find the worst path to each endpoint under the limit
 set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack]
 puts "path_classes: [llength $paths] endpoints under $slack_limit ps in the $mode mode"
@@ -158,6 +309,20 @@ if { [llength $paths] == $count } {
 
 # Sort the endpoints by slack
 set paths [lsort -command compare_slack $paths]
+
+# Keep a class's worst slack and path
+proc note_worst { classes_name class slack path } {
+  upvar $classes_name classes
+  if { ![dict exists $classes $class] } {
+    dict set classes $class [list $slack 0 0 {} {}]
+  }
+  lassign [dict get $classes $class] worst failing count start end
+  if { $start == "" || $slack < $worst } {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    dict set classes $class [list $slack $failing $count $start $end]
+  }
+}
 
 # Count each class
 set classes [dict create]
@@ -171,21 +336,49 @@ foreach path $paths {
     dict set clocks $end_clock $slack
   }
   set class [class_of $path $mode]
-  if { ![dict exists $classes $class] } {
-    dict set classes $class [list $slack 0 0]
+  note_worst classes $class $slack $path
+  dict update classes $class entry {
+    lset entry 2 [expr { [lindex $entry 2] + 1 }]
+    if { $slack < 0 } {
+      lset entry 1 [expr { [lindex $entry 1] + 1 }]
+    }
   }
-  lassign [dict get $classes $class] worst failing listed
-  if { $slack < $worst } {
-    set worst $slack
-  }
-  if { $slack < 0 } {
-    incr failing
-  }
-  incr listed
-  dict set classes $class [list $worst $failing $listed]
   if { [llength $rows] < $shown } {
     lappend rows [list $slack $class [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
+}
+
+# Search each listed class for its worst path at any slack
+# A search also finds paths of other listed classes and lowers their worst slack where it is worse.
+set searched [dict create]
+set sram_inputs [dict create]
+foreach {class class_searches} $listed {
+  foreach search $class_searches {
+    if { [dict exists $searched $search] } {
+      continue
+    }
+    dict set searched $search 1
+    foreach path [find_timing_paths -path_delay max {*}$search -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+      set found [class_of $path $mode]
+      if { ![dict exists $listed $found] } {
+        continue
+      }
+      set slack [get_property $path slack]
+      note_worst classes $found $slack $path
+      if { [regexp {^set index to (bank .*)$} $found -> bank] } {
+        set end [get_full_name [get_property $path endpoint]]
+        set kind [expr { [string match wd_in* [string range $end [string last / $end]+1 end]] ? "data" : "address" }]
+        if { ![dict exists $sram_inputs $bank $kind] || $slack < [dict get $sram_inputs $bank $kind] } {
+          dict set sram_inputs $bank $kind $slack
+        }
+      }
+    }
+  }
+}
+puts "path_classes: [dict size $searched] searches for [dict size $listed] listed classes"
+set missing [lmap class [dict keys $listed] { if { [dict exists $classes $class] } continue; set class }]
+if { [llength $missing] > 0 } {
+  fail "$mode mode, no timed path in the listed classes: [join $missing {, }]"
 }
 
 # Write the report
@@ -198,11 +391,34 @@ foreach row $rows {
 }
 puts $stream ""
 puts $stream "# classes: worst slack in ps, endpoints under 0 ps, endpoints under $slack_limit ps"
+puts $stream "# A listed class's worst slack is that of its worst path, whether or not that is the worst path to its endpoint."
 set order [lsort -real -index 1 [lmap class [dict keys $classes] { list $class [lindex [dict get $classes $class] 0] }]]
 foreach item $order {
   set class [lindex $item 0]
-  lassign [dict get $classes $class] worst failing listed
-  puts $stream [format "%8.1f %6d %6d  %s" $worst $failing $listed $class]
+  lassign [dict get $classes $class] worst failing count
+  set note [expr { $count == 0 ? " (none under $slack_limit ps)" : "" }]
+  puts $stream [format "%8.1f %6d %6d  %s%s" $worst $failing $count $class $note]
+}
+puts $stream ""
+puts $stream "# worst path of each listed class: slack in ps, class, startpoint, endpoint"
+foreach item $order {
+  set class [lindex $item 0]
+  if { [dict exists $listed $class] } {
+    lassign [dict get $classes $class] worst failing count start end
+    puts $stream [format "%8.1f  %-34s %s -> %s" $worst $class $start $end]
+  }
+}
+if { [dict size $sram_inputs] > 0 } {
+  puts $stream ""
+  puts $stream "# SRAM inputs by bank: worst slack in ps at the address and enable pins, at the write data pins"
+  foreach bank [lsort -dictionary [dict keys $sram_inputs]] {
+    set figures [list]
+    foreach kind {address data} {
+      set figure [expr { [dict exists $sram_inputs $bank $kind] ? [dict get $sram_inputs $bank $kind] : "none" }]
+      lappend figures [expr { $figure == "none" ? $figure : [format %.1f $figure] }]
+    }
+    puts $stream [format "%8s %8s  %s" {*}$figures $bank]
+  }
 }
 puts $stream ""
 puts $stream "# capture clocks: worst slack in ps"
