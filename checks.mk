@@ -188,4 +188,20 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	python3 tests/cases/spares/remove_groups.py $(SPARE_DEF) --out $(CASE_DIR)/spares_removed.def
 	! python3 scripts/spare_report.py $(CASE_DIR)/spares_removed.def --platform $(PLATFORM_DIR) > $(CASE_DIR)/spares.log
 	grep "FAIL, .*register .* um from the nearest group, over 20.0 um" $(CASE_DIR)/spares.log
+	@echo "cases: path classes of a layout that is missing"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) path-classes PATHS_DB=$(CASE_DIR)/no_layout.odb \
+		CHECKS_DIR=$(CASE_DIR)/no_layout > $(CASE_DIR)/paths_missing.log
+	grep "path_classes: FAIL, .*no_layout.odb is missing" $(CASE_DIR)/paths_missing.log
+	@echo "cases: path classes with the migration table under another instance name"
+	env CASE_DB=$(CLOCK_DB) CASE_OUT=$(CASE_DIR)/renamed_unit.odb \
+		$(call run_pnr,tests/cases/path_classes/renamed_unit.tcl,$(CASE_DIR)/renamed_unit.log)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) path-classes PATHS_DB=$(CASE_DIR)/renamed_unit.odb \
+		CHECKS_DIR=$(CASE_DIR)/renamed_unit > $(CASE_DIR)/paths_renamed.log
+	grep "path_classes: FAIL, func mode, no migration table registers" $(CASE_DIR)/paths_renamed.log
+	@echo "cases: path classes with the tier ports' almost-full flags cut from their logic"
+	env CASE_DB=$(CLOCK_DB) CASE_OUT=$(CASE_DIR)/cut_almost_full.odb \
+		$(call run_pnr,tests/cases/path_classes/cut_almost_full.tcl,$(CASE_DIR)/cut_almost_full.log)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) path-classes PATHS_DB=$(CASE_DIR)/cut_almost_full.odb \
+		CHECKS_DIR=$(CASE_DIR)/cut_almost_full > $(CASE_DIR)/paths_cut.log
+	grep "path_classes: FAIL, func mode, no timed path in the listed classes: tier ready to almost full" $(CASE_DIR)/paths_cut.log
 	@echo "cases: every check failed on its bad input"
