@@ -221,7 +221,7 @@ PICTURE_DEF ?= $(RESULTS)/6_final.def
 picture: $(PICTURE_DEF) flow/picture.tcl
 	@mkdir -p $(PICTURE_DIR)/full
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PICTURE_DEF) \
-		PICTURE_DIR=$(abspath $(PICTURE_DIR))/full PICTURE_WIDTH=600 \
+		PICTURE_DIR=$(abspath $(PICTURE_DIR))/full \
 		openroad -no_init -no_splash -no_settings -exit -gui flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
 	@grep "picture:" $(PICTURE_DIR)/picture.log

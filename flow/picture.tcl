@@ -20,10 +20,14 @@ set die_ux [expr { [$die xMax] / double($dbu) }]
 set die_uy [expr { [$die yMax] / double($dbu) }]
 
 set area [list $die_lx $die_ly $die_ux $die_uy]
-set width 600
-if { [info exists ::env(PICTURE_WIDTH)] } {
-  set width $::env(PICTURE_WIDTH)
+# Scale the picture by the die's width
+# The viewer leaves out cells under a pixel high, so a wide die needs more
+# pixels across than a tall one at the same scale.
+set pixels_per_um 4.1
+if { [info exists ::env(PICTURE_PIXELS_PER_UM)] } {
+  set pixels_per_um $::env(PICTURE_PIXELS_PER_UM)
 }
+set width [expr { round(($die_ux - $die_lx) * $pixels_per_um) }]
 
 proc save_picture { name } {
   global area width
