@@ -75,7 +75,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *
 	SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 FLOW_SDC_FILES = constraints/flow.sdc constraints/func.sdc constraints/gtr_common.sdc
 FLOORPLAN_INPUTS = $(SYN_DIR)/$(DESIGN).v $(FLOW_SDC_FILES) flow/config.mk flow/backend.mk tools/tools.mk $(PLATFORM_DIR)/config.mk \
-	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl
+	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pin_groups.txt flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = $(KEYS)/floorplan.key flow/scan_stitch.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -37,6 +37,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/io.tcl
+export PIN_GROUPS = $(PROJECT_ROOT)/flow/pin_groups.txt
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 

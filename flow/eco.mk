@@ -48,7 +48,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # HEAD would take any checkout as its own base. Only the stage's cases use HEAD.
 ECO_BASE_COMMIT ?=
 BASE_LAYOUT_FILES = Makefile design.json rtl constraints flow/setup_platform.py flow/config.mk flow/backend.mk flow/outlines.txt \
-	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pin_groups.txt flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
 	flow/cts.tcl flow/spares.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/downsize.tcl flow/route.tcl \
 	flow/final.tcl flow/vt_swap.tcl tools/synth.tcl tools/tools.mk
 

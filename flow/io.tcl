@@ -5,34 +5,29 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Order the ports of each group
-# Buses go in bit order after their valid and ready. In the test group each
-# chain's scan_in and scan_out sit together, chains 0 to 6 before the
-# migration port and 7 to 15 after it.
-proc bus { prefix width } {
-  set names [list]
-  for { set bit 0 } { $bit < $width } { incr bit } {
-    lappend names "$prefix\[$bit\]"
+# Read the ports of each group in their order
+# NAME[A:B] in the group table stands for the bits A to B of a bus.
+set groups [dict create]
+set table [open $::env(PIN_GROUPS)]
+while { [gets $table line] >= 0 } {
+  if { [regexp {^\s*(#|$)} $line] } {
+    continue
   }
-  return $names
-}
-
-proc scan_pairs { first last } {
-  set names [list]
-  for { set chain $first } { $chain <= $last } { incr chain } {
-    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  set words [regexp -all -inline {\S+} $line]
+  set group [lindex $words 0]
+  foreach word [lrange $words 1 end] {
+    if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> prefix first last] && $first <= $last } {
+      for { set bit $first } { $bit <= $last } { incr bit } {
+        dict lappend groups $group "$prefix\[$bit\]"
+      }
+    } elseif { [regexp {^\w+(\[\d+\])?$} $word] } {
+      dict lappend groups $group $word
+    } else {
+      error "io: unreadable port '$word' in $::env(PIN_GROUPS)"
+    }
   }
-  return $names
 }
-
-set groups [dict create \
-  m2s [concat core_rst_n m2s_req_valid m2s_req_ready [bus m2s_req_data 96]] \
-  tier [concat far_req_valid far_req_ready [bus far_req_data 96] \
-    near_req_valid near_req_ready [bus near_req_data 96]] \
-  noc [concat noc_rst_n noc_rsp_valid noc_rsp_ready [bus noc_rsp_data 128] \
-    noc_req_valid noc_req_ready [bus noc_req_data 64]] \
-  test [concat [scan_pairs 0 6] test_mode mig_cmd_valid mig_cmd_ready [bus mig_cmd_data 32] \
-    mig_done_valid [bus mig_done_slot 3] scan_en [scan_pairs 7 15]]]
+close $table
 
 # Read the outline's edges from the outline table
 # A pins row gives a group's edge and span, a clock row a clock port's edge.
