@@ -167,13 +167,16 @@ dict for {edge span} $edge_spans {
 set layers [dict create west {M4 M6} east {M4 M6} north {M5 M7} south {M5 M7}]
 set clock_layers [dict create west M4 east M4 north M7 south M7]
 
-proc nearest_track { block layer_name coordinate } {
+proc nearest_track { block layer_name coordinate { beyond "" } } {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   if { [$layer getDirection] == "HORIZONTAL" } {
     set tracks [$grid getGridY]
   } else {
     set tracks [$grid getGridX]
+  }
+  if { $beyond ne "" } {
+    set tracks [lmap track $tracks { if { $track <= $beyond } continue; set track }]
   }
   set best [lindex $tracks 0]
   foreach track $tracks {
@@ -201,6 +204,14 @@ dict for {edge names} $edges {
     }
     set layer [lindex [dict get $layers $edge] [expr { $index % 2 }]]
     set along [nearest_track $block $layer [expr { round($along) }]]
+
+    # Keep the group order beside the clock
+    # With an odd count the middle pin steps out of the clock's way onto the
+    # next pin's place, and the two layers' tracks can then swap the pair.
+    if { $index > 0 && $along <= $previous } {
+      set along [nearest_track $block $layer $previous $previous]
+    }
+    set previous $along
     switch $edge {
       west { set location [list [$die xMin] $along] }
       east { set location [list [$die xMax] $along] }
