@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin table of a block abstract, and its comparison with a released table"""
+"""Pin table of a block abstract, its comparison with a released table, and its check against the pin plan"""
 
 import argparse
 import hashlib
@@ -12,6 +12,12 @@ from decimal import Decimal, InvalidOperation
 
 TOKEN = re.compile(r'"[^"]*"|;|[^\s;]+')
 EDGES = ("west", "east", "south", "north")
+OUTLINE_TABLE = "flow/outlines.txt"
+PIN_GROUPS = "flow/pin_groups.txt"
+SIGNAL_LAYERS = {"west": ("M4", "M6"), "east": ("M4", "M6"), "north": ("M5", "M7"), "south": ("M5", "M7")}
+CLOCK_LAYERS = {"west": "M4", "east": "M4", "north": "M7", "south": "M7"}
+BUS = re.compile(r"^(\w+)\[(\d+):(\d+)\]$")
+PORT = re.compile(r"^\w+(\[\d+\])?$")
 MACRO_STATEMENTS = {"CLASS", "FOREIGN", "ORIGIN", "EEQ", "LEQ", "SYMMETRY", "SITE", "SOURCE", "POWER", "PROPERTY",
                     "FIXEDMASK"}
 PIN_STATEMENTS = {"USE", "SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "MUSTJOIN",
@@ -247,13 +253,17 @@ def write(arguments):
 
     with open(arguments.lef, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
-    command = shlex.join(["python3", "scripts/pin_table.py"] + sys.argv[1:])
+    words = [word for word in sys.argv[1:] if not word.startswith("--made-by=")]
+    if "--made-by" in words:
+        del words[words.index("--made-by"):words.index("--made-by") + 2]
+    command = shlex.join(["python3", "scripts/pin_table.py"] + words)
     supplies = [pin for pin in block.pins.values() if pin.use in ("POWER", "GROUND")]
     supply_text = ", ".join(f"{pin.name} on {','.join(pin.layers())}" for pin in supplies) or "none"
     release = arguments.release
     lines = [
         f"# Generated from release {release}'s views (release {release}, commit {arguments.commit}) by: {command}",
         f"# The LEF's sha256 is {digest}. Regenerate the table, never edit it.",
+        *([f"# {arguments.made_by} ran that command."] if arguments.made_by else []),
         f"# It holds the macro, its SIZE and a row for each of {len(block.pins)} pins, "
         f"{len(block.pins) - len(supplies)} signal pins and {len(supplies)} supply pins ({supply_text}).",
         "# Row: pin, direction, layer, edge (west, east, south, north or none), then each RECT in um as written,",
@@ -406,6 +416,182 @@ def check(arguments):
     print(f"views: PASS, SIZE and all {len(release.pins)} pins equal {label}'s")
 
 
+# Read an outline's rows of the outline table
+def read_outline(path, name):
+    if not os.path.isfile(path):
+        stop("views", f"outline table {path} is missing")
+    outline = {"pins": [], "clocks": []}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields or fields[0] != name:
+                continue
+            where = f"{path}:{number}"
+            if len(fields) < 2:
+                stop("views", f"{where}: row '{line.rstrip()}' names no item")
+            item, values = fields[1], fields[2:]
+            try:
+                if item == "core_um" and len(values) == 2:
+                    outline["core"] = tuple(Decimal(value) for value in values)
+                elif item == "margin_um" and len(values) == 1:
+                    outline["margin"] = Decimal(values[0])
+                elif item == "pins" and len(values) == 3 and values[1] in EDGES:
+                    outline["pins"].append(tuple(values))
+                elif item == "clock" and len(values) == 2 and values[1] in EDGES:
+                    outline["clocks"].append(tuple(values))
+                elif item in ("core_um", "margin_um", "pins", "clock"):
+                    stop("views", f"{where}: unreadable {item} row '{line.rstrip()}'")
+            except InvalidOperation:
+                stop("views", f"{where}: '{line.rstrip()}' holds a word that is no number")
+    if "core" not in outline or "margin" not in outline or not outline["pins"]:
+        stop("views", f"{path} gives outline {name} no core_um, margin_um or pins rows")
+    return outline
+
+
+# Read the ports of each group, in their order along the edge
+def read_groups(path):
+    if not os.path.isfile(path):
+        stop("views", f"pin group table {path} is missing")
+    groups = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            ports = groups.setdefault(fields[0], [])
+            for word in fields[1:]:
+                bus = BUS.match(word)
+                if bus and int(bus.group(2)) <= int(bus.group(3)):
+                    ports += [f"{bus.group(1)}[{bit}]" for bit in range(int(bus.group(2)), int(bus.group(3)) + 1)]
+                elif PORT.match(word):
+                    ports.append(word)
+                else:
+                    stop("views", f"{path}:{number}: unreadable port '{word}'")
+    if not groups:
+        stop("views", f"{path} holds no groups")
+    return groups
+
+
+# Each planned port with its edge and layer
+def planned_pins(arguments):
+    outline = read_outline(arguments.outlines, arguments.outline)
+    groups = read_groups(arguments.groups)
+    edges = {}
+    places = []
+    for group, edge, span in outline["pins"]:
+        if group not in groups:
+            stop("views", f"the {arguments.outline} outline puts group {group}, which {arguments.groups} lacks, "
+                          f"on the {edge} edge")
+        if edge in edges:
+            stop("views", f"the {arguments.outline} outline puts two groups on the {edge} edge")
+        edges[edge] = (group, groups[group])
+        layers = SIGNAL_LAYERS[edge]
+        places += [(name, edge, layers[index % 2], group) for index, name in enumerate(groups[group])]
+    clocks = {}
+    for name, edge in outline["clocks"]:
+        if edge not in edges:
+            stop("views", f"the {arguments.outline} outline puts {name} on the {edge} edge, which has no group")
+        clocks[edge] = name
+        places.append((name, edge, CLOCK_LAYERS[edge], "clock"))
+    return outline, edges, clocks, places
+
+
+def along(pin, edge):
+    x0, y0, x1, y1 = pin.rects[0].values
+    return (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+
+
+def um(value):
+    return format(value.normalize(), "f")
+
+
+# Check an abstract against the outline's pin plan
+def plan(arguments):
+    print(f"views: reading {arguments.lef} against the {arguments.outline} outline's pin plan "
+          f"({arguments.outlines}, {arguments.groups})")
+    block = load_lef(arguments.lef, "views")
+    outline, edges, clocks, places = planned_pins(arguments)
+    width, height = block.width_height()
+
+    # Compare the size with the die
+    core_width, core_height = outline["core"]
+    die = (core_width + 2 * outline["margin"], core_height + 2 * outline["margin"])
+    print(f"views: {block.macro} has SIZE {block.size[0]} BY {block.size[1]}, the {arguments.outline} outline's die "
+          f"{um(die[0])} BY {um(die[1])} (core {um(core_width)} BY {um(core_height)}, margin {um(outline['margin'])})")
+    if (width, height) != die:
+        fail(f"SIZE is {block.size[0]} BY {block.size[1]}, not the die's {um(die[0])} BY {um(die[1])}")
+
+    # Match the planned ports with the signal pins
+    signals = {name: pin for name, pin in block.pins.items() if pin.use not in ("POWER", "GROUND")}
+    counts = Counter(name for name, *_ in places)
+    for name, count in counts.items():
+        if count > 1:
+            fail(f"{name} is planned {count} times")
+    for name, *_ in places:
+        if name not in signals:
+            fail(f"planned port {name} has no pin in the abstract")
+    for name in signals:
+        if name not in counts:
+            fail(f"pin {name} has no place in the {arguments.outline} outline's pin plan")
+
+    # Check each pin's edge and layer
+    positions = {}
+    for name, edge, layer, group in places:
+        pin = signals.get(name)
+        if pin is None:
+            continue
+        if len(pin.rects) != 1:
+            fail(f"{name} has {len(pin.rects)} shapes, not one")
+            continue
+        found = pin.edge(width, height)
+        if found != edge:
+            fail(f"{name} is {edge_text(found)}, planned on the {edge} edge")
+            continue
+        if pin.layers() != [layer]:
+            fail(f"{name} is on {','.join(pin.layers())}, planned on {layer} ({group} on the {edge} edge)")
+        positions[name] = along(pin, edge)
+
+    # Check the order along each edge, and each clock near the middle of its edge's pins
+    for edge in EDGES:
+        if edge not in edges:
+            continue
+        group, names = edges[edge]
+        placed = [(name, positions[name]) for name in names if name in positions]
+        faults = [f"{after} lies at {um(high)} um along the {edge} edge, not beyond {before} at {um(low)} um, "
+                  f"which comes before it in group {group}"
+                  for (before, low), (after, high) in zip(placed, placed[1:]) if high <= low]
+        text = f"views: {edge:5s} {len(placed)} of {len(names)} {group} pins on {'/'.join(SIGNAL_LAYERS[edge])}"
+        if placed:
+            text += f" from {um(placed[0][1])} to {um(placed[-1][1])} um"
+        clock = clocks.get(edge)
+        if clock in positions and len(placed) > 1:
+            middle = (placed[0][1] + placed[-1][1]) / 2
+            step = (placed[-1][1] - placed[0][1]) / (len(placed) - 1)
+            text += f", {clock} at {um(positions[clock])} um (middle {um(middle)})"
+            if abs(positions[clock] - middle) > step:
+                faults.append(f"{clock} lies at {um(positions[clock])} um along the {edge} edge, more than one pin "
+                              f"step ({step:.3f} um) from the middle of its pins at {um(middle)} um")
+        print(text)
+        for fault in faults:
+            fail(fault)
+
+    if failures:
+        print(f"views: FAIL, {failures} difference{'s' if failures > 1 else ''} from the {arguments.outline} "
+              f"outline's pin plan")
+        sys.exit(1)
+    print(f"views: PASS, SIZE is the {arguments.outline} outline's die and all {len(places)} signal pins lie on "
+          f"their planned edges and layers, in group order")
+
+
+# Print a port's planned edge and layer
+def locate(arguments):
+    _, _, _, places = planned_pins(arguments)
+    found = [(edge, layer) for name, edge, layer, _ in places if name == arguments.port]
+    if len(found) != 1:
+        stop("views", f"{arguments.port} is planned {len(found)} times in the {arguments.outline} outline")
+    print(*found[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -414,14 +600,20 @@ def main():
     writer.add_argument("--release", required=True, help="release whose views hold the LEF, such as 1.2")
     writer.add_argument("--commit", required=True, help="commit that the release's views were built from")
     writer.add_argument("--out", required=True)
+    writer.add_argument("--made-by", help="command that ran this one, for the table's header")
     checker = modes.add_parser("check", help="compare an abstract with a pin table")
     checker.add_argument("lef")
     checker.add_argument("table")
+    planner = modes.add_parser("plan", help="check an abstract against an outline's pin plan")
+    planner.add_argument("lef")
+    finder = modes.add_parser("where", help="print a port's planned edge and layer")
+    finder.add_argument("port")
+    for mode in (planner, finder):
+        mode.add_argument("--outline", required=True, help="outline of the outline table, such as wide")
+        mode.add_argument("--outlines", default=OUTLINE_TABLE, help="outline table")
+        mode.add_argument("--groups", default=PIN_GROUPS, help="pin group table")
     arguments = parser.parse_args()
-    if arguments.mode == "write":
-        write(arguments)
-    else:
-        check(arguments)
+    {"write": write, "check": check, "plan": plan, "where": locate}[arguments.mode](arguments)
 
 
 if __name__ == "__main__":

@@ -6,10 +6,13 @@ import re
 import sys
 from decimal import Decimal
 
-parser = argparse.ArgumentParser(description="Copy a LEF abstract with one pin's shape moved along its edge")
+parser = argparse.ArgumentParser(description="Copy a LEF abstract with one pin's shape moved along its edge "
+                                             "or across to the opposite edge")
 parser.add_argument("lef")
 parser.add_argument("pin")
-parser.add_argument("--by", required=True, type=Decimal, help="distance in um, up or to the right")
+move = parser.add_mutually_exclusive_group(required=True)
+move.add_argument("--by", type=Decimal, help="distance in um, up or to the right")
+move.add_argument("--across", action="store_true", help="mirror the shape onto the opposite edge")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -41,18 +44,27 @@ if not rect:
     sys.exit(f"move_pin: unreadable line '{lines[number].strip()}'")
 x0, y0, x1, y1 = (Decimal(word) for word in rect.group(2, 3, 4, 5))
 
-# Shift it along the edge that it touches
+# Shift it along the edge that it touches, or mirror it across the die
+OPPOSITE = {"west": "east", "east": "west", "south": "north", "north": "south"}
 if x0 == 0 or x1 == width:
     edge = "west" if x0 == 0 else "east"
-    y0, y1 = y0 + arguments.by, y1 + arguments.by
+    if arguments.across:
+        x0, x1 = width - x1, width - x0
+    else:
+        y0, y1 = y0 + arguments.by, y1 + arguments.by
 elif y0 == 0 or y1 == height:
     edge = "south" if y0 == 0 else "north"
-    x0, x1 = x0 + arguments.by, x1 + arguments.by
+    if arguments.across:
+        y0, y1 = height - y1, height - y0
+    else:
+        x0, x1 = x0 + arguments.by, x1 + arguments.by
 else:
     sys.exit(f"move_pin: {arguments.pin} touches no edge")
 moved = " ".join(format(value.normalize(), "f") for value in (x0, y0, x1, y1))
 lines[number] = f"{rect.group(1)}{moved}{rect.group(6)}"
 with open(arguments.out, "w") as handle:
     handle.write("".join(lines))
-print(f"move_pin: {arguments.pin} moved {arguments.by} um along the {edge} edge, "
-      f"from ({' '.join(rect.group(2, 3, 4, 5))}) to ({moved}), into {arguments.out}")
+how = f"from the {edge} edge to the {OPPOSITE[edge]} edge" if arguments.across else \
+    f"{arguments.by} um along the {edge} edge"
+print(f"move_pin: {arguments.pin} moved {how}, from ({' '.join(rect.group(2, 3, 4, 5))}) to ({moved}), "
+      f"into {arguments.out}")
