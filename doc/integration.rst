@@ -418,7 +418,8 @@ with every layout, so take them from the coesite_gtr_scan.txt of the views that 
 * Each Liberty model reads cleanly and has exactly the netlist's ports, and each output's clock-to-output
   falls from slow to typical to fast.
 * Each chain traced in the netlist matches the scan view, and every scan flop but the spares is in one chain.
-* The abstract's size and pins equal release 1.2's (``make views-pins``, see `Replacing release 1.2`_).
+* The abstract's size and pins follow the outline's pin plan, and in the tall outline they equal release
+  1.2's (``make views-pins``, see `Replacing release 1.2`_ and `Pins of the wide outline`_).
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift mode the
 registers behind the clock gates are left unconstrained there. The shift SDC check therefore does not ask
@@ -488,3 +489,33 @@ most at m2s_req_ready. The hold requirement of the M2S inputs falls by 21 ps and
 migration inputs rise by 9 to 12 ps at the slow corner, where the hold buffers moved. At the fast corner the
 NoC outputs leave up to 40 ps later and mig_cmd_ready up to 22 ps later, so time the chip's hold at those
 ports with the new models. The other entries differ by less than 7 ps.
+
+Pins of the wide outline
+------------------------
+
+Release 1.4 places the same ports on other edges: M2S and core_clk on the north edge, the tier ports on the
+south, the NoC ports and noc_clk on the west, and the migration port, scan and test_mode on the east. No
+earlier release's pin table applies to it. ``make views-pins OUTLINE=wide`` holds the wide abstract to the
+pin plan instead, by ``scripts/pin_table.py plan``. It reads the outline's rows of flow/outlines.txt and the
+group order of flow/pin_groups.txt, the same files that the layout's pin placement reads, and fails unless
+all of these hold:
+
+* The SIZE equals the die, the core plus twice the margin (204.12 x 145.8 um).
+* Every port of the groups and clocks is planned once and has a pin, and every signal pin is planned.
+* Each pin has one shape, on its group's edge, on M4 and M6 alternately in group order on the west and east
+  edges and on M5 and M7 on the north and south edges.
+* The pins of each edge lie in group order from the south or west end, each beyond the one before it.
+* Each clock is on M4 (west or east) or M7 (north or south), within one pin step of the middle of its edge's
+  pins.
+
+The same check runs on the tall outline, ahead of the comparison with release 1.2's table.
+``make views-pins-case OUTLINE=wide`` fails it on three copies of the abstract: m2s_req_ready mirrored from the
+north edge onto the south edge, m2s_req_data[10] moved 1 um along the north edge past m2s_req_data[11], and a
+SIZE one M4 track taller than the die.
+
+At release 1.4, write the wide abstract's pin table with ``make views-pin-table OUTLINE=wide
+VIEWS_PIN_COMMIT=COMMIT``, naming the commit that the views were built from, and commit it. The target runs
+the plan check first, writes tests/cases/pins/release_1_4_wide_pins.txt with a header that names the command,
+and never overwrites a table (give ``VIEWS_PIN_TABLE_OUT=FILE`` to write one elsewhere). Once that file
+exists, ``make views-pins OUTLINE=wide`` also compares the abstract with it, pin by pin and shape by shape, as
+the tall outline is compared with release 1.2's.

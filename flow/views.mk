@@ -21,7 +21,7 @@ VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)
 	$(VIEWS_SCAN)
 VIEWS_SCAN = $(VIEWS_DIR)/$(DESIGN)_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt
 
-.PHONY: views views-check views-cases views-pins views-pins-case
+.PHONY: views views-check views-cases views-pins views-pins-case views-pin-table
 
 views: $(VIEWS_FILES)
 	@$(MAKE) --no-print-directory views-check
@@ -127,26 +127,64 @@ views-check: $(VIEWS_FILES)
 		$(call VIEWS_SHOW,$(VIEWS_WORK)/check_scan.log)
 	@$(MAKE) --no-print-directory views-pins
 
-# Compare the abstract's size and pins with release 1.2's
-# This target builds nothing, so that it also runs on another release's views
-# (VIEWS_DIR=...), and fails when the abstract is missing.
-VIEWS_PIN_TABLE = tests/cases/pins/release_1_2_pins.txt
+# Check the abstract's size and pins against the outline's pin plan, and
+# compare them with the outline's reference table where one exists
+# These targets build nothing, so that they also run on another release's
+# views (VIEWS_DIR=...), and fail when the abstract is missing. The tall
+# outline is held to release 1.2's table. The wide outline's table is written
+# at release 1.4 by make views-pin-table, and is compared from then on.
+VIEWS_PIN_TABLE_tall = tests/cases/pins/release_1_2_pins.txt
+VIEWS_PIN_TABLE_wide = tests/cases/pins/release_1_4_wide_pins.txt
+VIEWS_PIN_TABLE ?= $(VIEWS_PIN_TABLE_$(OUTLINE))
+VIEWS_PIN_TABLE_NEEDED = $(filter tall,$(OUTLINE))
+VIEWS_PIN_PLAN = python3 scripts/pin_table.py plan --outline $(OUTLINE)
 
 views-pins:
-	@echo "views: size and pins of the abstract against release 1.2"
-	@python3 scripts/pin_table.py check $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_PIN_TABLE)
+	@echo "views: size and pins of the abstract against the $(OUTLINE) outline's pin plan"
+	@$(VIEWS_PIN_PLAN) $(VIEWS_DIR)/$(DESIGN).lef
+	@if [ -n "$(VIEWS_PIN_TABLE_NEEDED)" ] || [ -e $(VIEWS_PIN_TABLE) ]; then \
+		echo "views: size and pins of the abstract against $(VIEWS_PIN_TABLE)"; \
+		python3 scripts/pin_table.py check $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_PIN_TABLE); \
+	else \
+		echo "views: the $(OUTLINE) outline has no reference pin table ($(VIEWS_PIN_TABLE)) before its release"; \
+	fi
+
+# Write the abstract's pin table, the reference for the outline's later releases
+# Run it once at the release, on the released views, and commit the table.
+# It never overwrites a table, and writes none for an abstract that misses
+# the pin plan. VIEWS_PIN_COMMIT names the commit that the views were built
+# from, and VIEWS_PIN_TABLE_OUT can point the table elsewhere.
+VIEWS_PIN_RELEASE_tall = 1.2
+VIEWS_PIN_RELEASE_wide = 1.4
+VIEWS_PIN_RELEASE ?= $(VIEWS_PIN_RELEASE_$(OUTLINE))
+VIEWS_PIN_TABLE_OUT ?= $(VIEWS_PIN_TABLE)
+
+views-pin-table:
+	@test -n "$(VIEWS_PIN_COMMIT)" \
+		|| { echo "views: FAIL, no commit: give VIEWS_PIN_COMMIT, the commit that the views were built from"; exit 1; }
+	@git rev-parse --verify --quiet $(VIEWS_PIN_COMMIT)^{commit} > /dev/null \
+		|| { echo "views: FAIL, commit $(VIEWS_PIN_COMMIT) is not in this checkout's history"; exit 1; }
+	@test ! -e $(VIEWS_PIN_TABLE_OUT) \
+		|| { echo "views: FAIL, $(VIEWS_PIN_TABLE_OUT) exists, and a reference table is written once"; exit 1; }
+	@$(VIEWS_PIN_PLAN) $(VIEWS_DIR)/$(DESIGN).lef
+	@commit=$$(git rev-parse --short $(VIEWS_PIN_COMMIT)) && \
+		python3 scripts/pin_table.py write $(VIEWS_DIR)/$(DESIGN).lef --release $(VIEWS_PIN_RELEASE) \
+		--commit $$commit --out $(VIEWS_PIN_TABLE_OUT) --made-by "make views-pin-table OUTLINE=$(OUTLINE) VIEWS_PIN_COMMIT=$$commit"
 
 # Each check once more on a broken copy of the views, where it must fail
 VIEWS_CASES = $(VIEWS_WORK)/cases
+VIEWS_RESET_LAYER = $(shell python3 scripts/pin_table.py where core_rst_n --outline $(OUTLINE) | awk '{ print $$2 }')
 
 views-cases: $(VIEWS_FILES)
 	@mkdir -p $(VIEWS_CASES)
-	@echo "views cases: abstract without scan_en, with core_rst_n on M3 and with VDD on M8"
-	sed -e '/^  PIN scan_en$$/,/^  END scan_en$$/d' -e '/^  PIN core_rst_n$$/,/^  END core_rst_n$$/s/LAYER M4 ;/LAYER M3 ;/' \
+	@echo "views cases: abstract without scan_en, with core_rst_n on M3 in place of $(VIEWS_RESET_LAYER) and with VDD on M8"
+	test -n "$(VIEWS_RESET_LAYER)"
+	sed -e '/^  PIN scan_en$$/,/^  END scan_en$$/d' \
+		-e '/^  PIN core_rst_n$$/,/^  END core_rst_n$$/s/LAYER $(VIEWS_RESET_LAYER) ;/LAYER M3 ;/' \
 		-e '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER M9 ;/LAYER M8 ;/' $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CASES)/broken.lef
 	! $(call views_sta,$(VIEWS_NETLIST) $(VIEWS_ABSTRACT) VIEWS_LEF=$(VIEWS_CASES)/broken.lef,flow/views_check_block.tcl,$(VIEWS_CASES)/abstract.log)
 	grep "FAIL, port scan_en has no pin in the abstract" $(VIEWS_CASES)/abstract.log
-	grep "FAIL, core_rst_n is on M3 in the abstract and on M4 in the pin order" $(VIEWS_CASES)/abstract.log
+	grep "FAIL, core_rst_n is on M3 in the abstract and on $(VIEWS_RESET_LAYER) in the pin order" $(VIEWS_CASES)/abstract.log
 	grep "FAIL, VDD has shapes on {M8}, not on M9 alone" $(VIEWS_CASES)/abstract.log
 	@echo "views cases: netlist with a cell that no library holds"
 	sed '0,/ BUFx2_ASAP7_75t_L / s// BUFx2_ASAP7_75t_X /' $(VIEWS_DIR)/$(DESIGN).v > $(VIEWS_CASES)/broken.v
@@ -188,12 +226,30 @@ views-cases: $(VIEWS_FILES)
 	@$(MAKE) --no-print-directory views-pins-case
 	@echo "views cases: every check failed on its broken view"
 
-views-pins-case:
+views-pins-case: views-pins-case-$(OUTLINE)
+
+views-pins-case-tall:
 	@mkdir -p $(VIEWS_CASES)
 	@echo "views cases: abstract with m2s_req_ready one M4 track (0.048 um) up the west edge"
 	python3 tests/cases/pins/move_pin.py $(VIEWS_DIR)/$(DESIGN).lef m2s_req_ready --by 0.048 --out $(VIEWS_CASES)/moved_pin.lef
 	! python3 scripts/pin_table.py check $(VIEWS_CASES)/moved_pin.lef $(VIEWS_PIN_TABLE) > $(VIEWS_CASES)/pins.log 2>&1
 	grep "views: FAIL, m2s_req_ready moved from (0 48.96 0.084 48.984) to (0 49.008 0.084 49.032)" $(VIEWS_CASES)/pins.log
+
+views-pins-case-wide:
+	@mkdir -p $(VIEWS_CASES)
+	@echo "views cases: abstract with the north pin m2s_req_ready mirrored onto the south edge"
+	python3 tests/cases/pins/move_pin.py $(VIEWS_DIR)/$(DESIGN).lef m2s_req_ready --across --out $(VIEWS_CASES)/across_pin.lef
+	! $(VIEWS_PIN_PLAN) $(VIEWS_CASES)/across_pin.lef > $(VIEWS_CASES)/plan_edge.log 2>&1
+	grep "views: FAIL, m2s_req_ready is on the south edge, planned on the north edge" $(VIEWS_CASES)/plan_edge.log
+	@echo "views cases: abstract with m2s_req_data[10] 1 um along the north edge, past m2s_req_data[11]"
+	python3 tests/cases/pins/move_pin.py $(VIEWS_DIR)/$(DESIGN).lef 'm2s_req_data[10]' --by 1 --out $(VIEWS_CASES)/order_pin.lef
+	! $(VIEWS_PIN_PLAN) $(VIEWS_CASES)/order_pin.lef > $(VIEWS_CASES)/plan_order.log 2>&1
+	grep "views: FAIL, m2s_req_data\[11\] lies at .* not beyond m2s_req_data\[10\]" $(VIEWS_CASES)/plan_order.log
+	@echo "views cases: abstract one M4 track (0.048 um) taller than the die"
+	awk '/^  SIZE / && !done { $$4 = $$4 + 0.048; print "  " $$0; done = 1; next } { print }' \
+		$(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CASES)/size.lef
+	! $(VIEWS_PIN_PLAN) $(VIEWS_CASES)/size.lef > $(VIEWS_CASES)/plan_size.log 2>&1
+	grep "views: FAIL, SIZE is .*, not the die's" $(VIEWS_CASES)/plan_size.log
 
 # Port timing of the timing models by interface, beside an earlier release's models
 # LIBERTY_AGAINST names the folder of the earlier views. The target builds nothing.

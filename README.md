@@ -129,7 +129,7 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 | `make eco-bench`, `make eco-unit`, `make eco-cases` | the testbench with coverage and mutants and the unit testbenches on an ECO's patched sources, and the ECO stage's own failing cases, which run on a case ECO of two spare inverters |
 | `make model` | the Murphi models of the parking, fill and migration protocol (needs rumur; outside CI) |
 | `make bench`, `make unit` | the testbench runs and the unit testbenches alone |
-| `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, each corner in a session of its own, netlist, SDC per mode, pin order, scan DEF), checked in the static timer, against the netlist and against release 1.2's size and pins (`make views-pins`); `make views-cases` fails each check on a broken view; `make liberty-ports LIBERTY_AGAINST=DIR` gives the port timing of the models beside an earlier release's |
+| `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, each corner in a session of its own, netlist, SDC per mode, pin order, scan DEF), checked in the static timer, against the netlist, and against the outline's pin plan and release 1.2's size and pins in the tall outline (`make views-pins`, `make views-pin-table` for a release's own table); `make views-cases` fails each check on a broken view; `make liberty-ports LIBERTY_AGAINST=DIR` gives the port timing of the models beside an earlier release's |
 | `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists, input hold with both drivers, the simulator case, the spare report); `make check-cases` shows each failing on its bad input |
 | `make hold-report` | the routed layout's hold buffers by mode and path class, with the length and clock leaves of each buffered scan hop |
 | `make spare-report` | the spare cell groups of the routed layout: cells by kind, spare area against the other standard cells (at most 2%), the register farthest from its nearest group (at most 20 um), and the spares still free |
