@@ -42,24 +42,35 @@ OUTLINE_SCRIPT = "flow/floorplan.tcl"
 
 
 # Pin groups of the pin plan
-
-def bus(prefix, width):
-    return [f"{prefix}[{bit}]" for bit in range(width)]
-
-
-def scan_pairs(first, last):
-    return [name for chain in range(first, last + 1) for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]
+# The layout's pin placement reads the same table.
+PIN_GROUP_TABLE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "pin_groups.txt")
 
 
-PIN_GROUPS = {
-    "m2s": ["core_rst_n", "m2s_req_valid", "m2s_req_ready"] + bus("m2s_req_data", 96),
-    "tier": ["far_req_valid", "far_req_ready"] + bus("far_req_data", 96) +
-            ["near_req_valid", "near_req_ready"] + bus("near_req_data", 96),
-    "noc": ["noc_rst_n", "noc_rsp_valid", "noc_rsp_ready"] + bus("noc_rsp_data", 128) +
-           ["noc_req_valid", "noc_req_ready"] + bus("noc_req_data", 64),
-    "test": scan_pairs(0, 6) + ["test_mode", "mig_cmd_valid", "mig_cmd_ready"] + bus("mig_cmd_data", 32) +
-            ["mig_done_valid"] + bus("mig_done_slot", 3) + ["scan_en"] + scan_pairs(7, 15),
-}
+def read_pin_groups(path):
+    """Each group's ports in their order along the edge; NAME[A:B] stands for the bits A to B."""
+    if not os.path.exists(path):
+        print(f"check_floorplan: cannot read {path}")
+        sys.exit(2)
+    groups = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            ports = groups.setdefault(words[0], [])
+            for word in words[1:]:
+                bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", word)
+                if bus and int(bus.group(2)) <= int(bus.group(3)):
+                    ports += [f"{bus.group(1)}[{bit}]" for bit in range(int(bus.group(2)), int(bus.group(3)) + 1)]
+                elif re.fullmatch(r"\w+(\[\d+\])?", word):
+                    ports.append(word)
+                else:
+                    print(f"check_floorplan: {path}:{number}: cannot read the port {word}")
+                    sys.exit(2)
+    return groups
+
+
+PIN_GROUPS = read_pin_groups(PIN_GROUP_TABLE)
 
 misses = []
 
