@@ -2,10 +2,15 @@
 
 # Clock tree
 # SLVT buffers keep the core tree's insertion delay under its cap, and the
-# skew bound stops the tree builder from spending skew on data paths.
+# skew bound stops the tree builder from spending skew on data paths. The
+# bound is the outline's (the outline table's cts_max_skew_ps row).
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+CTS_MAX_SKEW_PS := $(call outline_item,cts_max_skew_ps)
+ifeq ($(CTS_MAX_SKEW_PS),)
+$(error outline $(OUTLINE) has no cts_max_skew_ps row in $(OUTLINE_TABLE))
+endif
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-	-root_buf BUFx16f_ASAP7_75t_SL -max_skew 40
+	-root_buf BUFx16f_ASAP7_75t_SL -max_skew $(CTS_MAX_SKEW_PS)
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Setup margins, derived from the functional core period in ps

@@ -141,7 +141,7 @@ def read_outline(path, name):
                     outline.ratio = float(values[0])
                 elif item == "north_offset_um" and len(values) == 1:
                     outline.north_offset_um = float(values[0])
-                elif item == "signoff" and len(values) == 1:
+                elif item in ("signoff", "cts_max_skew_ps") and len(values) == 1:
                     pass
                 elif item == "pins" and len(values) == 3 and values[0] in PIN_GROUPS and \
                         values[1] in EDGE_LAYERS and values[2] in ("band", "core", "gap"):
