@@ -308,7 +308,10 @@ if { [llength $paths] == $count } {
 }
 
 # Sort the endpoints by slack
+# The worst slack is kept as a number: the timer's path objects go stale once
+# the class searches below ask it for other paths.
 set paths [lsort -command compare_slack $paths]
+set worst_total [expr { [llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : "none" }]
 
 # Keep a class's worst slack and path
 proc note_worst { classes_name class slack path } {
@@ -426,5 +429,4 @@ dict for {clock worst} $clocks {
   puts $stream [format "%8.1f  %s" $worst $clock]
 }
 close $stream
-set worst_total [expr { [llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : "none" }]
 puts "path_classes: $mode mode, worst slack $worst_total ps, [dict size $classes] classes, report $report_file"
