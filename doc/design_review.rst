@@ -7,7 +7,8 @@ could be shown with a failing case were kept. The plan was then fixed, and the f
 specification and the Coesite-GTR interface. A second review of the fixed plan followed, and its cases are
 listed as SR-1 to SR-6. EC-1 is the fault that the change of release 1.2 fixes. SG-1 to SG-5 come from a
 review of the 1.0 GHz speed grade's budgets (release 1.3), made on the plan's speed grade section and the
-grade's limits before the grade was built.
+grade's limits before the grade was built. WO-1 to WO-5 come from a review of the wide outline (release 1.4),
+made on the plan's section on that outline before it was laid out.
 
 The budget review found the area and outline, the macro fit, pin density, port budgets, the SRAM read path,
 the wire from the banks to the decision stage, latency and scan chain lengths within their limits. It could
@@ -232,6 +233,61 @@ models), or one of the project's checks.
      - make path-classes on the first trial's global route (run 14): the tier ports' ready inputs, class
        "input tier ready", at +106.3 ps; +65.4 ps at sign-off's extraction on run 17, where
        near_req_ready to the port's almost-full flag is sign-off's worst setup path (+65.0 ps)
+   * - WO-1
+     - The project's pin check holds the abstract to release 1.2's pin table. The wide abstract (204.12 x
+       145.8 um, every signal pin on another edge) fails it on its size and on all 566 signal pins, and no
+       wide reference exists before release 1.4.
+     - medium
+     - Each outline has its own reference. The tall abstract stays held to release 1.2's table. The wide
+       abstract is held to the wide pin plan and the die: the SIZE equals the die, every port is planned once
+       and has a pin, each pin lies on its group's edge and layer, in group order, and each clock at the
+       middle of its edge. Its pin table, written at release 1.4 by the committed script, is the reference
+       for later wide releases.
+     - make views-pins OUTLINE=wide on the views of the release build (run 21), and make views-pins-case
+       OUTLINE=wide, which fails the check on m2s_req_ready mirrored onto the south edge, on two north pins
+       out of order and on a SIZE one track taller than the die; tests/cases/pins/release_1_4_wide_pins.txt
+       from make views-pin-table; make views-pins OUTLINE=tall against release 1.2's table
+   * - WO-2
+     - With one folder for each kind of result, make signoff OUTLINE=tall then make signoff OUTLINE=wide in
+       one checkout: the second sign-off run empties the sign-off folder that the first's input hold check
+       and power report read, and the wide views overwrite the tall views of the same top module's name.
+     - medium
+     - Every generated file of an outline (flow results, sign-off output, views, pictures, reports) lies in
+       that outline's own build tree, build/tall or build/wide, and the outline's table rows are in the
+       floorplan stage's key, which every later stage's key includes. Synthesis and the testbench runs, which do not depend on the outline, are
+       shared.
+     - runs 19 and 21: both outlines built and signed off side by side in one checkout, and each outline's
+       checks and views run afterwards and passing
+   * - WO-3
+     - The east edge was counted at 71 pins; it carries 34 migration command pins, 4 migration done pins,
+       32 scan pins, scan_en and test_mode: 72. 100 + 196 + 198 + 71 = 565 against the design's 566 signal
+       ports.
+     - low
+     - Corrected to 72 (566 signal pins).
+     - the pin plan check of make views-pins (every port of the pin groups and clocks planned once and
+       present, every signal pin planned), which finds 99 M2S and reset pins and core_clk on the north edge,
+       196 on the south, 197 NoC and reset pins and noc_clk on the west and 72 on the east on the wide views
+       of run 21
+   * - WO-4
+     - The north macro row cannot be flush with the north core edge. Macro rows snap to the 0.048 um M4
+       pitch; with 524 rows the north row would sit at 101.64 um, which is off that grid, so it sits at
+       101.616 um, 24 nm below the edge. The tall outline is flush.
+     - low
+     - Kept at 524 rows, for the 53% starting utilization. The outline table gives each outline's north
+       offset (0 and 0.024 um), and the floorplan check allows only that offset.
+     - make check-floorplan OUTLINE=wide on the placed and routed wide layouts (runs 18 to 21), and its
+       fault cases north_row_lowered and north_row_lowered_on_grid, which lower the north row by half a track
+       and by one track more and must fail, in both outlines
+   * - WO-5
+     - The plan's distances to the banks were short: the set index runs up to about 165 um (bank 0's tag
+       macro), and the bank check registers sit about 100 um (north-west) to 140 um (south-east) from a
+       decision register at the middle of the band, not 110 um.
+     - low
+     - Figures corrected; the decision cluster sits a little east of the middle. Both stay under the tall
+       outline's 170 um decision path.
+     - make path-classes on the wide first trial at global route (run 18): set index to banks 0 to 3 at
+       +98.6, +100.5, +91.0 and +106.4 ps, bank check to decision at +180.9, +222.2, +139.3 and +169.0 ps;
+       the same classes on the closing layout (run 20's record)
 
 Test gaps
 ---------
