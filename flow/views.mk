@@ -250,6 +250,11 @@ views-pins-case-wide:
 		$(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CASES)/size.lef
 	! $(VIEWS_PIN_PLAN) $(VIEWS_CASES)/size.lef > $(VIEWS_CASES)/plan_size.log 2>&1
 	grep "views: FAIL, SIZE is .*, not the die's" $(VIEWS_CASES)/plan_size.log
+	@echo "views cases: abstract with m2s_req_ready one M5 track (0.048 um) along the north edge, against $(VIEWS_PIN_TABLE)"
+	python3 tests/cases/pins/move_pin.py $(VIEWS_DIR)/$(DESIGN).lef m2s_req_ready --by 0.048 --out $(VIEWS_CASES)/moved_pin.lef
+	$(VIEWS_PIN_PLAN) $(VIEWS_CASES)/moved_pin.lef > $(VIEWS_CASES)/plan_moved.log 2>&1
+	! python3 scripts/pin_table.py check $(VIEWS_CASES)/moved_pin.lef $(VIEWS_PIN_TABLE) > $(VIEWS_CASES)/pins.log 2>&1
+	grep "views: FAIL, m2s_req_ready moved from" $(VIEWS_CASES)/pins.log
 
 # Port timing of the timing models by interface, beside an earlier release's models
 # LIBERTY_AGAINST names the folder of the earlier views. The target builds nothing.
