@@ -94,12 +94,45 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 sign-off,
                 SIGNOFF PASS
                 (release 1.3)
+18   a7aae7b    global route,    +86.4 ps         0          not run  1 edge,     not run       55.6% of the
+                wide outline     (router's                            one track                 core after the
+                (first trial)    estimate)                            over                      tree
+19   e1fcbd2    GDS from an      +65.0 ps;        0          +10.6    0           0 judged      8,528 um2, 55.9%
+                empty build      shift +109.2 ps             ps                                 (run 17's
+                folder, tall,                                                                   layout)
+                whole sign-off,
+                SIGNOFF PASS
+19   e1fcbd2    GDS, wide,       +64.9 ps;        0          +10.4    0           0 judged      8,505 um2, 55.7%
+                whole sign-off,  shift +92.3 ps              ps
+                all passed but
+                the record;
+                1,183 hold
+                buffers
+20   c8ba264    GDS, wide,       +64.8 ps;        0          +9.8 ps  0           0 judged      8,514 um2, 55.7%
+                whole sign-off,  shift +65.1 ps                                                 (91.0 um2 of
+                all passed but                                                                  spares)
+                the record;
+                793 hold
+                buffers
+21   de456b6    GDS from an      +65.0 ps;        0          +10.6    0           0 judged      8,528 um2, 55.9%
+                empty build      shift +109.2 ps             ps                                 (run 17's
+                folder, tall,                                                                   layout)
+                whole sign-off,
+                SIGNOFF PASS
+                (release 1.4)
+21   de456b6    GDS from an      +64.8 ps;        0          +9.8 ps  0           0 judged      8,514 um2, 55.7%
+                empty build      shift +65.1 ps                                                 (run 20's
+                folder, wide,                                                                   layout)
+                whole sign-off,
+                SIGNOFF PASS
+                (release 1.4)
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
 does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10,
-55,237 on run 11, 55,208 on the base of runs 12 and 13 and 55,211 on their ECO, 55,696 on runs 16 and 17). The router left no violation on any
-routed run.
+55,237 on run 11, 55,208 on the base of runs 12 and 13 and 55,211 on their ECO, 55,696 on runs 16, 17 and
+the tall layouts of runs 19 and 21, 55,524 on run 19's wide layout and 55,470 on the wide layouts of runs 20
+and 21). The router left no violation on any routed run.
 
 Records
 -------
@@ -128,12 +161,20 @@ Record                              What it decided
                                     the period-dependent settings are derived from the period
 15-closing.rst                      the whole sign-off of the 1.0 GHz grade, the floorplan key, and the
                                     build from an empty folder that release 1.3 rests on (runs 15 to 17)
+18-wide-first-trial.rst             the wide outline's first floorplan to global route: no path class
+                                    fails, and the outline goes on to routing unchanged
+19-wide-closing.rst                 the wide outline's closing runs, the clock tree skew bound that brings
+                                    its hold buffers under the ceiling, the tall outline against the wide,
+                                    and the build from an empty folder that release 1.4 rests on (runs 19
+                                    to 21)
 ==================================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off from run 17, against which every later whole run is
-compared. layout.png and layout-routed.png are pictures of run 17's routed layout, drawn by ``make picture``,
+signoff.csv holds the figures recorded by sign-off, the coesite_gtr rows from run 17 (run 21 recorded them
+again unchanged) and the coesite_gtr_wide rows from run 21, against which every later whole run of each
+outline is compared. layout.png and layout-routed.png are pictures of run 17's routed layout (equal to run 21's tall pictures), drawn by ``make picture``,
 and 14-first-trial.png is run 14's placement. layout.png leaves out the signal wires and VSS, so that the
 macros, the bank channels, the VDD straps on M8 and M9 and the pins stand out. layout-routed.png shows the
-signal routing. 11-drc-windows.txt, 13-drc-windows.txt and 17-drc-windows.txt are the records that
-scripts/drc_windows.py wrote of the DRC draws on the layouts of runs 11, 13 and 17, with the windows of each
-draw and their union.
+signal routing. 18-wide-first-trial.png is run 18's wide layout at global route, and 20-wide-layout.png
+the wide layout of runs 20 and 21, drawn as layout.png is. 11-drc-windows.txt, 13-drc-windows.txt,
+17-drc-windows.txt and 20-drc-windows.txt are the records that scripts/drc_windows.py wrote of the DRC draws
+on the layouts of runs 11, 13, 17 and 20, with the windows of each draw and their union.
