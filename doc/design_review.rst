@@ -244,9 +244,10 @@ models), or one of the project's checks.
        middle of its edge. Its pin table, written at release 1.4 by the committed script, is the reference
        for later wide releases.
      - make views-pins OUTLINE=wide on the views of the release build (run 21), and make views-pins-case
-       OUTLINE=wide, which fails the check on m2s_req_ready mirrored onto the south edge, on two north pins
-       out of order and on a SIZE one track taller than the die; tests/cases/pins/release_1_4_wide_pins.txt
-       from make views-pin-table; make views-pins OUTLINE=tall against release 1.2's table
+       OUTLINE=wide, which fails the plan check on m2s_req_ready mirrored onto the south edge, on two north
+       pins out of order and on a SIZE one track taller than the die; tests/cases/pins/release_1_4_wide_pins.txt
+       from make views-pin-table, against which the same case fails m2s_req_ready moved one M5 track; make
+       views-pins OUTLINE=tall against release 1.2's table
    * - WO-2
      - With one folder for each kind of result, make signoff OUTLINE=tall then make signoff OUTLINE=wide in
        one checkout: the second sign-off run empties the sign-off folder that the first's input hold check

@@ -7,12 +7,19 @@ near and far memory controllers (east), the NoC (north) and the migration engine
 These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
 ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
 
-These notes go with release 1.3, the 1.0 GHz speed grade of release 1.2 (commit cb3bba3). It has release
-1.2's function, outline, pins and pin order, so it drops into release 1.2's place in the chip, but its
-cells, wires and timing differ (see `Replacing release 1.2`_). Measured figures come from run 17, which
-``make signoff`` built from an empty build folder at commit d403dd8 and which is recorded in the run table
-under runs/. Its layout carries no ECO, and the hand-off views are built from it. Figures that depend on
-the SRAM macros are estimates from their abstract models.
+These notes go with release 1.4, which gives the block in two outlines, both built from one checkout.
+The tall outline is release 1.3, the 1.0 GHz speed grade of release 1.2 (commit cb3bba3), rebuilt
+unchanged. It has release 1.2's function, outline, pins and pin order, so it drops into release 1.2's place
+in the chip, but its cells, wires and timing differ from release 1.2's (see `Replacing release 1.2`_). The
+wide outline is the same design in a slot 1.4 times as wide as it is tall, with its pins on other edges
+(see `The wide outline`_). ``OUTLINE=tall`` (the default) or ``OUTLINE=wide`` selects the outline in every
+make target, and each outline's generated files lie in a build tree of its own, build/tall or build/wide.
+
+Up to the section The wide outline, these notes describe the tall outline. Its measured figures come from
+run 17, which ``make signoff`` built from an empty build folder at commit d403dd8; run 21, the build of
+release 1.4, made the same layout again. The wide outline's figures come from run 21. Both runs are
+recorded in the run table under runs/. Neither layout carries an ECO, and the hand-off views are built from
+them. Figures that depend on the SRAM macros are estimates from their abstract models.
 
 Outline
 -------
@@ -239,24 +246,25 @@ with four spares of groups 17 and 18. From release 1.3 that rule is part of the 
 base layout of release 1.3 carries no ECO and eco/ holds no change. Release 1.2 is rebuilt from its own
 commit, cb3bba3, whose eco/ still holds that change.
 
-Making an ECO on release 1.3
+Making an ECO on release 1.4
 ----------------------------
 
-The next metal-only change is made on the routed base of release 1.3 and keeps its base layers. You make it
+The next metal-only change is made on the routed base of release 1.4, in either outline, and keeps its base layers. You make it
 in these steps:
 
-#. Check out the commit of release 1.3 and build its routed base into build/flow, with ``make signoff`` or
-   ``make build/flow/results/asap7/coesite_gtr/base/6_final.gds``.
+#. Check out the commit of the release and build its routed base into build/tall/flow, with ``make
+   signoff`` or ``make build/tall/flow/results/asap7/coesite_gtr/base/6_final.gds``. For the wide outline,
+   give ``OUTLINE=wide`` to this and every later step, and read build/wide for build/tall.
 #. Write the RTL and test changes as patches against rtl/, tb/, tests/unit/ and design.json, named
    eco/NAME_*.patch (eco/NAME_rtl.patch, eco/NAME_tests.patch). ``make eco-source ECO_NAME=NAME`` applies
-   them in name order to a copy of the sources in build/eco/src and stops at a patch that needs an offset
-   or fuzz. rtl/ and tb/ stay as release 1.3 has them, so that the base still rebuilds from them.
+   them in name order to a copy of the sources in build/tall/eco/src and stops at a patch that needs an offset
+   or fuzz. rtl/ and tb/ stay as the release has them, so that the base still rebuilds from them.
 #. Describe the change in eco/NAME.eco as gates on spare cells and moved load pins, as given below.
-#. Run ``make eco ECO_NAME=NAME ECO_BASE_COMMIT=COMMIT`` with the commit of release 1.3. The ECO copies the
-   routed base into build/eco/base, takes for each gate the free spare of that function nearest to the pins
+#. Run ``make eco ECO_NAME=NAME ECO_BASE_COMMIT=COMMIT`` with the commit of the release. The ECO copies the
+   routed base into build/tall/eco/base, takes for each gate the free spare of that function nearest to the pins
    it joins, rewires it, destroys the wires of the touched nets only and routes them again on 4 threads.
    It fails if a cell was added, moved, removed or resized, a touched net is open or has wires outside M1
-   to M7, or the router leaves a violation. build/eco/eco_report.txt lists the spares used and the nets
+   to M7, or the router leaves a violation. build/tall/eco/eco_report.txt lists the spares used and the nets
    routed again.
 #. Run ``make eco-bench`` and ``make eco-unit`` on the patched sources, and ``make eco-signoff``, which signs
    the ECO's layout off and runs the project's checks on it. Among those checks are the equivalence of its
@@ -275,8 +283,9 @@ ECO_NAME             none                                       names the change
 ECO_CHANGES          eco/NAME.eco                               the description that the ECO makes
 ECO_PATCHES          eco/NAME_*.patch                           the RTL and test patches, applied in order
 ECO_BASE_COMMIT      none                                       the commit that the base was built from
-ECO_BASE_RESULTS     build/flow/results/asap7/coesite_gtr/base  the routed base that the ECO copies
-ECO_DIR              build/eco                                  the copy of the base, sources, synthesis and
+ECO_BASE_RESULTS     build/OUTLINE/flow/results/asap7/          the routed base that the ECO copies
+                     coesite_gtr/base
+ECO_DIR              build/OUTLINE/eco                          the copy of the base, sources, synthesis and
                                                                 reports
 ECO_VARIANT          eco                                        the flow variant that holds the ECO's layout
 ===================  =========================================  =============================================
@@ -305,14 +314,16 @@ the next (u_noc_side.u_tracker.fill_rsp_desc[12]$_DFF_P_), while names that synt
 (_029212_, net3222) change with every build. Name a register's pins where you can, and read any other name
 from the base that the ECO is made on.
 
-The ECO's sign-off run reads signoff/coesite_gtr_eco.toml. It has the same limits and common settings as
+The ECO's sign-off run reads signoff/coesite_gtr_eco.toml, or signoff/coesite_gtr_wide_eco.toml for the
+wide outline. It has the same limits and common settings as
 the base's, and reads the patched design description, the ECO's synthesis and its layout from the default
 folders above. Its [frozen] table compares the ECO's layout with the copy of the base:
 
 =====================================  ================================================================
 Entry                                  Value
 =====================================  ================================================================
-start                                  build/eco/base/6_final.def, the copy of the routed base
+start                                  build/tall/eco/base/6_final.def (build/wide/eco/base in the
+                                       wide outline), the copy of the routed base
 keep                                   base layers, clock tree, ports, pins, pin order, outline
 layers                                 M8, M9, V7 and V8, the supply layers above the signal layers
 =====================================  ================================================================
@@ -320,7 +331,7 @@ layers                                 M8, M9, V7 and V8, the supply layers abov
 Sign-off's frozen check holds the layers that the table names, and the ECO may change M1 to M7.
 
 ``make eco-cases`` checks the ECO stage itself. It makes a case ECO, tests/cases/eco/inverter_pair.eco, on
-the routed base in build/eco_case and the flow variant eco_case, with ECO_BASE_COMMIT at HEAD. The case puts
+the routed base in build/OUTLINE/eco_case and the flow variant eco_case, with ECO_BASE_COMMIT at HEAD. The case puts
 two spare inverters in series before the D pin of fill_rsp_desc[12], so it keeps the function and names only
 a register. Its layout must pass every check of the ECO. Each check then runs once on a bad input and must
 fail: no change description, a statement that the ECO does not know, the case's new net with its wire
@@ -330,14 +341,14 @@ base. Give ECO_BASE_RESULTS to run the cases on another routed base.
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed layout into build/views/, and none is kept in the
+``make views`` builds every view from the routed layout into the outline's build/OUTLINE/views/, and none is kept in the
 repository. It takes one copy of the routed database, netlist, GDS and pin order, so that every view comes
 from the same run, and stops while the final stage is still writing them. It then checks the views in
 OpenSTA. ``make views-cases`` runs each of those checks once more on a broken copy of its view, where it
 must fail.
 
 =====================  =======================================  ======================================================
-View                   File in build/views/ (make target)       Use
+View                   File in build/OUTLINE/views/             Use
 =====================  =======================================  ======================================================
 GDS                    coesite_gtr.gds                          merge into the chip layout, with the ASAP7 SRAM views
                                                                 from the kit
@@ -356,10 +367,10 @@ Scan chains            coesite_gtr_scan.def,                    test insertion a
                        coesite_gtr_scan.txt                     clock, length, polarity and flops in shift order
 =====================  =======================================  ======================================================
 
-Each file is a make target of its own (``make build/views/coesite_gtr.lef``), and ``make views`` builds them
-all and checks them. The views of release 1.3 come from run 17's routed layout, the base layout, because
-release 1.3 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see `Making an ECO
-on release 1.3`_).
+Each file is a make target of its own (``make build/tall/views/coesite_gtr.lef``), and ``make views`` builds
+them all and checks them. The views of release 1.4 come from run 21's routed layouts, the base layouts,
+because release 1.4 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see `Making an ECO
+on release 1.4`_).
 
 The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
 coesite_gtr_fast.spef).
@@ -490,8 +501,158 @@ migration inputs rise by 9 to 12 ps at the slow corner, where the hold buffers m
 NoC outputs leave up to 40 ps later and mig_cmd_ready up to 22 ps later, so time the chip's hold at those
 ports with the new models. The other entries differ by less than 7 ps.
 
+The wide outline
+----------------
+
+The wide outline serves a chip whose slot for the block is 1.4 times as wide as it is tall, below the
+transaction layer and above the memory controllers. It is the tall outline's design: the same RTL,
+constraints by mode, clocks, port budgets and targets, signed off against the same bars with its own die
+goals. Only the floorplan, the pin plan and the clock tree builder's skew bound differ. Its figures come from
+run 21, the build of release 1.4, whose wide layout equals run 20's; figures that depend on the SRAM macros
+are estimates from their abstract models.
+
+Slot, die and core
+~~~~~~~~~~~~~~~~~~
+
+=====================  =========================================  =================================
+Item                   Value                                      Source
+=====================  =========================================  =================================
+Die                    204.12 um x 145.8 um (29,761 um2),         the plan's wide outline;
+                       3,780 sites by 540 rows                    sign-off goals 203.5 to 204.7 um
+                                                                  by 145.5 to 146.1 um
+Core                   199.8 um x 141.48 um (524 rows),           flow/outlines.txt
+                       margin 2.16 um
+Macros                 banks 0 and 1 along the north core edge,   floorplan
+                       banks 2 and 3 along the south edge; the
+                       north row 24 nm below the core edge
+Instances              54,210 placed logic cells, 800 of them     run 21
+                       spare cells, and 793 hold buffers
+Cell flavors           30,587 RVT, 22,273 LVT, 1,350 SLVT         run 21
+Routing layers         M1 to M7 for signals, M8 and M9 for power
+Supply pins            VDD and VSS straps on M9
+=====================  =========================================  =================================
+
+The pipeline runs from north to south: the M2S ingress and the decoders sit in the gap between banks 0 and
+1, the page tables, queue, parking buffer and decision in the band between the macro rows, and the tier
+output queues in the gap between banks 2 and 3. The NoC side and its crossing FIFOs sit at the west end of
+the band and the migration port at its east end. The north row of macros cannot be flush with the core's
+north edge, because the rows snap to the 0.048 um M4 pitch: it sits at 101.616 um, 24 nm below the edge,
+and the floorplan check allows that offset for this outline only. Do not route chip signals over the block.
+
+Pin edges and pin order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ====  ===========================================================================================
+Edge   Pins  Order from the south or west end
+=====  ====  ===========================================================================================
+north  100   core_rst_n, m2s_req_valid, m2s_req_ready, m2s_req_data[0] to [95], in the gap between banks 0
+             and 1, with core_clk on M7 at the middle of the edge's pins
+south  196   far_req_valid, far_req_ready, far_req_data[0] to [95], then the same for near_req, in the gap
+             between banks 2 and 3
+west   198   noc_rst_n, noc_rsp_valid, noc_rsp_ready, noc_rsp_data[0] to [127], noc_req_valid,
+             noc_req_ready, noc_req_data[0] to [63], beside the band, with noc_clk on M4 at the middle
+east   72    scan_in and scan_out of chains 0 to 6 in pairs, test_mode, mig_cmd_valid, mig_cmd_ready,
+             mig_cmd_data[0] to [31], mig_done_valid, mig_done_slot[0] to [2], scan_en, then the pairs of
+             chains 7 to 15, beside the band
+=====  ====  ===========================================================================================
+
+The order along each edge is the tall outline's order of the same group, from the same table of pin
+groups. Pins lie on M5 and M7 alternately on the north and south edges and on M4 and M6 on the west and
+east edges. The west edge is the tightest, 0.27 um from pin to pin. pin_order.txt among the views lists
+every pin with its layer and coordinates. Place the transaction layer's M2S registers to the north, the far
+and near controllers' ports to the south, in that order from the west, the NoC router to the west and the
+migration engine and tester to the east.
+
+Clocks of the wide outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_clk enters at the middle of the north edge and noc_clk at the middle of the west edge. The limits
+are the tall outline's: at most 350 ps of insertion delay at the latest core_clk sink and 80 ps of skew.
+
+=========  ===========================  =======  ===============================
+Clock      Earliest to latest sink, SS  Spread   Mean arrival, SS / TT / FF
+=========  ===========================  =======  ===============================
+core_clk   220.4 to 260.5 ps            40.1 ps  226.5 / 173.2 / 144.5 ps
+noc_clk    107.1 to 110.9 ps            3.8 ps   100.1 / 75.8 / 62.4 ps
+=========  ===========================  =======  ===============================
+
+The earliest and latest sinks come from the project's own clock check over every sink with the SRAM clock
+pins, and the mean arrivals from sign-off. The tree builder is given a skew bound of 20 ps in this outline,
+40 ps in the tall one. At 40 ps the wide tree stopped at 35.6 ps of skew, and hold repair then buffered
+register pairs whose capture clock came a median 6.8 ps after their launch clock, with 1,183 hold buffers
+(run 19). At 20 ps it has 793, and its clock arrives about 33 ps later than the tall outline's, so balance
+the chip's tree to these figures and not to the tall outline's. Over the registers alone sign-off reads a
+core_clk skew of 24.1 ps at SS, and 12.2 ps at the port registers.
+
+Port timing against the tall outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make liberty-ports OUTLINE=wide LIBERTY_AGAINST=build/tall/views`` lists the smallest and largest table
+entry of each interface, arc and clock in each corner's Liberty model of the wide outline, beside the tall
+outline's. The largest entries of run 21's views of both outlines, in ps:
+
+==============================  ===============  ======  ===========  ===========
+Interface                       Arc              Corner  Wide         Tall
+==============================  ===============  ======  ===========  ===========
+tier ready (near, far)          setup            slow    108.7        134.5
+M2S                             setup            slow    233.8        299.4
+scan_in of the core_clk chains  setup            slow    110.6        130.4
+scan_in of the noc_clk chains   setup            slow    380.3        209.1
+migration                       setup            slow    109.5        124.2
+NoC                             setup            slow    444.5        498.8
+M2S                             hold             slow    133.2        112.5
+NoC                             hold             slow    45.9         73.8
+migration                       hold             slow    138.9        125.1
+tier ready (near, far)          hold             slow    151.2        126.3
+M2S (m2s_req_ready)             clock to output  slow    615.2        577.4
+NoC                             clock to output  slow    501.8        569.6
+migration                       clock to output  slow    699.5        679.4
+tier                            clock to output  slow    664.6        647.2
+tier ready (near, far)          hold             fast    106.4        88.5
+NoC                             clock to output  fast    237.9        331.7
+==============================  ===============  ======  ===========  ===========
+
+The wide outline's core_clk tree arrives about 33 ps later than the tall outline's, so at the slow corner
+its core_clk outputs leave 17 to 44 ps later, the hold requirements of its M2S, migration and tier ready inputs rise by 14 to 25
+ps, and their setup requirements fall by 15 to 66 ps. Its noc_clk tree arrives about 15 ps earlier: the NoC
+outputs leave up to 68 ps earlier at the slow corner and 94 ps earlier at the fast corner, and the NoC
+inputs' hold requirement falls by 28 ps. The setup requirement of the scan inputs of the two noc_clk chains
+rises by 171 ps at the slow corner; those pins now enter on the east edge, across the die from the NoC
+domain at the west end of the band, and they are timed in the shift mode only, against a 5 ns budget.
+Time the chip's hold at the core_clk inputs with the wide models, not the tall ones.
+
+Input hold at FF, from ``make check-input-hold OUTLINE=wide``, is +16.2 ps with the BUFx2_ASAP7_75t_L driver
+and +15.5 ps with the ideal source in both modes, and sign-off reads +9.8 ps of hold at FF inside the
+block, over the 7 ps that the chip's flat timing needs.
+
+Power and static drop of the wide outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the tall outline's straps and pitches over the wide die, with the supply pins on M9.
+
+=====================================  ==========================  ===============================
+Figure                                 Value                       Source
+=====================================  ==========================  ===============================
+Total power at the workload activity   97.61 mW, 87.96 mW of it    run 21, typical corner,
+                                       in the macros               estimate
+Standard-cell leakage, SS              0.643 mW without the spare  run 21, make power-report
+                                       cells, which add 6.1 uW
+Worst static drop, VDD                 0.34%                       run 21, estimate
+Worst static drop, VSS                 0.23%                       run 21, estimate
+=====================================  ==========================  ===============================
+
+Spare cells and ECOs on the wide outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wide layout carries 40 groups of the same spare cells, 91.0 um2 or 1.08% of the other standard cells,
+and every register lies within 17.4 um of a group (``make spare-report OUTLINE=wide``). An ECO on the wide
+outline follows `Making an ECO on release 1.4`_ with ``OUTLINE=wide`` on every step: it copies the routed
+base from build/wide/flow, works in build/wide/eco and is signed off with
+signoff/coesite_gtr_wide_eco.toml. ``make eco-cases OUTLINE=wide`` ran the stage's case ECO and its fault
+cases on run 20's wide layout, and every check failed on its bad input.
+
 Pins of the wide outline
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 places the same ports on other edges: M2S and core_clk on the north edge, the tier ports on the
 south, the NoC ports and noc_clk on the west, and the migration port, scan and test_mode on the east. No
@@ -509,13 +670,16 @@ all of these hold:
   pins.
 
 The same check runs on the tall outline, ahead of the comparison with release 1.2's table.
-``make views-pins-case OUTLINE=wide`` fails it on three copies of the abstract: m2s_req_ready mirrored from the
-north edge onto the south edge, m2s_req_data[10] moved 1 um along the north edge past m2s_req_data[11], and a
-SIZE one M4 track taller than the die.
 
-At release 1.4, write the wide abstract's pin table with ``make views-pin-table OUTLINE=wide
-VIEWS_PIN_COMMIT=COMMIT``, naming the commit that the views were built from, and commit it. The target runs
-the plan check first, writes tests/cases/pins/release_1_4_wide_pins.txt with a header that names the command,
-and never overwrites a table (give ``VIEWS_PIN_TABLE_OUT=FILE`` to write one elsewhere). Once that file
-exists, ``make views-pins OUTLINE=wide`` also compares the abstract with it, pin by pin and shape by shape, as
-the tall outline is compared with release 1.2's.
+Release 1.4's own pin table, tests/cases/pins/release_1_4_wide_pins.txt, was written from run 21's wide
+abstract by ``make views-pin-table OUTLINE=wide VIEWS_PIN_COMMIT=de456b6``, which names the commit that the
+views were built from, runs the plan check first, writes a header that names the command, and never
+overwrites a table. ``make views-pins OUTLINE=wide`` now also compares the abstract with it, pin by pin and
+shape by shape, as the tall outline is compared with release 1.2's; on run 21's views the SIZE and all 568
+pins equal it. Regenerate a table with the command rather than edit it.
+
+``make views-pins-case OUTLINE=wide`` fails the checks on four copies of the abstract: m2s_req_ready mirrored
+from the north edge onto the south edge, m2s_req_data[10] moved 1 um along the north edge past
+m2s_req_data[11], a SIZE one M4 track taller than the die, and m2s_req_ready moved one M5 track (0.048 um)
+along the north edge. The plan check passes the last one, since the pin is still on its edge and in order;
+the comparison with release 1.4's table fails it and names the pin.

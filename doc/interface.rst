@@ -18,38 +18,42 @@ Ports
 Every register of the block is clocked on the rising edge. The budget of a port is the external delay at its
 inputs and at its outputs, measured from the mean arrival of the clock at the block's registers.
 
-================  ====  =====  ========  ========  ======
-Port              Dir   Width  Clock     Die edge  Budget
-================  ====  =====  ========  ========  ======
-core_clk          in    1                west
-core_rst_n        in    1      async     west
-noc_clk           in    1                north
-noc_rst_n         in    1      async     north
-m2s_req_valid     in    1      core_clk  west      450 ps
-m2s_req_ready     out   1      core_clk  west      450 ps
-m2s_req_data      in    96     core_clk  west      450 ps
-near_req_valid    out   1      core_clk  east      610 ps
-near_req_ready    in    1      core_clk  east      610 ps
-near_req_data     out   96     core_clk  east      610 ps
-far_req_valid     out   1      core_clk  east      610 ps
-far_req_ready     in    1      core_clk  east      610 ps
-far_req_data      out   96     core_clk  east      610 ps
-noc_req_valid     out   1      noc_clk   north     560 ps
-noc_req_ready     in    1      noc_clk   north     560 ps
-noc_req_data      out   64     noc_clk   north     560 ps
-noc_rsp_valid     in    1      noc_clk   north     560 ps
-noc_rsp_ready     out   1      noc_clk   north     560 ps
-noc_rsp_data      in    128    noc_clk   north     560 ps
-mig_cmd_valid     in    1      core_clk  south     500 ps
-mig_cmd_ready     out   1      core_clk  south     500 ps
-mig_cmd_data      in    32     core_clk  south     500 ps
-mig_done_valid    in    1      core_clk  south     500 ps
-mig_done_slot     in    3      core_clk  south     500 ps
-test_mode         in    1      static    south
-scan_en           in    1      shift     south     5 ns
-scan_in           in    16     shift     south     5 ns
-scan_out          out   16     shift     south     5 ns
-================  ====  =====  ========  ========  ======
+The block comes in two outlines with the same ports: the tall outline (releases 1.0 to 1.4) and the wide
+outline (release 1.4), which puts each group of ports on another edge. The order of the pins along an edge
+is the same in both, and the Coesite-GTR integration notes give it.
+
+================  ====  =====  ========  ==========  ==========  ======
+Port              Dir   Width  Clock     Edge, tall  Edge, wide  Budget
+================  ====  =====  ========  ==========  ==========  ======
+core_clk          in    1                west        north
+core_rst_n        in    1      async     west        north
+noc_clk           in    1                north       west
+noc_rst_n         in    1      async     north       west
+m2s_req_valid     in    1      core_clk  west        north       450 ps
+m2s_req_ready     out   1      core_clk  west        north       450 ps
+m2s_req_data      in    96     core_clk  west        north       450 ps
+near_req_valid    out   1      core_clk  east        south       610 ps
+near_req_ready    in    1      core_clk  east        south       610 ps
+near_req_data     out   96     core_clk  east        south       610 ps
+far_req_valid     out   1      core_clk  east        south       610 ps
+far_req_ready     in    1      core_clk  east        south       610 ps
+far_req_data      out   96     core_clk  east        south       610 ps
+noc_req_valid     out   1      noc_clk   north       west        560 ps
+noc_req_ready     in    1      noc_clk   north       west        560 ps
+noc_req_data      out   64     noc_clk   north       west        560 ps
+noc_rsp_valid     in    1      noc_clk   north       west        560 ps
+noc_rsp_ready     out   1      noc_clk   north       west        560 ps
+noc_rsp_data      in    128    noc_clk   north       west        560 ps
+mig_cmd_valid     in    1      core_clk  south       east        500 ps
+mig_cmd_ready     out   1      core_clk  south       east        500 ps
+mig_cmd_data      in    32     core_clk  south       east        500 ps
+mig_done_valid    in    1      core_clk  south       east        500 ps
+mig_done_slot     in    3      core_clk  south       east        500 ps
+test_mode         in    1      static    south       east
+scan_en           in    1      shift     south       east        5 ns
+scan_in           in    16     shift     south       east        5 ns
+scan_out          out   16     shift     south       east        5 ns
+================  ====  =====  ========  ==========  ==========  ======
 
 The two functional clocks are asynchronous to each other.
 

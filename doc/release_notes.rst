@@ -1,6 +1,74 @@
 Coesite-GTR release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 of Coesite-GTR gives the 1.0 GHz block of release 1.3 in two outlines. The tall outline is
+release 1.3's layout, rebuilt unchanged, and stays the default. The wide outline places the same design in a
+slot 1.4 times as wide as it is tall: die 204.12 x 145.8 um, core 199.8 x 141.48 um, with M2S and core_clk
+on the north edge, the tier ports on the south, the NoC and noc_clk on the west and the migration port, scan
+and test_mode on the east. The RTL, the locked testbench, the clocks, modes, constraints, port budgets and
+targets are release 1.3's. ``OUTLINE=tall`` or ``OUTLINE=wide`` selects the outline in every make target,
+and each outline's files lie in a build tree of its own. Run 21, ``make signoff OUTLINE=tall SIGNOFF_FLAGS=--record THREADS=8`` and
+the same with ``OUTLINE=wide`` from an empty build folder at commit de456b6, built both layouts and signed
+them off whole, with SIGNOFF PASS in both modes at the slow, typical and fast corners. The tall layout's DEF,
+netlist and parasitics equal those of release 1.3 byte for byte. Release 1.4 is commit 20b2b19, which adds
+the wide rows of runs/signoff.csv that run 21 recorded; ``signoff run --release`` on run 21's build at that
+commit gave SIGNOFF PASS for coesite_gtr and coesite_gtr_wide (29 checks passed each, lock and record among
+them). ``make views`` built both outlines' hand-off views and ``make views-check`` passed on each. Figures that rest on the SRAMs' abstract
+views are estimates.
+
+=====================================  ==================================  ==================================
+Figure                                 Tall (run 17, rebuilt in run 21)    Wide (run 21)
+=====================================  ==================================  ==================================
+Die                                    146.448 x 203.04 um                 204.12 x 145.8 um
+Setup slack, func, SS / TT / FF        +65.0 / +149.5 / +194.6 ps          +64.8 / +151.7 / +196.7 ps
+Setup slack, shift, SS                 +109.2 ps                           +65.1 ps
+Hold slack, SS / FF                    +27.5 / +10.6 ps                    +28.2 / +9.8 ps
+Input hold at FF, BUFx2 / ideal        +18.3 / +9.1 ps                     +16.2 / +15.5 ps
+core_clk insertion, own check          193.1 to 229.8 ps, 36.7 ps          220.4 to 260.5 ps, 40.1 ps
+Cells by flavor, RVT / LVT / SLVT      34,023 / 18,536 / 1,808 (3.33%)     30,587 / 22,273 / 1,350 (2.49%)
+Standard-cell leakage at SS            0.638 mW                            0.643 mW
+Power at the workload, TT (estimate)   97.53 mW                            97.61 mW
+Cell area                              8,527.7 um2                         8,514.3 um2
+Hold buffers                           781                                 793
+Spare cells                            42 groups, 1.13%, 18.0 um           40 groups, 1.08%, 17.4 um
+Wire length                            484,200 um                          464,786 um
+Static drop, VDD / VSS (estimate)      0.21% / 0.28%                       0.34% / 0.23%
+DRC windows checked                    237 of 315                          212 of 315 (13 draws)
+=====================================  ==================================  ==================================
+
+What changed since release 1.3
+------------------------------
+
+* The outline is a setting. flow/outlines.txt gives each outline's core, margin, pin edges by interface,
+  clock edges, north row offset, sign-off configuration and clock tree skew bound, and the floorplan, pin
+  placement, floorplan check and abstract check read it. signoff/coesite_gtr_wide.toml signs the wide
+  outline off against the specification's coesite_gtr_wide limits, the tall outline's bars with the wide
+  die's goals.
+* Every generated file of an outline lies in build/tall or build/wide, so both outlines build and sign off
+  in one checkout.
+* The pin groups and their order stand in one table, flow/pin_groups.txt, that the pin placement, the
+  floorplan check and the abstract's pin plan check share.
+* The abstract of either outline is held to its pin plan (``make views-pins``). The tall abstract stays held
+  to release 1.2's pin table, and the wide abstract's pin table of this release,
+  tests/cases/pins/release_1_4_wide_pins.txt, is the reference for later wide releases.
+* The wide outline gives the clock tree builder a skew bound of 20 ps, for 793 hold buffers where 40 ps gave
+  1,183 (run 19). The tall outline keeps 40 ps.
+* The path class report gives the classes by bank and completes on a routed layout.
+* The design review holds WO-1 to WO-5, the faults found in the plan of the wide outline.
+
+Rebuilding release 1.4
+----------------------
+
+From a clean checkout of the release commit, with the tools that the Tools page in tools/ lists, run
+``make signoff OUTLINE=tall`` and ``make signoff OUTLINE=wide`` (about 20 minutes each on 8 threads), then
+``signoff run signoff/coesite_gtr.toml --release`` and ``signoff run signoff/coesite_gtr_wide.toml
+--release`` for the release bars, and ``make views`` with each outline for the hand-off views. Releases 1.0
+to 1.3 are rebuilt from their own commits (c63fc45, 5cfea88, cb3bba3 and 4b31aed) with ``make signoff``;
+main's tall outline gives release 1.3's layout byte for byte in its DEF, netlist and parasitics.
+
 Release 1.3
 -----------
 
@@ -80,7 +148,7 @@ What changed since release 1.2
   margin. Run 15 had reused a floorplan repaired with release 1.2's margin.
 * ERROR_LOG keeps the first error in the RTL itself, and the testbench and unit tests hold that rule. The
   ECO stage takes a change only when one is named, and ``make signoff``, ``make ci`` and ``make views`` take
-  the base layout alone until then. The integration notes, section Making an ECO on release 1.3, give the
+  the base layout alone until then. The integration notes, section Making an ECO on release 1.4, give the
   steps for the next change.
 * ``make views-check`` holds the abstract's size and pins to release 1.2's (``make views-pins``), and
   ``make views-cases`` moves one pin by a track, where that check must fail.

@@ -482,10 +482,14 @@ a generation of two values, and the pipeline model has no resets, which the mess
 Floorplan
 ---------
 
+The block has two outlines, selected by ``OUTLINE`` and described by one table, flow/outlines.txt, that the
+floorplan, pin placement, floorplan check and views read. The tall outline, release 1.0's, is the default
+and is described first; `Wide outline`_ gives the outline of release 1.4.
+
 Size
 ^^^^
 
-The core is 1.4 times as tall as it is wide, at 53% starting utilization of cells and macros together. The
+The tall core is 1.4 times as tall as it is wide, at 53% starting utilization of cells and macros together. The
 floorplan script sums the area from the synthesized netlist, counting each flop at the area of its scan twin
 (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), because the scan swap follows the floorplan. The
 outline so sized for release 1.0 is kept since (``CORE_OUTLINE``), so that the pins and the abstract stay
@@ -590,6 +594,51 @@ south  scan_in and scan_out of chains 0 to 6 in pairs, test_mode, mig_cmd_valid,
        7 to 15
 =====  ===================================================================================================
 
+Wide outline
+^^^^^^^^^^^^
+
+Release 1.4 places the same design in a slot 1.4 times as wide as it is tall. The die is 204.12 x 145.8 um
+(3,780 sites by 540 rows) and the core 199.8 x 141.48 um (524 rows), with the same 2.16 um margin and the
+same content at 53% starting utilization. 524 rows hold that utilization (528 would give 52.2%, 520
+53.8%), but 524 rows do not make a whole number of M4 track steps, so the north macro row snaps to 101.616
+um, 24 nm below the core's north edge. The outline table gives that offset, and the floorplan check allows
+it for this outline only.
+
+The banks sit in the four corners as in the tall outline, each the same row of pin channel, tag macro, way
+0, bank channel and way 1 from west to east: banks 0 and 1 along the north core edge, banks 2 and 3 along
+the south edge. The gap between the two banks of a row is 77.06 um (199.8 - 2 x 61.37), and the band
+between the macro rows is 57.48 um tall (141.48 - 2 x 42).
+
+The pipeline runs north to south. The ingress and decoders sit in the north gap behind the M2S pins, the
+strip register, page tables, parking buffer and decision in the band, a little east of its middle, and the
+remap, tier output queues and output registers in the south gap behind the tier pins. The NoC side and the
+crossing FIFOs sit at the west end of the band and the migration port at its east end. The placer puts them
+there without regions. The set index reaches up to about 165 um, to bank 0's tag macro, whose address pins
+lie in its top 4 um, and the bank check registers sit about 100 um (north-west) to 140 um (south-east) from
+the decision, both under the tall outline's 170 um decision path.
+
+The pins keep the groups and their order, on other edges. The north and south groups lie in the gaps
+between the banks, the west and east groups beside the band:
+
+=====  ====  ====================================  ===========  ===========  ==========
+Edge   Pins  Group                                 Span (um)    Layers       Pin pitch
+=====  ====  ====================================  ===========  ===========  ==========
+north  100   core_rst_n, M2S, core_clk             65.96 to     M5, M7       0.80 um
+                                                   144.16
+south  196   far tier, then near tier              65.77 to     M5, M7       0.40 um
+                                                   144.34
+west   198   noc_rst_n, NoC response, NoC          46.28 to     M4, M6       0.27 um
+             request, noc_clk                      99.52
+east   72    scan pairs 0 to 6, test_mode,         46.52 to     M4, M6       0.74 um
+             migration, scan_en, scan pairs 7 to   99.28
+             15
+=====  ====  ====================================  ===========  ===========  ==========
+
+Each group is in the tall outline's order, from the edge's west or south end, and each clock sits at the
+middle of its edge's pins, core_clk on M7 and noc_clk on M4. The counts are 100, 196, 198 and 72, 566
+signal pins; the west edge is the tightest. ``make views-pins OUTLINE=wide`` holds the wide abstract to
+this plan.
+
 Clock tree
 ----------
 
@@ -601,6 +650,13 @@ controllers balance to the same root. Sign-off's clock figures count only the me
 of one level, so the project's own clock check (``make check-clock-tree``) holds the latest sink, SRAM clock
 pins included, to 350 ps and the spread over every sink to 80 ps. Release 1.3 reads 193.1 to 229.8 ps at
 the slow corner, a spread of 36.7 ps (run 17).
+
+In the wide outline core_clk enters at the middle of the north edge and noc_clk at the middle of the west
+edge. The farthest core_clk sink is about 243.5 um from the root, as in the tall outline. The tree builder
+gets a skew bound of 20 ps there in place of 40 ps: at 40 ps it stopped at 35.6 ps, and the register pairs
+that hold repair buffered saw their capture clock a median 6.8 ps after their launch clock, for 1,183 hold
+buffers (run 19). At 20 ps the wide layout of release 1.4 reads 220.4 to 260.5 ps, a spread of 40.1 ps, with
+793 hold buffers (run 21).
 
 Estimated with the kit's clock RC, an LVT tree reaches about 343 ps to sinks 238 um away, and 360 ps with 5%
 OCV, which is over the limit. The tree therefore uses SLVT buffers and clock gates. At the slow corner the
