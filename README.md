@@ -44,7 +44,7 @@ measured in run 17 and unchanged in run 21; the wide figures are run 21's, and e
 | Sign-off | SIGNOFF PASS of the whole run, func and shift, at SS, TT and FF | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
 | Core clock, setup with 33 ps uncertainty | 1.0 GHz (1.000 ns) at SS | +65.0 ps (near_req_ready to the near port's almost-full flag); +149.5 ps at TT, +194.6 ps at FF | +64.8 ps (far_req_ready to the far port's almost-full flag); +151.7 ps at TT, +196.7 ps at FF |
 | What limits setup | | the threshold swap after routing, which gives faster cells back only to paths under 59 ps | the same |
-| NoC clock, asynchronous | 800 MHz (1.25 ns) at SS | +75.2 ps; crossings +286.0 ps against their 1.000 ns bound | crossings +278.4 ps against their bound (`make path-classes`, run 20) |
+| NoC clock, asynchronous | 800 MHz (1.25 ns) at SS | +75.2 ps; crossings +286.0 ps against their 1.000 ns bound | +161.1 ps at the noc_clk endpoints; crossings +278.4 ps against their 1.000 ns bound (`make path-classes` on the routed layout, run 20) |
 | Scan shift | 100 MHz | +109.2 ps | +65.1 ps (core_rst_n in test mode) |
 | Hold with 8 ps uncertainty | at SS and FF; at least +7 ps at FF | +27.5 ps at SS, +10.6 ps at FF | +28.2 ps at SS, +9.8 ps at FF |
 | Input hold at FF, BUFx2 driver and ideal source | must pass with both | +18.3 ps and +9.1 ps | +16.2 ps and +15.5 ps |
@@ -132,7 +132,7 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, the unit testbenches, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases; placement, equivalence, early sign-off, scan shift, SLVT share and the floorplan check with its cases again for the wide outline (@@CI@@) |
+| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, the unit testbenches, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases; placement, equivalence, early sign-off, scan shift, SLVT share and the floorplan check with its cases again for the wide outline (9 min 7 s on 8 threads for commit 258197f, by .ci/run on a clean clone with an empty HOME) |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into build/OUTLINE/flow |
 | `make global-route`, `make path-classes` | the flow through the clock tree and global routing, and the setup paths at the slow corner by class (ports by interface, tier ready into the almost-full flags, set index and bank check to decision by bank, SRAM read, bank check, page match, migration match, clock gating, crossings, scan and reset pins in test mode) on that global route, or on a routed layout with `PATHS_DB` and `PATHS_SPEF`; each of these classes is given with its worst slack even when none of its endpoints is under `PATHS_SLACK_MAX` |
 | `make signoff` | the layout from a clean checkout: the flow to GDS, its whole sign-off run and the project's checks; with an ECO named (`ECO_NAME`), the ECO on that layout with its own sign-off run and checks as well; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
