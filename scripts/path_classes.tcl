@@ -141,6 +141,14 @@ proc class_of { path mode } {
     return "clock gate enable"
   }
   set start_cell [cell_of_pin $start_name]
+  if { [string match u_config_regs.error_log* $end_cell] } {
+    if { [string match u_config_regs.sticky_clear* $start_cell] } {
+      return "STATUS write to error log"
+    }
+    if { [string match u_config_regs.sticky* $start_cell] } {
+      return "STATUS to error log"
+    }
+  }
   set start_master [get_property [get_cells $start_cell] ref_name]
   set start_bank [bank_unit_of $start_cell]
   set end_bank [bank_unit_of $end_cell]
@@ -227,6 +235,12 @@ if { $mode == "func" } {
       dict lappend registers ingress $cell
     } elseif { [string match u_*_port.almost_full* $name] } {
       dict lappend registers "almost full" $cell
+    } elseif { [string match u_config_regs.sticky_clear* $name] } {
+      dict lappend registers "status write" $cell
+    } elseif { [string match u_config_regs.sticky* $name] } {
+      dict lappend registers status $cell
+    } elseif { [string match u_config_regs.error_log* $name] } {
+      dict lappend registers "error log" $cell
     } else {
       foreach pattern $page_units {
         if { [string match $pattern $unit] } {
@@ -245,7 +259,8 @@ if { $mode == "func" } {
     fail "$mode mode, the SRAM macros sit in banks {$macro_banks}, the bank registers in banks {$banks}"
   }
   foreach { key objects } { migration "migration table registers (u_migration_table)" page "page table registers"
-    ingress "ingress registers (u_ingress)" "almost full" "tier port almost-full registers (u_*_port.almost_full)" } {
+    ingress "ingress registers (u_ingress)" "almost full" "tier port almost-full registers (u_*_port.almost_full)"
+    status "STATUS registers (u_config_regs.sticky*)" "error log" "ERROR_LOG registers (u_config_regs.error_log*)" } {
     if { ![dict exists $registers $key] } {
       fail "$mode mode, no $objects in the layout"
     }
@@ -297,7 +312,15 @@ if { $mode == "func" } {
   lappend listed "migration match and commit" [list [list -from $migration] [list -to $migration]] \
     "page match and decision" [list [list -from [dict get $registers page]]] \
     "ingress and decode" [list [list -from [dict get $registers ingress]]] \
-    "clock gate enable" [list [list -to $gate_enables]]
+    "clock gate enable" [list [list -to $gate_enables]] \
+    "STATUS to error log" [list [list -from [dict get $registers status] -to [dict get $registers "error log"]]]
+  # Release 1.5 registers the STATUS write's clear mask; earlier layouts have none.
+  if { [dict exists $registers "status write"] } {
+    lappend listed "STATUS write to error log" \
+      [list [list -from [dict get $registers "status write"] -to [dict get $registers "error log"]]]
+  } else {
+    puts "path_classes: note, no registered STATUS write (u_config_regs.sticky_clear*), so no class of its own"
+  }
 }
 
 # Find the worst path to each endpoint under the limit
@@ -427,6 +450,29 @@ puts $stream ""
 puts $stream "# capture clocks: worst slack in ps"
 dict for {clock worst} $clocks {
   puts $stream [format "%8.1f  %s" $worst $clock]
+}
+
+# List the spare flops by clock with their clock arrival
+# A spare flop's D is tied and its Q is open, so it starts and ends no path;
+# the clock arrival at its CLK pin shows that its clock's tree reaches it.
+if { $mode == "func" } {
+  puts $stream ""
+  puts $stream "# spare flops: clock, count, late clock arrival at CLK in ps (earliest to latest)"
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set spares [lmap cell [all_registers -cells -clock $clock_name] { if { ![string match spare_* [get_full_name $cell]] } continue; set cell }]
+    if { [llength $spares] == 0 } {
+      puts $stream [format "%-10s %4d" $clock_name 0]
+      continue
+    }
+    set arrivals [list]
+    foreach cell $spares {
+      set pin [get_pins -of_objects $cell -filter "is_register_clock==1"]
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts $stream [format "%-10s %4d  %.1f to %.1f" $clock_name [llength $spares] [lindex $arrivals 0] [lindex $arrivals end]]
+  }
 }
 close $stream
 puts "path_classes: $mode mode, worst slack $worst_total ps, [dict size $classes] classes, report $report_file"
