@@ -4,12 +4,15 @@
 # free gaps of the rows, so that no existing cell moves. Every spare is named
 # spare_g<NN>_*, and the later steps that resize, swap or remove cells skip
 # that prefix. A group holds the gates that fixes to the block's flags,
-# enables and registers need, one scan flop and its own tie cells.
+# enables and registers need, one scan flop on core_clk and its own tie
+# cells. The groups nearest the noc_clk registers hold a second scan flop,
+# on noc_clk (spare_g<NN>_nocflop).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Every register must lie within 20 um of a group, checked here at 18 um
+# Every register must lie within 20 um of a group with a flop on its clock,
+# checked here at 18 um
 set spare_reach 18.0
 set spare_area_limit 2.0
 
@@ -174,79 +177,172 @@ proc spare_spot { x y width region } {
   return ""
 }
 
-# Place and connect one group around a point
-set clock_net [[$block findBTerm core_clk] getNet]
-set supply(VDD) [$block findNet VDD]
-set supply(VSS) [$block findNet VSS]
-set groups [list]
-set spare_area 0.0
-
-proc spare_group { x y region } {
-  global block dbu rows used spare_mix masters clock_net supply groups spare_area
-  set number [llength $groups]
-  set prefix [format "spare_g%02d" $number]
-  set tie_net(lo) [odb::dbNet_create $block ${prefix}_lo]
-  set tie_net(hi) [odb::dbNet_create $block ${prefix}_hi]
-  set sum_x 0.0
-  set sum_y 0.0
-  set cells 0
-  foreach {kind cell count tie} $spare_mix {
-    set master $masters($kind)
-    for { set copy 0 } { $copy < $count } { incr copy } {
-      set name [expr { $count > 1 ? "${prefix}_${kind}_$copy" : "${prefix}_$kind" }]
-      set spot [spare_spot $x $y [$master getWidth] $region]
-      if { $spot == "" } {
-        error "spares: no room for $name near ([expr { $x / $dbu }], [expr { $y / $dbu }]) um"
+# Find the registers that a clock port reaches
+# The walk goes through clock gates, buffers and inverters, so that it also
+# finds the registers behind a clock gate.
+proc clock_registers { port } {
+  global block
+  set bterm [$block findBTerm $port]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    error "spares: no clock port $port"
+  }
+  set found [list]
+  set nets [list [$bterm getNet]]
+  set seen [dict create]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if { ![$term isInputSignal] } {
+        continue
       }
-      lassign $spot index left bottom
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setOrient [lindex [lindex $rows $index] 6]
-      $inst setLocation $left $bottom
-      $inst setPlacementStatus PLACED
-      lappend used($index) [list $left [expr { $left + [$master getWidth] }]]
-      if { $region != "" } {
-        $region addInst $inst
-      }
-      foreach pin {VDD VSS} {
-        [$inst findITerm $pin] connect $supply($pin)
-      }
-
-      # Tie the inputs; the flop's clock goes on core_clk
-      # The flop is left free of dont_touch, because the clock tree builder
-      # stops on a dont_touch register (ODB-0370). It stays off the scan
-      # chains, which were stitched and balanced before the spares exist and
-      # which the scan shift test reads from the chain list; a flop that holds
-      # a constant has nothing to test. ASAP7 scan flops have no reset, so a
-      # change that uses one builds a synchronous reset on D from a spare
-      # AND2 and the core domain's synchronized reset, as the RTL does.
-      switch $kind {
-        tielo { [$inst findITerm L] connect $tie_net(lo) }
-        tiehi { [$inst findITerm H] connect $tie_net(hi) }
-        default {
-          foreach term [$inst getITerms] {
-            if { [$term isInputSignal] } {
-              if { [[$term getMTerm] getName] == "CLK" } {
-                $term connect $clock_net
-              } else {
-                $term connect $tie_net($tie)
-              }
-            }
+      set inst [$term getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if { [regexp {^(SDF|DFF)} $cell] && $pin == "CLK" } {
+        lappend found $inst
+      } elseif { ([regexp {^ICG} $cell] && $pin == "CLK") || ([regexp {^(BUF|INV)} $cell] && $pin == "A") } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend nets [$output getNet]
           }
         }
       }
-      if { $kind != "flop" } {
-        $inst setDoNotTouch 1
-      }
-      set box [$inst getBBox]
-      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
-      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
-      set spare_area [expr { $spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
-      incr cells
+    }
+  }
+  return $found
+}
+
+# Sort the registers by clock
+set clock_ports {core_clk noc_clk}
+foreach port $clock_ports {
+  set clock_nets($port) [[$block findBTerm $port] getNet]
+  set register_count($port) 0
+  foreach inst [clock_registers $port] {
+    dict set register_clock [$inst getName] $port
+    incr register_count($port)
+  }
+  if { $register_count($port) == 0 } {
+    error "spares: no register on $port"
+  }
+}
+set unclocked [list]
+foreach flop $flops {
+  if { ![dict exists $register_clock [[lindex $flop 0] getName]] } {
+    lappend unclocked [[lindex $flop 0] getName]
+  }
+}
+if { [llength $unclocked] > 0 } {
+  error "spares: [llength $unclocked] registers on neither clock, such as [lrange $unclocked 0 2]"
+}
+puts "spares: [join [lmap port $clock_ports { format "%d registers on %s" $register_count($port) $port }] {, }]"
+
+# Place and connect one spare cell near a point
+set supply(VDD) [$block findNet VDD]
+set supply(VSS) [$block findNet VSS]
+set spare_area 0.0
+set spare_cells 0
+
+proc spare_cell { name kind master x y region tie_net clock_net } {
+  global block dbu rows used supply spare_area spare_cells
+  set spot [spare_spot $x $y [$master getWidth] $region]
+  if { $spot == "" } {
+    error "spares: no room for $name near ([expr { $x / $dbu }], [expr { $y / $dbu }]) um"
+  }
+  lassign $spot index left bottom
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient [lindex [lindex $rows $index] 6]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  lappend used($index) [list $left [expr { $left + [$master getWidth] }]]
+  if { $region != "" } {
+    $region addInst $inst
+  }
+  foreach pin {VDD VSS} {
+    [$inst findITerm $pin] connect $supply($pin)
+  }
+
+  # Tie the inputs and put a flop's clock on its clock net
+  # A flop is left free of dont_touch, because the clock tree builder stops
+  # on a dont_touch register (ODB-0370). It stays off the scan chains, which
+  # were stitched and balanced before the spares exist and which the scan
+  # shift test reads from the chain list; a flop that holds a constant has
+  # nothing to test. ASAP7 scan flops have no reset, so a change that uses
+  # one builds a synchronous reset on D from a spare AND2 and its domain's
+  # synchronized reset, as the RTL does.
+  foreach term [$inst getITerms] {
+    if { ![$term isInputSignal] } {
+      continue
+    }
+    if { [[$term getMTerm] getName] == "CLK" } {
+      $term connect $clock_net
+    } else {
+      $term connect $tie_net
+    }
+  }
+  switch $kind {
+    tielo { [$inst findITerm L] connect $tie_net }
+    tiehi { [$inst findITerm H] connect $tie_net }
+  }
+  if { ![string match *flop $kind] } {
+    $inst setDoNotTouch 1
+  }
+  set spare_area [expr { $spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  incr spare_cells
+  return $inst
+}
+
+# Place and connect one group around a point
+# A group's centre is the mean of its cells' centres, and a group records
+# the clocks of the spare flops that it holds.
+set groups [list]
+
+proc add_to_centre { index inst } {
+  global groups
+  set box [$inst getBBox]
+  lassign [lindex $groups $index] prefix x y cells
+  set x [expr { ($x * $cells + ([$box xMin] + [$box xMax]) / 2.0) / ($cells + 1) }]
+  set y [expr { ($y * $cells + ([$box yMin] + [$box yMax]) / 2.0) / ($cells + 1) }]
+  lset groups $index [lreplace [lindex $groups $index] 1 3 $x $y [expr { $cells + 1 }]]
+}
+
+proc spare_group { x y region } {
+  global block groups spare_mix masters clock_nets
+  set index [llength $groups]
+  set prefix [format "spare_g%02d" $index]
+  set tie_net(lo) [odb::dbNet_create $block ${prefix}_lo]
+  set tie_net(hi) [odb::dbNet_create $block ${prefix}_hi]
+  lappend groups [list $prefix 0.0 0.0 0 $region core_clk]
+  foreach {kind cell count tie} $spare_mix {
+    for { set copy 0 } { $copy < $count } { incr copy } {
+      set name [expr { $count > 1 ? "${prefix}_${kind}_$copy" : "${prefix}_$kind" }]
+      set net [expr { $tie == "-" ? $tie_net([string range $kind 3 end]) : $tie_net($tie) }]
+      set inst [spare_cell $name $kind $masters($kind) $x $y $region $net $clock_nets(core_clk)]
+      add_to_centre $index $inst
     }
   }
   $tie_net(lo) setDoNotTouch 1
   $tie_net(hi) setDoNotTouch 1
-  lappend groups [list $prefix [expr { $sum_x / $cells }] [expr { $sum_y / $cells }]]
+}
+
+# Add a noc_clk flop to a group, at its centre
+# The tree for noc_clk is built after the spares, so it reaches the flop.
+proc spare_noc_flop { index } {
+  global block groups masters clock_nets
+  lassign [lindex $groups $index] prefix x y cells region clocks
+  if { "noc_clk" in $clocks } {
+    return
+  }
+  set tie_net [$block findNet ${prefix}_lo]
+  $tie_net setDoNotTouch 0
+  set inst [spare_cell ${prefix}_nocflop nocflop $masters(flop) $x $y $region $tie_net $clock_nets(noc_clk)]
+  $tie_net setDoNotTouch 1
+  add_to_centre $index $inst
+  lset groups $index 5 [concat $clocks noc_clk]
 }
 
 # Lay group centres on a grid over the core
@@ -288,37 +384,87 @@ for { set line 0 } { $line < $lines } { incr line } {
 puts [format "spares: grid of %d x %d at %.1f x %.1f um, %d groups, %d points over macros skipped" \
   $columns $lines [expr { $pitch_x / $dbu }] [expr { $pitch_y / $dbu }] [llength $groups] $skipped]
 
-# Add groups at the registers still out of reach
-# Each round puts a group at the farthest register, in its region if it has
-# one, until every register is within reach.
-set nearest [lmap flop $flops { expr Inf }]
-set counted 0
-while { 1 } {
-  set farthest -1
-  set farthest_distance 0.0
+# Find each register's nearest group, and its nearest group with a flop on its clock
+proc nearest_groups { x y clock } {
+  global groups
+  set any -1
+  set any_distance Inf
+  set own -1
+  set own_distance Inf
   set index 0
-  foreach flop $flops distance $nearest {
-    lassign $flop inst x y
-    foreach group [lrange $groups $counted end] {
-      lassign $group prefix group_x group_y
-      set distance [expr { min($distance, hypot($x - $group_x, $y - $group_y)) }]
+  foreach group $groups {
+    lassign $group prefix group_x group_y cells region clocks
+    set distance [expr { hypot($x - $group_x, $y - $group_y) }]
+    if { $distance < $any_distance } {
+      set any $index
+      set any_distance $distance
     }
-    lset nearest $index $distance
-    if { $distance > $farthest_distance } {
-      set farthest_distance $distance
-      set farthest $index
+    if { $clock in $clocks && $distance < $own_distance } {
+      set own $index
+      set own_distance $distance
     }
     incr index
   }
-  set counted [llength $groups]
-  if { $farthest_distance <= $reach } {
-    break
+  return [list $any $own $own_distance]
+}
+
+# Give noc_clk flops to the groups nearest the noc_clk registers, and add groups at registers out of reach
+# Each round first gives a noc_clk flop to every group that is the nearest
+# to a noc_clk register and has none, then puts a group at the register
+# farthest from a group with a flop on its clock, in the register's region
+# if it has one, until nothing changes. A flop moves its group's centre a
+# little, so the distances are taken again in every round.
+set round 0
+while { 1 } {
+  incr round
+  set added [list]
+  foreach flop $flops {
+    lassign $flop inst x y
+    if { [dict get $register_clock [$inst getName]] != "noc_clk" } {
+      continue
+    }
+    set index [lindex [nearest_groups $x $y noc_clk] 0]
+    if { "noc_clk" ni [lindex [lindex $groups $index] 5] } {
+      spare_noc_flop $index
+      lappend added [lindex [lindex $groups $index] 0]
+    }
   }
-  lassign [lindex $flops $farthest] inst x y
+  if { [llength $added] > 0 } {
+    puts "spares: round $round, noc_clk flops added to [llength $added] groups: $added"
+  }
+
+  foreach port $clock_ports {
+    set farthest($port) [list 0.0 ""]
+  }
+  foreach flop $flops {
+    lassign $flop inst x y
+    set clock [dict get $register_clock [$inst getName]]
+    set distance [lindex [nearest_groups $x $y $clock] 2]
+    if { $distance > [lindex $farthest($clock) 0] } {
+      set farthest($clock) [list $distance $flop]
+    }
+  }
+  set worst ""
+  foreach port $clock_ports {
+    if { [lindex $farthest($port) 0] > $reach && ($worst == "" || [lindex $farthest($port) 0] > [lindex $farthest($worst) 0]) } {
+      set worst $port
+    }
+  }
+  if { $worst == "" } {
+    if { [llength $added] == 0 } {
+      break
+    }
+    continue
+  }
+  lassign $farthest($worst) distance flop
+  lassign $flop inst x y
   set region [$inst getRegion]
   spare_group $x $y [expr { $region == "NULL" ? "" : $region }]
-  puts [format "spares: added %s at register %s, %.1f um from the nearest group" \
-    [lindex [lindex $groups end] 0] [$inst getName] [expr { $farthest_distance / $dbu }]]
+  if { $worst == "noc_clk" } {
+    spare_noc_flop [expr { [llength $groups] - 1 }]
+  }
+  puts [format "spares: added %s at %s register %s, %.1f um from the nearest group with a flop on it" \
+    [lindex [lindex $groups end] 0] $worst [$inst getName] [expr { $distance / $dbu }]]
 }
 
 # Check the placement of the spares against the rows and every other cell
@@ -335,11 +481,14 @@ foreach inst [$block getInsts] {
   }
 }
 set share [expr { 100.0 * $spare_area / $cell_area }]
-set cells_per_group [tcl::mathop::+ {*}[lmap {kind cell count tie} $spare_mix { set count }]]
-puts [format "spares: %d groups, %d cells, %.1f um2 (%.2f%% of cell area)" [llength $groups] \
-  [expr { [llength $groups] * $cells_per_group }] $spare_area $share]
-puts [format "spares: farthest register %.1f um from its nearest group" \
-  [expr { [tcl::mathfunc::max {*}$nearest] / $dbu }]]
+set noc_groups [llength [lsearch -all -index 5 $groups *noc_clk*]]
+puts [format "spares: %d groups, %d of them with a noc_clk flop, %d cells, %.1f um2 (%.2f%% of cell area)" \
+  [llength $groups] $noc_groups $spare_cells $spare_area $share]
+foreach port $clock_ports {
+  lassign $farthest($port) distance flop
+  puts [format "spares: farthest %s register %s is %.1f um from its nearest group with a %s flop" \
+    $port [[lindex $flop 0] getName] [expr { $distance / $dbu }] $port]
+}
 if { $share > $spare_area_limit } {
   error [format "spares: spare area is %.2f%% of the cell area, over %.1f%%" $share $spare_area_limit]
 }
