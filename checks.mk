@@ -90,11 +90,29 @@ power-report:
 	[ $$status = 0 ] && { cat $(CHECKS_DIR)/power/TT.txt; echo; cat $(CHECKS_DIR)/power/SS.txt; } > $(CHECKS_DIR)/power/report.txt \
 		&& echo "power_report: tables in $(CHECKS_DIR)/power/report.txt"; exit $$status
 
-# Spare groups, their area and reach, and how many spares are still free
+# Spare groups, their area, the reach of each clock's spare flops, and how many spares are still free
 # The target has no prerequisite, so that a DEF given on the command line is never rebuilt by the flow's rules.
 spare-report:
 	@mkdir -p $(CHECKS_DIR)/spares
 	python3 scripts/spare_report.py $(SPARE_DEF) --platform $(PLATFORM_DIR) --report $(CHECKS_DIR)/spares/spares.txt
+
+# Spare report on its bad inputs
+.PHONY: spare-report-cases
+
+spare-report-cases:
+	@mkdir -p $(CASE_DIR)
+	@echo "cases: spare report with the spare groups near the middle of the die taken out"
+	python3 tests/cases/spares/remove_groups.py $(SPARE_DEF) --out $(CASE_DIR)/spares_removed.def
+	! python3 scripts/spare_report.py $(CASE_DIR)/spares_removed.def --platform $(PLATFORM_DIR) > $(CASE_DIR)/spares.log
+	grep "FAIL, .*core_clk register .* um from the nearest group with a core_clk flop, over 20.0 um" $(CASE_DIR)/spares.log
+	@echo "cases: spare report with every noc_clk spare flop taken out"
+	python3 tests/cases/spares/remove_noc_flops.py $(SPARE_DEF) --out $(CASE_DIR)/spares_no_noc_flop.def
+	! python3 scripts/spare_report.py $(CASE_DIR)/spares_no_noc_flop.def --platform $(PLATFORM_DIR) > $(CASE_DIR)/spares_no_noc_flop.log
+	grep "FAIL, .*no spare flop on noc_clk" $(CASE_DIR)/spares_no_noc_flop.log
+	@echo "cases: spare report with the noc_clk spare flop of one group left"
+	python3 tests/cases/spares/remove_noc_flops.py $(SPARE_DEF) --keep 1 --out $(CASE_DIR)/spares_one_noc_flop.def
+	! python3 scripts/spare_report.py $(CASE_DIR)/spares_one_noc_flop.def --platform $(PLATFORM_DIR) > $(CASE_DIR)/spares_one_noc_flop.log
+	grep "FAIL, .*noc_clk register .* um from the nearest group with a noc_clk flop, over 20.0 um" $(CASE_DIR)/spares_one_noc_flop.log
 
 # SLVT share of the standard cells
 check-slvt: $(SLVT_DESIGN)
@@ -184,10 +202,7 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	@echo "cases: simulator case with a variant listed as a fault that Verilator simulates right"
 	! bash tests/cases/verilator_class_drive/run.sh $(CASE_DIR)/simulator_case tests/cases/verilator_class_drive/no_fault.txt > $(CASE_DIR)/simulator_case.log
 	grep "FAIL, constant_delays is listed as 'fault'" $(CASE_DIR)/simulator_case.log
-	@echo "cases: spare report with the spare groups near the middle of the die taken out"
-	python3 tests/cases/spares/remove_groups.py $(SPARE_DEF) --out $(CASE_DIR)/spares_removed.def
-	! python3 scripts/spare_report.py $(CASE_DIR)/spares_removed.def --platform $(PLATFORM_DIR) > $(CASE_DIR)/spares.log
-	grep "FAIL, .*register .* um from the nearest group, over 20.0 um" $(CASE_DIR)/spares.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-report-cases
 	@echo "cases: path classes of a layout that is missing"
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) path-classes PATHS_DB=$(CASE_DIR)/no_layout.odb \
 		CHECKS_DIR=$(CASE_DIR)/no_layout > $(CASE_DIR)/paths_missing.log

@@ -35,6 +35,19 @@ MIX = {
     "tielo": ("TIELOx1", 1),
     "tiehi": ("TIEHIx1", 1),
 }
+
+# Kinds that only the groups nearest the noc_clk registers hold, one each
+EXTRA = {
+    "nocflop": ("SDFHx1", 1),
+}
+
+# Clock of each spare flop kind
+CLOCKS = ("core_clk", "noc_clk")
+FLOP_CLOCK = {"flop": "core_clk", "nocflop": "noc_clk"}
+REGISTER = re.compile(r"(SDF|DFF)")
+
+# Cells that a clock passes through, and the pin that it enters by
+CLOCK_CELLS = ((re.compile(r"ICG"), "CLK"), (re.compile(r"(BUF|INV)"), "A"))
 TIES = {"tielo", "tiehi"}
 SPARE_NAME = re.compile(r"spare_g(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
 
@@ -77,6 +90,36 @@ def main():
         for instance, pin in connections:
             pin_net[(instance, pin)] = net
 
+    # Trace each clock port through gates, buffers and inverters to the clock pins it reaches
+    net_members = defaultdict(list)
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            net_members[net].append((instance, pin))
+    clock_of = {}
+    for clock in CLOCKS:
+        nets = [net for net, connections in design.nets.items() if ("PIN", clock) in connections]
+        if not nets:
+            fail(f"no net holds the clock port {clock}")
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in net_members[net]:
+                if instance == "PIN" or instance not in design.components:
+                    continue
+                master = design.components[instance][0]
+                if REGISTER.match(master) and pin == "CLK":
+                    if clock_of.get(instance, clock) != clock:
+                        fail(f"{instance} is reached by both {clock_of[instance]} and {clock}")
+                    clock_of[instance] = clock
+                    continue
+                for pattern, input_pin in CLOCK_CELLS:
+                    if pattern.match(master) and pin == input_pin:
+                        nets.extend(pin_net[(instance, output)] for output in masters[master].outputs
+                                    if (instance, output) in pin_net)
+
     def centre(name):
         master, location, orientation = design.components[name]
         if location is None:
@@ -93,13 +136,13 @@ def main():
         if name.startswith("spare_") and not match:
             fail(f"spare {name} does not follow spare_g<NN>_<kind>[_<copy>]")
         if match:
-            if match.group(2) not in MIX:
+            if match.group(2) not in MIX and match.group(2) not in EXTRA:
                 fail(f"spare {name} is of no known kind")
             groups[int(match.group(1))].append((name, match.group(2), master))
             continue
         if masters[master].kind in STANDARD_CLASSES:
             cell_area += masters[master].width * masters[master].height
-        if re.match(r"(SDF|DFF)", master):
+        if REGISTER.match(master):
             registers.append(name)
     if not groups:
         fail("the layout holds no spare cells (named spare_g<NN>_*)")
@@ -117,11 +160,15 @@ def main():
         for kind, (cell, count) in MIX.items():
             if counts[kind] != count:
                 changed.append(f"group {number:02d} holds {counts[kind]} {kind}, not {count}")
+        for kind, (cell, count) in EXTRA.items():
+            if counts[kind] not in (0, count):
+                changed.append(f"group {number:02d} holds {counts[kind]} {kind}, not 0 or {count}")
         for name, kind, master in members:
             kinds[kind] += 1
             spare_area += masters[master].width * masters[master].height
-            if master != MIX[kind][0] + FLAVOR:
-                changed.append(f"{name} is {master}, not {MIX[kind][0]}{FLAVOR}")
+            cell = (MIX.get(kind) or EXTRA[kind])[0]
+            if master != cell + FLAVOR:
+                changed.append(f"{name} is {master}, not {cell}{FLAVOR}")
     share = 100.0 * spare_area / cell_area
 
     # Sort each spare as free or used
@@ -138,27 +185,67 @@ def main():
             states[name] = "free" if tied and open_output else "used"
     free = sum(1 for state in states.values() if state == "free")
 
-    # Find the register farthest from its nearest group
+    # Find the spare flops of each clock
+    # A spare flop whose clock pin no clock reaches, or one on a clock other
+    # than its kind's, was cut from the tree or joined to the wrong one.
+    flop_groups = {clock: set() for clock in CLOCKS}
+    flop_cells = Counter()
+    for number, members in groups.items():
+        for name, kind, master in members:
+            if kind not in FLOP_CLOCK:
+                continue
+            clock = clock_of.get(name)
+            flop_cells[(kind, clock or "none")] += 1
+            if clock is None:
+                changed.append(f"{name} is clocked by neither {' nor '.join(CLOCKS)}")
+            elif clock != FLOP_CLOCK[kind]:
+                changed.append(f"{name} is on {clock}, not {FLOP_CLOCK[kind]}")
+            else:
+                flop_groups[clock].add(number)
+
+    # Find the register of each clock farthest from its nearest group with a flop on that clock
     centres = {}
     for number, members in groups.items():
         points = [centre(name) for name, kind, master in members]
         centres[number] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
-    farthest = (0.0, "", None)
-    for name in registers:
-        x, y = centre(name)
-        distance, group = min((math.hypot(x - gx, y - gy), number) for number, (gx, gy) in centres.items())
-        if distance > farthest[0]:
-            farthest = (distance, name, group)
+    unclocked = [name for name in registers if name not in clock_of]
+    clock_registers = {clock: [name for name in registers if clock_of.get(name) == clock] for clock in CLOCKS}
+    farthest = {}
+    missing = []
+    for clock in CLOCKS:
+        if not clock_registers[clock]:
+            missing.append(f"no register on {clock}")
+        if not flop_groups[clock]:
+            missing.append(f"no spare flop on {clock}")
+        if not clock_registers[clock] or not flop_groups[clock]:
+            continue
+        farthest[clock] = (0.0, "", None)
+        for name in clock_registers[clock]:
+            x, y = centre(name)
+            distance, group = min((math.hypot(x - centres[number][0], y - centres[number][1]), number)
+                                  for number in flop_groups[clock])
+            if distance > farthest[clock][0]:
+                farthest[clock] = (distance, name, group)
 
     # Print the tables
     print(f"spare_report: {len(groups)} groups, {sum(kinds.values())} cells")
-    print(f"spare_report: {'kind':6s} {'master':24s} {'cells':>6s}")
-    for kind, (cell, count) in MIX.items():
-        print(f"spare_report: {kind:6s} {cell + FLAVOR:24s} {kinds[kind]:6d}")
+    print(f"spare_report: {'kind':8s} {'master':24s} {'clock':9s} {'cells':>6s}")
+    for kind, (cell, count) in list(MIX.items()) + list(EXTRA.items()):
+        if kind in FLOP_CLOCK:
+            for (flop_kind, clock), cells in sorted(flop_cells.items()):
+                if flop_kind == kind:
+                    print(f"spare_report: {kind:8s} {cell + FLAVOR:24s} {clock:9s} {cells:6d}")
+            if not any(flop_kind == kind for flop_kind, clock in flop_cells):
+                print(f"spare_report: {kind:8s} {cell + FLAVOR:24s} {'-':9s} {0:6d}")
+        else:
+            print(f"spare_report: {kind:8s} {cell + FLAVOR:24s} {'-':9s} {kinds[kind]:6d}")
+    for clock in CLOCKS:
+        print(f"spare_report: {clock}: {len(clock_registers[clock])} registers, {len(flop_groups[clock])} groups with a flop on it")
     print(f"spare_report: spare area {spare_area:.1f} um2, {share:.2f}% of the {cell_area:.1f} um2 of other standard cells"
           f" (limit {AREA_SHARE_LIMIT}%)")
-    print(f"spare_report: farthest register {farthest[1]} is {farthest[0]:.1f} um from group {farthest[2]:02d}"
-          f" (limit {REACH_LIMIT_UM} um, {len(registers)} registers)")
+    for clock, (distance, name, group) in farthest.items():
+        print(f"spare_report: farthest {clock} register {name} is {distance:.1f} um from group {group:02d}"
+              f" (limit {REACH_LIMIT_UM} um)")
     print(f"spare_report: {free} spares free, {len(states) - free} used, {kinds['tielo'] + kinds['tiehi']} tie cells")
     if arguments.report:
         with open(arguments.report, "w") as stream:
@@ -175,8 +262,14 @@ def main():
         faults.append(f"{len(changed)} differences from the spare mix, such as {'; '.join(changed[:3])}")
     if share > AREA_SHARE_LIMIT:
         faults.append(f"spare area is {share:.2f}% of the standard-cell area, over {AREA_SHARE_LIMIT}%")
-    if farthest[0] > REACH_LIMIT_UM:
-        faults.append(f"register {farthest[1]} is {farthest[0]:.1f} um from the nearest group, over {REACH_LIMIT_UM} um")
+    if missing:
+        faults.append(", ".join(missing))
+    if unclocked:
+        faults.append(f"{len(unclocked)} registers on neither {' nor '.join(CLOCKS)}, such as {', '.join(unclocked[:3])}")
+    for clock, (distance, name, group) in farthest.items():
+        if distance > REACH_LIMIT_UM:
+            faults.append(f"{clock} register {name} is {distance:.1f} um from the nearest group with a {clock} flop,"
+                          f" over {REACH_LIMIT_UM} um")
     if faults:
         fail("; ".join(faults))
     print("spare_report: PASS")
