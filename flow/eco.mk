@@ -109,13 +109,17 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
 
 # Each ECO check once on its bad input, where it must fail
 # The bad inputs come from a case ECO that keeps the function, so that any base
-# takes it. It is made in its own folder and flow variant, beside a named change.
+# takes it. It is made in its own folder and flow variant, beside a named change,
+# and so is a second case ECO on a noc_clk spare flop.
 ECO_CASE = tests/cases/eco/inverter_pair.eco
 ECO_CASE_NET = eco_desc12
 ECO_CASE_DIR = $(OUTLINE_DIR)/eco_case
 ECO_CASE_VARIANT = eco_case
 ECO_CASE_RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/$(ECO_CASE_VARIANT)
 ECO_CASE_LOGS = $(ECO_CASE_DIR)/cases
+ECO_NOC_CASE = tests/cases/eco/noc_flop.eco
+ECO_NOC_CASE_DIR = $(OUTLINE_DIR)/eco_noc_case
+ECO_NOC_CASE_VARIANT = eco_noc_case
 
 eco-cases: private THREADS = 4
 eco-cases:
@@ -142,6 +146,16 @@ eco-cases:
 	! env CASE_DB=$(ECO_CASE_RESULTS)/6_final.odb CASE_INST=$$spare \
 		$(call run_pnr,tests/cases/eco/moved_cell.tcl,$(ECO_CASE_LOGS)/moved_cell.log) \
 	&& grep "the cells differ from the base: {changed $$spare " $(ECO_CASE_LOGS)/moved_cell.log
+	@echo "eco cases: the case ECO $(ECO_NOC_CASE) on a noc_clk spare flop, which the stage must pass"
+	@$(MAKE) --no-print-directory eco ECO_NAME= ECO_CHANGES=$(ECO_NOC_CASE) ECO_PATCHES= ECO_DIR=$(ECO_NOC_CASE_DIR) \
+		ECO_VARIANT=$(ECO_NOC_CASE_VARIANT) ECO_BASE_COMMIT=HEAD
+	grep -E "^watch +flop:noc_clk +spare_g[0-9]+_nocflop " $(ECO_NOC_CASE_DIR)/eco_report.txt
+	@echo "eco cases: a core_clk flop asked for on a noc_clk register"
+	! env ECO_BASE=$(ECO_CASE_DIR)/base/6_final.odb ECO_CHANGES=tests/cases/eco/flop_wrong_clock.eco \
+		ECO_RESULTS=$(ECO_CASE_LOGS)/results ECO_REPORTS=$(ECO_CASE_LOGS) \
+		$(call run_pnr,flow/eco.tcl,$(ECO_CASE_LOGS)/flop_wrong_clock.log)
+	grep "flop watch on core_clk joins register u_noc_side.u_noc_port.noc_req_data.*61.*_DFF_P_ on noc_clk" \
+		$(ECO_CASE_LOGS)/flop_wrong_clock.log
 	@echo "eco cases: the base check with no base commit"
 	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_COMMIT= > $(ECO_CASE_LOGS)/no_base_commit.log 2>&1
 	grep "eco: FAIL, no base commit" $(ECO_CASE_LOGS)/no_base_commit.log

@@ -53,6 +53,38 @@ proc inst_point {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Find the clock port that reaches a clock pin through gates, buffers and inverters
+proc pin_clock {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[regexp {^ICG} $cell]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $cell]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
 # Read the description
 set gates {}
 set moves {}
@@ -83,6 +115,27 @@ foreach line [split [read $stream] "\n"] {
             }
         }
         lappend gates [dict create name [lindex $words 1] function [lindex $words 2] connections $connections line $number]
+    } elseif {$keyword eq "flop" && [llength $words] >= 5} {
+        set connections {}
+        foreach word [lrange $words 3 end] {
+            if {![regexp {^([A-Za-z][A-Za-z0-9]*)=(net|pin):(\S+)$} $word -> pin kind source]} {
+                fail "$changes:$number: '$word' is not PIN=net:NAME or PIN=pin:INSTANCE/PIN"
+            }
+            if {$pin eq "CLK"} {
+                fail "$changes:$number: the clock pin stays on its tree; name the clock instead"
+            }
+            if {[dict exists $connections $pin]} {
+                fail "$changes:$number: pin $pin given twice"
+            }
+            dict set connections $pin [list $kind $source]
+        }
+        foreach gate $gates {
+            if {[dict get $gate name] eq [lindex $words 1]} {
+                fail "$changes:$number: gate [lindex $words 1] named twice"
+            }
+        }
+        lappend gates [dict create name [lindex $words 1] function flop clock [lindex $words 2] \
+            connections $connections line $number]
     } elseif {$keyword eq "move" && [llength $words] == 3 && [regexp {^net:(\S+)$} [lindex $words 2] -> target]} {
         lappend moves [dict create load [lindex $words 1] net $target line $number]
     } else {
@@ -91,6 +144,11 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 puts "eco: [llength $gates] gates and [llength $moves] moved pins in $changes"
+foreach gate $gates {
+    if {[dict exists $gate clock] && [$block findBTerm [dict get $gate clock]] eq "NULL"} {
+        fail "$changes:[dict get $gate line]: no clock port [dict get $gate clock]"
+    }
+}
 
 # Record every instance before the edits
 set instances_before [instance_table $block]
@@ -131,12 +189,28 @@ foreach inst [$block getInsts] {
 set spares [lsort -index 0 $spares]
 puts "eco: [llength $spares] spare cells, [dict size $tie_nets] spare tie nets"
 
+# Find the clock of every spare flop
+set spare_clocks {}
+set clock_count {}
+foreach entry $spares {
+    set inst [lindex $entry 1]
+    if {[is_register $inst]} {
+        set clock [pin_clock [$inst findITerm CLK]]
+        dict set spare_clocks [$inst getName] $clock
+        dict incr clock_count [expr {$clock eq "" ? "no clock" : $clock}]
+    }
+}
+puts "eco: spare flops by clock: [join [lmap {clock count} $clock_count {format "%d on %s" $count $clock}] {, }]"
+
 proc is_free {inst tie_nets} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
             continue
         }
         set net [$iterm getNet]
+        if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+            continue
+        }
         if {[$iterm isOutputSignal]} {
             if {$net ne "NULL"} {
                 return 0
@@ -226,12 +300,54 @@ foreach gate $gates {
         set anchor_y [expr {$anchor_y + [lindex $point 1] / double([llength $points])}]
     }
 
-    # Take the nearest free spare of the function
+    # Check that a flop joins only registers of its own clock
+    # The driver of each input net and each load moved onto the output net
+    # count, where they are registers.
+    if {$function eq "flop"} {
+        set clock [dict get $gate clock]
+        set joined {}
+        dict for {pin source} $sources {
+            if {$pin eq $output_pin} {
+                continue
+            }
+            foreach term [$source getITerms] {
+                if {[$term isOutputSignal]} {
+                    lappend joined [$term getInst]
+                }
+            }
+        }
+        foreach move $moves {
+            if {[dict get $move net] eq $output_net} {
+                lappend joined [[find_iterm $block [dict get $move load]] getInst]
+            }
+        }
+        foreach inst $joined {
+            if {[is_register $inst]} {
+                set other [pin_clock [$inst findITerm CLK]]
+                if {$other ne $clock} {
+                    fail "flop $name on $clock joins register [$inst getName] on [expr {$other eq "" ? "no clock" : $other}]"
+                }
+            }
+        }
+    }
+
+    # Take the nearest free spare of the function, or for a flop the nearest free spare flop of its clock
     set best NULL
     set best_distance 0
+    set other_clocks {}
     foreach entry $spares {
         set inst [lindex $entry 1]
-        if {![string match "${function}x*" [[$inst getMaster] getName]] || ![is_free $inst $tie_nets]} {
+        if {$function eq "flop"} {
+            if {![is_register $inst] || ![is_free $inst $tie_nets]} {
+                continue
+            }
+            if {[dict get $spare_clocks [$inst getName]] ne $clock} {
+                dict incr other_clocks [dict get $spare_clocks [$inst getName]]
+                continue
+            }
+        } elseif {[is_register $inst] && [string match "${function}x*" [[$inst getMaster] getName]]} {
+            fail "gate $name: $function is a flop; a flop statement names its clock"
+        } elseif {![string match "${function}x*" [[$inst getMaster] getName]] || ![is_free $inst $tie_nets]} {
             continue
         }
         lassign [inst_point $inst] x y
@@ -240,6 +356,9 @@ foreach gate $gates {
             set best $inst
             set best_distance $distance
         }
+    }
+    if {$best eq "NULL" && $function eq "flop"} {
+        fail "flop $name: no free spare flop on $clock (free on other clocks: [expr {[dict size $other_clocks] ? $other_clocks : "none"}])"
     }
     if {$best eq "NULL"} {
         fail "gate $name: no free spare cell of function $function"
@@ -272,12 +391,16 @@ foreach gate $gates {
         }
     }
     foreach iterm [$best getITerms] {
-        if {[$iterm isInputSignal] && ![dict exists $sources [[$iterm getMTerm] getName]]} {
+        if {[$iterm isInputSignal] && ![dict exists $sources [[$iterm getMTerm] getName]]
+                && !([is_register $best] && [[$iterm getMTerm] getName] eq "CLK")} {
             puts "eco: gate $name leaves [$best getName]/[[$iterm getMTerm] getName] on its tie net"
         }
     }
     dict set chosen $name $best
     lassign [inst_point $best] x y
+    if {$function eq "flop"} {
+        set function "flop:$clock"
+    }
     lappend report_gates [list $name $function [$best getName] [$master getName] \
         [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$anchor_x / $dbu}] [expr {$anchor_y / $dbu}] [expr {$best_distance / $dbu}]]
     puts [format "eco: gate %s (%s) on %s at %.3f %.3f, %.3f um from its anchor" $name $function [$best getName] \

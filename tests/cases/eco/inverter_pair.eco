@@ -2,11 +2,14 @@
 #
 # Read by flow/eco.tcl. One statement per line:
 #   gate NAME FUNCTION PIN=SOURCE ... OUTPUT=net:NEW
+#   flop NAME CLOCK PIN=SOURCE ... QN=net:NEW
 #   move INSTANCE/PIN net:NAME
 # A SOURCE is net:NAME, a net that an earlier gate made, or pin:INSTANCE/PIN,
 # the net on a pin of the base layout. Each gate takes the free spare cell of
-# its function that is nearest to the pins it joins. move takes a load pin off
-# its net and puts it on another.
+# its function that is nearest to the pins it joins. A flop takes the nearest
+# free spare flop whose clock pin the named clock port reaches; its clock pin
+# stays on that tree, and every register that it joins must be on the same
+# clock. move takes a load pin off its net and puts it on another.
 #
 # The pair keeps the function, so any base layout of the block takes it. Its only
 # name is a register's, which the RTL gives, so it holds in every layout.
