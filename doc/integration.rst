@@ -233,13 +233,35 @@ Scan flop   SDFHx1_ASAP7_75t_L              1      D, SI and SE on TIELO, CLK on
 Tie cells   TIELOx1, TIEHIx1                1, 1
 ==========  ==============================  =====  ==================================================
 
+From release 1.5 the groups nearest the noc_clk registers (the NoC side, the NoC halves of the crossing
+FIFOs and the overflow flag) also hold one SDFHx1_ASAP7_75t_L on noc_clk, named spare_gNN_nocflop, with D,
+SI and SE on TIELO. The spare script finds the registers of each clock by the clock port that reaches their
+clock pins, gives a noc_clk flop to the nearest group of every noc_clk register, and adds groups until every
+register lies within 18 um of a group with a flop on its own clock. The specification's limit is 20 um.
+The layouts of both outlines, built through the final stage with the flow of commit 95d9aac and not yet
+signed off, give the figures below (``make spare-report``, and ``make check-clock-tree`` on the routed
+database with the router's parasitics at the slow corner).
+
+=====================================  ===========================  ===========================
+Item                                   Tall                         Wide
+=====================================  ===========================  ===========================
+Groups, with a noc_clk flop            42, 12                       40, 7
+Spare area                             99.9 um2, 1.18%              93.5 um2, 1.11%
+Farthest core_clk register             18.0 um                      17.4 um
+Farthest noc_clk register              15.5 um                      16.9 um
+noc_clk arrival at the spare flops     116.6 to 128.7 ps            111.4 to 113.4 ps
+noc_clk arrival at all its sinks       116.6 to 130.8 ps            110.8 to 114.2 ps
+=====================================  ===========================  ===========================
+
 The cells of group NN are named spare_gNN_KIND (spare_g17_nand3, spare_g17_aoi21_1) and the tie nets
 spare_gNN_lo and spare_gNN_hi. A spare's output has no net. ``make spare-report`` lists every group with its
-place and tells free spares from used ones. The spare flop is a sink of the core_clk tree, so a change that
-uses it leaves the tree alone. It is in no scan chain, and no spare is on the scan view. It has no reset,
-like every ASAP7 scan flop: a change that needs one builds it on D from a spare AND2 and the core domain's
-synchronized reset. A change that adds a flop to the scan test stitches it into the chain of its
-neighbours, again by wiring alone, and the scan view is written again. No spare flop is clocked by noc_clk.
+place and tells free spares from used ones. It gives, for core_clk and for noc_clk, the register farthest
+from its nearest group with a flop on that clock, and fails when a clock has no register or no spare flop.
+Each spare flop is placed before the clock tree and is a sink of its clock's tree, so a change that uses it
+leaves the tree alone. No spare flop is in a scan chain, and no spare is on the scan view. A spare flop has
+no reset, like every ASAP7 scan flop: a change that needs one builds it on D from a spare AND2 and the
+synchronized reset of the flop's own domain. A change that adds a flop to the scan test stitches it into the
+chain of its neighbours, again by wiring alone, and the scan view is written again.
 
 Release 1.2 made one metal-only change on its routed base, the ERROR_LOG rule of the Coesite-GTR interface,
 with four spares of groups 17 and 18. From release 1.3 that rule is part of the RTL and the tests, so the
@@ -304,6 +326,12 @@ Statement                               Effect
 gate NAME FUNCTION PIN=SOURCE ...       takes the nearest free spare whose cell name starts with FUNCTION
                                         and x (INV, NAND2, AOI21), and puts each named pin on its source.
                                         Exactly one pin names a new net, which the gate drives.
+flop NAME CLOCK PIN=SOURCE ...          takes the nearest free spare flop whose clock pin the port CLOCK
+                                        (core_clk, noc_clk) reaches, and puts each named pin on its
+                                        source. QN names the new net. CLK stays on its tree and cannot
+                                        be named. The ECO stops if a register that drives an input, or
+                                        a load moved onto QN, is on another clock, and never takes a
+                                        spare flop of another clock.
 move INSTANCE/PIN net:NAME              takes a load pin off its net and puts it on NAME
 ======================================  =================================================================
 
@@ -336,7 +364,10 @@ two spare inverters in series before the D pin of fill_rsp_desc[12], so it keeps
 a register. Its layout must pass every check of the ECO. Each check then runs once on a bad input and must
 fail: no change description, a statement that the ECO does not know, the case's new net with its wire
 removed, the last spare that the case used moved by a site, no base commit, and release 1.2's commit as the
-base. Give ECO_BASE_RESULTS to run the cases on another routed base.
+base. A second case ECO, tests/cases/eco/noc_flop.eco, made in build/OUTLINE/eco_noc_case, puts a noc_clk
+spare flop on the output of the NoC request register noc_req_data[61] with no load on its own output, and
+must pass. The same flop asked for on core_clk (tests/cases/eco/flop_wrong_clock.eco) must fail. Give
+ECO_BASE_RESULTS to run the cases on another routed base.
 
 Hand-off views
 --------------

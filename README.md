@@ -116,7 +116,9 @@ Known weaknesses:
   its bit but is not logged if any of bits 1 to 4 was set before the write.
 - The RTL check's full proof of the SRAMs' check bit inputs depends on how the layout's repairs leave that
   logic: a trial of release 1.1's flow (run 11's record, trial k) left 4 of them to random cycles.
-- The spare flops are all on core_clk: a change in the NoC domain has no spare flop.
+- Release 1.4's spare flops are all on core_clk, so a change in the NoC domain has no spare flop. From
+  release 1.5 the groups nearest the noc_clk registers each hold a noc_clk spare flop, and the layouts with
+  them are not yet signed off.
 - The testbench's ERROR_LOG model in the random runs stops judging after the first STATUS clear, and only the
   unit testbench checks the cycle in which a clear reaches the log.
 - Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views, and are estimates.
@@ -138,13 +140,13 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 | `make signoff` | the layout from a clean checkout: the flow to GDS, its whole sign-off run and the project's checks; with an ECO named (`ECO_NAME`), the ECO on that layout with its own sign-off run and checks as well; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make eco ECO_NAME=NAME ECO_BASE_COMMIT=COMMIT` | a metal-only ECO on the routed layout: the change described in eco/NAME.eco made with free spare cells, the touched nets routed again, and the report of spares used and nets rerouted; it stops unless the layout's files are those of the named commit (the integration notes, section Making an ECO on release 1.4) |
 | `make eco-checks`, `make eco-paths` | the project's checks on the ECO's netlist and layout, its equivalence with the patched RTL's synthesis, and the worst paths through the ECO's gates |
-| `make eco-bench`, `make eco-unit`, `make eco-cases` | the testbench with coverage and mutants and the unit testbenches on an ECO's patched sources, and the ECO stage's own failing cases, which run on a case ECO of two spare inverters |
+| `make eco-bench`, `make eco-unit`, `make eco-cases` | the testbench with coverage and mutants and the unit testbenches on an ECO's patched sources, and the ECO stage's own cases: a case ECO of two spare inverters and one on a noc_clk spare flop, which must pass, and the failing cases, among them a flop asked for on the wrong clock |
 | `make model` | the Murphi models of the parking, fill and migration protocol (needs rumur; outside CI) |
 | `make bench`, `make unit` | the testbench runs and the unit testbenches alone |
 | `make views` | the hand-off views from the routed block (GDS, LEF, Liberty and SPEF per corner, each corner in a session of its own, netlist, SDC per mode, pin order, scan DEF), checked in the static timer, against the netlist, and against the outline's pin plan and its reference pin table, release 1.2's for the tall outline and release 1.4's for the wide (`make views-pins`; `make views-pin-table` writes a release's table once); `make views-cases` fails each check on a broken view; `make liberty-ports LIBERTY_AGAINST=DIR` gives the port timing of the models beside an earlier release's |
 | `make checks` | the project's own checks (four-state reset, scan shift, clock insertion and skew, SLVT share, the NoC reset run on both netlists, input hold with both drivers, the simulator case, the spare report); `make check-cases` shows each failing on its bad input |
 | `make hold-report` | the routed layout's hold buffers by mode and path class, with the length and clock leaves of each buffered scan hop |
-| `make spare-report` | the spare cell groups of the routed layout: cells by kind, spare area against the other standard cells (at most 2%), the register farthest from its nearest group (at most 20 um), and the spares still free |
+| `make spare-report` | the spare cell groups of the routed layout: cells by kind and clock, spare area against the other standard cells (at most 2%), the core_clk and the noc_clk register farthest from its nearest group with a spare flop on the same clock (at most 20 um), and the spares still free; `make spare-report-cases` fails it on layouts with spare groups or noc_clk flops taken out |
 | `make power-report` | power at TT and SS by group (spare cells among them) and threshold voltage, from the routed layout, sign-off's parasitics and its workload activity |
 | `make picture` | the pictures of the routed layout, with and without its signal routing, in build/OUTLINE/picture |
 
