@@ -373,7 +373,8 @@ block serves configuration requests one at a time and answers them in the order 
 repeats the tag and the register address. Its ok bit is set when the address exists. A read returns the
 register, and a write returns zero data.
 
-A register write takes effect at one core clock edge, before its CFG_RSP leaves. A request uses the decoder
+A register write takes effect at one core clock edge, before its CFG_RSP leaves, and the next configuration
+request is taken after that edge, so a read that follows a write sees its effect. A request uses the decoder
 registers as they stood when it passed the decode stage. A request whose M2S transfer comes after the
 CFG_RSP transfer of a write therefore sees the new value, and one whose tier transfer came before the
 CFG_REQ transfer saw the old value. Requests in the block in between can see either. To change a decoder's
@@ -410,8 +411,10 @@ Address        Name                     Access   Fields
 Addresses not in the table answer with ok clear, read zero and ignore writes. Writes to read-only registers
 are answered with ok set and have no effect.
 
-STATUS bits 1 to 7 are sticky and cleared by writing 1. An event in the same cycle as the clear leaves the
-bit set. CFG_OVERFLOW is sticky too, is set in the NoC clock domain and reaches the register through a
+STATUS bits 1 to 7 are sticky and cleared by writing 1. The cycle of a STATUS write is the core clock cycle
+at whose end the write takes effect, and an event in that cycle leaves its bit set. ECC_CORRECTED,
+ECC_UNCORRECTABLE and TAG_PARITY are set at the end of the cycle of each such error, whether the decision or
+a START's descriptor read reports it, and also when both report one in the same cycle. CFG_OVERFLOW is sticky too, is set in the NoC clock domain and reaches the register through a
 synchronizer, and writes do not clear it. READY is set once the tag sweep and the drain after a core reset
 are done (see `Resets`_).
 
@@ -419,13 +422,13 @@ The counters count every event of their kind and stop at 0xFFFF. REJECTED_COUNT 
 request, so a double-bit error counts in both ECC_UNCORRECTABLE_COUNT and REJECTED_COUNT.
 
 ERROR_LOG holds the first error logged since STATUS bits 1 to 4 (ECC_CORRECTED, ECC_UNCORRECTABLE, TAG_PARITY
-and REJECTED) were last all clear. It takes an error in a cycle only if these four bits, as the register holds
-them at the start of that cycle, are all clear. Later errors are still counted and set their bits. To log the
-next error, clear every one of bits 1 to 4 that is set. A clear that leaves one of them set, or a clear of bits
-0 and 5 to 7 alone, keeps the logged error. A STATUS write takes effect for ERROR_LOG from the next cycle. An
-error in the cycle of the write is logged only if bits 1 to 4 were all clear before the write. Otherwise it is
-counted and sets its own bit but is not logged, and ERROR_LOG keeps the error from before the write until you
-clear the bits again.
+and REJECTED) were last all clear. In a cycle without a STATUS write, it takes an error only if these four
+bits, as the register holds them at the start of the cycle, are all clear. In the cycle of a STATUS write, it
+takes an error if the write leaves none of bits 1 to 4 set that were set at the start of the cycle. Bits that
+the errors of that cycle set do not count. Later errors are still counted and set their bits. To log the next
+error, clear every one of bits 1 to 4 that is set. A clear that leaves one of them set, or a clear of bits 0
+and 5 to 7 alone while one of them is set, keeps the logged error, and an error in the cycle of that write is
+counted and sets its bit but is not logged.
 
 Classes 1 to 3 and 7 from the access check give the decoder and page of the request. Class 4 gives decoder and
 page zero. Classes 5, 6 and 7 from the opcode give the matching decoder and the page computed from the DPA
@@ -548,10 +551,12 @@ Configuration write and traffic               As in `Configuration requests`_.
 ECC_INJECT and two cache writes               The order is free. Either write gets the error.
 Fifth configuration request                   Accepted, dropped without a response, STATUS.CFG_OVERFLOW set.
 Status clear and an event in one cycle        The bit stays set.
-Status clear and an error in one cycle        The error is counted and sets its bit. ERROR_LOG takes it only
-                                              if STATUS bits 1 to 4 were all clear before the write.
-Decision and START read errors in one cycle   Both are counted. ERROR_LOG, if it takes one, takes the
-                                              decision's error.
+Status clear and an error in one cycle        The error is counted and sets its bit. ERROR_LOG takes it if
+                                              the write leaves none of STATUS bits 1 to 4 set that were set
+                                              before it, and keeps its error otherwise.
+Decision and START read errors in one cycle   Both are counted and both set their STATUS bits in that
+                                              cycle. ERROR_LOG, if it takes one, takes the decision's
+                                              error.
 Answer of an old generation                   Dropped, STATUS.STALE_ANSWER set.
 Answer that matches nothing outstanding       Dropped, STATUS.STALE_ANSWER set.
 Flit of an unknown kind                       Dropped, STATUS.BAD_FLIT set.

@@ -375,13 +375,23 @@ depth is set to 12, whose netlist comes nearest the planned 50,000 instances.
 Events
 ^^^^^^
 
-A decision and a START's read can both report an ECC or parity event in one cycle. The second event is then
-held for one cycle, so every event is counted. ERROR_LOG takes the decision's event first.
+A decision and a START's read can both report an ECC or parity event in one cycle. Both set their STATUS
+bit in that cycle. For the counters the second event is held for one cycle by an event merger, so every event
+is counted. Only the counters take the held pulse: a held pulse that set a STATUS bit one cycle late could
+set it again just after software cleared it, and leave the log closed with no error described. ERROR_LOG
+takes the decision's event first.
 
-ERROR_LOG is enabled by STATUS bits 1 to 4 as the register holds them, so a STATUS write reaches the log one
-cycle later. Taking the write's clear into the enable as well would put the configuration queue's read path,
-which drives the STATUS write strobe, in series with the log's enable. That path missed setup by 229 ps in a
-trial of the ECO (run 12's record).
+The configuration registers register the clear mask of a STATUS write and apply it one cycle after they take
+the write, to STATUS and ERROR_LOG in the same cycle. ERROR_LOG takes an error in a cycle when none of STATUS
+bits 1 to 4 stays set after that cycle's clear, that is when the bits that the register holds, less the
+registered mask, are all clear. Errors of the same cycle do not count. Taking the write strobe itself into
+the enable would put the configuration queue's read path in series with the log's 28 enables. That path
+missed setup by 229 ps in a trial of the ECO (run 12's record), while the registered mask reaches the enables
+through a few gates. The configuration side serves one request at a time, and the next request is taken only
+after the response of the write, by which time the mask has been applied, so a read that follows the write
+sees its effect and the order of requests and responses is unchanged. Release 1.4 and earlier enabled the log
+from the register's bits alone and took a STATUS write into the log one cycle after STATUS. An error in the
+cycle of a clear was then not logged even when the clear removed every bit of 1 to 4 that was set.
 
 NoC side
 --------
