@@ -9,6 +9,12 @@ package gtr_bench_pkg;
   // parking depth of the default build, for bounds only
   localparam int PARK_DEPTH_DEFAULT = 12;
 
+  // cycles of the hit after the clear is posted, and of START after the hit, swept in the error log run
+  localparam int FR1_HIT_FIRST = -10;
+  localparam int FR1_HIT_LAST = 0;
+  localparam int FR1_START_FIRST = -2;
+  localparam int FR1_START_LAST = 2;
+
   // answer kinds on the NoC response channel
   localparam int ANSWER_FILL = 1;
   localparam int ANSWER_ACK = 2;
@@ -168,17 +174,52 @@ package gtr_bench_pkg;
     // pages whose cached descriptor holds an uncorrectable error
     bit uncorrectable_page[bit [24:0]];
 
-    // ERROR_LOG under the first-error rule, judged in the random runs
+    // ERROR_LOG and STATUS bits 1 to 4 through every clear, judged in the random runs
     error_log_model log_model = new();
     bit log_model_on = 0;
 
-    function void judge_log_model(string where, bit lost);
+    function void judge_log_model(string where);
       string fault;
       if (!log_model_on)
         return;
-      fault = log_model.judge(lost);
+      fault = log_model.judge();
+      note($sformatf("ERROR_LOG model at %s: %0d errors in the period, %0d STATUS clears (%0d with either outcome), %0d ERROR_LOG and %0d STATUS reads judged in the run",
+                     where, log_model.errors.size(), log_model.clears, log_model.undecided_clears, log_model.log_reads,
+                     log_model.status_reads));
       if (fault != "")
         fail({where, ": ", fault});
+    endfunction
+
+    // pages of the random runs that ECC_INJECT gave an error: corrected for requests accepted after a core
+    // cycle, or a tag parity error for one probe request
+    longint corrected_from[bit [24:0]];
+    int parity_probe[bit [24:0]];
+    bit [24:0] inject_keys[$];
+    bit [24:0] parity_pending[$];
+    int injections = 0;
+
+    // add the error that a request dropped by a core reset may have made before it
+    function void note_lost_error(request_t r);
+      bit [24:0] key;
+      bit corrected;
+      bit far;
+      bit [95:0] w;
+      bit [27:0] value;
+      value = rejection_log(r);
+      if (decode_rejects(r.decoded)) begin
+        log_model.error_seen(value, error_bits(int'(value[2:0]), 0), r.accepted + 6, cycle, 1);
+        return;
+      end
+      key = page_key(r.decoded.decoder, r.decoded.page);
+      corrected = corrected_from.exists(key) && r.accepted > corrected_from[key];
+      w = remap_word(model.current(key), uncorrectable_page.exists(key), r.opcode, r.tag, r.host,
+                     r.decoded.page_offset, far);
+      if (w[3:0] == NOACC)
+        log_model.error_seen(value, error_bits(int'(value[2:0]), corrected), r.accepted + 6, cycle, 1);
+      else if (corrected)
+        log_model.error_seen(log_word(CLASS_ECC_CORRECTED, key[24:23], key[22:0]), 4'b0001, r.accepted + 6, cycle, 1);
+      if (parity_probe.exists(key) && parity_probe[key] == int'(r.tag))
+        log_model.error_seen(log_word(CLASS_TAG_PARITY, key[24:23], key[22:0]), 4'b0100, r.accepted + 6, cycle, 1);
     endfunction
 
     // ---------------------------------------------------------------------------------------------
@@ -300,6 +341,7 @@ package gtr_bench_pkg;
 
     function void check_tier(bit far_port, bit [95:0] word);
       int tag;
+      bit corrected;
       request_t r;
       bit [95:0] expected;
       bit expected_far;
@@ -353,10 +395,33 @@ package gtr_bench_pkg;
         fail($sformatf("tag %h (hpa %h, accepted at %0d): %s port sent %s, expected %s port %s", r.tag, r.hpa,
                        r.accepted, port_name(far_port), word_text(word), port_name(expected_far),
                        word_text(expected)));
+
+      // count the errors of ECC_INJECT pages
+      corrected = 0;
+      if (!decode_rejects(r.decoded)) begin
+        if (corrected_from.exists(key) && r.accepted > corrected_from[key]) begin
+          corrected = 1;
+          expected_ecc_corrected++;
+          seen_ecc_corrected = 1;
+        end
+        if (parity_probe.exists(key) && parity_probe[key] == tag) begin
+          expected_tag_parity++;
+          seen_tag_parity = 1;
+          parity_probe.delete(key);
+          inject_keys.push_back(key);
+          if (log_model_on)
+            log_model.error_seen(log_word(CLASS_TAG_PARITY, key[24:23], key[22:0]), 4'b0100, r.accepted + 6, cycle);
+        end
+      end
       if (expected[3:0] == NOACC) begin
+        bit [27:0] value;
         expected_rejected++;
         seen_rejected = 1;
-        log_model.error_seen(rejection_log(r), r.accepted, cycle);
+        value = rejection_log(r);
+        if (log_model_on)
+          log_model.error_seen(value, error_bits(int'(value[2:0]), corrected), r.accepted + 6, cycle);
+      end else if (corrected && log_model_on) begin
+        log_model.error_seen(log_word(CLASS_ECC_CORRECTED, key[24:23], key[22:0]), 4'b0001, r.accepted + 6, cycle);
       end
       last_latency = cycle - r.accepted;
       if (r.measure) begin
@@ -520,8 +585,14 @@ package gtr_bench_pkg;
     endfunction
 
     function void core_reset_acted();
-      judge_log_model("core reset", outstanding.size() != 0);
-      log_model.open(28'd0, 1);
+      if (log_model_on)
+        foreach (outstanding[t])
+          note_lost_error(outstanding[t]);
+      judge_log_model("core reset");
+      log_model.open(28'd0);
+      corrected_from.delete();
+      parity_probe.delete();
+      parity_pending.delete();
       outstanding.delete();
       page_order.delete();
       foreach (tag_busy[t]) begin
@@ -725,6 +796,7 @@ package gtr_bench_pkg;
       bit [24:0] key;
       int epoch;
       bit stale;
+      longint shown;
     } answer_t;
 
     answer_t answers[$];
@@ -748,6 +820,12 @@ package gtr_bench_pkg;
     bit noc_release_request = 0;
     bit noc_watch = 0;
     int keep_stale_on_noc_reset = 0;
+
+    // transfers on the response channel while watched: NoC cycle, kind and cycles waited at the pins
+    bit rsp_watch = 0;
+    longint rsp_watch_cycles[$];
+    int rsp_watch_kinds[$];
+    longint rsp_watch_waits[$];
 
     // fill requests as the memory sees them
     bit fill_open[8] = '{default: 0};
@@ -798,6 +876,7 @@ package gtr_bench_pkg;
     int cfg_next_tag = 0;
     bit cfg_is_write[16];
     bit [7:0] cfg_address[16];
+    bit [31:0] cfg_data[16];
     bit [31:0] cfg_rdata[16];
     bit cfg_ok[16];
     int cfg_wait[16] = '{default: 0};
@@ -939,8 +1018,14 @@ package gtr_bench_pkg;
             cfg_done[t] = 1;
             cfg_ok[t] = f[47];
             cfg_rdata[t] = f[31:0];
-            if (!cfg_is_write[t] && cfg_address[t] == ADDR_ERROR_LOG && f[47] && !cfg_orphan[t])
-              log_model.read(f[27:0], cfg_issued[t]);
+            if (log_model_on && f[47] && !cfg_orphan[t]) begin
+              if (!cfg_is_write[t] && cfg_address[t] == ADDR_ERROR_LOG)
+                log_model.read_log(f[27:0], cfg_issued[t], cycle);
+              if (!cfg_is_write[t] && cfg_address[t] == ADDR_STATUS)
+                log_model.read_status(f[4:1], cfg_issued[t], cycle);
+              if (cfg_is_write[t] && cfg_address[t] == ADDR_STATUS)
+                log_model.clear(cfg_data[t][4:1], cfg_issued[t], cycle);
+            end
           end
         end
         default: fail($sformatf("NoC request flit of unknown kind: %h", f));
@@ -1025,6 +1110,8 @@ package gtr_bench_pkg;
       wb_expect_data = 0;
       for (int t = 0; t < 16; t++) begin
         if (cfg_busy[t] && !cfg_done[t]) begin
+          if (log_model_on && cfg_is_write[t] && cfg_address[t] == ADDR_STATUS)
+            log_model.exact = 0;
           cfg_cancelled[t] = 1;
           cfg_done[t] = 1;
         end
@@ -1066,6 +1153,11 @@ package gtr_bench_pkg;
         if (vif.noc_req_valid === 1'b1 && vif.noc_req_ready)
           request_flit(vif.noc_req_data);
         if (rsp_transfer) begin
+          if (rsp_watch) begin
+            rsp_watch_cycles.push_back(noc_cycle);
+            rsp_watch_kinds.push_back(presented.kind);
+            rsp_watch_waits.push_back(noc_cycle - presented.shown - 1);
+          end
           answer_delivered(presented);
           presenting = 0;
         end
@@ -1103,6 +1195,7 @@ package gtr_bench_pkg;
         i = next_answer();
         if (i >= 0) begin
           presented = answers[i];
+          presented.shown = noc_cycle;
           answers.delete(i);
           if (presented.kind == ANSWER_FILL && presented.epoch != core_epoch && !presented.stale) begin
             presented.flit[26:0] = ~presented.flit[26:0];
@@ -1219,6 +1312,7 @@ package gtr_bench_pkg;
       cfg_drop_expected[tag] = 0;
       cfg_is_write[tag] = write;
       cfg_address[tag] = address;
+      cfg_data[tag] = data;
       a.flit = cfg_req_flit(4'(tag), write, address, write ? data : 32'b0);
       a.due = noc_cycle;
       a.kind = ANSWER_CFG;
@@ -1263,6 +1357,48 @@ package gtr_bench_pkg;
         fail($sformatf("%0d of five configuration requests counted as beyond the fourth", dropped));
       for (int t = first_tag; t < first_tag + 5; t++)
         free_cfg(t);
+    endtask
+
+    // Offer a configuration read, a flit of unknown kind and the held fill data of a page in consecutive NoC
+    // cycles, and check that each is taken in the cycle it is offered.
+    task offer_three_flits(int tag, bit [24:0] key, string what);
+      int expected_kinds[3];
+      expected_kinds = '{ANSWER_CFG, ANSWER_OTHER, ANSWER_FILL};
+      answer_shuffle = 0;
+      rsp_gap_percent = 0;
+      rsp_watch_cycles.delete();
+      rsp_watch_kinds.delete();
+      rsp_watch_waits.delete();
+      rsp_watch = 1;
+      post_cfg(tag, 0, ADDR_ID, 32'b0);
+      schedule_answer({4'd11, 124'h0F1F0}, ANSWER_OTHER, 0, '0, 0);
+      answer_last(key);
+      fill_hold = 0;
+      wait_noc(12);
+      rsp_watch = 0;
+      answer_shuffle = 1;
+      begin
+        string text;
+        text = "";
+        foreach (rsp_watch_cycles[i])
+          text = {text, $sformatf(" %0d (waited %0d)", rsp_watch_cycles[i], rsp_watch_waits[i])};
+        note($sformatf("%s: taken at NoC cycles%s", what, text));
+      end
+      if (rsp_watch_cycles.size() != 3) begin
+        fail($sformatf("%s: %0d of three flits offered back to back were taken within 12 NoC cycles", what,
+                       rsp_watch_cycles.size()));
+        return;
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (rsp_watch_kinds[i] != expected_kinds[i])
+          fail($sformatf("bench error: %s: flit %0d taken was of answer kind %0d", what, i, rsp_watch_kinds[i]));
+        if (rsp_watch_waits[i] != 0)
+          fail($sformatf("%s: flit %0d of three waited %0d NoC cycles with noc_rsp_valid high", what, i,
+                         rsp_watch_waits[i]));
+        if (i > 0 && rsp_watch_cycles[i] != rsp_watch_cycles[i - 1] + 1)
+          fail($sformatf("%s: flits %0d and %0d were taken %0d NoC cycles apart", what, i - 1, i,
+                         rsp_watch_cycles[i] - rsp_watch_cycles[i - 1]));
+      end
     endtask
 
     task cfg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata,
@@ -1564,7 +1700,7 @@ package gtr_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // counters and status
 
-    task check_counters(string where);
+    task check_counters(string where, bit [4:1] unsure = 4'b0);
       bit [31:0] status;
       note($sformatf("reading counters and status (%s)", where));
       expect_register(ADDR_REJECTED_COUNT, 32'hFFFF, (expected_rejected > 65535) ? 65535 : expected_rejected,
@@ -1577,15 +1713,15 @@ package gtr_bench_pkg;
       cfg_read(ADDR_STATUS, status);
       if (!status[STATUS_READY])
         fail($sformatf("%s: STATUS %h has READY low", where, status));
-      if (status[STATUS_REJECTED] != seen_rejected)
+      if (!unsure[STATUS_REJECTED] && status[STATUS_REJECTED] != seen_rejected)
         fail($sformatf("%s: STATUS.REJECTED is %b, expected %b", where, status[STATUS_REJECTED], seen_rejected));
-      if (status[STATUS_ECC_CORRECTED] != seen_ecc_corrected)
+      if (!unsure[STATUS_ECC_CORRECTED] && status[STATUS_ECC_CORRECTED] != seen_ecc_corrected)
         fail($sformatf("%s: STATUS.ECC_CORRECTED is %b, expected %b", where, status[STATUS_ECC_CORRECTED],
                        seen_ecc_corrected));
-      if (status[STATUS_ECC_UNCORRECTABLE] != seen_ecc_uncorrectable)
+      if (!unsure[STATUS_ECC_UNCORRECTABLE] && status[STATUS_ECC_UNCORRECTABLE] != seen_ecc_uncorrectable)
         fail($sformatf("%s: STATUS.ECC_UNCORRECTABLE is %b, expected %b", where, status[STATUS_ECC_UNCORRECTABLE],
                        seen_ecc_uncorrectable));
-      if (status[STATUS_TAG_PARITY] != seen_tag_parity)
+      if (!unsure[STATUS_TAG_PARITY] && status[STATUS_TAG_PARITY] != seen_tag_parity)
         fail($sformatf("%s: STATUS.TAG_PARITY is %b, expected %b", where, status[STATUS_TAG_PARITY], seen_tag_parity));
       if (status[STATUS_DONE_IGNORED] != seen_done_ignored)
         fail($sformatf("%s: STATUS.DONE_IGNORED is %b, expected %b", where, status[STATUS_DONE_IGNORED],
@@ -1604,7 +1740,6 @@ package gtr_bench_pkg;
     // clear the sticky bits that write 1 to clear
     task clear_status();
       cfg_write(ADDR_STATUS, 32'h0000_00FE);
-      log_model.exact = 0;
       seen_tag_parity = 0;
       seen_rejected = 0;
       seen_ecc_corrected = 0;
@@ -3827,6 +3962,70 @@ package gtr_bench_pkg;
       drain("configuration in service");
       drain_noc("configuration in service");
 
+      begin_scenario("fifth_configuration_in_core_reset", "FR-2: four configuration requests wait in a core reset, then a fifth, a flit of unknown kind and fill data offered in consecutive NoC cycles are each taken at once; CFG_OVERFLOW after the release");
+      setup_standard_decoders();
+      drain_noc("configuration queue in reset");
+      a = fresh_page(1, 205);
+      fill_hold = 1;
+      send_key(a, 100);
+      wait_fills(a, 1, 2000, "fill held over the core reset");
+      wait_noc(8);
+      assert_core_reset(8);
+      for (int t = 0; t < 4; t++)
+        post_cfg(t, 0, ADDR_ID, 32'b0);
+      wait_noc(40);
+      for (int t = 0; t < 4; t++)
+        if (!cfg_sent[t])
+          fail($sformatf("configuration request %0d was not taken in the core reset", t));
+      offer_three_flits(4, a, "in core reset, four configuration requests waiting");
+      wait_core(20);
+      release_core_reset();
+      wait_block_ready();
+      wait_noc(100);
+      begin
+        for (int t = 0; t < 4; t++)
+          if (!cfg_done[t] || cfg_rdata[t] != ID_VALUE)
+            fail($sformatf("configuration request %0d that waited in the core reset was not answered with the ID", t));
+        if (!cfg_drop_expected[4])
+          fail("bench error: the fifth configuration request was not counted beyond the fourth");
+        for (int t = 0; t < 5; t++)
+          free_cfg(t);
+      end
+      expect_register(ADDR_STATUS, 32'h0000_0101, 32'h0000_0101, "CFG_OVERFLOW and READY after the release");
+
+      // clear BAD_FLIT, which the unknown flit met only in the core reset and which is judged outside it below
+      clear_status_bits(8'h40);
+      setup_standard_decoders();
+      check_counters("configuration queue in reset");
+
+      begin_scenario("fifth_configuration_unknown_flit_and_fill", "FR-2 outside a reset: with four configuration responses held by noc_req_ready, a fifth request, a flit of unknown kind and fill data offered in consecutive NoC cycles are each taken at once; BAD_FLIT and CFG_OVERFLOW in STATUS");
+      a = fresh_page(2, 206);
+      fill_hold = 1;
+      send_key(a, 100);
+      wait_fills(a, 1, 2000, "fill held behind configuration responses");
+      wait_noc(8);
+      noc_ready_policy = READY_LOW;
+      wait_noc(4);
+      for (int t = 8; t < 12; t++)
+        post_cfg(t, 0, ADDR_ID, 32'b0);
+      wait_noc(60);
+      offer_three_flits(12, a, "four configuration responses held by noc_req_ready");
+      seen_bad_flit = 1;
+      noc_ready_policy = READY_HIGH;
+      wait_noc(300);
+      begin
+        for (int t = 8; t < 12; t++)
+          if (!cfg_done[t] || cfg_rdata[t] != ID_VALUE)
+            fail($sformatf("configuration request %0d held by noc_req_ready was not answered with the ID", t));
+        if (!cfg_drop_expected[12])
+          fail("bench error: the fifth configuration request was not counted beyond the fourth");
+        for (int t = 8; t < 13; t++)
+          free_cfg(t);
+      end
+      drain("fill behind configuration responses");
+      expect_register(ADDR_STATUS, 32'h0000_0041, 32'h0000_0041, "BAD_FLIT and CFG_OVERFLOW");
+      check_counters("fifth configuration request outside a reset");
+
       begin_scenario("sr3_noc_reset_during_core_drain", "second-review case 3: a write-back held over a core reset and then a NoC reset in its drain");
       w = keys[5];
       setup_standard_decoders();
@@ -4049,7 +4248,8 @@ package gtr_bench_pkg;
       end
 
       log_model_on = 1;
-      begin_scenario("random_mix", $sformatf("seed %0d: traffic, migrations, aborts, backpressure", seed));
+      log_model.open(28'd0);
+      begin_scenario("random_mix", $sformatf("seed %0d: traffic, migrations, aborts, backpressure, STATUS clears, corrected and tag parity errors through ECC_INJECT", seed));
       stop = cycle + 30000;
       while (cycle < stop) begin
         host_gap_percent = random_below(50);
@@ -4064,6 +4264,14 @@ package gtr_bench_pkg;
         rsp_gap_percent = random_below(30);
         mig_gap_percent = random_below(40);
         random_traffic(keys, random_range(50, 300), 90);
+        if (inject_keys.size() > 0 && chance(60))
+          random_traffic(inject_keys, random_range(5, 40), 90);
+        if (parity_pending.size() > 0 && chance(50)) begin
+          bit [24:0] key;
+          key = parity_pending.pop_front();
+          send_key(key, 100);
+          parity_probe[key] = int'(host_queue[host_queue.size() - 1].word[19:4]);
+        end
         for (int s = 0; s < 8; s++) begin
           bit [24:0] key;
           bit busy;
@@ -4099,10 +4307,63 @@ package gtr_bench_pkg;
             end
           endcase
         end
-        wait_core(random_range(50, 300));
+        // clear STATUS bits 1 to 4, all or some, and read ERROR_LOG and STATUS, with the traffic running
+        repeat (random_range(1, 4)) begin
+          bit [31:0] data;
+          wait_core(random_range(0, 40));
+          if (chance(70)) begin
+            bit [7:0] mask;
+            mask = chance(70) ? 8'h1E : 8'(random_range(1, 15) << 1);
+            if (chance(30))
+              mask[STATUS_CFG_OVERFLOW] = 1;
+            cfg_write(ADDR_STATUS, {24'b0, mask});
+          end
+          wait_core(random_range(0, 40));
+          if (chance(70))
+            cfg_read(ADDR_ERROR_LOG, data);
+          if (chance(40))
+            cfg_read(ADDR_STATUS, data);
+        end
         if (chance(10)) begin
           bit [31:0] data;
           cfg_read(8'(random_range(8'h10, 8'h18)), data);
+        end
+        wait_core(random_range(20, 200));
+
+        // Arm ECC_INJECT with the block idle, so that the fill of a page of its own takes the error. Each such
+        // page has a set of its own, which no other page of the run uses, so no fill evicts it later.
+        if (chance(12)) begin
+          bit [24:0] key;
+          bit tag_error;
+          tag_error = chance(40);
+          mig_wait_all(20000);
+          for (int t = 0; t < 8; t++)
+            if (slot_state[t] != 0) begin
+              done_queue.push_back(t);
+              slot_state[t] = 0;
+            end
+          noc_ready_policy = READY_HIGH;
+          drain("injection in the random run", 60000);
+          drain_noc("injection in the random run");
+          key = fresh_page(injections % 4, 200 + injections % 50);
+          injections++;
+          if (tag_error)
+            cfg_write(ADDR_ECC_INJECT, 32'h0000_0101 | (32'(random_below(64)) << 2));
+          else
+            inject(6'(random_below(64)), 0);
+          send_key(key, 100);
+          drain("injection fill in the random run");
+          expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after its fill in the random run");
+          if (tag_error)
+            note($sformatf("tag parity error injected on decoder %0d page %h", key[24:23], key[22:0]));
+          else
+            note($sformatf("corrected error injected on decoder %0d page %h", key[24:23], key[22:0]));
+          if (tag_error) begin
+            parity_pending.push_back(key);
+          end else begin
+            corrected_from[key] = cycle;
+            inject_keys.push_back(key);
+          end
         end
         if (chance(5)) begin
           note("NoC reset");
@@ -4130,13 +4391,19 @@ package gtr_bench_pkg;
           done_queue.push_back(s);
       drain("random mix", 60000);
       drain_noc("random mix");
-      check_counters("random");
       begin
         bit [31:0] data;
+        bit [4:1] set;
+        bit [4:1] unsure;
+        log_model.status_now(set, unsure);
+        seen_ecc_corrected = set[STATUS_ECC_CORRECTED];
+        seen_ecc_uncorrectable = set[STATUS_ECC_UNCORRECTABLE];
+        seen_tag_parity = set[STATUS_TAG_PARITY];
+        seen_rejected = set[STATUS_REJECTED];
+        check_counters("random", unsure);
         cfg_read(ADDR_ERROR_LOG, data);
-        note($sformatf("ERROR_LOG %h, %0d errors could have come first, %0d reads judged", data,
-                       log_model.candidates.size(), log_model.read_value.size()));
-        judge_log_model("end of the random run", 0);
+        note($sformatf("ERROR_LOG %h at the end, %0d injections", data, injections));
+        judge_log_model("end of the random run");
       end
     endtask
 
@@ -4414,16 +4681,16 @@ package gtr_bench_pkg;
         check_counters($sformatf("partial clear leaving bit %0d", b));
       end
 
-      begin_scenario("log_clear_same_cycle", "a STATUS clear lands inside a run of rejections: ERROR_LOG sees the bits from before the write, so the rejection of the clear's cycle is not logged and sets REJECTED again, the rejection after a clear that lands on a hit is logged, and a clear that leaves a bit set logs nothing");
+      begin_scenario("log_clear_same_cycle", "a STATUS clear lands inside a run of rejections: a clear that leaves none of bits 1 to 4 set that were set before it logs the rejection of its own cycle, or the next one where it lands on a hit, and a clear that leaves a bit set logs nothing");
       // The clear reaches the registers about 22 requests into each run. Back to back, every cycle of the run
-      // holds a rejection, so none of the run may be logged. With a hit after each rejection, the sweep of the
-      // clear's delay lands it on hits and on rejections, and both outcomes must be seen.
+      // holds a rejection, so the rejection of the clear's own cycle must be logged. With a hit after each
+      // rejection, the sweep of the clear's delay lands it on hits and on rejections, and either way a
+      // rejection of the run must be logged.
       begin
         bit [24:0] no_hits[$];
         bit [24:0] hit_keys[$];
         int index;
         int opened;
-        int closed;
         clear_status_bits(8'h1E);
         make_error(CLASS_ECC_CORRECTED, 0, kept);
         stream_with_clear(8'h12, 48, 24, no_hits, values);
@@ -4433,8 +4700,10 @@ package gtr_bench_pkg;
         note($sformatf("back to back: rejection %0d of %0d logged (-1: none)", index, values.size()));
         if (index == 0)
           fail("bench error: the clear reached STATUS before the run of rejections");
-        expect_log(kept, "a clear of every set bit inside a run of back-to-back rejections");
-        expect_error_bits(4'b1000, "REJECTED set by the rejection of the clear's cycle");
+        else if (index < 0)
+          fail($sformatf("ERROR_LOG %h after a clear of every set bit inside a run of back-to-back rejections, expected the rejection of the clear's own cycle",
+                         data));
+        expect_error_bits(4'b1000, "REJECTED set by the rejections from the clear's cycle on");
 
         for (int i = 0; i < 2; i++) begin
           hit_keys.push_back(fresh_page(2 * i, 30 + i));
@@ -4442,7 +4711,6 @@ package gtr_bench_pkg;
           drain("page for the hits between rejections");
         end
         opened = 0;
-        closed = 0;
         for (int delay = 24; delay < 32; delay++) begin
           clear_status_bits(8'h1E);
           make_error(CLASS_ECC_CORRECTED, 0, kept);
@@ -4456,18 +4724,14 @@ package gtr_bench_pkg;
             fail($sformatf("bench error: the clear posted after %0d cycles reached STATUS at an end of the run", delay));
           else if (index > 0)
             opened++;
-          else if (data[27:0] == kept)
-            closed++;
           else
-            fail($sformatf("ERROR_LOG %h after a clear inside a run of rejections and hits, expected %h or a rejection of the run",
-                           data, kept));
+            fail($sformatf("ERROR_LOG %h after a clear of every set bit inside a run of rejections and hits, expected a rejection of the run",
+                           data));
           expect_error_bits(4'b1000, "REJECTED set by the run");
         end
-        if (closed == 0)
-          fail($sformatf("a rejection was logged in each of %0d clears that landed inside a run of rejections and hits, so the rejection of the clear's own cycle was logged",
+        if (opened != 8)
+          fail($sformatf("a rejection was logged in %0d of 8 clears that landed inside a run of rejections and hits",
                          opened));
-        if (opened == 0)
-          fail("bench error, or a clear that opens ERROR_LOG later than the next cycle: no clear inside the run of rejections and hits logged the rejection after it");
 
         clear_status_bits(8'h1E);
         make_error(CLASS_ECC_CORRECTED, 0, kept);
@@ -4476,6 +4740,89 @@ package gtr_bench_pkg;
         expect_error_bits(4'b1001, "ECC_CORRECTED left set, REJECTED set again");
       end
       check_counters("clear in the cycle of an error");
+
+      begin_scenario("log_errors_before_clear", "FR-1: a corrected hit and START's corrected read swept around a STATUS clear of bits 1 to 4 with ERROR_LOG holding an earlier error; after it STATUS bit 1 is set only with one of the two errors logged");
+      // The hit and START are placed in exact core cycles against a clear posted at a fixed phase of the NoC
+      // clock, so the sweep takes the two errors through every cycle around the clear, the cycle in which they
+      // meet included. The event merger holds the second error of that cycle for the counter.
+      begin
+        bit [24:0] start_page;
+        bit [27:0] hit_value;
+        bit [27:0] start_value;
+        bit [27:0] earlier;
+        int after_clear;
+        int before_clear;
+        string map;
+        start_page = fresh_page(0, 20);
+        inject(6'd33, 0);
+        send_key(start_page, 100);
+        drain("page with a corrected error for START");
+        hit_value = log_word(CLASS_ECC_CORRECTED, corrected_pages[0][24:23], corrected_pages[0][22:0]);
+        start_value = log_word(CLASS_ECC_CORRECTED, start_page[24:23], start_page[22:0]);
+        after_clear = 0;
+        before_clear = 0;
+        for (int offset = FR1_START_FIRST; offset <= FR1_START_LAST; offset++) begin
+          map = "";
+          for (int hit_at = FR1_HIT_FIRST; hit_at <= FR1_HIT_LAST; hit_at++) begin
+            int slot;
+            bit [31:0] status;
+            slot = (hit_at + 3 * offset + 64) % 8;
+            clear_status_bits(8'h1E);
+            make_error(CLASS_ECC_CORRECTED, 1, earlier);
+            mig_send(frame_command(slot, 27'(32'h0F1_0000 + hit_at)));
+            wait_core(4);
+
+            // align to the NoC clock, then place the hit and START in core cycles after the clear is posted
+            do begin
+              @(posedge vif.noc_clk);
+              #0.01;
+            end while (noc_cycle % 4 != 0);
+            @(posedge vif.core_clk);
+            #0.01;
+            host_hold = 1;
+            send_key(corrected_pages[0], 100);
+            for (int k = FR1_HIT_FIRST + FR1_START_FIRST; k <= FR1_HIT_LAST + FR1_START_LAST + 2; k++) begin
+              if (k == 0)
+                post_cfg(15, 1, ADDR_STATUS, 32'h0000_001E);
+              if (k == hit_at)
+                host_hold = 0;
+              if (k == hit_at + offset)
+                mig_post(start_command(slot, start_page[24:23], start_page[22:0], 1));
+              @(posedge vif.core_clk);
+              #0.01;
+            end
+            mig_wait_all();
+            drain("hit and START around a clear");
+            while (!cfg_done[15])
+              @(posedge vif.noc_clk);
+            free_cfg(15);
+            expected_ecc_corrected += 2;
+
+            cfg_read(ADDR_STATUS, status);
+            cfg_read(ADDR_ERROR_LOG, data);
+            if (status[4:1] == 4'b0001 && (data[27:0] == hit_value || data[27:0] == start_value)) begin
+              after_clear++;
+              map = {map, data[27:0] == hit_value ? "h" : "s"};
+            end else if (status[4:1] == 4'b0000 && data[27:0] == earlier) begin
+              before_clear++;
+              map = {map, "."};
+            end else begin
+              map = {map, "x"};
+              fail($sformatf("START %0d cycles after a hit presented %0d cycles after the clear was posted: STATUS %h and ERROR_LOG %h, expected bit 1 set with %h or %h logged, or bits 1 to 4 clear with %h kept",
+                             offset, hit_at, status, data, hit_value, start_value, earlier));
+            end
+            mig_send(abort_command(slot));
+          end
+          note($sformatf("START %0d cycles after the hit, hit at %0d to %0d: %s (h, s: the hit's or START's error logged after the clear; .: both before it)",
+                         offset, FR1_HIT_FIRST, FR1_HIT_LAST, map));
+        end
+        if (after_clear == 0 || before_clear == 0)
+          fail($sformatf("bench error: the sweep did not take the errors across the clear (%0d after, %0d before)",
+                         after_clear, before_clear));
+        clear_status_bits(8'h1E);
+        seen_ecc_corrected = 0;
+        check_counters("errors around a clear");
+      end
 
       begin_scenario("log_decision_and_fetch", "a rejection at the decision and START's read of a double-bit error as the first errors after a clear, START presented from six cycles before the request to six after");
       begin

@@ -295,76 +295,292 @@ package gtr_ref_pkg;
     return {page, decoder, 3'(class_code)};
   endfunction
 
-  // ERROR_LOG keeps the first error logged while STATUS bits 1 to 4 were all clear
-  // The model sees errors at the tier ports, after their decision, so it keeps every error that may have come
-  // first: the first one seen and each one accepted before that one left. The reads are judged when the
-  // period ends, as a request can still be on its way at the read.
+  // STATUS bits 1 to 4 that an error sets
+  function automatic bit [4:1] error_bits(int class_code, bit corrected);
+    bit [4:1] bits;
+    bits = '0;
+    case (class_code)
+      CLASS_ECC_CORRECTED: bits[1] = 1;
+      CLASS_ECC_UNCORRECTABLE: bits = 4'b1010;
+      CLASS_TAG_PARITY: bits[3] = 1;
+      default: bits[4] = 1;
+    endcase
+    if (corrected)
+      bits[1] = 1;
+    return bits;
+  endfunction
+
+  // ERROR_LOG and STATUS bits 1 to 4 over one period between core resets
+  // The ports show each event only within a window of core cycles: an error between its request's decision
+  // edge at the earliest and its tier transfer, a configuration access between its CFG_REQ and CFG_RSP
+  // transfers. The period is judged at its end, when every error is known. A read passes when some order of
+  // the events within their windows gives its value. A STATUS write opens the log when it leaves none of bits 1
+  // to 4 set that were set before the cycle of its effect; where the windows leave that open, both outcomes
+  // are allowed.
   class error_log_model;
-    bit [27:0] held;
+    typedef struct {
+      bit [27:0] value;
+      bit [4:1] bits;
+      longint lo;
+      longint hi;
+      bit optional;
+    } error_t;
+
+    typedef struct {
+      int kind;
+      bit [4:1] bits;
+      bit [27:0] value;
+      longint lo;
+      longint hi;
+    } access_t;
+
+    localparam int ACCESS_CLEAR = 0;
+    localparam int ACCESS_LOG = 1;
+    localparam int ACCESS_STATUS = 2;
+
+    localparam int OPENS_NO = 0;
+    localparam int OPENS_YES = 1;
+    localparam int OPENS_MAYBE = 2;
+
+    bit [27:0] start_value;
     bit exact;
-    longint first_seen;
-    bit [27:0] candidates[$];
-    bit [27:0] read_value[$];
-    longint read_issued[$];
+    error_t errors[$];
+    access_t accesses[$];
+    int log_reads = 0;
+    int status_reads = 0;
+    int clears = 0;
+    int undecided_clears = 0;
+    int steps = 0;
 
     function new();
-      open(28'd0, 1);
+      open(28'd0);
     endfunction
 
-    // start a period with the value that ERROR_LOG holds until the next error
-    function void open(bit [27:0] value, bit known);
-      held = value;
-      exact = known;
-      first_seen = -1;
-      candidates.delete();
-      read_value.delete();
-      read_issued.delete();
+    // start a period with the value that ERROR_LOG holds and STATUS bits 1 to 4 clear
+    function void open(bit [27:0] value);
+      start_value = value;
+      exact = 1;
+      errors.delete();
+      accesses.delete();
     endfunction
 
-    // an error seen at a port, of a request accepted at a given cycle
-    function void error_seen(bit [27:0] value, longint accepted, longint now);
-      if (first_seen < 0) begin
-        first_seen = now;
-        candidates.push_back(value);
-      end else if (accepted < first_seen) begin
-        candidates.push_back(value);
-      end
+    // an error that may come from a core cycle in lo to hi; an optional one may not have happened at all
+    function void error_seen(bit [27:0] value, bit [4:1] bits, longint lo, longint hi, bit optional = 0);
+      error_t e;
+      e.value = value;
+      e.bits = bits;
+      e.lo = lo;
+      e.hi = hi;
+      e.optional = optional;
+      errors.push_back(e);
     endfunction
 
-    function void read(bit [27:0] value, longint issued);
-      read_value.push_back(value);
-      read_issued.push_back(issued);
+    function void add_access(int kind, bit [4:1] bits, bit [27:0] value, longint lo, longint hi);
+      access_t a;
+      a.kind = kind;
+      a.bits = bits;
+      a.value = value;
+      a.lo = lo;
+      a.hi = hi;
+      accesses.push_back(a);
     endfunction
 
-    // the first fault of the period's reads, or an empty string; lost allows values of requests dropped unseen
-    function string judge(bit lost);
-      bit [27:0] kept;
-      bit have_kept;
-      bit known;
-      have_kept = 0;
-      if (!exact)
-        return "";
-      foreach (read_value[i]) begin
-        if (read_value[i] == held && !have_kept) begin
-          if (first_seen >= 0 && read_issued[i] > first_seen)
-            return $sformatf("ERROR_LOG read %h, requested at core cycle %0d, after an error had left at cycle %0d",
-                             read_value[i], read_issued[i], first_seen);
+    // a STATUS write of 1s to the bits of a mask, taking effect in lo to hi
+    function void clear(bit [4:1] mask, longint lo, longint hi);
+      add_access(ACCESS_CLEAR, mask, 28'd0, lo, hi);
+    endfunction
+
+    function void read_log(bit [27:0] value, longint lo, longint hi);
+      add_access(ACCESS_LOG, 4'd0, value, lo, hi);
+    endfunction
+
+    function void read_status(bit [4:1] bits, longint lo, longint hi);
+      add_access(ACCESS_STATUS, bits, 28'd0, lo, hi);
+    endfunction
+
+    // the clear before an access that last cleared a bit, or -1 for the start of the period
+    function int last_clear_of(int position, int b);
+      for (int i = position - 1; i >= 0; i--)
+        if (accesses[i].kind == ACCESS_CLEAR && accesses[i].bits[b])
+          return i;
+      return -1;
+    endfunction
+
+    function longint window_lo(int index);
+      return index < 0 ? -1 : accesses[index].lo;
+    endfunction
+
+    function longint window_hi(int index);
+      return index < 0 ? -1 : accesses[index].hi;
+    endfunction
+
+    // 1 when a bit is surely set before an event in lo to hi, 0 when surely clear, 2 when either
+    function int bit_state(int position, int b, longint lo, longint hi);
+      int previous;
+      bit possible;
+      previous = last_clear_of(position, b);
+      possible = 0;
+      foreach (errors[i]) begin
+        if (!errors[i].bits[b])
           continue;
-        end
-        if (have_kept && read_value[i] != kept)
-          return $sformatf("ERROR_LOG changed from %h to %h while STATUS bits 1 to 4 stayed set", kept,
-                           read_value[i]);
-        kept = read_value[i];
-        have_kept = 1;
-        known = 0;
-        foreach (candidates[c])
-          if (candidates[c] == kept)
-            known = 1;
-        if (!known && !lost)
-          return $sformatf("ERROR_LOG read %h, which is none of the %0d errors that can have come first", kept,
-                           candidates.size());
+        if (!errors[i].optional && errors[i].lo >= window_hi(previous) && errors[i].hi < lo)
+          return 1;
+        if (errors[i].hi >= window_lo(previous) && errors[i].lo < hi)
+          possible = 1;
       end
-      return "";
+      return possible ? 2 : 0;
+    endfunction
+
+    // whether a clear opens the log
+    function int opens(int index);
+      bit [4:1] kept;
+      bit undecided;
+      kept = ~accesses[index].bits;
+      undecided = 0;
+      for (int b = 1; b <= 4; b++) begin
+        int state;
+        if (!kept[b])
+          continue;
+        state = bit_state(index, b, accesses[index].lo, accesses[index].hi);
+        if (state == 1)
+          return OPENS_NO;
+        if (state == 2)
+          undecided = 1;
+      end
+      return undecided ? OPENS_MAYBE : OPENS_YES;
+    endfunction
+
+    // an error surely at or after an opening in olo to ohi, and surely before an event in lo to hi
+    function bit error_between(longint ohi, longint lo);
+      foreach (errors[i])
+        if (!errors[i].optional && errors[i].lo >= ohi && errors[i].hi < lo)
+          return 1;
+      return 0;
+    endfunction
+
+    // errors that can be the first at or after an opening and before an event in lo to hi
+    function void first_after(longint olo, longint ohi, longint hi, ref bit allowed[bit [27:0]]);
+      longint earliest;
+      earliest = 64'h7FFF_FFFF_FFFF_FFFF;
+      foreach (errors[i])
+        if (!errors[i].optional && errors[i].lo >= ohi && errors[i].hi < earliest)
+          earliest = errors[i].hi;
+      foreach (errors[i])
+        if (errors[i].hi >= olo && errors[i].lo < hi && errors[i].lo <= earliest)
+          allowed[errors[i].value] = 1;
+    endfunction
+
+    // values that ERROR_LOG can hold for an event in lo to hi, given the openings up to one of them
+    function void possible(longint lo, longint hi, int opening, int opened[$], int state[$],
+                           ref bit allowed[bit [27:0]]);
+      longint olo;
+      longint ohi;
+      steps++;
+      if (steps > 20000)
+        return;
+      olo = opening < 0 ? -1 : accesses[opened[opening]].lo;
+      ohi = opening < 0 ? -1 : accesses[opened[opening]].hi;
+      first_after(olo, ohi, hi, allowed);
+      if (!error_between(ohi, lo)) begin
+        if (opening < 0)
+          allowed[start_value] = 1;
+        else
+          possible(olo, ohi, opening - 1, opened, state, allowed);
+      end
+      if (opening >= 0 && state[opening] == OPENS_MAYBE)
+        possible(lo, hi, opening - 1, opened, state, allowed);
+    endfunction
+
+    function string value_list(bit allowed[bit [27:0]]);
+      string text;
+      int n;
+      text = "";
+      n = 0;
+      foreach (allowed[v]) begin
+        if (n < 6)
+          text = {text, (n > 0) ? " " : "", $sformatf("%h", v)};
+        n++;
+      end
+      if (n > 6)
+        text = {text, $sformatf(" and %0d more", n - 6)};
+      return n == 0 ? "none" : text;
+    endfunction
+
+    // the first fault of the period, or an empty string
+    function string judge();
+      int opened[$];
+      int state[$];
+      int last_read;
+      int last_opening_at_read;
+      string fault;
+      fault = "";
+      if (!exact)
+        return "bench error: a STATUS write was lost in a NoC reset, so the period cannot be judged";
+      last_read = -1;
+      last_opening_at_read = -2;
+      foreach (accesses[i]) begin
+        case (accesses[i].kind)
+          ACCESS_CLEAR: begin
+            int outcome;
+            clears++;
+            outcome = opens(i);
+            if (outcome == OPENS_MAYBE)
+              undecided_clears++;
+            if (outcome != OPENS_NO) begin
+              opened.push_back(i);
+              state.push_back(outcome);
+            end
+          end
+          ACCESS_LOG: begin
+            bit allowed[bit [27:0]];
+            log_reads++;
+            steps = 0;
+            possible(accesses[i].lo, accesses[i].hi, opened.size() - 1, opened, state, allowed);
+            if (steps > 20000 && fault == "") begin
+              fault = $sformatf("ERROR_LOG read at core cycle %0d follows too many clears of either outcome to be judged",
+                                accesses[i].lo);
+            end else if (!allowed.exists(accesses[i].value) && fault == "") begin
+              fault = $sformatf("ERROR_LOG read %h, requested at core cycle %0d and answered at %0d, can be only %s",
+                                accesses[i].value, accesses[i].lo, accesses[i].hi, value_list(allowed));
+            end
+            // a change between two reads with no opening between them needs an open log at the first
+            if (last_read >= 0 && last_opening_at_read == opened.size() - 1 && fault == "" &&
+                accesses[last_read].value != accesses[i].value &&
+                (opened.size() == 0 || state[opened.size() - 1] == OPENS_YES) &&
+                error_between(opened.size() == 0 ? -1 : accesses[opened[opened.size() - 1]].hi, accesses[last_read].lo))
+              fault = $sformatf("ERROR_LOG changed from %h (read at core cycle %0d) to %h (read at %0d) with no clear between and an error logged before the first read",
+                                accesses[last_read].value, accesses[last_read].lo, accesses[i].value,
+                                accesses[i].lo);
+            last_read = i;
+            last_opening_at_read = opened.size() - 1;
+          end
+          default: begin
+            status_reads++;
+            for (int b = 1; b <= 4; b++) begin
+              int bit_now;
+              bit_now = bit_state(i, b, accesses[i].lo, accesses[i].hi);
+              if (fault == "" && bit_now != 2 && bit_now != int'(accesses[i].bits[b]))
+                fault = $sformatf("STATUS bit %0d read %b, requested at core cycle %0d and answered at %0d, must be %0d",
+                                  b, accesses[i].bits[b], accesses[i].lo, accesses[i].hi, bit_now);
+            end
+          end
+        endcase
+      end
+      return fault;
+    endfunction
+
+    // STATUS bits 1 to 4 once every event has passed: set, and those that either order leaves open
+    function void status_now(output bit [4:1] set, output bit [4:1] unsure);
+      longint never;
+      never = 64'h7FFF_FFFF_FFFF_FFFF;
+      set = '0;
+      unsure = '0;
+      for (int b = 1; b <= 4; b++) begin
+        int state;
+        state = bit_state(accesses.size(), b, never, never);
+        set[b] = (state == 1);
+        unsure[b] = (state == 2);
+      end
     endfunction
   endclass
 
