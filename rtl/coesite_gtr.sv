@@ -132,6 +132,9 @@ module coesite_gtr
   logic                          ev_ecc_corrected;
   logic                          ev_ecc_uncorrectable;
   logic                          ev_tag_parity;
+  logic                          status_ecc_corrected;
+  logic                          status_ecc_uncorrectable;
+  logic                          status_tag_parity;
   logic                          ev_rejected;
   logic                          ev_done_ignored;
   logic                          ev_bad_flit;
@@ -248,6 +251,9 @@ module coesite_gtr
     .ev_ecc_corrected    (ev_ecc_corrected),
     .ev_ecc_uncorrectable(ev_ecc_uncorrectable),
     .ev_tag_parity       (ev_tag_parity),
+    .status_ecc_corrected    (status_ecc_corrected),
+    .status_ecc_uncorrectable(status_ecc_uncorrectable),
+    .status_tag_parity       (status_tag_parity),
     .ev_rejected         (ev_rejected),
     .ev_done_ignored     (ev_done_ignored),
     .log_valid           (log_valid),
@@ -379,6 +385,9 @@ module coesite_gtr
     .ev_ecc_corrected    (ev_ecc_corrected),
     .ev_ecc_uncorrectable(ev_ecc_uncorrectable),
     .ev_tag_parity       (ev_tag_parity),
+    .status_ecc_corrected    (status_ecc_corrected),
+    .status_ecc_uncorrectable(status_ecc_uncorrectable),
+    .status_tag_parity       (status_tag_parity),
     .ev_rejected         (ev_rejected),
     .ev_done_ignored     (ev_done_ignored),
     .ev_bad_flit         (ev_bad_flit),

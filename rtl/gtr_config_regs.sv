@@ -32,6 +32,9 @@ module gtr_config_regs
   input  logic            ev_ecc_corrected,
   input  logic            ev_ecc_uncorrectable,
   input  logic            ev_tag_parity,
+  input  logic            status_ecc_corrected,
+  input  logic            status_ecc_uncorrectable,
+  input  logic            status_tag_parity,
   input  logic            ev_rejected,
   input  logic            ev_done_ignored,
   input  logic            ev_bad_flit,
@@ -55,6 +58,7 @@ module gtr_config_regs
   logic [7:1]                  sticky;
   logic [7:1]                  sticky_set;
   logic [7:1]                  sticky_clear;
+  logic [4:1]                  sticky_kept;
   logic [COUNTERS-1:0]         count_event;
   logic [COUNTERS-1:0][15:0]   event_count;
   logic [27:0]                 error_log;
@@ -132,10 +136,23 @@ module gtr_config_regs
     .q  (overflow_synced)
   );
 
+  // register the STATUS clear mask
+  // The write takes effect one cycle after it is accepted, so that the
+  // configuration queue's read path stays off the error log's enables. The
+  // next request is accepted only after the response, so it sees the effect.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sticky_clear <= 7'd0;
+    end else if (write_strobe && req_addr == REG_STATUS) begin
+      sticky_clear <= req_wdata[7:1];
+    end else begin
+      sticky_clear <= 7'd0;
+    end
+  end
+
   // set and clear the sticky bits, an event winning over a clear
-  assign sticky_set = {ev_stale_answer, ev_bad_flit, ev_done_ignored, ev_rejected, ev_tag_parity,
-                       ev_ecc_uncorrectable, ev_ecc_corrected};
-  assign sticky_clear = (write_strobe && req_addr == REG_STATUS) ? req_wdata[7:1] : 7'd0;
+  assign sticky_set = {ev_stale_answer, ev_bad_flit, ev_done_ignored, ev_rejected, status_tag_parity,
+                       status_ecc_uncorrectable, status_ecc_corrected};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,11 +175,11 @@ module gtr_config_regs
     end
   end
 
-  // keep the first error logged while STATUS bits 1 to 4 were clear
-  // The register's own bits decide, so a clear takes effect from the next
-  // cycle. Reading the clear itself would put the configuration queue's read
-  // path in series with the log's enable.
-  assign error_log_open = (sticky[4:1] == 4'd0);
+  // log an error while no bit of 1 to 4 stays set
+  // Bits that a clear of this cycle removes no longer hold the log, and bits
+  // that this cycle's errors set do not count yet.
+  assign sticky_kept = sticky[4:1] & ~sticky_clear[4:1];
+  assign error_log_open = (sticky_kept == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -74,6 +74,9 @@ module gtr_core
   output logic                   ev_ecc_corrected,
   output logic                   ev_ecc_uncorrectable,
   output logic                   ev_tag_parity,
+  output logic                   status_ecc_corrected,
+  output logic                   status_ecc_uncorrectable,
+  output logic                   status_tag_parity,
   output logic                   ev_rejected,
   output logic                   ev_done_ignored,
   output logic                   log_valid,
@@ -993,7 +996,14 @@ module gtr_core
 
   assign park_full = park_is_full;
 
-  // merge the error events of the decision and of START's reads
+  // set the STATUS bits from both sources in their own cycle
+  // Only the counters take the merger's held pulse. A held pulse that reached
+  // STATUS one cycle late could set a bit again just after software cleared it.
+  assign status_ecc_corrected = decision_corrected | fetch_corrected;
+  assign status_ecc_uncorrectable = decision_uncorrectable | fetch_uncorrectable;
+  assign status_tag_parity = decision_parity | fetch_parity;
+
+  // merge the error events of the decision and of START's reads for the counters
   gtr_event_merge u_corrected_merge (
     .clk   (clk),
     .rst_n (rst_n),
