@@ -8,7 +8,9 @@ specification and the Coesite-GTR interface. A second review of the fixed plan f
 listed as SR-1 to SR-6. EC-1 is the fault that the change of release 1.2 fixes. SG-1 to SG-5 come from a
 review of the 1.0 GHz speed grade's budgets (release 1.3), made on the plan's speed grade section and the
 grade's limits before the grade was built. WO-1 to WO-5 come from a review of the wide outline (release 1.4),
-made on the plan's section on that outline before it was laid out.
+made on the plan's section on that outline before it was laid out. FR-1 to FR-3 come from a review of the
+functional revision (release 1.5), made on the plan's section on that revision and release 1.4's interface,
+specification, configuration registers, NoC port, event merger and spare cell script, before the RTL changed.
 
 The budget review found the area and outline, the macro fit, pin density, port budgets, the SRAM read path,
 the wire from the banks to the decision stage, latency and scan chain lengths within their limits. It could
@@ -289,26 +291,56 @@ models), or one of the project's checks.
      - make path-classes on the wide first trial at global route (run 18): set index to banks 0 to 3 at
        +98.6, +100.5, +91.0 and +106.4 ps, bank check to decision at +180.9, +222.2, +139.3 and +169.0 ps;
        the same classes on the closing layout (run 20's record)
+   * - FR-1
+     - STATUS bit 1 set and ERROR_LOG holding an earlier error E0. In cycle N the decision and a START read both
+       report a corrected error, so neither is logged and the event merger holds the second pulse. In cycle
+       N+1 software's clear of bit 1 takes effect, but the held pulse sets bit 1 again in the same cycle. Bit 1
+       stays set, ERROR_LOG still holds E0, which software has cleared, and neither new error is described.
+     - medium
+     - STATUS bits 1 to 3 are set from both sources in their own cycle, and only the counters take the
+       merger's held pulse. The STATUS write's clear mask is registered and applied to STATUS and ERROR_LOG
+       in the same cycle, and ERROR_LOG takes an error of that cycle when the write leaves none of bits 1 to 4
+       set that were set before it. The decision's error is logged when both meet, as before.
+     - bench error_log (log_errors_before_clear, which sweeps a corrected hit and a START with a corrected
+       read around a clear; log_clear_same_cycle), bench random (ERROR_LOG and STATUS model over the whole
+       run), unit test tb_config_regs (FR-1 for each of bits 1 to 3, and 392 clears beside an error, cycle by
+       cycle); each fails on release 1.4's RTL (run 22's record)
+   * - FR-2
+     - The plan filled the configuration queue by holding back configuration responses. They leave on
+       noc_req, and the request in service counts against the four, so the queue holds at most three and
+       the NoC port's head-ready mutant takes the fifth request at once, as the design does, and survives.
+       With the queue full, the 2-entry skid still takes the fifth request and an unknown flit at the pins,
+       so only a third flit shows the mutant.
+     - medium
+     - The queue is filled while core_rst_n is held, since configuration requests wait for its release. A
+       fifth request, a flit of an unknown kind and fill data are then offered in consecutive NoC cycles, and
+       each must be taken in the cycle it is offered with noc_rsp_ready high. CFG_OVERFLOW is checked after
+       the release and BAD_FLIT in a case outside the reset.
+     - bench reset_core (fifth_configuration_in_core_reset, fifth_configuration_unknown_flit_and_fill);
+       sign-off's mutant check, which now catches the head-ready mutant (run 23)
+   * - FR-3
+     - Case FR-2 cannot fail on release 1.4's RTL, whose NoC port already takes and drops both flits at once.
+     - low
+     - FR-2's case is seen to fail on release 1.4's RTL with the head-ready mutant applied and to pass without
+       it. FR-1's cases fail on release 1.4's RTL.
+     - run 22's record quotes the failing lines of reset_core under the mutant, and of error_log, the random
+       runs and tb_config_regs on release 1.4's RTL
 
 Test gaps
 ---------
 
 These weaknesses of the tests are known and stay listed until a test closes them.
 
-* EC-1's tests see the cycle in which a STATUS clear reaches ERROR_LOG only in the unit testbench. The top-level
-  run error_log finds it from outcomes, by sweeping the clear's delay over a run of rejections. The random
-  runs' ERROR_LOG model stops judging after the first STATUS clear, and the random runs make no corrected or
-  tag parity errors. A decision error and a START read error in one cycle are judged by the order in which
-  ERROR_LOG follows them over a sweep, since the ports do not show which trial puts both in one cycle.
-
-* At 1.0 GHz sign-off's mutant check leaves one survivor more than at 900 MHz: the NoC port's head taken as
-  a configuration request with room whatever its kind (rtl/gtr_noc_port.sv, the condition of head_ready =
-  config_ready stuck at 1). Under it a dropped fifth configuration request, or a flit of an unknown kind,
-  waits for the configuration queue instead of being taken at once, which shows only while that queue is
-  full. The locked testbench filled it at the 900 MHz clock ratio and no longer does at 1.0 GHz, and it
-  cannot be changed in this release. The NoC port's unit testbench (tb_noc_port, ``make unit``) holds the
-  queue full and fails on that mutant in both simulators. Sign-off's mutant check, which runs only the
-  top-level testbench, still counts it as a survivor (28 of 30 caught, run 17).
+* The cycle in which a STATUS clear takes effect is judged cycle by cycle only in the unit testbench. The
+  top-level runs judge it from outcomes: error_log sweeps the clear over a run of rejections and sweeps a
+  corrected hit and a START's corrected read around a clear, and the random runs' model allows every order
+  of events that the windows of the port transfers leave open. The FR-1 sweep places its events in exact
+  core cycles only at the 1.0 ns to 1.25 ns clock ratio; its check that both outcomes occur catches a sweep
+  that misses the clear, but not one that misses the exact cycle in which the two errors meet. On release
+  1.4's RTL one trial of the sweep, and both random seeds, failed.
+* The random runs make no START read errors, so the decision's priority over a START read's error in
+  ERROR_LOG is judged only by the directed runs. They arm ECC_INJECT with the block drained, not in
+  traffic, and the errors of requests lost in a core reset come from the testbench's own prediction.
 
 * SR-6 is a race between an asynchronous reset edge and a clock edge. RTL simulation resets both pointers in
   the same time step, so no simulation here can show the fault or its absence. The fix stands on the
@@ -370,6 +402,14 @@ These weaknesses of the tests are known and stay listed until a test closes them
   the repairs cost 130 um2 and 230 hold buffers in a trial, and was dropped.
 
 These gaps were listed here before and are now closed by tests:
+
+* At 1.0 GHz sign-off's mutant check left the NoC port's head-ready mutant (the condition of head_ready =
+  config_ready stuck at 1) as a survivor, since the testbench no longer filled the configuration queue, and
+  only the unit testbench tb_noc_port caught it. The reset_core run now fills the queue through a core reset
+  (FR-2) and fails on the mutant, and sign-off's mutant check catches it.
+* The random runs' ERROR_LOG model stopped judging after the first STATUS clear, and the random runs made no
+  corrected or tag parity errors. The model now judges ERROR_LOG and STATUS bits 1 to 4 over the whole run,
+  clears included, and about one loop in eight arms ECC_INJECT for a corrected or a tag parity error.
 
 * The mutant in which fill entry 3 keeps the way that its bank offers when the fill data arrive was caught
   only through the simulator's random value on the idle SRAM's output. The findings run now starts with

@@ -716,7 +716,7 @@ group centres lie on a grid of 6 by 8 points over the core (23.7 x 24.8 um), and
 left out. A grid point covers a register within half the diagonal of its cell, 17.2 um. Where a register is
 still over 18 um from every group, in the bank channels and beside the NoC and migration ports, a group is
 added at it, so every register lies within 20 um of a group with a margin for the gaps that the cells fall
-into. That gives 42 groups.
+into. That gave 42 groups in release 1.3.
 
 A group holds the gates that a fix to a flag, an enable or a register's next state is made of: two each of
 NAND2, NOR2, AOI21 and INV, one each of OAI21, AOI22, OAI22, AND2, OR2, NAND3, NOR3, XOR2 and BUF, and one
@@ -724,8 +724,18 @@ scan flop, all LVT and of small drive, with a TIELO and a TIEHI cell of its own.
 has its inputs tied high and the others low, so that every output sits at a known level and each tie cell
 drives about half of the group's inputs. The group is 2.3 um2, and 42 groups are 95.5 um2, 1.13% of the other
 standard cells in release 1.3, against a budget of about 1% and at most 2%. The spares stay on LVT after the
-threshold swap, so that a change through them is fast, and they leak 6.4 uW at the slow corner. The spare flop
-is clocked by core_clk and stays off the scan chains, since it holds nothing to test until a change uses it.
+threshold swap, so that a change through them is fast, and they leak about 7 uW at the slow corner. The spare
+flop is clocked by core_clk and stays off the scan chains, since it holds nothing to test until a change uses
+it.
+
+From release 1.5 a change in the NoC domain has spare flops of its own clock. The script sorts the registers
+by the clock port that reaches their clock pins through the tree's gates and buffers, and the group nearest
+each noc_clk register (the NoC side, the NoC halves of the crossing FIFOs and the overflow flag) gains a
+second SDFHx1, spare_gNN_nocflop, whose clock pin goes on the noc_clk net before the tree is built, so that
+the noc_clk tree reaches it. Groups are added until every register lies within 18 um of a group with a flop
+on its own clock. The tall layout of release 1.5 has 44 groups, 16 of them with a noc_clk flop, 105.9 um2 or
+1.25% of the other standard cells, and its farthest registers are 17.4 um (core_clk) and 17.8 um (noc_clk)
+from such a group (run 23). The wide layout's figures are in `Wide outline`_.
 Sign-off's structure check passes the spares as they are, with their inputs on tie nets and their outputs
 unconnected, so its configuration needs no [[allow]] entry for them.
 
