@@ -8,7 +8,9 @@ Four HDM decoders remove the host interleave, and a descriptor cache of four ban
 descriptor of each 2 MiB device page. Misses and requests to pages under migration wait in a parking buffer,
 and descriptors travel to and from memory over a NoC port. The block is built in ASAP7 as one flat level,
 closed at 1.0 GHz on the core clock and 800 MHz on the NoC clock, with about 50,000 instances and twelve
-SRAM macros. Release 1.3 is the 1.0 GHz speed grade of release 1.2, which closed at 900 MHz.
+SRAM macros. Release 1.3 is the 1.0 GHz speed grade of release 1.2, which closed at 900 MHz, release 1.4 gives
+it in a second, wide outline, and release 1.5 revises the error log's rule in the cycle of a STATUS clear
+(`Events`_) and adds spare flops on noc_clk (`Spare cells`_) in both outlines.
 
 What the block does at its ports, including every register, word format and ordering rule, is given in the
 Coesite-GTR interface. This document describes how the block is built, and derives its sizes, floorplan,
@@ -735,7 +737,8 @@ second SDFHx1, spare_gNN_nocflop, whose clock pin goes on the noc_clk net before
 the noc_clk tree reaches it. Groups are added until every register lies within 18 um of a group with a flop
 on its own clock. The tall layout of release 1.5 has 44 groups, 16 of them with a noc_clk flop, 105.9 um2 or
 1.25% of the other standard cells, and its farthest registers are 17.4 um (core_clk) and 17.8 um (noc_clk)
-from such a group (run 23). The wide layout's figures are in `Wide outline`_.
+from such a group (run 23). The wide layout has 40 groups, 4 of them with a noc_clk flop, since its NoC side
+lies compact at the west end of the band, 92.4 um2 or 1.09%, and 17.4 um (core_clk) and 16.7 um (noc_clk).
 Sign-off's structure check passes the spares as they are, with their inputs on tie nets and their outputs
 unconnected, so its configuration needs no [[allow]] entry for them.
 
