@@ -737,8 +737,7 @@ second SDFHx1, spare_gNN_nocflop, whose clock pin goes on the noc_clk net before
 the noc_clk tree reaches it. Groups are added until every register lies within 18 um of a group with a flop
 on its own clock. The tall layout of release 1.5 has 44 groups, 16 of them with a noc_clk flop, 105.9 um2 or
 1.25% of the other standard cells, and its farthest registers are 17.4 um (core_clk) and 17.8 um (noc_clk)
-from such a group (run 23). The wide layout has 40 groups, 4 of them with a noc_clk flop, since its NoC side
-lies compact at the west end of the band, 92.4 um2 or 1.09%, and 17.4 um (core_clk) and 16.7 um (noc_clk).
+from such a group (run 23). The wide layout has 40 groups, 4 of them with a noc_clk flop, 92.4 um2 or 1.09%, and 17.4 um (core_clk) and 16.7 um (noc_clk).
 Sign-off's structure check passes the spares as they are, with their inputs on tie nets and their outputs
 unconnected, so its configuration needs no [[allow]] entry for them.
 
