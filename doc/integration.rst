@@ -7,19 +7,48 @@ near and far memory controllers (east), the NoC (north) and the migration engine
 These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
 ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
 
-These notes go with release 1.4, which gives the block in two outlines, both built from one checkout.
-The tall outline is release 1.3, the 1.0 GHz speed grade of release 1.2 (commit cb3bba3), rebuilt
-unchanged. It has release 1.2's function, outline, pins and pin order, so it drops into release 1.2's place
-in the chip, but its cells, wires and timing differ from release 1.2's (see `Replacing release 1.2`_). The
-wide outline is the same design in a slot 1.4 times as wide as it is tall, with its pins on other edges
+These notes go with release 1.5, which gives the block in two outlines, both built from one checkout.
+Release 1.5 is a functional revision of release 1.4: what software sees in STATUS and ERROR_LOG in the cycle
+of a clear changes (see `What software sees in release 1.5`_), and spare flops on noc_clk serve a change in
+the NoC domain. The tall outline is the 1.0 GHz speed grade of release 1.2 (commit cb3bba3). It has release
+1.2's outline, pins and pin order, so it drops into release 1.2's place in the chip, but its cells, wires
+and timing differ from release 1.2's (see `Replacing release 1.2`_). The wide outline is the same design in a slot 1.4 times as wide as it is tall, with its pins on other edges
 (see `The wide outline`_). ``OUTLINE=tall`` (the default) or ``OUTLINE=wide`` selects the outline in every
 make target, and each outline's generated files lie in a build tree of its own, build/tall or build/wide.
 
-Up to the section The wide outline, these notes describe the tall outline. Its measured figures come from
-run 17, which ``make signoff`` built from an empty build folder at commit d403dd8; run 21, the build of
-release 1.4, made the same layout again. The wide outline's figures come from run 21. Both runs are
+Up to the section The wide outline, these notes describe the tall outline. The measured figures of both
+outlines come from run 23, which ``make signoff`` built from an empty build folder at commit e5ff015, and is
 recorded in the run table under runs/. Neither layout carries an ECO, and the hand-off views are built from
 them. Figures that depend on the SRAM macros are estimates from their abstract models.
+
+What software sees in release 1.5
+---------------------------------
+
+Release 1.5 changes what STATUS and ERROR_LOG show in the cycle of a STATUS clear, and nothing else at the
+ports. Your error handler reads STATUS, reads ERROR_LOG for the decoder and page of the first error, and
+clears the bits of 1 to 4 that it has handled. The table gives what it then sees where an error meets the
+clear.
+
+==============================================  ==================================  ==================================
+Case                                            Release 1.4                         Release 1.5
+==============================================  ==================================  ==================================
+An error in the cycle of a clear that removes   counted and sets its bit, but not   counted, sets its bit and is
+every set bit of 1 to 4                         logged: ERROR_LOG keeps the error   logged
+                                                that you cleared
+An error in the cycle of a clear that leaves    counted, sets its bit, not logged   the same
+one of bits 1 to 4 set
+A decision error and a START read error in one  the second set its STATUS bit one   both set their bits in that cycle,
+cycle, then a clear                             cycle later, so a clear in that     so a clear after it removes them
+                                                cycle could leave the bit set with
+                                                no error logged
+Counters                                        every event counted                 the same
+==============================================  ==================================  ==================================
+
+After a clear that removed every bit of 1 to 4, ERROR_LOG therefore always describes the first error that set
+one of them again, and a handler that reads STATUS, then ERROR_LOG, then clears the bits it read no longer
+finds a set bit that ERROR_LOG does not describe. Inside the block a STATUS write takes effect one core cycle
+after the configuration registers take it, before its CFG_RSP leaves, so a read that follows it sees its
+effect as before. The Coesite-GTR interface, section Registers, gives the rule.
 
 Outline
 -------
@@ -29,16 +58,16 @@ Item                   Value                                      Source
 =====================  =========================================  =================================
 Die                    146.448 um x 203.04 um (29,735 um2)        release 1.0, PARK_DEPTH 12
 Core                   142.128 um x 198.72 um, margin 2.16 um     release 1.0
-Instances              54,367 placed, 840 of them spare cells     run 17
-                       and 781 hold buffers
-Cell flavors           34,023 RVT, 18,536 LVT, 1,808 SLVT         run 17
+Instances              55,145 placed, 896 of them spare cells     run 23
+                       and 833 hold buffers
+Cell flavors           32,892 RVT, 20,899 LVT, 1,354 SLVT         run 23
 SRAM macros            12 (8 fakeram_256x64, 4 fakeram7_256x34)
 Routing layers         M1 to M7 for signals, M8 and M9 for power
 Supply pins            VDD and VSS straps on M9
 =====================  =========================================  =================================
 
 The floorplan script sized the core of release 1.0 from its synthesized netlist, with an aspect of 1.4 and
-53% starting utilization. Releases 1.1 to 1.3 keep that outline (``CORE_OUTLINE`` in flow/config.mk), and
+53% starting utilization. Releases 1.1 to 1.5 keep that outline (``CORE_OUTLINE`` in flow/config.mk), and
 sign-off holds the die's width and height to it. Do not route chip signals over the block.
 
 Clocks
@@ -59,15 +88,15 @@ block's registers:
 =========  ===========================  =======  ===============================
 Clock      Earliest to latest sink, SS  Spread   Mean arrival, SS / TT / FF
 =========  ===========================  =======  ===============================
-core_clk   193.1 to 229.8 ps            36.7 ps  193.1 / 148.2 / 124.3 ps
-noc_clk    122.4 to 128.3 ps            5.9 ps   114.6 / 88.2 / 74.0 ps
+core_clk   182.2 to 228.1 ps            45.9 ps  194.5 / 149.5 / 125.6 ps
+noc_clk    125.2 to 133.9 ps            8.6 ps   118.5 / 90.6 / 75.5 ps
 =========  ===========================  =======  ===============================
 
-These figures are from run 17. The earliest and latest sinks come from the project's own clock check
+These figures are from run 23. The earliest and latest sinks come from the project's own clock check
 (``make check-clock-tree``), over every sink of the tree with the SRAM clock pins, whose arrivals rest on the
 macros' abstract timing views. The mean arrivals are those that sign-off uses for the port budgets, with the
 parasitics that it extracted at each corner. Over the registers alone sign-off reads a core_clk skew of
-25.0 ps at SS, and 13.5 ps at the port registers, where it allows 50 ps. The tree uses no useful skew. The
+23.6 ps at SS, and 12.1 ps at the port registers, where it allows 50 ps. The tree uses no useful skew. The
 clock tree, its gates and the SRAM clock buffers are SLVT.
 
 Resets
@@ -120,12 +149,12 @@ the driver's edge. ``make check-input-hold`` gives the worst input hold at the f
 ======  ========================  ========================
 Mode    BUFx2_ASAP7_75t_L driver  Ideal source
 ======  ========================  ========================
-func    +18.3 ps                  +9.1 ps
-shift   +18.3 ps                  +9.1 ps
+func    +18.3 ps                  +10.6 ps
+shift   +18.3 ps                  +10.6 ps
 ======  ========================  ========================
 
-These are run 17's figures, with 8 ps of hold uncertainty and 5% OCV. Inside the block, sign-off reads
-+10.6 ps of hold at FF. The flat timing of a hierarchy read hold 4 to 6 ps worse than a block's own in this
+These are run 23's figures, with 8 ps of hold uncertainty and 5% OCV. Inside the block, sign-off reads
++10.1 ps of hold at FF. The flat timing of a hierarchy read hold 4 to 6 ps worse than a block's own in this
 kit, so time the chip flat across the boundary with the SPEF, as below. The Liberty views carry the hold
 requirements without the driver. Every input goes to a flop and every output comes from a flop, except that
 near_req_ready, far_req_ready and noc_req_ready reach the clock-gate enables of their output registers in the
@@ -198,22 +227,22 @@ drop budget must allow for the block's 2.5%. The block's power and measured drop
 Figure                                 Value                       Source
 =====================================  ==========================  ===============================
 Macro power                            12 x 4.5 mW                 requirement, all active
-Total power at the workload activity   97.53 mW, 87.97 mW of it    run 17, typical corner,
+Total power at the workload activity   97.53 mW, 87.96 mW of it    run 23, typical corner,
                                        in the macros               estimate
-Standard-cell leakage, SS              0.638 mW without the spare  run 17, make power-report
-                                       cells, which add 6.4 uW
-Worst static drop, VDD                 0.21%                       run 17, estimate
-Worst static drop, VSS                 0.28%                       run 17, estimate
+Standard-cell leakage, SS              0.622 mW without the spare  run 23, make power-report
+                                       cells, which add 7.0 uW
+Worst static drop, VDD                 0.21%                       run 23, estimate
+Worst static drop, VSS                 0.23%                       run 23, estimate
 =====================================  ==========================  ===============================
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The block carries 42 groups of spare cells for a late logic change that keeps the base layers. They were
+The block carries 44 groups of spare cells for a late logic change that keeps the base layers. They were
 placed after detailed placement and before the clock tree, in free gaps of the rows, on a grid of about 24 um
 over the standard-cell rows, with more groups in the bank channels and beside the NoC and migration ports.
-In run 17's layout every register lies within 18.0 um of a group. Each group holds the cells below, all LVT.
-The 42 groups take 95.5 um2, 1.13% of the other standard cells.
+Each group holds the cells below, all LVT, and 16 of them also hold a spare flop on noc_clk. The 44 groups
+take 105.9 um2, 1.25% of the other standard cells (run 23).
 
 ==========  ==============================  =====  ==================================================
 Kind        Cell                            Count  Inputs tied to
@@ -238,19 +267,18 @@ FIFOs and the overflow flag) also hold one SDFHx1_ASAP7_75t_L on noc_clk, named 
 SI and SE on TIELO. The spare script finds the registers of each clock by the clock port that reaches their
 clock pins, gives a noc_clk flop to the nearest group of every noc_clk register, and adds groups until every
 register lies within 18 um of a group with a flop on its own clock. The specification's limit is 20 um.
-The layouts of both outlines, built through the final stage with the flow of commit 95d9aac and not yet
-signed off, give the figures below (``make spare-report``, and ``make check-clock-tree`` on the routed
-database with the router's parasitics at the slow corner).
+Run 23's layouts give the figures below, from ``make spare-report`` and from ``make path-classes`` on the
+routed database with the flow's parasitics at the slow corner (run 22, the same layouts).
 
 =====================================  ===========================  ===========================
 Item                                   Tall                         Wide
 =====================================  ===========================  ===========================
-Groups, with a noc_clk flop            42, 12                       40, 7
-Spare area                             99.9 um2, 1.18%              93.5 um2, 1.11%
-Farthest core_clk register             18.0 um                      17.4 um
-Farthest noc_clk register              15.5 um                      16.9 um
-noc_clk arrival at the spare flops     116.6 to 128.7 ps            111.4 to 113.4 ps
-noc_clk arrival at all its sinks       116.6 to 130.8 ps            110.8 to 114.2 ps
+Groups, with a noc_clk flop            44, 16                       40, 4
+Spare area                             105.9 um2, 1.25%             92.4 um2, 1.09%
+Farthest core_clk register             17.4 um                      17.4 um
+Farthest noc_clk register              17.8 um                      16.7 um
+noc_clk arrival at the spare flops     125.2 to 130.9 ps            115.7 to 118.1 ps
+noc_clk arrival at all its sinks       125.2 to 133.9 ps            114.9 to 118.7 ps
 =====================================  ===========================  ===========================
 
 The cells of group NN are named spare_gNN_KIND (spare_g17_nand3, spare_g17_aoi21_1) and the tie nets
@@ -268,10 +296,10 @@ with four spares of groups 17 and 18. From release 1.3 that rule is part of the 
 base layout of release 1.3 carries no ECO and eco/ holds no change. Release 1.2 is rebuilt from its own
 commit, cb3bba3, whose eco/ still holds that change.
 
-Making an ECO on release 1.4
+Making an ECO on release 1.5
 ----------------------------
 
-The next metal-only change is made on the routed base of release 1.4, in either outline, and keeps its base layers. You make it
+The next metal-only change is made on the routed base of release 1.5, in either outline, and keeps its base layers. You make it
 in these steps:
 
 #. Check out the commit of the release and build its routed base into build/tall/flow, with ``make
@@ -399,9 +427,9 @@ Scan chains            coesite_gtr_scan.def,                    test insertion a
 =====================  =======================================  ======================================================
 
 Each file is a make target of its own (``make build/tall/views/coesite_gtr.lef``), and ``make views`` builds
-them all and checks them. The views of release 1.4 come from run 21's routed layouts, the base layouts,
-because release 1.4 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see `Making an ECO
-on release 1.4`_).
+them all and checks them. The views of release 1.5 come from run 23's routed layouts, the base layouts,
+because release 1.5 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see
+`Making an ECO on release 1.5`_).
 
 The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
 coesite_gtr_fast.spef).
@@ -445,7 +473,7 @@ clock, length, inverters and polarity. Flops named spare_* belong to no chain an
 
 ``make views-check`` traces the chains again in the hand-off netlist and fails unless each one matches the
 scan view in its ports, clock, length, flop order and polarity, and every scan flop but the spares is in
-exactly one chain. Run 17's layout has 14 chains of 702 or 703 flops on core_clk and 2 chains of 576 on
+exactly one chain. Run 23's layouts have 14 chains of 702 or 703 flops on core_clk and 2 chains of 576 on
 noc_clk. The inverters that the repairs leave on a chain, and so the polarity of its data at scan_out, change
 with every layout, so take them from the coesite_gtr_scan.txt of the views that you use.
 
@@ -481,7 +509,7 @@ the abstract to them with ``make views-pins``: the SIZE, and for every pin its d
 each rectangle, must equal tests/cases/pins/release_1_2_pins.txt, and each difference is named.
 scripts/pin_table.py wrote that table from release 1.2's abstract, so regenerate it rather than edit it.
 ``make views-cases`` moves m2s_req_ready one M4 track (0.048 um) up the west edge in a copy of the abstract,
-where the check must fail and name the moved pin. On run 17's views the SIZE and all 568 pins (566 signal
+where the check must fail and name the moved pin. On run 23's views the SIZE and all 568 pins (566 signal
 pins, VDD and VSS) equal release 1.2's.
 
 Every other view changes with the layout, so take the netlist, SPEF, Liberty, SDC, GDS and scan view from
@@ -532,6 +560,49 @@ migration inputs rise by 9 to 12 ps at the slow corner, where the hold buffers m
 NoC outputs leave up to 40 ps later and mig_cmd_ready up to 22 ps later, so time the chip's hold at those
 ports with the new models. The other entries differ by less than 7 ps.
 
+Replacing release 1.4
+---------------------
+
+Release 1.5 drops into release 1.4's place in either outline: the die, the abstract's size and every pin
+are the same (``make views-pins``). Its RTL changed only in the configuration registers and the error
+events, but the synthesis, placement, clock tree and repairs all ran again, so every view changes. Take the
+netlist, SPEF, Liberty, SDC, GDS and scan view of release 1.5 together, balance the chip's tree to the
+insertion delays under `Clocks`_ and `Clocks of the wide outline`_ again, and time the ports with the new
+models. ``make liberty-ports LIBERTY_AGAINST=DIR`` with DIR the views folder of a build of release 1.4
+(commit 20b2b19) gives the port timing beside that release's. The largest entries of run 23's views against
+run 21's, in ps:
+
+==============================  ===============  ======  =============  =============  =============  =============
+Interface                       Arc              Corner  Tall, 1.5      Tall, 1.4      Wide, 1.5      Wide, 1.4
+==============================  ===============  ======  =============  =============  =============  =============
+tier ready (near, far)          setup            slow    120.7          134.5          117.0          108.7
+M2S                             setup            slow    250.2          299.4          231.6          233.8
+scan_in of the core_clk chains  setup            slow    149.9          130.4          190.7          110.6
+scan_in of the noc_clk chains   setup            slow    259.3          209.1          320.9          380.3
+migration                       setup            slow    112.0          124.2          101.8          109.5
+NoC                             setup            slow    481.2          498.8          518.5          444.5
+M2S                             hold             slow    116.4          112.5          123.1          133.2
+NoC                             hold             slow    80.5           73.8           41.8           45.9
+migration                       hold             slow    131.3          125.1          137.0          138.9
+tier ready (near, far)          hold             slow    117.3          126.3          144.4          151.2
+M2S (m2s_req_ready)             clock to output  slow    635.1          577.4          609.3          615.2
+NoC                             clock to output  slow    577.2          569.6          507.9          501.8
+migration                       clock to output  slow    729.6          679.4          726.8          699.5
+tier                            clock to output  slow    661.4          647.2          664.6          664.6
+tier ready (near, far)          hold             fast    90.1           88.5           100.5          106.4
+NoC                             clock to output  fast    280.2          331.7          240.7          237.9
+migration                       clock to output  fast    430.0          373.4          407.7          381.2
+==============================  ===============  ======  =============  =============  =============  =============
+
+In the tall outline m2s_req_ready and the migration outputs leave up to 58 ps and 50 ps later at the slow
+corner, and the migration outputs 57 ps later at the fast corner, while the NoC outputs leave 52 ps earlier
+at the fast corner. The M2S inputs' setup requirement falls by 49 ps. The hold requirements move by at most
+9 ps. In the wide outline the NoC inputs' setup requirement rises by 74 ps, that of the core_clk scan inputs
+by 80 ps and that of the noc_clk scan inputs falls by 59 ps (both timed in the shift mode against a 5 ns
+budget), the migration outputs leave 27 ps later at the slow and the fast corner, and the M2S inputs' hold
+requirement falls by 10 ps; the other entries move by less than 9 ps. Both outlines' port paths still meet the port budgets inside the
+block (sign-off, run 23).
+
 The wide outline
 ----------------
 
@@ -539,8 +610,8 @@ The wide outline serves a chip whose slot for the block is 1.4 times as wide as 
 transaction layer and above the memory controllers. It is the tall outline's design: the same RTL,
 constraints by mode, clocks, port budgets and targets, signed off against the same bars with its own die
 goals. Only the floorplan, the pin plan and the clock tree builder's skew bound differ. Its figures come from
-run 21, the build of release 1.4, whose wide layout equals run 20's; figures that depend on the SRAM macros
-are estimates from their abstract models.
+run 23, the build of release 1.5; figures that depend on the SRAM macros are estimates from their abstract
+models.
 
 Slot, die and core
 ~~~~~~~~~~~~~~~~~~
@@ -556,9 +627,9 @@ Core                   199.8 um x 141.48 um (524 rows),           flow/outlines.
 Macros                 banks 0 and 1 along the north core edge,   floorplan
                        banks 2 and 3 along the south edge; the
                        north row 24 nm below the core edge
-Instances              54,210 placed logic cells, 800 of them     run 21
-                       spare cells, and 793 hold buffers
-Cell flavors           30,587 RVT, 22,273 LVT, 1,350 SLVT         run 21
+Instances              54,901 placed logic cells, 804 of them     run 23
+                       spare cells, and 952 hold buffers
+Cell flavors           31,952 RVT, 20,778 LVT, 2,171 SLVT         run 23
 Routing layers         M1 to M7 for signals, M8 and M9 for power
 Supply pins            VDD and VSS straps on M9
 =====================  =========================================  =================================
@@ -603,57 +674,57 @@ are the tall outline's: at most 350 ps of insertion delay at the latest core_clk
 =========  ===========================  =======  ===============================
 Clock      Earliest to latest sink, SS  Spread   Mean arrival, SS / TT / FF
 =========  ===========================  =======  ===============================
-core_clk   220.4 to 260.5 ps            40.1 ps  226.5 / 173.2 / 144.5 ps
-noc_clk    107.1 to 110.9 ps            3.8 ps   100.1 / 75.8 / 62.4 ps
+core_clk   209.8 to 248.8 ps            39.0 ps  214.7 / 165.3 / 138.7 ps
+noc_clk    114.9 to 118.7 ps            3.9 ps   107.6 / 80.7 / 65.9 ps
 =========  ===========================  =======  ===============================
 
 The earliest and latest sinks come from the project's own clock check over every sink with the SRAM clock
 pins, and the mean arrivals from sign-off. The tree builder is given a skew bound of 20 ps in this outline,
 40 ps in the tall one. At 40 ps the wide tree stopped at 35.6 ps of skew, and hold repair then buffered
 register pairs whose capture clock came a median 6.8 ps after their launch clock, with 1,183 hold buffers
-(run 19). At 20 ps it has 793, and its clock arrives about 33 ps later than the tall outline's, so balance
-the chip's tree to these figures and not to the tall outline's. Over the registers alone sign-off reads a
-core_clk skew of 24.1 ps at SS, and 12.2 ps at the port registers.
+(run 19). At 20 ps it had 793 in release 1.4 and has 952 in release 1.5 (run 23), and its clock arrives
+about 20 ps later than the tall outline's, so balance the chip's tree to these figures and not to the tall
+outline's. Over the registers alone sign-off reads a core_clk skew of 25.8 ps at SS, and 11.1 ps at the port
+registers.
 
 Port timing against the tall outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make liberty-ports OUTLINE=wide LIBERTY_AGAINST=build/tall/views`` lists the smallest and largest table
 entry of each interface, arc and clock in each corner's Liberty model of the wide outline, beside the tall
-outline's. The largest entries of run 21's views of both outlines, in ps:
+outline's. The largest entries of run 23's views of both outlines, in ps:
 
 ==============================  ===============  ======  ===========  ===========
 Interface                       Arc              Corner  Wide         Tall
 ==============================  ===============  ======  ===========  ===========
-tier ready (near, far)          setup            slow    108.7        134.5
-M2S                             setup            slow    233.8        299.4
-scan_in of the core_clk chains  setup            slow    110.6        130.4
-scan_in of the noc_clk chains   setup            slow    380.3        209.1
-migration                       setup            slow    109.5        124.2
-NoC                             setup            slow    444.5        498.8
-M2S                             hold             slow    133.2        112.5
-NoC                             hold             slow    45.9         73.8
-migration                       hold             slow    138.9        125.1
-tier ready (near, far)          hold             slow    151.2        126.3
-M2S (m2s_req_ready)             clock to output  slow    615.2        577.4
-NoC                             clock to output  slow    501.8        569.6
-migration                       clock to output  slow    699.5        679.4
-tier                            clock to output  slow    664.6        647.2
-tier ready (near, far)          hold             fast    106.4        88.5
-NoC                             clock to output  fast    237.9        331.7
+tier ready (near, far)          setup            slow    117.0        120.7
+M2S                             setup            slow    231.6        250.2
+scan_in of the core_clk chains  setup            slow    190.7        149.9
+scan_in of the noc_clk chains   setup            slow    320.9        259.3
+migration                       setup            slow    101.8        112.0
+NoC                             setup            slow    518.5        481.2
+M2S                             hold             slow    123.1        116.4
+NoC                             hold             slow    41.8         80.5
+migration                       hold             slow    137.0        131.3
+tier ready (near, far)          hold             slow    144.4        117.3
+M2S (m2s_req_ready)             clock to output  slow    609.3        635.1
+NoC                             clock to output  slow    507.9        577.2
+migration                       clock to output  slow    726.8        729.6
+tier                            clock to output  slow    664.6        661.4
+tier ready (near, far)          hold             fast    100.5        90.1
+NoC                             clock to output  fast    240.7        280.2
 ==============================  ===============  ======  ===========  ===========
 
-The wide outline's core_clk tree arrives about 33 ps later than the tall outline's, so at the slow corner
-its core_clk outputs leave 17 to 44 ps later, the hold requirements of its M2S, migration and tier ready inputs rise by 14 to 25
-ps, and their setup requirements fall by 15 to 66 ps. Its noc_clk tree arrives about 15 ps earlier: the NoC
-outputs leave up to 68 ps earlier at the slow corner and 94 ps earlier at the fast corner, and the NoC
-inputs' hold requirement falls by 28 ps. The setup requirement of the scan inputs of the two noc_clk chains
-rises by 171 ps at the slow corner; those pins now enter on the east edge, across the die from the NoC
-domain at the west end of the band, and they are timed in the shift mode only, against a 5 ns budget.
-Time the chip's hold at the core_clk inputs with the wide models, not the tall ones.
+The wide outline's core_clk tree arrives about 20 ps later than the tall outline's, so at the slow corner
+the hold requirement of its tier ready inputs is 27 ps higher and those of its M2S and migration inputs 6
+to 7 ps higher. Its noc_clk tree arrives about 11 ps earlier: the NoC outputs leave 69 ps earlier at the slow
+corner and 40 ps earlier at the fast corner, and the NoC inputs' hold requirement is 39 ps lower. The setup
+requirements of the scan inputs are 41 to 62 ps higher; those pins enter on the east edge and are timed in
+the shift mode only, against a 5 ns budget. Time the chip's hold at the core_clk inputs with the wide
+models, not the tall ones.
 
-Input hold at FF, from ``make check-input-hold OUTLINE=wide``, is +16.2 ps with the BUFx2_ASAP7_75t_L driver
-and +15.5 ps with the ideal source in both modes, and sign-off reads +9.8 ps of hold at FF inside the
+Input hold at FF, from ``make check-input-hold OUTLINE=wide``, is +17.9 ps with the BUFx2_ASAP7_75t_L driver
+and +17.6 ps with the ideal source in both modes, and sign-off reads +9.4 ps of hold at FF inside the
 block, over the 7 ps that the chip's flat timing needs.
 
 Power and static drop of the wide outline
@@ -664,23 +735,26 @@ The grid has the tall outline's straps and pitches over the wide die, with the s
 =====================================  ==========================  ===============================
 Figure                                 Value                       Source
 =====================================  ==========================  ===============================
-Total power at the workload activity   97.61 mW, 87.96 mW of it    run 21, typical corner,
+Total power at the workload activity   97.93 mW, 87.96 mW of it    run 23, typical corner,
                                        in the macros               estimate
-Standard-cell leakage, SS              0.643 mW without the spare  run 21, make power-report
-                                       cells, which add 6.1 uW
-Worst static drop, VDD                 0.34%                       run 21, estimate
-Worst static drop, VSS                 0.23%                       run 21, estimate
+Standard-cell leakage, SS              0.703 mW without the spare  run 23, make power-report
+                                       cells, which add 6.2 uW
+Worst static drop, VDD                 0.31%                       run 23, estimate
+Worst static drop, VSS                 0.23%                       run 23, estimate
 =====================================  ==========================  ===============================
 
 Spare cells and ECOs on the wide outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The wide layout carries 40 groups of the same spare cells, 91.0 um2 or 1.08% of the other standard cells,
-and every register lies within 17.4 um of a group (``make spare-report OUTLINE=wide``). An ECO on the wide
-outline follows `Making an ECO on release 1.4`_ with ``OUTLINE=wide`` on every step: it copies the routed
+The wide layout carries 40 groups of the same spare cells, 4 of them with a noc_clk spare flop, 92.4 um2 or
+1.09% of the other standard cells. Every core_clk register lies within 17.4 um of a group with a core_clk
+flop, and every noc_clk register within 16.7 um of one with a noc_clk flop (``make spare-report
+OUTLINE=wide``). An ECO on the wide
+outline follows `Making an ECO on release 1.5`_ with ``OUTLINE=wide`` on every step: it copies the routed
 base from build/wide/flow, works in build/wide/eco and is signed off with
-signoff/coesite_gtr_wide_eco.toml. ``make eco-cases OUTLINE=wide`` ran the stage's case ECO and its fault
-cases on run 20's wide layout, and every check failed on its bad input.
+signoff/coesite_gtr_wide_eco.toml. ``make eco-cases OUTLINE=wide`` ran the stage's case ECOs and its fault
+cases on run 23's wide layout: the noc_clk case took spare_g18_nocflop, and every check failed on its bad
+input.
 
 Pins of the wide outline
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,8 +780,8 @@ Release 1.4's own pin table, tests/cases/pins/release_1_4_wide_pins.txt, was wri
 abstract by ``make views-pin-table OUTLINE=wide VIEWS_PIN_COMMIT=de456b6``, which names the commit that the
 views were built from, runs the plan check first, writes a header that names the command, and never
 overwrites a table. ``make views-pins OUTLINE=wide`` now also compares the abstract with it, pin by pin and
-shape by shape, as the tall outline is compared with release 1.2's; on run 21's views the SIZE and all 568
-pins equal it. Regenerate a table with the command rather than edit it.
+shape by shape, as the tall outline is compared with release 1.2's; on run 21's views and on run 23's the
+SIZE and all 568 pins equal it. Regenerate a table with the command rather than edit it.
 
 ``make views-pins-case OUTLINE=wide`` fails the checks on four copies of the abstract: m2s_req_ready mirrored
 from the north edge onto the south edge, m2s_req_data[10] moved 1 um along the north edge past
