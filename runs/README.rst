@@ -126,13 +126,30 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 whole sign-off,
                 SIGNOFF PASS
                 (release 1.4)
+22   e5ff015's  GDS, tall and    +59.0 ps;        0          +10.1    0           not run       8,557 um2, 55.9%
+     layout     wide; path       +59.1 ps                    ps;                                (tall); 8,543
+     files      classes, slack,  (routed, flow's             +9.4 ps                            um2, 55.8%
+                clocks,          parasitics)                                                    (wide)
+                electrical
+23   e5ff015    GDS from an      +65.8 ps;        0          +10.1    0           0 judged      8,557 um2, 55.9%
+                empty build      shift +95.6 ps              ps                                 (run 22's
+                folder, tall,                                                                   layout)
+                whole sign-off,
+                SIGNOFF PASS
+                (release 1.5)
+23   e5ff015    GDS from an      +61.7 ps;        0          +9.4 ps  0           0 judged      8,543 um2, 55.8%
+                empty build      shift +122.6 ps                                                (run 22's
+                folder, wide,                                                                   layout)
+                whole sign-off,
+                SIGNOFF PASS
+                (release 1.5)
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
 does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10,
 55,237 on run 11, 55,208 on the base of runs 12 and 13 and 55,211 on their ECO, 55,696 on runs 16, 17 and
-the tall layouts of runs 19 and 21, 55,524 on run 19's wide layout and 55,470 on the wide layouts of runs 20
-and 21). The router left no violation on any routed run.
+the tall layouts of runs 19 and 21, 55,524 on run 19's wide layout, 55,470 on the wide layouts of runs 20
+and 21, and 55,890 (tall) and 54,796 (wide) on run 23). The router left no violation on any routed run.
 
 Records
 -------
@@ -167,14 +184,18 @@ Record                              What it decided
                                     its hold buffers under the ceiling, the tall outline against the wide,
                                     and the build from an empty folder that release 1.4 rests on (runs 19
                                     to 21)
+22-functional-revision.rst          release 1.5's tests failing on release 1.4's RTL, both outlines with
+                                    the new RTL and noc_clk spare flops through routing with no failing
+                                    class, and the build from an empty folder that release 1.5 rests on
+                                    (runs 22 and 23)
 ==================================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off, the coesite_gtr rows from run 17 (run 21 recorded them
-again unchanged) and the coesite_gtr_wide rows from run 21, against which every later whole run of each
-outline is compared. layout.png and layout-routed.png are pictures of run 17's routed layout (equal to run 21's tall pictures), drawn by ``make picture``,
-and 14-first-trial.png is run 14's placement. layout.png leaves out the signal wires and VSS, so that the
-macros, the bank channels, the VDD straps on M8 and M9 and the pins stand out. layout-routed.png shows the
-signal routing. 18-wide-first-trial.png is run 18's wide layout at global route, and 20-wide-layout.png
-the wide layout of runs 20 and 21, drawn as layout.png is. 11-drc-windows.txt, 13-drc-windows.txt,
-17-drc-windows.txt and 20-drc-windows.txt are the records that scripts/drc_windows.py wrote of the DRC draws
-on the layouts of runs 11, 13, 17 and 20, with the windows of each draw and their union.
+signoff.csv holds the figures recorded by sign-off, the rows of both outlines from run 23, against which
+every later whole run of each outline is compared. layout.png and layout-routed.png are pictures of run 23's
+routed tall layout, drawn by ``make picture``, and 14-first-trial.png is run 14's placement. layout.png leaves
+out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and M9 and the pins
+stand out. layout-routed.png shows the signal routing. 18-wide-first-trial.png is run 18's wide layout at
+global route, 20-wide-layout.png the wide layout of runs 20 and 21 and 23-wide-layout.png run 23's, drawn as
+layout.png is. 11-drc-windows.txt, 13-drc-windows.txt, 17-drc-windows.txt, 20-drc-windows.txt,
+23-drc-windows-tall.txt and 23-drc-windows-wide.txt are the records that scripts/drc_windows.py wrote of the
+DRC draws on the layouts of runs 11, 13, 17, 20 and 23, with the windows of each draw and their union.
