@@ -1,6 +1,85 @@
 Coesite-GTR release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 of Coesite-GTR is a functional revision of both outlines. ERROR_LOG now takes the error of the
+cycle in which a STATUS clear takes effect, when the clear leaves none of STATUS bits 1 to 4 set that were set
+before it, and STATUS bits 1 to 3 are set in the cycle of each error from either source. The groups of spare
+cells nearest the noc_clk registers hold a spare flop on noc_clk, and the ECO stage can use it. The testbench
+gains the cases that sign-off's mutant check counts. Clocks, modes, constraints, port budgets, targets, the
+die and the pins of each outline are release 1.4's: the tall abstract still matches release 1.2's pin table
+and the wide abstract release 1.4's. Run 23, ``make signoff OUTLINE=tall SIGNOFF_FLAGS=--record THREADS=8``
+and the same with ``OUTLINE=wide`` from an empty build folder at commit e5ff015, built both layouts and
+signed them off whole, with SIGNOFF PASS in both modes at the slow, typical and fast corners. Release 1.5 is
+commit 51d03d9, which adds the figures that run 23 recorded to runs/signoff.csv; ``signoff run --release`` on run 23's
+build at that commit gave SIGNOFF PASS for coesite_gtr and coesite_gtr_wide (29 checks passed each, lock and
+record among them). ``make views`` built both outlines' hand-off views from run 23's layouts, and ``make views-check`` passed on each, with the tall abstract's SIZE and all 568 pins equal to release 1.2's and the wide abstract's to release 1.4's. Figures that rest on the SRAMs' abstract views are estimates.
+
+=====================================  ==================================  ==================================
+Figure                                 Tall (run 23)                       Wide (run 23)
+=====================================  ==================================  ==================================
+Die                                    146.448 x 203.04 um                 204.12 x 145.8 um
+Setup slack, func, SS / TT / FF        +65.8 / +157.3 / +200.8 ps          +61.7 / +147.5 / +193.5 ps
+Setup slack, shift, SS                 +95.6 ps                            +122.6 ps
+Hold slack, SS / FF                    +28.3 / +10.1 ps                    +29.2 / +9.4 ps
+Input hold at FF, BUFx2 / ideal        +18.3 / +10.6 ps                    +17.9 / +17.6 ps
+core_clk insertion, own check          182.2 to 228.1 ps, 45.9 ps          209.8 to 248.8 ps, 39.0 ps
+Cells by flavor, RVT / LVT / SLVT      32,892 / 20,899 / 1,354 (2.46%)     31,952 / 20,778 / 2,171 (3.95%)
+Standard-cell leakage at SS            0.622 mW                            0.703 mW
+Power at the workload, TT (estimate)   97.53 mW                            97.93 mW
+Cell area                              8,557.4 um2                         8,543.3 um2
+Hold buffers                           833                                 952
+Spare cells                            44 groups, 16 with a noc_clk flop,  40 groups, 4 with a noc_clk flop,
+                                       1.25%; 17.4 and 17.8 um             1.09%; 17.4 and 16.7 um
+Wire length                            476,782 um                          469,385 um
+Static drop, VDD / VSS (estimate)      0.21% / 0.23%                       0.31% / 0.23%
+DRC windows checked                    251 of 315 (19 draws)               229 of 315 (19 draws)
+=====================================  ==================================  ==================================
+
+What changed for software
+-------------------------
+
+* A STATUS clear that removes every set bit of 1 to 4 now opens ERROR_LOG in its own cycle: an error in that
+  cycle is logged. In release 1.4 it was counted and set its bit but was not logged, and ERROR_LOG kept the
+  error that the clear had just acknowledged.
+* When the decision and a START's descriptor read report an ECC or tag parity error in one cycle, both set
+  their STATUS bit in that cycle. In release 1.4 the second set it one cycle later, so a clear in that cycle
+  could leave the bit set with no error logged. The counters count both, as before.
+* A clear that leaves one of bits 1 to 4 set keeps ERROR_LOG, as before. The order of configuration requests
+  and responses, and the value that a read following a write returns, are unchanged.
+
+The Coesite-GTR integration notes, section What software sees in release 1.5, give the cases side by side.
+
+What changed since release 1.4
+------------------------------
+
+* The configuration registers register the STATUS write's clear mask and apply it to STATUS and ERROR_LOG in
+  the same cycle, one cycle after they take the write, so the configuration queue's read path stays off the
+  log's 28 enables. The path class report names that path (STATUS write to error log, +488.6 ps tall and
+  +488.0 ps wide on the routed layouts).
+* The spare cell script sorts the registers by clock and puts a spare flop on noc_clk into the group nearest
+  each noc_clk register, within 20 um of every one. The spare report gives the farthest register of each
+  clock, and the ECO stage's flop statement takes a free spare flop of the named clock and refuses one of
+  another clock. ``make eco-cases`` adds a case ECO on a noc_clk spare flop and a flop asked for on the wrong
+  clock.
+* The testbench fills the configuration queue during a core reset and offers a fifth request, an unknown
+  flit and fill data in consecutive NoC cycles (reset_core), judges ERROR_LOG and STATUS over the whole random
+  runs with corrected and tag parity errors from ECC_INJECT, and sweeps errors around a STATUS clear
+  (error_log). Sign-off's mutant check now catches the NoC port's head-ready mutant.
+* The design review holds FR-1 to FR-3, the faults found in the plan of the revision.
+
+Rebuilding release 1.5
+----------------------
+
+From a clean checkout of the release commit, with the tools that the Tools page in tools/ lists, run
+``make signoff OUTLINE=tall`` and ``make signoff OUTLINE=wide`` (about 20 minutes each on 8 threads), then
+``signoff run signoff/coesite_gtr.toml --release`` and ``signoff run signoff/coesite_gtr_wide.toml
+--release`` for the release bars, and ``make views`` with each outline for the hand-off views. Releases 1.0
+to 1.4 are rebuilt from their own commits (c63fc45, 5cfea88, cb3bba3, 4b31aed and 20b2b19) with ``make
+signoff``, and release 1.4's wide outline with ``make signoff OUTLINE=wide`` at 20b2b19.
+
 Release 1.4
 -----------
 

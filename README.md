@@ -8,63 +8,65 @@ port. Misses and pages under migration wait in a parking buffer; descriptors are
 NoC port. The block is one flat level in ASAP7 with twelve SRAM macros (eight fakeram_256x64, four
 fakeram7_256x34), closed at 1.0 GHz on core_clk and 800 MHz on noc_clk.
 
-Main builds release 1.4, which gives the same design in two outlines:
+Main builds release 1.5, a functional revision of release 1.4 in the same two outlines:
 
 - **tall** (the default, `OUTLINE=tall`): die 146.448 x 203.04 um, M2S on the west edge, the tier ports east,
-  the NoC north, migration and test south. This is release 1.3's layout, rebuilt unchanged, whose abstract
-  drops into release 1.2's place.
+  the NoC north, migration and test south. Its floorplan, pins and pin order are release 1.2's, so its
+  abstract drops into release 1.2's place.
 - **wide** (`OUTLINE=wide`): die 204.12 x 145.8 um for a slot 1.4 times as wide as it is tall, M2S and core_clk
   on the north edge, the tier ports south, the NoC and noc_clk west, migration and test east.
 
-Every make target takes `OUTLINE`, and each outline's generated files lie in its own build tree, build/tall or
-build/wide. Both outlines are signed off from main (run 21, from an empty build folder).
+Release 1.5 changes what STATUS and ERROR_LOG show in the cycle of a STATUS clear (the Coesite-GTR release
+notes, section What changed for software), puts spare flops on noc_clk beside the NoC registers, and adds
+the testbench cases that sign-off's mutant check counts. Every make target takes `OUTLINE`, and each
+outline's generated files lie in its own build tree, build/tall or build/wide. Both outlines are signed off
+from main (run 23, from an empty build folder).
 
 <img src="runs/layout.png" alt="Floorplan of the routed tall layout" width="300">
 
-The picture shows the tall outline's routed layout without its signal wires: the twelve SRAM macros green,
-the standard cells grey, the bank channel between the two way macros of each bank violet, the VDD straps on M8
-(orange) and M9 (blue), and a yellow mark for each signal pin. runs/20-wide-layout.png shows the wide
-outline the same way, and runs/layout-routed.png the tall layout with its signal routing.
+The picture shows the tall outline's routed layout of run 23 without its signal wires: the twelve SRAM macros
+green, the standard cells grey, the bank channel between the two way macros of each bank violet, the VDD
+straps on M8 (orange) and M9 (blue), and a yellow mark for each signal pin. runs/23-wide-layout.png shows the
+wide outline the same way, and runs/layout-routed.png the tall layout with its signal routing.
 
 ## Targets and results
 
-Release 1.4 is built by run 21: `make signoff OUTLINE=tall SIGNOFF_FLAGS=--record THREADS=8` and then the
-same with `OUTLINE=wide`, from an empty build folder at commit de456b6, which signed off both layouts whole
-(SIGNOFF PASS for coesite_gtr and coesite_gtr_wide). Release 1.4 is commit 20b2b19, which differs from de456b6 in the wide rows of
-runs/signoff.csv that run 21 recorded and in the Tools page. `signoff run signoff/coesite_gtr.toml --release`
-and `signoff run signoff/coesite_gtr_wide.toml --release` on run 21's build at that commit gave SIGNOFF PASS
-for both (29 checks passed each, the lock and record checks among them). The commits after it add the wide
-outline's pin table and its case, records, documents and pictures, and change no file that the layouts are
-built from. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV unless a row names another corner. The tall figures are those of release 1.3's layout,
-measured in run 17 and unchanged in run 21; the wide figures are run 21's, and equal run 20's (runs/19-wide-closing.rst).
+Release 1.5 is built by run 23: `make signoff OUTLINE=tall SIGNOFF_FLAGS=--record THREADS=8` and then the
+same with `OUTLINE=wide`, from an empty build folder at commit e5ff015, which signed off both layouts whole
+(SIGNOFF PASS for coesite_gtr and coesite_gtr_wide). Release 1.5 is commit 51d03d9, which differs from e5ff015
+only in the rows of runs/signoff.csv that run 23 recorded. `signoff run signoff/coesite_gtr.toml --release`
+and `signoff run signoff/coesite_gtr_wide.toml --release` on run 23's build at that commit gave SIGNOFF PASS
+for both (29 checks passed each, the lock and record checks among them). The commits after it add records,
+documents and pictures, and change no file that the layouts are built from. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV unless a row names another corner. Every figure below is run 23's; run 22 built
+the same layouts byte for byte (runs/22-functional-revision.rst).
 
-| Target | Specification | Tall, run 17 and run 21 | Wide, run 21 |
+| Target | Specification | Tall, run 23 | Wide, run 23 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS of the whole run, func and shift, at SS, TT and FF | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
-| Core clock, setup with 33 ps uncertainty | 1.0 GHz (1.000 ns) at SS | +65.0 ps (near_req_ready to the near port's almost-full flag); +149.5 ps at TT, +194.6 ps at FF | +64.8 ps (far_req_ready to the far port's almost-full flag); +151.7 ps at TT, +196.7 ps at FF |
+| Sign-off | SIGNOFF PASS of the whole run, func and shift, at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS |
+| Core clock, setup with 33 ps uncertainty | 1.0 GHz (1.000 ns) at SS | +65.8 ps (u_ingress.decode_offset[10] to u_ingress.req_error[0]); +157.3 ps at TT, +200.8 ps at FF | +61.7 ps (far_req_ready to u_far_port.count[1]); +147.5 ps at TT, +193.5 ps at FF |
 | What limits setup | | the threshold swap after routing, which gives faster cells back only to paths under 59 ps | the same |
-| NoC clock, asynchronous | 800 MHz (1.25 ns) at SS | +75.2 ps; crossings +286.0 ps against their 1.000 ns bound | +161.1 ps at the noc_clk endpoints; crossings +278.4 ps against their 1.000 ns bound (`make path-classes` on the routed layout, run 20) |
-| Scan shift | 100 MHz | +109.2 ps | +65.1 ps (core_rst_n in test mode) |
-| Hold with 8 ps uncertainty | at SS and FF; at least +7 ps at FF | +27.5 ps at SS, +10.6 ps at FF | +28.2 ps at SS, +9.8 ps at FF |
-| Input hold at FF, BUFx2 driver and ideal source | must pass with both | +18.3 ps and +9.1 ps | +16.2 ps and +15.5 ps |
-| Port budgets from the mean clock arrival | M2S 450, tier 610, NoC 560, migration 500 ps | met; port register skew 13.5 ps | met; port register skew 12.2 ps |
-| Core clock insertion delay | at most 350 ps at the latest sink | 229.8 ps latest, 193.1 ps earliest (own check, SRAM clock pins included) | 260.5 ps latest, 220.4 ps earliest, core_clk entering on the north edge |
-| Core clock skew | at most 80 ps | 36.7 ps (own check); 25.0 ps (sign-off) | 40.1 ps (own check); 24.1 ps (sign-off) |
-| Die and pins | tall: release 1.2's die and pins; wide: 203.5 to 204.7 by 145.5 to 146.1 um, at most 30,330 um2, pins to the wide plan | 146.448 x 203.04 um; SIZE and all 568 pins equal release 1.2's (`make views-pins`) | 204.12 x 145.8 um (29,761 um2); every port on its planned edge and layer in pin order, SIZE equal to the die (`make views-pins OUTLINE=wide`, which fails on a pin on the wrong edge); pin table tests/cases/pins/release_1_4_wide_pins.txt |
+| NoC clock, asynchronous | 800 MHz (1.25 ns) at SS | +98.8 ps at the noc_clk endpoints; crossings +275.5 ps against their 1.000 ns bound (`make path-classes` on the routed layout, run 22) | +96.4 ps at the noc_clk endpoints; crossings +229.1 ps against their 1.000 ns bound (the same) |
+| Scan shift | 100 MHz | +95.6 ps (core_rst_n in test mode) | +122.6 ps (core_rst_n in test mode) |
+| Hold with 8 ps uncertainty | at SS and FF; at least +7 ps at FF | +28.3 ps at SS, +10.1 ps at FF | +29.2 ps at SS, +9.4 ps at FF |
+| Input hold at FF, BUFx2 driver and ideal source | must pass with both | +18.3 ps and +10.6 ps | +17.9 ps and +17.6 ps |
+| Port budgets from the mean clock arrival | M2S 450, tier 610, NoC 560, migration 500 ps | met; port register skew 12.1 ps | met; port register skew 11.1 ps |
+| Core clock insertion delay | at most 350 ps at the latest sink | 228.1 ps latest, 182.2 ps earliest (own check, SRAM clock pins included) | 248.8 ps latest, 209.8 ps earliest, core_clk entering on the north edge |
+| Core clock skew | at most 80 ps | 45.9 ps (own check); 23.6 ps (sign-off) | 39.0 ps (own check); 25.8 ps (sign-off) |
+| Die and pins | tall: release 1.2's die and pins; wide: 203.5 to 204.7 by 145.5 to 146.1 um, at most 30,330 um2, pins to release 1.4's table | 146.448 x 203.04 um; SIZE and all 568 pins equal release 1.2's (`make views-pins`) | 204.12 x 145.8 um (29,761 um2); SIZE and every pin equal release 1.4's table tests/cases/pins/release_1_4_wide_pins.txt (`make views-pins OUTLINE=wide`) |
 | Signal and power layers | signals M1 to M7, power on M8 and M9 | met | met |
-| SLVT share of instances | at most 25% | 3.33% | 2.49% |
-| Standard-cell leakage at SS | at most 1.026 mW, spares apart | 0.638 mW | 0.643 mW |
-| Power at the workload, TT | at most 100.0 mW | 97.53 mW, 87.97 mW in the SRAMs (estimate) | 97.61 mW, 87.96 mW in the SRAMs (estimate) |
-| Hold buffers | at most 1,100 | 781 | 793 |
-| Static IR drop per rail, 4.5 mW per macro | at most 2.5% | 0.28% VSS, 0.21% VDD (estimate) | 0.23% VSS, 0.34% VDD (estimate) |
-| Spare cells | about 1%, at most 2% of the cell area; every register within 20 um of a group | 95.5 um2 in 42 groups, 1.13%; 18.0 um | 91.0 um2 in 40 groups, 1.08%; 17.4 um |
-| Routing and DRC | no overflow, no router violation; DRC draws recorded by window | 0 router violations; 19 draws checked 237 of 315 windows (runs/17-drc-windows.txt) | 0 router violations; 13 draws checked 212 of 315 windows (runs/20-drc-windows.txt) |
-| Hit latency, throughput | at most 9 cycles; at least 64.0 GB/s | 8 cycles, 64.000 GB/s (locked testbench) | the same testbench and RTL |
-| Coverage, mutants | 90% lines and branches; 85% of all mutants, 70% of control | 99.83%, 99.81%; 93.3%, 95% | 99.83%, 99.81%; 93.3%, 95% |
-| Equivalence | rtl proves every compare point; equiv passes | every point proved (262 outputs, 11,031 registers, 780 macro inputs); equiv passes | every point proved (262, 11,031, 780); equiv passes |
+| SLVT share of instances | at most 25% | 2.46% | 3.95% |
+| Standard-cell leakage at SS | at most 1.026 mW, spares apart | 0.622 mW | 0.703 mW |
+| Power at the workload, TT | at most 100.0 mW | 97.53 mW, 87.96 mW in the SRAMs (estimate) | 97.93 mW, 87.96 mW in the SRAMs (estimate) |
+| Hold buffers | at most 1,100 | 833 | 952 |
+| Static IR drop per rail, 4.5 mW per macro | at most 2.5% | 0.23% VSS, 0.21% VDD (estimate) | 0.23% VSS, 0.31% VDD (estimate) |
+| Spare cells | about 1%, at most 2% of the cell area; every core_clk register within 20 um of a group with a core_clk flop, every noc_clk register of one with a noc_clk flop | 105.9 um2 in 44 groups, 16 with a noc_clk flop, 1.25%; 17.4 um (core_clk), 17.8 um (noc_clk) | 92.4 um2 in 40 groups, 4 with a noc_clk flop, 1.09%; 17.4 um (core_clk), 16.7 um (noc_clk) |
+| Routing and DRC | no overflow, no router violation; DRC draws recorded by window | 0 router violations; 19 draws, sign-off's own and release 1.3's 18 seeds, all passed and checked 251 of 315 windows (runs/23-drc-windows-tall.txt) | 0 router violations; the same 19 draws, the six seeds planned at release 1.4 among them, all passed and checked 229 of 315 windows (runs/23-drc-windows-wide.txt) |
+| Hit latency, throughput | at most 9 cycles; at least 64.0 GB/s | 8 cycles, 64.000 GB/s | the same testbench and RTL |
+| Coverage, mutants | 90% lines and branches; 85% of all mutants, 70% of control | 99.83%, 99.81%; 96.7% (29 of 30), 95% (19 of 20) | the same |
+| Equivalence | rtl proves every compare point; equiv passes | every point proved (262 outputs, 11,038 registers, 780 macro inputs); equiv passes | the same |
 | Scan chains | 16 chains, those of one clock within one flop | 14 x 702 or 703 (core_clk), 2 x 576 (noc_clk); scan shift passes | the same; scan shift passes |
-| Size | about 50,000 instances, 12 SRAMs | 46,998 cells after synthesis, 54,367 placed logic cells | 46,998 cells after synthesis, 54,210 placed logic cells |
+| Size | about 50,000 instances, 12 SRAMs | 47,953 cells after synthesis, 55,145 placed logic cells | 47,953 cells after synthesis, 54,901 placed logic cells |
 
 SRAM-dependent figures (timing into and out of the macros, macro power, IR drop) rest on the fakeram abstract
 models and are estimates. The testbench derives hit latency and throughput from the pipeline and the clock
@@ -73,54 +75,49 @@ every core cycle, 64 bytes at 1.0 GHz.
 
 ### Earlier releases
 
-Release 1.3 (1.0 GHz, tall) is commit 4b31aed, release 1.2 (900 MHz) is commit cb3bba3, release 1.1 is commit
-5cfea88 and release 1.0 is commit c63fc45. `make signoff` on a clean checkout of one of them rebuilds that
-release into build/ (for 1.2, the base and the ECO on it), and the Coesite-GTR release notes give what each
-holds. Main's `make signoff` (tall) gives release 1.3's layout: its DEF, netlist and parasitics equal those of
-a build of commit 4b31aed byte for byte (run 19).
+Release 1.4 (both outlines, the function of release 1.3) is commit 20b2b19, release 1.3 (1.0 GHz, tall) is
+commit 4b31aed, release 1.2 (900 MHz) is commit cb3bba3, release 1.1 is commit 5cfea88 and release 1.0 is
+commit c63fc45. `make signoff` on a clean checkout of one of them rebuilds that release into build/ (for 1.2,
+the base and the ECO on it; for 1.4, with `OUTLINE=tall` or `OUTLINE=wide`), and the Coesite-GTR release notes
+give what each holds.
 
 ## Status
 
-Release 1.4 is signed off in both outlines. In run 21 both layouts passed the whole sign-off run in the functional and shift modes
-at the slow, typical and fast corners, and every project check passed on each: four-state reset check, scan
-shift through every chain, core clock insertion and skew, SLVT share, input hold with both drivers, the NoC
-reset run on both netlists in the four-state simulator, the simulator case, the spare report and the
-floorplan check. The hand-off views of both outlines passed `make views-check`, the wide abstract follows
-its pin plan, and its pin table is the reference for later wide releases.
+Release 1.5 is signed off in both outlines. In run 23 both layouts passed the whole sign-off run in the
+functional and shift modes at the slow, typical and fast corners, and every project check passed on each:
+four-state reset check, scan shift through every chain, core clock insertion and skew, SLVT share, input hold
+with both drivers, the NoC reset run on both netlists in the four-state simulator, the simulator case, the
+spare report and the floorplan check. The hand-off views of both outlines passed `make views-check`, the tall
+abstract equals release 1.2's pin table and the wide abstract release 1.4's, and `make liberty-ports` gives
+their port timing beside release 1.4's (the integration notes, section Replacing release 1.4). `make
+eco-cases` passed on both layouts, the noc_clk case ECO among them. signoff/pending holds no row.
 
-The wide outline needed one fix and no RTL change. Its first trial (run 18) placed and globally routed with
-every path class above +86 ps. Its first closing run (run 19) passed every sign-off check but had 1,183 hold
-buffers, over the 1,100 allowed: its clock tree had stopped at 35.6 ps of skew under the builder's 40 ps
-bound, and short register-to-register paths saw their capture clock a median 6.8 ps late. The wide outline
-now gives the builder a 20 ps bound (flow/outlines.txt), which brought the hold buffers to 793 for about
-30 ps more insertion delay; the tall outline keeps 40 ps and its layout. The flow, constraints and RTL are
-otherwise release 1.3's; rtl/ has not changed since commit 721c25a. signoff/pending holds no row.
+The revision needed no fix to the flow. Its tests came first and failed on release 1.4's RTL (random runs,
+error_log and the configuration registers' unit test; reset_core with the NoC port's head-ready mutant). The
+RTL then changed in the configuration registers and the core's event outputs only, and rtl/ is frozen again at
+release 1.5. Run 22 took both outlines through routing with no failing path class and every target met, and
+run 23 rebuilt the same layouts from an empty build folder.
 
 Known weaknesses:
 
-- Sign-off's mutant check leaves one more survivor at 1.0 GHz than at 900 MHz: with the configuration
-  queue's ready held, a dropped configuration request or a flit of another kind at the NoC port's head must
-  not wait, and the locked testbench no longer fills that queue at the new clock ratio. The NoC port's unit
-  testbench (`make unit`) holds that queue full and fails on the mutant. Sign-off runs only the top-level
-  testbench, so it still counts the mutant as a survivor (28 of 30 caught).
 - The DRC deck runs on 63 windows of a die in each sign-off run, drawn by a seed, and the draws favour
-  windows dense with cells. On the tall layout 19 draws checked 237 of the 315 windows; on the wide layout 13 draws checked 212 of its 315
-  windows, and the 6 further seeds planned were not run for lack of time. Every draw passed. The
-  windows never checked lie mostly over the SRAM rows and along the die's edges, and runs/17-drc-windows.txt
-  and runs/20-drc-windows.txt list them.
-- Hold at FF is +10.6 ps (tall) and +9.8 ps (wide), 3.6 and 2.8 ps over the 7 ps that the chip's flat timing
+  windows dense with cells. On each layout of run 23, sign-off's own draw and release 1.3's 18 seeds (8, 12, 19, 4, 7, 57, 62, 54,
+  37, 1, 27, 71, 23, 35, 36, 49, 66 and 9) checked 251 (tall) and 229 (wide) of the 315 windows. Every draw passed. The windows never checked lie mostly over the SRAM
+  rows and along the die's edges, and runs/23-drc-windows-tall.txt and runs/23-drc-windows-wide.txt list
+  them.
+- Hold at FF is +10.1 ps (tall) and +9.4 ps (wide), 3.1 and 2.4 ps over the 7 ps that the chip's flat timing
   needs.
-- The wide outline's tighter tree costs its reset pins in test mode: shift-mode setup is +65.1 ps against the
-  tall outline's +109.2 ps.
-- A STATUS write reaches ERROR_LOG from the next cycle. An error in the cycle of the write is counted and sets
-  its bit but is not logged if any of bits 1 to 4 was set before the write.
+- The FR-1 case of the testbench places its events in exact core cycles only at the 1.0 ns to 1.25 ns clock
+  ratio; its check that both outcomes occur would not notice a sweep that misses the one cycle in which the
+  decision's and a START read's errors meet. The unit testbench judges that cycle directly.
+- The random runs make no START read errors, and arm ECC_INJECT only with the block drained, so the decision's
+  priority over a START read's error in ERROR_LOG is judged by the directed runs alone.
+- The ECO stage's noc_clk case ECO is a flop that drives no load, so its output has no wire, and the
+  equivalence check and the ECO checks were not run on it. The refusal of a flop when no free spare flop of
+  the clock is left has no case, the spare report's failure on a spare flop of the wrong clock was never seen, and the ECO's clock check
+  sees only registers wired directly to the flop, not one reached through other spare gates.
 - The RTL check's full proof of the SRAMs' check bit inputs depends on how the layout's repairs leave that
   logic: a trial of release 1.1's flow (run 11's record, trial k) left 4 of them to random cycles.
-- Release 1.4's spare flops are all on core_clk, so a change in the NoC domain has no spare flop. From
-  release 1.5 the groups nearest the noc_clk registers each hold a noc_clk spare flop, and the layouts with
-  them are not yet signed off.
-- The testbench's ERROR_LOG model in the random runs stops judging after the first STATUS clear, and only the
-  unit testbench checks the cycle in which a clear reaches the log.
 - Timing through the SRAMs, their power and the IR drop rest on the fakeram abstract views, and are estimates.
 - The tests have known gaps, listed in the Coesite-GTR design review, section Test gaps: surviving mutants
   found equivalent by reading the RTL, the event merger's saturation branch, which no input reaches, a few
