@@ -7,7 +7,10 @@ run=$2
 out=$3
 seed=${4:-1}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-macros="fakeram_256x64 fakeram7_256x34"
+# SRAMS and GTR_TOP name the outline's macros and top module
+macros=${SRAMS:-fakeram_256x64 fakeram7_256x34}
+top=${GTR_TOP:-coesite_gtr}
+models=$(for name in $macros; do echo rtl/models/$name.v; done)
 # BENCH_SOURCE names another copy of the sources, such as the ECO's patched one
 source=${BENCH_SOURCE:-.}
 bench="$source/rtl/gtr_pkg.sv $source/tb/gtr_ref_pkg.sv $source/tb/gtr_bench_if.sv $source/tb/gtr_bench_pkg.sv $source/tb/coesite_gtr_tb.sv"
@@ -34,8 +37,8 @@ python3 scripts/cell_models.py "$netlist" --kit "$kit" --macros $macros --out "$
 log=$out/run_${run}_seed${seed}.log
 echo "netlist_bench: run $run on $netlist from random start $seed, log $log"
 timeout 1800 poppy sim --threads 4 --build-threads 4 -nospecify --top coesite_gtr_tb --seed "$seed" \
-    --two-state=random:"$seed" --two-state-module coesite_gtr \
-    "$out/cells.v" rtl/models/fakeram_256x64.v rtl/models/fakeram7_256x34.v "$netlist" $bench \
+    --two-state=random:"$seed" --two-state-module "$top" \
+    "$out/cells.v" $models "$netlist" $bench \
     +test="$run" +period_ns="$period" > "$log" 2>&1
 status=$?
 grep -E "scenario|MISMATCH|BENCH" "$log" | tail -5

@@ -6,7 +6,10 @@ netlist=$1
 chains=$2
 out=$3
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-macros="fakeram_256x64 fakeram7_256x34"
+# SRAMS and GTR_TOP name the outline's macros and top module
+macros=${SRAMS:-fakeram_256x64 fakeram7_256x34}
+top=${GTR_TOP:-coesite_gtr}
+models=$(for name in $macros; do echo rtl/models/$name.v; done)
 
 for file in "$netlist" "$chains" tests/scan/scan_shift_tb.sv; do
     if [ ! -s "$file" ]; then
@@ -29,8 +32,8 @@ python3 scripts/cell_models.py "$netlist" --kit "$kit" --macros $macros --out "$
 # shift through every chain
 log=$out/scan_shift.log
 echo "scan_shift: simulating $netlist, log $log"
-timeout 1800 poppy sim --threads 4 --build-threads 4 -nospecify --top scan_shift_tb --seed 1 \
-    "$out/cells.v" rtl/models/fakeram_256x64.v rtl/models/fakeram7_256x34.v "$netlist" \
+timeout 1800 poppy sim --threads 4 --build-threads 4 -nospecify --top scan_shift_tb --seed 1 -D GTR_TOP="$top" \
+    "$out/cells.v" $models "$netlist" \
     tests/scan/scan_shift_tb.sv -f "$out/plusargs.f" > "$log" 2>&1
 status=$?
 grep "^scan:" "$log"

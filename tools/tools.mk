@@ -16,11 +16,11 @@ SYN_CELL_LIBS = \
 	$(SYN_LIB_DIR)/asap7sc7p5t_OA_$(SYN_VT)VT_SS_nldm_211120.lib.gz \
 	$(SYN_LIB_DIR)/asap7sc7p5t_SEQ_$(SYN_VT)VT_SS_nldm_220123.lib
 SYN_GATE_LIB = $(SYN_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
-SYN_MACRO_LIBS = $(SYN_LIB_DIR)/fakeram_256x64.lib $(SYN_LIB_DIR)/fakeram7_256x34.lib
+SYN_MACRO_LIBS = $(foreach name,$(SRAMS),$(SYN_LIB_DIR)/$(name).lib)
 SYN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(SYN_VT)_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+	$(foreach name,$(SRAMS),$(PLATFORM_DIR)/lef/$(name).lef)
 SYN_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
 
 # Run the synthesis script; $(1) is the output folder, $(2) the top's parameters

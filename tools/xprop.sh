@@ -32,6 +32,7 @@ for replacement in "${replacements[@]}"; do
     echo "xprop: ${replacement%%=*} replaced by ${replacement#*=}"
 done
 echo "$files" > "$out/files.f"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design") || exit 1
 for file in $files tests/xprop/xprop_tb.sv; do
     if [ ! -s "$file" ]; then
         echo "xprop: FAIL, $file is missing or empty"
@@ -46,7 +47,7 @@ for order in core noc; do
     log=$out/xprop_$order.log
     echo "xprop: run +order=$order, log $log"
     timeout 900 poppy sim --threads 4 --build-threads 4 --error-exit 0 --top xprop_tb --seed 1 \
-        -f "$out/files.f" tests/xprop/xprop_tb.sv +order=$order > "$log" 2>&1
+        -D GTR_TOP="$top" -f "$out/files.f" tests/xprop/xprop_tb.sv +order=$order > "$log" 2>&1
     status=$?
     grep "^xprop:" "$log" | sed 's/^/  /'
 
