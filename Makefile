@@ -1,6 +1,5 @@
 # Coesite-GTR build
 
-DESIGN := coesite_gtr
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(abspath build/platform/asap7)
@@ -17,17 +16,32 @@ $(error OUTLINE=$(OUTLINE) is not in $(OUTLINE_TABLE))
 endif
 OUTLINE_DIR := build/$(OUTLINE)
 SIGNOFF_NAME := $(shell awk '$$1 == "$(OUTLINE)" && $$2 == "signoff" { print $$3 }' $(OUTLINE_TABLE))
+
+# Top module and macros of the outline
+# The 256-set outlines build coesite_gtr with one tag macro a bank; the
+# 512-set derivative builds coesite_gtr_512 from its own design description.
+DESIGN := $(or $(shell awk '$$1 == "$(OUTLINE)" && $$2 == "design" { print $$3 }' $(OUTLINE_TABLE)),coesite_gtr)
+SRAMS := $(or $(shell awk '$$1 == "$(OUTLINE)" && $$2 == "srams" { $$1 = $$2 = ""; print }' $(OUTLINE_TABLE)),fakeram_256x64 fakeram7_256x34)
+ifeq ($(DESIGN),coesite_gtr)
+DESIGN_JSON := design.json
+SYN_DIR ?= build/syn
+else
+DESIGN_JSON := designs/$(DESIGN).json
+SYN_DIR ?= build/syn_$(DESIGN:coesite_gtr_%=%)
+endif
+export SRAMS
+export GTR_TOP := $(DESIGN)
 SIGNOFF_DIR ?= $(OUTLINE_DIR)/signoff/$(SIGNOFF_NAME)
 FLOW_DIR ?= $(OUTLINE_DIR)/flow
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 KEYS ?= $(FLOW_DIR)/keys
 SHELL := /bin/bash
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 include tools/tools.mk
 
-.PHONY: global-route picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence early check-floorplan check-floorplan-cases bench unit model signoff test-withdrawn FORCE
+.PHONY: global-route picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence equivalence-netlist early check-floorplan check-floorplan-cases bench unit model signoff test-withdrawn FORCE
 all: place
 
 # Rewrite a key file only when the content of its inputs or settings changes.
@@ -51,7 +65,6 @@ test-withdrawn: setup
 	bash tools/check_withdrawn.sh $(TEST_PLATFORM_DIR) tests/cases/withdrawn_macro build/test/withdrawn
 
 # Synthesis
-SYN_DIR ?= build/syn
 SYN_SDC := constraints/func.sdc
 SYN_PARAMS = $(if $(PARK_DEPTH),PARK_DEPTH=$(PARK_DEPTH))
 SYN_INPUTS = $(RTL_FILES) $(SYN_SDC) constraints/gtr_common.sdc tools/synth.tcl tools/tools.mk $(PLATFORM_DIR)/config.mk
@@ -131,8 +144,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb flow/export.tcl
 # Cell libraries of one corner in every flavor; the pattern leaves out the kit's later
 # SIMPLE_RVT_FF release, which the flow does not read.
 corner_libs = $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))
-CHECK_LIBS = $(call corner_libs,SS) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+CHECK_LIBS = $(call corner_libs,SS) $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 CHECK_DB ?= $(RESULTS)/3_place.odb
 CHECK_DIR ?= $(FLOW_DIR)/checks
 CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
@@ -163,6 +175,13 @@ check-layout:
 equivalence: $(RESULTS)/3_place.def
 	$(call run_equivalence,$(RESULTS)/3_place.v,$(SYN_DIR)/stages,$(OUTLINE_DIR)/equivalence)
 
+# Equivalence of the synthesized netlist with an earlier release's
+# REFERENCE_NETLIST is that release's synthesis, rebuilt from its commit.
+equivalence-netlist: $(SYN_DIR)/$(DESIGN).v
+	@test -n "$(REFERENCE_NETLIST)" || { echo "equivalence-netlist: name the earlier netlist as REFERENCE_NETLIST"; exit 1; }
+	env EQ_TOP=$(DESIGN) EQ_CLOCKS="core_clk noc_clk" EQ_LIBS="$(EQ_LIBS)" EQ_WALL=3600 THREADS=$(THREADS) \
+		bash tools/eqcheck_netlists.sh $(REFERENCE_NETLIST) $(SYN_DIR)/$(DESIGN).v $(SYN_DIR)/equivalence_netlist
+
 # Early sign-off of the constraints and taps on the placed design
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(RESULTS)/3_place.def --out $(OUTLINE_DIR)/signoff/early
@@ -177,7 +196,7 @@ check-floorplan-cases: $(RESULTS)/3_place.def
 
 # Testbench on the RTL
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants --out $(OUTLINE_DIR)/signoff/bench
 
 # Unit testbenches of the leaf units
 unit:
@@ -185,9 +204,10 @@ unit:
 
 # Checks of every landing
 # The wide outline is taken through placement and its early sign-off after the
-# tall one.
+# tall one, and the 512-set derivative after both, with its own testbench run.
 ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
 	$(MAKE) --no-print-directory ci-outline OUTLINE=wide
+	$(MAKE) --no-print-directory bench check-xprop ci-outline OUTLINE=sets512
 
 .PHONY: ci-outline
 

@@ -15,7 +15,7 @@ SPARE_DEF ?= $(RESULTS)/6_final.def
 checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case spare-report
 
 # Four-state reset check of the RTL
-XPROP_DESIGN ?= design.json
+XPROP_DESIGN ?= $(DESIGN_JSON)
 
 check-xprop:
 	bash tools/xprop.sh --design $(XPROP_DESIGN) --out $(CHECKS_DIR)/xprop
@@ -53,7 +53,7 @@ path-classes:
 
 # Hold buffers by mode and path class, at the fast corner with the layout's constraints
 HOLD_LIBS = $(call corner_libs,FF) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+	$(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
 hold-report: private THREADS = 4
 hold-report: $(HOLD_DB)
@@ -71,7 +71,7 @@ POWER_DB ?= $(RESULTS)/6_final.odb
 POWER_FROM ?= $(SIGNOFF_DIR)
 POWER_SPEF_DIR ?= $(POWER_FROM)/parasitics
 POWER_ACTIVITY ?= $(POWER_FROM)/activity/activity.tcl
-POWER_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+POWER_MACRO_LIBS = $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 power_libs = $(call corner_libs,$(1)) $(POWER_MACRO_LIBS)
 
 power-report: private THREADS = 2

@@ -23,8 +23,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the SRAMs by 10% because their views are typical only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x3*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x3*}]
 
 # Bound core_clk to noc_clk. Every signal from the core domain is a Gray pointer into a two-flop synchronizer or FIFO data held until its pointer has been synchronized, so only the wire delay is bounded.
 set_max_delay -ignore_clock_latency $core_func_period -from [get_clocks core_clk] -to [get_clocks noc_clk]

@@ -9,6 +9,7 @@ foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef]] {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x34.lef
+read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(PICTURE_DEF)
 
 set block [ord::get_db_block]

@@ -8,7 +8,7 @@ import shutil
 import sys
 
 WITHDRAWN = "fakeram_256x128"
-MACROS = ["fakeram_256x64", "fakeram7_256x34"]
+MACROS = ["fakeram_256x64", "fakeram7_256x34", "fakeram7_256x32"]
 
 
 def main():

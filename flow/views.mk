@@ -8,7 +8,7 @@ VIEWS_ROUTED = $(VIEWS_WORK)/routed
 VIEWS_CORNERS = slow typical fast
 VIEWS_MODES = func shift
 VIEWS_CLOCKS = core_clk noc_clk
-VIEWS_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+VIEWS_SRAM_LIBS = $(foreach name,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
 # Libraries of each corner, the same cells as the slow corner's
 VIEWS_LIBS_slow = $(CHECK_LIBS)

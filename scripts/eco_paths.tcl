@@ -27,7 +27,7 @@ foreach lib $::env(ECO_PATHS_LIBS) {
 }
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x34.lef] {
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x34.lef $platform/lef/fakeram7_256x32.lef] {
   read_lef $lef
 }
 read_def $database

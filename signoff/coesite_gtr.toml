@@ -1,4 +1,4 @@
-include = ["signoff/coesite_gtr.limits.toml", "signoff/coesite_gtr_common.toml"]
+include = ["signoff/coesite_gtr.limits.toml", "signoff/coesite_gtr_ports.toml", "signoff/coesite_gtr_common.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/coesite_gtr.limits.toml", "signoff/coesite_gtr_common.toml"]
+include = ["signoff/coesite_gtr.limits.toml", "signoff/coesite_gtr_ports.toml", "signoff/coesite_gtr_common.toml"]
 name = "coesite_gtr-eco"
 design = "build/tall/eco/src/design.json"
 

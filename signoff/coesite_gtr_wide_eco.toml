@@ -1,4 +1,4 @@
-include = ["signoff/coesite_gtr_wide.limits.toml", "signoff/coesite_gtr_common.toml"]
+include = ["signoff/coesite_gtr_wide.limits.toml", "signoff/coesite_gtr_ports.toml", "signoff/coesite_gtr_common.toml"]
 name = "coesite_gtr_wide-eco"
 design = "build/wide/eco/src/design.json"
 

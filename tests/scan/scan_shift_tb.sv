@@ -1,5 +1,9 @@
 // Scan shift testbench of the stitched netlist
 
+`ifndef GTR_TOP
+`define GTR_TOP coesite_gtr
+`endif
+
 `timescale 1ns / 10ps
 
 module scan_shift_tb;
@@ -29,7 +33,7 @@ module scan_shift_tb;
   wire noc_rsp_ready;
   wire mig_cmd_ready;
 
-  coesite_gtr dut (
+  `GTR_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .noc_clk(noc_clk),

@@ -1,4 +1,8 @@
-// Four-state reset check of coesite_gtr
+// Four-state reset check of the top level
+
+`ifndef GTR_TOP
+`define GTR_TOP coesite_gtr
+`endif
 
 `timescale 1ps / 1ps
 
@@ -41,7 +45,7 @@ module xprop_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  coesite_gtr dut (
+  `GTR_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .noc_clk(noc_clk),

@@ -1,0 +1,26 @@
+# Coesite-GTR sign-off settings of the 512-set derivative
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+# NoC crossing FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gtr.u_noc_side.*.wr_gray*", "u_gtr.u_noc_side.*.rd_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changes for each push or pop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_gtr.u_noc_side.*.storage*"]
+reason = "FIFO words, written at least two read clocks before the Gray write pointer that covers them passes the read-side synchronizer"
+
+# Status flags from the NoC domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gtr.u_noc_side.*bad_flit_toggle*", "u_gtr.u_noc_side.*cfg_overflow*"]
+reason = "a bad-flit toggle and the sticky configuration overflow flag, each a single bit that holds for many NoC clocks"
