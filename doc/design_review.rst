@@ -11,11 +11,20 @@ grade's limits before the grade was built. WO-1 to WO-5 come from a review of th
 made on the plan's section on that outline before it was laid out. FR-1 to FR-3 come from a review of the
 functional revision (release 1.5), made on the plan's section on that revision and release 1.4's interface,
 specification, configuration registers, NoC port, event merger and spare cell script, before the RTL changed.
+SD-1 and SD-2 come from a review of the 512-set derivative (release 1.6), made on the plan's section on that
+derivative and the kit's views of its macros, before the derivative was designed.
 
 The budget review found the area and outline, the macro fit, pin density, port budgets, the SRAM read path,
 the wire from the banks to the decision stage, latency and scan chain lengths within their limits. It could
 not recompute the static IR drop, because the plan gave no strap widths or pitches. The specification's
 section Power grid now derives them.
+
+For the 512-set derivative, the set and tag bits (2^23 pages of 2 MiB in 16 TiB, the tag page[22:9] and a
+32-bit tag word), the 2,048 LRU bits and the sweep of all 512 sets in 256 cycles were recomputed and found
+sound. So were the macro area (14,044.8 um2), the core at 53% (42,726 um2 needed, 53.2% in the planned
+core), the room for cells (22,170 um2 for about 8,600 um2), the pins on each edge, one port per bank in each
+case that the plan lists, a half select that does not pass the unread half's unknown output, the static
+drop (about 0.46%) and the bank read within 0.967 ns.
 
 Each row names what covers it: a run of the self-checking testbench (selected with +test=NAME) with its
 scenarios in parentheses, a run of the protocol models (make model, described in the document Protocol
@@ -325,6 +334,33 @@ models), or one of the project's checks.
        it. FR-1's cases fail on release 1.4's RTL.
      - run 22's record quotes the failing lines of reset_core under the mutant, and of error_log, the random
        runs and tb_config_regs on release 1.4's RTL
+   * - SD-1
+     - The plan gave the derivative the grade's targets, among them power at the workload of at most
+       100.0 mW, the tall die goals and release 1.2's pin table. By sign-off's counting the 24 SRAMs alone
+       take about 175.7 mW (24 x 4.5 mW taken as active, 64.6 mW of clock pin energy at 2.69 pJ a cycle
+       each and 3.1 mW of leakage, an estimate from the abstract models), and with the standard cells'
+       12.2 mW the block takes about 187.9 mW. The die of about 178.848 x 248.4 um cannot meet the tall
+       die goals or release 1.2's pin table.
+     - high
+     - The derivative has limits of its own. Its die area goal, at most 46,200 um2, comes from its outline
+       at 53% starting utilization. Its pins are held to the tall pin plan's edges, layers and order until
+       release 1.6, whose pin table is the reference for later releases. Power at the workload is at most
+       190.0 mW, of which the standard cells take at most 12.2 mW.
+     - the sign-off run of coesite_gtr_512 (die area goal, power at the workload) with make power-report
+       OUTLINE=sets512 for the standard cells, and the pin plan check of make views-pins OUTLINE=sets512
+   * - SD-2
+     - The plan added about 35 um to the clock and set index paths. core_clk enters at the middle of the
+       west edge, and the farthest corner lies 296.6 um from it against 241.5 um in the tall outline. The
+       high half's pins in a north bank lie up to 22.7 um farther from the band. Both paths therefore gain
+       about 55 um, and the latest insertion scales to about 280 ps, not 260 ps. The plan named the east
+       banks for the bank check to decision, but the decision register sits at the east end of the band,
+       so the long paths are those of the west banks (about 200 and 220 um).
+     - low
+     - The figures are corrected to about 55 um more on the clock and set index paths and about 280 ps of
+       insertion against 350 ps, and the west banks are named as the long bank check paths.
+     - make path-classes OUTLINE=sets512 on the derivative's first trial at global route, with the set
+       index and the bank check to decision by bank and half, and make check-clock-tree OUTLINE=sets512 on
+       its routed layout, the 24 SRAM clock pins included
 
 Test gaps
 ---------
@@ -400,6 +436,19 @@ These weaknesses of the tests are known and stay listed until a test closes them
   rebuilt the XOR logic in front of them. The project's own equivalence step proves the placed netlist with
   its registers unpaired, so it never compares those registers or pins one to one. Keeping that logic from
   the repairs cost 130 um2 and 230 hold buffers in a trial, and was dropped.
+
+* The derivative has no synthesized netlist or layout yet. The runs named for SD-1 and SD-2 have not been
+  made, the 256-set synthesis from main has not yet been compared with release 1.5's netlist, and the
+  derivative's figures in the specification are planned figures and estimates.
+* Until release 1.6 writes the derivative's pin table, its pins are held only to the pin plan (the edge,
+  layer and order of each port, and the die size). A pin that moves along its edge and keeps its order
+  passes that check.
+* The protocol models are not run again for the derivative. They hold one set and one bank port, and the
+  half select lies outside them, so the halves are judged by the testbench alone, with two pages that
+  differ only in page[8] at both set counts.
+* Of the derivative's power limit of 190.0 mW, about 175.7 mW are the SRAMs as the abstract models count
+  them, with each macro active and its clock pins charged in every cycle. The power check therefore holds
+  the standard cells to their budget and the SRAMs only to that estimate.
 
 These gaps were listed here before and are now closed by tests:
 

@@ -18,9 +18,10 @@ Ports
 Every register of the block is clocked on the rising edge. The budget of a port is the external delay at its
 inputs and at its outputs, measured from the mean arrival of the clock at the block's registers.
 
-The block comes in two outlines with the same ports: the tall outline (releases 1.0 to 1.4) and the wide
-outline (release 1.4), which puts each group of ports on another edge. The order of the pins along an edge
-is the same in both, and the Coesite-GTR integration notes give it.
+The block comes in two outlines with the same ports: the tall outline (releases 1.0 to 1.5) and the wide
+outline (releases 1.4 and 1.5), which puts each group of ports on another edge. The order of the pins along
+an edge is the same in both, and the Coesite-GTR integration notes give it. The 512-set derivative
+coesite_gtr_512 (release 1.6, see `512 sets`_) has the same ports on the edges of the tall outline.
 
 ================  ====  =====  ========  ==========  ==========  ======
 Port              Dir   Width  Clock     Edge, tall  Edge, wide  Budget
@@ -207,6 +208,7 @@ The request's position must equal the position field of DEC_CTRL d, or the reque
 
 * page = DPA[43:21] (23 bits), the 2 MiB page within the decoder
 * set = page[7:0] and tag = page[22:8], which place the page in the decoder's descriptor cache
+  (page[8:0] and page[22:9] in the 512-set derivative)
 * page offset = DPA[20:6]
 
 A request that is not rejected leaves with device address {frame, DPA[20:6]} in bits [47:6], where frame
@@ -222,9 +224,33 @@ HPA                    0x18_2345_9040             0x40_1234_5680
 chunk                  0x172_3459                 0x12_3456
 DPA                    0x1_ED9B_2040              0x611_7280
 page, set, tag         0xF6C, 0x6C, 0x00F         0x030, 0x30, 0x000
+set, tag at 512 sets   0x16C, 0x007               0x030, 0x000
 Descriptor frame       0x12345                    0x00ABC
 Tier bits [73:32]      0x91A2_EC81                0x55E_45CA
 =====================  =========================  =========================
+
+512 sets
+^^^^^^^^
+
+The 512-set derivative, coesite_gtr_512, holds 512 sets of two ways in the descriptor cache of each decoder
+where the block holds 256. Its set is page[8:0] and its tag page[22:9], and each decoder still maps 16 TiB.
+Pages of one decoder share a set when they agree in page[7:0] at 256 sets and in page[8:0] at 512 sets, and
+a set caches two pages at most.
+
+===========================  ===================================  ===================================
+Pages of one decoder         256 sets                             512 sets
+===========================  ===================================  ===================================
+0x030 and 0x130              both in set 0x30                     sets 0x030 and 0x130
+0x030, 0x130 and 0x230       all three in set 0x30, which         0x030 and 0x230 in set 0x030,
+                             caches two of them                   0x130 in set 0x130
+===========================  ===================================  ===================================
+
+The derivative keeps the sets of each bank in two halves, low (page[8] = 0) and high (page[8] = 1). A write
+to either half makes a pipeline read of that bank wait, as a write to the bank does at 256 sets (see `Where
+requests meet`_). You see no other difference. The ports, the registers and their reset values, the
+rejection classes, ERROR_LOG (whose page field holds the whole page), ECC_INJECT, migration, configuration
+requests, latency and throughput are as this document gives them. After a core reset STATUS.READY is set
+between 256 and 270 core cycles after the release with nothing outstanding on the NoC, as at 256 sets.
 
 Requests
 --------
@@ -293,7 +319,8 @@ Latency and throughput
 Latency is counted in core_clk edges from the edge of the M2S transfer to the edge of the tier transfer. A hit
 that meets no contention takes 8 edges with the tier port ready, within the limit of 9. A hit whose descriptor
 has a single-bit error takes one edge more. Contention is any of a fill, commit or START read of the same
-bank, a release into the remap stage, a full parking buffer, and an output queue that is almost full.
+bank (of either half at 512 sets), a release into the remap stage, a full parking buffer, and an output
+queue that is almost full.
 Back-to-back hits with the tier port ready leave at one per core cycle, which is 64.0 GB/s of 64-byte lines at
 1.0 GHz.
 
@@ -525,6 +552,9 @@ Third page in a full set                      The fill replaces the least recent
                                               not cached and the requests leave with the fill's descriptor.
 Fill and pipeline read of one bank            The fill's writes go first. The read waits, which costs
                                               latency only.
+Read of one half, write to the other half     At 512 sets the write goes first, and the read of that bank
+                                              stalls for that cycle as for any write to the bank. The
+                                              order is that of release 1.5.
 Fill data and a done for one set              Both take effect, in either order. The fill never takes the
                                               way of the committed page.
 Fill data and a done for one page             They cannot meet, because START completes only after the

@@ -10,7 +10,8 @@ and descriptors travel to and from memory over a NoC port. The block is built in
 closed at 1.0 GHz on the core clock and 800 MHz on the NoC clock, with about 50,000 instances and twelve
 SRAM macros. Release 1.3 is the 1.0 GHz speed grade of release 1.2, which closed at 900 MHz, release 1.4 gives
 it in a second, wide outline, and release 1.5 revises the error log's rule in the cycle of a STATUS clear
-(`Events`_) and adds spare flops on noc_clk (`Spare cells`_) in both outlines.
+(`Events`_) and adds spare flops on noc_clk (`Spare cells`_) in both outlines. Release 1.6 adds a
+derivative with 512 sets in each cache bank and 24 SRAM macros (`512-set derivative`_).
 
 What the block does at its ports, including every register, word format and ordering rule, is given in the
 Coesite-GTR interface. This document describes how the block is built, and derives its sizes, floorplan,
@@ -494,9 +495,10 @@ a generation of two values, and the pipeline model has no resets, which the mess
 Floorplan
 ---------
 
-The block has two outlines, selected by ``OUTLINE`` and described by one table, flow/outlines.txt, that the
-floorplan, pin placement, floorplan check and views read. The tall outline, release 1.0's, is the default
-and is described first; `Wide outline`_ gives the outline of release 1.4.
+The 256-set block has two outlines, and the 512-set derivative has a third. ``OUTLINE`` selects one, and a
+single table, flow/outlines.txt, describes them for the floorplan, pin placement, floorplan check and views.
+The tall outline, release 1.0's, is the default and is described first. `Wide outline`_ gives the outline
+of release 1.4, and `512-set derivative`_ that of release 1.6.
 
 Size
 ^^^^
@@ -650,6 +652,227 @@ Each group is in the tall outline's order, from the edge's west or south end, an
 middle of its edge's pins, core_clk on M7 and noc_clk on M4. The counts are 100, 196, 198 and 72, 566
 signal pins; the west edge is the tightest. ``make views-pins OUTLINE=wide`` holds the wide abstract to
 this plan.
+
+512-set derivative
+------------------
+
+Release 1.6 is a derivative for a controller that needs twice the descriptor cache behind the same link.
+Each of the four banks holds 512 sets of two ways. The clocks, modes, constraints by mode, port budgets,
+pipeline, hit latency and throughput are those of the 1.0 GHz grade. The derivative is a level of its own,
+coesite_gtr_512, with the top module coesite_gtr_512, and you build it from main with ``OUTLINE=sets512``.
+The tall and wide outlines of the 256-set block stay as released.
+
+One RTL serves both set counts through the parameter SETS (256 or 512). The 256-set synthesis from main must
+equal release 1.5's netlist or be proved equivalent to it, so that the released outlines keep their
+layouts. The memory release has no 512-deep macro of these widths. Each bank therefore takes two 256-deep
+macros for each way and two for the tags, and the tag word shrinks to fit the 256x32 macro.
+
+==============================  ================================  ========================
+Item                            256 sets (releases 1.0 to 1.5)    512 sets (release 1.6)
+==============================  ================================  ========================
+Set index, tag                  page[7:0], page[22:8]             page[8:0], page[22:9]
+Tag macros a bank               one fakeram7_256x34               two fakeram7_256x32
+Data macros a bank              two fakeram_256x64                four fakeram_256x64
+Macros in all                   12, 7,118 um2                     24, 14,045 um2
+LRU bits in flops               1,024                             2,048
+Tag sweep after a core reset    256 cycles                        256 cycles
+Cells after synthesis           47,953 (release 1.5)              about 51,000 planned
+Cell area, flops as scan flops  about 7,950 um2                   about 8,600 um2
+==============================  ================================  ========================
+
+Memories and word formats
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+===============  =====  ========================  ===============================================
+Macro            Count  Size (um)                 Use
+===============  =====  ========================  ===============================================
+fakeram_256x64   16     16.72 x 42.00 (702 um2)   two per way per bank, descriptor and check bits
+fakeram7_256x32  8      8.36 x 42.00 (351 um2)    two per bank, two ways of tag, valid and parity
+===============  =====  ========================  ===============================================
+
+The sizes are the SIZE lines of the kit's LEF views, and the 24 macros take 16 x 702.24 + 8 x 351.12 =
+14,044.8 um2. The 256x32 macro sits behind the wrapper gtr_sram_256x32, with a behavioural model of the
+same kind as the other two.
+
+Each decoder still maps 16 TiB of DPA in 2^23 pages of 2 MiB. The set index is page[8:0] and the tag is
+page[22:9], 14 bits. page[8] selects the half of the bank, low (0) or high (1), and with it the macro of
+each way and the tag macro. page[7:0] is the address within the macro. The data word is that of `Word
+formats`_. A tag word holds way 0 in [15:0] and way 1 in [31:16]. Each way is {parity, valid, tag[13:0]},
+and parity makes the 16 bits even. The 256x32 macro has no write mask either, so a fill writes its tag
+word by read, modify and write within one half, as `Fills and the choice of way`_ describes.
+
+Half select and bank port
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A read enables only the three macros of the addressed half. The other half is not read in that cycle and
+its outputs are unknown, which the models show as X. The read capture therefore takes the half named by
+the registered page[8] and not a combination of both halves. A fill or a commit writes only the addressed
+half. The half select adds one 2:1 multiplexer level to the bank read and up to 42 um of wire from the far
+half's read data pins to the capture flops.
+
+The bank keeps one port as a resource. A fill, commit or sweep write to either half stalls a pipeline read
+of that bank in that cycle, as in release 1.5, also when the read addresses the other half. The priority
+list of `Bank port`_, the hazards against cache writes and the protocol models are therefore unchanged.
+
+After every core reset the block writes zero into both tag macros of a bank at the same address in the same
+cycle, the one case in which both halves are written together. The 512 sets of the four banks are cleared
+in 256 cycles, and STATUS.READY comes 256 to 270 core cycles after the release with nothing outstanding on
+the NoC, as in release 1.5. The LRU bits stay in flops, one a set, 512 a bank and 2,048 in all.
+
+ECC_INJECT, tag parity injection, the choice of way and the rules of parking, fills and migration are
+those of the 256-set block. Two pages that differ only in page[8] fall in one set of the 256-set block and
+in two sets of the derivative, and the testbench holds that case at both set counts.
+
+Outline
+^^^^^^^
+
+The derivative keeps the tall outline's aspect and the rule of `Size`_. The core is 1.4 times as tall as
+it is wide, at 53% starting utilization of cells and macros together, with each flop counted at the size of
+its scan twin. The floorplan script sizes it from the synthesized netlist, as for release 1.0. The
+estimate gives:
+
+=========================  ======================================
+Item                       Estimate
+=========================  ======================================
+Cells after synthesis      about 51,000 planned
+Cell area, flops as scan   about 8,600 um2
+Macros                     16 x 702.24 + 8 x 351.12 = 14,044.8 um2
+Core area at 53%           42,726 um2
+Core (w x h)               174.528 x 244.08 um (904 rows)
+Die (2.16 um margin)       178.848 x 248.4 um (44,426 um2)
+Utilization, aspect        53.2%, 1.398
+=========================  ======================================
+
+The cells grow by about 3,000 over release 1.5 for the LRU bits and their decode, the half select on the
+read data and the enables of the second macros. The width is the square root of 42,726 um2 over 1.4,
+174.70 um, rounded to 404 steps of 0.432 um. The height is 1.4 times that, 244.34 um, rounded to 113 steps
+of 2.16 um. The north banks are flush with the core edge, and the lower macros of each north bank also keep
+their M4 pins on tracks, because 84 um is 1,750 M4 pitches. The die area goal of the derivative is at most
+46,200 um2, which is the estimated die with about 4% for the cell estimate.
+
+Each bank stacks two rows of the bank row of `Macros`_, the low half and the high half, with the 256x32 tag
+macro in place of the 256x34:
+
+=============================  ===========
+Part                           Width (um)
+=============================  ===========
+pin channel of the tag macros  6.00
+tag macros                     8.36
+gap                            1.00
+way 0                          16.72
+bank channel                   12.00
+way 1                          16.72
+Bank stack, 84 um tall         60.80
+=============================  ===========
+
+The pin channel and the bank channel run the full height of the stack, so the pins of all six macros face
+one of them. The bank channel holds the read capture, half select, tag compare, way select and syndrome
+logic between the read data pins of the two halves. Banks 0 and 1 sit in the north corners and banks 2 and
+3 in the south corners, flush with the core edges. The band between the macro rows is 244.08 - 2 x 84 =
+76.08 um tall, and the gap between the two banks of a row is 174.528 - 2 x 60.8 = 52.93 um wide. Band and
+gaps give about 22,170 um2 before halos for about 8,600 um2 of cells. The request pipeline and the units
+keep the places of `Band and data flow`_, from the M2S pins in the west to the tier pins in the east. The
+NoC side sits at the north of the band and the migration port at the south, and both reach their pins
+through the gaps.
+
+The pin plan is the tall outline's, with each group on its edge and layers and in the order of `Pins`_.
+The M2S port, core_clk and core_rst_n are on the west edge and the tier ports on the east edge, both beside
+the band. The NoC ports, noc_clk and noc_rst_n are on the north edge, and the migration port, scan and
+test_mode on the south edge. The larger core gives these spans:
+
+=====  ====  ===========  ================  =============  ==========
+Edge   Pins  Span (um)    Tracks            Tracks a pin   Pin pitch
+=====  ====  ===========  ================  =============  ==========
+west   100   72.08        1501 M4, 1126 M6  26.3           0.72 um
+east   196   72.08        1501 M4, 1126 M6  13.4           0.37 um
+north  198   170.53       3552 M5, 2664 M7  31.4           0.86 um
+south  72    170.53       3552 M5, 2664 M7  86.3           2.37 um
+=====  ====  ===========  ================  =============  ==========
+
+The east edge is the densest, with 13 tracks for each pin. Before release 1.6 the pin plan check holds the
+abstract to this plan (``make views-pins OUTLINE=sets512``). Every port must lie on its planned edge and
+layer, in pin order, and the abstract must have the size of the die. The pin table written at release 1.6
+is the reference for later releases of the derivative.
+
+Clock tree and paths
+^^^^^^^^^^^^^^^^^^^^
+
+core_clk enters at the middle of the west edge and noc_clk at the middle of the north edge, as in the tall
+outline. The core tree reaches the flops and 24 macro clock pins, each pin on a leaf buffer of its own,
+balanced to the flops. The farthest corner is 174.528 + 122.04 = 296.6 um from the core_clk pin, against
+241.5 um in the tall outline, and the latest insertion delay scales from release 1.5's 228.1 ps to about
+280 ps, against the limit of 350 ps. The project's clock check (``make check-clock-tree``) holds the latest
+sink, the 24 SRAM clock pins included, to 350 ps and the spread to 80 ps.
+
+The paths that the larger core and the second half lengthen compare with release 1.5's tall layout as
+follows.
+
+===============================  ================  ==========================================================
+Path class                       Tall, release     Derivative, estimate
+                                 1.5 routed
+===============================  ================  ==========================================================
+Set index to the hit bank        +62.2 ps          about 55 um more to the high half of an east bank, because
+                                                   the core is 32.4 um wider and the high half's pins lie up
+                                                   to 22.7 um farther from the band, and twice the address
+                                                   load with six macros a bank
+Bank check to decision           +69.6 ps          about 35 um more from the west banks' channels to the
+                                                   decision at the east end of the band, about 200 um from
+                                                   bank 0 and 220 um from bank 2, and less than 10 um more
+                                                   from the east banks
+Bank read to capture             within the cycle  one 2:1 multiplexer level and up to 42 um from the far
+                                                   half's read data pins
+core_clk latest insertion        228.1 ps          about 280 ps
+Static drop, 4.5 mW a macro      0.23%             about 0.5%, with 108 mW of macros on a die 1.5 times larger
+===============================  ================  ==========================================================
+
+If a bank class cannot close through the placement of the decision cluster, the logic in the bank channel
+or wire buffering, the ninth cycle that the latency allows can become one register stage on that wire.
+Such a change of the pipeline is reviewed, as the plan was, before the RTL changes.
+
+Power and targets
+^^^^^^^^^^^^^^^^^
+
+The grade's limit of 100.0 mW at the workload cannot hold for 24 SRAMs (Coesite-GTR design review, SD-1).
+Sign-off takes each macro as active at 4.5 mW and adds the clock pin energy, which the abstract models
+charge in every cycle, and the macro leakage:
+
+==============================================  ===========
+Part of the power at the workload, TT           Estimate
+==============================================  ===========
+24 macros taken as active at 4.5 mW             108.0 mW
+Clock pins, 2.69 pJ a cycle each at 1.0 GHz     64.6 mW
+Macro leakage, 0.129 mW each                    3.1 mW
+SRAMs                                           175.7 mW
+Standard cells, release 1.3's budget            12.2 mW
+Block, standard cells at their budget           187.9 mW
+==============================================  ===========
+
+The derivative's limit is therefore 190.0 mW by sign-off's counting, of which the standard cells may take
+at most 12.2 mW. The SRAM figures are estimates from the abstract models. Its other targets are the
+grade's:
+
+====================================  ==================================================================
+Target                                512-set derivative
+====================================  ==================================================================
+Core clock, setup                     1.000 ns at SS with 5% OCV and 33 ps uncertainty
+Hold at FF                            at least +7 ps
+Input hold at FF                      passes with the BUFx2 driver and with an ideal source
+core_clk insertion delay and skew     at most 350 ps at the latest sink and within 80 ps, by the
+                                      project's clock check with the 24 SRAM clock pins
+SLVT share of instances               at most 25%
+Standard-cell leakage at SS           at most 1.026 mW
+Hold buffers                          at most 1,100
+Static IR drop per rail               within 2.5%, with 4.5 mW on each macro
+Spare cells                           about 1% and at most 2% of the cell area, each register within
+                                      20 um of a group that holds a flop on its clock
+Scan chains                           16, 14 on core_clk and 2 on noc_clk
+Hit latency, throughput               at most 9 cycles, at least 64.0 GB/s
+Die                                   sized by the rule of `Size`_, about 178.848 x 248.4 um, with an
+                                      area of at most 46,200 um2
+Pins                                  the tall outline's edges, layers and order before release 1.6,
+                                      then the pin table written at release 1.6
+Power at the workload, TT             at most 190.0 mW, of which the standard cells at most 12.2 mW
+====================================  ==================================================================
 
 Clock tree
 ----------
