@@ -10,7 +10,7 @@ ECO_PATCHES ?= $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
 ECO_DIR ?= $(OUTLINE_DIR)/eco
 ECO_VARIANT ?= eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_SOURCE_INPUTS = $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard tests/unit/*) scripts/eco_source.py
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard tests/unit/*) scripts/eco_source.py
 
 .PHONY: eco-given eco-source eco-unit
 
@@ -47,7 +47,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # on release 1.3 names the commit of release 1.3. There is no default, because
 # HEAD would take any checkout as its own base. Only the stage's cases use HEAD.
 ECO_BASE_COMMIT ?=
-BASE_LAYOUT_FILES = Makefile design.json rtl constraints flow/setup_platform.py flow/config.mk flow/backend.mk flow/outlines.txt \
+BASE_LAYOUT_FILES = Makefile $(DESIGN_JSON) rtl constraints flow/setup_platform.py flow/config.mk flow/backend.mk flow/outlines.txt \
 	flow/floorplan.tcl flow/macros.tcl flow/io.tcl flow/pin_groups.txt flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
 	flow/cts.tcl flow/spares.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/downsize.tcl flow/route.tcl \
 	flow/final.tcl flow/vt_swap.tcl tools/synth.tcl tools/tools.mk
@@ -111,13 +111,17 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYN_DIR)/$(DESIGN).v
 # The bad inputs come from a case ECO that keeps the function, so that any base
 # takes it. It is made in its own folder and flow variant, beside a named change,
 # and so is a second case ECO on a noc_clk spare flop.
-ECO_CASE = tests/cases/eco/inverter_pair.eco
+# The 512-set derivative's registers sit below its top's instance u_gtr, so its
+# own cases name the same registers with that prefix.
+ECO_CASE_FOLDER = tests/cases/eco$(if $(filter-out coesite_gtr,$(DESIGN)),/$(DESIGN))
+ECO_CASE_PREFIX = $(if $(filter-out coesite_gtr,$(DESIGN)),u_gtr.)
+ECO_CASE = $(ECO_CASE_FOLDER)/inverter_pair.eco
 ECO_CASE_NET = eco_desc12
 ECO_CASE_DIR = $(OUTLINE_DIR)/eco_case
 ECO_CASE_VARIANT = eco_case
 ECO_CASE_RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/$(ECO_CASE_VARIANT)
 ECO_CASE_LOGS = $(ECO_CASE_DIR)/cases
-ECO_NOC_CASE = tests/cases/eco/noc_flop.eco
+ECO_NOC_CASE = $(ECO_CASE_FOLDER)/noc_flop.eco
 ECO_NOC_CASE_DIR = $(OUTLINE_DIR)/eco_noc_case
 ECO_NOC_CASE_VARIANT = eco_noc_case
 
@@ -131,7 +135,7 @@ eco-cases:
 	! $(MAKE) --no-print-directory eco ECO_NAME= ECO_CHANGES= > $(ECO_CASE_LOGS)/no_description.log 2>&1
 	grep "eco: FAIL, no change description" $(ECO_CASE_LOGS)/no_description.log
 	@echo "eco cases: a description with a statement that the ECO does not know"
-	! env ECO_BASE=$(ECO_CASE_DIR)/base/6_final.odb ECO_CHANGES=tests/cases/eco/unknown_statement.eco \
+	! env ECO_BASE=$(ECO_CASE_DIR)/base/6_final.odb ECO_CHANGES=$(ECO_CASE_FOLDER)/unknown_statement.eco \
 		ECO_RESULTS=$(ECO_CASE_LOGS)/results ECO_REPORTS=$(ECO_CASE_LOGS) \
 		$(call run_pnr,flow/eco.tcl,$(ECO_CASE_LOGS)/unknown_statement.log)
 	grep "unknown_statement.eco:3: not understood: swap" $(ECO_CASE_LOGS)/unknown_statement.log
@@ -151,10 +155,10 @@ eco-cases:
 		ECO_VARIANT=$(ECO_NOC_CASE_VARIANT) ECO_BASE_COMMIT=HEAD
 	grep -E "^watch +flop:noc_clk +spare_g[0-9]+_nocflop " $(ECO_NOC_CASE_DIR)/eco_report.txt
 	@echo "eco cases: a core_clk flop asked for on a noc_clk register"
-	! env ECO_BASE=$(ECO_CASE_DIR)/base/6_final.odb ECO_CHANGES=tests/cases/eco/flop_wrong_clock.eco \
+	! env ECO_BASE=$(ECO_CASE_DIR)/base/6_final.odb ECO_CHANGES=$(ECO_CASE_FOLDER)/flop_wrong_clock.eco \
 		ECO_RESULTS=$(ECO_CASE_LOGS)/results ECO_REPORTS=$(ECO_CASE_LOGS) \
 		$(call run_pnr,flow/eco.tcl,$(ECO_CASE_LOGS)/flop_wrong_clock.log)
-	grep "flop watch on core_clk joins register u_noc_side.u_noc_port.noc_req_data.*61.*_DFF_P_ on noc_clk" \
+	grep "flop watch on core_clk joins register $(ECO_CASE_PREFIX)u_noc_side.u_noc_port.noc_req_data.*61.*_DFF_P_ on noc_clk" \
 		$(ECO_CASE_LOGS)/flop_wrong_clock.log
 	@echo "eco cases: the base check with no base commit"
 	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_COMMIT= > $(ECO_CASE_LOGS)/no_base_commit.log 2>&1

@@ -132,9 +132,11 @@ views-check: $(VIEWS_FILES)
 # These targets build nothing, so that they also run on another release's
 # views (VIEWS_DIR=...), and fail when the abstract is missing. The tall
 # outline is held to release 1.2's table. The wide outline's table is written
-# at release 1.4 by make views-pin-table, and is compared from then on.
+# at release 1.4 and the 512-set derivative's at release 1.6 by make
+# views-pin-table, and each is compared from then on.
 VIEWS_PIN_TABLE_tall = tests/cases/pins/release_1_2_pins.txt
 VIEWS_PIN_TABLE_wide = tests/cases/pins/release_1_4_wide_pins.txt
+VIEWS_PIN_TABLE_sets512 = tests/cases/pins/release_1_6_sets512_pins.txt
 VIEWS_PIN_TABLE ?= $(VIEWS_PIN_TABLE_$(OUTLINE))
 VIEWS_PIN_TABLE_NEEDED = $(filter tall,$(OUTLINE))
 VIEWS_PIN_PLAN = python3 scripts/pin_table.py plan --outline $(OUTLINE)
@@ -156,6 +158,7 @@ views-pins:
 # from, and VIEWS_PIN_TABLE_OUT can point the table elsewhere.
 VIEWS_PIN_RELEASE_tall = 1.2
 VIEWS_PIN_RELEASE_wide = 1.4
+VIEWS_PIN_RELEASE_sets512 = 1.6
 VIEWS_PIN_RELEASE ?= $(VIEWS_PIN_RELEASE_$(OUTLINE))
 VIEWS_PIN_TABLE_OUT ?= $(VIEWS_PIN_TABLE)
 
