@@ -3,7 +3,8 @@
 module coesite_gtr
   import gtr_pkg::*;
 #(
-  parameter int PARK_DEPTH = 12
+  parameter int PARK_DEPTH = 12,
+  parameter int SETS = 256
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -192,7 +193,8 @@ module coesite_gtr
 
   // look up, decide, park and migrate in the core
   gtr_core #(
-    .PARK_DEPTH(PARK_DEPTH)
+    .PARK_DEPTH(PARK_DEPTH),
+    .SETS      (SETS)
   ) u_core (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),

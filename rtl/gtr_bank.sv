@@ -2,7 +2,11 @@
 
 module gtr_bank
   import gtr_pkg::*;
-(
+#(
+  parameter int SETS = 256,
+  localparam int SET_W = $clog2(SETS),
+  localparam int PAGE_TAG_W = PAGE_W - SET_W
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
@@ -25,7 +29,7 @@ module gtr_bank
   output logic                    fill_cached,
   output logic                    fill_way,
 
-  // lookup of a read of all three macros
+  // lookup of a read of the addressed half's three macros
   input  logic                    lookup,
   input  logic                    lookup_lane,
   input  logic [PAGE_TAG_W-1:0]   lookup_tag,
@@ -40,12 +44,25 @@ module gtr_bank
   output logic [CHECK_W-1:0]      check_syndrome
 );
 
+  localparam int TAG_WAY_W = PAGE_TAG_W + 2;
+  localparam int TAG_WORD_W = 2 * TAG_WAY_W;
+
+  typedef struct packed {
+    logic                  parity;
+    logic                  valid;
+    logic [PAGE_TAG_W-1:0] tag;
+  } tag_way_t;
+
   logic                    read_issued;
   logic                    read_lane;
   logic [PAGE_TAG_W-1:0]   read_tag;
   logic [TAG_WORD_W-1:0]   tag_rdata;
   logic [WORD_W-1:0]       way0_rdata;
   logic [WORD_W-1:0]       way1_rdata;
+  logic                    high_half;
+  logic [TAG_WORD_W-1:0]   low_tag_rdata;
+  logic [WORD_W-1:0]       low_way0_rdata;
+  logic [WORD_W-1:0]       low_way1_rdata;
 
   logic                    capture_valid;
   logic                    capture_lane;
@@ -136,33 +153,99 @@ module gtr_bank
   assign way1_ce = way1_enable | (fill_write & fill_cached & fill_way);
   assign any_write = write | fill_write;
 
-  // macros
-  gtr_sram_256x34 u_tag_ram (
-    .clk  (clk),
-    .ce   (tag_ce),
-    .we   (any_write),
-    .addr (set),
-    .wdata(tag_wdata),
-    .rdata(tag_rdata)
-  );
+  // Enable only the addressed half, except that the sweep clears both tag
+  // macros at once. With 256 sets there is one half and the bit is 0.
+  assign high_half = (SETS > 256) & set[SET_W-1];
+
+  // low half, the whole bank with 256 sets
+  if (SETS == 256) begin : g_tag34
+    gtr_sram_256x34 u_tag_ram (
+      .clk  (clk),
+      .ce   (tag_ce & (sweep | ~high_half)),
+      .we   (any_write),
+      .addr (set[7:0]),
+      .wdata(tag_wdata),
+      .rdata(low_tag_rdata)
+    );
+  end else begin : g_tag32
+    gtr_sram_256x32 u_tag_ram (
+      .clk  (clk),
+      .ce   (tag_ce & (sweep | ~high_half)),
+      .we   (any_write),
+      .addr (set[7:0]),
+      .wdata(tag_wdata),
+      .rdata(low_tag_rdata)
+    );
+  end
 
   gtr_sram_256x64 u_way0_ram (
     .clk  (clk),
-    .ce   (way0_ce),
+    .ce   (way0_ce & ~high_half),
     .we   (any_write),
-    .addr (set),
+    .addr (set[7:0]),
     .wdata(data_wdata),
-    .rdata(way0_rdata)
+    .rdata(low_way0_rdata)
   );
 
   gtr_sram_256x64 u_way1_ram (
     .clk  (clk),
-    .ce   (way1_ce),
+    .ce   (way1_ce & ~high_half),
     .we   (any_write),
-    .addr (set),
+    .addr (set[7:0]),
     .wdata(data_wdata),
-    .rdata(way1_rdata)
+    .rdata(low_way1_rdata)
   );
+
+  // high half
+  if (SETS == 512) begin : g_high
+    logic                  read_high;
+    logic [TAG_WORD_W-1:0] high_tag_rdata;
+    logic [WORD_W-1:0]     high_way0_rdata;
+    logic [WORD_W-1:0]     high_way1_rdata;
+
+    gtr_sram_256x32 u_tag_ram (
+      .clk  (clk),
+      .ce   (tag_ce & (sweep | high_half)),
+      .we   (any_write),
+      .addr (set[7:0]),
+      .wdata(tag_wdata),
+      .rdata(high_tag_rdata)
+    );
+
+    gtr_sram_256x64 u_way0_ram (
+      .clk  (clk),
+      .ce   (way0_ce & high_half),
+      .we   (any_write),
+      .addr (set[7:0]),
+      .wdata(data_wdata),
+      .rdata(high_way0_rdata)
+    );
+
+    gtr_sram_256x64 u_way1_ram (
+      .clk  (clk),
+      .ce   (way1_ce & high_half),
+      .we   (any_write),
+      .addr (set[7:0]),
+      .wdata(data_wdata),
+      .rdata(high_way1_rdata)
+    );
+
+    // take the half bit at every edge, so the cycle after a read holds its half
+    always_ff @(posedge clk) begin
+      read_high <= high_half;
+    end
+
+    // Select the half that was read by its registered bit alone. The idle
+    // half's outputs are unknown, so the two halves are never merged. The
+    // fill's tag word, read one edge before its write, takes the same select.
+    assign tag_rdata = read_high ? high_tag_rdata : low_tag_rdata;
+    assign way0_rdata = read_high ? high_way0_rdata : low_way0_rdata;
+    assign way1_rdata = read_high ? high_way1_rdata : low_way1_rdata;
+  end else begin : g_one_half
+    assign tag_rdata = low_tag_rdata;
+    assign way0_rdata = low_way0_rdata;
+    assign way1_rdata = low_way1_rdata;
+  end
 
   // remember the lookup issued at this edge
   always_ff @(posedge clk) begin

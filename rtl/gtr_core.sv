@@ -3,7 +3,8 @@
 module gtr_core
   import gtr_pkg::*;
 #(
-  parameter int PARK_DEPTH = 12
+  parameter int PARK_DEPTH = 12,
+  parameter int SETS = 256
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -86,6 +87,8 @@ module gtr_core
 );
 
   localparam int KEY_W = DECODER_W + PAGE_W;
+  localparam int SET_W = $clog2(SETS);
+  localparam int PAGE_TAG_W = PAGE_W - SET_W;
   localparam int COUNT_W = 4;
   localparam int QUEUE_DEPTH = 4;
   localparam int INFO_W = OPCODE_W + TAG_W + HOST_W + OFFSET_W + 3;
@@ -111,7 +114,7 @@ module gtr_core
 
   // tag sweep and readiness
   logic                                  sweeping;
-  logic [SET_W-1:0]                      sweep_set;
+  logic [7:0]                            sweep_set;
   logic                                  drain_seen;
 
   // bank ports
@@ -323,7 +326,8 @@ module gtr_core
   logic [DECODER_W-1:0]                  fetch_log_decoder;
   logic [PAGE_W-1:0]                     fetch_log_page;
 
-  // sweep every set's tags after the reset
+  // Sweep the 256 tag addresses after the reset. With 512 sets the sweep
+  // writes both tag macros of a bank at each address.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
@@ -419,7 +423,7 @@ module gtr_core
 
     always_comb begin
       if (sweeping) begin
-        bank_set[b] = sweep_set;
+        bank_set[b] = SET_W'(sweep_set);
       end else if (rmw_write_bank[b] || rmw_read_bank[b]) begin
         bank_set[b] = rmw_set;
       end else if (commit_bank_grant[b]) begin
@@ -431,7 +435,9 @@ module gtr_core
       end
     end
 
-    gtr_bank u_bank (
+    gtr_bank #(
+      .SETS(SETS)
+    ) u_bank (
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_en           (scan_en),
@@ -745,7 +751,9 @@ module gtr_core
   end
 
   // LRU bits
-  gtr_lru u_lru (
+  gtr_lru #(
+    .SETS(SETS)
+  ) u_lru (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -770,7 +778,8 @@ module gtr_core
 
   // fill table
   gtr_fill_table #(
-    .KEY_W(KEY_W)
+    .KEY_W(KEY_W),
+    .SETS (SETS)
   ) u_fill_table (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -861,7 +870,8 @@ module gtr_core
 
   gtr_migration_table #(
     .KEY_W  (KEY_W),
-    .COUNT_W(COUNT_W)
+    .COUNT_W(COUNT_W),
+    .SETS   (SETS)
   ) u_migration_table (
     .clk                (clk),
     .rst_n              (rst_n),

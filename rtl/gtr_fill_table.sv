@@ -3,7 +3,9 @@
 module gtr_fill_table
   import gtr_pkg::*;
 #(
-  parameter int KEY_W = DECODER_W + PAGE_W
+  parameter int KEY_W = DECODER_W + PAGE_W,
+  parameter int SETS = 256,
+  localparam int SET_W = $clog2(SETS)
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,

@@ -2,7 +2,10 @@
 
 module gtr_lru
   import gtr_pkg::*;
-(
+#(
+  parameter int SETS = 256,
+  localparam int SET_W = $clog2(SETS)
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -26,7 +29,7 @@ module gtr_lru
 );
 
   localparam int GROUP_W = 5;
-  localparam int GROUPS = 1 << (SET_W - GROUP_W);
+  localparam int GROUPS = SETS >> GROUP_W;
 
   logic                  hit_pending;
   logic [DECODER_W-1:0]  hit_pending_bank;
@@ -37,7 +40,7 @@ module gtr_lru
   logic [SET_W-1:0]      fill_pending_set;
   logic                  fill_pending_way;
 
-  logic [DECODERS-1:0][(1 << SET_W)-1:0] lru;
+  logic [DECODERS-1:0][SETS-1:0] lru;
 
   // Register both updates first. The hit comes late from the decision, and a
   // victim choice that sees the LRU bit one cycle old is still a valid choice.

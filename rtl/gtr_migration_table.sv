@@ -4,7 +4,10 @@ module gtr_migration_table
   import gtr_pkg::*;
 #(
   parameter int KEY_W = DECODER_W + PAGE_W,
-  parameter int COUNT_W = 4
+  parameter int COUNT_W = 4,
+  parameter int SETS = 256,
+  localparam int SET_W = $clog2(SETS),
+  localparam int PAGE_TAG_W = PAGE_W - SET_W
 ) (
   input  logic                              clk,
   input  logic                              rst_n,

@@ -14,14 +14,10 @@ package gtr_pkg;
   localparam int DECODERS = 4;
   localparam int DECODER_W = 2;
   localparam int PAGE_W = 23;
-  localparam int SET_W = 8;
-  localparam int PAGE_TAG_W = 15;
   localparam int FRAME_W = 27;
   localparam int DESC_W = 56;
   localparam int CHECK_W = 8;
   localparam int WORD_W = 64;
-  localparam int TAG_WAY_W = 17;
-  localparam int TAG_WORD_W = 34;
 
   // tables and NoC
   localparam int FILL_ENTRIES = 8;
@@ -109,13 +105,6 @@ package gtr_pkg;
     logic tier;
     logic [FRAME_W-1:0] frame;
   } desc_t;
-
-  // one way of a tag word
-  typedef struct packed {
-    logic parity;
-    logic valid;
-    logic [PAGE_TAG_W-1:0] tag;
-  } tag_way_t;
 
   // migration command word
   typedef struct packed {

@@ -9,6 +9,7 @@ module tb_sram;
   logic [63:0] wdata = '0;
   logic [63:0] data_rdata;
   logic [33:0] tag_rdata;
+  logic [31:0] tag32_rdata;
   logic [63:0] shadow [256];
   logic        four_state;
   int          failures = 0;
@@ -31,6 +32,15 @@ module tb_sram;
     .rdata(tag_rdata)
   );
 
+  gtr_sram_256x32 u_tag32_ram (
+    .clk  (clk),
+    .ce   (ce),
+    .we   (we),
+    .addr (addr),
+    .wdata(wdata[31:0]),
+    .rdata(tag32_rdata)
+  );
+
   always #5 clk = ~clk;
 
   task automatic fail(input string message);
@@ -51,9 +61,10 @@ module tb_sram;
     @(negedge clk);
     ce = 1'b0;
     we = 1'b0;
-    if (enable && (data_rdata != shadow[address] || tag_rdata != shadow[address][33:0])) begin
-      fail($sformatf("address %h read %h and %h, expected the old word %h", address, data_rdata,
-                     tag_rdata, shadow[address]));
+    if (enable && (data_rdata != shadow[address] || tag_rdata != shadow[address][33:0] ||
+                   tag32_rdata != shadow[address][31:0])) begin
+      fail($sformatf("address %h read %h, %h and %h, expected the old word %h", address, data_rdata,
+                     tag_rdata, tag32_rdata, shadow[address]));
     end
     if (enable && write) begin
       shadow[address] = value;
@@ -87,7 +98,7 @@ module tb_sram;
     // expect unknown output after an edge without chip enable
     if (four_state) begin
       cycle(1'b0, 1'b0, 8'd0, 64'd0);
-      if (!$isunknown(data_rdata) || !$isunknown(tag_rdata)) begin
+      if (!$isunknown(data_rdata) || !$isunknown(tag_rdata) || !$isunknown(tag32_rdata)) begin
         fail("read data known after an edge without chip enable");
       end
       $display("tb_sram: unknown output without chip enable done");
