@@ -30,7 +30,7 @@ benches=(
   "tb_skid rtl/gtr_skid.sv"
   "tb_reset_sync rtl/gtr_sync.sv rtl/gtr_reset_sync.sv"
   "tb_async_fifo rtl/gtr_sync.sv rtl/gtr_async_fifo.sv"
-  "tb_sram rtl/models/fakeram_256x64.v rtl/models/fakeram7_256x34.v rtl/gtr_sram_256x64.sv rtl/gtr_sram_256x34.sv"
+  "tb_sram rtl/models/fakeram_256x64.v rtl/models/fakeram7_256x34.v rtl/models/fakeram7_256x32.v rtl/gtr_sram_256x64.sv rtl/gtr_sram_256x34.sv rtl/gtr_sram_256x32.sv"
   "tb_config_regs rtl/gtr_pkg.sv rtl/models/ICGx1_ASAP7_75t_SL.v rtl/gtr_clock_gate.sv rtl/gtr_sync.sv rtl/gtr_config_regs.sv"
   "tb_noc_port rtl/gtr_pkg.sv rtl/models/ICGx1_ASAP7_75t_SL.v rtl/gtr_clock_gate.sv rtl/gtr_skid.sv rtl/gtr_noc_port.sv"
 )
