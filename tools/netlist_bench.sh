@@ -27,8 +27,10 @@ if ! command -v poppy >/dev/null; then
 fi
 mkdir -p "$out"
 
-# take the core period from the design description
-period=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$source/design.json") || exit 1
+# take the core period and the bench's defines from the design description
+design=$source/${DESIGN_JSON:-design.json}
+period=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") || exit 1
+defines=$(python3 -c 'import json,sys; print(" ".join("-D " + name for name in json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design") || exit 1
 
 # model the netlist's cells from the kit
 python3 scripts/cell_models.py "$netlist" --kit "$kit" --macros $macros --out "$out/cells.v" || exit 1
@@ -37,7 +39,7 @@ python3 scripts/cell_models.py "$netlist" --kit "$kit" --macros $macros --out "$
 log=$out/run_${run}_seed${seed}.log
 echo "netlist_bench: run $run on $netlist from random start $seed, log $log"
 timeout 1800 poppy sim --threads 4 --build-threads 4 -nospecify --top coesite_gtr_tb --seed "$seed" \
-    --two-state=random:"$seed" --two-state-module "$top" \
+    --two-state=random:"$seed" --two-state-module "$top" $defines \
     "$out/cells.v" $models "$netlist" $bench \
     +test="$run" +period_ns="$period" > "$log" 2>&1
 status=$?
