@@ -49,7 +49,11 @@ module coesite_gtr_tb;
   always begin test_mode = bus.test_mode; @(bus.test_mode); end
   always begin scan_en = bus.scan_en; @(bus.scan_en); end
 
+`ifdef GTR_SETS_512
+  coesite_gtr_512 dut (
+`else
   coesite_gtr dut (
+`endif
     .core_clk(bus.core_clk),
     .core_rst_n(core_rst_n),
     .noc_clk(bus.noc_clk),

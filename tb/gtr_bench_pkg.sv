@@ -614,6 +614,7 @@ package gtr_bench_pkg;
         dec_limit[d] = '0;
       end
       uncorrectable_page.delete();
+      cache.clear();
       for (int t = 0; t < 16; t++)
         if (cfg_sent[t] && !cfg_done[t])
           cfg_orphan[t] = 1;
@@ -1605,7 +1606,7 @@ package gtr_bench_pkg;
     endfunction
 
     // first accessible page at or above a page number, keeping its set
-    function bit [22:0] accessible_page(int d, int page, int step = 256);
+    function bit [22:0] accessible_page(int d, int page, int step = SETS);
       for (int i = 0; i < 64; i++)
         if (page_accessible(page_key(2'(d), 23'(page + i * step))))
           return 23'(page + i * step);
@@ -1769,7 +1770,7 @@ package gtr_bench_pkg;
       drain(what);
     endtask
 
-    // pages of distinct sets in every decoder, all accessible
+    // pages of distinct sets in every decoder, all accessible, taking the halves in turn at 512 sets
     function void pick_warm_pages(int per_decoder, int first_set);
       warm_pages.delete();
       for (int d = 0; d < 4; d++) begin
@@ -1777,7 +1778,7 @@ package gtr_bench_pkg;
         found = 0;
         for (int s = first_set; s < 256 && found < per_decoder; s++) begin
           bit [24:0] key;
-          key = page_key(2'(d), 23'(s));
+          key = page_key(2'(d), 23'(set_in_half(s, s % 2)));
           if (page_accessible(key)) begin
             warm_pages.push_back(key);
             found++;
@@ -1990,15 +1991,46 @@ package gtr_bench_pkg;
     // a page no request has touched yet, in a given decoder and set
     int fresh_tag_next = 40;
 
+    // Wrap the fresh tags inside decoder 1's window, which holds 174,762 pages of the standard decoders. At
+    // 512 sets a long run reaches the wrap, and the pages that it filled before are then skipped.
+    localparam int FRESH_TAGS = 174000 / SETS;
+
     function bit [24:0] fresh_page(int d, int set);
       for (int i = 0; i < 200; i++) begin
         bit [24:0] key;
-        key = page_key(2'(d), 23'(set + 256 * fresh_tag_next));
+        key = page_key(2'(d), 23'(set + SETS * (fresh_tag_next % FRESH_TAGS)));
         fresh_tag_next++;
         if (page_accessible(key) && count_fills(key) == 0)
           return key;
       end
-      return page_key(2'(d), 23'(set + 256 * fresh_tag_next));
+      return page_key(2'(d), 23'(set + SETS * (fresh_tag_next % FRESH_TAGS)));
+    endfunction
+
+    // set with a low index in the half that page[8] names, the index itself at 256 sets
+    function int set_in_half(int set, bit half);
+      return SETS > 256 ? set + 256 * half : set;
+    endfunction
+
+    // fresh page with a given page[8], which is the half at 512 sets and the lowest tag bit at 256
+    function bit [24:0] fresh_page_bit8(int d, int set, bit bit8);
+      bit [24:0] key;
+      for (int i = 0; i < 64; i++) begin
+        key = fresh_page(d, set_in_half(set, bit8));
+        if (key[8] == bit8)
+          return key;
+      end
+      return key;
+    endfunction
+
+    // fresh accessible page with page[8] clear, and its twin with page[8] set
+    function void fresh_twins(int d, int set, output bit [24:0] low, output bit [24:0] high);
+      for (int i = 0; i < 64; i++) begin
+        low = fresh_page_bit8(d, set, 0);
+        high = low | 25'h100;
+        if (page_accessible(high) && count_fills(high) == 0 && page_in_window(high))
+          return;
+      end
+      fail($sformatf("bench error: no fresh accessible twin pages in decoder %0d set %0d", d, set));
     endfunction
 
     // ---------------------------------------------------------------------------------------------
@@ -2187,7 +2219,7 @@ package gtr_bench_pkg;
         bit [24:0] pd[4];
         int order[4];
         int set;
-        set = group * 32 + 7 + group;
+        set = group * (SETS / 8) + 7 + group;
         for (int i = 0; i < 4; i++)
           order[i] = (group + i) % 4;
         foreach (order[i]) begin
@@ -2235,7 +2267,7 @@ package gtr_bench_pkg;
           for (int group = 0; group < 8; group++)
             for (int k = 0; k < 2; k++)
               for (int i = 0; i < 3; i++)
-                pages.push_back(fresh_page(d, 32 * group + 28 + k));
+                pages.push_back(fresh_page(d, (SETS / 8) * group + 28 + k));
         probe_sets(pages, 3, 1600, "LRU sequence");
       end
 
@@ -2244,7 +2276,7 @@ package gtr_bench_pkg;
         bit [24:0] pages[$];
         for (int d = 0; d < 4; d++)
           for (int i = 0; i < 3; i++)
-            pages.push_back(fresh_page(d, 32 * (2 * d + 1) + 26));
+            pages.push_back(fresh_page(d, (SETS / 8) * (2 * d + 1) + 26));
         for (int n = 0; n < 160; n++)
           probe(pages[random_below(pages.size())], "LRU one at a time");
       end
@@ -2344,7 +2376,7 @@ package gtr_bench_pkg;
       for (int d = 0; d < 4; d++)
         for (int s = 0; s < 6; s++)
           for (int t = 0; t < 3; t++)
-            keys.push_back(page_key(2'(d), 23'(200 + s + 256 * (60 + t))));
+            keys.push_back(page_key(2'(d), 23'(set_in_half(200 + s, s % 2) + SETS * (60 + t))));
       host_gap_percent = 20;
       fill_delay_min = 10;
       fill_delay_max = 200;
@@ -2358,6 +2390,117 @@ package gtr_bench_pkg;
       near_policy = READY_HIGH;
       far_policy = READY_HIGH;
       check_counters("misses_fills");
+
+      // Fill two other pages first, so that the set holds a known pair with a known LRU way whatever earlier
+      // scenarios left in it.
+      begin_scenario("bit8_twins", "two pages that differ only in page[8] share a set at 256 sets and take one set in each half at 512");
+      host_gap_percent = 0;
+      fill_delay_min = 6;
+      fill_delay_max = 30;
+      for (int d = 0; d < 4; d++) begin
+        bit [24:0] older;
+        bit [24:0] kept;
+        bit [24:0] low;
+        bit [24:0] high;
+        int set;
+        set = (d == 0) ? 0 : (d == 3) ? 255 : 77 * d;
+        older = fresh_page_bit8(d, set, 0);
+        kept = fresh_page_bit8(d, set, 0);
+        fresh_twins(d, set, low, high);
+        note($sformatf("decoder %0d: pages %h and %h beside twins %h and %h", d, older[22:0], kept[22:0], low[22:0],
+                       high[22:0]));
+        send_key(older, 100);
+        drain("twins: first page of the set");
+        send_key(kept, 100);
+        drain("twins: second page of the set");
+        send_key(low, 100);
+        drain("twins: low twin");
+        expect_fills(low, 1, "low twin misses");
+        send_key(high, 100);
+        drain("twins: high twin");
+        expect_fills(high, 1, "high twin misses");
+        send_key(low, 100);
+        drain("twins: low twin again");
+        expect_fills(low, 1, "low twin hits after the high twin's fill");
+        send_key(high, 100);
+        drain("twins: high twin again");
+        expect_fills(high, 1, "high twin hits after its fill");
+        send_key(kept, 100);
+        drain("twins: second page again");
+        expect_fills(kept, SETS > 256 ? 1 : 2,
+                     SETS > 256 ? "the high twin went to the other half and left the set alone"
+                                : "the high twin shared the set and evicted the LRU page");
+      end
+
+      begin_scenario("high_half_fills", "back-to-back misses, fills and hits of pages with page[8] set, beside their twins, in the first, last and other sets of every bank");
+      begin
+        bit [24:0] pages[$];
+        int sets[5];
+        sets = '{0, 1, 100, 254, 255};
+        for (int d = 0; d < 4; d++)
+          foreach (sets[i]) begin
+            bit [24:0] low;
+            bit [24:0] high;
+            fresh_twins(d, sets[i] + (i == 2 ? d : 0), low, high);
+            pages.push_back(high);
+            pages.push_back(low);
+          end
+        foreach (pages[i])
+          send_key(pages[i], 100);
+        drain("high-half fills");
+        drain_noc("high-half fills");
+        foreach (pages[i])
+          expect_fills(pages[i], 1, "first access of a high-half page or its twin");
+        random_traffic(pages, 400, 100);
+        drain("high-half hits");
+        foreach (pages[i])
+          expect_fills(pages[i], 1, "a high-half page and its twin both stay cached");
+      end
+      check_counters("misses_fills, high half");
+
+      // Every set takes each step at once, so the hits of a step pass the LRU bits of every other set of the
+      // group while those sets are in use. The first two fills leave pages A and B in the set whatever it held.
+      begin_scenario("lru_every_set", "pages A, B, A, C, D, C in every set of every bank: the hit and each fill move the LRU way as the cache model predicts");
+      fill_delay_min = 4;
+      fill_delay_max = 12;
+      begin
+        bit [24:0] pages[$];
+        int steps[6];
+        int predicted[$];
+        int fills[$];
+        steps = '{0, 1, 0, 2, 3, 2};
+        for (int d = 0; d < 4; d++)
+          for (int set = 0; set < SETS; set++)
+            for (int k = 0; k < 4; k++)
+              pages.push_back(fresh_page(d, set));
+        foreach (steps[n]) begin
+          note($sformatf("step %0d: page %0d of each of %0d sets", n, steps[n], pages.size() / 4));
+          predicted.delete();
+          fills.delete();
+          for (int i = steps[n]; i < pages.size(); i += 4) begin
+            predicted.push_back(cache.lookup(pages[i]));
+            fills.push_back(count_fills(pages[i]));
+            send_key(pages[i], 100);
+          end
+          drain("LRU of every set", 200000);
+          foreach (predicted[j]) begin
+            bit [24:0] key;
+            key = pages[4 * j + steps[n]];
+            if (predicted[j] >= 0 && count_fills(key) != fills[j])
+              fail($sformatf("LRU of every set, step %0d: decoder %0d page %h missed, expected a hit in way %0d", n,
+                             key[24:23], key[22:0], predicted[j]));
+            if (predicted[j] < 0 && count_fills(key) != fills[j] + 1)
+              fail($sformatf("LRU of every set, step %0d: decoder %0d page %h hit, expected a miss", n, key[24:23],
+                             key[22:0]));
+            if (predicted[j] >= 0)
+              cache.hit(key);
+            else
+              void'(cache.fill(key));
+          end
+        end
+        drain_noc("LRU of every set");
+      end
+      check_counters("misses_fills, LRU of every set");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -3757,6 +3900,120 @@ package gtr_bench_pkg;
       check_counters("ecc before clear");
       clear_status();
       check_counters("ecc after clear");
+
+      // The low-half twin of each page is cached clean first, so a lookup or capture that takes the wrong half
+      // reads a clean word with the same tag.
+      begin_scenario("ecc_high_half", "corrected, uncorrectable and tag parity errors written by ECC_INJECT into sets with page[8] set, beside clean twins");
+      for (int d = 0; d < 4; d++) begin
+        bit [24:0] low;
+        bit [24:0] high;
+
+        // corrected error
+        fresh_twins(d, 10 + d, low, high);
+        send_key(low, 100);
+        drain("high-half corrected: twin");
+        inject(6'(d == 0 ? 0 : random_below(64)), 0);
+        send_key(high, 100);
+        drain("high-half corrected: fill");
+        if (d == 0)
+          first = high;
+        for (int k = 0; k < 2; k++) begin
+          send_key(high, 100);
+          drain("high-half corrected: hit");
+          if (last_latency != 9)
+            fail($sformatf("a lone high-half hit with a corrected error took %0d edges, expected 9", last_latency));
+          expected_ecc_corrected++;
+          seen_ecc_corrected = 1;
+          send_key(low, 100);
+          drain("high-half corrected: twin hit");
+          if (last_latency != 8)
+            fail($sformatf("a lone hit on the clean twin took %0d edges, expected 8", last_latency));
+        end
+        expect_fills(high, 1, "high-half page with a corrected error");
+        expect_fills(low, 1, "clean twin of a high-half page");
+        expect_error_log(CLASS_ECC_CORRECTED, first[24:23], first[22:0], 1, "first corrected error in the high half");
+        expect_register(ADDR_ECC_CORRECTED_COUNT, 32'hFFFF, expected_ecc_corrected, "ECC_CORRECTED_COUNT, high half");
+
+        // uncorrectable error
+        fresh_twins(d, 30 + d, low, high);
+        send_key(low, 100);
+        drain("high-half uncorrectable: twin");
+        inject(6'(d == 0 ? 62 : random_below(63)), 1);
+        send_key(high, 100);
+        drain("high-half uncorrectable: fill");
+        uncorrectable_page[high] = 1;
+        for (int k = 0; k < 2; k++) begin
+          send_key(high, 100);
+          drain("high-half uncorrectable: hit");
+          expected_ecc_uncorrectable++;
+          seen_ecc_uncorrectable = 1;
+          send_key(low, 100);
+          drain("high-half uncorrectable: twin hit");
+        end
+        expect_fills(high, 1, "high-half page with an uncorrectable error");
+        expect_fills(low, 1, "clean twin of a high-half page");
+        expect_register(ADDR_ECC_UNCORRECTABLE_COUNT, 32'hFFFF, expected_ecc_uncorrectable,
+                        "ECC_UNCORRECTABLE_COUNT, high half");
+
+        // tag parity error
+        fresh_twins(d, 50 + d, low, high);
+        send_key(low, 100);
+        drain("high-half tag parity: twin");
+        cfg_write(ADDR_ECC_INJECT, 32'h0000_0101 | (32'(random_below(64)) << 2));
+        send_key(high, 100);
+        drain("high-half tag parity: fill");
+        expect_register(ADDR_ECC_INJECT, 32'h1, 32'h0, "ECC_INJECT arm after a high-half tag fill");
+        send_key(high, 100);
+        drain("high-half tag parity: miss");
+        expected_tag_parity++;
+        seen_tag_parity = 1;
+        expect_fills(high, 2, "a high-half tag parity error is taken as a miss");
+        send_key(high, 100);
+        drain("high-half tag parity: after the refill");
+        expect_fills(high, 2, "the refill clears the high-half parity error");
+        send_key(low, 100);
+        drain("high-half tag parity: twin");
+        expect_fills(low, 1, "clean twin of a high-half page with a tag parity error");
+        expect_register(ADDR_TAG_PARITY_COUNT, 32'hFFFF, expected_tag_parity, "TAG_PARITY_COUNT, high half");
+      end
+
+      begin_scenario("start_read_high_half", "START's priority read of sets with page[8] set, beside cached twins: clean, corrected and uncorrectable; the write-back shows the descriptor read");
+      for (int i = 0; i < 3; i++) begin
+        bit [24:0] low;
+        bit [24:0] high;
+        int fills;
+        fresh_twins(i + 1, 90 + 20 * i, low, high);
+        send_key(low, 100);
+        drain("high-half START: twin");
+        if (i > 0)
+          inject(6'(13 + 20 * i), 1'(i == 2));
+        send_key(high, 100);
+        drain("high-half START: fill");
+        fills = count_fills(high);
+        mig_send(frame_command(i, 27'(32'h0E5_1000 + i)));
+        mig_send(start_command(i, high[24:23], high[22:0], 1'(i)));
+        case (i)
+          0: expect_fills(high, fills, "START's read of a clean high-half line hits");
+          1: begin
+            expected_ecc_corrected++;
+            seen_ecc_corrected = 1;
+            expect_fills(high, fills, "START's read of a high-half line with a corrected error hits");
+          end
+          default: begin
+            expected_ecc_uncorrectable++;
+            seen_ecc_uncorrectable = 1;
+            expect_fills(high, fills + 1, "START's read of a high-half line with an uncorrectable error fetches by a fill");
+          end
+        endcase
+        wait_core(20);
+        mig_done(i);
+        drain_noc("high-half START");
+        send_key(high, 100);
+        send_key(low, 100);
+        drain("high-half START: hits after the commit");
+        expect_fills(low, 1, "twin of a migrated high-half page");
+      end
+      check_counters("ecc, high half");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -3780,7 +4037,7 @@ package gtr_bench_pkg;
       fill_delay_max = 300;
       host_gap_percent = 10;
       for (int i = 0; i < 12; i++)
-        keys.push_back(fresh_page(i % 4, 180 + i));
+        keys.push_back(fresh_page(i % 4, set_in_half(180 + i, i % 2)));
       a = keys[keys.size() - 1];
       mig_send(frame_command(0, 27'h0C0_0001));
       mig_send(start_command(0, a[24:23], a[22:0], 1));
@@ -4084,6 +4341,45 @@ package gtr_bench_pkg;
         send_key(w, 100);
       drain("both resets");
       check_counters("both resets");
+
+      // A tag word that the sweep leaves valid shows as a hit with no FILL_REQ.
+      begin_scenario("core_reset_sweeps_every_set", "both ways of the first and last sets of each half and of other sets cached, all missing after an idle core reset, READY 256 to 270 cycles after the release");
+      begin
+        bit [24:0] pages[$];
+        int sets[$];
+        sets = '{0, 1, SETS / 4, SETS / 2 - 1, SETS / 2, SETS / 2 + 1, 3 * SETS / 4 + 5, SETS - 2, SETS - 1};
+        for (int d = 0; d < 4; d++) begin
+          int extra;
+          extra = set_in_half(random_range(2, 60), d % 2);
+          foreach (sets[i]) begin
+            pages.push_back(fresh_page(d, sets[i]));
+            pages.push_back(fresh_page(d, sets[i]));
+          end
+          pages.push_back(fresh_page(d, extra));
+          pages.push_back(fresh_page(d, extra));
+        end
+        foreach (pages[i])
+          send_key(pages[i], 100);
+        drain("sweep: fills");
+        foreach (pages[i])
+          send_key(pages[i], 100);
+        drain("sweep: hits before the reset");
+        foreach (pages[i])
+          expect_fills(pages[i], 1, "both ways of the set hit before the reset");
+        drain_noc("sweep: before the reset");
+        assert_core_reset(8);
+        release_core_reset();
+        wait_block_ready();
+        check_ready_time("core reset after every set was filled");
+        setup_standard_decoders();
+        foreach (pages[i])
+          send_key(pages[i], 100);
+        drain("sweep: after the reset");
+        foreach (pages[i])
+          expect_fills(pages[i], 2, "a line cached before the core reset misses after it");
+        drain_noc("sweep: after the reset");
+        check_counters("sweep of every set");
+      end
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -4103,7 +4399,7 @@ package gtr_bench_pkg;
 
       begin_scenario("noc_reset_mid_traffic", "NoC reset alone in mid traffic: reissued fills and write-backs, late answers of the old generation, second-review cases 5 and 6");
       for (int i = 0; i < 10; i++)
-        keys.push_back(fresh_page(i % 4, 200 + i));
+        keys.push_back(fresh_page(i % 4, set_in_half(200 + i, i % 2)));
       w = hot[0];
       ack_hold[0] = 1;
       migrate(0, w, 27'h0E0_0001, ~current_tier(w), 20);
@@ -4345,7 +4641,7 @@ package gtr_bench_pkg;
           noc_ready_policy = READY_HIGH;
           drain("injection in the random run", 60000);
           drain_noc("injection in the random run");
-          key = fresh_page(injections % 4, 200 + injections % 50);
+          key = fresh_page(injections % 4, set_in_half(200 + injections % 50, injections % 2));
           injections++;
           if (tag_error)
             cfg_write(ADDR_ECC_INJECT, 32'h0000_0101 | (32'(random_below(64)) << 2));

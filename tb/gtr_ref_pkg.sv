@@ -4,6 +4,13 @@
 
 package gtr_ref_pkg;
 
+  // sets per decoder bank, 512 for coesite_gtr_512
+`ifdef GTR_SETS_512
+  localparam int SETS = 512;
+`else
+  localparam int SETS = 256;
+`endif
+
   // error classes of the error log
   localparam int CLASS_NONE = 0;
   localparam int CLASS_ECC_CORRECTED = 1;
@@ -776,15 +783,16 @@ package gtr_ref_pkg;
 
   // descriptor cache of one block: two ways a set, one LRU bit a set pointing at the way used less recently
   class cache_model;
-    bit [24:0] way_page[bit [9:0]][2];
-    bit way_valid[bit [9:0]][2];
-    bit lru[bit [9:0]];
+    bit [24:0] way_page[int][2];
+    bit way_valid[int][2];
+    bit lru[int];
 
-    function bit [9:0] set_of(bit [24:0] key);
-      return {key[24:23], key[7:0]};
+    // decoder and set index, one bank a decoder
+    function int set_of(bit [24:0] key);
+      return int'(key[24:23]) * SETS + int'(key[22:0] % SETS);
     endfunction
 
-    function void touch(bit [9:0] set);
+    function void touch(int set);
       if (!lru.exists(set)) begin
         lru[set] = 0;
         way_valid[set][0] = 0;
@@ -794,7 +802,7 @@ package gtr_ref_pkg;
 
     // way that holds the page, or -1
     function int lookup(bit [24:0] key);
-      bit [9:0] set;
+      int set;
       set = set_of(key);
       touch(set);
       for (int w = 0; w < 2; w++)
@@ -812,7 +820,7 @@ package gtr_ref_pkg;
 
     // fill without migration slots: the way holding the page, an invalid way (the LRU one if both are), else LRU
     function int fill(bit [24:0] key);
-      bit [9:0] set;
+      int set;
       int w;
       set = set_of(key);
       w = lookup(key);
