@@ -31,6 +31,7 @@ SYN_DIR ?= build/syn_$(DESIGN:coesite_gtr_%=%)
 endif
 export SRAMS
 export GTR_TOP := $(DESIGN)
+export DESIGN_JSON
 SIGNOFF_DIR ?= $(OUTLINE_DIR)/signoff/$(SIGNOFF_NAME)
 FLOW_DIR ?= $(OUTLINE_DIR)/flow
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
@@ -207,7 +208,7 @@ unit:
 # tall one, and the 512-set derivative after both, with its own testbench run.
 ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
 	$(MAKE) --no-print-directory ci-outline OUTLINE=wide
-	$(MAKE) --no-print-directory bench check-xprop ci-outline OUTLINE=sets512
+	$(MAKE) --no-print-directory bench check-half-select check-xprop ci-outline OUTLINE=sets512
 
 .PHONY: ci-outline
 

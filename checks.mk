@@ -10,7 +10,7 @@ HOLD_DB ?= $(RESULTS)/6_final.odb
 HOLD_SPEF ?= $(RESULTS)/6_final.spef
 SPARE_DEF ?= $(RESULTS)/6_final.def
 
-.PHONY: checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report spare-report path-classes
+.PHONY: check-half-select checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report spare-report path-classes
 
 checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case spare-report
 
@@ -220,3 +220,8 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 		CHECKS_DIR=$(CASE_DIR)/cut_almost_full > $(CASE_DIR)/paths_cut.log
 	grep "path_classes: FAIL, func mode, no timed path in the listed classes: tier ready to almost full" $(CASE_DIR)/paths_cut.log
 	@echo "cases: every check failed on its bad input"
+
+# The 512-set bench with the read capture tied to the low half, where it must fail
+check-half-select:
+	@echo "cases: 512-set bench with the read capture tied to the low half"
+	THREADS=$(THREADS) bash tests/cases/half_select/run.sh $(OUTLINE_DIR)/checks/half_select signoff/coesite_gtr_512.toml
