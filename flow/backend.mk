@@ -12,6 +12,10 @@ endif
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
 	-root_buf BUFx16f_ASAP7_75t_SL -max_skew $(CTS_MAX_SKEW_PS)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Sinks of a leaf moved into a bank channel that would lie farther than the
+# outline's channel_leaf_reach_um row from it go to a nearer leaf; an outline
+# without the row keeps every sink on its leaf.
+export CTS_LEAF_REACH_UM := $(call outline_item,channel_leaf_reach_um)
 
 # Setup margins, derived from the functional core period in ps
 CORE_PERIOD_PS := $(shell sed -n 's/^set core_func_period \([0-9]*\).*/\1/p' $(PROJECT_ROOT)/constraints/func.sdc)

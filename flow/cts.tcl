@@ -10,9 +10,10 @@ uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off core_clk
-# The tree builder would put all twelve on one macro tree of its own, clocked
-# apart from the flops. They are hung back on leaf buffers of their own after
-# the tree is built, in the post-tree step.
+# The tree builder would put all of them (12, or 24 with two halves a bank)
+# on one macro tree of its own, clocked apart from the flops. They are hung
+# back on leaf buffers of their own after the tree is built, in the post-tree
+# step.
 set block [ord::get_db_block]
 set ::sram_clock_pins [list]
 foreach inst [$block getInsts] {
@@ -28,6 +29,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "cts: took [llength $::sram_clock_pins] SRAM clock pins off the tree"
-if { [llength $::sram_clock_pins] != 12 } {
-  error "cts: expected 12 SRAM clock pins, found [llength $::sram_clock_pins]"
+set expected_pins [expr { 12 * ([info exists ::env(BANK_HALVES)] ? $::env(BANK_HALVES) : 1) }]
+if { [llength $::sram_clock_pins] != $expected_pins } {
+  error "cts: expected $expected_pins SRAM clock pins, found [llength $::sram_clock_pins]"
 }

@@ -86,7 +86,11 @@ set core_height [expr { round($core_width * $aspect_ratio / $height_step) * $hei
 # abstract that the chip already placed. The outline need only be on the site
 # and row grid, because the macro placement snaps each macro to its tracks.
 if { [info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) != "" } {
+  set rule_size [format "%.3f x %.3f" $core_width $core_height]
   lassign $::env(CORE_OUTLINE) core_width core_height
+  if { $rule_size != [format "%.3f x %.3f" $core_width $core_height] } {
+    puts "floorplan: the netlist sizes the core at $rule_size um, the outline table holds $::env(CORE_OUTLINE)"
+  }
   if { abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
        abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 } {
     error "floorplan: the outline $::env(CORE_OUTLINE) is off the site and row grid"

@@ -106,7 +106,8 @@ if { !$macros_placed && "gap" in [dict values $edge_spans] } {
 
 # Find each edge's span
 # The west and east edges hold pins only beside the band between the macro
-# rows, because the macros block M4. A north or south span is the whole edge,
+# rows, because the macros block M4. A row is one macro tall, or two where
+# each bank stacks two halves. A north or south span is the whole edge,
 # or the widest gap between the macros along it.
 set macro_height 0
 set macro_boxes [list]
@@ -116,14 +117,16 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [$inst getBBox]
   }
 }
+set halves [expr { [info exists ::env(BANK_HALVES)] ? $::env(BANK_HALVES) : 1 }]
+set stack_height [expr { $halves * $macro_height }]
 set edge_keep_out [expr { round(2.0 * $dbu) }]
 
 proc macro_gap { edge } {
-  upvar 1 core core macro_boxes macro_boxes macro_height macro_height
+  upvar 1 core core macro_boxes macro_boxes stack_height stack_height
   set row [list]
   foreach box $macro_boxes {
-    if { ($edge == "north" && [$box yMax] > [$core yMax] - $macro_height / 2) ||
-         ($edge == "south" && [$box yMin] < [$core yMin] + $macro_height / 2) } {
+    if { ($edge == "north" && [$box yMax] > [$core yMax] - $stack_height / 2) ||
+         ($edge == "south" && [$box yMin] < [$core yMin] + $stack_height / 2) } {
       lappend row [list [$box xMin] [$box xMax]]
     }
   }
@@ -148,8 +151,8 @@ dict for {edge span} $edge_spans {
     if { $edge ni {west east} } {
       error "io: the band lies beside the west and east edges, not the $edge edge"
     }
-    dict set spans $edge [list [expr { [$core yMin] + $macro_height + $edge_keep_out }] \
-      [expr { [$core yMax] - $macro_height - $edge_keep_out }]]
+    dict set spans $edge [list [expr { [$core yMin] + $stack_height + $edge_keep_out }] \
+      [expr { [$core yMax] - $stack_height - $edge_keep_out }]]
   } elseif { $span == "core" && $edge in {north south} } {
     dict set spans $edge [list [expr { [$core xMin] + $edge_keep_out }] [expr { [$core xMax] - $edge_keep_out }]]
   } elseif { $span == "core" } {

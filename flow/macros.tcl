@@ -1,11 +1,20 @@
 # Descriptor cache macros
 
-set tag_master fakeram7_256x34
 set way_master fakeram_256x64
 set pin_channel 6.0
 set bank_channel 12.0
 set macro_gap 1.0
 set halo 1.0
+
+# A bank has a low half, or a low and a high half with 512 sets, whose tag
+# word is two bits narrower
+set halves [expr { [info exists ::env(BANK_HALVES)] ? $::env(BANK_HALVES) : 1 }]
+if { $halves ni {1 2} } {
+  error "macros: a bank has 1 or 2 halves, not $halves"
+}
+set half_names [lrange {low high} 0 [expr { $halves - 1 }]]
+set tag_master [expr { $halves == 2 ? "fakeram7_256x32" : "fakeram7_256x34" }]
+set macro_count [expr { 12 * $halves }]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,8 +24,11 @@ set core_ly [expr { [$core yMin] / double($dbu) }]
 set core_ux [expr { [$core xMax] / double($dbu) }]
 set core_uy [expr { [$core yMax] / double($dbu) }]
 
-# Find the twelve macros by master and by bank and way in their names
+# Find the bank macros by master and by bank, half and way in their names
 # Separators may be '.' or '/', and brackets may be escaped or flattened to '_'.
+# The tag macro of the low half sits in a generate scope named after its
+# width (g_tag34 or g_tag32), or in none before release 1.6, and the high
+# half's macros in g_high.
 set macros [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -24,40 +36,50 @@ foreach inst [$block getInsts] {
   }
   set name [string map {\\ "" / .} [$inst getName]]
   set master [[$inst getMaster] getName]
-  if { ![regexp {(?:^|\.)u_core\.g_bank(?:\[|_)(\d+)(?:\]|_)?\.u_bank\.u_(tag|way0|way1)_ram\.u_macro$} \
-      $name -> bank role] } {
+  if { ![regexp {(?:^|\.)u_core\.g_bank(?:\[|_)(\d+)(?:\]|_)?\.u_bank\.(g_high\.)?(g_tag3[24]\.)?u_(tag|way0|way1)_ram\.u_macro$} \
+      $name -> bank high tag_scope role] ||
+      ($tag_scope != "" && ($role != "tag" || $high != "")) } {
     error "macros: $name ($master) is not a bank macro"
+  }
+  set half [expr { $high == "" ? "low" : "high" }]
+  if { $half ni $half_names } {
+    error "macros: $name is a high half macro, but the banks of outline $::env(OUTLINE) have one half"
   }
   set expected [expr { $role == "tag" ? $tag_master : $way_master }]
   if { $master != $expected } {
     error "macros: $name is $master, expected $expected"
   }
-  if { [dict exists $macros $bank,$role] } {
-    error "macros: two macros for bank $bank $role"
+  if { [dict exists $macros $bank,$half,$role] } {
+    error "macros: two macros for bank $bank $half $role"
   }
-  dict set macros $bank,$role $inst
+  dict set macros $bank,$half,$role $inst
 }
 foreach bank {0 1 2 3} {
-  foreach role {tag way0 way1} {
-    if { ![dict exists $macros $bank,$role] } {
-      error "macros: bank $bank has no $role macro"
+  foreach half $half_names {
+    foreach role {tag way0 way1} {
+      if { ![dict exists $macros $bank,$half,$role] } {
+        error "macros: bank $bank has no $half $role macro"
+      }
     }
   }
 }
-if { [dict size $macros] != 12 } {
-  error "macros: found [dict size $macros] bank macros, expected 12"
+if { [dict size $macros] != $macro_count } {
+  error "macros: found [dict size $macros] bank macros, expected $macro_count"
 }
 
 # Read the macro sizes and the grids that macros snap to
-set tag_width [expr { [[[dict get $macros 0,tag] getMaster] getWidth] / double($dbu) }]
-set way_width [expr { [[[dict get $macros 0,way0] getMaster] getWidth] / double($dbu) }]
-set macro_height [expr { [[[dict get $macros 0,way0] getMaster] getHeight] / double($dbu) }]
+set tag_width [expr { [[[dict get $macros 0,low,tag] getMaster] getWidth] / double($dbu) }]
+set way_width [expr { [[[dict get $macros 0,low,way0] getMaster] getWidth] / double($dbu) }]
+set macro_height [expr { [[[dict get $macros 0,low,way0] getMaster] getHeight] / double($dbu) }]
 set tech [ord::get_db_tech]
 set m4_pitch [expr { [[$tech findLayer M4] getPitch] / double($dbu) }]
 set m5_pitch [expr { [[$tech findLayer M5] getPitch] / double($dbu) }]
 set bank_width [expr { $pin_channel + $tag_width + $macro_gap + $way_width + $bank_channel + $way_width }]
 if { 2 * $bank_width > $core_ux - $core_lx } {
   error "macros: two banks ($bank_width um each) do not fit in [expr { $core_ux - $core_lx }] um"
+}
+if { 2 * $halves * $macro_height > $core_uy - $core_ly } {
+  error "macros: two rows of $halves halves ([expr { $halves * $macro_height }] um each) do not fit in [expr { $core_uy - $core_ly }] um"
 }
 
 proc snap_up { value step } {
@@ -95,41 +117,62 @@ if { abs($north_y + $macro_height - $core_uy) > 1e-6 || abs($south_y - $core_ly)
   puts "macros: warning: macro rows are not flush with the core (north $north_y, south $south_y)"
 }
 
+# Stack a bank's halves with the high half at the core edge
+# The halves abut, so the bank channel and the tag pin channel run the
+# bank's full height, and the two halves' read data pins face the same
+# stretch of the bank channel.
+set half_rows [dict create]
+set inward [expr { $halves - 1 }]
+foreach half $half_names {
+  dict set half_rows north,$half [snap_down [expr { $north_y - $inward * $macro_height }] $m4_pitch]
+  dict set half_rows south,$half [snap_up [expr { $south_y + $inward * $macro_height }] $m4_pitch]
+  incr inward -1
+}
+
 set placements [list]
-foreach {bank columns y} [list 0 $west_columns $north_y 1 $east_columns $north_y \
-  2 $west_columns $south_y 3 $east_columns $south_y] {
+foreach {bank columns row} [list 0 $west_columns north 1 $east_columns north \
+  2 $west_columns south 3 $east_columns south] {
   lassign $columns tag_x way0_x way1_x
-  lappend placements [list $bank tag $tag_x $y R0] [list $bank way0 $way0_x $y MY] \
-    [list $bank way1 $way1_x $y R0]
+  foreach half $half_names {
+    set y [dict get $half_rows $row,$half]
+    lappend placements [list $bank $half tag $tag_x $y R0] [list $bank $half way0 $way0_x $y MY] \
+      [list $bank $half way1 $way1_x $y R0]
+  }
 }
 
 # Place and fix each macro
 foreach placement $placements {
-  lassign $placement bank role x y orientation
-  set inst [dict get $macros $bank,$role]
+  lassign $placement bank half role x y orientation
+  set inst [dict get $macros $bank,$half,$role]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  puts [format "macros: bank %d %-4s %-16s %8.3f %8.3f %s" $bank $role [[$inst getMaster] getName] $x $y $orientation]
+  puts [format "macros: bank %d %-4s %-4s %-16s %8.3f %8.3f %s" $bank $half $role [[$inst getMaster] getName] $x $y $orientation]
 }
 
 # Give every macro its halo
-# The rows are cut by the same distance when the taps go in, so no cell
-# comes closer to a macro edge.
+# The rows are cut by the same distances when the taps go in, so no cell
+# comes closer to a macro edge. The outline may keep rows farther above and
+# below the macros than beside them.
+set halo_y [expr { max($halo, [info exists ::env(MACRO_ROWS_HALO_Y)] ? $::env(MACRO_ROWS_HALO_Y) : $halo) }]
 foreach placement $placements {
-  lassign $placement bank role
-  set inst [dict get $macros $bank,$role]
-  set margin [expr { round($halo * $dbu) }]
-  odb::dbBox_create $inst $margin $margin $margin $margin
+  lassign $placement bank half role
+  set inst [dict get $macros $bank,$half,$role]
+  set margin_x [expr { round($halo * $dbu) }]
+  set margin_y [expr { round($halo_y * $dbu) }]
+  odb::dbBox_create $inst $margin_x $margin_y $margin_x $margin_y
 }
 
 # Keep the placer out of the tag pin channels
-# Each carries the 79 pins of one tag macro. The blockage is soft, so the
-# legalizer may still put hold and repair buffers for those pins there.
+# Each carries the 79 pins of one tag macro (75 with 512 sets). The
+# blockage is soft, so the legalizer may still put hold and repair buffers
+# for those pins there.
 foreach bank {0 1 2 3} {
-  set box [[dict get $macros $bank,tag] getBBox]
-  set channel_ux [expr { [$box xMin] / double($dbu) }]
-  create_blockage -soft -region [list [expr { $channel_ux - $pin_channel }] [expr { [$box yMin] / double($dbu) }] \
-    $channel_ux [expr { [$box yMax] / double($dbu) }]]
+  foreach half $half_names {
+    set box [[dict get $macros $bank,$half,tag] getBBox]
+    set channel_ux [expr { [$box xMin] / double($dbu) }]
+    create_blockage -soft -region [list [expr { $channel_ux - $pin_channel }] [expr { [$box yMin] / double($dbu) }] \
+      $channel_ux [expr { [$box yMax] / double($dbu) }]]
+  }
 }
 
 # Pull each bank's flops into its bank channel
@@ -172,11 +215,14 @@ proc capture_flops { macro } {
 set bank_flops [dict create]
 set bank_paths [dict create]
 foreach bank {0 1 2 3} {
-  set tag_name [string map {\\ "" / .} [[dict get $macros $bank,tag] getName]]
-  dict set bank_paths $bank [string range $tag_name 0 end-[string length "u_tag_ram.u_macro"]]
+  set tag_name [string map {\\ "" / .} [[dict get $macros $bank,low,tag] getName]]
+  regexp {^(.*\.u_bank\.)} $tag_name -> path
+  dict set bank_paths $bank $path
   set flops [list]
-  foreach role {tag way0 way1} {
-    lappend flops {*}[capture_flops [dict get $macros $bank,$role]]
+  foreach half $half_names {
+    foreach role {tag way0 way1} {
+      lappend flops {*}[capture_flops [dict get $macros $bank,$half,$role]]
+    }
   }
   dict set bank_flops $bank $flops
 }
@@ -192,19 +238,55 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Pull the half select's read muxes in with them
+# With two halves each way's read data passes a 2:1 mux of both halves'
+# outputs before its capture flop. The legalizer keeps cells outside the
+# region out of the channel, so the muxes would sit in the band below the
+# stack and every read data wire would run the channel's length and back.
+set bank_muxes [dict create]
+if { $halves == 2 } {
+  foreach bank {0 1 2 3} {
+    set muxes [list]
+    foreach half $half_names {
+      foreach role {way0 way1} {
+        set macro [dict get $macros $bank,$half,$role]
+        foreach iterm [$macro getITerms] {
+          if { ![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
+            continue
+          }
+          foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if { [$load isInputSignal] && $inst != $macro && ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+              lappend muxes $inst
+            }
+          }
+        }
+      }
+    }
+    dict set bank_muxes $bank [lsort -unique $muxes]
+  }
+}
+
 foreach bank {0 1 2 3} {
-  set way0_box [[dict get $macros $bank,way0] getBBox]
-  set way1_box [[dict get $macros $bank,way1] getBBox]
+  set low_box [[dict get $macros $bank,low,way0] getBBox]
+  set high_box [[dict get $macros $bank,[lindex $half_names end],way0] getBBox]
+  set way1_box [[dict get $macros $bank,low,way1] getBBox]
   set margin [expr { round($halo * $dbu) }]
   set region [odb::dbRegion_create $block "bank${bank}_channel"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr { [$way0_box xMax] + $margin }] [$way0_box yMin] \
-    [expr { [$way1_box xMin] - $margin }] [$way0_box yMax]
+  odb::dbBox_create $region [expr { [$low_box xMax] + $margin }] [expr { min([$low_box yMin], [$high_box yMin]) }] \
+    [expr { [$way1_box xMin] - $margin }] [expr { max([$low_box yMax], [$high_box yMax]) }]
   set flops [lsort -unique [dict get $bank_flops $bank]]
   foreach flop $flops {
     $region addInst $flop
   }
   puts "macros: bank $bank channel holds [llength $flops] flops of [dict get $bank_paths $bank]"
+  if { [dict exists $bank_muxes $bank] } {
+    foreach mux [dict get $bank_muxes $bank] {
+      $region addInst $mux
+    }
+    puts "macros: bank $bank channel holds [llength [dict get $bank_muxes $bank]] read muxes"
+  }
 }
 
 # Place the pins that waited for the macros

@@ -39,6 +39,7 @@ proc region_of { inst } {
 # The channel regions keep every other cell out, so the tree builder's leaf
 # buffers for those flops were legalized outside, up to 35 um from them.
 set moved 0
+set moved_leaves [list]
 foreach inst [$block getInsts] {
   if { ![regexp {^BUF} [[$inst getMaster] getName]] || [region_of $inst] != "" } {
     continue
@@ -75,9 +76,83 @@ foreach inst [$block getInsts] {
   }
   [$block findRegion $name] addInst $inst
   $inst setLocation [expr { $sum_x / $inside }] [expr { $sum_y / $inside }]
+  lappend moved_leaves $inst
   incr moved
 }
 puts "post_cts: moved $moved leaf buffers into the bank channels"
+
+# Hang the far outside sinks of a moved leaf on the nearest leaf under the same gate
+# Only where the outline gives channel_leaf_reach_um. The tree builder
+# may give one leaf flops on both sides of a channel's edge; in the 512-set
+# derivative two flops 53 um from their moved buffer arrived 40 ps after the
+# rest, and the own check read 89 ps of skew.
+proc gate_above { net } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set driver [driver_of $net]
+    if { $driver == "" } {
+      return [$net getName]
+    }
+    if { ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      return [[$driver getInst] getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+if { [info exists ::env(CTS_LEAF_REACH_UM)] && $::env(CTS_LEAF_REACH_UM) != "" && $moved > 0 } {
+  set reach [expr { $::env(CTS_LEAF_REACH_UM) * $dbu }]
+  set leaves [list]
+  foreach inst [$block getInsts] {
+    if { ![regexp {^BUF} [[$inst getMaster] getName]] || [region_of $inst] != "" } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if { [$term isInputSignal] && [regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]] } {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $net [gate_above $net] $x $y]
+        break
+      }
+    }
+  }
+  set rehung 0
+  foreach inst $moved_leaves {
+    set net [[$inst findITerm Y] getNet]
+    set gate [gate_above $net]
+    set region [region_of $inst]
+    lassign [$inst getLocation] buffer_x buffer_y
+    foreach term [$net getITerms] {
+      set sink [$term getInst]
+      if { [$term isOutputSignal] || [region_of $sink] == $region } {
+        continue
+      }
+      lassign [$sink getLocation] x y
+      if { abs($x - $buffer_x) + abs($y - $buffer_y) <= $reach } {
+        continue
+      }
+      set best ""
+      set best_distance Inf
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_gate leaf_x leaf_y
+        set distance [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+        if { $leaf_gate == $gate && $distance < $best_distance } {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      if { $best != "" && $best_distance < abs($x - $buffer_x) + abs($y - $buffer_y) } {
+        $term disconnect
+        $term connect $best
+        incr rehung
+      }
+    }
+  }
+  puts "post_cts: hung $rehung sinks of moved leaf buffers on nearer leaves"
+}
 detailed_placement
 estimate_parasitics -placement
 
