@@ -26,6 +26,8 @@ MACRO_ROLES = {
     "way0": ("fakeram_256x64", "FN"),
     "way1": ("fakeram_256x64", "N"),
 }
+# A bank of two halves (512 sets) has the narrower tag macro in each half.
+TWO_HALF_TAG = "fakeram7_256x32"
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 CLOCK_LAYERS = {"west": "M4", "east": "M4", "north": "M7", "south": "M7"}
 FLOW_SETTINGS = {
@@ -111,6 +113,8 @@ class Outline:
         self.margin_um = None
         self.ratio = None
         self.north_offset_um = None
+        self.bank_halves = 1
+        self.rows_halo_y_um = HALO_UM
         self.edges = {}
         self.clocks = {}
 
@@ -141,7 +145,13 @@ def read_outline(path, name):
                     outline.ratio = float(values[0])
                 elif item == "north_offset_um" and len(values) == 1:
                     outline.north_offset_um = float(values[0])
-                elif item in ("signoff", "cts_max_skew_ps") and len(values) == 1:
+                elif item == "bank_halves" and values in (["1"], ["2"]):
+                    outline.bank_halves = int(values[0])
+                elif item == "rows_halo_y_um" and len(values) == 1 and float(values[0]) >= HALO_UM:
+                    outline.rows_halo_y_um = float(values[0])
+                elif item in ("signoff", "cts_max_skew_ps", "channel_leaf_reach_um", "design") and len(values) == 1:
+                    pass
+                elif item == "srams" and values:
                     pass
                 elif item == "pins" and len(values) == 3 and values[0] in PIN_GROUPS and \
                         values[1] in EDGE_LAYERS and values[2] in ("band", "core", "gap"):
@@ -390,69 +400,105 @@ def macro_box(design, masters, name):
     return (x, y, x + width, y + height)
 
 
+def half_names(outline):
+    """The halves of a bank, the one at the core edge last."""
+    return ["low", "high"][:outline.bank_halves]
+
+
+def macro_label(outline, bank, half, role):
+    return f"bank {bank} {role}" if outline.bank_halves == 1 else f"bank {bank} {half} {role}"
+
+
 def check_macros(design, masters, core, outline):
     print("macros")
     dbu = design.dbu
-    pattern = re.compile(r"(?:^|[./])u_core[./]g_bank(?:\[|_)(\d+)(?:\]|_)?[./]u_bank[./]u_(tag|way0|way1)_ram[./]u_macro$")
+    halves = half_names(outline)
+    count = 12 * len(halves)
+
+    # Release 1.6 puts the low half's tag macro in a scope named after its
+    # width (g_tag34, g_tag32) and the high half's macros in g_high.
+    pattern = re.compile(r"(?:^|[./])u_core[./]g_bank(?:\[|_)(\d+)(?:\]|_)?[./]u_bank[./](g_high[./])?"
+                         r"(g_tag3[24][./])?u_(tag|way0|way1)_ram[./]u_macro$")
     found = {}
     for name, (master_name, location, orientation) in design.components.items():
         master = masters.get(master_name)
         if master is None or not master.kind.startswith("BLOCK"):
             continue
         match = pattern.search(name)
-        if not match:
+        if not match or (match.group(3) and (match.group(4) != "tag" or match.group(2))):
             miss(f"macro {name} is not a bank macro")
             continue
-        bank, role = int(match.group(1)), match.group(2)
+        bank, half, role = int(match.group(1)), "high" if match.group(2) else "low", match.group(4)
+        label = macro_label(outline, bank, half, role)
+        if half not in halves:
+            miss(f"macro {name} is of a high half, and the banks of outline {outline.name} have one half")
+            continue
         expected_master, expected_orientation = MACRO_ROLES[role]
+        if role == "tag" and len(halves) == 2:
+            expected_master = TWO_HALF_TAG
         if master_name != expected_master:
-            miss(f"bank {bank} {role} is {master_name}, expected {expected_master}")
+            miss(f"{label} is {master_name}, expected {expected_master}")
         if location is None:
-            miss(f"bank {bank} {role} is not placed")
+            miss(f"{label} is not placed")
             continue
         if orientation != expected_orientation:
-            miss(f"bank {bank} {role} is oriented {orientation}, expected {expected_orientation}")
-        found[(bank, role)] = name
-    if len(found) != 12:
-        miss(f"found {len(found)} of the 12 bank macros")
+            miss(f"{label} is oriented {orientation}, expected {expected_orientation}")
+        found[(bank, half, role)] = name
+    if len(found) != count:
+        miss(f"found {len(found)} of the {count} bank macros")
         return
     boxes = {key: macro_box(design, masters, name) for key, name in found.items()}
 
     # Hold the north row to the outline's offset below the core top
     # The offset is zero where the core height is a whole number of M4 track
     # steps. Elsewhere the row snaps to the track grid below the edge, and only
-    # that one position passes.
+    # that one position passes. A bank of two halves has its high half at the
+    # core edge and its low half abutting it on the band's side.
     north_offset = round(outline.north_offset_um * dbu)
     where = f"{outline.north_offset_um:.3f} um below" if north_offset else "flush with"
     print(f"  north row {where} the core top, south row flush with the core bottom")
+    edge_half = halves[-1]
     for bank in range(4):
-        tag, way0, way1 = boxes[(bank, "tag")], boxes[(bank, "way0")], boxes[(bank, "way1")]
         north = bank < 2
-        for role, box in (("tag", tag), ("way0", way0), ("way1", way1)):
-            if north and core[3] - box[3] != north_offset:
-                miss(f"bank {bank} {role} top {box[3] / dbu:.3f} is {(core[3] - box[3]) / dbu:.3f} um below the core top "
-                     f"{core[3] / dbu:.3f}, expected {outline.north_offset_um:.3f}")
-            if not north and box[1] != core[1]:
-                miss(f"bank {bank} {role} bottom {box[1] / dbu:.3f} is not flush with the core bottom {core[1] / dbu:.3f}")
-        if not tag[2] <= way0[0] < way0[2] <= way1[0]:
-            miss(f"bank {bank} is not ordered tag, way 0, way 1 from west to east")
-        channel = (way1[0] - way0[2]) / dbu
-        if not BANK_CHANNEL_UM <= channel < BANK_CHANNEL_UM + 0.1:
-            miss(f"bank {bank} channel is {channel:.3f} um, expected {BANK_CHANNEL_UM}")
-        west_neighbour = core[0]
-        for (other_bank, role), box in boxes.items():
-            if box[2] <= tag[0] and abs(box[1] - tag[1]) < dbu:
-                west_neighbour = max(west_neighbour, box[2])
-        pin_channel = (tag[0] - west_neighbour) / dbu
-        if pin_channel < PIN_CHANNEL_UM:
-            miss(f"bank {bank} tag pin channel is {pin_channel:.3f} um, expected at least {PIN_CHANNEL_UM}")
-        print(f"  bank {bank}: tag at {tag[0] / dbu:.3f}, pin channel {pin_channel:.3f} um, bank channel {channel:.3f} um")
-    if not (boxes[(0, "way1")][2] <= boxes[(1, "tag")][0] and boxes[(2, "way1")][2] <= boxes[(3, "tag")][0]):
-        miss("banks 0 and 2 are not west of banks 1 and 3")
+        for half in halves:
+            tag, way0, way1 = (boxes[(bank, half, role)] for role in ("tag", "way0", "way1"))
+            for role, box in (("tag", tag), ("way0", way0), ("way1", way1)):
+                label = macro_label(outline, bank, half, role)
+                if half == edge_half and north and core[3] - box[3] != north_offset:
+                    miss(f"{label} top {box[3] / dbu:.3f} is {(core[3] - box[3]) / dbu:.3f} um below the core top "
+                         f"{core[3] / dbu:.3f}, expected {outline.north_offset_um:.3f}")
+                if half == edge_half and not north and box[1] != core[1]:
+                    miss(f"{label} bottom {box[1] / dbu:.3f} is not flush with the core bottom {core[1] / dbu:.3f}")
+                if half != edge_half:
+                    outer = boxes[(bank, edge_half, role)]
+                    apart = outer[1] - box[3] if north else box[1] - outer[3]
+                    if apart != 0 or (box[0], box[2]) != (outer[0], outer[2]):
+                        miss(f"{label} is {apart / dbu:.3f} um from the {edge_half} half's {role} and "
+                             f"{(box[0] - outer[0]) / dbu:.3f} um aside, expected abutting on the band's side")
+            name = f"bank {bank}" if len(halves) == 1 else f"bank {bank} {half} half"
+            if not tag[2] <= way0[0] < way0[2] <= way1[0]:
+                miss(f"{name} is not ordered tag, way 0, way 1 from west to east")
+            channel = (way1[0] - way0[2]) / dbu
+            if not BANK_CHANNEL_UM <= channel < BANK_CHANNEL_UM + 0.1:
+                miss(f"{name} channel is {channel:.3f} um, expected {BANK_CHANNEL_UM}")
+            west_neighbour = core[0]
+            for key, box in boxes.items():
+                if box[2] <= tag[0] and abs(box[1] - tag[1]) < dbu:
+                    west_neighbour = max(west_neighbour, box[2])
+            pin_channel = (tag[0] - west_neighbour) / dbu
+            if pin_channel < PIN_CHANNEL_UM:
+                miss(f"{name} tag pin channel is {pin_channel:.3f} um, expected at least {PIN_CHANNEL_UM}")
+            print(f"  {name}: tag at {tag[0] / dbu:.3f}, pin channel {pin_channel:.3f} um, bank channel {channel:.3f} um")
+    for half in halves:
+        if not (boxes[(0, half, "way1")][2] <= boxes[(1, half, "tag")][0] and
+                boxes[(2, half, "way1")][2] <= boxes[(3, half, "tag")][0]):
+            miss("banks 0 and 2 are not west of banks 1 and 3")
 
     # On tracks and halos
+    # Rows keep the outline's distance above and below a macro, at least the halo.
     m4 = design.tracks.get("M4", {}).get("Y")
-    for (bank, role), name in sorted(found.items()):
+    for (bank, half, role), name in sorted(found.items()):
+        label = macro_label(outline, bank, half, role)
         master_name, (x, y), orientation = design.components[name]
         layer, rect = masters[master_name].pin_rects["rd_out[0]"]
         pin_y = y + round((rect[1] + rect[3]) / 2 * dbu)
@@ -460,43 +506,47 @@ def check_macros(design, masters, core, outline):
             miss("the DEF has no M4 tracks")
             break
         if (pin_y - m4[0]) % m4[1] != 0:
-            miss(f"bank {bank} {role} has its M4 pins off the tracks")
+            miss(f"{label} has its M4 pins off the tracks")
         halo = design.halos.get(name)
         if halo is None or min(halo) < round(HALO_UM * dbu):
-            miss(f"bank {bank} {role} has no halo of {HALO_UM} um")
+            miss(f"{label} has no halo of {HALO_UM} um")
+    margin_x = round(HALO_UM * dbu)
+    margin_y = round(outline.rows_halo_y_um * dbu)
     for x0, y, x1 in design.rows:
-        for (bank, role), box in boxes.items():
-            margin = round(HALO_UM * dbu)
-            if y + design.row_height > box[1] - margin and y < box[3] + margin and x1 > box[0] - margin and x0 < box[2] + margin:
-                miss(f"a row at y {y / dbu:.3f} comes within the halo of bank {bank} {role}")
+        for (bank, half, role), box in boxes.items():
+            if y + design.row_height > box[1] - margin_y and y < box[3] + margin_y and \
+                    x1 > box[0] - margin_x and x0 < box[2] + margin_x:
+                miss(f"a row at y {y / dbu:.3f} comes within the halo of {macro_label(outline, bank, half, role)}")
                 return boxes
     return boxes
 
 
-def check_keep_outs(design, boxes):
+def check_keep_outs(design, boxes, outline):
     print("keep-outs")
     dbu = design.dbu
     for bank in range(4):
-        tag = boxes[(bank, "tag")]
-        wanted = (tag[0] - round(PIN_CHANNEL_UM * dbu), tag[1], tag[0], tag[3])
-        if not any(soft and box == wanted for soft, box in design.blockages):
-            miss(f"bank {bank} has no soft blockage over its tag pin channel")
-        way0, way1 = boxes[(bank, "way0")], boxes[(bank, "way1")]
+        for half in half_names(outline):
+            tag = boxes[(bank, half, "tag")]
+            wanted = (tag[0] - round(PIN_CHANNEL_UM * dbu), tag[1], tag[0], tag[3])
+            if not any(soft and box == wanted for soft, box in design.blockages):
+                miss(f"{macro_label(outline, bank, half, 'tag')} has no soft blockage over its pin channel")
         region = design.regions.get(f"bank{bank}_channel", [])
-        print(f"  bank {bank}: {len(region)} flops held in the bank channel")
+        print(f"  bank {bank}: {len(region)} cells held in the bank channel")
         if not region:
-            miss(f"bank {bank} channel region holds no flops")
+            miss(f"bank {bank} channel region holds no cells")
 
 
-def pin_spans(design, core, boxes):
+def pin_spans(design, core, boxes, outline):
     """Low and high end of each edge's pin spans along that edge, in DEF units."""
     dbu = design.dbu
-    complete = boxes is not None and len(boxes) == 12
+    halves = half_names(outline)
+    complete = boxes is not None and len(boxes) == 12 * len(halves)
     if complete:
-        band = (max(box[3] for (bank, role), box in boxes.items() if bank >= 2),
-                min(box[1] for (bank, role), box in boxes.items() if bank < 2))
+        band = (max(box[3] for (bank, half, role), box in boxes.items() if bank >= 2),
+                min(box[1] for (bank, half, role), box in boxes.items() if bank < 2))
     else:
-        band = (core[1] + round(MACRO_HEIGHT_UM * dbu), core[3] - round(MACRO_HEIGHT_UM * dbu))
+        stack = round(MACRO_HEIGHT_UM * len(halves) * dbu)
+        band = (core[1] + stack, core[3] - stack)
     spans = {}
     for edge in ("west", "east"):
         spans[(edge, "band")] = band
@@ -505,7 +555,8 @@ def pin_spans(design, core, boxes):
         spans[(edge, "core")] = (core[0], core[2])
         if not complete:
             continue
-        row = sorted((box[0], box[2]) for (bank, role), box in boxes.items() if (bank < 2) == (edge == "north"))
+        row = sorted((box[0], box[2]) for (bank, half, role), box in boxes.items()
+                     if (bank < 2) == (edge == "north") and half == halves[-1])
         gaps = [(row[index - 1][1], row[index][0]) for index in range(1, len(row))]
         spans[(edge, "gap")] = max(gaps, key=lambda gap: gap[1] - gap[0])
     return spans
@@ -538,7 +589,7 @@ def check_pins(design, core, boxes, outline):
     print(f"  {len(signals)} signal ports in the DEF, {len(plan)} planned")
 
     # Hold each pin to its edge, layers and span
-    spans = pin_spans(design, core, boxes)
+    spans = pin_spans(design, core, boxes, outline)
     counts = dict.fromkeys(EDGE_LAYERS, 0)
     for name, (layers, place) in signals.items():
         if name not in plan:
@@ -569,7 +620,7 @@ def check_pins(design, core, boxes, outline):
     # Count the pins of each edge against the plan
     for edge, (group, span) in sorted(outline.edges.items()):
         planned = sum(1 for side, clock in plan.values() if side == edge)
-        where = "no span without the 12 bank macros"
+        where = "no span without every bank macro"
         if (edge, span) in spans:
             low, high = spans[(edge, span)]
             where = f"{low / dbu:.3f} to {high / dbu:.3f} um"
@@ -577,7 +628,7 @@ def check_pins(design, core, boxes, outline):
         if counts[edge] != planned:
             miss(f"the {edge} edge has {counts[edge]} pins, the plan {planned}")
         if (edge, span) not in spans:
-            miss(f"the {span} span of the {edge} edge can't be found without the 12 bank macros")
+            miss(f"the {span} span of the {edge} edge can't be found without every bank macro")
 
     # Hold each clock near the middle of its edge's span
     for port, edge in sorted(outline.clocks.items()):
@@ -827,8 +878,8 @@ def main():
     core = check_outline(design, masters, outline)
     if core is not None:
         boxes = check_macros(design, masters, core, outline)
-        if boxes and len(boxes) == 12:
-            check_keep_outs(design, boxes)
+        if boxes and len(boxes) == 12 * outline.bank_halves:
+            check_keep_outs(design, boxes, outline)
         check_pins(design, core, boxes, outline)
     check_pin_order(design, pin_file)
     check_chains(design, masters, chain_file)

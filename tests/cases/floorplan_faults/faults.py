@@ -32,6 +32,15 @@ def planned_edge(outline, port):
     return next(edge for edge, (group, span) in outline.edges.items() if port in check.PIN_GROUPS[group])
 
 
+# Macro names of release 1.5 (u_bank.u_tag_ram) and of release 1.6 (the low half's tag macro in
+# g_tag34 or g_tag32, the high half's macros in g_high)
+MACRO = r"u_core\.g_bank\\\[{banks}\\\]\.u_bank\.{high}(?:g_tag3[24]\.)?u_(?:tag|way0|way1)_ram\.u_macro"
+
+
+def half_label(outline, half):
+    return "" if outline.bank_halves == 1 else f"{half} "
+
+
 def rotate_macro(text, chains, outline):
     pattern = r"(u_core\.g_bank\\\[0\\\]\.u_bank\.u_way0_ram\.u_macro fakeram_256x64 \+ FIXED \( -?\d+ -?\d+ \) )FN"
     return re.subn(pattern, r"\1S", text, count=1)
@@ -64,21 +73,34 @@ def port_not_planned(text, chains, outline):
     return re.subn(r"- m2s_req_ready \+ NET m2s_req_ready ", "- m2s_req_spare + NET m2s_req_ready ", text, count=1)
 
 
-def lower_north_row(text, step_um):
-    pattern = r"(u_core\.g_bank\\\[[01]\\\]\.u_bank\.u_(?:tag|way0|way1)_ram\.u_macro \S+ \+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)"
+def move_macros(text, banks, high, step_um):
+    pattern = "(" + MACRO.format(banks=banks, high=high) + r" \S+ \+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)"
     step = round(step_um * 1000)
-    text, count = re.subn(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) - step}", text)
-    return text, 1 if count == 6 else 0
+    return re.subn(pattern, lambda match: f"{match.group(1)}{int(match.group(2)) + step}", text)
+
+
+def lower_north_row(text, outline, step_um):
+    # Every macro of banks 0 and 1, both halves where a bank has two
+    text, count = move_macros(text, "[01]", r"(?:g_high\.)?", -step_um)
+    return text, 1 if count == 6 * outline.bank_halves else 0
 
 
 def north_row_lowered(text, chains, outline):
     # Lower banks 0 and 1 half an M4 pitch, off the track grid
-    return lower_north_row(text, M4_PITCH_UM / 2)
+    return lower_north_row(text, outline, M4_PITCH_UM / 2)
 
 
 def north_row_lowered_on_grid(text, chains, outline):
     # Lower banks 0 and 1 a whole M4 pitch, which keeps their pins on the tracks
-    return lower_north_row(text, M4_PITCH_UM)
+    return lower_north_row(text, outline, M4_PITCH_UM)
+
+
+def halves_apart(text, chains, outline):
+    # Raise the low half of bank 2 a whole M4 pitch off its high half, on the tracks
+    if outline.bank_halves != 2:
+        return text, None
+    text, count = move_macros(text, "2", "", M4_PITCH_UM)
+    return text, 1 if count == 3 else 0
 
 
 def wrong_core_size(text, chains, outline):
@@ -118,7 +140,7 @@ def wrong_top_layer(text, chains, outline):
 
 # name, file to change, change, miss the check must report (or a function of the outline that gives it)
 CASES = [
-    ("rotated_macro", "def", rotate_macro, "bank 0 way0 is oriented S"),
+    ("rotated_macro", "def", rotate_macro, lambda outline: f"bank 0 {half_label(outline, 'low')}way0 is oriented S"),
     ("pin_on_wrong_edge", "def", pin_on_wrong_edge,
      lambda outline: f"pin m2s_req_valid is on the {OPPOSITE[planned_edge(outline, 'm2s_req_valid')]} edge"),
     ("pin_outside_span", "def", pin_outside_span,
@@ -128,6 +150,7 @@ CASES = [
      lambda outline: f"is {outline.north_offset_um + M4_PITCH_UM / 2:.3f} um below the core top"),
     ("north_row_lowered_on_grid", "def", north_row_lowered_on_grid,
      lambda outline: f"is {outline.north_offset_um + M4_PITCH_UM:.3f} um below the core top"),
+    ("halves_apart", "def", halves_apart, f"bank 2 low tag is {M4_PITCH_UM:.3f} um from the high half's tag"),
     ("wrong_core_size", "table", wrong_core_size, "differs from the outline's"),
     ("broken_chain", "def", broken_chain, "chain 3 does not run"),
     ("unbalanced_chains", "def", unbalanced_chains, "the core_clk chains are not balanced"),
@@ -181,6 +204,9 @@ def main():
         expected = expected(outline) if callable(expected) else expected
         with open(unchanged[target]) as stream:
             text, count = change(stream.read(), chains, outline)
+        if count is None:
+            print(f"floorplan_faults: {name}: not made, the outline's banks have one half")
+            continue
         if count != 1:
             print(f"floorplan_faults: {name}: the fault could not be made")
             failed += 1
