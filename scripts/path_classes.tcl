@@ -28,7 +28,8 @@ if { [string match *.odb $database] } {
 } else {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x34.lef] {
+  set srams [expr { [info exists ::env(SRAMS)] ? $::env(SRAMS) : "fakeram_256x64 fakeram7_256x34" }]
+  foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef {*}[lmap name $srams { set name $platform/lef/$name.lef }]] {
     read_lef $lef
   }
   read_def $database
@@ -58,6 +59,11 @@ if { $parasitics == "global_route" } {
 # The port delays take their reference pin from the clock arrivals as the constraints are read.
 read_sdc constraints/$mode.sdc
 
+# Take off the 512-set derivative's top, which holds the block as u_gtr
+proc block_name { name } {
+  regsub {^u_gtr\.} $name {}
+}
+
 # Name the bank unit that holds an instance, or nothing
 proc bank_unit_of { name } {
   if { [regexp {^(.*\.g_bank\[([0-9]+)\]\.u_bank)\.} $name -> unit bank] } {
@@ -66,13 +72,22 @@ proc bank_unit_of { name } {
   return {}
 }
 
+# Name the half of a bank that holds an SRAM macro, where a bank has two
+proc half_of { name } {
+  global two_halves
+  if { !$two_halves } {
+    return ""
+  }
+  return [expr { [string match *.u_bank.g_high.* $name] ? "high" : "low" }]
+}
+
 # Name the unit of a register by its first two instance levels, or by its bank
 proc unit_of { name } {
   set bank [bank_unit_of $name]
   if { $bank != "" } {
     return [lindex $bank 0]
   }
-  set parts [split $name "."]
+  set parts [split [block_name $name] "."]
   set units [list]
   foreach part [lrange $parts 0 end-1] {
     if { [string match u_* $part] } {
@@ -125,7 +140,7 @@ proc class_of { path mode } {
   if { $mode == "shift" } {
     return "scan"
   }
-  set end_cell [expr { $end_port ? "" : [cell_of_pin $end_name] }]
+  set end_cell [expr { $end_port ? "" : [block_name [cell_of_pin $end_name]] }]
   if { $start_port } {
     set interface [interface_of $start_name]
     if { $interface == "tier ready" && [string match {u_*_port.almost_full*} $end_cell] } {
@@ -136,11 +151,11 @@ proc class_of { path mode } {
   if { $end_port } {
     return "output [interface_of $end_name]"
   }
-  set end_master [get_property [get_cells $end_cell] ref_name]
+  set end_master [get_property [get_cells [cell_of_pin $end_name]] ref_name]
   if { [string match ICG* $end_master] } {
     return "clock gate enable"
   }
-  set start_cell [cell_of_pin $start_name]
+  set start_cell [block_name [cell_of_pin $start_name]]
   if { [string match u_config_regs.error_log* $end_cell] } {
     if { [string match u_config_regs.sticky_clear* $start_cell] } {
       return "STATUS write to error log"
@@ -149,14 +164,19 @@ proc class_of { path mode } {
       return "STATUS to error log"
     }
   }
-  set start_master [get_property [get_cells $start_cell] ref_name]
+  set start_master [get_property [get_cells [cell_of_pin $start_name]] ref_name]
   set start_bank [bank_unit_of $start_cell]
   set end_bank [bank_unit_of $end_cell]
   if { [string match fakeram* $end_master] && $end_bank != "" } {
-    return "set index to bank [lindex $end_bank 1]"
+    set half [half_of $end_cell]
+    return "set index to bank [lindex $end_bank 1][expr { $half == "" ? "" : ", $half half" }]"
   }
   if { [string match fakeram* $start_master] } {
-    return "SRAM read to capture"
+    set half [half_of $start_cell]
+    return [expr { $half == "" ? "SRAM read to capture" : "bank read, bank [lindex $start_bank 1], $half half" }]
+  }
+  if { $start_bank != "" && [string match *.u_bank.g_high.read_high* $start_cell] } {
+    return "half select, bank [lindex $start_bank 1]"
   }
   if { $start_bank != "" && $end_bank != "" } {
     return "bank check"
@@ -213,16 +233,33 @@ if { $mode == "shift" } {
     "reset pin in test mode" [list [list -from [get_ports *_rst_n]]]
 }
 
+# Tell whether the banks have a high half (512 sets)
+set two_halves 0
+foreach cell [all_registers -cells] {
+  if { [string match fakeram* [get_property $cell ref_name]] && [string match *.u_bank.g_high.* [get_full_name $cell]] } {
+    set two_halves 1
+  }
+}
+
 # Find the registers and SRAM macros of the functional classes
+# With two halves a bank's macros are also kept by half, and its half select
+# register on its own.
 if { $mode == "func" } {
   set registers [dict create]
   set macros [dict create]
+  set half_macros [dict create]
   foreach cell [all_registers -cells] {
-    set name [get_full_name $cell]
+    set name [block_name [get_full_name $cell]]
     set bank [bank_unit_of $name]
     if { [string match fakeram* [get_property $cell ref_name]] } {
       dict lappend macros [expr { $bank == "" ? "none" : [lindex $bank 1] }] $cell
+      if { $two_halves && $bank != "" } {
+        dict lappend half_macros "[lindex $bank 1] [half_of $name]" $cell
+      }
       continue
+    }
+    if { $bank != "" && [string match *.u_bank.g_high.read_high* $name] } {
+      dict lappend registers "half select [lindex $bank 1]" $cell
     }
     if { $bank != "" } {
       dict lappend registers "bank [lindex $bank 1]" $cell
@@ -295,14 +332,33 @@ if { $mode == "func" } {
     }
     lappend listed "output $interface" [list [list -to [dict get $outputs $interface]]]
   }
-  set sram_searches [list]
-  foreach bank $banks {
-    set macro_inputs [get_pins -of_objects [dict get $macros $bank] -filter "direction==input"]
-    set macro_inputs [lmap pin $macro_inputs { if { [get_property $pin is_register_clock] } continue; set pin }]
-    lappend listed "set index to bank $bank" [list [list -to $macro_inputs]]
-    lappend sram_searches [list -from [dict get $macros $bank]]
+  proc macro_inputs { cells } {
+    set pins [get_pins -of_objects $cells -filter "direction==input"]
+    return [lmap pin $pins { if { [get_property $pin is_register_clock] } continue; set pin }]
   }
-  lappend listed "SRAM read to capture" $sram_searches
+  if { !$two_halves } {
+    set sram_searches [list]
+    foreach bank $banks {
+      lappend listed "set index to bank $bank" [list [list -to [macro_inputs [dict get $macros $bank]]]]
+      lappend sram_searches [list -from [dict get $macros $bank]]
+    }
+    lappend listed "SRAM read to capture" $sram_searches
+  } else {
+    foreach bank $banks {
+      foreach half {low high} {
+        if { ![dict exists $half_macros "$bank $half"] } {
+          fail "$mode mode, bank $bank has no $half half macros"
+        }
+        set cells [dict get $half_macros "$bank $half"]
+        lappend listed "set index to bank $bank, $half half" [list [list -to [macro_inputs $cells]]] \
+          "bank read, bank $bank, $half half" [list [list -from $cells]]
+      }
+      if { ![dict exists $registers "half select $bank"] } {
+        fail "$mode mode, bank $bank has no half select register (g_high.read_high)"
+      }
+      lappend listed "half select, bank $bank" [list [list -from [dict get $registers "half select $bank"]]]
+    }
+  }
   set bank_searches [lmap bank $banks { list -from [dict get $registers "bank $bank"] }]
   lappend listed "bank check" $bank_searches
   foreach bank $banks search $bank_searches {
@@ -444,6 +500,26 @@ if { [dict size $sram_inputs] > 0 } {
       lappend figures [expr { $figure == "none" ? $figure : [format %.1f $figure] }]
     }
     puts $stream [format "%8s %8s  %s" {*}$figures $bank]
+  }
+}
+# Name each bank's corner from its macros' places
+if { $mode == "func" } {
+  set core [[ord::get_db_block] getCoreArea]
+  set middle_x [expr { ([$core xMin] + [$core xMax]) / 2.0 }]
+  set middle_y [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
+  puts $stream ""
+  puts $stream "# banks by corner"
+  foreach bank $banks {
+    set sum_x 0.0
+    set sum_y 0.0
+    set cells [dict get $macros $bank]
+    foreach cell $cells {
+      set box [[sta::sta_to_db_inst $cell] getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    set corner [expr { $sum_y / [llength $cells] > $middle_y ? "north" : "south" }]-[expr { $sum_x / [llength $cells] > $middle_x ? "east" : "west" }]
+    puts $stream [format "bank %s  %s" $bank $corner]
   }
 }
 puts $stream ""
