@@ -25,10 +25,13 @@ check-scan: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pla
 	bash tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan
 
 # Core clock insertion delay and skew after the clock tree
+# Every SRAM's clock pin counts: 12 at 256 sets, 24 in the 512-set derivative.
+CLOCK_MACROS = $(if $(filter coesite_gtr,$(DESIGN)),12,24)
+
 check-clock-tree: private THREADS = 4
 check-clock-tree: $(CLOCK_DB)
 	@mkdir -p $(CHECKS_DIR)/clock
-	@env CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_LIBS="$(CHECK_LIBS)" CHECK_SDC=constraints/func.sdc \
+	@env CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_LIBS="$(CHECK_LIBS)" CHECK_SDC=constraints/func.sdc CHECK_MACROS=$(CLOCK_MACROS) \
 		PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(CHECKS_DIR)/clock/sinks.txt \
 		$(call run_pnr,scripts/clock_latency.tcl,$(CHECKS_DIR)/clock/clock_latency.log); \
 		status=$$?; grep "clock_latency:" $(CHECKS_DIR)/clock/clock_latency.log \
@@ -172,6 +175,10 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 		$(call run_pnr,tests/cases/clock_latency/late_macro.tcl,$(CASE_DIR)/late_macro.log)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree CLOCK_DB=$(CASE_DIR)/late_macro.odb CHECKS_DIR=$(CASE_DIR) > $(CASE_DIR)/clock.log
 	grep "FAIL, core_clk skew" $(CASE_DIR)/clock.log
+	@echo "cases: clock check of the tree against another outline's number of SRAM clock pins"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree CLOCK_MACROS=$(if $(filter 12,$(CLOCK_MACROS)),24,12) \
+		CHECKS_DIR=$(CASE_DIR)/macro_count > $(CASE_DIR)/clock_macros.log
+	grep "macro clock pins on core_clk, expected" $(CASE_DIR)/clock_macros.log
 	@echo "cases: SLVT share of a placement with too many SLVT cells"
 	! python3 scripts/check_slvt.py tests/cases/slvt/too_many_slvt.def > $(CASE_DIR)/slvt.log
 	grep "FAIL, SLVT" $(CASE_DIR)/slvt.log

@@ -106,8 +106,8 @@ foreach clock {core_clk noc_clk} {
     $clock [llength $sinks] $macros $late_min $late_max $skew $ocv_skew]
   puts "clock_latency: $clock latest at $latest, earliest at $earliest"
   if { $clock == "core_clk" } {
-    if { $macros != 12 } {
-      fail "$macros macro clock pins on core_clk, expected 12"
+    if { $macros != $::env(CHECK_MACROS) } {
+      fail "$macros macro clock pins on core_clk, expected $::env(CHECK_MACROS)"
     }
     if { $late_max > $latency_limit } {
       puts [format "clock_latency: FAIL, core_clk insertion delay %.1f ps over %.0f ps" $late_max $latency_limit]
