@@ -268,6 +268,10 @@ package gtr_bench_pkg;
     // latency of the request that left last, in core edges
     longint last_latency = 0;
 
+    // latencies of requests rejected at the decoders, while watched
+    bit reject_watch = 0;
+    longint reject_latencies[$];
+
     // workload measurement
     longint measured_hits = 0;
     longint latency_max = 0;
@@ -424,6 +428,8 @@ package gtr_bench_pkg;
         log_model.error_seen(log_word(CLASS_ECC_CORRECTED, key[24:23], key[22:0]), 4'b0001, r.accepted + 6, cycle);
       end
       last_latency = cycle - r.accepted;
+      if (reject_watch && decode_rejects(r.decoded))
+        reject_latencies.push_back(cycle - r.accepted);
       if (r.measure) begin
         longint latency;
         latency = cycle - r.accepted;
@@ -1597,6 +1603,15 @@ package gtr_bench_pkg;
       send_page(int'(key[24:23]), key[22:0], allowed_percent);
     endfunction
 
+    // requests with opcode 4'hF to a page, which the decoders reject
+    function void send_rejects(bit [24:0] key, int count);
+      longint hpa;
+      for (int i = 0; i < count; i++) begin
+        hpa = hpa_of(int'(key[24:23]), key[22:0], 15'(random32()));
+        send_word(NOACC, 12'(random32()), hpa[45:0], 0);
+      end
+    endfunction
+
     function int count_fills(bit [24:0] key);
       return fill_count.exists(key) ? fill_count[key] : 0;
     endfunction
@@ -2006,6 +2021,20 @@ package gtr_bench_pkg;
       return page_key(2'(d), 23'(set + SETS * (fresh_tag_next % FRESH_TAGS)));
     endfunction
 
+    // fresh page whose descriptor frame has one bit set
+    function bit [24:0] fresh_page_frame_bit(int d, int set, int frame_bit);
+      bit [24:0] key;
+      bit [26:0] frame;
+      for (int i = 0; i < 64; i++) begin
+        key = fresh_page(d, set);
+        frame = current_frame(key);
+        if (frame[frame_bit])
+          return key;
+      end
+      fail($sformatf("bench error: no fresh page in decoder %0d set %0d with frame bit %0d set", d, set, frame_bit));
+      return key;
+    endfunction
+
     // set with a low index in the half that page[8] names, the index itself at 256 sets
     function int set_in_half(int set, bit half);
       return SETS > 256 ? set + 256 * half : set;
@@ -2108,6 +2137,47 @@ package gtr_bench_pkg;
     // ---------------------------------------------------------------------------------------------
     // misses and fills
 
+    // page cached in one way of every set of one parity, in every bank
+    function void cached_pages(bit parity, int way, output bit [24:0] pages[$]);
+      pages.delete();
+      for (int d = 0; d < 4; d++)
+        for (int set = int'(parity); set < SETS; set += 2) begin
+          int index;
+          index = d * SETS + set;
+          if (!cache.way_valid.exists(index) || !cache.way_valid[index][way]) begin
+            fail($sformatf("bench error: decoder %0d set %0d has no page in way %0d", d, set, way));
+            continue;
+          end
+          pages.push_back(cache.way_page[index][way]);
+        end
+    endfunction
+
+    // send one request to each page, then judge every hit and miss by the cache model
+    task lru_round(bit [24:0] keys[$], string what);
+      int predicted[$];
+      int fills[$];
+      note($sformatf("%s: one request to each of %0d pages", what, keys.size()));
+      foreach (keys[i]) begin
+        predicted.push_back(cache.lookup(keys[i]));
+        fills.push_back(count_fills(keys[i]));
+        send_key(keys[i], 100);
+      end
+      drain(what, 200000);
+      foreach (keys[i]) begin
+        bit [24:0] key;
+        key = keys[i];
+        if (predicted[i] >= 0 && count_fills(key) != fills[i])
+          fail($sformatf("%s: decoder %0d page %h missed, expected a hit in way %0d", what, key[24:23], key[22:0],
+                         predicted[i]));
+        if (predicted[i] < 0 && count_fills(key) != fills[i] + 1)
+          fail($sformatf("%s: decoder %0d page %h hit, expected a miss", what, key[24:23], key[22:0]));
+        if (predicted[i] >= 0)
+          cache.hit(key);
+        else
+          void'(cache.fill(key));
+      end
+    endtask
+
     task run_misses_fills();
       bit [24:0] a;
       bit [24:0] b;
@@ -2145,6 +2215,43 @@ package gtr_bench_pkg;
         send_key(b, 100);
         drain("release race");
         expect_fills(b, 1, "release race");
+      end
+
+      // Seven held fills take entries 0 to 6, so each page below takes entry 7 with a frame whose bit 23 is set.
+      // With one request parked the entry frees soon after its tag write, and the offsets move the later
+      // requests across the entry's stored descriptor, a tag write between bank read and decision, and the cache.
+      begin_scenario("release_race_last_entry", "requests sent 0 to 15 cycles after the fill data of a page in the last fill entry leave with its descriptor and send no second fill");
+      begin
+        bit [24:0] held[$];
+        for (int i = 0; i < 7; i++) begin
+          held.push_back(fresh_page(i % 4, 40 + i));
+          held_pages[held[i]] = 1;
+          send_key(held[i], 100);
+          wait_fills(held[i], 1, 2000, "last fill entry");
+        end
+        for (int offset = 0; offset < 16; offset++) begin
+          b = fresh_page_frame_bit(offset % 4, 48 + offset, 23);
+          held_pages[b] = 1;
+          send_key(b, 100);
+          wait_fills(b, 1, 2000, "last fill entry");
+          if (!fill_open[7] || fill_open_key[7] != b)
+            fail($sformatf("bench error: decoder %0d page %h did not take fill entry 7", b[24:23], b[22:0]));
+          wait_core(20);
+          held_pages.delete(b);
+          while (!fill_delivered.exists(b))
+            @(posedge vif.core_clk);
+          wait_core(offset);
+          send_key(b, 100);
+          send_key(b, 100);
+          wait_outputs(b, 3, 2000, "last fill entry");
+          expect_fills(b, 1, $sformatf("last fill entry, requests %0d cycles after the fill data", offset));
+          wait_core(10);
+        end
+        note("releasing the seven held fills");
+        foreach (held[i])
+          held_pages.delete(held[i]);
+        drain("last fill entry");
+        drain_noc("last fill entry");
       end
 
       begin_scenario("dr2_same_set_misses", "DR-2: two misses in one set answered in reverse order, then LRU");
@@ -2294,6 +2401,26 @@ package gtr_bench_pkg;
       fill_hold = 0;
       drain("parking buffer full");
       expect_fills(a, 1, "parking buffer full");
+
+      // Hits need no parking entry, but m2s_req_ready must still stay low while the buffer is full.
+      begin_scenario("parking_full_before_hits", "rule 2: a full parking buffer holds m2s_req_ready low for hits queued behind the misses");
+      a = fresh_page(0, 143);
+      b = fresh_page(1, 144);
+      send_key(b, 100);
+      drain("parking buffer full before hits");
+      fill_hold = 1;
+      start_count = accepted_count;
+      for (int i = 0; i < PARK_DEPTH_DEFAULT; i++)
+        send_key(a, 100);
+      for (int i = 0; i < 40; i++)
+        send_key(b, 100);
+      wait_m2s_blocked(100, 3000, "parking buffer full before hits");
+      note($sformatf("%0d requests accepted and %0d hits delivered before m2s_req_ready fell",
+                     accepted_count - start_count, outputs_of(b) - 1));
+      fill_hold = 0;
+      drain("parking buffer full before hits");
+      expect_fills(a, 1, "parking buffer full before hits");
+      expect_fills(b, 1, "hits behind a full parking buffer");
 
       begin_scenario("dr4_release_against_hits", "DR-4: a release is not starved by a stream of hits");
       a = fresh_page(0, 150);
@@ -2465,40 +2592,45 @@ package gtr_bench_pkg;
       fill_delay_max = 12;
       begin
         bit [24:0] pages[$];
+        bit [24:0] keys[$];
         int steps[6];
-        int predicted[$];
-        int fills[$];
         steps = '{0, 1, 0, 2, 3, 2};
         for (int d = 0; d < 4; d++)
           for (int set = 0; set < SETS; set++)
             for (int k = 0; k < 4; k++)
               pages.push_back(fresh_page(d, set));
         foreach (steps[n]) begin
-          note($sformatf("step %0d: page %0d of each of %0d sets", n, steps[n], pages.size() / 4));
-          predicted.delete();
-          fills.delete();
-          for (int i = steps[n]; i < pages.size(); i += 4) begin
-            predicted.push_back(cache.lookup(pages[i]));
-            fills.push_back(count_fills(pages[i]));
-            send_key(pages[i], 100);
-          end
-          drain("LRU of every set", 200000);
-          foreach (predicted[j]) begin
-            bit [24:0] key;
-            key = pages[4 * j + steps[n]];
-            if (predicted[j] >= 0 && count_fills(key) != fills[j])
-              fail($sformatf("LRU of every set, step %0d: decoder %0d page %h missed, expected a hit in way %0d", n,
-                             key[24:23], key[22:0], predicted[j]));
-            if (predicted[j] < 0 && count_fills(key) != fills[j] + 1)
-              fail($sformatf("LRU of every set, step %0d: decoder %0d page %h hit, expected a miss", n, key[24:23],
-                             key[22:0]));
-            if (predicted[j] >= 0)
-              cache.hit(key);
-            else
-              void'(cache.fill(key));
-          end
+          keys.delete();
+          for (int i = steps[n]; i < pages.size(); i += 4)
+            keys.push_back(pages[i]);
+          lru_round(keys, $sformatf("LRU of every set, step %0d", n));
         end
         drain_noc("LRU of every set");
+      end
+
+      // A hit writes the LRU bit of its own set alone, in a gated group of 32 sets. Hits of one way in every
+      // set of one parity leave the other parity's sets with the opposite LRU way, so a miss there shows
+      // which way it took.
+      begin_scenario("lru_neighbour_hits", "way 1 hits in the even sets and way 0 hits in the odd sets of every bank, then a miss and a hit in each set of one parity after hits in the other");
+      begin
+        bit [24:0] keys[$];
+        bit [24:0] even_hits[$];
+        bit [24:0] odd_hits[$];
+        cached_pages(0, 1, even_hits);
+        cached_pages(1, 0, odd_hits);
+        lru_round(even_hits, "LRU neighbours, way 1 hits in the even sets");
+        lru_round(odd_hits, "LRU neighbours, way 0 hits in the odd sets");
+        keys.delete();
+        foreach (even_hits[i])
+          keys.push_back(fresh_page(int'(even_hits[i][24:23]), int'(even_hits[i][22:0] % SETS)));
+        lru_round(keys, "LRU neighbours, misses in the even sets");
+        lru_round(even_hits, "LRU neighbours, way 1 hits again in the even sets");
+        keys.delete();
+        foreach (odd_hits[i])
+          keys.push_back(fresh_page(int'(odd_hits[i][24:23]), int'(odd_hits[i][22:0] % SETS)));
+        lru_round(keys, "LRU neighbours, misses in the odd sets");
+        lru_round(odd_hits, "LRU neighbours, way 0 hits again in the odd sets");
+        drain_noc("LRU neighbours");
       end
       check_counters("misses_fills, LRU of every set");
     endtask
@@ -3387,6 +3519,37 @@ package gtr_bench_pkg;
           if (outputs_of(p) != 3)
             fail($sformatf("%0d requests to decoder %0d page %h left, expected 3", outputs_of(p), p[24:23], p[22:0]));
         end
+      end
+
+      // A request rejected at the decoders reads no bank, so a bank write or START read in its decoder's bank
+      // must not hold it at the strip register. Back-to-back rejects then all leave with one latency.
+      begin_scenario("mig_rejects_past_bank_port", "opcode 4'hF requests to a page's decoder stream past START's read and the commit's write of that bank, every one with the same latency");
+      begin
+        longint shortest;
+        longint longest;
+        c = fresh_page(3, 34);
+        send_key(c, 100);
+        drain("rejects past the bank port");
+        host_gap_percent = 0;
+        reject_latencies.delete();
+        reject_watch = 1;
+        mig_send(frame_command(4, 27'h044_4444));
+        send_rejects(c, 60);
+        mig_post(start_command(4, c[24:23], c[22:0], ~current_tier(c)));
+        mig_wait_all();
+        drain("rejects past START");
+        send_rejects(c, 60);
+        wait_core(12);
+        mig_done(4);
+        drain("rejects past the commit");
+        drain_noc("rejects past the commit");
+        reject_watch = 0;
+        shortest = reject_latencies.min()[0];
+        longest = reject_latencies.max()[0];
+        note($sformatf("%0d rejects, latency %0d to %0d core edges", reject_latencies.size(), shortest, longest));
+        if (reject_latencies.size() != 120 || shortest != longest)
+          fail($sformatf("%0d rejects left with latencies of %0d to %0d core edges, expected 120 with one latency",
+                         reject_latencies.size(), shortest, longest));
       end
       check_counters("migration");
     endtask
