@@ -676,8 +676,8 @@ Data macros a bank              two fakeram_256x64                four fakeram_2
 Macros in all                   12, 7,118 um2                     24, 14,045 um2
 LRU bits in flops               1,024                             2,048
 Tag sweep after a core reset    256 cycles                        256 cycles
-Cells after synthesis           47,953 (release 1.5)              about 51,000 planned
-Cell area, flops as scan flops  about 7,950 um2                   about 8,600 um2
+Cells after synthesis           47,953 (release 1.5)              57,472 (about 51,000 planned)
+Cell area, flops as scan flops  about 7,950 um2                   9,131.9 um2
 ==============================  ================================  ========================
 
 Memories and word formats
@@ -728,27 +728,29 @@ Outline
 
 The derivative keeps the tall outline's aspect and the rule of `Size`_. The core is 1.4 times as tall as
 it is wide, at 53% starting utilization of cells and macros together, with each flop counted at the size of
-its scan twin. The floorplan script sizes it from the synthesized netlist, as for release 1.0. The
-estimate gives:
+its scan twin. The floorplan script sizes it from the synthesized netlist, as for release 1.0. The plan's
+estimate and the first synthesis of the derivative give:
 
-=========================  ======================================
-Item                       Estimate
-=========================  ======================================
-Cells after synthesis      about 51,000 planned
-Cell area, flops as scan   about 8,600 um2
-Macros                     16 x 702.24 + 8 x 351.12 = 14,044.8 um2
-Core area at 53%           42,726 um2
-Core (w x h)               174.528 x 244.08 um (904 rows)
-Die (2.16 um margin)       178.848 x 248.4 um (44,426 um2)
-Utilization, aspect        53.2%, 1.398
-=========================  ======================================
+=========================  =======================================  ======================================
+Item                       Plan                                     First synthesis
+=========================  =======================================  ======================================
+Cells after synthesis      about 51,000                             57,472
+Cell area, flops as scan   about 8,600 um2                          9,131.9 um2 (12,052 flops)
+Macros                     16 x 702.24 + 8 x 351.12 = 14,044.8 um2  14,044.8 um2
+Core area at 53%           42,726 um2                               43,730 um2
+Core (w x h)               174.528 x 244.08 um                      176.688 x 248.4 um (920 rows)
+Die (2.16 um margin)       178.848 x 248.4 um (44,426 um2)          181.008 x 252.72 um (45,744 um2)
+Utilization, aspect        53.2%, 1.398                             52.8%, 1.406
+=========================  =======================================  ======================================
 
-The cells grow by about 3,000 over release 1.5 for the LRU bits and their decode, the half select on the
-read data and the enables of the second macros. The width is the square root of 42,726 um2 over 1.4,
-174.70 um, rounded to 404 steps of 0.432 um. The height is 1.4 times that, 244.34 um, rounded to 113 steps
-of 2.16 um. The north banks are flush with the core edge, and the lower macros of each north bank also keep
-their M4 pins on tracks, because 84 um is 1,750 M4 pitches. The die area goal of the derivative is at most
-46,200 um2, which is the estimated die with about 4% for the cell estimate.
+The plan counted about 3,000 cells more than release 1.5 for the LRU bits and their decode, the half select
+on the read data and the enables of the second macros. Synthesis gave 9,519 more, and the LRU alone grew
+from 6,920 to 13,532 cells, about 6.6 cells a bit for its update and read decode. The planned size is
+corrected to the first synthesis. The width is the square root of 43,730 um2 over 1.4, 176.73 um, rounded
+to 409 steps of 0.432 um. The height is 1.4 times that, 247.4 um, rounded to 115 steps of 2.16 um. The
+outline table holds this core, so that a later netlist does not move the pins. The die area goal of the
+derivative is at most 46,200 um2, the planned die with about 4% for the cell estimate, and the corrected
+die stays 456 um2 under it.
 
 Each bank stacks two rows of the bank row of `Macros`_, the low half and the high half, with the 256x32 tag
 macro in place of the 256x34:
@@ -762,15 +764,17 @@ gap                            1.00
 way 0                          16.72
 bank channel                   12.00
 way 1                          16.72
-Bank stack, 84 um tall         60.80
+Bank stack, 86.16 um tall      60.80
 =============================  ===========
 
-The pin channel and the bank channel run the full height of the stack, so the pins of all six macros face
-one of them. The bank channel holds the read capture, half select, tag compare, way select and syndrome
+The two halves stand 2.16 um apart, one step of both the row grid and the M4 track grid, so each stack is
+2 x 42 + 2.16 = 86.16 um tall. Abutting halves put the end pins of their M4 pin columns within the spacing
+rule of each other. The pin channel and the bank channel run the full height of the stack, so the pins of
+all six macros face one of them. The bank channel holds the read capture, half select, tag compare, way select and syndrome
 logic between the read data pins of the two halves. Banks 0 and 1 sit in the north corners and banks 2 and
-3 in the south corners, flush with the core edges. The band between the macro rows is 244.08 - 2 x 84 =
-76.08 um tall, and the gap between the two banks of a row is 174.528 - 2 x 60.8 = 52.93 um wide. Band and
-gaps give about 22,170 um2 before halos for about 8,600 um2 of cells. The request pipeline and the units
+3 in the south corners, flush with the core edges. The band between the macro rows is 248.4 - 2 x 86.16 =
+76.08 um tall, and the gap between the two banks of a row is 176.688 - 2 x 60.8 = 55.09 um wide. Band and
+gaps give about 22,930 um2 before halos for about 9,130 um2 of cells. The request pipeline and the units
 keep the places of `Band and data flow`_, from the M2S pins in the west to the tier pins in the east. The
 NoC side sits at the north of the band and the migration port at the south, and both reach their pins
 through the gaps.
@@ -785,8 +789,8 @@ Edge   Pins  Span (um)    Tracks            Tracks a pin   Pin pitch
 =====  ====  ===========  ================  =============  ==========
 west   100   72.08        1501 M4, 1126 M6  26.3           0.72 um
 east   196   72.08        1501 M4, 1126 M6  13.4           0.37 um
-north  198   170.53       3552 M5, 2664 M7  31.4           0.86 um
-south  72    170.53       3552 M5, 2664 M7  86.3           2.37 um
+north  198   172.69       3597 M5, 2698 M7  31.8           0.87 um
+south  72    172.69       3597 M5, 2698 M7  87.4           2.40 um
 =====  ====  ===========  ================  =============  ==========
 
 The east edge is the densest, with 13 tracks for each pin. Before release 1.6 the pin plan check holds the
@@ -799,7 +803,7 @@ Clock tree and paths
 
 core_clk enters at the middle of the west edge and noc_clk at the middle of the north edge, as in the tall
 outline. The core tree reaches the flops and 24 macro clock pins, each pin on a leaf buffer of its own,
-balanced to the flops. The farthest corner is 174.528 + 122.04 = 296.6 um from the core_clk pin, against
+balanced to the flops. The farthest corner is 176.688 + 124.2 = 300.9 um from the core_clk pin, against
 241.5 um in the tall outline, and the latest insertion delay scales from release 1.5's 228.1 ps to about
 280 ps, against the limit of 350 ps. The project's clock check (``make check-clock-tree``) holds the latest
 sink, the 24 SRAM clock pins included, to 350 ps and the spread to 80 ps.
