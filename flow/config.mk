@@ -38,6 +38,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export CORE_OUTLINE := $(call outline_item,core_um)
 export OUTLINE_MARGIN := $(call outline_item,margin_um)
 export BANK_HALVES := $(or $(call outline_item,bank_halves),1)
+export BANK_HALF_GAP := $(or $(call outline_item,half_gap_um),0)
 ifeq ($(CORE_OUTLINE),)
 $(error outline $(OUTLINE) has no core_um row in $(OUTLINE_TABLE))
 endif

@@ -118,14 +118,18 @@ if { abs($north_y + $macro_height - $core_uy) > 1e-6 || abs($south_y - $core_ly)
 }
 
 # Stack a bank's halves with the high half at the core edge
-# The halves abut, so the bank channel and the tag pin channel run the
-# bank's full height, and the two halves' read data pins face the same
-# stretch of the bank channel.
+# The bank channel and the tag pin channel run the bank's full height, and
+# the two halves' read data pins face the same stretch of the bank channel.
+# Abutting halves put the end pins of their M4 pin columns within the
+# spacing rule of each other, where the router left shorts, so the halves
+# stand one row and track step apart.
+set half_gap [expr { [info exists ::env(BANK_HALF_GAP)] ? $::env(BANK_HALF_GAP) : 0.0 }]
 set half_rows [dict create]
 set inward [expr { $halves - 1 }]
 foreach half $half_names {
-  dict set half_rows north,$half [snap_down [expr { $north_y - $inward * $macro_height }] $m4_pitch]
-  dict set half_rows south,$half [snap_up [expr { $south_y + $inward * $macro_height }] $m4_pitch]
+  set offset [expr { $inward * ($macro_height + $half_gap) }]
+  dict set half_rows north,$half [snap_down [expr { $north_y - $offset }] $m4_pitch]
+  dict set half_rows south,$half [snap_up [expr { $south_y + $offset }] $m4_pitch]
   incr inward -1
 }
 

@@ -114,6 +114,7 @@ class Outline:
         self.ratio = None
         self.north_offset_um = None
         self.bank_halves = 1
+        self.half_gap_um = 0.0
         self.rows_halo_y_um = HALO_UM
         self.edges = {}
         self.clocks = {}
@@ -147,6 +148,8 @@ def read_outline(path, name):
                     outline.north_offset_um = float(values[0])
                 elif item == "bank_halves" and values in (["1"], ["2"]):
                     outline.bank_halves = int(values[0])
+                elif item == "half_gap_um" and len(values) == 1 and float(values[0]) >= 0:
+                    outline.half_gap_um = float(values[0])
                 elif item == "rows_halo_y_um" and len(values) == 1 and float(values[0]) >= HALO_UM:
                     outline.rows_halo_y_um = float(values[0])
                 elif item in ("signoff", "cts_max_skew_ps", "channel_leaf_reach_um", "design") and len(values) == 1:
@@ -453,7 +456,7 @@ def check_macros(design, masters, core, outline):
     # The offset is zero where the core height is a whole number of M4 track
     # steps. Elsewhere the row snaps to the track grid below the edge, and only
     # that one position passes. A bank of two halves has its high half at the
-    # core edge and its low half abutting it on the band's side.
+    # core edge and its low half the outline's half gap from it on the band's side.
     north_offset = round(outline.north_offset_um * dbu)
     where = f"{outline.north_offset_um:.3f} um below" if north_offset else "flush with"
     print(f"  north row {where} the core top, south row flush with the core bottom")
@@ -472,9 +475,10 @@ def check_macros(design, masters, core, outline):
                 if half != edge_half:
                     outer = boxes[(bank, edge_half, role)]
                     apart = outer[1] - box[3] if north else box[1] - outer[3]
-                    if apart != 0 or (box[0], box[2]) != (outer[0], outer[2]):
+                    if apart != round(outline.half_gap_um * dbu) or (box[0], box[2]) != (outer[0], outer[2]):
                         miss(f"{label} is {apart / dbu:.3f} um from the {edge_half} half's {role} and "
-                             f"{(box[0] - outer[0]) / dbu:.3f} um aside, expected abutting on the band's side")
+                             f"{(box[0] - outer[0]) / dbu:.3f} um aside, expected {outline.half_gap_um:.3f} um "
+                             f"on the band's side")
             name = f"bank {bank}" if len(halves) == 1 else f"bank {bank} {half} half"
             if not tag[2] <= way0[0] < way0[2] <= way1[0]:
                 miss(f"{name} is not ordered tag, way 0, way 1 from west to east")

@@ -96,7 +96,7 @@ def north_row_lowered_on_grid(text, chains, outline):
 
 
 def halves_apart(text, chains, outline):
-    # Raise the low half of bank 2 a whole M4 pitch off its high half, on the tracks
+    # Raise the low half of bank 2 a whole M4 pitch farther off its high half, on the tracks
     if outline.bank_halves != 2:
         return text, None
     text, count = move_macros(text, "2", "", M4_PITCH_UM)
@@ -150,7 +150,8 @@ CASES = [
      lambda outline: f"is {outline.north_offset_um + M4_PITCH_UM / 2:.3f} um below the core top"),
     ("north_row_lowered_on_grid", "def", north_row_lowered_on_grid,
      lambda outline: f"is {outline.north_offset_um + M4_PITCH_UM:.3f} um below the core top"),
-    ("halves_apart", "def", halves_apart, f"bank 2 low tag is {M4_PITCH_UM:.3f} um from the high half's tag"),
+    ("halves_apart", "def", halves_apart,
+     lambda outline: f"bank 2 low tag is {outline.half_gap_um + M4_PITCH_UM:.3f} um from the high half's tag"),
     ("wrong_core_size", "table", wrong_core_size, "differs from the outline's"),
     ("broken_chain", "def", broken_chain, "chain 3 does not run"),
     ("unbalanced_chains", "def", unbalanced_chains, "the core_clk chains are not balanced"),
