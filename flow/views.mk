@@ -213,13 +213,16 @@ views-cases: $(VIEWS_FILES)
 		if (flop == 102) { print; print held; next } } { print }' $(VIEWS_DIR)/$(DESIGN)_scan.def > $(VIEWS_CASES)/swapped_scan.def
 	! python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_CASES)/swapped_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt \
 		> $(VIEWS_CASES)/scan_swapped.log 2>&1
-	grep "FAIL, chain_3 differs from the netlist at flop 101 of 702" $(VIEWS_CASES)/scan_swapped.log
+	length=$$(awk '/^  - / { chain = $$2 } chain == "chain_3" && / \( IN SI \)/ { flops++ } END { print flops }' \
+		$(VIEWS_DIR)/$(DESIGN)_scan.def) && grep "FAIL, chain_3 differs from the netlist at flop 101 of $$length" $(VIEWS_CASES)/scan_swapped.log
 	@echo "views cases: scan description without flop 200 of chain 5"
 	awk '/^  - / { chain = $$2 } chain == "chain_5" && / \( IN SI \)/ && ++flop == 200 { next } { print }' \
 		$(VIEWS_DIR)/$(DESIGN)_scan.def > $(VIEWS_CASES)/short_scan.def
 	! python3 flow/views_check_scan.py $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_CASES)/short_scan.def $(VIEWS_DIR)/$(DESIGN)_scan.txt \
 		> $(VIEWS_CASES)/scan_short.log 2>&1
-	grep "FAIL, chain_5 has 701 flops in the description and 702 in the netlist" $(VIEWS_CASES)/scan_short.log
+	length=$$(awk '/^  - / { chain = $$2 } chain == "chain_5" && / \( IN SI \)/ { flops++ } END { print flops }' \
+		$(VIEWS_DIR)/$(DESIGN)_scan.def) && grep "FAIL, chain_5 has $$((length - 1)) flops in the description and $$length in the netlist" \
+		$(VIEWS_CASES)/scan_short.log
 	@echo "views cases: netlist with two spare flops outside the chains, where the scan check must pass"
 	sed "s/^endmodule$$/ SDFHx1_ASAP7_75t_R spare_flop_0 (.CLK(clknet_leaf_0_core_clk), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());\n\
 	SDFHx1_ASAP7_75t_R spare_flop_1 (.CLK(clknet_leaf_0_noc_clk), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());\nendmodule/" \
@@ -268,3 +271,19 @@ liberty-ports:
 		python3 scripts/liberty_ports.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
 			$(if $(LIBERTY_AGAINST),--against $(LIBERTY_AGAINST)/$(DESIGN)_$$corner.lib) || exit 1; \
 	done
+
+views-pins-case-sets512:
+	@mkdir -p $(VIEWS_CASES)
+	@echo "views cases: abstract with the west pin m2s_req_ready mirrored onto the east edge"
+	python3 tests/cases/pins/move_pin.py $(VIEWS_DIR)/$(DESIGN).lef m2s_req_ready --across --out $(VIEWS_CASES)/across_pin.lef
+	! $(VIEWS_PIN_PLAN) $(VIEWS_CASES)/across_pin.lef > $(VIEWS_CASES)/plan_edge.log 2>&1
+	grep "views: FAIL, m2s_req_ready is on the east edge, planned on the west edge" $(VIEWS_CASES)/plan_edge.log
+	@echo "views cases: abstract one M4 track (0.048 um) taller than the die"
+	awk '/^  SIZE / && !done { $$4 = $$4 + 0.048; print "  " $$0; done = 1; next } { print }' \
+		$(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CASES)/size.lef
+	! $(VIEWS_PIN_PLAN) $(VIEWS_CASES)/size.lef > $(VIEWS_CASES)/plan_size.log 2>&1
+	grep "views: FAIL, SIZE is .*, not the die's" $(VIEWS_CASES)/plan_size.log
+	@echo "views cases: abstract with m2s_req_ready one M4 track (0.048 um) up the west edge, against $(VIEWS_PIN_TABLE)"
+	python3 tests/cases/pins/move_pin.py $(VIEWS_DIR)/$(DESIGN).lef m2s_req_ready --by 0.048 --out $(VIEWS_CASES)/moved_pin.lef
+	! python3 scripts/pin_table.py check $(VIEWS_CASES)/moved_pin.lef $(VIEWS_PIN_TABLE) > $(VIEWS_CASES)/pins.log 2>&1
+	grep "views: FAIL, m2s_req_ready moved from" $(VIEWS_CASES)/pins.log
