@@ -266,10 +266,14 @@ views-pins-case-wide:
 # LIBERTY_AGAINST names the folder of the earlier views. The target builds nothing.
 .PHONY: liberty-ports
 
+# LIBERTY_AGAINST_DESIGN names the earlier views' top, such as coesite_gtr for the
+# derivative against the tall outline.
+LIBERTY_AGAINST_DESIGN ?= $(DESIGN)
+
 liberty-ports:
 	@for corner in $(VIEWS_CORNERS); do \
 		python3 scripts/liberty_ports.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
-			$(if $(LIBERTY_AGAINST),--against $(LIBERTY_AGAINST)/$(DESIGN)_$$corner.lib) || exit 1; \
+			$(if $(LIBERTY_AGAINST),--against $(LIBERTY_AGAINST)/$(LIBERTY_AGAINST_DESIGN)_$$corner.lib) || exit 1; \
 	done
 
 views-pins-case-sets512:
