@@ -347,7 +347,9 @@ models), or one of the project's checks.
        release 1.6, whose pin table is the reference for later releases. Power at the workload is at most
        190.0 mW, of which the standard cells take at most 12.2 mW.
      - the sign-off run of coesite_gtr_512 (die area goal, power at the workload) with make power-report
-       OUTLINE=sets512 for the standard cells, and the pin plan check of make views-pins OUTLINE=sets512
+       OUTLINE=sets512 for the standard cells, and the pin plan check of make views-pins OUTLINE=sets512; in
+       run 25, 45,744 um2 of die, 187.19 mW with 11.33 mW in the standard cells, and every pin on its planned
+       edge, layer and place in order
    * - SD-2
      - The plan added about 35 um to the clock and set index paths. core_clk enters at the middle of the
        west edge, and the farthest corner lies 296.6 um from it against 241.5 um in the tall outline. The
@@ -360,7 +362,8 @@ models), or one of the project's checks.
        insertion against 350 ps, and the west banks are named as the long bank check paths.
      - make path-classes OUTLINE=sets512 on the derivative's first trial at global route, with the set
        index and the bank check to decision by bank and half, and make check-clock-tree OUTLINE=sets512 on
-       its routed layout, the 24 SRAM clock pins included
+       its routed layout, the 24 SRAM clock pins included; in run 24 the west banks' checks to the decision
+       kept +88.4 and +101.5 ps at global route, and in run 25 the latest sink came at 282.9 ps
 
 Test gaps
 ---------
@@ -437,12 +440,13 @@ These weaknesses of the tests are known and stay listed until a test closes them
   its registers unpaired, so it never compares those registers or pins one to one. Keeping that logic from
   the repairs cost 130 um2 and 230 hold buffers in a trial, and was dropped.
 
-* The derivative has no synthesized netlist or layout yet. The runs named for SD-1 and SD-2 have not been
-  made, the 256-set synthesis from main has not yet been compared with release 1.5's netlist, and the
-  derivative's figures in the specification are planned figures and estimates.
-* Until release 1.6 writes the derivative's pin table, its pins are held only to the pin plan (the edge,
-  layer and order of each port, and the die size). A pin that moves along its edge and keeps its order
-  passes that check.
+* The derivative's surviving mutant, the stage-3 override's fill match stuck at 0, is taken as equivalent by
+  reasoning: a fill's tag read takes the bank's one port in the cycle before its tag write, so only a request
+  that the decoders rejected can stand in stage 3 when the fill writes, and its descriptor is never used. A
+  monitor on a scratch copy of the RTL never saw the match in the twelve runs, which supports the reasoning
+  but is no proof.
+* The derivative's standard-cell leakage at SS, 1.143 mW in release 1.6, is over the specification's
+  1.026 mW and stands in the open items. The run record of runs 24 and 25 gives the three attempts.
 * The protocol models are not run again for the derivative. They hold one set and one bank port, and the
   half select lies outside them, so the halves are judged by the testbench alone, with two pages that
   differ only in page[8] at both set counts.
