@@ -1,25 +1,32 @@
 Coesite-GTR integration notes
 =============================
 
-Coesite-GTR is delivered as one routed, flat ASAP7 block, the module coesite_gtr, with its abstract, timing
-models, netlist, parasitics, constraints and pin order. It sits between the transaction layer (west), the
-near and far memory controllers (east), the NoC (north) and the migration engine and the tester (south).
-These notes give what you need to place it, clock it, power it and time it in the chip. The behaviour at the
-ports is given in the Coesite-GTR interface, and the design in the Coesite-GTR specification.
+Coesite-GTR is delivered as one routed, flat ASAP7 block, the module coesite_gtr (coesite_gtr_512 in the
+512-set derivative), with its abstract, timing models, netlist, parasitics, constraints and pin order. It sits
+between the transaction layer (west), the near and far memory controllers (east), the NoC (north) and the
+migration engine and the tester (south). These notes give what you need to place it, clock it, power it and
+time it in the chip. The behaviour at the ports is given in the Coesite-GTR interface, and the design in the
+Coesite-GTR specification.
 
-These notes go with release 1.5, which gives the block in two outlines, both built from one checkout.
-Release 1.5 is a functional revision of release 1.4: what software sees in STATUS and ERROR_LOG in the cycle
-of a clear changes (see `What software sees in release 1.5`_), and spare flops on noc_clk serve a change in
-the NoC domain. The tall outline is the 1.0 GHz speed grade of release 1.2 (commit cb3bba3). It has release
-1.2's outline, pins and pin order, so it drops into release 1.2's place in the chip, but its cells, wires
-and timing differ from release 1.2's (see `Replacing release 1.2`_). The wide outline is the same design in a slot 1.4 times as wide as it is tall, with its pins on other edges
-(see `The wide outline`_). ``OUTLINE=tall`` (the default) or ``OUTLINE=wide`` selects the outline in every
-make target, and each outline's generated files lie in a build tree of its own, build/tall or build/wide.
+These notes go with release 1.6, which gives the 256-set block in two outlines and adds a derivative with
+512 sets, all three built from one checkout. The tall outline is the 1.0 GHz speed grade of release 1.2
+(commit cb3bba3). It has release 1.2's outline, pins and pin order, so it drops into release 1.2's place in
+the chip, but its cells, wires and timing differ from release 1.2's (see `Replacing release 1.2`_). The wide
+outline is the same design in a slot 1.4 times as wide as it is tall, with its pins on other edges (see `The
+wide outline`_). Both have the function of release 1.5, whose change to STATUS and ERROR_LOG is given under
+`What software sees in release 1.5`_, and release 1.6 lays them out again (see `Replacing release 1.5`_).
+The 512-set derivative doubles the sets of the descriptor cache with 24 SRAM macros on a larger die, with the
+tall outline's pin plan (see `The 512-set derivative`_). ``OUTLINE=tall`` (the default), ``OUTLINE=wide`` or
+``OUTLINE=sets512`` selects the outline in every make target, and each outline's generated files lie in a
+build tree of its own, build/tall, build/wide or build/sets512.
 
-Up to the section The wide outline, these notes describe the tall outline. The measured figures of both
-outlines come from run 23, which ``make signoff`` built from an empty build folder at commit e5ff015, and is
-recorded in the run table under runs/. Neither layout carries an ECO, and the hand-off views are built from
-them. Figures that depend on the SRAM macros are estimates from their abstract models.
+Up to the section The wide outline, these notes describe the tall outline. Where a figure of the tall or
+wide outline names no run, it is that of release 1.5's layouts, from run 23, which ``make signoff`` built from
+an empty build folder at commit e5ff015. Release 1.6's layouts of all three come from run 25, which built
+them from an empty build folder at commit a6d3fba, and `Replacing release 1.5`_ gives the tall and wide
+figures that changed. Both runs are recorded in the run table under runs/. No
+layout carries an ECO, and the hand-off views are built from them. Figures that depend on the SRAM macros
+are estimates from their abstract models.
 
 What software sees in release 1.5
 ---------------------------------
@@ -67,7 +74,7 @@ Supply pins            VDD and VSS straps on M9
 =====================  =========================================  =================================
 
 The floorplan script sized the core of release 1.0 from its synthesized netlist, with an aspect of 1.4 and
-53% starting utilization. Releases 1.1 to 1.5 keep that outline (``CORE_OUTLINE`` in flow/config.mk), and
+53% starting utilization. Releases 1.1 to 1.6 keep that outline (``CORE_OUTLINE`` in flow/config.mk), and
 sign-off holds the die's width and height to it. Do not route chip signals over the block.
 
 Clocks
@@ -296,15 +303,16 @@ with four spares of groups 17 and 18. From release 1.3 that rule is part of the 
 base layout of release 1.3 carries no ECO and eco/ holds no change. Release 1.2 is rebuilt from its own
 commit, cb3bba3, whose eco/ still holds that change.
 
-Making an ECO on release 1.5
+Making an ECO on release 1.6
 ----------------------------
 
-The next metal-only change is made on the routed base of release 1.5, in either outline, and keeps its base layers. You make it
-in these steps:
+The next metal-only change is made on the routed base of release 1.6, in any of its outlines, and keeps its
+base layers. You make it in these steps:
 
 #. Check out the commit of the release and build its routed base into build/tall/flow, with ``make
-   signoff`` or ``make build/tall/flow/results/asap7/coesite_gtr/base/6_final.gds``. For the wide outline,
-   give ``OUTLINE=wide`` to this and every later step, and read build/wide for build/tall.
+   signoff`` or ``make build/tall/flow/results/asap7/coesite_gtr/base/6_final.gds``. For the wide outline
+   or the derivative, give ``OUTLINE=wide`` or ``OUTLINE=sets512`` to this and every later step, and read
+   build/wide or build/sets512 for build/tall.
 #. Write the RTL and test changes as patches against rtl/, tb/, tests/unit/ and design.json, named
    eco/NAME_*.patch (eco/NAME_rtl.patch, eco/NAME_tests.patch). ``make eco-source ECO_NAME=NAME`` applies
    them in name order to a copy of the sources in build/tall/eco/src and stops at a patch that needs an offset
@@ -427,9 +435,9 @@ Scan chains            coesite_gtr_scan.def,                    test insertion a
 =====================  =======================================  ======================================================
 
 Each file is a make target of its own (``make build/tall/views/coesite_gtr.lef``), and ``make views`` builds
-them all and checks them. The views of release 1.5 come from run 23's routed layouts, the base layouts,
-because release 1.5 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see
-`Making an ECO on release 1.5`_).
+them all and checks them. The views of release 1.6 come from run 25's routed layouts, the base layouts,
+because release 1.6 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see
+`Making an ECO on release 1.6`_).
 
 The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
 coesite_gtr_fast.spef).
@@ -603,6 +611,79 @@ budget), the migration outputs leave 27 ps later at the slow and the fast corner
 requirement falls by 10 ps; the other entries move by less than 9 ps. Both outlines' port paths still meet the port budgets inside the
 block (sign-off, run 23).
 
+Replacing release 1.5
+---------------------
+
+Release 1.6 drops into release 1.5's place in either outline. The die, the abstract's size and pins, the pin
+order, the clocks, the modes and the port budgets are release 1.5's, and ``make views-pins`` holds each
+abstract to its reference table. On run 25's views the tall abstract's SIZE and all 568 pins equal release
+1.2's table and the wide abstract's equal release 1.4's. The function is release 1.5's. Synthesis gives
+release 1.5's netlist but for the instance names of the four tag macros,
+u_core.g_bank[N].u_bank.g_tag34.u_tag_ram.u_macro in place of u_core.g_bank[N].u_bank.u_tag_ram.u_macro, and
+the netlist was proved equivalent to release 1.5's. The placer's result depends on the order of the instances
+in the layout database, which those names changed, so both outlines were placed and routed again with release
+1.5's floorplan, macros, pins and settings. Every view but the abstract therefore changes, and so do the names
+of the tag macros in the netlist and the SPEF. Take the netlist, SPEF, Liberty, SDC, GDS and scan view of
+release 1.6 together, balance the chip's tree to the insertion delays below and time the ports with the new
+models.
+
+================================  =====================  =====================  =====================  =====================
+Figure                            Tall, run 25           Tall, run 23           Wide, run 25           Wide, run 23
+================================  =====================  =====================  =====================  =====================
+core_clk, own check, SS (ps)      178.3 to 226.5         182.2 to 228.1         191.8 to 245.5         209.8 to 248.8
+core_clk mean, SS / TT / FF (ps)  187.7 / 144.2 / 121.2  194.5 / 149.5 / 125.6  196.3 / 150.9 / 126.9  214.7 / 165.3 / 138.7
+noc_clk, own check, SS (ps)       125.2 to 131.5         125.2 to 133.9         111.7 to 114.8         114.9 to 118.7
+noc_clk mean, SS / TT / FF (ps)   117.0 / 90.5 / 76.3    118.5 / 90.6 / 75.5    103.1 / 77.9 / 64.0    107.6 / 80.7 / 65.9
+core_clk skew, sign-off, SS (ps)  29.7, ports 12.4       23.6, ports 12.1       37.5, ports 13.3       25.8, ports 11.1
+Setup slack, func, SS (ps)        +66.5                  +65.8                  +66.3                  +61.7
+Hold slack at FF (ps)             +8.5                   +10.1                  +10.1                  +9.4
+Input hold, BUFx2 / ideal (ps)    +20.5 / +14.5          +18.3 / +10.6          +17.9 / +17.2          +17.9 / +17.6
+Hold buffers                      925                    833                    865                    952
+Power at the workload (mW)        97.48                  97.53                  97.56                  97.93
+Static drop, VDD / VSS            0.21% / 0.25%          0.21% / 0.23%          0.31% / 0.24%          0.31% / 0.23%
+================================  =====================  =====================  =====================  =====================
+
+The own check runs over every sink with the SRAM clock pins at SS, and the mean arrivals are those that
+sign-off uses for the port budgets. Power, at the typical corner, and static drop are estimates. The wide
+outline's core_clk tree now arrives about 18 ps earlier than in release 1.5, and the tall outline's about
+7 ps earlier. Hold at FF in the tall outline is +8.5 ps, 1.5 ps over the 7 ps that the chip's flat timing
+needs, so time the chip's hold across the boundary with the SPEF of this release.
+
+``make liberty-ports LIBERTY_AGAINST=DIR``, with DIR the views folder of a build of release 1.5 (commit
+51d03d9), gives the port timing beside that release's, with ``OUTLINE=wide`` for the wide outline. The
+largest entries of run 25's views against run 23's, in ps:
+
+==============================  ===============  ======  =============  =============  =============  =============
+Interface                       Arc              Corner  Tall, 1.6      Tall, 1.5      Wide, 1.6      Wide, 1.5
+==============================  ===============  ======  =============  =============  =============  =============
+tier ready (near, far)          setup            slow    117.6          120.7          110.8          117.0
+M2S                             setup            slow    272.9          250.2          311.3          231.6
+scan_in of the core_clk chains  setup            slow    188.1          149.9          132.4          190.7
+scan_in of the noc_clk chains   setup            slow    281.2          259.3          441.5          320.9
+migration                       setup            slow    129.3          112.0          135.1          101.8
+NoC                             setup            slow    458.6          481.2          550.4          518.5
+M2S                             hold             slow    118.7          116.4          89.2           123.1
+NoC                             hold             slow    70.7           80.5           39.1           41.8
+migration                       hold             slow    120.7          131.3          105.1          137.0
+tier ready (near, far)          hold             slow    119.6          117.3          120.9          144.4
+M2S (m2s_req_ready)             clock to output  slow    564.2          635.1          581.8          609.3
+NoC                             clock to output  slow    580.4          577.2          500.5          507.9
+migration                       clock to output  slow    705.8          729.6          710.4          726.8
+tier                            clock to output  slow    629.6          661.4          629.6          664.6
+tier ready (near, far)          hold             fast    84.9           90.1           89.3           100.5
+NoC                             clock to output  fast    278.1          280.2          237.7          240.7
+migration                       clock to output  fast    401.8          430.0          383.6          407.7
+==============================  ===============  ======  =============  =============  =============  =============
+
+In the tall outline the core_clk outputs leave 24 to 71 ps earlier at the slow corner, m2s_req_ready the
+most, and the setup requirements of the M2S, migration and scan inputs rise by 17 to 38 ps, while that of
+the NoC inputs falls by 23 ps. Its hold requirements move by at most 11 ps. In the wide outline the hold
+requirements of the tier ready, M2S and migration inputs fall by 24 to 34 ps at the slow corner and by 9 to
+19 ps at the fast corner. The setup requirements of its M2S, migration and NoC inputs rise by 80, 33 and
+32 ps, and that of the noc_clk scan inputs by 121 ps in the shift mode, against a 5 ns budget. Its outputs
+leave 7 to 35 ps earlier. Both outlines' port paths meet the port budgets inside the block (sign-off, run
+25).
+
 The wide outline
 ----------------
 
@@ -750,7 +831,7 @@ The wide layout carries 40 groups of the same spare cells, 4 of them with a noc_
 1.09% of the other standard cells. Every core_clk register lies within 17.4 um of a group with a core_clk
 flop, and every noc_clk register within 16.7 um of one with a noc_clk flop (``make spare-report
 OUTLINE=wide``). An ECO on the wide
-outline follows `Making an ECO on release 1.5`_ with ``OUTLINE=wide`` on every step: it copies the routed
+outline follows `Making an ECO on release 1.6`_ with ``OUTLINE=wide`` on every step: it copies the routed
 base from build/wide/flow, works in build/wide/eco and is signed off with
 signoff/coesite_gtr_wide_eco.toml. ``make eco-cases OUTLINE=wide`` ran the stage's case ECOs and its fault
 cases on run 23's wide layout: the noc_clk case took spare_g18_nocflop, and every check failed on its bad
@@ -788,3 +869,222 @@ from the north edge onto the south edge, m2s_req_data[10] moved 1 um along the n
 m2s_req_data[11], a SIZE one M4 track taller than the die, and m2s_req_ready moved one M5 track (0.048 um)
 along the north edge. The plan check passes the last one, since the pin is still on its edge and in order;
 the comparison with release 1.4's table fails it and names the pin.
+
+The 512-set derivative
+----------------------
+
+The 512-set derivative, coesite_gtr_512, holds 512 sets of two ways in each of the four banks of the
+descriptor cache, where the tall and wide outlines hold 256. It is a level of its own with the top module
+coesite_gtr_512, which wraps the block as the instance u_gtr. You build it from the same checkout with
+``OUTLINE=sets512`` on every make target, into build/sets512. Its clocks, modes, constraints by mode, port
+budgets, pipeline, hit latency and throughput are those of the tall outline, and so are its pin edges, pin
+layers and pin order. The die, the macros, the clock tree and the power differ, and its limits are given in
+the Coesite-GTR specification, section 512-set derivative. ``make views OUTLINE=sets512`` builds its
+hand-off views into build/sets512/views under the level's name (coesite_gtr_512.lef,
+coesite_gtr_512_slow.lib and so on), with the same checks as the other outlines.
+
+The figures below come from run 25, the build of release 1.6, which signed the derivative off whole with
+SIGNOFF PASS in both modes at the slow, typical and fast corners. Its routed DEF equals that of run 24, the
+derivative's first layouts, byte for byte, and the project's checks and reports gave the same figures on
+both. Figures that depend on the SRAM macros are estimates from their abstract models.
+
+Die, core and macros
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  =========================================  =================================
+Item                   Value                                      Source
+=====================  =========================================  =================================
+Die                    181.008 um x 252.72 um (45,744 um2)        the specification's 53% rule, with
+                                                                  a goal of at most 46,200 um2
+Core                   176.688 um x 248.4 um (920 rows),          flow/outlines.txt
+                       margin 2.16 um
+Macros                 16 fakeram_256x64 and 8 fakeram7_256x32,   floorplan
+                       six a bank
+Instances              68,212 placed logic cells, 1,128 of them   run 25
+                       spare cells, and 785 hold buffers
+Cell flavors           37,655 RVT, 25,577 LVT, 4,980 SLVT         run 25
+Routing layers         M1 to M7 for signals, M8 and M9 for power
+Supply pins            VDD and VSS straps on M9 (32 VDD and 33
+                       VSS pin shapes)
+=====================  =========================================  =================================
+
+Each bank is a stack of two halves, each of them a row of release 1.5's bank layout with the 256x32 tag
+macro: pin channel, tag macro, way 0, bank channel and way 1, 60.8 um wide. The low half (page[8] = 0)
+faces the band and the high half sits at the core edge. The two halves stand 2.16 um apart, one step of both
+the row grid and the M4 track grid, so each stack is 86.16 um tall. Halves that abutted put the end pins of
+their M4 pin columns within the spacing rule of each other. Banks 0 and 1 sit in the north corners and banks
+2 and 3 in the south corners, flush with the core edges. The bank channel runs the full height of the stack
+and holds the read capture, the half select, the tag compare, the way select and the syndrome logic between
+the read data pins of the two halves. The band between the stacks is 76.08 um tall and the gap between the
+two banks of a row is 55.09 um wide. The request pipeline keeps the tall outline's places in the band, from
+the M2S pins on the west to the tier pins on the east. Do not route chip signals over the block.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins are the tall outline's on a larger die. Each group lies on the same edge, on the same two layers
+and in the same order from the south or west end as in `Pin order`_, and only the positions differ. The
+table gives the spans of run 25's pin_order.txt.
+
+=====  ====  =====================  ===========  ===================================
+Edge   Pins  Span (um)              Mean pitch   Clock
+=====  ====  =====================  ===========  ===================================
+west   100   88.52 to 164.17        0.76 um      core_clk on M4 at 126.348 um
+east   196   88.33 to 164.37        0.39 um
+north  198   4.62 to 176.41         0.87 um      noc_clk on M7 at 90.512 um
+south  72    5.34 to 175.63         2.40 um
+=====  ====  =====================  ===========  ===================================
+
+The west and east pins stay beside the band, and the north and south pins spread along the whole edge. The
+east edge is the densest, with 0.34 um between its closest pins. Place the chip's units as for the tall
+outline: the M2S registers to the west, the far and near controllers' ports to the east, the NoC router to
+the north and the migration engine and tester to the south.
+
+``make views-pins OUTLINE=sets512`` holds the abstract to the pin plan with ``scripts/pin_table.py plan``,
+whose checks are listed under `Pins of the wide outline`_, and to a SIZE of 181.008 x 252.72 um. No earlier
+release's pin table applies. The derivative's own table, tests/cases/pins/release_1_6_sets512_pins.txt, was
+written from run 25's abstract by ``make views-pin-table OUTLINE=sets512 VIEWS_PIN_COMMIT=86fbf8a``, and is
+the reference for later releases. ``make views-pins OUTLINE=sets512`` now also compares the abstract with it
+pin by pin, and on run 25's views the SIZE and all 568 pins equal it. ``make views-pins-case
+OUTLINE=sets512`` fails the checks on three copies of the abstract: m2s_req_ready mirrored from the west
+edge onto the east edge, a SIZE one M4 track taller than the die, and m2s_req_ready moved one M4 track
+(0.048 um) up the west edge, which only the comparison with the table finds. Each failed on run 25's views.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_clk enters at the middle of the west edge and noc_clk at the middle of the north edge, as in the tall
+outline. The limits are the tall outline's, at most 350 ps of insertion delay at the latest core_clk sink and
+80 ps of skew, now over 24 SRAM clock pins, each on a leaf buffer of its own.
+
+=========  ===========================  =======  ===============================
+Clock      Earliest to latest sink, SS  Spread   Mean arrival, SS / TT / FF
+=========  ===========================  =======  ===============================
+core_clk   222.3 to 282.9 ps            60.6 ps  223.7 / 172.0 / 144.3 ps
+noc_clk    111.4 to 116.4 ps            5.0 ps   104.9 / 78.8 / 64.6 ps
+=========  ===========================  =======  ===============================
+
+The earliest and latest sinks come from the project's own clock check, and the mean arrivals from sign-off,
+both in run 25. The farthest corner of the core lies 300.9 um from the core_clk pin, against 241.5 um in the
+tall outline, and the core_clk tree arrives about 36 ps later than the tall outline's of run 25. noc_clk
+arrives about 12 ps earlier. Balance the chip's tree to these figures and not to the tall outline's. Over the
+registers alone sign-off reads a core_clk skew of 51.6 ps at SS, and 13.0 ps at the port registers, where it
+allows 50 ps.
+
+The tree builder is given a skew bound of 20 ps in the derivative, as in the wide outline. At the tall
+outline's 40 ps the own check read 76.0 ps of skew at global route, within 4 ps of its limit, and at 20 ps it
+read 64.6 ps (run 24). Flops more than 20 um from a leaf buffer that moved into a bank channel also go to
+the nearest leaf under the same clock gate. Without that move one leaf in bank 1's channel left two flops
+53 um from its buffer, and the own check read 89.0 ps.
+
+Port timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make liberty-ports OUTLINE=sets512 LIBERTY_AGAINST=build/tall/views LIBERTY_AGAINST_DESIGN=coesite_gtr``
+lists the smallest and largest table entry of each interface, arc and clock in each corner's Liberty model
+of the derivative, beside the tall outline's. The largest entries of run 25's views of both, in ps:
+
+==============================  ===============  ======  ===========  ===========
+Interface                       Arc              Corner  Derivative   Tall
+==============================  ===============  ======  ===========  ===========
+tier ready (near, far)          setup            slow    99.2         117.6
+M2S                             setup            slow    241.6        272.9
+scan_in of the core_clk chains  setup            slow    133.0        188.1
+scan_in of the noc_clk chains   setup            slow    143.0        281.2
+migration                       setup            slow    75.1         129.3
+NoC                             setup            slow    518.1        458.6
+M2S                             hold             slow    141.7        118.7
+NoC                             hold             slow    54.6         70.7
+migration                       hold             slow    151.2        120.7
+tier ready (near, far)          hold             slow    145.5        119.6
+M2S (m2s_req_ready)             clock to output  slow    635.3        564.2
+NoC                             clock to output  slow    595.0        580.4
+migration                       clock to output  slow    742.0        705.8
+tier                            clock to output  slow    639.7        629.6
+tier ready (near, far)          hold             fast    105.2        84.9
+NoC                             clock to output  fast    321.2        278.1
+migration                       clock to output  fast    438.2        401.8
+==============================  ===============  ======  ===========  ===========
+
+The derivative's core_clk tree arrives about 36 ps later than the tall outline's. At the slow corner its
+core_clk outputs therefore leave later, m2s_req_ready by 71 ps, the migration outputs by 36 ps and the tier
+outputs by 10 ps, and the hold requirements of its tier ready, M2S and migration inputs are 23 to 31 ps
+higher (18 to 27 ps at the fast corner). The setup requirements of those inputs are 18 to 54 ps lower. Its
+noc_clk tree arrives about 12 ps earlier, and the NoC inputs' hold requirement is 16 ps lower, while their
+setup requirement is 60 ps higher and the NoC outputs leave 15 ps later at the slow corner and 43 ps later
+at the fast corner. The scan inputs are timed in the shift mode only, against a 5 ns budget. Time the chip
+with the derivative's own models, not the tall outline's.
+
+Input hold at FF, from ``make check-input-hold OUTLINE=sets512``, is +19.7 ps with the BUFx2_ASAP7_75t_L
+driver and +14.6 ps with the ideal source in both modes (run 25). Sign-off reads +10.0 ps of hold at FF
+inside the block, over the 7 ps that the chip's flat timing needs, and +62.8 ps of setup at SS.
+
+Power and static drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the tall outline's straps and pitches over the larger die, with the supply pins on M9. The 24
+macros exceed the grade's 100.0 mW at the workload by themselves, so the derivative's limit is 190.0 mW by
+sign-off's counting, of which the standard cells may take 12.2 mW (Coesite-GTR specification, section
+512-set derivative, Power and targets). Sign-off counts each macro as active at 4.5 mW and adds the energy of
+its clock pin, which the abstract model charges in every cycle, and its leakage.
+
+=====================================  ==================================  ===============================
+Figure                                 Value                               Source
+=====================================  ==================================  ===============================
+Total power at the workload activity   187.19 mW, 175.86 mW of it in the   run 25, sign-off, typical
+                                       macros                              corner, estimate
+Standard cells at the workload         11.33 mW: registers 4.74, clock     run 25, make power-report,
+                                       tree 3.83, other logic 2.66, spare  typical corner
+                                       cells 0.08, hold buffers 0.03
+Standard-cell leakage, SS              1.143 mW without the spare cells,   run 25, make power-report
+                                       which add 8.7 uW
+Worst static drop, VDD                 0.24%                               run 25, estimate
+Worst static drop, VSS                 0.43%                               run 25, estimate
+=====================================  ==================================  ===============================
+
+The project's power report takes the macros from their Liberty models (67.86 mW at TT), not from sign-off's
+counting, so only its standard-cell groups are comparable with sign-off's. The leakage at SS is over the
+limit of 1.026 mW and stands open in signoff/pending. SLVT cells leak 0.754 mW of it, most of them data cells
+that the threshold swap gives back to the paths from the tag macros' read data to the write data pins of the
+far banks, and the record of runs 24 and 25, section Leakage, gives the three attempts that missed. The
+static drop is within 2.5% on each rail with 4.5 mW on each of the 24 macros.
+
+Spare cells and ECOs on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries 56 groups of the same spare cells, 8 of them with a noc_clk spare flop, 130.3 um2 or
+1.30% of the other standard cells. Every core_clk register lies within 17.7 um of a group with a core_clk
+flop, and every noc_clk register within 17.4 um of one with a noc_clk flop (``make spare-report
+OUTLINE=sets512``, run 25). The scan chains are 14 of 775 flops on core_clk and 2 of 576 on noc_clk, with the
+ports of `Test mode and scan`_, and the 64 spare flops are in none of them.
+
+An ECO on the derivative follows `Making an ECO on release 1.6`_ with ``OUTLINE=sets512`` on every step, in
+build/sets512. Its registers lie below the top's instance u_gtr, so a description names them with that
+prefix (u_gtr.u_noc_side.u_tracker.fill_rsp_desc[12]$_DFF_P_), as the case ECOs in
+tests/cases/eco/coesite_gtr_512/ do. ``make eco-cases OUTLINE=sets512`` ran the stage's case ECOs and fault
+cases on run 24's layout. The inverter pair took spare_g36_inv_0 and spare_g36_inv_1 and the noc_clk case
+took spare_g51_nocflop, each routed with no violation, and every check failed on its bad input. The
+derivative has no ECO sign-off configuration yet, so ``make eco-signoff OUTLINE=sets512`` cannot run until
+one is written beside signoff/coesite_gtr_eco.toml and signoff/coesite_gtr_wide_eco.toml.
+
+What software sees in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's set index is page[8:0] and its tag page[22:9], where the 256-set block uses page[7:0] and
+page[22:8], and each decoder still maps 16 TiB. Pages of one decoder share a set when they agree in
+page[8:0], and a set still caches two pages at most:
+
+===========================  ===================================  ===================================
+Pages of one decoder         256 sets                             512 sets
+===========================  ===================================  ===================================
+0x030 and 0x130              both in set 0x30                     sets 0x030 and 0x130
+0x030, 0x130 and 0x230       all three in set 0x30, which         0x030 and 0x230 in set 0x030,
+                             caches two of them                   0x130 in set 0x130
+===========================  ===================================  ===================================
+
+The ports, the registers and their reset values, the rejection classes, ERROR_LOG, ECC_INJECT, migration,
+configuration requests, hit latency and throughput are unchanged. After a core reset both halves of each bank
+are cleared in the same 256 cycles, so STATUS.READY is set 256 to 270 core cycles after the release with
+nothing outstanding on the NoC, as in the 256-set block. A fill or commit to either half of a bank makes a
+read of that bank wait in that cycle, as a write to the bank does at 256 sets. The Coesite-GTR interface,
+section 512 sets, gives the rules.

@@ -1,6 +1,143 @@
 Coesite-GTR release notes
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 of Coesite-GTR adds the 512-set derivative, coesite_gtr_512, beside the tall and wide outlines of
+the 256-set block. The derivative holds 512 sets of two ways in each of the four banks of the descriptor
+cache, in 24 SRAM macros (16 fakeram_256x64 and 8 fakeram7_256x32) on a die of 181.008 x 252.72 um. Its
+clocks, modes, constraints by mode, port budgets, pipeline, hit latency and throughput are the 1.0 GHz
+grade's, and its pins lie on the tall outline's edges and layers in the tall outline's order. It has limits
+of its own for the die area (at most 46,200 um2) and the power at the workload (at most 190.0 mW, of which
+the standard cells at most 12.2 mW), and its own pin table, written at this release. ``OUTLINE=sets512``
+builds it. The tall and wide outlines keep release 1.5's function, die, pins, pin order, clocks and budgets,
+and were placed and routed again.
+
+Run 25 built the three layouts side by side from an empty build folder at commit a6d3fba, each flow on 5
+threads, then ran each level's whole sign-off with ``--record`` and the project's checks on its layout. All
+three gave SIGNOFF PASS in both modes at the slow, typical and fast corners (28 checks passed each), and the
+project's checks passed on each. The derivative's routed DEF equals that of run 24, its first layouts, byte
+for byte. Release 1.6 is commit 86fbf8a, which adds the figures that run 25 recorded to runs/signoff.csv.
+``signoff run signoff/coesite_gtr_512.toml --release`` on run 25's build at that commit gave SIGNOFF PASS
+for the derivative (29 checks passed, the lock and record checks among them). ``make views`` built the three
+levels' hand-off views from run 25's layouts and ``make views-check`` passed on each. The tall abstract's
+SIZE and all 568 pins equal release 1.2's table, the wide abstract's release 1.4's, and the derivative's the
+table that this release wrote from its views. Figures that rest on the SRAMs' abstract views are estimates.
+
+====================================  ============================  ============================  ============================
+Figure                                Derivative (run 25)           Tall (run 25)                 Wide (run 25)
+====================================  ============================  ============================  ============================
+Die                                   181.008 x 252.72 um           146.448 x 203.04 um           204.12 x 145.8 um
+                                      (45,744 um2)
+Setup slack, func, SS / TT / FF       +62.8 / +148.6 / +194.4 ps    +66.5 / +164.0 / +203.5 ps    +66.3 / +166.3 / +208.9 ps
+Setup slack, shift, SS                +68.1 ps                      +122.2 ps                     +96.8 ps
+Hold slack, SS / FF                   +29.0 / +10.0 ps              +27.3 / +8.5 ps               +32.0 / +10.1 ps
+Input hold at FF, BUFx2 / ideal       +19.7 / +14.6 ps              +20.5 / +14.5 ps              +17.9 / +17.2 ps
+core_clk insertion, own check         222.3 to 282.9 ps, 60.6 ps    178.3 to 226.5 ps, 48.2 ps    191.8 to 245.5 ps, 53.8 ps
+Cells by flavor, RVT / LVT / SLVT     37,655 / 25,577 / 4,980       34,474 / 18,881 / 1,435       33,830 / 19,772 / 1,366
+                                      (7.30%)                       (2.62%)                       (2.49%)
+Standard-cell leakage at SS           1.143 mW, over 1.026 mW       0.599 mW                      0.626 mW
+Power at the workload, TT (estimate)  187.19 mW                     97.48 mW                      97.56 mW
+Cell area                             10,115.7 um2                  8,525.5 um2                   8,555.4 um2
+Hold buffers                          785                           925                           865
+Spare cells                           56 groups, 8 with a noc_clk   43 groups, 16 with a noc_clk  40 groups, 5 with a noc_clk
+                                      flop, 1.30%; 17.7 and         flop, 1.23%; 17.7 and         flop, 1.10%; 17.7 and
+                                      17.4 um                       16.2 um                       17.0 um
+Wire length                           644,178 um                    471,070 um                    468,602 um
+Static drop, VDD / VSS (estimate)     0.24% / 0.43%                 0.21% / 0.25%                 0.31% / 0.24%
+DRC windows checked                   99 of 494 (1 draw)            63 of 315 (1 draw)            63 of 315 (1 draw)
+Coverage, mutants                     99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,
+                                      20 of 20                      19 of 20                      19 of 20
+====================================  ============================  ============================  ============================
+
+What changed for software
+-------------------------
+
+* In the derivative the set index is page[8:0] and the tag page[22:9], so two pages of one decoder that
+  differ only in page[8] fall in two sets where the 256-set block puts them in one. A set still caches two
+  pages at most, and each decoder still maps 16 TiB.
+* After a core reset the derivative clears both halves of each bank in the same 256 cycles, so STATUS.READY
+  comes 256 to 270 core cycles after the release with nothing outstanding on the NoC, as in release 1.5.
+* A fill or commit to either half of a bank makes a read of that bank wait in that cycle, as a write to the
+  bank does at 256 sets. The ports, registers, ERROR_LOG, ECC_INJECT and every other rule are unchanged.
+* The tall and wide outlines are unchanged for software.
+
+The Coesite-GTR interface, section 512 sets, gives the rules, and the Coesite-GTR integration notes, section
+The 512-set derivative, give which pages share a set.
+
+What changed since release 1.5
+------------------------------
+
+* The RTL takes the set count from one parameter, SETS (256 or 512), from coesite_gtr down to the banks, the
+  LRU and the fill and migration tables. The top module coesite_gtr_512 sets it to 512 and holds the block as
+  u_gtr. A read enables only the addressed half's three macros, and the read capture takes the half that the
+  registered page[8] names. The tag sweep after a core reset writes both tag macros of a bank at one address
+  in one cycle. The tag macro fakeram7_256x32 has a wrapper and a model of its own.
+* At 256 sets the synthesized netlist equals release 1.5's but for four instance names, those of the tag
+  macros (u_bank.g_tag34.u_tag_ram.u_macro for u_bank.u_tag_ram.u_macro), because a generate block now chooses
+  the tag macro. ``make equivalence-netlist`` proved it equivalent to release 1.5's netlist, and failed on a
+  copy of that netlist with one inverter turned into a buffer. The new names change the instance order of
+  the layout database, which the placer's result depends on, so the tall and wide outlines came out as new
+  layouts with the same floorplan, macros, pins and settings.
+* The testbench takes the set count from GTR_SETS_512, and adds cases for pages that differ only in page[8],
+  fills of the high half, ECC and tag parity errors and START reads in the high half, the tag sweep over
+  every set after a core reset and the LRU update of every set. The case half_select fails the bench with
+  the read capture tied to the low half (``make check-half-select``, also in CI). At 256 sets the earlier
+  scenarios are unchanged.
+* The floorplan stacks each bank of the derivative as a low and a high half, the high half at the core edge
+  and the halves 2.16 um apart. Abutting halves left 16 shorts and 12 spacing faults between the end pins of
+  their M4 pin columns. The half-select muxes are placed in the bank channel with the capture flops, which
+  took the global route's overflow from 90 to 39 edges, and the rows stop 1.2 um from the stacks so that the
+  rails on the band's side get their vias.
+* The clock tree of the derivative is built with a skew bound of 20 ps, and flops more than 20 um from a
+  leaf buffer that moved into a bank channel go to the nearest leaf under the same clock gate. The own
+  check's skew at global route fell from 89.0 ps to 64.6 ps. The clock check counts the SRAM clock pins of
+  each level (24 in the derivative, 12 at 256 sets).
+* The floorplan check, the path classes, the ECO cases and the views' pin cases take the derivative's two
+  halves, its instance u_gtr and its edges. The path classes give the set index, the bank read and the half
+  select by bank and half.
+* The design review holds SD-1 and SD-2, the faults found in the plan of the derivative.
+
+Open items
+----------
+
+signoff/pending holds one row. The derivative's standard-cell leakage at SS is 1.143 mW without the spare
+cells, over the specification's 1.026 mW. SLVT cells leak 0.754 mW of it, 3,713 of them data cells that the
+threshold swap gives back to the paths from the tag macros' read data to the write data pins of the far
+banks, and 1,130 of them clock buffers. A lower swap target (1.067 mW at 25 ps), LVT before SLVT in the swap
+(1.142 mW) and an LVT clock tree (insertion 367.9 ps and skew 89.7 ps) all missed. The record of runs 24 and
+25, section Leakage, gives the attempts. Every other limit of the three levels is met.
+
+Known weaknesses
+----------------
+
+* The DRC deck ran only sign-off's own draw on each layout of run 25, on 99 of the derivative's 494 windows
+  and 63 of the 315 windows of the tall and the wide die. No further seed was drawn, where release 1.5's 19
+  draws had checked 251 and 229 windows of its layouts.
+* Hold at FF is +8.5 ps in the tall outline, 1.5 ps over the 7 ps that the chip's flat timing needs, and
+  +10.0 ps in the derivative and +10.1 ps in the wide outline.
+* On the tall layout sign-off's RTL check left 2 of its 34,156 compare points to 20,000 random cycles, the
+  wd_in[60] pins of both way macros of bank 3, where the layout's repairs rebuilt the check bit logic. It
+  proved every point of the derivative's layout and of the wide one.
+* The derivative has no ECO sign-off configuration, so ``make eco-signoff OUTLINE=sets512`` cannot run. Its
+  case ECOs were taken through the ECO stage and its checks only.
+* The protocol models were not run again for the derivative. They hold one set and one bank port, so the two
+  halves are judged by the testbench alone.
+* Release 1.5's weaknesses stand for all three levels: the FR-1 case's fixed clock ratio, no START read
+  errors in the random runs, a noc_clk case ECO that drives no load, and timing, power and IR drop through
+  the SRAMs that rest on their abstract views.
+
+Rebuilding release 1.6
+----------------------
+
+From a clean checkout of the release commit, with the tools that the Tools page in tools/ lists, run ``make
+signoff`` with ``OUTLINE=sets512``, ``OUTLINE=tall`` and ``OUTLINE=wide``, then ``signoff run`` with
+``--release`` on signoff/coesite_gtr_512.toml, signoff/coesite_gtr.toml and signoff/coesite_gtr_wide.toml for
+the release bars, and ``make views`` with each outline for the hand-off views. Release 1.5 is rebuilt with
+``make signoff OUTLINE=tall`` or ``make signoff OUTLINE=wide`` on a clean checkout of its commit, 51d03d9,
+and releases 1.0 to 1.4 from their own commits as `Rebuilding release 1.5`_ gives.
+
 Release 1.5
 -----------
 
