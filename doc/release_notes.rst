@@ -19,8 +19,8 @@ threads, then ran each level's whole sign-off with ``--record`` and the project'
 three gave SIGNOFF PASS in both modes at the slow, typical and fast corners (28 checks passed each), and the
 project's checks passed on each. The derivative's routed DEF equals that of run 24, its first layouts, byte
 for byte. Release 1.6 is commit 86fbf8a, which adds the figures that run 25 recorded to runs/signoff.csv.
-``signoff run signoff/coesite_gtr_512.toml --release`` on run 25's build at that commit gave SIGNOFF PASS
-for the derivative (29 checks passed, the lock and record checks among them). ``make views`` built the three
+``signoff run --release`` on run 25's build at that commit gave SIGNOFF PASS for the derivative, the tall
+and the wide outline (29 checks passed each, the lock and record checks among them). ``make views`` built the three
 levels' hand-off views from run 25's layouts and ``make views-check`` passed on each. The tall abstract's
 SIZE and all 568 pins equal release 1.2's table, the wide abstract's release 1.4's, and the derivative's the
 table that this release wrote from its views. Figures that rest on the SRAMs' abstract views are estimates.
