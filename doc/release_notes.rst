@@ -46,7 +46,7 @@ Spare cells                           56 groups, 8 with a noc_clk   43 groups, 1
                                       17.4 um                       16.2 um                       17.0 um
 Wire length                           644,178 um                    471,070 um                    468,602 um
 Static drop, VDD / VSS (estimate)     0.24% / 0.43%                 0.21% / 0.25%                 0.31% / 0.24%
-DRC windows checked                   99 of 494 (1 draw)            63 of 315 (1 draw)            63 of 315 (1 draw)
+DRC windows checked                   326 of 494 (19 draws)         63 of 315 (1 draw)            63 of 315 (1 draw)
 Coverage, mutants                     99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,
                                       20 of 20                      19 of 20                      19 of 20
 ====================================  ============================  ============================  ============================
@@ -112,8 +112,9 @@ banks, and 1,130 of them clock buffers. A lower swap target (1.067 mW at 25 ps),
 Known weaknesses
 ----------------
 
-* The DRC deck ran only sign-off's own draw on each layout of run 25, on 99 of the derivative's 494 windows
-  and 63 of the 315 windows of the tall and the wide die. No further seed was drawn, where release 1.5's 19
+* On the derivative's layout, sign-off's own DRC draw and release 1.3's 18 seeds checked 326 of the 494
+  windows, and every draw passed; runs/25-drc-windows-sets512.txt lists the 168 never checked. On the new
+  tall and wide layouts only sign-off's own draw ran, on 63 of the 315 windows each, where release 1.5's 19
   draws had checked 251 and 229 windows of its layouts.
 * Hold at FF is +8.5 ps in the tall outline, 1.5 ps over the 7 ps that the chip's flat timing needs, and
   +10.0 ps in the derivative and +10.1 ps in the wide outline.

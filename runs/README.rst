@@ -143,13 +143,43 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 whole sign-off,
                 SIGNOFF PASS
                 (release 1.5)
+24   working    placement and    +86.8 ps         0          not run  26 edges,   not run       54% at global
+     tree       global route,    (router's                            free                      route
+     (sets512)  derivative's     estimate)                            tracks
+                trial
+24   608b0bb    GDS,             +62.8 ps;        0          +10.0    0           0 judged      10,116 um2, 55.5%
+     (sets512)  derivative,      shift +68.1 ps              ps
+                whole sign-off,
+                all but the
+                record passed
+24   working    GDS, tall and    +66.5 ps;        0          +8.5 ps  0           not run       tall and wide
+     tree       wide with the    +66.3 ps                    ;                                  layouts of run 25
+     (tall,     renamed tag                                  +10.1
+     wide)      macros; slack,                               ps
+                electrical
+25   a6d3fba    GDS from an      +62.8 ps;        0          +10.0    0           0 judged      10,116 um2, 55.5%
+                empty build      shift +68.1 ps              ps
+                folder,
+                derivative,
+                whole sign-off,
+                SIGNOFF PASS
+                (release 1.6)
+25   a6d3fba    GDS from an      +66.5 ps;        0          +8.5 ps  0           0 judged      8,526 um2, 55.8%
+                empty build      shift +122.2 ps
+                folder, tall,
+                SIGNOFF PASS
+25   a6d3fba    GDS from an      +66.3 ps;        0          +10.1    0           0 judged      8,555 um2, 55.9%
+                empty build      shift +96.8 ps              ps
+                folder, wide,
+                SIGNOFF PASS
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
 does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10,
 55,237 on run 11, 55,208 on the base of runs 12 and 13 and 55,211 on their ECO, 55,696 on runs 16, 17 and
 the tall layouts of runs 19 and 21, 55,524 on run 19's wide layout, 55,470 on the wide layouts of runs 20
-and 21, and 55,890 (tall) and 54,796 (wide) on run 23). The router left no violation on any routed run.
+and 21, 55,890 (tall) and 54,796 (wide) on run 23, and 55,767 (tall), 55,089 (wide) and 83,931 in the
+derivative's 99 windows on run 25). The router left no violation on any routed run.
 
 Records
 -------
@@ -188,14 +218,21 @@ Record                              What it decided
                                     the new RTL and noc_clk spare flops through routing with no failing
                                     class, and the build from an empty folder that release 1.5 rests on
                                     (runs 22 and 23)
+24-512-set-derivative.rst           the 512-set derivative: its cell count against the plan, the trial's
+                                    four floorplan fixes and the gap between the halves of a bank, path
+                                    classes by bank and half beside release 1.5's tall outline, the three
+                                    attempts at its leakage, and the build from an empty folder that
+                                    release 1.6 rests on (runs 24 and 25)
 ==================================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off, the rows of both outlines from run 23, against which
-every later whole run of each outline is compared. layout.png and layout-routed.png are pictures of run 23's
-routed tall layout, drawn by ``make picture``, and 14-first-trial.png is run 14's placement. layout.png leaves
+signoff.csv holds the figures recorded by sign-off, the rows of the three levels from run 25, against which
+every later whole run of each level is compared. layout.png and layout-routed.png are pictures of run 25's
+routed tall layout, drawn by ``make picture``, 25-wide-layout.png and 25-sets512-layout.png those of the wide
+outline and the derivative, and 14-first-trial.png is run 14's placement. layout.png leaves
 out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and M9 and the pins
 stand out. layout-routed.png shows the signal routing. 18-wide-first-trial.png is run 18's wide layout at
 global route, 20-wide-layout.png the wide layout of runs 20 and 21 and 23-wide-layout.png run 23's, drawn as
 layout.png is. 11-drc-windows.txt, 13-drc-windows.txt, 17-drc-windows.txt, 20-drc-windows.txt,
-23-drc-windows-tall.txt and 23-drc-windows-wide.txt are the records that scripts/drc_windows.py wrote of the
-DRC draws on the layouts of runs 11, 13, 17, 20 and 23, with the windows of each draw and their union.
+23-drc-windows-tall.txt, 23-drc-windows-wide.txt and 25-drc-windows-sets512.txt are the records that
+scripts/drc_windows.py wrote of the DRC draws on the layouts of runs 11, 13, 17, 20, 23 and 25 (the
+derivative), with the windows of each draw and their union.
