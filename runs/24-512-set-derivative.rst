@@ -258,4 +258,5 @@ What was not run
 - 168 of the derivative's 494 DRC windows were never drawn, and the 18 further seeds were not run on the
   new tall and wide layouts.
 - ``make ci`` on a clean clone of commit 04f85b2 with an empty HOME passed in 28 min 45 s on 8 threads, while
-  the release runs and DRC draws shared the machine, so its time alone was not measured.
+  the release runs and DRC draws shared the machine; on commit 40a1eb1, alone on the machine, it passed in
+  16 min 20 s.

@@ -157,7 +157,7 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, the unit testbenches, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases; placement, equivalence, early sign-off, scan shift, SLVT share and the floorplan check with its cases again for the wide outline; and for the 512-set derivative its testbench with coverage and mutants, the half-select case, the four-state reset check and the same layout checks (28 min 45 s on 8 threads for commit 04f85b2, by .ci/run on a clean clone with an empty HOME, while release runs and DRC draws shared the machine) |
+| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, the unit testbenches, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases; placement, equivalence, early sign-off, scan shift, SLVT share and the floorplan check with its cases again for the wide outline; and for the 512-set derivative its testbench with coverage and mutants, the half-select case, the four-state reset check and the same layout checks (16 min 20 s on 8 threads for commit 40a1eb1, by .ci/run on a clean clone with an empty HOME) |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into build/OUTLINE/flow |
 | `make global-route`, `make path-classes` | the flow through the clock tree and global routing, and the setup paths at the slow corner by class (ports by interface, tier ready into the almost-full flags, set index and bank check to decision by bank, SRAM read, bank check, page match, migration match, clock gating, crossings, scan and reset pins in test mode) on that global route, or on a routed layout with `PATHS_DB` and `PATHS_SPEF`; each of these classes is given with its worst slack even when none of its endpoints is under `PATHS_SLACK_MAX` |
 | `make signoff` | the layout from a clean checkout: the flow to GDS, its whole sign-off run and the project's checks; with an ECO named (`ECO_NAME`), the ECO on that layout with its own sign-off run and checks as well; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
