@@ -12,7 +12,10 @@ made on the plan's section on that outline before it was laid out. FR-1 to FR-3 
 functional revision (release 1.5), made on the plan's section on that revision and release 1.4's interface,
 specification, configuration registers, NoC port, event merger and spare cell script, before the RTL changed.
 SD-1 and SD-2 come from a review of the 512-set derivative (release 1.6), made on the plan's section on that
-derivative and the kit's views of its macros, before the derivative was designed.
+derivative and the kit's views of its macros, before the derivative was designed. LR-1 to LR-5 come from a
+review of the leakage recovery (release 1.7), made on the plan's section on that recovery and release 1.6's
+interface, core and bank RTL, clock tree and threshold swap scripts and the record of runs 24 and 25, before
+the RTL changed. They have a table of their own in `Leakage recovery (release 1.7)`_.
 
 The budget review found the area and outline, the macro fit, pin density, port budgets, the SRAM read path,
 the wire from the banks to the decision stage, latency and scan chain lengths within their limits. It could
@@ -365,6 +368,87 @@ models), or one of the project's checks.
        its routed layout, the 24 SRAM clock pins included; in run 24 the west banks' checks to the decision
        kept +88.4 and +101.5 ps at global route, and in run 25 the latest sink came at 282.9 ps
 
+Leakage recovery (release 1.7)
+------------------------------
+
+Every pin of the bank instance was traced (set, chip enables, write strobes, sweep, fill and lookup tags,
+the registered LRU way, the slot lines). Only the data word and the tag parity flip depended on another
+bank's tag read, so the new rule of ECC_INJECT removes every same-cycle path from one bank's tag read to
+another bank's macro pins. With LR-1 fixed, the rule stays within release 1.6's interface, which let either
+of two cache writes take the error, through an uncached fill, a tag injection across commits, a write to
+ECC_INJECT in the clearing cycle, the core reset (which clears arm and the use flag, and whose sweep blocks
+fill and commit writes), the NoC reset and scan shift. Recomputed with LVT leaves, the insertion cap holds
+(about 299 ps, and about 339 ps at worst), and the leaf swap alone, at about 0.89 mW, meets 1.026 mW if the
+RTL change recovers nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 35 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - The plan stated the rule on arm being set. Arm clears one edge after its use flag is set, so it
+       still reads 1 in the cycle after the write that took the error. A fill to bank 0 takes the error in
+       cycle C while the bank's one port holds back a commit to bank 0. The commit is granted in C+1, arm
+       still reads 1, and its word is inverted too, so two descriptors hold the error where the interface
+       allows one. A commit in C and a fill in C+1 fail the same way.
+     - medium
+     - Every condition is stated on inject_active, which is arm set and not used in the cycle before.
+     - the core's unit testbench tests/unit/tb_core_inject.sv (make unit), with a fill and a commit in one
+       cycle, the commit present or not and the fill cached or not, and both back-to-back orders, each
+       checked for the error in exactly one descriptor, and make check-inject-mutant, which passes only
+       when that bench fails on a copy of the RTL whose inject_active drops the used term
+   * - LR-2
+     - The change removes only the return half of the failing path. fill_cached still runs from the filled
+       bank's tag read to the middle of the band and on to the override flag and descriptor mux of stages
+       3 to 5 and of the four decision queue entries, the LRU update, the fill table and the migration
+       table's line record, about 200 to 220 um from the west banks. The plan's estimate credited the
+       change with most of the 0.40 mW of SLVT data cells, though the record does not separate the two
+       halves.
+     - medium
+     - Both halves are named. The first half stays unless the trial shows that it needs many SLVT cells.
+       Registering fill_cached and fill_way beside the macros would be a pipeline change, which reruns the
+       pipeline model and gets its own review first. The estimate becomes a range.
+     - run 26, the trial at placement and global route of all three levels: make path-classes with the
+       classes of both halves by bank and half, with every data cell at RVT and after the swap, and their
+       SLVT cells, and make power-report for the leakage by cell group
+   * - LR-3
+     - The plan's leaf estimate (18% of a stage, about 10 ps at every sink alike, a spread of about 65 ps)
+       contradicted the all-LVT trial. There +85 ps at the latest sink is 30% of the whole insertion and
+       the spread grew by 29.1 ps, so the added delay differs between sinks. The post-tree step moves
+       channel leaves and rehangs sinks after the builder balanced them, and a slower LVT leaf loses more
+       on that longer wire. With two thirds of the trial's spread growth at the leaves, the spread reaches
+       80 ps.
+     - medium
+     - The estimate is corrected to at least 16.5 ps a leaf, about 300 ps at the latest sink and a spread
+       that may come near 80 ps. The leaf swap is tried on the derivative through the post-tree step to
+       the project's clock check first. If the check misses, SLVT is kept on the moved or rehung leaves,
+       and then on the leaves of the earliest and latest sinks.
+     - make check-clock-tree on each level after the leaf swap, in run 26 and in run 27, the release build
+   * - LR-4
+     - The plan counted the leaf buffers of the SRAM clock pins among the LVT leaves. The post-tree step makes
+       them from a fixed SLVT master after the tree is built, and the threshold swap keeps every cell that
+       drives a clock net, so the builder's buffer list does not reach them. They would stay SLVT while the
+       flop leaves slow down, and the step's first pick assumes an SLVT buffer's delay.
+     - low
+     - These buffers stay SLVT (about 0.008 mW together) and are out of the count. Their aim is taken
+       again from the project's clock check after the flop leaves change.
+     - make check-clock-tree on each level with the SRAM clock pins (12 at 256 sets, 24 in the
+       derivative), against the same 350 ps and 80 ps, in runs 26 and 27
+   * - LR-5
+     - The plan's estimate did not add up from its own parts. The record's figures give 1.143 - 0.25 - (0.30 to
+       0.36) = 0.53 to 0.59 mW, not 0.75 mW. A power at the workload that falls by the same amount mixes
+       the leakage at SS with the power at TT, of which leakage is a small part, while slower LVT clock
+       edges can raise the flops' internal power.
+     - low
+     - The estimate is given as a range with its assumptions, and the power at the workload of each level
+       is measured against release 1.6's figure.
+     - make power-report at SS and sign-off's power at TT of each level, in run 27
+
 Test gaps
 ---------
 
@@ -453,6 +537,8 @@ These weaknesses of the tests are known and stay listed until a test closes them
 * Of the derivative's power limit of 190.0 mW, about 175.7 mW are the SRAMs as the abstract models count
   them, with each macro active and its clock pins charged in every cycle. The power check therefore holds
   the standard cells to their budget and the SRAMs only to that estimate.
+* With ECC_INJECT's arm held clear at the core's input, make equivalence-inject compares the core's new
+  netlist with release 1.6's, since in the full netlists the arm is a register that no input can hold.
 
 These gaps were listed here before and are now closed by tests:
 

@@ -464,17 +464,21 @@ error is taken. When one request is rejected after a corrected single-bit error,
 core reset clears ERROR_LOG and STATUS, so the first error after it is logged. The NoC reset clears neither,
 so after it ERROR_LOG takes an error only if bits 1 to 4 are clear.
 
-ECC_INJECT tests the error correction. While arm is set, the next descriptor written into the cache, by a
-fill or a commit, is stored with bit index of its 64-bit word inverted, and bit (index + 1) mod 64 as well
-when double is set. Bits 56 to 63 are the check bits. Arm then clears itself, unless a write to ECC_INJECT
-in the same cycle sets it again. Only requests that read the word after it was written see the error.
-Requests that read the bank earlier and reach the decision after the write use the descriptor as written,
-without the error, and so do the requests released by the fill itself.
+ECC_INJECT tests the error correction. Once arm is set, the next descriptor written into the cache, by a fill
+or a commit, is stored with bit index of its 64-bit word inverted, and bit (index + 1) mod 64 as well when
+double is set. Bits 56 to 63 are the check bits. One arm puts the error into exactly one descriptor write.
+When a fill and a commit write the cache in the same cycle, the commit's descriptor takes the error and the
+fill's is stored without it (in release 1.6 the fill took it when it was cached). A fill that can't be cached
+writes no descriptor and leaves arm set. Arm clears itself at the end of the cycle after the write that took
+the error, unless a write to ECC_INJECT in that cycle sets it again. A descriptor written in that cycle,
+while arm still reads as set, is stored without the error. Only requests that read the word after it was
+written see the error. Requests that read the bank earlier and reach the decision after the write use the
+descriptor as written, without the error, and so do the requests released by the fill itself.
 
-With tag set as well, arm waits for the next fill instead, and that fill writes its way of the tag word with
-the parity bit inverted. Descriptor writes by commits leave arm set meanwhile. The next request to the page
-then sees a tag parity error, which counts in TAG_PARITY_COUNT, is logged as class 3 and is taken as a miss,
-so the page is filled again and the fill clears the bad way.
+With tag set as well, arm waits for the next fill that is cached instead, and that fill writes its way of
+the tag word with the parity bit inverted. Descriptor writes by commits leave arm set meanwhile. The next
+request to the page then sees a tag parity error, which counts in TAG_PARITY_COUNT, is logged as class 3 and
+is taken as a miss, so the page is filled again and the fill clears the bad way.
 
 Resets
 ------
@@ -578,7 +582,8 @@ Done and ABORT for one slot                   The order is free. Whichever takes
                                               other is ignored. An ignored done is counted.
 Second done for one slot                      Ignored and counted.
 Configuration write and traffic               As in `Configuration requests`_.
-ECC_INJECT and two cache writes               The order is free. Either write gets the error.
+ECC_INJECT and two cache writes               The order is free, and never both get the error.
+                                              `Registers`_ gives which one under ECC_INJECT.
 Fifth configuration request                   Accepted, dropped without a response, STATUS.CFG_OVERFLOW set.
 Status clear and an event in one cycle        The bit stays set.
 Status clear and an error in one cycle        The error is counted and sets its bit. ERROR_LOG takes it if

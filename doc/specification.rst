@@ -11,7 +11,9 @@ closed at 1.0 GHz on the core clock and 800 MHz on the NoC clock, with about 50,
 SRAM macros. Release 1.3 is the 1.0 GHz speed grade of release 1.2, which closed at 900 MHz, release 1.4 gives
 it in a second, wide outline, and release 1.5 revises the error log's rule in the cycle of a STATUS clear
 (`Events`_) and adds spare flops on noc_clk (`Spare cells`_) in both outlines. Release 1.6 adds a
-derivative with 512 sets in each cache bank and 24 SRAM macros (`512-set derivative`_).
+derivative with 512 sets in each cache bank and 24 SRAM macros (`512-set derivative`_). Release 1.7 lowers
+the leakage of all three levels through a change to the error injection and LVT leaves in the clock tree
+(`Leakage recovery`_).
 
 What the block does at its ports, including every register, word format and ordering rule, is given in the
 Coesite-GTR interface. This document describes how the block is built, and derives its sizes, floorplan,
@@ -878,6 +880,137 @@ Pins                                  the tall outline's edges, layers and order
 Power at the workload, TT             at most 190.0 mW, of which the standard cells at most 12.2 mW
 ====================================  ==================================================================
 
+Leakage recovery
+----------------
+
+Release 1.7 lowers the standard-cell leakage of all three levels. In release 1.6 the derivative leaked
+1.143 mW at SS without spares, over its limit of 1.026 mW, and the tall and wide outlines 0.599 and
+0.626 mW. The record of runs 24 and 25, section Leakage, traces the derivative's figure in run 25, the build
+of release 1.6, to two causes. Both are present in every level.
+
+* The clock tree is SLVT from the root to the leaves. Its 1,130 SLVT buffers and the clock gates leak
+  0.358 mW of the 1.143 mW.
+* A fill path crosses the die twice in one cycle. With every data cell at RVT it misses setup by 367.6 ps,
+  and the threshold swap gives 3,713 data cells back to SLVT on this path and the set index paths beside it.
+
+Both are removed at their cause in all three levels. The RTL changes the rule of the error injection, and
+the clock tree takes LVT at its leaves.
+
+Fill path
+^^^^^^^^^
+
+A fill reads the tag word of its bank at one edge and writes it at the next (`Fills and the choice of
+way`_). Between the two edges the filled bank's way choice (fill_cached, from its tag macro's read data)
+travels to the middle of the band, where the fill's bank selects it. From there the path has two halves:
+
+* The first half runs from a bank's tag read to central registers. As fill_write, rmw_cached and rmw_way it
+  reaches the override flag and descriptor mux of stages 3 to 5 and of the four decision queue entries, the
+  LRU update, the fill table and the migration table's line record.
+* The return half runs back to the banks. In release 1.6 fill_cached decided whether the fill or a commit of
+  the same cycle took ECC_INJECT's error, and came back as the inverted bits of the data word and as the tag
+  parity flip to the write pins of every bank, which in the derivative are 16 data macros in the four
+  corners.
+
+The record does not separate the two halves. Release 1.7 removes the return half and keeps the first half.
+
+Error injection
+^^^^^^^^^^^^^^^
+
+From release 1.7 every word and flip that leaves the middle of the band for the banks depends on registers
+only, and each bank decides from its own tag read whether it writes a fill. The rules are stated on
+inject_active, which is set while ECC_INJECT's arm is set and its use flag (ecc_inject_used) is clear, that
+is, when the arm was not used in the cycle before.
+
+==============================  =====================================================================
+Write                           Takes ECC_INJECT's error when inject_active is set and
+==============================  =====================================================================
+data word of a fill             the tag bit is clear, a fill is in its write cycle and no commit writes
+                                in that cycle
+data word of a commit           the tag bit is clear and a commit writes
+tag parity of the filled bank   the tag bit is set and a fill is in its write cycle
+==============================  =====================================================================
+
+The filled bank sets its chip enables and its tag word from its own tag read, as in release 1.6, so a fill
+that its bank does not cache writes no data. The use flag is set by a commit that took the error and by a
+fill whose bank cached it, which means that an uncached fill consumes nothing. Arm clears one edge after the
+use flag, as in release 1.6, and a write to ECC_INJECT in that cycle takes priority. One arm therefore puts
+the error into one descriptor only, or with the tag bit into the parity of one fill's tag write.
+
+Note that arm still reads as set in the cycle after the write that took the error. A rule stated on arm
+alone would also put the error into the next write when a fill and then a commit to the same bank, or a
+commit and then a fill, follow each other in consecutive cycles (Coesite-GTR design review, LR-1).
+
+When a fill and a commit write in the same cycle while inject_active is set, the commit takes the error. In
+release 1.6 the fill took it if its bank cached it. This is the one change that you can see, and it stays
+within release 1.6's interface, which let either of two cache writes take the error. Hit latency (8 cycles),
+throughput and every other rule are unchanged.
+
+The first half of the fill path stays as it is. Its reach is that of the bank check to the decision, about
+200 to 220 um from the west banks in the derivative. The trial at placement and global route reports its
+endpoints from the tag macros' read data with every data cell at RVT, and counts the SLVT cells that the
+swap gives them. Registering fill_cached and fill_way beside the macros, with the overrides and tables
+taking that copy one cycle later, would change what a request in the pipeline sees after a fill. That is a
+pipeline change, which reruns the pipeline model and gets its own review before the RTL changes
+(Coesite-GTR design review, LR-2).
+
+Clock tree flavors
+^^^^^^^^^^^^^^^^^^
+
+An LVT tree throughout took the derivative's latest core_clk sink from 282.9 to 367.9 ps and its spread from
+60.6 to 89.7 ps, over the limits of 350 ps and 80 ps (the record of runs 24 and 25, section Leakage). The
+tree therefore keeps SLVT where the insertion is made and takes LVT at the leaves.
+
+=====================================  ==========================================
+Cells                                  Flavor
+=====================================  ==========================================
+root and trunk buffers                 SLVT, where the insertion delay is made
+leaf buffers that drive flops          LVT
+leaf buffers of the SRAM clock pins    SLVT
+clock gates                            SLVT, as in release 1.6
+synchronizer flops                     as in release 1.6
+=====================================  ==========================================
+
+The SRAM clock pins have 12 leaf buffers of their own in the 256-set levels and 24 in the derivative. The
+post-tree step makes them after the tree is built, so they stay SLVT and leak about 0.008 mW together. The
+step takes their balance aim again from the project's clock check after the flop leaves change (Coesite-GTR
+design review, LR-4).
+
+The all-LVT trial implies at least 16.5 ps more at every leaf, about 30% of a 55 ps stage, which puts the
+derivative's latest sink at about 300 ps against 350 ps. The added delay differs between sinks. The leaves
+that the post-tree step moves into the bank channels or rehangs drive longer wires than the tree builder
+balanced, so the spread can come near 80 ps (Coesite-GTR design review, LR-3). The leaf swap is therefore
+tried on the derivative first, through the post-tree step to the project's clock check
+(``make check-clock-tree``), which holds the latest sink to 350 ps and the spread to 80 ps with the SRAM
+clock pins included. If the check misses a limit on a level, SLVT is kept on the leaves that the post-tree
+step moves or rehangs, and if it still misses, also on the leaves of the earliest and latest sinks, for a
+smaller saving.
+
+The threshold swap after routing is unchanged, with its 59 ps setup target (`Threshold voltages`_).
+
+Targets
+^^^^^^^
+
+With an SLVT cell leaking about 8 times an LVT cell, and an RVT cell a seventh of one, the leaf swap alone
+takes the derivative to about 0.89 mW at SS, if the leaves leak like the average clock cell. With the return
+half removed as well it comes to between about 0.55 and 0.85 mW, depending on how many SLVT data cells the
+first half needs. These figures are estimates until the trial reads the leakage by cell group. At TT the
+leakage is a small part of the derivative's 11.33 mW of standard cells, and slower LVT clock edges can raise
+the flops' internal power, so the power at the workload is held to release 1.6's figure at each level
+(Coesite-GTR design review, LR-5).
+
+==========================================  =============  =============  ==================================
+Target                                      Tall           Wide           512-set derivative
+==========================================  =============  =============  ==================================
+Standard-cell leakage at SS without spares  at most        at most        at most 1.026 mW
+                                            0.599 mW       0.626 mW
+Power at the workload, TT                   at most        at most        at most 187.19 mW, of which the
+                                            97.48 mW       97.56 mW       standard cells at most 12.2 mW
+==========================================  =============  =============  ==================================
+
+The tall and wide figures and the derivative's power are those of release 1.6 (run 25). The SRAMs' share of
+the power comes from their abstract models and is an estimate. Every other target of each level is that of
+release 1.6.
+
 Clock tree
 ----------
 
@@ -903,7 +1036,7 @@ kit's SLVT buffers are about 16% faster than the LVT ones (BUFx12f: 24.6 ps agai
 slew and 23 fF). With the buffers about two thirds of the tree's delay, the SLVT tree comes to about 310 ps,
 or 325 ps with OCV, which leaves about 25 ps of the 350 ps limit. The clock cells are about 1% of the
 instances, well inside the ceiling of 25% of instances in SLVT, which leaves the rest of that share to timing
-repair.
+repair. From release 1.7 the leaf buffers that drive flops are LVT, as `Clock tree flavors`_ describes.
 
 The tree builder puts macros on a tree of their own, which can clock them well away from the flops around
 them. The macro clock pins are therefore kept off that tree and get leaf buffers of their own, balanced to
@@ -931,9 +1064,10 @@ The swap can only spend slack that the steps before it leave. Setup repair after
 keeps 15 ps over the swap's target (74 ps), and the downsizing stage after it keeps 10 ps more (84 ps). The
 flow derives all three from the functional core period in the constraints, so a change of the period moves
 them with it.
-The clock tree and its gates stay SLVT, and the synchronizer flops keep their cells, because a
-synchronizer's resolution time grows with its threshold voltage. An LVT tree raised the skew at the slow
-corner from 44.7 to 54.7 ps and the latest insertion from 241 to 275 ps in a trial.
+The stage keeps every cell that drives a clock net, so the clock tree and its gates keep the flavors of
+`Clock tree flavors`_. The synchronizer flops keep their cells as well, because a synchronizer's resolution
+time grows with its threshold voltage. An LVT tree raised the skew at the slow corner from 44.7 to 54.7 ps
+and the latest insertion from 241 to 275 ps in a trial.
 
 Spare cells
 -----------
