@@ -375,10 +375,14 @@ module gtr_core
   // Inject an error into one descriptor write per arm, or with the tag bit into
   // the parity of one fill's tag write. The arm bit clears one edge after the
   // used pulse, so the pulse itself blocks a second write.
+  // The words and the flip leave for the banks from registers only: a commit
+  // in the fill's write cycle takes the error, and the filled bank's own tag
+  // read decides whether the fill writes. A fill that its bank does not cache
+  // consumes nothing.
   assign inject_active = ecc_inject_arm & ~ecc_inject_used;
-  assign tag_inject = inject_active & ecc_inject_tag & rmw_write & rmw_cached;
-  assign fill_inject = inject_active & ~ecc_inject_tag & rmw_write & rmw_cached;
-  assign commit_inject = inject_active & ~ecc_inject_tag & commit_grant & ~fill_inject;
+  assign commit_inject = inject_active & ~ecc_inject_tag & commit_grant;
+  assign fill_inject = inject_active & ~ecc_inject_tag & rmw_write & ~commit_grant;
+  assign tag_inject = inject_active & ecc_inject_tag & rmw_write;
 
   always_comb begin
     inject_mask = '0;
@@ -392,7 +396,7 @@ module gtr_core
     if (!rst_n) begin
       ecc_inject_used <= 1'b0;
     end else begin
-      ecc_inject_used <= fill_inject | commit_inject | tag_inject;
+      ecc_inject_used <= commit_inject | ((fill_inject | tag_inject) & rmw_cached);
     end
   end
 
