@@ -42,7 +42,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 
 include tools/tools.mk
 
-.PHONY: global-route picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence equivalence-netlist early check-floorplan check-floorplan-cases bench unit model signoff test-withdrawn FORCE
+.PHONY: global-route picture ci flow-checks check-constraints check-layout all setup synth floorplan place equivalence equivalence-netlist equivalence-inject early check-floorplan check-floorplan-cases bench unit model signoff test-withdrawn FORCE
 all: place
 
 # Rewrite a key file only when the content of its inputs or settings changes.
@@ -183,6 +183,22 @@ equivalence-netlist: $(SYN_DIR)/$(DESIGN).v
 	env EQ_TOP=$(DESIGN) EQ_CLOCKS="core_clk noc_clk" EQ_LIBS="$(EQ_LIBS)" EQ_WALL=3600 THREADS=$(THREADS) \
 		bash tools/eqcheck_netlists.sh $(REFERENCE_NETLIST) $(SYN_DIR)/$(DESIGN).v $(SYN_DIR)/equivalence_netlist
 
+# Equivalence of the core with an earlier release's, ECC_INJECT's arm held clear
+# The arm is a register of the configuration block, which the proof can't hold
+# at the top, so the core is synthesized alone, where the arm is an input. The
+# same proof with the arm free must fail, because the injection terms changed.
+# INJECT_REF defaults to the release 1.6 commit.
+INJECT_REF ?= 86fbf8a
+INJECT_SETS ?= $(if $(filter coesite_gtr_512,$(DESIGN)),512,256)
+INJECT_DIR ?= $(SYN_DIR)/equivalence_inject
+INJECT_FILES = $(filter-out rtl/coesite_gtr%.sv,$(RTL_FILES))
+
+equivalence-inject: | setup
+	env CORE_REF=$(INJECT_REF) CORE_FILES="$(INJECT_FILES)" CORE_PARAMS="SETS=$(INJECT_SETS) $(SYN_PARAMS)" \
+		SYNTH_EXE=$(SYNTH_EXE) SYN_LIBS="$(SYN_CELL_LIBS) $(SYN_GATE_LIB) $(SYN_MACRO_LIBS)" SYN_LEFS="$(SYN_LEFS)" \
+		SYN_DONT_USE="$(SYN_DONT_USE)" SYN_EFFORT=$(SYN_EFFORT) EQUIV_EXE=$(EQUIV_EXE) EQ_LIBS="$(EQ_LIBS)" EQ_WALL=3600 \
+		THREADS=$(THREADS) bash tools/eqcheck_core.sh $(INJECT_DIR)
+
 # Early sign-off of the constraints and taps on the placed design
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(RESULTS)/3_place.def --out $(OUTLINE_DIR)/signoff/early
@@ -199,14 +215,14 @@ check-floorplan-cases: $(RESULTS)/3_place.def
 bench:
 	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants --out $(OUTLINE_DIR)/signoff/bench
 
-# Unit testbenches of the leaf units
+# Unit testbenches of the leaf units and the core's error injection
 unit:
 	bash tools/unit_tests.sh
 
 # Checks of every landing
 # The wide outline is taken through placement and its early sign-off after the
 # tall one, and the 512-set derivative after both, with its own testbench run.
-ci: test-withdrawn bench unit place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
+ci: test-withdrawn bench unit check-inject-mutant place equivalence early check-xprop check-scan check-slvt check-floorplan check-floorplan-cases
 	$(MAKE) --no-print-directory ci-outline OUTLINE=wide
 	$(MAKE) --no-print-directory bench check-half-select check-xprop ci-outline OUTLINE=sets512
 

@@ -10,7 +10,7 @@ HOLD_DB ?= $(RESULTS)/6_final.odb
 HOLD_SPEF ?= $(RESULTS)/6_final.spef
 SPARE_DEF ?= $(RESULTS)/6_final.def
 
-.PHONY: check-half-select checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report spare-report path-classes
+.PHONY: check-half-select check-inject-mutant checks check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case check-cases hold-report power-report spare-report path-classes
 
 checks: check-xprop check-scan check-clock-tree check-slvt check-netlist-bench check-input-hold check-simulator-case spare-report
 
@@ -232,3 +232,32 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 check-half-select:
 	@echo "cases: 512-set bench with the read capture tied to the low half"
 	THREADS=$(THREADS) bash tests/cases/half_select/run.sh $(OUTLINE_DIR)/checks/half_select signoff/coesite_gtr_512.toml
+
+# The core's error injection bench on a copy of the RTL whose inject_active is
+# the arm alone, where it must fail in both simulators with its own verdict
+INJECT_MUTANT_DIR ?= build/units/inject_mutant
+INJECT_MUTANT_SED ?= tests/cases/inject/arm_alone.sed
+INJECT_MUTANT_SOURCE = $(INJECT_MUTANT_DIR)/source
+INJECT_MUTANT_UNITS = $(INJECT_MUTANT_DIR)/units
+
+check-inject-mutant:
+	@echo "cases: core error injection bench with inject_active taken from the arm alone"
+	@rm -rf $(INJECT_MUTANT_SOURCE) $(INJECT_MUTANT_UNITS)
+	@mkdir -p $(INJECT_MUTANT_SOURCE)/tests
+	cp -r rtl $(INJECT_MUTANT_SOURCE)/rtl
+	cp -r tests/unit $(INJECT_MUTANT_SOURCE)/tests/unit
+	sed -f $(INJECT_MUTANT_SED) rtl/gtr_core.sv > $(INJECT_MUTANT_SOURCE)/rtl/gtr_core.sv
+	@if cmp -s rtl/gtr_core.sv $(INJECT_MUTANT_SOURCE)/rtl/gtr_core.sv \
+		|| ! grep -q "^ *assign inject_active = ecc_inject_arm;" $(INJECT_MUTANT_SOURCE)/rtl/gtr_core.sv; then \
+		echo "inject_mutant: FAIL, $(INJECT_MUTANT_SED) matched nothing in rtl/gtr_core.sv"; exit 1; fi
+	! bash tools/unit_tests.sh --source $(abspath $(INJECT_MUTANT_SOURCE)) --build $(abspath $(INJECT_MUTANT_UNITS)) \
+		--only tb_core_inject > $(INJECT_MUTANT_DIR)/units.log
+	@runs=0; for log in $(INJECT_MUTANT_UNITS)/tb_core_inject/*.log; do \
+		case $$log in *_build.log) continue ;; esac; \
+		runs=$$((runs + 1)); \
+		grep -q "^tb_core_inject: FAIL" $$log \
+			|| { echo "inject_mutant: FAIL, the bench did not run to its verdict ($$log)"; tail -5 $$log; exit 1; }; \
+		echo "inject_mutant: $$(basename $$log .log) run failed:"; grep -m 3 "^FAIL at" $$log; \
+	done; \
+	[ $$runs -eq 2 ] || { echo "inject_mutant: FAIL, $$runs simulator runs found, expected 2"; exit 1; }
+	@echo "inject_mutant: PASS, the bench fails on the mutant in both simulators"
