@@ -226,6 +226,14 @@ check-cases: $(if $(filter $(RESULTS)/3_place.v,$(SCAN_NETLIST)),$(RESULTS)/3_pl
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) path-classes PATHS_DB=$(CASE_DIR)/cut_almost_full.odb \
 		CHECKS_DIR=$(CASE_DIR)/cut_almost_full > $(CASE_DIR)/paths_cut.log
 	grep "path_classes: FAIL, func mode, no timed path in the listed classes: tier ready to almost full" $(CASE_DIR)/paths_cut.log
+	env CASE_DB=$(CLOCK_DB) CASE_OUT=$(CASE_DIR)/renamed_override.odb \
+		$(call run_pnr,tests/cases/path_classes/renamed_override.tcl,$(CASE_DIR)/renamed_override.log)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) path-classes PATHS_DB=$(CASE_DIR)/renamed_override.odb \
+		CHECKS_DIR=$(CASE_DIR)/renamed_override > $(CASE_DIR)/paths_override.log
+	grep "path_classes: FAIL, func mode, no override registers of stages 3 to 5" $(CASE_DIR)/paths_override.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) path-classes PATHS_DB=$(CLOCK_DB) PATHS_ALL_RVT=yes \
+		CHECKS_DIR=$(CASE_DIR)/all_rvt_value > $(CASE_DIR)/paths_all_rvt.log
+	grep "path_classes: FAIL" $(CASE_DIR)/paths_all_rvt.log
 	@echo "cases: every check failed on its bad input"
 
 # The 512-set bench with the read capture tied to the low half, where it must fail

@@ -35,6 +35,80 @@ if { [string match *.odb $database] } {
   read_def $database
 }
 
+# Tell whether a cell is a clock gate or drives a clock net
+proc is_clock_cell { inst } {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    return 1
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if { [$term isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_data_master { master } {
+  set name [$master getName]
+  return [expr { [$master getType] == "CORE" && ![regexp {^(TAP|FILL|DECAP)} $name] }]
+}
+
+# Swap every data cell to its RVT twin
+# The cells that the threshold swap keeps keep their masters here too: clock
+# cells, synchronizer flops (*sync_stage*), spare cells and cells without an
+# RVT twin. The masters of a cell's flavors share their footprint and pins.
+set all_rvt [expr { [info exists ::env(PATHS_ALL_RVT)] ? $::env(PATHS_ALL_RVT) : 0 }]
+if { $all_rvt ni {0 1} } {
+  fail "PATHS_ALL_RVT is '$all_rvt', expected 0 or 1"
+}
+if { $all_rvt } {
+  set db [ord::get_db]
+  set swapped [dict create L 0 SL 0]
+  set kept [dict create clock 0 synchronizer 0 spare 0 twinless 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if { ![regexp {_ASAP7_75t_(SL|L)$} $name -> vt] || ![is_data_master $master] } {
+      continue
+    }
+    if { [is_clock_cell $inst] } {
+      dict incr kept clock
+      continue
+    }
+    if { [string match *sync_stage* [$inst getName]] } {
+      dict incr kept synchronizer
+      continue
+    }
+    if { [string match spare_* [$inst getName]] } {
+      dict incr kept spare
+      continue
+    }
+    set twin [$db findMaster [regsub {_(SL|L)$} $name _R]]
+    if { $twin == "NULL" || [get_lib_cells -quiet [$twin getName]] == "" } {
+      dict incr kept twinless
+      continue
+    }
+    $inst swapMaster $twin
+    dict incr swapped $vt
+  }
+  set swap_note [format "%d data cells swapped to RVT (%d LVT, %d SLVT); kept %d clock cells,\
+    %d synchronizer flops, %d spare cells and %d cells without an RVT twin" \
+    [expr { [dict get $swapped L] + [dict get $swapped SL] }] [dict get $swapped L] [dict get $swapped SL] \
+    {*}[dict values $kept]]
+  puts "path_classes: every data cell at RVT, $swap_note"
+}
+
+# Find the SLVT data cells
+set slvt_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [string match *_ASAP7_75t_SL [$master getName]] && [is_data_master $master] && ![is_clock_cell $inst] } {
+    dict set slvt_cells [string map {\\ ""} [$inst getName]] 1
+  }
+}
+puts "path_classes: [dict size $slvt_cells] SLVT data cells in the layout"
+
 # Read the constraints after the tree, as sign-off does
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -122,6 +196,48 @@ proc is_port { name } {
 
 set page_units {*u_queue* *u_decision* *u_fill_table* *u_park_buffer* *u_lru*}
 
+# Name the central group of registers that a fill's way choice reaches, or nothing
+proc fill_group_of { name } {
+  foreach { pattern group } {
+    u_core.stage[345]_override* "stage 3 to 5 overrides" u_core.u_queue.* "decision queue" u_core.u_lru.* LRU
+    u_core.u_fill_table.* "fill table" u_core.u_migration_table.* "migration table"
+  } {
+    if { [string match $pattern $name] } {
+      return $group
+    }
+  }
+  return ""
+}
+
+# Name the bank and half of a macro or register, as a class shows it
+proc place_of { name } {
+  set half [half_of $name]
+  return "bank [lindex [bank_unit_of $name] 1][expr { $half == "" ? "" : ", $half half" }]"
+}
+
+# Sort a path from a bank's macro by its endpoint
+# A tag macro's read data gives the fill's way choice, which reaches the banks'
+# write pins and the central registers in the same cycle.
+proc read_class { start_cell end_cell end_master } {
+  set kind [expr { [string match *.u_tag_ram.* $start_cell] ? "tag" : "data" }]
+  set bank [lindex [bank_unit_of $start_cell] 1]
+  set end_bank [lindex [bank_unit_of $end_cell] 1]
+  if { $end_bank != "" && [string match fakeram* $end_master] } {
+    set target [expr { $end_bank == $bank ? "own bank's pins" : "another bank's pins" }]
+  } elseif { $end_bank == $bank } {
+    set target capture
+  } else {
+    set target [fill_group_of $end_cell]
+    if { $target == "" } {
+      set target [unit_of $end_cell]
+    }
+  }
+  if { $kind == "data" && $target == "capture" && [half_of $start_cell] == "" } {
+    return "data read to capture"
+  }
+  return "$kind read to $target, [place_of $start_cell]"
+}
+
 # Sort a path into its class
 proc class_of { path mode } {
   global page_units
@@ -152,10 +268,14 @@ proc class_of { path mode } {
     return "output [interface_of $end_name]"
   }
   set end_master [get_property [get_cells [cell_of_pin $end_name]] ref_name]
+  set start_cell [block_name [cell_of_pin $start_name]]
+  set start_master [get_property [get_cells [cell_of_pin $start_name]] ref_name]
+  if { [string match fakeram* $start_master] && [bank_unit_of $start_cell] != "" } {
+    return [read_class $start_cell $end_cell $end_master]
+  }
   if { [string match ICG* $end_master] } {
     return "clock gate enable"
   }
-  set start_cell [block_name [cell_of_pin $start_name]]
   if { [string match u_config_regs.error_log* $end_cell] } {
     if { [string match u_config_regs.sticky_clear* $start_cell] } {
       return "STATUS write to error log"
@@ -164,16 +284,13 @@ proc class_of { path mode } {
       return "STATUS to error log"
     }
   }
-  set start_master [get_property [get_cells [cell_of_pin $start_name]] ref_name]
   set start_bank [bank_unit_of $start_cell]
   set end_bank [bank_unit_of $end_cell]
   if { [string match fakeram* $end_master] && $end_bank != "" } {
-    set half [half_of $end_cell]
-    return "set index to bank [lindex $end_bank 1][expr { $half == "" ? "" : ", $half half" }]"
+    return "set index to [place_of $end_cell]"
   }
   if { [string match fakeram* $start_master] } {
-    set half [half_of $start_cell]
-    return [expr { $half == "" ? "SRAM read to capture" : "bank read, bank [lindex $start_bank 1], $half half" }]
+    return "SRAM read to capture"
   }
   if { $start_bank != "" && [string match *.u_bank.g_high.read_high* $start_cell] } {
     return "half select, bank [lindex $start_bank 1]"
@@ -220,6 +337,7 @@ foreach launch [all_clocks] {
   }
 }
 set listed [list crossing $clock_pairs]
+set optional [dict create]
 
 # Add the shift mode's classes
 if { $mode == "shift" } {
@@ -248,6 +366,8 @@ if { $mode == "func" } {
   set registers [dict create]
   set macros [dict create]
   set half_macros [dict create]
+  set read_macros [dict create]
+  set flops [list]
   foreach cell [all_registers -cells] {
     set name [block_name [get_full_name $cell]]
     set bank [bank_unit_of $name]
@@ -256,8 +376,13 @@ if { $mode == "func" } {
       if { $two_halves && $bank != "" } {
         dict lappend half_macros "[lindex $bank 1] [half_of $name]" $cell
       }
+      if { $bank != "" } {
+        set kind [expr { [string match *.u_tag_ram.* $name] ? "tag" : "data" }]
+        dict lappend read_macros [list [lindex $bank 1] [half_of $name] $kind] $cell
+      }
       continue
     }
+    lappend flops $cell
     if { $bank != "" && [string match *.u_bank.g_high.read_high* $name] } {
       dict lappend registers "half select [lindex $bank 1]" $cell
     }
@@ -302,9 +427,33 @@ if { $mode == "func" } {
       fail "$mode mode, no $objects in the layout"
     }
   }
-  set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~ICG*"] -filter "lib_pin_name==ENA"]
+  set gates [get_cells -quiet -filter "ref_name=~ICG*"]
+  set gate_enables [get_pins -quiet -of_objects $gates -filter "lib_pin_name==ENA"]
   if { [llength $gate_enables] == 0 } {
     fail "$mode mode, no clock gate enable pin (ICG*/ENA) in the layout"
+  }
+
+  # Find the central registers that a fill's way choice reaches
+  # Their units' clock gates count too, because the choice also reaches the
+  # gate enables. Of the migration table only the line record counts.
+  set fill_targets [dict create]
+  foreach cell [concat $flops $gates] {
+    set name [block_name [get_full_name $cell]]
+    set group [fill_group_of $name]
+    if { $group == "migration table" && ![string match *.line_* $name] } {
+      continue
+    }
+    if { $group != "" } {
+      dict lappend fill_targets $group $cell
+    }
+  }
+  foreach { group objects } { "stage 3 to 5 overrides" "override registers of stages 3 to 5 (u_core.stage*_override*)"
+    "decision queue" "decision queue registers (u_core.u_queue)" LRU "LRU registers (u_core.u_lru)"
+    "fill table" "fill table registers (u_core.u_fill_table)"
+    "migration table" "migration table line record (u_core.u_migration_table.*line_*)" } {
+    if { ![dict exists $fill_targets $group] } {
+      fail "$mode mode, no $objects in the layout"
+    }
   }
 }
 
@@ -336,22 +485,31 @@ if { $mode == "func" } {
     set pins [get_pins -of_objects $cells -filter "direction==input"]
     return [lmap pin $pins { if { [get_property $pin is_register_clock] } continue; set pin }]
   }
-  if { !$two_halves } {
-    set sram_searches [list]
-    foreach bank $banks {
-      lappend listed "set index to bank $bank" [list [list -to [macro_inputs [dict get $macros $bank]]]]
-      lappend sram_searches [list -from [dict get $macros $bank]]
+  # Search the set index from registers only, because a path from a macro to
+  # the SRAM pins belongs to that macro's read class.
+  set halves [expr { $two_halves ? {low high} : {{}} }]
+  foreach bank $banks {
+    foreach half $halves {
+      foreach kind {tag data} {
+        if { ![dict exists $read_macros [list $bank $half $kind]] } {
+          fail "$mode mode, bank $bank has no [expr { $half == "" ? "" : "$half half " }]$kind macro"
+        }
+      }
     }
-    lappend listed "SRAM read to capture" $sram_searches
+  }
+  if { !$two_halves } {
+    set data_searches [list]
+    foreach bank $banks {
+      lappend listed "set index to bank $bank" [list [list -from $flops -to [macro_inputs [dict get $macros $bank]]]]
+      lappend data_searches [list -from [dict get $read_macros [list $bank {} data]]]
+    }
+    lappend listed "data read to capture" $data_searches
   } else {
     foreach bank $banks {
-      foreach half {low high} {
-        if { ![dict exists $half_macros "$bank $half"] } {
-          fail "$mode mode, bank $bank has no $half half macros"
-        }
+      foreach half $halves {
         set cells [dict get $half_macros "$bank $half"]
-        lappend listed "set index to bank $bank, $half half" [list [list -to [macro_inputs $cells]]] \
-          "bank read, bank $bank, $half half" [list [list -from $cells]]
+        lappend listed "set index to bank $bank, $half half" [list [list -from $flops -to [macro_inputs $cells]]] \
+          "data read to capture, bank $bank, $half half" [list [list -from [dict get $read_macros [list $bank $half data]]]]
       }
       if { ![dict exists $registers "half select $bank"] } {
         fail "$mode mode, bank $bank has no half select register (g_high.read_high)"
@@ -359,6 +517,27 @@ if { $mode == "func" } {
       lappend listed "half select, bank $bank" [list [list -from [dict get $registers "half select $bank"]]]
     }
   }
+
+  # Add the tag read classes of each bank and half by endpoint group
+  # A tag read class may have no path at all: release 1.7 takes every path
+  # from one bank's tag read to another bank's pins away.
+  foreach bank $banks {
+    set own_pins [macro_inputs [dict get $macros $bank]]
+    set other_pins [macro_inputs [concat {*}[lmap other $banks { if { $other == $bank } continue; dict get $macros $other }]]]
+    foreach half $halves {
+      set tag [dict get $read_macros [list $bank $half tag]]
+      set place "bank $bank[expr { $half == "" ? "" : ", $half half" }]"
+      set targets [list "own bank's pins" $own_pins "another bank's pins" $other_pins]
+      foreach group {"stage 3 to 5 overrides" "decision queue" LRU "fill table" "migration table"} {
+        lappend targets $group [dict get $fill_targets $group]
+      }
+      foreach { target objects } $targets {
+        lappend listed "tag read to $target, $place" [list [list -from $tag -to $objects]]
+        dict set optional "tag read to $target, $place" 1
+      }
+    }
+  }
+
   set bank_searches [lmap bank $banks { list -from [dict get $registers "bank $bank"] }]
   lappend listed "bank check" $bank_searches
   foreach bank $banks search $bank_searches {
@@ -406,8 +585,20 @@ proc note_worst { classes_name class slack path } {
   }
 }
 
+# Keep the SLVT data cells on a class's path
+proc note_slvt { class path } {
+  global slvt_cells class_slvt
+  foreach point [get_property $path points] {
+    set cell [cell_of_pin [get_full_name [get_property $point pin]]]
+    if { [dict exists $slvt_cells $cell] } {
+      dict set class_slvt $class $cell 1
+    }
+  }
+}
+
 # Count each class
 set classes [dict create]
+set class_slvt [dict create]
 set clocks [dict create]
 set rows [list]
 foreach path $paths {
@@ -419,6 +610,7 @@ foreach path $paths {
   }
   set class [class_of $path $mode]
   note_worst classes $class $slack $path
+  note_slvt $class $path
   dict update classes $class entry {
     lset entry 2 [expr { [lindex $entry 2] + 1 }]
     if { $slack < 0 } {
@@ -432,6 +624,8 @@ foreach path $paths {
 
 # Search each listed class for its worst path at any slack
 # A search also finds paths of other listed classes and lowers their worst slack where it is worse.
+# Its paths to the SRAM pins also give each bank's worst pin slack, from registers and from tag reads.
+set search_count [expr { [info exists ::env(PATHS_SEARCH_COUNT)] ? $::env(PATHS_SEARCH_COUNT) : $count }]
 set searched [dict create]
 set sram_inputs [dict create]
 foreach {class class_searches} $listed {
@@ -440,46 +634,105 @@ foreach {class class_searches} $listed {
       continue
     }
     dict set searched $search 1
-    foreach path [find_timing_paths -path_delay max {*}$search -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay max {*}$search -group_path_count $search_count -endpoint_path_count 1 -sort_by_slack] {
       set found [class_of $path $mode]
       if { ![dict exists $listed $found] } {
         continue
       }
       set slack [get_property $path slack]
       note_worst classes $found $slack $path
-      if { [regexp {^set index to (bank .*)$} $found -> bank] } {
-        set end [get_full_name [get_property $path endpoint]]
+      note_slvt $found $path
+      set end [get_full_name [get_property $path endpoint]]
+      if { [string match {set index to *} $found] } {
         set kind [expr { [string match wd_in* [string range $end [string last / $end]+1 end]] ? "data" : "address" }]
-        if { ![dict exists $sram_inputs $bank $kind] || $slack < [dict get $sram_inputs $bank $kind] } {
-          dict set sram_inputs $bank $kind $slack
-        }
+      } elseif { [string match {tag read to * pins, *} $found] } {
+        set kind "tag read"
+      } else {
+        continue
+      }
+      set bank [place_of [block_name [cell_of_pin $end]]]
+      if { ![dict exists $sram_inputs $bank $kind] || $slack < [dict get $sram_inputs $bank $kind] } {
+        dict set sram_inputs $bank $kind $slack
       }
     }
   }
 }
-puts "path_classes: [dict size $searched] searches for [dict size $listed] listed classes"
-set missing [lmap class [dict keys $listed] { if { [dict exists $classes $class] } continue; set class }]
+puts "path_classes: [dict size $searched] searches for [dict size $listed] listed classes,\
+  up to $search_count endpoints each"
+set missing [list]
+set no_path [list]
+foreach class [dict keys $listed] {
+  if { [dict exists $classes $class] } {
+    continue
+  }
+  if { [dict exists $optional $class] } {
+    lappend no_path $class
+  } else {
+    lappend missing $class
+  }
+}
 if { [llength $missing] > 0 } {
   fail "$mode mode, no timed path in the listed classes: [join $missing {, }]"
+}
+if { [llength $no_path] > 0 } {
+  puts "path_classes: no path in [llength $no_path] listed classes: [join $no_path {, }]"
 }
 
 # Write the report
 set stream [open $report_file w]
-puts $stream "# $database, $mode mode, parasitics: $parasitics"
+puts $stream "# $database, $mode mode, parasitics: $parasitics[expr { $all_rvt ? ", every data cell at RVT" : "" }]"
+if { $all_rvt } {
+  puts $stream "# $swap_note"
+}
+puts $stream "# [dict size $slvt_cells] SLVT data cells in the layout, clock cells apart"
 puts $stream "# worst $shown endpoints: slack in ps, class, startpoint, endpoint"
 foreach row $rows {
   lassign $row slack class start end
-  puts $stream [format "%8.1f  %-34s %s -> %s" $slack $class $start $end]
+  puts $stream [format "%8.1f  %-50s %s -> %s" $slack $class $start $end]
 }
 puts $stream ""
-puts $stream "# classes: worst slack in ps, endpoints under 0 ps, endpoints under $slack_limit ps"
+puts $stream "# classes: worst slack in ps, endpoints under 0 ps, endpoints under $slack_limit ps, SLVT data cells on the paths"
 puts $stream "# A listed class's worst slack is that of its worst path, whether or not that is the worst path to its endpoint."
+puts $stream "# Its SLVT cells are those on the paths gathered: the endpoints under $slack_limit ps and up to $search_count paths a search."
 set order [lsort -real -index 1 [lmap class [dict keys $classes] { list $class [lindex [dict get $classes $class] 0] }]]
 foreach item $order {
   set class [lindex $item 0]
   lassign [dict get $classes $class] worst failing count
   set note [expr { $count == 0 ? " (none under $slack_limit ps)" : "" }]
-  puts $stream [format "%8.1f %6d %6d  %s%s" $worst $failing $count $class $note]
+  set slvt [expr { [dict exists $class_slvt $class] ? [dict size [dict get $class_slvt $class]] : 0 }]
+  puts $stream [format "%8.1f %6d %6d %6d  %s%s" $worst $failing $count $slvt $class $note]
+}
+foreach class $no_path {
+  puts $stream [format "%8s %6d %6d %6d  %s" "no path" 0 0 0 $class]
+}
+
+# Add up the tag reads' SLVT cells over every bank and half by endpoint group
+# A cell that serves both halves of the fill path counts in both.
+if { $mode == "func" } {
+  set groups [dict create]
+  foreach target {"own bank's pins" "another bank's pins" "stage 3 to 5 overrides" "decision queue" LRU "fill table" "migration table"} {
+    set cells [dict create]
+    dict for { class members } $class_slvt {
+      if { [string match "tag read to $target, *" $class] } {
+        set cells [dict merge $cells $members]
+      }
+    }
+    dict set groups $target $cells
+  }
+  set first_half [dict create]
+  foreach target {"stage 3 to 5 overrides" "decision queue" LRU "fill table" "migration table"} {
+    set first_half [dict merge $first_half [dict get $groups $target]]
+  }
+  set pins [dict merge [dict get $groups "own bank's pins"] [dict get $groups "another bank's pins"]]
+  set overlap [llength [lmap cell [dict keys $first_half] { if { ![dict exists $pins $cell] } continue; set cell }]]
+  puts $stream ""
+  puts $stream "# tag reads of every bank and half: SLVT data cells on the paths by endpoint group"
+  dict for { target cells } $groups {
+    puts $stream [format "%6d  %s" [dict size $cells] $target]
+  }
+  puts $stream [format "%6d  the pins of every bank, own and another together" [dict size $pins]]
+  puts $stream [format "%6d  the five central groups together (%d of them on the paths to the pins too)" \
+    [dict size $first_half] $overlap]
 }
 puts $stream ""
 puts $stream "# worst path of each listed class: slack in ps, class, startpoint, endpoint"
@@ -487,19 +740,23 @@ foreach item $order {
   set class [lindex $item 0]
   if { [dict exists $listed $class] } {
     lassign [dict get $classes $class] worst failing count start end
-    puts $stream [format "%8.1f  %-34s %s -> %s" $worst $class $start $end]
+    puts $stream [format "%8.1f  %-50s %s -> %s" $worst $class $start $end]
   }
+}
+foreach class $no_path {
+  puts $stream [format "%8s  %s" "no path" $class]
 }
 if { [dict size $sram_inputs] > 0 } {
   puts $stream ""
-  puts $stream "# SRAM inputs by bank: worst slack in ps at the address and enable pins, at the write data pins"
+  puts $stream "# SRAM inputs by bank: worst slack in ps at the address and enable pins and at the write data pins"
+  puts $stream "# from registers, and at any pin from a tag read"
   foreach bank [lsort -dictionary [dict keys $sram_inputs]] {
     set figures [list]
-    foreach kind {address data} {
+    foreach kind {address data "tag read"} {
       set figure [expr { [dict exists $sram_inputs $bank $kind] ? [dict get $sram_inputs $bank $kind] : "none" }]
       lappend figures [expr { $figure == "none" ? $figure : [format %.1f $figure] }]
     }
-    puts $stream [format "%8s %8s  %s" {*}$figures $bank]
+    puts $stream [format "%8s %8s %8s  %s" {*}$figures $bank]
   }
 }
 # Name each bank's corner from its macros' places

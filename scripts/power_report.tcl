@@ -88,6 +88,11 @@ foreach {key title} $groups {
 foreach {suffix title} $flavors {
   dict set flavor $suffix {0 0.0 0.0}
 }
+foreach part {clock data spare} {
+  foreach {suffix title} $flavors {
+    dict set part_flavor $part $suffix {0 0.0}
+  }
+}
 set physical {0 0.0}
 set spare_sums {0 0.0 0.0}
 set macros [dict create]
@@ -131,6 +136,8 @@ foreach inst [$block getInsts] {
       fail "[$master getName] has no threshold voltage suffix"
     }
     dict set flavor $vt [lmap sum [dict get $flavor $vt] value [list 1 $area $leakage] { expr { $sum + $value } }]
+    set part [expr { $key in {clock spare} ? $key : "data" }]
+    dict set part_flavor $part $vt [lmap sum [dict get $part_flavor $part $vt] value [list 1 $leakage] { expr { $sum + $value } }]
   }
 }
 if { [llength $missing] > 0 } {
@@ -210,6 +217,20 @@ puts $report [format "%-14s %7d %7.1f %12.2f %10.4f" "without spares" [expr { $c
   [expr { 100.0 * ($count - $spare_count) / $cells }] [expr { $area - $spare_area }] \
   [expr { ($flavor_leakage - $spare_leakage) * 1e3 }]]
 puts $report [format "%-14s %7d %7s %12.2f" physical-only [lindex $physical 0] "" [lindex $physical 1]]
+
+# Split the leakage of the clock tree, the data cells and the spares by flavor
+puts $report ""
+puts $report [format "%-14s %-7s %7s %10s" part flavor cells leakage]
+puts $report [format "%-14s %-7s %7s %10s" "" "" "" mW]
+foreach {part title} {clock "clock tree" data "data cells" spare "spare cells"} {
+  set part_sums {0 0.0}
+  foreach {suffix name} $flavors {
+    lassign [dict get $part_flavor $part $suffix] count part_leakage
+    set part_sums [lmap sum $part_sums value [list $count $part_leakage] { expr { $sum + $value } }]
+    puts $report [format "%-14s %-7s %7d %10.4f" $title $name $count [expr { $part_leakage * 1e3 }]]
+  }
+  puts $report [format "%-14s %-7s %7d %10.4f" $title all {*}[lmap value $part_sums factor {1 1e3} { expr { $value * $factor } }]]
+}
 close $report
 
 # Print the summary
@@ -225,6 +246,12 @@ puts [format "power_report: %s leakage %.4f mW, SLVT %.4f mW, LVT %.4f mW, RVT %
 puts [format "power_report: %s standard-cell leakage %.4f mW, %.4f mW without the %d spare cells, which leak %.4f mW" \
   $corner [expr { $flavor_leakage * 1e3 }] [expr { ($flavor_leakage - $spare_leakage) * 1e3 }] $spare_count \
   [expr { $spare_leakage * 1e3 }]]
+foreach part {clock data} {
+  lappend part_summary [format "%s %s" $part [join [lmap {suffix name} $flavors {
+    format "%s %d %.4f" $name {*}[lmap value [dict get $part_flavor $part $suffix] factor {1 1e3} { expr { $value * $factor } }]
+  }] {, }]]
+}
+puts [format "power_report: %s leakage by part and flavor (cells, mW): %s" $corner [join $part_summary {; }]]
 puts [format "power_report: %s standard-cell area %.2f um2 without spares, spare area %.2f um2" $corner \
   [expr { $area - $spare_area }] $spare_area]
 puts [format "power_report: PASS, %s tables in %s, %.1f s" $corner $report_file \
