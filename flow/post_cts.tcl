@@ -120,6 +120,7 @@ if { [info exists ::env(CTS_LEAF_REACH_UM)] && $::env(CTS_LEAF_REACH_UM) != "" &
     }
   }
   set rehung 0
+  set rehung_leaves [list]
   foreach inst $moved_leaves {
     set net [[$inst findITerm Y] getNet]
     set gate [gate_above $net]
@@ -147,6 +148,7 @@ if { [info exists ::env(CTS_LEAF_REACH_UM)] && $::env(CTS_LEAF_REACH_UM) != "" &
       if { $best != "" && $best_distance < abs($x - $buffer_x) + abs($y - $buffer_y) } {
         $term disconnect
         $term connect $best
+        lappend rehung_leaves [[driver_of $best] getInst]
         incr rehung
       }
     }
@@ -154,6 +156,84 @@ if { [info exists ::env(CTS_LEAF_REACH_UM)] && $::env(CTS_LEAF_REACH_UM) != "" &
   puts "post_cts: hung $rehung sinks of moved leaf buffers on nearer leaves"
 }
 detailed_placement
+estimate_parasitics -placement
+
+# Give the leaf buffers that drive flops LVT
+# The root and trunk keep SLVT, where the insertion is made. A leaf here
+# drives register clock pins only, so clock gates keep their SLVT drivers.
+# CTS_LEAF_KEEP lists the leaves that take SLVT: moved (the leaves moved into
+# the bank channels and those that took rehung sinks) and extremes (the
+# leaves of the earliest and latest core_clk sinks). CTS_LEAF_LVT = 0 leaves
+# every leaf as the tree builder made it.
+set leaf_keep [expr { [info exists ::env(CTS_LEAF_KEEP)] ? $::env(CTS_LEAF_KEEP) : "" }]
+set leaf_lvt [expr { [info exists ::env(CTS_LEAF_LVT)] && $::env(CTS_LEAF_LVT) != "" ? $::env(CTS_LEAF_LVT) : 1 }]
+set kept_leaves [dict create]
+if { [lsearch $leaf_keep moved] >= 0 } {
+  foreach inst [concat $moved_leaves [expr { [info exists rehung_leaves] ? $rehung_leaves : {} }]] {
+    dict set kept_leaves [$inst getName] moved
+  }
+}
+if { [lsearch $leaf_keep extremes] >= 0 } {
+  set sink_arrivals [list]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] } {
+      lappend sink_arrivals [list $pin $arrival]
+    }
+  }
+  set sink_arrivals [lsort -real -index 1 $sink_arrivals]
+  set extreme_count [expr { [info exists ::env(CTS_LEAF_EXTREMES)] ? $::env(CTS_LEAF_EXTREMES) : 50 }]
+  foreach entry [concat [lrange $sink_arrivals 0 [expr { $extreme_count - 1 }]] [lrange $sink_arrivals end-[expr { $extreme_count - 1 }] end]] {
+    set term [sta::sta_to_db_pin [lindex $entry 0]]
+    set driver [driver_of [$term getNet]]
+    if { $driver != "" } {
+      dict set kept_leaves [[$driver getInst] getName] extremes
+    }
+  }
+}
+set to_lvt 0
+set to_slvt 0
+set leaves 0
+foreach inst [$block getInsts] {
+  if { !$leaf_lvt || ![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> cell flavor] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set flops 0
+  set others 0
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      continue
+    }
+    if { [regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]] } {
+      incr flops
+    } else {
+      incr others
+    }
+  }
+  if { $flops == 0 || $others > 0 } {
+    continue
+  }
+  incr leaves
+  set wanted [expr { [dict exists $kept_leaves [$inst getName]] ? "SL" : "L" }]
+  if { $wanted == $flavor } {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_$wanted]
+  if { $twin == "NULL" } {
+    error "post_cts: no twin of [[$inst getMaster] getName] in flavor $wanted"
+  }
+  $inst swapMaster $twin
+  if { $wanted == "L" } {
+    incr to_lvt
+  } else {
+    incr to_slvt
+  }
+}
+puts "post_cts: $leaves flop leaf buffers, $to_lvt taken to LVT and $to_slvt to SLVT; [dict size $kept_leaves] leaves listed to keep SLVT ($leaf_keep)"
 estimate_parasitics -placement
 
 # Find the ungated core_clk tree nets and their arrivals
@@ -298,7 +378,7 @@ detailed_placement
 # the shift mode's constraints are read for one setup repair, then replaced.
 read_sdc [file dirname $::env(GTR_FLOW_SDC)]/shift.sdc
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 40 -few_cells -skip_size_down
+repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -few_cells -skip_size_down
 read_sdc $::env(GTR_FLOW_SDC)
 estimate_parasitics -placement
 

@@ -39,13 +39,17 @@ set load_before [sta::max_capacitance_violation_count]
 # Read each mode's worst slack before the swap
 # Port delays count from the built tree, as in the clock tree step.
 set ::clock_tree_built 1
-# A mode that starts under the target keeps its own worst slack as the target.
+# A mode that starts under the target keeps its own worst slack, less 1 ps,
+# as the target. With every cell of a path back at its first flavor, the
+# path still reads up to about a picosecond lower where the pins that it
+# drives stay at RVT and load it differently (0.8 ps on a shift-mode reset
+# path of the 512-set derivative).
 set targets [dict create]
 foreach mode {shift func} {
   read_sdc $constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  dict set targets $mode [expr { min($setup_target, $worst) }]
+  dict set targets $mode [expr { $worst < $setup_target ? $worst - 1.0 : $setup_target }]
   puts [format "vt_swap: %s mode starts at %.1f ps, target %.1f ps" $mode $worst [dict get $targets $mode]]
 }
 
