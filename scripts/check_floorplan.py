@@ -156,6 +156,10 @@ def read_outline(path, name):
                     pass
                 elif item == "srams" and values:
                     pass
+                elif item == "cts_leaf_keep" and values and set(values) <= {"moved", "extremes"}:
+                    pass
+                elif item == "cts_leaf_build" and values in (["L"], ["SL"]):
+                    pass
                 elif item == "pins" and len(values) == 3 and values[0] in PIN_GROUPS and \
                         values[1] in EDGE_LAYERS and values[2] in ("band", "core", "gap"):
                     group, edge, span = values
