@@ -13,7 +13,10 @@ endif
 # buffers, so that it balances the tree with their own delays. Leaves swapped
 # to LVT after an SLVT tree was built left the tall outline at 71.7 ps of skew
 # and 1,368 hold buffers, against 53.8 ps and 1,082 this way.
-CTS_LEAF_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# An outline's cts_leaf_build row of SL has the builder make SLVT leaves,
+# which the post-tree step then takes to LVT.
+CTS_LEAF_BUILD := $(or $(call outline_item,cts_leaf_build),L)
+CTS_LEAF_BUFFERS ?= $(if $(filter L,$(CTS_LEAF_BUILD)),BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L)
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
 	-root_buf BUFx16f_ASAP7_75t_SL -max_skew $(CTS_MAX_SKEW_PS) \
 	$(if $(CTS_LEAF_BUFFERS),-sink_clustering_buffer {$(CTS_LEAF_BUFFERS)})
