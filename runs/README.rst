@@ -172,6 +172,40 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 empty build      shift +96.8 ps              ps
                 folder, wide,
                 SIGNOFF PASS
+26   trials a   GDS; own clock   +59.8 (deriv.),  0          not run  0           not run       457, 400 and 740
+     to g, p,   check, hold      +59.2 (tall),                                                    SLVT data cells
+     q          report, path     +60.1 ps (wide)                                                  (trial f)
+                classes; power   by the router's
+                alone (c to g,   extraction
+                p, q)
+27   13ac722    GDS from an      +68.6, +67.0,    0          +9.9,    0           0 judged      9,910, 8,479 and
+                empty build      +68.0 ps                    +9.8,                              8,483 um2
+                folder, the                                  +9.3 ps
+                three levels,
+                SIGNOFF PASS;
+                tall and wide
+                over release
+                1.6's power
+28   9986f93    GDS from an      +68.6 ps         0          +9.9 ps  0           not run       9,910 um2
+                empty build
+                folder, stopped
+                after the
+                derivative
+29   1be4538    GDS from an      +68.6 ps;        0          +9.9 ps  0           0 judged      9,910 um2, 55.1%
+                empty build      shift +113.3 ps
+                folder,
+                derivative,
+                whole sign-off,
+                SIGNOFF PASS
+                (release 1.7)
+29   1be4538    GDS from an      +65.3 ps;        0          +9.8 ps  0           0 judged      8,470 um2, 55.6%
+                empty build      shift +98.2 ps
+                folder, tall,
+                SIGNOFF PASS
+29   1be4538    GDS from an      +71.8 ps;        0          +10.6    0           0 judged      8,459 um2, 55.5%
+                empty build      shift +130.7 ps             ps
+                folder, wide,
+                SIGNOFF PASS
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
@@ -223,16 +257,21 @@ Record                              What it decided
                                     classes by bank and half beside release 1.5's tall outline, the three
                                     attempts at its leakage, and the build from an empty folder that
                                     release 1.6 rests on (runs 24 and 25)
+26-leakage-recovery.rst             the leakage recovery: the SLVT clock tree and the fill path's return
+                                    half removed at all three levels, the path classes of both halves,
+                                    the clock tree trials and the power of the 256-set outlines, and the
+                                    build from an empty folder that release 1.7 rests on (runs 26 to 29)
 ==================================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off, the rows of the three levels from run 25, against which
-every later whole run of each level is compared. layout.png and layout-routed.png are pictures of run 25's
-routed tall layout, drawn by ``make picture``, 25-wide-layout.png and 25-sets512-layout.png those of the wide
-outline and the derivative, and 14-first-trial.png is run 14's placement. layout.png leaves
+signoff.csv holds the figures recorded by sign-off, the rows of the three levels from run 29, against which
+every later whole run of each level is compared. layout.png and layout-routed.png are pictures of run 29's
+routed tall layout, drawn by ``make picture``, 29-wide-layout.png and 29-sets512-layout.png those of the wide
+outline and the derivative, 25-wide-layout.png and 25-sets512-layout.png those of run 25, and
+14-first-trial.png is run 14's placement. layout.png leaves
 out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and M9 and the pins
 stand out. layout-routed.png shows the signal routing. 18-wide-first-trial.png is run 18's wide layout at
 global route, 20-wide-layout.png the wide layout of runs 20 and 21 and 23-wide-layout.png run 23's, drawn as
 layout.png is. 11-drc-windows.txt, 13-drc-windows.txt, 17-drc-windows.txt, 20-drc-windows.txt,
-23-drc-windows-tall.txt, 23-drc-windows-wide.txt and 25-drc-windows-sets512.txt are the records that
-scripts/drc_windows.py wrote of the DRC draws on the layouts of runs 11, 13, 17, 20, 23 and 25 (the
-derivative), with the windows of each draw and their union.
+23-drc-windows-tall.txt, 23-drc-windows-wide.txt, 25-drc-windows-sets512.txt and the three
+29-drc-windows-*.txt are the records that scripts/drc_windows.py wrote of the DRC draws on the layouts of
+runs 11, 13, 17, 20, 23, 25 (the derivative) and 29, with the windows of each draw and their union.
