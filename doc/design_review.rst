@@ -428,7 +428,7 @@ RTL change recovers nothing.
        that may come near 80 ps. The leaf swap is tried on the derivative through the post-tree step to
        the project's clock check first. If the check misses, SLVT is kept on the moved or rehung leaves,
        and then on the leaves of the earliest and latest sinks.
-     - make check-clock-tree on each level after the leaf swap, in run 26 and in run 27, the release build
+     - make check-clock-tree on each level after the leaf swap, in run 26 and in run 29, the release build
    * - LR-4
      - The plan counted the leaf buffers of the SRAM clock pins among the LVT leaves. The post-tree step makes
        them from a fixed SLVT master after the tree is built, and the threshold swap keeps every cell that
@@ -438,7 +438,7 @@ RTL change recovers nothing.
      - These buffers stay SLVT (about 0.008 mW together) and are out of the count. Their aim is taken
        again from the project's clock check after the flop leaves change.
      - make check-clock-tree on each level with the SRAM clock pins (12 at 256 sets, 24 in the
-       derivative), against the same 350 ps and 80 ps, in runs 26 and 27
+       derivative), against the same 350 ps and 80 ps, in runs 26 and 29
    * - LR-5
      - The plan's estimate did not add up from its own parts. The record's figures give 1.143 - 0.25 - (0.30 to
        0.36) = 0.53 to 0.59 mW, not 0.75 mW. A power at the workload that falls by the same amount mixes
@@ -447,7 +447,14 @@ RTL change recovers nothing.
      - low
      - The estimate is given as a range with its assumptions, and the power at the workload of each level
        is measured against release 1.6's figure.
-     - make power-report at SS and sign-off's power at TT of each level, in run 27
+     - make power-report at SS and sign-off's power at TT of each level, in runs 27 and 29
+
+In the trial the leaf swap kept every level within the own clock check's limits, but the tall outline came to
+71.7 ps of spread and 1,368 hold buffers, and the two fallbacks of LR-3 left the buffers over 1,100. The
+levels therefore differ (the record of runs 26 to 29): the derivative's tree builder makes LVT leaves, and the
+256-set outlines' builder makes SLVT leaves at a 20 ps skew bound, which the post-tree step takes to LVT, with
+the tall outline's moved leaves kept SLVT. In run 29 the spread is 61.8, 35.5 and 51.5 ps (derivative, tall,
+wide), the hold buffers 917, 1,011 and 774, and the power at the workload under release 1.6's at each level.
 
 Test gaps
 ---------
@@ -529,8 +536,10 @@ These weaknesses of the tests are known and stay listed until a test closes them
   that the decoders rejected can stand in stage 3 when the fill writes, and its descriptor is never used. A
   monitor on a scratch copy of the RTL never saw the match in the twelve runs, which supports the reasoning
   but is no proof.
-* The derivative's standard-cell leakage at SS, 1.143 mW in release 1.6, is over the specification's
-  1.026 mW and stands in the open items. The run record of runs 24 and 25 gives the three attempts.
+* The core's error injection bench (LR-1) drives the core with ideal neighbours, meets a fill and a commit
+  at one timing for each case, and models the ECC_INJECT register in place of the configuration block. A
+  core reset or scan shift with the arm set, and what later requests read from the corrupted word, are left
+  to the testbench's directed and random runs.
 * The protocol models are not run again for the derivative. They hold one set and one bank port, and the
   half select lies outside them, so the halves are judged by the testbench alone, with two pages that
   differ only in page[8] at both set counts.
@@ -541,6 +550,9 @@ These weaknesses of the tests are known and stay listed until a test closes them
   netlist with release 1.6's, since in the full netlists the arm is a register that no input can hold.
 
 These gaps were listed here before and are now closed by tests:
+
+* The derivative's standard-cell leakage at SS, 1.143 mW in release 1.6 against the specification's
+  1.026 mW, is 0.638 mW in release 1.7 (run 29, make power-report), and its open item is gone.
 
 * At 1.0 GHz sign-off's mutant check left the NoC port's head-ready mutant (the condition of head_ready =
   config_ready stuck at 1) as a survivor, since the testbench no longer filled the configuration queue, and

@@ -951,7 +951,9 @@ endpoints from the tag macros' read data with every data cell at RVT, and counts
 swap gives them. Registering fill_cached and fill_way beside the macros, with the overrides and tables
 taking that copy one cycle later, would change what a request in the pipeline sees after a fill. That is a
 pipeline change, which reruns the pipeline model and gets its own review before the RTL changes
-(Coesite-GTR design review, LR-2).
+(Coesite-GTR design review, LR-2). In the trial (the record of runs 26 to 29) no path runs from a tag macro to
+another bank's pins at any level, and on the derivative's routed layout the threshold swap gives the first
+half's paths 36 SLVT cells, against 389 in release 1.6, so the pipeline stays as it is.
 
 Clock tree flavors
 ^^^^^^^^^^^^^^^^^^
@@ -984,6 +986,14 @@ tried on the derivative first, through the post-tree step to the project's clock
 clock pins included. If the check misses a limit on a level, SLVT is kept on the leaves that the post-tree
 step moves or rehangs, and if it still misses, also on the leaves of the earliest and latest sinks, for a
 smaller saving.
+
+The levels reach these flavors in two ways. In the derivative the tree builder makes the leaves from LVT
+buffers, so it balances the tree with their own delays. In the tall and wide outlines the builder makes SLVT
+leaves and the post-tree step takes the flop leaves to LVT, at a skew bound of 20 ps (the outline table's
+cts_leaf_build and cts_max_skew_ps rows). LVT leaves from the builder took the wide outline's tree to 1,037
+cells and both outlines over release 1.6's power at the workload, and leaves swapped after a tree built to
+40 ps left the tall outline with 1,391 hold buffers. The tall outline keeps its moved and rehung channel
+leaves SLVT.
 
 The threshold swap after routing is unchanged, with its 59 ps setup target (`Threshold voltages`_).
 
