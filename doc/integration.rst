@@ -8,13 +8,15 @@ migration engine and the tester (south). These notes give what you need to place
 time it in the chip. The behaviour at the ports is given in the Coesite-GTR interface, and the design in the
 Coesite-GTR specification.
 
-These notes go with release 1.6, which gives the 256-set block in two outlines and adds a derivative with
-512 sets, all three built from one checkout. The tall outline is the 1.0 GHz speed grade of release 1.2
+These notes go with release 1.7, which gives the 256-set block in two outlines and a derivative with 512
+sets, all three built from one checkout. Release 1.7 lowers the leakage of release 1.6's three levels and
+keeps their pins (see `Replacing release 1.6`_). The tall outline is the 1.0 GHz speed grade of release 1.2
 (commit cb3bba3). It has release 1.2's outline, pins and pin order, so it drops into release 1.2's place in
 the chip, but its cells, wires and timing differ from release 1.2's (see `Replacing release 1.2`_). The wide
 outline is the same design in a slot 1.4 times as wide as it is tall, with its pins on other edges (see `The
 wide outline`_). Both have the function of release 1.5, whose change to STATUS and ERROR_LOG is given under
-`What software sees in release 1.5`_, and release 1.6 lays them out again (see `Replacing release 1.5`_).
+`What software sees in release 1.5`_, but for release 1.7's rule of ECC_INJECT, and release 1.6 lays them
+out again (see `Replacing release 1.5`_).
 The 512-set derivative doubles the sets of the descriptor cache with 24 SRAM macros on a larger die, with the
 tall outline's pin plan (see `The 512-set derivative`_). ``OUTLINE=tall`` (the default), ``OUTLINE=wide`` or
 ``OUTLINE=sets512`` selects the outline in every make target, and each outline's generated files lie in a
@@ -24,9 +26,10 @@ Up to the section The wide outline, these notes describe the tall outline. Where
 wide outline names no run, it is that of release 1.5's layouts, from run 23, which ``make signoff`` built from
 an empty build folder at commit e5ff015. Release 1.6's layouts of all three come from run 25, which built
 them from an empty build folder at commit a6d3fba, and `Replacing release 1.5`_ gives the tall and wide
-figures that changed. Both runs are recorded in the run table under runs/. No
-layout carries an ECO, and the hand-off views are built from them. Figures that depend on the SRAM macros
-are estimates from their abstract models.
+figures that changed. Release 1.7's layouts of all three come from run 29, which built them from an empty
+build folder at commit 1be4538, and `Replacing release 1.6`_ gives their figures beside run 25's. Runs 23,
+25 and 29 are recorded in the run table under runs/. No layout carries an ECO, and the hand-off views are
+built from them. Figures that depend on the SRAM macros are estimates from their abstract models.
 
 What software sees in release 1.5
 ---------------------------------
@@ -103,8 +106,11 @@ These figures are from run 23. The earliest and latest sinks come from the proje
 (``make check-clock-tree``), over every sink of the tree with the SRAM clock pins, whose arrivals rest on the
 macros' abstract timing views. The mean arrivals are those that sign-off uses for the port budgets, with the
 parasitics that it extracted at each corner. Over the registers alone sign-off reads a core_clk skew of
-23.6 ps at SS, and 12.1 ps at the port registers, where it allows 50 ps. The tree uses no useful skew. The
-clock tree, its gates and the SRAM clock buffers are SLVT.
+23.6 ps at SS, and 12.1 ps at the port registers, where it allows 50 ps. The tree uses no useful skew. Up
+to release 1.6 the clock tree, its gates and the SRAM clock buffers were SLVT. From release 1.7 the leaf
+buffers that drive flops are LVT, except the leaves that the post-tree step moves into the bank channels or
+rehangs, and the root and trunk buffers, the clock gates and the SRAM clock buffers stay SLVT (see
+`Replacing release 1.6`_).
 
 Resets
 ------
@@ -435,8 +441,8 @@ Scan chains            coesite_gtr_scan.def,                    test insertion a
 =====================  =======================================  ======================================================
 
 Each file is a make target of its own (``make build/tall/views/coesite_gtr.lef``), and ``make views`` builds
-them all and checks them. The views of release 1.6 come from run 25's routed layouts, the base layouts,
-because release 1.6 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see
+them all and checks them. The views of release 1.7 come from run 29's routed layouts, the base layouts,
+because release 1.7 carries no ECO. ``make views`` takes an ECO's layout only when an ECO is named (see
 `Making an ECO on release 1.6`_).
 
 The corners are slow, typical and fast, in the file names too (coesite_gtr_typical.lib,
@@ -683,6 +689,144 @@ requirements of the tier ready, M2S and migration inputs fall by 24 to 34 ps at 
 32 ps, and that of the noc_clk scan inputs by 121 ps in the shift mode, against a 5 ns budget. Its outputs
 leave 7 to 35 ps earlier. Both outlines' port paths meet the port budgets inside the block (sign-off, run
 25).
+
+Replacing release 1.6
+---------------------
+
+Release 1.7 drops into release 1.6's place at each of the three levels. The die, the abstract's size and
+pins, the pin order, the clocks, the modes and the port budgets are release 1.6's, and ``make views-pins``
+holds each abstract to its reference table: the tall abstract to release 1.2's, the wide abstract to release
+1.4's and the derivative's to release 1.6's. On run 29's views the SIZE and all 568 pins of each abstract
+equal its table.
+
+One case of the function changes, and software can see it. When a fill and a commit write the descriptor
+cache in the same cycle while ECC_INJECT is armed, and the arm was not used in the cycle before, the
+commit's descriptor takes the error. In release 1.6 the fill's descriptor took it when the fill was cached.
+One arm still corrupts exactly one descriptor write, or with the tag bit the tag parity of one fill, and a
+fill that can't be cached leaves arm set. Nothing else at the ports changes. The Coesite-GTR interface,
+section Registers, gives the rule.
+
+Release 1.7 lowers the standard-cell leakage of every level. The RTL computes ECC_INJECT's words and parity
+flip to the banks from registers only, so no path runs from one bank's tag read to another bank's macro pins,
+and the clock tree takes LVT on its leaf buffers that drive flops. The clock gates, the SRAM clock pins'
+buffers and the root and trunk buffers, where the insertion delay is made, stay SLVT. The tree builder makes
+the derivative's leaves from LVT buffers. In the tall and wide outlines it makes SLVT leaves, which the
+post-tree step then takes to LVT, and the tall outline keeps the leaves that the post-tree step moves into
+the bank channels or rehangs at SLVT. The tall outline's tree is now built with a skew bound of 20 ps, as in
+the other two levels, in place of release 1.6's 40 ps. Synthesis, placement, the clock tree and the repairs
+all ran again, so every view but the abstract changes. Take the netlist, SPEF, Liberty, SDC, GDS and scan
+view of release 1.7 together, balance the chip's tree to the insertion delays below and time the ports with
+the new models.
+
+==========================================  =========================  =========================
+Tall outline                                Release 1.7, run 29        Release 1.6, run 25
+==========================================  =========================  =========================
+core_clk, own check, SS (ps)                220.7 to 256.2, 35.5       178.3 to 226.5, 48.2
+core_clk mean, SS / TT / FF (ps)            221.1 / 167.4 / 138.0      187.7 / 144.2 / 121.2
+noc_clk, own check, SS (ps)                 133.2 to 138.5, 5.4        125.2 to 131.5, 6.2
+noc_clk mean, SS / TT / FF (ps)             125.3 / 95.6 / 79.3        117.0 / 90.5 / 76.3
+core_clk skew, sign-off, SS (ps)            24.8, ports 9.0            29.7, ports 12.4
+Setup slack, func, SS (ps)                  +65.3                      +66.5
+Hold slack at FF (ps)                       +9.8                       +8.5
+Input hold, BUFx2 / ideal (ps)              +16.0 / +12.2              +20.5 / +14.5
+Hold buffers                                1,011                      925
+Power at the workload (mW)                  97.47                      97.48
+Standard cells at the workload (mW)         9.50                       9.53
+Standard-cell leakage, SS, no spares (mW)   0.499                      0.599
+Clock tree cells, SLVT / LVT                355 / 595                  857 / 0
+Clock tree leakage, SS, SLVT / LVT (mW)     0.116 / 0.024              0.240 / 0
+Static drop, VDD / VSS                      0.22% / 0.23%              0.21% / 0.25%
+==========================================  =========================  =========================
+
+==========================================  =========================  =========================
+Wide outline                                Release 1.7, run 29        Release 1.6, run 25
+==========================================  =========================  =========================
+core_clk, own check, SS (ps)                196.4 to 247.9, 51.5       191.8 to 245.5, 53.8
+core_clk mean, SS / TT / FF (ps)            201.3 / 154.9 / 130.2      196.3 / 150.9 / 126.9
+noc_clk, own check, SS (ps)                 116.6 to 120.6, 3.9        111.7 to 114.8, 3.0
+noc_clk mean, SS / TT / FF (ps)             108.1 / 80.9 / 65.7        103.1 / 77.9 / 64.0
+core_clk skew, sign-off, SS (ps)            32.7, ports 6.8            37.5, ports 13.3
+Setup slack, func, SS (ps)                  +71.8                      +66.3
+Hold slack at FF (ps)                       +10.6                      +10.1
+Input hold, BUFx2 / ideal (ps)              +17.9 / +11.2              +17.9 / +17.2
+Hold buffers                                774                        865
+Power at the workload (mW)                  97.48                      97.56
+Standard cells at the workload (mW)         9.51                       9.61
+Standard-cell leakage, SS, no spares (mW)   0.513                      0.626
+Clock tree cells, SLVT / LVT                303 / 623                  907 / 0
+Clock tree leakage, SS, SLVT / LVT (mW)     0.100 / 0.027              0.263 / 0
+Static drop, VDD / VSS                      0.33% / 0.23%              0.31% / 0.24%
+==========================================  =========================  =========================
+
+==========================================  =========================  =========================
+512-set derivative                          Release 1.7, run 29        Release 1.6, run 25
+==========================================  =========================  =========================
+core_clk, own check, SS (ps)                228.6 to 290.4, 61.8       222.3 to 282.9, 60.6
+core_clk mean, SS / TT / FF (ps)            245.9 / 187.3 / 155.4      223.7 / 172.0 / 144.3
+noc_clk, own check, SS (ps)                 122.8 to 128.8, 6.0        111.4 to 116.4, 5.0
+noc_clk mean, SS / TT / FF (ps)             118.2 / 87.7 / 70.7        104.9 / 78.8 / 64.6
+core_clk skew, sign-off, SS (ps)            33.4, ports 17.8           51.6, ports 13.0
+Setup slack, func, SS (ps)                  +68.6                      +62.8
+Hold slack at FF (ps)                       +9.9                       +10.0
+Input hold, BUFx2 / ideal (ps)              +18.6 / +9.6               +19.7 / +14.6
+Hold buffers                                917                        785
+Power at the workload (mW)                  186.89                     187.19
+Standard cells at the workload (mW)         11.04                      11.33
+Standard-cell leakage, SS, no spares (mW)   0.638                      1.143
+Clock tree cells, SLVT / LVT                463 / 723                  1,266 / 0
+Clock tree leakage, SS, SLVT / LVT (mW)     0.127 / 0.035              0.358 / 0
+Static drop, VDD / VSS                      0.23% / 0.26%              0.24% / 0.43%
+==========================================  =========================  =========================
+
+The own check runs over every sink with the SRAM clock pins at SS, and the mean arrivals are those that
+sign-off uses for the port budgets. The power at the workload is sign-off's figure at the typical corner,
+and the standard cells' share is that power less sign-off's macro power. The leakage and the clock tree's
+cells come from ``make power-report`` on sign-off's parasitics at SS. Power and static drop rest on the
+SRAMs' abstract models and are estimates.
+
+The core_clk tree arrives later than in release 1.6 at every level, by about 33 ps in the tall outline,
+22 ps in the derivative and 5 ps in the wide outline (mean at SS), and the noc_clk tree 5 to 13 ps later.
+Balance the chip's tree to the new figures. The latest core_clk sink, 290.4 ps in the derivative, stays
+within 350 ps and every spread within 80 ps. The standard-cell leakage at SS falls by 0.100 mW in the tall
+outline, 0.113 mW in the wide outline and 0.505 mW in the derivative, which is now within its limit of
+1.026 mW. The power at the workload is not above release 1.6's at any level. With the ideal source, input
+hold at FF is now +9.6 to +12.2 ps, and sign-off reads +9.8 to +10.6 ps of hold at FF inside the block, over
+the 7 ps that the chip's flat timing needs.
+
+``make liberty-ports LIBERTY_AGAINST=DIR``, with DIR the views folder of a build of release 1.6 (commit
+86fbf8a), gives the port timing beside that release's, with ``OUTLINE=wide`` or ``OUTLINE=sets512`` for the
+other levels. The largest entries of run 29's views against run 25's, in ps:
+
+==============================  ===============  ======  =======  =======  =======  =======  =======  =======
+Interface                       Arc              Corner  Tall,    Tall,    Wide,    Wide,    Deriv.,  Deriv.,
+                                                         1.7      1.6      1.7      1.6      1.7      1.6
+==============================  ===============  ======  =======  =======  =======  =======  =======  =======
+tier ready (near, far)          setup            slow    109.5    117.6    121.5    110.8    79.5     99.2
+M2S                             setup            slow    241.5    272.9    233.5    311.3    213.4    241.6
+scan_in of the core_clk chains  setup            slow    95.8     188.1    162.2    132.4    114.8    133.0
+scan_in of the noc_clk chains   setup            slow    325.7    281.2    385.3    441.5    133.0    143.0
+migration                       setup            slow    126.4    129.3    123.3    135.1    90.3     75.1
+NoC                             setup            slow    472.4    458.6    520.5    550.4    451.4    518.1
+M2S                             hold             slow    139.7    118.7    99.2     89.2     153.2    141.7
+NoC                             hold             slow    80.9     70.7     46.6     39.1     69.2     54.6
+migration                       hold             slow    135.5    120.7    125.2    105.1    151.5    151.2
+tier ready (near, far)          hold             slow    142.3    119.6    130.2    120.9    166.7    145.5
+M2S (m2s_req_ready)             clock to output  slow    614.4    564.2    614.7    581.8    665.1    635.3
+NoC                             clock to output  slow    581.9    580.4    517.8    500.5    556.1    595.0
+migration                       clock to output  slow    718.9    705.8    718.8    710.4    707.9    742.0
+tier                            clock to output  slow    672.7    629.6    639.0    629.6    676.1    639.7
+tier ready (near, far)          hold             fast    98.4     84.9     94.8     89.3     113.7    105.2
+NoC                             clock to output  fast    307.0    278.1    246.5    237.7    305.0    321.2
+migration                       clock to output  fast    395.9    401.8    375.7    383.6    412.9    438.2
+==============================  ===============  ======  =======  =======  =======  =======  =======  =======
+
+Because the core_clk tree arrives later, m2s_req_ready leaves 30 to 50 ps later at the slow corner and the
+tier outputs 9 to 43 ps later, and the hold requirements of the core_clk inputs rise by up to 23 ps at the
+slow corner and those of the tier ready inputs by 6 to 14 ps at the fast corner. The NoC inputs' hold
+requirement rises by 8 to 15 ps. The setup requirement of the M2S inputs falls by 28 to 78 ps, while in the
+derivative the NoC and migration outputs leave 34 to 39 ps earlier at the slow corner. Time the chip's hold
+at the block's inputs with the models of this release. Every level's port paths meet the port budgets inside
+the block (sign-off, run 29).
 
 The wide outline
 ----------------
@@ -1036,17 +1180,20 @@ Total power at the workload activity   187.19 mW, 175.86 mW of it in the   run 2
 Standard cells at the workload         11.33 mW: registers 4.74, clock     run 25, make power-report,
                                        tree 3.83, other logic 2.66, spare  typical corner
                                        cells 0.08, hold buffers 0.03
-Standard-cell leakage, SS              1.143 mW without the spare cells,   run 25, make power-report
-                                       which add 8.7 uW
+Standard-cell leakage, SS              0.638 mW without the spare cells,   run 29 (release 1.7), make
+                                       which add 8.5 uW                    power-report
 Worst static drop, VDD                 0.24%                               run 25, estimate
 Worst static drop, VSS                 0.43%                               run 25, estimate
 =====================================  ==================================  ===============================
 
 The project's power report takes the macros from their Liberty models (67.86 mW at TT), not from sign-off's
-counting, so only its standard-cell groups are comparable with sign-off's. The leakage at SS is over the
-limit of 1.026 mW and stands open in signoff/pending. SLVT cells leak 0.754 mW of it, most of them data cells
-that the threshold swap gives back to the paths from the tag macros' read data to the write data pins of the
-far banks, and the record of runs 24 and 25, section Leakage, gives the three attempts that missed. The
+counting, so only its standard-cell groups are comparable with sign-off's. In release 1.6 the leakage at
+SS was 1.143 mW, over the limit of 1.026 mW. SLVT cells leaked 0.754 mW of it, most of them data cells that
+the threshold swap gave back to the paths from the tag macros' read data to the write data pins of the far
+banks, and the record of runs 24 and 25, section Leakage, gives the three attempts that missed. Release 1.7
+meets the limit with 0.638 mW (run 29), because the banks' write data no longer depends on another bank's
+tag read and the clock tree's flop leaves are LVT. SLVT cells now leak 0.167 mW, and signoff/pending no
+longer holds the row. `Replacing release 1.6`_ gives the derivative's other figures of release 1.7. The
 static drop is within 2.5% on each rail with 4.5 mW on each of the 24 macros.
 
 Spare cells and ECOs on the derivative

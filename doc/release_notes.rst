@@ -1,6 +1,154 @@
 Coesite-GTR release notes
 =========================
 
+Release 1.7
+-----------
+
+Release 1.7 of Coesite-GTR lowers the standard-cell leakage of all three levels, the tall and wide outlines
+of the 256-set block and the 512-set derivative, with no change at the pins. The dies, the abstracts' SIZE
+and pins, the pin order, the clocks, the modes and the port budgets are release 1.6's at each level. The RTL
+computes ECC_INJECT's words and parity flip to the banks from registers only, which changes one rule that
+software can see, and the clock tree takes LVT on its leaf buffers that drive flops. The derivative's
+leakage at SS falls from 1.143 to 0.638 mW and meets its limit of 1.026 mW, so signoff/pending no longer
+holds a row.
+
+Run 29 built the three layouts side by side from an empty build folder at commit 1be4538, each flow on 5
+threads, then ran each level's whole sign-off with ``--record`` and the project's checks on its layout. All
+three gave SIGNOFF PASS in both modes at the slow, typical and fast corners (28 checks passed each), and the
+project's checks passed on each. Release 1.7 is commit a9d0d94, which adds the figures that run 29
+recorded to runs/signoff.csv. ``signoff run --release`` on run 29's build at that commit gave SIGNOFF PASS
+for the derivative, the tall and the wide outline (29 checks passed each, the lock and record checks among
+them). ``make views`` built the three levels' hand-off views from run 29's layouts at the same commit, and
+``make views-check`` passed on each. The tall abstract's SIZE and all 568 pins equal release 1.2's table,
+the wide abstract's release 1.4's, and the derivative's release 1.6's. Figures that rest on the SRAMs'
+abstract views are estimates.
+
+====================================  ============================  ============================  ============================
+Figure                                Derivative (run 29)           Tall (run 29)                 Wide (run 29)
+====================================  ============================  ============================  ============================
+Die                                   181.008 x 252.72 um           146.448 x 203.04 um           204.12 x 145.8 um
+                                      (45,744 um2)
+Setup slack, func, SS / TT / FF       +68.6 / +157.6 / +200.1 ps    +65.3 / +151.0 / +195.5 ps    +71.8 / +156.5 / +202.8 ps
+Setup slack, shift, SS                +113.3 ps                     +98.2 ps                      +130.7 ps
+Hold slack, SS / FF                   +29.3 / +9.9 ps               +27.3 / +9.8 ps               +29.4 / +10.6 ps
+Input hold at FF, BUFx2 / ideal       +18.6 / +9.6 ps               +16.0 / +12.2 ps              +17.9 / +11.2 ps
+core_clk insertion, own check         228.6 to 290.4 ps, 61.8 ps    220.7 to 256.2 ps, 35.5 ps    196.4 to 247.9 ps, 51.5 ps
+Cells by flavor, RVT / LVT / SLVT     36,121 / 28,704 / 921         33,509 / 19,018 / 1,020       32,747 / 19,337 / 1,234
+                                      (1.40%)                       (1.90%)                       (2.31%)
+Standard-cell leakage at SS           0.638 mW, under 1.026 mW      0.499 mW                      0.513 mW
+Clock tree leakage at SS, SLVT        463 cells, 0.1270 mW          355 cells, 0.1164 mW          303 cells, 0.1003 mW
+Clock tree leakage at SS, LVT         723 cells, 0.0350 mW          595 cells, 0.0240 mW          623 cells, 0.0274 mW
+Data cell leakage at SS, SLVT         458 cells, 0.0396 mW          665 cells, 0.0536 mW          931 cells, 0.0783 mW
+Data cell leakage at SS, LVT          26,873 cells, 0.3775 mW       17,613 cells, 0.2460 mW       17,908 cells, 0.2484 mW
+Data cell leakage at SS, RVT          36,121 cells, 0.0593 mW       33,509 cells, 0.0593 mW       32,747 cells, 0.0585 mW
+Power at the workload, TT (estimate)  186.89 mW                     97.47 mW                      97.48 mW
+Cell area                             9,909.8 um2                   8,469.9 um2                   8,459.1 um2
+Hold buffers                          917                           1,011                         774
+Spare cells                           55 groups, 8 with a noc_clk   40 groups, 10 with a noc_clk  40 groups, 6 with a noc_clk
+                                      flop, 1.31%; 18.0 and         flop, 1.13%; 17.5 and         flop, 1.11%; 17.5 and
+                                      17.5 um                       17.7 um                       16.6 um
+Wire length                           604,815 um                    484,347 um                    475,403 um
+Static drop, VDD / VSS (estimate)     0.23% / 0.26%                 0.22% / 0.23%                 0.33% / 0.23%
+DRC windows checked                   258 of 494 (8 draws)          192 of 315 (8 draws)          185 of 315 (9 draws)
+Coverage, mutants                     99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,
+                                      20 of 20                      19 of 20                      19 of 20
+====================================  ============================  ============================  ============================
+
+The leakage is that of ``make power-report`` at SS on sign-off's parasitics and activity, without the spare
+cells.
+
+What changed for software
+-------------------------
+
+* When a fill and a commit write the descriptor cache in the same cycle while ECC_INJECT is armed, and the
+  arm was not used in the cycle before, the commit's descriptor takes the error. In release 1.6 the fill's
+  descriptor took it when the fill was cached.
+* One arm still corrupts exactly one descriptor write, or with the tag bit the tag parity of one fill. A fill
+  that can't be cached writes no descriptor and leaves arm set, as before.
+* Nothing else at the ports changes. The registers, ERROR_LOG, hit latency (8 cycles) and throughput
+  (64.0 GB/s) are release 1.6's at each level.
+
+The Coesite-GTR interface, section Registers, gives the rule, and the Coesite-GTR integration notes, section
+Replacing release 1.6, give the figures that change in the chip.
+
+What changed since release 1.6
+------------------------------
+
+* The core's injection terms are stated on inject_active, arm set and not used in the cycle before. The
+  fill's data word takes the error only when no commit writes in its cycle, the commit's word when a commit
+  writes, and the tag parity flip goes out with every fill write under the tag bit. The filled bank alone
+  decides from its own tag read whether it writes, and the use flag counts a fill only where its bank cached
+  it. Every word and flip that leaves the middle of the band for the banks now comes from registers, and no
+  path runs from a tag macro to another bank's pins at any level. Synthesis gives 46,514 cells at 256 sets
+  against 47,953 in release 1.6, and 57,470 against 57,472 in the derivative.
+* The core's unit testbench, tests/unit/tb_core_inject.sv (``make unit``), drives a fill and a commit in one
+  cycle, with the commit present or not and the fill cached or not, and both back-to-back orders of LR-1, and
+  judges the words at the macros' write pins with its own SEC-DED encoder, at 256 and 512 sets in both
+  simulators. It fails with release 1.6's rule in its same-cycle case. ``make check-inject-mutant``, also in
+  CI, passes only when that bench fails on a copy of the RTL whose inject_active is the arm alone. The locked
+  testbench is unchanged and passes at both set counts.
+* ``make equivalence-inject`` synthesizes the core alone from the checkout and from release 1.6 and proves
+  them equal with ECC_INJECT's arm held at 0, and not equal with it free. On the build of run 29 it passed at
+  256 and 512 sets, with 516 and 1,032 differing points when the arm is free.
+* The clock tree keeps SLVT on its root and trunk and takes LVT on the leaf buffers that drive flops. The
+  tree builder makes the derivative's leaves from LVT buffers. For the tall and wide outlines it makes SLVT
+  leaves, which the post-tree step takes to LVT (the outline table's cts_leaf_build row), because the
+  builder's LVT leaves took the wide outline's tree from 907 to 1,037 cells and both outlines over release
+  1.6's power at the workload (run 27). The tall outline keeps the leaves that the post-tree step moves into
+  the bank channels or rehangs at SLVT (cts_leaf_keep) and builds its tree with a skew bound of 20 ps in place
+  of 40 ps, since the swap after a tree built to 40 ps gave 1,391 hold buffers. The SRAM clock pins' buffers
+  and the clock gates stay SLVT, and the SRAM clock buffers' aim is taken after the leaves change. The
+  floorplan check reads the two new rows of the outline table and fails on any other value.
+* The shift mode's repair after the clock tree keeps the setup repair's margin of 74 ps in place of 40 ps.
+  At 40 ps the derivative's shift mode reached the threshold swap at 18.9 ps, and the swap then held the mode
+  to that start.
+* A mode that reaches the threshold swap under its 59 ps target keeps its start less 1 ps as its target,
+  because a path whose cells were all back at their first flavor read up to 0.8 ps under its start.
+* ``make path-classes`` classes every path from a tag macro by its endpoint (the own bank's pins, another
+  bank's pins, the stage 3 to 5 overrides, the decision queue, the LRU, the fill table and the migration
+  table) for each bank and half, counts the SLVT cells of each class, and with ``PATHS_ALL_RVT=1`` times
+  every data cell at RVT. On run 29's routed layouts the class of another bank's pins has no path at any
+  level, and with every data cell at RVT the worst path reads -312.3 ps in the derivative, -306.7 ps in the
+  tall outline and -317.5 ps in the wide outline.
+* ``make power-report`` gives the leakage of the clock tree, the data cells and the spare cells by flavor in
+  a part table of its report.
+* The design review holds LR-1 to LR-5, the faults found in the plan of the leakage recovery.
+
+Open items
+----------
+
+signoff/pending holds no row. Every limit of the three levels is met, and the leakage and power targets of
+the Coesite-GTR specification, section Leakage recovery, are met at each level.
+
+Known weaknesses
+----------------
+
+* Sign-off's own DRC draw on run 29's layouts and release 1.3's seeds 1, 4, 7, 8, 9, 12 and 19 (and 23 on
+  the wide outline) on the trial layouts that run 29 repeats (the same DEF, and GDS files that KLayout's
+  strmcmp finds equal) checked 258 of the derivative's 494 windows in 8 draws, and 192 and 185 of the tall
+  and wide outlines' 315 windows in 8 and 9 draws. Every draw passed. The other seeds of release 1.3's 18 were
+  not drawn for this release. The files runs/29-drc-windows-sets512.txt, runs/29-drc-windows-tall.txt and
+  runs/29-drc-windows-wide.txt list the 236, 123 and 130 windows never checked.
+* The tall outline's power at the workload, 97.47 mW, is under release 1.6's 97.48 mW by 0.007 mW, and its
+  1,011 hold buffers are within 89 of the 1,100 allowed.
+* The core's error injection bench drives the core with ideal neighbours and models the ECC_INJECT register
+  in place of the configuration block. A core reset or scan shift with the arm set is left to the
+  testbench's directed and random runs.
+* Two of release 1.6's weaknesses are gone. Hold at FF is +9.8 to +10.6 ps at every level, and sign-off's
+  RTL check proves every compare point of each layout. The derivative still has no ECO sign-off
+  configuration, the protocol models were not run again for it, and release 1.5's weaknesses stand for all
+  three levels.
+
+Rebuilding release 1.7
+----------------------
+
+From a clean checkout of commit a9d0d94, with the tools that the Tools page in tools/ lists, run ``make
+signoff`` with ``OUTLINE=sets512``, ``OUTLINE=tall`` and ``OUTLINE=wide``, then ``signoff run`` with
+``--release`` on signoff/coesite_gtr_512.toml, signoff/coesite_gtr.toml and signoff/coesite_gtr_wide.toml for
+the release bars, and ``make views`` with each outline for the hand-off views. Release 1.6 is rebuilt with
+``make signoff`` and ``OUTLINE=sets512``, ``OUTLINE=tall`` or ``OUTLINE=wide`` on a clean checkout of its
+commit, 86fbf8a, and releases 1.0 to 1.5 from their own commits as `Rebuilding release 1.6`_ gives.
+
 Release 1.6
 -----------
 
