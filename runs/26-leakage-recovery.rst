@@ -1,13 +1,15 @@
-Runs 26 and 27: the leakage recovery and the build of release 1.7
+Runs 26 to 29: the leakage recovery and the build of release 1.7
 ================================================================
 
 Release 1.6 left one target open: the 512-set derivative's standard-cell leakage at SS, 1.143 mW against
 the specification's 1.026 mW. Release 1.7 removes its two causes in all three levels. The RTL takes
 ECC_INJECT's words and parity flip to the banks from registers only, and the clock tree takes LVT on the
 leaves that drive flops. Run 26 is the trial of both changes on all three levels at the released 1.0 ns
-clock, through global route and routing, with six settings of the clock tree (a to f). Run 27 built the
-three levels from an empty build folder at commit 13ac722 and signed them off. Slack is at SS with 5% OCV
-and 33 ps of setup uncertainty, hold at FF with 8 ps. Figures through the SRAMs rest on their abstract views
+clock, through global route and routing, with several settings of the clock tree (trials a to g, p and q).
+Run 27 built the three levels from an empty build folder at commit 13ac722, where the 256-set outlines came
+over release 1.6's power, run 28 was stopped, and run 29 built them at commit 1be4538 and signed them off:
+release 1.7 rests on run 29. Slack is at SS with 5% OCV and 33 ps of setup uncertainty, hold at FF
+with 8 ps. Figures through the SRAMs rest on their abstract views
 and are estimates.
 
 Causes
@@ -42,13 +44,14 @@ Error injection from registers
 Commit 626e940 changes the core's injection terms as the specification's section Leakage recovery states.
 The fill's word takes the error only when no commit writes in its cycle, the parity flip goes out with every
 fill write, and the use flag counts a fill only where its bank cached it. Synthesis of the tall netlist gave
-46,526 cells against 47,965 for release 1.6, since the long path no longer needs fast cells. The new core
+46,526 cells against 47,965 for release 1.6 by the synthesis log, since the long path no longer needs fast cells. The new core
 unit bench (``tests/unit/tb_core_inject.sv``) passes at 256 and 512 sets in both simulators, and fails with
 release 1.6's rule in its same-cycle case (the fill's word took the error where the commit's must) and with
 the arm alone as inject_active (``make check-inject-mutant``, 7 failures in each simulator). The locked
 testbench passes unchanged at both set counts, with the bench, coverage and mutant checks (``make bench``).
 ``make equivalence-inject`` proves the new core equal to release 1.6's with ECC_INJECT's arm held at 0, at 256
-and 512 sets, and finds 520 and 1,028 differing points with the arm free.
+and 512 sets, and finds 516 and 1,032 differing points at the data macros' write pins with the arm free
+(at release 1.7's commit).
 
 Clock tree
 ----------
@@ -103,21 +106,19 @@ Path classes of the fill path
 cell at RVT) and routed (the router's extraction, after the swap), worst slack of each group over every bank
 and half:
 
-================================  =========  =========  =========  =========  =========  =========
-Class                             Derivative            Tall                  Wide
-                                  GR         GR, RVT    GR         GR, RVT    GR         GR, RVT
-================================  =========  =========  =========  =========  =========  =========
-Tag read to another bank's pins   no path    no path    no path    no path    no path    no path
-Tag read to own bank's pins       +102.8     -128.4     +152.3     -31.1      +180.7     -2.1
-Tag read to decision queue        +115.8     -150.4     +93.1      -161.5     +129.8     -126.1
-Tag read to stage 3 to 5          +124.5     -113.3     +128.7     -101.5     +153.8     -85.1
-overrides
-Tag read to migration table       +120.2     -107.7     +154.9     -37.9      +148.9     -91.1
-Tag read to fill table            +148.6     -75.8      +164.6     -26.7      +173.4     -64.5
-Tag read to LRU                   +161.5     -56.1      +133.3     -66.6      +156.8     -92.5
-Set index and write data          +100.1     -249.6     +94.4      -285.9     +98.1      -286.7
-Worst path                        +87.5      -351.0     +85.8      -336.2     +91.9      -366.1
-================================  =========  =========  =========  =========  =========  =========
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
+Class (worst slack, ps)               Deriv., GR   Deriv., RVT  Tall, GR     Tall, RVT    Wide, GR     Wide, RVT
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
+Tag read to another bank's pins       no path      no path      no path      no path      no path      no path
+Tag read to own bank's pins           +102.8       -128.4       +152.3       -31.1        +180.7       -2.1
+Tag read to decision queue            +115.8       -150.4       +93.1        -161.5       +129.8       -126.1
+Tag read to stage 3 to 5 overrides    +124.5       -113.3       +128.7       -101.5       +153.8       -85.1
+Tag read to migration table           +120.2       -107.7       +154.9       -37.9        +148.9       -91.1
+Tag read to fill table                +148.6       -75.8        +164.6       -26.7        +173.4       -64.5
+Tag read to LRU                       +161.5       -56.1        +133.3       -66.6        +156.8       -92.5
+Set index and write data              +100.1       -249.6       +94.4        -285.9       +98.1        -286.7
+Worst path                            +87.5        -351.0       +85.8        -336.2       +91.9        -366.1
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The return half is gone at every level: no path runs from a tag macro to another bank's pins. The set index
 and write data paths to the macros now start at registers. On the routed derivative the threshold swap gives
@@ -154,14 +155,14 @@ check could not read; commit ca81534 taught it the new rows, and a row with anot
 
 The power report split the excess by group (TT, mW):
 
-======================  ===========  ===========  ===========  ===========
-Group                   Tall, 1.6    Tall, run 27  Wide, 1.6   Wide, run 27
-======================  ===========  ===========  ===========  ===========
-SRAM macros (estimate)  33.955       33.974       33.954       33.974
-Clock tree              3.012        3.017        3.056        3.235
-Registers               4.682        4.696        4.687        4.691
-Other logic             1.721        1.727        1.769        1.744
-======================  ===========  ===========  ===========  ===========
+======================  =============  =============  =============  =============
+Group                   Tall, 1.6      Tall, run 27   Wide, 1.6      Wide, run 27
+======================  =============  =============  =============  =============
+SRAM macros (estimate)  33.955         33.974         33.954         33.974
+Clock tree              3.012          3.017          3.056          3.235
+Registers               4.682          4.696          4.687          4.691
+Other logic             1.721          1.727          1.769          1.744
+======================  =============  =============  =============  =============
 
 In the wide outline the tree builder's LVT leaves were the cause: it made 1,037 clock cells against 907,
 whose internal power rose by 0.15 mW. In the tall outline no group stands out. The SRAMs' read data nets
@@ -244,3 +245,33 @@ Path classes of run 29's routed layouts with sign-off's SS extraction (``make pa
 ``PATHS_SPEF``) read +68.3 ps (derivative), +65.5 ps (tall) and +71.1 ps (wide) in the functional mode and
 -312.3, -306.7 and -317.5 ps with every data cell at RVT, with no path from a tag macro to another bank's
 pins at any level.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit a9d0d94, which adds run 29's rows of runs/signoff.csv and changes no file that a
+layout is built from. ``signoff run --release`` on run 29's build at that commit gave SIGNOFF PASS for
+coesite_gtr_512, coesite_gtr and coesite_gtr_wide, 29 checks passed each, the lock and record checks among
+them. ``make views`` built the three levels' views at that commit and ``make views-check`` passed on each,
+with the abstracts equal to release 1.2's, release 1.4's and release 1.6's pin tables. ``make
+equivalence-inject`` proved the core equal to release 1.6's with ECC_INJECT's arm held at 0 at 256 and 512
+sets, and found the two different with the arm free. ``make ci`` passed on a clean clone of a9d0d94 with an
+empty HOME in 26 min 29 s, beside the release runs.
+
+DRC draws ran on the trial layouts that run 29 repeats, beside runs 28 and 29, and the default draw of each
+has the windows of run 29's own sign-off draw (``scripts/drc_windows.py --drawn-only`` on both). Every draw
+passed. The seeds of release 1.3 that were drawn, and the windows checked:
+
+=====================  ====================================  ==================  ==============
+Level                  Seeds                                 Windows checked     Record
+=====================  ====================================  ==================  ==============
+Derivative             default, 1, 4, 7, 8, 9, 12, 19        258 of 494          29-drc-windows-sets512.txt
+Tall                   default, 1, 4, 7, 8, 9, 12, 19        192 of 315          29-drc-windows-tall.txt
+Wide                   default, 1, 4, 7, 8, 9, 12, 19, 23    185 of 315          29-drc-windows-wide.txt
+=====================  ====================================  ==================  ==============
+
+Seeds 27, 35, 36, 37, 49, 54, 57, 62, 66 and 71, and 23 for the derivative and the tall outline, were not
+drawn: a draw takes 12 to 30 minutes on 3 threads, and the layouts that the draws had started on for the
+tall and wide outlines in runs 26 and 27 were replaced. Each level's own draw ran again inside its
+``--release`` run and passed. The windows never checked lie mostly over the SRAM macros and along the die's
+edges.

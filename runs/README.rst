@@ -272,6 +272,6 @@ out the signal wires and VSS, so that the macros, the bank channels, the VDD str
 stand out. layout-routed.png shows the signal routing. 18-wide-first-trial.png is run 18's wide layout at
 global route, 20-wide-layout.png the wide layout of runs 20 and 21 and 23-wide-layout.png run 23's, drawn as
 layout.png is. 11-drc-windows.txt, 13-drc-windows.txt, 17-drc-windows.txt, 20-drc-windows.txt,
-23-drc-windows-tall.txt, 23-drc-windows-wide.txt, 25-drc-windows-sets512.txt and the three
-29-drc-windows-*.txt are the records that scripts/drc_windows.py wrote of the DRC draws on the layouts of
+23-drc-windows-tall.txt, 23-drc-windows-wide.txt, 25-drc-windows-sets512.txt, 29-drc-windows-tall.txt,
+29-drc-windows-wide.txt and 29-drc-windows-sets512.txt are the records that scripts/drc_windows.py wrote of the DRC draws on the layouts of
 runs 11, 13, 17, 20, 23, 25 (the derivative) and 29, with the windows of each draw and their union.
