@@ -49,7 +49,7 @@ Spare cells                           55 groups, 8 with a noc_clk   40 groups, 1
                                       17.5 um                       17.7 um                       16.6 um
 Wire length                           604,815 um                    484,347 um                    475,403 um
 Static drop, VDD / VSS (estimate)     0.23% / 0.26%                 0.22% / 0.23%                 0.33% / 0.23%
-DRC windows checked                   258 of 494 (8 draws)          192 of 315 (8 draws)          185 of 315 (9 draws)
+DRC windows checked                   263 of 494 (9 draws)          192 of 315 (8 draws)          185 of 315 (9 draws)
 Coverage, mutants                     99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,
                                       20 of 20                      19 of 20                      19 of 20
 ====================================  ============================  ============================  ============================
@@ -124,11 +124,11 @@ Known weaknesses
 ----------------
 
 * Sign-off's own DRC draw on run 29's layouts and release 1.3's seeds 1, 4, 7, 8, 9, 12 and 19 (and 23 on
-  the wide outline) on the trial layouts that run 29 repeats (the same DEF, and GDS files that KLayout's
-  strmcmp finds equal) checked 258 of the derivative's 494 windows in 8 draws, and 192 and 185 of the tall
+  the wide outline and the derivative) on the trial layouts that run 29 repeats (the same DEF, and GDS files that KLayout's
+  strmcmp finds equal) checked 263 of the derivative's 494 windows in 9 draws, and 192 and 185 of the tall
   and wide outlines' 315 windows in 8 and 9 draws. Every draw passed. The other seeds of release 1.3's 18 were
   not drawn for this release. The files runs/29-drc-windows-sets512.txt, runs/29-drc-windows-tall.txt and
-  runs/29-drc-windows-wide.txt list the 236, 123 and 130 windows never checked.
+  runs/29-drc-windows-wide.txt list the 231, 123 and 130 windows never checked.
 * The tall outline's power at the workload, 97.47 mW, is under release 1.6's 97.48 mW by 0.007 mW, and its
   1,011 hold buffers are within 89 of the 1,100 allowed.
 * The core's error injection bench drives the core with ideal neighbours and models the ECC_INJECT register

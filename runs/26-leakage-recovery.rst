@@ -265,12 +265,12 @@ passed. The seeds of release 1.3 that were drawn, and the windows checked:
 =====================  ====================================  ==================  ==============
 Level                  Seeds                                 Windows checked     Record
 =====================  ====================================  ==================  ==============
-Derivative             default, 1, 4, 7, 8, 9, 12, 19        258 of 494          29-drc-windows-sets512.txt
+Derivative             default, 1, 4, 7, 8, 9, 12, 19, 23    263 of 494          29-drc-windows-sets512.txt
 Tall                   default, 1, 4, 7, 8, 9, 12, 19        192 of 315          29-drc-windows-tall.txt
 Wide                   default, 1, 4, 7, 8, 9, 12, 19, 23    185 of 315          29-drc-windows-wide.txt
 =====================  ====================================  ==================  ==============
 
-Seeds 27, 35, 36, 37, 49, 54, 57, 62, 66 and 71, and 23 for the derivative and the tall outline, were not
+Seeds 27, 35, 36, 37, 49, 54, 57, 62, 66 and 71, and 23 for the tall outline, were not
 drawn: a draw takes 12 to 30 minutes on 3 threads, and the layouts that the draws had started on for the
 tall and wide outlines in runs 26 and 27 were replaced. Each level's own draw ran again inside its
 ``--release`` run and passed. The windows never checked lie mostly over the SRAM macros and along the die's

@@ -71,7 +71,7 @@ another corner. Every figure below is run 29's; the release 1.6 figures are run 
 | Hold buffers | at most 1,100 | 1,011 | 774 | 917 |
 | Static IR drop per rail, 4.5 mW per macro | at most 2.5% | 0.23% VSS, 0.22% VDD (estimate) | 0.23% VSS, 0.33% VDD (estimate) | 0.26% VSS, 0.23% VDD (estimate) |
 | Spare cells | about 1%, at most 2% of the cell area; every core_clk and noc_clk register within 20 um of a group with a flop on its clock | 94.6 um2 in 40 groups, 10 with a noc_clk flop, 1.13%; 17.5 um (core_clk), 17.7 um (noc_clk); `make eco-cases` passes | 93.2 um2 in 40 groups, 6 with a noc_clk flop, 1.11%; 17.5 um, 16.6 um; `make eco-cases` passes | 128.0 um2 in 55 groups, 8 with a noc_clk flop, 1.31%; 18.0 um, 17.5 um; `make eco-cases` passes |
-| Routing and DRC | no overflow, no router violation; sign-off's own draw and release 1.3's 18 seeds on the final GDS | 0 router violations; sign-off's own draw and seeds 1, 4, 7, 8, 9, 12 and 19 passed, 192 of 315 windows (runs/29-drc-windows-tall.txt); **11 of the 18 seeds not drawn** | 0 router violations; sign-off's own draw and seeds 1, 4, 7, 8, 9, 12, 19 and 23 passed, 185 of 315 windows (runs/29-drc-windows-wide.txt); **10 of the 18 seeds not drawn** | 0 router violations; sign-off's own draw and seeds 1, 4, 7, 8, 9, 12 and 19 passed, 258 of 494 windows (runs/29-drc-windows-sets512.txt); **11 of the 18 seeds not drawn** |
+| Routing and DRC | no overflow, no router violation; sign-off's own draw and release 1.3's 18 seeds on the final GDS | 0 router violations; sign-off's own draw and seeds 1, 4, 7, 8, 9, 12 and 19 passed, 192 of 315 windows (runs/29-drc-windows-tall.txt); **11 of the 18 seeds not drawn** | 0 router violations; sign-off's own draw and seeds 1, 4, 7, 8, 9, 12, 19 and 23 passed, 185 of 315 windows (runs/29-drc-windows-wide.txt); **10 of the 18 seeds not drawn** | 0 router violations; sign-off's own draw and seeds 1, 4, 7, 8, 9, 12, 19 and 23 passed, 263 of 494 windows (runs/29-drc-windows-sets512.txt); **10 of the 18 seeds not drawn** |
 | Hit latency, throughput | at most 9 cycles; at least 64.0 GB/s | 8 cycles, 64.000 GB/s | the same testbench and RTL | 8 cycles, 64.000 GB/s |
 | Coverage, mutants | 90% lines and branches; 85% of all mutants, 70% of control | 99.83%, 99.81%; 96.7% (29 of 30), 95% (19 of 20) | the same | 99.83%, 99.81%; 96.7% (29 of 30), 100% (20 of 20) |
 | Equivalence | rtl proves every compare point, or the README lists those left to random runs; equiv passes | every point proved (11,038 registers, 262 outputs); equiv passes | every point proved (11,038 registers, 262 outputs); equiv passes | every point proved (12,052 registers, 262 outputs); equiv passes |
@@ -126,9 +126,9 @@ Known weaknesses:
 
 - The DRC target of this release, sign-off's own draw and release 1.3's 18 seeds on each level's final GDS,
   is met only in part. Sign-off's own draw passed on run 29's layouts, and seeds 1, 4, 7, 8, 9, 12 and 19
-  (and 23 on the wide outline) passed on the trial layouts that run 29 repeats, whose DEF files are run 29's
+  (and 23 on the wide outline and the derivative) passed on the trial layouts that run 29 repeats, whose DEF files are run 29's
   and whose GDS files KLayout's strmcmp finds equal. Seeds 27, 35, 36, 37, 49, 54, 57, 62, 66 and 71, and 23
-  on the tall outline and the derivative, were not drawn in the time of the release. The draws checked 258 of
+  on the tall outline, were not drawn in the time of the release. The draws checked 263 of
   the derivative's 494 windows and 192 and 185 of the tall and wide outlines' 315; the windows never checked,
   mostly over the SRAM macros and along the die's edges, are listed in runs/29-drc-windows-sets512.txt,
   runs/29-drc-windows-tall.txt and runs/29-drc-windows-wide.txt.
