@@ -1231,7 +1231,7 @@ Pages of one decoder         256 sets                             512 sets
 
 The ports, the registers and their reset values, the rejection classes, ERROR_LOG, ECC_INJECT, migration,
 configuration requests, hit latency and throughput are unchanged. After a core reset both halves of each bank
-are cleared in the same 256 cycles, so STATUS.READY is set 256 to 270 core cycles after the release with
-nothing outstanding on the NoC, as in the 256-set block. A fill or commit to either half of a bank makes a
+are cleared in the same 256 cycles, so m2s_req_ready rises after a core reset as in the 256-set block (the
+Coesite-GTR interface, section Core reset alone). A fill or commit to either half of a bank makes a
 read of that bank wait in that cycle, as a write to the bank does at 256 sets. The Coesite-GTR interface,
 section 512 sets, gives the rules.

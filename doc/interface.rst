@@ -249,8 +249,8 @@ The derivative keeps the sets of each bank in two halves, low (page[8] = 0) and 
 to either half makes a pipeline read of that bank wait, as a write to the bank does at 256 sets (see `Where
 requests meet`_). You see no other difference. The ports, the registers and their reset values, the
 rejection classes, ERROR_LOG (whose page field holds the whole page), ECC_INJECT, migration, configuration
-requests, latency and throughput are as this document gives them. After a core reset STATUS.READY is set
-between 256 and 270 core cycles after the release with nothing outstanding on the NoC, as at 256 sets.
+requests, latency and throughput are as this document gives them. After a core reset m2s_req_ready rises as
+at 256 sets (see `Core reset alone`_).
 
 Requests
 --------
@@ -286,11 +286,12 @@ request leaves on the port of the descriptor's tier, with poison clear and its o
 unchanged.
 
 A single-bit error in a cached descriptor is corrected. The request uses the corrected descriptor, and the
-error is counted and logged with class 1. The cached word is not rewritten, so every later read of it
-counts again. A double-bit error rejects the request and is counted and logged with class 2. The cached
+error is counted and logged with class 1. The cached word is not rewritten, so every later request that uses
+it counts again. A double-bit error rejects the request and is counted and logged with class 2. The cached
 word again stays as it is, and every request to that page is rejected until a fill replaces the line.
-A parity error in the cache tags is taken as a miss, counted and logged with class 3, and the request is
-served by a fill.
+A lookup hits a way that holds the page with correct parity. Otherwise a tag parity error in either way of the
+set makes it a miss, because the bad way might have held the page. The error is counted and logged with class
+3, and the request is served by a fill, which rewrites the tag word.
 
 Order
 ^^^^^
@@ -353,9 +354,9 @@ Command      Effect, complete at its transfer
 NOP          none
 FRAME        stores the destination frame of the slot. Waits while the slot is held.
 START        allocates the slot to the page, fetches the descriptor (by a fill on a miss) and drains the
-             page. Waits while the slot is held or the page holds another slot, and for a free fill
-             entry when it needs a fill. It may also wait for requests to other pages that were decided
-             before it and have not left.
+             page. Waits while the slot is held, while the page holds another slot unless the START is
+             ignored (see below), and for a free fill entry when it needs a fill. It may also wait for
+             requests to other pages that were decided before it and have not left.
 ABORT        ends the slot's migration and releases the page's held requests with the old descriptor.
              Ignored, and not counted, when the slot has no started migration.
 ===========  ==========================================================================================
@@ -364,10 +365,10 @@ mig_cmd_ready is high for one cycle for each command, so the port takes at most 
 cycles. A slot is held from START until its commit's write-back is acknowledged, or after ABORT until no held
 request still needs its descriptor. Because mig_cmd is one channel, a command that waits holds back the
 commands behind it. START uses the frame of the last FRAME for its slot, and a FRAME serves one START only. A
-START for a slot that has had no FRAME since its last START or since the core reset is accepted and ignored,
-so no slot is allocated and the page keeps its frame. This covers an engine that resumes after a core reset of
-the block. A done for a slot without a started migration is ignored and counted in DONE_IGNORED_COUNT and
-STATUS.DONE_IGNORED.
+START for a slot that has had no FRAME since its last START or since the core reset is accepted at once when
+the slot is free, even while the page holds another slot, and is ignored, so no slot is allocated and the page
+keeps its frame. This covers an engine that resumes after a core reset of the block. A done for a slot without
+a started migration is ignored and counted in DONE_IGNORED_COUNT and STATUS.DONE_IGNORED.
 
 NoC traffic
 -----------
@@ -441,9 +442,12 @@ are answered with ok set and have no effect.
 STATUS bits 1 to 7 are sticky and cleared by writing 1. The cycle of a STATUS write is the core clock cycle
 at whose end the write takes effect, and an event in that cycle leaves its bit set. ECC_CORRECTED,
 ECC_UNCORRECTABLE and TAG_PARITY are set at the end of the cycle of each such error, whether the decision or
-a START's descriptor read reports it, and also when both report one in the same cycle. CFG_OVERFLOW is sticky too, is set in the NoC clock domain and reaches the register through a
-synchronizer, and writes do not clear it. READY is set once the tag sweep and the drain after a core reset
-are done (see `Resets`_).
+a START's descriptor read reports it, and also when both report one in the same cycle. The decision reports
+an error only when it uses the request's own bank read. When a migration slot, a fill entry, a parked request
+of the page or a cache write since the read gives the descriptor instead (Coesite-GTR specification, section
+Decision), an error in that read is neither counted nor logged. CFG_OVERFLOW is sticky too, is set in the NoC
+clock domain and reaches the register through a synchronizer, and writes do not clear it. READY is set once
+the tag sweep and the drain after a core reset are done (see `Resets`_).
 
 The counters count every event of their kind and stop at 0xFFFF. REJECTED_COUNT counts every rejected
 request, so a double-bit error counts in both ECC_UNCORRECTABLE_COUNT and REJECTED_COUNT.
@@ -485,8 +489,10 @@ Resets
 
 core_rst_n and noc_rst_n are active low and asynchronous. Each is synchronized, for assertion and for
 release, by two flops in each clock domain that uses it. Hold each one asserted for at least four cycles of
-each clock. A transfer in the two cycles before the synchronized reset takes hold is accepted normally and
-then lost with the rest of the traffic.
+each clock. Transfers on m2s_req and mig_cmd at the first three core_clk edges after core_rst_n falls, and on
+noc_rsp at the first three noc_clk edges after noc_rst_n falls, are accepted and then lost with the rest of the
+traffic. A fall too close before an edge for the synchronizer to catch it adds a fourth edge. With test_mode
+high the window is the first edge alone.
 
 ==========  =============================  ==============================================================
 Reset       Port                           While the reset is asserted
@@ -515,10 +521,10 @@ ok clear and zero data.
 
 After the release the block clears the valid bits of the descriptor cache in 256 core cycles. It also waits
 until every NoC request sent before the reset has been answered and the write-back queue is empty. Then it
-sets STATUS.READY and raises m2s_req_ready and mig_cmd_ready. With nothing outstanding on the NoC this
-happens between 256 and 270 core cycles after the release. Configuration requests are served from the
-release on, so you can program the decoders and read STATUS.READY before the block takes requests. The first
-M2S request after m2s_req_ready rises is handled normally.
+sets STATUS.READY, and from the next cycle m2s_req_ready is high and mig_cmd_ready can rise. With nothing
+outstanding on the NoC, m2s_req_ready rises between 256 and 270 core_clk edges after the rise of core_rst_n.
+Configuration requests are served from the release on, so you can program the decoders and read STATUS.READY
+before the block takes requests. The first M2S request after m2s_req_ready rises is handled normally.
 
 NoC reset alone
 ^^^^^^^^^^^^^^^
@@ -536,10 +542,11 @@ after the release and the first flit is handled normally.
 Both resets together
 ^^^^^^^^^^^^^^^^^^^^
 
-When both synchronized resets are asserted at the same core clock edge, as at power-up, the block also
-forgets the write-backs that have not been acknowledged and sets the generation to 0. Descriptors in memory
-then lack those commits, so assert both resets together only when the descriptor table in memory is set up
-again too. The NoC must deliver no answer to a request sent before such a reset.
+Any core clock edge at which both synchronized resets are asserted counts as both resets together, as at
+power-up, and so does one reset asserted while the other is held. The block then also forgets the write-backs
+that have not been acknowledged and sets the generation to 0. Memory lacks those commits afterwards, so let
+the two resets overlap only when you set up the descriptor table in memory again too. The NoC must deliver no
+answer to a request sent before such a reset.
 
 Where requests meet
 -------------------
@@ -572,9 +579,11 @@ Release and a new request to the same page    The released request leaves first.
                                               in the same cycle parks or follows it, so order holds.
 Release and a hit of another page             The release goes first and the hit waits a cycle.
 FRAME or START to a held slot                 No transfer until the slot is freed. Commands behind it wait.
-START to a page that holds another slot       No transfer until that slot is freed.
+START to a page that holds another slot       No transfer until that slot is freed, unless the START has
+                                              no FRAME.
 Two FRAMEs to one free slot                   The later frame is used.
-START without a FRAME for its slot            Accepted and ignored. Its done is ignored and counted.
+START without a FRAME for its slot            Accepted at once if its slot is free, and ignored. Its done
+                                              is ignored and counted.
 Done for a slot without a started migration   Ignored and counted in DONE_IGNORED_COUNT.
 Done in the cycle of the START transfer       The order is free. The done either commits, or is ignored
                                               and counted.

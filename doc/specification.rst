@@ -252,12 +252,13 @@ cycles.
 Error handling
 ^^^^^^^^^^^^^^
 
-A tag parity error in either way of the set makes the lookup a miss, because the bad way might have held the
-page. The fill that follows rewrites the tag word. A single-bit data error is corrected before the decision
-and the word is not rewritten. A double-bit error rejects the request and the line stays until a fill replaces
-it. For a START's priority read, a tag parity error or a double-bit error is handled as a miss, and the
-descriptor is fetched by a fill, which replaces the line. Every error is counted and logged as the interface
-describes. ECC_INJECT acts in the data path of the write, after the encoder.
+A lookup hits a way that holds the page with correct parity, whatever the parity of the other way, because a
+page is cached in one way at most. Otherwise a tag parity error in either way makes it a miss, because the bad
+way might have held the page. The fill that follows rewrites the tag word. A single-bit data error is
+corrected before the decision and the word is not rewritten. A double-bit error rejects the request and the
+line stays until a fill replaces it. For a START's priority read, a tag parity error or a double-bit error is
+handled as a miss, and the descriptor is fetched by a fill, which replaces the line. Every error is counted
+and logged as the interface describes. ECC_INJECT acts in the data path of the write, after the encoder.
 
 Page tables and parking
 -----------------------
@@ -296,10 +297,12 @@ Release is level-sensitive. The oldest parked request of a page may leave whenev
 and of the pages that may release, the one with the oldest parked request goes first. Release runs in three
 cycles. The request is picked in the first, its entry and descriptor are read in the second, and in the third
 it takes the remap stage, ahead of the decision, if the almost-full flag of its tier's output queue is low.
-The decision stalls in that cycle. The next request of the same page can follow one cycle later. A stalled
-decision never blocks a release. Fill data can release the page from the cycle after they are captured,
-before the tag word is written, because the fill entry supplies the descriptor. A START that allocates a
-slot empties the release pipeline, so nothing of its page leaves after the allocation unless START counts it.
+While that flag is set the whole release pipeline waits, so parked requests of other pages, of either tier,
+wait behind it. The decision stalls in the cycle of a release. The next request of the same page can follow
+one cycle later. A stalled decision never blocks a release. Fill data can release the page from the cycle
+after they are captured, before the tag word is written, because the fill entry supplies the descriptor. A
+START that allocates a slot empties the release pipeline, so nothing of its page leaves after the allocation
+unless START counts it.
 
 Fills
 ^^^^^
@@ -325,9 +328,9 @@ once the slot holds the descriptor and both snapshots have counted down. START t
 decided before the allocation, not only those of its page, which can be later than needed but never early.
 START never waits on the decision stage, so a full parking buffer cannot hold back a command on mig_cmd.
 FRAME and START wait while their slot is held, and START also waits while the page holds another slot. Each
-slot keeps its frame with a flag that START consumes. A START that finds the flag clear is accepted and
-allocates nothing, which keeps a migration engine that resumes after a core reset of the block from moving a
-page to a stale frame.
+slot keeps its frame with a flag that START consumes. A START that finds its slot free and the flag clear is
+accepted at once, even while the page holds another slot, and allocates nothing, which keeps a migration
+engine that resumes after a core reset of the block from moving a page to a stale frame.
 
 mig_done is registered on entry, and the slot commits in the cycle after the done register is loaded. The new
 descriptor is the old one with the frame and tier replaced and the reserved bits cleared. In the commit cycle
@@ -437,7 +440,7 @@ core reset (core)              pipeline, parking buffer, fill and migration tabl
 NoC reset (core copy)          core halves of the crossing FIFOs, outstanding count, advances the
                                generation, then pulses the reissue of fills and write-backs
 NoC reset (noc)                NoC halves of the FIFOs, configuration count, CFG_OVERFLOW
-both at one core edge          write-back queue and generation
+both at any core edge          write-back queue and generation
 =============================  ===================================================================
 
 The write-back queue, the outstanding count and the generation survive a core reset, so a committed
@@ -718,8 +721,8 @@ list of `Bank port`_, the hazards against cache writes and the protocol models a
 
 After every core reset the block writes zero into both tag macros of a bank at the same address in the same
 cycle, the one case in which both halves are written together. The 512 sets of the four banks are cleared
-in 256 cycles, and STATUS.READY comes 256 to 270 core cycles after the release with nothing outstanding on
-the NoC, as in release 1.5. The LRU bits stay in flops, one a set, 512 a bank and 2,048 in all.
+in 256 cycles, so m2s_req_ready rises after a core reset as in release 1.5. The LRU bits stay in flops, one a
+set, 512 a bank and 2,048 in all.
 
 ECC_INJECT, tag parity injection, the choice of way and the rules of parking, fills and migration are
 those of the 256-set block. Two pages that differ only in page[8] fall in one set of the 256-set block and
