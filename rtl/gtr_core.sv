@@ -141,6 +141,7 @@ module gtr_core
   logic [DECODERS-1:0]                   prio_bank_grant;
   logic [DECODERS-1:0]                   pipe_bank;
   logic                                  commit_grant;
+  logic                                  commit_write;
   logic                                  rmw_read_grant;
   logic                                  prio_grant;
   logic                                  req_accept;
@@ -286,6 +287,7 @@ module gtr_core
   logic                                  prio_uncorrectable;
   logic                                  commit_request;
   logic [KEY_W-1:0]                      commit_key;
+  logic                                  commit_cached;
   logic                                  commit_way;
   logic [DESC_W-1:0]                     commit_desc;
   logic [SLOTS-1:0]                      slot_blocking;
@@ -354,13 +356,16 @@ module gtr_core
 
   // Arbitrate each bank port: the fill's tag write, a commit's data write,
   // the fill's tag read, START's read, then the request pipeline.
+  // A commit of a page that is not cached is granted like a write, so the
+  // requests in flight take its descriptor, but it leaves the bank port free.
   assign commit_grant = commit_request & ~sweeping & ~(rmw_write & (rmw_bank == commit_key[KEY_W-1:PAGE_W]));
-  assign rmw_read_grant = rmw_read_request & ~sweeping & ~(commit_grant & (commit_key[KEY_W-1:PAGE_W] == rmw_bank));
-  assign prio_grant = prio_request & ~sweeping & ~(rmw_write & (rmw_bank == prio_bank)) & ~(commit_grant & (commit_key[KEY_W-1:PAGE_W] == prio_bank)) & ~(rmw_read_grant & (rmw_bank == prio_bank));
+  assign commit_write = commit_grant & commit_cached;
+  assign rmw_read_grant = rmw_read_request & ~sweeping & ~(commit_write & (commit_key[KEY_W-1:PAGE_W] == rmw_bank));
+  assign prio_grant = prio_request & ~sweeping & ~(rmw_write & (rmw_bank == prio_bank)) & ~(commit_write & (commit_key[KEY_W-1:PAGE_W] == prio_bank)) & ~(rmw_read_grant & (rmw_bank == prio_bank));
 
   for (genvar b = 0; b < DECODERS; b++) begin : g_port
     assign rmw_write_bank[b] = rmw_write & (rmw_bank == DECODER_W'(b));
-    assign commit_bank_grant[b] = commit_grant & (commit_key[KEY_W-1:PAGE_W] == DECODER_W'(b));
+    assign commit_bank_grant[b] = commit_write & (commit_key[KEY_W-1:PAGE_W] == DECODER_W'(b));
     assign rmw_read_bank[b] = rmw_read_grant & (rmw_bank == DECODER_W'(b));
     assign prio_bank_grant[b] = prio_grant & (prio_bank == DECODER_W'(b));
     assign bank_busy[b] = sweeping | rmw_write_bank[b] | commit_bank_grant[b] | rmw_read_bank[b] | prio_bank_grant[b];
@@ -380,8 +385,8 @@ module gtr_core
   // read decides whether the fill writes. A fill that its bank does not cache
   // consumes nothing.
   assign inject_active = ecc_inject_arm & ~ecc_inject_used;
-  assign commit_inject = inject_active & ~ecc_inject_tag & commit_grant;
-  assign fill_inject = inject_active & ~ecc_inject_tag & rmw_write & ~commit_grant;
+  assign commit_inject = inject_active & ~ecc_inject_tag & commit_write;
+  assign fill_inject = inject_active & ~ecc_inject_tag & rmw_write & ~commit_write;
   assign tag_inject = inject_active & ecc_inject_tag & rmw_write;
 
   always_comb begin
@@ -925,6 +930,7 @@ module gtr_core
     .line_query_set     (rmw_set),
     .line_query_ways    (rmw_slot_line),
     .commit_request     (commit_request),
+    .commit_cached      (commit_cached),
     .commit_key         (commit_key),
     .commit_way         (commit_way),
     .commit_desc        (commit_desc),

@@ -254,6 +254,7 @@ module gtr_fill_table
   for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_entry
     logic allocate_here;
     logic write_here;
+    logic replaced;
     logic commit_here;
     logic gate_enable;
     logic gclk;
@@ -264,6 +265,10 @@ module gtr_fill_table
 
     assign allocate_here = allocate & (free_index == ENTRY_W'(e));
     assign write_here = rmw_busy & (rmw_entry == ENTRY_W'(e));
+
+    // Another page's fill that takes the entry's way replaces its page there,
+    // so a START never takes that way from the entry as the page's line.
+    assign replaced = rmw_busy & rmw_cached & (key[e][KEY_W-1:PAGE_W] == rmw_bank) & (key[e][SET_W-1:0] == rmw_set) & (way[e] == rmw_way);
 
     // A commit replaces the descriptor that the page's entry holds, so the
     // entry can never hand out the old one. The slot covers the cycle between.
@@ -317,8 +322,15 @@ module gtr_fill_table
         desc_q <= commit_desc;
       end
       if (write_here) begin
-        cached_q <= rmw_cached;
         way_q <= rmw_way;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_here) begin
+        cached_q <= rmw_cached;
+      end else if (replaced) begin
+        cached_q <= 1'b0;
       end
     end
 

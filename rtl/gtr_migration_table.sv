@@ -69,6 +69,7 @@ module gtr_migration_table
 
   // cache write of a commit
   output logic                              commit_request,
+  output logic                              commit_cached,
   output logic [KEY_W-1:0]                  commit_key,
   output logic                              commit_way,
   output logic [DESC_W-1:0]                 commit_desc,
@@ -128,7 +129,7 @@ module gtr_migration_table
   logic [SLOTS-1:0]                      line_known;
   logic [SLOTS-1:0]                      line_cached;
   logic [SLOTS-1:0]                      line_way;
-  logic [SLOTS-1:0]                      cache_written;
+  logic [SLOTS-1:0]                      commit_granted;
   logic [SLOTS-1:0]                      wb_acked;
   logic [SLOTS-1:0][DESC_W-1:0]          new_desc;
   logic [SLOTS-1:0]                      held;
@@ -150,6 +151,8 @@ module gtr_migration_table
   logic [SLOTS-1:0]                      entry_far;
   logic [KEY_W-1:0]                      active_key;
   logic [SLOTS-1:0]                      same_set;
+  logic                                  fetch_same_set;
+  logic [1:0]                            fetch_ways;
   logic                                  fetch_match_before;
   logic                                  fetching;
   logic                                  fill_allocated_before;
@@ -390,9 +393,11 @@ module gtr_migration_table
     end
   end
 
-  // pick the lowest committed slot whose line needs the new descriptor
+  // Pick the lowest committed slot whose commit has not passed the bank
+  // ports. A page that is not cached takes its turn too and writes nothing,
+  // so the requests that read the bank before the commit still see it.
   for (genvar s = 0; s < SLOTS; s++) begin : g_commit
-    assign commit_pending[s] = (state[s] == SLOT_COMMITTED) & line_known[s] & line_cached[s] & ~cache_written[s];
+    assign commit_pending[s] = (state[s] == SLOT_COMMITTED) & line_known[s] & ~commit_granted[s];
   end
 
   assign commit_any = |commit_pending;
@@ -407,21 +412,45 @@ module gtr_migration_table
   end
 
   assign commit_request = commit_any;
+  assign commit_cached = line_cached[commit_index];
   assign commit_key = key[commit_index];
   assign commit_way = line_way[commit_index];
   assign commit_desc = desc[commit_index];
 
   // Report the slot lines of the set that a fill writes. The set compare
-  // is registered: the fill's set is loaded two cycles before its write,
-  // and a slot's line is recorded no earlier than two cycles after START.
+  // is registered: the fill's set is loaded two cycles before its write, and
+  // the compare takes a START's page from its allocation edge.
   for (genvar s = 0; s < SLOTS; s++) begin : g_line
+    logic [DECODER_W-1:0] bank_next;
+    logic [SET_W-1:0] set_next;
+
+    assign bank_next = (start_now & (command_slot == ENTRY_W'(s))) ? command_key[KEY_W-1:PAGE_W] : key[s][KEY_W-1:PAGE_W];
+    assign set_next = (start_now & (command_slot == ENTRY_W'(s))) ? command_key[SET_W-1:0] : key[s][SET_W-1:0];
+
     always_ff @(posedge clk) begin
-      same_set[s] <= (key[s][KEY_W-1:PAGE_W] == line_query_bank) & (key[s][SET_W-1:0] == line_query_set);
+      same_set[s] <= (bank_next == line_query_bank) & (set_next == line_query_set);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_same_set <= ((start_now ? command_key[KEY_W-1:PAGE_W] : active_key[KEY_W-1:PAGE_W]) == line_query_bank) & ((start_now ? command_key[SET_W-1:0] : active_key[SET_W-1:0]) == line_query_set);
+  end
+
+  // Until the active START records its line, keep the way that its page's
+  // written fill entry holds, or both ways while its read may still hit.
+  always_comb begin
+    fetch_ways = '0;
+    if (fetching && fetch_same_set) begin
+      if (!fetch_match) begin
+        fetch_ways = need_fill ? 2'b00 : 2'b11;
+      end else if (fetch_written && fetch_cached) begin
+        fetch_ways[fetch_way] = 1'b1;
+      end
     end
   end
 
   always_comb begin
-    line_query_ways = '0;
+    line_query_ways = fetch_ways;
     for (int s = 0; s < SLOTS; s++) begin
       line_query_ways[0] = line_query_ways[0] | (held[s] & line_known[s] & line_cached[s] & same_set[s] & ~line_way[s]);
       line_query_ways[1] = line_query_ways[1] | (held[s] & line_known[s] & line_cached[s] & same_set[s] & line_way[s]);
@@ -436,13 +465,13 @@ module gtr_migration_table
 
   assign slot_desc = desc;
 
-  // Free a committed slot once its write-back is acknowledged and its cache
-  // write is done, and an aborted one at once; either only when no parked
-  // request still needs its descriptor.
+  // Free a committed slot once its write-back is acknowledged and its commit
+  // has passed the bank ports, and an aborted one at once; either only when
+  // no parked request still needs its descriptor.
   for (genvar s = 0; s < SLOTS; s++) begin : g_free
     logic committed_done;
 
-    assign committed_done = (state[s] == SLOT_COMMITTED) & line_known[s] & (~line_cached[s] | cache_written[s]) & wb_acked[s];
+    assign committed_done = (state[s] == SLOT_COMMITTED) & commit_granted[s] & wb_acked[s];
     assign slot_free_now[s] = (committed_done | (state[s] == SLOT_ABORTED)) & ~parked_dependent[s];
   end
 
@@ -473,14 +502,14 @@ module gtr_migration_table
         state[s] <= SLOT_FREE;
         frame_valid[s] <= 1'b0;
         line_known[s] <= 1'b0;
-        cache_written[s] <= 1'b0;
+        commit_granted[s] <= 1'b0;
         wb_acked[s] <= 1'b0;
       end else begin
         if (start_here) begin
           state[s] <= SLOT_FETCH;
           frame_valid[s] <= 1'b0;
           line_known[s] <= 1'b0;
-          cache_written[s] <= 1'b0;
+          commit_granted[s] <= 1'b0;
           wb_acked[s] <= 1'b0;
         end else if (slot_free_now[s]) begin
           state[s] <= SLOT_FREE;
@@ -505,7 +534,7 @@ module gtr_migration_table
             line_known[s] <= 1'b1;
           end
           if (commit_grant && commit_any && (commit_index == ENTRY_W'(s))) begin
-            cache_written[s] <= 1'b1;
+            commit_granted[s] <= 1'b1;
           end
           if (wb_ack_valid && (wb_ack_slot == ENTRY_W'(s)) && (state[s] == SLOT_COMMITTED)) begin
             wb_acked[s] <= 1'b1;

@@ -94,6 +94,7 @@ module gtr_noc_side
   logic        bad_flit_toggle;
   logic        bad_flit_synced;
   logic        bad_flit_seen;
+  logic        bad_flit_armed;
 
   // run the NoC port on the NoC clock
   gtr_noc_port u_noc_port (
@@ -275,13 +276,23 @@ module gtr_noc_side
     bad_flit_seen <= bad_flit_synced;
   end
 
-  // The toggle returns to zero in a NoC reset. That edge falls inside the
-  // core-side copy of the same reset, which masks it.
+  // The toggle returns to zero in a NoC reset, and that edge can reach the
+  // synchronizer after the core-side copy of the reset has ended. Count edges
+  // only once the synchronized toggle has been seen at zero since the reset,
+  // which orders the mask after the toggle's own path.
+  always_ff @(posedge core_clk) begin
+    if (!noc_core_rst_n) begin
+      bad_flit_armed <= 1'b0;
+    end else if (!bad_flit_synced) begin
+      bad_flit_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ev_bad_flit <= 1'b0;
     end else begin
-      ev_bad_flit <= (bad_flit_synced ^ bad_flit_seen) & noc_core_rst_n;
+      ev_bad_flit <= (bad_flit_synced ^ bad_flit_seen) & bad_flit_armed;
     end
   end
 

@@ -309,8 +309,9 @@ module gtr_noc_tracker
   assign fill_answer = answer_held & fill_match;
   assign ack_answer = answer_held & ack_match;
 
-  // Hand answers to the core. Until the core is ready after its reset, no
-  // answer counts as stale.
+  // Hand answers to the core. Fill data that come before the core is ready
+  // after its reset are dropped without the flag, since the reset forgot the
+  // fills; write-backs survive it, so a stray acknowledgement always counts.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       fill_rsp_valid <= 1'b0;
@@ -319,7 +320,7 @@ module gtr_noc_tracker
     end else begin
       fill_rsp_valid <= fill_answer & fill_live[answer_id];
       wb_ack_valid <= ack_answer & wb_entry_live[answer_id];
-      ev_stale_answer <= answer_held & ~fill_match & ~ack_match & ready;
+      ev_stale_answer <= answer_held & ~fill_match & ~ack_match & (answer_ack | ready);
     end
   end
 

@@ -23,4 +23,4 @@ reason = "FIFO words, written at least two read clocks before the Gray write poi
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_gtr.u_noc_side.*bad_flit_toggle*", "u_gtr.u_noc_side.*cfg_overflow*"]
-reason = "a bad-flit toggle and the sticky configuration overflow flag, each a single bit that holds for many NoC clocks"
+reason = "single bits: the bad-flit toggle holds each level for at least one NoC clock, longer than a core clock, so every level is sampled, and after a NoC reset the core side counts no edge until it has sampled the toggle at zero; the configuration overflow flag holds until a NoC reset"
