@@ -86,7 +86,7 @@
       "+test=reset_noc",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=findings",
+      "+test=findings,drain_ack,uncached_commit,stale_frame",
       "+test=error_log"
     ]
   },

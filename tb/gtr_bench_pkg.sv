@@ -265,6 +265,11 @@ package gtr_bench_pkg;
     // outputs per page, for timing checks
     int page_outputs[bit [24:0]];
 
+    // last tier request of each page, its port and its latency
+    bit [95:0] page_last_word[bit [24:0]];
+    bit page_last_far[bit [24:0]];
+    longint page_last_latency[bit [24:0]];
+
     // latency of the request that left last, in core edges
     longint last_latency = 0;
 
@@ -394,6 +399,9 @@ package gtr_bench_pkg;
           fail($sformatf("tag %h to decoder %0d page %h left while slot %0d copies the page", r.tag,
                          r.decoded.decoder, r.decoded.page, model.copying_slot(key)));
         page_outputs[key] = page_outputs.exists(key) ? page_outputs[key] + 1 : 1;
+        page_last_word[key] = word;
+        page_last_far[key] = far_port;
+        page_last_latency[key] = cycle - r.accepted;
       end
       if (expected_far != far_port || expected !== word)
         fail($sformatf("tag %h (hpa %h, accepted at %0d): %s port sent %s, expected %s port %s", r.tag, r.hpa,
@@ -5715,6 +5723,438 @@ package gtr_bench_pkg;
 
 
     // ---------------------------------------------------------------------------------------------
+    // stale descriptors and answers at the edges of the page tables
+
+    // the last tier request of a page carried a given frame and tier, and was not rejected
+    function void expect_last_descriptor(bit [24:0] key, bit [26:0] frame, bit tier, string what);
+      bit [95:0] w;
+      if (!page_last_word.exists(key)) begin
+        fail($sformatf("%s: no request to decoder %0d page %h left", what, key[24:23], key[22:0]));
+        return;
+      end
+      w = page_last_word[key];
+      note($sformatf("%s: decoder %0d page %h left on the %s port with frame %h after %0d edges", what, key[24:23],
+                     key[22:0], port_name(page_last_far[key]), w[73:47], page_last_latency[key]));
+      if (w[3:0] == NOACC || w[73:47] != frame || page_last_far[key] != tier)
+        fail($sformatf("%s: decoder %0d page %h left on the %s port with %s, expected frame %h on the %s port", what,
+                       key[24:23], key[22:0], port_name(page_last_far[key]), word_text(w), frame, port_name(tier)));
+    endfunction
+
+    task wait_slot_free(int slot, int limit, string what);
+      longint start;
+      start = cycle;
+      while ((model.slot_started[slot] || model.slot_committed[slot]) && cycle - start < limit)
+        @(posedge vif.core_clk);
+      if (model.slot_started[slot] || model.slot_committed[slot])
+        fail($sformatf("%s: slot %0d not acknowledged within %0d cycles", what, slot, limit));
+    endtask
+
+    // A commit must write the way that holds its page when the commit comes. One way of the set is kept by a slot,
+    // the moved page fills the other and keeps its fill entry for requests that the held far port leaves parked,
+    // and a third page then replaces the moved page's line. START takes its descriptor from that fill entry, and
+    // the commit must leave the third page's line alone.
+    task run_stale_frame();
+      watchdog_cycles = cycle + 120000;
+      setup_standard_decoders();
+      fill_delay_min = 6;
+      fill_delay_max = 30;
+      begin_scenario("commit_after_line_replaced", "a commit whose page lost its line to another fill leaves that page's line alone");
+      for (int round = 0; round < 4; round++) begin
+        bit [24:0] kept;
+        bit [24:0] moved;
+        bit [24:0] replacing;
+        bit [26:0] frame;
+        bit tier;
+        int set;
+        int d;
+        d = round;
+        set = 160 + round;
+        kept = fresh_page(d, set);
+        replacing = fresh_page_on(d, set, 0);
+
+        // take a shared moved page, whose descriptor lets every host through and shows its frame at the port
+        for (int i = 0; i < 16; i++) begin
+          moved = fresh_page_on(d, set, 1);
+          if (current_state(moved) == STATE_SHARED)
+            break;
+        end
+        frame = 27'(32'h200 + round);
+        tier = round[0];
+        if (current_tier(moved) != 1 || current_tier(replacing) != 0)
+          fail("bench error: no page on the wanted tier");
+        note($sformatf("set %h of decoder %0d: kept page %h, moved page %h, replacing page %h, frame %h to the %s port",
+                       set, d, kept[22:0], moved[22:0], replacing[22:0], frame, port_name(tier)));
+
+        // keep one line in slot 0
+        send_key(kept, 100);
+        drain("slot page warm-up");
+        mig_send(frame_command(0, 27'(32'h0D0_0000 + round)));
+        mig_send(start_command(0, kept[24:23], kept[22:0], 0));
+
+        // fill the moved page while the far port is held, so that its fill entry stays
+        far_policy = READY_LOW;
+        for (int i = 0; i < 10; i++)
+          send_key(moved, 100);
+        wait_fills(moved, 1, 2000, "migrated page");
+        while (!fill_delivered.exists(moved))
+          @(posedge vif.core_clk);
+        wait_core(40);
+
+        // replace the moved page's line, the request then waits behind the moved page's at the release
+        send_key(replacing, 100);
+        wait_fills(replacing, 1, 2000, "replacing page");
+        while (!fill_delivered.exists(replacing))
+          @(posedge vif.core_clk);
+        wait_core(40);
+
+        // migrate the moved page from its fill entry
+        mig_send(frame_command(1, frame));
+        mig_post(start_command(1, moved[24:23], moved[22:0], tier));
+        wait_core(60);
+        far_policy = READY_HIGH;
+        mig_wait_all();
+        wait_core(20);
+        mig_done(1);
+        wait_outputs(moved, 10, 2000, "migrated page");
+        wait_outputs(replacing, 1, 2000, "replacing page");
+        expect_last_descriptor(replacing, current_frame(replacing), current_tier(replacing),
+                               "replacing page from its fill");
+        wait_slot_free(1, 4000, "migrated page");
+
+        // the replacing page keeps its own descriptor
+        for (int i = 0; i < 3; i++) begin
+          send_key(replacing, 100);
+          drain("replacing page after the commit");
+        end
+        expect_last_descriptor(replacing, current_frame(replacing), current_tier(replacing),
+                               "replacing page after the commit");
+        for (int i = 0; i < 2; i++)
+          send_key(moved, 100);
+        drain("migrated page after the commit");
+        expect_last_descriptor(moved, frame, tier, "migrated page after the commit");
+
+        // end the slot of the kept page
+        mig_send(abort_command(0));
+        drain("slot page");
+        drain_noc("commit after line replaced");
+      end
+
+      // START takes the moved page's line from its written fill entry near the cycle in which another page's fill
+      // writes that way. The offset between the START command and that fill's data is swept, so that some round
+      // meets the same edge.
+      begin_scenario("start_at_fill_write", "START takes its line from a fill entry in the cycles around another page's fill write to that way");
+      for (int round = 0; round < 30; round++) begin
+        bit [24:0] moved;
+        bit [24:0] cached;
+        bit [24:0] incoming;
+        bit [26:0] frame;
+        int set;
+        int d;
+        int offset;
+        d = round % 4;
+        set = 200 + round;
+        offset = round - 15;
+        cached = fresh_page_on(d, set, 0);
+        moved = fresh_page_on(d, set, 1);
+        incoming = fresh_page_on(d, set, 0);
+        frame = 27'(32'h0E0_0000 + round);
+
+        // cache one page, then fill the moved page into the other way with its requests held by the far port
+        send_key(cached, 100);
+        drain("fill write warm-up");
+        far_policy = READY_LOW;
+        for (int i = 0; i < 10; i++)
+          send_key(moved, 100);
+        wait_fills(moved, 1, 2000, "fill write");
+        while (!fill_delivered.exists(moved))
+          @(posedge vif.core_clk);
+        wait_core(40);
+
+        // a hit leaves the moved page's way the LRU one, and the incoming page's fill is held
+        send_key(cached, 100);
+        wait_outputs(cached, 2, 2000, "fill write");
+        held_pages[incoming] = 1;
+        send_key(incoming, 100);
+        wait_fills(incoming, 1, 2000, "fill write");
+        wait_core(20);
+
+        // START and the incoming fill data at the round's offset
+        mig_send(frame_command(2, frame));
+        if (offset < 0) begin
+          held_pages.delete(incoming);
+          wait_core(-offset);
+          mig_post(start_command(2, moved[24:23], moved[22:0], 0));
+        end else begin
+          mig_post(start_command(2, moved[24:23], moved[22:0], 0));
+          wait_core(offset);
+          held_pages.delete(incoming);
+        end
+        wait_core(60);
+        far_policy = READY_HIGH;
+        mig_wait_all();
+        wait_core(20);
+        mig_done(2);
+        wait_outputs(moved, 10, 2000, "fill write");
+        wait_slot_free(2, 4000, "fill write");
+
+        // the other pages keep their own descriptors
+        for (int i = 0; i < 2; i++) begin
+          send_key(incoming, 100);
+          send_key(cached, 100);
+        end
+        drain("fill write after the commit");
+        expect_last_descriptor(incoming, current_frame(incoming), current_tier(incoming),
+                               $sformatf("incoming page at offset %0d", offset));
+        expect_last_descriptor(cached, current_frame(cached), current_tier(cached),
+                               $sformatf("cached page at offset %0d", offset));
+        drain_noc("fill write");
+      end
+      check_counters("commit after line replaced");
+    endtask
+
+    // A request that read its bank before its page's commit and decides after it must use the new descriptor,
+    // also when the commit writes no cache line. Pages C and B hold both ways of the set in slots, so A's fill
+    // for START can't be cached. The request R to A waits in front of the decision, which a full parking buffer
+    // holds, from before START until after the slot has freed.
+    task run_uncached_commit();
+      watchdog_cycles = cycle + 60000;
+      setup_standard_decoders();
+      fill_delay_min = 6;
+      fill_delay_max = 30;
+      begin_scenario("uncached_commit_behind_stall", "a request that read the bank before an uncached commit decides with the new descriptor");
+      for (int round = 0; round < 4; round++) begin
+        bit [24:0] a;
+        bit [24:0] b;
+        bit [24:0] c;
+        bit [24:0] x[3];
+        bit [26:0] frame;
+        bit tier;
+        int set;
+        int d;
+        longint accepted;
+        d = round;
+        set = 170 + round;
+        c = fresh_page(d, set);
+        a = fresh_page(d, set);
+        b = fresh_page(d, set);
+        for (int i = 0; i < 3; i++)
+          x[i] = fresh_page((d + 1 + i) % 4, 180 + 3 * round + i);
+        frame = 27'(32'h0A0_0300 + round);
+        tier = ~current_tier(a);
+        note($sformatf("set %h of decoder %0d: pages %h, %h (used last) and %h, frame %h to the %s port", set, d,
+                       c[22:0], a[22:0], b[22:0], frame, port_name(tier)));
+
+        // cache C, then A
+        send_key(c, 100);
+        drain("set warm-up");
+        send_key(a, 100);
+        drain("set warm-up");
+
+        // fill the parking buffer with misses whose fills are held, one more stalls the decision, R follows
+        foreach (x[i])
+          held_pages[x[i]] = 1;
+        host_gap_percent = 0;
+        host_hold = 1;
+        for (int i = 0; i < PARK_DEPTH_DEFAULT; i++)
+          send_key(x[i % 3], 100);
+        send_key(x[0], 100);
+        send_key(a, 100);
+        wait_core(2);
+        host_hold = 0;
+        wait_core(60);
+        if (host_queue.size() != 0 || vif.m2s_req_ready !== 1'b0 || outputs_of(a) != 1)
+          fail("bench error: the request to A was not taken in behind the full parking buffer");
+        accepted = cycle;
+
+        // C and B into slots, B's fill replaces A's line
+        mig_send(frame_command(0, 27'(32'h0C0_0300 + round)));
+        mig_send(start_command(0, c[24:23], c[22:0], 0));
+        mig_send(frame_command(1, 27'(32'h0B0_0300 + round)));
+        mig_send(start_command(1, b[24:23], b[22:0], 0));
+        expect_fills(b, 1, "page B");
+
+        // migrate A, whose fill can't be cached, and let its write-back be acknowledged
+        mig_send(frame_command(2, frame));
+        mig_send(start_command(2, a[24:23], a[22:0], tier));
+        expect_fills(a, 2, "page A");
+        wait_core(20);
+        mig_done(2);
+        wait_slot_free(2, 4000, "page A");
+        wait_core(40);
+        if (outputs_of(a) != 1)
+          fail("bench error: the request to A left before the slot freed");
+
+        // answer the held fills, so R reaches the decision
+        held_pages.delete();
+        wait_outputs(a, 2, 4000, "request behind the stall");
+        note($sformatf("the request to A left %0d cycles after the slot was acknowledged", cycle - accepted));
+        expect_last_descriptor(a, frame, tier, "request that read the bank before the commit");
+        drain("stalled decision");
+
+        // end the slots of C and B
+        mig_send(abort_command(0));
+        mig_send(abort_command(1));
+        drain("uncached commit");
+        drain_noc("uncached commit");
+      end
+      check_counters("uncached commit");
+    endtask
+
+    // write-backs survive a core reset, so an acknowledgement in the drain that matches none of them is stale
+    task stale_ack_in_drain(int slot, bit noc_reset);
+      bit [24:0] w;
+      bit [24:0] stray;
+      bit [31:0] status;
+      longint release_cycle;
+      w = fresh_page(slot % 4, 190 + slot);
+      stray = fresh_page((slot + 1) % 4, 191 + slot);
+      send_key(w, 100);
+      drain("write-back warm-up");
+
+      // commit with the acknowledgement held back
+      ack_hold[slot] = 1;
+      migrate(slot, w, 27'(32'h0DA_0000 + slot), ~current_tier(w), 20);
+      wait_core(60);
+      if (wb_count[slot] == 0)
+        fail("bench error: the write-back did not leave");
+      drain("write-back");
+
+      // core reset of 5 cycles, READY then waits for the acknowledgement
+      assert_core_reset(5);
+      release_core_reset(0, 0);
+      release_cycle = cycle;
+      wait_core(300);
+      if (vif.m2s_req_ready !== 1'b0)
+        fail("m2s_req_ready rose while a write-back waits for its acknowledgement");
+      if (noc_reset) begin
+        keep_stale_on_noc_reset = 1;
+        assert_noc_reset(5);
+        ack_hold[slot] = 0;
+        keep_stale_on_noc_reset = 0;
+        release_noc_reset();
+        note("NoC reset in the drain, the held acknowledgement follows with the old generation");
+      end else begin
+        schedule_answer(wb_ack_flit(generation, 3'((slot + 3) % 8), stray[24:23], stray[22:0]), ANSWER_OTHER, 0, '0, 0);
+        wait_noc(40);
+        note($sformatf("acknowledgement for slot %0d and decoder %0d page %h, which have no write-back, in the drain",
+                       (slot + 3) % 8, stray[24:23], stray[22:0]));
+        ack_hold[slot] = 0;
+      end
+      wait_block_ready();
+      host_hold = 0;
+      note($sformatf("READY %0d cycles after the release", cycle - release_cycle));
+      if (wb_count[slot] < (noc_reset ? 2 : 1))
+        fail("the write-back was not sent again after the NoC reset");
+      cfg_read(ADDR_STATUS, status);
+      if (!status[STATUS_STALE_ANSWER])
+        fail($sformatf("STATUS %h has STALE_ANSWER clear after a stale acknowledgement in the drain", status));
+      seen_stale = 1;
+      setup_standard_decoders();
+      for (int i = 0; i < 4; i++)
+        send_key(w, 100);
+      drain("after the drain");
+      drain_noc("after the drain");
+      check_counters("after the drain");
+      clear_status();
+    endtask
+
+    task run_drain_ack();
+      watchdog_cycles = cycle + 40000;
+      setup_standard_decoders();
+      fill_delay_min = 6;
+      fill_delay_max = 30;
+      begin_scenario("stray_ack_in_drain", "an acknowledgement that matches no write-back in the drain after a core reset is flagged");
+      stale_ack_in_drain(2, 0);
+      begin_scenario("old_ack_after_noc_reset_in_drain", "an acknowledgement of the old generation after a NoC reset in the drain is flagged");
+      stale_ack_in_drain(6, 1);
+    endtask
+
+    // Random traffic on a few sets of one decoder, with migrations, held fill data and tier backpressure, so
+    // that fills, START and commits often meet on one set. The reference model judges every tier request.
+    task run_set_churn();
+      bit [24:0] keys[$];
+      longint stop;
+      int slot_state[6];
+      longint slot_due[6];
+      int d;
+      watchdog_cycles = cycle + 300000;
+      setup_standard_decoders();
+      d = int'(seed % 4);
+      for (int s = 0; s < 3; s++)
+        for (int i = 0; i < 4; i++)
+          keys.push_back(fresh_page(d, 240 + s));
+      for (int s = 0; s < 6; s++) begin
+        slot_state[s] = 0;
+        slot_due[s] = 0;
+      end
+      begin_scenario("set_churn", $sformatf("seed %0d: 12 pages in 3 sets of decoder %0d, migrations, held fill data, tier backpressure", seed, d));
+      foreach (keys[i])
+        note($sformatf("page %h, frame %h on the %s port", keys[i][22:0], current_frame(keys[i]),
+                       port_name(current_tier(keys[i]))));
+      stop = cycle + 25000;
+      while (cycle < stop) begin
+        host_gap_percent = random_below(60);
+        near_policy = random_below(3) == 0 ? READY_RANDOM : (random_below(6) == 0 ? READY_LOW : READY_HIGH);
+        far_policy = random_below(3) == 0 ? READY_RANDOM : (random_below(6) == 0 ? READY_LOW : READY_HIGH);
+        near_ready_percent = random_range(10, 90);
+        far_ready_percent = random_range(10, 90);
+        fill_delay_min = random_range(2, 20);
+        fill_delay_max = fill_delay_min + random_below(120);
+
+        // hold the fill data of a page for a while, or let them go
+        if (chance(30))
+          held_pages[keys[random_below(keys.size())]] = 1;
+        if (chance(40))
+          held_pages.delete();
+        random_traffic(keys, random_range(5, 40), 100);
+
+        // migrate pages of the sets, end some by ABORT
+        for (int s = 0; s < 6; s++) begin
+          bit [24:0] key;
+          bit busy;
+          case (slot_state[s])
+            0: if (chance(35) && mig_queue.size() == 0) begin
+              key = keys[random_below(keys.size())];
+              busy = 0;
+              for (int t = 0; t < 8; t++)
+                if ((model.slot_started[t] || model.slot_committed[t]) && model.slot_key[t] == key)
+                  busy = 1;
+              if (!busy && !model.slot_committed[s] && !model.slot_started[s]) begin
+                mig_post(frame_command(s, 27'(random32())));
+                mig_post(start_command(s, key[24:23], key[22:0], 1'(random32())));
+                slot_state[s] = 1;
+              end
+            end
+            1: if (mig_transfers == mig_posted) begin
+              slot_state[s] = 2;
+              slot_due[s] = cycle + random_range(5, 200);
+            end
+            default: if (cycle >= slot_due[s]) begin
+              if (chance(15))
+                mig_post(abort_command(s));
+              else
+                done_queue.push_back(s);
+              slot_state[s] = 0;
+            end
+          endcase
+        end
+        wait_core(random_range(5, 120));
+      end
+
+      note($sformatf("%0d requests, %0d fills and %0d write-backs so far", accepted_count, fills_total, wbs_total));
+      held_pages.delete();
+      near_policy = READY_HIGH;
+      far_policy = READY_HIGH;
+      mig_wait_all(20000);
+      for (int s = 0; s < 6; s++)
+        if (slot_state[s] != 0)
+          done_queue.push_back(s);
+      drain("set churn", 60000);
+      drain_noc("set churn");
+      check_counters("set churn");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
     // main sequence
 
     task main();
@@ -5743,20 +6183,36 @@ package gtr_bench_pkg;
       check_ready_time("power-up");
       expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID register");
 
-      case (test_name)
-        "workload": run_workload();
-        "misses_fills": run_misses_fills();
-        "interleave": run_interleave();
-        "migration": run_migration();
-        "backpressure": run_backpressure();
-        "ecc": run_ecc();
-        "reset_core": run_reset_core();
-        "reset_noc": run_reset_noc();
-        "random": run_random();
-        "findings": run_findings();
-        "error_log": run_error_log();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
+      // run each test of a comma-separated list in turn
+      begin
+        string part;
+        part = "";
+        for (int i = 0; i <= test_name.len(); i++) begin
+          if (i < test_name.len() && test_name[i] != ",") begin
+            part = {part, string'(test_name[i])};
+            continue;
+          end
+          case (part)
+            "workload": run_workload();
+            "misses_fills": run_misses_fills();
+            "interleave": run_interleave();
+            "migration": run_migration();
+            "backpressure": run_backpressure();
+            "ecc": run_ecc();
+            "reset_core": run_reset_core();
+            "reset_noc": run_reset_noc();
+            "random": run_random();
+            "findings": run_findings();
+            "error_log": run_error_log();
+            "stale_frame": run_stale_frame();
+            "uncached_commit": run_uncached_commit();
+            "drain_ack": run_drain_ack();
+            "set_churn": run_set_churn();
+            default: fail($sformatf("unknown test %s", part));
+          endcase
+          part = "";
+        end
+      end
 
       scenario = "end";
       drain("end of run");
