@@ -42,6 +42,9 @@ benches=(
   "tb_sram rtl/models/fakeram_256x64.v rtl/models/fakeram7_256x34.v rtl/models/fakeram7_256x32.v rtl/gtr_sram_256x64.sv rtl/gtr_sram_256x34.sv rtl/gtr_sram_256x32.sv"
   "tb_config_regs rtl/gtr_pkg.sv rtl/models/ICGx1_ASAP7_75t_SL.v rtl/gtr_clock_gate.sv rtl/gtr_sync.sv rtl/gtr_config_regs.sv"
   "tb_noc_port rtl/gtr_pkg.sv rtl/models/ICGx1_ASAP7_75t_SL.v rtl/gtr_clock_gate.sv rtl/gtr_skid.sv rtl/gtr_noc_port.sv"
+  "tb_noc_side_reset rtl/gtr_pkg.sv rtl/models/ICGx1_ASAP7_75t_SL.v rtl/gtr_clock_gate.sv rtl/gtr_sync.sv rtl/gtr_reset_sync.sv \
+    rtl/gtr_reset_ctrl.sv rtl/gtr_skid.sv rtl/gtr_async_fifo.sv rtl/gtr_noc_port.sv rtl/gtr_writeback_queue.sv \
+    rtl/gtr_noc_tracker.sv rtl/gtr_noc_side.sv"
   "tb_core_inject $core_sources"
   "tb_core_inject_512:tb_core_inject $core_sources"
 )
