@@ -15,7 +15,8 @@ SD-1 and SD-2 come from a review of the 512-set derivative (release 1.6), made o
 derivative and the kit's views of its macros, before the derivative was designed. LR-1 to LR-5 come from a
 review of the leakage recovery (release 1.7), made on the plan's section on that recovery and release 1.6's
 interface, core and bank RTL, clock tree and threshold swap scripts and the record of runs 24 and 25, before
-the RTL changed. They have a table of their own in `Leakage recovery (release 1.7)`_.
+the RTL changed. They have a table of their own in `Leakage recovery (release 1.7)`_. RP-1 to RP-4 are
+defects of release 1.7 shown at the ports, in `Repairs (release 1.8)`_.
 
 The budget review found the area and outline, the macro fit, pin density, port budgets, the SRAM read path,
 the wire from the banks to the decision stage, latency and scan chain lengths within their limits. It could
@@ -456,10 +457,73 @@ levels therefore differ (the record of runs 26 to 29): the derivative's tree bui
 the tall outline's moved leaves kept SLVT. In run 29 the spread is 61.8, 35.5 and 51.5 ps (derivative, tall,
 wide), the hold buffers 917, 1,011 and 774, and the power at the workload under release 1.6's at each level.
 
+Repairs (release 1.8)
+---------------------
+
+RP-1 to RP-4 are defects of release 1.7, each shown at the ports by a failing case. Their repairs change no
+port, pipeline stage, latency or budget, so they had no review of their own before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 8 35 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - A fill entry kept the cached flag and way of its own tag write after a later fill of its set took
+       that way. Page A holds slot 0, P3's fill writes way w and stays allocated behind a full far queue,
+       P2's fill takes way w, and START for P3 records way w as its line. P3's commit then writes frame F
+       into P2's line, and every hit on P2 leaves with frame F. The same line could be recorded when START
+       took it at the edge of another page's write to that way, and a START that had allocated its slot
+       without a line protected no way.
+     - high
+     - A cached fill write clears the flag of every other entry of its set that holds the way it takes. For
+       the active START the victim choice keeps the way of the page's written fill entry, or both ways of
+       the set while START's read may still hit, and the slots' set compare takes a START's page from its
+       allocation edge.
+     - bench findings (stale_frame: commit_after_line_replaced, start_at_fill_write), bench set_churn
+       (outside the sign-off lists), the core's unit testbench tests/unit/tb_core_line_guard.sv
+   * - RP-2
+     - A request R read a hit on page A while the decision stalled behind a full parking buffer. A's line
+       was replaced, A was migrated without being cached, and the slot freed at the write-back's
+       acknowledgement. R then decided on its own read and left with the old frame and tier, because the
+       stage and queue compares saw only cache writes.
+     - high
+     - A commit of a page that is not cached takes its turn at the bank ports and writes nothing, so the
+       compares see it, and the slot frees only after that turn.
+     - bench findings (uncached_commit)
+   * - RP-3
+     - In the drain after a core reset, a WB_ACK that matched no write-back was dropped without setting
+       STATUS.STALE_ANSWER, because the flag was held off until READY for every answer.
+     - medium
+     - Only fill data are dropped without the flag before READY.
+     - bench findings (drain_ack: stray_ack_in_drain, old_ack_after_noc_reset_in_drain)
+   * - RP-4
+     - The bad-flit toggle's return to zero in a NoC reset of 5 ns could reach its synchronizer after the
+       core-side copy of the reset had ended, and set STATUS.BAD_FLIT with no bad flit. With 1.0 ns on the
+       toggle's wire, 18 of 100 reset phases did.
+     - medium
+     - The core side counts toggle edges only once it has sampled the toggle at zero since the NoC reset.
+     - the unit testbench tests/unit/tb_noc_side_reset.sv (make unit), with 0 to 1.0 ns on the toggle's
+       wire at 100 reset phases
+
 Test gaps
 ---------
 
 These weaknesses of the tests are known and stay listed until a test closes them.
+
+* The stale_frame case start_at_fill_write meets the edge of another page's fill write at one offset of its
+  sweep, and only at the bench's clock ratio. The combined findings run stops at its mismatch limit inside
+  commit_after_line_replaced on release 1.7, so the sweep shows its failure there only when run alone.
+* uncached_commit fills the parking buffer at the bench's PARK_DEPTH of 12 and was not run at 20.
+* The second form of drain_ack relies on the stale acknowledgement reaching the block before the
+  acknowledgement of the write-back sent again, which holds with the bench's least answer delay of four NoC
+  cycles.
+* tb_noc_side_reset sweeps the toggle's wire delay up to 1.0 ns, the constraints' bound, and no further.
+* set_churn, the random run confined to three sets, is outside the sign-off lists, which hold twelve runs.
 
 * The cycle in which a STATUS clear takes effect is judged cycle by cycle only in the unit testbench. The
   top-level runs judge it from outcomes: error_log sweeps the clear over a run of rejections and sweeps a

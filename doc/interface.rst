@@ -385,6 +385,7 @@ and sent again could reach memory after a later write-back of the same page and 
 An answer is dropped and flagged in STATUS.STALE_ANSWER if its generation is not the current one, or if its
 entry or slot, decoder and page match no outstanding request. Fill data that arrive after a core reset and
 before STATUS.READY are dropped without the flag, because the requests behind them were lost in the reset.
+Acknowledgements have no such exception, because write-backs survive a core reset.
 
 The generation (4 bits) is 0 after power-up and advances by one at every NoC reset. The NoC must deliver no
 answer to a request made 16 or more NoC resets earlier.
@@ -557,7 +558,8 @@ Case                                          Outcome
 Two requests to one page                      They leave in arrival order, as in `Order`_.
 Two misses to one page                        One FILL_REQ. Both park and leave in order after the fill.
 Misses to two pages of one set                Two fills. Each page is cached in one way at most, and a way
-                                              that holds a page under migration is never replaced.
+                                              that holds a page under migration is never replaced, from the
+                                              cycle in which its START allocates the slot.
 Third page in a full set                      The fill replaces the least recently used way, unless that
                                               way's page is under migration. If both are, the descriptor is
                                               not cached and the requests leave with the fill's descriptor.
@@ -568,6 +570,12 @@ Read of one half, write to the other half     At 512 sets the write goes first, 
                                               order is that of release 1.5.
 Fill data and a done for one set              Both take effect, in either order. The fill never takes the
                                               way of the committed page.
+Fill and a START of another page of its set   While START reads the bank for its page's descriptor, the fill
+                                              is not cached, and its requests leave with the fill's
+                                              descriptor.
+Requests already past the bank and a commit   Every request to the page that reaches the decision after the
+                                              done leaves with the new descriptor, whether the page is
+                                              cached or not.
 Fill data and a done for one page             They cannot meet, because START completes only after the
                                               page's fill has been answered.
 A request and START for its page              The request either leaves before the START transfer, with
@@ -602,8 +610,10 @@ Decision and START read errors in one cycle   Both are counted and both set thei
                                               cycle. ERROR_LOG, if it takes one, takes the decision's
                                               error.
 Answer of an old generation                   Dropped, STATUS.STALE_ANSWER set.
-Answer that matches nothing outstanding       Dropped, STATUS.STALE_ANSWER set.
-Flit of an unknown kind                       Dropped, STATUS.BAD_FLIT set.
+Answer that matches nothing outstanding       Dropped, STATUS.STALE_ANSWER set, also before STATUS.READY
+                                              after a core reset unless it is fill data.
+Flit of an unknown kind                       Dropped, STATUS.BAD_FLIT set. A NoC reset alone never sets
+                                              it.
 Core reset in mid-traffic                     As in `Core reset alone`_. Write-backs survive.
 NoC reset in mid-traffic                      As in `NoC reset alone`_. Fills and write-backs are sent
                                               again with the new generation.

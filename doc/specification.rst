@@ -221,9 +221,11 @@ the same cycle, the first of this list gets it:
 5. the pipeline read
 
 A pipeline read that loses stalls edge 2 and the stages before it, which is contention. Every request
-between its bank read and the decision compares its page with each cache write, by a fill or a commit, and
-takes the written descriptor when the page matches. It therefore never decides on a word older than the
-last write, and a fill entry or slot never waits for such a request before it frees. A START's read is
+between its bank read and the decision compares its page with each cache write by a fill and with each
+commit, and takes the written descriptor when the page matches. A commit of a page that is not cached takes
+its turn at the ports like a cache write and writes nothing, so the compare sees every change of a
+descriptor. A request therefore never decides on a word older than the last write, and a fill entry or slot
+never waits for such a request before it frees. A START's read is
 dropped and issued again if a write reached the bank after it.
 
 Fills and the choice of way
@@ -241,6 +243,10 @@ the LRU bit and the migration table as it stands then:
 5. else the descriptor is not cached
 
 A slot records the bank, set and way of its line, so this test does not rest on a tag that may be corrupt.
+Until the active START has recorded its line, the way that its page's written fill entry holds counts as the
+slot's line, and while START's priority read may still hit, both ways of the set do. A fill entry records
+whether its tag write cached the page and in which way, and a later fill that takes that way of the set
+clears the entry's flag, so a START never takes a replaced way from an entry.
 When both ways are free, the LRU way is taken. The written tag word has correct parity in every way except one
 that holds a slot's line, whose bits are written back unchanged. One LRU bit per set, in flops, points at the
 way used less recently, and is updated by hits and fills.
@@ -336,7 +342,8 @@ mig_done is registered on entry, and the slot commits in the cycle after the don
 descriptor is the old one with the frame and tier replaced and the reserved bits cleared. In the commit cycle
 the decision starts using the new descriptor, the page's parked requests become free to leave, and a
 write-back is pushed into the entry that was reserved for the slot at allocation. The commit's cache write
-goes to the way that holds the page. If the page's own fill has not yet written its tag word, the commit write
+goes to the way that holds the page. A commit of a page that is not cached takes its turn at the bank ports
+all the same and writes nothing. If the page's own fill has not yet written its tag word, the commit write
 waits for it, and the slot supplies the new descriptor meanwhile. One cycle after the commit, the new
 descriptor also replaces the one held by the page's fill entry, if it still holds data, so a fill entry can't
 hand out the old frame after the slot frees. The ordering alone already keeps this from happening, because the
@@ -350,16 +357,16 @@ Freeing entries
 ^^^^^^^^^^^^^^^
 
 An entry keeps matching and supplying its descriptor as long as a request could still need it. Because the
-requests between the bank read and the decision take the descriptor of every cache write, no entry waits for
-them.
+requests between the bank read and the decision take the descriptor of every cache write and every commit,
+no entry waits for them.
 
 * A fill entry frees when its tag write is done, no parked request of the page depends on it, and no START
   waits on it. Parked requests whose page has a slot holding the descriptor do not count, because the slot
   releases them.
-* A slot frees when it is committed, its cache write is done (or the page is not cached), its write-back is
-  acknowledged and no parked request depends on it. An aborted slot has no cache write and no write-back, and
+* A slot frees when it is committed, its commit has had its turn at the bank ports (with or without a cache
+  write), its write-back is acknowledged and no parked request depends on it. An aborted slot has no cache write and no write-back, and
   frees when no parked request depends on it.
-* A line whose page holds a slot is never chosen as a fill's victim.
+* A line whose page holds a slot is never chosen as a fill's victim, from the slot's allocation on.
 
 Parking buffer depth
 ^^^^^^^^^^^^^^^^^^^^
@@ -417,7 +424,15 @@ The generation counter (4 bits) is stamped into every FILL_REQ and write-back an
 answer. The write-back queue has one entry for each migration slot, reserved when the slot is allocated, so a
 commit's push never waits. An entry stays until an acknowledgement of the current generation arrives. After
 a NoC reset the queue sends every entry again, and the core marks every fill entry that has not been answered
-for a new FILL_REQ. A count of outstanding fills and write-backs tells the core when the NoC is idle.
+for a new FILL_REQ. A count of outstanding fills and write-backs tells the core when the NoC is idle. An
+answer that matches nothing outstanding is flagged as stale, except fill data that arrive after a core reset
+and before READY.
+
+A flit of an unknown kind flips a toggle in the noc_clk domain, and each edge of the toggle after its
+two-flop synchronizer sets STATUS.BAD_FLIT. The toggle returns to zero in a NoC reset, and that edge can
+reach the synchronizer after the core-side copy of the reset has ended. The core side therefore counts
+edges only once it has sampled the toggle at zero since the NoC reset, which does not depend on the delay of
+either path.
 
 The ingress and NoC response ports have 2-entry skid buffers, so their ready can come from a flop. The
 configuration registers serve one request at a time and hold the response until the outbound FIFO
