@@ -254,6 +254,7 @@ module gtr_fill_table
   for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_entry
     logic allocate_here;
     logic write_here;
+    logic set_write;
     logic replaced;
     logic commit_here;
     logic gate_enable;
@@ -268,7 +269,8 @@ module gtr_fill_table
 
     // Another page's fill that takes the entry's way replaces its page there,
     // so a START never takes that way from the entry as the page's line.
-    assign replaced = rmw_busy & rmw_cached & (key[e][KEY_W-1:PAGE_W] == rmw_bank) & (key[e][SET_W-1:0] == rmw_set) & (way[e] == rmw_way);
+    assign set_write = rmw_busy & (key[e][KEY_W-1:PAGE_W] == rmw_bank) & (key[e][SET_W-1:0] == rmw_set);
+    assign replaced = set_write & rmw_cached & (way[e] == rmw_way);
 
     // A commit replaces the descriptor that the page's entry holds, so the
     // entry can never hand out the old one. The slot covers the cycle between.
@@ -303,7 +305,9 @@ module gtr_fill_table
     end
 
     // the page, the descriptor and the outcome of the cache write
-    assign gate_enable = allocate_here | data_now[e] | commit_here | write_here | ~rst_n;
+    // Any tag write to the entry's set, its own included, opens the gate, since
+    // the bank's choice of way comes late in the write cycle.
+    assign gate_enable = allocate_here | data_now[e] | commit_here | set_write | ~rst_n;
 
     gtr_clock_gate u_gate (
       .clk    (clk),
@@ -322,13 +326,8 @@ module gtr_fill_table
         desc_q <= commit_desc;
       end
       if (write_here) begin
-        way_q <= rmw_way;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (write_here) begin
         cached_q <= rmw_cached;
+        way_q <= rmw_way;
       end else if (replaced) begin
         cached_q <= 1'b0;
       end
