@@ -418,17 +418,13 @@ module gtr_migration_table
   assign commit_desc = desc[commit_index];
 
   // Report the slot lines of the set that a fill writes. The set compare
-  // is registered: the fill's set is loaded two cycles before its write, and
-  // the compare takes a START's page from its allocation edge.
+  // is registered: the fill's set is loaded two cycles before its write,
+  // and a slot's line is recorded no earlier than one edge after START
+  // allocates it. The active START's compare takes its page from the
+  // allocation edge.
   for (genvar s = 0; s < SLOTS; s++) begin : g_line
-    logic [DECODER_W-1:0] bank_next;
-    logic [SET_W-1:0] set_next;
-
-    assign bank_next = (start_now & (command_slot == ENTRY_W'(s))) ? command_key[KEY_W-1:PAGE_W] : key[s][KEY_W-1:PAGE_W];
-    assign set_next = (start_now & (command_slot == ENTRY_W'(s))) ? command_key[SET_W-1:0] : key[s][SET_W-1:0];
-
     always_ff @(posedge clk) begin
-      same_set[s] <= (bank_next == line_query_bank) & (set_next == line_query_set);
+      same_set[s] <= (key[s][KEY_W-1:PAGE_W] == line_query_bank) & (key[s][SET_W-1:0] == line_query_set);
     end
   end
 
