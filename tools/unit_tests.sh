@@ -47,6 +47,7 @@ benches=(
     rtl/gtr_noc_tracker.sv rtl/gtr_noc_side.sv"
   "tb_core_inject $core_sources"
   "tb_core_inject_512:tb_core_inject $core_sources"
+  "tb_core_line_guard $core_sources"
 )
 
 # check that every bench asked for is listed
