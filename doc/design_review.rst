@@ -482,8 +482,7 @@ port, pipeline stage, latency or budget, so they had no review of their own befo
      - high
      - A cached fill write clears the flag of every other entry of its set that holds the way it takes. For
        the active START the victim choice keeps the way of the page's written fill entry, or both ways of
-       the set while START's read may still hit, and the slots' set compare takes a START's page from its
-       allocation edge.
+       the set while START's read may still hit, from the cycle after the allocation edge.
      - bench findings (stale_frame: commit_after_line_replaced, start_at_fill_write), bench set_churn
        (outside the sign-off lists), the core's unit testbench tests/unit/tb_core_line_guard.sv
    * - RP-2
@@ -524,6 +523,10 @@ These weaknesses of the tests are known and stay listed until a test closes them
   cycles.
 * tb_noc_side_reset sweeps the toggle's wire delay up to 1.0 ns, the constraints' bound, and no further.
 * set_churn, the random run confined to three sets, is outside the sign-off lists, which hold twelve runs.
+* tb_core_line_guard runs at 256 sets only, with one START and one competing fill a set at a time, and no
+  tag parity error, ABORT, NoC reissue or ECC_INJECT. It ends the window of START's read on the core's own
+  line and fill flags, so a core that set them too early would shorten the window unseen, and it infers
+  the LRU way from the sweep instead of reading it.
 
 * The cycle in which a STATUS clear takes effect is judged cycle by cycle only in the unit testbench. The
   top-level runs judge it from outcomes: error_log sweeps the clear over a run of rejections and sweeps a

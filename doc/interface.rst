@@ -558,8 +558,9 @@ Case                                          Outcome
 Two requests to one page                      They leave in arrival order, as in `Order`_.
 Two misses to one page                        One FILL_REQ. Both park and leave in order after the fill.
 Misses to two pages of one set                Two fills. Each page is cached in one way at most, and a way
-                                              that holds a page under migration is never replaced, from the
-                                              cycle in which its START allocates the slot.
+                                              that holds a page under migration is never replaced by a fill
+                                              written after the edge at which its START allocates the
+                                              slot.
 Third page in a full set                      The fill replaces the least recently used way, unless that
                                               way's page is under migration. If both are, the descriptor is
                                               not cached and the requests leave with the fill's descriptor.

@@ -243,8 +243,9 @@ the LRU bit and the migration table as it stands then:
 5. else the descriptor is not cached
 
 A slot records the bank, set and way of its line, so this test does not rest on a tag that may be corrupt.
-Until the active START has recorded its line, the way that its page's written fill entry holds counts as the
-slot's line, and while START's priority read may still hit, both ways of the set do. A fill entry records
+From the cycle after START allocates its slot until it records its line, the way that its page's written fill
+entry holds counts as the slot's line, and while START's priority read may still hit, both ways of the set
+do. A fill entry records
 whether its tag write cached the page and in which way, and a later fill that takes that way of the set
 clears the entry's flag, so a START never takes a replaced way from an entry.
 When both ways are free, the LRU way is taken. The written tag word has correct parity in every way except one
