@@ -117,9 +117,9 @@ Resets
 
 core_rst_n (west) and noc_rst_n (north) are active low and asynchronous. The block synchronizes each of them
 in every domain that uses it, for assertion and for release, so you can drive them from any clock or none.
-Hold each asserted for at least four cycles of each clock (5 ns in functional mode). Assert both together
-only at power-up, or when the descriptor table in memory is set up again, because that forgets the
-write-backs that the NoC has not acknowledged. After a core reset the block takes no M2S request or
+Hold each asserted for at least four cycles of each clock (5 ns in functional mode). Let the two
+overlap only at power-up, or when the descriptor table in memory is set up again, because any overlap
+forgets the write-backs that the NoC has not acknowledged. After a core reset the block takes no M2S request or
 migration command for at least 256 core cycles while it clears its descriptor cache. In test mode the reset
 pins reach the logic directly.
 
