@@ -523,6 +523,9 @@ These weaknesses of the tests are known and stay listed until a test closes them
   cycles.
 * tb_noc_side_reset sweeps the toggle's wire delay up to 1.0 ns, the constraints' bound, and no further.
 * set_churn, the random run confined to three sets, is outside the sign-off lists, which hold twelve runs.
+* The protocol models run at two pages, one set, one fill entry and one slot, a size at which neither RP-1
+  (three pages of one set and a slot) nor RP-2 (two slots that hold both ways of a set) can occur. They were
+  not enlarged for release 1.8.
 * tb_core_line_guard runs at 256 sets only, with one START and one competing fill a set at a time, and no
   tag parity error, ABORT, NoC reissue or ECC_INJECT. It ends the window of START's read on the core's own
   line and fill flags, so a core that set them too early would shorten the window unseen, and it infers

@@ -8,9 +8,9 @@ migration engine and the tester (south). These notes give what you need to place
 time it in the chip. The behaviour at the ports is given in the Coesite-GTR interface, and the design in the
 Coesite-GTR specification.
 
-These notes go with release 1.7, which gives the 256-set block in two outlines and a derivative with 512
-sets, all three built from one checkout. Release 1.7 lowers the leakage of release 1.6's three levels and
-keeps their pins (see `Replacing release 1.6`_). The tall outline is the 1.0 GHz speed grade of release 1.2
+These notes go with release 1.8, which gives the 256-set block in two outlines and a derivative with 512
+sets, all three built from one checkout. Release 1.8 repairs four defects of release 1.7 at the ports and
+keeps its pins (see `Replacing release 1.7`_). The tall outline is the 1.0 GHz speed grade of release 1.2
 (commit cb3bba3). It has release 1.2's outline, pins and pin order, so it drops into release 1.2's place in
 the chip, but its cells, wires and timing differ from release 1.2's (see `Replacing release 1.2`_). The wide
 outline is the same design in a slot 1.4 times as wide as it is tall, with its pins on other edges (see `The
@@ -27,8 +27,10 @@ wide outline names no run, it is that of release 1.5's layouts, from run 23, whi
 an empty build folder at commit e5ff015. Release 1.6's layouts of all three come from run 25, which built
 them from an empty build folder at commit a6d3fba, and `Replacing release 1.5`_ gives the tall and wide
 figures that changed. Release 1.7's layouts of all three come from run 29, which built them from an empty
-build folder at commit 1be4538, and `Replacing release 1.6`_ gives their figures beside run 25's. Runs 23,
-25 and 29 are recorded in the run table under runs/. No layout carries an ECO, and the hand-off views are
+build folder at commit 1be4538, and `Replacing release 1.6`_ gives their figures beside run 25's. Release
+1.8's layouts come from run 32 (the tall outline and the derivative, at commit 458f1b4) and run 34 (the wide
+outline, at 17c1bc1), and `Replacing release 1.7`_ gives their figures beside run 29's. Runs 23, 25, 29, 32
+and 34 are recorded in the run table under runs/. No layout carries an ECO, and the hand-off views are
 built from them. Figures that depend on the SRAM macros are estimates from their abstract models.
 
 What software sees in release 1.5
@@ -689,6 +691,95 @@ requirements of the tier ready, M2S and migration inputs fall by 24 to 34 ps at 
 32 ps, and that of the noc_clk scan inputs by 121 ps in the shift mode, against a 5 ns budget. Its outputs
 leave 7 to 35 ps earlier. Both outlines' port paths meet the port budgets inside the block (sign-off, run
 25).
+
+Replacing release 1.7
+---------------------
+
+Release 1.8 drops into release 1.7's place at each of the three levels. The die, the abstract's size and
+pins, the pin order, the clocks, the modes and the port budgets are release 1.7's, and ``make views-pins``
+holds each abstract to its reference table: the tall abstract to release 1.2's, the wide abstract to release
+1.4's and the derivative's to release 1.6's. On the views of runs 32 and 34 the SIZE and all 568 pins of each
+abstract equal its table.
+
+Four defects of release 1.7 are repaired, and software can see each of them. Every request now leaves with
+its own page's descriptor: in release 1.7 a commit could write its new frame and tier into a way that a later
+fill had given to another page, and a request that had read the bank before its page's uncached commit could
+leave with the old frame and tier. A fill in the set of a page under migration is not cached while that
+migration's START reads the bank, a few cycles at most. A stray acknowledgement sets STATUS.STALE_ANSWER in
+the drain after a core reset too, and a NoC reset alone never sets STATUS.BAD_FLIT. The Coesite-GTR
+interface, sections NoC traffic and Where requests meet, gives the rules.
+
+Synthesis, placement, the clock tree and the repairs all ran again, so every view but the abstract changes.
+The wide outline's tree builder takes a skew bound of 42 ps in place of 20 ps. Take the netlist, SPEF,
+Liberty, SDC, GDS and scan view of release 1.8 together, balance the chip's tree to the insertion delays
+below and time the ports with the new models.
+
+==========================================  =========================  =========================
+Tall outline                                Release 1.8, run 32        Release 1.7, run 29
+==========================================  =========================  =========================
+core_clk, own check, SS (ps)                191.9 to 246.0, 54.1       220.7 to 256.2, 35.5
+core_clk mean, SS / TT / FF (ps)            199.9 / 153.2 / 128.4      221.1 / 167.4 / 138.0
+noc_clk, own check, SS (ps)                 138.7 to 143.3, 4.6        133.2 to 138.5, 5.4
+noc_clk mean, SS / TT / FF (ps)             131.3 / 97.9 / 79.2        125.3 / 95.6 / 79.3
+core_clk skew, sign-off, SS (ps)            41.3, ports 23.4           24.8, ports 9.0
+Setup slack, func, SS (ps)                  +63.0                      +65.3
+Hold slack at FF (ps)                       +9.6                       +9.8
+Input hold, BUFx2 / ideal (ps)              +16.3 / +14.3              +16.0 / +12.2
+Hold buffers                                830                        1,011
+Power at the workload (mW)                  97.545                     97.47
+Standard cells at the workload (mW)         9.56                       9.50
+Standard-cell leakage, SS, no spares (mW)   0.511                      0.499
+Clock tree cells, SLVT / LVT                337 / 548                  355 / 595
+Clock tree leakage, SS, SLVT / LVT (mW)     0.106 / 0.025              0.116 / 0.024
+Static drop, VDD / VSS                      0.21% / 0.24%              0.22% / 0.23%
+==========================================  =========================  =========================
+
+==========================================  =========================  =========================
+Wide outline                                Release 1.8, run 34        Release 1.7, run 29
+==========================================  =========================  =========================
+core_clk, own check, SS (ps)                192.5 to 244.2, 51.6       196.4 to 247.9, 51.5
+core_clk mean, SS / TT / FF (ps)            202.3 / 154.7 / 129.0      201.3 / 154.9 / 130.2
+noc_clk, own check, SS (ps)                 109.0 to 113.2, 4.3        116.6 to 120.6, 3.9
+noc_clk mean, SS / TT / FF (ps)             100.3 / 74.1 / 59.7        108.1 / 80.9 / 65.7
+core_clk skew, sign-off, SS (ps)            33.9, ports 18.8           32.7, ports 6.8
+Setup slack, func, SS (ps)                  +69.6                      +71.8
+Hold slack at FF (ps)                       +8.3                       +10.6
+Input hold, BUFx2 / ideal (ps)              +18.3 / +17.1              +17.9 / +11.2
+Hold buffers                                864                        774
+Power at the workload (mW)                  97.368                     97.48
+Standard cells at the workload (mW)         9.40                       9.51
+Standard-cell leakage, SS, no spares (mW)   0.501                      0.513
+Clock tree cells, SLVT / LVT                315 / 668                  303 / 623
+Clock tree leakage, SS, SLVT / LVT (mW)     0.096 / 0.025              0.100 / 0.027
+Static drop, VDD / VSS                      0.28% / 0.23%              0.33% / 0.23%
+==========================================  =========================  =========================
+
+==========================================  =========================  =========================
+512-set derivative                          Release 1.8, run 32        Release 1.7, run 29
+==========================================  =========================  =========================
+core_clk, own check, SS (ps)                211.4 to 274.3, 62.9       228.6 to 290.4, 61.8
+core_clk mean, SS / TT / FF (ps)            234.1 / 180.3 / 151.6      245.9 / 187.3 / 155.4
+noc_clk, own check, SS (ps)                 124.6 to 128.7, 4.0        122.8 to 128.8, 6.0
+noc_clk mean, SS / TT / FF (ps)             117.9 / 87.6 / 70.7        118.2 / 87.7 / 70.7
+core_clk skew, sign-off, SS (ps)            32.5, ports 15.5           33.4, ports 17.8
+Setup slack, func, SS (ps)                  +66.1                      +68.6
+Hold slack at FF (ps)                       +9.3                       +9.9
+Input hold, BUFx2 / ideal (ps)              +18.8 / +10.9              +18.6 / +9.6
+Hold buffers                                1,095                      917
+Power at the workload (mW)                  186.90                     186.89
+Standard cells at the workload (mW)         11.06                      11.04
+Standard-cell leakage, SS, no spares (mW)   0.650                      0.638
+Clock tree cells, SLVT / LVT                396 / 711                  463 / 723
+Clock tree leakage, SS, SLVT / LVT (mW)     0.122 / 0.035              0.127 / 0.035
+Static drop, VDD / VSS                      0.26% / 0.25%              0.23% / 0.26%
+==========================================  =========================  =========================
+
+The own check runs over every sink with the SRAM clock pins at SS, and the mean arrivals are those that
+sign-off uses for the port budgets. The power at the workload is sign-off's figure at the typical corner,
+and the standard cells' share is that power less sign-off's macro power. The leakage and the clock tree's
+cells come from ``make power-report`` on sign-off's parasitics at SS. Power and static drop rest on the
+SRAMs' abstract models and are estimates. The tall outline's power at the workload is over release 1.6's
+97.48 mW, the specification's target, and stands open (the README, section Status).
 
 Replacing release 1.6
 ---------------------

@@ -206,14 +206,46 @@ Run  Source     Stage reached    WNS              TNS        Hold     Overflow  
                 empty build      shift +130.7 ps             ps
                 folder, wide,
                 SIGNOFF PASS
+30   dff8489    global route,    +87.3 (tall),    0          not run  1 to 3      not run       not recorded
+                path classes,    +88.7 (wide),                        tracks
+                three levels     +87.1 (deriv.)   
+31   dff8489    GDS, three       +63.0 ps (tall)  0          +9.8 ps  0           not run       not recorded
+                levels; tall:                                (tall)
+                slack, power
+                (97.503 mW),
+                clocks
+32   458f1b4    GDS, derivative  +66.1 ps;        0          +9.3 ps  0           0 judged      9,915 um2, 55.1%
+                and tall, whole  shift +96.3 ps
+                sign-off,
+                SIGNOFF PASS
+                (release 1.8)
+32   458f1b4    GDS, tall,       +63.0 ps;        0          +9.6 ps  0           0 judged      8,445 um2, 55.6%
+                SIGNOFF PASS,    shift +73.5 ps
+                97.545 mW
+                (release 1.8)
+32   458f1b4    GDS, wide,       +69.9 ps         0          not run  0           not run       not recorded
+                power 97.71 mW
+33   458f1b4    GDS, tall and    +63.9 (tall),    0          +8.1,    0           not run       not recorded
+     with a     wide; slack and  +69.6 ps (wide)             +8.3 ps
+     42 ps      power
+     bound
+34   17c1bc1    GDS, wide,       +69.6 ps;        0          +8.3 ps  0           0 judged      8,429 um2, 55.4%
+                SIGNOFF PASS     shift +105.4 ps
+                (release 1.8)
+35   1048ad2    GDS from an      as runs 32 and   0          as runs  0           not run       as runs 32 and
+                empty build      34                          32, 34                             34
+                folder, three
+                levels; DEF
+                equal to runs
+                32 and 34
 ===  =========  ===============  ===============  =========  =======  ==========  ============  =================
 
 "0 judged" means that the DRC markers all lie in the rules that stock ASAP7 blocks break too, which sign-off
 does not judge (56,931 markers in 14 rules on runs 06 and 07, 56,539 on run 08, 56,101 on runs 09 and 10,
 55,237 on run 11, 55,208 on the base of runs 12 and 13 and 55,211 on their ECO, 55,696 on runs 16, 17 and
 the tall layouts of runs 19 and 21, 55,524 on run 19's wide layout, 55,470 on the wide layouts of runs 20
-and 21, 55,890 (tall) and 54,796 (wide) on run 23, and 55,767 (tall), 55,089 (wide) and 83,931 in the
-derivative's 99 windows on run 25). The router left no violation on any routed run.
+and 21, 55,890 (tall) and 54,796 (wide) on run 23, 55,767 (tall), 55,089 (wide) and 83,931 in the
+derivative's 99 windows on run 25, and 55,493 (tall), 56,776 (wide) and 84,321 (derivative) on runs 32 and 34). The router left no violation on any routed run.
 
 Records
 -------
@@ -261,12 +293,17 @@ Record                              What it decided
                                     half removed at all three levels, the path classes of both halves,
                                     the clock tree trials and the power of the 256-set outlines, and the
                                     build from an empty folder that release 1.7 rests on (runs 26 to 29)
+30-repairs.rst                      release 1.8's four repairs and their failing tests, the repair at
+                                    global route, the power of the 256-set outlines, the wide outline's
+                                    tree builder bound of 42 ps, and the layouts that release 1.8 rests on
+                                    with their rebuild from an empty folder (runs 30 to 35)
 ==================================  ====================================================================
 
-signoff.csv holds the figures recorded by sign-off, the rows of the three levels from run 29, against which
-every later whole run of each level is compared. layout.png and layout-routed.png are pictures of run 29's
-routed tall layout, drawn by ``make picture``, 29-wide-layout.png and 29-sets512-layout.png those of the wide
-outline and the derivative, 25-wide-layout.png and 25-sets512-layout.png those of run 25, and
+signoff.csv holds the figures recorded by sign-off, the rows of the derivative and the tall outline from run
+32 and of the wide outline from run 34, against which every later whole run of each level is compared.
+layout.png and layout-routed.png are pictures of run 32's routed tall layout, drawn by ``make picture``,
+32-sets512-layout.png and 34-wide-layout.png those of the derivative and the wide outline,
+29-wide-layout.png and 29-sets512-layout.png those of run 29, 25-wide-layout.png and 25-sets512-layout.png those of run 25, and
 14-first-trial.png is run 14's placement. layout.png leaves
 out the signal wires and VSS, so that the macros, the bank channels, the VDD straps on M8 and M9 and the pins
 stand out. layout-routed.png shows the signal routing. 18-wide-first-trial.png is run 18's wide layout at
