@@ -1,6 +1,111 @@
 Coesite-GTR release notes
 =========================
 
+Release 1.8
+-----------
+
+Release 1.8 of Coesite-GTR repairs four defects of release 1.7 that show at the ports, at all three levels,
+the tall and wide outlines of the 256-set block and the 512-set derivative. The dies, the abstracts' SIZE and
+pins, the pin order, the clocks, the modes, the constraints and the port budgets are release 1.7's at each
+level. Two of the defects sent host requests to the wrong frame.
+
+Runs 32 and 34 built the layouts (runs/30-repairs.rst). Run 32 laid out the three levels at commit 458f1b4
+and ran ``signoff run --record`` and the project's checks on the derivative and the tall outline. Run 34 laid
+out the wide outline at 17c1bc1, whose clock tree builder takes a skew bound of 42 ps, and signed it off the
+same way. All three gave SIGNOFF PASS in both modes at the slow, typical and fast corners (28 checks passed
+each), and the project's checks passed on each. Release 1.8 is commit 6cb08f3, which adds the figures that
+runs 32 and 34 recorded to runs/signoff.csv. ``signoff run --release`` on the build of runs 32 and 34 at that commit gave SIGNOFF PASS for the derivative, the tall and the wide outline (29 checks passed each, the lock and record checks among them). Run 35 laid the three levels out again from an empty build folder at commit 1048ad2, and each routed DEF equals that of run 32 or 34 byte for byte. ``make views`` and ``make views-check`` passed on each level: the tall abstract's SIZE and all 568 pins equal release 1.2's table, the wide abstract's release 1.4's, and the derivative's release 1.6's. ``make eco-cases`` passed on each layout. Figures that rest on the SRAMs' abstract views are
+estimates.
+
+====================================  ============================  ============================  ============================
+Figure                                Derivative (run 32)           Tall (run 32)                 Wide (run 34)
+====================================  ============================  ============================  ============================
+Setup slack, func, SS / TT / FF       +66.1 / +151.7 / +197.7 ps    +63.0 / +159.9 / +200.7 ps    +69.6 / +156.1 / +198.4 ps
+Setup slack, shift, SS                +96.3 ps                      +73.5 ps                      +105.4 ps
+Hold slack, SS / FF                   +28.1 / +9.3 ps               +27.9 / +9.6 ps               +27.7 / +8.3 ps
+Input hold at FF, BUFx2 / ideal       +18.8 / +10.9 ps              +16.3 / +14.3 ps              +18.3 / +17.1 ps
+core_clk insertion, own check         211.4 to 274.3 ps, 62.9 ps    191.9 to 246.0 ps, 54.1 ps    192.5 to 244.2 ps, 51.6 ps
+Cells by flavor, RVT / LVT / SLVT     38,859 / 25,514 / 1,648       32,135 / 20,232 / 1,079       31,985 / 20,315 / 1,055
+                                      (2.50%)                       (2.02%)                       (1.98%)
+Standard-cell leakage at SS           0.650 mW, under 1.026 mW      0.511 mW                      0.501 mW
+Power at the workload, TT (estimate)  186.90 mW                     97.545 mW, over 97.48 mW      97.368 mW
+Cell area                             9,915.3 um2                   8,445.4 um2                   8,428.6 um2
+Hold buffers                          1,095                         830                           864
+Spare cells                           56 groups, 8 with a noc_clk   43 groups, 11 with a noc_clk  40 groups, 4 with a noc_clk
+                                      flop, 1.33%; 17.7 and         flop, 1.22%; 18.0 and         flop, 1.11%; 17.4 and
+                                      17.6 um                       17.8 um                       16.7 um
+Wire length                           620,823 um                    484,226 um                    468,936 um
+Static drop, VDD / VSS (estimate)     0.26% / 0.25%                 0.21% / 0.24%                 0.28% / 0.23%
+Coverage, mutants                     99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,    99.83% / 99.81%; 29 of 30,
+                                      20 of 20                      19 of 20                      19 of 20
+====================================  ============================  ============================  ============================
+
+What changed for software
+-------------------------
+
+* Every request leaves with its own page's descriptor. In release 1.7 a migration's commit could write the
+  new frame and tier into a way that a later fill had given to another page of the set, and every hit on that
+  page then went to the migrated page's frame until its line was replaced. A request that had read the bank
+  before its page's commit, and reached the decision after the slot freed, could also leave with the old
+  frame and tier when the page was not cached.
+* A fill of a page whose set holds a page under migration is not cached while that migration's START reads
+  the bank for its descriptor, a few cycles at most. The requests of the fill's page leave with the fill's
+  descriptor, and a later request to it sends a new FILL_REQ.
+* An acknowledgement that matches no write-back sets STATUS.STALE_ANSWER also in the drain after a core reset,
+  before STATUS.READY. Fill data that arrive in that drain are still dropped without the flag.
+* A NoC reset alone never sets STATUS.BAD_FLIT. In release 1.7 a reset of the minimum length could set it
+  with no bad flit when the toggle's wire was slow.
+* Nothing else at the ports changes. The registers, ERROR_LOG, ECC_INJECT, hit latency (8 cycles) and
+  throughput (64.0 GB/s) are release 1.7's at each level.
+
+The Coesite-GTR interface, sections NoC traffic and Where requests meet, gives the rules, and the Coesite-GTR
+integration notes, section Replacing release 1.7, give the figures that change in the chip.
+
+What changed since release 1.7
+------------------------------
+
+* Each fill entry clears its cached flag when a later cached fill of its bank and set takes its way. The
+  flag stays on the entry's gated clock, which any tag write to the entry's set now opens.
+* The victim choice keeps, for the active START, the way of its page's written fill entry, or both ways of
+  the set while its priority read may still hit, from the cycle after the START allocates its slot.
+* A commit of an uncached page takes its turn at the bank ports without writing, and its slot frees only
+  after that turn; the bank port's arbitration, the read discards and ECC_INJECT follow the commits that
+  write.
+* The stale-answer event is held off before READY for fill data only, and the core side of the bad-flit
+  toggle counts edges only once it has sampled the toggle at zero since the NoC reset. The crossing's reason
+  in the sign-off configurations says so.
+* Synthesis gives 46,712 cells at 256 sets against 46,514 in release 1.7, and 57,502 against 57,470 in the
+  derivative.
+* The wide outline's clock tree builder takes a skew bound of 42 ps in place of 20 ps (flow/outlines.txt).
+* The testbench takes a comma-separated list in ``+test=``, and its findings run carries the new cases
+  stale_frame, uncached_commit and drain_ack, because sign-off allows twelve runs; ``+test=set_churn
+  +seed=N`` is a random run confined to three sets, outside the sign-off lists. The unit testbenches
+  tests/unit/tb_core_line_guard.sv and tests/unit/tb_noc_side_reset.sv join ``make unit``.
+* The specification and the interface state the repaired rules, and also settle seven rules that they had
+  left open or stated wrongly: the tag parity rule for a good way that holds the page, the edges that bound
+  READY after a core reset and the transfers as a reset begins, which errors count, a START without a FRAME,
+  a release held by a full tier, and an overlap of both resets.
+* The design review holds RP-1 to RP-4, the defects and their tests.
+
+Open items
+----------
+
+signoff/pending holds one row: the tall outline's power at the workload, 97.545 mW against release 1.6's
+97.48 mW, which two attempts missed (the record of runs 30 to 35). Every limit of the three levels is met.
+
+Known weaknesses
+----------------
+
+* Sign-off's own DRC draw passed on every level, and release 1.3's seeds 1, 4 and 7 (tall), 1, 4 and 7
+  (wide) and 1 and 4 (derivative) passed on the same GDS files, checking 148 and 148 of the
+  256-set outlines' 315 windows and 194 of the derivative's 494. The other seeds were not drawn.
+* The derivative's hold buffers, 1,095, come within 5 of the 1,100 allowed, and the wide outline's hold at FF,
+  +8.3 ps, within 1.3 ps of 7 ps.
+* The protocol models run at a size at which neither of the first two defects can occur.
+* The new cases' limits are listed in the Coesite-GTR design review, section Test gaps.
+* Release 1.7's weaknesses stand for all three levels, but for the DRC draws, which this release made again
+  on its own layouts.
+
 Release 1.7
 -----------
 

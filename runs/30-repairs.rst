@@ -182,3 +182,27 @@ the second two slots that hold both ways of a set. The core's error injection be
 on the repaired core.
 ``make equivalence-inject`` compares release 1.7's core with release 1.6's and fails on release 1.8's core,
 whose function changed; it runs at release 1.7's commit a9d0d94.
+
+Release 1.8
+-----------
+
+Release 1.8 is commit 6cb08f3, which adds the rows of runs/signoff.csv that runs 32 and 34 recorded and
+changes no file that a layout is built from. ``signoff run --release`` on the build of runs 32 and 34 at that
+commit gave SIGNOFF PASS for coesite_gtr_512, coesite_gtr and coesite_gtr_wide, 29 checks passed each, the
+lock and record checks among them. ``make views``, ``make views-check`` and ``make eco-cases`` passed on
+each level in run 35's build, whose layouts equal runs 32 and 34, with the abstracts equal to release 1.2's,
+release 1.4's and release 1.6's pin tables.
+
+DRC draws ran on the GDS files of runs 32 and 34 beside the release runs, two at a time on 3 threads each,
+about 17 to 22 minutes a draw, in the order of release 1.3's seeds. Every draw passed:
+
+=====================  ====================================  ==================  ==========================
+Level                  Seeds                                 Windows checked     Record
+=====================  ====================================  ==================  ==========================
+Derivative             default, 1, 4                          194 of 494          32-drc-windows-sets512.txt
+Tall                   default, 1, 4, 7                       148 of 315          32-drc-windows-tall.txt
+Wide                   default, 1, 4, 7                       148 of 315          34-drc-windows-wide.txt
+=====================  ====================================  ==================  ==========================
+
+The other seeds of release 1.3's 18 were not drawn in the time of the release. The windows never checked lie
+mostly over the SRAM macros and along the die's edges.

@@ -310,5 +310,6 @@ stand out. layout-routed.png shows the signal routing. 18-wide-first-trial.png i
 global route, 20-wide-layout.png the wide layout of runs 20 and 21 and 23-wide-layout.png run 23's, drawn as
 layout.png is. 11-drc-windows.txt, 13-drc-windows.txt, 17-drc-windows.txt, 20-drc-windows.txt,
 23-drc-windows-tall.txt, 23-drc-windows-wide.txt, 25-drc-windows-sets512.txt, 29-drc-windows-tall.txt,
-29-drc-windows-wide.txt and 29-drc-windows-sets512.txt are the records that scripts/drc_windows.py wrote of the DRC draws on the layouts of
-runs 11, 13, 17, 20, 23, 25 (the derivative) and 29, with the windows of each draw and their union.
+29-drc-windows-wide.txt, 29-drc-windows-sets512.txt, 32-drc-windows-tall.txt, 32-drc-windows-sets512.txt and
+34-drc-windows-wide.txt are the records that scripts/drc_windows.py wrote of the DRC draws on the layouts
+of runs 11, 13, 17, 20, 23, 25 (the derivative), 29, 32 and 34, with the windows of each draw and their union.
