@@ -14,7 +14,7 @@ and ran ``signoff run --record`` and the project's checks on the derivative and 
 out the wide outline at 17c1bc1, whose clock tree builder takes a skew bound of 42 ps, and signed it off the
 same way. All three gave SIGNOFF PASS in both modes at the slow, typical and fast corners (28 checks passed
 each), and the project's checks passed on each. Release 1.8 is commit 6cb08f3, which adds the figures that
-runs 32 and 34 recorded to runs/signoff.csv. ``signoff run --release`` on the build of runs 32 and 34 at that commit gave SIGNOFF PASS for the derivative, the tall and the wide outline (29 checks passed each, the lock and record checks among them). Run 35 laid the three levels out again from an empty build folder at commit 1048ad2, and each routed DEF equals that of run 32 or 34 byte for byte. ``make views`` and ``make views-check`` passed on each level: the tall abstract's SIZE and all 568 pins equal release 1.2's table, the wide abstract's release 1.4's, and the derivative's release 1.6's. ``make eco-cases`` passed on each layout. Figures that rest on the SRAMs' abstract views are
+runs 32 and 34 recorded to runs/signoff.csv. ``signoff run --release`` on the build of runs 32 and 34 at that commit gave SIGNOFF PASS for the derivative, the tall and the wide outline (29 checks passed each, the lock and record checks among them). Run 35 laid the three levels out again from an empty build folder at commit 1048ad2, and each routed DEF equals that of run 32 or 34 byte for byte. ``make views`` and ``make views-check`` passed on each level: the tall abstract's SIZE and all 568 pins equal release 1.2's table, the wide abstract's release 1.4's, and the derivative's release 1.6's. ``make eco-cases`` passed on each layout. ``make ci`` passed on a clean clone of commit cc86ece with an empty HOME in 21 min 42 s (.ci/run). Figures that rest on the SRAMs' abstract views are
 estimates.
 
 ====================================  ============================  ============================  ============================

@@ -178,7 +178,7 @@ equivalence tools. The Tools page in tools/ lists them, their versions and the s
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, the unit testbenches with the core's error injection and line guard benches, the NoC side's reset bench and the error injection bench's mutant check, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases; placement, equivalence, early sign-off, scan shift, SLVT share and the floorplan check with its cases again for the wide outline; and for the 512-set derivative its testbench with coverage and mutants, the half-select case, the four-state reset check and the same layout checks (on 8 threads, by .ci/run on a clean clone with an empty HOME; the time of this release's run is in the release notes) |
+| `make ci` | the landing checks: withdrawn-SRAM test, testbench with coverage and mutants, the unit testbenches with the core's error injection and line guard benches, the NoC side's reset bench and the error injection bench's mutant check, synthesis and layout through placement with the flow checks, equivalence of the placed netlist with the RTL, early sign-off, four-state reset check, scan shift, SLVT share, floorplan check and its fault cases; placement, equivalence, early sign-off, scan shift, SLVT share and the floorplan check with its cases again for the wide outline; and for the 512-set derivative its testbench with coverage and mutants, the half-select case, the four-state reset check and the same layout checks (21 min 42 s on 8 threads for commit cc86ece, by .ci/run on a clean clone with an empty HOME, beside DRC draws) |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into build/OUTLINE/flow |
 | `make global-route`, `make path-classes` | the flow through the clock tree and global routing, and the setup paths at the slow corner by class (ports by interface, tier ready into the almost-full flags, set index from registers and bank check to decision by bank, a bank's tag read by endpoint group and its data read, bank check, page match, migration match, clock gating, crossings, scan and reset pins in test mode, by bank and half) on that global route, or on a routed layout with `PATHS_DB` and `PATHS_SPEF`; each of these classes is given with its worst slack even when none of its endpoints is under `PATHS_SLACK_MAX`, and with the SLVT cells on its paths; `PATHS_ALL_RVT=1` times every data cell at RVT |
 | `make signoff` | the layout from a clean checkout: the flow to GDS, its whole sign-off run and the project's checks; with an ECO named (`ECO_NAME`), the ECO on that layout with its own sign-off run and checks as well; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
