@@ -96,9 +96,9 @@ signoff/pending holds one row: the tall outline's power at the workload, 97.545 
 Known weaknesses
 ----------------
 
-* Sign-off's own DRC draw passed on every level, and release 1.3's seeds 1, 4 and 7 (tall), 1, 4 and 7
-  (wide) and 1 and 4 (derivative) passed on the same GDS files, checking 148 and 148 of the
-  256-set outlines' 315 windows and 194 of the derivative's 494. The other seeds were not drawn.
+* Sign-off's own DRC draw passed on every level, and release 1.3's seeds 1, 4, 7, 8 and 9 (tall and wide)
+  and 1, 4, 7 and 8 (derivative) passed on the same GDS files, checking 174 and 166 of the tall and wide
+  outlines' 315 windows and 242 of the derivative's 494. The other seeds were not drawn.
 * The derivative's hold buffers, 1,095, come within 5 of the 1,100 allowed, and the wide outline's hold at FF,
   +8.3 ps, within 1.3 ps of 7 ps.
 * The protocol models run at a size at which neither of the first two defects can occur.

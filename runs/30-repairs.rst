@@ -192,6 +192,7 @@ commit gave SIGNOFF PASS for coesite_gtr_512, coesite_gtr and coesite_gtr_wide, 
 lock and record checks among them. ``make views``, ``make views-check`` and ``make eco-cases`` passed on
 each level in run 35's build, whose layouts equal runs 32 and 34, with the abstracts equal to release 1.2's,
 release 1.4's and release 1.6's pin tables.
+``make ci`` passed on a clean clone of commit cc86ece with an empty HOME in 21 min 42 s.
 
 DRC draws ran on the GDS files of runs 32 and 34 beside the release runs, two at a time on 3 threads each,
 about 17 to 22 minutes a draw, in the order of release 1.3's seeds. Every draw passed:
@@ -199,9 +200,9 @@ about 17 to 22 minutes a draw, in the order of release 1.3's seeds. Every draw p
 =====================  ====================================  ==================  ==========================
 Level                  Seeds                                 Windows checked     Record
 =====================  ====================================  ==================  ==========================
-Derivative             default, 1, 4                          194 of 494          32-drc-windows-sets512.txt
-Tall                   default, 1, 4, 7                       148 of 315          32-drc-windows-tall.txt
-Wide                   default, 1, 4, 7                       148 of 315          34-drc-windows-wide.txt
+Derivative             default, 1, 4, 7, 8                    242 of 494          32-drc-windows-sets512.txt
+Tall                   default, 1, 4, 7, 8, 9                 174 of 315          32-drc-windows-tall.txt
+Wide                   default, 1, 4, 7, 8, 9                 166 of 315          34-drc-windows-wide.txt
 =====================  ====================================  ==================  ==========================
 
 The other seeds of release 1.3's 18 were not drawn in the time of the release. The windows never checked lie

@@ -71,7 +71,7 @@ the release 1.6 figures are run 25's.
 | Hold buffers | at most 1,100 | 830 | 864 | 1,095 |
 | Static IR drop per rail, 4.5 mW per macro | at most 2.5% | 0.24% VSS, 0.21% VDD (estimate) | 0.23% VSS, 0.28% VDD (estimate) | 0.25% VSS, 0.26% VDD (estimate) |
 | Spare cells | about 1%, at most 2% of the cell area; every core_clk and noc_clk register within 20 um of a group with a flop on its clock | 101.8 um2 in 43 groups, 11 with a noc_clk flop, 1.22%; 18.0 um (core_clk), 17.8 um (noc_clk); `make eco-cases` passes | 92.4 um2 in 40 groups, 4 with a noc_clk flop, 1.11%; 17.4 um, 16.7 um; `make eco-cases` passes | 130.3 um2 in 56 groups, 8 with a noc_clk flop, 1.33%; 17.7 um, 17.6 um; `make eco-cases` passes |
-| Routing and DRC | no overflow, no router violation; sign-off's own draw and release 1.3's 18 seeds on the final GDS | 0 router violations; sign-off's own draw and seeds 1, 4 and 7 passed, 148 of 315 windows (runs/32-drc-windows-tall.txt); **the other seeds not drawn** | 0 router violations; sign-off's own draw and seeds 1, 4 and 7 passed, 148 of 315 windows (runs/34-drc-windows-wide.txt); **the other seeds not drawn** | 0 router violations; sign-off's own draw and seeds 1 and 4 passed, 194 of 494 windows (runs/32-drc-windows-sets512.txt); **the other seeds not drawn** |
+| Routing and DRC | no overflow, no router violation; sign-off's own draw and release 1.3's 18 seeds on the final GDS | 0 router violations; sign-off's own draw and seeds 1, 4, 7, 8 and 9 passed, 174 of 315 windows (runs/32-drc-windows-tall.txt); **the other seeds not drawn** | 0 router violations; sign-off's own draw and seeds 1, 4, 7, 8 and 9 passed, 166 of 315 windows (runs/34-drc-windows-wide.txt); **the other seeds not drawn** | 0 router violations; sign-off's own draw and seeds 1, 4, 7 and 8 passed, 242 of 494 windows (runs/32-drc-windows-sets512.txt); **the other seeds not drawn** |
 | Hit latency, throughput | at most 9 cycles; at least 64.0 GB/s | 8 cycles, 64.000 GB/s | the same testbench and RTL | 8 cycles, 64.000 GB/s |
 | Coverage, mutants | 90% lines and branches; 85% of all mutants, 70% of control | 99.83%, 99.81%; 96.7% (29 of 30), 95% (19 of 20) | the same | 99.83%, 99.81%; 96.7% (29 of 30), 100% (20 of 20) |
 | Equivalence | rtl proves every compare point, or the README lists those left to random runs; equiv passes | every point proved (11,040 registers, 262 outputs); equiv passes | every point proved (11,040 registers, 262 outputs); equiv passes | every point proved (12,054 registers, 262 outputs); equiv passes |
@@ -136,7 +136,7 @@ repaired netlist and took the outline to 97.71 mW.
 Known weaknesses:
 
 - The tall outline's power at the workload is open (above).
-- The DRC target, sign-off's own draw and release 1.3's 18 seeds on each level's final GDS, is met only in part. Sign-off's own draw passed in every sign-off run of runs 32 and 34 and in the release runs, and seeds 1, 4 and 7 (tall), 1, 4 and 7 (wide) and 1 and 4 (derivative) passed on the same GDS files, checking 148 and 148 of the 315 windows of the 256-set outlines and 194 of the derivative's 494. The other seeds of the 18 were not drawn in the time of the release; the windows never checked, mostly over the SRAM macros and along the die's edges, are listed in runs/32-drc-windows-tall.txt, runs/34-drc-windows-wide.txt and runs/32-drc-windows-sets512.txt.
+- The DRC target, sign-off's own draw and release 1.3's 18 seeds on each level's final GDS, is met only in part. Sign-off's own draw passed in every sign-off run of runs 32 and 34 and in the release runs, and seeds 1, 4, 7, 8 and 9 (tall and wide) and 1, 4, 7 and 8 (derivative) passed on the same GDS files, checking 174 and 166 of the 315 windows of the tall and wide outlines and 242 of the derivative's 494. The other seeds of the 18 were not drawn in the time of the release; the windows never checked, mostly over the SRAM macros and along the die's edges, are listed in runs/32-drc-windows-tall.txt, runs/34-drc-windows-wide.txt and runs/32-drc-windows-sets512.txt.
 - The derivative's 1,095 hold buffers come within 5 of the 1,100 allowed. Hold at FF is +9.6 ps (tall),
   +8.3 ps (wide) and +9.3 ps (derivative), 2.6, 1.3 and 2.3 ps over the 7 ps that the chip's flat timing
   needs.
